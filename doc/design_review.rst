@@ -1,0 +1,87 @@
+=============================
+Kamacite-BIU Design Review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it, working concrete cases through it. A
+second set of cases was raised later by reading the plan and the
+requirements. Each finding below held for the plan as first written, and the
+specification was changed for each. The last column names the test or run
+that covers it. Runs of the bench are named by their ``+test`` value.
+
+1.1 First Review
+----------------
+
+The findings of the first review are listed below.
+
+====  ==========  ==========================================  ==========================================  =========================================
+ID    Severity    Failing case                                Fix                                         Covered by
+====  ==========  ==========================================  ==========================================  =========================================
+R1    serious     A snoop ordered before and one ordered      Each inbound request is stamped at the      bench run order (cases A and B), Murphi
+                  after the unit's own read for ownership of  fabric pin with the tags ordered ahead of   message model
+                  the same line look the same to the core     it, and the compare acts only on those
+                  side, so one gets a wrong result or waits
+                  for a fill ordered after it
+R2    serious     A re-snoop on the probe channel, or         The probe channel carries first probes      bench run order (A/B re-snoop case),
+                  results held in order behind it, breaks     only. A fill that crosses after its probe   FIGURE goals of the workload run,
+                  both snoop bounds (7.13 core clocks and     left gets the probe's outcome applied       Murphi pipeline model
+                  8.6 fabric clocks)                          before delivery
+R3    serious     At depth 24 a binary-to-Gray pointer        Entries come from a free list and every     pointer assertion in async_fifo in every
+                  wraps from 23 to 32 and changes three bits  crossing FIFO is a power of two deep        run, make bench-depth24
+                  at once
+R4    serious     A writeback held in the request pin         The compare covers the pin register and     bench run writeback
+                  register or skid buffer with the queue      skid entries, and one clock later the pin
+                  full escapes the compare, and the snooper   register again against the probe just
+                  reads stale data                            sent
+R5    serious     A reset of one domain clears a Gray         A reset of either domain clears both ends   bench runs core_reset and fab_reset,
+                  pointer in one edge and the other side      of every crossing through the handshake    pointer assertion
+                  reads phantom entries                       of spec section 8
+R6    serious     A configuration packet sent through the     Configuration packets are decoded at the   bench run core_reset
+                  core domain is never answered during a      fabric pin and answered in the fabric
+                  core reset                                  domain
+R7    moderate    In-order freeing lets one deferred          Entries are freed one by one from a free    bench runs workload and responses
+                  transaction stall allocation (8.3 clocks    list
+                  per request against 2.0)
+R8    moderate    scan_en into the OCC synchronisers fails    scan_en is registered on scan_clk before    shift-mode timing, crossing entry of
+                  setup by about 4 ns in shift mode           the synchroniser                            the OCC synchronisers
+R9    moderate    The probe bound counted two registers in    The compare loads the probe pin register    FIGURE probe_latency_core_clocks,
+                  one clock and came to 7.25 core clocks      directly; both bounds restated per          spec section 10.1
+                                                              register
+R10   moderate    Sixteen chains within 10% exist only for    The chain split and the queue depth are     floorplan and scan check in CI
+                  some core-to-fabric flop ratios             chosen together from synthesis
+====  ==========  ==========================================  ==========================================  =========================================
+
+1.2 Second Review
+-----------------
+
+The cases of the second review are listed below. Each held for the plan.
+
+====  ==========  ==========================================  ==========================================  =========================================
+ID    Severity    Failing case                                Fix                                         Covered by
+====  ==========  ==========================================  ==========================================  =========================================
+S1    serious     A snoop misses a writeback that waits in    The compare covers every allocated          bench run writeback
+                  the queue and is not yet issued, and the    writeback not yet issued. A hit cancels it
+                  writeback later overwrites newer data       and its line goes to the snooper. The
+                                                              fabric side issues no writeback while a
+                                                              snoop to its line awaits a result
+S2    serious     A snoop behind the unit's own read for      The hit is recorded in the entry. The      bench run order, Murphi message model
+                  ownership arrives before the fill, and the  result is hitm, and the fill is forwarded
+                  fill is delivered as owned or the only      after it arrives and delivered shared or
+                  current copy is dropped                     invalid
+S3    serious     An asynchronous reset of the far end of a   Reset assertion is synchronised and        bench runs core_reset and fab_reset
+                  crossing changes pointers under live        handshaken. Each side clears its own ends
+                  logic, which can issue a stale tag          only after the other side has stopped
+                                                              using them
+S4    serious     A waiting snoop's stamp names a tag that    A released tag returns to the free list    bench run order (tag reuse case)
+                  is freed and reused for a new request to    through a marker in the snoop FIFO, after
+                  the snooped line                            every snoop stamped before its release
+S5    moderate    After a fabric reset, responses and data    Open probes are tracked. Their responses   bench run fab_reset
+                  of open probes are taken as answers to new  and data are taken and dropped, and no new
+                  snoops or block the drain                   probe starts until all have ended
+S6    serious     Inbound requests have no flow control, so   Inbound requests need credits, 16 after    bench run credits
+                  a stalled probe channel overflows the       reset, one returned per result
+                  snoop FIFO
+====  ==========  ==========================================  ==========================================  =========================================

@@ -1,0 +1,552 @@
+=====================================
+Kamacite-BIU Interface Specification
+=====================================
+
+1. Overview
+===========
+
+Kamacite-BIU joins a four-core cluster to the coherent fabric of the server
+processor. Every port in this document belongs to the level ``kamacite_biu``.
+The fabric side runs on ``fab_clk`` and the core side on ``core_clk``. The two
+clocks are asynchronous to each other. Every input is captured by a register
+at the pin and every output is driven by a register, so no combinational path
+runs from an input to an output.
+
+Unless a signal says otherwise, a request or beat is transferred at a rising
+edge of its clock at which its ``valid`` is high. Where a channel has a
+``ready``, the transfer needs both ``valid`` and ``ready`` high at that edge.
+Line addresses are bits 45 to 6 of the 46-bit physical address. A line is
+64 bytes and moves as two 256-bit beats, beat 0 holding bytes 0 to 31.
+
+2. Port List
+============
+
+2.1 Clocks, Resets and Test
+---------------------------
+
+The clock, reset and test ports are listed below. The resets are
+asynchronous active-low inputs. Each is synchronised inside the unit for its
+own domain.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+core_clk          in   1      Core clock from the cluster PLL, 900 MHz
+fab_clk           in   1      Fabric clock from the fabric PLL, 800 MHz
+scan_clk          in   1      Test clock, 100 MHz, shift clock and OCC slow clock
+core_rst_n        in   1      Core domain reset, active low
+fab_rst_n         in   1      Fabric domain reset, active low
+test_mode         in   1      Test mode, static during a test
+scan_en           in   1      Scan enable
+scan_in           in   16     Scan chain inputs
+scan_out          out  16     Scan chain outputs
+================  ===  =====  ==============================================
+
+2.2 Fabric Arbitration
+----------------------
+
+The fabric request bus is shared by four symmetric agents and one priority
+agent. Each agent has one request line. The unit is the symmetric agent whose
+number is given by ``fab_arb_id``.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+fab_arb_id        in   2      Agent number of this unit, static after reset
+fab_arb_req_in    in   4      Request lines of symmetric agents 0 to 3
+fab_arb_pri_in    in   1      Request line of the priority agent
+fab_arb_req_out   out  1      Request line of this unit
+================  ===  =====  ==============================================
+
+2.3 Fabric Request Out
+----------------------
+
+The unit presents its own transactions on this channel while it owns the
+request bus.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+fab_req_valid     out  1      Request present
+fab_req_cmd       out  3      Command (table 3.1)
+fab_req_addr      out  46     Physical address, line-aligned for writebacks
+fab_req_tag       out  5      Transaction tag, the queue entry number
+fab_req_agent     out  2      Agent number, equal to fab_arb_id
+fab_req_attr      out  8      Attributes from the core request, passed through
+================  ===  =====  ==============================================
+
+2.4 Fabric Inbound Request
+--------------------------
+
+Every request that another agent places on the fabric request bus is shown to
+the unit here, in bus order. Configuration packets arrive on the same channel.
+Each inbound request needs one credit (section 4.5).
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+fab_snp_valid     in   1      Inbound request present
+fab_snp_cmd       in   3      Command (table 3.2)
+fab_snp_addr      in   46     Physical address
+fab_snp_id        in   8      Requester's transaction identifier
+fab_snp_data      in   16     Write data of an uncached write
+fab_snp_credit    out  1      One pulse returns one inbound request credit
+================  ===  =====  ==============================================
+
+2.5 Fabric Snoop Result
+-----------------------
+
+One result is given for every inbound request, in inbound order.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+fab_snr_valid     out  1      Result present
+fab_snr_hit       out  1      A clean copy stays in the cluster or the unit
+fab_snr_hitm      out  1      Modified data follows on the data-out channel
+================  ===  =====  ==============================================
+
+2.6 Fabric Response In
+----------------------
+
+The fabric answers each request of the unit on this channel.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+fab_rsp_in_valid  in   1      Response present
+fab_rsp_in_code   in   3      Response code (table 3.3)
+fab_rsp_in_tag    in   5      Tag of the answered request
+fab_rsp_in_excl   in   1      Read granted exclusive (1) or shared (0)
+================  ===  =====  ==============================================
+
+2.7 Fabric Response Out
+-----------------------
+
+The unit answers configuration packets on this channel.
+
+==================  ===  =====  ============================================
+Port                Dir  Width  Description
+==================  ===  =====  ============================================
+fab_rsp_out_valid   out  1      Response present
+fab_rsp_out_id      out  8      Identifier of the answered inbound request
+fab_rsp_out_code    out  3      0 done, 1 unknown register
+fab_rsp_out_data    out  64     Register value after the access
+==================  ===  =====  ============================================
+
+2.8 Fabric Data In and Out
+--------------------------
+
+Both data channels carry one 256-bit beat per clock with 32 check bits, one
+SEC-DED (72,64) code for each 64-bit lane. Check bits 8k to 8k+7 cover data
+bits 64k to 64k+63 (section 6).
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+fab_din_valid     in   1      Beat present
+fab_din_tag       in   5      Tag of the read that the beat answers
+fab_din_beat      in   1      Beat number within the line
+fab_din_data      in   256    Data
+fab_din_check     in   32     Check bits
+fab_dout_valid    out  1      Beat present
+fab_dout_snoop    out  1      Beat is snoop data (1) or writeback data (0)
+fab_dout_tag      out  5      Writeback tag, or inbound sequence number of the
+                              snooped request
+fab_dout_beat     out  1      Beat number within the line
+fab_dout_data     out  256    Data
+fab_dout_check    out  32     Check bits
+================  ===  =====  ==============================================
+
+2.9 Core Request
+----------------
+
+The cluster sends its requests on this channel.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+core_req_valid    in   1      Request present
+core_req_ready    out  1      The unit accepts a request at this edge
+core_req_cmd      in   2      0 read shared, 1 read for ownership,
+                              2 writeback, 3 reserved
+core_req_addr     in   46     Physical address
+core_req_attr     in   8      Attributes, passed to fab_req_attr
+core_req_core     in   2      Requesting core
+core_req_id       in   5      Requester's identifier, returned on core_rd_id
+================  ===  =====  ==============================================
+
+2.10 Core Probe and Probe Response
+----------------------------------
+
+The unit probes the cluster's caches on the probe channel. The cluster
+answers every probe, in probe order, on the probe-response channel.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+core_prb_valid    out  1      Probe present
+core_prb_ready    in   1      The cluster accepts a probe at this edge
+core_prb_cmd      out  1      0 the requester reads, 1 the requester takes
+                              ownership
+core_prb_addr     out  46     Address of the inbound request
+core_prb_id       out  3      Probe slot, returned on core_prs_id
+core_prs_valid    in   1      Probe response present
+core_prs_ready    out  1      The unit accepts a probe response at this edge
+core_prs_result   in   2      0 miss, 1 clean hit, 2 modified hit, 3 reserved
+core_prs_id       in   3      Probe slot of the answered probe
+================  ===  =====  ==============================================
+
+2.11 Core Read and Write Data
+-----------------------------
+
+Read data has no ready: the cluster takes every beat. Every read completes
+with exactly two beats on consecutive clocks, beat 0 first. A read that
+failed (an ERROR response, a double-bit error, or a fabric reset) completes
+with core_rd_error high on both beats and state invalid. The write-data
+channel carries writeback lines and the modified lines of probe responses.
+The two beats of a line need not be on consecutive clocks, but lines do not
+interleave within their kind.
+
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+core_rd_valid     out  1      Beat present
+core_rd_beat      out  1      Beat number, beat 1 ends the line
+core_rd_core      out  2      Requesting core
+core_rd_id        out  5      Requester's identifier from core_req_id
+core_rd_state     out  2      On beat 1: 0 invalid (use once), 1 shared,
+                              2 exclusive
+core_rd_error     out  1      The read failed and the data is not valid
+core_rd_data      out  256    Data
+core_wd_valid     in   1      Beat present
+core_wd_ready     out  1      The unit accepts a beat at this edge
+core_wd_kind      in   1      0 writeback data, 1 probe-response data
+core_wd_beat      in   1      Beat number within the line
+core_wd_data      in   256    Data
+================  ===  =====  ==============================================
+
+3. Command and Code Tables
+==========================
+
+3.1 Outbound Commands
+---------------------
+
+The unit issues the commands below on fab_req_cmd.
+
+=====  ==========  ====================================================
+Code   Name        Use
+=====  ==========  ====================================================
+0      READ_LINE   Read of a line for a shared copy (core read shared)
+1      READ_OWN    Read of a line for ownership (core read for ownership)
+3      WRITE_LINE  Writeback of a modified line
+=====  ==========  ====================================================
+
+3.2 Inbound Commands
+--------------------
+
+Inbound requests carry the commands below. Commands 0 to 2 are snooped.
+
+=====  ==========  ====================================================
+Code   Name        Action of the unit
+=====  ==========  ====================================================
+0      READ_LINE   Snooped, the requester wants a shared copy
+1      READ_OWN    Snooped, the requester takes ownership
+2      INVALIDATE  Snooped as READ_OWN
+3      WRITE_LINE  Another agent's writeback, result miss
+4      UC_READ     Configuration read inside the window, else result miss
+5      UC_WRITE    Configuration write inside the window, else result miss
+6, 7   reserved    Result miss
+=====  ==========  ====================================================
+
+3.3 Response Codes
+------------------
+
+The fabric answers each outbound request with one of the codes below.
+
+=====  ===========  ===================================================
+Code   Name         Meaning
+=====  ===========  ===================================================
+0      DATA         Read ordered, two data beats follow on fab_din
+1      DONE         Writeback complete
+2      RETRY        Not ordered, the unit issues the request again
+3      DEFER        Read ordered later, a DEFER_REPLY follows
+4      DEFER_REPLY  Deferred read now ordered, two data beats follow
+5      ERROR        Request failed, no data follows
+6, 7   reserved     Counted as a protocol error, otherwise ignored
+=====  ===========  ===================================================
+
+4. Fabric Protocol
+==================
+
+4.1 Arbitration
+---------------
+
+Every agent captures all request lines at the pin and evaluates the same
+rules on the same registered view, so all agents agree on the owner. A
+rotating number holds the last owner and is 3 after reset, so agent 0 has
+first priority. When no agent owns the bus, or the owner's line is seen low,
+the next agent after the rotating number in circular order whose line is
+high becomes owner, and the rotating number takes its value.
+
+The unit asserts fab_arb_req_out while it has a request to issue. It drops
+the line for at least one clock after it has issued the number of requests
+in the configuration register BURST (default 4) while another symmetric
+agent's line is high. Its last request is presented no later than the clock
+at which it drops its line, and the next owner presents its first request no
+earlier than two clocks after the drop is seen. One bus clock is therefore
+always idle between requests of different agents.
+
+The priority agent asserts fab_arb_pri_in and presents its first request no
+earlier than three clocks later. The unit presents no new request at an edge
+where the fab_arb_pri_in it captured at the previous edge is high. The
+priority agent presents its last request no later than the clock at which
+it drops its line.
+
+The owner may present one request in every clock. The fabric presents at
+most one inbound request per two clocks.
+
+4.2 Order
+---------
+
+The order of transactions on the fabric is the order of their request
+phases, as the mesh stop sees them. The unit's own requests and the inbound
+requests shown on fab_snp form one sequence. An inbound request captured at
+edge t is ordered after every request of the unit presented at edge t or
+earlier, and before every request presented at edge t+1 or later.
+
+The fabric keeps these rules, and the testbench checks them:
+
+- Responses with codes DATA, DONE, RETRY, DEFER and ERROR come in the order
+  of the requests that they answer. DEFER_REPLY comes later in any order.
+- An inbound request to a line is captured at least one edge after the
+  response to each request of the unit to that line ordered ahead of it
+  has been captured. While a deferred
+  read of the unit has no DEFER_REPLY, no inbound request to its line is
+  shown.
+- The two beats of a read come after its DATA or DEFER_REPLY response, beat
+  0 first. Beats of different reads may interleave.
+- A read for ownership answered DATA or DEFER_REPLY may carry the only
+  current copy of the line (memory may be stale). A shared read never does.
+
+4.3 Unit Requests
+-----------------
+
+Each core request is one fabric transaction with the queue entry number as
+its tag. Requests are issued in the order in which the core side accepted
+them, except that a request answered RETRY is issued again at least eight
+fabric clocks later, ahead of new requests. A writeback is issued only when
+its data is in the write buffer. Its two data beats follow the request on
+fab_dout in issue order of writebacks, and are sent again after a RETRY.
+
+A writeback is not issued while an inbound request to its line has been
+captured and has no result yet. If that request hit the writeback (section
+5.3), the writeback is cancelled and its data goes to the snooping agent.
+
+4.4 Snoop Results and Snoop Data
+--------------------------------
+
+Every inbound request gets one result on fab_snr, in inbound order. The
+inbound sequence number counts inbound requests from 0 after a fabric reset,
+modulo 32. A result with fab_snr_hitm is followed later by the two beats of
+the line on fab_dout, with fab_dout_snoop high and fab_dout_tag equal to the
+sequence number. Snoop data of different requests may go out in any order.
+
+4.5 Inbound Credits
+-------------------
+
+The fabric holds no credits after a fabric reset. When its reset ends, the
+unit returns 16 credits, one pulse of fab_snp_credit per clock. The fabric
+spends one credit for each inbound request and gets it back with a later
+pulse, after the request's result has left. An inbound request without a
+credit is a protocol error of the fabric.
+
+5. Coherence
+============
+
+5.1 Probes
+----------
+
+Each inbound READ_LINE, READ_OWN or INVALIDATE is compared inside the unit
+(section 5.2) and probed on core_prb in inbound order, while the core side is
+out of reset. The probe names the line and whether the requester reads or
+takes ownership. The cluster answers each probe, in probe order, with its
+state before the probe:
+
+- miss: the cluster has no copy.
+- clean hit: the cluster had a clean copy. It keeps it shared if the
+  requester reads and drops it if the requester takes ownership.
+- modified hit: the cluster had the line modified and sends it on core_wd
+  with core_wd_kind 1, in the order of such responses. It keeps a clean
+  shared copy if the requester reads and drops it otherwise.
+
+The cluster applies a probe after every fill whose beat 1 was presented on
+core_rd at the same edge as the probe or earlier, and after every writeback
+that it presented on core_req before the probe. The unit never asserts
+core_prb_valid in two consecutive clocks.
+
+5.2 Snoop Compare
+-----------------
+
+Each probed request is compared against the unit's own state in one core
+clock. The unit holds a request of its own as ordered ahead of the inbound
+request if it was answered DATA or DEFER_REPLY before the inbound request
+was captured, and its fill has not yet started on core_rd. Deferred,
+retried and unanswered requests are not ordered ahead. The outcome, with
+the cluster's probe response, decides the result as shown below.
+
+=====================================  ============  =================================================
+Unit state for the line                Inbound cmd   Outcome
+=====================================  ============  =================================================
+Nothing                                any           Result from the probe response alone
+Shared read ordered ahead, not         READ_LINE     Fill delivered shared; result hit
+delivered
+Shared read ordered ahead, not         READ_OWN,     Fill delivered invalid (use once)
+delivered                              INVALIDATE
+Read for ownership ordered ahead, not  READ_LINE     Fill delivered shared and forwarded; result hit
+delivered                                            and hitm
+Read for ownership ordered ahead, not  READ_OWN,     Fill delivered invalid and forwarded; result hitm
+delivered                              INVALIDATE
+Read of either kind not ordered ahead  any           No effect: the read is ordered after the inbound
+                                                     request and its fill is current
+Writeback not yet issued (request pin  any           Result hitm, the writeback's line is forwarded,
+register, skid buffer or queue)                      and the writeback is cancelled
+Writeback already issued               any           No effect: memory receives the writeback first
+=====================================  ============  =================================================
+
+A fill is forwarded at most once. After a fill has been forwarded, or is to
+be delivered invalid, later inbound requests to the line see no copy in the
+unit. The result is hitm if any source supplies modified data (the probe
+response, a forwarded fill or a cancelled writeback), and hit if a clean
+copy stays in the cluster or in a fill that will be delivered shared.
+
+5.3 Writebacks and Snoops
+-------------------------
+
+A writeback accepted on core_req is covered by the compare from the edge at
+which the request pin register captures it. A writeback captured at the
+edge at which a probe is presented is compared against that probe in the
+next clock, so the cluster's rule in 5.1 holds without a gap. The writeback's
+data may arrive after the snoop result, and the snoop data then follows when
+it arrives.
+
+5.4 Requests That Meet on One Line or Resource
+----------------------------------------------
+
+The outcomes below are fixed. Where a case is not listed, each request is
+handled on its own in the order given above.
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Snoop ordered after the unit's read of the     Outcome of 5.2 for a read ordered ahead
+line (case B of the review)
+Snoop ordered before the unit's read of the    The read's fill is current, the snoop sees only
+line (case A of the review)                    the cluster
+Snoop against a fill that crossed into the     The probe outcome is applied to the fill before
+core side after its probe left                 delivery, without a second probe
+Snoop against a writeback held in the request  Result hitm, data from the writeback, writeback
+pin register or skid buffer with the queue     cancelled
+full
+Snoop against a queued writeback not yet       Result hitm, data from the writeback, writeback
+issued                                         cancelled
+Snoop to a line whose read for ownership is    Result hitm, the fill is forwarded after it
+ordered ahead and not yet filled               arrives and delivered shared or invalid
+Two cluster requests to one line               Issued in acceptance order, each answered on its
+                                               own; coherence among the cluster's cores is the
+                                               cluster's
+Back-to-back configuration packets             Answered in inbound order, each after the one
+                                               before has taken effect
+Configuration packet and snoop together        Results in inbound order; the configuration
+                                               response is independent of the results
+Deferred transaction                           Keeps its tag and read-buffer slot until the
+                                               DEFER_REPLY and its data; other tags are issued
+                                               and freed meanwhile
+Retried transaction                            Issued again after at least eight fabric clocks,
+                                               ahead of new requests
+Error response to a read                       The read completes on core_rd with core_rd_error
+Error response to a writeback                  The writeback is dropped and counted
+Tag freed while a snoop stamped with it waits  The tag is not reused until every inbound
+                                               request captured before its release has been
+                                               compared, so a new transaction on the tag is
+                                               never matched by an old stamp
+=============================================  ==============================================
+
+6. Data Protection
+==================
+
+Each 64-bit lane carries an extended Hamming SEC-DED (72,64) code. Check bits
+0 to 6 are the Hamming parities and check bit 7 is the overall parity of the
+lane's 64 data bits and 7 check bits. Hamming position p (1 to 71, powers of
+two excluded) holds data bit i, taken in increasing order of p. Check bit j
+(0 to 6) is the even parity of the data bits whose position has bit j set.
+
+A single-bit error in a fill is corrected and counted. A double-bit error is
+counted, and the line is delivered with core_rd_error. Lines sent on fab_dout
+get fresh check bits, except that a line whose data was lost (a double-bit
+error in a forwarded fill, or a snoop line lost in a core reset) is sent
+with check bits 0 and 1 of every lane inverted, which the receiver decodes
+as a double-bit error.
+
+7. Resets
+=========
+
+7.1 Reset of One Domain
+-----------------------
+
+Each reset may be asserted alone, at any time, with both clocks running. The
+reset is held for at least 16 cycles of its own clock. The other domain
+keeps working:
+
+- During a core reset, the fabric side completes every outstanding fabric
+  transaction and drops its fill data, answers inbound snoops as misses, and
+  serves configuration packets. Snoop data that it owes and cannot take
+  from the core side is sent as lost data (section 6).
+- During a fabric reset, the core side completes every outstanding core read
+  on core_rd with core_rd_error. Writebacks not yet done are dropped. Probes
+  already sent are answered by the cluster as usual; their responses and
+  data are taken and dropped. No probe is sent until all of them have ended.
+- core_req_ready stays low while either domain is in reset and until the
+  fabric side has drained every transaction of the previous core session.
+  core_wd_ready and core_prs_ready stay high except while the core domain is
+  in reset, so that data and responses owed from before a fabric reset are
+  always taken. core_wd_ready also drops for two clocks ahead of a forwarded
+  fill (section 5.2).
+
+The first request after a reset ends may be presented in the first clock in
+which core_req_ready is high.
+
+7.2 Crossings Through a Reset
+-----------------------------
+
+No crossing pointer is cleared while the other domain may read it. A
+domain's reset reaches the other domain through a two-flop synchroniser. The
+other domain stops using the crossings, clears its own ends and
+acknowledges, and only then does the resetting domain clear its ends and
+leave reset. Both ends therefore restart from zero together.
+
+8. Configuration Registers
+==========================
+
+Configuration packets are uncached accesses whose address bits 45 to 16 are
+all ones. Address bits 9 to 3 give the register and bits 2 and 1 the 16-bit
+lane of an UC_WRITE, which writes fab_snp_data into that lane. Each packet is
+answered on fab_rsp_out with the register's value after the access. An
+unknown register is answered with code 1 and data 0.
+
+==========  ==========  ====  ===============================================
+Register    Name        Type  Contents
+==========  ==========  ====  ===============================================
+0           ID          RO    Bits 7:0 queue depth, bits 9:8 agent number,
+                              bits 63:48 0x4B42
+1           CONTROL     RW    Bits 3:0 BURST (default 4, 0 read as 1)
+2           SCRATCH     RW    Free for software
+3           ECC_SINGLE  RW    Corrected single-bit errors on fab_din
+4           ECC_DOUBLE  RW    Double-bit errors on fab_din
+5           PROTOCOL    RW    Protocol errors: reserved codes, tag mismatch
+6           RETRIES     RW    RETRY responses received
+7           INBOUND     RW    Inbound requests received
+==========  ==========  ====  ===============================================
+
+Counters saturate at all ones. A write sets the written lane, so software
+clears a counter by writing zeros to its four lanes.

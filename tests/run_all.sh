@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_all.sh
+# Runs every test step and counts the results
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/test_logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+run_step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - started)) s), last lines of $LOGS/$name.log:"
+    tail -n 30 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off verdict other than PASS, PARTIAL or OPEN fails the step
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" | tee "$log"
+  local verdict
+  verdict=$(tail -n 1 "$log")
+  case "$verdict" in
+    "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) return 0 ;;
+    *) echo "verdict: $verdict"; return 1 ;;
+  esac
+}
+
+# Models and unit benches
+run_step model_tests python3 -m pytest -q tests
+run_step occ_bench make occ-test
+run_step bench_depth24 make bench-depth24
+
+# Sign-off of the sources
+run_step signoff_function signoff_step "$LOGS/signoff_function.verdict" \
+  run signoff/kamacite_biu.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Flow to placement and its checks
+run_step flow_place make place THREADS="$THREADS"
+run_step floorplan_check make check-floorplan
+run_step signoff_early signoff_step "$LOGS/signoff_early.verdict" \
+  run signoff/kamacite_biu.toml --early build/flow/5_place.odb --out build/signoff/early
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
