@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# capture.sdc
+# Capture mode on the gated PLL clocks
+# ----------------------------------------------------------------------------
+
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir common.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# With test_mode high each OCC passes its gated PLL clock, and with scan_en
+# low the shift mux and the scan inputs are deselected.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints_dir at_speed.sdc]

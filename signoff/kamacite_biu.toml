@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# kamacite_biu.toml
+# Sign-off configuration of the kamacite_biu level
+# ----------------------------------------------------------------------------
+
+include = "signoff/kamacite_biu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added by the flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+
+# The stitched chains end on registers of the PLL clocks in these modes, some
+# of them FIFO words. This entry comes first so that it takes those ends.
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["*"]
+to = ["scan_out*"]
+reason = "scan data, sampled by the tester only in shift, which these modes leave out"
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and fab_clk
+# ----------------------------------------------------------------------------
+
+# Each pointer synchroniser is cleared synchronously by its own domain's clear
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_*_fifo.u_*_gray_sync.first_stage*"]
+gated_by = ["core_clear*", "fab_clear*"]
+reason = "Gray-coded FIFO pointers, one bit changes per clock, into sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_*_crossing_reset.u_peer_*_sync.first_stage*"]
+reason = "crossing_reset levels, each held for many clocks of the peer, into sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_*_fifo.storage*"]
+reason = "FIFO words, read only after the Gray pointer that covers them has been synchronised"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_side.u_req_queue.entry*", "u_core_side.entry_*"]
+reason = "entry storage, read by the fabric side by tag only after the tag has left the tag FIFO"
+
+# ----------------------------------------------------------------------------
+# scan_clk into the PLL clocks
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_occ_*.u_scan_en_sync.first_stage*"]
+reason = "scan_en registered on scan_clk, held for many PLL cycles, into each OCC's sync_2ff"
+
+# In shift the control bits run on scan_clk, the counter on the PLL clock
+[[crossing]]
+scheme = "qualified"
+modes = ["shift"]
+from = ["u_occ_*.ctl*", "occ_*_ctl_so*"]
+reason = "OCC pulse-count bits, loaded only after the synchronised fall of scan_en"
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "asynchronous resets, each into its two-flop reset_sync"
