@@ -1,0 +1,183 @@
+// ----------------------------------------------------------------------------
+// snoop_in.sv
+// Inbound pin register, snoop FIFO words and release markers
+// ----------------------------------------------------------------------------
+
+module snoop_in
+  import kamacite_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                fence,
+
+  // Inbound pins
+  input  logic                fab_snp_valid,
+  input  logic [2:0]          fab_snp_cmd,
+  input  logic [ADDR_W-1:0]   fab_snp_addr,
+  input  logic [7:0]          fab_snp_id,
+  input  logic [15:0]         fab_snp_data,
+
+  // Stamp
+  input  logic [31:0]         stamp,
+  output logic [31:0]         stamp_clear,
+
+  // Place in the result queue
+  output logic                alloc_valid,
+  output logic [SEQ_W-1:0]    alloc_seq,
+  output logic [ADDR_W-1:0]   alloc_addr,
+  output logic                alloc_own,
+  output logic [31:0]         alloc_stamp,
+  output logic                alloc_wait,
+  output logic                alloc_stage,
+  input  logic                staged_valid,
+  input  snoop_word_t         staged_word,
+  output logic                staged_pop,
+
+  // Snoop FIFO
+  output logic                snpq_push,
+  output snoop_word_t         snpq_data,
+  input  logic                snpq_full,
+
+  // Released tags and slots
+  input  logic                relq_valid,
+  input  logic [TAG_W-1:0]    relq_data,
+  output logic                relq_pop,
+  input  logic                release_valid,
+  input  logic [TAG_W-1:0]    release_tag,
+  input  logic                drop_valid,
+  input  logic [TAG_W-1:0]    drop_tag,
+  input  logic [31:0]         slot_release,
+
+  // Inbound snoop in the pin register, for the writeback gate
+  output logic                pin_snoop,
+  output logic [39:0]         pin_line,
+
+  // Configuration packet
+  output logic                packet_valid,
+  output logic                packet_write,
+  output logic [6:0]          packet_register,
+  output logic [1:0]          packet_lane,
+  output logic [15:0]         packet_data,
+  output logic [7:0]          packet_id,
+  output logic                inbound_add
+);
+
+  // --------------------------------------------------------------------------
+  // Pin register and sequence number
+  // --------------------------------------------------------------------------
+
+  logic              pin_valid;
+  logic [2:0]        pin_cmd;
+  logic [ADDR_W-1:0] pin_addr;
+  logic [SEQ_W-1:0]  seq_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_valid <= 1'b0;
+      seq_q     <= '0;
+    end else begin
+      pin_valid <= fab_snp_valid;
+      if (pin_valid) begin
+        seq_q <= seq_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_cmd     <= fab_snp_cmd;
+    pin_addr    <= fab_snp_addr;
+    packet_id   <= fab_snp_id;
+    packet_data <= fab_snp_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Decode
+  // --------------------------------------------------------------------------
+
+  logic cacheable;
+  logic snoop;
+  logic direct;
+
+  assign cacheable       = (pin_cmd == FAB_READ_LINE) | (pin_cmd == FAB_READ_OWN) | (pin_cmd == FAB_INVALIDATE);
+  assign snoop           = pin_valid & cacheable & ~fence;
+  assign pin_snoop       = pin_valid & cacheable;
+  assign pin_line        = pin_addr[ADDR_W-1:6];
+  assign inbound_add     = pin_valid;
+
+  assign packet_valid    = pin_valid & ((pin_cmd == FAB_UC_READ) | (pin_cmd == FAB_UC_WRITE)) & (&pin_addr[ADDR_W-1:16]);
+  assign packet_write    = pin_cmd == FAB_UC_WRITE;
+  assign packet_register = pin_addr[9:3];
+  assign packet_lane     = pin_addr[2:1];
+
+  // A snoop goes straight into the FIFO unless older snoops are still staged
+  // or the FIFO is full. Then it is staged in its result place, with the
+  // stamp of this clock.
+  assign direct      = snoop & ~staged_valid & ~snpq_full;
+  assign alloc_valid = pin_valid;
+  assign alloc_seq   = seq_q;
+  assign alloc_addr  = pin_addr;
+  assign alloc_own   = pin_cmd != FAB_READ_LINE;
+  assign alloc_stamp = stamp;
+  assign alloc_wait  = snoop;
+  assign alloc_stage = snoop & ~direct;
+
+  // --------------------------------------------------------------------------
+  // Release masks
+  // --------------------------------------------------------------------------
+
+  logic [31:0] tag_mask;
+  logic [31:0] slot_mask;
+  logic [31:0] tag_new;
+  logic        marker;
+
+  assign relq_pop = relq_valid & ~fence;
+  assign tag_new  = (relq_pop ? (32'd1 << relq_data) : '0)
+                  | (release_valid ? (32'd1 << release_tag) : '0)
+                  | (drop_valid ? (32'd1 << drop_tag) : '0);
+
+  // A marker never passes a snoop captured before it, so staged snoops hold
+  // markers back.
+  assign marker = ~fence & ~snpq_full & ~direct & ~staged_valid & ((|tag_mask) | (|slot_mask));
+
+  // Tags and slots of the old session are not returned: the core side freed
+  // them in its reset.
+  always_ff @(posedge clk) begin
+    if (rst || fence) begin
+      tag_mask  <= '0;
+      slot_mask <= '0;
+    end else begin
+      tag_mask  <= (marker ? '0 : tag_mask) | tag_new;
+      slot_mask <= (marker ? '0 : slot_mask) | slot_release;
+    end
+  end
+
+  assign stamp_clear = marker ? tag_mask : '0;
+
+  // --------------------------------------------------------------------------
+  // Snoop FIFO word
+  // --------------------------------------------------------------------------
+
+  assign staged_pop = ~fence & ~snpq_full & staged_valid;
+  assign snpq_push  = direct | staged_pop | marker;
+
+  always_comb begin
+    if (staged_valid) begin
+      snpq_data = staged_word;
+    end else if (direct) begin
+      snpq_data.marker    = 1'b0;
+      snpq_data.seq       = seq_q;
+      snpq_data.own       = alloc_own;
+      snpq_data.addr      = pin_addr;
+      snpq_data.stamp     = stamp;
+      snpq_data.slot_mask = '0;
+    end else begin
+      snpq_data.marker    = 1'b1;
+      snpq_data.seq       = '0;
+      snpq_data.own       = 1'b0;
+      snpq_data.addr      = '0;
+      snpq_data.stamp     = tag_mask;
+      snpq_data.slot_mask = slot_mask;
+    end
+  end
+
+endmodule

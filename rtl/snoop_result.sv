@@ -1,0 +1,212 @@
+// ----------------------------------------------------------------------------
+// snoop_result.sv
+// Snoop results in inbound order, credits and snoop data jobs
+// ----------------------------------------------------------------------------
+
+module snoop_result
+  import kamacite_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                fence,
+
+  // Place for every inbound request
+  input  logic                alloc_valid,
+  input  logic [SEQ_W-1:0]    alloc_seq,
+  input  logic [ADDR_W-1:0]   alloc_addr,
+  input  logic                alloc_own,
+  input  logic [31:0]         alloc_stamp,
+  input  logic                alloc_wait,
+  input  logic                alloc_stage,
+
+  // Snoops staged while the snoop FIFO was full
+  output logic                staged_valid,
+  output snoop_word_t         staged_word,
+  input  logic                staged_pop,
+
+  // Result FIFO
+  input  logic                resq_valid,
+  input  result_word_t        resq_data,
+  output logic                resq_pop,
+
+  // Lines awaiting a result, for the writeback gate
+  output logic [15:0]         queue_wait,
+  output logic [16*40-1:0]    queue_line,
+
+  // Writeback cancelled by a result
+  output logic                cancel_valid,
+  output logic [TAG_W-1:0]    cancel_tag,
+
+  // Snoop data job, as its result leaves
+  output logic                job_valid,
+  output logic [SLOT_W-1:0]   job_slot,
+  output logic [SEQ_W-1:0]    job_seq,
+  output logic                hitm_busy,
+
+  // Snoop result pins and credits
+  output logic                fab_snr_valid,
+  output logic                fab_snr_hit,
+  output logic                fab_snr_hitm,
+  output logic                fab_snp_credit
+);
+
+  // --------------------------------------------------------------------------
+  // Result queue
+  // --------------------------------------------------------------------------
+
+  // The fabric holds 16 credits, so the 16 places never overflow
+  logic [15:0]         valid;
+  logic [15:0]         waiting;
+  logic [15:0]         hit;
+  logic [15:0]         hitm;
+  logic [SLOT_W-1:0]   slot    [16];
+  logic [SEQ_W-1:0]    seq     [16];
+  logic [ADDR_W-1:0]   address [16];
+  logic                own     [16];
+  logic [31:0]         stamp   [16];
+  logic [3:0]          head;
+  logic [3:0]          tail;
+  logic                depart;
+  logic [15:0]         matched;
+  logic [15:0]         alloc_bit;
+  logic [15:0]         head_bit;
+
+  assign depart    = valid[head] & ~waiting[head];
+  assign alloc_bit = alloc_valid ? (16'd1 << tail) : '0;
+  assign head_bit  = depart ? (16'd1 << head) : '0;
+  assign resq_pop  = resq_valid & ~fence;
+
+  // Results come back in inbound order among the snoops; the sequence number
+  // finds the place.
+  for (genvar i = 0; i < 16; i++) begin : g_match
+    assign matched[i]              = resq_pop & valid[i] & waiting[i] & (seq[i] == resq_data.seq);
+    assign queue_wait[i]           = valid[i] & waiting[i];
+    assign queue_line[40*i +: 40]  = address[i][ADDR_W-1:6];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid   <= '0;
+      waiting <= '0;
+      head    <= '0;
+      tail    <= '0;
+    end else begin
+      valid <= (valid & ~head_bit) | alloc_bit;
+      // While the core side is down every open place is answered as a miss
+      if (fence) begin
+        waiting <= '0;
+      end else begin
+        waiting <= (waiting & ~matched) | (alloc_wait ? alloc_bit : '0);
+      end
+      if (alloc_valid) begin
+        tail <= tail + 4'd1;
+      end
+      if (depart) begin
+        head <= head + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (alloc_bit[i]) begin
+        hit[i]     <= 1'b0;
+        hitm[i]    <= 1'b0;
+        seq[i]     <= alloc_seq;
+        address[i] <= alloc_addr;
+        own[i]     <= alloc_own;
+        stamp[i]   <= alloc_stamp;
+      end else if (matched[i]) begin
+        hit[i]  <= resq_data.hit;
+        hitm[i] <= resq_data.hitm;
+        slot[i] <= resq_data.data_slot;
+      end
+    end
+  end
+
+  assign cancel_valid = resq_pop & resq_data.cancel;
+  assign cancel_tag   = resq_data.cancel_tag;
+  assign hitm_busy    = |(valid & hitm);
+
+  // --------------------------------------------------------------------------
+  // Staged snoops
+  // --------------------------------------------------------------------------
+
+  // Places whose snoop word still waits for room, in inbound order
+  logic [3:0] stage_store [16];
+  logic [4:0] stage_head;
+  logic [4:0] stage_tail;
+  logic [3:0] staged_place;
+
+  assign staged_valid = stage_head != stage_tail;
+  assign staged_place = stage_store[stage_head[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst || fence) begin
+      stage_head <= '0;
+      stage_tail <= '0;
+    end else begin
+      if (alloc_valid && alloc_stage) begin
+        stage_tail <= stage_tail + 5'd1;
+      end
+      if (staged_pop) begin
+        stage_head <= stage_head + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid && alloc_stage) begin
+      stage_store[stage_tail[3:0]] <= tail;
+    end
+  end
+
+  assign staged_word.marker    = 1'b0;
+  assign staged_word.seq       = seq[staged_place];
+  assign staged_word.own       = own[staged_place];
+  assign staged_word.addr      = address[staged_place];
+  assign staged_word.stamp     = stamp[staged_place];
+  assign staged_word.slot_mask = '0;
+
+  // --------------------------------------------------------------------------
+  // Result pins and snoop data jobs
+  // --------------------------------------------------------------------------
+
+  assign job_valid = depart & hitm[head];
+  assign job_slot  = slot[head];
+  assign job_seq   = seq[head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fab_snr_valid <= 1'b0;
+    end else begin
+      fab_snr_valid <= depart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fab_snr_hit  <= hit[head];
+    fab_snr_hitm <= hitm[head];
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  // 16 credits are owed after reset, and one more for each result that leaves
+  logic [4:0] owed;
+  logic       give;
+
+  assign give = owed != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed           <= 5'd16;
+      fab_snp_credit <= 1'b0;
+    end else begin
+      owed           <= owed + 5'(depart) - 5'(give);
+      fab_snp_credit <= give;
+    end
+  end
+
+endmodule
