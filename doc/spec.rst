@@ -306,14 +306,22 @@ which the released tags' stamp bits are cleared. A snoop stamped before the
 marker therefore reaches the compare stage before the marker, and the tag is
 free again only after it.
 
+A probe slot that carries a line is freed only by a marker, and a marker
+waits behind the snoops ahead of it. To avoid a deadlock, a snoop is pushed
+into the snoop FIFO only while the snoops pushed and not yet answered, plus
+the hitm results naming a probe slot whose release marker has not been
+written, number fewer than eight. A snoop that may not be pushed waits in its
+result place with its stamp.
+
 5.2 Compare
 -----------
 
-The compare stage takes the word at the head of the snoop FIFO in the clock
-after its pointer has been synchronised. A marker is taken in any clock and
-returns its tags and slots to the free lists. A snoop is taken when the
-probe pin register is free and a probe slot is free. In that one core clock
-the snoop's line is compared with the following:
+The word at the head of the snoop FIFO is loaded into a head register in the
+clock after its pointer has been synchronised, so the FIFO's read multiplexer
+is not in the compare clock. A marker in the head register is taken in any
+clock and returns its tags and slots to the free lists. A snoop is taken when
+the probe pin register is free and a probe slot is free. In that one core
+clock the snoop's line is compared with the following:
 
 - every allocated read entry whose stamp bit is set and whose fill has not
   started on core_rd and is not capped invalid;
@@ -356,10 +364,13 @@ write-buffer slot of the data (5), a cancel flag (1) and the cancelled tag
 probe_ctrl pops the fill FIFO and reads the two rows of the slot from the
 read buffer. Beat 0 goes out one clock before beat 1. The entry's fill counts
 as started from the edge at which beat 0 loads the core_rd pin register. The
-state on beat 1 is the granted state capped by the entry's cap. A fill with
-a pending forward is written into the forward slot in the same clocks, and
-the slot's line-ready follows. core_wd_ready is dropped for two clocks ahead
-of such a fill, so that the write port of the write buffer is free.
+state on beat 1 is the granted state capped by the entry's cap. A compare in
+the clock in which beat 0 loads can still add a forward, so the forward is
+final only after delivery. A fill with a pending forward is then read from
+the read buffer a second time and written into the forward slot, and the
+slot's line-ready follows. core_wd_ready is dropped for the two clocks of
+that copy, so that the write port of the write buffer is free. The tag is
+released after the copy.
 
 5.5 Snoop Results
 -----------------
@@ -501,14 +512,18 @@ at most three receiving edges, and d is the crossing's set_max_delay (at most
 =====================  ================================================  ==================  =========
 Bound                  Path                                              Worst case          Limit
 =====================  ================================================  ==================  =========
-fabric pin to probe    FIFO word and pointer (1 fab), synchroniser (3    5.69 ns + d, 5.4    7 core
-                       core), compare into the probe register (1 core)   core clocks         clocks
+fabric pin to probe    FIFO word and pointer (1 fab), synchroniser (3    6.81 ns + d, 6.4    7 core
+                       core), head register (1 core), compare into the   core clocks         clocks
+                       probe register (1 core)
 probe response to      FIFO word and pointer (1 core), synchroniser (3   6.11 ns + d, 5.1    7 fab
 result                 fab), result register (1 fab)                     fab clocks          clocks
 =====================  ================================================  ==================  =========
 
 The probe bound holds when core_prb_ready is high, a probe slot is free and
-the probe register is free. Re-snoops take no probe slot and no second round
+the probe register is free. The head register takes 1.11 ns of the 1.8 ns
+that the plan left, because the FIFO's read multiplexer and the compare do
+not fit one core clock together at the slow corner (the placed path was
+1.65 ns against 1.06 ns). Re-snoops take no probe slot and no second round
 trip, so a result never waits for another snoop's re-snoop and results
 leave in inbound order within the bound.
 
