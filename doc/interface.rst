@@ -414,9 +414,12 @@ register, skid buffer or queue)                      and the writeback is cancel
 Writeback already issued               any           No effect: memory receives the writeback first
 =====================================  ============  =================================================
 
-A fill is forwarded at most once. After a fill has been forwarded, or is to
-be delivered invalid, later inbound requests to the line see no copy in the
-unit. The result is hitm if any source supplies modified data (the probe
+A fill is forwarded at most once. A read for ownership whose fill has been
+forwarded to a READ_LINE will be delivered shared, so later inbound requests
+treat it as a shared read ordered ahead: a READ_LINE gives hit, and a
+READ_OWN or INVALIDATE caps it invalid. A fill that is to be delivered
+invalid is no copy at all, and later inbound requests to the line do not see
+it. The result is hitm if any source supplies modified data (the probe
 response, a forwarded fill or a cancelled writeback), and hit if a clean
 copy stays in the cluster or in a fill that will be delivered shared.
 
