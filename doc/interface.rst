@@ -328,6 +328,10 @@ The fabric keeps these rules, and the testbench checks them:
   0 first. Beats of different reads may interleave.
 - A read for ownership answered DATA or DEFER_REPLY may carry the only
   current copy of the line (memory may be stale). A shared read never does.
+- The two beats of a read of the unit that is ordered after an inbound
+  request to the same line come after the unit's result for that request.
+- Snoop data that follows a hitm result for a READ_LINE is written to
+  memory, because the cluster keeps a clean copy.
 
 4.3 Unit Requests
 -----------------
@@ -335,13 +339,18 @@ The fabric keeps these rules, and the testbench checks them:
 Each core request is one fabric transaction with the queue entry number as
 its tag. Requests are issued in the order in which the core side accepted
 them, except that a request answered RETRY is issued again at least eight
-fabric clocks later, ahead of new requests. A writeback is issued only when
-its data is in the write buffer. Its two data beats follow the request on
-fab_dout in issue order of writebacks, and are sent again after a RETRY.
+fabric clocks later, ahead of new requests. While a retried request waits,
+no new request is issued. A writeback is issued only when its data is in the
+write buffer. Its two data beats follow the request on fab_dout in issue
+order of writebacks, and are sent again after a RETRY. No request to a line
+is presented while a writeback to that line has been presented and not yet
+answered, so a RETRY cannot reorder a writeback behind a later read.
 
 A writeback is not issued while an inbound request to its line has been
 captured and has no result yet. If that request hit the writeback (section
-5.3), the writeback is cancelled and its data goes to the snooping agent.
+5.3), the writeback is cancelled and its data goes to the snooping agent. A
+writeback answered RETRY is again not issued, so a later inbound request can
+hit it in the same way.
 
 4.4 Snoop Results and Snoop Data
 --------------------------------
@@ -380,10 +389,23 @@ state before the probe:
   with core_wd_kind 1, in the order of such responses. It keeps a clean
   shared copy if the requester reads and drops it otherwise.
 
-The cluster applies a probe after every fill whose beat 1 was presented on
-core_rd at the same edge as the probe or earlier, and after every writeback
-that it presented on core_req before the probe. The unit never asserts
-core_prb_valid in two consecutive clocks.
+A probe is transferred at the edge after the one at which the unit loads it
+into the probe pin register. The cluster applies a probe after every fill
+whose beat 1 was presented on core_rd at or before the transfer edge, and
+after every writeback that it presented on core_req at or before that edge.
+The unit never asserts core_prb_valid in two consecutive clocks, and
+presents a probe only when the core_prb_ready that it captured was high.
+Once the cluster raises core_prb_ready, it keeps it high until a probe has
+been transferred.
+
+The cluster's other obligations are as follows:
+
+- It presents a modified probe response no later than the first beat of its
+  data on core_wd.
+- It presents at most one read to a line until the fill of that read has
+  been delivered.
+- A line delivered exclusive to a read for ownership may be the only current
+  copy, so the cluster holds it as modified.
 
 5.2 Snoop Compare
 -----------------
@@ -427,9 +449,10 @@ copy stays in the cluster or in a fill that will be delivered shared.
 -------------------------
 
 A writeback accepted on core_req is covered by the compare from the edge at
-which the request pin register captures it. A writeback captured at the
-edge at which a probe is presented is compared against that probe in the
-next clock, so the cluster's rule in 5.1 holds without a gap. The writeback's
+which the request pin register captures it. A probe loaded at edge e is
+transferred at e+1, so a writeback captured at e+1 or e+2 (presented at or
+before the transfer edge) is compared against that probe in the clocks
+ending at those edges, and the cluster's rule in 5.1 holds without a gap. The writeback's
 data may arrive after the snoop result, and the snoop data then follows when
 it arrives.
 
@@ -455,9 +478,10 @@ Snoop against a queued writeback not yet       Result hitm, data from the writeb
 issued                                         cancelled
 Snoop to a line whose read for ownership is    Result hitm, the fill is forwarded after it
 ordered ahead and not yet filled               arrives and delivered shared or invalid
-Two cluster requests to one line               Issued in acceptance order, each answered on its
-                                               own; coherence among the cluster's cores is the
-                                               cluster's
+Two cluster requests to one line               At most one read per line is outstanding (5.1).
+                                               A writeback and a later read of its line are
+                                               issued in order, the read after the writeback's
+                                               response
 Back-to-back configuration packets             Answered in inbound order, each after the one
                                                before has taken effect
 Configuration packet and snoop together        Results in inbound order; the configuration

@@ -272,8 +272,8 @@ A response whose tag is not the head of the in-order queue, or a reserved
 code, is counted in the PROTOCOL register and handled as if it carried the
 head's tag. The per-tag state on the fabric side gives the stamp bit of each
 tag. A read is ordered ahead from its DATA or DEFER_REPLY response. A
-writeback is ordered ahead from its issue. Both stay ordered ahead until
-the release marker that returns the tag is written.
+writeback is ordered ahead from its issue until a RETRY. Both stay ordered
+ahead until the release marker that returns the tag is written.
 
 5. Snoop Path
 =============
@@ -281,7 +281,10 @@ the release marker that returns the tag is written.
 5.1 Inbound Pin and Stamp
 -------------------------
 
-snoop_in captures fab_snp and numbers every inbound request modulo 32.
+snoop_in captures fab_snp and numbers every inbound request modulo 32. The
+stamp is formed in the clock in which the snoop word is written into the
+FIFO, the same clock in which a marker would clear stamp bits, so a snoop
+never names a tag released ahead of it.
 Configuration packets (UC_READ or UC_WRITE inside the window) go to
 cfg_decoder at the pin register and never enter the core domain. READ_LINE,
 READ_OWN and INVALIDATE go to the snoop FIFO with the stamp, unless the core
@@ -305,6 +308,10 @@ written when a mask is not empty and the FIFO has room, in the same clock in
 which the released tags' stamp bits are cleared. A snoop stamped before the
 marker therefore reaches the compare stage before the marker, and the tag is
 free again only after it.
+
+A marker is written only while the snoop FIFO holds at most 15 words (its
+depth less the 16 inbound credits and one), so markers never take a place
+that a credited snoop needs.
 
 A probe slot that carries a line is freed only by a marker, and a marker
 waits behind the snoops ahead of it. To avoid a deadlock, a snoop is pushed
