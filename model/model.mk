@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# model.mk
+# Protocol models, reference model and OCC bench
+# ----------------------------------------------------------------------------
+
+MODEL_BUILD   := $(BUILD)/model
+OCC_BUILD     := $(BUILD)/occ
+MURPHI_MODELS := messages pipeline
+RUMUR_FLAGS   ?= --deadlock-detection stuck
+MODEL_CFLAGS  := -O2 -mcx16 -std=gnu11
+MODEL_TIMEOUT ?= 600
+
+.PHONY: model model-table model-test occ-test
+
+# ----------------------------------------------------------------------------
+# Murphi models
+# ----------------------------------------------------------------------------
+
+model: $(foreach name,$(MURPHI_MODELS),$(MODEL_BUILD)/$(name).log)
+
+$(MODEL_BUILD)/%.c: model/murphi/%.m
+	@mkdir -p $(MODEL_BUILD)
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+.PHONY: model-force
+model-force:
+
+# The verifier prints its own verdict; a run without one fails
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier model-force
+	timeout $(MODEL_TIMEOUT) $< > $@.tmp 2>&1 || { tail -n 60 $@.tmp; exit 1; }
+	grep -q "No error found" $@.tmp || { tail -n 60 $@.tmp; exit 1; }
+	@echo "$*: $$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' $@.tmp)"
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+model-table:
+	python3 model/kamacite_model.py --table tests/cases/snoop_outcomes.hex
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# ----------------------------------------------------------------------------
+# OCC bench
+# ----------------------------------------------------------------------------
+
+OCC_SRC    ?= rtl/occ.sv
+OCC_RTL     = $(OCC_SRC) rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_2ff.sv
+CELL_MODEL  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OCC_CELLS   = $(CELL_MODEL)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              $(CELL_MODEL)/asap7sc7p5t_AO_RVT_TT_201020.v \
+              $(CELL_MODEL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+occ-test:
+	@mkdir -p $(OCC_BUILD)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	iverilog -g2012 -o $(OCC_BUILD)/occ_tb.vvp -s occ_tb tb/occ_tb.sv $(OCC_RTL) $(OCC_CELLS)
+	timeout 300 vvp -n $(OCC_BUILD)/occ_tb.vvp > $(OCC_BUILD)/occ_tb.log 2>&1 || { cat $(OCC_BUILD)/occ_tb.log; exit 1; }
+	@grep -E "ERROR|occ_tb" $(OCC_BUILD)/occ_tb.log | tail -n 40
+	@grep -q "^occ_tb PASS" $(OCC_BUILD)/occ_tb.log
