@@ -7,6 +7,8 @@ SHELL       := /bin/bash
 BUILD       ?= build
 THREADS     ?= 8
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all test
 all: place
