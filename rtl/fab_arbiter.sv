@@ -29,19 +29,16 @@ module fab_arbiter (
   logic       own_line_q;
   logic [3:0] view;
   logic       priority_q;
-  logic       issued_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pins_q     <= '0;
       own_line_q <= 1'b0;
       priority_q <= 1'b0;
-      issued_q   <= 1'b0;
     end else begin
       pins_q     <= fab_arb_req_in;
       own_line_q <= fab_arb_req_out;
       priority_q <= fab_arb_pri_in;
-      issued_q   <= issue;
     end
   end
 
@@ -115,7 +112,7 @@ module fab_arbiter (
   // Requests issued while another agent waits, against BURST
   assign reached       = count_q >= burst;
   assign reached_after = (count_q + 4'd1) >= burst;
-  assign step_down         = others & (reached | (issue & reached_after));
+  assign step_down     = others & (reached | (issue & reached_after));
   assign line_next     = want & ~step_down;
 
   always_ff @(posedge clk) begin
@@ -133,7 +130,7 @@ module fab_arbiter (
   end
 
   // The unit presents only while it owns the bus, its line has been high for a
-  // whole view, no priority request was seen and it did not present last clock.
-  assign grant = owned_q & (rotate_q == agent) & view[agent] & fab_arb_req_out & ~priority_q & ~issued_q;
+  // whole view and no priority request was seen.
+  assign grant = owned_q & (rotate_q == agent) & view[agent] & fab_arb_req_out & ~priority_q;
 
 endmodule

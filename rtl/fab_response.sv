@@ -45,6 +45,7 @@ module fab_response
   // Outcomes
   output logic                retry_push,
   output logic [TAG_W-1:0]    retry_tag,
+  output logic                writeback_answered,
   output logic                release_valid,
   output logic [TAG_W-1:0]    release_tag,
   output logic                slot_done,
@@ -100,14 +101,20 @@ module fab_response
   logic [TAG_W+SLOT_W:0] order_store [32];
   logic [5:0]            order_head;
   logic [5:0]            order_tail;
+  logic [5:0]            order_next;
   logic                  order_any;
+  logic [TAG_W+SLOT_W:0] issued;
+  logic [TAG_W+SLOT_W:0] head_q;
+  logic [TAG_W+SLOT_W:0] head_stay;
+  logic [TAG_W+SLOT_W:0] head_step;
   logic [TAG_W-1:0]      head_tag;
   logic                  head_writeback;
   logic [SLOT_W-1:0]     head_slot;
   logic                  take;
 
-  assign order_any = order_head != order_tail;
-  assign {head_tag, head_writeback, head_slot} = order_store[order_head[4:0]];
+  assign order_any  = order_head != order_tail;
+  assign order_next = order_head + 6'd1;
+  assign issued     = {issue_tag, issue_writeback, issue_slot};
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -118,16 +125,29 @@ module fab_response
         order_tail <= order_tail + 6'd1;
       end
       if (take) begin
-        order_head <= order_head + 6'd1;
+        order_head <= order_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      order_store[order_tail[4:0]] <= {issue_tag, issue_writeback, issue_slot};
+      order_store[order_tail[4:0]] <= issued;
     end
   end
+
+  // The head entry is held in a register, read ahead for both outcomes of
+  // this clock's response, so the decode does not wait for the store's read
+  // multiplexer. An entry issued at this edge into the head's place is
+  // taken straight from the issue.
+  assign head_stay = (issue_valid && order_tail == order_head) ? issued : order_store[order_head[4:0]];
+  assign head_step = (issue_valid && order_tail == order_next) ? issued : order_store[order_next[4:0]];
+
+  always_ff @(posedge clk) begin
+    head_q <= take ? head_step : head_stay;
+  end
+
+  assign {head_tag, head_writeback, head_slot} = head_q;
 
   // --------------------------------------------------------------------------
   // Response decode
@@ -178,14 +198,15 @@ module fab_response
   assign line_bit = 32'd1 << line_tag;
   assign line_ok  = line_done & taken[line_tag];
 
-  assign protocol_add   = pin_valid & (reserved | orphan | mismatch | wrong_kind | reply_bad);
-  assign retry_add      = got_retry;
-  assign retry_push     = got_retry & ~fence;
-  assign retry_tag      = head_tag;
-  assign release_valid  = got_end;
-  assign release_tag    = head_tag;
-  assign slot_done      = got_end;
-  assign slot_done_slot = head_slot;
+  assign protocol_add       = pin_valid & (reserved | orphan | mismatch | wrong_kind | reply_bad);
+  assign retry_add          = got_retry;
+  assign retry_push         = got_retry & ~fence;
+  assign retry_tag          = head_tag;
+  assign writeback_answered = take & head_writeback;
+  assign release_valid      = got_end;
+  assign release_tag        = head_tag;
+  assign slot_done          = got_end;
+  assign slot_done_slot     = head_slot;
 
   // --------------------------------------------------------------------------
   // Per-tag state
@@ -243,14 +264,31 @@ module fab_response
   // Fill FIFO
   // --------------------------------------------------------------------------
 
-  // Every tag is pushed once per transaction and the FIFO holds 32, so it is
-  // never full when a push is due.
-  assign fill_pick        = fence ? '0 : lowest(fill_pending);
-  assign fill_tag         = encode(fill_pick);
-  assign fillq_push       = |fill_pick;
-  assign fillq_data.tag   = fill_tag;
-  assign fillq_data.error = fill_error[fill_tag];
-  assign fillq_data.excl  = excl[fill_tag] & ~fill_error[fill_tag];
+  // The pick is registered and pushed in the next clock, so the priority pick
+  // and the FIFO write have a clock each. Every tag is pushed once per
+  // transaction and the FIFO holds 32, so it is never full when a push is due.
+  logic       fill_valid_q;
+  fill_word_t fill_word_q;
+
+  assign fill_pick = fence ? '0 : lowest(fill_pending);
+  assign fill_tag  = encode(fill_pick);
+
+  always_ff @(posedge clk) begin
+    if (rst || fence) begin
+      fill_valid_q <= 1'b0;
+    end else begin
+      fill_valid_q <= |fill_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_word_q.tag   <= fill_tag;
+    fill_word_q.error <= |(fill_pick & fill_error);
+    fill_word_q.excl  <= |(fill_pick & excl & ~fill_error);
+  end
+
+  assign fillq_push = fill_valid_q & ~fence;
+  assign fillq_data = fill_word_q;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -273,7 +311,7 @@ module fab_response
       outstanding_q <= 1'b0;
     end else begin
       old_q         <= xclear | (old_q & outstanding_q);
-      outstanding_q <= order_any | (|deferred) | (|taken) | (|fill_pending) | other_busy;
+      outstanding_q <= order_any | (|deferred) | (|taken) | (|fill_pending) | fill_valid_q | other_busy;
     end
   end
 

@@ -115,6 +115,7 @@ module fab_side
 
   logic                retry_push;
   logic [TAG_W-1:0]    retry_tag;
+  logic                writeback_answered;
   logic                cancel_valid;
   logic [TAG_W-1:0]    cancel_tag;
   logic                issued_writeback;
@@ -133,6 +134,7 @@ module fab_side
   logic                slot_done;
   logic [SLOT_W-1:0]   slot_done_slot;
 
+  logic                result_holds;
   logic                alloc_valid;
   logic [SEQ_W-1:0]    alloc_seq;
   logic [ADDR_W-1:0]   alloc_addr;
@@ -145,6 +147,7 @@ module fab_side
   logic                staged_pop;
   logic                pin_snoop;
   logic [39:0]         pin_line;
+  logic [3:0]          queue_tail;
   logic [15:0]         queue_wait;
   logic [16*40-1:0]    queue_line;
   logic                job_valid;
@@ -169,7 +172,8 @@ module fab_side
   logic                protocol_add;
   logic                retry_add;
 
-  assign other_busy = data_busy | hitm_busy;
+  assign other_busy   = data_busy | hitm_busy;
+  assign result_holds = resq_data.hitm & (resq_data.data_slot >= SLOT_W'(WB_SLOTS));
 
   // --------------------------------------------------------------------------
   // Request path
@@ -190,74 +194,78 @@ module fab_side
   );
 
   fab_request u_fab_request (
-    .clk               (clk),
-    .rst               (rst),
-    .fence             (fence),
-    .tagq_valid        (tagq_valid),
-    .tagq_data         (tagq_data),
-    .tagq_pop          (tagq_pop),
-    .entry_rd_tag      (entry_rd_tag),
-    .entry_rd_data     (entry_rd_data),
-    .retry_push        (retry_push),
-    .retry_tag         (retry_tag),
-    .cancel_valid      (cancel_valid),
-    .cancel_tag        (cancel_tag),
-    .pin_snoop         (pin_snoop),
-    .pin_line          (pin_line),
-    .queue_wait        (queue_wait),
-    .queue_line        (queue_line),
-    .line_ready        (line_ready),
-    .writeback_pending (writeback_pending),
-    .grant             (grant),
-    .agent             (agent),
-    .want              (want),
-    .issue             (issue),
-    .fab_req_valid     (fab_req_valid),
-    .fab_req_cmd       (fab_req_cmd),
-    .fab_req_addr      (fab_req_addr),
-    .fab_req_tag       (fab_req_tag),
-    .fab_req_agent     (fab_req_agent),
-    .fab_req_attr      (fab_req_attr),
-    .issued_writeback  (issued_writeback),
-    .issued_slot       (issued_slot),
-    .drop_valid        (drop_valid),
-    .drop_tag          (drop_tag)
+    .clk                (clk),
+    .rst                (rst),
+    .fence              (fence),
+    .tagq_valid         (tagq_valid),
+    .tagq_data          (tagq_data),
+    .tagq_pop           (tagq_pop),
+    .entry_rd_tag       (entry_rd_tag),
+    .entry_rd_data      (entry_rd_data),
+    .retry_push         (retry_push),
+    .retry_tag          (retry_tag),
+    .writeback_answered (writeback_answered),
+    .cancel_valid       (cancel_valid),
+    .cancel_tag         (cancel_tag),
+    .pin_snoop          (pin_snoop),
+    .pin_line           (pin_line),
+    .alloc_valid        (alloc_valid),
+    .queue_tail         (queue_tail),
+    .queue_wait         (queue_wait),
+    .queue_line         (queue_line),
+    .line_ready         (line_ready),
+    .writeback_pending  (writeback_pending),
+    .grant              (grant),
+    .agent              (agent),
+    .want               (want),
+    .issue              (issue),
+    .fab_req_valid      (fab_req_valid),
+    .fab_req_cmd        (fab_req_cmd),
+    .fab_req_addr       (fab_req_addr),
+    .fab_req_tag        (fab_req_tag),
+    .fab_req_agent      (fab_req_agent),
+    .fab_req_attr       (fab_req_attr),
+    .issued_writeback   (issued_writeback),
+    .issued_slot        (issued_slot),
+    .drop_valid         (drop_valid),
+    .drop_tag           (drop_tag)
   );
 
   fab_response u_fab_response (
-    .clk              (clk),
-    .rst              (rst),
-    .xclear           (xclear),
-    .peer_hold        (peer_hold),
-    .other_busy       (other_busy),
-    .fence            (fence),
-    .flush            (flush),
-    .drain            (drain),
-    .fab_rsp_in_valid (fab_rsp_in_valid),
-    .fab_rsp_in_code  (fab_rsp_in_code),
-    .fab_rsp_in_tag   (fab_rsp_in_tag),
-    .fab_rsp_in_excl  (fab_rsp_in_excl),
-    .issue_valid      (fab_req_valid),
-    .issue_tag        (fab_req_tag),
-    .issue_writeback  (issued_writeback),
-    .issue_slot       (issued_slot),
-    .line_done        (line_done),
-    .line_tag         (line_tag),
-    .line_error       (line_error),
-    .expect_data      (expect_data),
-    .stamp_clear      (stamp_clear),
-    .stamp            (stamp),
-    .fillq_push       (fillq_push),
-    .fillq_data       (fillq_data),
-    .fillq_full       (fillq_full),
-    .retry_push       (retry_push),
-    .retry_tag        (retry_tag),
-    .release_valid    (release_valid),
-    .release_tag      (release_tag),
-    .slot_done        (slot_done),
-    .slot_done_slot   (slot_done_slot),
-    .protocol_add     (protocol_add),
-    .retry_add        (retry_add)
+    .clk                (clk),
+    .rst                (rst),
+    .xclear             (xclear),
+    .peer_hold          (peer_hold),
+    .other_busy         (other_busy),
+    .fence              (fence),
+    .flush              (flush),
+    .drain              (drain),
+    .fab_rsp_in_valid   (fab_rsp_in_valid),
+    .fab_rsp_in_code    (fab_rsp_in_code),
+    .fab_rsp_in_tag     (fab_rsp_in_tag),
+    .fab_rsp_in_excl    (fab_rsp_in_excl),
+    .issue_valid        (fab_req_valid),
+    .issue_tag          (fab_req_tag),
+    .issue_writeback    (issued_writeback),
+    .issue_slot         (issued_slot),
+    .line_done          (line_done),
+    .line_tag           (line_tag),
+    .line_error         (line_error),
+    .expect_data        (expect_data),
+    .stamp_clear        (stamp_clear),
+    .stamp              (stamp),
+    .fillq_push         (fillq_push),
+    .fillq_data         (fillq_data),
+    .fillq_full         (fillq_full),
+    .retry_push         (retry_push),
+    .retry_tag          (retry_tag),
+    .writeback_answered (writeback_answered),
+    .release_valid      (release_valid),
+    .release_tag        (release_tag),
+    .slot_done          (slot_done),
+    .slot_done_slot     (slot_done_slot),
+    .protocol_add       (protocol_add),
+    .retry_add          (retry_add)
   );
 
   // --------------------------------------------------------------------------
@@ -288,6 +296,8 @@ module fab_side
     .snpq_push       (snpq_push),
     .snpq_data       (snpq_data),
     .snpq_full       (snpq_full),
+    .result_back     (resq_pop),
+    .result_holds    (result_holds),
     .relq_valid      (relq_valid),
     .relq_data       (relq_data),
     .relq_pop        (relq_pop),
@@ -324,6 +334,7 @@ module fab_side
     .resq_valid     (resq_valid),
     .resq_data      (resq_data),
     .resq_pop       (resq_pop),
+    .queue_tail     (queue_tail),
     .queue_wait     (queue_wait),
     .queue_line     (queue_line),
     .cancel_valid   (cancel_valid),

@@ -38,6 +38,10 @@ module snoop_in
   output snoop_word_t         snpq_data,
   input  logic                snpq_full,
 
+  // Result of a snoop back, and whether its probe slot carries the line
+  input  logic                result_back,
+  input  logic                result_holds,
+
   // Released tags and slots
   input  logic                relq_valid,
   input  logic [TAG_W-1:0]    relq_data,
@@ -109,10 +113,6 @@ module snoop_in
   assign packet_register = pin_addr[9:3];
   assign packet_lane     = pin_addr[2:1];
 
-  // A snoop goes straight into the FIFO unless older snoops are still staged
-  // or the FIFO is full. Then it is staged in its result place, with the
-  // stamp of this clock.
-  assign direct      = snoop & ~staged_valid & ~snpq_full;
   assign alloc_valid = pin_valid;
   assign alloc_seq   = seq_q;
   assign alloc_addr  = pin_addr;
@@ -122,22 +122,63 @@ module snoop_in
   assign alloc_stage = snoop & ~direct;
 
   // --------------------------------------------------------------------------
+  // Probe slot budget
+  // --------------------------------------------------------------------------
+
+  // Snoops pushed without a result plus probe slots held for snoop data
+  // without a written marker stay below eight, so every snoop in the FIFO
+  // finds a probe slot and the markers behind it always arrive.
+  logic [3:0]  slots_owed;
+  logic [3:0]  slots_back;
+  logic        room;
+  logic        snoop_push;
+  logic        marker;
+  logic        tags_out;
+  logic [31:0] tag_mask;
+  logic [31:0] slot_mask;
+
+  assign room       = ~slots_owed[3];
+  assign slots_back = {3'd0, result_back & ~result_holds}
+                    + (marker ? 4'($countones(slot_mask[31:WB_SLOTS])) : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst || fence) begin
+      slots_owed <= '0;
+    end else begin
+      slots_owed <= slots_owed + 4'(snoop_push) - slots_back;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !fence) begin
+      assert (slots_owed <= 4'd8) else $error("snoop_in: probe slot budget above eight");
+      assert (slots_owed + 4'(snoop_push) >= slots_back) else $error("snoop_in: probe slot budget below zero");
+    end
+  end
+
+  // A snoop goes straight into the FIFO unless older snoops are still staged,
+  // the FIFO is full or the budget is spent. Then it is staged in its result
+  // place, with the stamp of this clock.
+  assign direct     = snoop & ~staged_valid & ~snpq_full & room;
+  assign staged_pop = ~fence & ~snpq_full & staged_valid & room;
+  assign snoop_push = direct | staged_pop;
+
+  // --------------------------------------------------------------------------
   // Release masks
   // --------------------------------------------------------------------------
 
-  logic [31:0] tag_mask;
-  logic [31:0] slot_mask;
   logic [31:0] tag_new;
-  logic        marker;
 
   assign relq_pop = relq_valid & ~fence;
   assign tag_new  = (relq_pop ? (32'd1 << relq_data) : '0)
                   | (release_valid ? (32'd1 << release_tag) : '0)
                   | (drop_valid ? (32'd1 << drop_tag) : '0);
 
-  // A marker never passes a snoop captured before it, so staged snoops hold
-  // markers back.
-  assign marker = ~fence & ~snpq_full & ~direct & ~staged_valid & ((|tag_mask) | (|slot_mask));
+  // A released tag never passes a snoop captured before it, so a snoop that
+  // waits for the FIFO holds the tags back. Released slots name no tag and
+  // go ahead of it, since the waiting snoop needs the probe slots they free.
+  assign tags_out = ~snoop & ~staged_valid & (|tag_mask);
+  assign marker   = ~fence & ~snpq_full & ~snoop_push & (tags_out | (|slot_mask));
 
   // Tags and slots of the old session are not returned: the core side freed
   // them in its reset.
@@ -146,22 +187,21 @@ module snoop_in
       tag_mask  <= '0;
       slot_mask <= '0;
     end else begin
-      tag_mask  <= (marker ? '0 : tag_mask) | tag_new;
+      tag_mask  <= ((marker && tags_out) ? '0 : tag_mask) | tag_new;
       slot_mask <= (marker ? '0 : slot_mask) | slot_release;
     end
   end
 
-  assign stamp_clear = marker ? tag_mask : '0;
+  assign stamp_clear = (marker && tags_out) ? tag_mask : '0;
 
   // --------------------------------------------------------------------------
   // Snoop FIFO word
   // --------------------------------------------------------------------------
 
-  assign staged_pop = ~fence & ~snpq_full & staged_valid;
-  assign snpq_push  = direct | staged_pop | marker;
+  assign snpq_push = snoop_push | marker;
 
   always_comb begin
-    if (staged_valid) begin
+    if (staged_pop) begin
       snpq_data = staged_word;
     end else if (direct) begin
       snpq_data.marker    = 1'b0;
@@ -175,7 +215,7 @@ module snoop_in
       snpq_data.seq       = '0;
       snpq_data.own       = 1'b0;
       snpq_data.addr      = '0;
-      snpq_data.stamp     = tag_mask;
+      snpq_data.stamp     = tags_out ? tag_mask : '0;
       snpq_data.slot_mask = slot_mask;
     end
   end

@@ -30,6 +30,7 @@ module snoop_result
   output logic                resq_pop,
 
   // Lines awaiting a result, for the writeback gate
+  output logic [3:0]          queue_tail,
   output logic [15:0]         queue_wait,
   output logic [16*40-1:0]    queue_line,
 
@@ -71,10 +72,11 @@ module snoop_result
   logic [15:0]         alloc_bit;
   logic [15:0]         head_bit;
 
-  assign depart    = valid[head] & ~waiting[head];
-  assign alloc_bit = alloc_valid ? (16'd1 << tail) : '0;
-  assign head_bit  = depart ? (16'd1 << head) : '0;
-  assign resq_pop  = resq_valid & ~fence;
+  assign depart     = valid[head] & ~waiting[head];
+  assign alloc_bit  = alloc_valid ? (16'd1 << tail) : '0;
+  assign head_bit   = depart ? (16'd1 << head) : '0;
+  assign resq_pop   = resq_valid & ~fence;
+  assign queue_tail = tail;
 
   // Results come back in inbound order among the snoops; the sequence number
   // finds the place.
