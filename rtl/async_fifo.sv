@@ -52,11 +52,15 @@ module async_fifo #(
   logic             wr_advance;
   logic [ADDR_W:0]  wr_gray;
   logic [ADDR_W:0]  wr_gray_next;
+  logic [ADDR_W:0]  wr_gray_cross;
+  logic [ADDR_W:0]  wr_gray_cross_next;
   logic [ADDR_W:0]  rd_gray_sync;
 
   logic             rd_advance;
   logic [ADDR_W:0]  rd_gray;
   logic [ADDR_W:0]  rd_gray_next;
+  logic [ADDR_W:0]  rd_gray_cross;
+  logic [ADDR_W:0]  rd_gray_cross_next;
   logic [ADDR_W:0]  wr_gray_sync;
 
   // --------------------------------------------------------------------------
@@ -81,10 +85,24 @@ module async_fifo #(
     end
   end
 
+  // Crossing copy of the write pointer. It feeds only the far synchroniser
+  // and its own successor logic, which keeps the crossing net off the
+  // working pointer's fan-out. It steps from its own value because synthesis
+  // merges a copy loaded from wr_gray_next with wr_gray.
+  assign wr_gray_cross_next = wr_advance ? gray_increment(wr_gray_cross) : wr_gray_cross;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_gray_cross <= '0;
+    end else begin
+      wr_gray_cross <= wr_gray_cross_next;
+    end
+  end
+
   sync_2ff #(.WIDTH(ADDR_W + 1)) u_rd_gray_sync (
     .clk   (wr_clk),
     .clear (wr_clear),
-    .d     (rd_gray),
+    .d     (rd_gray_cross),
     .q     (rd_gray_sync)
   );
 
@@ -105,10 +123,21 @@ module async_fifo #(
     end
   end
 
+  // Crossing copy of the read pointer
+  assign rd_gray_cross_next = rd_advance ? gray_increment(rd_gray_cross) : rd_gray_cross;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_gray_cross <= '0;
+    end else begin
+      rd_gray_cross <= rd_gray_cross_next;
+    end
+  end
+
   sync_2ff #(.WIDTH(ADDR_W + 1)) u_wr_gray_sync (
     .clk   (rd_clk),
     .clear (rd_clear),
-    .d     (wr_gray),
+    .d     (wr_gray_cross),
     .q     (wr_gray_sync)
   );
 
@@ -120,15 +149,19 @@ module async_fifo #(
     assert (DEPTH >= 2 && (DEPTH & (DEPTH - 1)) == 0)
       else $error("async_fifo: DEPTH %0d is not a power of two", DEPTH);
     if (!wr_clear) begin
-      assert ($countones(wr_gray ^ wr_gray_next) <= 1)
-        else $error("async_fifo: write pointer %b to %b moves more than one bit", wr_gray, wr_gray_next);
+      assert ($countones(wr_gray_cross ^ wr_gray_cross_next) <= 1)
+        else $error("async_fifo: write pointer %b to %b moves more than one bit", wr_gray_cross, wr_gray_cross_next);
+      assert (wr_gray_cross == wr_gray)
+        else $error("async_fifo: write pointer copies differ, %b and %b", wr_gray_cross, wr_gray);
     end
   end
 
   always_ff @(posedge rd_clk) begin
     if (!rd_clear) begin
-      assert ($countones(rd_gray ^ rd_gray_next) <= 1)
-        else $error("async_fifo: read pointer %b to %b moves more than one bit", rd_gray, rd_gray_next);
+      assert ($countones(rd_gray_cross ^ rd_gray_cross_next) <= 1)
+        else $error("async_fifo: read pointer %b to %b moves more than one bit", rd_gray_cross, rd_gray_cross_next);
+      assert (rd_gray_cross == rd_gray)
+        else $error("async_fifo: read pointer copies differ, %b and %b", rd_gray_cross, rd_gray);
     end
   end
 

@@ -60,8 +60,9 @@ module core_port
   output logic [1:0][LINE_W-1:0]   skid_line,
   output logic [1:0][SLOT_W-1:0]   skid_slot,
   input  logic                     req_hit,
+  input  logic [SEQ_W-1:0]         req_hit_seq,
   input  logic [1:0]               skid_hit,
-  input  logic [SEQ_W-1:0]         hit_seq,
+  input  logic [SEQ_W-1:0]         skid_hit_seq,
 
   // Oldest request not yet in the queue
   output logic                     head_valid,
@@ -172,7 +173,7 @@ module core_port
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       cancel_now[k]     = skid_cancel[k] || skid_hit[k];
-      cancel_seq_now[k] = skid_hit[k] ? hit_seq : skid_cancel_seq[k];
+      cancel_seq_now[k] = skid_hit[k] ? skid_hit_seq : skid_cancel_seq[k];
     end
   end
 
@@ -197,7 +198,7 @@ module core_port
       head_id         = req_id;
       head_slot       = req_slot;
       head_cancel     = req_hit;
-      head_cancel_seq = hit_seq;
+      head_cancel_seq = req_hit_seq;
     end
   end
 
@@ -249,7 +250,7 @@ module core_port
       skid_id[0]         <= req_id;
       skid_slot[0]       <= req_slot;
       skid_cancel[0]     <= req_hit;
-      skid_cancel_seq[0] <= hit_seq;
+      skid_cancel_seq[0] <= req_hit_seq;
     end else begin
       skid_cancel[0]     <= cancel_now[0];
       skid_cancel_seq[0] <= cancel_seq_now[0];
@@ -263,7 +264,7 @@ module core_port
       skid_id[1]         <= req_id;
       skid_slot[1]       <= req_slot;
       skid_cancel[1]     <= req_hit;
-      skid_cancel_seq[1] <= hit_seq;
+      skid_cancel_seq[1] <= req_hit_seq;
     end else begin
       skid_cancel[1]     <= cancel_now[1];
       skid_cancel_seq[1] <= cancel_seq_now[1];

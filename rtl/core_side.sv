@@ -119,7 +119,8 @@ module core_side
   logic [1:0][SLOT_W-1:0]   skid_slot;
   logic                     req_hit;
   logic [1:0]               skid_hit;
-  logic [SEQ_W-1:0]         hit_seq;
+  logic [SEQ_W-1:0]         req_hit_seq;
+  logic [SEQ_W-1:0]         skid_hit_seq;
 
   logic                     head_valid;
   logic [1:0]               head_cmd;
@@ -153,19 +154,24 @@ module core_side
   logic [N-1:0][SLOT_W-1:0] entry_slot;
   logic [N-1:0]             entry_read;
   logic [N-1:0]             entry_wb;
-  logic [N-1:0]             entry_own;
-  logic [N-1:0]             rd_hit;
-  logic [N-1:0]             wb_hit;
+  logic [N-1:0]             entry_forwardable;
+  logic [N-1:0]             hit_read;
+  logic [N-1:0]             hit_wb;
 
+  logic [SEQ_W-1:0]         snoop_seq;
+  logic                     snoop_own;
+  logic [ADDR_W-1:0]        snoop_addr;
+  logic [31:0]              snoop_tags;
+  logic [31:0]              snoop_slots;
   logic                     can_take;
   logic                     take;
   logic [2:0]               take_probe;
   logic                     marker_take;
   logic                     late_enable;
   logic                     late_hit;
+  logic                     outcome_valid;
   logic                     out_read_hit;
   logic                     out_forward;
-  logic                     take_forward;
   logic                     out_wb_hit;
   logic [SLOT_W-1:0]        out_wb_slot;
   logic                     out_cancel;
@@ -183,8 +189,6 @@ module core_side
   logic                     dl_cap_invalid;
   logic                     dl_forward;
   logic [2:0]               dl_forward_probe;
-  logic                     forward_clear;
-  logic [2:0]               forward_clear_probe;
   logic                     error_valid;
   logic [TAG_W-1:0]         error_tag;
 
@@ -238,8 +242,9 @@ module core_side
     .skid_line       (skid_line),
     .skid_slot       (skid_slot),
     .req_hit         (req_hit),
+    .req_hit_seq     (req_hit_seq),
     .skid_hit        (skid_hit),
-    .hit_seq         (hit_seq),
+    .skid_hit_seq    (skid_hit_seq),
 
     .head_valid      (head_valid),
     .head_cmd        (head_cmd),
@@ -253,8 +258,8 @@ module core_side
     .alloc           (alloc),
 
     .probe_load      (take),
-    .probe_load_own  (snpq_data.own),
-    .probe_load_addr (snpq_data.addr),
+    .probe_load_own  (snoop_own),
+    .probe_load_addr (snoop_addr),
     .probe_load_id   (take_probe),
     .probe_show      (probe_show),
     .probe_taken     (probe_taken),
@@ -317,16 +322,16 @@ module core_side
     .entry_slot          (entry_slot),
     .entry_read          (entry_read),
     .entry_wb            (entry_wb),
-    .entry_own           (entry_own),
+    .entry_forwardable   (entry_forwardable),
     .take                (take),
-    .take_own            (snpq_data.own),
-    .take_forward        (take_forward),
+    .take_own            (snoop_own),
     .take_probe          (take_probe),
-    .rd_hit              (rd_hit),
-    .wb_hit              (wb_hit),
+    .hit_read            (hit_read),
+    .hit_wb              (hit_wb),
+    .hit_forward         (out_forward),
     .marker_take         (marker_take),
-    .marker_tags         (snpq_data.stamp),
-    .marker_slots        (snpq_data.slot_mask[WB_SLOTS-1:0]),
+    .marker_tags         (snoop_tags),
+    .marker_slots        (snoop_slots[WB_SLOTS-1:0]),
 
     .dl_tag              (dl_tag),
     .dl_start            (dl_start),
@@ -337,8 +342,6 @@ module core_side
     .dl_cap_invalid      (dl_cap_invalid),
     .dl_forward          (dl_forward),
     .dl_forward_probe    (dl_forward_probe),
-    .forward_clear       (forward_clear),
-    .forward_clear_probe (forward_clear_probe),
     .error_valid         (error_valid),
     .error_tag           (error_tag),
 
@@ -353,51 +356,54 @@ module core_side
   // --------------------------------------------------------------------------
 
   snoop_compare #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_snoop_compare (
-    .clk            (clk),
-    .rst            (rst),
-    .flush          (flush),
+    .clk               (clk),
+    .rst               (rst),
+    .xclear            (xclear),
+    .flush             (flush),
 
-    .snpq_valid     (snpq_valid),
-    .snpq_marker    (snpq_data.marker),
-    .snpq_seq       (snpq_data.seq),
-    .snpq_line      (snpq_data.addr[ADDR_W-1:6]),
-    .snpq_stamp     (snpq_data.stamp[N-1:0]),
-    .snpq_pop       (snpq_pop),
-    .can_take       (can_take),
-    .take           (take),
-    .marker_take    (marker_take),
+    .snpq_valid        (snpq_valid),
+    .snpq_data         (snpq_data),
+    .snpq_pop          (snpq_pop),
+    .snoop_seq         (snoop_seq),
+    .snoop_own         (snoop_own),
+    .snoop_addr        (snoop_addr),
+    .snoop_tags        (snoop_tags),
+    .snoop_slots       (snoop_slots),
+    .can_take          (can_take),
+    .take              (take),
+    .marker_take       (marker_take),
 
-    .entry_line     (entry_line),
-    .entry_slot     (entry_slot),
-    .entry_read     (entry_read),
-    .entry_wb       (entry_wb),
-    .entry_own      (entry_own),
-    .rd_hit         (rd_hit),
-    .wb_hit         (wb_hit),
+    .entry_line        (entry_line),
+    .entry_slot        (entry_slot),
+    .entry_read        (entry_read),
+    .entry_wb          (entry_wb),
+    .entry_forwardable (entry_forwardable),
+    .hit_read          (hit_read),
+    .hit_wb            (hit_wb),
 
-    .req_wb         (req_wb),
-    .req_line       (req_line),
-    .req_slot       (req_slot),
-    .skid_wb        (skid_wb),
-    .skid_line      (skid_line),
-    .skid_slot      (skid_slot),
-    .req_hit        (req_hit),
-    .skid_hit       (skid_hit),
-    .hit_seq        (hit_seq),
+    .req_wb            (req_wb),
+    .req_line          (req_line),
+    .req_slot          (req_slot),
+    .skid_wb           (skid_wb),
+    .skid_line         (skid_line),
+    .skid_slot         (skid_slot),
+    .req_hit           (req_hit),
+    .req_hit_seq       (req_hit_seq),
+    .skid_hit          (skid_hit),
+    .skid_hit_seq      (skid_hit_seq),
 
-    .late_enable    (late_enable),
-    .probe_line     (core_prb_addr[ADDR_W-1:6]),
-    .late_hit       (late_hit),
+    .late_enable       (late_enable),
+    .probe_line        (core_prb_addr[ADDR_W-1:6]),
+    .late_hit          (late_hit),
 
-    .out_read_hit   (out_read_hit),
-    .out_forward    (out_forward),
-    .out_wb_hit     (out_wb_hit),
-    .out_wb_slot    (out_wb_slot),
-    .out_cancel     (out_cancel),
-    .out_cancel_tag (out_cancel_tag)
+    .outcome_valid     (outcome_valid),
+    .out_read_hit      (out_read_hit),
+    .out_forward       (out_forward),
+    .out_wb_hit        (out_wb_hit),
+    .out_wb_slot       (out_wb_slot),
+    .out_cancel        (out_cancel),
+    .out_cancel_tag    (out_cancel_tag)
   );
-
-  assign take_forward = take && out_forward;
 
   // --------------------------------------------------------------------------
   // Probes, results, fills and write data
@@ -409,8 +415,9 @@ module core_side
     .flush               (flush),
 
     .take                (take),
-    .take_own            (snpq_data.own),
-    .take_seq            (snpq_data.seq),
+    .take_own            (snoop_own),
+    .take_seq            (snoop_seq),
+    .outcome_valid       (outcome_valid),
     .out_read_hit        (out_read_hit),
     .out_forward         (out_forward),
     .out_wb_hit          (out_wb_hit),
@@ -423,7 +430,7 @@ module core_side
     .take_probe          (take_probe),
     .late_enable         (late_enable),
     .marker_take         (marker_take),
-    .marker_probes       (snpq_data.slot_mask[31:WB_SLOTS]),
+    .marker_probes       (snoop_slots[31:WB_SLOTS]),
 
     .probe_valid         (core_prb_valid),
     .probe_taken         (probe_taken),
@@ -466,8 +473,6 @@ module core_side
     .dl_cap_invalid      (dl_cap_invalid),
     .dl_forward          (dl_forward),
     .dl_forward_probe    (dl_forward_probe),
-    .forward_clear       (forward_clear),
-    .forward_clear_probe (forward_clear_probe),
     .error_valid         (error_valid),
     .error_tag           (error_tag),
     .relq_push           (relq_push),

@@ -10,10 +10,11 @@ module probe_ctrl
   input  logic                     rst,
   input  logic                     flush,
 
-  // Compare outcome
+  // Compare and its outcome one clock later
   input  logic                     take,
   input  logic                     take_own,
   input  logic [SEQ_W-1:0]         take_seq,
+  input  logic                     outcome_valid,
   input  logic                     out_read_hit,
   input  logic                     out_forward,
   input  logic                     out_wb_hit,
@@ -74,8 +75,6 @@ module probe_ctrl
   input  logic                     dl_cap_invalid,
   input  logic                     dl_forward,
   input  logic [2:0]               dl_forward_probe,
-  output logic                     forward_clear,
-  output logic [2:0]               forward_clear_probe,
   input  logic                     error_valid,
   input  logic [TAG_W-1:0]         error_tag,
   output logic                     relq_push,
@@ -104,15 +103,22 @@ module probe_ctrl
   logic               probe_pick_valid;
   logic               probe_refill;
 
+  // Lowest free slot. Each bit is qualified by an OR of the bits below it,
+  // and the index is an OR of the one-hot result.
+  logic [PROBE_N-1:0]      probe_first;
+  logic [2:0][PROBE_N-1:0] probe_plane;
+
   always_comb begin
-    probe_pick       = '0;
-    probe_pick_valid = 1'b0;
-    for (int s = PROBE_N - 1; s >= 0; s--) begin
-      if (slot_free[s]) begin
-        probe_pick       = 3'(s);
-        probe_pick_valid = 1'b1;
-      end
+    for (int s = 0; s < PROBE_N; s++) begin
+      probe_first[s] = slot_free[s] && !(|(slot_free & ((PROBE_N'(1) << s) - PROBE_N'(1))));
     end
+    for (int b = 0; b < 3; b++) begin
+      for (int s = 0; s < PROBE_N; s++) begin
+        probe_plane[b][s] = probe_first[s] && ((s >> b) & 1) == 1;
+      end
+      probe_pick[b] = |probe_plane[b];
+    end
+    probe_pick_valid = |slot_free;
   end
 
   assign probe_refill = !probe_next_valid || take;
@@ -148,17 +154,21 @@ module probe_ctrl
 
   // The probe register is held until acceptance is seen, one clock after the
   // edge. A probe not taken is shown again after one idle clock, and an
-  // unshown probe is dropped when the fabric side goes down. A probe that
-  // already forwards a fill is not compared late, since its snoop can name
-  // only one line as its data.
+  // unshown probe is dropped when the fabric side goes down. The request pin
+  // register is compared late in every clock up to the one after the
+  // transfer edge, since the cluster applies a writeback captured at that
+  // edge before the probe. A probe that already forwards a fill is not
+  // compared late, since its snoop can name only one line as its data.
   logic probe_held;
   logic probe_held_next;
   logic probe_forward;
+  logic probe_forward_now;
 
-  assign can_take        = probe_next_valid && (!probe_held || probe_taken);
-  assign probe_held_next = take || (probe_held && !probe_taken && !(flush && !probe_valid));
-  assign probe_show      = probe_held_next && !probe_valid && !flush;
-  assign late_enable     = probe_held && !probe_taken && !flush && !probe_forward;
+  assign can_take          = probe_next_valid && (!probe_held || probe_taken);
+  assign probe_held_next   = take || (probe_held && !probe_taken && !(flush && !probe_valid));
+  assign probe_show        = probe_held_next && !probe_valid && !flush;
+  assign probe_forward_now = outcome_valid ? out_forward : probe_forward;
+  assign late_enable       = probe_held && !flush && !probe_forward_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,9 +179,7 @@ module probe_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      probe_forward <= out_forward;
-    end
+    probe_forward <= probe_forward_now;
   end
 
   // --------------------------------------------------------------------------
@@ -200,12 +208,16 @@ module probe_ctrl
   always_ff @(posedge clk) begin
     for (int s = 0; s < PROBE_N; s++) begin
       if (take && probe_next == 3'(s)) begin
-        rec_seq[s]        <= take_seq;
-        rec_own[s]        <= take_own;
+        rec_seq[s] <= take_seq;
+        rec_own[s] <= take_own;
+      end
+
+      // The probe register names the slot in the clock after the compare
+      if (outcome_valid && probe_id == 3'(s)) begin
         rec_read_hit[s]   <= out_read_hit;
         rec_forward[s]    <= out_forward;
-        rec_wb_hit[s]     <= out_wb_hit;
-        rec_wb_slot[s]    <= out_wb_slot;
+        rec_wb_hit[s]     <= out_wb_hit || late_hit;
+        rec_wb_slot[s]    <= late_hit ? req_slot : out_wb_slot;
         rec_cancel[s]     <= out_cancel;
         rec_cancel_tag[s] <= out_cancel_tag;
       end else if (late_hit && probe_id == 3'(s)) begin
@@ -288,16 +300,23 @@ module probe_ctrl
     end
   end
 
+  // A response for the oldest open probe is pushed straight from the
+  // probe response register, so the result leaves one clock after capture
+  logic       result_now;
+  logic [1:0] result_code;
+
   assign result_slot     = order_slot[order_rd];
-  assign result_modified = rec_result[result_slot] == PRS_MODIFIED;
-  assign result_push     = !flush && order_count != 4'd0 && rec_answered[result_slot] && !resq_full;
+  assign result_now      = prs_valid && prs_id == result_slot;
+  assign result_code     = rec_answered[result_slot] ? rec_result[result_slot] : prs_result;
+  assign result_modified = result_code == PRS_MODIFIED;
+  assign result_push     = !flush && order_count != 4'd0 && (rec_answered[result_slot] || result_now) &&
+                           !resq_full;
   assign resq_push       = result_push;
 
   always_comb begin
     resq_data.seq        = rec_seq[result_slot];
     resq_data.hit        = !rec_own[result_slot] &&
-                           (rec_result[result_slot] == PRS_CLEAN || result_modified ||
-                            rec_read_hit[result_slot]);
+                           (result_code == PRS_CLEAN || result_modified || rec_read_hit[result_slot]);
     resq_data.hitm       = result_modified || rec_forward[result_slot] || rec_wb_hit[result_slot];
     resq_data.data_slot  = rec_wb_hit[result_slot] ? rec_wb_slot[result_slot] : {2'b11, result_slot};
     resq_data.cancel     = rec_cancel[result_slot];
@@ -480,10 +499,8 @@ module probe_ctrl
   logic forward_write;
   logic forward_line_end;
 
-  assign forward_create      = dl_done && dl_forward && !flush;
-  assign forward_clear       = forward_create;
-  assign forward_clear_probe = dl_forward_probe;
-  assign wd_block            = forward_wait || forward_issue;
+  assign forward_create = dl_done && dl_forward && !flush;
+  assign wd_block       = forward_wait || forward_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -549,7 +566,7 @@ module probe_ctrl
           else $error("probe_ctrl: modified response and forwarded fill for slot %0d", prs_id);
       end
       if (late_hit) begin
-        assert (!rec_wb_hit[probe_id])
+        assert (!(outcome_valid ? out_wb_hit : rec_wb_hit[probe_id]))
           else $error("probe_ctrl: two writeback hits for probe slot %0d", probe_id);
       end
       if (wd_valid && !wd_kind) begin

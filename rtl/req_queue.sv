@@ -45,13 +45,13 @@ module req_queue
   output logic [N-1:0][SLOT_W-1:0] entry_slot,
   output logic [N-1:0]             entry_read,
   output logic [N-1:0]             entry_wb,
-  output logic [N-1:0]             entry_own,
+  output logic [N-1:0]             entry_forwardable,
   input  logic                     take,
   input  logic                     take_own,
-  input  logic                     take_forward,
   input  logic [2:0]               take_probe,
-  input  logic [N-1:0]             rd_hit,
-  input  logic [N-1:0]             wb_hit,
+  input  logic [N-1:0]             hit_read,
+  input  logic [N-1:0]             hit_wb,
+  input  logic                     hit_forward,
   input  logic                     marker_take,
   input  logic [31:0]              marker_tags,
   input  logic [WB_SLOTS-1:0]      marker_slots,
@@ -66,8 +66,6 @@ module req_queue
   output logic                     dl_cap_invalid,
   output logic                     dl_forward,
   output logic [2:0]               dl_forward_probe,
-  input  logic                     forward_clear,
-  input  logic [2:0]               forward_clear_probe,
   output logic                     error_valid,
   output logic [TAG_W-1:0]         error_tag,
 
@@ -179,6 +177,37 @@ module req_queue
   end
 
   // --------------------------------------------------------------------------
+  // Compare updates
+  // --------------------------------------------------------------------------
+
+  // The hits of a compare arrive registered and are written into the
+  // entries one clock later. Compares are at least two clocks apart, so each
+  // compare sees the updates of the one before. A fill whose beat 0 loads at
+  // the edge that ends the compare reaches beat 1 before the update is
+  // written, so delivery also looks at the registered hits.
+  logic         hit_own;
+  logic [2:0]   hit_probe;
+  logic         hit_pending;
+  logic [N-1:0] forward_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_pending <= 1'b0;
+    end else begin
+      hit_pending <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      hit_own   <= take_own;
+      hit_probe <= take_probe;
+    end
+  end
+
+  assign forward_set = hit_forward ? (hit_read & entry_forwardable) : '0;
+
+  // --------------------------------------------------------------------------
   // Entry state
   // --------------------------------------------------------------------------
 
@@ -202,10 +231,8 @@ module req_queue
 
         if (alloc_onehot[i]) begin
           forward[i] <= 1'b0;
-        end else if (take_forward && rd_hit[i] && entry_own[i]) begin
+        end else if (forward_set[i]) begin
           forward[i] <= 1'b1;
-        end else if (forward_clear && forward_probe[i] == forward_clear_probe) begin
-          forward[i] <= 1'b0;
         end
       end
     end
@@ -223,16 +250,16 @@ module req_queue
         if (start_onehot[i]) begin
           started[i] <= 1'b1;
         end
-        if (take && rd_hit[i]) begin
-          cap_shared[i]  <= cap_shared[i] || !take_own;
-          cap_invalid[i] <= cap_invalid[i] || take_own;
+        if (hit_read[i]) begin
+          cap_shared[i]  <= cap_shared[i] || !hit_own;
+          cap_invalid[i] <= cap_invalid[i] || hit_own;
         end
-        if (take && wb_hit[i]) begin
+        if (hit_wb[i]) begin
           cancelled[i] <= 1'b1;
         end
       end
-      if (take_forward && rd_hit[i] && entry_own[i] && !forward[i]) begin
-        forward_probe[i] <= take_probe;
+      if (forward_set[i]) begin
+        forward_probe[i] <= hit_probe;
       end
     end
   end
@@ -257,15 +284,18 @@ module req_queue
   // Compare view
   // --------------------------------------------------------------------------
 
-  // Eligibility is folded here so the compare sees one qualifier per entry
+  // Eligibility is folded here so the compare sees one qualifier per entry.
+  // A read for ownership that already forwards stays in the compare as a
+  // shared read, so a later reader sees a clean copy and a later owner caps
+  // it to invalid.
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      entry_line[i] = entry[i].addr[ADDR_W-1:6];
-      entry_slot[i] = entry[i].wb_slot;
-      entry_own[i]  = entry[i].cmd == CORE_RD_OWN;
-      entry_read[i] = allocated[i] && entry[i].cmd != CORE_WRITEBACK && !started[i] &&
-                      !cap_invalid[i] && !forward[i];
-      entry_wb[i]   = allocated[i] && entry[i].cmd == CORE_WRITEBACK && !cancelled[i];
+      entry_line[i]        = entry[i].addr[ADDR_W-1:6];
+      entry_slot[i]        = entry[i].wb_slot;
+      entry_forwardable[i] = entry[i].cmd == CORE_RD_OWN && !forward[i];
+      entry_read[i]        = allocated[i] && entry[i].cmd != CORE_WRITEBACK && !started[i] &&
+                             !cap_invalid[i];
+      entry_wb[i]          = allocated[i] && entry[i].cmd == CORE_WRITEBACK && !cancelled[i];
     end
   end
 
@@ -276,10 +306,10 @@ module req_queue
   always_comb begin
     dl_core          = core[dl_tag];
     dl_id            = id[dl_tag];
-    dl_cap_shared    = cap_shared[dl_tag];
-    dl_cap_invalid   = cap_invalid[dl_tag];
-    dl_forward       = forward[dl_tag];
-    dl_forward_probe = forward_probe[dl_tag];
+    dl_cap_shared    = cap_shared[dl_tag] || (hit_read[dl_tag] && !hit_own);
+    dl_cap_invalid   = cap_invalid[dl_tag] || (hit_read[dl_tag] && hit_own);
+    dl_forward       = forward[dl_tag] || forward_set[dl_tag];
+    dl_forward_probe = forward[dl_tag] ? forward_probe[dl_tag] : hit_probe;
   end
 
   // Reads still owed a completion while the fabric side is down. The pick is
@@ -386,6 +416,8 @@ module req_queue
         else $error("req_queue: writeback captured without a slot");
       assert (!tagq_push || !tagq_full)
         else $error("req_queue: tag FIFO full");
+      assert (!(take && hit_pending))
+        else $error("req_queue: compares in two consecutive clocks");
       for (int i = 0; i < N; i++) begin
         if (marker_free[i]) begin
           assert (allocated[i] || quarantined[i])
