@@ -78,6 +78,7 @@ set core_first_stages [get_cells {
   u_line_fifo.u_rd_gray_sync.first_stage*
   u_release_fifo.u_rd_gray_sync.first_stage*
   u_core_crossing_reset.u_peer_*_sync.first_stage*
+  u_probe_free_sync.first_stage*
 }]
 
 # Held words, read by the other clock

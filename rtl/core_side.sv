@@ -71,6 +71,7 @@ module core_side
   output logic                 relq_push,
   output logic [TAG_W-1:0]     relq_data,
   input  logic                 relq_full,
+  input  logic [PROBE_N-1:0]   probe_free_sync,
 
   // Line buffers
   output logic                 rb_ren,
@@ -166,6 +167,8 @@ module core_side
   logic                     can_take;
   logic                     take;
   logic [2:0]               take_probe;
+  logic [PROBE_N-1:0]       probe_free_seen;
+  logic [PROBE_N-1:0]       probe_free;
   logic                     marker_take;
   logic                     late_enable;
   logic                     late_hit;
@@ -406,6 +409,23 @@ module core_side
   );
 
   // --------------------------------------------------------------------------
+  // Probe slot releases
+  // --------------------------------------------------------------------------
+
+  // Each toggle change frees one probe slot. Changes seen while this domain
+  // is in reset come from the fabric side clearing its toggles and are not
+  // releases.
+  always_ff @(posedge clk) begin
+    if (xclear) begin
+      probe_free_seen <= '0;
+    end else begin
+      probe_free_seen <= probe_free_sync;
+    end
+  end
+
+  assign probe_free = rst ? '0 : (probe_free_sync ^ probe_free_seen);
+
+  // --------------------------------------------------------------------------
   // Probes, results, fills and write data
   // --------------------------------------------------------------------------
 
@@ -429,8 +449,7 @@ module core_side
     .can_take            (can_take),
     .take_probe          (take_probe),
     .late_enable         (late_enable),
-    .marker_take         (marker_take),
-    .marker_probes       (snoop_slots[31:WB_SLOTS]),
+    .probe_free          (probe_free),
 
     .probe_valid         (core_prb_valid),
     .probe_taken         (probe_taken),

@@ -214,17 +214,24 @@ module fab_response
 
   logic [31:0] fill_pick;
   logic [4:0]  fill_tag;
+  logic [31:0] stamp_issue;
   logic [31:0] stamp_set;
   logic [31:0] stamp_drop;
+  logic [31:0] stamp_q;
 
   assign expect_data = taken;
 
   // A read is ordered ahead from DATA or DEFER_REPLY, a writeback from its
   // issue. RETRY clears the bit as well, because the request was not ordered.
-  assign stamp_set  = ((issue_valid & issue_writeback) ? (32'd1 << issue_tag) : '0)
-                    | (got_data ? head_bit : '0)
-                    | (reply_ok ? pin_bit : '0);
-  assign stamp_drop = stamp_clear | (got_retry ? head_bit : '0);
+  assign stamp_issue = (issue_valid & issue_writeback) ? (32'd1 << issue_tag) : '0;
+  assign stamp_set   = stamp_issue
+                     | (got_data ? head_bit : '0)
+                     | (reply_ok ? pin_bit : '0);
+  assign stamp_drop  = stamp_clear | (got_retry ? head_bit : '0);
+
+  // An inbound request captured at the edge that presents a writeback is
+  // ordered after it, so the writeback on the pins this clock is in the stamp
+  assign stamp = stamp_q | stamp_issue;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -233,7 +240,7 @@ module fab_response
       excl         <= '0;
       fill_pending <= '0;
       fill_error   <= '0;
-      stamp        <= '0;
+      stamp_q      <= '0;
     end else begin
       deferred     <= (deferred & ~(reply_ok ? pin_bit : '0)) | (got_defer ? head_bit : '0);
       taken        <= (taken & ~(line_ok ? line_bit : '0)) | (got_data ? head_bit : '0) | (reply_ok ? pin_bit : '0);
@@ -256,7 +263,7 @@ module fab_response
       if (read_failed) begin
         fill_error[head_tag] <= 1'b1;
       end
-      stamp <= (stamp & ~stamp_drop) | stamp_set;
+      stamp_q <= (stamp_q & ~stamp_drop) | stamp_set;
     end
   end
 

@@ -89,6 +89,7 @@ module fab_side
   input  logic                relq_valid,
   input  logic [TAG_W-1:0]    relq_data,
   output logic                relq_pop,
+  output logic [PROBE_N-1:0]  probe_free_toggle,
 
   // Read buffer write port, write buffer read port
   output logic                rb_wen,
@@ -134,7 +135,6 @@ module fab_side
   logic                slot_done;
   logic [SLOT_W-1:0]   slot_done_slot;
 
-  logic                result_holds;
   logic                alloc_valid;
   logic [SEQ_W-1:0]    alloc_seq;
   logic [ADDR_W-1:0]   alloc_addr;
@@ -172,8 +172,23 @@ module fab_side
   logic                protocol_add;
   logic                retry_add;
 
-  assign other_busy   = data_busy | hitm_busy;
-  assign result_holds = resq_data.hitm & (resq_data.data_slot >= SLOT_W'(WB_SLOTS));
+  assign other_busy = data_busy | hitm_busy;
+
+  // --------------------------------------------------------------------------
+  // Probe slot releases
+  // --------------------------------------------------------------------------
+
+  // A probe slot that carried a line is returned by flipping its own toggle,
+  // not by a marker, because markers wait behind snoops that may themselves
+  // wait for a probe slot. The toggles belong to the crossing ends and are
+  // cleared only with them.
+  always_ff @(posedge clk) begin
+    if (xclear) begin
+      probe_free_toggle <= '0;
+    end else begin
+      probe_free_toggle <= probe_free_toggle ^ slot_release[31:WB_SLOTS];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Request path
@@ -296,8 +311,6 @@ module fab_side
     .snpq_push       (snpq_push),
     .snpq_data       (snpq_data),
     .snpq_full       (snpq_full),
-    .result_back     (resq_pop),
-    .result_holds    (result_holds),
     .relq_valid      (relq_valid),
     .relq_data       (relq_data),
     .relq_pop        (relq_pop),
@@ -305,7 +318,7 @@ module fab_side
     .release_tag     (release_tag),
     .drop_valid      (drop_valid),
     .drop_tag        (drop_tag),
-    .slot_release    (slot_release),
+    .slot_release    (slot_release[WB_SLOTS-1:0]),
     .pin_snoop       (pin_snoop),
     .pin_line        (pin_line),
     .packet_valid    (packet_valid),

@@ -308,6 +308,17 @@ module kamacite_biu
     .rd_data  (lineq_rdata)
   );
 
+  // Probe slot releases, one toggle per slot
+  logic [PROBE_N-1:0] probe_free_toggle;
+  logic [PROBE_N-1:0] probe_free_sync;
+
+  sync_2ff #(.WIDTH(PROBE_N)) u_probe_free_sync (
+    .clk   (core_gclk),
+    .clear (core_clear),
+    .d     (probe_free_toggle),
+    .q     (probe_free_sync)
+  );
+
   async_fifo #(.WIDTH(TAG_W), .DEPTH(32)) u_release_fifo (
     .wr_clk   (core_gclk),
     .wr_clear (core_clear),
@@ -426,6 +437,7 @@ module kamacite_biu
     .relq_push       (relq_push),
     .relq_data       (relq_wdata),
     .relq_full       (relq_full),
+    .probe_free_sync (probe_free_sync),
 
     .rb_ren          (rb_ren),
     .rb_raddr        (rb_raddr),
@@ -505,6 +517,7 @@ module kamacite_biu
     .relq_valid        (relq_valid),
     .relq_data         (relq_rdata),
     .relq_pop          (relq_pop),
+    .probe_free_toggle (probe_free_toggle),
 
     .rb_wen            (rb_wen),
     .rb_waddr          (rb_waddr),

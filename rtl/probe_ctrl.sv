@@ -26,8 +26,7 @@ module probe_ctrl
   output logic                     can_take,
   output logic [2:0]               take_probe,
   output logic                     late_enable,
-  input  logic                     marker_take,
-  input  logic [PROBE_N-1:0]       marker_probes,
+  input  logic [PROBE_N-1:0]       probe_free,
 
   // Probe register
   input  logic                     probe_valid,
@@ -260,14 +259,14 @@ module probe_ctrl
     end
   end
 
-  // A slot whose write-buffer slot carries the line is freed by a marker.
+  // A slot whose write-buffer slot carries the line is freed by its toggle.
   // While the fabric side is down a slot ends once its probe is answered
   // and any modified line has been taken.
   always_comb begin
     for (int s = 0; s < PROBE_N; s++) begin
       slot_release[s] = (result_push && result_slot == 3'(s) &&
                          !(result_modified || rec_forward[s])) ||
-                        (marker_take && marker_probes[s]) ||
+                        probe_free[s] ||
                         (flush && slot_busy[s] && !(probe_held && probe_id == 3'(s)) &&
                          (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s]);
     end
@@ -588,9 +587,9 @@ module probe_ctrl
       assert (!(relq_push && relq_full))
         else $error("probe_ctrl: release FIFO full");
       for (int s = 0; s < PROBE_N; s++) begin
-        if (marker_take && marker_probes[s]) begin
+        if (probe_free[s]) begin
           assert (slot_busy[s] && !rec_data_owed[s])
-            else $error("probe_ctrl: marker releases probe slot %0d not in use", s);
+            else $error("probe_ctrl: toggle releases probe slot %0d not in use", s);
         end
       end
     end

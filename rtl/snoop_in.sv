@@ -38,10 +38,6 @@ module snoop_in
   output snoop_word_t         snpq_data,
   input  logic                snpq_full,
 
-  // Result of a snoop back, and whether its probe slot carries the line
-  input  logic                result_back,
-  input  logic                result_holds,
-
   // Released tags and slots
   input  logic                relq_valid,
   input  logic [TAG_W-1:0]    relq_data,
@@ -50,7 +46,7 @@ module snoop_in
   input  logic [TAG_W-1:0]    release_tag,
   input  logic                drop_valid,
   input  logic [TAG_W-1:0]    drop_tag,
-  input  logic [31:0]         slot_release,
+  input  logic [WB_SLOTS-1:0] slot_release,
 
   // Inbound snoop in the pin register, for the writeback gate
   output logic                pin_snoop,
@@ -122,45 +118,20 @@ module snoop_in
   assign alloc_stage = snoop & ~direct;
 
   // --------------------------------------------------------------------------
-  // Probe slot budget
+  // Snoop push
   // --------------------------------------------------------------------------
 
-  // Snoops pushed without a result plus probe slots held for snoop data
-  // without a written marker stay below eight, so every snoop in the FIFO
-  // finds a probe slot and the markers behind it always arrive.
-  logic [3:0]  slots_owed;
-  logic [3:0]  slots_back;
-  logic        room;
-  logic        snoop_push;
-  logic        marker;
-  logic        tags_out;
-  logic [31:0] tag_mask;
-  logic [31:0] slot_mask;
+  logic                snoop_push;
+  logic                marker;
+  logic                tags_out;
+  logic [31:0]         tag_mask;
+  logic [WB_SLOTS-1:0] slot_mask;
 
-  assign room       = ~slots_owed[3];
-  assign slots_back = {3'd0, result_back & ~result_holds}
-                    + (marker ? 4'($countones(slot_mask[31:WB_SLOTS])) : 4'd0);
-
-  always_ff @(posedge clk) begin
-    if (rst || fence) begin
-      slots_owed <= '0;
-    end else begin
-      slots_owed <= slots_owed + 4'(snoop_push) - slots_back;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && !fence) begin
-      assert (slots_owed <= 4'd8) else $error("snoop_in: probe slot budget above eight");
-      assert (slots_owed + 4'(snoop_push) >= slots_back) else $error("snoop_in: probe slot budget below zero");
-    end
-  end
-
-  // A snoop goes straight into the FIFO unless older snoops are still staged,
-  // the FIFO is full or the budget is spent. Then it is staged in its result
-  // place, with the stamp of this clock.
-  assign direct     = snoop & ~staged_valid & ~snpq_full & room;
-  assign staged_pop = ~fence & ~snpq_full & staged_valid & room;
+  // A snoop goes straight into the FIFO unless older snoops are still staged
+  // or the FIFO is full. Then it is staged in its result place, with the
+  // stamp of this clock.
+  assign direct     = snoop & ~staged_valid & ~snpq_full;
+  assign staged_pop = ~fence & ~snpq_full & staged_valid;
   assign snoop_push = direct | staged_pop;
 
   // --------------------------------------------------------------------------
@@ -175,8 +146,8 @@ module snoop_in
                   | (drop_valid ? (32'd1 << drop_tag) : '0);
 
   // A released tag never passes a snoop captured before it, so a snoop that
-  // waits for the FIFO holds the tags back. Released slots name no tag and
-  // go ahead of it, since the waiting snoop needs the probe slots they free.
+  // waits for the FIFO holds the tags back. Released writeback slots name no
+  // tag and may go ahead of it.
   assign tags_out = ~snoop & ~staged_valid & (|tag_mask);
   assign marker   = ~fence & ~snpq_full & ~snoop_push & (tags_out | (|slot_mask));
 
@@ -216,7 +187,7 @@ module snoop_in
       snpq_data.own       = 1'b0;
       snpq_data.addr      = '0;
       snpq_data.stamp     = tags_out ? tag_mask : '0;
-      snpq_data.slot_mask = slot_mask;
+      snpq_data.slot_mask = 32'(slot_mask);
     end
   end
 

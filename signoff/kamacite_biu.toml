@@ -73,6 +73,13 @@ reason = "Gray-coded FIFO pointers, one bit changes per clock, into sync_2ff"
 [[crossing]]
 scheme = "synchroniser"
 from = ["*"]
+to = ["u_probe_free_sync.first_stage*"]
+gated_by = ["core_clear*"]
+reason = "probe slot release toggles, each flipped once per release of its slot, into sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
 to = ["u_*_crossing_reset.u_peer_*_sync.first_stage*"]
 reason = "crossing_reset levels, each held for many clocks of the peer, into sync_2ff"
 
