@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------------------
+// INVx1_ASAP7_75t_R.sv
+// Behaviour of the inverter cell for RTL runs
+// ----------------------------------------------------------------------------
+
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule

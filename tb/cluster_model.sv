@@ -1,0 +1,835 @@
+// ----------------------------------------------------------------------------
+// cluster_model.sv
+// Four-core cluster with per-line states, probes and write data
+// ----------------------------------------------------------------------------
+
+`ifndef CLUSTER_MODEL_SV
+`define CLUSTER_MODEL_SV
+
+module cluster_model
+  import kamacite_tb_pkg::*;
+(
+  input  logic          core_clk,
+  input  logic          core_rst_n,
+  input  logic          fab_rst_n,
+
+  output logic          core_req_valid,
+  input  logic          core_req_ready,
+  output logic [1:0]    core_req_cmd,
+  output logic [45:0]   core_req_addr,
+  output logic [7:0]    core_req_attr,
+  output logic [1:0]    core_req_core,
+  output logic [4:0]    core_req_id,
+
+  input  logic          core_prb_valid,
+  output logic          core_prb_ready,
+  input  logic          core_prb_cmd,
+  input  logic [45:0]   core_prb_addr,
+  input  logic [2:0]    core_prb_id,
+
+  output logic          core_prs_valid,
+  input  logic          core_prs_ready,
+  output logic [1:0]    core_prs_result,
+  output logic [2:0]    core_prs_id,
+
+  input  logic          core_rd_valid,
+  input  logic          core_rd_beat,
+  input  logic [1:0]    core_rd_core,
+  input  logic [4:0]    core_rd_id,
+  input  logic [1:0]    core_rd_state,
+  input  logic          core_rd_error,
+  input  logic [255:0]  core_rd_data,
+
+  output logic          core_wd_valid,
+  input  logic          core_wd_ready,
+  output logic          core_wd_kind,
+  output logic          core_wd_beat,
+  output logic [255:0]  core_wd_data
+);
+
+  localparam real DRIVE_DELAY = 0.1;
+
+  class answer_rec;
+    inbound_rec s        = null;
+    longint     earliest = 0;
+  endclass
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  longint        step;
+  real           edge_time;
+  bit            in_reset;
+  longint        reset_step;
+  longint        release_step;
+  longint        fab_reset_step;
+  bit            fab_reset_seen;
+
+  logic [511:0]  copy [LINES_MAX];
+  req_rec        by_id [128];
+  req_rec        presented;
+  req_rec        directed [$];
+  req_rec        wb_lines [$];
+  inbound_rec    probe_lines [$];
+  answer_rec     answers [$];
+  inbound_rec    to_apply [$];
+  inbound_rec    probe_held;
+  inbound_rec    open_slots [$];
+  req_rec        fill_open;
+  longint        fill_beat0_step;
+  logic [255:0]  fill_beat0;
+  bit            fill_error0;
+
+  int            wd_kind_open;
+  int            wd_beat_next [2];
+  longint        prb_last_step;
+  longint        wd_low_run;
+  longint        wd_low_start;
+  longint        low_starts [$];
+  int            low_lengths [$];
+  longint        forward_steps [$];
+  int            stat_presented;
+  int            stat_stalled;
+  int            stat_idle;
+  int            old_probes;
+  int            ready_low_left;
+  real           last_block_time;
+  longint        prev_transfer_step;
+  longint        prev_probe_step;
+  bit            prev_held_back;
+  bit            held_back;
+  real           last_full_time;
+  bit            quiet;
+
+  // Counters for the run summary
+  int            reads_done;
+  int            requests_accepted;
+  int            writebacks_accepted;
+  int            probes_answered;
+  int            read_errors_seen;
+
+  // Directed hooks
+  bit            hold_probe_answers;
+  bit            fail_new_reads;
+  int            wb_on_probe_line;
+  int            wb_on_probe_core;
+  req_rec        wb_on_probe;
+  longint        first_ready_step;
+
+  initial begin
+    step = 0;
+    edge_time = 0;
+    in_reset = 1;
+    reset_step = 0;
+    release_step = 0;
+    fab_reset_step = 0;
+    fab_reset_seen = 0;
+    presented = null;
+    probe_held = null;
+    fill_open = null;
+    fill_beat0_step = -10;
+    fill_beat0 = '0;
+    fill_error0 = 0;
+    wd_kind_open = -1;
+    wd_beat_next[0] = 0;
+    wd_beat_next[1] = 0;
+    prb_last_step = -10;
+    wd_low_run = 0;
+    wd_low_start = 0;
+    stat_presented = 0;
+    stat_stalled = 0;
+    stat_idle = 0;
+    old_probes = 0;
+    ready_low_left = 0;
+    last_block_time = -100;
+    prev_transfer_step = -10;
+    prev_probe_step = -10;
+    prev_held_back = 0;
+    held_back = 0;
+    last_full_time = -100;
+    quiet = 0;
+    reads_done = 0;
+    requests_accepted = 0;
+    writebacks_accepted = 0;
+    probes_answered = 0;
+    read_errors_seen = 0;
+    hold_probe_answers = 0;
+    fail_new_reads = 0;
+    wb_on_probe_line = -1;
+    wb_on_probe_core = 0;
+    wb_on_probe = null;
+    first_ready_step = -1;
+    for (int i = 0; i < 128; i++) by_id[i] = null;
+    for (int l = 0; l < LINES_MAX; l++) copy[l] = '0;
+    for (int i = 0; i < LINES_MAX * 4; i++) cluster_state[i] = 0;
+    core_req_valid = 0;
+    core_req_cmd = '0;
+    core_req_addr = '0;
+    core_req_attr = '0;
+    core_req_core = '0;
+    core_req_id = '0;
+    core_prb_ready = 0;
+    core_prs_valid = 0;
+    core_prs_result = '0;
+    core_prs_id = '0;
+    core_wd_valid = 0;
+    core_wd_kind = 0;
+    core_wd_beat = 0;
+    core_wd_data = '0;
+  end
+
+  function automatic string show_line(int line);
+    return $sformatf("line %0d (0x%0h)", line, line_addr(line));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cluster state
+  // --------------------------------------------------------------------------
+
+  function automatic void forget_all();
+    for (int i = 0; i < LINES_MAX * 4; i++) cluster_state[i] = 0;
+  endfunction
+
+  function automatic void modify(int line, int core);
+    for (int c = 0; c < 4; c++) if (c != core) cluster_state[line*4+c] = 0;
+    cluster_state[line*4+core] = 3;
+    copy[line] = fresh_line();
+    truth[line] = copy[line];
+    trace(line, $sformatf("core %0d modifies, value %0h", core, copy[line][31:0]));
+  endfunction
+
+  function automatic int free_id(int core);
+    int id;
+    int start;
+    start = rnd_range(0, 31);
+    for (int k = 0; k < 32; k++) begin
+      id = (start + k) % 32;
+      if (by_id[core*32+id] == null) return id;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit writeback_presented(int line);
+    if (presented == null) return 0;
+    return presented.kind == CMD_WRITEBACK && presented.line == line;
+  endfunction
+
+  function automatic bit read_allowed(int line);
+    if (line_read.exists(line)) return 0;
+    if (cluster_owns(line)) return 0;
+    if (presented != null) begin
+      if (presented.line == line) return 0;
+    end
+    foreach (directed[i]) if (directed[i].line == line) return 0;
+    return 1;
+  endfunction
+
+  function automatic req_rec new_request(int kind, int line, int core);
+    req_rec r;
+    int     id;
+    id = free_id(core);
+    if (id < 0) return null;
+    r = new;
+    r.kind = kind;
+    r.line = line;
+    r.core = core;
+    r.id = id;
+    r.attr = 8'(rnd());
+    r.addr = line_addr(line);
+    if (kind != CMD_WRITEBACK) r.addr = r.addr | 46'(rnd_range(0, 63));
+    else r.addr = r.addr | 46'(rnd_range(0, 1) * rnd_range(0, 63));
+    return r;
+  endfunction
+
+  function automatic req_rec random_request();
+    int pick;
+    int owned [$];
+    int readable [$];
+    int line;
+    int core;
+    for (int l = 0; l < lines; l++) begin
+      for (int c = 0; c < 4; c++) if (cluster_state[l*4+c] == 3 && !writeback_presented(l)) owned.push_back(l*4+c);
+    end
+    for (int l = 0; l < lines; l++) if (read_allowed(l)) readable.push_back(l);
+    if (owned.size() > 0 && (readable.size() == 0 || chance(wb_pct))) begin
+      pick = owned[rnd_range(0, owned.size() - 1)];
+      return new_request(CMD_WRITEBACK, pick / 4, pick % 4);
+    end
+    if (readable.size() == 0) return null;
+    line = readable[rnd_range(0, readable.size() - 1)];
+    core = rnd_range(0, 3);
+    return new_request(chance(own_pct) ? CMD_RD_OWN : CMD_RD_SHARED, line, core);
+  endfunction
+
+  // Directed request from a test
+  function automatic req_rec push_request(int kind, int line, int core);
+    req_rec r;
+    r = new;
+    r.kind = kind;
+    r.line = line;
+    r.core = core;
+    r.id = -1;
+    r.attr = 8'(rnd());
+    r.addr = line_addr(line);
+    directed.push_back(r);
+    return r;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  function automatic void fill_beat();
+    req_rec r;
+    int     slot;
+    slot = int'(core_rd_core) * 32 + int'(core_rd_id);
+    if (core_rd_beat == 0) begin
+      if (fill_open != null) error("cluster: core_rd beat 0 while a line is open");
+      r = by_id[slot];
+      if (r == null) begin
+        error($sformatf("cluster: core_rd for core %0d id %0d, which has no read outstanding", core_rd_core, core_rd_id));
+        return;
+      end
+      r.started = 1;
+      r.beat0_step = step;
+      fill_open = r;
+      fill_beat0_step = step;
+      fill_beat0 = core_rd_data;
+      fill_error0 = core_rd_error;
+      return;
+    end
+    r = fill_open;
+    fill_open = null;
+    if (r == null) begin
+      error($sformatf("cluster: core_rd beat 1 for core %0d id %0d without beat 0", core_rd_core, core_rd_id));
+      return;
+    end
+    if (fill_beat0_step != step - 1) error("cluster: the two beats of a read are not on consecutive clocks");
+    if (slot != r.core * 32 + r.id) error($sformatf("cluster: core_rd beat 1 of core %0d id %0d follows beat 0 of core %0d id %0d",
+                                                    core_rd_core, core_rd_id, r.core, r.id));
+    complete_read(r, core_rd_data, core_rd_error, int'(core_rd_state));
+  endfunction
+
+  function automatic void complete_read(req_rec r, logic [255:0] beat1, bit error1, int state);
+    int  expect_state;
+    bit  expect_error;
+    int  l;
+    l = r.line;
+    expect_error = r.failed;
+    if (expect_error) expect_state = 0;
+    else begin
+      expect_state = r.excl ? 2 : 1;
+      if (r.cap == CAP_SHARED && expect_state > 1) expect_state = 1;
+      if (r.cap == CAP_INVALID) expect_state = 0;
+    end
+    if (r.lax && (fill_error0 || error1)) begin
+      expect_error = 1;
+      expect_state = 0;
+    end else if (r.lax) begin
+      expect_error = 0;
+    end
+    if (fill_error0 !== expect_error || error1 !== expect_error)
+      error($sformatf("cluster: read of %s (core %0d id %0d tag %0d) core_rd_error %0d/%0d, expected %0d", show_line(l), r.core, r.id,
+                      r.tag, fill_error0, error1, expect_error));
+    if (!r.lax && state != expect_state)
+      error_kind("delivered state", $sformatf("cluster: read of %s (core %0d id %0d tag %0d) delivered state %0d, expected %0d (granted %s, cap %0d)",
+                      show_line(l), r.core, r.id, r.tag, state, expect_state, r.excl ? string'("exclusive") : string'("shared"), r.cap));
+    if (!expect_error) begin
+      if (!r.data_known) error($sformatf("cluster: read of %s delivered before the fabric sent its data", show_line(l)));
+      else if (fill_beat0 !== r.data[255:0] || beat1 !== r.data[511:256])
+        error($sformatf("cluster: read of %s (core %0d id %0d tag %0d) returned data other than the line's value at its order point",
+                        show_line(l), r.core, r.id, r.tag));
+    end else begin
+      read_errors_seen++;
+    end
+    trace(l, $sformatf("fill core %0d tag %0d state %0d error %0d data %0h", r.core, r.tag, state, fill_error0 | error1, fill_beat0[31:0]));
+    if (r.forwarded) forward_steps.push_back(r.beat0_step);
+    if (r.forwarded) trace(l, $sformatf("forwarded fill tag %0d, beat 0 at %0.3f ns", r.tag, edge_time - core_period));
+    if (expect_error && r.ordered) failed_fills.push_back(l);
+    r.done = 1;
+    by_id[r.core*32+r.id] = null;
+    if (line_read.exists(l) && line_read[l] == r) line_read.delete(l);
+    reads_done++;
+
+    // New state of the requesting core
+    if (!expect_error && !r.lax && state > 0) begin
+      for (int c = 0; c < 4; c++) begin
+        if (c == r.core) continue;
+        if (cluster_state[l*4+c] >= 2) error($sformatf("cluster: %s filled while core %0d owns it (bench model)", show_line(l), c));
+        if (state == 2) cluster_state[l*4+c] = 0;
+      end
+      // A read for ownership may carry the only current copy, so the line is held dirty
+      cluster_state[l*4+r.core] = (r.kind == CMD_RD_OWN && state == 2) ? 3 : state;
+      copy[l] = r.data;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Probes
+  // --------------------------------------------------------------------------
+
+  function automatic void new_probe();
+    real lat;
+    inbound_rec s;
+    int         index;
+    int         l;
+    bit         own;
+    index = -1;
+    foreach (probe_wait[i]) begin
+      if (index < 0 && probe_wait[i].addr == core_prb_addr && (probe_wait[i].cmd != IN_READ_LINE) == core_prb_cmd) index = i;
+    end
+    if (index < 0) begin
+      error($sformatf("cluster: probe of 0x%0h cmd %0d matches no inbound request waiting for one", core_prb_addr, core_prb_cmd));
+      return;
+    end
+    for (int i = 0; i < index; i++) begin
+      if (!probe_wait[0].unprobed_ok) error($sformatf("cluster: probe of 0x%0h skips inbound seq %0d", core_prb_addr, probe_wait[0].seq));
+      void'(probe_wait.pop_front());
+    end
+    s = probe_wait.pop_front();
+    if (fab_reset_seen && old_probes > 0 && step - fab_reset_step > 24) error("cluster: probe sent after a fabric reset while older probes are still open");
+    s.probed = 1;
+    s.probe_step = step;
+    s.probe_time = edge_time;
+    s.probe_id = int'(core_prb_id);
+    l = s.line;
+    own = core_prb_cmd;
+
+    // A probe presented at the first clock after a predecessor that was itself
+    // held back found the probe register busy, so the bound of spec 10.1 does not apply.
+    held_back = (step == prev_transfer_step + 2) && (prev_held_back || prev_transfer_step > prev_probe_step);
+    if (measure && latency_valid && !s.lax && !held_back && last_block_time < s.cap_time && last_full_time < s.cap_time) begin
+      lat = (edge_time - s.cap_time) / core_period;
+      if (lat > max_probe_latency) max_probe_latency = lat;
+      if (lat > 7.0) trace(l, $sformatf("probe seq %0d after %0.2f core clocks: captured %0.3f ns, presented %0.3f ns, %0d probe slots in use",
+                                        s.seq, lat, s.cap_time, edge_time, open_slots.size()));
+      probes_measured++;
+    end
+
+    snoop_compare_read(s);
+    trace(l, $sformatf("probe seq %0d cmd %0d presented, unit state %0d", s.seq, own, s.read_state));
+    probe_held = s;
+    open_slots.push_back(s);
+  endfunction
+
+  // The cluster takes a probe at its transfer edge, after the fills and
+  // writebacks up to that edge, and answers with its state before the probe.
+  function automatic void apply_probes();
+    inbound_rec s;
+    answer_rec  a;
+    int         l;
+    int         result;
+    bit         own;
+    while (to_apply.size() > 0) begin
+      s = to_apply.pop_front();
+      l = s.line;
+      own = (s.cmd != IN_READ_LINE);
+      result = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (cluster_state[l*4+c] == 3) result = 2;
+        else if (cluster_state[l*4+c] != 0 && result == 0) result = 1;
+      end
+      s.probe_result = result;
+      s.probe_data = copy[l];
+      trace(l, $sformatf("probe seq %0d cmd %0d taken, result %0d states %0d%0d%0d%0d data %0h", s.seq, own, result, cluster_state[l*4],
+                         cluster_state[l*4+1], cluster_state[l*4+2], cluster_state[l*4+3], copy[l][31:0]));
+      for (int c = 0; c < 4; c++) begin
+        if (own) cluster_state[l*4+c] = 0;
+        else if (cluster_state[l*4+c] >= 2) cluster_state[l*4+c] = 1;
+      end
+      snoop_compare_rest(s, s.transfer_step);
+      a = new;
+      a.s = s;
+      a.earliest = step + rnd_range(0, prs_delay_max);
+      answers.push_back(a);
+    end
+  endfunction
+
+  function automatic void probe_channel();
+    answer_rec a;
+    bit ready;
+    if (core_prb_valid) begin
+      if (prb_last_step == step - 1) error("cluster: core_prb_valid high in two consecutive clocks");
+      prb_last_step = step;
+      if (probe_held != null) begin
+        if (core_prb_addr !== probe_held.addr || core_prb_cmd !== (probe_held.cmd != IN_READ_LINE) || int'(core_prb_id) != probe_held.probe_id)
+          error($sformatf("cluster: probe seq %0d changed while it waited for core_prb_ready", probe_held.seq));
+      end else begin
+        new_probe();
+        // Model-check case P1: a writeback of the probed line in the probe's clock
+        if (probe_held != null) begin
+          if (probe_held.line == wb_on_probe_line) begin
+            wb_on_probe = push_request(CMD_WRITEBACK, wb_on_probe_line, wb_on_probe_core);
+            void'(directed.pop_back());
+            directed.push_front(wb_on_probe);
+            wb_on_probe_line = -1;
+          end
+        end
+      end
+    end
+
+    // Ready: mostly high, random low, long low phases where asked
+    if (prb_ready_force >= 0) ready = prb_ready_force[0];
+    else if (ready_low_left > 0) begin
+      ready_low_left--;
+      ready = 0;
+    end else begin
+      ready = !chance(prb_low_pct);
+      if (prb_long_low > 0 && chance(1)) ready_low_left = rnd_range(prb_long_low / 2, prb_long_low);
+    end
+    core_prb_ready = ready;
+
+    if (core_prb_valid && ready && probe_held != null) begin
+      prev_transfer_step = step;
+      prev_probe_step = probe_held.probe_step;
+      prev_held_back = held_back;
+      probe_held.transfer_step = step;
+      to_apply.push_back(probe_held);
+      probe_held = null;
+    end
+    if (probe_held != null) last_block_time = edge_time;
+  endfunction
+
+  function automatic void response_channel();
+    answer_rec a;
+    core_prs_valid = 0;
+    if (answers.size() == 0 || hold_probe_answers) return;
+    if (answers[0].earliest > step) return;
+    core_prs_valid = 1;
+    core_prs_result = 2'(answers[0].s.probe_result);
+    core_prs_id = 3'(answers[0].s.probe_id);
+    if (core_prs_ready) begin
+      a = answers.pop_front();
+      a.s.response_time = edge_time + core_period;
+      probes_answered++;
+      if (a.s.probe_result == 2) probe_lines.push_back(a.s);
+    end
+  endfunction
+
+  function automatic void free_slots();
+    bit data_owed;
+    inbound_rec s;
+    for (int i = 0; i < open_slots.size(); i++) begin
+      s = open_slots[i];
+      data_owed = s.expected && s.exp_hitm && (s.source == SRC_PROBE || s.source == SRC_FILL);
+      if (s.response_time > 0 && (!data_owed || s.data_beats == 2 || s.lax)) begin
+        open_slots.delete(i);
+        i--;
+      end
+    end
+    if (open_slots.size() >= 8) last_full_time = edge_time;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write data
+  // --------------------------------------------------------------------------
+
+  function automatic void write_channel();
+    inbound_rec s;
+    req_rec r;
+    bit           wb_ok;
+    bit           probe_ok;
+    int           kind;
+    logic [511:0] line_data;
+    core_wd_valid = 0;
+    wb_ok = 0;
+    if (wb_lines.size() > 0) begin
+      if (!wb_lines[0].wd_hold && wb_lines[0].plan_step <= step) wb_ok = 1;
+    end
+    probe_ok = probe_lines.size() > 0;
+    if (!wb_ok && !probe_ok) return;
+    if (wb_ok && probe_ok) kind = chance(60) ? 1 : 0;
+    else kind = probe_ok ? 1 : 0;
+    if (kind == 1) line_data = probe_lines[0].probe_data;
+    else line_data = wb_lines[0].data;
+    core_wd_valid = 1;
+    core_wd_kind = kind[0];
+    core_wd_beat = wd_beat_next[kind][0];
+    core_wd_data = line_data[256*wd_beat_next[kind] +: 256];
+    if (!core_wd_ready) return;
+    if (wd_beat_next[kind] == 0) begin
+      wd_beat_next[kind] = 1;
+      return;
+    end
+    wd_beat_next[kind] = 0;
+    if (kind == 1) begin
+      s = probe_lines.pop_front();
+      s.probe_data_known = 1;
+    end else begin
+      r = wb_lines.pop_front();
+      r.wd_sent = 1;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Requests
+  // --------------------------------------------------------------------------
+
+  function automatic void accept(req_rec r);
+    r.accept_step = step;
+    r.accept_time = edge_time + core_period;
+    trace(r.line, $sformatf("accepted kind %0d core %0d id %0d", r.kind, r.core, r.id));
+    accepted.push_back(r);
+    requests_accepted++;
+    if (r.kind == CMD_WRITEBACK) begin
+      if (cluster_state[r.line*4+r.core] != 3) error($sformatf("cluster: writeback of %s from core %0d, which does not hold it modified (bench model)",
+                                                              show_line(r.line), r.core));
+      cluster_state[r.line*4+r.core] = 0;
+      r.data = copy[r.line];
+      r.data_known = 1;
+      r.plan_step = step + 1 + rnd_range(0, wd_delay_max);
+      writebacks.push_back(r);
+      wb_lines.push_back(r);
+      writebacks_accepted++;
+    end else begin
+      by_id[r.core*32+r.id] = r;
+      line_read[r.line] = r;
+      if (fail_new_reads) r.failed = 1;
+    end
+  endfunction
+
+  function automatic void request_channel();
+    int id;
+    req_rec candidate;
+    bit     empty;
+    core_req_valid = 0;
+    empty = (presented == null);
+    if (!empty) begin
+      // A probe took the line while the writeback waited for core_req_ready
+      if (presented.kind == CMD_WRITEBACK) begin
+        if (cluster_state[presented.line*4+presented.core] != 3) begin
+          presented = null;
+          empty = 1;
+        end
+      end
+    end
+    // A directed writeback of a line that a probe has taken meanwhile is dropped
+    if (empty && directed.size() > 0) begin
+      if (directed[0].kind == CMD_WRITEBACK && cluster_state[directed[0].line*4+directed[0].core] != 3) void'(directed.pop_front());
+    end
+    if (empty && directed.size() > 0) begin
+      candidate = directed[0];
+      if (candidate.kind == CMD_WRITEBACK || read_allowed_directed(candidate.line)) begin
+        id = free_id(candidate.core);
+        if (id >= 0) begin
+          void'(directed.pop_front());
+          candidate.id = id;
+          presented = candidate;
+          empty = 0;
+        end
+      end
+    end
+    if (empty && cluster_random) begin
+      if (chance(req_pct)) begin
+        candidate = random_request();
+        if (candidate != null) begin
+          presented = candidate;
+          empty = 0;
+        end
+      end
+    end
+    if (measure) begin
+      if (presented == null) stat_idle++;
+      else if (!core_req_ready) stat_stalled++;
+      else stat_presented++;
+    end
+    if (presented == null) return;
+    if (presented.kind != CMD_WRITEBACK) begin
+      by_id[presented.core*32+presented.id] = presented;
+    end
+    core_req_valid = 1;
+    core_req_cmd = 2'(presented.kind);
+    core_req_addr = presented.addr;
+    core_req_attr = presented.attr;
+    core_req_core = 2'(presented.core);
+    core_req_id = 5'(presented.id);
+    if (core_req_ready) begin
+      if (first_ready_step < 0) first_ready_step = step;
+      accept(presented);
+      presented = null;
+    end
+  endfunction
+
+  function automatic bit read_allowed_directed(int line);
+    return !line_read.exists(line) && !cluster_owns(line);
+  endfunction
+
+  function automatic void random_modify();
+    int l;
+    int held [$];
+    if (!cluster_random || !chance(modify_pct)) return;
+    for (int k = 0; k < 4; k++) begin
+      l = rnd_range(0, lines - 1);
+      for (int c = 0; c < 4; c++) begin
+        if (cluster_state[l*4+c] >= 2 && !writeback_presented(l)) begin
+          modify(l, c);
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Every open transaction of the cluster is forgotten with the core reset
+  function automatic void core_reset_begin();
+    in_reset = 1;
+    core_in_reset = 1;
+    reset_step = step;
+    forget_all();
+    for (int i = 0; i < 128; i++) begin
+      if (by_id[i] != null) begin
+        by_id[i].dropped = 1;
+        by_id[i].may_drop = 1;
+      end
+      by_id[i] = null;
+    end
+    foreach (accepted[i]) accepted[i].may_drop = 1;
+    foreach (writebacks[i]) writebacks[i].may_drop = 1;
+    line_read.delete();
+    presented = null;
+    wb_lines.delete();
+    probe_lines.delete();
+    answers.delete();
+    to_apply.delete();
+    probe_held = null;
+    open_slots.delete();
+    fill_open = null;
+    wd_beat_next[0] = 0;
+    wd_beat_next[1] = 0;
+    foreach (probe_wait[i]) probe_wait[i].unprobed_ok = 1;
+  endfunction
+
+  function automatic void reset_checks();
+    if (step - reset_step > 4) begin
+      if (core_req_ready) error("cluster: core_req_ready high during the core reset");
+      if (core_wd_ready) error("cluster: core_wd_ready high during the core reset");
+      if (core_prs_ready) error("cluster: core_prs_ready high during the core reset");
+      if (core_rd_valid) error("cluster: core_rd_valid during the core reset");
+      if (core_prb_valid) error("cluster: core_prb_valid during the core reset");
+    end
+  endfunction
+
+  function automatic void ready_checks();
+    bit     up;
+    longint start;
+    int     length;
+    int     fills;
+    int     earlier;
+    up = step - release_step > 40;
+    if (!fab_rst_n) begin
+      if (!fab_reset_seen) begin
+        fab_reset_seen = 1;
+        fab_reset_step = step;
+        old_probes = (probe_held != null) + to_apply.size() + answers.size() + probe_lines.size();
+        foreach (open_slots[i]) open_slots[i].lax = 1;
+      end
+      // Snoops taken before the core side saw the reset may still be probed for a few clocks
+      if (step - fab_reset_step == 24) begin
+        if (probe_wait.size() > 0) note($sformatf("%0d inbound requests of the fabric reset were not probed", probe_wait.size()));
+        probe_wait.delete();
+      end
+      if (step - fab_reset_step > 12 && core_req_ready) error("cluster: core_req_ready high during the fabric reset");
+    end
+    if (!up) return;
+    if (!core_prs_ready) error("cluster: core_prs_ready low while the core domain is out of reset");
+    // Each forwarded fill may take core_wd_ready down for two clocks ahead of it
+    if (!core_wd_ready) begin
+      if (wd_low_run == 0) wd_low_start = step;
+      wd_low_run++;
+    end else if (wd_low_run > 0) begin
+      low_starts.push_back(wd_low_start);
+      low_lengths.push_back(wd_low_run);
+      wd_low_run = 0;
+    end
+    while (low_starts.size() > 0 && low_starts[0] + low_lengths[0] + 4 < step) begin
+      start = low_starts.pop_front();
+      length = low_lengths.pop_front();
+      fills = 0;
+      earlier = 0;
+      foreach (forward_steps[i]) begin
+        if (forward_steps[i] >= start && forward_steps[i] <= start + length + 2) fills++;
+        if (forward_steps[i] >= start - 3 && forward_steps[i] < start) earlier++;
+      end
+      if (length > 2 * fills)
+        error_kind("wd_ready", $sformatf("cluster: core_wd_ready low for %0d clocks from %0.3f ns, %0d forwarded fills follow within two clocks (%0d began in the three clocks before)",
+                                         length, edge_time - (step - start) * core_period, fills, earlier));
+    end
+    while (forward_steps.size() > 0 && forward_steps[0] + 64 < step) void'(forward_steps.pop_front());
+    if (wd_low_run > 64) begin
+      error("cluster: core_wd_ready stays low while the core domain is out of reset");
+      wd_low_run = 0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core clock step
+  // --------------------------------------------------------------------------
+
+  task automatic core_step();
+    if (quiet) begin
+      in_reset = 1;
+      core_req_valid = 0;
+      core_prb_ready = 0;
+      core_prs_valid = 0;
+      core_wd_valid = 0;
+      reset_step = step;
+      return;
+    end
+    if (!core_rst_n) begin
+      if (!in_reset) core_reset_begin();
+      reset_checks();
+      core_req_valid = 0;
+      core_prb_ready = 0;
+      core_prs_valid = 0;
+      core_wd_valid = 0;
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 0;
+      core_in_reset = 0;
+      release_step = step;
+      wd_low_run = 0;
+    end
+    if (fab_rst_n && fab_reset_seen && old_probes == 0) fab_reset_seen = 0;
+    ready_checks();
+
+    // A probe taken at this edge applies after the fill beat of this edge and
+    // ahead of the requests driven in this clock
+    if (core_rd_valid) fill_beat();
+    apply_probes();
+    probe_channel();
+    response_channel();
+    request_channel();
+    free_slots();
+    if (fab_reset_seen) old_probes = (probe_held != null) + to_apply.size() + answers.size() + probe_lines.size();
+    write_channel();
+    random_modify();
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      step++;
+      edge_time = $realtime;
+      #(DRIVE_DELAY);
+      core_step();
+    end
+  end
+
+  function automatic bit idle();
+    return presented == null && directed.size() == 0 && wb_lines.size() == 0 && probe_lines.size() == 0 &&
+           answers.size() == 0 && to_apply.size() == 0 && probe_held == null && line_read.size() == 0;
+  endfunction
+
+  function automatic string pending_text();
+    return $sformatf("reads %0d, wb data %0d, probe data %0d, answers %0d, held probe %0d, directed %0d",
+                     line_read.size(), wb_lines.size(), probe_lines.size(), answers.size(), probe_held != null, directed.size());
+  endfunction
+
+endmodule
+
+`endif

@@ -1,0 +1,890 @@
+// ----------------------------------------------------------------------------
+// kamacite_tb_runs.svh
+// Runs of the top-level testbench, included in kamacite_tb
+// ----------------------------------------------------------------------------
+
+// ----------------------------------------------------------------------------
+// Settings of each run
+// ----------------------------------------------------------------------------
+
+task automatic configure(string name);
+  case (name)
+    "workload": begin
+      arb_id = 2;
+      lines = 64;
+      req_pct = 100;
+      wb_pct = 50;
+      own_pct = 85;
+      modify_pct = 60;
+      prb_low_pct = 2;
+      snoop_pct = 100;
+      if (!$value$plusargs("collide=%d", collide_pct)) collide_pct = 50;
+      defer_pct = 3;
+      cfg_pct = 1;
+      interleave_pct = 20;
+    end
+    "order", "writeback", "config", "model_cases": begin
+      arb_id = (name == "config") ? 1 : 0;
+      lines = 64;
+      cluster_random = 0;
+      fabric_random = 0;
+      defer_pct = 0;
+      prb_low_pct = 0;
+    end
+    "core_reset", "fab_reset": begin
+      arb_id = 3;
+      lines = 40;
+      req_pct = 60;
+      snoop_pct = 70;
+      cfg_pct = 4;
+      defer_pct = 5;
+    end
+    "responses": begin
+      arb_id = 1;
+      lines = 40;
+      req_pct = 70;
+      snoop_pct = 60;
+      retry_pct = 8;
+      defer_pct = 8;
+      error_pct = 4;
+      wb_retry_pct = 8;
+      wb_error_pct = 4;
+      single_pct = 5;
+      double_pct = 2;
+      interleave_pct = 40;
+    end
+    "arbiter": begin
+      arb_id = 1;
+      lines = 40;
+      req_pct = 90;
+      snoop_pct = 30;
+      other_arb_pct = 12;
+      pri_pct = 4;
+    end
+    "credits": begin
+      arb_id = 2;
+      lines = 40;
+      req_pct = 40;
+      snoop_pct = 100;
+      collide_pct = 30;
+      prs_delay_max = 6;
+    end
+    "scan": begin
+      arb_id = 0;
+      lines = 32;
+      req_pct = 70;
+      snoop_pct = 50;
+    end
+    default: begin
+      error($sformatf("unknown run %s", name));
+    end
+  endcase
+endtask
+
+task automatic run_test(string name);
+  case (name)
+    "workload":    run_workload();
+    "order":       run_order();
+    "writeback":   run_writeback();
+    "core_reset":  run_core_reset();
+    "fab_reset":   run_fab_reset();
+    "responses":   run_responses();
+    "arbiter":     run_arbiter();
+    "config":      run_config();
+    "credits":     run_credits();
+    "scan":        run_scan();
+    "model_cases": run_model_cases();
+    default:       ;
+  endcase
+endtask
+
+// ----------------------------------------------------------------------------
+// Workload: reads, writebacks and snoops at full rate
+// ----------------------------------------------------------------------------
+
+function automatic real per(int clocks, int count);
+  return (count > 0) ? real'(clocks) / real'(count) : real'(clocks);
+endfunction
+
+task automatic run_workload();
+  power_up();
+  cfg_packet(IN_UC_READ, 0, 0, '0);
+  cfg_wait(100);
+  start_traffic();
+  fab_clocks(600);
+  measure = 1;
+  fab_clocks(3000);
+  measure = 0;
+  drain(4000, "workload");
+  if (probes_measured == 0 || results_measured == 0) error("workload: no snoop latency was measured");
+  $display("FIGURE fab_clocks_per_line_in %0.3f", per(window_fab_clocks, window_lines_in));
+  $display("FIGURE fab_clocks_per_line_out %0.3f", per(window_fab_clocks, window_lines_out));
+  $display("FIGURE fab_clocks_per_request_out %0.3f", per(window_fab_clocks, window_requests_out));
+  $display("FIGURE fab_clocks_per_request_in %0.3f", per(window_fab_clocks, window_requests_in));
+  $display("FIGURE probe_latency_core_clocks %0d", int'($ceil(max_probe_latency - 0.001)));
+  $display("FIGURE snoop_result_latency_fab_clocks %0d", int'($ceil(max_result_latency - 0.001)));
+  note($sformatf("core requests: %0d accepted, %0d stalled on core_req_ready, %0d clocks with nothing to send; inbound slots without credit %0d, with every tried line busy %0d",
+                 u_cluster.stat_presented, u_cluster.stat_stalled, u_cluster.stat_idle, u_fabric.stat_no_credit, u_fabric.stat_no_line));
+  note($sformatf("average read latency %0.1f fabric clocks to the first beat, writeback data %0.1f clocks after the request",
+                 real'(u_fabric.stat_read_latency) / (u_fabric.stat_reads + 0.001), real'(u_fabric.stat_wb_data_wait) / (u_fabric.stat_wbs + 0.001)));
+  note($sformatf("request line low in %0d clocks, high and owning the bus without a request in %0d clocks", u_fabric.stat_line_low,
+                 u_fabric.stat_owner_idle));
+  note($sformatf("requests issued %0.1f ns after acceptance on average; a tag is issued again %0.1f fabric clocks after its transaction ended on the fabric",
+                 u_fabric.stat_issue_delay / (u_fabric.stat_issued + 0.001), real'(u_fabric.stat_tag_idle) / (u_fabric.stat_tag_reuses + 0.001)));
+  note($sformatf("window of %0d fabric clocks: %0d lines in, %0d lines out, %0d requests out, %0d requests in, %0d probes and %0d results timed",
+                 window_fab_clocks, window_lines_in, window_lines_out, window_requests_out, window_requests_in, probes_measured,
+                 results_measured));
+endtask
+
+// ----------------------------------------------------------------------------
+// Order: review cases R1-A, R1-B, R2, late fill and tag reuse
+// ----------------------------------------------------------------------------
+
+function automatic int clocks_up(real span, real period);
+  return int'($ceil(span / period - 0.001));
+endfunction
+
+task automatic check_bounds(inbound_rec s, string what);
+  int probe_clocks;
+  int result_clocks;
+  if (s == null) return;
+  probe_clocks = clocks_up(s.probe_time - s.cap_time, core_period);
+  result_clocks = clocks_up(s.result_time - s.response_time, fab_period);
+  if (probe_clocks > 7) error($sformatf("%s: probe of seq %0d after %0d core clocks, the bound is 7", what, s.seq, probe_clocks));
+  if (result_clocks > 7) error($sformatf("%s: result of seq %0d after %0d fabric clocks, the bound is 7", what, s.seq, result_clocks));
+  note($sformatf("%s: seq %0d probe %0d core clocks, result %0d fabric clocks", what, s.seq, probe_clocks, result_clocks));
+endtask
+
+task automatic run_order();
+  req_rec     r;
+  req_rec     r2;
+  req_rec     held [$];
+  inbound_rec s;
+  inbound_rec a;
+  inbound_rec b;
+  inbound_rec p0;
+  power_up();
+
+  // R1-A: the snoop is captured before the read for ownership is presented
+  u_fabric.pri_force = 1;
+  fab_clocks(3);
+  r = u_cluster.push_request(CMD_RD_OWN, 1, 0);
+  wait_accepted(r, 200, "R1-A");
+  inbound(IN_READ_OWN, line_addr(1) | 46'h11, s);
+  fab_clocks(4);
+  u_fabric.pri_force = 0;
+  wait_done(r, 600, "R1-A");
+  wait_result(s, 200, "R1-A");
+  if (s != null) if (r.issues > 0 && r.issue_step <= s.cap_step) error("R1-A: the read was presented before the snoop was captured");
+  expect_state(s, 3, "R1-A");
+
+  // R1-B: the snoop is captured after the read for ownership was answered DATA
+  for (int cmd = IN_READ_LINE; cmd <= IN_READ_OWN; cmd++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, 2 + cmd, 1);
+    r.hold_beats = 1;
+    wait_ordered(r, 600, "R1-B");
+    fab_clocks(2);
+    inbound(cmd, line_addr(2 + cmd) | 46'h5, s);
+    wait_probed(s, 200, "R1-B");
+    fab_clocks(12);
+    r.hold_beats = 0;
+    wait_done(r, 400, "R1-B");
+    wait_result(s, 200, "R1-B");
+    expect_state(s, 2, "R1-B");
+  end
+
+  // R2: snoops A and B two fabric clocks apart, the fill of A's line crosses after A's probe
+  r = u_cluster.push_request(CMD_RD_OWN, 4, 2);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "R2");
+  fab_clocks(2);
+  u_fabric.push_inbound(IN_READ_LINE, line_addr(4), '0, 8'h0a);
+  u_fabric.push_inbound(IN_READ_OWN, line_addr(5) | 46'h20, '0, 8'h0b);
+  while (u_fabric.directed.size() > 0) @(posedge fab_clk);
+  #(0.2);
+  a = null;
+  b = null;
+  foreach (u_fabric.inbound[i]) begin
+    if (u_fabric.inbound[i].id == 8'h0a) a = u_fabric.inbound[i];
+    if (u_fabric.inbound[i].id == 8'h0b) b = u_fabric.inbound[i];
+  end
+  if (a == null || b == null) error("R2: the two snoops were not sent");
+  else begin
+    if (b.cap_step - a.cap_step != 2) error($sformatf("R2: snoops %0d fabric clocks apart", b.cap_step - a.cap_step));
+    wait_probed(a, 200, "R2");
+    r.hold_beats = 0;
+    wait_done(r, 400, "R2");
+    wait_result(b, 200, "R2");
+    expect_state(a, 2, "R2 snoop A");
+    if (r.beat0_step < a.probe_step) error("R2: the fill of A's line was not delivered after A's probe");
+    check_bounds(a, "R2 snoop A");
+    check_bounds(b, "R2 snoop B");
+  end
+
+  // Read for ownership ordered ahead and not yet filled: the result does not wait for the fill
+  r = u_cluster.push_request(CMD_RD_OWN, 6, 3);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "late fill");
+  fab_clocks(2);
+  inbound(IN_READ_LINE, line_addr(6), s);
+  wait_result(s, 100, "late fill");
+  if (s != null) if (!s.result_seen) error("late fill: the snoop result waited for the fill");
+  r.hold_beats = 0;
+  wait_done(r, 400, "late fill");
+  expect_state(s, 2, "late fill");
+  fab_clocks(40);
+  if (s != null) if (s.data_beats != 2) error("late fill: the forwarded line did not follow the fill");
+
+  // Tag freed while a snoop stamped with it waits behind core_prb_ready
+  drain(2000, "order");
+  excl_pct = 0;
+  lazy_pct = 100;
+  hold_reads(depth - 1, 20, held);
+  r = u_cluster.push_request(CMD_RD_SHARED, 7, 0);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "tag reuse");
+  prb_ready_force = 0;
+  inbound(IN_READ_LINE, line_addr(8), p0);
+  wait_probed(p0, 200, "tag reuse");
+  inbound(IN_READ_LINE, line_addr(7), s);
+  r.hold_beats = 0;
+  wait_done(r, 400, "tag reuse");
+  r2 = u_cluster.push_request(CMD_RD_OWN, 7, 1);
+  r2.hold_beats = 1;
+  core_clocks(200);
+  if (s != null) if (s.probed) error("tag reuse: the snoop was compared while core_prb_ready was low");
+  prb_ready_force = -1;
+  wait_result(s, 300, "tag reuse");
+  fab_clocks(20);
+  r2.hold_beats = 0;
+  wait_done(r2, 600, "tag reuse");
+  if (r2.tag != r.tag) error($sformatf("tag reuse: scenario not reached, the new read took tag %0d, the freed one was %0d", r2.tag, r.tag));
+  else note($sformatf("tag reuse: tag %0d reused, accepted at core step %0d, snoop compared at core step %0d", r2.tag, r2.accept_step,
+                      s.probe_step));
+  if (s != null) if (r2.accept_step < s.probe_step)
+    note("tag reuse: the new read was accepted before the stamped snoop was compared");
+  release_reads(held);
+  drain(3000, "order");
+endtask
+
+// ----------------------------------------------------------------------------
+// Writebacks met by snoops
+// ----------------------------------------------------------------------------
+
+task automatic run_writeback();
+  req_rec     w;
+  req_rec     r;
+  req_rec     extra;
+  req_rec     held [$];
+  inbound_rec s;
+  int         outstanding;
+  power_up();
+
+  // Queued writeback not yet issued: its data waits
+  own_line(10, 0, "queued writeback");
+  w = u_cluster.push_request(CMD_WRITEBACK, 10, 0);
+  w.wd_hold = 1;
+  wait_accepted(w, 200, "queued writeback");
+  core_clocks(12);
+  inbound(IN_READ_OWN, line_addr(10), s);
+  wait_result(s, 300, "queued writeback");
+  expect_state(s, 4, "queued writeback");
+  w.wd_hold = 0;
+  fab_clocks(60);
+  if (s != null) if (s.data_beats != 2) error("queued writeback: the cancelled writeback's line was not sent as snoop data");
+  if (w.issues > 0) error("queued writeback: the cancelled writeback was issued");
+
+  // Queued writeback with its data in, met by a READ_LINE
+  own_line(13, 3, "queued writeback read");
+  u_fabric.pri_force = 1;
+  w = u_cluster.push_request(CMD_WRITEBACK, 13, 3);
+  wait_accepted(w, 200, "queued writeback read");
+  core_clocks(12);
+  inbound(IN_READ_LINE, line_addr(13), s);
+  fab_clocks(4);
+  u_fabric.pri_force = 0;
+  wait_result(s, 300, "queued writeback read");
+  expect_state(s, 4, "queued writeback read");
+
+  // Writeback already issued and done
+  own_line(11, 1, "issued writeback");
+  w = u_cluster.push_request(CMD_WRITEBACK, 11, 1);
+  wait_done(w, 400, "issued writeback");
+  inbound(IN_READ_LINE, line_addr(11), s);
+  wait_result(s, 300, "issued writeback");
+  expect_state(s, 5, "issued writeback");
+  if (s != null) if ((s.res_hit || s.res_hitm)) error("issued writeback: the snoop after the writeback did not miss");
+
+  // R4: writeback held in the request pin register or skid with the queue full
+  own_line(12, 2, "R4");
+  drain(1000, "R4");
+  hold_reads(depth - 1, 20, held);
+  r = u_cluster.push_request(CMD_RD_SHARED, 51, 0);
+  r.forced_code = RSP_DEFER;
+  r.hold_beats = 1;
+  w = u_cluster.push_request(CMD_WRITEBACK, 12, 2);
+  extra = u_cluster.push_request(CMD_RD_SHARED, 52, 1);
+  extra.forced_code = RSP_DEFER;
+  extra.hold_beats = 1;
+  wait_accepted(w, 400, "R4");
+  if (r.accept_step > 0 && w.accept_step > 0) begin
+    outstanding = 0;
+    foreach (held[i]) if (!held[i].done) outstanding++;
+    if (!r.done) outstanding++;
+    if (outstanding >= depth) note($sformatf("R4: writeback accepted with %0d reads holding all %0d tags", outstanding, depth));
+    else error($sformatf("R4: scenario not reached, only %0d of %0d tags were held when the writeback was accepted", outstanding, depth));
+  end
+  core_clocks(4);
+  inbound(IN_READ_OWN, line_addr(12), s);
+  wait_result(s, 300, "R4");
+  expect_state(s, 4, "R4");
+  held.push_back(r);
+  held.push_back(extra);
+  release_reads(held);
+  drain(3000, "writeback");
+  if (w.issues > 0) error("R4: the cancelled writeback was issued");
+endtask
+
+// ----------------------------------------------------------------------------
+// Resets of one domain
+// ----------------------------------------------------------------------------
+
+task automatic resync_all();
+  u_fabric.resync_lines();
+  u_cluster.forget_all();
+  for (int i = 0; i < accepted.size(); i++) begin
+    if (accepted[i].may_drop || accepted[i].dropped || accepted[i].cancelled) begin
+      accepted.delete(i);
+      i--;
+    end
+  end
+  writebacks.delete();
+  line_read.delete();
+  lax_window = 0;
+endtask
+
+task automatic run_core_reset();
+  req_rec     r;
+  inbound_rec s;
+  power_up();
+  start_traffic();
+  fab_clocks(700);
+
+  lax_window = 1;
+  u_fabric.mark_lax();
+  cluster_random = 0;
+  core_rst_n = 0;
+  core_clocks(8);
+  core_down_window = 1;
+  cfg_packet(IN_UC_WRITE, 2, 1, 16'hc0de);
+  cfg_packet(IN_UC_READ, 2, 0, '0);
+  inbound(IN_READ_OWN, line_addr(lines + 4), s);
+  cfg_packet(IN_UC_READ, 0, 0, '0);
+  core_clocks(24);
+  core_down_window = 0;
+  core_clocks(4);
+  r = u_cluster.push_request(CMD_RD_SHARED, lines + 2, 0);
+  u_cluster.first_ready_step = -1;
+  core_rst_n = 1;
+  wait_done(r, 1500, "core reset");
+  if (r.accept_step != u_cluster.first_ready_step)
+    error("core reset: the first access was not accepted in the first clock with core_req_ready high");
+  fabric_random = 0;
+  drain(3000, "core reset");
+  resync_all();
+  start_traffic();
+  fab_clocks(900);
+  drain(3000, "core reset");
+endtask
+
+task automatic run_fab_reset();
+  req_rec r;
+  power_up();
+  start_traffic();
+  fab_clocks(700);
+
+  // Probes are left open across the reset: answers held back, then given during it
+  u_cluster.hold_probe_answers = 1;
+  fab_clocks(30);
+  lax_window = 1;
+  cluster_random = 0;
+  fabric_random = 0;
+  foreach (line_read[l]) begin
+    if (line_read[l].data_known) line_read[l].lax = 1;
+    else line_read[l].failed = 1;
+  end
+  foreach (accepted[i]) if (accepted[i].kind == CMD_WRITEBACK) accepted[i].may_drop = 1;
+  foreach (writebacks[i]) writebacks[i].dropped = 1;
+  u_cluster.fail_new_reads = 1;
+  fab_rst_n = 0;
+  fab_clocks(2);
+  if (u_cluster.answers.size() == 0) error("fabric reset: scenario not reached, no probe was open at the reset");
+  else note($sformatf("fabric reset: %0d probes open at the reset", u_cluster.answers.size()));
+  fab_clocks(8);
+  u_cluster.hold_probe_answers = 0;
+  u_cluster.presented = null;
+  r = u_cluster.push_request(CMD_RD_SHARED, lines + 3, 1);
+  fab_clocks(10);
+  foreach (accepted[i]) accepted[i].may_drop = 1;
+  u_cluster.first_ready_step = -1;
+  foreach (line_read[l]) begin
+    if (line_read[l] != r) begin
+      if (line_read[l].data_known) line_read[l].lax = 1;
+      else line_read[l].failed = 1;
+    end
+  end
+  u_cluster.fail_new_reads = 0;
+  fab_rst_n = 1;
+  wait_credits(1500);
+  wait_done(r, 1500, "fabric reset");
+  if (r.accept_step != u_cluster.first_ready_step)
+    error($sformatf("fabric reset: the first access was accepted at core step %0d, core_req_ready first rose at %0d", r.accept_step,
+                    u_cluster.first_ready_step));
+  drain(3000, "fabric reset");
+  resync_all();
+  start_traffic();
+  fab_clocks(900);
+  drain(3000, "fabric reset");
+endtask
+
+// ----------------------------------------------------------------------------
+// Fabric responses and data errors
+// ----------------------------------------------------------------------------
+
+task automatic run_responses();
+  req_rec     r;
+  inbound_rec s;
+  int         base;
+  power_up();
+  start_traffic();
+  fab_clocks(500);
+  u_fabric.reserved_code_once = 2;
+  u_fabric.wrong_tag_once = 1;
+  fab_clocks(900);
+  drain(3000, "responses");
+
+  // Directed steps use lines that the random phase left alone
+  base = lines + 8;
+
+  // Double-bit error in a forwarded fill: the line goes out as lost data
+  retry_pct = 0;
+  defer_pct = 0;
+  error_pct = 0;
+  single_pct = 0;
+  double_pct = 0;
+  r = u_cluster.push_request(CMD_RD_OWN, base, 0);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "lost data");
+  fab_clocks(2);
+  inbound(IN_READ_OWN, line_addr(base), s);
+  wait_probed(s, 200, "lost data");
+  u_fabric.force_double_next = 1;
+  r.hold_beats = 0;
+  wait_done(r, 400, "lost data");
+  fab_clocks(60);
+  expect_state(s, 2, "lost data");
+  if (s != null) if (!s.poisoned) error("lost data: the forwarded line with a double-bit error was not sent as lost data");
+
+  // Single-bit errors in a fill are corrected
+  u_fabric.force_single_next = 2;
+  r = u_cluster.push_request(CMD_RD_SHARED, base + 1, 1);
+  wait_done(r, 400, "single-bit error");
+
+  // Every response code on directed requests
+  r = u_cluster.push_request(CMD_RD_SHARED, base + 2, 2);
+  r.forced_code = RSP_ERROR;
+  wait_done(r, 400, "read error");
+  own_line(base + 3, 3, "writeback error");
+  r = u_cluster.push_request(CMD_WRITEBACK, base + 3, 3);
+  r.forced_code = RSP_ERROR;
+  wait_done(r, 400, "writeback error");
+  own_line(base + 4, 0, "writeback retry");
+  r = u_cluster.push_request(CMD_WRITEBACK, base + 4, 0);
+  r.forced_code = RSP_RETRY;
+  wait_done(r, 400, "writeback retry");
+  if (r.issues != 2) error($sformatf("writeback retry: issued %0d times", r.issues));
+  r = u_cluster.push_request(CMD_RD_OWN, base + 5, 1);
+  r.forced_code = RSP_DEFER;
+  wait_done(r, 400, "deferred read");
+  drain(2000, "responses");
+
+  // Counters
+  for (int reg_index = 3; reg_index <= 7; reg_index++) cfg_packet(IN_UC_READ, reg_index, 0, '0);
+  cfg_wait(200);
+  drain(1000, "responses");
+endtask
+
+// ----------------------------------------------------------------------------
+// Arbitration
+// ----------------------------------------------------------------------------
+
+task automatic set_burst(int value);
+  u_fabric.arb_quiet = 1;
+  fab_clocks(24);
+  cfg_packet(IN_UC_WRITE, 1, 0, 16'(value));
+  cfg_packet(IN_UC_READ, 1, 0, '0);
+  cfg_wait(200);
+  fab_clocks(8);
+  u_fabric.arb_quiet = 0;
+endtask
+
+task automatic run_arbiter();
+  power_up();
+  start_traffic();
+  fab_clocks(900);
+  set_burst(2);
+  fab_clocks(900);
+  set_burst(0);
+  fab_clocks(700);
+  set_burst(7);
+  pri_pct = 8;
+  fab_clocks(700);
+  drain(3000, "arbiter");
+endtask
+
+// ----------------------------------------------------------------------------
+// Configuration registers
+// ----------------------------------------------------------------------------
+
+task automatic run_config();
+  req_rec r;
+  power_up();
+
+  // Back to back: every register, then every SCRATCH lane
+  for (int reg_index = 0; reg_index < 8; reg_index++) u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'(reg_index) << 3), '0, 8'(reg_index));
+  for (int lane = 0; lane < 4; lane++) u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd2 << 3) | (46'(lane) << 1), 16'(16'h1111 * (lane + 1)), 8'(lane));
+  u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd2 << 3), '0, 8'h20);
+  u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd0 << 3), 16'hffff, 8'h21);
+  u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd1 << 3), 16'h0000, 8'h22);
+  u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd1 << 3), 16'hfff3, 8'h23);
+  u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd1 << 3) | (46'd1 << 1), 16'hffff, 8'h24);
+  u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd1 << 3), '0, 8'h25);
+  u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd1 << 3), 16'h0004, 8'h26);
+  u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd8 << 3), '0, 8'h27);
+  u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd127 << 3) | 46'hfc00, 16'h5555, 8'h28);
+  u_fabric.push_inbound(IN_UC_READ, 46'h0000_1234_0000 | (46'd2 << 3), '0, 8'h29);
+  u_fabric.push_inbound(IN_UC_WRITE, 46'h3fff_fffe_0000 | (46'd2 << 3), 16'h7777, 8'h2a);
+  u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd2 << 3) | 46'h3c00, '0, 8'h2b);
+  u_fabric.push_inbound(6, line_addr(9), '0, 8'h2c);
+  u_fabric.push_inbound(IN_WRITE_LINE, line_addr(9), '0, 8'h2d);
+  u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd7 << 3), '0, 8'h2e);
+  cfg_wait(400);
+
+  // Counters saturate, and clear when all four lanes are written
+  for (int lane = 0; lane < 4; lane++) cfg_packet(IN_UC_WRITE, 6, lane, 16'hffff);
+  r = u_cluster.push_request(CMD_RD_SHARED, 1, 0);
+  r.forced_code = RSP_RETRY;
+  wait_done(r, 400, "RETRIES saturation");
+  cfg_packet(IN_UC_READ, 6, 0, '0);
+  for (int lane = 0; lane < 4; lane++) cfg_packet(IN_UC_WRITE, 6, lane, '0);
+  r = u_cluster.push_request(CMD_RD_SHARED, 2, 0);
+  r.forced_code = RSP_RETRY;
+  wait_done(r, 400, "RETRIES count");
+  cfg_packet(IN_UC_READ, 6, 0, '0);
+  for (int lane = 0; lane < 4; lane++) cfg_packet(IN_UC_WRITE, 7, lane, 16'hffff);
+  cfg_packet(IN_UC_READ, 7, 0, '0);
+  for (int lane = 0; lane < 4; lane++) cfg_packet(IN_UC_WRITE, 7, lane, '0);
+  cfg_packet(IN_UC_READ, 7, 0, '0);
+  cfg_packet(IN_UC_WRITE, 7, 2, 16'h00a5);
+  cfg_packet(IN_UC_READ, 7, 0, '0);
+
+  // Error counters
+  u_fabric.force_single_next = 1;
+  r = u_cluster.push_request(CMD_RD_SHARED, 3, 1);
+  wait_done(r, 400, "ECC_SINGLE");
+  u_fabric.force_double_next = 1;
+  r = u_cluster.push_request(CMD_RD_SHARED, 4, 1);
+  wait_done(r, 400, "ECC_DOUBLE");
+  u_fabric.reserved_code_once = 1;
+  r = u_cluster.push_request(CMD_RD_SHARED, 5, 2);
+  wait_done(r, 400, "PROTOCOL");
+  u_fabric.wrong_tag_once = 1;
+  r = u_cluster.push_request(CMD_RD_SHARED, 6, 2);
+  wait_done(r, 400, "PROTOCOL tag");
+  for (int reg_index = 3; reg_index <= 6; reg_index++) u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'(reg_index) << 3), '0, 8'(reg_index));
+  for (int lane = 0; lane < 4; lane++) u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd3 << 3) | (46'(lane) << 1), '0, 8'h40);
+  u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd3 << 3), '0, 8'h41);
+  u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'd5 << 3) | (46'd3 << 1), 16'h8001, 8'h42);
+  u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd5 << 3), '0, 8'h43);
+  cfg_wait(400);
+
+  // Configuration packets mixed with snoops
+  start_traffic();
+  cfg_pct = 30;
+  fab_clocks(600);
+  drain(2000, "config");
+endtask
+
+// ----------------------------------------------------------------------------
+// Inbound credits with the cluster holding probes back
+// ----------------------------------------------------------------------------
+
+task automatic run_credits();
+  power_up();
+  start_traffic();
+  fab_clocks(300);
+  prb_ready_force = 0;
+  u_fabric.min_credits = CREDITS;
+  fab_clocks(500);
+  if (u_fabric.min_credits != 0) error($sformatf("credits: the fabric never ran out of credits (lowest %0d)", u_fabric.min_credits));
+  prb_ready_force = -1;
+  prb_long_low = 80;
+  fab_clocks(1200);
+  drain(4000, "credits");
+endtask
+
+// ----------------------------------------------------------------------------
+// Scan: OCC control sequence, then functional traffic
+// ----------------------------------------------------------------------------
+
+task automatic scan_shift(int cycles, bit core_bit, bit fab_bit);
+  for (int i = 0; i < cycles; i++) begin
+    scan_in = 16'(rnd());
+    scan_in[0] = (i == cycles - 1) ? core_bit : ~core_bit;
+    scan_in[15] = (i == cycles - 1) ? fab_bit : ~fab_bit;
+    #(5.0);
+    scan_clk = 1;
+    #(5.0);
+    scan_clk = 0;
+  end
+endtask
+
+task automatic run_scan();
+  u_fabric.quiet = 1;
+  u_cluster.quiet = 1;
+  core_rst_n = 0;
+  fab_rst_n = 0;
+  scan_clk = 0;
+  #(20.0);
+
+  // Shift with the pulse counts in the OCC control bits
+  test_mode = 1;
+  #(10.0);
+  scan_en = 1;
+  #(10.0);
+  scan_shift(24, 1, 0);
+
+  // Capture: lower scan_en, one scan_clk pulse, wait, raise scan_en
+  #(5.0);
+  scan_en = 0;
+  #(10.0);
+  scan_clk = 1;
+  #(5.0);
+  scan_clk = 0;
+  #(60.0);
+  scan_en = 1;
+  #(10.0);
+  scan_shift(24, 0, 1);
+  #(5.0);
+  scan_en = 0;
+  #(10.0);
+  test_mode = 0;
+  scan_in = '0;
+  #(20.0);
+
+  // Functional again after both resets
+  u_fabric.quiet = 0;
+  u_cluster.quiet = 0;
+  fab_clocks(4);
+  power_up();
+  start_traffic();
+  fab_clocks(700);
+  drain(3000, "scan");
+endtask
+
+// ----------------------------------------------------------------------------
+// Cases from the model check
+// ----------------------------------------------------------------------------
+
+// Line held exclusive by a shared read with an exclusive grant, then modified
+task automatic modified_by_shared_read(int line, int core, string what);
+  req_rec r;
+  excl_pct = 100;
+  r = u_cluster.push_request(CMD_RD_SHARED, line, core);
+  wait_done(r, 400, what);
+  excl_pct = 50;
+  if (cluster_state[line*4+core] == 2) u_cluster.modify(line, core);
+  if (cluster_state[line*4+core] != 3) error($sformatf("%s: core %0d did not get line %0d exclusive", what, core, line));
+endtask
+
+task automatic run_model_cases();
+  req_rec     w;
+  req_rec     r;
+  req_rec     held [$];
+  req_rec     fills [$];
+  inbound_rec s;
+  inbound_rec a;
+  inbound_rec b;
+  bit         reached;
+  power_up();
+  u_fabric.order_checks = 1;
+
+  // M1 and M2: read shared behind a writeback of the line that is answered RETRY
+  modified_by_shared_read(1, 0, "M1");
+  w = u_cluster.push_request(CMD_WRITEBACK, 1, 0);
+  w.forced_code = RSP_RETRY;
+  r = u_cluster.push_request(CMD_RD_SHARED, 1, 1);
+  wait_done(w, 600, "M1");
+  wait_done(r, 600, "M1");
+  if (w.issues != 2) error($sformatf("M1: writeback issued %0d times", w.issues));
+  if (r.issue_step < w.issue_step) error("M1: the read was presented before the writeback was presented again");
+  drain(1000, "M1");
+
+  // M3: inbound request to a line whose writeback was answered RETRY
+  modified_by_shared_read(2, 1, "M3");
+  w = u_cluster.push_request(CMD_WRITEBACK, 2, 1);
+  w.forced_code = RSP_RETRY;
+  while (w.last_code != RSP_RETRY) @(posedge fab_clk);
+  u_fabric.pri_force = 1;
+  u_fabric.retry_blocks = 0;
+  fab_clocks(1);
+  inbound(IN_READ_LINE, line_addr(2), s);
+  u_fabric.retry_blocks = 1;
+  wait_result(s, 300, "M3");
+  u_fabric.pri_force = 0;
+  expect_state(s, 4, "M3");
+  fab_clocks(80);
+  if (w.issues != 1) error($sformatf("M3: the cancelled writeback was presented %0d times", w.issues));
+  drain(1000, "M3");
+
+  // M4: second snoop to a forwarded fill, READ_LINE and then READ_OWN
+  for (int cmd = IN_READ_LINE; cmd <= IN_READ_OWN; cmd++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, 3 + cmd, 2);
+    r.hold_beats = 1;
+    wait_ordered(r, 600, "M4");
+    fab_clocks(2);
+    inbound(IN_READ_LINE, line_addr(3 + cmd), a);
+    wait_probed(a, 200, "M4");
+    inbound(cmd, line_addr(3 + cmd), b);
+    wait_probed(b, 200, "M4");
+    fab_clocks(10);
+    r.hold_beats = 0;
+    wait_done(r, 400, "M4");
+    wait_result(b, 300, "M4");
+    expect_state(a, 2, "M4 snoop A");
+    expect_state(b, 1, $sformatf("M4 snoop B cmd %0d", cmd));
+  end
+  drain(1000, "M4");
+
+  // M5: markers written behind credited snoops while the compare stage waits
+  prb_ready_force = 0;
+  for (int i = 0; i < 24; i++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, 20 + i, i % 4);
+    fills.push_back(r);
+  end
+  for (int i = 0; i < CREDITS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(5 + (i % 4)) | 46'(i), '0, 8'(i));
+  fab_clocks(400);
+  foreach (fills[i]) if (!fills[i].done) error("M5: a read did not complete while probes were held");
+  if (u_fabric.credits != 0) error($sformatf("M5: scenario not reached, %0d credits were left", u_fabric.credits));
+  prb_ready_force = -1;
+  drain(2000, "M5");
+  fills.delete();
+
+  // M6: every probe slot carries a forwarded fill, then one more snoop
+  for (int i = 0; i < 8; i++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, 110 + i, i % 4);
+    r.hold_beats = 1;
+    fills.push_back(r);
+  end
+  foreach (fills[i]) wait_ordered(fills[i], 600, "M6");
+  for (int i = 0; i < 8; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(110 + i), '0, 8'(i));
+  fab_clocks(60);
+  foreach (fills[i]) fills[i].hold_beats = 0;
+  foreach (fills[i]) wait_done(fills[i], 400, "M6");
+  inbound(IN_READ_LINE, line_addr(118), s);
+  wait_result(s, 400, "M6");
+  drain(2000, "M6");
+  fills.delete();
+
+  // M7: writeback of the line sent while its probe waits for core_prb_ready
+  modified_by_shared_read(9, 3, "M7");
+  prb_ready_force = 0;
+  inbound(IN_READ_LINE, line_addr(9), s);
+  wait_probed(s, 200, "M7");
+  w = u_cluster.push_request(CMD_WRITEBACK, 9, 3);
+  wait_accepted(w, 200, "M7");
+  core_clocks(6);
+  prb_ready_force = -1;
+  wait_result(s, 300, "M7");
+  expect_state(s, 4, "M7");
+  drain(1000, "M7");
+
+  // P1 and P2: writeback captured at the probe's transfer edge and at its load edge
+  reached = 0;
+  u_cluster.wb_on_probe_line = 10;
+  u_cluster.wb_on_probe_core = 0;
+  modified_by_shared_read(10, 0, "P1");
+  inbound(IN_READ_OWN, line_addr(10), s);
+  wait_result(s, 300, "P1");
+  w = u_cluster.wb_on_probe;
+  if (w == null) error("P1: scenario not reached, no writeback was presented with the probe");
+  else if (s != null) begin
+    if (w.accept_step != s.probe_step || s.transfer_step != s.probe_step)
+      error("P1: scenario not reached, the writeback was not captured at the transfer edge");
+    expect_state(s, 4, "P1");
+  end
+  drain(1000, "P1");
+  // The synchronisers' phase moves the probe by a clock, so the delay cycles
+  for (int attempt = 0; attempt < 15 && !reached; attempt++) begin
+    modified_by_shared_read(120 + attempt, 1, "P2");
+    inbound(IN_READ_OWN, line_addr(120 + attempt), s);
+    core_clocks(2 + attempt % 3);
+    w = u_cluster.push_request(CMD_WRITEBACK, 120 + attempt, 1);
+    wait_result(s, 300, "P2");
+    if (s != null && w.accept_step > 0) begin
+      if (w.accept_step == s.probe_step - 1) begin
+        reached = 1;
+        expect_state(s, 4, "P2");
+      end
+    end
+    drain(1000, "P2");
+  end
+  if (!reached) error("P2: scenario not reached, no writeback was captured at the probe's load edge");
+
+  // P3: tag released close to the capture of a snoop to its line, then reused on the line
+  hold_reads(depth - 1, 140, held);
+  for (int offset = 0; offset < 6; offset++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, 60 + offset, 0);
+    wait_done(r, 600, "P3");
+    fab_clocks(offset);
+    inbound(IN_READ_LINE, line_addr(60 + offset), s);
+    w = u_cluster.push_request(CMD_RD_OWN, 60 + offset, 1);
+    wait_done(w, 800, "P3");
+    wait_result(s, 300, "P3");
+    if (w.tag != r.tag) error($sformatf("P3: scenario not reached, the new read took tag %0d, the released one was %0d", w.tag, r.tag));
+  end
+  release_reads(held);
+  drain(3000, "P3");
+
+  // P4: snoop compared in the clock in which beat 1 of the fill loads core_rd
+  reached = 0;
+  for (int attempt = 0; attempt < 24 && !reached; attempt++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, 70 + attempt, 2);
+    r.hold_beats = 1;
+    wait_ordered(r, 600, "P4");
+    r.hold_beats = 0;
+    fab_clocks(2 + attempt % 8);
+    inbound(IN_READ_LINE, line_addr(70 + attempt), s);
+    wait_done(r, 400, "P4");
+    wait_result(s, 300, "P4");
+    if (s != null) begin
+      if (r.beat0_step == s.probe_step - 1) begin
+        reached = 1;
+        expect_state(s, 0, "P4");
+      end
+    end
+    drain(1000, "P4");
+  end
+  if (!reached) error("P4: scenario not reached, no snoop was compared in the clock in which beat 1 loads");
+
+  // P5: snoop bound with a release marker one fabric clock ahead
+  for (int offset = 0; offset < 6; offset++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, 200 + offset, 3);
+    wait_done(r, 400, "P5");
+    fab_clocks(offset);
+    inbound(IN_READ_LINE, line_addr(210 + offset), s);
+    wait_result(s, 300, "P5");
+    check_bounds(s, $sformatf("P5 offset %0d", offset));
+  end
+  drain(1000, "model cases");
+endtask
