@@ -198,9 +198,10 @@ the skid buffer (two entries) can take one more transfer beyond those in
 flight, a tag is free, and, for the case of a writeback, a writeback slot is
 free. Because the kind of the next request is not known in advance, ready
 needs both a tag and a writeback slot. A writeback takes its slot when it is
-accepted, so its data always has a place when it arrives. core_req_ready and
-core_wd_ready are low while either domain is in reset or the fabric side
-holds the core side (section 8).
+accepted, so its data always has a place when it arrives. core_req_ready is
+low while either domain is in reset or the fabric side holds the core side
+(section 8). core_wd_ready is low only while the core domain is in reset and
+for the two clocks of a forward copy (section 5.4).
 
 4.2 Request Queue
 -----------------
@@ -313,12 +314,12 @@ A marker is written only while the snoop FIFO holds at most 15 words (its
 depth less the 16 inbound credits and one), so markers never take a place
 that a credited snoop needs.
 
-A probe slot that carries a line is freed only by a marker, and a marker
-waits behind the snoops ahead of it. To avoid a deadlock, a snoop is pushed
-into the snoop FIFO only while the snoops pushed and not yet answered, plus
-the hitm results naming a probe slot whose release marker has not been
-written, number fewer than eight. A snoop that may not be pushed waits in its
-result place with its stamp.
+A marker waits behind the snoops ahead of it, and a snoop at the head may
+wait for a probe slot. A probe slot that carries a line is therefore not
+returned by a marker but by its own toggle, one per slot, which the fabric
+side flips when the slot's data has been sent and which reaches the core side
+through a synchroniser (section 7). A snoop that finds the FIFO full waits in
+its result place with its stamp.
 
 5.2 Compare
 -----------
@@ -337,11 +338,16 @@ clock the snoop's line is compared with the following:
 - the request pin register and both skid entries, where they hold a
   writeback.
 
-The hits, reduced to one outcome, load the probe pin register and the probe
-slot's record at the same edge, and update the hit entries (cap, forward,
-cancel) at that edge. In the next clock the request pin register is compared
-once more with the probe's line, which covers a writeback captured at the
-edge at which the probe was presented.
+The compare clock ends at the probe pin register and at one hit register per
+entry and per pin or skid writeback. The probe slot's record and the hit
+entries (cap, forward, cancel) are written from the hit registers in the
+next clock, and two compares are at least two clocks apart, so every compare
+sees the updates of the one before. Fill delivery reads the hit registers as
+well, so a fill whose beat 0 loads at the compare edge or in the clock after
+still takes that compare's cap and forward. The request pin register is
+compared with a waiting probe's line in every clock up to and including the
+clock after the probe's transfer edge, which covers every writeback that the
+cluster presented before it applied the probe.
 
 The outcome of a hit is given in the interface specification, section 5.2.
 A read for ownership that is hit gets a pending forward to the snoop's probe
@@ -359,7 +365,7 @@ and the compare outcome. The probe response is matched to the slot, combined
 with the record, and the result word is pushed into the result FIFO. The
 slot is freed at once unless its write-buffer slot will carry the line (a
 modified probe response or a forwarded fill), in which case the fabric side
-frees it by marker after the data has been sent.
+returns it by its toggle after the data has been sent.
 
 A result word holds the sequence number (5), hit (1), hitm (1), the
 write-buffer slot of the data (5), a cancel flag (1) and the cancelled tag
@@ -443,6 +449,9 @@ Signal            Direction   Meaning
 core_hold         core, fab   the core side is in reset, clearing or draining
 fab_hold          fab, core   the fabric side is in reset, clearing or
                               draining
+probe_free (8)    fab, core   one toggle per probe slot, flipped when the
+                              slot's line has been sent; cleared only with
+                              the crossing ends
 ================  ==========  ==============================================
 
 8. Resets
