@@ -31,31 +31,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kamacite_tb",
-    "files": ["tb/kamacite_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases/snoop_outcomes.hex"],
+    "files": [
+      "tb/kamacite_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/snoop_outcomes.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=writeback",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=responses",
+      "+test=arbiter",
+      "+test=config",
+      "+test=credits",
+      "+test=scan",
+      "+test=model_cases"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/kamacite_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_fab_clocks_per_line_in", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Split-transaction on-chip bus for network processors: design innovation and efficiency optimisation",
-    "Key techniques of the X processor system bus: research and implementation (thesis)"
-  ]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fab_clocks_per_line_in",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Split-transaction on-chip bus for network processors: design innovation and efficiency optimisation",
+      "Key techniques of the X processor system bus: research and implementation (thesis)"
+    ]
+  }
 }

@@ -538,8 +538,8 @@ keeps working:
   core_wd_ready and core_prs_ready stay high except while the core domain is
   in reset, so that data and responses owed from before a fabric reset are
   always taken. core_wd_ready also drops for two clocks while a forwarded
-  fill (section 5.2) is copied into the write buffer, which happens within
-  a few clocks after the fill's beat 1 on core_rd.
+  fill (section 5.2) is copied into the write buffer, which starts within
+  eight clocks after the fill's beat 1 on core_rd.
 
 The first request after a reset ends may be presented in the first clock in
 which core_req_ready is high.

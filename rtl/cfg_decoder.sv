@@ -95,8 +95,10 @@ module cfg_decoder #(
       if (write_control) begin
         burst <= burst_written;
       end
-      if (write_scratch) begin
-        scratch[16*packet_lane +: 16] <= packet_data;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (write_scratch && packet_lane == 2'(lane)) begin
+          scratch[16*lane +: 16] <= packet_data;
+        end
       end
       access_valid <= packet_valid;
     end
@@ -143,7 +145,11 @@ module cfg_decoder #(
           held <= '0;
         end
         if (written) begin
-          counter[k][16*packet_lane +: 16] <= packet_data;
+          for (int lane = 0; lane < 4; lane++) begin
+            if (packet_lane == 2'(lane)) begin
+              counter[k][16*lane +: 16] <= packet_data;
+            end
+          end
         end else if (!wait_clock) begin
           if (low_sum[16] && upper_full) begin
             counter[k] <= '1;

@@ -736,7 +736,8 @@ module cluster_model
     end
     if (!up) return;
     if (!core_prs_ready) error("cluster: core_prs_ready low while the core domain is out of reset");
-    // Each forwarded fill may take core_wd_ready down for two clocks ahead of it
+    // Each forwarded fill may take core_wd_ready down for two clocks while it
+    // is copied, within eight clocks after its beat 1
     if (!core_wd_ready) begin
       if (wd_low_run == 0) wd_low_start = step;
       wd_low_run++;
@@ -751,11 +752,11 @@ module cluster_model
       fills = 0;
       earlier = 0;
       foreach (forward_steps[i]) begin
-        if (forward_steps[i] >= start && forward_steps[i] <= start + length + 2) fills++;
-        if (forward_steps[i] >= start - 3 && forward_steps[i] < start) earlier++;
+        if (forward_steps[i] >= start - 9 && forward_steps[i] <= start + length - 2) fills++;
+        if (forward_steps[i] > start + length - 2 && forward_steps[i] <= start + length + 2) earlier++;
       end
       if (length > 2 * fills)
-        error_kind("wd_ready", $sformatf("cluster: core_wd_ready low for %0d clocks from %0.3f ns, %0d forwarded fills follow within two clocks (%0d began in the three clocks before)",
+        error_kind("wd_ready", $sformatf("cluster: core_wd_ready low for %0d clocks from %0.3f ns, %0d forwarded fills began from nine clocks before to two clocks before its end (%0d just after)",
                                          length, edge_time - (step - start) * core_period, fills, earlier));
     end
     while (forward_steps.size() > 0 && forward_steps[0] + 64 < step) void'(forward_steps.pop_front());
