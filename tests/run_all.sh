@@ -52,7 +52,7 @@ run_step signoff_function signoff_step "$LOGS/signoff_function.verdict" \
 
 # Flow to placement and its checks
 run_step flow_place make place THREADS="$THREADS"
-run_step floorplan_check make check-floorplan
+run_step floorplan_check make flow-check THREADS="$THREADS"
 run_step signoff_early signoff_step "$LOGS/signoff_early.verdict" \
   run signoff/kamacite_biu.toml --early build/flow/5_place.odb --out build/signoff/early
 

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# scan.tcl
+# Scan flops in place of the eligible flops
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_checkpoint 3_pdn
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# SDFH has no Q, so every flop of a chain passes on the inverse of its state:
+# stitch.tcl takes the inversion into account. Until then each scan input
+# takes the flop's own output.
+set swapped 0
+set kept [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF)} $master]} {
+    continue
+  }
+  set twin [scan_twin $inst]
+  if {$twin eq ""} {
+    dict incr kept $master
+    continue
+  }
+  set name   [$inst getName]
+  set clock  [[$inst findITerm CLK] getNet]
+  set data   [[$inst findITerm D] getNet]
+  set output [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $name]
+  [$scan_flop findITerm CLK] connect $clock
+  [$scan_flop findITerm D]   connect $data
+  [$scan_flop findITerm QN]  connect $output
+  [$scan_flop findITerm SE]  connect $scan_enable
+  [$scan_flop findITerm SI]  connect $output
+  incr swapped
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set per_domain [dict create core 0 fab 0]
+set off_chain [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set domain [clock_domain $inst]
+    stop_if {$domain ni {core fab}} "scan flop [$inst getName] has clock domain '$domain'"
+    dict incr per_domain $domain
+  } elseif {[string match DFFASRHQN* $master]} {
+    dict incr off_chain reset_sync
+  } elseif {[regexp {^DFF} $master]} {
+    set name [$inst getName]
+    if {[regexp {first_stage} $name]} {
+      dict incr off_chain sync_first_stage
+    } elseif {[regexp $off_chain_pattern $name]} {
+      dict incr off_chain occ
+    } else {
+      dict incr off_chain other
+    }
+  }
+}
+
+set core_flops [dict get $per_domain core]
+set fab_flops  [dict get $per_domain fab]
+set report [open $report_dir/scan.txt w]
+puts $report [format "%-28s %8d" scan_flops $swapped]
+puts $report [format "%-28s %8d" scan_flops_core $core_flops]
+puts $report [format "%-28s %8d" scan_flops_fab $fab_flops]
+puts $report [format "%-28s %8.3f" core_to_fab [expr {double($core_flops) / max(1, $fab_flops)}]]
+dict for {reason count} $off_chain {
+  puts $report [format "%-28s %8d" off_chain_$reason $count]
+}
+close $report
+puts "Scan: $swapped flops swapped, core $core_flops, fab $fab_flops, off the chains $off_chain"
+
+if {[dict exists $off_chain other]} {
+  error "STOP: [dict get $off_chain other] flops are neither scan flops nor excluded"
+}
+
+write_checkpoint 4_scan
