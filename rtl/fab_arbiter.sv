@@ -16,6 +16,7 @@ module fab_arbiter (
   // Request path
   input  logic [3:0] burst,
   input  logic       want,
+  input  logic       held,
   input  logic       issue,
   output logic [1:0] agent,
   output logic       grant
@@ -113,7 +114,10 @@ module fab_arbiter (
   assign reached       = count_q >= burst;
   assign reached_after = (count_q + 4'd1) >= burst;
   assign step_down     = others & (reached | (issue & reached_after));
-  assign line_next     = want & ~step_down;
+
+  // A held request keeps the line up only while no other agent asks for the
+  // bus, so a quiet bus is not arbitrated again
+  assign line_next = (want | (held & ~others)) & ~step_down;
 
   always_ff @(posedge clk) begin
     if (rst) begin

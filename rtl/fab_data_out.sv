@@ -91,7 +91,7 @@ module fab_data_out
   assign owed_set  = snoop_job ? (32'd1 << snoop_slot) : '0;
 
   // A slot goes back once all its jobs are out
-  assign slot_release = release_wanted & ~owed & ~writeback_pending;
+  assign slot_release = (release_wanted | wanted_set) & ~owed & ~writeback_pending;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -108,7 +108,7 @@ module fab_data_out
       // Owed data that the core side can no longer supply goes out as lost data
       lost              <= ((lost & ~owed_taken) | (fence ? owed & ~line_ready : '0)) & ~owed_set;
       writeback_pending <= (writeback_pending & ~pending_clear) | pending_set;
-      release_wanted    <= (release_wanted & ~slot_release) | wanted_set;
+      release_wanted    <= (release_wanted | wanted_set) & ~slot_release;
     end
   end
 
@@ -276,12 +276,16 @@ module fab_data_out
   // Job end
   // --------------------------------------------------------------------------
 
+  // A snoop job releases its slot at the edge at which the macro samples its
+  // second row, since a later write cannot change a read already sampled
   logic [31:0] finish_bit;
+  logic        snoop_read_done;
 
-  assign finish        = stage2_valid & stage2_beat;
-  assign finish_bit    = 32'd1 << stage2_slot;
-  assign pending_clear = (finish & ~stage2_snoop) ? finish_bit : '0;
-  assign wanted_set    = ((finish & stage2_snoop) ? finish_bit : '0) | (slot_done ? (32'd1 << slot_done_slot) : '0);
+  assign finish          = stage2_valid & stage2_beat;
+  assign finish_bit      = 32'd1 << stage2_slot;
+  assign snoop_read_done = wb_ren & wb_raddr[0] & stage1_snoop;
+  assign pending_clear   = (finish & ~stage2_snoop) ? finish_bit : '0;
+  assign wanted_set      = (snoop_read_done ? (32'd1 << stage1_slot) : '0) | (slot_done ? (32'd1 << slot_done_slot) : '0);
 
   assign busy = |owed | job_any | wb_ren | stage2_valid;
 

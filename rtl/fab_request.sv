@@ -44,6 +44,7 @@ module fab_request
   input  logic                grant,
   input  logic [1:0]          agent,
   output logic                want,
+  output logic                held,
   output logic                issue,
 
   // Request-out pins
@@ -399,11 +400,29 @@ module fab_request
   assign advance     = issue | drop;
   assign advance_new = advance & ~retry_valid;
 
-  // The line is not kept up for a held candidate, so the bus is not held idle
   assign want = ~fence & (ready
                        | (selected_valid & (|(pick & writeback & ~checked)))
                        | (~selected_valid & (fetch_valid | tagq_valid))
                        | (~retry_valid & (retry_due | (fetch_valid & fetch_is_retry))));
+
+  // A candidate held by its own checks keeps the line up. A writeback whose
+  // data has not arrived does so for eight clocks at most: the fabric shows
+  // no inbound request to the line of the unit's next request while the unit
+  // owns the bus, and the cluster may hold that data until such a request has
+  // been probed.
+  logic       data_wait;
+  logic [3:0] data_waited;
+
+  assign data_wait = |(pick & writeback & ~slot_ok);
+  assign held      = ~fence & selected_valid & ~(data_wait & data_waited[3]);
+
+  always_ff @(posedge clk) begin
+    if (rst || advance || !(selected_valid && data_wait)) begin
+      data_waited <= '0;
+    end else if (!data_waited[3]) begin
+      data_waited <= data_waited + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -112,6 +112,7 @@ module fab_side
   logic [1:0]          agent;
   logic                grant;
   logic                want;
+  logic                held;
   logic                issue;
 
   logic                retry_push;
@@ -203,6 +204,7 @@ module fab_side
     .fab_arb_req_out (fab_arb_req_out),
     .burst           (burst),
     .want            (want),
+    .held            (held),
     .issue           (issue),
     .agent           (agent),
     .grant           (grant)
@@ -233,6 +235,7 @@ module fab_side
     .grant              (grant),
     .agent              (agent),
     .want               (want),
+    .held               (held),
     .issue              (issue),
     .fab_req_valid      (fab_req_valid),
     .fab_req_cmd        (fab_req_cmd),

@@ -95,21 +95,46 @@ module probe_ctrl
 
   logic [PROBE_N-1:0] slot_busy;
   logic [PROBE_N-1:0] slot_free;
+  logic [PROBE_N-1:0] slot_free_next;
   logic [PROBE_N-1:0] slot_release;
   logic [2:0]         probe_next;
   logic               probe_next_valid;
   logic [2:0]         probe_pick;
   logic               probe_pick_valid;
-  logic               probe_refill;
 
-  // Lowest free slot. Each bit is qualified by an OR of the bits below it,
-  // and the index is an OR of the one-hot result.
+  // The lowest free slot is picked from the next state of the free set, so a
+  // slot released at an edge can be taken in the clock after it. A slot whose
+  // toggle arrives while none is picked is taken straight from the toggle,
+  // which saves the clock of the pick. Each bit is qualified by an OR of the
+  // bits below it, and the index is an OR of the one-hot result.
   logic [PROBE_N-1:0]      probe_first;
   logic [2:0][PROBE_N-1:0] probe_plane;
+  logic [PROBE_N-1:0]      toggle_first;
+  logic [2:0][PROBE_N-1:0] toggle_plane;
+  logic [2:0]              toggle_pick;
+  logic                    probe_ready;
 
   always_comb begin
     for (int s = 0; s < PROBE_N; s++) begin
-      probe_first[s] = slot_free[s] && !(|(slot_free & ((PROBE_N'(1) << s) - PROBE_N'(1))));
+      toggle_first[s] = probe_free[s] && !(|(probe_free & ((PROBE_N'(1) << s) - PROBE_N'(1))));
+    end
+    for (int b = 0; b < 3; b++) begin
+      for (int s = 0; s < PROBE_N; s++) begin
+        toggle_plane[b][s] = toggle_first[s] && ((s >> b) & 1) == 1;
+      end
+      toggle_pick[b] = |toggle_plane[b];
+    end
+  end
+
+  assign probe_ready = probe_next_valid || (|probe_free);
+  assign take_probe  = probe_next_valid ? probe_next : toggle_pick;
+
+  always_comb begin
+    for (int s = 0; s < PROBE_N; s++) begin
+      slot_free_next[s] = (slot_release[s] || slot_free[s]) && !(take && take_probe == 3'(s));
+    end
+    for (int s = 0; s < PROBE_N; s++) begin
+      probe_first[s] = slot_free_next[s] && !(|(slot_free_next & ((PROBE_N'(1) << s) - PROBE_N'(1))));
     end
     for (int b = 0; b < 3; b++) begin
       for (int s = 0; s < PROBE_N; s++) begin
@@ -117,33 +142,18 @@ module probe_ctrl
       end
       probe_pick[b] = |probe_plane[b];
     end
-    probe_pick_valid = |slot_free;
+    probe_pick_valid = |slot_free_next;
   end
-
-  assign probe_refill = !probe_next_valid || take;
-  assign take_probe   = probe_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      slot_free        <= '1;
       probe_next_valid <= 1'b0;
       probe_next       <= '0;
-    end else if (probe_refill) begin
+    end else begin
+      slot_free        <= slot_free_next;
       probe_next_valid <= probe_pick_valid;
       probe_next       <= probe_pick;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_free <= '1;
-    end else begin
-      for (int s = 0; s < PROBE_N; s++) begin
-        if (slot_release[s]) begin
-          slot_free[s] <= 1'b1;
-        end else if (probe_refill && probe_pick_valid && probe_pick == 3'(s)) begin
-          slot_free[s] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -163,7 +173,7 @@ module probe_ctrl
   logic probe_forward;
   logic probe_forward_now;
 
-  assign can_take          = probe_next_valid && (!probe_held || probe_taken);
+  assign can_take          = probe_ready && (!probe_held || probe_taken);
   assign probe_held_next   = take || (probe_held && !probe_taken && !(flush && !probe_valid));
   assign probe_show        = probe_held_next && !probe_valid && !flush;
   assign probe_forward_now = outcome_valid ? out_forward : probe_forward;
@@ -206,7 +216,7 @@ module probe_ctrl
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < PROBE_N; s++) begin
-      if (take && probe_next == 3'(s)) begin
+      if (take && take_probe == 3'(s)) begin
         rec_seq[s] <= take_seq;
         rec_own[s] <= take_own;
       end
@@ -237,7 +247,7 @@ module probe_ctrl
       rec_data_owed <= '0;
     end else begin
       for (int s = 0; s < PROBE_N; s++) begin
-        if (take && probe_next == 3'(s)) begin
+        if (take && take_probe == 3'(s)) begin
           slot_busy[s]     <= 1'b1;
           rec_taken[s]     <= 1'b0;
           rec_answered[s]  <= 1'b0;
@@ -295,7 +305,7 @@ module probe_ctrl
 
   always_ff @(posedge clk) begin
     if (take) begin
-      order_slot[order_wr] <= probe_next;
+      order_slot[order_wr] <= take_probe;
     end
   end
 

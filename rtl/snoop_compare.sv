@@ -74,11 +74,26 @@ module snoop_compare
   snoop_word_t head;
   logic        head_valid;
   logic        head_free;
+  logic        head_taken;
+  logic        head_load;
+
+  // A marker that reaches the FIFO output while a snoop waits in the head
+  // register is moved into the marker register and released with that
+  // snoop's compare. The clock in which a snoop may not yet be compared then
+  // serves the marker, and the marker takes no compare clock from the snoop
+  // behind it.
+  logic        aside_valid;
+  logic [31:0] aside_tags;
+  logic [31:0] aside_slots;
+  logic        aside_pop;
 
   assign take        = !flush && head_valid && !head.marker && can_take;
-  assign marker_take = !flush && head_valid && head.marker;
-  assign head_free   = !head_valid || take || marker_take;
-  assign snpq_pop    = !flush && snpq_valid && head_free;
+  assign head_taken  = !flush && head_valid && head.marker;
+  assign head_free   = !head_valid || take || head_taken;
+  assign head_load   = !flush && snpq_valid && head_free;
+  assign aside_pop   = !flush && snpq_valid && snpq_data.marker && head_valid && !head.marker && !take;
+  assign snpq_pop    = head_load || aside_pop;
+  assign marker_take = head_taken || (take && aside_valid);
 
   always_ff @(posedge clk) begin
     if (rst || xclear) begin
@@ -89,8 +104,24 @@ module snoop_compare
   end
 
   always_ff @(posedge clk) begin
-    if (snpq_pop) begin
+    if (head_load) begin
       head <= snpq_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || xclear) begin
+      aside_valid <= 1'b0;
+      aside_tags  <= '0;
+      aside_slots <= '0;
+    end else if (aside_pop) begin
+      aside_valid <= 1'b1;
+      aside_tags  <= aside_tags | snpq_data.stamp;
+      aside_slots <= aside_slots | snpq_data.slot_mask;
+    end else if (take) begin
+      aside_valid <= 1'b0;
+      aside_tags  <= '0;
+      aside_slots <= '0;
     end
   end
 
@@ -98,8 +129,8 @@ module snoop_compare
   assign snoop_seq   = head.seq;
   assign snoop_own   = head.own;
   assign snoop_addr  = head.addr;
-  assign snoop_tags  = head.stamp;
-  assign snoop_slots = head.slot_mask;
+  assign snoop_tags  = head.marker ? head.stamp : aside_tags;
+  assign snoop_slots = head.marker ? head.slot_mask : aside_slots;
 
   // --------------------------------------------------------------------------
   // Line compare

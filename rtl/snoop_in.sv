@@ -149,7 +149,21 @@ module snoop_in
   // waits for the FIFO holds the tags back. Released writeback slots name no
   // tag and may go ahead of it.
   assign tags_out = ~snoop & ~staged_valid & (|tag_mask);
-  assign marker   = ~fence & ~snpq_full & ~snoop_push & (tags_out | (|slot_mask));
+
+  // Markers are written at most every other clock. The compare stage spends
+  // a core clock on every word, and a snoop needs two, so a marker in every
+  // free clock would let a backlog of snoops build up in the snoop FIFO.
+  logic marker_q;
+
+  assign marker = ~fence & ~snpq_full & ~snoop_push & ~marker_q & (tags_out | (|slot_mask));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_q <= 1'b0;
+    end else begin
+      marker_q <= marker;
+    end
+  end
 
   // Tags and slots of the old session are not returned: the core side freed
   // them in its reset.
