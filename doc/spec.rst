@@ -250,7 +250,10 @@ and its tag and slot are released.
 
 The arbiter owns the bus as described in the interface specification,
 section 4.1. The owner may present one request in every clock, which the
-mix of reads and writebacks needs (section 10.2).
+mix of reads and writebacks needs (section 10.2). The request line stays up
+while a candidate waits on its own checks and no other agent requests, and
+for at most eight clocks while a writeback waits for its data, so the bus is
+not given up and won again for every short wait.
 
 4.4 Responses and Tag State
 ---------------------------
@@ -310,9 +313,10 @@ which the released tags' stamp bits are cleared. A snoop stamped before the
 marker therefore reaches the compare stage before the marker, and the tag is
 free again only after it.
 
-A marker is written only while the snoop FIFO holds at most 15 words (its
-depth less the 16 inbound credits and one), so markers never take a place
-that a credited snoop needs.
+A snoop that finds the snoop FIFO full waits in its result place with its
+stamp and is pushed in order later, so markers never cost an inbound request
+its place. A marker is written at most every other fabric clock, so that a
+backlog of snoops drains.
 
 A marker waits behind the snoops ahead of it, and a snoop at the head may
 wait for a probe slot. A probe slot that carries a line is therefore not
@@ -327,7 +331,10 @@ its result place with its stamp.
 The word at the head of the snoop FIFO is loaded into a head register in the
 clock after its pointer has been synchronised, so the FIFO's read multiplexer
 is not in the compare clock. A marker in the head register is taken in any
-clock and returns its tags and slots to the free lists. A snoop is taken when
+clock and returns its tags and slots to the free lists. A marker that reaches
+the FIFO output while a snoop waits in the head register moves into a marker
+register and takes effect at that snoop's compare edge, so it takes no
+compare clock. A snoop is taken when
 the probe pin register is free and a probe slot is free. In that one core
 clock the snoop's line is compared with the following:
 
@@ -365,7 +372,8 @@ and the compare outcome. The probe response is matched to the slot, combined
 with the record, and the result word is pushed into the result FIFO. The
 slot is freed at once unless its write-buffer slot will carry the line (a
 modified probe response or a forwarded fill), in which case the fabric side
-returns it by its toggle after the data has been sent.
+returns it by its toggle at the edge at which the second row of its line is
+read from the write buffer.
 
 A result word holds the sequence number (5), hit (1), hitm (1), the
 write-buffer slot of the data (5), a cancel flag (1) and the cancelled tag
@@ -553,9 +561,19 @@ outbound one. Outbound requests therefore reach one per clock, which the
 request channel allows, while inbound requests arrive at one per two clocks. An entry lives from allocation to the release marker,
 so the queue must cover two fabric clocks per entry lifetime. With the
 testbench fabric at 24 fabric clocks from request to first beat, the
-lifetime is about 45 fabric clocks: 4 to cross and issue, 24 to the first
-beat, 2 beats, about 6 to cross and deliver, and about 9 for the release and
-its marker. The smallest accepted depth, 24, allows 48.
+lifetime was estimated at about 45 fabric clocks: 4 to cross and issue, 24
+to the first beat, 2 beats, about 6 to cross and deliver, and about 9 for the
+release and its marker. The smallest accepted depth, 24, allows 48.
+
+The workload of the bench carries reads and writebacks at once, so tags must
+cover both. Measured in that run (RTL of commit 29a7388, seed 7), a read tag
+lives 66 fabric clocks: 12.7 queued before its fetch, 5.9 from fetch to
+issue, 22.0 to the response, 10.5 to both beats written and 15.0 back to the
+free list. Of the clocks in which the unit could present a request, 27%
+wait behind a writeback to the same line until its DONE (the rule of
+interface 4.3), 12% wait in the writeback gate and 6% drop cancelled
+writebacks. These limits, not the logic, keep the figures at 2.92 fabric
+clocks per line in, 3.42 per line out and 2.01 per request out.
 
 11. Floorplan
 =============
@@ -628,7 +646,32 @@ The tester runs each at-speed capture as follows:
 13. Size
 ========
 
-The size figures come from synthesis and are recorded here when measured.
+The flow's synthesis (Yosys, SS Liberty, flops kept by name) gave the
+counts below. The two runs used the same scripts on the RTL of about the
+same time and differ only in REQ_QUEUE_DEPTH.
+
+======================  ============  ============
+Figure                  Depth 24      Depth 32
+======================  ============  ============
+Cells                   70,367        76,365
+Flops                   14,529        15,586
+Core-domain flops       4,487         5,159
+Fabric-domain flops     10,031        10,416
+Core to fabric ratio    0.447         0.495
+======================  ============  ============
+
+Both counts lie well above the 50,000 of the first estimate, because every
+pin, skid, FIFO and ECC stage of the 256-bit paths is a register and ASAP7
+has no flop with an enable, so each held register also takes a multiplexer.
+Both lie inside the ceiling of 100,000. Sixteen chains within 10% need the
+core to fabric ratio between 0.413 and 0.500 for five core and eleven
+fabric chains, which both depths meet (the depth-32 run stitched chains of
+943 to 1,023 flops, 8.5% apart).
+
+REQ_QUEUE_DEPTH stays at 32. Depth 24 would come nearer the estimate, but
+the sustained throughput of section 10.2 is not yet met even at 32, where
+tags are the limit (28 of 32 allocated on average in the workload), so a
+smaller queue would only widen the miss.
 
 14. Verification
 ================
