@@ -155,6 +155,10 @@ task automatic check_bounds(inbound_rec s, string what);
   note($sformatf("%s: seq %0d probe %0d core clocks, result %0d fabric clocks", what, s.seq, probe_clocks, result_clocks));
 endtask
 
+// An isolated read crosses the tag FIFO and wins the idle bus in about eight
+// fabric clocks, so a read held back without cause shows above twelve.
+localparam int ISSUE_LIMIT = 12;
+
 task automatic run_order();
   req_rec     r;
   req_rec     r2;
@@ -163,6 +167,8 @@ task automatic run_order();
   inbound_rec a;
   inbound_rec b;
   inbound_rec p0;
+  int         waited;
+  int         worst;
   power_up();
 
   // R1-A: the snoop is captured before the read for ownership is presented
@@ -265,6 +271,23 @@ task automatic run_order();
     note("tag reuse: the new read was accepted before the stamped snoop was compared");
   release_reads(held);
   drain(3000, "order");
+
+  // Isolated reads on the idle unit, each presented soon after acceptance
+  worst = 0;
+  for (int line = 64; line < 256; line++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, line, line % 4);
+    wait_accepted(r, 200, "issue delay");
+    waited = 0;
+    while (r.issues == 0 && waited < 100) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (waited > worst) worst = waited;
+    if (waited > ISSUE_LIMIT) error($sformatf("issue delay: read of line %0d presented %0d fabric clocks after its acceptance", line, waited));
+    wait_done(r, 400, "issue delay");
+  end
+  note($sformatf("issue delay: isolated reads presented at most %0d fabric clocks after acceptance", worst));
+  drain(1000, "order");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -343,6 +366,20 @@ task automatic run_writeback();
   release_reads(held);
   drain(3000, "writeback");
   if (w.issues > 0) error("R4: the cancelled writeback was issued");
+
+  // Writeback and a read of its line right behind, for every value of the low six line bits
+  u_fabric.order_checks = 1;
+  for (int line = 64; line < 128; line++) begin
+    modified_by_shared_read(line, line % 4, "read behind writeback");
+    w = u_cluster.push_request(CMD_WRITEBACK, line, line % 4);
+    r = u_cluster.push_request(CMD_RD_SHARED, line, (line + 1) % 4);
+    wait_done(w, 400, "read behind writeback");
+    wait_done(r, 400, "read behind writeback");
+    if (r.accept_step - w.accept_step > 2) error($sformatf("read behind writeback: scenario not reached, the read of line %0d was accepted %0d core clocks after the writeback",
+                                                           line, r.accept_step - w.accept_step));
+  end
+  u_fabric.order_checks = 0;
+  drain(1000, "read behind writeback");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -570,6 +607,16 @@ task automatic run_config();
   u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd7 << 3), '0, 8'h2e);
   cfg_wait(400);
 
+  // Every unknown register, then writes to the aliases of the known ones
+  for (int reg_index = 8; reg_index < 128; reg_index++) u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'(reg_index) << 3), '0, 8'(reg_index));
+  for (int reg_index = 8; reg_index < 128; reg_index += 8) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      u_fabric.push_inbound(IN_UC_WRITE, CFG_WINDOW | (46'(reg_index + (lane + 1) % 3) << 3) | (46'(lane) << 1), 16'h6a5c, 8'(reg_index));
+    end
+  end
+  for (int reg_index = 0; reg_index < 8; reg_index++) u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'(reg_index) << 3), '0, 8'h80 | 8'(reg_index));
+  cfg_wait(1500);
+
   // Counters saturate, and clear when all four lanes are written
   for (int lane = 0; lane < 4; lane++) cfg_packet(IN_UC_WRITE, 6, lane, 16'hffff);
   r = u_cluster.push_request(CMD_RD_SHARED, 1, 0);
@@ -637,11 +684,13 @@ endtask
 // Scan: OCC control sequence, then functional traffic
 // ----------------------------------------------------------------------------
 
-task automatic scan_shift(int cycles, bit core_bit, bit fab_bit);
+// The last two shift edges load the OCC control bits of each domain with its
+// pulse count, bit 1 first
+task automatic scan_shift(int cycles, int core_count, int fab_count);
   for (int i = 0; i < cycles; i++) begin
     scan_in = 16'(rnd());
-    scan_in[0] = (i == cycles - 1) ? core_bit : ~core_bit;
-    scan_in[15] = (i == cycles - 1) ? fab_bit : ~fab_bit;
+    scan_in[0] = (i == cycles - 1) ? core_count[0] : core_count[1];
+    scan_in[15] = (i == cycles - 1) ? fab_count[0] : fab_count[1];
     #(5.0);
     scan_clk = 1;
     #(5.0);
@@ -649,7 +698,21 @@ task automatic scan_shift(int cycles, bit core_bit, bit fab_bit);
   end
 endtask
 
+// Every output but scan_out, which the stitched chains drive
+function automatic logic [511:0] core_outputs();
+  return 512'({core_req_ready, core_prb_valid, core_prb_cmd, core_prb_addr, core_prb_id, core_prs_ready, core_rd_valid, core_rd_beat,
+               core_rd_core, core_rd_id, core_rd_state, core_rd_error, core_rd_data, core_wd_ready});
+endfunction
+
+function automatic logic [511:0] fab_outputs();
+  return 512'({fab_arb_req_out, fab_req_valid, fab_req_cmd, fab_req_addr, fab_req_tag, fab_req_agent, fab_req_attr, fab_snp_credit,
+               fab_snr_valid, fab_snr_hit, fab_snr_hitm, fab_rsp_out_valid, fab_rsp_out_id, fab_rsp_out_code, fab_rsp_out_data,
+               fab_dout_valid, fab_dout_snoop, fab_dout_tag, fab_dout_beat, fab_dout_data, fab_dout_check});
+endfunction
+
 task automatic run_scan();
+  logic [511:0] core_before;
+  logic [511:0] fab_before;
   u_fabric.quiet = 1;
   u_cluster.quiet = 1;
   core_rst_n = 0;
@@ -662,7 +725,7 @@ task automatic run_scan();
   #(10.0);
   scan_en = 1;
   #(10.0);
-  scan_shift(24, 1, 0);
+  scan_shift(24, 1, 2);
 
   // Capture: lower scan_en, one scan_clk pulse, wait, raise scan_en
   #(5.0);
@@ -674,7 +737,7 @@ task automatic run_scan();
   #(60.0);
   scan_en = 1;
   #(10.0);
-  scan_shift(24, 0, 1);
+  scan_shift(24, 2, 1);
   #(5.0);
   scan_en = 0;
   #(10.0);
@@ -689,6 +752,56 @@ task automatic run_scan();
   power_up();
   start_traffic();
   fab_clocks(700);
+  drain(3000, "scan");
+
+  // Capture with pulse count 0 from the running unit. The resets are asserted
+  // before the last shift edge, which sets each side's registered reset, so a
+  // single capture pulse would already reset the core outputs.
+  u_fabric.quiet = 1;
+  u_cluster.quiet = 1;
+  fab_clocks(4);
+  test_mode = 1;
+  #(10.0);
+  scan_en = 1;
+  #(10.0);
+  scan_shift(23, 0, 0);
+  scan_in = '0;
+  core_rst_n = 0;
+  fab_rst_n = 0;
+  #(5.0);
+  scan_clk = 1;
+  #(5.0);
+  scan_clk = 0;
+  core_before = core_outputs();
+  fab_before = fab_outputs();
+  note($sformatf("capture with pulse count 0: core_req_ready %0d, core_prs_ready %0d, core_wd_ready %0d before it", core_req_ready,
+                 core_prs_ready, core_wd_ready));
+  #(5.0);
+  scan_en = 0;
+  #(10.0);
+  scan_clk = 1;
+  #(5.0);
+  scan_clk = 0;
+  #(60.0);
+  if (core_outputs() !== core_before) error("scan: a capture with pulse count 0 changed core-domain outputs");
+  if (fab_outputs() !== fab_before) error("scan: a capture with pulse count 0 changed fabric-domain outputs");
+  scan_en = 1;
+  #(10.0);
+  scan_shift(24, 0, 0);
+  #(5.0);
+  scan_en = 0;
+  #(10.0);
+  test_mode = 0;
+  #(20.0);
+
+  // The models start over with the unit
+  resync_all();
+  u_fabric.quiet = 0;
+  u_cluster.quiet = 0;
+  fab_clocks(4);
+  power_up();
+  start_traffic();
+  fab_clocks(300);
   drain(3000, "scan");
 endtask
 
@@ -712,6 +825,7 @@ task automatic run_model_cases();
   req_rec     r;
   req_rec     held [$];
   req_rec     fills [$];
+  inbound_rec open_probes [$];
   inbound_rec s;
   inbound_rec a;
   inbound_rec b;
@@ -795,6 +909,24 @@ task automatic run_model_cases();
   wait_result(s, 400, "M6");
   drain(2000, "M6");
   fills.delete();
+
+  // Eight probes open at once, each slot having carried a line in M6
+  u_cluster.hold_probe_answers = 1;
+  for (int i = 0; i < 8; i++) begin
+    inbound(IN_READ_LINE, line_addr(220 + i), s);
+    wait_probed(s, 40, $sformatf("eight open probes, probe %0d", i + 1));
+    open_probes.push_back(s);
+  end
+  foreach (open_probes[i]) begin
+    for (int j = 0; j < i; j++) begin
+      if (open_probes[i] != null && open_probes[j] != null && open_probes[i].probed && open_probes[j].probed &&
+          open_probes[i].probe_id == open_probes[j].probe_id)
+        error($sformatf("eight open probes: probes %0d and %0d both use slot %0d", j + 1, i + 1, open_probes[i].probe_id));
+    end
+  end
+  u_cluster.hold_probe_answers = 0;
+  foreach (open_probes[i]) wait_result(open_probes[i], 300, "eight open probes");
+  drain(1000, "eight open probes");
 
   // M7: writeback of the line sent while its probe waits for core_prb_ready
   modified_by_shared_read(9, 3, "M7");
