@@ -48,13 +48,13 @@ run_step bench_depth24 make bench-depth24
 
 # Sign-off of the sources
 run_step signoff_function signoff_step "$LOGS/signoff_function.verdict" \
-  run signoff/kamacite_biu.toml --only lock,design,bench,mutants --out build/signoff/function
+  run signoff/kamacite_biu.toml --only lock,design,bench,mutants --out build/signoff/function -j "$THREADS"
 
 # Flow to placement and its checks
 run_step flow_place make place THREADS="$THREADS"
 run_step floorplan_check make flow-check THREADS="$THREADS"
 run_step signoff_early signoff_step "$LOGS/signoff_early.verdict" \
-  run signoff/kamacite_biu.toml --early build/flow/5_place.odb --out build/signoff/early
+  run signoff/kamacite_biu.toml --early build/flow/5_place.odb --out build/signoff/early -j "$THREADS"
 
 echo
 if [ "$failed" -gt 0 ]; then
