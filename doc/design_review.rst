@@ -80,7 +80,10 @@ S4    serious     A waiting snoop's stamp names a tag that    A released tag ret
                   the snooped line                            every snoop stamped before its release
 S5    moderate    After a fabric reset, responses and data    Open probes are tracked. Their responses   bench run fab_reset
                   of open probes are taken as answers to new  and data are taken and dropped, and no new
-                  snoops or block the drain                   probe starts until all have ended
+                  snoops or block the drain                   probe starts until all have ended. A
+                                                              modified line in such a response is
+                                                              dropped, not kept as a writeback, which
+                                                              stays open
 S6    serious     Inbound requests have no flow control, so   Inbound requests need credits, 16 after    bench run credits
                   a stalled probe channel overflows the       reset, one returned per result
                   snoop FIFO

@@ -496,6 +496,14 @@ when its reset pin has risen. The peer releases its clear when it sees
 active fall, and keeps hold high until it has drained. The core side
 accepts requests only while fab_hold, as seen in the core domain, is low.
 
+The handshake is safe while the round trip of the two synchronisers is
+shorter than the shortest reset, 16 clocks, which holds at the nominal
+clocks (about 10 core clocks). A clear that a domain keeps for its own reset
+can count as the acknowledgement of a peer reset that starts just as it
+ends. With a peer clock as slow as 10 ns, a reset started then can lose
+crossing data, which a simulation of the handshake alone has shown. A
+separate acknowledge signal would remove the case.
+
 8.3 Drain
 ---------
 
@@ -585,8 +593,12 @@ The die is an L: a square bounding box of side S with the fabric mesh stop's
 notch taking the north-east quarter. The outline is derived from 53%
 utilisation over the L-shaped core, counting standard cells and macros at
 the start of placement. The first estimate was about 6,500 um2 of cells and
-1,873 um2 of macros, so the L is about 15,800 um2 and S about 145 um. The
-figures from the first synthesis are in section 13.
+1,873 um2 of macros, so the L would have been about 15,800 um2 and S about
+145 um. The synthesised design is larger (section 13): at commit 66cfba8 it
+held 10,300 um2 of cells, 1,129 um2 more for the scan flops, 103 um2 of tap
+cells and 1,873 um2 of macros, so the L is 25,379 um2 and S is 186.84 um.
+OpenROAD accepts the L as a rectilinear die and core, so the notch needs no
+blockages.
 
 11.2 Placement Plan
 -------------------
@@ -596,10 +608,14 @@ bit-sliced by ECC lane. Fabric control goes on the notch's south edge. Core
 ports go on the west edge, data bit-sliced in the same lane order. Clock and
 test pins go on the south edge, core_clk and fab_clk under their OCCs.
 
-The eight macros form one block at the inside corner of the L. Orientation
-is R0 or MY only, so the M4 pins face standard-cell area and never the die
-edge or another macro's pin edge across a channel narrower than 10 um. The
-pin edge has a 6 um keep-out and the other edges 2 um. The fabric data path
+The eight macros form one block on the elbow side of the west arm, centred
+on the height of the inside corner: a column of four back-to-back pairs,
+pair k holding ECC lane k of both buffers, with lane 0 at the south. The
+read buffer's macros are R0 with their pins facing west, toward the core
+data path that reads them, and the write buffer's are MY with their pins
+facing east, toward the fabric data path. No pin edge faces the die edge or
+another macro's pin edge. The pin edges have a 6 um keep-out and the other
+edges 2 um. The fabric data path
 fills the strip between the macros and the notch's west edge, the core data
 path the strip between the macros and the west edge. Queue, compare and
 probe logic sit in the upper west arm. Arbitration, request, response and
