@@ -59,5 +59,11 @@ tree or routing takes the margin.
 ==============
 
 No clock tree was built, so hold, insertion, skew and the port budgets after
-the tree were not judged. The flow's static IR estimate was not rerun on
-this placement.
+the tree were not judged.
+
+``make flow-ir`` on the same placement (rerun at commit c7c8858, whose RTL
+and flow are those of 66cfba8) gave a worst static drop of 3.14 mV (0.50%)
+on VDD and 3.08 mV (0.49%) on VSS, at 19 mW with 10% input activity and
+2 mW per macro, fed from the M7 supply pins. It is the flow's own
+vectorless estimate, not the sign-off check, which uses the workload's
+activity.

@@ -32,14 +32,14 @@ figures from `make place` on the RTL and flow of commit 66cfba8.
 | SLVT share | at most 25% of cells | 0% | synthesis |
 | Utilisation of the L | 53% at the start of placement | 52.8% | placement |
 | Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 943 to 1,023 flops (8.5% apart) | placement |
-| Static IR drop | at most 3% per rail | not measured on this commit; the flow's own estimate gave 0.49% on an earlier placement with the same grid | none |
+| Static IR drop | at most 3% per rail | 0.50% VDD, 0.49% VSS (the flow's own vectorless estimate, 10% activity, 2 mW per macro; not sign-off's) | placement |
 | Lines in | at most 2.0 fabric clocks per line | 2.924 | bench workload |
 | Lines out | at most 2.0 fabric clocks per line | 3.421 | bench workload |
 | Requests out | at most 2.0 fabric clocks per request | 2.013 | bench workload |
 | Requests in | at most 2.0 fabric clocks per request | 2.000 | bench workload |
 | Fabric pin to probe | at most 7 core clocks | 6 | bench workload |
 | Probe response to result | at most 7 fabric clocks | 6 | bench workload |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutants in CI, commit c7c8858 |
 
 ## Status
 
