@@ -93,3 +93,31 @@ flow-check: place
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# ----------------------------------------------------------------------------
+# Clock trees (not yet part of all or test)
+# ----------------------------------------------------------------------------
+
+CORNERS := slow fast
+
+.PHONY: cts
+
+cts: place
+	@$(STAGE) cts $(FLOW_OUT) \
+	  -i $(FLOW_OUT)/stamps/place.sha flow/cts.tcl flow/corners.tcl flow/settings.tcl \
+	     flow/common.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/common.sdc $(SDC_DIR)/at_speed.sdc \
+	  -o $(FLOW_OUT)/6_1_cts.odb \
+	  -v $(FLOW_VALUES) \
+	  -- $(OPENROAD) flow/cts.tcl
+	@$(STAGE) cts_shift_hold $(FLOW_OUT) \
+	  -i $(FLOW_OUT)/stamps/cts.sha flow/cts_shift_hold.tcl flow/corners.tcl flow/settings.tcl \
+	     flow/common.tcl $(SDC_DIR)/shift.sdc $(SDC_DIR)/common.sdc \
+	  -o $(FLOW_OUT)/6_cts.odb \
+	  -v $(FLOW_VALUES) \
+	  -- $(OPENROAD) flow/cts_shift_hold.tcl
+	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(STAGE) cts_$(mode)_$(corner) $(FLOW_OUT) \
+	  -i $(FLOW_OUT)/stamps/cts_shift_hold.sha flow/cts_report.tcl flow/corners.tcl flow/settings.tcl \
+	     flow/common.tcl $(SDC_DIR)/$(mode).sdc $(SDC_DIR)/common.sdc \
+	  -o $(FLOW_OUT)/reports/cts_$(mode)_$(corner).txt \
+	  -v $(FLOW_VALUES) MODE=$(mode) CORNER=$(corner) \
+	  -- $(OPENROAD) flow/cts_report.tcl &&)) true

@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock trees, hold repair and legalisation
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+
+set corners {slow fast}
+read_corner_checkpoint 5_place $corners
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+read_constraints func
+set_wire_model
+set_dont_use $dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# ----------------------------------------------------------------------------
+# Register-file clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, which clocks them well
+# apart from the flops they talk to. Their clock pins are taken off here and
+# hung on the register tree below, once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_name} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm  [$inst findITerm $pin]
+    set domain [trace_clock [$iterm getNet]]
+    stop_if {$domain ni {core fab}} "[$inst getName]/$pin has clock domain '$domain'"
+    lappend macro_pins [list $iterm $domain]
+    $iterm disconnect
+  }
+}
+stop_if {[llength $macro_pins] != 16} "found [llength $macro_pins] register-file clock pins, not 16"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# BUFx12f on the M5 wire estimate kept insertion near 300 ps on larger ASAP7
+# blocks. The trees get no non-default rule, since repair after the tree can
+# stop on one (ODB-0445); routing assigns its own.
+set clock_buffer BUFx12f_ASAP7_75t_L
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf $clock_buffer \
+  -buf_list [list $clock_buffer] \
+  -sink_clustering_enable \
+  -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Register-file clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each clock pin gets a buffer of its own, a twin of the nearest leaf buffer
+# of its domain on that buffer's input net, so that it is clocked with the
+# flops. The pin is 25 fF, as much as a whole leaf cluster.
+set clock_domain_of_net [dict create]
+set leaf_drivers [dict create core {} fab {}]
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_domain $inst]
+  if {$domain ni {core fab}} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaf_drivers $domain [$iterm getInst] 1
+    }
+  }
+}
+
+set keep_out [expr {round(7.0 * $dbu)}]
+set index 0
+foreach entry $macro_pins {
+  lassign $entry iterm domain
+  set macro [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$macro getBBox]
+  set macro_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set side [expr {$pin_x < $macro_x ? -1 : 1}]
+  set edge_x [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+  set target_x [expr {$edge_x + $side * $keep_out}]
+
+  set nearest ""
+  set best 1e30
+  foreach leaf [dict keys [dict get $leaf_drivers $domain]] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  stop_if {$nearest eq "" || [$nearest findITerm A] eq "NULL"} \
+    "no leaf buffer of domain $domain for [$macro getName]/[[$iterm getMTerm] getName]"
+
+  set name   macro_clkbuf_$index
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set net    [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $target_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s, twin of %s at %.1f um" [$macro getName] [[$iterm getMTerm] getName] \
+    $name [$nearest getName] [expr {double($best) / $dbu}]]
+  incr index
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which the SDC
+# measures only on a built tree
+set ::clock_tree_built 1
+read_constraints func
+set_wire_model
+estimate_parasitics -placement
+report_clock_skew
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at both corners with a margin for routing and for the
+# block's timing inside the top. The scan enable keeps its case value here,
+# since freed it would time its 5 ns shift budget against the PLL clocks.
+set hold_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+
+write_checkpoint 6_1_cts

@@ -12,8 +12,9 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 ![Placed layout](runs/placed.png)
 
-The design is **not signed off**. It has been taken through placement; the
-clock trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. It has been taken through placement and a
+first trial of the clock trees; closing insertion delay, routing, GDS and the
+full sign-off run are the next work.
 
 ## Targets and Results
 
@@ -27,7 +28,7 @@ figures from `make place` on the RTL and flow of commit 66cfba8.
 | Setup, fab_clk, func and capture | met at SS with 5% OCV | +26.5 ps at placement, ideal clocks | placement |
 | Setup, shift (scan_clk 10 ns) | met | +300.4 ps on scan_clk at placement | placement |
 | Hold, 8 ps, SS and FF | met | not judged: no clock tree yet (-8.7 ps with ideal clocks) | placement |
-| Insertion delay and skew | at most 350 ps and 80 ps per domain | not built | none |
+| Insertion delay and skew | at most 350 ps and 80 ps per domain | trial tree: 505 ps and 42 ps at SS (insertion missed), 285 ps and 35 ps at FF | cts-1 |
 | Cells | about 50,000 (ceiling 100,000) | 75,241 | synthesis |
 | SLVT share | at most 25% of cells | 0% | synthesis |
 | Utilisation of the L | 53% at the start of placement | 52.8% | placement |
@@ -57,8 +58,10 @@ Open, each listed in `signoff/pending` where sign-off judges it:
   (`doc/spec.rst`, section 10.2).
 - The probe bound is met by the workload's seed, but one of sixteen seeds
   measured 10 core clocks while all eight probe slots were busy.
-- No clock tree, routing, GDS, hold repair, insertion and skew report, gate
-  simulation, coverage or full sign-off run yet.
+- The trial clock trees (`make cts`, not yet in `make test`) meet skew,
+  setup and hold but miss the 350 ps insertion limit at SS by up to 155 ps
+  (`runs/cts_trial.rst`). No routing, GDS, gate simulation, coverage or full
+  sign-off run yet.
 - The reset handshake assumes resets of at least 16 clocks and peer clocks
   near their nominal periods; with a 10 ns peer clock a reset that starts as
   the other domain leaves its own can lose crossing data.
@@ -81,6 +84,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | `make model` | Both Murphi models with Rumur (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan, placement in `build/flow` |
 | `make flow-check` | Floorplan and scan targets of the placed design |
+| `make cts` | Trial clock trees, hold repair and insertion and skew reports |
 | `signoff run signoff/kamacite_biu.toml` | The sign-off |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content
