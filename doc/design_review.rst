@@ -37,9 +37,9 @@ R4    serious     A writeback held in the request pin         The compare covers
                   full escapes the compare, and the snooper   register again against the probe just
                   reads stale data                            sent
 R5    serious     A reset of one domain clears a Gray         A reset of either domain clears both ends   bench runs core_reset and fab_reset,
-                  pointer in one edge and the other side      of every crossing through the handshake    pointer assertion
+                  pointer in one edge and the other side      of every crossing through the handshake     pointer assertion
                   reads phantom entries                       of spec section 8
-R6    serious     A configuration packet sent through the     Configuration packets are decoded at the   bench run core_reset
+R6    serious     A configuration packet sent through the     Configuration packets are decoded at the    bench run core_reset
                   core domain is never answered during a      fabric pin and answered in the fabric
                   core reset                                  domain
 R7    moderate    In-order freeing lets one deferred          Entries are freed one by one from a free    bench runs workload and responses
@@ -67,24 +67,24 @@ S1    serious     A snoop misses a writeback that waits in    The compare covers
                   writeback later overwrites newer data       and its line goes to the snooper. The
                                                               fabric side issues no writeback while a
                                                               snoop to its line awaits a result
-S2    serious     A snoop behind the unit's own read for      The hit is recorded in the entry. The      bench run order, Murphi message model
+S2    serious     A snoop behind the unit's own read for      The hit is recorded in the entry. The       bench run order, Murphi message model
                   ownership arrives before the fill, and the  result is hitm, and the fill is forwarded
                   fill is delivered as owned or the only      after it arrives and delivered shared or
                   current copy is dropped                     invalid
-S3    serious     An asynchronous reset of the far end of a   Reset assertion is synchronised and        bench runs core_reset and fab_reset
+S3    serious     An asynchronous reset of the far end of a   Reset assertion is synchronised and         bench runs core_reset and fab_reset
                   crossing changes pointers under live        handshaken. Each side clears its own ends
                   logic, which can issue a stale tag          only after the other side has stopped
                                                               using them
-S4    serious     A waiting snoop's stamp names a tag that    A released tag returns to the free list    bench run order (tag reuse case)
+S4    serious     A waiting snoop's stamp names a tag that    A released tag returns to the free list     bench run order (tag reuse case)
                   is freed and reused for a new request to    through a marker in the snoop FIFO, after
                   the snooped line                            every snoop stamped before its release
-S5    moderate    After a fabric reset, responses and data    Open probes are tracked. Their responses   bench run fab_reset
+S5    moderate    After a fabric reset, responses and data    Open probes are tracked. Their responses    bench run fab_reset
                   of open probes are taken as answers to new  and data are taken and dropped, and no new
                   snoops or block the drain                   probe starts until all have ended. A
                                                               modified line in such a response is
                                                               dropped, not kept as a writeback, which
                                                               stays open
-S6    serious     Inbound requests have no flow control, so   Inbound requests need credits, 16 after    bench run credits
+S6    serious     Inbound requests have no flow control, so   Inbound requests need credits, 16 after     bench run credits
                   a stalled probe channel overflows the       reset, one returned per result
                   snoop FIFO
 ====  ==========  ==========================================  ==========================================  =========================================

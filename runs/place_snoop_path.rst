@@ -1,6 +1,6 @@
-======================================
+=======================================
 Placement Run: Snoop Path and Crossings
-======================================
+=======================================
 
 1. Runs
 =======
