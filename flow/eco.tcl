@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Hold repair on the routed database
+# Slew, load and hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
@@ -10,8 +10,14 @@ read_corner_checkpoint 7_route $corners
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
+read_constraints func
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# Parasitics of the detailed routes, extracted by eco_extract.tcl
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/7_route.spef
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -21,20 +27,24 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 # Every other net keeps its wires, so each instance's place is recorded first.
 set place_before [dict create]
 foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [$inst getLocation]
+  dict set place_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 global_route -start_incremental
 
-set hold_margin 15
-foreach mode {func shift} {
-  read_constraints $mode
-  set_wire_model
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $hold_margin
-}
-read_constraints func
-set_wire_model
+utl::redirectFileBegin $report_dir/eco_before.txt
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -min
+utl::redirectFileEnd
+
+# The scan enable and test mode are repaired without their case values, as
+# in placement and global routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set hold_margin 3
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -42,7 +52,8 @@ set changed 0
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $place_before $name] && [dict get $place_before $name] eq [$inst getLocation]} {
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $place_before $name] && [dict get $place_before $name] eq $now} {
     continue
   }
   incr changed
@@ -58,7 +69,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: $changed instances added or moved, $touched nets to route again"
+puts "ECO: $changed instances added, moved or resized, $touched nets to route again"
 
 global_route -end_incremental
 
@@ -73,9 +84,9 @@ detailed_route \
 
 set violations [detailed_route_num_drvs]
 utl::redirectFileBegin $report_dir/eco.txt
-puts "ECO instances added or moved: $changed"
+puts "ECO instances added, moved or resized: $changed"
 puts "ECO nets routed again: $touched"
 puts "detailed route violations: $violations"
 utl::redirectFileEnd
-write_checkpoint 7_route_eco
+write_checkpoint 7_3_eco
 stop_if {$violations > 0} "$violations violations after the ECO's detailed routing"

@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-read_checkpoint 7_route
+read_checkpoint 7_3_eco
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

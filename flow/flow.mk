@@ -102,7 +102,7 @@ CORNERS       := slow fast
 FINAL_CORNERS := slow typical fast
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route final gds flow-final-reports flow-check-final
+.PHONY: cts route eco final gds flow-final-reports flow-check-final
 
 cts: place
 	@$(STAGE) cts $(FLOW_OUT) \
@@ -143,9 +143,23 @@ route: cts
 	  -v $(FLOW_VALUES) \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
-final: route
+# Slew, load and hold repair on the extracted detailed routes
+eco: route
+	@$(STAGE) eco_extract $(FLOW_OUT) \
+	  -i $(FLOW_OUT)/stamps/route.sha flow/eco_extract.tcl flow/settings.tcl flow/common.tcl \
+	  -o $(FLOW_OUT)/7_route.spef \
+	  -v $(FLOW_VALUES) \
+	  -- $(OPENROAD) flow/eco_extract.tcl
+	@$(STAGE) eco $(FLOW_OUT) \
+	  -i $(FLOW_OUT)/stamps/eco_extract.sha flow/eco.tcl flow/corners.tcl flow/settings.tcl \
+	     flow/common.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/common.sdc $(SDC_DIR)/at_speed.sdc \
+	  -o $(FLOW_OUT)/7_3_eco.odb \
+	  -v $(FLOW_VALUES) \
+	  -- $(OPENROAD) flow/eco.tcl
+
+final: eco
 	@$(STAGE) final $(FLOW_OUT) \
-	  -i $(FLOW_OUT)/stamps/route.sha flow/final.tcl flow/settings.tcl flow/common.tcl \
+	  -i $(FLOW_OUT)/stamps/eco.sha flow/final.tcl flow/settings.tcl flow/common.tcl \
 	  -o $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.def $(FLOW_OUT)/8_final.v $(FLOW_OUT)/8_final.spef \
 	  -v $(FLOW_VALUES) \
 	  -- $(OPENROAD) flow/final.tcl

@@ -48,7 +48,14 @@ report_worst_slack -min
 # session of its own (route_shift_hold.tcl), since the input delays that
 # count from the tree's mean arrival cannot be replaced in one session.
 set hold_margin 10
-repair_design
+
+# Slew and load are repaired with margins for the detailed routes, since
+# route-3 missed the slew limit on the scan-enable tree after them. The scan
+# enable and test mode lose their case values while they are repaired, as in
+# placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -129,6 +129,25 @@ proc occ_tail_net {occ} {
   error "STOP: no last control bit of $occ"
 }
 
+# A chain that starts at its scan input takes it through a buffer at the
+# port, like every other input that reaches logic
+proc buffered_scan_in {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set port_net [port_net $name]
+  set base [regsub -all {[\\\[\]]} $name "_"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${base}_port_buffer]
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x    [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${base}_buffered]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 set occ_tail [dict create 0 occ_core 15 occ_fab]
 set chain_lengths {}
 set chain_report [open $report_dir/scan_chains.txt w]
@@ -139,7 +158,7 @@ foreach chain $chains {
     set net [occ_tail_net [dict get $occ_tail $index]]
     set occ_bits 2
   } else {
-    set net [port_net "scan_in\[$index\]"]
+    set net [buffered_scan_in "scan_in\[$index\]"]
     set occ_bits 0
   }
 

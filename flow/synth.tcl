@@ -43,6 +43,13 @@ puts "RTL files: $rtl_files"
 read_slang {*}$rtl_files --top [dict get $design top]
 hierarchy -check -top [dict get $design top]
 
+# Register arrays are mapped to flops word by word before generic synthesis,
+# which would merge the words of an array into one wide word, so every flop
+# keeps the name of its RTL element
+yosys proc
+memory_collect
+memory_map
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
