@@ -8,9 +8,9 @@ Sign-Off of Route-3
 route-3 is the RTL of commit 158fcfa built with the flow of commit a2b4c30
 (final stage of 57b69df) by ``make route`` and ``make signoff
 FLOW_OUT=build/flow2 THREADS=10 SIGNOFF_FLAGS=--record``, which also ran the
-own checks beside the sign-off command. The run was started with
-``--record``, but its clock, constraint and exception checks had not ended
-when this record was written, so ``signoff.csv`` holds no figures of it.
+own checks beside the sign-off command. The run ended with SIGNOFF FAIL
+after 65 minutes of clock, constraint and exception checks, and
+``--record`` wrote its figures to ``signoff.csv``.
 
 Global routing ended with no overflow and 718,547 um of wire. The hold
 repair on the global routes added 215 buffers in func mode. Detailed
@@ -56,12 +56,16 @@ pulse gate adds about 17 ps.
 3. Sign-Off Findings
 ====================
 
-At the time of writing the run had passed lock, size, structure, design,
-placement, grid, equiv, bench, coverage, crossings, macros, lvs,
-parasitics, corners, power, ir, drc, mutants and routing. The IR check ran
-static, with VDD and VSS fed over their 17 and 18 M7 pin shapes, and the
-drc deck ran on 73 of the die's 361 windows with the register files as
-black boxes. The failures are listed below with the tool's lines; each is
+The run passed lock, size, structure, design, placement, grid, equiv,
+bench, coverage, crossings, macros, lvs, parasitics, corners, power, ir,
+drc, mutants, routing, clocks, sdc, constrained and exceptions. The IR check
+ran static, with VDD and VSS fed over their 17 and 18 M7 pin shapes, and
+gave 1.23% on VDD and 1.21% on VSS, both at the read buffer's register
+files. The drc deck ran on 73 of the die's 361 windows with the register
+files as black boxes. Power on the workload was 91.2 mW at TT, 54.1 mW of
+it in the register files' stated power. The clocks check found port skew of
+21.2 ps (fab) and 10.0 ps (core) at SS in func mode, within 62.5 and
+55.6 ps. The failures are listed below with the tool's lines; each is
 a row of ``signoff/pending``.
 
 ==============  ==========================================  ==========================================
@@ -73,6 +77,9 @@ electrical      slew/func/SS: 558 pins over; worst          scan-enable tree fro
                                                             scan_en by case analysis
 electrical      capacitance/func/SS: 1 pins over; worst     one output over its limit on routed
                 _083102_/Y 24.13 fF (at most 23.04)         wires
+electrical      port_buffers: 1 ports meet logic with no    the chain's first scan flop hangs on the
+                buffer or pad between: scan_in[4]           port net; the other scan inputs had
+                                                            hold buffers from repair
 slack           hold/shift/SS: -0.010026 ns, scan_in[4]     shift hold repaired on global routes
                 to u_core_side.entry_line[521]$_DFFE_PP_    only
                 /SI; 1 of 47136 endpoints miss
@@ -85,6 +92,8 @@ rtl             3363 of 15055 registers' next states        498 flops from RTL a
 ==============  ==========================================  ==========================================
 
 Setup is met in every mode at every corner, and hold in func and capture.
+The goals check is open on three throughput figures, each a row of
+``signoff/pending``.
 
 4. Next
 =======
@@ -101,7 +110,5 @@ Setup is met in every mode at every corner, and hold in func and capture.
 5. Not Checked
 ==============
 
-The clock, constraint and exception checks of this run had not ended when
-this record was written, so their verdicts are not known here. Paths and power
-through the register files rest on their typical-only view and are
-estimates.
+Paths and power through the register files rest on their typical-only
+view and are estimates.

@@ -21,9 +21,8 @@ and FF. That run's misses are listed in `signoff/pending` and below.
 
 Each measured figure names the run that made it. route-3 figures come from
 the sign-off command and the own checks of one `make signoff` run
-(`runs/route_signoff.rst`); the bench figures come from its bench check.
-That run's clock, constraint and exception checks had not ended when this
-state was committed, so the run is not yet recorded in `runs/signoff.csv`.
+(`runs/route_signoff.rst`, recorded in `runs/signoff.csv`); the bench
+figures come from its bench check.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -31,9 +30,9 @@ state was committed, so the run is not yet recorded in `runs/signoff.csv`.
 | Hold, 8 ps | met at SS and FF | met in func and capture; shift misses by 10.0 ps at one endpoint (scan_in[4] to a scan flop) | route-3 sign-off |
 | Insertion delay | at most 350 ps in every mode | SS: func 365.9 core, 354.2 fab; capture 382.8, 371.2; shift 314.1, 323.4 (missed at SS in func and capture); met at TT and FF | route-3, `make flow-final-reports` |
 | Skew | at most 80 ps per domain | 34.9 ps core, 45.3 ps fab at SS, macro pins included | route-3, `make flow-final-reports` |
-| Slew and capacitance | Liberty's limits | 558 pins over 320 ps at SS on the scan-enable tree (worst 381 ps), one output at 24.1 fF against 23.0 | route-3 sign-off |
+| Slew and capacitance | Liberty's limits | 558 pins over 320 ps at SS on the scan-enable tree (worst 381 ps), one output at 24.1 fF against 23.0; scan_in[4] meets logic unbuffered | route-3 sign-off |
 | Routing, DRC, LVS | clean | router 0 violations; sign-off routing, drc and lvs pass | route-3 sign-off |
-| Static IR drop | at most 3% per rail, 2 mW per macro | ir check passed on both rails, fed over the M7 pins (the figure is in the run's report, which was not yet written) | route-3 sign-off |
+| Static IR drop | at most 3% per rail, 2 mW per macro | 1.23% on VDD, 1.21% on VSS, fed over the M7 pins | route-3 sign-off |
 | Cells | about 50,000 (ceiling 100,000) | 75,241 synthesised; 87,341 logic cells after trees and repair | synthesis, route-3 |
 | SLVT share | at most 25% of cells | 0% | route-3, `make flow-check-final` |
 | Utilisation of the L | 53% at the start of placement | 52.8% | route-3, `make flow-check-final` |
