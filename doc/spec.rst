@@ -711,17 +711,21 @@ listed below.
 ===========  ====================  =========================================
 Target       Checkpoint            Work
 ===========  ====================  =========================================
-synth        1_synth.v             Yosys mapping for delay, vector ports
+synth        1_synth.v             Yosys mapping for delay, vector ports,
+                                   register arrays mapped word by word
 floorplan    2_floorplan.odb       L-shaped die, macro column, pins
 pdn          3_pdn.odb             Rails, straps, M7 supply pins
 scan         4_scan.odb            Scan flops, scan_out tie-offs removed,
                                    input buffers on ports that reach logic
-place        5_place.odb           Global placement, chain stitching, OCC
-                                   and clock pins, repair, legalisation
+place        5_place.odb           Global placement, chain stitching with a
+                                   buffer at each scan_in, OCC and clock
+                                   pins, repair, legalisation
 cts          6_cts.odb             Trees, register-file clock pins, setup
                                    and hold repair in func, then shift
 route        7_route.odb           Global routing, repair in func and shift,
                                    detailed routing
+eco          7_3_eco.odb           Slew, load and hold repair on the
+                                   extracted routes, touched nets rerouted
 final        8_final.odb           Fillers, netlist, DEF, extracted SPEF
 gds          8_final.gds           KLayout stream with the cell layouts
 handoff      build/handoff         Abstract, timing models, SDC, netlist
@@ -752,7 +756,11 @@ Signals route on M2 to M7 and clock nets on M4 to M7. M1 carries only the
 cells' own shapes and pin access. Global routing keeps half of M2's tracks,
 40% of M3's and a quarter of the upper layers' in reserve. Setup and hold
 are repaired again on the global routes, hold in func and in shift mode
-with a margin of 10 ps, before detailed routing. Fillers of both threshold
+with a margin of 10 ps, slew and load with margins of 20% and 10%,
+before detailed routing. The scan enable and test mode are repaired without
+their case values. The ECO stage then extracts the detailed routes and
+repairs slew, load and func-mode hold on them, and routes again only the
+nets whose pins were added, moved or resized. Fillers of both threshold
 voltages go in after routing. The GDS holds the kit's cell layouts, and the
 register files as empty cells, which sign-off treats as black boxes.
 

@@ -49,8 +49,9 @@ report_worst_slack -min
 # count from the tree's mean arrival cannot be replaced in one session.
 set hold_margin 10
 
-# Slew and load are repaired with margins for the detailed routes, since
-# route-3 missed the slew limit on the scan-enable tree after them. The scan
+# Slew and load are repaired with margins of 20% and 10% for the detailed
+# routes, since route-3 missed the slew limit on the scan-enable tree by up
+# to 19% after them. The scan
 # enable and test mode lose their case values while they are repaired, as in
 # placement.
 unset_case_analysis [get_ports {scan_en test_mode}]
