@@ -100,7 +100,9 @@ module cluster_model
   bit            prev_held_back;
   bit            held_back;
   real           last_full_time;
-  bit            quiet;
+  // Set here and not in the initial block below, since the scan run raises it
+  // at time 0 and an assignment there could overwrite it
+  bit            quiet = 0;
 
   // Counters for the run summary
   int            reads_done;
@@ -148,7 +150,6 @@ module cluster_model
     prev_held_back = 0;
     held_back = 0;
     last_full_time = -100;
-    quiet = 0;
     reads_done = 0;
     requests_accepted = 0;
     writebacks_accepted = 0;

@@ -145,7 +145,9 @@ module fabric_model
   int            pri_hold;
   int            pri_rest;
   bit            arb_quiet;
-  bit            quiet;
+  // Set here and not in the initial block below, since the scan run raises it
+  // at time 0 and an assignment there could overwrite it
+  bit            quiet = 0;
   bit            order_checks;
   bit            retry_blocks;
   int            pri_force;
@@ -238,7 +240,6 @@ module fabric_model
     stat_tag_reuses = 0;
     for (int t = 0; t < 32; t++) tag_free_step[t] = -1;
     stat_no_line = 0;
-    quiet = 0;
     pri_force = -1;
     last_dout_beat0_step = -10;
     last_dout_tag = '0;

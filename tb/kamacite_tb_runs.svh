@@ -906,6 +906,7 @@ task automatic run_scan();
   #(20.0);
 
   // Shift with the pulse counts in the OCC control bits
+  if (!u_fabric.quiet || !u_cluster.quiet) error("scan: the model checks were not held off for the shift");
   test_mode = 1;
   #(10.0);
   scan_en = 1;
@@ -926,13 +927,16 @@ task automatic run_scan();
   #(5.0);
   scan_en = 0;
   #(10.0);
+
+  // Functional again after both resets. The output registers hold chain data
+  // until the functional clocks return with the resets held, so the checks
+  // resume as test_mode falls and the ports get the same four clocks to go
+  // idle as after a reset is asserted.
   test_mode = 0;
   scan_in = '0;
-  #(20.0);
-
-  // Functional again after both resets
   u_fabric.quiet = 0;
   u_cluster.quiet = 0;
+  #(20.0);
   fab_clocks(4);
   power_up();
   start_traffic();
@@ -976,13 +980,13 @@ task automatic run_scan();
   #(5.0);
   scan_en = 0;
   #(10.0);
-  test_mode = 0;
-  #(20.0);
 
   // The models start over with the unit
+  test_mode = 0;
   resync_all();
   u_fabric.quiet = 0;
   u_cluster.quiet = 0;
+  #(20.0);
   fab_clocks(4);
   power_up();
   start_traffic();
