@@ -14,17 +14,13 @@ read_constraints func
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 
-# Parasitics of the detailed routes, extracted by eco_extract.tcl
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/7_route.spef
-}
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # Only nets whose pins the repair adds, cuts or moves are routed again.
-# Every other net keeps its wires, so each instance's place is recorded first.
+# Every other net keeps its wires, so each instance's place and cell are
+# recorded first.
 set place_before [dict create]
 foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -32,17 +28,29 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Violations on the parasitics of the detailed routes, extracted by
+# eco_extract.tcl
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/7_route.spef
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
 utl::redirectFileBegin $report_dir/eco_before.txt
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 
-# The scan enable and test mode are repaired without their case values, as
-# in placement and global routing
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 5 -cap_margin 5
+# The resizer buffers only on its own estimate, so slew, load and fanout are
+# repaired on placement wires with the margins of the global-route stage.
+# The scan enable and test mode stay free of their case values here.
+set_wire_model
+estimate_parasitics -placement
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Hold on the extracted parasitics, which new nets lack
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/7_route.spef
+}
 set hold_margin 3
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
