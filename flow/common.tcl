@@ -11,14 +11,14 @@ file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
 proc read_views {} {
-  global tech_lef cell_lefs macro_lef slow_libs macro_lib platform_dir
+  global tech_lef cell_lefs macro_lef slow_libs clock_libs macro_lib platform_dir
   source $platform_dir/liberty_suppressions.tcl
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   read_lef $macro_lef
-  foreach lib $slow_libs {
+  foreach lib [concat $slow_libs $clock_libs] {
     read_liberty $lib
   }
   read_liberty $macro_lib

@@ -16,7 +16,7 @@ proc corner_lib {slow corner} {
 }
 
 proc read_corner_views {corners} {
-  global tech_lef cell_lefs macro_lef slow_libs macro_lib platform_dir
+  global tech_lef cell_lefs macro_lef slow_libs clock_libs macro_lib platform_dir
   define_corners {*}$corners
   source $platform_dir/liberty_suppressions.tcl
   read_lef $tech_lef
@@ -25,7 +25,7 @@ proc read_corner_views {corners} {
   }
   read_lef $macro_lef
   foreach corner $corners {
-    foreach lib $slow_libs {
+    foreach lib [concat $slow_libs $clock_libs] {
       read_liberty -corner $corner [corner_lib $lib $corner]
     }
     read_liberty -corner $corner $macro_lib

@@ -42,7 +42,8 @@ stop_if {[llength $macro_pins] != 16} "found [llength $macro_pins] register-file
 # ----------------------------------------------------------------------------
 
 # BUFx12f on the M5 wire estimate kept insertion near 300 ps on larger ASAP7
-# blocks. The trees get no non-default rule, since repair after the tree can
+# blocks. In SLVT it took 60 to 100 ps off route-3's LVT trees in a trial on
+# their placement (runs/cts_slvt.rst). The trees get no non-default rule, since repair after the tree can
 # stop on one (ODB-0445); routing assigns its own.
 #
 # Each tree starts at its OCC's shift mux. Traced from the port instead, the
@@ -55,7 +56,8 @@ foreach domain {core fab} {
   lappend tree_roots [[[$mux findITerm Y] getNet] getName]
 }
 
-set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_buffer BUFx12f_ASAP7_75t_$clock_vt_tag
+unset_dont_use $clock_buffer
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets $tree_roots \
@@ -63,6 +65,7 @@ clock_tree_synthesis \
   -buf_list [list $clock_buffer] \
   -sink_clustering_enable \
   -apply_ndr none
+set_dont_use $clock_buffer
 
 # ----------------------------------------------------------------------------
 # Register-file clock pins on the register tree

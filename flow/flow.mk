@@ -172,8 +172,8 @@ gds: final
 	  -- klayout -zz -r flow/stream.py \
 	       -rd def_file=$(FLOW_OUT)/8_final.def -rd gds_file=$(FLOW_OUT)/8_final.gds -rd top=kamacite_biu \
 	       -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	       -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
-	       -rd cell_gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds" \
+	       -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
+	       -rd cell_gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	       -rd black_boxes="fakeregfile_64x64"
 
 # Insertion, skew and slack of the routed database; every report is

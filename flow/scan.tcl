@@ -161,7 +161,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set port [$bterm getName]
-  set cell [expr {$port in $clock_ports ? "BUFx12f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+  set cell [expr {$port in $clock_ports ? "BUFx12f_ASAP7_75t_$clock_vt_tag" : "BUFx4f_ASAP7_75t_L"}]
   set name [regsub -all {[\\\[\]]} "${port}_port_buffer" "_"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set port_net [odb::dbNet_create $block ${name}_in]
@@ -172,5 +172,25 @@ foreach bterm [$block getBTerms] {
   lappend buffered $port
 }
 puts "Input buffers: [llength $buffered] on [lsort $buffered]"
+
+# ----------------------------------------------------------------------------
+# Clock path cells
+# ----------------------------------------------------------------------------
+
+# The RTL instantiates the OCC muxes and pulse gates in LVT. They take their
+# SLVT twins here, like the clock port buffers above and the tree buffers.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_occ_(core|fab)\.u_(pulse_gate\.u_icg|bypass_mux\.u_and_or|shift_mux\.u_and_or)$} [$inst getName]]} {
+    continue
+  }
+  set twin [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_$clock_vt_tag]
+  set master [[ord::get_db] findMaster $twin]
+  stop_if {$master eq "NULL"} "no cell $twin for [$inst getName]"
+  $inst swapMaster $master
+  lappend clock_cells [$inst getName]
+}
+stop_if {[llength $clock_cells] != 6} "found [llength $clock_cells] OCC clock cells, not 6"
+puts "Clock path cells in $clock_vt_tag: [lsort $clock_cells]"
 
 write_checkpoint 4_scan
