@@ -716,7 +716,8 @@ synth        1_synth.v             Yosys mapping for delay, vector ports,
 floorplan    2_floorplan.odb       L-shaped die, macro column, pins
 pdn          3_pdn.odb             Rails, straps, M7 supply pins
 scan         4_scan.odb            Scan flops, scan_out tie-offs removed,
-                                   input buffers on ports that reach logic
+                                   input buffers on ports that reach logic,
+                                   OCC clock cells in SLVT
 place        5_place.odb           Global placement, chain stitching with a
                                    buffer at each scan_in, OCC and clock
                                    pins, repair, legalisation
@@ -737,10 +738,16 @@ handoff      build/handoff         Abstract, timing models, SDC, netlist
 Each tree starts at the output of its OCC's shift mux, so the OCC's own
 flops on the raw PLL clock are not balanced against the domain. The trees
 use BUFx12f only, and the wire estimate during the tree stage is that of
-M5, since clock nets are routed on M4 to M7. The register files' clock pins
-are taken off before the trees are built and hung on them after, each
+M5, since clock nets are routed on M4 to M7. The register files' clock
+pins are taken off before the trees are built and hung on them after, each
 behind a twin of the nearest leaf buffer of its domain, so that the
 register files are clocked with the flops they exchange data with.
+
+Every cell of the clock path is SLVT: the clock port buffers, the OCC muxes
+and pulse gates, and the tree buffers. The RTL instantiates the OCC cells
+in LVT, and the scan stage swaps them for their SLVT twins. SLVT cells are
+kept out of every repair, so the share of SLVT stays at a few hundred
+cells.
 
 The insertion delay from a clock pin splits into the port and its input
 buffer, the two OCC muxes and the tree. The clock pins lie on the south
@@ -756,8 +763,8 @@ Signals route on M2 to M7 and clock nets on M4 to M7. M1 carries only the
 cells' own shapes and pin access. Global routing keeps half of M2's tracks,
 40% of M3's and a quarter of the upper layers' in reserve. Setup and hold
 are repaired again on the global routes, hold in func and in shift mode
-with a margin of 10 ps, slew and load with margins of 20% and 10%,
-before detailed routing. The scan enable and test mode are repaired without
+with a margin of 10 ps, slew and load with margins of 20% and 10% and
+fanout held to 32, before detailed routing. The scan enable and test mode are repaired without
 their case values. The ECO stage then extracts the detailed routes and
 repairs slew, load and func-mode hold on them, and routes again only the
 nets whose pins were added, moved or resized. Fillers of both threshold

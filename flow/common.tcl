@@ -180,3 +180,63 @@ proc check_constraints {report} {
   check_setup -verbose
   utl::redirectFileEnd
 }
+
+# ----------------------------------------------------------------------------
+# Test-signal fanout
+# ----------------------------------------------------------------------------
+
+# Nets of the scan-enable and test-mode trees, from their ports through
+# buffers and inverters
+proc test_tree_nets {} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach port {scan_en test_mode} {
+    lappend frontier [[$block findBTerm $port] getNet]
+  }
+  set nets [dict create]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# A BUFx24 of the scan-enable tree drove 87 SE pins over 75 um in route-3,
+# and extraction gave 381 ps of slew where the placement estimate gave
+# 154 ps. Fanout is therefore held to a limit on these trees only. Other
+# nets of that fanout are left as they are, since buffering all of them
+# cost setup on the functional paths. The case values of scan_en and
+# test_mode must be lifted by the caller.
+proc repair_test_fanout {limit} {
+  set block [ord::get_db_block]
+  set test_nets [dict create]
+  foreach net [test_tree_nets] {
+    dict set test_nets $net 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $limit + 1 && ![dict exists $test_nets $net]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set_max_fanout $limit [current_design]
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "Test-signal fanout: [dict size $test_nets] tree nets, [llength $held] other nets held"
+}

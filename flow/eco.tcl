@@ -38,13 +38,14 @@ utl::redirectFileBegin $report_dir/eco_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 
-# The resizer buffers only on its own estimate, so slew, load and fanout are
-# repaired on placement wires with the margins of the global-route stage.
+# The resizer buffers only on its own estimate, so slew, load and the
+# test-signal fanout are repaired on placement wires with the margins of
+# the global-route stage.
 # The scan enable and test mode stay free of their case values here.
 set_wire_model
 estimate_parasitics -placement
-set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
+repair_test_fanout 32
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold on the extracted parasitics, which new nets lack

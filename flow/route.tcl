@@ -50,14 +50,12 @@ report_worst_slack -min
 set hold_margin 10
 
 # Slew and load are repaired with margins of 20% and 10% for the detailed
-# routes, and fanout is held to 32. On route-3's scan-enable tree a BUFx24
-# drove 87 SE pins over 75 um of M2 to M4, and extraction, with a via stack
-# at every pin, gave 381 ps of slew where the placement estimate gave
-# 154 ps. The scan enable and test mode lose their case values while they
-# are repaired, as in placement.
-set_max_fanout 32 [current_design]
+# routes, and the fanout of the scan-enable and test-mode trees is held to
+# 32. These lose their case values while they are repaired, as in
+# placement.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
+repair_test_fanout 32
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
