@@ -763,12 +763,14 @@ Signals route on M2 to M7 and clock nets on M4 to M7. M1 carries only the
 cells' own shapes and pin access. Global routing keeps half of M2's tracks,
 40% of M3's and a quarter of the upper layers' in reserve. Setup and hold
 are repaired again on the global routes, hold in func and in shift mode
-with a margin of 10 ps, slew and load with margins of 20% and 10% and
-fanout held to 32, before detailed routing. The scan enable and test mode are repaired without
-their case values. The ECO stage then extracts the detailed routes and
-repairs slew, load and func-mode hold on them, and routes again only the
-nets whose pins were added, moved or resized. Fillers of both threshold
-voltages go in after routing. The GDS holds the kit's cell layouts, and the
+with a margin of 10 ps, slew and load with margins of 20% and 10%, before
+detailed routing. The fanout of the scan-enable and test-mode trees is
+held to 32 there, because a scan-enable net of 87 pins spread over 75 um
+had 2.5 times its estimated slew once extracted. These trees are repaired
+without their case values. The ECO stage then extracts the detailed routes,
+repairs slew, load, the test-tree fanout and func-mode hold, and routes
+again only the nets whose pins were added, moved or resized. Fillers of the
+LVT and RVT flavours go in after routing. The GDS holds the kit's cell layouts, and the
 register files as empty cells, which sign-off treats as black boxes.
 
 15.4 Sign-off

@@ -102,6 +102,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | `make flow-check` | Floorplan and scan targets of the placed design |
 | `make cts` | Clock trees, hold repair, insertion and skew reports |
 | `make route` | Global routing, repair in func and shift, detailed routing |
+| `make eco` | Slew, fanout and hold repair on the extracted routes, touched nets rerouted |
 | `make gds` | Fillers, final database, netlist, SPEF and GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make signoff` | Build to GDS, the own checks and the full sign-off (hours) |
