@@ -46,6 +46,10 @@ set_wire_model
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_test_fanout 32
+
+# The fanout repair splits a net with BUFx2 cells and leaves their slew
+# unchecked (350 ps on 32 SE pins in route-4), so slew is repaired again
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold on the extracted parasitics, which new nets lack
