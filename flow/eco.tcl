@@ -48,7 +48,9 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_test_fanout 32
 
 # The fanout repair splits a net with BUFx2 cells and leaves their slew
-# unchecked (350 ps on 32 SE pins in route-4), so slew is repaired again
+# unchecked (350 ps on 32 SE pins in route-4), so slew is repaired again,
+# with the fanout limit lifted from the functional nets
+set_max_fanout 100000 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
