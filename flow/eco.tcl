@@ -18,15 +18,11 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only nets whose pins the repair adds, cuts or moves are routed again.
-# Every other net keeps its wires, so each instance's place and cell are
-# recorded first.
+# Each instance's place and cell are recorded for the count of changes
 set place_before [dict create]
 foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-global_route -start_incremental
 
 # Violations on the parasitics of the detailed routes, extracted by
 # eco_extract.tcl
@@ -64,33 +60,40 @@ detailed_placement
 check_placement -verbose
 
 set changed 0
-set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $place_before $name] && [dict get $place_before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+  if {![dict exists $place_before $name] || [dict get $place_before $name] ne $now} {
+    incr changed
   }
 }
-puts "ECO: $changed instances added, moved or resized, $touched nets to route again"
-
-global_route -end_incremental
+puts "ECO: $changed instances added, moved or resized"
 
 # ----------------------------------------------------------------------------
-# Detailed routing
+# Routing
 # ----------------------------------------------------------------------------
+
+# Every net is routed again from new guides. Routed again net by net, with
+# the other wires kept, route-4's ECO stopped with DRT-1231 (a pin without
+# access point) on a net that the ECO had not touched.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-$max_route_layer 0.25
+global_route \
+  -guide_file $out_dir/7_3_eco.guide \
+  -congestion_iterations 50 \
+  -congestion_report_file $report_dir/eco_congestion.rpt \
+  -verbose
 
 detailed_route \
   -output_drc $report_dir/eco_route_drc.rpt \
@@ -100,7 +103,6 @@ detailed_route \
 set violations [detailed_route_num_drvs]
 utl::redirectFileBegin $report_dir/eco.txt
 puts "ECO instances added, moved or resized: $changed"
-puts "ECO nets routed again: $touched"
 puts "detailed route violations: $violations"
 utl::redirectFileEnd
 write_checkpoint 7_3_eco
