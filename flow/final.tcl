@@ -14,9 +14,9 @@ set block [ord::get_db_block]
 
 # Only plain fillers go in after routing. Decap cells carry first-metal
 # shapes that the router did not see. Each gap takes fillers of its
-# neighbours' threshold voltage, so both flavours are offered.
+# neighbours' threshold voltage, so every flavour is offered.
 set fillers {}
-foreach tag $vt_tags {
+foreach tag [concat $vt_tags $clock_vt_tag] {
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fillers
