@@ -21,6 +21,8 @@ cts-1     66cfba8             tree       +100.1 / +22.5     0 / 0              +
 cts-2     ca63018             tree       +14.4 / +54.2      0 / 0              +2.7 ps   not run   n/a    14,697
 route-1   ca63018, 2d3e6a0    routed     met (sign-off)     0 / 0              -26.9 ps  0         0      14,709
 route-3   158fcfa, a2b4c30    routed     met (sign-off)     0 / 0              -10.0 ps  0         0      14,627
+route-4   158fcfa, a00c4dd    ECO        -8.8 (global)      -0.031 (global)    +10.0 ps  0         0      14,732
+route-5   158fcfa, a115f01    routed     met (sign-off)     0 / 0              +0.2 ps   0         0      14,665
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -30,6 +32,10 @@ cts-2 on, the area includes the clock trees and hold buffers. DRC is the
 router's count after detailed routing; the sign-off drc check passed on
 route-1. route-2, the first build of the vector-port netlist, was stopped in
 global routing when route-1's sign-off showed the faults that 57b69df fixes.
+route-4's figures are those of its global-route stage on placement wires
+after repair, since its ECO stopped in detailed routing. route-5's come
+from its sign-off, but its area is that of its global-route stage, before
+the ECO's 136 buffers.
 
 2. Records
 ==========
@@ -43,3 +49,6 @@ global routing when route-1's sign-off showed the faults that 57b69df fixes.
   trials on its placement.
 - ``route_first.rst``: route-1, the first routed sign-off and its findings.
 - ``route_signoff.rst``: route-3, the first full ``make signoff`` run.
+- ``cts_slvt.rst``: the SLVT clock path, tried on route-3's placement.
+- ``route_slvt.rst``: route-4 and route-5, the fixes of route-3's misses
+  and the SLVT clock path.

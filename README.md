@@ -13,33 +13,33 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 ![Routed layout](runs/routed.png)
 
 The design is **not signed off**. It has been routed on M2 to M7 and
-streamed to GDS, and one `make signoff` run (route-3, RTL of commit
-158fcfa, flow of commit a2b4c30) has judged it in all three modes at SS, TT
-and FF. That run's misses are listed in `signoff/pending` and below.
+streamed to GDS, and the run route-5 (RTL of commit 158fcfa, flow of commit
+a115f01) has been judged by one `make signoff` from a clean checkout in all
+three modes at SS, TT and FF. The sign-off gave SIGNOFF FAIL: 25 checks passed, the goals check is open on three throughput figures, and the rtl check failed on register pairing (below). Both are listed in `signoff/pending`.
 
 ## Targets and Results
 
-Each measured figure names the run that made it. route-3 figures come from
+Each measured figure names the run that made it. route-5 figures come from
 the sign-off command and the own checks of one `make signoff` run
-(`runs/route_signoff.rst`, recorded in `runs/signoff.csv`); the bench
-figures come from its bench check.
+(`runs/route_slvt.rst`, recorded in `runs/signoff.csv`); the bench figures
+come from its bench check.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF | route-3 sign-off |
-| Hold, 8 ps | met at SS and FF | met in func and capture; shift misses by 10.0 ps at one endpoint (scan_in[4] to a scan flop) | route-3 sign-off |
-| Insertion delay | at most 350 ps in every mode | SS: func 365.9 core, 354.2 fab; capture 382.8, 371.2; shift 314.1, 323.4 (missed at SS in func and capture); met at TT and FF | route-3, `make flow-final-reports` |
-| Skew | at most 80 ps per domain | 34.9 ps core, 45.3 ps fab at SS, macro pins included | route-3, `make flow-final-reports` |
-| Slew and capacitance | Liberty's limits | 558 pins over 320 ps at SS on the scan-enable tree (worst 381 ps), one output at 24.1 fF against 23.0; scan_in[4] meets logic unbuffered | route-3 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations; sign-off routing, drc and lvs pass | route-3 sign-off |
-| Static IR drop | at most 3% per rail, 2 mW per macro | 1.23% on VDD, 1.21% on VSS, fed over the M7 pins | route-3 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 75,241 synthesised; 87,341 logic cells after trees and repair | synthesis, route-3 |
-| SLVT share | at most 25% of cells | 0% | route-3, `make flow-check-final` |
-| Utilisation of the L | 53% at the start of placement | 52.8% | route-3, `make flow-check-final` |
-| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 942 to 1,023 flops (7.9% apart), all shift in the final netlist | route-3, `make scan-sim` |
-| Control outputs after reset | none unknown | 11 of 11 known | route-3, `make four-state` |
-| Coverage | 90% of lines and branches | 100% and 100% | route-3 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | CI at commit 158fcfa |
+| Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF; worst +33.2 ps (func and capture at SS), shift +121.1 ps | route-5 sign-off |
+| Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +19.0 ps at SS (shift) and +0.2 ps at FF (capture) | route-5 sign-off |
+| Insertion delay | at most 350 ps in every mode | SS: func 296.6 core, 289.1 fab; capture 310.9, 304.3; shift 239.6, 259.7; at most 245.2 at TT and 212.8 at FF | route-5, `make flow-final-reports` |
+| Skew | at most 80 ps per domain | 28.5 ps core, 40.9 ps fab at SS, macro pins included | route-5, `make flow-final-reports` |
+| Slew and capacitance | Liberty's limits | met: no pin over its slew or capacitance limit in any mode or corner, every input meets logic through a buffer | route-5 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing, drc (258 rules) and lvs pass | route-5 sign-off |
+| Static IR drop | at most 3% per rail, 2 mW per macro | 1.21% on VDD, 1.21% on VSS, fed over the M7 pins | route-5 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 75,055 synthesised; 87,261 logic cells after trees and repair | synthesis, route-5 |
+| SLVT share | at most 25% of cells | 1,079 of 87,261 cells (1.2%), the clock path | route-5, `make flow-check-final` |
+| Utilisation of the L | 53% at the start of placement | 53.1% | route-5, `make flow-check-final` |
+| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 939 to 1,022 flops (8.1% apart), all shift in the final netlist | route-5, `make scan-sim` |
+| Control outputs after reset | none unknown | 11 of 11 known | route-5, `make four-state` |
+| Coverage | 90% of lines and branches | 100% and 100% | route-5 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | route-5 sign-off |
 | Lines in | at most 2.0 fabric clocks per line | 2.924 | bench workload |
 | Lines out | at most 2.0 fabric clocks per line | 3.421 | bench workload |
 | Requests out | at most 2.0 fabric clocks per request | 2.013 | bench workload |
@@ -53,27 +53,28 @@ Closed in this state: the specification, the interface and the review table
 (`doc/`); the protocol models (`make model`); the RTL, frozen at commit
 158fcfa (`doc/spec.rst`, section 15.5); the self-checking bench with eleven
 runs at 100% line and branch coverage; the OCC unit bench; the constraints
-of the three modes; the flow from RTL to GDS with its own checks; and one
-full sign-off run. The design is a single flat level, so flat timing across
-a hierarchy does not arise.
+of the three modes; the flow from RTL to GDS with its ECO stage and own
+checks; and a full sign-off run of route-5. The design is a single flat
+level, so flat timing across a hierarchy does not arise. In route-5's
+clean checkout the sign-off's lock check had no lock to compare against
+and reported N/A.
 
-Open, each listed in `signoff/pending` with its figure:
+Open in the sign-off, each listed in `signoff/pending` with its figure:
 
-- Insertion delay misses 350 ps at SS in func and capture mode, by up to
-  33 ps. The clock pins sit on the south edge, up to 190 um from the far
-  end of each domain, and the two OCC muxes come ahead of five tree levels
-  (`runs/cts_occ_roots.rst`, `runs/route_signoff.rst`).
-- The scan-enable tree built at placement exceeds the slew limit after
-  routing; repair after the tree holds scan_en constant and does not see it.
-  One shift-mode hold path from scan_in[4] misses by 10 ps. `flow/eco.tcl`
-  repairs hold on the routed database but is not yet part of `make`.
-- Gate simulation of the final netlist fails the bench's scan run: the
-  bench checks functional port rules while the real chains shift, which the
-  RTL's scan stand-in never does.
 - Sustained throughput misses its goals for lines in, lines out and requests
   out. Tags are the limit: requests wait behind a writeback to the same line
   until its response, and a read tag lives 66 fabric clocks
-  (`doc/spec.rst`, section 10.2).
+  (`doc/spec.rst`, section 10.2). Closing them needs an RTL change past the
+  freeze.
+- The rtl check proves 15,130 of 15,527 registers' next states against the
+  RTL. Fourteen RTL registers have no partner in the netlist, because
+  synthesis merged them with registers of equal next state (drop_tag with
+  fab_req_tag), and 397 registers are left unproved. The equivalence of the
+  synthesised and final netlists and the gate-level runs of the bench on
+  both pass.
+
+Open outside the sign-off's checks:
+
 - The probe bound is met by the workload's seed, but one of sixteen seeds
   measured 10 core clocks while all eight probe slots were busy.
 - The reset handshake assumes resets of at least 16 clocks and peer clocks
