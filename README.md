@@ -15,7 +15,10 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 The design is **not signed off**. It has been routed on M2 to M7 and
 streamed to GDS, and the run route-5 (RTL of commit 158fcfa, flow of commit
 a115f01) has been judged by one `make signoff` from a clean checkout in all
-three modes at SS, TT and FF. The sign-off gave SIGNOFF FAIL: 25 checks passed, the goals check is open on three throughput figures, and the rtl check failed on register pairing (below). Both are listed in `signoff/pending`.
+three modes at SS, TT and FF. It gave SIGNOFF FAIL: 25 checks passed,
+the goals check stayed open on three throughput figures, and the rtl check
+failed on register pairing. Both are listed in `signoff/pending`, the rtl
+row since the run.
 
 ## Targets and Results
 
