@@ -112,8 +112,9 @@ route-5's ECO therefore routes every net again from new guides.
 ==========
 
 route-5's ECO changed 1,197 instances (136 buffers and 331 resized cells
-for slew on the functional nets, none for the test-tree fanout, which the
-global-route stage had already split) and routed every net again: no
+for slew, the rest moved by legalisation; none for the test-tree fanout,
+which the global-route stage had already split) and routed every net
+again: no
 global-route overflow, 25,049 violations after the first pass of detailed
 routing and none after the fifth, in 47 minutes. Its sign-off and own
 checks are compared with route-3 below.
@@ -136,8 +137,13 @@ Scan chains                 942 to 1,023 (7.9%)              939 to 1,022 (8.1%)
 ==========================  ===============================  ===============================
 
 Insertion at TT and FF is at most 245.2 ps, and in shift mode at most
-259.7 ps. The sign-off ended with ``SIGNOFF FAIL kamacite_biu (not signed off): 25
-passed; failed: rtl; open: goals``. The rtl check proved all but 397 of
+259.7 ps. The sign-off ended with the line below.
+
+::
+
+   SIGNOFF FAIL kamacite_biu (not signed off): 25 passed; failed: rtl; open: goals
+
+The rtl check proved all but 397 of
 15,527 registers; fourteen RTL registers (drop_tag, line_tag, hit_own,
 hit_probe) have no netlist partner, since synthesis merged them with
 registers of equal next state, such as drop_tag with fab_req_tag. IR drop
