@@ -150,6 +150,11 @@ registers of equal next state, such as drop_tag with fab_req_tag. IR drop
 was 1.21% on each rail, power 92.7 mW on the workload at TT. The lock
 check had no lock beside the clean checkout and reported N/A.
 
+A trial of the rtl check alone on route-5's database, with the fourteen
+registers listed as moved by synthesis (``[[retimed]]``), left the same 397
+registers unproved (105 differ, 14 undecided, 292 unmatched), so that entry
+was not kept and the cause of the failures is still open.
+
 4. Not Checked
 ==============
 
