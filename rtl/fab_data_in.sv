@@ -165,8 +165,10 @@ module fab_data_in
     end
   end
 
+  // The completed line's tag is the one in the row address of its last write
+  assign line_tag = rb_waddr[ROW_W-1:1];
+
   always_ff @(posedge clk) begin
-    line_tag   <= syndrome_tag;
     line_error <= failed | error_seen[syndrome_tag];
   end
 

@@ -446,8 +446,10 @@ module fab_request
     fab_req_attr     <= selected.attr;
     issued_writeback <= selected_writeback;
     issued_slot      <= selected.slot;
-    drop_tag         <= selected.tag;
   end
+
+  // A dropped writeback's tag is the one in the request pin register
+  assign drop_tag = fab_req_tag;
 
   // --------------------------------------------------------------------------
   // Cancels named by results

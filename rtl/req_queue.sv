@@ -47,8 +47,8 @@ module req_queue
   output logic [N-1:0]             entry_wb,
   output logic [N-1:0]             entry_forwardable,
   input  logic                     take,
-  input  logic                     take_own,
-  input  logic [2:0]               take_probe,
+  input  logic                     probe_own,
+  input  logic [2:0]               probe_id,
   input  logic [N-1:0]             hit_read,
   input  logic [N-1:0]             hit_wb,
   input  logic                     hit_forward,
@@ -185,23 +185,21 @@ module req_queue
   // compare sees the updates of the one before. A fill whose beat 0 loads at
   // the edge that ends the compare reaches beat 1 before the update is
   // written, so delivery also looks at the registered hits.
+  // The probe pin register is loaded at every take, so its command and slot
+  // serve as the compare's registered ownership and probe slot.
   logic         hit_own;
   logic [2:0]   hit_probe;
   logic         hit_pending;
   logic [N-1:0] forward_set;
+
+  assign hit_own   = probe_own;
+  assign hit_probe = probe_id;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_pending <= 1'b0;
     end else begin
       hit_pending <= take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      hit_own   <= take_own;
-      hit_probe <= take_probe;
     end
   end
 

@@ -91,3 +91,9 @@ max = 7
 [[goal]]
 figure = "bench_snoop_result_latency_fab_clocks"
 max = 7
+
+# Outline: the L that 53% starting utilisation gives at RTL freeze
+# (bounding box of the L, notch included)
+[[goal]]
+figure = "die_area_um2"
+max = 34710
