@@ -70,7 +70,7 @@ Port              Dir  Width  Description
 fab_req_valid     out  1      Request present
 fab_req_cmd       out  3      Command (table 3.1)
 fab_req_addr      out  46     Physical address, line-aligned for writebacks
-fab_req_tag       out  5      Transaction tag, the queue entry number
+fab_req_tag       out  5      Transaction tag (section 4.3)
 fab_req_agent     out  2      Agent number, equal to fab_arb_id
 fab_req_attr      out  8      Attributes from the core request, passed through
 ================  ===  =====  ==============================================
@@ -336,15 +336,19 @@ The fabric keeps these rules, and the testbench checks them:
 4.3 Unit Requests
 -----------------
 
-Each core request is one fabric transaction with the queue entry number as
-its tag. Requests are issued in the order in which the core side accepted
-them, except that a request answered RETRY is issued again at least eight
-fabric clocks later, ahead of new requests. While a retried request waits,
-no new request is issued. A writeback is issued only when its data is in the
-write buffer. Its two data beats follow the request on fab_dout in issue
-order of writebacks, and are sent again after a RETRY. No request to a line
-is presented while a writeback to that line has been presented and not yet
-answered, so a RETRY cannot reorder a writeback behind a later read.
+Each core request is one fabric transaction. Its tag is one of the 32 values
+that no transaction of the unit holds on the fabric. A read holds its tag
+until its second beat or its ERROR, a writeback until its DONE or ERROR, and
+a deferred read until the second beat after its DEFER_REPLY. A request
+answered RETRY is presented again with the same tag. Requests are issued in
+the order in which the core side accepted them, except that a request
+answered RETRY is issued again at least eight fabric clocks later, ahead of
+new requests. While a retried request waits, no new request is issued. A
+writeback is issued only when its data is in the write buffer. Its two data
+beats follow the request on fab_dout in issue order of writebacks, and are
+sent again after a RETRY. No request to a line is presented while a
+writeback to that line has been presented and not yet answered, so a RETRY
+cannot reorder a writeback behind a later read.
 
 A writeback is not issued while an inbound request to its line has been
 captured and has no result yet. If that request hit the writeback (section
@@ -431,8 +435,8 @@ Read for ownership ordered ahead, not  READ_OWN,     Fill delivered invalid and 
 delivered                              INVALIDATE
 Read of either kind not ordered ahead  any           No effect: the read is ordered after the inbound
                                                      request and its fill is current
-Writeback not yet issued (request pin  any           Result hitm, the writeback's line is forwarded,
-register, skid buffer or queue)                      and the writeback is cancelled
+Writeback accepted and not yet issued  any           Result hitm, the writeback's line is forwarded,
+                                                     and the writeback is cancelled
 Writeback already issued               any           No effect: memory receives the writeback first
 =====================================  ============  =================================================
 
@@ -472,8 +476,7 @@ line (case A of the review)                    the cluster
 Snoop against a fill that crossed into the     The probe outcome is applied to the fill before
 core side after its probe left                 delivery, without a second probe
 Snoop against a writeback held in the request  Result hitm, data from the writeback, writeback
-pin register or skid buffer with the queue     cancelled
-full
+pin register or in a full request queue        cancelled
 Snoop against a queued writeback not yet       Result hitm, data from the writeback, writeback
 issued                                         cancelled
 Snoop to a line whose read for ownership is    Result hitm, the fill is forwarded after it
@@ -493,9 +496,9 @@ Retried transaction                            Issued again after at least eight
                                                ahead of new requests
 Error response to a read                       The read completes on core_rd with core_rd_error
 Error response to a writeback                  The writeback is dropped and counted
-Tag freed while a snoop stamped with it waits  The tag is not reused until every inbound
-                                               request captured before its release has been
-                                               compared, so a new transaction on the tag is
+Buffer slot freed while a snoop stamped        The slot is not reused until every inbound
+with it waits                                  request captured before its release has been
+                                               compared, so a new request in the slot is
                                                never matched by an old stamp
 =============================================  ==============================================
 
