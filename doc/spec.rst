@@ -364,7 +364,9 @@ The stamp bits of section 5.1 are kept per slot. A read-buffer slot's bit is
 set from its read's DATA or DEFER_REPLY until the marker that announces the
 read as ordered is written. A write-buffer slot's bit is set from its
 writeback's presentation until a RETRY or until the marker that releases the
-slot.
+slot. The bit is already in the stamp in the clock in which the writeback is
+on the pins, because an inbound request captured at that edge is ordered
+after it.
 
 5. Snoop Path
 =============
