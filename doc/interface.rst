@@ -435,7 +435,7 @@ Read for ownership ordered ahead, not  READ_OWN,     Fill delivered invalid and 
 delivered                              INVALIDATE
 Read of either kind not ordered ahead  any           No effect: the read is ordered after the inbound
                                                      request and its fill is current
-Writeback accepted and not yet issued  any           Result hitm, the writeback's line is forwarded,
+Writeback accepted, not yet presented  any           Result hitm, the writeback's line is forwarded,
                                                      and the writeback is cancelled
 Writeback already issued               any           No effect: memory receives the writeback first
 =====================================  ============  =================================================

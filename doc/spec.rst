@@ -128,7 +128,7 @@ probe_ctrl        core         probe slots, probe issue, probe responses,
                                delivery and forwarding
 fab_arbiter       fab          distributed rotating-priority arbitration with
                                the priority agent override
-fab_request       fab          request FIFO pop, in-order issue, retry,
+fab_request       fab          request FIFO pop, requests in order, retry,
                                writeback gate, same-line hold
 req_queue         fab          REQ_QUEUE_DEPTH in-order queue entries and 32
                                fabric tags, their free lists and the entry
@@ -307,7 +307,7 @@ never waits for a writeback of another line.
 A cancel arrives in a result and names the write-buffer slot of the cancelled
 writeback. The fabric side keeps one cancel bit per write-buffer slot. A
 writeback whose bit is set, when it lands or while it waits in a place, is
-dropped and never issued. Its data goes out as snoop data, a retried one
+dropped and never presented. Its data goes out as snoop data, a retried one
 frees its entry and tag, and the bit clears at the drop. The bit is set in
 the clock in which the result is taken, and the gate opens for the writeback
 one clock later at the earliest, so a cancelled writeback is never
