@@ -499,6 +499,94 @@ Tag freed while a snoop stamped with it waits  The tag is not reused until every
                                                never matched by an old stamp
 =============================================  ==============================================
 
+5.5 Snoop Bounds
+----------------
+
+Every probed inbound request is answered within the two bounds below. Each
+bound runs from the edge at which an input register of the unit captures the
+transfer to the edge at which an output register presents the answer.
+
+======  ===================================  ===================================  =================
+Bound   From                                 To                                   Limit
+======  ===================================  ===================================  =================
+Probe   fab_clk edge that captures the       core_clk edge at which               7 core clocks
+        inbound request on fab_snp           core_prb_valid first presents its    (7.777 ns)
+                                             probe
+Result  core_clk edge that transfers the     fab_clk edge at which fab_snr_valid  7 fabric clocks
+        probe response on core_prs           presents the request's result        (8.750 ns)
+======  ===================================  ===================================  =================
+
+Both bounds hold only while the cluster keeps the obligations below for
+every probe. A is the cluster's answer time. It is fixed for the cluster and
+at most 4.
+
+==============  ================================================================  =============
+Channel         Obligation                                                        Bound
+==============  ================================================================  =============
+core_prb_ready  High at every edge at which core_prb_valid is high, so every      probe
+                probe is transferred at the edge after it is first presented
+core_prs        Each probe answered exactly A core clocks after its transfer      probe, result
+                edge, which keeps probe order
+core_wd         Beat 1 of the line of a modified response transferred at most     probe
+                6 core clocks after the probe's transfer edge, edges at which
+                core_wd_ready is low not counted
+==============  ================================================================  =============
+
+The probe bound rests on all three through the probe slots. A slot is held
+until the probe's result is formed and, for a modified line, until the line
+has been read for fab_dout, so a late answer or a late line delays the
+probes that follow. The result bound rests on the answer time because results
+leave in inbound order. A result answered early can wait behind the result of
+an earlier request that was answered late, and behind the results of the
+requests between them. The specification derives both bounds and the slot
+count from these obligations in its section 10.1. With eight probe slots the
+unit does not yet hold the probe bound in every case (same section).
+
+5.6 Timing Rule for the Testbench
+---------------------------------
+
+The testbench measures each bound of 5.5 as the time between its two edges,
+divided by the period of the clock in which the limit is stated. A timed
+latency above 7.0 is an error.
+
+Every probe that the unit sends for an inbound READ_LINE, READ_OWN or
+INVALIDATE is timed, whatever the outcome of its compare and whatever holds
+the probe slots, except in the cases below.
+
+1. Its request was captured while either reset was asserted, or before the
+   first clock after that reset in which core_req_ready is high.
+2. It was presented one core clock after the transfer edge of the previous
+   probe, and that probe was not transferred at the edge after it was first
+   presented, or was itself not timed.
+3. At an edge from the capture of its request to its presentation, a probe
+   that broke an obligation of 5.5, or that was itself not timed, held its
+   slot.
+
+For case 3 a probe holds its slot from its first presentation until its
+result is presented on fab_snr. When that result has fab_snr_hitm and its
+line comes from the probe response or from a forwarded fill, the slot is held
+until four core clocks after beat 1 of the snoop data on fab_dout. Case 2
+covers probes that waited for the probe pin register behind a probe that the
+cluster held up, and case 3 those that waited for a slot. A probe that broke
+an obligation is itself timed, because its own latency ends before the
+cluster acts on it. A forwarded fill holding slots is not a reason to leave a
+probe out.
+
+Every result of a probed request is timed, except in the cases below.
+
+1. Its request was captured under case 1 above, or a reset was asserted
+   before its result was presented.
+2. Its probe response, or the response of an earlier request whose result
+   had not been presented when this response was transferred, did not come
+   exactly A core clocks after its probe's transfer edge. A is the cluster
+   model's setting.
+
+The run reports how many probes and results it timed and how many it left
+out under each case. In the workload run the cluster model keeps every
+obligation, so every probe and result of the measurement window is timed
+there. Each case is exercised by a run whose cluster breaks the obligation
+behind it.
+
 6. Data Protection
 ==================
 
