@@ -547,17 +547,118 @@ Bound                  Path                                              Worst c
 fabric pin to probe    FIFO word and pointer (1 fab), synchroniser (3    6.81 ns + d, 6.4    7 core
                        core), head register (1 core), compare into the   core clocks         clocks
                        probe register (1 core)
-probe response to      FIFO word and pointer (1 core), synchroniser (3   6.11 ns + d, 5.1    7 fab
-result                 fab), result register (1 fab)                     fab clocks          clocks
+probe response to      FIFO word and pointer (1 core), synchroniser (3   7.36 ns + d, 6.1    7 fab
+result                 fab), result queue flag (1 fab), result register  fab clocks          clocks
+                       (1 fab)
 =====================  ================================================  ==================  =========
 
-The probe bound holds when core_prb_ready is high, a probe slot is free and
-the probe register is free. The head register takes 1.11 ns of the 1.8 ns
-that the plan left, because the FIFO's read multiplexer and the compare do
-not fit one core clock together at the slow corner (the placed path was
-1.65 ns against 1.06 ns). Re-snoops take no probe slot and no second round
-trip, so a result never waits for another snoop's re-snoop and results
-leave in inbound order within the bound.
+The head register takes 1.11 ns of the 1.8 ns that the plan left, because
+the FIFO's read multiplexer and the compare do not fit one core clock
+together at the slow corner (the placed path was 1.65 ns against 1.06 ns).
+Re-snoops take no probe slot and no second round trip, so a result never
+waits for another snoop's re-snoop.
+
+Both bounds rest on the cluster's obligations of the interface
+specification, section 5.5: every probe taken at the edge after it is
+presented, every probe answered exactly A core clocks (at most 4) after its
+transfer edge, and beat 1 of a modified line at most 6 core clocks after
+that edge.
+
+The probe path leaves 0.67 ns, less than one core clock, so a snoop must be
+compared in the first clock in which it reaches the head register. The probe
+register is then free, because it takes a probe every second core clock and
+inbound requests arrive every 2.25 core clocks at most. A probe slot must be
+free as well, which the slot count below provides.
+
+Results leave in inbound order, one per fabric clock, so a result can also
+wait behind the result of an earlier probed request and the results of the
+requests between them. The worst case has one other request between two
+probed ones. Their captures are 5.0 ns apart and the probe path varies by
+2.52 ns (2 core clocks and d), so their probes are presented at least 2.48 ns
+apart. With a fixed answer time their responses are as far apart, and the
+second result is presented at most 7.66 + 2.50 - 2.48 = 7.68 ns after its
+response (6.1 fabric clocks). An answer time that varies by one core clock
+adds 1.11 ns and gives 8.79 ns, above the limit, which is why the answer
+time is fixed.
+
+A probe slot is taken at the compare edge. It is freed once its result is
+formed, or, when it carries a modified line or a forwarded fill, by its
+toggle after the line's second row has been read for fab_dout (section 5.3).
+The lifetime of a slot is counted from the capture of its inbound request to
+the edge at which the next compare can take the slot. The steps for a
+modified line are listed below, with snoop data served ahead of writebacks
+(section 6.2).
+
+===============================================  ===============  =========  ==========
+Step                                             Clocks           Time (ns)  Total (ns)
+===============================================  ===============  =========  ==========
+Capture to the compare edge, longest             1 fab, 5 core    7.11       7.11
+                                                 and d
+Probe transferred                                1 core           1.11       8.22
+Beat 1 of the line transferred                   6 core           6.67       14.88
+Line-ready word and pointer written              1 core           1.11       15.99
+Synchroniser                                     3 fab and d      4.05       20.04
+Line-ready taken, snoop data job picked          2 fab            2.50       22.54
+Job started behind a writeback job's second row  2 fab            2.50       25.04
+Two rows read, toggle flipped                    2 fab            2.50       27.54
+Toggle synchroniser                              3 core and d     3.63       31.18
+Slot taken by the next compare                   1 core           1.11       32.29
+===============================================  ===============  =========  ==========
+
+The result reaches the data job earlier, at 21.57 ns: the response 4 core
+clocks after the transfer (12.66 ns), its word and pointer (13.77 ns), the
+synchroniser (17.82 ns), the queue flag and the departure that queues the
+job (20.32 ns) and the pick. A job of an earlier request was captured at
+least 2.5 ns earlier and, with jobs started in the order of their results,
+is started at least 2.5 ns earlier, so no job waits longer than the table
+shows. A miss, clean hit or writeback hit frees its slot when its result is
+pushed, one core clock after the response (13.77 ns), and the next compare
+takes it at 14.88 ns.
+
+A slot is in use from its compare edge, at the earliest 4.58 ns after the
+capture (1 fab and 3 core), until the release above. Inbound requests are
+captured at least 2.5 ns apart, so the slots in use at one time belong to
+requests captured within a window of the release less 4.58 ns, and the count
+needed is the window divided by 2.5 ns, rounded down, plus one. The counts
+are listed below.
+
+======================================================  ===========  ==========  =====
+Probes at the highest inbound rate                      Release      Window      Slots
+======================================================  ===========  ==========  =====
+Every probe a miss, clean hit or writeback hit          14.88 ns     10.30 ns    5
+Every probe a modified line                             32.29 ns     27.70 ns    12
+Every probe a modified line, A = 1 and beat 1 two       27.98 ns     23.40 ns    10
+clocks after the transfer
+Forwarded fills                                         not bounded  n/a         n/a
+======================================================  ===========  ==========  =====
+
+Eight slots therefore cannot hold the probe bound when every inbound request
+at the highest rate carries a modified line, even for a cluster that answers
+at the first edge. The obligations of the interface need twelve. The
+arithmetic holds core_wd_ready high, which it is while no fill is being
+forwarded, and it assumes that snoop data jobs start in the order of their
+results. fab_data_out picks the lowest-numbered slot instead, which puts the
+data of cancelled writebacks first and can hold a probe slot's job back
+further when every inbound request carries modified data.
+
+A forwarded fill keeps its slot until the forwarded line has been sent. That
+waits for the fill's beats from the fabric and for its delivery on core_rd
+behind other fills and forward copies, and the interface bounds neither, so
+no slot count follows from the cluster's obligations. In the bench's
+workload such slots were held for 14 to 65 core clocks, and in one of sixteen
+seeds seven of them at once delayed a probe to 9.2 core clocks
+(``runs/bench_probe_slots.rst``). A forward must therefore give its probe
+slot back with its result and keep its line in a write-buffer slot of its
+own.
+
+Twelve probe slots need PROBE_N of 12 and, since the write buffer holds 32
+lines, WB_SLOTS of 20. They also need four-bit core_prb_id and core_prs_id,
+four-bit slot numbers and order pointers in probe_ctrl, and probe slot n
+mapped to write-buffer slot 20 + n where probe_ctrl now forms 24 + n by
+concatenation. Twenty writeback slots allow fewer writebacks in flight, and
+core_req_ready needs one free (section 4.1), so the throughput of
+section 10.2 must be measured again. Until these changes are made the probe
+bound is open.
 
 10.2 Throughput and Queue Depth
 -------------------------------
