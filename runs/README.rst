@@ -52,3 +52,5 @@ the ECO's 136 buffers.
 - ``cts_slvt.rst``: the SLVT clock path, tried on route-3's placement.
 - ``route_slvt.rst``: route-4 and route-5, the fixes of route-3's misses
   and the SLVT clock path.
+- ``bench_probe_slots.rst``: the workload over sixteen seeds, and the probe
+  slots behind the outlier of seed 5.
