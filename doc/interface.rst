@@ -502,8 +502,8 @@ Tag freed while a snoop stamped with it waits  The tag is not reused until every
 5.5 Snoop Bounds
 ----------------
 
-Every probed inbound request is answered within the two bounds below. Each
-bound runs from the edge at which an input register of the unit captures the
+The unit must answer every probed inbound request within the two bounds
+below. Each bound runs from the edge at which an input register of the unit captures the
 transfer to the edge at which an output register presents the answer.
 
 ======  ===================================  ===================================  =================
@@ -518,7 +518,7 @@ Result  core_clk edge that transfers the     fab_clk edge at which fab_snr_valid
 
 Both bounds hold only while the cluster keeps the obligations below for
 every probe. A is the cluster's answer time. It is fixed for the cluster and
-at most 4.
+at most 4 core clocks.
 
 ==============  ================================================================  =============
 Channel         Obligation                                                        Bound
