@@ -74,7 +74,7 @@ Seven slots held snoops that had hit a read for ownership ordered ahead and
 not yet delivered, so each waited for its fill. The fill of request 10 (tag
 31) was answered DATA at 3034.4 ns, but its beats reached the pins only at
 3066.8 and 3068.0 ns, because the bench fabric's data channel was busy, and
-the core side delivered it at 3090.1 ns behind other fills and forward
+beat 0 reached core_rd at 3091.2 ns, behind other fills and forward
 copies. The probe of request 14 found no free slot from 3056.7 ns to
 3062.3 ns. The probe register then took one probe every second core clock
 against one request every 2.25, so that backlog shrank by only a quarter of
