@@ -70,7 +70,7 @@ Port              Dir  Width  Description
 fab_req_valid     out  1      Request present
 fab_req_cmd       out  3      Command (table 3.1)
 fab_req_addr      out  46     Physical address, line-aligned for writebacks
-fab_req_tag       out  5      Transaction tag (section 4.3)
+fab_req_tag       out  5      Transaction tag, any of 0 to 31 (section 4.3)
 fab_req_agent     out  2      Agent number, equal to fab_arb_id
 fab_req_attr      out  8      Attributes from the core request, passed through
 ================  ===  =====  ==============================================
@@ -190,11 +190,11 @@ core_prb_ready    in   1      The cluster accepts a probe at this edge
 core_prb_cmd      out  1      0 the requester reads, 1 the requester takes
                               ownership
 core_prb_addr     out  46     Address of the inbound request
-core_prb_id       out  3      Probe slot, returned on core_prs_id
+core_prb_id       out  4      Probe slot (0 to 11), returned on core_prs_id
 core_prs_valid    in   1      Probe response present
 core_prs_ready    out  1      The unit accepts a probe response at this edge
 core_prs_result   in   2      0 miss, 1 clean hit, 2 modified hit, 3 reserved
-core_prs_id       in   3      Probe slot of the answered probe
+core_prs_id       in   4      Probe slot of the answered probe
 ================  ===  =====  ==============================================
 
 2.11 Core Read and Write Data
@@ -475,10 +475,8 @@ Snoop ordered before the unit's read of the    The read's fill is current, the s
 line (case A of the review)                    the cluster
 Snoop against a fill that crossed into the     The probe outcome is applied to the fill before
 core side after its probe left                 delivery, without a second probe
-Snoop against a writeback held in the request  Result hitm, data from the writeback, writeback
-pin register or in a full request queue        cancelled
-Snoop against a queued writeback not yet       Result hitm, data from the writeback, writeback
-issued                                         cancelled
+Snoop against a writeback captured on          Result hitm, data from the writeback, writeback
+core_req and not yet presented                 cancelled
 Snoop to a line whose read for ownership is    Result hitm, the fill is forwarded after it
 ordered ahead and not yet filled               arrives and delivered shared or invalid
 Two cluster requests to one line               At most one read per line is outstanding (5.1).
@@ -542,8 +540,13 @@ probes that follow. The result bound rests on the answer time because results
 leave in inbound order. A result answered early can wait behind the result of
 an earlier request that was answered late, and behind the results of the
 requests between them. The specification derives both bounds and the slot
-count from these obligations in its section 10.1. With eight probe slots the
-unit does not yet hold the probe bound in every case (same section).
+count from these obligations in its section 10.1. A forwarded fill holds no
+probe slot, so its fill time does not enter the probe bound. While a forward
+copy is written into the write buffer, core_wd_ready is low for two clocks,
+and copies start at least eight clocks apart (section 7.1). At most one copy
+therefore falls inside the window of the core_wd obligation, and beat 1 of a
+modified line that keeps it is transferred at most 8 core clocks after the
+probe's transfer edge.
 
 5.6 Timing Rule for the Testbench
 ---------------------------------
@@ -566,14 +569,14 @@ the probe slots, except in the cases below.
    slot.
 
 For case 3 a probe holds its slot from its first presentation until its
-result is presented on fab_snr. When that result has fab_snr_hitm and its
-line comes from the probe response or from a forwarded fill, the slot is held
-until four core clocks after beat 1 of the snoop data on fab_dout. Case 2
+result is presented on fab_snr. When its probe response was modified, the
+slot is held until four core clocks after beat 1 of the snoop data on
+fab_dout. Case 2
 covers probes that waited for the probe pin register behind a probe that the
 cluster held up, and case 3 those that waited for a slot. A probe that broke
 an obligation is itself timed, because its own latency ends before the
-cluster acts on it. A forwarded fill holding slots is not a reason to leave a
-probe out.
+cluster acts on it. A forwarded fill never holds a probe slot, so it is not a
+reason to leave a probe out.
 
 Every result of a probed request is timed, except in the cases below.
 
@@ -629,8 +632,10 @@ keeps working:
   core_wd_ready and core_prs_ready stay high except while the core domain is
   in reset, so that data and responses owed from before a fabric reset are
   always taken. core_wd_ready also drops for two clocks while a forwarded
-  fill (section 5.2) is copied into the write buffer, which starts within
-  eight clocks after the fill's beat 1 on core_rd.
+  fill (section 5.2) is copied into the write buffer. A copy starts no
+  earlier than the clock after the fill's beat 1 on core_rd and no earlier
+  than eight clocks after the previous copy started. It may wait longer for
+  a free write-buffer slot, so the interface gives no upper bound.
 
 The first request after a reset ends may be presented in the first clock in
 which core_req_ready is high.

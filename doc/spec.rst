@@ -118,14 +118,15 @@ core_port         core         core request, probe, probe-response, read and
                                write data pin registers, slot reservations,
                                request ready
 slot_table        core         read-buffer and write-buffer slot records and
-                               free lists, request FIFO push
+                               free lists, forward copy list, request FIFO
+                               push
 snoop_compare     core         inbound request against every undelivered
                                read ordered ahead, every writeback not
                                presented and the request pin register, in
                                one core cycle
-probe_ctrl        core         probe slots, probe issue, probe responses,
-                               re-snoop by applying the outcome to fills, fill
-                               delivery and forwarding
+probe_ctrl        core         twelve probe slots, probe issue, probe
+                               responses, re-snoop by applying the outcome to
+                               fills, fill delivery and forward copies
 fab_arbiter       fab          distributed rotating-priority arbitration with
                                the priority agent override
 fab_request       fab          request FIFO pop, requests in order, retry,
@@ -144,12 +145,13 @@ ecc_decode        fab          SEC-DED check and correction, four lanes
 ecc_encode        fab          SEC-DED check bits, four lanes, poison
 fab_data_in       fab          fab_din pin register, decode pipeline, read
                                buffer writes
-fab_data_out      fab          writeback and snoop data jobs, write buffer
-                               reads, fab_dout pin register
+fab_data_out      fab          snoop data jobs in the order of section 6.2,
+                               writeback data jobs, write buffer reads,
+                               fab_dout pin register
 line_buffer       two          four macros, 32 line slots; instance
                                u_read_buffer (written on fab_clk, 32 read
                                slots) and u_write_buffer (written on
-                               core_clk, 24 writeback and 8 probe slots)
+                               core_clk, 20 write slots and 12 probe slots)
 async_fifo        two          Gray-pointer FIFO of any power-of-two depth
 crossing_reset    two          reset handshake of section 8
 reset_sync        per domain   two-flop reset synchroniser
@@ -193,7 +195,10 @@ yet know, and given a sequence number. A snooped request crosses in the
 snoop FIFO, is compared in one core cycle and goes to the probe pin
 register. The probe response is combined with the recorded compare outcome
 into a result, which crosses in the result FIFO and leaves on fab_snr in
-inbound order.
+inbound order. Where the result is hitm, the line leaves on fab_dout from a
+write-buffer slot: a probe slot's own slot for a modified probe response,
+the slot of a cancelled writeback, or a write slot that a forwarded fill
+takes when it is copied after delivery.
 
 4. Request Path
 ===============
@@ -213,7 +218,9 @@ when it arrives.
 
 core_req_ready is driven from a register. It is high only when both
 reservations are held and the request FIFO, as the core side sees it, has
-room for the request in the pin register and one more. core_req_ready is low
+room for the request in the pin register and one more. A write slot that is
+freed while a forward copy waits goes to the copy first (section 5.4), so the
+reservation can be held up by forwards. core_req_ready is low
 while either domain is in reset or the fabric side holds the core side
 (section 8). core_wd_ready is low only while the core domain is in reset and
 for the two clocks of a forward copy (section 5.4).
@@ -226,8 +233,10 @@ the core side at acceptance and names its line on both sides. Its in-order
 queue entry and its fabric tag are taken by the fabric side at the edge at
 which the request is presented. The entry keeps the request while it may
 have to be presented again, and the tag names the transaction on the fabric
-until the fabric has finished with it. The table below gives when each is
-taken and when it is free again.
+until the fabric has finished with it. Write slots 0 to 19 serve
+writebacks and forwarded fills, and probe slot n owns write-buffer slot
+20 + n. The table below gives when each resource is taken and when it is
+free again.
 
 ====================  ===============  =========================================
 Resource (count)      Taken            Free again
@@ -237,9 +246,13 @@ Read slot (32)        core side, at    core side, after delivery on core_rd and
                                        announces the read as ordered has been
                                        taken; a read never ordered frees it at
                                        delivery
-Write slot (24)       core side, at    core side, when a marker releases it
-                      acceptance       after DONE or ERROR, or after a cancelled
-                                       writeback's snoop data and its drop
+Write slot (20)       core side, at    core side, when a marker releases it
+                      acceptance, or   after DONE or ERROR, after a cancelled
+                      at a forward     writeback's snoop data and its drop, or
+                      copy             after a forwarded line's snoop data
+Probe slot (12)       core side, at    core side, when its result is pushed, or
+                      the compare      by its toggle once a modified line has
+                                       been read for fab_dout
 Entry (depth)         fabric side, at  fabric side, at the DATA, DEFER, DONE or
                       presentation     ERROR response to that presentation, or
                                        when a retried writeback is dropped; it
@@ -263,22 +276,25 @@ ordered            1      set by the marker that announces the read as
                           ordered (section 5.1)
 started            1      beat 0 has loaded the core_rd pin register
 cap                2      cap on the delivered state (none, shared, invalid)
-forward            4      pending forward and its probe slot
+forward            2      pending forward, set by a compare and cleared
+                          when the line has been copied to a write slot,
+                          and its result pushed, set by the probe slot
 =================  =====  ====================================================
 
-Each write-buffer slot from 0 to 23 has a record of its line (40 bits) and
-three flags: held from acceptance until the slot is free again, owed until
-the line's data is in the slot, and cancelled once a snoop has hit it. The
-fabric side never reads these records and the core side never sees an entry
-or a tag.
+Each write slot (0 to 19) has a record of its line (40 bits) and four
+flags: held from acceptance until the slot is free again, owed until the
+line's data is in the slot, cancelled once a snoop has hit it, and forward
+while it holds a forwarded fill instead of a writeback. A forward slot is
+never compared. The fabric side never reads these records and the core side
+never sees an entry or a tag.
 
-The request FIFO word carries cmd (2), addr (46), attr (8) and the slot of
-its kind (5). On the fabric side an entry holds that word and its tag, and
-the per-tag state of section 4.4 holds the slot of a read. An entry also
-records whether its writeback has been presented and waits for its response,
-for the hold of section 4.3. REQ_QUEUE_DEPTH is even, from 24 to 32. Entries and tags come from two free lists whose lowest
-free number is picked one clock ahead, so a presentation never waits on a
-pick, and both are freed in any order.
+The request FIFO word carries cmd (2), addr (46), attr (8) and the slot of its
+kind (5). On the fabric side an entry holds that word and its tag, and the
+per-tag state of section 4.4 holds the slot of a read. An entry also records
+whether its writeback has been presented and waits for its response, for the
+hold of section 4.3. REQ_QUEUE_DEPTH is even, from 24 to 32. Entries and tags
+come from two free lists whose lowest free number is picked one clock ahead,
+so a presentation never waits on a pick, and both are freed in any order.
 
 4.3 Issue
 ---------
@@ -385,7 +401,7 @@ the result queue.
 The stamp names the slots whose order against the snoop the core side cannot
 yet see in its records. Bit s (0 to 31) is set where read-buffer slot s holds
 a read answered DATA or DEFER_REPLY that no marker has yet announced. Bit
-32 + s (s from 0 to 23) is set where write-buffer slot s holds a writeback
+32 + s (s from 0 to 19) is set where write slot s holds a writeback
 that has been presented, has not been retried and has not been released. The
 stamp is formed in the clock in which the snoop word is written into the
 FIFO, the same clock in which a marker would clear stamp bits, so a snoop
@@ -397,22 +413,22 @@ A snoop FIFO word is one of two kinds, listed below.
 ===========  ===========================================================
 Kind         Fields
 ===========  ===========================================================
-snoop        sequence number (5), ownership (1), address (46), stamp (56)
-marker       read-buffer slots now ordered (32-bit mask) and write-buffer
-             slots released (24-bit mask), in the places of their stamp
-             bits
+snoop        sequence number (5), ownership (1), address (46), stamp (52)
+marker       read-buffer slots now ordered (32-bit mask) and write slots
+             released (20-bit mask), in the places of their stamp bits
 ===========  ===========================================================
 
 Newly ordered read slots and released write slots gather in two masks on the
 fabric side. A marker is written when a mask is not empty, the FIFO has room,
 no snoop is written in that clock and none waits in its result place, in the
-same clock in which the stamp bits of its slots are cleared. A snoop stamped before the marker therefore
-reaches the compare stage before it with the bits set, and a snoop stamped
-after it finds the read ordered in its slot record or the write slot free. A
-write-buffer slot is free again only after its marker, and a read-buffer slot
-of an ordered read only after its marker has been taken, so a new request in
-a slot is never matched by an old stamp. No stamp names an entry or a tag, so
-both can be taken again in the clock after they are freed.
+same clock in which the stamp bits of its slots are cleared. A snoop stamped
+before the marker therefore reaches the compare stage before it with the bits
+set, and a snoop stamped after it finds the read ordered in its slot record or
+the write slot free. A write-buffer slot is free again only after its marker,
+and a read-buffer slot of an ordered read only after its marker has been
+taken, so a new request in a slot is never matched by an old stamp. No stamp
+names an entry or a tag, so both can be taken again in the clock after they
+are freed.
 
 A snoop that finds the snoop FIFO full waits in its result place with its
 stamp and is pushed in order later, so markers never cost an inbound request
@@ -421,10 +437,12 @@ stamp was formed before them. A marker is written at most every other fabric
 clock, so that a backlog of snoops drains.
 
 A marker waits behind the snoops ahead of it, and a snoop at the head may
-wait for a probe slot. A probe slot that carries a line is therefore not
-returned by a marker but by its own toggle, one per slot, which the fabric
-side flips when the slot's data has been sent and which reaches the core side
-through a synchroniser (section 7).
+wait for a probe slot. A probe slot that carries a modified line is therefore
+not returned by a marker but by its own toggle, one per slot, which the
+fabric side flips when the slot's data has been sent and which reaches the
+core side through a synchroniser (section 7). A write slot that held a
+forwarded fill or a cancelled writeback is released by a marker, like that
+of a writeback.
 
 5.2 Compare
 -----------
@@ -442,15 +460,16 @@ compared with the following:
 
 - every read-buffer slot record that is allocated, not started and not
   capped invalid, and whose ordered field or stamp bit is set;
-- every write-buffer slot record that is held and not cancelled and whose
-  stamp bit is clear;
+- every write slot record that holds a writeback, is not cancelled and
+  whose stamp bit is clear;
 - the request pin register, where it holds a writeback whose record is
   written at the end of that clock.
 
 A read's record does not depend on its tag, so a line that waits in its slot
 after the tag is free is compared like any other undelivered read.
 
-The compare has 57 line comparators at every REQ_QUEUE_DEPTH. The compare
+The compare has 53 line comparators (32 read slots, 20 write slots and the
+pin register) at every REQ_QUEUE_DEPTH. The compare
 clock ends at the probe pin register and at one hit register per slot record
 and for the pin register. The probe slot's record and the hit slot records
 (cap, forward, cancel) are written from the hit registers in the next clock,
@@ -463,27 +482,45 @@ after the probe's transfer edge, which covers every writeback that the
 cluster presented before it applied the probe.
 
 The outcome of a hit is given in the interface specification, section 5.2.
-A read for ownership that is hit gets a pending forward to the snoop's probe
-slot, unless it already has one. A writeback that is hit is cancelled in its
-slot record with the snoop's sequence number, and the result names its slot
-with the cancel flag. A writeback hit in the pin register is cancelled as its
-record is written.
+A read for ownership that is hit gets a pending forward in its record, unless
+it already has one, and the probe slot records the number of its read-buffer
+slot. The compare takes no write slot for the forward, so it never waits for
+one. A writeback that is hit is cancelled in its slot record with the
+snoop's sequence number, and the result names its slot with the cancel flag.
+A writeback hit in the pin register is cancelled as its record is written.
 
 5.3 Probe Slots and Results
 ---------------------------
 
-There are eight probe slots, each tied to write-buffer slot 24 + n. A slot is
-taken when a snoop is compared and records the sequence number, the command
-and the compare outcome. The probe response is matched to the slot, combined
-with the record, and the result word is pushed into the result FIFO. The
-slot is freed at once unless its write-buffer slot will carry the line (a
-modified probe response or a forwarded fill), in which case the fabric side
-returns it by its toggle at the edge at which the second row of its line is
-read from the write buffer.
+There are twelve probe slots (PROBE_N), and probe slot n owns write-buffer
+slot 20 + n. A free slot is picked one clock ahead of the compare, and the
+probe slot number (0 to 11) goes out on core_prb_id. A slot is taken when a
+snoop is compared and records the sequence number, the command and the
+compare outcome, with the hit write slot or read-buffer slot. The probe
+response is matched to the slot, combined with the record, and the result
+word is pushed into the result FIFO. The slot is freed in that clock unless
+the response is modified, in which case its write-buffer slot carries the
+line and the fabric side returns the slot by its toggle at the edge at which
+the second row of the line is read from the write buffer. A forwarded fill
+never holds a probe slot.
 
-A result word holds the sequence number (5), hit (1), hitm (1), the
-write-buffer slot of the data (5) and a cancel flag (1), which is set where
-that slot holds a cancelled writeback.
+A result word holds the fields below.
+
+=========  =====  =========================================================
+Field      Bits   Meaning
+=========  =====  =========================================================
+seq        5      inbound sequence number
+hit        1      a clean copy stays
+hitm       1      a line follows as snoop data
+slot       5      where the line comes from, as the two flags select
+cancel     1      slot is the write slot of a cancelled writeback
+forward    1      slot is the read-buffer slot of a forwarded fill
+=========  =====  =========================================================
+
+With both flags clear, slot is the probe slot's own write-buffer slot
+(20 to 31). Data sources are taken in the order cancelled writeback,
+forwarded fill, probe response. A forwarded fill is delivered shared or
+invalid, so the cluster never answers its probe modified.
 
 5.4 Fill Delivery and Forwarding
 --------------------------------
@@ -494,10 +531,31 @@ as started from the edge at which beat 0 loads the core_rd pin register. The
 requester and the cap come from the slot record, and the state on beat 1 is
 the granted state capped by the record's cap. A compare in the clock in which
 beat 0 loads can still add a forward, so the forward is final only after
-delivery. A fill with a pending forward is then read from the read buffer a
-second time and written into the forward slot, and the slot's line-ready
-follows. core_wd_ready is dropped for the two clocks of that copy, so that
-the write port of the write buffer is free.
+delivery. A fill with a pending forward then joins the forward copy list, a
+list of read-buffer slot numbers in delivery order, and fill delivery goes on
+without it.
+
+The copy at the head of the list takes a write slot when four conditions
+hold: the result that names its read-buffer slot has been pushed, a write
+slot is free, the read buffer is not reading the second row of a fill, and
+at least eight core clocks have passed since the previous copy started. A
+copy goes ahead of the next fill. The copy reads the two rows from the read
+buffer a second time and writes them into the write slot, whose record is
+marked held and forward. core_wd_ready is low for the two clocks of the copy, so that the
+write port of the write buffer is free. The line-ready word then names the
+write slot, the read-buffer slot and the forward flag, and the read record's
+forward flag clears.
+
+The write slot is taken at the copy and not at the compare because nothing
+bounds how long a forward waits for its fill, and a compare must neither wait
+nor fail for want of a slot. When no write slot is free, the copy waits at
+the head of the list and takes the first write slot that is freed, ahead of
+the core request's reservation (section 4.1). The read-buffer slot stays
+held meanwhile, so it still names the forward to the fabric side. Write slots
+are freed by DONE and ERROR responses and by snoop data jobs, none of which
+waits for a copy, so a waiting copy always gets a slot. The spacing of eight
+clocks keeps core_wd_ready low for at most two of the edges that a modified
+probe line may take (section 10.1).
 
 The read-buffer slot is free again after delivery, or after the forward copy,
 as soon as its ordered field is set. A read answered ERROR was never ordered,
@@ -509,9 +567,26 @@ so its slot is free at delivery. The fill word tells the two cases apart.
 snoop_result keeps the result queue of 16 places in inbound order, each with
 the line address, a ready flag and the result. The head leaves on fab_snr
 when ready, and its credit is returned. A hitm result queues a snoop data job
-with its slot and sequence number. The write-buffer slot of a cancelled
-writeback is released after its data job has been sent and the writeback has
-been dropped.
+with its slot, its two flags and its sequence number.
+
+A forward job names a read-buffer slot, and fab_data_out finds its write slot
+from the line-ready word of the copy, which names both. The job and the word
+may arrive in either order, so fab_data_out keeps, for each read-buffer slot,
+the owed job with its sequence number and the write slot of an arrived copy.
+The old job of a read-buffer slot must be matched before a new forward of the
+slot arrives. The copy waits for the result's push and the slot is freed
+only after the copy, so the old result reaches the result queue before a new
+read in the slot can cross in the request FIFO. It then leaves within 16
+fabric clocks, because every earlier result in the queue has already been
+pushed. A new copy's line-ready word needs the new read's presentation, its
+fill and two crossings, which take longer. An assertion in fab_data_out
+checks that a line-ready word of a forward never finds its read-buffer slot
+still holding an unmatched copy.
+
+The write slot of a cancelled writeback is released after its data job has
+been sent and the writeback has been dropped, and that of a forwarded fill
+after its data job has been sent. Both join the released mask of the next
+marker.
 
 6. Data Paths
 =============
@@ -534,13 +609,28 @@ whether the read was ordered (DATA or DEFER_REPLY, not ERROR).
 --------------
 
 core_wd beats are written straight into the write buffer. Writeback beats
-go to the writeback slots in acceptance order, and probe-response beats to
+go to the write slots in acceptance order, and probe-response beats to
 the probe slots in the order of modified probe responses. After beat 1 the
 slot's owed flag clears and the slot is pushed into the line-ready FIFO.
 
-fab_data_out serves snoop data jobs ahead of writeback data jobs. A job
-waits for its slot's line-ready, reads both rows, encodes fresh check bits
-and presents two beats on consecutive clocks.
+fab_data_out starts at most one job every second fabric clock. A job reads
+both rows of its slot, encodes fresh check bits and presents two beats on
+consecutive clocks. A job is ready once its line-ready has arrived, or once
+the core side can no longer supply its line (section 8.3). Among the ready
+jobs it starts the first of the following:
+
+1. a probe-line job (write-buffer slots 20 to 31), the one whose result left
+   first;
+2. a forward or cancelled-writeback job, in the order in which they became
+   ready;
+3. a writeback job, in issue order.
+
+Probe-line jobs go first because only their lines arrive within a bound, and
+they go in the order of their results because the slot count of
+section 10.1 counts on it. A pick of the lowest-numbered slot, as in the RTL
+of commit 13c5044, lets later jobs pass an earlier one without limit while
+every inbound request carries a modified line, and puts the lines of
+cancelled writebacks, whose data has no bound, ahead of every probe line.
 
 7. Crossings
 ============
@@ -561,9 +651,10 @@ FIFO            Direction   Depth  Word
 request         core, fab   8      cmd (2), addr (46), attr (8), slot (5)
 fill            fab, core   32     slot (5), exclusive (1), error (1),
                                    ordered (1)
-snoop           fab, core   32     kind (1) and the fields of 5.1
-result          core, fab   16     fields of 5.3
-line-ready      core, fab   32     slot (5), poison (1)
+snoop           fab, core   32     kind (1) and the fields of 5.1, 105 bits
+result          core, fab   16     fields of 5.3, 14 bits
+line-ready      core, fab   32     write-buffer slot (5), poison (1),
+                                   forward (1), read-buffer slot (5)
 ==============  ==========  =====  ============================================
 
 The request FIFO is only eight deep. A pop reaches the core side's view of
@@ -580,9 +671,9 @@ Signal            Direction   Meaning
 core_hold         core, fab   the core side is in reset, clearing or draining
 fab_hold          fab, core   the fabric side is in reset, clearing or
                               draining
-probe_free (8)    fab, core   one toggle per probe slot, flipped when the
-                              slot's line has been sent; cleared only with
-                              the crossing ends
+probe_free (12)   fab, core   one toggle per probe slot, flipped when the
+                              slot's modified line has been read; cleared
+                              only with the crossing ends
 ================  ==========  ==============================================
 
 8. Resets
@@ -630,21 +721,21 @@ separate acknowledge signal would remove the case.
 8.3 Drain
 ---------
 
-During a core reset the fabric side completes every presented transaction
-and drops its fill data. It drops every request not yet presented, with the
-entry and tag of a retried one, answers snoops as misses and sends any snoop
-data it owes as lost data. Entries and tags are freed as their transactions
-end. The stamp bits and the marker masks are cleared, and no marker is
-written. The fabric side lowers hold when no transaction of the old session
-is left.
+During a core reset the fabric side completes every presented transaction and
+drops its fill data. It drops every request not yet presented, with the entry
+and tag of a retried one, answers snoops as misses and sends any snoop data it
+owes as lost data, a forward whose copy has not arrived included. Entries and
+tags are freed as their transactions end. The stamp bits and the marker masks
+are cleared, and no marker is written. The fabric side lowers hold when no
+transaction of the old session is left.
 
 During a fabric reset the core side completes with core_rd_error every read
 whose slot is allocated and not yet delivered, including reads whose request
-was still in the request FIFO. It drops writebacks, takes and drops the
-responses and data of open probes, and frees every slot directly, whether or
-not its marker has come. The fabric side leaves its reset with every entry
-and tag free and every stamp bit clear, and the request FIFO is cleared with
-the other crossing ends.
+was still in the request FIFO. It drops writebacks and the forward copy list,
+takes and drops the responses and data of open probes, and frees every slot
+directly, whether or not its marker has come. The fabric side leaves its reset
+with every entry and tag free and every stamp bit clear, and the request FIFO
+is cleared with the other crossing ends.
 
 9. Memories
 ===========
@@ -714,12 +805,12 @@ adds 1.11 ns and gives 8.79 ns, above the limit, which is why the answer
 time is fixed.
 
 A probe slot is taken at the compare edge. It is freed once its result is
-formed, or, when it carries a modified line or a forwarded fill, by its
-toggle after the line's second row has been read for fab_dout (section 5.3).
-The lifetime of a slot is counted from the capture of its inbound request to
-the edge at which the next compare can take the slot. The steps for a
-modified line are listed below, with snoop data served ahead of writebacks
-(section 6.2).
+formed, or, when the probe response is modified, by its toggle after the
+line's second row has been read for fab_dout (section 5.3). A forwarded fill
+frees its probe slot with the result like a miss, and its line waits for
+the fill in a write slot of its own (section 5.4). The lifetime of a slot is
+counted from the capture of its inbound request to the edge at which the next
+compare can take the slot. The steps for a modified line are listed below.
 
 ===============================================  ===============  =========  ==========
 Step                                             Clocks           Time (ns)  Total (ns)
@@ -727,25 +818,38 @@ Step                                             Clocks           Time (ns)  Tot
 Capture to the compare edge, longest             1 fab, 5 core    7.11       7.11
                                                  and d
 Probe transferred                                1 core           1.11       8.22
-Beat 1 of the line transferred                   6 core           6.67       14.88
-Line-ready word and pointer written              1 core           1.11       15.99
-Synchroniser                                     3 fab and d      4.05       20.04
-Line-ready taken, snoop data job picked          2 fab            2.50       22.54
-Job started behind a writeback job's second row  2 fab            2.50       25.04
-Two rows read, toggle flipped                    2 fab            2.50       27.54
-Toggle synchroniser                              3 core and d     3.63       31.18
-Slot taken by the next compare                   1 core           1.11       32.29
+Beat 1 of the line transferred                   6 core, and 2    8.89       17.11
+                                                 with
+                                                 core_wd_ready
+                                                 low for a copy
+Line-ready word and pointer written              1 core           1.11       18.22
+Synchroniser                                     3 fab and d      4.05       22.27
+Line-ready taken, snoop data job picked          2 fab            2.50       24.77
+Job started behind another job's second row      2 fab            2.50       27.27
+Two rows read, toggle flipped                    2 fab            2.50       29.77
+Toggle synchroniser                              3 core and d     3.63       33.40
+Slot taken by the next compare                   1 core           1.11       34.51
 ===============================================  ===============  =========  ==========
+
+Forward copies start at least eight core clocks apart (section 5.4), so at
+most one copy falls between a probe's transfer edge and the beat 1 that the
+cluster owes 6 counted edges later. A second copy would have to start within
+7 clocks of the first. Each copy keeps core_wd_ready low for two edges,
+which the obligation does not count, so beat 1 comes at most 8 core clocks
+after the transfer edge.
 
 The result reaches the data job earlier, at 21.57 ns: the response 4 core
 clocks after the transfer (12.66 ns), its word and pointer (13.77 ns), the
 synchroniser (17.82 ns), the queue flag and the departure that queues the
-job (20.32 ns) and the pick. A job of an earlier request was captured at
-least 2.5 ns earlier and, with jobs started in the order of their results,
-is started at least 2.5 ns earlier, so no job waits longer than the table
-shows. A miss, clean hit or writeback hit frees its slot when its result is
-pushed, one core clock after the response (13.77 ns), and the next compare
-takes it at 14.88 ns.
+job (20.32 ns) and the pick. Probe-line jobs go ahead of every other job and
+start in the order of their results (section 6.2). A probe-line job of an
+earlier request was captured at least 2.5 ns earlier, so by the same steps it
+is ready at least 2.5 ns earlier, and by induction it has started by the
+time the later job is ready. The later job then waits at most for the second
+row of a job already started, which the table counts. A miss, clean hit,
+writeback hit or forwarded fill frees its slot when its result is pushed,
+one core clock after the response (13.77 ns), and the next compare takes it
+at 14.88 ns.
 
 A slot is in use from its compare edge, at the earliest 4.58 ns after the
 capture (1 fab and 3 core), until the release above. Inbound requests are
@@ -757,40 +861,25 @@ are listed below.
 ======================================================  ===========  ==========  =====
 Probes at the highest inbound rate                      Release      Window      Slots
 ======================================================  ===========  ==========  =====
-Every probe a miss, clean hit or writeback hit          14.88 ns     10.30 ns    5
-Every probe a modified line                             32.29 ns     27.70 ns    12
-Every probe a modified line, A = 1 and beat 1 two       27.98 ns     23.40 ns    10
-clocks after the transfer
-Forwarded fills                                         not bounded  n/a         n/a
+Every probe a miss, clean hit, writeback hit or         14.88 ns     10.30 ns    5
+forwarded fill
+Every probe a modified line                             34.51 ns     29.93 ns    12
+Every probe a modified line, A = 1 and beat 1 two       30.06 ns     25.48 ns    11
+clocks after the transfer, a copy in between
 ======================================================  ===========  ==========  =====
 
-Eight slots therefore cannot hold the probe bound when every inbound request
-at the highest rate carries a modified line, even for a cluster that answers
-at the first edge. The obligations of the interface need twelve. The
-arithmetic holds core_wd_ready high, which it is while no fill is being
-forwarded, and it assumes that snoop data jobs start in the order of their
-results. fab_data_out picks the lowest-numbered slot instead, which puts the
-data of cancelled writebacks first and can hold a probe slot's job back
-further when every inbound request carries modified data.
+Twelve slots (PROBE_N) therefore hold the probe bound at the highest inbound
+rate with every probe carrying a modified line, for every cluster that keeps
+the obligations. The margin is small: the window is 0.07 ns short of the
+2.5 ns step that would need a thirteenth slot, and it already contains d at
+each of its three crossings. In the third row the line, not the result,
+sets the release: the line is ready for its job at 20.32 ns, the result at
+18.24 ns.
 
-A forwarded fill keeps its slot until the forwarded line has been sent. That
-waits for the fill's beats from the fabric and for its delivery on core_rd
-behind other fills and forward copies, and the interface bounds neither, so
-no slot count follows from the cluster's obligations. In the bench's
-workload such slots were held for 14 to 65 core clocks, and in one of sixteen
-seeds seven of them at once delayed a probe to 9.2 core clocks
-(``runs/bench_probe_slots.rst``). A forward must therefore give its probe
-slot back with its result and keep its line in a write-buffer slot of its
-own.
-
-Twelve probe slots need PROBE_N of 12 and, since the write buffer holds 32
-lines, WB_SLOTS of 20. They also need four-bit core_prb_id and core_prs_id,
-four-bit slot numbers and order pointers in probe_ctrl, and probe slot n
-mapped to write-buffer slot 20 + n where probe_ctrl now forms 24 + n by
-concatenation. Twenty writeback slots allow fewer writebacks in flight, and
-core_req_ready needs one free (section 4.1), so the throughput of
-section 10.2 must be measured again. Until these changes are made the probe
-bound is open.
+The write buffer holds 32 lines, so twelve probe slots leave twenty write
+slots (WB_SLOTS) for writebacks and forwarded fills, and probe slot n owns
+write-buffer slot 20 + n. core_prb_id and core_prs_id are four bits wide.
+The budget of the twenty write slots is in section 10.2.
 
 10.2 Throughput and Queue Depth
 -------------------------------
@@ -874,7 +963,8 @@ Resource (count)      Read        Writeback   Demand at 0.5 reads and 0.4
 Tag (32)              32          25          16.0 + 10.0 + 0.2 = 26.2
 Entry                 24          25          12.0 + 10.0 = 22.0
 Read slot (32)        48                      24.0
-Write slot (24)                   36.6        14.6
+Write slot (20)                   36.6        14.6, and 18.5 with snoop lines
+                                              (below)
 ====================  ==========  ==========  ===================================
 
 A read holds its tag for 24 clocks until the fabric sends beat 0, four more
@@ -888,6 +978,39 @@ presentation, 31 to the fill push, two of backlog, 3 to cross, 3 to deliver
 and one for the pick. A writeback holds its slot for 8 clocks to
 presentation, 21 to DONE, two of backlog, 4.6 for the marker as measured
 above and one for the pick.
+
+The twenty write slots also hold the lines of cancelled writebacks and
+forwarded fills until their snoop data has been sent. The workload supplies
+about 0.1 snoop lines per clock (section 10.3), shared in a proportion that
+the bench has not measured between modified probe responses, which use probe
+slots, and these two. The table below gives the demand on the write slots
+with the whole 0.1 on each of the two in turn.
+
+=====================================  ==========  ======  ==================
+Holder                                 Per clock   Clocks  Write slots
+=====================================  ==========  ======  ==================
+Writeback presented                    0.4         36.6    14.6
+Cancelled writeback                    up to 0.1   29      up to 2.9
+Forwarded fill, from its copy          up to 0.1   17.5    up to 1.8
+Reservation for the next core request                      1.0
+Total, all snoop lines cancelled                           18.5 of 20 (93%)
+Total, all snoop lines forwarded                           17.4 of 20 (87%)
+=====================================  ==========  ======  ==================
+
+A cancelled writeback is hit at the latest when it would have been presented,
+8 clocks after acceptance. It then holds its slot about 11 clocks until its
+result leaves, 2 behind a job already started, 2 for its rows, 4.6 for the
+marker and one for the pick. A forwarded fill takes its slot at the copy and
+holds it for the copy and the line-ready word (3 core clocks), the
+synchroniser (3 fab and d), 2 to take the word and pick the job, 2 behind a
+job already started, 2 for its rows, 4.6 for the marker and one for the pick.
+Its result has normally left by then, since the copy comes after delivery.
+The copies are spaced eight core clocks apart (section 5.4), which allows
+0.14 of them per fabric clock, above the 0.1 of the workload.
+
+A forwarded read also holds its read-buffer slot until its copy, about 3
+clocks more while a write slot is free, which adds 0.3 to the 24.0 read slots
+in use at 0.1 forwards per clock.
 
 The budget at each depth is given below. The tags and the buffer slots do not
 depend on REQ_QUEUE_DEPTH.
@@ -908,7 +1031,11 @@ spare tags and entries cover the swing in the number of writebacks in
 flight, which is why the workload of section 10.3 alternates reads and
 writebacks. At depth 24 the two spare entries are the thinnest margin of the
 design, and the goals count as met there only when the workload run of
-``make bench-depth24`` shows them.
+``make bench-depth24`` shows them. The twenty write slots have 1.5 to 2.6
+spare, the next thinnest margin. core_req_ready needs a free write slot for
+every request, reads included (section 4.1), so a shortage of write slots
+stops reads as well, and the goals count as met at every depth only when the
+workload run shows them with twenty write slots.
 
 10.3 Workloads
 --------------
@@ -947,14 +1074,18 @@ Read after own writeback     none, since a core does not read a line within
 Fabric                       read latency 24, DEFER on 3% of reads, 20% of
                              beats interleaved, no RETRY, ERROR, other agent or
                              priority agent
-Probe ready                  low in 2% of core clocks
+Probe ready                  low in 2% of the core clocks in which no probe is
+                             presented, so the cluster keeps the obligations of
+                             the interface specification, section 5.5
 ===========================  ===================================================
 
 The run checks its own mix over the window and fails with ``BENCH ERROR``
 unless the writebacks per read lie between 0.7 and 0.9, the lines sent as
 snoop data per inbound request between 0.15 and 0.25, the snooped share of
 inbound requests is at least 95%, and no read waits behind a writeback of its
-own line. It prints the six FIGURE lines of the goals.
+own line. It prints the six FIGURE lines of the goals, and it reports how
+many snoop lines came from modified probe responses, forwarded fills and
+cancelled writebacks, which the write-slot budget of section 10.2 needs.
 
 A read queued behind a writeback of its own line is legitimate, but it waits
 for that writeback's DONE and stops the requests behind it, so it does not
@@ -1069,31 +1200,43 @@ core to fabric ratio between 0.413 and 0.500 for five core and eleven
 fabric chains, which both depths meet (the depth-32 run stitched chains of
 943 to 1,023 flops, 8.5% apart).
 
-The separation of section 4.2 moves storage between the domains and adds
-line comparators, so these counts no longer hold for the RTL that follows
-it. The estimate below counts flops from the field widths of sections 4.2,
-5.1 and 7. It is not a synthesis result.
+The separation of section 4.2 and the twelve probe slots of section 10.1
+move storage between the domains and add line comparators, so these counts
+no longer hold for the RTL that follows them. The estimate below counts
+flops from the field widths of sections 4.2, 5, 6.2 and 7. It is not a
+synthesis result.
 
-=============================================  ============  ============
-Storage (flops)                                Depth 24      Depth 32
-=============================================  ============  ============
-Core entries, skid, tag and release FIFOs      -2,476        -3,148
-Line-group counters of the writeback hold      -320          -320
-Read-buffer and write-buffer slot records      +2,824        +2,824
-Request FIFO                                   +488          +488
-In-order queue entries                         +1,584        +2,112
-Slot of each tag                               +160          +160
-Narrower snoop FIFO word                       -256          -256
-Net                                            +2,004        +1,860
-Core to fabric ratio after the change          0.475         0.439
-=============================================  ============  ============
+=============================================  ============  ============  ======
+Storage (flops)                                Depth 24      Depth 32      Domain
+=============================================  ============  ============  ======
+Core entries, skid, tag and release FIFOs      -2,476        -3,148        core
+Line-group counters of the writeback hold      -320          -320          fab
+Read-buffer and write-buffer slot records      +2,608        +2,608        core
+Request FIFO                                   +488          +488          core
+In-order queue entries                         +1,584        +2,112        fab
+Slot of each tag                               +160          +160          fab
+Snoop FIFO word of 105 bits, stamp and masks   -396          -396          fab
+Twelve probe slots: records, order, toggles    +174          +174          both
+Forward copy list and copy spacing             +175          +175          core
+Forward flag of the result word and queue      +32           +32           both
+Line-ready word with the read-buffer slot      +192          +192          core
+Forward jobs and job order in fab_data_out     +568          +568          fab
+Net                                            +2,789        +2,645
+Core-domain flops after the change             5,660         5,660
+Fabric-domain flops after the change           11,647        12,560
+Core to fabric ratio after the change          0.486         0.451
+=============================================  ============  ============  ======
 
-With a multiplexer for each held register, 30 or 22 more comparators in the
-snoop compare and 29 or 37 in the exact same-line hold, the cells grow by
-about 7,000 at either depth, to about 77,000 at depth 24 and 83,000 at
-depth 32.
-Both stay inside the ceiling, and both ratios still allow five core and
-eleven fabric chains.
+The slot records count 54 bits for each of 32 read-buffer slots and 44 for
+each of 20 write slots. The forward jobs count, for each read-buffer slot,
+the owed flag, the sequence number, the arrived flag and the write slot
+(12 bits). With a multiplexer for each held register, 26 or 18 more
+comparators in the snoop compare and 29 or 37 in the exact same-line hold,
+the cells grow by about 8,000 at either depth, to about 79,000 at depth 24
+and 84,000 at depth 32. Both stay inside the ceiling. Both ratios still
+allow five core and eleven fabric chains, but the ratio at depth 24 is only
+0.014 below the limit of 0.500, so the split must be checked again on the
+first synthesis.
 
 REQ_QUEUE_DEPTH stays at 32 until the workload run of ``make bench-depth24``
 meets the throughput goals. It then becomes 24, the depth nearest the
@@ -1234,4 +1377,17 @@ Separation        Slot, entry and tag are separated. Read-buffer and
                   and 2.443), because a read's tag lived 66 fabric clocks and
                   the hold stopped requests behind writebacks of other lines
                   (section 10.2).
+Probe slots       Twelve probe slots at write-buffer slots 20 to 31 and
+                  twenty write slots. A forwarded fill frees its probe slot
+                  with its result and takes a write slot at its copy, and
+                  copies start eight core clocks apart. Probe-line jobs start
+                  first and in the order of their results, and the result
+                  and line-ready words name the read-buffer slot of a forward
+                  (sections 5.3, 5.4, 6.2 and 10.1). Eight slots held the
+                  probe bound only while no line was supplied. At the
+                  highest inbound rate with every probe modified twelve are
+                  needed, and a forwarded fill held its slot for a time
+                  that nothing bounds. In the workload run of seed 5 seven
+                  such slots at once delayed a probe to 9.2 core clocks
+                  (``runs/bench_probe_slots.rst``).
 ================  ==========================================================
