@@ -78,12 +78,14 @@ Open in the sign-off, each listed in `signoff/pending` with its figure:
 
 Open outside the sign-off's checks:
 
-- The probe bound does not hold in every case. Eight probe slots are too few
-  when every inbound request at the highest rate carries a modified line
-  (twelve are needed), and a forwarded fill holds its slot for a time that
-  the interface does not bound. In seed 5 of the workload, seven such slots
-  delayed a probe to 9.2 core clocks (`doc/spec.rst`, section 10.1, and
-  `runs/bench_probe_slots.rst`).
+- The probe bound does not hold in every case. The RTL's eight probe slots
+  are too few when every inbound request at the highest rate carries a
+  modified line, and a forwarded fill holds its slot for a time that the
+  interface does not bound. In seed 5 of the workload, seven such slots
+  delayed a probe to 9.2 core clocks (`runs/bench_probe_slots.rst`). The
+  specification (section 10.1) now has twelve probe slots and copies a
+  forwarded fill into a write slot of its own, which the RTL does not yet
+  implement.
 - The reset handshake assumes resets of at least 16 clocks and peer clocks
   near their nominal periods; with a 10 ns peer clock a reset that starts as
   the other domain leaves its own can lose crossing data.
