@@ -568,15 +568,14 @@ the probe slots, except in the cases below.
    that broke an obligation of 5.5, or that was itself not timed, held its
    slot.
 
-For case 3 a probe holds its slot from its first presentation until its
-result is presented on fab_snr. When its probe response was modified, the
-slot is held until four core clocks after beat 1 of the snoop data on
-fab_dout. Case 2
+For case 3 a probe holds its slot from its first presentation until its result
+is presented on fab_snr. When its probe response was modified, the slot is
+held until four core clocks after beat 1 of the snoop data on fab_dout. Case 2
 covers probes that waited for the probe pin register behind a probe that the
 cluster held up, and case 3 those that waited for a slot. A probe that broke
-an obligation is itself timed, because its own latency ends before the
-cluster acts on it. A forwarded fill never holds a probe slot, so it is not a
-reason to leave a probe out.
+an obligation is itself timed, because its own latency ends before the cluster
+acts on it. A forwarded fill never holds a probe slot, so it is not a reason
+to leave a probe out.
 
 Every result of a probed request is timed, except in the cases below.
 
