@@ -843,9 +843,9 @@ clocks after the transfer (12.66 ns), its word and pointer (13.77 ns), the
 synchroniser (17.82 ns), the queue flag and the departure that queues the
 job (20.32 ns) and the pick. Probe-line jobs go ahead of every other job and
 start in the order of their results (section 6.2). A probe-line job of an
-earlier request was captured at least 2.5 ns earlier, so by the same steps it
-is ready at least 2.5 ns earlier, and by induction it has started by the
-time the later job is ready. The later job then waits at most for the second
+earlier request was captured at least 2.5 ns earlier, so by the same steps
+its latest ready time is at least 2.5 ns earlier, and by induction it has
+started by the latest ready time of the later job. The later job then waits at most for the second
 row of a job already started, which the table counts. A miss, clean hit,
 writeback hit or forwarded fill frees its slot when its result is pushed,
 one core clock after the response (13.77 ns), and the next compare takes it
