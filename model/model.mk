@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # model.mk
-# Protocol models, reference model and OCC bench
+# Protocol models, reference model and unit benches
 # ----------------------------------------------------------------------------
 
 MODEL_BUILD   := $(BUILD)/model
@@ -10,7 +10,7 @@ RUMUR_FLAGS   ?= --deadlock-detection stuck
 MODEL_CFLAGS  := -O2 -mcx16 -std=gnu11
 MODEL_TIMEOUT ?= 600
 
-.PHONY: model model-table model-test occ-test
+.PHONY: model model-table model-test occ-test reset-test
 
 # ----------------------------------------------------------------------------
 # Murphi models
@@ -67,3 +67,19 @@ occ-test:
 	timeout 300 vvp -n $(OCC_BUILD)/occ_tb.vvp > $(OCC_BUILD)/occ_tb.log 2>&1 || { cat $(OCC_BUILD)/occ_tb.log; exit 1; }
 	@grep -E "ERROR|occ_tb" $(OCC_BUILD)/occ_tb.log | tail -n 40
 	@grep -q "^occ_tb PASS" $(OCC_BUILD)/occ_tb.log
+
+# ----------------------------------------------------------------------------
+# Crossing reset bench
+# ----------------------------------------------------------------------------
+
+RESET_BUILD := $(BUILD)/crossing_reset
+RESET_RTL   := rtl/crossing_reset.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/async_fifo.sv
+
+reset-test:
+	@mkdir -p $(RESET_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --top-module crossing_reset_tb -j $(THREADS) --Mdir $(RESET_BUILD)/obj -o crossing_reset_tb \
+	  tb/crossing_reset_tb.sv $(RESET_RTL) > $(RESET_BUILD)/build.log 2>&1 || { tail -n 30 $(RESET_BUILD)/build.log; exit 1; }
+	timeout 300 $(RESET_BUILD)/obj/crossing_reset_tb > $(RESET_BUILD)/run.log 2>&1 || { tail -n 40 $(RESET_BUILD)/run.log; exit 1; }
+	@grep -E "ERROR|crossing_reset_tb" $(RESET_BUILD)/run.log | tail -n 40
+	@grep -q "^crossing_reset_tb PASS" $(RESET_BUILD)/run.log
