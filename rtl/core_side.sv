@@ -13,6 +13,7 @@ module core_side
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 xclear,
+  input  logic                 own_clear,
   input  logic                 peer_hold,
   output logic                 drain,
 
@@ -416,7 +417,7 @@ module core_side
   // is in reset come from the fabric side clearing its toggles and are not
   // releases.
   always_ff @(posedge clk) begin
-    if (xclear) begin
+    if (own_clear) begin
       probe_free_seen <= '0;
     end else begin
       probe_free_seen <= probe_free_sync;

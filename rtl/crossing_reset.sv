@@ -7,26 +7,40 @@ module crossing_reset (
   input  logic clk,
   input  logic rst_sync,
   input  logic drain,
-  input  logic peer_active_in,
+  input  logic peer_request_in,
+  input  logic peer_acknowledge_in,
   input  logic peer_hold_in,
   output logic active,
+  output logic request,
+  output logic acknowledge,
   output logic clear,
+  output logic own_clear,
+  output logic peer_clear,
   output logic hold,
   output logic peer_hold
 );
 
-  logic peer_active;
-  logic cleared;
+  logic peer_request;
+  logic peer_acknowledge;
+  logic request_next;
+  logic own_clear_next;
 
   // --------------------------------------------------------------------------
   // Peer state
   // --------------------------------------------------------------------------
 
-  sync_2ff u_peer_active_sync (
+  sync_2ff u_peer_request_sync (
     .clk   (clk),
     .clear (1'b0),
-    .d     (peer_active_in),
-    .q     (peer_active)
+    .d     (peer_request_in),
+    .q     (peer_request)
+  );
+
+  sync_2ff u_peer_acknowledge_sync (
+    .clk   (clk),
+    .clear (1'b0),
+    .d     (peer_acknowledge_in),
+    .q     (peer_acknowledge)
   );
 
   sync_2ff u_peer_hold_sync (
@@ -40,35 +54,25 @@ module crossing_reset (
   // Handshake
   // --------------------------------------------------------------------------
 
-  // A domain in reset clears its ends only once the peer's hold shows that
-  // the peer has stopped reading them. The peer clears first, on seeing
-  // active, while this domain is still in reset and reads nothing. After a
-  // simultaneous reset (power-up) each side clears on the other's active,
-  // so any random start is overwritten before either reset is released.
-  // cleared may also be set by a clear still held for the peer's own reset,
-  // so the reset must outlast the round trip through both synchronisers
-  // (about ten core clocks at the nominal clocks) for the peer to see it.
-  always_ff @(posedge clk) begin
-    if (rst_sync) begin
-      active <= 1'b1;
-    end else if (cleared) begin
-      active <= 1'b0;
-    end
-  end
+  // {request, own_clear} steps through ask (10), clear (11), release (01)
+  // and rest (00). The ends are cleared only once the peer acknowledges, and
+  // the domain leaves reset only once the acknowledge has fallen again, so
+  // no step rests on a count of either clock. A reset that returns during
+  // release goes back to the clear step, or to asking once the acknowledge
+  // has fallen, because the ends have stayed clear and hold has stayed high.
+  assign request_next   = rst_sync || (request && !(own_clear && peer_acknowledge));
+  assign own_clear_next = request ? (own_clear || peer_acknowledge) : (own_clear && peer_acknowledge);
 
-  // Ends cleared during this reset
+  // hold rises with the request, so the peer has seen it before the request
+  // falls and its flush runs on without a gap into this side's drain
   always_ff @(posedge clk) begin
-    if (!active) begin
-      cleared <= 1'b0;
-    end else if (clear) begin
-      cleared <= 1'b1;
-    end
-  end
-
-  // hold follows clear by one clock, at the edge at which the ends reach zero
-  always_ff @(posedge clk) begin
-    clear <= (active && peer_hold) || peer_active;
-    hold  <= clear || drain;
+    request     <= request_next;
+    own_clear   <= own_clear_next;
+    peer_clear  <= peer_request;
+    clear       <= own_clear_next || peer_request;
+    active      <= request_next || own_clear_next;
+    acknowledge <= peer_clear;
+    hold        <= request_next || own_clear_next || peer_request || drain;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module fab_side
   input  logic                clk,
   input  logic                rst,
   input  logic                xclear,
+  input  logic                peer_clear,
   input  logic                peer_hold,
   output logic                drain,
 
@@ -181,12 +182,14 @@ module fab_side
 
   // A probe slot that carried a line is returned by flipping its own toggle,
   // not by a marker, because markers wait behind snoops that may themselves
-  // wait for a probe slot. The toggles belong to the crossing ends and are
-  // cleared only with them.
+  // wait for a probe slot. The toggles are cleared only for a core reset and
+  // stay still while fenced, because a release of the old core session would
+  // free a slot of the new one. A fabric reset leaves them as they are, so
+  // the core side sees every release made before it.
   always_ff @(posedge clk) begin
-    if (xclear) begin
+    if (peer_clear) begin
       probe_free_toggle <= '0;
-    end else begin
+    end else if (!fence) begin
       probe_free_toggle <= probe_free_toggle ^ slot_release[31:WB_SLOTS];
     end
   end

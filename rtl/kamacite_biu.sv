@@ -151,12 +151,20 @@ module kamacite_biu
   logic core_rst_sync;
   logic fab_rst_sync;
   logic core_active;
+  logic core_request;
+  logic core_acknowledge;
   logic core_clear;
+  logic core_own_clear;
+  logic core_peer_clear;
   logic core_hold;
   logic core_peer_hold;
   logic core_drain;
   logic fab_active;
+  logic fab_request;
+  logic fab_acknowledge;
   logic fab_clear;
+  logic fab_own_clear;
+  logic fab_peer_clear;
   logic fab_hold;
   logic fab_peer_hold;
   logic fab_drain;
@@ -174,27 +182,37 @@ module kamacite_biu
   );
 
   crossing_reset u_core_crossing_reset (
-    .clk            (core_gclk),
-    .rst_sync       (core_rst_sync),
-    .drain          (core_drain),
-    .peer_active_in (fab_active),
-    .peer_hold_in   (fab_hold),
-    .active         (core_active),
-    .clear          (core_clear),
-    .hold           (core_hold),
-    .peer_hold      (core_peer_hold)
+    .clk                 (core_gclk),
+    .rst_sync            (core_rst_sync),
+    .drain               (core_drain),
+    .peer_request_in     (fab_request),
+    .peer_acknowledge_in (fab_acknowledge),
+    .peer_hold_in        (fab_hold),
+    .active              (core_active),
+    .request             (core_request),
+    .acknowledge         (core_acknowledge),
+    .clear               (core_clear),
+    .own_clear           (core_own_clear),
+    .peer_clear          (core_peer_clear),
+    .hold                (core_hold),
+    .peer_hold           (core_peer_hold)
   );
 
   crossing_reset u_fab_crossing_reset (
-    .clk            (fab_gclk),
-    .rst_sync       (fab_rst_sync),
-    .drain          (fab_drain),
-    .peer_active_in (core_active),
-    .peer_hold_in   (core_hold),
-    .active         (fab_active),
-    .clear          (fab_clear),
-    .hold           (fab_hold),
-    .peer_hold      (fab_peer_hold)
+    .clk                 (fab_gclk),
+    .rst_sync            (fab_rst_sync),
+    .drain               (fab_drain),
+    .peer_request_in     (core_request),
+    .peer_acknowledge_in (core_acknowledge),
+    .peer_hold_in        (core_hold),
+    .active              (fab_active),
+    .request             (fab_request),
+    .acknowledge         (fab_acknowledge),
+    .clear               (fab_clear),
+    .own_clear           (fab_own_clear),
+    .peer_clear          (fab_peer_clear),
+    .hold                (fab_hold),
+    .peer_hold           (fab_peer_hold)
   );
 
   // --------------------------------------------------------------------------
@@ -308,13 +326,15 @@ module kamacite_biu
     .rd_data  (lineq_rdata)
   );
 
-  // Probe slot releases, one toggle per slot
+  // Probe slot releases, one toggle per slot. Both ends are cleared only in
+  // a core reset, so that every release made before a fabric reset still
+  // reaches the core side.
   logic [PROBE_N-1:0] probe_free_toggle;
   logic [PROBE_N-1:0] probe_free_sync;
 
   sync_2ff #(.WIDTH(PROBE_N)) u_probe_free_sync (
     .clk   (core_gclk),
-    .clear (core_clear),
+    .clear (core_own_clear),
     .d     (probe_free_toggle),
     .q     (probe_free_sync)
   );
@@ -385,6 +405,7 @@ module kamacite_biu
     .clk             (core_gclk),
     .rst             (core_active),
     .xclear          (core_clear),
+    .own_clear       (core_own_clear),
     .peer_hold       (core_peer_hold),
     .drain           (core_drain),
 
@@ -455,6 +476,7 @@ module kamacite_biu
     .clk               (fab_gclk),
     .rst               (fab_active),
     .xclear            (fab_clear),
+    .peer_clear        (fab_peer_clear),
     .peer_hold         (fab_peer_hold),
     .drain             (fab_drain),
 

@@ -47,11 +47,15 @@ module crossing_reset_tb;
 
   logic             core_rst_sync;
   logic             core_active;
+  logic             core_request;
+  logic             core_acknowledge;
   logic             core_clear;
   logic             core_hold;
   logic             core_peer_hold;
   logic             fab_rst_sync;
   logic             fab_active;
+  logic             fab_request;
+  logic             fab_acknowledge;
   logic             fab_clear;
   logic             fab_hold;
   logic             fab_peer_hold;
@@ -76,27 +80,37 @@ module crossing_reset_tb;
   );
 
   crossing_reset u_core_crossing_reset (
-    .clk            (core_clk),
-    .rst_sync       (core_rst_sync),
-    .drain          (1'b0),
-    .peer_active_in (fab_active),
-    .peer_hold_in   (fab_hold),
-    .active         (core_active),
-    .clear          (core_clear),
-    .hold           (core_hold),
-    .peer_hold      (core_peer_hold)
+    .clk                 (core_clk),
+    .rst_sync            (core_rst_sync),
+    .drain               (1'b0),
+    .peer_request_in     (fab_request),
+    .peer_acknowledge_in (fab_acknowledge),
+    .peer_hold_in        (fab_hold),
+    .active              (core_active),
+    .request             (core_request),
+    .acknowledge         (core_acknowledge),
+    .clear               (core_clear),
+    .own_clear           (),
+    .peer_clear          (),
+    .hold                (core_hold),
+    .peer_hold           (core_peer_hold)
   );
 
   crossing_reset u_fab_crossing_reset (
-    .clk            (fab_clk),
-    .rst_sync       (fab_rst_sync),
-    .drain          (1'b0),
-    .peer_active_in (core_active),
-    .peer_hold_in   (core_hold),
-    .active         (fab_active),
-    .clear          (fab_clear),
-    .hold           (fab_hold),
-    .peer_hold      (fab_peer_hold)
+    .clk                 (fab_clk),
+    .rst_sync            (fab_rst_sync),
+    .drain               (1'b0),
+    .peer_request_in     (core_request),
+    .peer_acknowledge_in (core_acknowledge),
+    .peer_hold_in        (core_hold),
+    .active              (fab_active),
+    .request             (fab_request),
+    .acknowledge         (fab_acknowledge),
+    .clear               (fab_clear),
+    .own_clear           (),
+    .peer_clear          (),
+    .hold                (fab_hold),
+    .peer_hold           (fab_peer_hold)
   );
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fifo (
@@ -147,6 +161,10 @@ module crossing_reset_tb;
   bit          fab_resetting;
   bit          core_peer_cleared;
   bit          fab_peer_cleared;
+  realtime     core_fall;
+  realtime     core_rise;
+  realtime     fab_fall;
+  realtime     fab_rise;
   bit          first_arm;
   bit          writer_was_up;
   bit          first_due;
@@ -243,14 +261,26 @@ module crossing_reset_tb;
     end
   end
 
+  // Latest end of a reset of one domain, own clock c and other clock p, from
+  // the fall and the rise of its reset pin
+  function automatic realtime exit_limit(realtime fall, realtime rise, real c, real p);
+    realtime asked;
+    asked = fall + 6.0 * c + 5.0 * p;
+    if (rise + 3.0 * c > asked) asked = rise + 3.0 * c;
+    return asked + 5.0 * p + 4.0 * c;
+  endfunction
+
   // A domain leaves its reset only after the other side has cleared its ends
-  // for it
+  // for it, and within the limit above
   always @(posedge core_clk) begin
     #(DRIVE_DELAY);
     if (fab_resetting && core_clear) fab_peer_cleared = 1;
     if (core_resetting && core_rst_n && !core_active) begin
       core_resetting = 0;
       if (!core_peer_cleared) error("the core domain left its reset before the fabric side had cleared its ends");
+      if ($realtime > exit_limit(core_fall, core_rise, core_period, fab_period) + DRIVE_DELAY)
+        error($sformatf("the core domain left its reset %0.3f ns after the limit",
+                        $realtime - exit_limit(core_fall, core_rise, core_period, fab_period)));
     end
   end
 
@@ -260,6 +290,9 @@ module crossing_reset_tb;
     if (fab_resetting && fab_rst_n && !fab_active) begin
       fab_resetting = 0;
       if (!fab_peer_cleared) error("the fabric domain left its reset before the core side had cleared its ends");
+      if ($realtime > exit_limit(fab_fall, fab_rise, fab_period, core_period) + DRIVE_DELAY)
+        error($sformatf("the fabric domain left its reset %0.3f ns after the limit",
+                        $realtime - exit_limit(fab_fall, fab_rise, fab_period, core_period)));
     end
   end
 
@@ -315,8 +348,10 @@ module crossing_reset_tb;
     core_rst_n        = 1'b0;
     core_resetting    = 1;
     core_peer_cleared = 0;
+    core_fall         = $realtime;
     core_clocks(length);
-    core_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    core_rise  = $realtime;
   endtask
 
   task automatic reset_fab(int length);
@@ -325,8 +360,10 @@ module crossing_reset_tb;
     fab_rst_n        = 1'b0;
     fab_resetting    = 1;
     fab_peer_cleared = 0;
+    fab_fall         = $realtime;
     fab_clocks(length);
-    fab_rst_n   = 1'b1;
+    fab_rst_n = 1'b1;
+    fab_rise  = $realtime;
   endtask
 
   // A reset of one side that starts a given time after the other side has
@@ -384,9 +421,13 @@ module crossing_reset_tb;
     fab_resetting     = 1;
     core_peer_cleared = 0;
     fab_peer_cleared  = 0;
+    core_fall         = $realtime;
+    fab_fall          = $realtime;
     slow_clocks(RESET_MIN + 4);
-    core_rst_n  = 1'b1;
-    fab_rst_n   = 1'b1;
+    core_rst_n = 1'b1;
+    fab_rst_n  = 1'b1;
+    core_rise  = $realtime;
+    fab_rise   = $realtime;
     wait_settled();
     traffic = 1;
     slow_clocks(40);
@@ -439,6 +480,10 @@ module crossing_reset_tb;
     fab_resetting     = 0;
     core_peer_cleared = 0;
     fab_peer_cleared  = 0;
+    core_fall         = 0;
+    core_rise         = 0;
+    fab_fall          = 0;
+    fab_rise          = 0;
     first_arm     = 0;
     writer_was_up = 0;
     first_due     = 0;
