@@ -7,17 +7,18 @@ module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 16
 ) (
-  input  logic             wr_clk,
-  input  logic             wr_clear,
-  input  logic             wr_push,
-  input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_full,
+  input  logic                     wr_clk,
+  input  logic                     wr_clear,
+  input  logic                     wr_push,
+  input  logic [WIDTH-1:0]         wr_data,
+  output logic                     wr_full,
+  output logic [$clog2(DEPTH):0]   wr_used,
 
-  input  logic             rd_clk,
-  input  logic             rd_clear,
-  input  logic             rd_pop,
-  output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data
+  input  logic                     rd_clk,
+  input  logic                     rd_clear,
+  input  logic                     rd_pop,
+  output logic                     rd_valid,
+  output logic [WIDTH-1:0]         rd_data
 );
 
   localparam int ADDR_W = $clog2(DEPTH);
@@ -25,14 +26,19 @@ module async_fifo #(
   // Full when the pointers differ in their two top Gray bits only
   localparam logic [ADDR_W:0] FULL_FLIP = (ADDR_W + 1)'(3) << (ADDR_W - 1);
 
-  // Gray code of the binary successor
-  function automatic logic [ADDR_W:0] gray_increment(input logic [ADDR_W:0] gray);
+  function automatic logic [ADDR_W:0] gray_to_binary(input logic [ADDR_W:0] gray);
     logic [ADDR_W:0] count;
     count[ADDR_W] = gray[ADDR_W];
     for (int i = ADDR_W - 1; i >= 0; i--) begin
       count[i] = count[i+1] ^ gray[i];
     end
-    count = count + 1'b1;
+    return count;
+  endfunction
+
+  // Gray code of the binary successor
+  function automatic logic [ADDR_W:0] gray_increment(input logic [ADDR_W:0] gray);
+    logic [ADDR_W:0] count;
+    count = gray_to_binary(gray) + 1'b1;
     return count ^ (count >> 1);
   endfunction
 
@@ -68,6 +74,7 @@ module async_fifo #(
   // --------------------------------------------------------------------------
 
   assign wr_full      = (wr_gray == (rd_gray_sync ^ FULL_FLIP));
+  assign wr_used      = gray_to_binary(wr_gray) - gray_to_binary(rd_gray_sync);
   assign wr_advance   = wr_push && !wr_full;
   assign wr_gray_next = wr_advance ? gray_increment(wr_gray) : wr_gray;
 

@@ -87,13 +87,13 @@ module kamacite_biu
   input  logic                 core_prb_ready,
   output logic                 core_prb_cmd,
   output logic [ADDR_W-1:0]    core_prb_addr,
-  output logic [2:0]           core_prb_id,
+  output logic [PROBE_W-1:0]   core_prb_id,
 
   // Core probe response
   input  logic                 core_prs_valid,
   output logic                 core_prs_ready,
   input  logic [1:0]           core_prs_result,
-  input  logic [2:0]           core_prs_id,
+  input  logic [PROBE_W-1:0]   core_prs_id,
 
   // Core read data
   output logic                 core_rd_valid,
@@ -219,12 +219,13 @@ module kamacite_biu
   // Crossing FIFOs
   // --------------------------------------------------------------------------
 
-  logic                tagq_push;
-  logic [TAG_W-1:0]    tagq_wdata;
-  logic                tagq_full;
-  logic                tagq_valid;
-  logic [TAG_W-1:0]    tagq_rdata;
-  logic                tagq_pop;
+  logic                reqq_push;
+  request_word_t       reqq_wdata;
+  logic                reqq_full;
+  logic [3:0]          reqq_used;
+  logic                reqq_valid;
+  request_word_t       reqq_rdata;
+  logic                reqq_pop;
 
   logic                fillq_push;
   fill_word_t          fillq_wdata;
@@ -254,24 +255,26 @@ module kamacite_biu
   line_word_t          lineq_rdata;
   logic                lineq_pop;
 
-  logic                relq_push;
-  logic [TAG_W-1:0]    relq_wdata;
-  logic                relq_full;
-  logic                relq_valid;
-  logic [TAG_W-1:0]    relq_rdata;
-  logic                relq_pop;
+  // Fill levels that only the request FIFO's writer needs
+  // verilator lint_off UNUSEDSIGNAL
+  logic [5:0]          fillq_used;
+  logic [5:0]          snpq_used;
+  logic [4:0]          resq_used;
+  logic [5:0]          lineq_used;
+  // verilator lint_on UNUSEDSIGNAL
 
-  async_fifo #(.WIDTH(TAG_W), .DEPTH(32)) u_tag_fifo (
+  async_fifo #(.WIDTH($bits(request_word_t)), .DEPTH(8)) u_request_fifo (
     .wr_clk   (core_gclk),
     .wr_clear (core_clear),
-    .wr_push  (tagq_push),
-    .wr_data  (tagq_wdata),
-    .wr_full  (tagq_full),
+    .wr_push  (reqq_push),
+    .wr_data  (reqq_wdata),
+    .wr_full  (reqq_full),
+    .wr_used  (reqq_used),
     .rd_clk   (fab_gclk),
     .rd_clear (fab_clear),
-    .rd_pop   (tagq_pop),
-    .rd_valid (tagq_valid),
-    .rd_data  (tagq_rdata)
+    .rd_pop   (reqq_pop),
+    .rd_valid (reqq_valid),
+    .rd_data  (reqq_rdata)
   );
 
   async_fifo #(.WIDTH($bits(fill_word_t)), .DEPTH(32)) u_fill_fifo (
@@ -280,6 +283,7 @@ module kamacite_biu
     .wr_push  (fillq_push),
     .wr_data  (fillq_wdata),
     .wr_full  (fillq_full),
+    .wr_used  (fillq_used),
     .rd_clk   (core_gclk),
     .rd_clear (core_clear),
     .rd_pop   (fillq_pop),
@@ -293,6 +297,7 @@ module kamacite_biu
     .wr_push  (snpq_push),
     .wr_data  (snpq_wdata),
     .wr_full  (snpq_full),
+    .wr_used  (snpq_used),
     .rd_clk   (core_gclk),
     .rd_clear (core_clear),
     .rd_pop   (snpq_pop),
@@ -306,6 +311,7 @@ module kamacite_biu
     .wr_push  (resq_push),
     .wr_data  (resq_wdata),
     .wr_full  (resq_full),
+    .wr_used  (resq_used),
     .rd_clk   (fab_gclk),
     .rd_clear (fab_clear),
     .rd_pop   (resq_pop),
@@ -319,6 +325,7 @@ module kamacite_biu
     .wr_push  (lineq_push),
     .wr_data  (lineq_wdata),
     .wr_full  (lineq_full),
+    .wr_used  (lineq_used),
     .rd_clk   (fab_gclk),
     .rd_clear (fab_clear),
     .rd_pop   (lineq_pop),
@@ -337,19 +344,6 @@ module kamacite_biu
     .clear (core_own_clear),
     .d     (probe_free_toggle),
     .q     (probe_free_sync)
-  );
-
-  async_fifo #(.WIDTH(TAG_W), .DEPTH(32)) u_release_fifo (
-    .wr_clk   (core_gclk),
-    .wr_clear (core_clear),
-    .wr_push  (relq_push),
-    .wr_data  (relq_wdata),
-    .wr_full  (relq_full),
-    .rd_clk   (fab_gclk),
-    .rd_clear (fab_clear),
-    .rd_pop   (relq_pop),
-    .rd_valid (relq_valid),
-    .rd_data  (relq_rdata)
   );
 
   // --------------------------------------------------------------------------
@@ -398,10 +392,7 @@ module kamacite_biu
   // Core side
   // --------------------------------------------------------------------------
 
-  logic [TAG_W-1:0] entry_rd_tag;
-  entry_t           entry_rd_data;
-
-  core_side #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_core_side (
+  core_side u_core_side (
     .clk             (core_gclk),
     .rst             (core_active),
     .xclear          (core_clear),
@@ -438,11 +429,10 @@ module kamacite_biu
     .core_wd_beat    (core_wd_beat),
     .core_wd_data    (core_wd_data),
 
-    .tagq_push       (tagq_push),
-    .tagq_data       (tagq_wdata),
-    .tagq_full       (tagq_full),
-    .entry_rd_tag    (entry_rd_tag),
-    .entry_rd_data   (entry_rd_data),
+    .reqq_push       (reqq_push),
+    .reqq_data       (reqq_wdata),
+    .reqq_full       (reqq_full),
+    .reqq_used       (reqq_used),
     .fillq_valid     (fillq_valid),
     .fillq_data      (fillq_rdata),
     .fillq_pop       (fillq_pop),
@@ -455,9 +445,6 @@ module kamacite_biu
     .lineq_push      (lineq_push),
     .lineq_data      (lineq_wdata),
     .lineq_full      (lineq_full),
-    .relq_push       (relq_push),
-    .relq_data       (relq_wdata),
-    .relq_full       (relq_full),
     .probe_free_sync (probe_free_sync),
 
     .rb_ren          (rb_ren),
@@ -519,11 +506,9 @@ module kamacite_biu
     .fab_dout_data     (fab_dout_data),
     .fab_dout_check    (fab_dout_check),
 
-    .tagq_valid        (tagq_valid),
-    .tagq_data         (tagq_rdata),
-    .tagq_pop          (tagq_pop),
-    .entry_rd_tag      (entry_rd_tag),
-    .entry_rd_data     (entry_rd_data),
+    .reqq_valid        (reqq_valid),
+    .reqq_data         (reqq_rdata),
+    .reqq_pop          (reqq_pop),
     .fillq_push        (fillq_push),
     .fillq_data        (fillq_wdata),
     .fillq_full        (fillq_full),
@@ -536,9 +521,6 @@ module kamacite_biu
     .lineq_valid       (lineq_valid),
     .lineq_data        (lineq_rdata),
     .lineq_pop         (lineq_pop),
-    .relq_valid        (relq_valid),
-    .relq_data         (relq_rdata),
-    .relq_pop          (relq_pop),
     .probe_free_toggle (probe_free_toggle),
 
     .rb_wen            (rb_wen),

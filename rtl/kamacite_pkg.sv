@@ -6,15 +6,22 @@
 package kamacite_pkg;
 
   // Widths
-  localparam int ADDR_W    = 46;
-  localparam int TAG_W     = 5;
-  localparam int SEQ_W     = 5;
-  localparam int SLOT_W    = 5;
-  localparam int DATA_W    = 256;
-  localparam int CHECK_W   = 32;
-  localparam int ROW_W     = 6;
-  localparam int PROBE_N   = 8;
-  localparam int WB_SLOTS  = 24;
+  localparam int ADDR_W     = 46;
+  localparam int LINE_W     = ADDR_W - 6;
+  localparam int TAG_W      = 5;
+  localparam int SEQ_W      = 5;
+  localparam int SLOT_W     = 5;
+  localparam int DATA_W     = 256;
+  localparam int CHECK_W    = 32;
+  localparam int ROW_W      = 6;
+
+  // Resources
+  localparam int READ_SLOTS = 32;
+  localparam int WB_SLOTS   = 20;
+  localparam int PROBE_N    = 12;
+  localparam int PROBE_W    = 4;
+  localparam int FAB_TAGS   = 32;
+  localparam int STAMP_W    = READ_SLOTS + WB_SLOTS;
 
   // Core request commands
   localparam logic [1:0] CORE_RD_SHARED = 2'd0;
@@ -47,47 +54,51 @@ package kamacite_pkg;
   localparam logic [1:0] STATE_SHARED    = 2'd1;
   localparam logic [1:0] STATE_EXCLUSIVE = 2'd2;
 
-  // Entry storage, read by the fabric side
+  // Request FIFO word; slot is the read-buffer slot of a read or the
+  // write-buffer slot of a writeback
   typedef struct packed {
-    logic [ADDR_W-1:0] addr;
     logic [1:0]        cmd;
+    logic [ADDR_W-1:0] addr;
     logic [7:0]        attr;
-    logic [SLOT_W-1:0] wb_slot;
-    logic              cancel;
-    logic [SEQ_W-1:0]  cancel_seq;
-  } entry_t;
+    logic [SLOT_W-1:0] slot;
+  } request_word_t;
 
   // Fill FIFO word
   typedef struct packed {
-    logic [TAG_W-1:0] tag;
-    logic             excl;
-    logic             error;
+    logic [SLOT_W-1:0] slot;
+    logic              excl;
+    logic              error;
+    logic              ordered;
   } fill_word_t;
 
-  // Snoop FIFO word; a marker carries released tags in stamp and slots in slot_mask
+  // Snoop FIFO word. A marker carries the newly ordered read-buffer slots in
+  // stamp[READ_SLOTS-1:0] and the released write slots above them, in the
+  // places of their stamp bits.
   typedef struct packed {
-    logic              marker;
-    logic [SEQ_W-1:0]  seq;
-    logic              own;
-    logic [ADDR_W-1:0] addr;
-    logic [31:0]       stamp;
-    logic [31:0]       slot_mask;
+    logic               marker;
+    logic [SEQ_W-1:0]   seq;
+    logic               own;
+    logic [ADDR_W-1:0]  addr;
+    logic [STAMP_W-1:0] stamp;
   } snoop_word_t;
 
-  // Result FIFO word
+  // Result FIFO word; slot is a write slot with cancel, a read-buffer slot
+  // with forward, else the probe slot's own write-buffer slot
   typedef struct packed {
     logic [SEQ_W-1:0]  seq;
     logic              hit;
     logic              hitm;
-    logic [SLOT_W-1:0] data_slot;
+    logic [SLOT_W-1:0] slot;
     logic              cancel;
-    logic [TAG_W-1:0]  cancel_tag;
+    logic              forward;
   } result_word_t;
 
-  // Line-ready FIFO word
+  // Line-ready FIFO word; read_slot names the read-buffer slot of a forward
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
     logic              poison;
+    logic              forward;
+    logic [SLOT_W-1:0] read_slot;
   } line_word_t;
 
 endpackage
