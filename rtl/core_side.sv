@@ -5,11 +5,7 @@
 
 module core_side
   import kamacite_pkg::*;
-#(
-  parameter  int REQ_QUEUE_DEPTH = 32,
-  localparam int LINE_W          = ADDR_W - 6,
-  localparam int N               = REQ_QUEUE_DEPTH
-) (
+(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 xclear,
@@ -31,11 +27,11 @@ module core_side
   input  logic                 core_prb_ready,
   output logic                 core_prb_cmd,
   output logic [ADDR_W-1:0]    core_prb_addr,
-  output logic [2:0]           core_prb_id,
+  output logic [PROBE_W-1:0]   core_prb_id,
   input  logic                 core_prs_valid,
   output logic                 core_prs_ready,
   input  logic [1:0]           core_prs_result,
-  input  logic [2:0]           core_prs_id,
+  input  logic [PROBE_W-1:0]   core_prs_id,
 
   // Core read and write data
   output logic                 core_rd_valid,
@@ -52,11 +48,10 @@ module core_side
   input  logic [DATA_W-1:0]    core_wd_data,
 
   // Crossing ends
-  output logic                 tagq_push,
-  output logic [TAG_W-1:0]     tagq_data,
-  input  logic                 tagq_full,
-  input  logic [TAG_W-1:0]     entry_rd_tag,
-  output entry_t               entry_rd_data,
+  output logic                 reqq_push,
+  output request_word_t        reqq_data,
+  input  logic                 reqq_full,
+  input  logic [3:0]           reqq_used,
   input  logic                 fillq_valid,
   input  fill_word_t           fillq_data,
   output logic                 fillq_pop,
@@ -69,9 +64,6 @@ module core_side
   output logic                 lineq_push,
   output line_word_t           lineq_data,
   input  logic                 lineq_full,
-  output logic                 relq_push,
-  output logic [TAG_W-1:0]     relq_data,
-  input  logic                 relq_full,
   input  logic [PROBE_N-1:0]   probe_free_sync,
 
   // Line buffers
@@ -91,7 +83,7 @@ module core_side
   // completed and every probe has ended, the side flushes its state.
   logic flush;
   logic port_busy;
-  logic queue_busy;
+  logic table_busy;
   logic probe_busy;
 
   assign flush = xclear || peer_hold || drain;
@@ -100,7 +92,7 @@ module core_side
     if (rst) begin
       drain <= 1'b0;
     end else begin
-      drain <= flush && (port_busy || queue_busy || probe_busy);
+      drain <= flush && (port_busy || table_busy || probe_busy);
     end
   end
 
@@ -108,93 +100,92 @@ module core_side
   // Interconnect
   // --------------------------------------------------------------------------
 
-  logic                     req_wb;
-  logic [LINE_W-1:0]        req_line;
-  logic [SLOT_W-1:0]        req_slot;
-  logic                     req_slot_live;
-  logic [SLOT_W-1:0]        slot_next;
-  logic                     slot_ok;
-  logic                     tag_ok;
+  logic                              req_valid;
+  logic [1:0]                        req_cmd;
+  logic [ADDR_W-1:0]                 req_addr;
+  logic [7:0]                        req_attr;
+  logic [1:0]                        req_core;
+  logic [4:0]                        req_id;
+  logic                              req_live;
+  logic [SLOT_W-1:0]                 req_read_slot;
+  logic [SLOT_W-1:0]                 req_write_slot;
+  logic                              req_wb;
+  logic [LINE_W-1:0]                 req_line;
+  logic                              req_cancel;
+  logic [SLOT_W-1:0]                 read_next;
+  logic [SLOT_W-1:0]                 write_next;
+  logic                              read_ok;
+  logic                              write_ok;
 
-  logic [1:0]               skid_wb;
-  logic [1:0][LINE_W-1:0]   skid_line;
-  logic [1:0][SLOT_W-1:0]   skid_slot;
-  logic                     req_hit;
-  logic [1:0]               skid_hit;
-  logic [SEQ_W-1:0]         req_hit_seq;
-  logic [SEQ_W-1:0]         skid_hit_seq;
+  logic [READ_SLOTS-1:0][LINE_W-1:0] read_line;
+  logic [READ_SLOTS-1:0]             read_compare;
+  logic [READ_SLOTS-1:0]             read_ordered;
+  logic [READ_SLOTS-1:0]             read_forwardable;
+  logic [WB_SLOTS-1:0][LINE_W-1:0]   write_line;
+  logic [WB_SLOTS-1:0]               write_compare;
+  logic [READ_SLOTS-1:0]             hit_read;
+  logic [WB_SLOTS-1:0]               hit_wb;
 
-  logic                     head_valid;
-  logic [1:0]               head_cmd;
-  logic [ADDR_W-1:0]        head_addr;
-  logic [7:0]               head_attr;
-  logic [1:0]               head_core;
-  logic [4:0]               head_id;
-  logic [SLOT_W-1:0]        head_slot;
-  logic                     head_cancel;
-  logic [SEQ_W-1:0]         head_cancel_seq;
-  logic                     alloc;
+  logic [SEQ_W-1:0]                  snoop_seq;
+  logic                              snoop_own;
+  logic [ADDR_W-1:0]                 snoop_addr;
+  logic                              can_take;
+  logic                              take;
+  logic [PROBE_W-1:0]                take_probe;
+  logic                              marker_take;
+  logic [READ_SLOTS-1:0]             marker_ordered;
+  logic [WB_SLOTS-1:0]               marker_released;
+  logic                              late_enable;
+  logic                              late_hit;
+  logic                              outcome_valid;
+  logic                              out_read_hit;
+  logic                              out_forward;
+  logic [SLOT_W-1:0]                 out_read_slot;
+  logic                              out_wb_hit;
+  logic [SLOT_W-1:0]                 out_wb_slot;
+  logic [PROBE_N-1:0]                probe_free_seen;
+  logic [PROBE_N-1:0]                probe_free;
 
-  logic                     probe_show;
-  logic                     probe_taken;
-  logic                     prs_valid;
-  logic [1:0]               prs_result;
-  logic [2:0]               prs_id;
+  logic                              probe_show;
+  logic                              probe_taken;
+  logic                              prs_valid;
+  logic [1:0]                        prs_result;
+  logic [PROBE_W-1:0]                prs_id;
+  logic                              announce_valid;
+  logic [SLOT_W-1:0]                 announce_slot;
 
-  logic                     rd_load;
-  logic                     rd_beat;
-  logic [1:0]               rd_state;
-  logic                     rd_error;
+  logic [SLOT_W-1:0]                 dl_slot;
+  logic                              dl_start;
+  logic                              dl_done;
+  logic                              dl_ordered;
+  logic                              dl_error;
+  logic [1:0]                        dl_core;
+  logic [4:0]                        dl_id;
+  logic                              dl_cap_shared;
+  logic                              dl_cap_invalid;
+  logic                              error_valid;
+  logic [SLOT_W-1:0]                 error_slot;
 
-  logic                     wd_block;
-  logic                     wd_valid;
-  logic                     wd_kind;
-  logic                     wd_beat;
-  logic [DATA_W-1:0]        wd_data;
+  logic                              copy_ready;
+  logic [SLOT_W-1:0]                 copy_read_slot;
+  logic [SLOT_W-1:0]                 copy_write_slot;
+  logic                              copy_error;
+  logic                              copy_start;
+  logic                              copy_done;
+  logic [SLOT_W-1:0]                 copy_done_slot;
 
-  logic [N-1:0][LINE_W-1:0] entry_line;
-  logic [N-1:0][SLOT_W-1:0] entry_slot;
-  logic [N-1:0]             entry_read;
-  logic [N-1:0]             entry_wb;
-  logic [N-1:0]             entry_forwardable;
-  logic [N-1:0]             hit_read;
-  logic [N-1:0]             hit_wb;
+  logic                              rd_load;
+  logic                              rd_beat;
+  logic [1:0]                        rd_state;
+  logic                              rd_error;
 
-  logic [SEQ_W-1:0]         snoop_seq;
-  logic                     snoop_own;
-  logic [ADDR_W-1:0]        snoop_addr;
-  logic [31:0]              snoop_tags;
-  logic [31:0]              snoop_slots;
-  logic                     can_take;
-  logic                     take;
-  logic [2:0]               take_probe;
-  logic [PROBE_N-1:0]       probe_free_seen;
-  logic [PROBE_N-1:0]       probe_free;
-  logic                     marker_take;
-  logic                     late_enable;
-  logic                     late_hit;
-  logic                     outcome_valid;
-  logic                     out_read_hit;
-  logic                     out_forward;
-  logic                     out_wb_hit;
-  logic [SLOT_W-1:0]        out_wb_slot;
-  logic                     out_cancel;
-  logic [TAG_W-1:0]         out_cancel_tag;
-
-  logic                     wb_line_done;
-  logic [SLOT_W-1:0]        wb_line_slot;
-
-  logic [TAG_W-1:0]         dl_tag;
-  logic                     dl_start;
-  logic                     dl_done;
-  logic [1:0]               dl_core;
-  logic [4:0]               dl_id;
-  logic                     dl_cap_shared;
-  logic                     dl_cap_invalid;
-  logic                     dl_forward;
-  logic [2:0]               dl_forward_probe;
-  logic                     error_valid;
-  logic [TAG_W-1:0]         error_tag;
+  logic                              wd_block;
+  logic                              wd_valid;
+  logic                              wd_kind;
+  logic                              wd_beat;
+  logic [DATA_W-1:0]                 wd_data;
+  logic                              wb_line_done;
+  logic [SLOT_W-1:0]                 wb_line_slot;
 
   // --------------------------------------------------------------------------
   // Pin registers
@@ -234,32 +225,22 @@ module core_side
     .core_wd_beat    (core_wd_beat),
     .core_wd_data    (core_wd_data),
 
+    .req_valid       (req_valid),
+    .req_cmd         (req_cmd),
+    .req_addr        (req_addr),
+    .req_attr        (req_attr),
+    .req_core        (req_core),
+    .req_id          (req_id),
+    .req_live        (req_live),
+    .req_read_slot   (req_read_slot),
+    .req_write_slot  (req_write_slot),
     .req_wb          (req_wb),
     .req_line        (req_line),
-    .req_slot        (req_slot),
-    .req_slot_live   (req_slot_live),
-    .slot_next       (slot_next),
-    .slot_ok         (slot_ok),
-    .tag_ok          (tag_ok),
-
-    .skid_wb         (skid_wb),
-    .skid_line       (skid_line),
-    .skid_slot       (skid_slot),
-    .req_hit         (req_hit),
-    .req_hit_seq     (req_hit_seq),
-    .skid_hit        (skid_hit),
-    .skid_hit_seq    (skid_hit_seq),
-
-    .head_valid      (head_valid),
-    .head_cmd        (head_cmd),
-    .head_addr       (head_addr),
-    .head_attr       (head_attr),
-    .head_core       (head_core),
-    .head_id         (head_id),
-    .head_slot       (head_slot),
-    .head_cancel     (head_cancel),
-    .head_cancel_seq (head_cancel_seq),
-    .alloc           (alloc),
+    .read_next       (read_next),
+    .write_next      (write_next),
+    .read_ok         (read_ok),
+    .write_ok        (write_ok),
+    .reqq_used       (reqq_used),
 
     .probe_load      (take),
     .probe_load_own  (snoop_own),
@@ -290,123 +271,129 @@ module core_side
   );
 
   // --------------------------------------------------------------------------
-  // Request queue
+  // Slot records
   // --------------------------------------------------------------------------
 
-  req_queue #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_req_queue (
-    .clk                 (clk),
-    .rst                 (rst),
-    .flush               (flush),
+  // The probe pin register is loaded at every take, so its command serves as
+  // the compare's registered ownership
+  slot_table u_slot_table (
+    .clk              (clk),
+    .rst              (rst),
+    .flush            (flush),
 
-    .head_valid          (head_valid),
-    .head_cmd            (head_cmd),
-    .head_addr           (head_addr),
-    .head_attr           (head_attr),
-    .head_core           (head_core),
-    .head_id             (head_id),
-    .head_slot           (head_slot),
-    .head_cancel         (head_cancel),
-    .head_cancel_seq     (head_cancel_seq),
-    .alloc               (alloc),
-    .tag_ok              (tag_ok),
-    .tagq_push           (tagq_push),
-    .tagq_data           (tagq_data),
-    .tagq_full           (tagq_full),
+    .ready            (core_req_ready),
+    .read_next        (read_next),
+    .write_next       (write_next),
+    .read_ok          (read_ok),
+    .write_ok         (write_ok),
 
-    .ready               (core_req_ready),
-    .req_wb              (req_wb),
-    .req_slot            (req_slot),
-    .req_slot_live       (req_slot_live),
-    .slot_next           (slot_next),
-    .slot_ok             (slot_ok),
-    .wb_line_done        (wb_line_done),
-    .wb_line_slot        (wb_line_slot),
+    .req_valid        (req_valid),
+    .req_cmd          (req_cmd),
+    .req_addr         (req_addr),
+    .req_attr         (req_attr),
+    .req_core         (req_core),
+    .req_id           (req_id),
+    .req_live         (req_live),
+    .req_read_slot    (req_read_slot),
+    .req_write_slot   (req_write_slot),
+    .req_cancel       (req_cancel),
 
-    .entry_line          (entry_line),
-    .entry_slot          (entry_slot),
-    .entry_read          (entry_read),
-    .entry_wb            (entry_wb),
-    .entry_forwardable   (entry_forwardable),
-    .take                (take),
-    .probe_own           (core_prb_cmd),
-    .probe_id            (core_prb_id),
-    .hit_read            (hit_read),
-    .hit_wb              (hit_wb),
-    .hit_forward         (out_forward),
-    .marker_take         (marker_take),
-    .marker_tags         (snoop_tags),
-    .marker_slots        (snoop_slots[WB_SLOTS-1:0]),
+    .reqq_push        (reqq_push),
+    .reqq_data        (reqq_data),
+    .reqq_full        (reqq_full),
 
-    .dl_tag              (dl_tag),
-    .dl_start            (dl_start),
-    .dl_done             (dl_done),
-    .dl_core             (dl_core),
-    .dl_id               (dl_id),
-    .dl_cap_shared       (dl_cap_shared),
-    .dl_cap_invalid      (dl_cap_invalid),
-    .dl_forward          (dl_forward),
-    .dl_forward_probe    (dl_forward_probe),
-    .error_valid         (error_valid),
-    .error_tag           (error_tag),
+    .read_line        (read_line),
+    .read_compare     (read_compare),
+    .read_ordered     (read_ordered),
+    .read_forwardable (read_forwardable),
+    .write_line       (write_line),
+    .write_compare    (write_compare),
 
-    .entry_rd_tag        (entry_rd_tag),
-    .entry_rd_data       (entry_rd_data),
+    .hit_own          (core_prb_cmd),
+    .hit_read         (hit_read),
+    .hit_wb           (hit_wb),
+    .hit_forward      (out_forward),
 
-    .busy                (queue_busy)
+    .marker_take      (marker_take),
+    .marker_ordered   (marker_ordered),
+    .marker_released  (marker_released),
+
+    .announce_valid   (announce_valid),
+    .announce_slot    (announce_slot),
+
+    .dl_slot          (dl_slot),
+    .dl_start         (dl_start),
+    .dl_done          (dl_done),
+    .dl_ordered       (dl_ordered),
+    .dl_error         (dl_error),
+    .dl_core          (dl_core),
+    .dl_id            (dl_id),
+    .dl_cap_shared    (dl_cap_shared),
+    .dl_cap_invalid   (dl_cap_invalid),
+    .error_valid      (error_valid),
+    .error_slot       (error_slot),
+
+    .copy_ready       (copy_ready),
+    .copy_read_slot   (copy_read_slot),
+    .copy_write_slot  (copy_write_slot),
+    .copy_error       (copy_error),
+    .copy_start       (copy_start),
+    .copy_done        (copy_done),
+    .copy_done_slot   (copy_done_slot),
+
+    .wb_line_done     (wb_line_done),
+    .wb_line_slot     (wb_line_slot),
+
+    .busy             (table_busy)
   );
 
   // --------------------------------------------------------------------------
   // Snoop compare
   // --------------------------------------------------------------------------
 
-  snoop_compare #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_snoop_compare (
-    .clk               (clk),
-    .rst               (rst),
-    .xclear            (xclear),
-    .flush             (flush),
+  snoop_compare u_snoop_compare (
+    .clk              (clk),
+    .rst              (rst),
+    .xclear           (xclear),
+    .flush            (flush),
 
-    .snpq_valid        (snpq_valid),
-    .snpq_data         (snpq_data),
-    .snpq_pop          (snpq_pop),
-    .snoop_seq         (snoop_seq),
-    .snoop_own         (snoop_own),
-    .snoop_addr        (snoop_addr),
-    .snoop_tags        (snoop_tags),
-    .snoop_slots       (snoop_slots),
-    .can_take          (can_take),
-    .take              (take),
-    .marker_take       (marker_take),
+    .snpq_valid       (snpq_valid),
+    .snpq_data        (snpq_data),
+    .snpq_pop         (snpq_pop),
+    .snoop_seq        (snoop_seq),
+    .snoop_own        (snoop_own),
+    .snoop_addr       (snoop_addr),
+    .can_take         (can_take),
+    .take             (take),
 
-    .entry_line        (entry_line),
-    .entry_slot        (entry_slot),
-    .entry_read        (entry_read),
-    .entry_wb          (entry_wb),
-    .entry_forwardable (entry_forwardable),
-    .hit_read          (hit_read),
-    .hit_wb            (hit_wb),
+    .marker_take      (marker_take),
+    .marker_ordered   (marker_ordered),
+    .marker_released  (marker_released),
 
-    .req_wb            (req_wb),
-    .req_line          (req_line),
-    .req_slot          (req_slot),
-    .skid_wb           (skid_wb),
-    .skid_line         (skid_line),
-    .skid_slot         (skid_slot),
-    .req_hit           (req_hit),
-    .req_hit_seq       (req_hit_seq),
-    .skid_hit          (skid_hit),
-    .skid_hit_seq      (skid_hit_seq),
+    .read_line        (read_line),
+    .read_compare     (read_compare),
+    .read_ordered     (read_ordered),
+    .read_forwardable (read_forwardable),
+    .write_line       (write_line),
+    .write_compare    (write_compare),
+    .hit_read         (hit_read),
+    .hit_wb           (hit_wb),
 
-    .late_enable       (late_enable),
-    .probe_line        (core_prb_addr[ADDR_W-1:6]),
-    .late_hit          (late_hit),
+    .req_wb           (req_wb),
+    .req_line         (req_line),
+    .req_write_slot   (req_write_slot),
+    .req_cancel       (req_cancel),
 
-    .outcome_valid     (outcome_valid),
-    .out_read_hit      (out_read_hit),
-    .out_forward       (out_forward),
-    .out_wb_hit        (out_wb_hit),
-    .out_wb_slot       (out_wb_slot),
-    .out_cancel        (out_cancel),
-    .out_cancel_tag    (out_cancel_tag)
+    .late_enable      (late_enable),
+    .probe_line       (core_prb_addr[ADDR_W-1:6]),
+    .late_hit         (late_hit),
+
+    .outcome_valid    (outcome_valid),
+    .out_read_hit     (out_read_hit),
+    .out_forward      (out_forward),
+    .out_read_slot    (out_read_slot),
+    .out_wb_hit       (out_wb_hit),
+    .out_wb_slot      (out_wb_slot)
   );
 
   // --------------------------------------------------------------------------
@@ -431,80 +418,86 @@ module core_side
   // --------------------------------------------------------------------------
 
   probe_ctrl u_probe_ctrl (
-    .clk                 (clk),
-    .rst                 (rst),
-    .flush               (flush),
+    .clk             (clk),
+    .rst             (rst),
+    .flush           (flush),
 
-    .take                (take),
-    .take_own            (snoop_own),
-    .take_seq            (snoop_seq),
-    .outcome_valid       (outcome_valid),
-    .out_read_hit        (out_read_hit),
-    .out_forward         (out_forward),
-    .out_wb_hit          (out_wb_hit),
-    .out_wb_slot         (out_wb_slot),
-    .out_cancel          (out_cancel),
-    .out_cancel_tag      (out_cancel_tag),
-    .late_hit            (late_hit),
-    .req_slot            (req_slot),
-    .can_take            (can_take),
-    .take_probe          (take_probe),
-    .late_enable         (late_enable),
-    .probe_free          (probe_free),
+    .take            (take),
+    .take_own        (snoop_own),
+    .take_seq        (snoop_seq),
+    .outcome_valid   (outcome_valid),
+    .out_read_hit    (out_read_hit),
+    .out_forward     (out_forward),
+    .out_read_slot   (out_read_slot),
+    .out_wb_hit      (out_wb_hit),
+    .out_wb_slot     (out_wb_slot),
+    .late_hit        (late_hit),
+    .req_write_slot  (req_write_slot),
+    .can_take        (can_take),
+    .take_probe      (take_probe),
+    .late_enable     (late_enable),
+    .probe_free      (probe_free),
 
-    .probe_valid         (core_prb_valid),
-    .probe_taken         (probe_taken),
-    .probe_id            (core_prb_id),
-    .probe_show          (probe_show),
+    .probe_valid     (core_prb_valid),
+    .probe_taken     (probe_taken),
+    .probe_id        (core_prb_id),
+    .probe_show      (probe_show),
 
-    .prs_valid           (prs_valid),
-    .prs_result          (prs_result),
-    .prs_id              (prs_id),
+    .prs_valid       (prs_valid),
+    .prs_result      (prs_result),
+    .prs_id          (prs_id),
 
-    .resq_push           (resq_push),
-    .resq_data           (resq_data),
-    .resq_full           (resq_full),
+    .resq_push       (resq_push),
+    .resq_data       (resq_data),
+    .resq_full       (resq_full),
+    .announce_valid  (announce_valid),
+    .announce_slot   (announce_slot),
 
-    .wd_valid            (wd_valid),
-    .wd_kind             (wd_kind),
-    .wd_beat             (wd_beat),
-    .wd_data             (wd_data),
-    .req_wb              (req_wb),
-    .wd_block            (wd_block),
-    .wb_line_done        (wb_line_done),
-    .wb_line_slot        (wb_line_slot),
-    .wb_wen              (wb_wen),
-    .wb_waddr            (wb_waddr),
-    .wb_wdata            (wb_wdata),
-    .lineq_push          (lineq_push),
-    .lineq_data          (lineq_data),
-    .lineq_full          (lineq_full),
+    .wd_valid        (wd_valid),
+    .wd_kind         (wd_kind),
+    .wd_beat         (wd_beat),
+    .wd_data         (wd_data),
+    .req_wb          (req_wb),
+    .wd_block        (wd_block),
+    .wb_line_done    (wb_line_done),
+    .wb_line_slot    (wb_line_slot),
+    .wb_wen          (wb_wen),
+    .wb_waddr        (wb_waddr),
+    .wb_wdata        (wb_wdata),
+    .lineq_push      (lineq_push),
+    .lineq_data      (lineq_data),
+    .lineq_full      (lineq_full),
 
-    .fillq_valid         (fillq_valid),
-    .fillq_data          (fillq_data),
-    .fillq_pop           (fillq_pop),
-    .rb_ren              (rb_ren),
-    .rb_raddr            (rb_raddr),
-    .rb_rdata            (rb_rdata),
-    .dl_tag              (dl_tag),
-    .dl_start            (dl_start),
-    .dl_done             (dl_done),
-    .dl_cap_shared       (dl_cap_shared),
-    .dl_cap_invalid      (dl_cap_invalid),
-    .dl_forward          (dl_forward),
-    .dl_forward_probe    (dl_forward_probe),
-    .error_valid         (error_valid),
-    .error_tag           (error_tag),
-    .relq_push           (relq_push),
-    .relq_data           (relq_data),
-    .relq_full           (relq_full),
+    .fillq_valid     (fillq_valid),
+    .fillq_data      (fillq_data),
+    .fillq_pop       (fillq_pop),
+    .rb_ren          (rb_ren),
+    .rb_raddr        (rb_raddr),
+    .rb_rdata        (rb_rdata),
+    .dl_slot         (dl_slot),
+    .dl_start        (dl_start),
+    .dl_done         (dl_done),
+    .dl_ordered      (dl_ordered),
+    .dl_error        (dl_error),
+    .dl_cap_shared   (dl_cap_shared),
+    .dl_cap_invalid  (dl_cap_invalid),
+    .error_valid     (error_valid),
+    .error_slot      (error_slot),
 
-    .rd_load             (rd_load),
-    .rd_beat             (rd_beat),
-    .rd_state            (rd_state),
-    .rd_error            (rd_error),
+    .copy_ready      (copy_ready),
+    .copy_read_slot  (copy_read_slot),
+    .copy_write_slot (copy_write_slot),
+    .copy_error      (copy_error),
+    .copy_start      (copy_start),
+    .copy_done       (copy_done),
+    .copy_done_slot  (copy_done_slot),
 
-    .busy                (probe_busy)
+    .rd_load         (rd_load),
+    .rd_beat         (rd_beat),
+    .rd_state        (rd_state),
+    .rd_error        (rd_error),
+
+    .busy            (probe_busy)
   );
 
 endmodule

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // probe_ctrl.sv
-// Probe slots, results, fill delivery, forwards and write data
+// Probe slots, results, fill delivery, forward copies and write data
 // ----------------------------------------------------------------------------
 
 module probe_ctrl
@@ -17,32 +17,33 @@ module probe_ctrl
   input  logic                     outcome_valid,
   input  logic                     out_read_hit,
   input  logic                     out_forward,
+  input  logic [SLOT_W-1:0]        out_read_slot,
   input  logic                     out_wb_hit,
   input  logic [SLOT_W-1:0]        out_wb_slot,
-  input  logic                     out_cancel,
-  input  logic [TAG_W-1:0]         out_cancel_tag,
   input  logic                     late_hit,
-  input  logic [SLOT_W-1:0]        req_slot,
+  input  logic [SLOT_W-1:0]        req_write_slot,
   output logic                     can_take,
-  output logic [2:0]               take_probe,
+  output logic [PROBE_W-1:0]       take_probe,
   output logic                     late_enable,
   input  logic [PROBE_N-1:0]       probe_free,
 
   // Probe register
   input  logic                     probe_valid,
   input  logic                     probe_taken,
-  input  logic [2:0]               probe_id,
+  input  logic [PROBE_W-1:0]       probe_id,
   output logic                     probe_show,
 
   // Probe response register
   input  logic                     prs_valid,
   input  logic [1:0]               prs_result,
-  input  logic [2:0]               prs_id,
+  input  logic [PROBE_W-1:0]       prs_id,
 
   // Result FIFO
   output logic                     resq_push,
   output result_word_t             resq_data,
   input  logic                     resq_full,
+  output logic                     announce_valid,
+  output logic [SLOT_W-1:0]        announce_slot,
 
   // Write data into the write buffer
   input  logic                     wd_valid,
@@ -67,18 +68,24 @@ module probe_ctrl
   output logic                     rb_ren,
   output logic [ROW_W-1:0]         rb_raddr,
   input  logic [DATA_W-1:0]        rb_rdata,
-  output logic [TAG_W-1:0]         dl_tag,
+  output logic [SLOT_W-1:0]        dl_slot,
   output logic                     dl_start,
   output logic                     dl_done,
+  output logic                     dl_ordered,
+  output logic                     dl_error,
   input  logic                     dl_cap_shared,
   input  logic                     dl_cap_invalid,
-  input  logic                     dl_forward,
-  input  logic [2:0]               dl_forward_probe,
   input  logic                     error_valid,
-  input  logic [TAG_W-1:0]         error_tag,
-  output logic                     relq_push,
-  output logic [TAG_W-1:0]         relq_data,
-  input  logic                     relq_full,
+  input  logic [SLOT_W-1:0]        error_slot,
+
+  // Forward copies
+  input  logic                     copy_ready,
+  input  logic [SLOT_W-1:0]        copy_read_slot,
+  input  logic [SLOT_W-1:0]        copy_write_slot,
+  input  logic                     copy_error,
+  output logic                     copy_start,
+  output logic                     copy_done,
+  output logic [SLOT_W-1:0]        copy_done_slot,
 
   // Read data register loads
   output logic                     rd_load,
@@ -90,6 +97,26 @@ module probe_ctrl
 );
 
   // --------------------------------------------------------------------------
+  // Lowest set bit of a probe slot set
+  // --------------------------------------------------------------------------
+
+  function automatic logic [PROBE_W-1:0] lowest_probe(input logic [PROBE_N-1:0] bits);
+    logic [PROBE_N-1:0] first;
+    logic [PROBE_N-1:0] plane;
+    logic [PROBE_W-1:0] index;
+    for (int s = 0; s < PROBE_N; s++) begin
+      first[s] = bits[s] && !(|(bits & ((PROBE_N'(1) << s) - PROBE_N'(1))));
+    end
+    for (int b = 0; b < PROBE_W; b++) begin
+      for (int s = 0; s < PROBE_N; s++) begin
+        plane[s] = first[s] && ((s >> b) & 1) == 1;
+      end
+      index[b] = |plane;
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Probe slot free list
   // --------------------------------------------------------------------------
 
@@ -97,52 +124,21 @@ module probe_ctrl
   logic [PROBE_N-1:0] slot_free;
   logic [PROBE_N-1:0] slot_free_next;
   logic [PROBE_N-1:0] slot_release;
-  logic [2:0]         probe_next;
+  logic [PROBE_W-1:0] probe_next;
   logic               probe_next_valid;
-  logic [2:0]         probe_pick;
-  logic               probe_pick_valid;
+  logic               probe_ready;
 
   // The lowest free slot is picked from the next state of the free set, so a
   // slot released at an edge can be taken in the clock after it. A slot whose
   // toggle arrives while none is picked is taken straight from the toggle,
-  // which saves the clock of the pick. Each bit is qualified by an OR of the
-  // bits below it, and the index is an OR of the one-hot result.
-  logic [PROBE_N-1:0]      probe_first;
-  logic [2:0][PROBE_N-1:0] probe_plane;
-  logic [PROBE_N-1:0]      toggle_first;
-  logic [2:0][PROBE_N-1:0] toggle_plane;
-  logic [2:0]              toggle_pick;
-  logic                    probe_ready;
-
-  always_comb begin
-    for (int s = 0; s < PROBE_N; s++) begin
-      toggle_first[s] = probe_free[s] && !(|(probe_free & ((PROBE_N'(1) << s) - PROBE_N'(1))));
-    end
-    for (int b = 0; b < 3; b++) begin
-      for (int s = 0; s < PROBE_N; s++) begin
-        toggle_plane[b][s] = toggle_first[s] && ((s >> b) & 1) == 1;
-      end
-      toggle_pick[b] = |toggle_plane[b];
-    end
-  end
-
+  // which saves the clock of the pick.
   assign probe_ready = probe_next_valid || (|probe_free);
-  assign take_probe  = probe_next_valid ? probe_next : toggle_pick;
+  assign take_probe  = probe_next_valid ? probe_next : lowest_probe(probe_free);
 
   always_comb begin
     for (int s = 0; s < PROBE_N; s++) begin
-      slot_free_next[s] = (slot_release[s] || slot_free[s]) && !(take && take_probe == 3'(s));
+      slot_free_next[s] = (slot_release[s] || slot_free[s]) && !(take && take_probe == PROBE_W'(s));
     end
-    for (int s = 0; s < PROBE_N; s++) begin
-      probe_first[s] = slot_free_next[s] && !(|(slot_free_next & ((PROBE_N'(1) << s) - PROBE_N'(1))));
-    end
-    for (int b = 0; b < 3; b++) begin
-      for (int s = 0; s < PROBE_N; s++) begin
-        probe_plane[b][s] = probe_first[s] && ((s >> b) & 1) == 1;
-      end
-      probe_pick[b] = |probe_plane[b];
-    end
-    probe_pick_valid = |slot_free_next;
   end
 
   always_ff @(posedge clk) begin
@@ -152,8 +148,8 @@ module probe_ctrl
       probe_next       <= '0;
     end else begin
       slot_free        <= slot_free_next;
-      probe_next_valid <= probe_pick_valid;
-      probe_next       <= probe_pick;
+      probe_next_valid <= |slot_free_next;
+      probe_next       <= lowest_probe(slot_free_next);
     end
   end
 
@@ -195,45 +191,43 @@ module probe_ctrl
   // Probe slot records
   // --------------------------------------------------------------------------
 
-  logic [SEQ_W-1:0]   rec_seq        [PROBE_N];
+  logic [SEQ_W-1:0]   rec_seq       [PROBE_N];
   logic [PROBE_N-1:0] rec_own;
   logic [PROBE_N-1:0] rec_read_hit;
   logic [PROBE_N-1:0] rec_forward;
+  logic [SLOT_W-1:0]  rec_read_slot [PROBE_N];
   logic [PROBE_N-1:0] rec_wb_hit;
-  logic [SLOT_W-1:0]  rec_wb_slot    [PROBE_N];
-  logic [PROBE_N-1:0] rec_cancel;
-  logic [TAG_W-1:0]   rec_cancel_tag [PROBE_N];
+  logic [SLOT_W-1:0]  rec_wb_slot   [PROBE_N];
   logic [PROBE_N-1:0] rec_taken;
   logic [PROBE_N-1:0] rec_answered;
-  logic [1:0]         rec_result     [PROBE_N];
+  logic [1:0]         rec_result    [PROBE_N];
   logic [PROBE_N-1:0] rec_data_owed;
 
   logic               mod_line_done;
-  logic [2:0]         mod_head;
+  logic [PROBE_W-1:0] mod_head;
   logic               result_push;
-  logic [2:0]         result_slot;
+  logic [PROBE_W-1:0] result_slot;
   logic               result_modified;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < PROBE_N; s++) begin
-      if (take && take_probe == 3'(s)) begin
+      if (take && take_probe == PROBE_W'(s)) begin
         rec_seq[s] <= take_seq;
         rec_own[s] <= take_own;
       end
 
       // The probe register names the slot in the clock after the compare
-      if (outcome_valid && probe_id == 3'(s)) begin
-        rec_read_hit[s]   <= out_read_hit;
-        rec_forward[s]    <= out_forward;
-        rec_wb_hit[s]     <= out_wb_hit || late_hit;
-        rec_wb_slot[s]    <= late_hit ? req_slot : out_wb_slot;
-        rec_cancel[s]     <= out_cancel;
-        rec_cancel_tag[s] <= out_cancel_tag;
-      end else if (late_hit && probe_id == 3'(s)) begin
-        rec_wb_hit[s]     <= 1'b1;
-        rec_wb_slot[s]    <= req_slot;
+      if (outcome_valid && probe_id == PROBE_W'(s)) begin
+        rec_read_hit[s]  <= out_read_hit;
+        rec_forward[s]   <= out_forward;
+        rec_read_slot[s] <= out_read_slot;
+        rec_wb_hit[s]    <= out_wb_hit || late_hit;
+        rec_wb_slot[s]   <= late_hit ? req_write_slot : out_wb_slot;
+      end else if (late_hit && probe_id == PROBE_W'(s)) begin
+        rec_wb_hit[s]    <= 1'b1;
+        rec_wb_slot[s]   <= req_write_slot;
       end
-      if (prs_valid && prs_id == 3'(s)) begin
+      if (prs_valid && prs_id == PROBE_W'(s)) begin
         rec_result[s] <= prs_result;
       end
     end
@@ -247,7 +241,7 @@ module probe_ctrl
       rec_data_owed <= '0;
     end else begin
       for (int s = 0; s < PROBE_N; s++) begin
-        if (take && take_probe == 3'(s)) begin
+        if (take && take_probe == PROBE_W'(s)) begin
           slot_busy[s]     <= 1'b1;
           rec_taken[s]     <= 1'b0;
           rec_answered[s]  <= 1'b0;
@@ -255,13 +249,13 @@ module probe_ctrl
         end else if (slot_release[s]) begin
           slot_busy[s]     <= 1'b0;
         end else begin
-          if (probe_held && probe_taken && probe_id == 3'(s)) begin
+          if (probe_held && probe_taken && probe_id == PROBE_W'(s)) begin
             rec_taken[s] <= 1'b1;
           end
-          if (prs_valid && prs_id == 3'(s)) begin
+          if (prs_valid && prs_id == PROBE_W'(s)) begin
             rec_answered[s]  <= 1'b1;
             rec_data_owed[s] <= prs_result == PRS_MODIFIED;
-          end else if (mod_line_done && mod_head == 3'(s)) begin
+          end else if (mod_line_done && mod_head == PROBE_W'(s)) begin
             rec_data_owed[s] <= 1'b0;
           end
         end
@@ -269,15 +263,14 @@ module probe_ctrl
     end
   end
 
-  // A slot whose write-buffer slot carries the line is freed by its toggle.
-  // While the fabric side is down a slot ends once its probe is answered
-  // and any modified line has been taken.
+  // A slot whose write-buffer slot carries a modified line is freed by its
+  // toggle. While the fabric side is down a slot ends once its probe is
+  // answered and any modified line has been taken.
   always_comb begin
     for (int s = 0; s < PROBE_N; s++) begin
-      slot_release[s] = (result_push && result_slot == 3'(s) &&
-                         !(result_modified || rec_forward[s])) ||
+      slot_release[s] = (result_push && result_slot == PROBE_W'(s) && !result_modified) ||
                         probe_free[s] ||
-                        (flush && slot_busy[s] && !(probe_held && probe_id == 3'(s)) &&
+                        (flush && slot_busy[s] && !(probe_held && probe_id == PROBE_W'(s)) &&
                          (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s]);
     end
   end
@@ -286,10 +279,10 @@ module probe_ctrl
   // Results in probe order
   // --------------------------------------------------------------------------
 
-  logic [2:0] order_slot [PROBE_N];
-  logic [2:0] order_wr;
-  logic [2:0] order_rd;
-  logic [3:0] order_count;
+  logic [PROBE_W-1:0] order_slot [16];
+  logic [3:0]         order_wr;
+  logic [3:0]         order_rd;
+  logic [4:0]         order_count;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -297,9 +290,9 @@ module probe_ctrl
       order_rd    <= '0;
       order_count <= '0;
     end else begin
-      order_wr    <= order_wr + 3'(take);
-      order_rd    <= order_rd + 3'(result_push);
-      order_count <= order_count + 4'(take) - 4'(result_push);
+      order_wr    <= order_wr + 4'(take);
+      order_rd    <= order_rd + 4'(result_push);
+      order_count <= order_count + 5'(take) - 5'(result_push);
     end
   end
 
@@ -309,8 +302,8 @@ module probe_ctrl
     end
   end
 
-  // A response for the oldest open probe is pushed straight from the
-  // probe response register, so the result leaves one clock after capture
+  // A response for the oldest open probe is pushed straight from the probe
+  // response register, so the result leaves one clock after capture
   logic       result_now;
   logic [1:0] result_code;
 
@@ -318,19 +311,30 @@ module probe_ctrl
   assign result_now      = prs_valid && prs_id == result_slot;
   assign result_code     = rec_answered[result_slot] ? rec_result[result_slot] : prs_result;
   assign result_modified = result_code == PRS_MODIFIED;
-  assign result_push     = !flush && order_count != 4'd0 && (rec_answered[result_slot] || result_now) &&
+  assign result_push     = !flush && order_count != 5'd0 && (rec_answered[result_slot] || result_now) &&
                            !resq_full;
   assign resq_push       = result_push;
 
+  // Data source order: cancelled writeback, forwarded fill, probe response
   always_comb begin
-    resq_data.seq        = rec_seq[result_slot];
-    resq_data.hit        = !rec_own[result_slot] &&
-                           (result_code == PRS_CLEAN || result_modified || rec_read_hit[result_slot]);
-    resq_data.hitm       = result_modified || rec_forward[result_slot] || rec_wb_hit[result_slot];
-    resq_data.data_slot  = rec_wb_hit[result_slot] ? rec_wb_slot[result_slot] : {2'b11, result_slot};
-    resq_data.cancel     = rec_cancel[result_slot];
-    resq_data.cancel_tag = rec_cancel_tag[result_slot];
+    resq_data.seq     = rec_seq[result_slot];
+    resq_data.hit     = !rec_own[result_slot] &&
+                        (result_code == PRS_CLEAN || result_modified || rec_read_hit[result_slot]);
+    resq_data.hitm    = result_modified || rec_forward[result_slot] || rec_wb_hit[result_slot];
+    resq_data.cancel  = rec_wb_hit[result_slot];
+    resq_data.forward = rec_forward[result_slot];
+    if (rec_wb_hit[result_slot]) begin
+      resq_data.slot = rec_wb_slot[result_slot];
+    end else if (rec_forward[result_slot]) begin
+      resq_data.slot = rec_read_slot[result_slot];
+    end else begin
+      resq_data.slot = SLOT_W'(WB_SLOTS) + SLOT_W'(result_slot);
+    end
   end
+
+  // The copy of a forwarded line waits until its result is in the FIFO
+  assign announce_valid = result_push && rec_forward[result_slot];
+  assign announce_slot  = rec_read_slot[result_slot];
 
   // --------------------------------------------------------------------------
   // Write data order
@@ -339,29 +343,29 @@ module probe_ctrl
   // Writeback slots in acceptance order, probe slots in the order of
   // modified responses. A beat that arrives with its request or response
   // takes the slot straight from the pin register.
-  logic [SLOT_W-1:0] wb_order     [32];
-  logic [4:0]        wb_order_wr;
-  logic [4:0]        wb_order_rd;
-  logic [5:0]        wb_order_count;
-  logic [SLOT_W-1:0] wb_head;
+  logic [SLOT_W-1:0]  wb_order     [32];
+  logic [4:0]         wb_order_wr;
+  logic [4:0]         wb_order_rd;
+  logic [5:0]         wb_order_count;
+  logic [SLOT_W-1:0]  wb_head;
 
-  logic [2:0]        mod_order    [PROBE_N];
-  logic [2:0]        mod_order_wr;
-  logic [2:0]        mod_order_rd;
-  logic [3:0]        mod_order_count;
-  logic              mod_push;
+  logic [PROBE_W-1:0] mod_order    [16];
+  logic [3:0]         mod_order_wr;
+  logic [3:0]         mod_order_rd;
+  logic [4:0]         mod_order_count;
+  logic               mod_push;
 
-  logic              wd_line_end;
-  logic              wb_pop;
-  logic              mod_pop;
+  logic               wd_line_end;
+  logic               wb_pop;
+  logic               mod_pop;
 
   assign wd_line_end = wd_valid && wd_beat;
   assign wb_pop      = wd_line_end && !wd_kind;
   assign mod_pop     = wd_line_end && wd_kind;
   assign mod_push    = prs_valid && prs_result == PRS_MODIFIED;
 
-  assign wb_head  = (wb_order_count == 6'd0) ? req_slot : wb_order[wb_order_rd];
-  assign mod_head = (mod_order_count == 4'd0) ? prs_id : mod_order[mod_order_rd];
+  assign wb_head  = (wb_order_count == 6'd0) ? req_write_slot : wb_order[wb_order_rd];
+  assign mod_head = (mod_order_count == 5'd0) ? prs_id : mod_order[mod_order_rd];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -375,15 +379,15 @@ module probe_ctrl
       wb_order_wr     <= wb_order_wr + 5'(req_wb);
       wb_order_rd     <= wb_order_rd + 5'(wb_pop);
       wb_order_count  <= wb_order_count + 6'(req_wb) - 6'(wb_pop);
-      mod_order_wr    <= mod_order_wr + 3'(mod_push);
-      mod_order_rd    <= mod_order_rd + 3'(mod_pop);
-      mod_order_count <= mod_order_count + 4'(mod_push) - 4'(mod_pop);
+      mod_order_wr    <= mod_order_wr + 4'(mod_push);
+      mod_order_rd    <= mod_order_rd + 4'(mod_pop);
+      mod_order_count <= mod_order_count + 5'(mod_push) - 5'(mod_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (req_wb) begin
-      wb_order[wb_order_wr] <= req_slot;
+      wb_order[wb_order_wr] <= req_write_slot;
     end
     if (mod_push) begin
       mod_order[mod_order_wr] <= prs_id;
@@ -399,44 +403,44 @@ module probe_ctrl
   // --------------------------------------------------------------------------
 
   // One row is read per clock. The row stage below holds the row whose data
-  // the read buffer returns in the current clock.
+  // the read buffer returns in the current clock. A copy reads the rows of a
+  // delivered fill a second time.
   logic              row_valid;
   logic              row_beat;
-  logic              row_forward;
-  logic [TAG_W-1:0]  row_tag;
+  logic              row_copy;
+  logic [SLOT_W-1:0] row_slot;
+  logic [SLOT_W-1:0] row_write_slot;
   logic              row_excl;
   logic              row_error;
-  logic [2:0]        row_probe;
+  logic              row_ordered;
 
-  logic              forward_wait;
-  logic              forward_issue;
-  logic [TAG_W-1:0]  forward_tag;
-  logic [2:0]        forward_probe;
-  logic              forward_error;
-  logic              forward_create;
-
+  logic              copy_arm;
+  logic              copy_issue;
+  logic [SLOT_W-1:0] copy_source;
+  logic [SLOT_W-1:0] copy_target;
+  logic              copy_poison;
   logic              issue_second;
-  logic              issue_forward;
+  logic              issue_copy;
   logic              issue_fill;
   logic              issue_error;
 
-  assign issue_second  = row_valid && !row_beat;
-  assign issue_forward = forward_issue && !flush;
-  assign issue_fill    = !issue_second && !forward_wait && !forward_issue && !flush && fillq_valid;
-  assign issue_error   = flush && !row_valid && error_valid;
+  assign issue_second = row_valid && !row_beat;
+  assign issue_copy   = copy_issue && !flush;
+  assign issue_fill   = !issue_second && !copy_arm && !copy_issue && !flush && fillq_valid;
+  assign issue_error  = flush && !row_valid && error_valid;
 
   assign fillq_pop = issue_fill;
-  assign rb_ren    = issue_second || issue_forward || issue_fill || issue_error;
+  assign rb_ren    = issue_second || issue_copy || issue_fill || issue_error;
 
   always_comb begin
     if (issue_second) begin
-      rb_raddr = {row_tag, 1'b1};
-    end else if (issue_forward) begin
-      rb_raddr = {forward_tag, 1'b0};
+      rb_raddr = {row_slot, 1'b1};
+    end else if (issue_copy) begin
+      rb_raddr = {copy_source, 1'b0};
     end else if (issue_fill) begin
-      rb_raddr = {fillq_data.tag, 1'b0};
+      rb_raddr = {fillq_data.slot, 1'b0};
     end else begin
-      rb_raddr = {error_tag, 1'b0};
+      rb_raddr = {error_slot, 1'b0};
     end
   end
 
@@ -451,24 +455,26 @@ module probe_ctrl
   always_ff @(posedge clk) begin
     if (issue_second) begin
       row_beat <= 1'b1;
-    end else if (issue_forward) begin
-      row_beat    <= 1'b0;
-      row_forward <= 1'b1;
-      row_tag     <= forward_tag;
-      row_error   <= forward_error;
-      row_probe   <= forward_probe;
+    end else if (issue_copy) begin
+      row_beat       <= 1'b0;
+      row_copy       <= 1'b1;
+      row_slot       <= copy_source;
+      row_write_slot <= copy_target;
+      row_error      <= copy_poison;
     end else if (issue_fill) begin
       row_beat    <= 1'b0;
-      row_forward <= 1'b0;
-      row_tag     <= fillq_data.tag;
+      row_copy    <= 1'b0;
+      row_slot    <= fillq_data.slot;
       row_excl    <= fillq_data.excl;
       row_error   <= fillq_data.error;
+      row_ordered <= fillq_data.ordered;
     end else if (issue_error) begin
       row_beat    <= 1'b0;
-      row_forward <= 1'b0;
-      row_tag     <= error_tag;
+      row_copy    <= 1'b0;
+      row_slot    <= error_slot;
       row_excl    <= 1'b0;
       row_error   <= 1'b1;
+      row_ordered <= 1'b0;
     end
   end
 
@@ -478,16 +484,18 @@ module probe_ctrl
 
   logic deliver;
 
-  assign deliver  = row_valid && !row_forward;
-  assign dl_tag   = row_tag;
-  assign dl_start = deliver && !row_beat;
-  assign dl_done  = deliver && row_beat;
+  assign deliver    = row_valid && !row_copy;
+  assign dl_slot    = row_slot;
+  assign dl_start   = deliver && !row_beat;
+  assign dl_done    = deliver && row_beat;
+  assign dl_ordered = row_ordered;
+  assign dl_error   = row_error;
 
   assign rd_load  = deliver;
   assign rd_beat  = row_beat;
   assign rd_error = row_error;
 
-  // Beat 1 carries the granted state capped by the snoops that hit the entry
+  // Beat 1 carries the granted state capped by the snoops that hit the slot
   always_comb begin
     if (!row_beat || row_error || dl_cap_invalid) begin
       rd_state = STATE_INVALID;
@@ -499,51 +507,64 @@ module probe_ctrl
   end
 
   // --------------------------------------------------------------------------
-  // Forwarding
+  // Forward copies
   // --------------------------------------------------------------------------
 
-  // The forward decision is final once beat 0 has loaded core_rd, so the
-  // line is read again from the read buffer after delivery. core_wd_ready
-  // drops at the two edges that would write the buffer in those clocks.
-  logic forward_write;
-  logic forward_line_end;
+  // A copy is armed one clock before its first row is read, which keeps the
+  // next fill off the read port, and core_wd_ready is low for the two clocks
+  // in which the rows are written. Copies start eight clocks apart and never
+  // while the cluster owes the line of a modified probe response, so their
+  // closed edges do not pile up behind the lines that bound the probe slots.
+  logic [2:0]        copy_gap;
+  logic              line_owed;
 
-  assign forward_create = dl_done && dl_forward && !flush;
-  assign wd_block       = forward_wait || forward_issue;
+  assign line_owed  = (mod_order_count != 5'd0) || mod_push;
+  assign copy_arm   = copy_ready && (copy_gap == 3'd0) && !line_owed && !flush;
+  assign copy_start = copy_arm;
+  assign wd_block   = copy_arm || copy_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      forward_wait  <= 1'b0;
-      forward_issue <= 1'b0;
+      copy_issue <= 1'b0;
+      copy_gap   <= '0;
     end else begin
-      forward_wait  <= forward_create;
-      forward_issue <= forward_wait && !flush;
+      copy_issue <= copy_arm;
+      if (copy_arm) begin
+        copy_gap <= 3'd7;
+      end else if (copy_gap != 3'd0) begin
+        copy_gap <= copy_gap - 3'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (forward_create) begin
-      forward_tag   <= row_tag;
-      forward_probe <= dl_forward_probe;
-      forward_error <= row_error;
+    if (copy_arm) begin
+      copy_source <= copy_read_slot;
+      copy_target <= copy_write_slot;
+      copy_poison <= copy_error;
     end
   end
 
-  assign forward_write    = row_valid && row_forward;
-  assign forward_line_end = forward_write && row_beat;
+  logic copy_write;
+  logic copy_line_end;
+
+  assign copy_write     = row_valid && row_copy;
+  assign copy_line_end  = copy_write && row_beat;
+  assign copy_done      = copy_line_end;
+  assign copy_done_slot = row_slot;
 
   // --------------------------------------------------------------------------
-  // Write buffer port and crossing pushes
+  // Write buffer port and line-ready pushes
   // --------------------------------------------------------------------------
 
   logic [SLOT_W-1:0] wd_slot;
 
-  assign wd_slot = wd_kind ? {2'b11, mod_head} : wb_head;
+  assign wd_slot = wd_kind ? SLOT_W'(WB_SLOTS) + SLOT_W'(mod_head) : wb_head;
 
   always_comb begin
-    wb_wen = wd_valid || forward_write;
-    if (forward_write) begin
-      wb_waddr = {2'b11, row_probe, row_beat};
+    wb_wen = wd_valid || copy_write;
+    if (copy_write) begin
+      wb_waddr = {row_write_slot, row_beat};
       wb_wdata = rb_rdata;
     end else begin
       wb_waddr = {wd_slot, wd_beat};
@@ -551,14 +572,23 @@ module probe_ctrl
     end
   end
 
-  assign lineq_push        = !flush && (wd_line_end || forward_line_end);
-  assign lineq_data.slot   = forward_line_end ? {2'b11, row_probe} : wd_slot;
-  assign lineq_data.poison = forward_line_end && row_error;
+  assign lineq_push = !flush && (wd_line_end || copy_line_end);
 
-  assign relq_push = !flush && ((dl_done && !dl_forward) || forward_line_end);
-  assign relq_data = row_tag;
+  always_comb begin
+    if (copy_line_end) begin
+      lineq_data.slot      = row_write_slot;
+      lineq_data.poison    = row_error;
+      lineq_data.forward   = 1'b1;
+      lineq_data.read_slot = row_slot;
+    end else begin
+      lineq_data.slot      = wd_slot;
+      lineq_data.poison    = 1'b0;
+      lineq_data.forward   = 1'b0;
+      lineq_data.read_slot = '0;
+    end
+  end
 
-  assign busy = (|slot_busy) || row_valid || forward_wait || forward_issue || probe_held;
+  assign busy = (|slot_busy) || row_valid || copy_issue || probe_held;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -578,24 +608,24 @@ module probe_ctrl
         assert (!(outcome_valid ? out_wb_hit : rec_wb_hit[probe_id]))
           else $error("probe_ctrl: two writeback hits for probe slot %0d", probe_id);
       end
+      if (result_push) begin
+        assert (!(rec_wb_hit[result_slot] && rec_forward[result_slot]))
+          else $error("probe_ctrl: result of probe slot %0d names two data sources", result_slot);
+      end
       if (wd_valid && !wd_kind) begin
         assert (wb_order_count != 6'd0 || req_wb)
           else $error("probe_ctrl: writeback data with no writeback accepted");
       end
       if (wd_valid && wd_kind) begin
-        assert (mod_order_count != 4'd0 || mod_push)
+        assert (mod_order_count != 5'd0 || mod_push)
           else $error("probe_ctrl: probe data with no modified response");
       end
-      assert (!(wd_valid && forward_write))
-        else $error("probe_ctrl: write data and forward in one clock");
-      assert (!(forward_create && forward_wait))
-        else $error("probe_ctrl: forward requested while one waits");
-      assert (!(issue_forward && issue_second))
-        else $error("probe_ctrl: forward read collides with a fill");
+      assert (!(wd_valid && copy_write))
+        else $error("probe_ctrl: write data and copy in one clock");
+      assert (!(issue_copy && issue_second))
+        else $error("probe_ctrl: copy read collides with a fill");
       assert (!(lineq_push && lineq_full))
         else $error("probe_ctrl: line-ready FIFO full");
-      assert (!(relq_push && relq_full))
-        else $error("probe_ctrl: release FIFO full");
       for (int s = 0; s < PROBE_N; s++) begin
         if (probe_free[s]) begin
           assert (slot_busy[s] && !rec_data_owed[s])

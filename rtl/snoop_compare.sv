@@ -5,63 +5,55 @@
 
 module snoop_compare
   import kamacite_pkg::*;
-#(
-  parameter  int REQ_QUEUE_DEPTH = 32,
-  localparam int LINE_W          = ADDR_W - 6,
-  localparam int N               = REQ_QUEUE_DEPTH
-) (
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic                     xclear,
-  input  logic                     flush,
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              xclear,
+  input  logic                              flush,
 
   // Snoop FIFO and head register
-  input  logic                     snpq_valid,
-  input  snoop_word_t              snpq_data,
-  output logic                     snpq_pop,
-  output logic [SEQ_W-1:0]         snoop_seq,
-  output logic                     snoop_own,
-  output logic [ADDR_W-1:0]        snoop_addr,
-  output logic [31:0]              snoop_tags,
-  output logic [31:0]              snoop_slots,
-  input  logic                     can_take,
-  output logic                     take,
-  output logic                     marker_take,
+  input  logic                              snpq_valid,
+  input  snoop_word_t                       snpq_data,
+  output logic                              snpq_pop,
+  output logic [SEQ_W-1:0]                  snoop_seq,
+  output logic                              snoop_own,
+  output logic [ADDR_W-1:0]                 snoop_addr,
+  input  logic                              can_take,
+  output logic                              take,
 
-  // Queue entries
-  input  logic [N-1:0][LINE_W-1:0] entry_line,
-  input  logic [N-1:0][SLOT_W-1:0] entry_slot,
-  input  logic [N-1:0]             entry_read,
-  input  logic [N-1:0]             entry_wb,
-  input  logic [N-1:0]             entry_forwardable,
-  output logic [N-1:0]             hit_read,
-  output logic [N-1:0]             hit_wb,
+  // Markers
+  output logic                              marker_take,
+  output logic [READ_SLOTS-1:0]             marker_ordered,
+  output logic [WB_SLOTS-1:0]               marker_released,
 
-  // Request pin register and skid buffer
-  input  logic                     req_wb,
-  input  logic [LINE_W-1:0]        req_line,
-  input  logic [SLOT_W-1:0]        req_slot,
-  input  logic [1:0]               skid_wb,
-  input  logic [1:0][LINE_W-1:0]   skid_line,
-  input  logic [1:0][SLOT_W-1:0]   skid_slot,
-  output logic                     req_hit,
-  output logic [SEQ_W-1:0]         req_hit_seq,
-  output logic [1:0]               skid_hit,
-  output logic [SEQ_W-1:0]         skid_hit_seq,
+  // Slot records
+  input  logic [READ_SLOTS-1:0][LINE_W-1:0] read_line,
+  input  logic [READ_SLOTS-1:0]             read_compare,
+  input  logic [READ_SLOTS-1:0]             read_ordered,
+  input  logic [READ_SLOTS-1:0]             read_forwardable,
+  input  logic [WB_SLOTS-1:0][LINE_W-1:0]   write_line,
+  input  logic [WB_SLOTS-1:0]               write_compare,
+  output logic [READ_SLOTS-1:0]             hit_read,
+  output logic [WB_SLOTS-1:0]               hit_wb,
+
+  // Request pin register
+  input  logic                              req_wb,
+  input  logic [LINE_W-1:0]                 req_line,
+  input  logic [SLOT_W-1:0]                 req_write_slot,
+  output logic                              req_cancel,
 
   // Late compare against the probe register
-  input  logic                     late_enable,
-  input  logic [LINE_W-1:0]        probe_line,
-  output logic                     late_hit,
+  input  logic                              late_enable,
+  input  logic [LINE_W-1:0]                 probe_line,
+  output logic                              late_hit,
 
   // Outcome for the probe slot, in the clock after the compare
-  output logic                     outcome_valid,
-  output logic                     out_read_hit,
-  output logic                     out_forward,
-  output logic                     out_wb_hit,
-  output logic [SLOT_W-1:0]        out_wb_slot,
-  output logic                     out_cancel,
-  output logic [TAG_W-1:0]         out_cancel_tag
+  output logic                              outcome_valid,
+  output logic                              out_read_hit,
+  output logic                              out_forward,
+  output logic [SLOT_W-1:0]                 out_read_slot,
+  output logic                              out_wb_hit,
+  output logic [SLOT_W-1:0]                 out_wb_slot
 );
 
   // --------------------------------------------------------------------------
@@ -82,10 +74,10 @@ module snoop_compare
   // snoop's compare. The clock in which a snoop may not yet be compared then
   // serves the marker, and the marker takes no compare clock from the snoop
   // behind it.
-  logic        aside_valid;
-  logic [31:0] aside_tags;
-  logic [31:0] aside_slots;
-  logic        aside_pop;
+  logic                  aside_valid;
+  logic [READ_SLOTS-1:0] aside_ordered;
+  logic [WB_SLOTS-1:0]   aside_released;
+  logic                  aside_pop;
 
   assign take        = !flush && head_valid && !head.marker && can_take;
   assign head_taken  = !flush && head_valid && head.marker;
@@ -111,85 +103,70 @@ module snoop_compare
 
   always_ff @(posedge clk) begin
     if (rst || xclear) begin
-      aside_valid <= 1'b0;
-      aside_tags  <= '0;
-      aside_slots <= '0;
+      aside_valid    <= 1'b0;
+      aside_ordered  <= '0;
+      aside_released <= '0;
     end else if (aside_pop) begin
-      aside_valid <= 1'b1;
-      aside_tags  <= aside_tags | snpq_data.stamp;
-      aside_slots <= aside_slots | snpq_data.slot_mask;
+      aside_valid    <= 1'b1;
+      aside_ordered  <= aside_ordered | snpq_data.stamp[READ_SLOTS-1:0];
+      aside_released <= aside_released | snpq_data.stamp[STAMP_W-1:READ_SLOTS];
     end else if (take) begin
-      aside_valid <= 1'b0;
-      aside_tags  <= '0;
-      aside_slots <= '0;
+      aside_valid    <= 1'b0;
+      aside_ordered  <= '0;
+      aside_released <= '0;
     end
   end
 
-  // A marker carries its released tags in the stamp field
-  assign snoop_seq   = head.seq;
-  assign snoop_own   = head.own;
-  assign snoop_addr  = head.addr;
-  assign snoop_tags  = head.marker ? head.stamp : aside_tags;
-  assign snoop_slots = head.marker ? head.slot_mask : aside_slots;
+  assign snoop_seq       = head.seq;
+  assign snoop_own       = head.own;
+  assign snoop_addr      = head.addr;
+  assign marker_ordered  = head.marker ? head.stamp[READ_SLOTS-1:0] : aside_ordered;
+  assign marker_released = head.marker ? head.stamp[STAMP_W-1:READ_SLOTS] : aside_released;
 
   // --------------------------------------------------------------------------
   // Line compare
   // --------------------------------------------------------------------------
 
-  // Every term below is a flat equality and an AND, so that no term waits
-  // on another
-  logic [LINE_W-1:0] snoop_line;
-  logic [N-1:0]      entry_match;
-  logic [N-1:0]      rd_hit;
-  logic [N-1:0]      wb_hit;
-  logic              req_match;
-  logic [1:0]        skid_match;
-  logic              main_req_hit;
-  logic              take_req_hit;
+  // Every term below is a flat equality and an AND, so that no term waits on
+  // another. A read is ordered ahead of the snoop by its marker or by the
+  // snoop's stamp; a writeback is ahead of it only once presented, which the
+  // stamp shows.
+  logic [LINE_W-1:0]     snoop_line;
+  logic [READ_SLOTS-1:0] read_match;
+  logic [WB_SLOTS-1:0]   write_match;
+  logic [READ_SLOTS-1:0] read_hit;
+  logic [WB_SLOTS-1:0]   write_hit;
+  logic                  req_match;
+  logic                  take_req_hit;
 
   assign snoop_line = head.addr[ADDR_W-1:6];
 
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      entry_match[i] = entry_line[i] == snoop_line;
-      rd_hit[i]      = entry_match[i] && entry_read[i] && head.stamp[i];
-      wb_hit[i]      = entry_match[i] && entry_wb[i] && !head.stamp[i];
+    for (int i = 0; i < READ_SLOTS; i++) begin
+      read_match[i] = read_line[i] == snoop_line;
+      read_hit[i]   = read_match[i] && read_compare[i] && (read_ordered[i] || head.stamp[i]);
+    end
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      write_match[s] = write_line[s] == snoop_line;
+      write_hit[s]   = write_match[s] && write_compare[s] && !head.stamp[READ_SLOTS + s];
     end
     req_match = req_line == snoop_line;
-    for (int k = 0; k < 2; k++) begin
-      skid_match[k] = skid_line[k] == snoop_line;
-      skid_hit[k]   = take && skid_wb[k] && skid_match[k];
-    end
-    main_req_hit = req_wb && req_match;
   end
 
   // A writeback that both the waiting probe and the new snoop hit belongs to
   // the older one
-  assign take_req_hit = main_req_hit && !late_hit;
+  assign take_req_hit = req_wb && req_match && !late_hit;
 
   // --------------------------------------------------------------------------
   // Registered hits
   // --------------------------------------------------------------------------
 
   // The compare clock ends at the hit registers and the probe register. The
-  // hits are reduced to the outcome in the next clock, where the entries and
-  // the probe slot's record take it. A pin or skid writeback may move on at
-  // that edge, so its slot is registered with the hit.
-  logic [1:0]        skid_wb_hit;
-  logic              pin_wb_hit;
+  // hits are reduced to the outcome in the next clock, where the slot records
+  // and the probe slot's record take it. The pin register moves on at that
+  // edge, so its slot is registered with the hit.
   logic              hit_pin;
   logic [SLOT_W-1:0] hit_pin_slot;
-  logic [SLOT_W-1:0] pin_slot;
-
-  always_comb begin
-    skid_wb_hit = skid_wb & skid_match;
-    pin_wb_hit  = take_req_hit || (|skid_wb_hit);
-    for (int b = 0; b < SLOT_W; b++) begin
-      pin_slot[b] = (take_req_hit && req_slot[b]) ||
-                    (skid_wb_hit[0] && skid_slot[0][b]) ||
-                    (skid_wb_hit[1] && skid_slot[1][b]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,15 +176,15 @@ module snoop_compare
       hit_pin       <= 1'b0;
     end else begin
       outcome_valid <= take;
-      hit_read      <= take ? rd_hit : '0;
-      hit_wb        <= take ? wb_hit : '0;
-      hit_pin       <= take && pin_wb_hit;
+      hit_read      <= take ? read_hit : '0;
+      hit_wb        <= take ? write_hit : '0;
+      hit_pin       <= take && take_req_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      hit_pin_slot <= pin_slot;
+      hit_pin_slot <= req_write_slot;
     end
   end
 
@@ -216,34 +193,28 @@ module snoop_compare
   // --------------------------------------------------------------------------
 
   // A snoop that cancels a writeback takes the writeback's line as its data,
-  // so a read for ownership hit by the same snoop is capped but not forwarded.
-  // A read for ownership that forwards already counts as a shared read.
-  // Entries keep their line and slot for the clock after the compare.
-  logic [N-1:0]             forward_hit;
-  logic                     queue_wb_hit;
-  logic [SLOT_W-1:0][N-1:0] slot_bits;
-  logic [TAG_W-1:0][N-1:0]  tag_bits;
+  // so a read for ownership hit by the same snoop is capped but not forwarded
+  logic [READ_SLOTS-1:0]             forward_hit;
+  logic [SLOT_W-1:0][READ_SLOTS-1:0] read_bits;
+  logic [SLOT_W-1:0][WB_SLOTS-1:0]   write_bits;
 
   always_comb begin
-    forward_hit  = hit_read & entry_forwardable;
+    forward_hit  = hit_read & read_forwardable;
     out_read_hit = |hit_read;
-    queue_wb_hit = |hit_wb;
-    out_wb_hit   = queue_wb_hit || hit_pin;
+    out_wb_hit   = (|hit_wb) || hit_pin;
     out_forward  = (|forward_hit) && !out_wb_hit;
-    out_cancel   = queue_wb_hit;
 
-    // Slot and tag of the one writeback hit, one bit-plane at a time
+    // Slot of the one read forwarded and of the one writeback hit, one
+    // bit-plane at a time
     for (int b = 0; b < SLOT_W; b++) begin
-      for (int i = 0; i < N; i++) begin
-        slot_bits[b][i] = hit_wb[i] && entry_slot[i][b];
+      for (int i = 0; i < READ_SLOTS; i++) begin
+        read_bits[b][i] = forward_hit[i] && ((i >> b) & 1) == 1;
       end
-      out_wb_slot[b] = (|slot_bits[b]) || (hit_pin && hit_pin_slot[b]);
-    end
-    for (int b = 0; b < TAG_W; b++) begin
-      for (int i = 0; i < N; i++) begin
-        tag_bits[b][i] = hit_wb[i] && ((i >> b) & 1) == 1;
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        write_bits[b][s] = hit_wb[s] && ((s >> b) & 1) == 1;
       end
-      out_cancel_tag[b] = |tag_bits[b];
+      out_read_slot[b] = |read_bits[b];
+      out_wb_slot[b]   = (|write_bits[b]) || (hit_pin && hit_pin_slot[b]);
     end
   end
 
@@ -251,19 +222,10 @@ module snoop_compare
   // Late compare
   // --------------------------------------------------------------------------
 
-  logic [SEQ_W-1:0] late_seq;
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      late_seq <= head.seq;
-    end
-  end
-
-  // A writeback captured up to the probe's transfer edge is ahead of it
-  assign late_hit     = late_enable && req_wb && (req_line == probe_line);
-  assign req_hit      = (take && take_req_hit) || late_hit;
-  assign req_hit_seq  = late_hit ? late_seq : head.seq;
-  assign skid_hit_seq = head.seq;
+  // A writeback captured up to the probe's transfer edge is ahead of it. A
+  // writeback hit in the pin register is cancelled as its record is written.
+  assign late_hit   = late_enable && req_wb && (req_line == probe_line);
+  assign req_cancel = (take && take_req_hit) || late_hit;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -271,8 +233,12 @@ module snoop_compare
 
   always_ff @(posedge clk) begin
     if (!rst && take) begin
-      assert ($countones({wb_hit, take_req_hit, skid_wb_hit}) <= 1)
+      assert ($countones({write_hit, take_req_hit}) <= 1)
         else $error("snoop_compare: two writebacks hit by snoop %0d", head.seq);
+    end
+    if (!rst && outcome_valid) begin
+      assert ($countones(forward_hit) <= 1)
+        else $error("snoop_compare: two reads forwarded by one snoop");
     end
   end
 
