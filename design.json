@@ -5,6 +5,7 @@
     "rtl/kamacite_biu.sv",
     "rtl/core_side.sv",
     "rtl/core_port.sv",
+    "rtl/slot_table.sv",
     "rtl/req_queue.sv",
     "rtl/snoop_compare.sv",
     "rtl/probe_ctrl.sv",
