@@ -396,7 +396,10 @@ state before the probe:
 A probe is transferred at the edge after the one at which the unit loads it
 into the probe pin register. The cluster applies a probe after every fill
 whose beat 1 was presented on core_rd at or before the transfer edge, and
-after every writeback that it presented on core_req at or before that edge.
+after every writeback that was transferred on core_req at or before that
+edge. A writeback that the cluster presents while core_req_ready is low is
+still the cluster's. The cluster answers a probe to its line from it, and
+withdraws the writeback when the probe leaves the line no longer modified.
 The unit never asserts core_prb_valid in two consecutive clocks, and
 presents a probe only when the core_prb_ready that it captured was high.
 Once the cluster raises core_prb_ready, it keeps it high until a probe has
@@ -633,8 +636,9 @@ keeps working:
   always taken. core_wd_ready also drops for two clocks while a forwarded
   fill (section 5.2) is copied into the write buffer. A copy starts no
   earlier than the clock after the fill's beat 1 on core_rd and no earlier
-  than eight clocks after the previous copy started. It may wait longer for
-  a free write-buffer slot, so the interface gives no upper bound.
+  than eight clocks after the previous copy started, and never while the
+  cluster owes the line of a modified probe response. It may wait longer
+  for a free write-buffer slot, so the interface gives no upper bound.
 
 The first request after a reset ends may be presented in the first clock in
 which core_req_ready is high.

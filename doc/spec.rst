@@ -216,14 +216,20 @@ At the edge after the capture the slot's record is written and the request
 is pushed into the request FIFO, so a writeback's data always has a place
 when it arrives.
 
-core_req_ready is driven from a register. It is high only when both
-reservations are held and the request FIFO, as the core side sees it, has
-room for the request in the pin register and one more. A write slot that is
-freed while a forward copy waits goes to the copy first (section 5.4), so the
-reservation can be held up by forwards. core_req_ready is low
-while either domain is in reset or the fabric side holds the core side
-(section 8). core_wd_ready is low only while the core domain is in reset and
-for the two clocks of a forward copy (section 5.4).
+core_req_ready is driven from a register, so when it is loaded two captures
+are still undecided: the one that the present core_req_ready admits at the
+next edge and the one that the new value admits after it. The new value is
+high only when both reservations are held and the request FIFO, as the core
+side sees it, has room for the request in the pin register and for both
+undecided captures, which is three places while core_req_ready is high and
+two while it is low. The reservations need no such margin, because a pick
+loads the reservation register at the same edge at which the old
+reservation moves into the pin register. A write slot that is freed while a
+forward copy waits goes to the copy first (section 5.4), so the reservation
+can be held up by forwards. core_req_ready is low while either domain is in
+reset or the fabric side holds the core side (section 8). core_wd_ready is
+low only while the core domain is in reset and for the two clocks of a
+forward copy (section 5.4).
 
 4.2 Slots, Entries and Tags
 ---------------------------
@@ -271,9 +277,12 @@ Field              Bits   Use
 =================  =====  ====================================================
 line               40     line address, compared with snoops
 core, id           7      requester, returned on core_rd
+own                1      read for ownership, which a snoop may forward
+used               1      record written and slot not yet free again
 allocated          1      held by a read not yet delivered
 ordered            1      set by the marker that announces the read as
                           ordered (section 5.1)
+unordered          1      delivered after ERROR, so no marker will come
 started            1      beat 0 has loaded the core_rd pin register
 cap                2      cap on the delivered state (none, shared, invalid)
 forward            2      pending forward, set by a compare and cleared
@@ -478,22 +487,28 @@ updates of the one before. Fill delivery reads the hit registers as well, so
 a fill whose beat 0 loads at the compare edge or in the clock after still
 takes that compare's cap and forward. The request pin register is compared
 with a waiting probe's line in every clock up to and including the clock
-after the probe's transfer edge, which covers every writeback that the
-cluster presented before it applied the probe.
+after the probe's transfer edge, which covers every writeback that was
+transferred on core_req before the cluster applied the probe. A writeback
+that the cluster presents while core_req_ready is low is still the
+cluster's, which answers the probe from it (interface specification,
+section 5.1).
 
 The outcome of a hit is given in the interface specification, section 5.2.
 A read for ownership that is hit gets a pending forward in its record, unless
 it already has one, and the probe slot records the number of its read-buffer
 slot. The compare takes no write slot for the forward, so it never waits for
-one. A writeback that is hit is cancelled in its slot record with the
-snoop's sequence number, and the result names its slot with the cancel flag.
-A writeback hit in the pin register is cancelled as its record is written.
+one. A writeback that is hit is cancelled in its slot record, and the result
+names its slot with the cancel flag. A writeback hit in the pin register is
+cancelled as its record is written, and its result carries the cancel flag
+as well, because the request word crosses without it.
 
 5.3 Probe Slots and Results
 ---------------------------
 
 There are twelve probe slots (PROBE_N), and probe slot n owns write-buffer
-slot 20 + n. A free slot is picked one clock ahead of the compare, and the
+slot 20 + n. A free slot is picked one clock ahead of the compare. While no
+slot is picked, a slot whose toggle is seen is taken by the compare in the
+same clock, so the release by toggle costs no pick clock (section 10.1). The
 probe slot number (0 to 11) goes out on core_prb_id. A slot is taken when a
 snoop is compared and records the sequence number, the command and the
 compare outcome, with the hit write slot or read-buffer slot. The probe
@@ -535,16 +550,19 @@ delivery. A fill with a pending forward then joins the forward copy list, a
 list of read-buffer slot numbers in delivery order, and fill delivery goes on
 without it.
 
-The copy at the head of the list takes a write slot when four conditions
-hold: the result that names its read-buffer slot has been pushed, a write
-slot is free, the read buffer is not reading the second row of a fill, and
-at least eight core clocks have passed since the previous copy started. A
-copy goes ahead of the next fill. The copy reads the two rows from the read
-buffer a second time and writes them into the write slot, whose record is
-marked held and forward. core_wd_ready is low for the two clocks of the copy, so that the
-write port of the write buffer is free. The line-ready word then names the
-write slot, the read-buffer slot and the forward flag, and the read record's
-forward flag clears.
+A write slot is reserved for the copy at the head of the list as soon as
+one is free. The copy starts when four conditions hold: the result that names
+its read-buffer slot has been pushed, its write slot is reserved, at least
+eight core clocks have passed since the previous copy started, and the
+cluster owes no line of a modified probe response. The copy is armed one
+clock before its first row is read, which keeps the next fill off the read
+port, so it never meets the second row of a fill. It reads the two rows from
+the read buffer a second time and writes them into the write slot, whose
+record is marked held and forward. core_wd_ready is low in the clock of the
+arm and the clock after it, so that the write port of the write buffer is
+free in the two clocks in which the rows are written. The line-ready word
+then names the write slot, the read-buffer slot and the forward flag, and
+the read record's forward flag clears.
 
 The write slot is taken at the copy and not at the compare because nothing
 bounds how long a forward waits for its fill, and a compare must neither wait
@@ -555,7 +573,16 @@ held meanwhile, so it still names the forward to the fabric side. Write slots
 are freed by DONE and ERROR responses and by snoop data jobs, none of which
 waits for a copy, so a waiting copy always gets a slot. The spacing of eight
 clocks keeps core_wd_ready low for at most two of the edges that a modified
-probe line may take (section 10.1).
+probe line may take (section 10.1). A copy could otherwise start every eight
+clocks while the cluster sends one modified line for every inbound request
+at the highest rate: the channel would then carry 0.675 beats/ns against the
+0.8 that the lines need, and the cluster's backlog would grow by about 0.3
+counted edges per probe until it broke the 6-edge obligation. No copy starts
+while a modified line is owed, so the closed edges of a copy never fall
+behind a backlog of such lines. A copy is not held back for probes that are
+still unanswered, because at the highest inbound rate with an answer time of
+3 or 4 core clocks some probe is always unanswered, and copies would then
+wait for as long as the inbound stream lasts.
 
 The read-buffer slot is free again after delivery, or after the forward copy,
 as soon as its ordered field is set. A read answered ERROR was never ordered,
@@ -659,9 +686,10 @@ line-ready      core, fab   32     write-buffer slot (5), poison (1),
 
 The request FIFO is only eight deep. A pop reaches the core side's view of
 the FIFO within four core clocks, so eight words cover that delay at one
-request per core clock together with the two places that core_req_ready keeps
-free. A deeper FIFO would let reads hold read-buffer slots while they wait
-for an entry and a tag.
+request per core clock together with the three places that core_req_ready
+keeps free (section 4.1). The core side reads the FIFO's fill level from its
+write pointer and the synchronised read pointer. A deeper FIFO would let
+reads hold read-buffer slots while they wait for an entry and a tag.
 
 The level signals below cross through two-flop synchronisers.
 
@@ -1211,7 +1239,7 @@ Storage (flops)                                Depth 24      Depth 32      Domai
 =============================================  ============  ============  ======
 Core entries, skid, tag and release FIFOs      -2,476        -3,148        core
 Line-group counters of the writeback hold      -320          -320          fab
-Read-buffer and write-buffer slot records      +2,608        +2,608        core
+Read-buffer and write-buffer slot records      +2,704        +2,704        core
 Request FIFO                                   +488          +488          core
 In-order queue entries                         +1,584        +2,112        fab
 Slot of each tag                               +160          +160          fab
@@ -1221,13 +1249,13 @@ Forward copy list and copy spacing             +175          +175          core
 Forward flag of the result word and queue      +32           +32           both
 Line-ready word with the read-buffer slot      +192          +192          core
 Forward jobs and job order in fab_data_out     +568          +568          fab
-Net                                            +2,789        +2,645
-Core-domain flops after the change             5,660         5,660
+Net                                            +2,885        +2,741
+Core-domain flops after the change             5,756         5,756
 Fabric-domain flops after the change           11,647        12,560
-Core to fabric ratio after the change          0.486         0.451
+Core to fabric ratio after the change          0.494         0.458
 =============================================  ============  ============  ======
 
-The slot records count 54 bits for each of 32 read-buffer slots and 44 for
+The slot records count 57 bits for each of 32 read-buffer slots and 44 for
 each of 20 write slots. The forward jobs count, for each read-buffer slot,
 the owed flag, the sequence number, the arrived flag and the write slot
 (12 bits). With a multiplexer for each held register, 26 or 18 more
@@ -1235,8 +1263,17 @@ comparators in the snoop compare and 29 or 37 in the exact same-line hold,
 the cells grow by about 8,000 at either depth, to about 79,000 at depth 24
 and 84,000 at depth 32. Both stay inside the ceiling. Both ratios still
 allow five core and eleven fabric chains, but the ratio at depth 24 is only
-0.014 below the limit of 0.500, so the split must be checked again on the
+0.006 below the limit of 0.500, so the split must be checked again on the
 first synthesis.
+
+The core-side RTL of the change was elaborated in Yosys (read_slang, proc
+and flatten of ``core_side``, no optimisation), which counts its flops and
+memory bits. It holds 4,561 state bits, against 4,378 at depth 32 and 3,682
+at depth 24 for the core side of commit 13c5044 counted the same way. With
+the FIFO storage that the core clock writes (request FIFO in, tag and
+release FIFOs out, wider line-ready words, narrower result words) this puts
+the core domain at about 5,630 flops at either depth, within the estimate
+above. The fabric side was not counted.
 
 REQ_QUEUE_DEPTH stays at 32 until the workload run of ``make bench-depth24``
 meets the throughput goals. It then becomes 24, the depth nearest the
