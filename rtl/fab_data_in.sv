@@ -18,17 +18,24 @@ module fab_data_in
   input  logic [DATA_W-1:0]   fab_din_data,
   input  logic [CHECK_W-1:0]  fab_din_check,
 
-  // Tags whose response has been taken and whose beats are awaited
-  input  logic [31:0]         expect_data,
+  // Per-tag state of reads whose response has been taken
+  input  logic [31:0]         tag_taken,
+  input  logic [31:0]         tag_excl,
+  input  logic [SLOT_W-1:0]   tag_slot [32],
+
+  // Second beat of a tag at the syndrome stage, tag free
+  output logic                beat_done,
+  output logic [TAG_W-1:0]    beat_done_tag,
 
   // Read buffer write port
   output logic                rb_wen,
   output logic [ROW_W-1:0]    rb_waddr,
   output logic [DATA_W-1:0]   rb_wdata,
 
-  // Both beats of a tag written
+  // Both beats of a read written
   output logic                line_done,
-  output logic [TAG_W-1:0]    line_tag,
+  output logic [SLOT_W-1:0]   line_slot,
+  output logic                line_excl,
   output logic                line_error,
 
   // Error counts per beat
@@ -62,15 +69,57 @@ module fab_data_in
   end
 
   // --------------------------------------------------------------------------
+  // Beat bookkeeping
+  // --------------------------------------------------------------------------
+
+  // Beats of a tag that awaits no data are dropped. The beat that completes
+  // its line frees the tag as it enters the syndrome stage and takes the
+  // tag's slot and granted state with it.
+  logic        accepted;
+  logic        other_seen;
+  logic        last;
+  logic [31:0] beat0_seen;
+  logic [31:0] beat1_seen;
+  logic [31:0] tag_bit;
+
+  assign accepted      = pin_valid & tag_taken[pin_tag];
+  assign other_seen    = pin_beat ? beat0_seen[pin_tag] : beat1_seen[pin_tag];
+  assign last          = accepted & other_seen;
+  assign tag_bit       = 32'd1 << pin_tag;
+  assign beat_done     = last;
+  assign beat_done_tag = pin_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      beat0_seen <= '0;
+      beat1_seen <= '0;
+    end else if (last) begin
+      beat0_seen <= beat0_seen & ~tag_bit;
+      beat1_seen <= beat1_seen & ~tag_bit;
+    end else if (accepted) begin
+      if (pin_beat) begin
+        beat1_seen <= beat1_seen | tag_bit;
+      end else begin
+        beat0_seen <= beat0_seen | tag_bit;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Decode pipeline
   // --------------------------------------------------------------------------
 
+  logic                syndrome_beat_valid;
   logic                syndrome_valid;
+  logic                syndrome_last;
   logic [TAG_W-1:0]    syndrome_tag;
+  logic [SLOT_W-1:0]   syndrome_slot;
   logic                syndrome_beat;
+  logic                syndrome_excl;
   logic [DATA_W-1:0]   corrected;
   logic [3:0]          single_error;
   logic [3:0]          double_error;
+  logic                failed;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     ecc_decode u_decode (
@@ -85,91 +134,65 @@ module fab_data_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      syndrome_valid <= 1'b0;
+      syndrome_beat_valid <= 1'b0;
+      syndrome_valid      <= 1'b0;
+      syndrome_last       <= 1'b0;
     end else begin
-      syndrome_valid <= pin_valid;
+      syndrome_beat_valid <= pin_valid;
+      syndrome_valid      <= accepted;
+      syndrome_last       <= last;
     end
   end
 
   always_ff @(posedge clk) begin
     syndrome_tag  <= pin_tag;
+    syndrome_slot <= tag_slot[pin_tag];
     syndrome_beat <= pin_beat;
+    syndrome_excl <= tag_excl[pin_tag];
+  end
+
+  assign failed = |double_error;
+
+  // A double-bit error in beat 0 is kept with the tag until beat 1. The tag
+  // cannot carry a new read's beat before then, since a new read needs a
+  // presentation and a response first.
+  logic [31:0] error_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      error_seen <= '0;
+    end else if (syndrome_valid) begin
+      error_seen[syndrome_tag] <= ~syndrome_last & (failed | error_seen[syndrome_tag]);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Read buffer write and counts
   // --------------------------------------------------------------------------
 
-  logic accepted;
-  logic failed;
-
-  // Beats of a tag that awaits no data are dropped, as is all fill data while
-  // the core side is down.
-  assign accepted = syndrome_valid & expect_data[syndrome_tag];
-  assign failed   = |double_error;
-
+  // Fill data is not written while the core side is down. Errors are counted
+  // in every beat, dropped ones included.
   always_ff @(posedge clk) begin
     if (rst) begin
       rb_wen         <= 1'b0;
+      line_done      <= 1'b0;
       ecc_single_add <= '0;
       ecc_double_add <= '0;
     end else begin
-      rb_wen         <= accepted & ~fence;
-      ecc_single_add <= syndrome_valid ? 3'(single_error[0]) + 3'(single_error[1]) + 3'(single_error[2]) + 3'(single_error[3]) : 3'd0;
-      ecc_double_add <= syndrome_valid ? 3'(double_error[0]) + 3'(double_error[1]) + 3'(double_error[2]) + 3'(double_error[3]) : 3'd0;
+      rb_wen         <= syndrome_valid & ~fence;
+      line_done      <= syndrome_valid & syndrome_last & ~fence;
+      ecc_single_add <= syndrome_beat_valid ? 3'(single_error[0]) + 3'(single_error[1]) + 3'(single_error[2]) + 3'(single_error[3]) : 3'd0;
+      ecc_double_add <= syndrome_beat_valid ? 3'(double_error[0]) + 3'(double_error[1]) + 3'(double_error[2]) + 3'(double_error[3]) : 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    rb_waddr <= {syndrome_tag, syndrome_beat};
-    rb_wdata <= corrected;
-  end
-
-  // --------------------------------------------------------------------------
-  // Beat bookkeeping
-  // --------------------------------------------------------------------------
-
-  logic [31:0] beat0_seen;
-  logic [31:0] beat1_seen;
-  logic [31:0] error_seen;
-  logic [31:0] tag_bit;
-  logic        other_seen;
-  logic        complete;
-
-  assign tag_bit    = 32'd1 << syndrome_tag;
-  assign other_seen = syndrome_beat ? beat0_seen[syndrome_tag] : beat1_seen[syndrome_tag];
-  assign complete   = accepted & other_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      beat0_seen <= '0;
-      beat1_seen <= '0;
-      error_seen <= '0;
-      line_done  <= 1'b0;
-    end else begin
-      line_done <= complete;
-      if (complete) begin
-        beat0_seen <= beat0_seen & ~tag_bit;
-        beat1_seen <= beat1_seen & ~tag_bit;
-        error_seen <= error_seen & ~tag_bit;
-      end else if (accepted) begin
-        if (syndrome_beat) begin
-          beat1_seen <= beat1_seen | tag_bit;
-        end else begin
-          beat0_seen <= beat0_seen | tag_bit;
-        end
-        if (failed) begin
-          error_seen <= error_seen | tag_bit;
-        end
-      end
-    end
-  end
-
-  // The completed line's tag is the one in the row address of its last write
-  assign line_tag = rb_waddr[ROW_W-1:1];
-
-  always_ff @(posedge clk) begin
+    rb_waddr   <= {syndrome_slot, syndrome_beat};
+    rb_wdata   <= corrected;
+    line_excl  <= syndrome_excl;
     line_error <= failed | error_seen[syndrome_tag];
   end
+
+  assign line_slot = rb_waddr[ROW_W-1:1];
 
 endmodule

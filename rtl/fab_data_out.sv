@@ -24,11 +24,16 @@ module fab_data_out
   // Snoop data job, when its hitm result leaves
   input  logic                snoop_job,
   input  logic [SLOT_W-1:0]   snoop_slot,
+  input  logic                snoop_forward,
   input  logic [SEQ_W-1:0]    snoop_seq,
+  output logic [31:0]         forward_owed,
+  output logic                snoop_start,
+  output logic [SEQ_W-1:0]    snoop_start_seq,
 
-  // Writeback answered DONE or ERROR
+  // Writeback answered DONE or ERROR, cancelled writebacks not yet dropped
   input  logic                slot_done,
   input  logic [SLOT_W-1:0]   slot_done_slot,
+  input  logic [WB_SLOTS-1:0] cancel_bits,
 
   // Slot state
   output logic [31:0]         line_ready,
@@ -68,11 +73,71 @@ module fab_data_out
     return index;
   endfunction
 
+  localparam int SLOTS = WB_SLOTS + PROBE_N;
+
+  // --------------------------------------------------------------------------
+  // Forward table
+  // --------------------------------------------------------------------------
+
+  // A forward job names a read-buffer slot and its copy's line-ready word
+  // names the write slot as well. Whichever comes first waits here under the
+  // read-buffer slot, and the match moves the job to the write slot. A second
+  // copy word or forward job for a slot that still waits is held back (here
+  // and in snoop_result) until the first is matched, so old and new forwards
+  // of a reused slot never pair up wrongly.
+  logic [31:0]       forward_arrived;
+  logic [SEQ_W-1:0]  forward_seq   [32];
+  logic [SLOT_W-1:0] forward_wslot [32];
+  logic              line_forward;
+  logic              job_forward;
+  logic              same_read;
+  logic              line_match;
+  logic              job_match;
+  logic [SEQ_W-1:0]  line_seq;
+  logic [31:0]       forward_lost_taken;
+
+  assign lineq_pop    = lineq_valid & ~fence & ~(lineq_data.forward & forward_arrived[lineq_data.read_slot]);
+  assign line_forward = lineq_pop & lineq_data.forward;
+  assign job_forward  = snoop_job & snoop_forward;
+  assign same_read    = line_forward & job_forward & (lineq_data.read_slot == snoop_slot);
+  assign line_match   = line_forward & (forward_owed[lineq_data.read_slot] | same_read);
+  assign job_match    = job_forward & forward_arrived[snoop_slot];
+  assign line_seq     = same_read ? snoop_seq : forward_seq[lineq_data.read_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      forward_owed    <= '0;
+      forward_arrived <= '0;
+    end else begin
+      for (int r = 0; r < 32; r++) begin
+        if ((line_match && lineq_data.read_slot == SLOT_W'(r)) || forward_lost_taken[r]) begin
+          forward_owed[r] <= 1'b0;
+        end else if (job_forward && !job_match && !same_read && snoop_slot == SLOT_W'(r)) begin
+          forward_owed[r] <= 1'b1;
+        end
+        if (job_match && snoop_slot == SLOT_W'(r)) begin
+          forward_arrived[r] <= 1'b0;
+        end else if (line_forward && !line_match && lineq_data.read_slot == SLOT_W'(r)) begin
+          forward_arrived[r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 32; r++) begin
+      if (job_forward && snoop_slot == SLOT_W'(r)) begin
+        forward_seq[r] <= snoop_seq;
+      end
+      if (line_forward && lineq_data.read_slot == SLOT_W'(r)) begin
+        forward_wslot[r] <= lineq_data.slot;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Slot state
   // --------------------------------------------------------------------------
-
-  localparam int SLOTS = WB_SLOTS + PROBE_N;
 
   logic [31:0]        poison;
   logic [31:0]        owed;
@@ -80,18 +145,24 @@ module fab_data_out
   logic [31:0]        release_wanted;
   logic [SEQ_W-1:0]   owed_seq [SLOTS];
   logic [31:0]        ready_set;
+  logic [31:0]        line_owed_set;
+  logic [31:0]        job_owed_set;
   logic [31:0]        owed_set;
   logic [31:0]        owed_taken;
+  logic [SLOT_W-1:0]  job_wslot;
   logic [31:0]        pending_set;
   logic [31:0]        pending_clear;
   logic [31:0]        wanted_set;
 
-  assign lineq_pop = lineq_valid & ~fence;
-  assign ready_set = lineq_pop ? (32'd1 << lineq_data.slot) : '0;
-  assign owed_set  = snoop_job ? (32'd1 << snoop_slot) : '0;
+  assign ready_set     = lineq_pop ? (32'd1 << lineq_data.slot) : '0;
+  assign job_wslot     = snoop_forward ? forward_wslot[snoop_slot] : snoop_slot;
+  assign line_owed_set = line_match ? (32'd1 << lineq_data.slot) : '0;
+  assign job_owed_set  = (snoop_job & (~snoop_forward | job_match)) ? (32'd1 << job_wslot) : '0;
+  assign owed_set      = line_owed_set | job_owed_set;
 
-  // A slot goes back once all its jobs are out
-  assign slot_release = (release_wanted | wanted_set) & ~owed & ~writeback_pending;
+  // A slot goes back once all its jobs are out and a cancelled writeback in
+  // it has been dropped
+  assign slot_release = (release_wanted | wanted_set) & ~owed & ~writeback_pending & ~32'(cancel_bits);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -114,7 +185,9 @@ module fab_data_out
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (owed_set[s]) begin
+      if (line_owed_set[s]) begin
+        owed_seq[s] <= line_seq;
+      end else if (job_owed_set[s]) begin
         owed_seq[s] <= snoop_seq;
       end
     end
@@ -125,7 +198,7 @@ module fab_data_out
   // --------------------------------------------------------------------------
 
   // One job per slot at most is queued, so the queue never fills
-  logic [SLOT_W+TAG_W-1:0] job_store [SLOTS];
+  logic [SLOT_W+TAG_W-1:0] job_store [32];
   logic [5:0]              job_head;
   logic [5:0]              job_tail;
   logic                    job_any;
@@ -155,47 +228,141 @@ module fab_data_out
   end
 
   // --------------------------------------------------------------------------
-  // Job selection, snoop data first
+  // Job order
   // --------------------------------------------------------------------------
 
-  logic [31:0]        snoop_eligible;
+  // Probe-line jobs go first, the one whose result left first. Forward and
+  // cancelled-writeback jobs follow in the order in which they became ready.
+  // Each order is an age matrix that keeps one bit for every pair i < j,
+  // set when i was listed before j. A job listed in the same clock as
+  // another goes behind it when its number is higher.
+  localparam int PROBE_PAIRS = PROBE_N * (PROBE_N - 1) / 2;
+  localparam int WRITE_PAIRS = WB_SLOTS * (WB_SLOTS - 1) / 2;
+
+  function automatic int pair(input int count, input int i, input int j);
+    return i * (2 * count - i - 1) / 2 + j - i - 1;
+  endfunction
+
+  logic [PROBE_N-1:0]     probe_ready;
+  logic [PROBE_N-1:0]     probe_insert;
+  logic [PROBE_N-1:0]     probe_first;
+  logic [PROBE_PAIRS-1:0] probe_ahead;
+  logic [WB_SLOTS-1:0]    write_ready;
+  logic [WB_SLOTS-1:0]    write_ready_q;
+  logic [WB_SLOTS-1:0]    write_insert;
+  logic [WB_SLOTS-1:0]    write_first;
+  logic [WRITE_PAIRS-1:0] write_ahead;
+
+  assign probe_ready  = owed[SLOTS-1:WB_SLOTS] & (line_ready[SLOTS-1:WB_SLOTS] | lost[SLOTS-1:WB_SLOTS]);
+  assign probe_insert = owed_set[SLOTS-1:WB_SLOTS];
+  assign write_ready  = owed[WB_SLOTS-1:0] & (line_ready[WB_SLOTS-1:0] | lost[WB_SLOTS-1:0]);
+  assign write_insert = write_ready & ~write_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      write_ready_q <= '0;
+    end else begin
+      write_ready_q <= write_ready & ~owed_taken[WB_SLOTS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PROBE_N; i++) begin
+      for (int j = i + 1; j < PROBE_N; j++) begin
+        if (probe_insert[j]) begin
+          probe_ahead[pair(PROBE_N, i, j)] <= 1'b1;
+        end else if (probe_insert[i]) begin
+          probe_ahead[pair(PROBE_N, i, j)] <= 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < WB_SLOTS; i++) begin
+      for (int j = i + 1; j < WB_SLOTS; j++) begin
+        if (write_insert[j]) begin
+          write_ahead[pair(WB_SLOTS, i, j)] <= 1'b1;
+        end else if (write_insert[i]) begin
+          write_ahead[pair(WB_SLOTS, i, j)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The first ready job is the one that no other ready job is ahead of
+  always_comb begin
+    for (int n = 0; n < PROBE_N; n++) begin
+      probe_first[n] = probe_ready[n];
+      for (int m = 0; m < n; m++) begin
+        probe_first[n] = probe_first[n] & ~(probe_ready[m] & probe_ahead[pair(PROBE_N, m, n)]);
+      end
+      for (int m = n + 1; m < PROBE_N; m++) begin
+        probe_first[n] = probe_first[n] & ~(probe_ready[m] & ~probe_ahead[pair(PROBE_N, n, m)]);
+      end
+    end
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      write_first[s] = write_ready[s];
+      for (int t = 0; t < s; t++) begin
+        write_first[s] = write_first[s] & ~(write_ready[t] & write_ahead[pair(WB_SLOTS, t, s)]);
+      end
+      for (int t = s + 1; t < WB_SLOTS; t++) begin
+        write_first[s] = write_first[s] & ~(write_ready[t] & ~write_ahead[pair(WB_SLOTS, s, t)]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Job selection
+  // --------------------------------------------------------------------------
+
+  // The picks are registered a clock ahead. Owed flags clear only when a job
+  // starts, and the clock after a start cannot start another, so a registered
+  // pick is still owed whenever it is used. A forward job whose copy never
+  // came before a core reset is sent as lost data from any row.
   logic [31:0]        snoop_pick;
+  logic [31:0]        lost_pick;
   logic               snoop_go;
+  logic               lost_go;
   logic               start;
   logic               second_q;
   logic [SLOT_W-1:0]  start_slot;
   logic [TAG_W-1:0]   start_tag;
   logic               start_lost;
   logic [SEQ_W-1:0]   picked_seq;
+  logic [SEQ_W-1:0]   lost_seq;
 
-  // The pick is registered a clock ahead. Owed bits clear only when a job
-  // starts, and the clock after a start cannot start another, so a registered
-  // pick is still eligible whenever it is used.
-  assign snoop_eligible = owed & (line_ready | lost);
-  assign snoop_go       = |snoop_pick;
+  assign snoop_go = |snoop_pick;
+  assign lost_go  = ~snoop_go & (|lost_pick);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       snoop_pick <= '0;
+      lost_pick  <= '0;
     end else begin
-      snoop_pick <= lowest(snoop_eligible);
+      snoop_pick <= (|probe_first) ? {probe_first, WB_SLOTS'(0)} : 32'(write_first);
+      lost_pick  <= lowest(fence ? forward_owed : '0);
     end
   end
 
   always_comb begin
     picked_seq = '0;
+    lost_seq   = '0;
     for (int s = 0; s < SLOTS; s++) begin
       picked_seq = picked_seq | (snoop_pick[s] ? owed_seq[s] : '0);
+    end
+    for (int r = 0; r < 32; r++) begin
+      lost_seq = lost_seq | (lost_pick[r] ? forward_seq[r] : '0);
     end
   end
 
   // A new job starts every other clock at most, after the second row read
-  assign start      = ~second_q & (snoop_go | job_any);
-  assign job_pop    = start & ~snoop_go;
-  assign owed_taken = (start & snoop_go) ? snoop_pick : '0;
-  assign start_slot = snoop_go ? encode(snoop_pick) : job_store[job_head[4:0]][TAG_W +: SLOT_W];
-  assign start_tag  = snoop_go ? picked_seq : job_store[job_head[4:0]][TAG_W-1:0];
-  assign start_lost = snoop_go ? |(snoop_pick & (lost | poison)) : poison[start_slot];
+  assign start              = ~second_q & (snoop_go | lost_go | job_any);
+  assign job_pop            = start & ~snoop_go & ~lost_go;
+  assign owed_taken         = (start & snoop_go) ? snoop_pick : '0;
+  assign forward_lost_taken = (start & lost_go) ? lost_pick : '0;
+  assign start_slot         = snoop_go ? encode(snoop_pick) : lost_go ? '0 : job_store[job_head[4:0]][TAG_W +: SLOT_W];
+  assign start_tag          = snoop_go ? picked_seq : lost_go ? lost_seq : job_store[job_head[4:0]][TAG_W-1:0];
+  assign start_lost         = snoop_go ? |(snoop_pick & (lost | poison)) : lost_go | poison[start_slot];
+  assign snoop_start        = start & (snoop_go | lost_go);
+  assign snoop_start_seq    = start_tag;
 
   // --------------------------------------------------------------------------
   // Row reads
@@ -204,6 +371,7 @@ module fab_data_out
   // Stage 1 holds the job while its two rows are read. Stage 2 describes the
   // row that the macro sampled at the last edge and now shows on wb_rdata.
   logic               stage1_snoop;
+  logic               stage1_owned;
   logic [TAG_W-1:0]   stage1_tag;
   logic [SLOT_W-1:0]  stage1_slot;
   logic               stage1_lost;
@@ -229,7 +397,8 @@ module fab_data_out
 
   always_ff @(posedge clk) begin
     if (start) begin
-      stage1_snoop <= snoop_go;
+      stage1_snoop <= snoop_go | lost_go;
+      stage1_owned <= snoop_go;
       stage1_tag   <= start_tag;
       stage1_slot  <= start_slot;
       stage1_lost  <= start_lost;
@@ -283,10 +452,25 @@ module fab_data_out
 
   assign finish          = stage2_valid & stage2_beat;
   assign finish_bit      = 32'd1 << stage2_slot;
-  assign snoop_read_done = wb_ren & wb_raddr[0] & stage1_snoop;
+  assign snoop_read_done = wb_ren & wb_raddr[0] & stage1_owned;
   assign pending_clear   = (finish & ~stage2_snoop) ? finish_bit : '0;
   assign wanted_set      = (snoop_read_done ? (32'd1 << stage1_slot) : '0) | (slot_done ? (32'd1 << slot_done_slot) : '0);
 
-  assign busy = |owed | job_any | wb_ren | stage2_valid;
+  assign busy = |owed | (|forward_owed) | job_any | wb_ren | stage2_valid;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!job_forward || !forward_owed[snoop_slot])
+        else $error("fab_data_out: second forward job on read-buffer slot %0d", snoop_slot);
+      assert ((owed_set & owed) == '0)
+        else $error("fab_data_out: second snoop data job on a write-buffer slot");
+      assert ($countones(snoop_pick) <= 1)
+        else $error("fab_data_out: two snoop data jobs picked");
+    end
+  end
 
 endmodule

@@ -5,74 +5,79 @@
 
 module fab_request
   import kamacite_pkg::*;
-(
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                fence,
+#(
+  parameter  int REQ_QUEUE_DEPTH = 32,
+  localparam int N               = REQ_QUEUE_DEPTH
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     fence,
 
-  // Tag FIFO and entry storage
-  input  logic                tagq_valid,
-  input  logic [TAG_W-1:0]    tagq_data,
-  output logic                tagq_pop,
-  output logic [TAG_W-1:0]    entry_rd_tag,
-  // The snoop data of a writeback cancelled before allocation follows from the
-  // snoop's result, so the entry's cancel_seq is not read here.
-  // verilator lint_off UNUSEDSIGNAL
-  input  entry_t              entry_rd_data,
-  // verilator lint_on UNUSEDSIGNAL
+  // Request FIFO
+  input  logic                     reqq_valid,
+  input  request_word_t            reqq_data,
+  output logic                     reqq_pop,
+
+  // Entry and tag picks, entries
+  input  logic [TAG_W-1:0]         entry_next,
+  input  logic [TAG_W-1:0]         tag_next,
+  input  logic                     pick_valid,
+  output logic                     take,
+  input  logic [N-1:0][LINE_W-1:0] entry_line,
+  input  logic [N-1:0]             wb_wait,
+  output logic [TAG_W-1:0]         read_entry,
+  input  request_word_t            read_word,
+  input  logic [TAG_W-1:0]         read_tag,
 
   // Retries, answered writebacks and cancels
-  input  logic                retry_push,
-  input  logic [TAG_W-1:0]    retry_tag,
-  input  logic                writeback_answered,
-  input  logic                cancel_valid,
-  input  logic [TAG_W-1:0]    cancel_tag,
+  input  logic                     retry_push,
+  input  logic [TAG_W-1:0]         retry_entry,
+  input  logic                     answered,
+  input  logic [TAG_W-1:0]         answered_entry,
+  input  logic                     cancel_valid,
+  input  logic [SLOT_W-1:0]        cancel_slot,
+  output logic [WB_SLOTS-1:0]      cancel_bits,
 
   // Inbound requests awaiting a result
-  input  logic                pin_snoop,
-  input  logic [39:0]         pin_line,
-  input  logic                alloc_valid,
-  input  logic [3:0]          queue_tail,
-  input  logic [15:0]         queue_wait,
-  input  logic [16*40-1:0]    queue_line,
+  input  logic                     pin_snoop,
+  input  logic [LINE_W-1:0]        pin_line,
+  input  logic                     alloc_valid,
+  input  logic [3:0]               queue_tail,
+  input  logic [15:0]              queue_wait,
+  input  logic [16*LINE_W-1:0]     queue_line,
 
   // Write buffer slots
-  input  logic [31:0]         line_ready,
-  input  logic [31:0]         writeback_pending,
+  input  logic [31:0]              line_ready,
+  input  logic [31:0]              writeback_pending,
 
   // Arbitration
-  input  logic                grant,
-  input  logic [1:0]          agent,
-  output logic                want,
-  output logic                held,
-  output logic                issue,
+  input  logic                     grant,
+  input  logic [1:0]               agent,
+  output logic                     want,
+  output logic                     held,
+  output logic                     issue,
 
   // Request-out pins
-  output logic                fab_req_valid,
-  output logic [2:0]          fab_req_cmd,
-  output logic [ADDR_W-1:0]   fab_req_addr,
-  output logic [TAG_W-1:0]    fab_req_tag,
-  output logic [1:0]          fab_req_agent,
-  output logic [7:0]          fab_req_attr,
+  output logic                     fab_req_valid,
+  output logic [2:0]               fab_req_cmd,
+  output logic [ADDR_W-1:0]        fab_req_addr,
+  output logic [TAG_W-1:0]         fab_req_tag,
+  output logic [1:0]               fab_req_agent,
+  output logic [7:0]               fab_req_attr,
 
-  // Issued writeback slot, and dropped writebacks
-  output logic                issued_writeback,
-  output logic [SLOT_W-1:0]   issued_slot,
-  output logic                drop_valid,
-  output logic [TAG_W-1:0]    drop_tag
+  // Presented or dropped request
+  output logic                     issued_writeback,
+  output logic [SLOT_W-1:0]        issued_slot,
+  output logic [TAG_W-1:0]         issued_entry,
+  output request_word_t            issued_word,
+  output logic                     drop_valid,
+  output logic                     drop_retried,
+  output logic [TAG_W-1:0]         drop_entry,
+  output logic [TAG_W-1:0]         drop_tag
 );
 
-  typedef struct packed {
-    logic [TAG_W-1:0]  tag;
-    logic [1:0]        cmd;
-    logic [ADDR_W-1:0] addr;
-    logic [7:0]        attr;
-    logic [SLOT_W-1:0] slot;
-    logic              cancel;
-  } request_t;
-
   // Candidate places: 0 to 3 hold new requests in a circular order, 4 holds
-  // a retried request
+  // a retried request with its own entry and tag
   localparam int PLACES = 5;
   localparam int RETRY  = 4;
 
@@ -90,7 +95,7 @@ module fab_request
   logic [3:0]       waited;
   logic             retry_due;
   logic             fetch_retry;
-  logic             fetch_new;
+  logic             retry_landing;
 
   assign waited = now - retry_store[retry_head[4:0]][3:0];
 
@@ -120,80 +125,77 @@ module fab_request
 
   always_ff @(posedge clk) begin
     if (retry_push) begin
-      retry_store[retry_tail[4:0]] <= {retry_tag, now};
+      retry_store[retry_tail[4:0]] <= {retry_entry, now};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Fetch stage
+  // Fetch
   // --------------------------------------------------------------------------
 
-  // A fetch is made only when its place is free, so it never waits. The
-  // registered retry_due is stale in the clock after a retry fetch, which the
-  // fetch in flight blocks.
-  logic             fetch_valid;
-  logic             fetch_is_retry;
-  logic             retry_valid;
-  logic [2:0]       new_head;
-  logic [2:0]       new_tail;
-  logic [2:0]       new_used;
-  logic             new_room;
-  request_t         fetched;
+  // A new request is popped straight into a free place. A retried request
+  // takes a clock to read its entry and lands in the clock after, in which
+  // no new request is popped, so one place lands per clock at most. The
+  // registered retry_due is stale in the clock after a retry fetch, which
+  // the landing then blocks.
+  logic              retry_valid;
+  logic [2:0]        new_head;
+  logic [2:0]        new_tail;
+  logic              new_room;
+  logic              fetch_new;
 
-  assign new_used    = new_tail - new_head;
-  assign new_room    = (new_used + {2'd0, fetch_valid & ~fetch_is_retry}) < 3'd4;
-  assign fetch_retry = ~fence & retry_due & ~retry_valid & ~(fetch_valid & fetch_is_retry);
-  assign fetch_new   = ~fence & ~fetch_retry & tagq_valid & new_room;
-  assign tagq_pop    = fetch_new;
+  assign new_room    = (new_tail - new_head) != 3'd4;
+  assign fetch_retry = ~fence & retry_due & ~retry_valid & ~retry_landing;
+  assign fetch_new   = ~fence & ~retry_landing & reqq_valid & new_room;
+  assign reqq_pop    = fetch_new;
 
   always_ff @(posedge clk) begin
     if (rst || fence) begin
-      fetch_valid <= 1'b0;
+      retry_landing <= 1'b0;
     end else begin
-      fetch_valid <= fetch_retry | fetch_new;
+      retry_landing <= fetch_retry;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_retry | fetch_new) begin
-      fetch_is_retry <= fetch_retry;
-      entry_rd_tag   <= fetch_retry ? retry_store[retry_head[4:0]][TAG_W+3:4] : tagq_data;
+    if (fetch_retry) begin
+      read_entry <= retry_store[retry_head[4:0]][TAG_W+3:4];
     end
   end
-
-  assign fetched.tag    = entry_rd_tag;
-  assign fetched.cmd    = entry_rd_data.cmd;
-  assign fetched.addr   = entry_rd_data.addr;
-  assign fetched.attr   = entry_rd_data.attr;
-  assign fetched.slot   = entry_rd_data.wb_slot;
-  assign fetched.cancel = entry_rd_data.cancel;
 
   // --------------------------------------------------------------------------
   // Candidate places
   // --------------------------------------------------------------------------
 
-  request_t          place [PLACES];
-  logic [2:0]        land_place;
-  logic              landed;
-  logic [2:0]        landed_place;
-  logic [39:0]       landed_line;
+  request_word_t     place [PLACES];
+  logic [TAG_W-1:0]  retry_place_entry;
+  logic [TAG_W-1:0]  retry_place_tag;
+  logic [PLACES-1:0] landing;
+  logic [PLACES-1:0] fresh;
+  logic [LINE_W-1:0] landed_line;
+  logic [LINE_W-1:0] place_line [PLACES];
   logic              retry_next;
   logic [2:0]        head_next;
   logic [PLACES-1:0] pick;
   logic [2:0]        chosen;
-  // The cancel flag is checked in each place, not in the selected request
-  // verilator lint_off UNUSEDSIGNAL
-  request_t          selected;
-  // verilator lint_on UNUSEDSIGNAL
+  request_word_t     selected;
   logic              selected_valid;
   logic              selected_writeback;
   logic [PLACES-1:0] writeback;
-  logic              pick_writeback;
   logic              advance;
   logic              advance_new;
 
-  assign land_place = fetch_is_retry ? 3'(RETRY) : {1'b0, new_tail[1:0]};
-  assign retry_next = (fetch_valid & fetch_is_retry) | (retry_valid & ~advance);
+  always_comb begin
+    landing = '0;
+    if (retry_landing) begin
+      landing[RETRY] = 1'b1;
+    end
+    if (fetch_new) begin
+      landing[{1'b0, new_tail[1:0]}] = 1'b1;
+    end
+  end
+
+  assign retry_next = retry_landing | (retry_valid & ~advance);
   assign head_next  = new_head + {2'd0, advance_new};
 
   // The choice is also kept one-hot, which keeps the issue checks off the
@@ -203,24 +205,32 @@ module fab_request
       retry_valid <= 1'b0;
       new_head    <= '0;
       new_tail    <= '0;
-      landed      <= 1'b0;
+      fresh       <= '0;
       pick        <= PLACES'(1);
     end else begin
       retry_valid <= retry_next;
       new_head    <= head_next;
-      if (fetch_valid && !fetch_is_retry) begin
+      if (fetch_new) begin
         new_tail <= new_tail + 3'd1;
       end
-      landed <= fetch_valid;
-      pick   <= retry_next ? PLACES'(1) << RETRY : PLACES'(1) << head_next[1:0];
+      fresh <= landing;
+      pick  <= retry_next ? PLACES'(1) << RETRY : PLACES'(1) << head_next[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      place[land_place] <= fetched;
-      landed_place      <= land_place;
-      landed_line       <= fetched.addr[ADDR_W-1:6];
+    for (int c = 0; c < RETRY; c++) begin
+      if (landing[c]) begin
+        place[c] <= reqq_data;
+      end
+    end
+    if (retry_landing) begin
+      place[RETRY]      <= read_word;
+      retry_place_entry <= read_entry;
+      retry_place_tag   <= read_tag;
+    end
+    if (retry_landing || fetch_new) begin
+      landed_line <= retry_landing ? read_word.addr[ADDR_W-1:6] : reqq_data.addr[ADDR_W-1:6];
     end
   end
 
@@ -229,153 +239,95 @@ module fab_request
   assign selected           = place[chosen];
   assign selected_valid     = retry_valid | (new_head != new_tail);
   assign selected_writeback = selected.cmd == CORE_WRITEBACK;
-  assign pick_writeback     = |(pick & writeback);
+
+  for (genvar c = 0; c < PLACES; c++) begin : g_kind
+    assign place_line[c] = place[c].addr[ADDR_W-1:6];
+    assign writeback[c]  = place[c].cmd == CORE_WRITEBACK;
+  end
 
   // --------------------------------------------------------------------------
-  // Writeback checks
+  // Same-line hold
+  // --------------------------------------------------------------------------
+
+  // A place records the entries of presented writebacks to its line that
+  // have no answer yet: the entries at hand when it lands, compared in its
+  // first clock, and every writeback presented later, compared from the
+  // request pin register. Entries are written from the pin register, so a
+  // writeback presented at the landing edge is found by the pin compare. A
+  // place is held while it records any entry, and an answer clears the
+  // entry's bit everywhere.
+  logic [N-1:0]      landed_match;
+  logic [N-1:0]      answered_bit;
+  logic [N-1:0]      pin_entry_bit;
+  logic              pin_writeback;
+  logic [PLACES-1:0] pin_same_line;
+  logic [N-1:0]      recorded [PLACES];
+  logic [PLACES-1:0] hold;
+
+  assign pin_writeback = fab_req_valid & issued_writeback;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      landed_match[e]  = wb_wait[e] && entry_line[e] == landed_line;
+      answered_bit[e]  = answered && answered_entry == TAG_W'(e);
+      pin_entry_bit[e] = issued_entry == TAG_W'(e);
+    end
+  end
+
+  for (genvar c = 0; c < PLACES; c++) begin : g_hold
+    logic [N-1:0] known;
+
+    assign pin_same_line[c] = pin_writeback & (fab_req_addr[ADDR_W-1:6] == place_line[c]);
+    assign known            = fresh[c] ? landed_match : recorded[c];
+    assign hold[c]          = fresh[c] | (|recorded[c]) | pin_same_line[c];
+
+    always_ff @(posedge clk) begin
+      recorded[c] <= (known & ~answered_bit) | (pin_same_line[c] ? pin_entry_bit : '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Writeback gate
   // --------------------------------------------------------------------------
 
   // Each place keeps the result-queue places that hold a request to its line,
-  // found by one compare after it lands and by the pin register compare for
-  // later requests. The checks are registered a clock early, which can only
-  // hold a writeback back. The request in the pin register is compared fresh.
-  logic [15:0]        landed_match;
-  logic [PLACES-1:0]  pin_match;
-  logic [15:0]        match [PLACES];
-  logic [PLACES-1:0]  checked;
-  logic [PLACES-1:0]  blocked;
-  logic [PLACES-1:0]  slot_ok;
-  logic [PLACES-1:0]  cancel_seen;
-  logic [31:0]        cancel_bits;
-  logic [31:0]        cancel_set;
-  logic [31:0]        cancel_done;
+  // found by one compare in its first clock and by the inbound pin register
+  // compare for later requests. The checks are registered a clock early,
+  // which can only hold a writeback back. The request in the inbound pin
+  // register is compared fresh.
+  logic [15:0]       queue_match;
+  logic [PLACES-1:0] inbound_match;
+  logic [15:0]       match [PLACES];
+  logic [PLACES-1:0] blocked;
+  logic [PLACES-1:0] slot_ok;
+  logic [PLACES-1:0] cancel_seen;
+  logic [31:0]       cancel_set;
+  logic [31:0]       cancel_live;
+  logic [WB_SLOTS-1:0] cancel_done;
 
-  for (genvar i = 0; i < 16; i++) begin : g_landed
-    assign landed_match[i] = queue_wait[i] & (queue_line[40*i +: 40] == landed_line);
+  for (genvar i = 0; i < 16; i++) begin : g_queue
+    assign queue_match[i] = queue_wait[i] & (queue_line[LINE_W*i +: LINE_W] == landed_line);
   end
 
-  for (genvar c = 0; c < PLACES; c++) begin : g_place
+  for (genvar c = 0; c < PLACES; c++) begin : g_gate
     logic [15:0] known;
     logic [15:0] known_next;
 
-    assign pin_match[c] = pin_snoop & (pin_line == place[c].addr[ADDR_W-1:6]);
-    assign writeback[c] = place[c].cmd == CORE_WRITEBACK;
-    assign known        = (landed && landed_place == 3'(c)) ? landed_match : match[c];
+    assign inbound_match[c] = pin_snoop & (pin_line == place_line[c]);
+    assign known            = fresh[c] ? queue_match : match[c];
 
     always_comb begin
       known_next = known;
       if (alloc_valid) begin
-        known_next[queue_tail] = pin_match[c];
+        known_next[queue_tail] = inbound_match[c];
       end
     end
 
     always_ff @(posedge clk) begin
       match[c]       <= known_next;
-      blocked[c]     <= (|(known & queue_wait)) | (alloc_valid & pin_match[c]);
+      blocked[c]     <= (|(known & queue_wait)) | (alloc_valid & inbound_match[c]);
       slot_ok[c]     <= line_ready[place[c].slot] & ~writeback_pending[place[c].slot];
-      cancel_seen[c] <= place[c].cancel | cancel_bits[place[c].tag] | cancel_set[place[c].tag];
-      checked[c]     <= ~(fetch_valid && land_place == 3'(c));
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Writebacks awaiting their response
-  // --------------------------------------------------------------------------
-
-  // No request is presented to a line whose writeback is presented and not
-  // answered, since a RETRY would leave a later read with stale memory.
-  // Writebacks are counted per group of lines (a fold of the line number), so
-  // a request may also wait for another line of its group.
-  function automatic logic [5:0] group(input logic [ADDR_W-1:0] addr);
-    logic [5:0] folded;
-    folded = '0;
-    for (int i = 6; i < ADDR_W; i++) begin
-      folded[(i - 6) % 6] = folded[(i - 6) % 6] ^ addr[i];
-    end
-    return folded;
-  endfunction
-
-  logic [4:0]        group_count [64];
-  logic [63:0]       group_busy;
-  logic [5:0]        answer_store [32];
-  logic [5:0]        answer_head;
-  logic [5:0]        answer_tail;
-  logic [5:0]        chosen_group;
-  logic [5:0]        presented_group;
-  logic [5:0]        answered_group;
-  logic              writeback_presented;
-  logic [5:0]        place_group [PLACES];
-  logic [PLACES-1:0] behind;
-
-  // Group of each place and of the chosen one
-  always_comb begin
-    chosen_group = '0;
-    for (int c = 0; c < PLACES; c++) begin
-      place_group[c] = group(place[c].addr);
-      chosen_group   = chosen_group | (pick[c] ? place_group[c] : 6'd0);
-    end
-  end
-
-  assign writeback_presented = fab_req_valid & issued_writeback;
-  assign answered_group      = answer_store[answer_head[4:0]];
-
-  always_ff @(posedge clk) begin
-    presented_group <= chosen_group;
-  end
-
-  // Group FIFO in issue order, written from the request pin register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      answer_head <= '0;
-      answer_tail <= '0;
-    end else begin
-      if (writeback_presented) begin
-        answer_tail <= answer_tail + 6'd1;
-      end
-      if (writeback_answered) begin
-        answer_head <= answer_head + 6'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (writeback_presented) begin
-      answer_store[answer_tail[4:0]] <= presented_group;
-    end
-  end
-
-  // A group stays busy after this edge unless its last writeback is
-  // answered now, so a held request may go in the clock after the answer.
-  // A writeback is counted from the clock after its issue.
-  for (genvar g = 0; g < 64; g++) begin : g_group
-    logic up;
-    logic down;
-
-    assign up            = writeback_presented & (presented_group == 6'(g));
-    assign down          = writeback_answered & (answered_group == 6'(g));
-    assign group_busy[g] = (|group_count[g][4:1]) | (group_count[g][0] & ~down) | up;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        group_count[g] <= '0;
-      end else if (up != down) begin
-        group_count[g] <= up ? group_count[g] + 5'd1 : group_count[g] - 5'd1;
-      end
-    end
-  end
-
-  // The chosen writeback holds the other places of its group whether or not
-  // it issues now, which keeps the late issue decision off this path. One
-  // that does not issue holds them for a clock at most.
-  for (genvar c = 0; c < PLACES; c++) begin : g_behind
-    always_ff @(posedge clk) begin
-      behind[c] <= group_busy[place_group[c]] | (~pick[c] & pick_writeback & (chosen_group == place_group[c]));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!writeback_answered || answer_head != answer_tail) else $error("fab_request: writeback answered but none issued");
+      cancel_seen[c] <= cancel_live[place[c].slot];
     end
   end
 
@@ -384,26 +336,29 @@ module fab_request
   // --------------------------------------------------------------------------
 
   // New requests wait from the clock in which a RETRY is decoded until the
-  // retried request is issued again.
+  // retried request is issued again. A new request needs a free entry and
+  // tag, a retried one has its own.
   logic cancelled;
   logic gate_open;
   logic retry_waits;
   logic ready;
   logic drop;
 
-  assign retry_waits = (retry_head != retry_tail) | (fetch_valid & fetch_is_retry) | retry_push;
-  assign cancelled   = |(pick & writeback & checked & cancel_seen);
-  assign gate_open   = |(pick & checked & slot_ok & ~blocked & ~cancel_seen & ~pin_match);
-  assign ready       = selected_valid & (retry_valid | ~retry_waits) & ~(|(pick & behind)) & (~pick_writeback | gate_open);
+  assign retry_waits = (retry_head != retry_tail) | retry_landing | retry_push;
+  assign cancelled   = |(pick & writeback & ~fresh & cancel_seen);
+  assign gate_open   = |(pick & slot_ok & ~blocked & ~cancel_seen & ~inbound_match);
+  assign ready       = selected_valid & (retry_valid | (~retry_waits & pick_valid)) & ~(|(pick & hold))
+                     & (~selected_writeback | gate_open);
   assign drop        = ~fence & selected_valid & cancelled;
   assign issue       = ~fence & ready & grant;
+  assign take        = issue & ~retry_valid;
   assign advance     = issue | drop;
   assign advance_new = advance & ~retry_valid;
 
   assign want = ~fence & (ready
-                       | (selected_valid & (|(pick & writeback & ~checked)))
-                       | (~selected_valid & (fetch_valid | tagq_valid))
-                       | (~retry_valid & (retry_due | (fetch_valid & fetch_is_retry))));
+                       | (selected_valid & (|(pick & fresh)))
+                       | (~selected_valid & reqq_valid)
+                       | (~retry_valid & (retry_due | retry_landing)));
 
   // A candidate held by its own checks keeps the line up. A writeback whose
   // data has not arrived does so for eight clocks at most: the fabric shows
@@ -424,6 +379,14 @@ module fab_request
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Request pin register
+  // --------------------------------------------------------------------------
+
+  // The pin register loads the chosen request in every clock, and valid says
+  // whether it was presented. After a drop it holds the dropped request.
+  logic issued_retry;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fab_req_valid <= 1'b0;
@@ -436,35 +399,60 @@ module fab_request
 
   always_ff @(posedge clk) begin
     case (selected.cmd)
-      CORE_RD_SHARED: fab_req_cmd <= FAB_READ_LINE;
+      CORE_WRITEBACK: fab_req_cmd <= FAB_WRITE_LINE;
       CORE_RD_OWN:    fab_req_cmd <= FAB_READ_OWN;
-      default:        fab_req_cmd <= FAB_WRITE_LINE;
+      default:        fab_req_cmd <= FAB_READ_LINE;
     endcase
-    fab_req_addr     <= selected_writeback ? {selected.addr[ADDR_W-1:6], 6'd0} : selected.addr;
-    fab_req_tag      <= selected.tag;
-    fab_req_agent    <= agent;
-    fab_req_attr     <= selected.attr;
-    issued_writeback <= selected_writeback;
-    issued_slot      <= selected.slot;
+    fab_req_addr  <= selected_writeback ? {selected.addr[ADDR_W-1:6], 6'd0} : selected.addr;
+    fab_req_tag   <= retry_valid ? retry_place_tag : tag_next;
+    fab_req_agent <= agent;
+    fab_req_attr  <= selected.attr;
+    issued_slot   <= selected.slot;
+    issued_entry  <= retry_valid ? retry_place_entry : entry_next;
+    issued_retry  <= retry_valid;
   end
 
-  // A dropped writeback's tag is the one in the request pin register
-  assign drop_tag = fab_req_tag;
+  // Only WRITE_LINE has bit 1 set
+  assign issued_writeback = fab_req_cmd[1];
+
+  // Entry contents, as presented
+  assign issued_word.cmd  = issued_writeback ? CORE_WRITEBACK : {1'b0, fab_req_cmd[0]};
+  assign issued_word.addr = fab_req_addr;
+  assign issued_word.attr = fab_req_attr;
+  assign issued_word.slot = issued_slot;
+
+  assign drop_retried = issued_retry;
+  assign drop_entry   = issued_entry;
+  assign drop_tag     = fab_req_tag;
 
   // --------------------------------------------------------------------------
   // Cancels named by results
   // --------------------------------------------------------------------------
 
-  assign cancel_set  = cancel_valid ? (32'd1 << cancel_tag) : '0;
-  // The bit of an issued or dropped tag is cleared a clock later, from the
-  // pin register, which is early enough because the tag is not reused sooner
-  assign cancel_done = (fab_req_valid | drop_valid) ? (32'd1 << fab_req_tag) : '0;
+  // One bit per write slot, set as the result is taken and cleared as the
+  // writeback is dropped
+  assign cancel_set  = cancel_valid ? (32'd1 << cancel_slot) : '0;
+  assign cancel_done = drop_valid ? WB_SLOTS'(32'd1 << issued_slot) : '0;
+  assign cancel_live = 32'(cancel_bits) | cancel_set;
 
   always_ff @(posedge clk) begin
     if (rst || fence) begin
       cancel_bits <= '0;
     end else begin
-      cancel_bits <= (cancel_bits & ~cancel_done) | cancel_set;
+      cancel_bits <= (cancel_bits & ~cancel_done) | cancel_set[WB_SLOTS-1:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst && !fence) begin
+      assert (!cancel_valid || cancel_slot < SLOT_W'(WB_SLOTS))
+        else $error("fab_request: cancel names slot %0d, not a write slot", cancel_slot);
+      assert (!issue || !selected_writeback || !cancel_live[selected.slot])
+        else $error("fab_request: cancelled writeback of slot %0d presented", selected.slot);
     end
   end
 

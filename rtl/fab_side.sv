@@ -69,12 +69,10 @@ module fab_side
   output logic [DATA_W-1:0]   fab_dout_data,
   output logic [CHECK_W-1:0]  fab_dout_check,
 
-  // Crossing FIFO ends and entry storage
-  input  logic                tagq_valid,
-  input  logic [TAG_W-1:0]    tagq_data,
-  output logic                tagq_pop,
-  output logic [TAG_W-1:0]    entry_rd_tag,
-  input  entry_t              entry_rd_data,
+  // Crossing FIFO ends
+  input  logic                reqq_valid,
+  input  request_word_t       reqq_data,
+  output logic                reqq_pop,
   output logic                fillq_push,
   output fill_word_t          fillq_data,
   input  logic                fillq_full,
@@ -87,9 +85,6 @@ module fab_side
   input  logic                lineq_valid,
   input  line_word_t          lineq_data,
   output logic                lineq_pop,
-  input  logic                relq_valid,
-  input  logic [TAG_W-1:0]    relq_data,
-  output logic                relq_pop,
   output logic [PROBE_N-1:0]  probe_free_toggle,
 
   // Read buffer write port, write buffer read port
@@ -105,74 +100,104 @@ module fab_side
   // Interconnect
   // --------------------------------------------------------------------------
 
-  logic                fence;
-  logic                flush;
-  logic                other_busy;
+  localparam int N = REQ_QUEUE_DEPTH;
 
-  logic [3:0]          burst;
-  logic [1:0]          agent;
-  logic                grant;
-  logic                want;
-  logic                held;
-  logic                issue;
+  logic                     fence;
+  logic                     flush;
+  logic                     other_busy;
 
-  logic                retry_push;
-  logic [TAG_W-1:0]    retry_tag;
-  logic                writeback_answered;
-  logic                cancel_valid;
-  logic [TAG_W-1:0]    cancel_tag;
-  logic                issued_writeback;
-  logic [SLOT_W-1:0]   issued_slot;
-  logic                drop_valid;
-  logic [TAG_W-1:0]    drop_tag;
+  logic [3:0]               burst;
+  logic [1:0]               agent;
+  logic                     grant;
+  logic                     want;
+  logic                     held;
+  logic                     issue;
 
-  logic                line_done;
-  logic [TAG_W-1:0]    line_tag;
-  logic                line_error;
-  logic [31:0]         expect_data;
-  logic [31:0]         stamp;
-  logic [31:0]         stamp_clear;
-  logic                release_valid;
-  logic [TAG_W-1:0]    release_tag;
-  logic                slot_done;
-  logic [SLOT_W-1:0]   slot_done_slot;
+  logic [TAG_W-1:0]         entry_next;
+  logic [TAG_W-1:0]         tag_next;
+  logic                     pick_valid;
+  logic                     take;
+  logic [N-1:0][LINE_W-1:0] entry_line;
+  logic [N-1:0]             wb_wait;
+  logic [TAG_W-1:0]         read_entry;
+  request_word_t            read_word;
+  logic [TAG_W-1:0]         read_tag;
 
-  logic                alloc_valid;
-  logic [SEQ_W-1:0]    alloc_seq;
-  logic [ADDR_W-1:0]   alloc_addr;
-  logic                alloc_own;
-  logic [31:0]         alloc_stamp;
-  logic                alloc_wait;
-  logic                alloc_stage;
-  logic                staged_valid;
-  snoop_word_t         staged_word;
-  logic                staged_pop;
-  logic                pin_snoop;
-  logic [39:0]         pin_line;
-  logic [3:0]          queue_tail;
-  logic [15:0]         queue_wait;
-  logic [16*40-1:0]    queue_line;
-  logic                job_valid;
-  logic [SLOT_W-1:0]   job_slot;
-  logic [SEQ_W-1:0]    job_seq;
-  logic                hitm_busy;
+  logic                     issued_writeback;
+  logic [SLOT_W-1:0]        issued_slot;
+  logic [TAG_W-1:0]         issued_entry;
+  request_word_t            issued_word;
+  logic                     drop_valid;
+  logic                     drop_retried;
+  logic [TAG_W-1:0]         drop_entry;
+  logic [TAG_W-1:0]         drop_tag;
+  logic [WB_SLOTS-1:0]      cancel_bits;
 
-  logic [31:0]         line_ready;
-  logic [31:0]         writeback_pending;
-  logic [31:0]         slot_release;
-  logic                data_busy;
+  logic                     entry_done;
+  logic [TAG_W-1:0]         entry_done_entry;
+  logic                     tag_done;
+  logic [TAG_W-1:0]         tag_done_tag;
+  logic                     retry_push;
+  logic [TAG_W-1:0]         retry_entry;
+  logic                     answered;
+  logic [TAG_W-1:0]         answered_entry;
+  logic                     slot_done;
+  logic [SLOT_W-1:0]        slot_done_slot;
 
-  logic                packet_valid;
-  logic                packet_write;
-  logic [6:0]          packet_register;
-  logic [1:0]          packet_lane;
-  logic [15:0]         packet_data;
-  logic [7:0]          packet_id;
-  logic                inbound_add;
-  logic [2:0]          ecc_single_add;
-  logic [2:0]          ecc_double_add;
-  logic                protocol_add;
-  logic                retry_add;
+  logic [31:0]              tag_taken;
+  logic [31:0]              tag_excl;
+  logic [SLOT_W-1:0]        tag_slot [32];
+  logic                     beat_done;
+  logic [TAG_W-1:0]         beat_done_tag;
+  logic                     line_done;
+  logic [SLOT_W-1:0]        line_slot;
+  logic                     line_excl;
+  logic                     line_error;
+  logic [STAMP_W-1:0]       stamp;
+  logic [STAMP_W-1:0]       stamp_clear;
+
+  logic                     alloc_valid;
+  logic [SEQ_W-1:0]         alloc_seq;
+  logic [ADDR_W-1:0]        alloc_addr;
+  logic                     alloc_own;
+  logic [STAMP_W-1:0]       alloc_stamp;
+  logic                     alloc_wait;
+  logic                     alloc_stage;
+  logic                     staged_valid;
+  snoop_word_t              staged_word;
+  logic                     staged_pop;
+  logic                     pin_snoop;
+  logic [LINE_W-1:0]        pin_line;
+  logic [3:0]               queue_tail;
+  logic [15:0]              queue_wait;
+  logic [16*LINE_W-1:0]     queue_line;
+  logic                     cancel_valid;
+  logic [SLOT_W-1:0]        cancel_slot;
+  logic                     job_valid;
+  logic [SLOT_W-1:0]        job_slot;
+  logic                     job_forward;
+  logic [SEQ_W-1:0]         job_seq;
+  logic [31:0]              forward_owed;
+  logic                     snoop_start;
+  logic [SEQ_W-1:0]         snoop_start_seq;
+  logic                     hitm_busy;
+
+  logic [31:0]              line_ready;
+  logic [31:0]              writeback_pending;
+  logic [31:0]              slot_release;
+  logic                     data_busy;
+
+  logic                     packet_valid;
+  logic                     packet_write;
+  logic [6:0]               packet_register;
+  logic [1:0]               packet_lane;
+  logic [15:0]              packet_data;
+  logic [7:0]               packet_id;
+  logic                     inbound_add;
+  logic [2:0]               ecc_single_add;
+  logic [2:0]               ecc_double_add;
+  logic                     protocol_add;
+  logic                     retry_add;
 
   assign other_busy = data_busy | hitm_busy;
 
@@ -213,80 +238,132 @@ module fab_side
     .grant           (grant)
   );
 
-  fab_request u_fab_request (
-    .clk                (clk),
-    .rst                (rst),
-    .fence              (fence),
-    .tagq_valid         (tagq_valid),
-    .tagq_data          (tagq_data),
-    .tagq_pop           (tagq_pop),
-    .entry_rd_tag       (entry_rd_tag),
-    .entry_rd_data      (entry_rd_data),
-    .retry_push         (retry_push),
-    .retry_tag          (retry_tag),
-    .writeback_answered (writeback_answered),
-    .cancel_valid       (cancel_valid),
-    .cancel_tag         (cancel_tag),
-    .pin_snoop          (pin_snoop),
-    .pin_line           (pin_line),
-    .alloc_valid        (alloc_valid),
-    .queue_tail         (queue_tail),
-    .queue_wait         (queue_wait),
-    .queue_line         (queue_line),
-    .line_ready         (line_ready),
-    .writeback_pending  (writeback_pending),
-    .grant              (grant),
-    .agent              (agent),
-    .want               (want),
-    .held               (held),
-    .issue              (issue),
-    .fab_req_valid      (fab_req_valid),
-    .fab_req_cmd        (fab_req_cmd),
-    .fab_req_addr       (fab_req_addr),
-    .fab_req_tag        (fab_req_tag),
-    .fab_req_agent      (fab_req_agent),
-    .fab_req_attr       (fab_req_attr),
-    .issued_writeback   (issued_writeback),
-    .issued_slot        (issued_slot),
-    .drop_valid         (drop_valid),
-    .drop_tag           (drop_tag)
+  req_queue #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_req_queue (
+    .clk              (clk),
+    .rst              (rst),
+    .flush            (flush),
+    .entry_next       (entry_next),
+    .tag_next         (tag_next),
+    .pick_valid       (pick_valid),
+    .take             (take),
+    .write            (fab_req_valid),
+    .write_entry      (issued_entry),
+    .write_tag        (fab_req_tag),
+    .write_word       (issued_word),
+    .entry_done       (entry_done),
+    .entry_done_entry (entry_done_entry),
+    .tag_done         (tag_done),
+    .tag_done_tag     (tag_done_tag),
+    .beat_done        (beat_done),
+    .beat_done_tag    (beat_done_tag),
+    .drop_done        (drop_valid & drop_retried),
+    .drop_done_entry  (drop_entry),
+    .drop_done_tag    (drop_tag),
+    .answered         (answered),
+    .answered_entry   (answered_entry),
+    .entry_line       (entry_line),
+    .wb_wait          (wb_wait),
+    .read_entry       (read_entry),
+    .read_word        (read_word),
+    .read_tag         (read_tag)
+  );
+
+  fab_request #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_fab_request (
+    .clk               (clk),
+    .rst               (rst),
+    .fence             (fence),
+    .reqq_valid        (reqq_valid),
+    .reqq_data         (reqq_data),
+    .reqq_pop          (reqq_pop),
+    .entry_next        (entry_next),
+    .tag_next          (tag_next),
+    .pick_valid        (pick_valid),
+    .take              (take),
+    .entry_line        (entry_line),
+    .wb_wait           (wb_wait),
+    .read_entry        (read_entry),
+    .read_word         (read_word),
+    .read_tag          (read_tag),
+    .retry_push        (retry_push),
+    .retry_entry       (retry_entry),
+    .answered          (answered),
+    .answered_entry    (answered_entry),
+    .cancel_valid      (cancel_valid),
+    .cancel_slot       (cancel_slot),
+    .cancel_bits       (cancel_bits),
+    .pin_snoop         (pin_snoop),
+    .pin_line          (pin_line),
+    .alloc_valid       (alloc_valid),
+    .queue_tail        (queue_tail),
+    .queue_wait        (queue_wait),
+    .queue_line        (queue_line),
+    .line_ready        (line_ready),
+    .writeback_pending (writeback_pending),
+    .grant             (grant),
+    .agent             (agent),
+    .want              (want),
+    .held              (held),
+    .issue             (issue),
+    .fab_req_valid     (fab_req_valid),
+    .fab_req_cmd       (fab_req_cmd),
+    .fab_req_addr      (fab_req_addr),
+    .fab_req_tag       (fab_req_tag),
+    .fab_req_agent     (fab_req_agent),
+    .fab_req_attr      (fab_req_attr),
+    .issued_writeback  (issued_writeback),
+    .issued_slot       (issued_slot),
+    .issued_entry      (issued_entry),
+    .issued_word       (issued_word),
+    .drop_valid        (drop_valid),
+    .drop_retried      (drop_retried),
+    .drop_entry        (drop_entry),
+    .drop_tag          (drop_tag)
   );
 
   fab_response u_fab_response (
-    .clk                (clk),
-    .rst                (rst),
-    .xclear             (xclear),
-    .peer_hold          (peer_hold),
-    .other_busy         (other_busy),
-    .fence              (fence),
-    .flush              (flush),
-    .drain              (drain),
-    .fab_rsp_in_valid   (fab_rsp_in_valid),
-    .fab_rsp_in_code    (fab_rsp_in_code),
-    .fab_rsp_in_tag     (fab_rsp_in_tag),
-    .fab_rsp_in_excl    (fab_rsp_in_excl),
-    .issue_valid        (fab_req_valid),
-    .issue_tag          (fab_req_tag),
-    .issue_writeback    (issued_writeback),
-    .issue_slot         (issued_slot),
-    .line_done          (line_done),
-    .line_tag           (line_tag),
-    .line_error         (line_error),
-    .expect_data        (expect_data),
-    .stamp_clear        (stamp_clear),
-    .stamp              (stamp),
-    .fillq_push         (fillq_push),
-    .fillq_data         (fillq_data),
-    .fillq_full         (fillq_full),
-    .retry_push         (retry_push),
-    .retry_tag          (retry_tag),
-    .writeback_answered (writeback_answered),
-    .release_valid      (release_valid),
-    .release_tag        (release_tag),
-    .slot_done          (slot_done),
-    .slot_done_slot     (slot_done_slot),
-    .protocol_add       (protocol_add),
-    .retry_add          (retry_add)
+    .clk              (clk),
+    .rst              (rst),
+    .xclear           (xclear),
+    .peer_hold        (peer_hold),
+    .other_busy       (other_busy),
+    .fence            (fence),
+    .flush            (flush),
+    .drain            (drain),
+    .fab_rsp_in_valid (fab_rsp_in_valid),
+    .fab_rsp_in_code  (fab_rsp_in_code),
+    .fab_rsp_in_tag   (fab_rsp_in_tag),
+    .fab_rsp_in_excl  (fab_rsp_in_excl),
+    .issue_valid      (fab_req_valid),
+    .issue_entry      (issued_entry),
+    .issue_tag        (fab_req_tag),
+    .issue_writeback  (issued_writeback),
+    .issue_slot       (issued_slot),
+    .tag_taken        (tag_taken),
+    .tag_excl         (tag_excl),
+    .tag_slot         (tag_slot),
+    .beat_done        (beat_done),
+    .beat_done_tag    (beat_done_tag),
+    .line_done        (line_done),
+    .line_slot        (line_slot),
+    .line_excl        (line_excl),
+    .line_error       (line_error),
+    .stamp_clear      (stamp_clear),
+    .stamp            (stamp),
+    .fillq_push       (fillq_push),
+    .fillq_data       (fillq_data),
+    .fillq_full       (fillq_full),
+    .entry_done       (entry_done),
+    .entry_done_entry (entry_done_entry),
+    .tag_done         (tag_done),
+    .tag_done_tag     (tag_done_tag),
+    .retry_push       (retry_push),
+    .retry_entry      (retry_entry),
+    .answered         (answered),
+    .answered_entry   (answered_entry),
+    .slot_done        (slot_done),
+    .slot_done_slot   (slot_done_slot),
+    .protocol_add     (protocol_add),
+    .retry_add        (retry_add)
   );
 
   // --------------------------------------------------------------------------
@@ -317,13 +394,6 @@ module fab_side
     .snpq_push       (snpq_push),
     .snpq_data       (snpq_data),
     .snpq_full       (snpq_full),
-    .relq_valid      (relq_valid),
-    .relq_data       (relq_data),
-    .relq_pop        (relq_pop),
-    .release_valid   (release_valid),
-    .release_tag     (release_tag),
-    .drop_valid      (drop_valid),
-    .drop_tag        (drop_tag),
     .slot_release    (slot_release[WB_SLOTS-1:0]),
     .pin_snoop       (pin_snoop),
     .pin_line        (pin_line),
@@ -337,35 +407,39 @@ module fab_side
   );
 
   snoop_result u_snoop_result (
-    .clk            (clk),
-    .rst            (rst),
-    .fence          (fence),
-    .alloc_valid    (alloc_valid),
-    .alloc_seq      (alloc_seq),
-    .alloc_addr     (alloc_addr),
-    .alloc_own      (alloc_own),
-    .alloc_stamp    (alloc_stamp),
-    .alloc_wait     (alloc_wait),
-    .alloc_stage    (alloc_stage),
-    .staged_valid   (staged_valid),
-    .staged_word    (staged_word),
-    .staged_pop     (staged_pop),
-    .resq_valid     (resq_valid),
-    .resq_data      (resq_data),
-    .resq_pop       (resq_pop),
-    .queue_tail     (queue_tail),
-    .queue_wait     (queue_wait),
-    .queue_line     (queue_line),
-    .cancel_valid   (cancel_valid),
-    .cancel_tag     (cancel_tag),
-    .job_valid      (job_valid),
-    .job_slot       (job_slot),
-    .job_seq        (job_seq),
-    .hitm_busy      (hitm_busy),
-    .fab_snr_valid  (fab_snr_valid),
-    .fab_snr_hit    (fab_snr_hit),
-    .fab_snr_hitm   (fab_snr_hitm),
-    .fab_snp_credit (fab_snp_credit)
+    .clk             (clk),
+    .rst             (rst),
+    .fence           (fence),
+    .alloc_valid     (alloc_valid),
+    .alloc_seq       (alloc_seq),
+    .alloc_addr      (alloc_addr),
+    .alloc_own       (alloc_own),
+    .alloc_stamp     (alloc_stamp),
+    .alloc_wait      (alloc_wait),
+    .alloc_stage     (alloc_stage),
+    .staged_valid    (staged_valid),
+    .staged_word     (staged_word),
+    .staged_pop      (staged_pop),
+    .resq_valid      (resq_valid),
+    .resq_data       (resq_data),
+    .resq_pop        (resq_pop),
+    .queue_tail      (queue_tail),
+    .queue_wait      (queue_wait),
+    .queue_line      (queue_line),
+    .cancel_valid    (cancel_valid),
+    .cancel_slot     (cancel_slot),
+    .job_valid       (job_valid),
+    .job_slot        (job_slot),
+    .job_forward     (job_forward),
+    .job_seq         (job_seq),
+    .forward_owed    (forward_owed),
+    .snoop_start     (snoop_start),
+    .snoop_start_seq (snoop_start_seq),
+    .hitm_busy       (hitm_busy),
+    .fab_snr_valid   (fab_snr_valid),
+    .fab_snr_hit     (fab_snr_hit),
+    .fab_snr_hitm    (fab_snr_hitm),
+    .fab_snp_credit  (fab_snp_credit)
   );
 
   cfg_decoder #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_cfg_decoder (
@@ -404,12 +478,17 @@ module fab_side
     .fab_din_beat   (fab_din_beat),
     .fab_din_data   (fab_din_data),
     .fab_din_check  (fab_din_check),
-    .expect_data    (expect_data),
+    .tag_taken      (tag_taken),
+    .tag_excl       (tag_excl),
+    .tag_slot       (tag_slot),
+    .beat_done      (beat_done),
+    .beat_done_tag  (beat_done_tag),
     .rb_wen         (rb_wen),
     .rb_waddr       (rb_waddr),
     .rb_wdata       (rb_wdata),
     .line_done      (line_done),
-    .line_tag       (line_tag),
+    .line_slot      (line_slot),
+    .line_excl      (line_excl),
     .line_error     (line_error),
     .ecc_single_add (ecc_single_add),
     .ecc_double_add (ecc_double_add)
@@ -428,9 +507,14 @@ module fab_side
     .writeback_tag     (fab_req_tag),
     .snoop_job         (job_valid),
     .snoop_slot        (job_slot),
+    .snoop_forward     (job_forward),
     .snoop_seq         (job_seq),
+    .forward_owed      (forward_owed),
+    .snoop_start       (snoop_start),
+    .snoop_start_seq   (snoop_start_seq),
     .slot_done         (slot_done),
     .slot_done_slot    (slot_done_slot),
+    .cancel_bits       (cancel_bits),
     .line_ready        (line_ready),
     .writeback_pending (writeback_pending),
     .slot_release      (slot_release),

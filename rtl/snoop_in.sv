@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // snoop_in.sv
-// Inbound pin register, snoop FIFO words and release markers
+// Inbound pin register, snoop FIFO words and markers
 // ----------------------------------------------------------------------------
 
 module snoop_in
@@ -18,15 +18,15 @@ module snoop_in
   input  logic [15:0]         fab_snp_data,
 
   // Stamp
-  input  logic [31:0]         stamp,
-  output logic [31:0]         stamp_clear,
+  input  logic [STAMP_W-1:0]  stamp,
+  output logic [STAMP_W-1:0]  stamp_clear,
 
   // Place in the result queue
   output logic                alloc_valid,
   output logic [SEQ_W-1:0]    alloc_seq,
   output logic [ADDR_W-1:0]   alloc_addr,
   output logic                alloc_own,
-  output logic [31:0]         alloc_stamp,
+  output logic [STAMP_W-1:0]  alloc_stamp,
   output logic                alloc_wait,
   output logic                alloc_stage,
   input  logic                staged_valid,
@@ -38,19 +38,12 @@ module snoop_in
   output snoop_word_t         snpq_data,
   input  logic                snpq_full,
 
-  // Released tags and slots
-  input  logic                relq_valid,
-  input  logic [TAG_W-1:0]    relq_data,
-  output logic                relq_pop,
-  input  logic                release_valid,
-  input  logic [TAG_W-1:0]    release_tag,
-  input  logic                drop_valid,
-  input  logic [TAG_W-1:0]    drop_tag,
+  // Released write slots
   input  logic [WB_SLOTS-1:0] slot_release,
 
   // Inbound snoop in the pin register, for the writeback gate
   output logic                pin_snoop,
-  output logic [39:0]         pin_line,
+  output logic [ADDR_W-7:0]   pin_line,
 
   // Configuration packet
   output logic                packet_valid,
@@ -121,41 +114,34 @@ module snoop_in
   // Snoop push
   // --------------------------------------------------------------------------
 
-  logic                snoop_push;
-  logic                marker;
-  logic                tags_out;
-  logic [31:0]         tag_mask;
-  logic [WB_SLOTS-1:0] slot_mask;
-
   // A snoop goes straight into the FIFO unless older snoops are still staged
   // or the FIFO is full. Then it is staged in its result place, with the
   // stamp of this clock.
+  logic snoop_push;
+
   assign direct     = snoop & ~staged_valid & ~snpq_full;
   assign staged_pop = ~fence & ~snpq_full & staged_valid;
   assign snoop_push = direct | staged_pop;
 
   // --------------------------------------------------------------------------
-  // Release masks
+  // Markers
   // --------------------------------------------------------------------------
 
-  logic [31:0] tag_new;
+  // The ordered read slots are the read part of the stamp. Released write
+  // slots gather in a mask. A marker carries both and clears their stamp
+  // bits. It waits while a snoop is staged, because that snoop's stamp was
+  // formed before the marker.
+  logic                marker;
+  logic                marker_q;
+  logic [WB_SLOTS-1:0] released;
+  logic [STAMP_W-1:0]  marker_mask;
 
-  assign relq_pop = relq_valid & ~fence;
-  assign tag_new  = (relq_pop ? (32'd1 << relq_data) : '0)
-                  | (release_valid ? (32'd1 << release_tag) : '0)
-                  | (drop_valid ? (32'd1 << drop_tag) : '0);
-
-  // A released tag never passes a snoop captured before it, so a snoop that
-  // waits for the FIFO holds the tags back. Released writeback slots name no
-  // tag and may go ahead of it.
-  assign tags_out = ~snoop & ~staged_valid & (|tag_mask);
+  assign marker_mask = {released, stamp[31:0]};
 
   // Markers are written at most every other clock. The compare stage spends
   // a core clock on every word, and a snoop needs two, so a marker in every
   // free clock would let a backlog of snoops build up in the snoop FIFO.
-  logic marker_q;
-
-  assign marker = ~fence & ~snpq_full & ~snoop_push & ~marker_q & (tags_out | (|slot_mask));
+  assign marker = ~fence & ~snpq_full & ~snoop_push & ~staged_valid & ~marker_q & (|marker_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -165,19 +151,17 @@ module snoop_in
     end
   end
 
-  // Tags and slots of the old session are not returned: the core side freed
-  // them in its reset.
+  // Slots of the old session are not released: the core side freed them in
+  // its reset
   always_ff @(posedge clk) begin
     if (rst || fence) begin
-      tag_mask  <= '0;
-      slot_mask <= '0;
+      released <= '0;
     end else begin
-      tag_mask  <= ((marker && tags_out) ? '0 : tag_mask) | tag_new;
-      slot_mask <= (marker ? '0 : slot_mask) | slot_release;
+      released <= (marker ? '0 : released) | slot_release;
     end
   end
 
-  assign stamp_clear = (marker && tags_out) ? tag_mask : '0;
+  assign stamp_clear = marker ? marker_mask : '0;
 
   // --------------------------------------------------------------------------
   // Snoop FIFO word
@@ -189,19 +173,17 @@ module snoop_in
     if (staged_pop) begin
       snpq_data = staged_word;
     end else if (direct) begin
-      snpq_data.marker    = 1'b0;
-      snpq_data.seq       = seq_q;
-      snpq_data.own       = alloc_own;
-      snpq_data.addr      = pin_addr;
-      snpq_data.stamp     = stamp;
-      snpq_data.slot_mask = '0;
+      snpq_data.marker = 1'b0;
+      snpq_data.seq    = seq_q;
+      snpq_data.own    = alloc_own;
+      snpq_data.addr   = pin_addr;
+      snpq_data.stamp  = stamp;
     end else begin
-      snpq_data.marker    = 1'b1;
-      snpq_data.seq       = '0;
-      snpq_data.own       = 1'b0;
-      snpq_data.addr      = '0;
-      snpq_data.stamp     = tags_out ? tag_mask : '0;
-      snpq_data.slot_mask = 32'(slot_mask);
+      snpq_data.marker = 1'b1;
+      snpq_data.seq    = '0;
+      snpq_data.own    = 1'b0;
+      snpq_data.addr   = '0;
+      snpq_data.stamp  = marker_mask;
     end
   end
 

@@ -15,7 +15,7 @@ module snoop_result
   input  logic [SEQ_W-1:0]    alloc_seq,
   input  logic [ADDR_W-1:0]   alloc_addr,
   input  logic                alloc_own,
-  input  logic [31:0]         alloc_stamp,
+  input  logic [STAMP_W-1:0]  alloc_stamp,
   input  logic                alloc_wait,
   input  logic                alloc_stage,
 
@@ -36,12 +36,16 @@ module snoop_result
 
   // Writeback cancelled by a result
   output logic                cancel_valid,
-  output logic [TAG_W-1:0]    cancel_tag,
+  output logic [SLOT_W-1:0]   cancel_slot,
 
   // Snoop data job, as its result leaves
   output logic                job_valid,
   output logic [SLOT_W-1:0]   job_slot,
+  output logic                job_forward,
   output logic [SEQ_W-1:0]    job_seq,
+  input  logic [31:0]         forward_owed,
+  input  logic                snoop_start,
+  input  logic [SEQ_W-1:0]    snoop_start_seq,
   output logic                hitm_busy,
 
   // Snoop result pins and credits
@@ -60,30 +64,35 @@ module snoop_result
   logic [15:0]         waiting;
   logic [15:0]         hit;
   logic [15:0]         hitm;
+  logic [15:0]         forward;
   logic [SLOT_W-1:0]   slot    [16];
   logic [SEQ_W-1:0]    seq     [16];
   logic [ADDR_W-1:0]   address [16];
   logic                own     [16];
-  logic [31:0]         stamp   [16];
+  logic [STAMP_W-1:0]  stamp   [16];
   logic [3:0]          head;
   logic [3:0]          tail;
   logic                depart;
+  logic                forward_busy;
   logic [15:0]         matched;
   logic [15:0]         alloc_bit;
   logic [15:0]         head_bit;
 
-  assign depart     = valid[head] & ~waiting[head];
-  assign alloc_bit  = alloc_valid ? (16'd1 << tail) : '0;
-  assign head_bit   = depart ? (16'd1 << head) : '0;
-  assign resq_pop   = resq_valid & ~fence;
-  assign queue_tail = tail;
+  // A forward result waits while the forward table still owes a job on its
+  // read-buffer slot, so the old job is matched with the old copy first.
+  assign forward_busy = hitm[head] & forward[head] & forward_owed[slot[head]];
+  assign depart       = valid[head] & ~waiting[head] & ~forward_busy;
+  assign alloc_bit    = alloc_valid ? (16'd1 << tail) : '0;
+  assign head_bit     = depart ? (16'd1 << head) : '0;
+  assign resq_pop     = resq_valid & ~fence;
+  assign queue_tail   = tail;
 
   // Results come back in inbound order among the snoops; the sequence number
   // finds the place.
   for (genvar i = 0; i < 16; i++) begin : g_match
-    assign matched[i]              = resq_pop & valid[i] & waiting[i] & (seq[i] == resq_data.seq);
-    assign queue_wait[i]           = valid[i] & waiting[i];
-    assign queue_line[40*i +: 40]  = address[i][ADDR_W-1:6];
+    assign matched[i]             = resq_pop & valid[i] & waiting[i] & (seq[i] == resq_data.seq);
+    assign queue_wait[i]          = valid[i] & waiting[i];
+    assign queue_line[40*i +: 40] = address[i][ADDR_W-1:6];
   end
 
   always_ff @(posedge clk) begin
@@ -119,15 +128,16 @@ module snoop_result
         own[i]     <= alloc_own;
         stamp[i]   <= alloc_stamp;
       end else if (matched[i]) begin
-        hit[i]  <= resq_data.hit;
-        hitm[i] <= resq_data.hitm;
-        slot[i] <= resq_data.data_slot;
+        hit[i]     <= resq_data.hit;
+        hitm[i]    <= resq_data.hitm;
+        forward[i] <= resq_data.forward;
+        slot[i]    <= resq_data.slot;
       end
     end
   end
 
   assign cancel_valid = resq_pop & resq_data.cancel;
-  assign cancel_tag   = resq_data.cancel_tag;
+  assign cancel_slot  = resq_data.slot;
   assign hitm_busy    = |(valid & hitm);
 
   // --------------------------------------------------------------------------
@@ -163,20 +173,20 @@ module snoop_result
     end
   end
 
-  assign staged_word.marker    = 1'b0;
-  assign staged_word.seq       = seq[staged_place];
-  assign staged_word.own       = own[staged_place];
-  assign staged_word.addr      = address[staged_place];
-  assign staged_word.stamp     = stamp[staged_place];
-  assign staged_word.slot_mask = '0;
+  assign staged_word.marker = 1'b0;
+  assign staged_word.seq    = seq[staged_place];
+  assign staged_word.own    = own[staged_place];
+  assign staged_word.addr   = address[staged_place];
+  assign staged_word.stamp  = stamp[staged_place];
 
   // --------------------------------------------------------------------------
   // Result pins and snoop data jobs
   // --------------------------------------------------------------------------
 
-  assign job_valid = depart & hitm[head];
-  assign job_slot  = slot[head];
-  assign job_seq   = seq[head];
+  assign job_valid   = depart & hitm[head];
+  assign job_slot    = slot[head];
+  assign job_forward = forward[head];
+  assign job_seq     = seq[head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -195,19 +205,49 @@ module snoop_result
   // Credits
   // --------------------------------------------------------------------------
 
-  // 16 credits are owed after reset, and one more for each result that leaves
-  logic [4:0] owed;
-  logic       give;
+  // 16 credits are owed after reset, and one more for each result that
+  // leaves. The credit counted by returned lets the fabric send the inbound
+  // request whose sequence number equals returned, so it is held back while
+  // snoop data with that sequence number is still owed. Two owed lines then
+  // never share a number on fab_dout_tag. A job is owed 16 returns at least
+  // before its number comes round, so the registered view is in time.
+  logic [4:0]       owed;
+  logic [SEQ_W-1:0] returned;
+  logic [31:0]      seq_owed;
+  logic             give;
 
-  assign give = owed != 5'd0;
+  assign give = (owed != 5'd0) & ~seq_owed[returned];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       owed           <= 5'd16;
+      returned       <= '0;
       fab_snp_credit <= 1'b0;
     end else begin
       owed           <= owed + 5'(depart) - 5'(give);
+      returned       <= returned + SEQ_W'(give);
       fab_snp_credit <= give;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_owed <= '0;
+    end else begin
+      seq_owed <= (seq_owed & ~(snoop_start ? 32'd1 << snoop_start_seq : '0)) | (job_valid ? 32'd1 << job_seq : '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!job_valid || !seq_owed[job_seq])
+        else $error("snoop_result: snoop data of sequence number %0d owed twice", job_seq);
+      assert (!snoop_start || seq_owed[snoop_start_seq])
+        else $error("snoop_result: snoop data of sequence number %0d sent but not owed", snoop_start_seq);
     end
   end
 
