@@ -64,6 +64,7 @@ module cluster_model
   longint        reset_step;
   longint        release_step;
   longint        fab_reset_step;
+  real           fab_reset_time;
   bit            fab_reset_seen;
 
   logic [511:0]  copy [LINES_MAX];
@@ -92,14 +93,19 @@ module cluster_model
   int            stat_presented;
   int            stat_stalled;
   int            stat_idle;
+  int            stat_reads;
+  int            stat_reads_behind;
   int            old_probes;
   int            ready_low_left;
-  real           last_block_time;
-  longint        prev_transfer_step;
-  longint        prev_probe_step;
-  bit            prev_held_back;
-  bit            held_back;
-  real           last_full_time;
+
+  // Latest core edges at which the cluster broke an obligation of the probe
+  // bound, and up to which a probe that the cluster delayed still held the
+  // probe register or a probe slot; the last probe response presented
+  real           ready_low_time;
+  real           overdue_time;
+  real           backlog_time;
+  longint        last_answer_step;
+  inbound_rec    owed [$];
   // Set here and not in the initial block below, since the scan run raises it
   // at time 0 and an assignment there could overwrite it
   bit            quiet = 0;
@@ -126,6 +132,7 @@ module cluster_model
     reset_step = 0;
     release_step = 0;
     fab_reset_step = 0;
+    fab_reset_time = 0;
     fab_reset_seen = 0;
     presented = null;
     probe_held = null;
@@ -142,14 +149,14 @@ module cluster_model
     stat_presented = 0;
     stat_stalled = 0;
     stat_idle = 0;
+    stat_reads = 0;
+    stat_reads_behind = 0;
     old_probes = 0;
     ready_low_left = 0;
-    last_block_time = -100;
-    prev_transfer_step = -10;
-    prev_probe_step = -10;
-    prev_held_back = 0;
-    held_back = 0;
-    last_full_time = -100;
+    ready_low_time = -100;
+    overdue_time = -100;
+    backlog_time = -100;
+    last_answer_step = -10;
     reads_done = 0;
     requests_accepted = 0;
     writebacks_accepted = 0;
@@ -216,6 +223,13 @@ module cluster_model
     return presented.kind == CMD_WRITEBACK && presented.line == line;
   endfunction
 
+  function automatic bit writeback_open(int line);
+    foreach (writebacks[i]) begin
+      if (writebacks[i].line == line && !writebacks[i].done && !writebacks[i].cancelled && !writebacks[i].dropped) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit read_allowed(int line);
     if (line_read.exists(line)) return 0;
     if (cluster_owns(line)) return 0;
@@ -247,6 +261,8 @@ module cluster_model
     int pick;
     int owned [$];
     int readable [$];
+    int behind [$];
+    int clear [$];
     int line;
     int core;
     for (int l = 0; l < lines; l++) begin
@@ -258,6 +274,15 @@ module cluster_model
       return new_request(CMD_WRITEBACK, pick / 4, pick % 4);
     end
     if (readable.size() == 0) return null;
+    if (reread_pct >= 0) begin
+      // Reads queued behind a writeback of their own line, at the set rate
+      foreach (readable[i]) begin
+        if (writeback_open(readable[i])) behind.push_back(readable[i]);
+        else clear.push_back(readable[i]);
+      end
+      readable = (behind.size() > 0 && chance(reread_pct)) ? behind : clear;
+      if (readable.size() == 0) return null;
+    end
     line = readable[rnd_range(0, readable.size() - 1)];
     core = rnd_range(0, 3);
     return new_request(chance(own_pct) ? CMD_RD_OWN : CMD_RD_SHARED, line, core);
@@ -371,7 +396,6 @@ module cluster_model
   // --------------------------------------------------------------------------
 
   function automatic void new_probe();
-    real lat;
     inbound_rec s;
     int         index;
     int         l;
@@ -397,21 +421,84 @@ module cluster_model
     l = s.line;
     own = core_prb_cmd;
 
-    // A probe presented at the first clock after a predecessor that was itself
-    // held back found the probe register busy, so the bound of spec 10.1 does not apply.
-    held_back = (step == prev_transfer_step + 2) && (prev_held_back || prev_transfer_step > prev_probe_step);
-    if (measure && latency_valid && !s.lax && !held_back && last_block_time < s.cap_time && last_full_time < s.cap_time) begin
-      lat = (edge_time - s.cap_time) / core_period;
-      if (lat > max_probe_latency) max_probe_latency = lat;
-      if (lat > 7.0) trace(l, $sformatf("probe seq %0d after %0.2f core clocks: captured %0.3f ns, presented %0.3f ns, %0d probe slots in use",
-                                        s.seq, lat, s.cap_time, edge_time, open_slots.size()));
-      probes_measured++;
-    end
+    time_probe(s);
 
     snoop_compare_read(s);
     trace(l, $sformatf("probe seq %0d cmd %0d presented, unit state %0d", s.seq, own, s.read_state));
     probe_held = s;
     open_slots.push_back(s);
+  endfunction
+
+  // What the open probes wait for, for the messages of the probe bound
+  function automatic string slots_text();
+    int answer;
+    int fill;
+    int line;
+    int sent;
+    bit waiting_fill;
+    answer = 0;
+    fill = 0;
+    line = 0;
+    sent = 0;
+    foreach (open_slots[i]) begin
+      waiting_fill = 0;
+      if (open_slots[i].source == SRC_FILL && open_slots[i].source_rec != null) waiting_fill = !open_slots[i].source_rec.done;
+      if (open_slots[i].response_time == 0) answer++;
+      else if (waiting_fill) fill++;
+      else if (open_slots[i].source == SRC_PROBE && !open_slots[i].probe_data_known) line++;
+      else sent++;
+    end
+    return $sformatf("%0d probes open: %0d wait for the cluster's response, %0d for a forwarded fill, %0d for the cluster's line, %0d for snoop data on fab_dout",
+                     open_slots.size(), answer, fill, line, sent);
+  endfunction
+
+  // A probe that was not timed and came later than the bound holds its slot
+  function automatic bit backlog_open();
+    foreach (open_slots[i]) if (open_slots[i].delayed) return 1;
+    return 0;
+  endfunction
+
+  // Probe bound, for every probe whose wait the cluster did not lengthen.
+  // A probe held back by the cluster keeps the probe register, and one that
+  // the cluster delayed past the bound keeps its slot, from the probes behind.
+  function automatic void time_probe(inbound_rec s);
+    real lat;
+    int  clocks;
+    if (!bounds_apply || s.cap_time < nominal_since) s.untimed = "clock below its rate";
+    else if (s.lax || core_in_reset) s.untimed = "reset";
+    else if (ready_low_time >= s.cap_time) s.untimed = "core_prb_ready low";
+    else if (overdue_time >= s.cap_time) s.untimed = "answer late";
+    else if (backlog_time >= s.cap_time || backlog_open()) s.untimed = "behind a delayed probe";
+    lat = (edge_time - s.cap_time) / core_period;
+    clocks = int'($ceil(lat - 0.001));
+    if (s.untimed != "") begin
+      count_untimed(s.untimed);
+      s.delayed = clocks > PROBE_BOUND;
+      return;
+    end
+    probes_timed++;
+    if (lat > max_probe_latency) max_probe_latency = lat;
+    if (clocks > PROBE_BOUND)
+      error_kind("probe bound", $sformatf("probe bound: seq %0d cmd %0d to %s presented %0d core clocks after its capture (%0.2f), the bound is %0d; captured %0.3f ns, presented %0.3f ns; %s",
+                                          s.seq, s.cmd, show_line(s.line), clocks, lat, PROBE_BOUND, s.cap_time, edge_time, slots_text()));
+  endfunction
+
+  // Answers owed past ANSWER_LIMIT at this edge: the response, or beat 1 of
+  // the modified line after the response was taken
+  function automatic void check_owed();
+    inbound_rec s;
+    bit         late;
+    for (int i = 0; i < owed.size(); i++) begin
+      s = owed[i];
+      late = 0;
+      if (s.answer_step < 0 && step > s.transfer_step + ANSWER_LIMIT) late = 1;
+      if (s.probe_result == 2 && s.taken_step >= 0 && s.line_step < 0 && step > s.taken_step + ANSWER_LIMIT) late = 1;
+      if (late) overdue_time = edge_time;
+      if (s.answer_step >= 0 && s.taken_step >= 0 && (s.probe_result != 2 || s.line_step >= 0)) begin
+        owed.delete(i);
+        i--;
+      end
+    end
   endfunction
 
   // The cluster takes a probe at its transfer edge, after the fills and
@@ -479,17 +566,16 @@ module cluster_model
       ready = !chance(prb_low_pct);
       if (prb_long_low > 0 && chance(1)) ready_low_left = rnd_range(prb_long_low / 2, prb_long_low);
     end
+    if (!core_prb_ready) ready_low_time = edge_time;
     core_prb_ready = ready;
 
     if (core_prb_valid && ready && probe_held != null) begin
-      prev_transfer_step = step;
-      prev_probe_step = probe_held.probe_step;
-      prev_held_back = held_back;
+      if (step > probe_held.probe_step) backlog_time = edge_time + core_period;
       probe_held.transfer_step = step;
       to_apply.push_back(probe_held);
+      owed.push_back(probe_held);
       probe_held = null;
     end
-    if (probe_held != null) last_block_time = edge_time;
   endfunction
 
   function automatic void response_channel();
@@ -497,11 +583,18 @@ module cluster_model
     core_prs_valid = 0;
     if (answers.size() == 0 || hold_probe_answers) return;
     if (answers[0].earliest > step) return;
+    if (prs_paced && step - last_answer_step < 2) return;
     core_prs_valid = 1;
     core_prs_result = 2'(answers[0].s.probe_result);
     core_prs_id = 3'(answers[0].s.probe_id);
+    if (answers[0].s.answer_step < 0) begin
+      answers[0].s.answer_step = step;
+      answers[0].s.bunched = step - last_answer_step < 2;
+      last_answer_step = step;
+    end
     if (core_prs_ready) begin
       a = answers.pop_front();
+      a.s.taken_step = step;
       a.s.response_time = edge_time + core_period;
       probes_answered++;
       if (a.s.probe_result == 2) probe_lines.push_back(a.s);
@@ -515,11 +608,11 @@ module cluster_model
       s = open_slots[i];
       data_owed = s.expected && s.exp_hitm && (s.source == SRC_PROBE || s.source == SRC_FILL);
       if (s.response_time > 0 && (!data_owed || s.data_beats == 2 || s.lax)) begin
+        if (s.delayed) backlog_time = edge_time;
         open_slots.delete(i);
         i--;
       end
     end
-    if (open_slots.size() >= 8) last_full_time = edge_time;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -540,7 +633,8 @@ module cluster_model
     end
     probe_ok = probe_lines.size() > 0;
     if (!wb_ok && !probe_ok) return;
-    if (wb_ok && probe_ok) kind = chance(60) ? 1 : 0;
+    // Probe data goes first once its line is near the end of its answer time
+    if (wb_ok && probe_ok) kind = (chance(60) || probe_lines[0].taken_step + ANSWER_LIMIT - step < 4) ? 1 : 0;
     else kind = probe_ok ? 1 : 0;
     if (kind == 1) line_data = probe_lines[0].probe_data;
     else line_data = wb_lines[0].data;
@@ -548,6 +642,9 @@ module cluster_model
     core_wd_kind = kind[0];
     core_wd_beat = wd_beat_next[kind][0];
     core_wd_data = line_data[256*wd_beat_next[kind] +: 256];
+    if (kind == 1 && wd_beat_next[1] == 1) begin
+      if (probe_lines[0].line_step < 0) probe_lines[0].line_step = step;
+    end
     if (!core_wd_ready) return;
     if (wd_beat_next[kind] == 0) begin
       wd_beat_next[kind] = 1;
@@ -584,6 +681,10 @@ module cluster_model
       wb_lines.push_back(r);
       writebacks_accepted++;
     end else begin
+      if (measure) begin
+        stat_reads++;
+        if (writeback_open(r.line)) stat_reads_behind++;
+      end
       by_id[r.core*32+r.id] = r;
       line_read[r.line] = r;
       if (fail_new_reads) r.failed = 1;
@@ -698,6 +799,7 @@ module cluster_model
     to_apply.delete();
     probe_held = null;
     open_slots.delete();
+    owed.delete();
     fill_open = null;
     wd_beat_next[0] = 0;
     wd_beat_next[1] = 0;
@@ -725,6 +827,7 @@ module cluster_model
       if (!fab_reset_seen) begin
         fab_reset_seen = 1;
         fab_reset_step = step;
+        fab_reset_time = edge_time;
         old_probes = (probe_held != null) + to_apply.size() + answers.size() + probe_lines.size();
         foreach (open_slots[i]) open_slots[i].lax = 1;
       end
@@ -733,7 +836,10 @@ module cluster_model
         if (probe_wait.size() > 0) note($sformatf("%0d inbound requests of the fabric reset were not probed", probe_wait.size()));
         probe_wait.delete();
       end
-      if (step - fab_reset_step > 12 && core_req_ready) error("cluster: core_req_ready high during the fabric reset");
+      // The reset reaches the core side through the fabric side's reset
+      // synchroniser and a two-flop synchroniser of the core clock
+      if (edge_time - fab_reset_time > 3 * fab_period + 9 * core_period && core_req_ready)
+        error_kind("ready in fabric reset", "cluster: core_req_ready high during the fabric reset");
     end
     if (!up) return;
     if (!core_prs_ready) error("cluster: core_prs_ready low while the core domain is out of reset");
@@ -804,6 +910,7 @@ module cluster_model
     if (core_rd_valid) fill_beat();
     apply_probes();
     probe_channel();
+    check_owed();
     response_channel();
     request_channel();
     free_slots();

@@ -114,7 +114,11 @@ module fabric_model
   longint        tag_free_step [32];
   int            stat_no_line;
   int            credit_returns;
+  longint        first_credit_step;
   int            results_since_reset;
+  longint        last_result_step;
+  bit            last_result_untimed;
+  bit            result_blocked;
   int            seq_count;
   longint        last_inbound_step;
   longint        last_dout_beat0_step;
@@ -180,7 +184,11 @@ module fabric_model
     effects.delete();
     credits = 0;
     credit_returns = 0;
+    first_credit_step = -1;
     results_since_reset = 0;
+    last_result_step = -10;
+    last_result_untimed = 0;
+    result_blocked = 0;
     seq_count = 0;
     last_inbound_step = -10;
     dout_open = 0;
@@ -421,6 +429,14 @@ module fabric_model
     return null;
   endfunction
 
+  // A modified line that the unit keeps as a writeback of its own
+  function automatic req_rec take_kept(logic [45:0] addr);
+    foreach (kept_lines[i]) begin
+      if (kept_lines[i].issues == 0 && kept_lines[i].addr[45:6] == addr[45:6]) return kept_lines[i];
+    end
+    return null;
+  endfunction
+
   function automatic void unit_request();
     effect_rec e;
     int     kind;
@@ -465,7 +481,8 @@ module fabric_model
           error($sformatf("fabric: new request issued while tag %0d, retried %0d clocks ago, waits", retry_wait[0].tag,
                           step - retry_wait[0].retry_step));
       end
-      r = match_accepted(kind, fab_req_addr);
+      r = (kind == CMD_WRITEBACK) ? take_kept(fab_req_addr) : null;
+      if (r == null) r = match_accepted(kind, fab_req_addr);
       if (r == null) begin
         error($sformatf("fabric: request cmd %0d addr 0x%0h tag %0d was never accepted from the cluster", kind, fab_req_addr, tag));
         return;
@@ -482,7 +499,7 @@ module fabric_model
         end
       end
     end
-    if (fab_req_attr !== r.attr) error($sformatf("fabric: tag %0d carries attributes 0x%02h, the core gave 0x%02h", tag, fab_req_attr, r.attr));
+    if (!r.kept && fab_req_attr !== r.attr) error($sformatf("fabric: tag %0d carries attributes 0x%02h, the core gave 0x%02h", tag, fab_req_attr, r.attr));
     if (kind == CMD_WRITEBACK && fab_req_addr[5:0] != 0) error($sformatf("fabric: writeback address 0x%0h is not line-aligned", fab_req_addr));
     // Model-check cases M1 and M2
     if (order_checks) begin
@@ -624,7 +641,6 @@ module fabric_model
   // --------------------------------------------------------------------------
 
   function automatic void snoop_result();
-    real lat;
     inbound_rec s;
     bit         exp_hit;
     bit         exp_hitm;
@@ -633,6 +649,9 @@ module fabric_model
       return;
     end
     s = inbound.pop_front();
+    result_blocked = (step == last_result_step + 1) && last_result_untimed;
+    last_result_step = step;
+    last_result_untimed = result_blocked;
     trace(s.line, $sformatf("result seq %0d hit %0d hitm %0d", s.seq, fab_snr_hit, fab_snr_hitm));
     s.result_seen = 1;
     s.result_step = step;
@@ -651,9 +670,8 @@ module fabric_model
         exp_hit = s.exp_hit;
         exp_hitm = s.exp_hitm;
         if (s.response_time == 0) error($sformatf("fabric: result of seq %0d before the cluster answered its probe", s.seq));
-      end else if (!s.unprobed_ok) begin
-        error($sformatf("fabric: result of seq %0d (%s) without a probe while the core side is up", s.seq, show_line(s.line)));
       end else begin
+        if (!s.unprobed_ok) error($sformatf("fabric: result of seq %0d (%s) without a probe while the core side is up", s.seq, show_line(s.line)));
         // Answered without a probe: no probe may follow
         foreach (probe_wait[i]) if (probe_wait[i] == s) begin
           probe_wait.delete(i);
@@ -677,16 +695,39 @@ module fabric_model
         break;
       end
     end
-    if (s.snooped && s.probed && s.response_time > 0 && latency_valid && measure) begin
-      lat = (edge_time - s.response_time) / fab_period;
-      if (lat > max_result_latency) max_result_latency = lat;
-      results_measured++;
+    if (s.snooped && s.probed && s.response_time > 0) time_result(s);
+  endfunction
+
+  // Result bound. Results leave one per clock, so a response that the
+  // cluster presented in the clock after the one before, and every result
+  // that then left right behind one not timed, are not timed.
+  function automatic void time_result(inbound_rec s);
+    real   lat;
+    int    clocks;
+    string untimed;
+    untimed = "";
+    if (!bounds_apply || s.response_time < nominal_since) untimed = "result, clock below its rate";
+    else if (s.lax) untimed = "result, reset";
+    else if (s.bunched) untimed = "result, answers bunched";
+    else if (result_blocked) untimed = "result, behind one not timed";
+    if (untimed != "") begin
+      count_untimed(untimed);
+      last_result_untimed = 1;
+      return;
     end
+    lat = (edge_time - s.response_time) / fab_period;
+    clocks = int'($ceil(lat - 0.001));
+    results_timed++;
+    if (lat > max_result_latency) max_result_latency = lat;
+    if (clocks > RESULT_BOUND)
+      error_kind("result bound", $sformatf("result bound: seq %0d cmd %0d to %s presented %0d fabric clocks after its probe response (%0.2f), the bound is %0d; response taken %0.3f ns, result presented %0.3f ns, %0d inbound requests waiting",
+                                           s.seq, s.cmd, show_line(s.line), clocks, lat, RESULT_BOUND, s.response_time, edge_time, inbound.size()));
   endfunction
 
   function automatic void credit_pulse();
     credits++;
     credit_returns++;
+    if (credit_returns == 1) first_credit_step = step;
     if (credits > CREDITS) error($sformatf("fabric: credit returned beyond %0d", CREDITS));
     if (credit_returns > CREDITS + results_since_reset)
       error($sformatf("fabric: %0d credits returned for %0d results since the reset", credit_returns, results_since_reset));

@@ -308,13 +308,24 @@ module kamacite_tb;
     end
   end
 
+  real           base_core_period;
+
+  // Each clock at its own rate divided by its divider. The bounds apply only
+  // at the nominal rates, to requests captured after the last change.
+  task automatic set_rates(int core_divider, int fab_divider);
+    core_period = base_core_period * core_divider;
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    fab_period = 1.25 * fab_divider;
+    fab_high = fab_period / 2.0;
+    fab_low = fab_period - fab_high;
+    bounds_apply = (core_divider == 1 && fab_divider == 1);
+    nominal_since = $realtime;
+  endtask
+
   task automatic set_periods(real core_ns);
-    core_period = core_ns;
-    core_high = $floor(core_ns * 500.0) / 1000.0;
-    core_low = core_ns - core_high;
-    fab_period = 1.25;
-    fab_high = 0.625;
-    fab_low = 0.625;
+    base_core_period = core_ns;
+    set_rates(1, 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -327,6 +338,24 @@ module kamacite_tb;
 
   task automatic core_clocks(int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // Clocks of the domain that +slow names
+  task automatic slow_clocks(int count);
+    if (slow_clock == "core") core_clocks(count);
+    else fab_clocks(count);
+  endtask
+
+  task automatic slow_down();
+    if (slow_clock == "") return;
+    set_rates(slow_clock == "core" ? SLOW_DIVIDER : 1, slow_clock == "fab" ? SLOW_DIVIDER : 1);
+    note($sformatf("%s_clk at one eighth of its rate, %0.3f ns", slow_clock, slow_clock == "core" ? core_period : fab_period));
+  endtask
+
+  task automatic speed_up();
+    if (slow_clock == "") return;
+    set_rates(1, 1);
+    note($sformatf("%s_clk back at its rate", slow_clock));
   endtask
 
   task automatic stop_traffic();
@@ -540,6 +569,9 @@ module kamacite_tb;
              results_seen, errors, errors - printed);
     $display("bench %s: %0d reads ended in error, %0d single- and %0d double-bit errors injected", test_name, u_cluster.read_errors_seen,
              u_fabric.injected_single, u_fabric.injected_double);
+    $display("bench %s: %0d probes timed, largest %0.2f core clocks; %0d results timed, largest %0.2f fabric clocks", test_name, probes_timed,
+             max_probe_latency, results_timed, max_result_latency);
+    foreach (untimed_count[reason]) $display("bench %s: %0d not timed, %s", test_name, untimed_count[reason], reason);
     foreach (kind_count[kind]) $display("bench: %0d errors of kind %s", kind_count[kind], kind);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
@@ -560,6 +592,8 @@ module kamacite_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     if (!$value$plusargs("depth=%d", depth)) depth = 32;
     if (!$value$plusargs("trace_line=%d", trace_line)) trace_line = -1;
+    if (!$value$plusargs("slow=%s", slow_clock)) slow_clock = "";
+    if (slow_clock != "" && slow_clock != "core" && slow_clock != "fab") error($sformatf("+slow=%s names no clock", slow_clock));
     set_periods(period_ns);
     seed_random(32'(seed) ^ 32'(test_name.len() * 7919));
     $readmemh("tests/cases/snoop_outcomes.hex", outcome_table);
@@ -578,6 +612,7 @@ module kamacite_tb;
   initial begin
     limit_ns = 60000.0;
     #(1.0);
+    if (slow_clock != "") limit_ns = 300000.0;
     while ($realtime < limit_ns && !stop_now) #(50.0);
     if (!stop_now) error($sformatf("watchdog: run %s did not finish in %0.0f ns", test_name, limit_ns));
     finish_run();

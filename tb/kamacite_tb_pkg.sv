@@ -15,6 +15,19 @@ package kamacite_tb_pkg;
   localparam int LINES_MAX      = 256;
   localparam int CREDITS        = 16;
 
+  // Snoop bounds of the requirements, in clocks of the answering side
+  localparam int PROBE_BOUND    = 7;
+  localparam int RESULT_BOUND   = 7;
+
+  // The cluster's answer time on which the probe bound rests: its probe
+  // response within ANSWER_LIMIT core clocks of the probe's transfer edge,
+  // and beat 1 of a modified line within ANSWER_LIMIT of the response's.
+  localparam int ANSWER_LIMIT   = 8;
+
+  // Shortest reset of interface 7.1, and the slow clocks of the reset runs
+  localparam int RESET_CLOCKS   = 16;
+  localparam int SLOW_DIVIDER   = 8;
+
   localparam int CMD_RD_SHARED  = 0;
   localparam int CMD_RD_OWN     = 1;
   localparam int CMD_WRITEBACK  = 2;
@@ -186,6 +199,7 @@ package kamacite_tb_pkg;
   real   core_period = 1.111;
   real   fab_period  = 1.25;
   int    depth       = 32;
+  string slow_clock  = "";
   int    lines       = 48;
   int    arb_id      = 2;
 
@@ -197,6 +211,8 @@ package kamacite_tb_pkg;
   int    prb_low_pct    = 3;
   int    prb_long_low   = 0;
   int    prs_delay_max  = 2;
+  int    reread_pct     = -1;
+  bit    prs_paced      = 0;
   int    wd_delay_max   = 0;
   bit    cluster_random = 1;
 
@@ -266,6 +282,7 @@ package kamacite_tb_pkg;
     bit           lazy         = 0;
     bit           same_edge    = 0;
     int           dout_beats   = 0;
+    bit           kept         = 0;
   endclass
 
   class inbound_rec;
@@ -283,6 +300,12 @@ package kamacite_tb_pkg;
     bit           unprobed_ok  = 0;
     longint       probe_step   = 0;
     real          probe_time   = 0.0;
+    string        untimed      = "";
+    longint       answer_step  = -1;
+    longint       taken_step   = -1;
+    longint       line_step    = -1;
+    bit           bunched      = 0;
+    bit           delayed      = 0;
     int           probe_result = 0;
     int           probe_id     = 0;
     logic [511:0] probe_data   = '0;
@@ -320,6 +343,7 @@ package kamacite_tb_pkg;
   req_rec        line_read [int];
   req_rec        writebacks [$];
   req_rec        accepted [$];
+  req_rec        kept_lines [$];
   inbound_rec    probe_wait [$];
   int            failed_fills [$];
 
@@ -337,14 +361,16 @@ package kamacite_tb_pkg;
   real           max_probe_latency   = 0;
   real           max_result_latency  = 0;
   bit            measure             = 0;
-  bit            latency_valid       = 1;
+  bit            bounds_apply        = 1;
+  real           nominal_since       = 0;
+  int            probes_timed        = 0;
+  int            results_timed       = 0;
+  int            untimed_count [string];
   int            window_lines_in     = 0;
   int            window_lines_out    = 0;
   int            window_requests_out = 0;
   int            window_requests_in  = 0;
   int            window_fab_clocks   = 0;
-  int            probes_measured     = 0;
-  int            results_measured    = 0;
 
   function automatic logic [45:0] line_addr(int line);
     return LINE_BASE + (46'(line) << 6);
@@ -355,6 +381,11 @@ package kamacite_tb_pkg;
     offset = (addr & ~46'h3f) - LINE_BASE;
     if (addr < LINE_BASE || (offset >> 6) >= LINES_MAX) return -1;
     return int'(offset >> 6);
+  endfunction
+
+  function automatic void count_untimed(string reason);
+    if (!untimed_count.exists(reason)) untimed_count[reason] = 0;
+    untimed_count[reason]++;
   endfunction
 
   function automatic bit cluster_holds(int line);

@@ -9,7 +9,7 @@
 
 task automatic configure(string name);
   case (name)
-    "workload": begin
+    "workload", "collide": begin
       arb_id = 2;
       lines = 64;
       req_pct = 100;
@@ -18,7 +18,9 @@ task automatic configure(string name);
       modify_pct = 60;
       prb_low_pct = 2;
       snoop_pct = 100;
-      if (!$value$plusargs("collide=%d", collide_pct)) collide_pct = 50;
+      collide_pct = 50;
+      reread_pct = (name == "collide") ? 50 : -1;
+      prs_paced = 1;
       defer_pct = 3;
       cfg_pct = 1;
       interleave_pct = 20;
@@ -79,11 +81,22 @@ task automatic configure(string name);
       error($sformatf("unknown run %s", name));
     end
   endcase
+
+  // The mix, footprint and collision rates can be set for any run
+  void'($value$plusargs("lines=%d", lines));
+  void'($value$plusargs("wb_pct=%d", wb_pct));
+  void'($value$plusargs("own_pct=%d", own_pct));
+  void'($value$plusargs("modify_pct=%d", modify_pct));
+  void'($value$plusargs("snoop_pct=%d", snoop_pct));
+  void'($value$plusargs("collide=%d", collide_pct));
+  void'($value$plusargs("reread=%d", reread_pct));
+  if (lines < 8 || lines + 8 > LINES_MAX) error($sformatf("lines %0d: the runs need 8 to %0d lines", lines, LINES_MAX - 8));
 endtask
 
 task automatic run_test(string name);
   case (name)
-    "workload":    run_workload();
+    "workload":    run_workload("");
+    "collide":     run_workload("collide_");
     "order":       run_order();
     "writeback":   run_writeback();
     "core_reset":  run_core_reset();
@@ -106,7 +119,9 @@ function automatic real per(int clocks, int count);
   return (count > 0) ? real'(clocks) / real'(count) : real'(clocks);
 endfunction
 
-task automatic run_workload();
+// The collide run prints its figures under names of its own, since reads
+// queued behind a writeback of their line are not the sustained workload
+task automatic run_workload(string prefix);
   power_up();
   cfg_packet(IN_UC_READ, 0, 0, '0);
   cfg_wait(100);
@@ -116,13 +131,18 @@ task automatic run_workload();
   fab_clocks(3000);
   measure = 0;
   drain(4000, "workload");
-  if (probes_measured == 0 || results_measured == 0) error("workload: no snoop latency was measured");
-  $display("FIGURE fab_clocks_per_line_in %0.3f", per(window_fab_clocks, window_lines_in));
-  $display("FIGURE fab_clocks_per_line_out %0.3f", per(window_fab_clocks, window_lines_out));
-  $display("FIGURE fab_clocks_per_request_out %0.3f", per(window_fab_clocks, window_requests_out));
-  $display("FIGURE fab_clocks_per_request_in %0.3f", per(window_fab_clocks, window_requests_in));
-  $display("FIGURE probe_latency_core_clocks %0d", int'($ceil(max_probe_latency - 0.001)));
-  $display("FIGURE snoop_result_latency_fab_clocks %0d", int'($ceil(max_result_latency - 0.001)));
+  if (probes_timed == 0 || results_timed == 0) error($sformatf("%s: no snoop latency was measured", test_name));
+  $display("FIGURE %sfab_clocks_per_line_in %0.3f", prefix, per(window_fab_clocks, window_lines_in));
+  $display("FIGURE %sfab_clocks_per_line_out %0.3f", prefix, per(window_fab_clocks, window_lines_out));
+  $display("FIGURE %sfab_clocks_per_request_out %0.3f", prefix, per(window_fab_clocks, window_requests_out));
+  $display("FIGURE %sfab_clocks_per_request_in %0.3f", prefix, per(window_fab_clocks, window_requests_in));
+  if (prefix == "") begin
+    $display("FIGURE probe_latency_core_clocks %0d", int'($ceil(max_probe_latency - 0.001)));
+    $display("FIGURE snoop_result_latency_fab_clocks %0d", int'($ceil(max_result_latency - 0.001)));
+  end
+  note($sformatf("depth %0d, %0d lines, writebacks %0d%%, reads for ownership %0d%%, snoops aimed at held lines %0d%%, reads behind their line's writeback %0d%%",
+                 depth, lines, wb_pct, own_pct, collide_pct, reread_pct));
+  note($sformatf("%0d of %0d reads accepted while a writeback of their line was open", u_cluster.stat_reads_behind, u_cluster.stat_reads));
   note($sformatf("core requests: %0d accepted, %0d stalled on core_req_ready, %0d clocks with nothing to send; inbound slots without credit %0d, with every tried line busy %0d",
                  u_cluster.stat_presented, u_cluster.stat_stalled, u_cluster.stat_idle, u_fabric.stat_no_credit, u_fabric.stat_no_line));
   note($sformatf("average read latency %0.1f fabric clocks to the first beat, writeback data %0.1f clocks after the request",
@@ -131,9 +151,8 @@ task automatic run_workload();
                  u_fabric.stat_owner_idle));
   note($sformatf("requests issued %0.1f ns after acceptance on average; a tag is issued again %0.1f fabric clocks after its transaction ended on the fabric",
                  u_fabric.stat_issue_delay / (u_fabric.stat_issued + 0.001), real'(u_fabric.stat_tag_idle) / (u_fabric.stat_tag_reuses + 0.001)));
-  note($sformatf("window of %0d fabric clocks: %0d lines in, %0d lines out, %0d requests out, %0d requests in, %0d probes and %0d results timed",
-                 window_fab_clocks, window_lines_in, window_lines_out, window_requests_out, window_requests_in, probes_measured,
-                 results_measured));
+  note($sformatf("window of %0d fabric clocks: %0d lines in, %0d lines out, %0d requests out, %0d requests in",
+                 window_fab_clocks, window_lines_in, window_lines_out, window_requests_out, window_requests_in));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -144,14 +163,14 @@ function automatic int clocks_up(real span, real period);
   return int'($ceil(span / period - 0.001));
 endfunction
 
+// The bounds themselves are checked on every probe; a directed case must be timed
 task automatic check_bounds(inbound_rec s, string what);
   int probe_clocks;
   int result_clocks;
   if (s == null) return;
+  if (s.untimed != "") error($sformatf("%s: scenario not reached, seq %0d was not timed (%s)", what, s.seq, s.untimed));
   probe_clocks = clocks_up(s.probe_time - s.cap_time, core_period);
   result_clocks = clocks_up(s.result_time - s.response_time, fab_period);
-  if (probe_clocks > 7) error($sformatf("%s: probe of seq %0d after %0d core clocks, the bound is 7", what, s.seq, probe_clocks));
-  if (result_clocks > 7) error($sformatf("%s: result of seq %0d after %0d fabric clocks, the bound is 7", what, s.seq, result_clocks));
   note($sformatf("%s: seq %0d probe %0d core clocks, result %0d fabric clocks", what, s.seq, probe_clocks, result_clocks));
 endtask
 
@@ -396,38 +415,57 @@ task automatic resync_all();
     end
   end
   writebacks.delete();
+  kept_lines.delete();
   line_read.delete();
   lax_window = 0;
 endtask
 
+// The first access after a reset, presented before the reset ends, must be
+// accepted in the first clock in which core_req_ready is high
+task automatic check_first_access(req_rec r, string what);
+  if (r.accept_step != u_cluster.first_ready_step)
+    error($sformatf("%s: the first access was accepted at core step %0d, core_req_ready first rose at %0d", what, r.accept_step,
+                    u_cluster.first_ready_step));
+endtask
+
+// With +slow=core or +slow=fab one clock runs at one eighth of its rate from
+// mid-traffic before the reset until the first access after it is done. A
+// reset whose peer clock is slow is held for the shortest time allowed, so
+// that it ends before the peer can have seen it.
 task automatic run_core_reset();
   req_rec     r;
   inbound_rec s;
   power_up();
   start_traffic();
   fab_clocks(700);
+  slow_down();
+  slow_clocks(40);
 
   lax_window = 1;
   u_fabric.mark_lax();
   cluster_random = 0;
   core_rst_n = 0;
-  core_clocks(8);
-  core_down_window = 1;
-  cfg_packet(IN_UC_WRITE, 2, 1, 16'hc0de);
-  cfg_packet(IN_UC_READ, 2, 0, '0);
-  inbound(IN_READ_OWN, line_addr(lines + 4), s);
-  cfg_packet(IN_UC_READ, 0, 0, '0);
-  core_clocks(24);
-  core_down_window = 0;
+  if (slow_clock == "fab") begin
+    core_clocks(RESET_CLOCKS - 4);
+  end else begin
+    core_clocks(8);
+    core_down_window = 1;
+    cfg_packet(IN_UC_WRITE, 2, 1, 16'hc0de);
+    cfg_packet(IN_UC_READ, 2, 0, '0);
+    inbound(IN_READ_OWN, line_addr(lines + 4), s);
+    cfg_packet(IN_UC_READ, 0, 0, '0);
+    core_clocks(24);
+    core_down_window = 0;
+  end
   core_clocks(4);
   r = u_cluster.push_request(CMD_RD_SHARED, lines + 2, 0);
   u_cluster.first_ready_step = -1;
   core_rst_n = 1;
   wait_done(r, 1500, "core reset");
-  if (r.accept_step != u_cluster.first_ready_step)
-    error("core reset: the first access was not accepted in the first clock with core_req_ready high");
+  check_first_access(r, "core reset");
   fabric_random = 0;
   drain(3000, "core reset");
+  speed_up();
   resync_all();
   start_traffic();
   fab_clocks(900);
@@ -438,11 +476,16 @@ endtask
 localparam int WRITEBACK_SLOTS = 24;
 
 task automatic run_fab_reset();
-  req_rec r;
-  req_rec w;
-  req_rec held [$];
+  req_rec     r;
+  req_rec     w;
+  req_rec     kept;
+  req_rec     held [$];
+  inbound_rec s;
+  inbound_rec first;
   power_up();
   own_line(lines + 5, 0, "owed writeback");
+  own_line(lines + 6, 1, "kept line");
+  own_line(lines + 7, 2, "first inbound");
   start_traffic();
   fab_clocks(700);
 
@@ -451,9 +494,27 @@ task automatic run_fab_reset();
   w.wd_hold = 1;
   wait_accepted(w, 400, "owed writeback");
 
-  // Probes are left open across the reset: answers held back, then given during it
+  // Probes are left open across the reset: answers held back, then given
+  // during it. One finds its line modified and takes the only copy (review
+  // S5). It goes first, since the held answers soon fill every probe slot.
   u_cluster.hold_probe_answers = 1;
-  fab_clocks(30);
+  inbound(IN_READ_OWN, line_addr(lines + 6), s);
+  wait_probed(s, 200, "kept line");
+  slow_down();
+  slow_clocks(30);
+  kept = null;
+  if (s != null) begin
+    if (s.probe_result != 2) error($sformatf("kept line: scenario not reached, the probe of line %0d found state %0d", lines + 6, s.probe_result));
+    kept = new;
+    kept.kind = CMD_WRITEBACK;
+    kept.line = lines + 6;
+    kept.addr = line_addr(lines + 6);
+    kept.data = s.probe_data;
+    kept.data_known = 1;
+    kept.wd_sent = 1;
+    kept.kept = 1;
+    kept_lines.push_back(kept);
+  end
   lax_window = 1;
   cluster_random = 0;
   fabric_random = 0;
@@ -472,7 +533,7 @@ task automatic run_fab_reset();
   u_cluster.hold_probe_answers = 0;
   u_cluster.presented = null;
   r = u_cluster.push_request(CMD_RD_SHARED, lines + 3, 1);
-  fab_clocks(10);
+  fab_clocks(RESET_CLOCKS - 10);
   foreach (accepted[i]) accepted[i].may_drop = 1;
   u_cluster.first_ready_step = -1;
   foreach (line_read[l]) begin
@@ -482,19 +543,40 @@ task automatic run_fab_reset();
     end
   end
   u_cluster.fail_new_reads = 0;
+
+  // First inbound request after the reset, sent with the first credit to a
+  // line that a core holds modified, so it must be probed and hit
   fab_rst_n = 1;
+  inbound(IN_READ_LINE, line_addr(lines + 7), first);
+  if (first != null) begin
+    first.lax = 0;
+    first.unprobed_ok = 0;
+    if (first.cap_step != u_fabric.first_credit_step)
+      error($sformatf("fabric reset: the first inbound request was captured at fabric step %0d, the first credit came at %0d", first.cap_step,
+                      u_fabric.first_credit_step));
+  end
 
   // The data owed from before the reset comes only after it has ended
   fab_clocks(40);
   w.wd_hold = 0;
   wait_credits(1500);
   wait_done(r, 1500, "fabric reset");
-  if (r.accept_step != u_cluster.first_ready_step)
-    error($sformatf("fabric reset: the first access was accepted at core step %0d, core_req_ready first rose at %0d", r.accept_step,
-                    u_cluster.first_ready_step));
+  check_first_access(r, "fabric reset");
+  if (first != null) begin
+    wait_result(first, 400, "first inbound");
+    if (!first.probed) error("first inbound: the request after the fabric reset was not probed");
+    else if (!first.res_hitm) error("first inbound: the modified line was not reported hitm");
+  end
   drain(3000, "fabric reset");
   if (!w.wd_sent) error("owed writeback: the cluster could not send the data owed from before the reset");
   if (w.issues > 0) error("owed writeback: the writeback was issued although the fabric reset dropped it");
+  if (kept != null) begin
+    for (int waited = 0; waited < 400 && !kept.done; waited++) @(posedge fab_clk);
+    if (!s.probe_data_known) error("kept line: the cluster could not send the modified line of its probe response");
+    else if (!kept.done) error($sformatf("kept line: the modified line %0d returned for probe seq %0d, sent before the fabric reset, was not written back after it",
+                                         kept.line, s.seq));
+  end
+  speed_up();
   resync_all();
 
   // Every writeback slot is free after the reset: as many writebacks as slots,
