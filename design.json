@@ -83,7 +83,8 @@
       "+test=config",
       "+test=credits",
       "+test=scan",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=collide"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,12 +8,19 @@ BENCH_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open(
 BENCH_MACROS  := tb/models/fakeregfile_64x64.sv $(wildcard tb/cells/*.sv)
 BENCH_TOP     := tb/kamacite_tb.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TOP) $(wildcard tb/*.sv tb/*.svh)
-BENCH_RUNS    := workload order writeback core_reset fab_reset responses arbiter config credits scan model_cases
+BENCH_RUNS    := workload order writeback core_reset fab_reset responses arbiter config credits scan model_cases collide
+BENCH_SEEDS   := $(shell seq 1 16)
+BENCH_SLOW    := core_reset:core core_reset:fab fab_reset:core fab_reset:fab
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
                  -Irtl -Itb --top-module kamacite_tb -j $(THREADS)
 
-.PHONY: bench bench-depth24
+.PHONY: bench bench-depth24 bench-seeds bench-resets
+
+# A run passes when it prints no BENCH FAIL and its last line but figures and
+# the simulator's report is BENCH PASS
+bench_passed = ! grep -q "BENCH FAIL" $(1) && \
+  [ "$$(grep -v -e '^FIGURE ' -e '^- ' -e '^$$' $(1) | tail -n 1)" = "BENCH PASS" ]
 
 $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
@@ -24,13 +31,36 @@ $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 bench: $(BENCH_DIR)/obj/bench
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=1.111 > $(BENCH_DIR)/run.$$run.log 2>&1; \
-	  if grep -q "BENCH FAIL" $(BENCH_DIR)/run.$$run.log || \
-	     [ "$$(grep -v -e '^FIGURE ' -e '^- ' -e '^$$' $(BENCH_DIR)/run.$$run.log | tail -n 1)" != "BENCH PASS" ]; then \
-	    echo "FAIL  $$run  ($(BENCH_DIR)/run.$$run.log)"; failed=1; \
-	  else \
-	    echo "PASS  $$run"; \
-	  fi; \
+	  log=$(BENCH_DIR)/run.$$run.log; \
+	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=1.111 > $$log 2>&1; \
+	  if $(call bench_passed,$$log); then echo "PASS  $$run"; else echo "FAIL  $$run  ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The workload over sixteen seeds; each run fails on a snoop bound exceeded
+bench-seeds: $(BENCH_DIR)/obj/bench
+	@mkdir -p $(BENCH_DIR)/seeds
+	@failed=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  log=$(BENCH_DIR)/seeds/workload.$$seed.log; \
+	  $(BENCH_DIR)/obj/bench +test=workload +seed=$$seed +period_ns=1.111 > $$log 2>&1; \
+	  figures="$$(grep -e '^FIGURE probe' -e '^FIGURE snoop' $$log | cut -d' ' -f3 | tr '\n' ' ')"; \
+	  if $(call bench_passed,$$log); then echo "PASS  seed $$seed  $$figures"; \
+	  else echo "FAIL  seed $$seed  $$figures ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# Each reset alone with its own clock, and with the other domain's, at one eighth of its rate
+bench-resets: $(BENCH_DIR)/obj/bench
+	@mkdir -p $(BENCH_DIR)/resets
+	@failed=0; \
+	for pair in $(BENCH_SLOW); do \
+	  run=$${pair%%:*}; \
+	  clock=$${pair##*:}; \
+	  log=$(BENCH_DIR)/resets/$$run.slow_$$clock.log; \
+	  $(BENCH_DIR)/obj/bench +test=$$run +slow=$$clock +period_ns=1.111 > $$log 2>&1; \
+	  if $(call bench_passed,$$log); then echo "PASS  $$run, $${clock}_clk slow"; \
+	  else echo "FAIL  $$run, $${clock}_clk slow  ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
 
@@ -41,8 +71,12 @@ $(BENCH_DIR)/depth24/bench: $(BENCH_SOURCES) tb/kamacite_biu_depth24.sv
 	  $(BENCH_RTL) $(BENCH_MACROS) tb/kamacite_biu_depth24.sv $(BENCH_TOP) \
 	  > $(BENCH_DIR)/depth24/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/depth24/build.log; exit 1)
 
+# The throughput must hold at depth 24 too, so each figure above 2.0 fails
 bench-depth24: $(BENCH_DIR)/depth24/bench
-	$(BENCH_DIR)/depth24/bench +test=workload +depth=24 +period_ns=1.111 > $(BENCH_DIR)/depth24/run.workload.log 2>&1; \
-	  tail -n 12 $(BENCH_DIR)/depth24/run.workload.log; \
-	  ! grep -q "BENCH FAIL" $(BENCH_DIR)/depth24/run.workload.log && \
-	  [ "$$(grep -v -e '^FIGURE ' -e '^- ' -e '^$$' $(BENCH_DIR)/depth24/run.workload.log | tail -n 1)" = "BENCH PASS" ]
+	@log=$(BENCH_DIR)/depth24/run.workload.log; \
+	$(BENCH_DIR)/depth24/bench +test=workload +depth=24 +period_ns=1.111 > $$log 2>&1; \
+	grep '^FIGURE' $$log | sed 's/^FIGURE /FIGURE depth24 /'; \
+	over="$$(awk '$$1 == "FIGURE" && $$2 ~ /^fab_clocks_per_/ && $$3 > 2.0 {print $$2}' $$log)"; \
+	if ! $(call bench_passed,$$log); then echo "FAIL  workload at depth 24  ($$log)"; exit 1; fi; \
+	if [ -n "$$over" ]; then echo "FAIL  depth 24 above 2.0 fabric clocks:" $$over; exit 1; fi; \
+	echo "PASS  workload at depth 24"
