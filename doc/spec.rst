@@ -761,7 +761,10 @@ During a fabric reset the core side completes with core_rd_error every read
 whose slot is allocated and not yet delivered, including reads whose request
 was still in the request FIFO. It drops writebacks and the forward copy list,
 takes and drops the responses and data of open probes, and frees every slot
-directly, whether or not its marker has come. The fabric side leaves its reset
+directly, whether or not its marker has come. A dropped writeback whose data
+is still owed keeps its write slot until the data has arrived, and its line
+is not announced. The drain does not wait for that data, because the cluster
+may hold it back until it has been probed. The fabric side leaves its reset
 with every entry and tag free and every stamp bit clear, and the request FIFO
 is cleared with the other crossing ends.
 

@@ -186,6 +186,7 @@ module core_side
   logic [DATA_W-1:0]                 wd_data;
   logic                              wb_line_done;
   logic [SLOT_W-1:0]                 wb_line_slot;
+  logic                              wb_line_drop;
 
   // --------------------------------------------------------------------------
   // Pin registers
@@ -343,6 +344,7 @@ module core_side
 
     .wb_line_done     (wb_line_done),
     .wb_line_slot     (wb_line_slot),
+    .wb_line_drop     (wb_line_drop),
 
     .busy             (table_busy)
   );
@@ -461,6 +463,7 @@ module core_side
     .wd_block        (wd_block),
     .wb_line_done    (wb_line_done),
     .wb_line_slot    (wb_line_slot),
+    .wb_line_drop    (wb_line_drop),
     .wb_wen          (wb_wen),
     .wb_waddr        (wb_waddr),
     .wb_wdata        (wb_wdata),

@@ -54,6 +54,7 @@ module probe_ctrl
   output logic                     wd_block,
   output logic                     wb_line_done,
   output logic [SLOT_W-1:0]        wb_line_slot,
+  input  logic                     wb_line_drop,
   output logic                     wb_wen,
   output logic [ROW_W-1:0]         wb_waddr,
   output logic [DATA_W-1:0]        wb_wdata,
@@ -572,7 +573,7 @@ module probe_ctrl
     end
   end
 
-  assign lineq_push = !flush && (wd_line_end || copy_line_end);
+  assign lineq_push = !flush && ((wd_line_end && !wb_line_drop) || copy_line_end);
 
   always_comb begin
     if (copy_line_end) begin

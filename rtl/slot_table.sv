@@ -82,6 +82,7 @@ module slot_table
   // Writeback data in
   input  logic                                 wb_line_done,
   input  logic [SLOT_W-1:0]                    wb_line_slot,
+  output logic                                 wb_line_drop,
 
   output logic                                 busy
 );
@@ -273,6 +274,7 @@ module slot_table
   logic [WB_SLOTS-1:0]   owed;
   logic [WB_SLOTS-1:0]   cancelled;
   logic [WB_SLOTS-1:0]   copied;
+  logic [WB_SLOTS-1:0]   dropped;
   logic [WB_SLOTS-1:0]   line_in_onehot;
   logic [WB_SLOTS-1:0]   copy_take_onehot;
   logic [WB_SLOTS-1:0]   write_release;
@@ -282,9 +284,15 @@ module slot_table
       line_in_onehot[s]   = wb_line_done && (wb_line_slot == SLOT_W'(s));
       copy_take_onehot[s] = copy_start && (copy_write_slot == SLOT_W'(s));
       write_release[s]    = (marker_take && marker_released[s]) ||
-                            (flush && held[s] && (!owed[s] || line_in_onehot[s]));
+                            (flush && held[s] && !owed[s]) ||
+                            (dropped[s] && line_in_onehot[s]);
     end
   end
+
+  // A writeback that the fabric side dropped in its reset keeps its slot
+  // until its data has arrived, but not the drain, because the cluster may
+  // hold that data back until a later probe. Its line is not announced.
+  assign wb_line_drop = wb_line_done && dropped[wb_line_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -292,6 +300,7 @@ module slot_table
       owed      <= '0;
       cancelled <= '0;
       copied    <= '0;
+      dropped   <= '0;
     end else begin
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (write_write_onehot[s]) begin
@@ -299,14 +308,19 @@ module slot_table
           owed[s]      <= 1'b1;
           cancelled[s] <= req_cancel;
           copied[s]    <= 1'b0;
+          dropped[s]   <= 1'b0;
         end else if (copy_take_onehot[s]) begin
           held[s]      <= 1'b1;
           owed[s]      <= 1'b0;
           cancelled[s] <= 1'b0;
           copied[s]    <= 1'b1;
+          dropped[s]   <= 1'b0;
         end else begin
           if (write_release[s]) begin
-            held[s] <= 1'b0;
+            held[s]    <= 1'b0;
+            dropped[s] <= 1'b0;
+          end else if (flush && held[s] && owed[s] && !line_in_onehot[s]) begin
+            dropped[s] <= 1'b1;
           end
           if (line_in_onehot[s]) begin
             owed[s] <= 1'b0;
@@ -344,7 +358,7 @@ module slot_table
     end
     for (int s = 0; s < WB_SLOTS; s++) begin
       write_line[s]    = write_line_q[s];
-      write_compare[s] = held[s] && !copied[s] && !cancelled[s];
+      write_compare[s] = held[s] && !copied[s] && !cancelled[s] && !dropped[s];
     end
   end
 
@@ -521,7 +535,7 @@ module slot_table
   assign {copy_error, copy_read_slot} = copy_list[copy_rd[4:0]];
   assign copy_ready = copy_any && copy_slot_valid && announced[copy_read_slot] && !flush;
 
-  assign busy = (|read_used) || (|held);
+  assign busy = (|read_used) || (|(held & ~dropped));
 
   // --------------------------------------------------------------------------
   // Assertions
