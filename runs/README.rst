@@ -54,3 +54,5 @@ the ECO's 136 buffers.
   and the SLVT clock path.
 - ``bench_probe_slots.rst``: the workload over sixteen seeds, and the probe
   slots behind the outlier of seed 5.
+- ``rtl_slots_core.rst``: the core side of the separated slots and twelve
+  probe slots, its lint and the bench on the merged RTL.
