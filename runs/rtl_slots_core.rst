@@ -21,7 +21,11 @@ and the documents:
 
 - T2: core_req_ready kept room in the request FIFO for only one undecided
   capture, so a ninth word could be written. It now keeps room for both,
-  which is three places while it is high (specification 4.1 and 7).
+  which is three places while it is high (specification 4.1 and 7). With
+  the old rule put back in a copy of the RTL, the assertion of slot_table
+  that no word is pushed into a full request FIFO failed at 221 ns in run
+  workload and at 328 ns in run fab_reset. With the fix it held in every
+  run.
 - T4: forward copies every eight clocks closed core_wd for a quarter of its
   edges while modified probe lines were owed. No copy now starts while a
   modified probe line is owed (specification 5.4, interface 7.1).
