@@ -62,10 +62,9 @@ if {[llength $scan_flops]} {
 
 # Synchroniser first stages
 set fabric_first_stages [get_cells {
-  u_tag_fifo.u_wr_gray_sync.first_stage*
+  u_request_fifo.u_wr_gray_sync.first_stage*
   u_result_fifo.u_wr_gray_sync.first_stage*
   u_line_fifo.u_wr_gray_sync.first_stage*
-  u_release_fifo.u_wr_gray_sync.first_stage*
   u_fill_fifo.u_rd_gray_sync.first_stage*
   u_snoop_fifo.u_rd_gray_sync.first_stage*
   u_fab_crossing_reset.u_peer_*_sync.first_stage*
@@ -73,22 +72,18 @@ set fabric_first_stages [get_cells {
 set core_first_stages [get_cells {
   u_fill_fifo.u_wr_gray_sync.first_stage*
   u_snoop_fifo.u_wr_gray_sync.first_stage*
-  u_tag_fifo.u_rd_gray_sync.first_stage*
+  u_request_fifo.u_rd_gray_sync.first_stage*
   u_result_fifo.u_rd_gray_sync.first_stage*
   u_line_fifo.u_rd_gray_sync.first_stage*
-  u_release_fifo.u_rd_gray_sync.first_stage*
   u_core_crossing_reset.u_peer_*_sync.first_stage*
   u_probe_free_sync.first_stage*
 }]
 
 # Held words, read by the other clock
 set core_held_words [get_pins {
-  u_tag_fifo.storage*/CLK
+  u_request_fifo.storage*/CLK
   u_result_fifo.storage*/CLK
   u_line_fifo.storage*/CLK
-  u_release_fifo.storage*/CLK
-  u_core_side.u_req_queue.entry*/CLK
-  u_core_side.entry_*/CLK
 }]
 set fabric_held_words [get_pins {
   u_fill_fifo.storage*/CLK
@@ -103,11 +98,12 @@ set_max_delay 300 -ignore_clock_latency -from [get_clocks fab_clk]  -to $core_fi
 set_false_path -hold -from [get_clocks core_clk] -to $fabric_first_stages
 set_false_path -hold -from [get_clocks fab_clk]  -to $core_first_stages
 
-# FIFO words and queue entries are read only after the Gray pointer that
-# covers them has passed its synchroniser, two edges of the reading clock
-# after they were written. The reading side spends a full cycle of logic on
-# them (the snoop compare, the request fetch), so they are bounded to one
-# period of the reading clock rather than to d, and hold is not checked.
+# FIFO words are read only after the Gray pointer that covers them has
+# passed its synchroniser, two edges of the reading clock after they were
+# written. The reading side spends a full cycle of logic on them (the snoop
+# head register, the request places, the result and line-ready decode), so
+# they are bounded to one period of the reading clock rather than to d, and
+# hold is not checked.
 set_max_delay 1250 -ignore_clock_latency -from $core_held_words   -to [get_clocks fab_clk]
 set_max_delay 1111 -ignore_clock_latency -from $fabric_held_words -to [get_clocks core_clk]
 set_false_path -hold -from $core_held_words   -to [get_clocks fab_clk]

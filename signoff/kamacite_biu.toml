@@ -92,8 +92,8 @@ reason = "Gray-coded FIFO pointers, one bit changes per clock, into sync_2ff"
 scheme = "synchroniser"
 from = ["*"]
 to = ["u_probe_free_sync.first_stage*"]
-gated_by = ["core_clear*"]
-reason = "probe slot release toggles, each flipped once per release of its slot, into sync_2ff"
+gated_by = ["core_own_clear*"]
+reason = "probe slot release toggles, one for each of the twelve probe slots, each flipped once per release of its slot, into sync_2ff cleared only in a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,11 +105,6 @@ reason = "crossing_reset levels, each held for many clocks of the peer, into syn
 scheme = "qualified"
 from = ["u_*_fifo.storage*"]
 reason = "FIFO words, read only after the Gray pointer that covers them has been synchronised"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_side.u_req_queue.entry*", "u_core_side.entry_*"]
-reason = "entry storage, read by the fabric side by tag only after the tag has left the tag FIFO"
 
 # ----------------------------------------------------------------------------
 # scan_clk into the PLL clocks
@@ -142,16 +137,6 @@ reason = "asynchronous resets, each into its two-flop reset_sync"
 # ----------------------------------------------------------------------------
 
 [[coverage.exclude]]
-module = "core_port"
-text   = ["assign load_1_from_req = skid_valid[1] ? shift", "if (load_0_from_1) begin", "default: skid_room = 1'b0;"]
-reason = "skid entry 1 is never loaded: core_req_ready rises only with a tag reserved for the next clock, so the head waits only on a full tag FIFO, and that FIFO is 32 deep, as many words as tags, so it is full only with every tag allocated, when core_req_ready is already low"
-
-[[coverage.exclude]]
-module = "core_port"
-text   = ["end else if (alloc && skid_valid[0]) begin"]
-reason = "no input reaches this arm: an allocation with skid entry 0 valid is a shift, which always loads entry 0 from entry 1 or from the request pin register in the two arms above"
-
-[[coverage.exclude]]
 module = "fab_data_in"
-text   = ["if (syndrome_beat) begin"]
+text   = ["if (pin_beat) begin"]
 reason = "beat 0 of a read comes before its beat 1 (interface specification 4.2), so an accepted beat 1 always finds beat 0 recorded and completes the line in the arm above"
