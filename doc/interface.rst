@@ -371,8 +371,11 @@ sequence number. Snoop data of different requests may go out in any order.
 The fabric holds no credits after a fabric reset. When its reset ends, the
 unit returns 16 credits, one pulse of fab_snp_credit per clock. The fabric
 spends one credit for each inbound request and gets it back with a later
-pulse, after the request's result has left. An inbound request without a
-credit is a protocol error of the fabric.
+pulse, after the request's result has left. The unit holds back the credit
+that would admit inbound request P while the snoop data of request P - 32,
+which has the same sequence number, has not been sent, so no two owed lines
+carry the same fab_dout_tag. An inbound request without a credit is a
+protocol error of the fabric.
 
 5. Coherence
 ============

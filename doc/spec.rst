@@ -569,19 +569,32 @@ the line address, a ready flag and the result. The head leaves on fab_snr
 when ready, and its credit is returned. A hitm result queues a snoop data job
 with its slot, its two flags and its sequence number.
 
+A line is owed from the departure of its result until its job starts, and
+nothing bounds that time for a forwarded fill or a cancelled writeback. The
+credit that would let the fabric send inbound request P is therefore held
+back while the line of request P - 32, which has the same sequence number,
+is still owed, so two owed lines never share a fab_dout_tag. snoop_result
+keeps one owed flag per sequence number and counts the credits it has
+returned modulo 32. A job is owed at least 16 credits before its number
+comes round, so the flags may lag the job by a clock.
+
 A forward job names a read-buffer slot, and fab_data_out finds its write slot
 from the line-ready word of the copy, which names both. The job and the word
 may arrive in either order, so fab_data_out keeps, for each read-buffer slot,
 the owed job with its sequence number and the write slot of an arrived copy.
 The old job of a read-buffer slot must be matched before a new forward of the
-slot arrives. The copy waits for the result's push and the slot is freed
-only after the copy, so the old result reaches the result queue before a new
-read in the slot can cross in the request FIFO. It then leaves within 16
-fabric clocks, because every earlier result in the queue has already been
-pushed. A new copy's line-ready word needs the new read's presentation, its
-fill and two crossings, which take longer. An assertion in fab_data_out
-checks that a line-ready word of a forward never finds its read-buffer slot
-still holding an unmatched copy.
+slot. A forward's line-ready word that finds its read-buffer slot still
+holding an unmatched copy stays in the line-ready FIFO, and a forward result
+that finds its read-buffer slot still owing a job stays at the head of the
+result queue, until the old pair has been matched. Both waits end, because
+the old result and the old word are already on their way, and they cannot
+wait for each other, because results are pushed in inbound order. They are
+not expected at the nominal clocks. The copy waits for the result's push and
+the slot is freed only after the copy, so the old result reaches the result
+queue before a new read in the slot can cross in the request FIFO, and it
+leaves within 16 fabric clocks. A new copy's word or a new forward's result
+needs the new read's presentation, its fill or a new snoop, and two
+crossings, which take longer.
 
 The write slot of a cancelled writeback is released after its data job has
 been sent and the writeback has been dropped, and that of a forwarded fill
@@ -725,9 +738,10 @@ During a core reset the fabric side completes every presented transaction and
 drops its fill data. It drops every request not yet presented, with the entry
 and tag of a retried one, answers snoops as misses and sends any snoop data it
 owes as lost data, a forward whose copy has not arrived included. Entries and
-tags are freed as their transactions end. The stamp bits and the marker masks
-are cleared, and no marker is written. The fabric side lowers hold when no
-transaction of the old session is left.
+tags are freed as their transactions end, and those of a dropped retried
+request with all others when the drain ends. The stamp bits and the marker
+masks are cleared, and no marker is written. The fabric side lowers hold when
+no transaction of the old session is left.
 
 During a fabric reset the core side completes with core_rd_error every read
 whose slot is allocated and not yet delivered, including reads whose request
