@@ -10,7 +10,7 @@ RUMUR_FLAGS   ?= --deadlock-detection stuck
 MODEL_CFLAGS  := -O2 -mcx16 -std=gnu11
 MODEL_TIMEOUT ?= 600
 
-.PHONY: model model-table model-test occ-test reset-test
+.PHONY: model model-table model-test occ-test reset-test snoop-data-test
 
 # ----------------------------------------------------------------------------
 # Murphi models
@@ -83,3 +83,19 @@ reset-test:
 	timeout 300 $(RESET_BUILD)/obj/crossing_reset_tb > $(RESET_BUILD)/run.log 2>&1 || { tail -n 40 $(RESET_BUILD)/run.log; exit 1; }
 	@grep -E "ERROR|crossing_reset_tb" $(RESET_BUILD)/run.log | tail -n 40
 	@grep -q "^crossing_reset_tb PASS" $(RESET_BUILD)/run.log
+
+# ----------------------------------------------------------------------------
+# Snoop data bench
+# ----------------------------------------------------------------------------
+
+SNOOP_DATA_BUILD := $(BUILD)/snoop_data
+SNOOP_DATA_RTL   := rtl/kamacite_pkg.sv rtl/snoop_result.sv rtl/fab_data_out.sv rtl/ecc_encode.sv
+
+snoop-data-test:
+	@mkdir -p $(SNOOP_DATA_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --top-module snoop_data_tb -j $(THREADS) --Mdir $(SNOOP_DATA_BUILD)/obj -o snoop_data_tb \
+	  $(SNOOP_DATA_RTL) tests/cases/snoop_data_tb.sv > $(SNOOP_DATA_BUILD)/build.log 2>&1 || { tail -n 30 $(SNOOP_DATA_BUILD)/build.log; exit 1; }
+	timeout 300 $(SNOOP_DATA_BUILD)/obj/snoop_data_tb > $(SNOOP_DATA_BUILD)/run.log 2>&1 || { tail -n 40 $(SNOOP_DATA_BUILD)/run.log; exit 1; }
+	@grep -E "ERROR|snoop_data_tb" $(SNOOP_DATA_BUILD)/run.log | tail -n 40
+	@grep -q "^snoop_data_tb PASS" $(SNOOP_DATA_BUILD)/run.log

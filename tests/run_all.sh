@@ -45,6 +45,7 @@ signoff_step() {
 run_step model_tests python3 -m pytest -q tests
 run_step occ_bench make occ-test
 run_step reset_bench make reset-test THREADS="$THREADS"
+run_step snoop_data_bench make snoop-data-test THREADS="$THREADS"
 run_step bench_depth24 make bench-depth24
 
 # Sign-off of the sources
