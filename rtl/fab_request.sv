@@ -295,14 +295,14 @@ module fab_request
   // compare for later requests. The checks are registered a clock early,
   // which can only hold a writeback back. The request in the inbound pin
   // register is compared fresh.
-  logic [15:0]       queue_match;
-  logic [PLACES-1:0] inbound_match;
-  logic [15:0]       match [PLACES];
-  logic [PLACES-1:0] blocked;
-  logic [PLACES-1:0] slot_ok;
-  logic [PLACES-1:0] cancel_seen;
-  logic [31:0]       cancel_set;
-  logic [31:0]       cancel_live;
+  logic [15:0]         queue_match;
+  logic [PLACES-1:0]   inbound_match;
+  logic [15:0]         match [PLACES];
+  logic [PLACES-1:0]   blocked;
+  logic [PLACES-1:0]   slot_ok;
+  logic [PLACES-1:0]   cancel_seen;
+  logic [31:0]         cancel_set;
+  logic [31:0]         cancel_live;
   logic [WB_SLOTS-1:0] cancel_done;
 
   for (genvar i = 0; i < 16; i++) begin : g_queue

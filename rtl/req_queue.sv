@@ -118,17 +118,17 @@ module req_queue
   // never waits on a pick. A pick leaves its free list when it is loaded. The
   // drain ends with nothing of the old session in flight, so its end frees
   // every entry and tag, those of dropped retried requests included.
-  logic [N-1:0]     entry_free;
+  logic [N-1:0]        entry_free;
   logic [FAB_TAGS-1:0] tag_free;
-  logic             entry_next_valid;
-  logic             tag_next_valid;
-  logic [TAG_W-1:0] entry_pick;
-  logic [TAG_W-1:0] tag_pick;
-  logic             entry_pick_valid;
-  logic             tag_pick_valid;
-  logic             entry_refill;
-  logic             tag_refill;
-  logic [N-1:0]     entry_freed;
+  logic                entry_next_valid;
+  logic                tag_next_valid;
+  logic [TAG_W-1:0]    entry_pick;
+  logic [TAG_W-1:0]    tag_pick;
+  logic                entry_pick_valid;
+  logic                tag_pick_valid;
+  logic                entry_refill;
+  logic                tag_refill;
+  logic [N-1:0]        entry_freed;
   logic [FAB_TAGS-1:0] tag_freed;
 
   assign {entry_pick_valid, entry_pick} = lowest_set(32'(entry_free));
