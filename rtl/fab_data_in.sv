@@ -6,41 +6,41 @@
 module fab_data_in
   import kamacite_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                fence,
-  input  logic                flush,
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    fence,
+  input  logic                    flush,
 
   // Data-in pins
-  input  logic                fab_din_valid,
-  input  logic [TAG_W-1:0]    fab_din_tag,
-  input  logic                fab_din_beat,
-  input  logic [DATA_W-1:0]   fab_din_data,
-  input  logic [CHECK_W-1:0]  fab_din_check,
+  input  logic                    fab_din_valid,
+  input  logic [TAG_W-1:0]        fab_din_tag,
+  input  logic                    fab_din_beat,
+  input  logic [DATA_W-1:0]       fab_din_data,
+  input  logic [CHECK_W-1:0]      fab_din_check,
 
   // Per-tag state of reads whose response has been taken
-  input  logic [31:0]         tag_taken,
-  input  logic [31:0]         tag_excl,
-  input  logic [SLOT_W-1:0]   tag_slot [32],
+  input  logic [31:0]             tag_taken,
+  input  logic [31:0]             tag_excl,
+  input  logic [31:0][SLOT_W-1:0] tag_slot,
 
   // Second beat of a tag at the syndrome stage, tag free
-  output logic                beat_done,
-  output logic [TAG_W-1:0]    beat_done_tag,
+  output logic                    beat_done,
+  output logic [TAG_W-1:0]        beat_done_tag,
 
   // Read buffer write port
-  output logic                rb_wen,
-  output logic [ROW_W-1:0]    rb_waddr,
-  output logic [DATA_W-1:0]   rb_wdata,
+  output logic                    rb_wen,
+  output logic [ROW_W-1:0]        rb_waddr,
+  output logic [DATA_W-1:0]       rb_wdata,
 
   // Both beats of a read written
-  output logic                line_done,
-  output logic [SLOT_W-1:0]   line_slot,
-  output logic                line_excl,
-  output logic                line_error,
+  output logic                    line_done,
+  output logic [SLOT_W-1:0]       line_slot,
+  output logic                    line_excl,
+  output logic                    line_error,
 
   // Error counts per beat
-  output logic [2:0]          ecc_single_add,
-  output logic [2:0]          ecc_double_add
+  output logic [2:0]              ecc_single_add,
+  output logic [2:0]              ecc_double_add
 );
 
   // --------------------------------------------------------------------------

@@ -6,63 +6,63 @@
 module fab_response
   import kamacite_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                xclear,
-  input  logic                peer_hold,
-  input  logic                other_busy,
-  output logic                fence,
-  output logic                flush,
-  output logic                drain,
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    xclear,
+  input  logic                    peer_hold,
+  input  logic                    other_busy,
+  output logic                    fence,
+  output logic                    flush,
+  output logic                    drain,
 
   // Response-in pins
-  input  logic                fab_rsp_in_valid,
-  input  logic [2:0]          fab_rsp_in_code,
-  input  logic [TAG_W-1:0]    fab_rsp_in_tag,
-  input  logic                fab_rsp_in_excl,
+  input  logic                    fab_rsp_in_valid,
+  input  logic [2:0]              fab_rsp_in_code,
+  input  logic [TAG_W-1:0]        fab_rsp_in_tag,
+  input  logic                    fab_rsp_in_excl,
 
   // Presentation, from the request pin register
-  input  logic                issue_valid,
-  input  logic [TAG_W-1:0]    issue_entry,
-  input  logic [TAG_W-1:0]    issue_tag,
-  input  logic                issue_writeback,
-  input  logic [SLOT_W-1:0]   issue_slot,
+  input  logic                    issue_valid,
+  input  logic [TAG_W-1:0]        issue_entry,
+  input  logic [TAG_W-1:0]        issue_tag,
+  input  logic                    issue_writeback,
+  input  logic [SLOT_W-1:0]       issue_slot,
 
   // Per-tag state for the fill path
-  output logic [31:0]         tag_taken,
-  output logic [31:0]         tag_excl,
-  output logic [SLOT_W-1:0]   tag_slot [32],
-  input  logic                beat_done,
-  input  logic [TAG_W-1:0]    beat_done_tag,
+  output logic [31:0]             tag_taken,
+  output logic [31:0]             tag_excl,
+  output logic [31:0][SLOT_W-1:0] tag_slot,
+  input  logic                    beat_done,
+  input  logic [TAG_W-1:0]        beat_done_tag,
 
   // Both beats of a read written
-  input  logic                line_done,
-  input  logic [SLOT_W-1:0]   line_slot,
-  input  logic                line_excl,
-  input  logic                line_error,
+  input  logic                    line_done,
+  input  logic [SLOT_W-1:0]       line_slot,
+  input  logic                    line_excl,
+  input  logic                    line_error,
 
   // Stamp
-  input  logic [STAMP_W-1:0]  stamp_clear,
-  output logic [STAMP_W-1:0]  stamp,
+  input  logic [STAMP_W-1:0]      stamp_clear,
+  output logic [STAMP_W-1:0]      stamp,
 
   // Fill FIFO
-  output logic                fillq_push,
-  output fill_word_t          fillq_data,
-  input  logic                fillq_full,
+  output logic                    fillq_push,
+  output fill_word_t              fillq_data,
+  input  logic                    fillq_full,
 
   // Outcomes
-  output logic                entry_done,
-  output logic [TAG_W-1:0]    entry_done_entry,
-  output logic                tag_done,
-  output logic [TAG_W-1:0]    tag_done_tag,
-  output logic                retry_push,
-  output logic [TAG_W-1:0]    retry_entry,
-  output logic                answered,
-  output logic [TAG_W-1:0]    answered_entry,
-  output logic                slot_done,
-  output logic [SLOT_W-1:0]   slot_done_slot,
-  output logic                protocol_add,
-  output logic                retry_add
+  output logic                    entry_done,
+  output logic [TAG_W-1:0]        entry_done_entry,
+  output logic                    tag_done,
+  output logic [TAG_W-1:0]        tag_done_tag,
+  output logic                    retry_push,
+  output logic [TAG_W-1:0]        retry_entry,
+  output logic                    answered,
+  output logic [TAG_W-1:0]        answered_entry,
+  output logic                    slot_done,
+  output logic [SLOT_W-1:0]       slot_done_slot,
+  output logic                    protocol_add,
+  output logic                    retry_add
 );
 
   function automatic logic [31:0] lowest(input logic [31:0] vector);

@@ -146,7 +146,7 @@ module fab_side
 
   logic [31:0]              tag_taken;
   logic [31:0]              tag_excl;
-  logic [SLOT_W-1:0]        tag_slot [32];
+  logic [31:0][SLOT_W-1:0]  tag_slot;
   logic                     beat_done;
   logic [TAG_W-1:0]         beat_done_tag;
   logic                     line_done;
