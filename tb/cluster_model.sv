@@ -98,14 +98,14 @@ module cluster_model
   int            old_probes;
   int            ready_low_left;
 
-  // Latest core edges at which the cluster broke an obligation of the probe
-  // bound, and up to which a probe that the cluster delayed still held the
-  // probe register or a probe slot; the last probe response presented
-  real           ready_low_time;
-  real           overdue_time;
-  real           backlog_time;
-  longint        last_answer_step;
+  // Probes whose answers are owed, the recent probes for the slot case of
+  // the bounds, answered probes whose results are still to come, and the
+  // previous probe's transfer
   inbound_rec    owed [$];
+  inbound_rec    recent [$];
+  inbound_rec    awaiting [$];
+  longint        last_transfer_step;
+  bit            last_blocked;
   // Set here and not in the initial block below, since the scan run raises it
   // at time 0 and an assignment there could overwrite it
   bit            quiet = 0;
@@ -153,10 +153,8 @@ module cluster_model
     stat_reads_behind = 0;
     old_probes = 0;
     ready_low_left = 0;
-    ready_low_time = -100;
-    overdue_time = -100;
-    backlog_time = -100;
-    last_answer_step = -10;
+    last_transfer_step = -10;
+    last_blocked = 0;
     reads_done = 0;
     requests_accepted = 0;
     writebacks_accepted = 0;
@@ -452,30 +450,51 @@ module cluster_model
                      open_slots.size(), answer, fill, line, sent);
   endfunction
 
-  // A probe that was not timed and came later than the bound holds its slot
-  function automatic bit backlog_open();
-    foreach (open_slots[i]) if (open_slots[i].delayed) return 1;
+  // The cluster broke an obligation of interface 5.5 for this probe: it held
+  // it back, answered it off the answer time, or sent its line late
+  function automatic bit broke_obligation(inbound_rec p);
+    if (p.transfer_step > p.probe_step) return 1;
+    if (p.answer_off || p.line_late) return 1;
     return 0;
   endfunction
 
-  // Probe bound, for every probe whose wait the cluster did not lengthen.
-  // A probe held back by the cluster keeps the probe register, and one that
-  // the cluster delayed past the bound keeps its slot, from the probes behind.
+  // Case 3 of interface 5.6: the slot is held from the first presentation
+  // until the result, or until four core clocks after the snoop data of a
+  // line from the probe response or a forwarded fill
+  function automatic bit slot_held_since(inbound_rec p, real since);
+    // A reset after the capture ends the hold with its window
+    if (reset_start > p.cap_time) return reset_open || reset_end >= since;
+    if (!p.result_seen) return 1;
+    if (p.res_hitm && (p.source == SRC_PROBE || p.source == SRC_FILL)) begin
+      if (p.data_beats < 2) return 1;
+      return p.dout_time + 4.0 * core_period >= since;
+    end
+    return p.result_time >= since;
+  endfunction
+
+  // Probe bound, for every probe but the cases of interface 5.6
   function automatic void time_probe(inbound_rec s);
     real lat;
     int  clocks;
+    bit  slot_case;
+    slot_case = 0;
+    foreach (recent[i]) begin
+      if (recent[i].untimed != "" || broke_obligation(recent[i])) begin
+        if (slot_held_since(recent[i], s.cap_time)) slot_case = 1;
+      end
+    end
     if (!bounds_apply || s.cap_time < nominal_since) s.untimed = "clock below its rate";
-    else if (s.lax || core_in_reset) s.untimed = "reset";
-    else if (ready_low_time >= s.cap_time) s.untimed = "core_prb_ready low";
-    else if (overdue_time >= s.cap_time) s.untimed = "answer late";
-    else if (backlog_time >= s.cap_time || backlog_open()) s.untimed = "behind a delayed probe";
-    lat = (edge_time - s.cap_time) / core_period;
-    clocks = int'($ceil(lat - 0.001));
+    else if (in_reset_window(s.cap_time)) s.untimed = "reset";
+    else if (step == last_transfer_step + 2 && last_blocked) s.untimed = "behind a held probe";
+    else if (slot_case) s.untimed = "slot held by a probe not timed or not kept";
+    recent.push_back(s);
+    while (recent.size() > 48) void'(recent.pop_front());
     if (s.untimed != "") begin
       count_untimed(s.untimed);
-      s.delayed = clocks > PROBE_BOUND;
       return;
     end
+    lat = (edge_time - s.cap_time) / core_period;
+    clocks = int'($ceil(lat - 0.001));
     probes_timed++;
     if (lat > max_probe_latency) max_probe_latency = lat;
     if (clocks > PROBE_BOUND)
@@ -483,18 +502,18 @@ module cluster_model
                                           s.seq, s.cmd, show_line(s.line), clocks, lat, PROBE_BOUND, s.cap_time, edge_time, slots_text()));
   endfunction
 
-  // Answers owed past ANSWER_LIMIT at this edge: the response, or beat 1 of
-  // the modified line after the response was taken
+  // Obligations of interface 5.5 at this edge: the answer time, and beat 1
+  // of a modified line within LINE_LIMIT edges with core_wd_ready high
   function automatic void check_owed();
     inbound_rec s;
-    bit         late;
     for (int i = 0; i < owed.size(); i++) begin
       s = owed[i];
-      late = 0;
-      if (s.answer_step < 0 && step > s.transfer_step + ANSWER_LIMIT) late = 1;
-      if (s.probe_result == 2 && s.taken_step >= 0 && s.line_step < 0 && step > s.taken_step + ANSWER_LIMIT) late = 1;
-      if (late) overdue_time = edge_time;
-      if (s.answer_step >= 0 && s.taken_step >= 0 && (s.probe_result != 2 || s.line_step >= 0)) begin
+      if (s.response_time == 0 && step - s.transfer_step > answer_clocks()) s.answer_off = 1;
+      if (s.probe_result == 2 && !s.line_done) begin
+        if (core_wd_ready) s.line_clocks++;
+        if (s.line_clocks > LINE_LIMIT) s.line_late = 1;
+      end
+      if (s.response_time > 0 && (s.probe_result != 2 || s.line_done)) begin
         owed.delete(i);
         i--;
       end
@@ -529,7 +548,7 @@ module cluster_model
       snoop_compare_rest(s, s.transfer_step);
       a = new;
       a.s = s;
-      a.earliest = step + rnd_range(0, prs_delay_max);
+      a.earliest = step + rnd_range(prs_delay_min, prs_delay_max);
       answers.push_back(a);
     end
   endfunction
@@ -566,11 +585,13 @@ module cluster_model
       ready = !chance(prb_low_pct);
       if (prb_long_low > 0 && chance(1)) ready_low_left = rnd_range(prb_long_low / 2, prb_long_low);
     end
-    if (!core_prb_ready) ready_low_time = edge_time;
+    // A cluster that keeps its obligations takes every probe at once
+    if (prb_keep && core_prb_valid) ready = 1;
     core_prb_ready = ready;
 
     if (core_prb_valid && ready && probe_held != null) begin
-      if (step > probe_held.probe_step) backlog_time = edge_time + core_period;
+      last_transfer_step = step;
+      last_blocked = step > probe_held.probe_step || probe_held.untimed != "";
       probe_held.transfer_step = step;
       to_apply.push_back(probe_held);
       owed.push_back(probe_held);
@@ -583,19 +604,24 @@ module cluster_model
     core_prs_valid = 0;
     if (answers.size() == 0 || hold_probe_answers) return;
     if (answers[0].earliest > step) return;
-    if (prs_paced && step - last_answer_step < 2) return;
     core_prs_valid = 1;
     core_prs_result = 2'(answers[0].s.probe_result);
     core_prs_id = 3'(answers[0].s.probe_id);
-    if (answers[0].s.answer_step < 0) begin
-      answers[0].s.answer_step = step;
-      answers[0].s.bunched = step - last_answer_step < 2;
-      last_answer_step = step;
-    end
     if (core_prs_ready) begin
       a = answers.pop_front();
-      a.s.taken_step = step;
       a.s.response_time = edge_time + core_period;
+      // Case 2 of the result bound: this answer or one whose result is still
+      // to come was not at the answer time
+      a.s.answer_off = step - a.s.transfer_step != answer_clocks();
+      for (int i = 0; i < awaiting.size(); i++) begin
+        if (awaiting[i].result_seen) begin
+          awaiting.delete(i);
+          i--;
+        end
+      end
+      a.s.result_exempt = a.s.answer_off;
+      foreach (awaiting[i]) if (awaiting[i].answer_off) a.s.result_exempt = 1;
+      awaiting.push_back(a.s);
       probes_answered++;
       if (a.s.probe_result == 2) probe_lines.push_back(a.s);
     end
@@ -608,7 +634,6 @@ module cluster_model
       s = open_slots[i];
       data_owed = s.expected && s.exp_hitm && (s.source == SRC_PROBE || s.source == SRC_FILL);
       if (s.response_time > 0 && (!data_owed || s.data_beats == 2 || s.lax)) begin
-        if (s.delayed) backlog_time = edge_time;
         open_slots.delete(i);
         i--;
       end
@@ -634,7 +659,7 @@ module cluster_model
     probe_ok = probe_lines.size() > 0;
     if (!wb_ok && !probe_ok) return;
     // Probe data goes first once its line is near the end of its answer time
-    if (wb_ok && probe_ok) kind = (chance(60) || probe_lines[0].taken_step + ANSWER_LIMIT - step < 4) ? 1 : 0;
+    if (wb_ok && probe_ok) kind = (chance(60) || step - probe_lines[0].transfer_step >= 3) ? 1 : 0;
     else kind = probe_ok ? 1 : 0;
     if (kind == 1) line_data = probe_lines[0].probe_data;
     else line_data = wb_lines[0].data;
@@ -642,9 +667,6 @@ module cluster_model
     core_wd_kind = kind[0];
     core_wd_beat = wd_beat_next[kind][0];
     core_wd_data = line_data[256*wd_beat_next[kind] +: 256];
-    if (kind == 1 && wd_beat_next[1] == 1) begin
-      if (probe_lines[0].line_step < 0) probe_lines[0].line_step = step;
-    end
     if (!core_wd_ready) return;
     if (wd_beat_next[kind] == 0) begin
       wd_beat_next[kind] = 1;
@@ -654,6 +676,7 @@ module cluster_model
     if (kind == 1) begin
       s = probe_lines.pop_front();
       s.probe_data_known = 1;
+      s.line_done = 1;
     end else begin
       r = wb_lines.pop_front();
       r.wd_sent = 1;
@@ -800,6 +823,8 @@ module cluster_model
     probe_held = null;
     open_slots.delete();
     owed.delete();
+    awaiting.delete();
+    last_blocked = 0;
     fill_open = null;
     wd_beat_next[0] = 0;
     wd_beat_next[1] = 0;
@@ -878,6 +903,11 @@ module cluster_model
   // --------------------------------------------------------------------------
 
   task automatic core_step();
+    if (!core_rst_n || !fab_rst_n) reset_open = 1;
+    else if (reset_open && core_req_ready) begin
+      reset_open = 0;
+      reset_end = edge_time;
+    end
     if (quiet) begin
       in_reset = 1;
       core_req_valid = 0;

@@ -116,9 +116,6 @@ module fabric_model
   int            credit_returns;
   longint        first_credit_step;
   int            results_since_reset;
-  longint        last_result_step;
-  bit            last_result_untimed;
-  bit            result_blocked;
   int            seq_count;
   longint        last_inbound_step;
   longint        last_dout_beat0_step;
@@ -186,9 +183,6 @@ module fabric_model
     credit_returns = 0;
     first_credit_step = -1;
     results_since_reset = 0;
-    last_result_step = -10;
-    last_result_untimed = 0;
-    result_blocked = 0;
     seq_count = 0;
     last_inbound_step = -10;
     dout_open = 0;
@@ -630,6 +624,7 @@ module fabric_model
       end
       s.data_beats++;
       if (s.data_beats == 2) begin
+        s.dout_time = edge_time;
         hitm_wait[fab_dout_tag] = null;
         if (measure) window_lines_out++;
       end
@@ -649,9 +644,6 @@ module fabric_model
       return;
     end
     s = inbound.pop_front();
-    result_blocked = (step == last_result_step + 1) && last_result_untimed;
-    last_result_step = step;
-    last_result_untimed = result_blocked;
     trace(s.line, $sformatf("result seq %0d hit %0d hitm %0d", s.seq, fab_snr_hit, fab_snr_hitm));
     s.result_seen = 1;
     s.result_step = step;
@@ -698,21 +690,17 @@ module fabric_model
     if (s.snooped && s.probed && s.response_time > 0) time_result(s);
   endfunction
 
-  // Result bound. Results leave one per clock, so a response that the
-  // cluster presented in the clock after the one before, and every result
-  // that then left right behind one not timed, are not timed.
+  // Result bound, with the cases of interface 5.6 left out
   function automatic void time_result(inbound_rec s);
     real   lat;
     int    clocks;
     string untimed;
     untimed = "";
     if (!bounds_apply || s.response_time < nominal_since) untimed = "result, clock below its rate";
-    else if (s.lax) untimed = "result, reset";
-    else if (s.bunched) untimed = "result, answers bunched";
-    else if (result_blocked) untimed = "result, behind one not timed";
+    else if (in_reset_window(s.cap_time) || reset_start > s.cap_time) untimed = "result, reset";
+    else if (s.result_exempt) untimed = "result, an answer not at the answer time";
     if (untimed != "") begin
       count_untimed(untimed);
-      last_result_untimed = 1;
       return;
     end
     lat = (edge_time - s.response_time) / fab_period;

@@ -19,10 +19,9 @@ package kamacite_tb_pkg;
   localparam int PROBE_BOUND    = 7;
   localparam int RESULT_BOUND   = 7;
 
-  // The cluster's answer time on which the probe bound rests: its probe
-  // response within ANSWER_LIMIT core clocks of the probe's transfer edge,
-  // and beat 1 of a modified line within ANSWER_LIMIT of the response's.
-  localparam int ANSWER_LIMIT   = 8;
+  // Core clocks from a probe's transfer edge to beat 1 of its modified line,
+  // not counting edges with core_wd_ready low (interface 5.5)
+  localparam int LINE_LIMIT     = 6;
 
   // Shortest reset of interface 7.1, and the slow clocks of the reset runs
   localparam int RESET_CLOCKS   = 16;
@@ -210,9 +209,10 @@ package kamacite_tb_pkg;
   int    modify_pct     = 90;
   int    prb_low_pct    = 3;
   int    prb_long_low   = 0;
-  int    prs_delay_max  = 2;
+  int    prs_delay_min  = 1;
+  int    prs_delay_max  = 1;
+  bit    prb_keep       = 0;
   int    reread_pct     = -1;
-  bit    prs_paced      = 0;
   int    wd_delay_max   = 0;
   bit    cluster_random = 1;
 
@@ -301,11 +301,12 @@ package kamacite_tb_pkg;
     longint       probe_step   = 0;
     real          probe_time   = 0.0;
     string        untimed      = "";
-    longint       answer_step  = -1;
-    longint       taken_step   = -1;
-    longint       line_step    = -1;
-    bit           bunched      = 0;
-    bit           delayed      = 0;
+    bit           answer_off   = 0;
+    bit           result_exempt = 0;
+    int           line_clocks  = 0;
+    bit           line_done    = 0;
+    bit           line_late    = 0;
+    real          dout_time    = 0.0;
     int           probe_result = 0;
     int           probe_id     = 0;
     logic [511:0] probe_data   = '0;
@@ -363,6 +364,9 @@ package kamacite_tb_pkg;
   bit            measure             = 0;
   bit            bounds_apply        = 1;
   real           nominal_since       = 0;
+  bit            reset_open          = 1;
+  real           reset_start         = 0;
+  real           reset_end           = 0;
   int            probes_timed        = 0;
   int            results_timed       = 0;
   int            untimed_count [string];
@@ -381,6 +385,17 @@ package kamacite_tb_pkg;
     offset = (addr & ~46'h3f) - LINE_BASE;
     if (addr < LINE_BASE || (offset >> 6) >= LINES_MAX) return -1;
     return int'(offset >> 6);
+  endfunction
+
+  // Answer time A of the cluster model, interface 5.5
+  function automatic int answer_clocks();
+    return prs_delay_min + 1;
+  endfunction
+
+  // Case 1 of interface 5.6: captured from a reset's assertion to the first
+  // core clock after it with core_req_ready high
+  function automatic bit in_reset_window(real cap_time);
+    return cap_time >= reset_start && (reset_open || cap_time < reset_end);
   endfunction
 
   function automatic void count_untimed(string reason);

@@ -20,7 +20,7 @@ task automatic configure(string name);
       snoop_pct = 100;
       collide_pct = 50;
       reread_pct = (name == "collide") ? 50 : -1;
-      prs_paced = 1;
+      prb_keep = 1;
       defer_pct = 3;
       cfg_pct = 1;
       interleave_pct = 20;
@@ -69,6 +69,7 @@ task automatic configure(string name);
       req_pct = 40;
       snoop_pct = 100;
       collide_pct = 30;
+      prs_delay_min = 0;
       prs_delay_max = 6;
     end
     "scan": begin
