@@ -1287,7 +1287,19 @@ at depth 24 for the core side of commit 13c5044 counted the same way. With
 the FIFO storage that the core clock writes (request FIFO in, tag and
 release FIFOs out, wider line-ready words, narrower result words) this puts
 the core domain at about 5,630 flops at either depth, within the estimate
-above. The fabric side was not counted.
+above.
+
+The fabric side was counted in the same way, with its memories mapped to
+flops and constant flops removed (opt -fast), which leaves out the FIFO
+storage in the top. It holds 9,229 flops at depth 24 and 9,813 at depth 32,
+against 6,748 at either depth for the fabric side of commit 13c5044, so it
+grows by 2,481 and 3,065 flops. That is about 500 more than the fabric rows
+above give without the snoop FIFO: the same-line hold keeps one bit per
+entry in each of the five places, staged snoops keep 52-bit stamps, and the
+credit hold and the readiness order add about 60. The fabric domain then
+holds about 12,150 flops at depth 24 and 13,100 at depth 32, and the core to
+fabric ratio is about 0.47 and 0.44, inside the range that the chain split
+needs.
 
 REQ_QUEUE_DEPTH stays at 32 until the workload run of ``make bench-depth24``
 meets the throughput goals. It then becomes 24, the depth nearest the
