@@ -10,6 +10,7 @@ BENCH_TOP     := tb/kamacite_tb.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TOP) $(wildcard tb/*.sv tb/*.svh)
 BENCH_RUNS    := workload order writeback core_reset fab_reset responses arbiter config credits scan model_cases collide
 BENCH_SEEDS   := $(shell seq 1 16)
+BENCH_SEEDED  := workload collide
 BENCH_SLOW    := core_reset:core core_reset:fab fab_reset:core fab_reset:fab
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
@@ -37,16 +38,19 @@ bench: $(BENCH_DIR)/obj/bench
 	done; \
 	exit $$failed
 
-# The workload over sixteen seeds; each run fails on a snoop bound exceeded
+# The workload and collide runs over sixteen seeds; a run fails on a snoop
+# bound exceeded, and the workload also on its mix
 bench-seeds: $(BENCH_DIR)/obj/bench
 	@mkdir -p $(BENCH_DIR)/seeds
 	@failed=0; \
-	for seed in $(BENCH_SEEDS); do \
-	  log=$(BENCH_DIR)/seeds/workload.$$seed.log; \
-	  $(BENCH_DIR)/obj/bench +test=workload +seed=$$seed +period_ns=1.111 > $$log 2>&1; \
-	  figures="$$(grep -e '^FIGURE probe' -e '^FIGURE snoop' $$log | cut -d' ' -f3 | tr '\n' ' ')"; \
-	  if $(call bench_passed,$$log); then echo "PASS  seed $$seed  $$figures"; \
-	  else echo "FAIL  seed $$seed  $$figures ($$log)"; failed=1; fi; \
+	for run in $(BENCH_SEEDED); do \
+	  for seed in $(BENCH_SEEDS); do \
+	    log=$(BENCH_DIR)/seeds/$$run.$$seed.log; \
+	    $(BENCH_DIR)/obj/bench +test=$$run +seed=$$seed +period_ns=1.111 > $$log 2>&1; \
+	    largest="$$(grep ' probes timed, ' $$log | sed 's/.*largest \([0-9.]*\) core.*largest \([0-9.]*\) fabric.*/\1 \2/')"; \
+	    if $(call bench_passed,$$log); then echo "PASS  $$run seed $$seed  $$largest"; \
+	    else echo "FAIL  $$run seed $$seed  $$largest  $$(grep -c '^BENCH ERROR' $$log) errors  ($$log)"; failed=1; fi; \
+	  done; \
 	done; \
 	exit $$failed
 

@@ -95,6 +95,13 @@ module cluster_model
   int            stat_idle;
   int            stat_reads;
   int            stat_reads_behind;
+  int            stat_writebacks;
+
+  // Sustained workload: lines marked in held_lines, the modified lines that
+  // fills displace, and when each line's last writeback was accepted
+  bit            held_mark [LINES_MAX];
+  req_rec        displaced [$];
+  real           writeback_time [LINES_MAX];
   int            old_probes;
   int            ready_low_left;
 
@@ -151,6 +158,11 @@ module cluster_model
     stat_idle = 0;
     stat_reads = 0;
     stat_reads_behind = 0;
+    stat_writebacks = 0;
+    for (int l = 0; l < LINES_MAX; l++) begin
+      held_mark[l] = 0;
+      writeback_time[l] = -1.0e9;
+    end
     old_probes = 0;
     ready_low_left = 0;
     last_transfer_step = -10;
@@ -195,6 +207,9 @@ module cluster_model
 
   function automatic void forget_all();
     for (int i = 0; i < LINES_MAX * 4; i++) cluster_state[i] = 0;
+    foreach (held_lines[i]) held_mark[held_lines[i]] = 0;
+    held_lines.delete();
+    displaced.delete();
   endfunction
 
   function automatic void modify(int line, int core);
@@ -286,8 +301,49 @@ module cluster_model
     return new_request(chance(own_pct) ? CMD_RD_OWN : CMD_RD_SHARED, line, core);
   endfunction
 
+  // A read of the sustained workload displaces the oldest line once the
+  // cluster holds cache_lines of them. A modified victim is written back next.
+  function automatic void displace();
+    int victim;
+    for (int i = 0; i < held_lines.size(); i++) begin
+      if (!cluster_holds(held_lines[i])) begin
+        held_mark[held_lines[i]] = 0;
+        held_lines.delete(i);
+        i--;
+      end
+    end
+    if (held_lines.size() < cache_lines) return;
+    victim = held_lines.pop_front();
+    held_mark[victim] = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (cluster_state[victim*4+c] == 3 && !writeback_presented(victim)) displaced.push_back(line_request(CMD_WRITEBACK, victim, c));
+      else cluster_state[victim*4+c] = 0;
+    end
+  endfunction
+
+  // A read of the sustained workload goes to a line that the cluster does not
+  // hold and whose last writeback is at least 256 fabric clocks old
+  function automatic req_rec stream_request();
+    int line;
+    for (int tries = 0; tries < 8; tries++) begin
+      line = rnd_range(0, lines - 1);
+      if (read_allowed(line) && !cluster_holds(line) && edge_time - writeback_time[line] > 256.0 * fab_period) begin
+        if (writeback_time[line] < 0 || !writeback_open(line))
+          return new_request(chance(own_pct) ? CMD_RD_OWN : CMD_RD_SHARED, line, rnd_range(0, 3));
+      end
+    end
+    return null;
+  endfunction
+
   // Directed request from a test
   function automatic req_rec push_request(int kind, int line, int core);
+    req_rec r;
+    r = line_request(kind, line, core);
+    directed.push_back(r);
+    return r;
+  endfunction
+
+  function automatic req_rec line_request(int kind, int line, int core);
     req_rec r;
     r = new;
     r.kind = kind;
@@ -296,7 +352,6 @@ module cluster_model
     r.id = -1;
     r.attr = 8'(rnd());
     r.addr = line_addr(line);
-    directed.push_back(r);
     return r;
   endfunction
 
@@ -386,6 +441,14 @@ module cluster_model
       // A read for ownership may carry the only current copy, so the line is held dirty
       cluster_state[l*4+r.core] = (r.kind == CMD_RD_OWN && state == 2) ? 3 : state;
       copy[l] = r.data;
+      if (stream) begin
+        // The cores of the sustained workload modify every line they hold exclusive
+        if (state == 2) modify(l, r.core);
+        if (!held_mark[l]) begin
+          held_mark[l] = 1;
+          held_lines.push_back(l);
+        end
+      end
     end
   endfunction
 
@@ -694,6 +757,8 @@ module cluster_model
     accepted.push_back(r);
     requests_accepted++;
     if (r.kind == CMD_WRITEBACK) begin
+      writeback_time[r.line] = edge_time;
+      if (measure) stat_writebacks++;
       if (cluster_state[r.line*4+r.core] != 3) error($sformatf("cluster: writeback of %s from core %0d, which does not hold it modified (bench model)",
                                                               show_line(r.line), r.core));
       cluster_state[r.line*4+r.core] = 0;
@@ -711,6 +776,7 @@ module cluster_model
       by_id[r.core*32+r.id] = r;
       line_read[r.line] = r;
       if (fail_new_reads) r.failed = 1;
+      if (stream) displace();
     end
   endfunction
 
@@ -745,9 +811,24 @@ module cluster_model
         end
       end
     end
+    // The writeback of a displaced line follows its read unless a probe took the line
+    while (empty && displaced.size() > 0) begin
+      candidate = displaced.pop_front();
+      if (cluster_state[candidate.line*4+candidate.core] == 3) begin
+        id = free_id(candidate.core);
+        if (id >= 0) begin
+          candidate.id = id;
+          presented = candidate;
+          empty = 0;
+        end else begin
+          displaced.push_front(candidate);
+          break;
+        end
+      end
+    end
     if (empty && cluster_random) begin
       if (chance(req_pct)) begin
-        candidate = random_request();
+        candidate = stream ? stream_request() : random_request();
         if (candidate != null) begin
           presented = candidate;
           empty = 0;

@@ -242,6 +242,7 @@ module fabric_model
     stat_tag_reuses = 0;
     for (int t = 0; t < 32; t++) tag_free_step[t] = -1;
     stat_no_line = 0;
+    generation = 0;
     pri_force = -1;
     last_dout_beat0_step = -10;
     last_dout_tag = '0;
@@ -259,9 +260,12 @@ module fabric_model
     drive_idle();
   end
 
+  int            generation;
+
   function automatic void init_memory();
+    generation++;
     for (int l = 0; l < LINES_MAX; l++) begin
-      mem[l] = fresh_line();
+      mem[l] = start_line(l, generation);
       truth[l] = mem[l];
       owner[l] = OWNER_NONE;
       others_have[l] = 0;
@@ -271,8 +275,9 @@ module fabric_model
 
   // Every line starts over from fresh memory after a reset has lost data.
   function automatic void resync_lines();
+    generation++;
     for (int l = 0; l < LINES_MAX; l++) begin
-      mem[l] = fresh_line();
+      mem[l] = start_line(l, generation);
       truth[l] = mem[l];
       owner[l] = OWNER_NONE;
       others_have[l] = 0;
@@ -675,6 +680,12 @@ module fabric_model
       error_kind("snoop result", $sformatf("fabric: snoop result seq %0d cmd %0d %s: hit %0d hitm %0d, expected hit %0d hitm %0d (unit state %0d, probe %0d%s)",
                       s.seq, s.cmd, show_line(s.line), fab_snr_hit, fab_snr_hitm, exp_hit, exp_hitm, s.unit_state,
                       s.probe_result, s.detail));
+    end
+    if (fab_snr_hitm && measure) begin
+      window_snoop_lines++;
+      if (s.source == SRC_PROBE) window_lines_probe++;
+      if (s.source == SRC_FILL) window_lines_fill++;
+      if (s.source == SRC_WRITEBACK) window_lines_wb++;
     end
     if (fab_snr_hitm) begin
       if (hitm_wait[s.seq] != null) error($sformatf("fabric: sequence %0d reused while its snoop data is owed", s.seq));
@@ -1129,11 +1140,23 @@ module fabric_model
 
   function automatic int pick_line();
     int candidates [$];
+    int in_flight [$];
     if (chance(collide_pct)) begin
-      for (int l = 0; l < lines; l++) begin
-        if (cluster_holds(l) || line_read.exists(l)) candidates.push_back(l);
+      foreach (writebacks[i]) if (!writebacks[i].done && !writebacks[i].cancelled) in_flight.push_back(writebacks[i].line);
+      // The sustained workload's footprint is too large to search, so its
+      // cluster keeps a list of the lines that it holds. A snoop aims at the
+      // cluster's lines or at the unit's with equal chance, since the few
+      // lines in flight would otherwise draw few snoops among the cluster's.
+      if (stream) begin
+        foreach (line_read[l]) in_flight.push_back(l);
+        foreach (held_lines[i]) if (cluster_holds(held_lines[i])) candidates.push_back(held_lines[i]);
+        if (in_flight.size() > 0 && (candidates.size() == 0 || chance(50))) candidates = in_flight;
+      end else begin
+        for (int l = 0; l < lines; l++) begin
+          if (cluster_holds(l) || line_read.exists(l)) candidates.push_back(l);
+        end
+        foreach (in_flight[i]) candidates.push_back(in_flight[i]);
       end
-      foreach (writebacks[i]) if (!writebacks[i].done && !writebacks[i].cancelled) candidates.push_back(writebacks[i].line);
     end
     if (candidates.size() > 0) return candidates[rnd_range(0, candidates.size() - 1)];
     return rnd_range(0, lines - 1);
@@ -1200,6 +1223,7 @@ module fabric_model
     if (credits < min_credits) min_credits = credits;
     last_inbound_step = step;
     if (measure) window_requests_in++;
+    if (measure && s.snooped) window_snooped++;
     trace(s.line, $sformatf("inbound seq %0d cmd %0d", s.seq, s.cmd));
     fab_snp_valid = 1;
     fab_snp_cmd = 3'(s.cmd);

@@ -12,8 +12,13 @@ package kamacite_tb_pkg;
   // Codes
   // --------------------------------------------------------------------------
 
-  localparam int LINES_MAX      = 256;
+  localparam int LINES_MAX      = 8448;
   localparam int CREDITS        = 16;
+
+  // Lines below RANDOM_LINES start from random values and the others from a
+  // value formed from their number, so that the random choices of a run do
+  // not depend on the footprint
+  localparam int RANDOM_LINES   = 256;
 
   // Snoop bounds of the requirements, in clocks of the answering side
   localparam int PROBE_BOUND    = 7;
@@ -95,6 +100,13 @@ package kamacite_tb_pkg;
   function automatic logic [511:0] fresh_line();
     logic [511:0] value;
     for (int i = 0; i < 16; i++) value[32*i +: 32] = rnd();
+    return value;
+  endfunction
+
+  function automatic logic [511:0] start_line(int line, int generation);
+    logic [511:0] value;
+    if (line < RANDOM_LINES) return fresh_line();
+    for (int i = 0; i < 16; i++) value[32*i +: 32] = 32'(line) * 32'h9e37_79b1 ^ 32'(i + 1) * 32'h85eb_ca6b ^ 32'(generation) * 32'hc2b2_ae35;
     return value;
   endfunction
 
@@ -213,6 +225,8 @@ package kamacite_tb_pkg;
   int    prs_delay_max  = 1;
   bit    prb_keep       = 0;
   int    reread_pct     = -1;
+  bit    stream         = 0;
+  int    cache_lines    = 256;
   int    wd_delay_max   = 0;
   bit    cluster_random = 1;
 
@@ -348,8 +362,10 @@ package kamacite_tb_pkg;
   inbound_rec    probe_wait [$];
   int            failed_fills [$];
 
-  // Cluster view of each line, kept by the cluster model
+  // Cluster view of each line, kept by the cluster model, with the lines
+  // that it holds in the order of their fills in the sustained workload
   int            cluster_state [LINES_MAX * 4];
+  int            held_lines [$];
 
   // Reset windows and directed hooks
   int            results_seen     = 0;
@@ -375,6 +391,11 @@ package kamacite_tb_pkg;
   int            window_requests_out = 0;
   int            window_requests_in  = 0;
   int            window_fab_clocks   = 0;
+  int            window_snooped      = 0;
+  int            window_snoop_lines  = 0;
+  int            window_lines_probe  = 0;
+  int            window_lines_fill   = 0;
+  int            window_lines_wb     = 0;
 
   function automatic logic [45:0] line_addr(int line);
     return LINE_BASE + (46'(line) << 6);

@@ -9,7 +9,28 @@
 
 task automatic configure(string name);
   case (name)
-    "workload", "collide": begin
+    // The sustained workload of spec 10.3
+    "workload": begin
+      arb_id = 2;
+      stream = 1;
+      lines = 8192;
+      cache_lines = 128;
+      req_pct = 100;
+      own_pct = 85;
+      excl_pct = 100;
+      modify_pct = 60;
+      prb_low_pct = 2;
+      prb_keep = 1;
+      snoop_pct = 100;
+      collide_pct = 30;
+      defer_pct = 3;
+      cfg_pct = 1;
+      outside_pct = 1;
+      reserved_pct = 0;
+      interleave_pct = 20;
+    end
+    // The workload of commit 13c5044, whose reads may follow their line's writeback
+    "collide": begin
       arb_id = 2;
       lines = 64;
       req_pct = 100;
@@ -17,10 +38,9 @@ task automatic configure(string name);
       own_pct = 85;
       modify_pct = 60;
       prb_low_pct = 2;
+      prb_keep = 1;
       snoop_pct = 100;
       collide_pct = 50;
-      reread_pct = (name == "collide") ? 50 : -1;
-      prb_keep = 1;
       defer_pct = 3;
       cfg_pct = 1;
       interleave_pct = 20;
@@ -91,6 +111,7 @@ task automatic configure(string name);
   void'($value$plusargs("snoop_pct=%d", snoop_pct));
   void'($value$plusargs("collide=%d", collide_pct));
   void'($value$plusargs("reread=%d", reread_pct));
+  void'($value$plusargs("cache_lines=%d", cache_lines));
   if (lines < 8 || lines + 8 > LINES_MAX) error($sformatf("lines %0d: the runs need 8 to %0d lines", lines, LINES_MAX - 8));
 endtask
 
@@ -120,6 +141,25 @@ function automatic real per(int clocks, int count);
   return (count > 0) ? real'(clocks) / real'(count) : real'(clocks);
 endfunction
 
+// The sustained workload holds its mix over the window (spec 10.3)
+task automatic check_mix();
+  real writebacks_per_read;
+  real lines_per_request;
+  real snooped_share;
+  writebacks_per_read = real'(u_cluster.stat_writebacks) / (u_cluster.stat_reads + 0.001);
+  lines_per_request = real'(window_snoop_lines) / (window_requests_in + 0.001);
+  snooped_share = real'(window_snooped) / (window_requests_in + 0.001);
+  if (writebacks_per_read < 0.7 || writebacks_per_read > 0.9)
+    error($sformatf("workload mix: %0.3f writebacks per read, the workload needs 0.7 to 0.9", writebacks_per_read));
+  if (lines_per_request < 0.15 || lines_per_request > 0.25)
+    error($sformatf("workload mix: %0.3f lines of snoop data per inbound request, the workload needs 0.15 to 0.25", lines_per_request));
+  if (snooped_share < 0.95) error($sformatf("workload mix: %0.3f of inbound requests snooped, the workload needs 0.95", snooped_share));
+  if (u_cluster.stat_reads_behind > 0)
+    error($sformatf("workload mix: %0d reads waited behind a writeback of their own line", u_cluster.stat_reads_behind));
+  note($sformatf("workload mix: %0.3f writebacks per read, %0.3f lines of snoop data per inbound request, %0.3f of inbound requests snooped",
+                 writebacks_per_read, lines_per_request, snooped_share));
+endtask
+
 // The collide run prints its figures under names of its own, since reads
 // queued behind a writeback of their line are not the sustained workload
 task automatic run_workload(string prefix);
@@ -141,9 +181,12 @@ task automatic run_workload(string prefix);
     $display("FIGURE probe_latency_core_clocks %0d", int'($ceil(max_probe_latency - 0.001)));
     $display("FIGURE snoop_result_latency_fab_clocks %0d", int'($ceil(max_result_latency - 0.001)));
   end
-  note($sformatf("depth %0d, %0d lines, writebacks %0d%%, reads for ownership %0d%%, snoops aimed at held lines %0d%%, reads behind their line's writeback %0d%%",
-                 depth, lines, wb_pct, own_pct, collide_pct, reread_pct));
-  note($sformatf("%0d of %0d reads accepted while a writeback of their line was open", u_cluster.stat_reads_behind, u_cluster.stat_reads));
+  note($sformatf("depth %0d, %0d lines, reads for ownership %0d%%, snoops aimed at held lines %0d%%", depth, lines, own_pct, collide_pct));
+  note($sformatf("%0d reads and %0d writebacks accepted, %0d reads while a writeback of their line was open", u_cluster.stat_reads,
+                 u_cluster.stat_writebacks, u_cluster.stat_reads_behind));
+  note($sformatf("%0d inbound requests, %0d snooped, %0d lines of snoop data: %0d from probe responses, %0d forwarded fills, %0d cancelled writebacks",
+                 window_requests_in, window_snooped, window_snoop_lines, window_lines_probe, window_lines_fill, window_lines_wb));
+  if (stream) check_mix();
   note($sformatf("core requests: %0d accepted, %0d stalled on core_req_ready, %0d clocks with nothing to send; inbound slots without credit %0d, with every tried line busy %0d",
                  u_cluster.stat_presented, u_cluster.stat_stalled, u_cluster.stat_idle, u_fabric.stat_no_credit, u_fabric.stat_no_line));
   note($sformatf("average read latency %0.1f fabric clocks to the first beat, writeback data %0.1f clocks after the request",
