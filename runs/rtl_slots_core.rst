@@ -58,20 +58,20 @@ core-side modules alone give none of their own.
 3. Bench
 ========
 
-``make bench THREADS=3`` on commit 5db0672 (both sides and bench branch
-commit 3c31e5b merged) gave the verdicts below. Every failure comes from a
-check written for the RTL of commit 13c5044.
+``make bench THREADS=3`` on commit d9dec42 (both sides and bench commit
+c8742f3 merged) gave the verdicts below. Every failure comes from a check
+written for the RTL of commit 13c5044.
 
 ===========  =======  =====================================================
 Run          Verdict  Cause
 ===========  =======  =====================================================
-order        pass
-workload,    fail     core_wd_ready low for a forward copy more than nine
-collide,              clocks after the forwarded fill, which interface 7.1
-responses,            now allows
+workload,    pass
+order,
 arbiter,
-config,
-credits,
+config
+collide,     fail     core_wd_ready low for a forward copy more than nine
+responses,            clocks after the forwarded fill, which interface 7.1
+credits,              now allows
 scan,
 model_cases,
 core_reset
@@ -95,29 +95,28 @@ in the request FIFO and four in the fabric side's places), and the first
 inbound request after the reset is answered as a miss without a probe,
 because the core side still drains when it arrives.
 
-The workload figures of that copy are below, in fabric clocks per line or
-request, against the goal of 2.0. The run's settings are those of commit
-13c5044 (64 lines, reads behind their own writebacks), not the sustained
-workload of specification 10.3, which the bench does not run yet. The
-second row uses the run's plusargs +lines=248 +reread=0 +collide=30.
+The workload run (the sustained workload of specification 10.3) of that
+copy gave the figures below, in fabric clocks per line or request, against
+the goal of 2.0. The run at depth 32 is the repository's; the figures of
+``make bench`` are the same.
 
-==========================  =====  ========  ========  ===========  ===========
-Run                         Depth  Line in   Line out  Request out  Request in
-==========================  =====  ========  ========  ===========  ===========
-workload                    32     2.941     3.436     2.038        2.000
-workload                    24     2.941     3.436     2.038        2.000
-workload, 248 lines         32     2.217     2.547     1.290        2.000
-workload, 248 lines         24     2.217     2.547     1.290        2.000
-==========================  =====  ========  ========  ===========  ===========
+=====  ========  ========  ===========  ===========  ==============
+Depth  Line in   Line out  Request out  Request in   Probe / result
+=====  ========  ========  ===========  ===========  ==============
+32     2.092     2.135     1.186        2.000        6 / 5
+24     2.096     2.146     1.190        2.000        6 / 5
+=====  ========  ========  ===========  ===========  ==============
 
-Both snoop bounds held in every run: at most 6.10 core clocks to the probe
-and 4.91 fabric clocks to the result in the workload run. In the 248-line
-run a presented request waited for core_req_ready in 974 core clocks of the
-window. Counters added to
-a copy of the RTL showed the request FIFO without room in 603 of 3,067 core
-clocks, no free read slot in 174 and no free write slot in 101, with 26.0
-read slots and 13.8 write slots in use on average. The fabric side pops the
-request FIFO too slowly for the goal, and the depth does not change it.
+The last column gives the largest probe latency in core clocks and the
+largest result latency in fabric clocks, both within 7. Counters added to a
+copy of the RTL for the window at depth 32 showed core_req_ready low in 732
+of 3,061 core clocks: the request FIFO had no room in 594, no read slot was
+free in 125 and no write slot in 29. On average 26.3 read slots and 14.7
+write slots were in use (all 20 write slots at the peak), and 31 forwarded
+fills were copied. The fabric side held the bus without a request to
+present in 470 of 3,000 fabric clocks. The request FIFO backs up because the
+fabric side does not present fast enough, and the read slots, at 26.3
+against the 24.3 of specification 10.2, are the next limit.
 
 4. Not Run
 ==========
