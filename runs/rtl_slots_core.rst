@@ -121,5 +121,6 @@ against the 24.3 of specification 10.2, are the next limit.
 4. Not Run
 ==========
 
-The sustained workload of specification 10.3, the sixteen seeds, the reset
-runs with a slow clock, synthesis and the sign-off were not run on this RTL.
+The sixteen seeds (``make bench-seeds``), the reset runs with a slow clock
+(``make bench-resets``), synthesis and the sign-off were not run on this
+RTL.
