@@ -118,9 +118,15 @@ present in 470 of 3,000 fabric clocks. The request FIFO backs up because the
 fabric side does not present fast enough, and the read slots, at 26.3
 against the 24.3 of specification 10.2, are the next limit.
 
+``make bench-seeds`` on the same commit failed in seeds 1, 2, 5, 9, 11 and
+16 of the workload run and in every seed of collide, each only on the
+core_wd_ready check above. The bench copy passed all 32 runs. Over the
+sixteen workload seeds it gave 2.037 to 2.092 fabric clocks per line in,
+and collide gave 2.820 to 3.135. In every seed the largest probe latency
+was 5.13 core clocks and the largest result latency 4.89 fabric clocks.
+
 4. Not Run
 ==========
 
-The sixteen seeds (``make bench-seeds``), the reset runs with a slow clock
-(``make bench-resets``), synthesis and the sign-off were not run on this
-RTL.
+The reset runs with a slow clock (``make bench-resets``), synthesis and the
+sign-off were not run on this RTL.
