@@ -6,9 +6,9 @@
 MODEL_BUILD   := $(BUILD)/model
 OCC_BUILD     := $(BUILD)/occ
 MURPHI_MODELS := messages pipeline
-RUMUR_FLAGS   ?= --deadlock-detection stuck
+RUMUR_FLAGS   ?= --deadlock-detection stuck --threads $(THREADS)
 MODEL_CFLAGS  := -O2 -mcx16 -std=gnu11
-MODEL_TIMEOUT ?= 600
+MODEL_TIMEOUT ?= 300
 
 .PHONY: model model-table model-test occ-test
 
@@ -18,8 +18,13 @@ MODEL_TIMEOUT ?= 600
 
 model: $(foreach name,$(MURPHI_MODELS),$(MODEL_BUILD)/$(name).log)
 
-$(MODEL_BUILD)/%.c: model/murphi/%.m
+# Rumur fixes the thread count in the C it writes, so a change of flags
+# regenerates it
+$(MODEL_BUILD)/rumur.flags: model-force
 	@mkdir -p $(MODEL_BUILD)
+	@echo '$(RUMUR_FLAGS)' | cmp -s - $@ || echo '$(RUMUR_FLAGS)' > $@
+
+$(MODEL_BUILD)/%.c: model/murphi/%.m $(MODEL_BUILD)/rumur.flags
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c

@@ -8,148 +8,202 @@
 -- another agent must be fresh.
 
 const
+  NREAD       : 2;
+  NWRITE      : 2;
+  NPROBE      : 2;
   NTAG        : 2;
-  NSLOT       : 2;
+  NENTRY      : 2;
   NCRED       : 2;
-  SNOOP_DEPTH : 3;
-  SKID_DEPTH  : 2;
+  SNOOP_DEPTH : 2;
+  REQ_DEPTH   : 2;
   CORE_DEPTH  : 2;
   NSEQ        : 3;
 
   -- Settlements of open points; the opposite value is the literal reading
-  RETRY_BLOCKS_NEW    : true;
-  RETRY_CLEARS_STAMP  : true;
-  SPENT_FORWARD_SHARED: true;
-  MARKER_KEEPS_ROOM   : true;
-  SLOT_FREED_BY_MARKER: false;
-  LATE_COMPARE_HOLDS  : true;
-  HOLD_BEHIND_WB      : true;
+  RETRY_BLOCKS_NEW     : true;
+  RETRY_CLEARS_STAMP   : true;
+  SPENT_FORWARD_SHARED : true;
+  SNOOP_WAITS_IN_PLACE : true;
+  SLOT_FREED_BY_MARKER : false;
+  LATE_COMPARE_HOLDS   : true;
+  HOLD_BEHIND_WB       : true;
+  READ_FREED_BY_MARKER : true;
+  WRITE_FREED_BY_MARKER: true;
+
+  -- Timing that the untimed model cannot see: a forward's result leaves
+  -- before a new read in the same read slot is answered
+  FORWARD_JOB_FIRST    : true;
 
 type
-  Tag      : scalarset(NTAG);
-  Slot     : scalarset(NSLOT);
-  Pos      : 0..NTAG-1;
-  SlotPos  : 0..NSLOT-1;
-  Seq      : 0..NSEQ-1;
-  TagCount : 0..NTAG;
-  Cmd      : enum {RS, RFO, WB};
-  Cache    : enum {C_I, C_S, C_E, C_M};
-  Phase    : enum {P_QUEUED, P_ISSUED, P_RETRY, P_DEFER, P_ORDERED, P_FILLED,
-                   P_DELIVERED, P_DONE, P_CANCELLED};
-  Life     : enum {E_FREE, E_ALIVE, E_QUAR};
-  Cap      : enum {CAP_NONE, CAP_SHARED, CAP_INV};
-  Inbound  : enum {IN_READ_LINE, IN_READ_OWN, IN_INVALIDATE};
-  Probe    : enum {PR_MISS, PR_CLEAN, PR_MOD};
-  Source   : enum {SRC_MEM, SRC_OUT};
-  DataJob  : enum {J_NONE, J_PROBE, J_FORWARD, J_CANCEL};
+  ReadSlot  : scalarset(NREAD);
+  WriteSlot : scalarset(NWRITE);
+  ProbeSlot : scalarset(NPROBE);
+  Tag       : scalarset(NTAG);
+  Seq       : 0..NSEQ-1;
+  Cmd       : enum {RS, RFO, WB};
+  Cache     : enum {C_I, C_S, C_E, C_M};
+  Life      : enum {L_FREE, L_RESERVED, L_HELD};
+  Fabric    : enum {F_QUEUED, F_PRESENTED, F_RETRY, F_DONE, F_DROPPED};
+  Cap       : enum {CAP_NONE, CAP_SHARED, CAP_INV};
+  Inbound   : enum {IN_READ_LINE, IN_READ_OWN, IN_INVALIDATE};
+  Source    : enum {SRC_MEM, SRC_OUT};
+  DataJob   : enum {J_NONE, J_PROBE, J_FORWARD, J_CANCEL};
+  Code      : enum {R_DATA, R_RETRY, R_DEFER, R_ERROR};
 
-  Entry : record
+  -- Read-buffer slot: core-side record and the line in the read buffer
+  ReadRecord : record
     life      : Life;
     cmd       : Cmd;
-    phase     : Phase;
-    excl      : boolean;
-    err       : boolean;
-    fresh     : boolean;
-    wb_data   : boolean;
-    cancel    : boolean;
-    cancel_seq: Seq;
+    allocated : boolean;
+    ordered   : boolean;
     started   : boolean;
     cap       : Cap;
     forward   : boolean;
-    fwd_slot  : Slot;
-    ahead     : boolean;
+    announced : boolean;
+    copied    : boolean;
+    filled    : boolean;
+    excl      : boolean;
+    err       : boolean;
+    fresh     : boolean;
     source    : Source;
     blocked   : array [Seq] of boolean;
   end;
 
-  SkidItem : record
-    cmd        : Cmd;
-    fresh      : boolean;
-    wb_data    : boolean;
-    cancel     : boolean;
-    cancel_seq : Seq;
+  -- Write slot: core-side record, the line, and the fabric side's view
+  WriteRecord : record
+    life      : Life;
+    forward   : boolean;
+    has_data  : boolean;
+    cancelled : boolean;
+    fresh     : boolean;
+    fabric    : Fabric;
+    cancel_bit: boolean;
+    job       : boolean;
+    job_seq   : Seq;
+    sent      : boolean;
+  end;
+
+  TagRecord : record
+    busy      : boolean;
+    entry     : boolean;
+    cmd       : Cmd;
+    rslot     : ReadSlot;
+    wslot     : WriteSlot;
+    deferred  : boolean;
+    taken     : boolean;
+  end;
+
+  Request : record
+    cmd       : Cmd;
+    rslot     : ReadSlot;
+    wslot     : WriteSlot;
   end;
 
   SnoopWord : record
-    marker     : boolean;
-    seq        : Seq;
-    own        : boolean;
-    stamp      : array [Tag] of boolean;
-    tags       : array [Tag] of boolean;
-    slots      : array [Slot] of boolean;
+    marker    : boolean;
+    seq       : Seq;
+    own       : boolean;
+    rstamp    : array [ReadSlot] of boolean;
+    wstamp    : array [WriteSlot] of boolean;
   end;
 
   CoreMsg : record
-    probe      : boolean;
-    own        : boolean;
-    slot       : Slot;
-    state      : Cache;
-    fresh      : boolean;
+    probe     : boolean;
+    own       : boolean;
+    pslot     : ProbeSlot;
+    state     : Cache;
+    fresh     : boolean;
   end;
 
-  ProbeSlot : record
-    busy       : boolean;
-    seq        : Seq;
-    own        : boolean;
-    hit        : boolean;
-    hitm       : boolean;
-    job        : DataJob;
-    cancel_tag : Tag;
-    answered   : boolean;
-    data_ready : boolean;
-    fresh      : boolean;
-    freeing    : boolean;
+  ProbeRecord : record
+    busy      : boolean;
+    seq       : Seq;
+    own       : boolean;
+    hit       : boolean;
+    hitm      : boolean;
+    job       : DataJob;
+    rslot     : ReadSlot;
+    wslot     : WriteSlot;
+    answered  : boolean;
+    data_ready: boolean;
+    fresh     : boolean;
+    freeing   : boolean;
   end;
 
   InReq : record
-    live       : boolean;
-    cmd        : Inbound;
-    result     : boolean;
-    hit        : boolean;
-    hitm       : boolean;
-    data       : boolean;
-    fresh      : boolean;
-    credit     : boolean;
+    live      : boolean;
+    cmd       : Inbound;
+    result    : boolean;
+    hitm      : boolean;
+    job       : DataJob;
+    rslot     : ReadSlot;
+    wslot     : WriteSlot;
+    data      : boolean;
+    fresh     : boolean;
+    credit    : boolean;
+  end;
+
+  Forward : record
+    owed      : boolean;
+    seq       : Seq;
+    arrived   : boolean;
+    wslot     : WriteSlot;
+  end;
+
+  CopyWord : record
+    wslot     : WriteSlot;
+    rslot     : ReadSlot;
   end;
 
 var
   -- Cluster
   cl_state    : Cache;
   cl_fresh    : boolean;
-  read_open    : boolean;
-  wb_owed     : 0..NTAG+SKID_DEPTH;
+  read_open   : boolean;
+  wb_owed     : 0..NWRITE;
 
-  -- Unit: request pin register and skid, queue, issue order
-  skid        : array [0..SKID_DEPTH-1] of SkidItem;
-  skid_n      : 0..SKID_DEPTH;
-  entry       : array [Tag] of Entry;
-  alloc_order : array [Pos] of Tag;
-  alloc_n     : TagCount;
-  issue_q     : array [Pos] of Tag;
-  issue_n     : TagCount;
-  retry_q     : array [Pos] of Tag;
-  retry_n     : TagCount;
-  resp_q      : array [Pos] of Tag;
-  resp_n      : TagCount;
+  -- Unit, core side: slot records, request FIFO, copy list
+  rs          : array [ReadSlot] of ReadRecord;
+  ws          : array [WriteSlot] of WriteRecord;
+  req_q       : array [0..REQ_DEPTH-1] of Request;
+  req_n       : 0..REQ_DEPTH;
+  wbdata_q    : array [0..NWRITE-1] of WriteSlot;
+  wbdata_n    : 0..NWRITE;
+  copy_q      : array [0..NREAD-1] of ReadSlot;
+  copy_n      : 0..NREAD;
+  lr_q        : array [0..NWRITE-1] of CopyWord;
+  lr_n        : 0..NWRITE;
 
-  -- Unit: snoop FIFO, release masks, probe slots
-  snoop_q     : array [0..SNOOP_DEPTH-1] of SnoopWord;
-  snoop_n     : 0..SNOOP_DEPTH;
-  rel_tags    : array [Tag] of boolean;
-  rel_slots   : array [Slot] of boolean;
-  slot        : array [Slot] of ProbeSlot;
+  -- Unit, core side: snoop FIFO (places beyond SNOOP_DEPTH wait in their
+  -- result places), probe slots
+  snoop_q     : array [0..SNOOP_DEPTH+NCRED-1] of SnoopWord;
+  snoop_n     : 0..SNOOP_DEPTH+NCRED;
+  pslot       : array [ProbeSlot] of ProbeRecord;
 
   -- Unit to cluster (core_rd fills and core_prb probes in presentation order)
   core_q      : array [0..CORE_DEPTH-1] of CoreMsg;
   core_n      : 0..CORE_DEPTH;
 
   -- Cluster to unit: probe responses and their modified data
-  prs_q       : array [SlotPos] of CoreMsg;
-  prs_n       : 0..NSLOT;
-  pdata_q     : array [SlotPos] of boolean;
-  pdata_n     : 0..NSLOT;
-  pwait_q     : array [SlotPos] of Slot;
-  pwait_n     : 0..NSLOT;
+  prs_q       : array [0..NPROBE-1] of CoreMsg;
+  prs_n       : 0..NPROBE;
+  pdata_q     : array [0..NPROBE-1] of boolean;
+  pdata_n     : 0..NPROBE;
+  pwait_q     : array [0..NPROBE-1] of ProbeSlot;
+  pwait_n     : 0..NPROBE;
+
+  -- Unit, fabric side: tags and entries, in-order queue, stamps, masks
+  tag         : array [Tag] of TagRecord;
+  resp_q      : array [0..NTAG-1] of Tag;
+  resp_n      : 0..NTAG;
+  retry_q     : array [0..NTAG-1] of Tag;
+  retry_n     : 0..NTAG;
+  rstamp      : array [ReadSlot] of boolean;
+  wstamp      : array [WriteSlot] of boolean;
+  rmask       : array [ReadSlot] of boolean;
+  wmask       : array [WriteSlot] of boolean;
+  fwd         : array [ReadSlot] of Forward;
+  wfree       : array [WriteSlot] of boolean;
 
   -- Fabric: memory, other agents, inbound requests
   mem_fresh   : boolean;
@@ -186,19 +240,34 @@ begin
   return exists s: Seq do inbound[s].live & !inbound[s].result end;
 end;
 
-function free_tag_count(): TagCount;
-var n: TagCount;
+function entries_used(): 0..NTAG;
+var n: 0..NTAG;
 begin
   n := 0;
   for t: Tag do
-    if entry[t].life = E_FREE then n := n + 1; end;
+    if tag[t].busy & tag[t].entry then n := n + 1; end;
   end;
   return n;
 end;
 
 function deferred_open(): boolean;
 begin
-  return exists t: Tag do entry[t].life = E_ALIVE & entry[t].phase = P_DEFER end;
+  return exists t: Tag do tag[t].busy & tag[t].deferred end;
+end;
+
+function read_reserved(): boolean;
+begin
+  return exists r: ReadSlot do rs[r].life = L_RESERVED end;
+end;
+
+function write_reserved(): boolean;
+begin
+  return exists w: WriteSlot do ws[w].life = L_RESERVED end;
+end;
+
+function copy_waiting(): boolean;
+begin
+  return copy_n > 0 & rs[copy_q[0]].announced;
 end;
 
 -- Every copy except the writer's becomes stale
@@ -207,52 +276,126 @@ begin
   cl_fresh  := false;
   mem_fresh := false;
   out_fresh := false;
-  for t: Tag do
-    if !isundefined(entry[t].fresh) then entry[t].fresh := false; end;
+  for r: ReadSlot do
+    if !isundefined(rs[r].fresh) then rs[r].fresh := false; end;
   end;
-  for i: 0..SKID_DEPTH-1 do
-    if i < skid_n then
-      if skid[i].cmd = WB then skid[i].fresh := false; end;
-    end;
+  for w: WriteSlot do
+    if !isundefined(ws[w].fresh) then ws[w].fresh := false; end;
   end;
   for i: 0..CORE_DEPTH-1 do
     if i < core_n & !core_q[i].probe then core_q[i].fresh := false; end;
   end;
-  for i: SlotPos do
+  for i: 0..NPROBE-1 do
     if i < pdata_n then pdata_q[i] := false; end;
   end;
-  for i: Slot do
-    if slot[i].busy & slot[i].data_ready then slot[i].fresh := false; end;
+  for p: ProbeSlot do
+    if pslot[p].busy & pslot[p].data_ready then pslot[p].fresh := false; end;
   end;
   for s: Seq do
     if inbound[s].live & inbound[s].data then inbound[s].fresh := false; end;
   end;
 end;
 
-procedure clear_entry(t: Tag);
+-- One read slot and one write slot are held ahead of the next capture. A
+-- slot that comes free is reserved at once, except that a waiting forward
+-- copy goes ahead of the write reservation.
+procedure reserve_slots();
+var done: boolean;
 begin
-  entry[t].life := E_FREE;
-  undefine entry[t].cmd;
-  undefine entry[t].phase;
-  undefine entry[t].excl;
-  undefine entry[t].err;
-  undefine entry[t].fresh;
-  undefine entry[t].wb_data;
-  undefine entry[t].cancel;
-  undefine entry[t].cancel_seq;
-  undefine entry[t].started;
-  undefine entry[t].cap;
-  undefine entry[t].forward;
-  undefine entry[t].fwd_slot;
-  entry[t].ahead := false;
-  undefine entry[t].source;
-  for s: Seq do entry[t].blocked[s] := false; end;
+  if !read_reserved() then
+    done := false;
+    for r: ReadSlot do
+      if !done & rs[r].life = L_FREE then
+        rs[r].life := L_RESERVED;
+        done := true;
+      end;
+    end;
+  end;
+  if !write_reserved() & !copy_waiting() then
+    done := false;
+    for w: WriteSlot do
+      if !done & ws[w].life = L_FREE then
+        ws[w].life := L_RESERVED;
+        done := true;
+      end;
+    end;
+  end;
 end;
 
-procedure clear_slot(i: Slot);
+-- A freed slot must not be named by any stamp still to be compared
+procedure free_read(r: ReadSlot);
 begin
-  undefine slot[i];
-  slot[i].busy := false;
+  for i: 0..SNOOP_DEPTH+NCRED-1 do
+    if i < snoop_n then
+      if !snoop_q[i].marker then
+        assert !snoop_q[i].rstamp[r] "read slot freed while a stamp names it";
+      end;
+    end;
+  end;
+  undefine rs[r];
+  rs[r].life := L_FREE;
+  reserve_slots();
+end;
+
+procedure free_write(w: WriteSlot);
+begin
+  for i: 0..SNOOP_DEPTH+NCRED-1 do
+    if i < snoop_n then
+      if !snoop_q[i].marker then
+        assert !snoop_q[i].wstamp[w] "write slot freed while a stamp names it";
+      end;
+    end;
+  end;
+  undefine ws[w];
+  ws[w].life := L_FREE;
+  reserve_slots();
+end;
+
+-- A read slot is free after delivery and any forward copy, once its marker
+-- has set ordered; a read that was never ordered frees it at delivery
+procedure try_free_read(r: ReadSlot);
+begin
+  if rs[r].life = L_HELD & !rs[r].allocated & (!rs[r].forward | rs[r].copied) &
+     (rs[r].ordered | rs[r].err | !READ_FREED_BY_MARKER) then
+    free_read(r);
+  end;
+end;
+
+-- A released write slot joins the mask of the next marker. The literal
+-- alternative returns it on a path of its own and clears its stamp bit when
+-- the release is sent.
+procedure release_write(w: WriteSlot);
+begin
+  if WRITE_FREED_BY_MARKER then
+    wmask[w] := true;
+  else
+    wstamp[w] := false;
+    wfree[w] := true;
+  end;
+end;
+
+-- The write slot of a cancelled writeback or a forwarded line joins the
+-- released mask once its snoop data has gone and the writeback is dropped
+procedure try_release_write(w: WriteSlot);
+begin
+  if ws[w].sent & (ws[w].forward | ws[w].fabric = F_DROPPED) then
+    undefine ws[w].sent;
+    undefine ws[w].has_data;
+    undefine ws[w].cancel_bit;
+    release_write(w);
+  end;
+end;
+
+procedure clear_probe(p: ProbeSlot);
+begin
+  undefine pslot[p];
+  pslot[p].busy := false;
+end;
+
+procedure clear_tag(t: Tag);
+begin
+  undefine tag[t];
+  tag[t].busy := false;
 end;
 
 procedure clear_inbound(s: Seq);
@@ -261,62 +404,22 @@ begin
   inbound[s].live := false;
 end;
 
-procedure drop_alloc(t: Tag);
-var j: TagCount;
-begin
-  j := 0;
-  for i: Pos do
-    if i < alloc_n & alloc_order[i] != t then
-      alloc_order[j] := alloc_order[i];
-      j := j + 1;
-    end;
-  end;
-  alloc_n := j;
-  for i: Pos do
-    if i >= alloc_n then undefine alloc_order[i]; end;
-  end;
-end;
-
--- The core side returns a tag, the fabric side gathers it for a marker
-procedure release(t: Tag);
-begin
-  entry[t].life := E_QUAR;
-  drop_alloc(t);
-  rel_tags[t] := true;
-end;
-
 procedure pop_snoop();
 begin
-  for i: 0..SNOOP_DEPTH-2 do
+  for i: 0..SNOOP_DEPTH+NCRED-2 do
     snoop_q[i] := snoop_q[i+1];
   end;
-  undefine snoop_q[SNOOP_DEPTH-1];
+  undefine snoop_q[SNOOP_DEPTH+NCRED-1];
   snoop_n := snoop_n - 1;
 end;
 
-procedure push_core(m: CoreMsg);
+procedure pop_req();
 begin
-  assert core_n < CORE_DEPTH "core channel overflow";
-  core_q[core_n] := m;
-  core_n := core_n + 1;
-end;
-
-procedure pop_issue();
-begin
-  for i: 0..NTAG-2 do
-    if i + 1 < issue_n then issue_q[i] := issue_q[i+1]; end;
+  for i: 0..REQ_DEPTH-2 do
+    req_q[i] := req_q[i+1];
   end;
-  undefine issue_q[issue_n-1];
-  issue_n := issue_n - 1;
-end;
-
-procedure pop_retry();
-begin
-  for i: 0..NTAG-2 do
-    if i + 1 < retry_n then retry_q[i] := retry_q[i+1]; end;
-  end;
-  undefine retry_q[retry_n-1];
-  retry_n := retry_n - 1;
+  undefine req_q[REQ_DEPTH-1];
+  req_n := req_n - 1;
 end;
 
 procedure pop_resp();
@@ -328,74 +431,90 @@ begin
   resp_n := resp_n - 1;
 end;
 
+procedure pop_retry();
+begin
+  for i: 0..NTAG-2 do
+    if i + 1 < retry_n then retry_q[i] := retry_q[i+1]; end;
+  end;
+  undefine retry_q[retry_n-1];
+  retry_n := retry_n - 1;
+end;
+
+procedure push_core(m: CoreMsg);
+begin
+  assert core_n < CORE_DEPTH "core channel overflow";
+  core_q[core_n] := m;
+  core_n := core_n + 1;
+end;
+
 -- The data of a read is the line's value once every earlier inbound
 -- request to the line has completed
-procedure sample_read(t: Tag);
+procedure sample_read(r: ReadSlot);
 begin
-  if entry[t].source = SRC_OUT then
-    entry[t].fresh := out_fresh;
-    if entry[t].cmd = RS then mem_fresh := out_fresh; end;
+  if rs[r].source = SRC_OUT then
+    rs[r].fresh := out_fresh;
+    if rs[r].cmd = RS then mem_fresh := out_fresh; end;
   else
-    entry[t].fresh := mem_fresh;
+    rs[r].fresh := mem_fresh;
   end;
-  assert entry[t].fresh "read answered with stale data";
+  assert rs[r].fresh "read answered with stale data";
 end;
 
 function waits_for_outside(): boolean;
 begin
-  return exists t: Tag do
-    entry[t].life = E_ALIVE & entry[t].phase = P_ORDERED & entry[t].source = SRC_OUT &
-    isundefined(entry[t].fresh)
+  return exists r: ReadSlot do
+    rs[r].life = L_HELD & rs[r].allocated & !isundefined(rs[r].source) &
+    rs[r].source = SRC_OUT & isundefined(rs[r].fresh)
   end;
 end;
 
--- Ordering point of a read: the other agents answer at once
+-- DATA or DEFER_REPLY: the read is ordered, its stamp bit is set and the
+-- slot waits in the mask of the next marker
 procedure order_read(t: Tag);
+var r: ReadSlot;
 begin
-  entry[t].phase := P_ORDERED;
-  entry[t].ahead := true;
-  entry[t].started := false;
-  entry[t].cap := CAP_NONE;
-  entry[t].forward := false;
+  r := tag[t].rslot;
+  tag[t].taken := true;
+  rstamp[r] := true;
+  rmask[r] := true;
   if out_state = C_M then
-    entry[t].source := SRC_OUT;
+    rs[r].source := SRC_OUT;
   else
-    entry[t].source := SRC_MEM;
+    rs[r].source := SRC_MEM;
   end;
   -- Copies held by other agents answer the read's own snoop at once
-  if entry[t].cmd = RS then
-    entry[t].excl := out_state = C_I;
+  if rs[r].cmd = RS then
+    rs[r].excl := out_state = C_I;
     if out_state = C_M then out_state := C_S; end;
     if out_phys = C_M then out_phys := C_S; end;
   else
-    entry[t].excl := true;
+    rs[r].excl := true;
     out_state := C_I;
     out_phys := C_I;
   end;
   if !inbound_pending() then out_phys := out_state; end;
-  undefine entry[t].fresh;
   for s: Seq do
-    entry[t].blocked[s] := inbound[s].live;
+    rs[r].blocked[s] := inbound[s].live;
   end;
-  if !inbound_pending() then sample_read(t); end;
+  if !inbound_pending() then sample_read(r); end;
 end;
 
--- A writeback presented while a probe waits for the cluster is caught by the
+-- A writeback captured while a probe waits for the cluster is caught by the
 -- oldest such probe, which the cluster applies after the writeback
-procedure late_compare(i: 0..SKID_DEPTH-1);
+procedure late_compare(w: WriteSlot);
 var done: boolean;
-    n: Slot;
+    p: ProbeSlot;
 begin
   done := false;
   for j: 0..CORE_DEPTH-1 do
     if !done & j < core_n then
       if core_q[j].probe then
-        n := core_q[j].slot;
-        if slot[n].job = J_NONE then
-          skid[i].cancel := true;
-          skid[i].cancel_seq := slot[n].seq;
-          slot[n].hitm := true;
-          slot[n].job := J_CANCEL;
+        p := core_q[j].pslot;
+        if pslot[p].job = J_NONE then
+          ws[w].cancelled := true;
+          pslot[p].hitm := true;
+          pslot[p].job := J_CANCEL;
+          pslot[p].wslot := w;
         end;
         done := true;
       end;
@@ -409,26 +528,69 @@ end;
 
 ruleset c: Cmd do
   rule "cluster presents a request"
-    skid_n < SKID_DEPTH &
+    read_reserved() & write_reserved() & req_n < REQ_DEPTH &
     ((c = RS & cl_state = C_I & !read_open) |
      (c = RFO & (cl_state = C_I | cl_state = C_S) & !read_open) |
      (c = WB & cl_state = C_M))
   ==>
+  var q: Request;
   begin
-    skid[skid_n].cmd := c;
-    if c != WB then read_open := true; end;
-    if c = WB then
-      skid[skid_n].fresh := cl_fresh;
-      skid[skid_n].wb_data := false;
-      skid[skid_n].cancel := false;
-      if LATE_COMPARE_HOLDS then
-        late_compare(skid_n);
+    undefine q;
+    q.cmd := c;
+    -- The request keeps the slot of its kind, the other goes back
+    for r: ReadSlot do
+      if rs[r].life = L_RESERVED then
+        if c = WB then
+          free_read(r);
+        else
+          q.rslot := r;
+          rs[r].life := L_HELD;
+          rs[r].cmd := c;
+          rs[r].allocated := true;
+          rs[r].ordered := false;
+          rs[r].started := false;
+          rs[r].cap := CAP_NONE;
+          rs[r].forward := false;
+          rs[r].announced := false;
+          rs[r].copied := false;
+          rs[r].filled := false;
+          for s: Seq do rs[r].blocked[s] := false; end;
+        end;
       end;
+    end;
+    for w: WriteSlot do
+      if ws[w].life = L_RESERVED then
+        if c != WB then
+          free_write(w);
+        else
+          q.wslot := w;
+          ws[w].life := L_HELD;
+          ws[w].forward := false;
+          ws[w].has_data := false;
+          ws[w].cancelled := false;
+          ws[w].fresh := cl_fresh;
+          ws[w].fabric := F_QUEUED;
+          ws[w].cancel_bit := false;
+          ws[w].job := false;
+          ws[w].sent := false;
+          if LATE_COMPARE_HOLDS then
+            late_compare(w);
+          end;
+          wbdata_q[wbdata_n] := w;
+          wbdata_n := wbdata_n + 1;
+        end;
+      end;
+    end;
+    if c = WB then
       wb_owed := wb_owed + 1;
       cl_state := C_I;
       undefine cl_fresh;
+    else
+      read_open := true;
     end;
-    skid_n := skid_n + 1;
+    req_q[req_n] := q;
+    req_n := req_n + 1;
+    reserve_slots();
   end;
 end;
 
@@ -453,32 +615,27 @@ end;
 rule "cluster sends writeback data"
   wb_owed > 0
 ==>
-var done: boolean;
+var w: WriteSlot;
 begin
-  done := false;
-  for i: Pos do
-    if !done & i < alloc_n then
-      if entry[alloc_order[i]].cmd = WB & !entry[alloc_order[i]].wb_data then
-        entry[alloc_order[i]].wb_data := true;
-        done := true;
-      end;
-    end;
+  assert wbdata_n > 0 "writeback data without a writeback";
+  w := wbdata_q[0];
+  ws[w].has_data := true;
+  for i: 0..NWRITE-2 do
+    if i + 1 < wbdata_n then wbdata_q[i] := wbdata_q[i+1]; end;
   end;
-  for i: 0..SKID_DEPTH-1 do
-    if !done & i < skid_n then
-      if skid[i].cmd = WB & !skid[i].wb_data then
-        skid[i].wb_data := true;
-        done := true;
-      end;
-    end;
-  end;
-  assert done "writeback data without a writeback";
+  undefine wbdata_q[wbdata_n-1];
+  wbdata_n := wbdata_n - 1;
   wb_owed := wb_owed - 1;
+end;
+
+function cluster_can_take(): boolean;
+begin
+  return core_n > 0 & (!core_q[0].probe | prs_n < NPROBE);
 end;
 
 -- Fills and probes are taken in presentation order
 rule "cluster takes a fill or probe"
-  core_n > 0 & (!core_q[0].probe | prs_n < NSLOT)
+  cluster_can_take()
 ==>
 var m: CoreMsg;
     r: CoreMsg;
@@ -499,12 +656,12 @@ begin
   else
     undefine r;
     r.probe := true;
-    r.slot := m.slot;
+    r.pslot := m.pslot;
     if cl_state = C_I then
       r.state := C_I;
     elsif cl_state = C_M then
       r.state := C_M;
-      assert pdata_n < NSLOT "probe data overflow";
+      assert pdata_n < NPROBE "probe data overflow";
       pdata_q[pdata_n] := cl_fresh;
       pdata_n := pdata_n + 1;
     else
@@ -525,73 +682,61 @@ end;
 -- Unit, core side
 -- ----------------------------------------------------------------------------
 
-ruleset t: Tag do
-  rule "allocate"
-    skid_n > 0 & entry[t].life = E_FREE
-  ==>
-  begin
-    entry[t].life := E_ALIVE;
-    entry[t].cmd := skid[0].cmd;
-    entry[t].phase := P_QUEUED;
-    entry[t].ahead := false;
-    if skid[0].cmd = WB then
-      entry[t].fresh := skid[0].fresh;
-      entry[t].wb_data := skid[0].wb_data;
-      entry[t].cancel := skid[0].cancel;
-      if skid[0].cancel then
-        entry[t].cancel_seq := skid[0].cancel_seq;
-        for i: Slot do
-          if slot[i].busy & slot[i].job = J_CANCEL & slot[i].seq = skid[0].cancel_seq then
-            slot[i].cancel_tag := t;
-          end;
-        end;
-      end;
-    else
-      entry[t].wb_data := false;
-      entry[t].cancel := false;
-    end;
-    alloc_order[alloc_n] := t;
-    alloc_n := alloc_n + 1;
-    issue_q[issue_n] := t;
-    issue_n := issue_n + 1;
-    for i: 0..SKID_DEPTH-2 do skid[i] := skid[i+1]; end;
-    undefine skid[SKID_DEPTH-1];
-    skid_n := skid_n - 1;
-  end;
+function can_deliver(r: ReadSlot): boolean;
+begin
+  return rs[r].life = L_HELD & rs[r].allocated & rs[r].filled & core_n < CORE_DEPTH;
+end;
 
+ruleset r: ReadSlot do
   rule "deliver fill"
-    entry[t].life = E_ALIVE & entry[t].phase = P_FILLED & core_n < CORE_DEPTH
+    can_deliver(r)
   ==>
   var m: CoreMsg;
   begin
     undefine m;
     m.probe := false;
-    m.fresh := entry[t].fresh;
-    if entry[t].err | entry[t].cap = CAP_INV then
+    m.fresh := rs[r].fresh;
+    if rs[r].err | rs[r].cap = CAP_INV then
       m.state := C_I;
-    elsif entry[t].cap = CAP_SHARED | !entry[t].excl then
+    elsif rs[r].cap = CAP_SHARED | !rs[r].excl then
       m.state := C_S;
-    elsif entry[t].cmd = RFO then
+    elsif rs[r].cmd = RFO then
       -- A line owned through a read for ownership is held modified
       m.state := C_M;
     else
       m.state := C_E;
     end;
     push_core(m);
-    entry[t].started := true;
-    if entry[t].forward then
-      slot[entry[t].fwd_slot].data_ready := true;
-      slot[entry[t].fwd_slot].fresh := entry[t].fresh;
+    rs[r].started := true;
+    rs[r].allocated := false;
+    undefine rs[r].cmd;
+    undefine rs[r].cap;
+    undefine rs[r].filled;
+    undefine rs[r].excl;
+    undefine rs[r].source;
+    undefine rs[r].blocked;
+    if rs[r].forward then
+      assert copy_n < NREAD "copy list overflow";
+      copy_q[copy_n] := r;
+      copy_n := copy_n + 1;
+    else
+      undefine rs[r].fresh;
+      undefine rs[r].announced;
+      undefine rs[r].copied;
     end;
-    entry[t].phase := P_DELIVERED;
-    release(t);
+    try_free_read(r);
   end;
 end;
 
--- Compare a snoop against the unit and send its probe
-ruleset n: Slot do
+function can_compare(p: ProbeSlot): boolean;
+begin
+  return snoop_n > 0 & !snoop_q[0].marker & core_n < CORE_DEPTH & !pslot[p].busy;
+end;
+
+-- Compare a snoop against the slot records and send its probe
+ruleset p: ProbeSlot do
 rule "compare and probe"
-  snoop_n > 0 & !snoop_q[0].marker & core_n < CORE_DEPTH & !slot[n].busy
+  can_compare(p)
 ==>
 var w: SnoopWord;
     hit: boolean;
@@ -604,128 +749,140 @@ begin
   hit := false;
   hitm := false;
   job := J_NONE;
-  undefine slot[n];
-  slot[n].busy := true;
-  slot[n].seq := w.seq;
-  slot[n].own := w.own;
-  slot[n].answered := false;
-  slot[n].data_ready := false;
-  slot[n].freeing := false;
+  undefine pslot[p];
+  pslot[p].busy := true;
+  pslot[p].seq := w.seq;
+  pslot[p].own := w.own;
+  pslot[p].answered := false;
+  pslot[p].data_ready := false;
+  pslot[p].freeing := false;
 
-  for t: Tag do
-    if w.stamp[t] then
-      assert entry[t].life = E_QUAR | (entry[t].life = E_ALIVE & entry[t].ahead) "stamp matched a reused tag";
+  -- Reads ordered ahead, not started, not capped invalid
+  for r: ReadSlot do
+    if w.rstamp[r] then
+      assert rs[r].life = L_HELD & !rs[r].ordered "stamp names a slot without an ordered read";
     end;
-    -- Reads ordered ahead, not started, not capped invalid
-    if w.stamp[t] & entry[t].cmd != WB & !entry[t].started & entry[t].cap != CAP_INV &
-       (entry[t].phase = P_ORDERED | entry[t].phase = P_FILLED) then
-      if entry[t].cmd = RFO & !entry[t].forward then
-        entry[t].forward := true;
-        entry[t].fwd_slot := n;
+    if rs[r].life = L_HELD & rs[r].allocated & !rs[r].started & rs[r].cap != CAP_INV &
+       (rs[r].ordered | w.rstamp[r]) then
+      if rs[r].cmd = RFO & !rs[r].forward then
+        rs[r].forward := true;
+        pslot[p].rslot := r;
         hitm := true;
         assert job = J_NONE "two data sources for one snoop";
         job := J_FORWARD;
         if !w.own then hit := true; end;
-      elsif entry[t].cmd = RFO & !SPENT_FORWARD_SHARED then
+      elsif rs[r].cmd = RFO & !SPENT_FORWARD_SHARED then
         hitm := true;
         if !w.own then hit := true; end;
       else
         if !w.own then hit := true; end;
       end;
       if w.own then
-        entry[t].cap := CAP_INV;
-      elsif entry[t].cap = CAP_NONE then
-        entry[t].cap := CAP_SHARED;
-      end;
-    end;
-    -- Writebacks not ordered ahead and not cancelled
-    if entry[t].life = E_ALIVE & entry[t].cmd = WB & !w.stamp[t] & !entry[t].cancel &
-       (entry[t].phase = P_QUEUED | entry[t].phase = P_RETRY | entry[t].phase = P_ISSUED) then
-      entry[t].cancel := true;
-      entry[t].cancel_seq := w.seq;
-      hitm := true;
-      assert job = J_NONE "two data sources for one snoop";
-      job := J_CANCEL;
-      slot[n].cancel_tag := t;
-    end;
-  end;
-  -- Request pin register and skid
-  for i: 0..SKID_DEPTH-1 do
-    if i < skid_n then
-      if skid[i].cmd = WB & !skid[i].cancel then
-        skid[i].cancel := true;
-        skid[i].cancel_seq := w.seq;
-        hitm := true;
-        assert job = J_NONE "two data sources for one snoop";
-        job := J_CANCEL;
+        rs[r].cap := CAP_INV;
+      elsif rs[r].cap = CAP_NONE then
+        rs[r].cap := CAP_SHARED;
       end;
     end;
   end;
 
-  slot[n].hit := hit;
-  slot[n].hitm := hitm;
-  slot[n].job := job;
+  -- Writebacks not presented since the stamp and not cancelled
+  for v: WriteSlot do
+    if w.wstamp[v] then
+      assert ws[v].life = L_HELD & !ws[v].forward "stamp names a slot without a writeback";
+    end;
+    if ws[v].life = L_HELD & !ws[v].forward & !ws[v].cancelled & !w.wstamp[v] then
+      assert ws[v].fabric = F_QUEUED | ws[v].fabric = F_RETRY "snoop hits a presented writeback";
+      ws[v].cancelled := true;
+      hitm := true;
+      assert job = J_NONE "two data sources for one snoop";
+      job := J_CANCEL;
+      pslot[p].wslot := v;
+    end;
+  end;
+
+  pslot[p].hit := hit;
+  pslot[p].hitm := hitm;
+  pslot[p].job := job;
   undefine m;
   m.probe := true;
   m.own := w.own;
-  m.slot := n;
+  m.pslot := p;
   push_core(m);
 end;
 end;
 
-rule "take a marker"
-  snoop_n > 0 & snoop_q[0].marker
-==>
+function can_take_marker(): boolean;
 begin
-  for t: Tag do
-    if snoop_q[0].tags[t] then
-      assert entry[t].life = E_QUAR "marker for a tag that is not released";
-      clear_entry(t);
-    end;
-  end;
-  for i: Slot do
-    if snoop_q[0].slots[i] then
-      assert slot[i].busy & slot[i].freeing "marker for a slot that is not released";
-      clear_slot(i);
-    end;
-  end;
-  pop_snoop();
+  return snoop_n > 0 & snoop_q[0].marker;
 end;
 
--- Probe response combined with the slot's record into a result
+rule "take a marker"
+  can_take_marker()
+==>
+var w: SnoopWord;
+begin
+  w := snoop_q[0];
+  pop_snoop();
+  for r: ReadSlot do
+    if w.rstamp[r] then
+      assert rs[r].life = L_HELD & !rs[r].ordered "marker for a read slot without an ordered read";
+      rs[r].ordered := true;
+      try_free_read(r);
+    end;
+  end;
+  for v: WriteSlot do
+    if w.wstamp[v] then
+      assert ws[v].life = L_HELD "marker for a write slot that is not held";
+      free_write(v);
+    end;
+  end;
+end;
+
+-- Probe response combined with the slot's record into a result, which
+-- reaches the fabric side's result queue
 rule "take a probe response"
   prs_n > 0
 ==>
-var r: CoreMsg;
-    n: Slot;
+var m: CoreMsg;
+    p: ProbeSlot;
     s: Seq;
 begin
-  r := prs_q[0];
-  for i: 0..NSLOT-2 do
-    if i + 1 < prs_n then prs_q[i] := prs_q[i+1]; end;
-  end;
-  undefine prs_q[NSLOT-1];
+  m := prs_q[0];
+  for i: 0..NPROBE-2 do prs_q[i] := prs_q[i+1]; end;
+  undefine prs_q[NPROBE-1];
   prs_n := prs_n - 1;
-  n := r.slot;
-  assert slot[n].busy & !slot[n].answered "probe response for an idle slot";
-  s := slot[n].seq;
+  p := m.pslot;
+  assert pslot[p].busy & !pslot[p].answered "probe response for an idle slot";
+  s := pslot[p].seq;
   assert inbound[s].live & !inbound[s].result "result for an inbound request that has one";
-  slot[n].answered := true;
-  if r.state = C_M then
-    assert slot[n].job = J_NONE "two data sources for one snoop";
-    slot[n].job := J_PROBE;
-    slot[n].hitm := true;
-    pwait_q[pwait_n] := n;
+  pslot[p].answered := true;
+  if m.state = C_M then
+    assert pslot[p].job = J_NONE "two data sources for one snoop";
+    pslot[p].job := J_PROBE;
+    pslot[p].hitm := true;
+    pwait_q[pwait_n] := p;
     pwait_n := pwait_n + 1;
   end;
-  if r.state != C_I & !slot[n].own then
-    slot[n].hit := true;
+  if m.state != C_I & !pslot[p].own then
+    pslot[p].hit := true;
   end;
   inbound[s].result := true;
-  inbound[s].hit := slot[n].hit;
-  inbound[s].hitm := slot[n].hitm;
-  if slot[n].job = J_NONE then
-    clear_slot(n);
+  inbound[s].hitm := pslot[p].hitm;
+  inbound[s].job := pslot[p].job;
+  switch pslot[p].job
+    case J_FORWARD:
+      inbound[s].rslot := pslot[p].rslot;
+      rs[pslot[p].rslot].announced := true;
+    case J_CANCEL:
+      inbound[s].wslot := pslot[p].wslot;
+      ws[pslot[p].wslot].cancel_bit := true;
+  end;
+  if pslot[p].job != J_PROBE then
+    clear_probe(p);
+  else
+    undefine pslot[p].own;
+    undefine pslot[p].hit;
+    undefine pslot[p].hitm;
   end;
 end;
 
@@ -733,220 +890,478 @@ end;
 rule "take probe data"
   pdata_n > 0 & pwait_n > 0
 ==>
-var n: Slot;
+var p: ProbeSlot;
 begin
   -- Probe data goes to the oldest modified response still waiting
-  n := pwait_q[0];
-  assert slot[n].busy & slot[n].job = J_PROBE & !slot[n].data_ready "probe data without a modified response";
-  slot[n].data_ready := true;
-  slot[n].fresh := pdata_q[0];
-  for i: 0..NSLOT-2 do
+  p := pwait_q[0];
+  assert pslot[p].busy & pslot[p].job = J_PROBE & !pslot[p].data_ready "probe data without a modified response";
+  pslot[p].data_ready := true;
+  pslot[p].fresh := pdata_q[0];
+  for i: 0..NPROBE-2 do
     if i + 1 < pwait_n then pwait_q[i] := pwait_q[i+1]; end;
-  end;
-  undefine pwait_q[pwait_n-1];
-  pwait_n := pwait_n - 1;
-  for i: 0..NSLOT-2 do
     if i + 1 < pdata_n then pdata_q[i] := pdata_q[i+1]; end;
   end;
+  undefine pwait_q[pwait_n-1];
   undefine pdata_q[pdata_n-1];
+  pwait_n := pwait_n - 1;
   pdata_n := pdata_n - 1;
+end;
+
+function free_write_count(): 0..NWRITE;
+var n: 0..NWRITE;
+begin
+  n := 0;
+  for w: WriteSlot do
+    if ws[w].life = L_FREE then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function can_copy(): boolean;
+begin
+  return copy_waiting() & free_write_count() > 0;
+end;
+
+-- The forward copy at the head of the list takes a free write slot
+rule "forward copy"
+  can_copy()
+==>
+var r: ReadSlot;
+    done: boolean;
+begin
+  r := copy_q[0];
+  for i: 0..NREAD-2 do
+    if i + 1 < copy_n then copy_q[i] := copy_q[i+1]; end;
+  end;
+  undefine copy_q[copy_n-1];
+  copy_n := copy_n - 1;
+  done := false;
+  for w: WriteSlot do
+    if !done & ws[w].life = L_FREE then
+      done := true;
+      ws[w].life := L_HELD;
+      ws[w].forward := true;
+      ws[w].has_data := true;
+      ws[w].cancelled := false;
+      ws[w].fresh := rs[r].fresh;
+      ws[w].job := false;
+      ws[w].sent := false;
+      lr_q[lr_n].wslot := w;
+      lr_q[lr_n].rslot := r;
+      lr_n := lr_n + 1;
+    end;
+  end;
+  rs[r].copied := true;
+  undefine rs[r].fresh;
+  undefine rs[r].announced;
+  try_free_read(r);
+  reserve_slots();
+end;
+
+-- The reservation is picked again from the free list, so any free slot may
+-- be the next one taken
+ruleset r: ReadSlot do
+  rule "read reservation moves"
+    rs[r].life = L_FREE & read_reserved()
+  ==>
+  begin
+    for t: ReadSlot do
+      if rs[t].life = L_RESERVED then rs[t].life := L_FREE; end;
+    end;
+    rs[r].life := L_RESERVED;
+  end;
+end;
+
+ruleset w: WriteSlot do
+  rule "write reservation moves"
+    ws[w].life = L_FREE & write_reserved()
+  ==>
+  begin
+    for t: WriteSlot do
+      if ws[t].life = L_RESERVED then ws[t].life := L_FREE; end;
+    end;
+    ws[w].life := L_RESERVED;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Unit, fabric side
 -- ----------------------------------------------------------------------------
 
-function wb_unanswered(): boolean;
+-- A forward job is ready once both its result and its copy have arrived
+procedure match_forward(r: ReadSlot);
+var w: WriteSlot;
 begin
-  return exists t: Tag do
-    entry[t].life = E_ALIVE & entry[t].cmd = WB & entry[t].phase = P_ISSUED
+  if fwd[r].owed & fwd[r].arrived then
+    w := fwd[r].wslot;
+    assert ws[w].life = L_HELD & ws[w].forward & !ws[w].job "forward job on a write slot that is not a copy";
+    ws[w].job := true;
+    ws[w].job_seq := fwd[r].seq;
+    undefine fwd[r];
+    fwd[r].owed := false;
+    fwd[r].arrived := false;
   end;
 end;
 
-function head_ready(t: Tag): boolean;
+rule "line-ready of a forward copy"
+  lr_n > 0
+==>
+var c: CopyWord;
 begin
-  return entry[t].cmd != WB | entry[t].cancel | (entry[t].wb_data & !result_pending());
+  c := lr_q[0];
+  for i: 0..NWRITE-2 do lr_q[i] := lr_q[i+1]; end;
+  undefine lr_q[NWRITE-1];
+  lr_n := lr_n - 1;
+  assert !fwd[c.rslot].arrived "forward line-ready finds an unmatched copy of its read slot";
+  fwd[c.rslot].arrived := true;
+  fwd[c.rslot].wslot := c.wslot;
+  match_forward(c.rslot);
 end;
 
-function can_issue_retried(): boolean;
+function wb_unanswered(): boolean;
 begin
-  return retry_n > 0 & head_ready(retry_q[0]);
+  return exists w: WriteSlot do ws[w].life = L_HELD & !ws[w].forward & ws[w].fabric = F_PRESENTED end;
+end;
+
+function head_wb(): boolean;
+begin
+  return req_n > 0 & req_q[0].cmd = WB;
+end;
+
+function can_drop_queued(): boolean;
+begin
+  return head_wb() & ws[req_q[0].wslot].cancel_bit;
+end;
+
+rule "cancelled writeback dropped at landing"
+  can_drop_queued()
+==>
+var w: WriteSlot;
+begin
+  w := req_q[0].wslot;
+  pop_req();
+  ws[w].fabric := F_DROPPED;
+  try_release_write(w);
+end;
+
+function gate_open(w: WriteSlot): boolean;
+begin
+  return ws[w].has_data & !ws[w].cancel_bit & !result_pending();
 end;
 
 function can_issue_new(): boolean;
 begin
-  return issue_n > 0 & (retry_n = 0 | !RETRY_BLOCKS_NEW) &
-         (!HOLD_BEHIND_WB | !wb_unanswered()) & head_ready(issue_q[0]);
+  return req_n > 0 & entries_used() < NENTRY & (exists t: Tag do !tag[t].busy end) &
+         (retry_n = 0 | !RETRY_BLOCKS_NEW) & (!HOLD_BEHIND_WB | !wb_unanswered()) &
+         (req_q[0].cmd != WB | gate_open(req_q[0].wslot));
 end;
 
-procedure issue(t: Tag);
+function can_issue_retried(): boolean;
 begin
-  if entry[t].cmd = WB & entry[t].cancel then
-    -- A cancelled writeback is never issued
-    entry[t].phase := P_CANCELLED;
-  else
-    entry[t].phase := P_ISSUED;
-    if entry[t].cmd = WB then entry[t].ahead := true; end;
-    resp_q[resp_n] := t;
-    resp_n := resp_n + 1;
+  return retry_n > 0 &
+         (tag[retry_q[0]].cmd != WB | ws[tag[retry_q[0]].wslot].cancel_bit |
+          gate_open(tag[retry_q[0]].wslot));
+end;
+
+procedure present(t: Tag);
+begin
+  if tag[t].cmd = WB then
+    ws[tag[t].wslot].fabric := F_PRESENTED;
+    wstamp[tag[t].wslot] := true;
+  end;
+  resp_q[resp_n] := t;
+  resp_n := resp_n + 1;
+end;
+
+rule "present a new request"
+  can_issue_new()
+==>
+var q: Request;
+    done: boolean;
+begin
+  q := req_q[0];
+  pop_req();
+  done := false;
+  for t: Tag do
+    if !done & !tag[t].busy then
+      done := true;
+      tag[t].busy := true;
+      tag[t].entry := true;
+      tag[t].cmd := q.cmd;
+      tag[t].deferred := false;
+      tag[t].taken := false;
+      if q.cmd = WB then
+        tag[t].wslot := q.wslot;
+      else
+        tag[t].rslot := q.rslot;
+      end;
+      present(t);
+    end;
   end;
 end;
 
-rule "issue a retried request"
+-- A retried writeback that a snoop cancelled is dropped with its entry
+-- and tag
+rule "present a retried request"
   can_issue_retried()
 ==>
 var t: Tag;
+    w: WriteSlot;
 begin
   t := retry_q[0];
   pop_retry();
-  issue(t);
+  if tag[t].cmd = WB & ws[tag[t].wslot].cancel_bit then
+    w := tag[t].wslot;
+    clear_tag(t);
+    ws[w].fabric := F_DROPPED;
+    try_release_write(w);
+  else
+    present(t);
+  end;
 end;
 
-rule "issue a new request"
-  can_issue_new()
-==>
-var t: Tag;
+-- The old forward of a read slot is still to be matched in fab_data_out:
+-- its result has not left, its line-ready word has not arrived, or one of
+-- the two waits for the other
+function forward_open(r: ReadSlot): boolean;
 begin
-  t := issue_q[0];
-  pop_issue();
-  issue(t);
+  return fwd[r].owed | fwd[r].arrived |
+         (exists i: 0..NWRITE-1 do i < lr_n & lr_q[i].rslot = r end) |
+         (exists s: Seq do
+            inbound[s].live & inbound[s].result & !inbound[s].credit &
+            inbound[s].job = J_FORWARD & inbound[s].rslot = r
+          end);
 end;
-ruleset code: enum {R_DATA, R_RETRY, R_DEFER, R_ERROR} do
+
+function can_answer(code: Code): boolean;
+begin
+  if resp_n = 0 then return false; end;
+  if tag[resp_q[0]].cmd = WB then return code = R_DATA | code = R_RETRY; end;
+  -- A new read in a read slot is ordered only after the slot's old
+  -- forward has been matched, which real latencies give
+  if FORWARD_JOB_FIRST & code = R_DATA then
+    return !forward_open(tag[resp_q[0]].rslot);
+  end;
+  return true;
+end;
+
+ruleset code: Code do
   rule "fabric answers the oldest request"
-    resp_n > 0 &
-    (entry[resp_q[0]].cmd != WB | code = R_DATA | code = R_RETRY)
+    can_answer(code)
   ==>
   var t: Tag;
+      w: WriteSlot;
+      r: ReadSlot;
   begin
     t := resp_q[0];
     pop_resp();
-    if entry[t].cmd = WB then
+    if tag[t].cmd = WB then
+      w := tag[t].wslot;
       if code = R_DATA then
         -- DONE: memory has the writeback
-        mem_fresh := entry[t].fresh;
-        entry[t].phase := P_DONE;
-        release(t);
+        mem_fresh := ws[w].fresh;
+        ws[w].fabric := F_DONE;
+        undefine ws[w].fresh;
+        undefine ws[w].has_data;
+        undefine ws[w].cancel_bit;
+        ws[w].job := false;
+        undefine ws[w].sent;
+        clear_tag(t);
+        release_write(w);
       else
-        entry[t].phase := P_RETRY;
-        if RETRY_CLEARS_STAMP then entry[t].ahead := false; end;
+        ws[w].fabric := F_RETRY;
+        if RETRY_CLEARS_STAMP then wstamp[w] := false; end;
         retry_q[retry_n] := t;
         retry_n := retry_n + 1;
       end;
     else
+      r := tag[t].rslot;
       switch code
         case R_DATA:
+          tag[t].entry := false;
           order_read(t);
         case R_RETRY:
-          entry[t].phase := P_RETRY;
           retry_q[retry_n] := t;
           retry_n := retry_n + 1;
         case R_DEFER:
-          entry[t].phase := P_DEFER;
+          tag[t].entry := false;
+          tag[t].deferred := true;
         case R_ERROR:
           -- The read completes with core_rd_error and state invalid
-          entry[t].phase := P_FILLED;
-          entry[t].err := true;
-          entry[t].excl := false;
-          entry[t].started := false;
-          entry[t].cap := CAP_NONE;
-          entry[t].forward := false;
-          entry[t].fresh := false;
+          clear_tag(t);
+          rs[r].filled := true;
+          rs[r].err := true;
+          rs[r].excl := false;
+          rs[r].fresh := false;
       end;
     end;
   end;
+end;
+
+function can_defer_reply(t: Tag): boolean;
+begin
+  return tag[t].busy & tag[t].deferred &
+         (!FORWARD_JOB_FIRST | !forward_open(tag[t].rslot));
+end;
+
+function can_send_beats(t: Tag): boolean;
+begin
+  return tag[t].busy & tag[t].taken &
+         forall q: Seq do !rs[tag[t].rslot].blocked[q] end;
 end;
 
 ruleset t: Tag do
   rule "fabric sends DEFER_REPLY"
-    entry[t].life = E_ALIVE & entry[t].phase = P_DEFER
+    can_defer_reply(t)
   ==>
   begin
+    tag[t].deferred := false;
     order_read(t);
   end;
 
-  -- The beats of a read follow every earlier inbound request to the line
+  -- The beats of a read follow every earlier inbound request to the line;
+  -- the tag is free once both have been captured
   rule "fabric sends the two beats"
-    entry[t].life = E_ALIVE & entry[t].phase = P_ORDERED &
-    forall s: Seq do !entry[t].blocked[s] end
+    can_send_beats(t)
   ==>
+  var r: ReadSlot;
   begin
-    entry[t].err := false;
-    entry[t].phase := P_FILLED;
+    r := tag[t].rslot;
+    clear_tag(t);
+    rs[r].filled := true;
+    rs[r].err := false;
   end;
 end;
 
+function masks_pending(): boolean;
+begin
+  return (exists r: ReadSlot do rmask[r] end) | (exists w: WriteSlot do wmask[w] end);
+end;
+
+-- A marker is written only while no snoop waits in its result place
+function can_write_marker(): boolean;
+begin
+  return masks_pending() & snoop_n < SNOOP_DEPTH;
+end;
+
 rule "write a marker"
-  ((exists t: Tag do rel_tags[t] end) | (exists i: Slot do rel_slots[i] end)) &
-  snoop_n < SNOOP_DEPTH &
-  (!MARKER_KEEPS_ROOM | snoop_n + NCRED < SNOOP_DEPTH)
+  can_write_marker()
 ==>
 begin
   undefine snoop_q[snoop_n];
   snoop_q[snoop_n].marker := true;
-  for t: Tag do
-    snoop_q[snoop_n].tags[t] := rel_tags[t];
-    if rel_tags[t] then entry[t].ahead := false; end;
-    rel_tags[t] := false;
+  for r: ReadSlot do
+    snoop_q[snoop_n].rstamp[r] := rmask[r];
+    if rmask[r] then rstamp[r] := false; end;
+    rmask[r] := false;
   end;
-  for i: Slot do
-    snoop_q[snoop_n].slots[i] := rel_slots[i];
-    rel_slots[i] := false;
+  for w: WriteSlot do
+    snoop_q[snoop_n].wstamp[w] := wmask[w];
+    if wmask[w] then wstamp[w] := false; end;
+    wmask[w] := false;
   end;
   snoop_n := snoop_n + 1;
 end;
 
--- Results leave in inbound order; snoop data may follow later
-rule "result leaves"
-  inbound[in_result].live & inbound[in_result].result & !inbound[in_result].credit
-==>
+function can_leave(): boolean;
 begin
-  inbound[in_result].credit := true;
+  return inbound[in_result].live & inbound[in_result].result & !inbound[in_result].credit;
+end;
+
+-- Results leave in inbound order and queue their snoop data jobs
+rule "result leaves"
+  can_leave()
+==>
+var s: Seq;
+    r: ReadSlot;
+    w: WriteSlot;
+begin
+  s := in_result;
+  inbound[s].credit := true;
   credits := credits + 1;
+  switch inbound[s].job
+    case J_FORWARD:
+      r := inbound[s].rslot;
+      assert !fwd[r].owed "second forward job on one read slot";
+      fwd[r].owed := true;
+      fwd[r].seq := s;
+      match_forward(r);
+    case J_CANCEL:
+      w := inbound[s].wslot;
+      assert ws[w].life = L_HELD & ws[w].cancelled & !ws[w].job "cancel job on a slot without a cancelled writeback";
+      ws[w].job := true;
+      ws[w].job_seq := s;
+  end;
+  undefine inbound[s].job;
+  undefine inbound[s].rslot;
+  undefine inbound[s].wslot;
   in_result := (in_result + 1) % NSEQ;
 end;
 
-ruleset i: Slot do
-  rule "snoop data leaves"
-    slot[i].busy & slot[i].answered & !slot[i].freeing & inbound[slot[i].seq].credit &
-    ((slot[i].job = J_PROBE & slot[i].data_ready) |
-     (slot[i].job = J_FORWARD & slot[i].data_ready) |
-     (slot[i].job = J_CANCEL & !isundefined(slot[i].cancel_tag) &
-      entry[slot[i].cancel_tag].wb_data))
+function probe_can_send(p: ProbeSlot): boolean;
+begin
+  return pslot[p].busy & pslot[p].job = J_PROBE & pslot[p].data_ready & !pslot[p].freeing &
+         inbound[pslot[p].seq].credit;
+end;
+
+function write_can_send(w: WriteSlot): boolean;
+begin
+  return ws[w].life = L_HELD & ws[w].job & ws[w].has_data;
+end;
+
+procedure send_snoop_data(s: Seq; fresh: boolean);
+begin
+  assert inbound[s].live & inbound[s].hitm & !inbound[s].data "snoop data without a hitm result";
+  inbound[s].data := true;
+  inbound[s].fresh := fresh;
+end;
+
+ruleset p: ProbeSlot do
+  rule "probe line leaves"
+    probe_can_send(p)
   ==>
-  var s: Seq;
-      t: Tag;
   begin
-    s := slot[i].seq;
-    assert inbound[s].live & inbound[s].hitm & !inbound[s].data "snoop data without a hitm result";
-    inbound[s].data := true;
-    if slot[i].job = J_CANCEL then
-      t := slot[i].cancel_tag;
-      inbound[s].fresh := entry[t].fresh;
-      assert entry[t].phase != P_ISSUED & entry[t].phase != P_DONE "cancelled writeback was issued";
-      clear_slot(i);
+    send_snoop_data(pslot[p].seq, pslot[p].fresh);
+    if SLOT_FREED_BY_MARKER then
+      pslot[p].freeing := true;
     else
-      inbound[s].fresh := slot[i].fresh;
-      if SLOT_FREED_BY_MARKER then
-        slot[i].freeing := true;
-        rel_slots[i] := true;
-      else
-        clear_slot(i);
-      end;
+      clear_probe(p);
     end;
   end;
 end;
 
--- A cancelled writeback popped after its data went out is released at once
-ruleset t: Tag do
-  rule "release a sent cancelled writeback"
-    entry[t].life = E_ALIVE & entry[t].cmd = WB & entry[t].phase = P_CANCELLED &
-    !exists i: Slot do
-      slot[i].busy & slot[i].job = J_CANCEL &
-      (isundefined(slot[i].cancel_tag) | slot[i].cancel_tag = t)
-    end
+ruleset w: WriteSlot do
+  rule "forward or cancelled line leaves"
+    write_can_send(w)
   ==>
   begin
-    release(t);
+    send_snoop_data(ws[w].job_seq, ws[w].fresh);
+    ws[w].job := false;
+    undefine ws[w].job_seq;
+    undefine ws[w].fresh;
+    ws[w].sent := true;
+    try_release_write(w);
+  end;
+end;
+
+-- A probe slot freed by a marker would have to wait for the snoop FIFO
+rule "release probe slots by marker"
+  SLOT_FREED_BY_MARKER & snoop_n < SNOOP_DEPTH &
+  exists p: ProbeSlot do pslot[p].busy & pslot[p].freeing end
+==>
+begin
+  for p: ProbeSlot do
+    if pslot[p].busy & pslot[p].freeing then clear_probe(p); end;
+  end;
+end;
+
+ruleset w: WriteSlot do
+  rule "write slot release crosses"
+    wfree[w]
+  ==>
+  begin
+    wfree[w] := false;
+    free_write(w);
   end;
 end;
 
@@ -971,12 +1386,20 @@ ruleset c: Inbound do
     inbound[in_next].data := false;
     inbound[in_next].credit := false;
     inbound[in_next].result := false;
-    assert snoop_n < SNOOP_DEPTH "snoop FIFO full at an inbound request";
+    inbound[in_next].job := J_NONE;
+    -- A snoop that finds the FIFO full waits in its result place with its
+    -- stamp, and no marker is written meanwhile
+    if SNOOP_WAITS_IN_PLACE then
+      assert snoop_n < SNOOP_DEPTH + NCRED "snoop lost";
+    else
+      assert snoop_n < SNOOP_DEPTH "snoop FIFO full at an inbound request";
+    end;
     undefine w;
     w.marker := false;
     w.seq := in_next;
     w.own := c != IN_READ_LINE;
-    for t: Tag do w.stamp[t] := entry[t].ahead; end;
+    for r: ReadSlot do w.rstamp[r] := rstamp[r]; end;
+    for v: WriteSlot do w.wstamp[v] := wstamp[v]; end;
     snoop_q[snoop_n] := w;
     snoop_n := snoop_n + 1;
     if c = IN_READ_LINE then
@@ -988,10 +1411,15 @@ ruleset c: Inbound do
   end;
 end;
 
+function can_complete(): boolean;
+begin
+  return inbound[in_done].live & inbound[in_done].credit &
+         (!inbound[in_done].hitm | inbound[in_done].data);
+end;
+
 -- The oldest inbound request completes with its result and data
 rule "inbound request completes"
-  inbound[in_done].live & inbound[in_done].credit &
-  (!inbound[in_done].hitm | inbound[in_done].data)
+  can_complete()
 ==>
 var s: Seq;
     fresh: boolean;
@@ -1011,10 +1439,12 @@ begin
     error "another agent takes a copy while the cluster owns the line";
   end;
   clear_inbound(s);
-  for t: Tag do
-    if entry[t].blocked[s] then
-      entry[t].blocked[s] := false;
-      if forall q: Seq do !entry[t].blocked[q] end then sample_read(t); end;
+  for r: ReadSlot do
+    if rs[r].life = L_HELD & !isundefined(rs[r].blocked[s]) then
+      if rs[r].blocked[s] then
+        rs[r].blocked[s] := false;
+        if forall q: Seq do !rs[r].blocked[q] end then sample_read(r); end;
+      end;
     end;
   end;
   in_done := (in_done + 1) % NSEQ;
@@ -1053,27 +1483,33 @@ begin
   undefine cl_fresh;
   read_open := false;
   wb_owed := 0;
-  undefine skid;
-  skid_n := 0;
-  for t: Tag do
-    undefine entry[t];
-    clear_entry(t);
-    rel_tags[t] := false;
+  for r: ReadSlot do
+    undefine rs[r];
+    rs[r].life := L_FREE;
+    rstamp[r] := false;
+    rmask[r] := false;
+    undefine fwd[r];
+    fwd[r].owed := false;
+    fwd[r].arrived := false;
   end;
-  undefine alloc_order;
-  alloc_n := 0;
-  undefine issue_q;
-  issue_n := 0;
-  undefine retry_q;
-  retry_n := 0;
-  undefine resp_q;
-  resp_n := 0;
+  for w: WriteSlot do
+    undefine ws[w];
+    ws[w].life := L_FREE;
+    wstamp[w] := false;
+    wmask[w] := false;
+    wfree[w] := false;
+  end;
+  undefine req_q;
+  req_n := 0;
+  undefine wbdata_q;
+  wbdata_n := 0;
+  undefine copy_q;
+  copy_n := 0;
+  undefine lr_q;
+  lr_n := 0;
   undefine snoop_q;
   snoop_n := 0;
-  for i: Slot do
-    clear_slot(i);
-    rel_slots[i] := false;
-  end;
+  for p: ProbeSlot do clear_probe(p); end;
   undefine core_q;
   core_n := 0;
   undefine prs_q;
@@ -1082,6 +1518,11 @@ begin
   pdata_n := 0;
   undefine pwait_q;
   pwait_n := 0;
+  for t: Tag do clear_tag(t); end;
+  undefine resp_q;
+  resp_n := 0;
+  undefine retry_q;
+  retry_n := 0;
   mem_fresh := true;
   out_state := C_I;
   out_phys := C_I;
@@ -1091,6 +1532,7 @@ begin
   in_result := 0;
   in_done := 0;
   credits := NCRED;
+  reserve_slots();
 end;
 
 invariant "one owner"
@@ -1103,54 +1545,46 @@ invariant "owned copy is fresh"
 
 invariant "memory is fresh when nobody owns the line"
   (cl_state != C_M & out_state != C_M & out_phys != C_M &
-   !inbound_pending() & skid_n = 0 & alloc_n = 0 & core_n = 0 & snoop_n = 0)
+   !inbound_pending() & req_n = 0 & core_n = 0 & snoop_n = 0 &
+   !(exists r: ReadSlot do rs[r].life = L_HELD & rs[r].allocated end) &
+   !(exists w: WriteSlot do ws[w].life = L_HELD end))
   -> mem_fresh;
 
 -- Deadlock: work is left and no step of the unit, the fabric or the
 -- cluster's obligations can be taken
 function drained(): boolean;
 begin
-  return skid_n = 0 & alloc_n = 0 & !inbound_pending() & snoop_n = 0 & core_n = 0 &
-         prs_n = 0 & pdata_n = 0 & (forall i: Slot do !slot[i].busy end);
-end;
-
-function slot_can_send(i: Slot): boolean;
-begin
-  return slot[i].busy & slot[i].answered & !slot[i].freeing & inbound[slot[i].seq].credit &
-         ((slot[i].job = J_PROBE & slot[i].data_ready) |
-          (slot[i].job = J_FORWARD & slot[i].data_ready) |
-          (slot[i].job = J_CANCEL & !isundefined(slot[i].cancel_tag) &
-           entry[slot[i].cancel_tag].wb_data));
+  return req_n = 0 & !inbound_pending() & snoop_n = 0 & core_n = 0 &
+         prs_n = 0 & pdata_n = 0 & wb_owed = 0 & copy_n = 0 & lr_n = 0 &
+         (forall p: ProbeSlot do !pslot[p].busy end) &
+         (forall r: ReadSlot do rs[r].life != L_HELD end) &
+         (forall w: WriteSlot do ws[w].life != L_HELD end) &
+         (forall t: Tag do !tag[t].busy end);
 end;
 
 function can_progress(): boolean;
 begin
   return
-    (skid_n > 0 & exists t: Tag do entry[t].life = E_FREE end) |
-    (core_n < CORE_DEPTH & exists t: Tag do entry[t].life = E_ALIVE & entry[t].phase = P_FILLED end) |
-    (snoop_n > 0 & snoop_q[0].marker) |
-    (snoop_n > 0 & !snoop_q[0].marker & core_n < CORE_DEPTH & exists i: Slot do !slot[i].busy end) |
+    (exists r: ReadSlot do can_deliver(r) end) |
+    (exists p: ProbeSlot do can_compare(p) end) |
+    can_take_marker() |
     prs_n > 0 |
     (pdata_n > 0 & pwait_n > 0) |
-    can_issue_retried() | can_issue_new() |
-    resp_n > 0 |
-    (exists t: Tag do
-       entry[t].life = E_ALIVE &
-       (entry[t].phase = P_DEFER |
-        (entry[t].phase = P_ORDERED & forall q: Seq do !entry[t].blocked[q] end) |
-        (entry[t].cmd = WB & entry[t].phase = P_CANCELLED &
-         !exists i: Slot do
-           slot[i].busy & slot[i].job = J_CANCEL &
-           (isundefined(slot[i].cancel_tag) | slot[i].cancel_tag = t)
-         end))
-     end) |
-    (((exists t: Tag do rel_tags[t] end) | (exists i: Slot do rel_slots[i] end)) &
-     snoop_n < SNOOP_DEPTH & (!MARKER_KEEPS_ROOM | snoop_n + NCRED < SNOOP_DEPTH)) |
-    (inbound[in_result].live & inbound[in_result].result & !inbound[in_result].credit) |
-    (exists i: Slot do slot_can_send(i) end) |
-    (inbound[in_done].live & inbound[in_done].credit &
-     (!inbound[in_done].hitm | inbound[in_done].data)) |
-    (core_n > 0 & (!core_q[0].probe | prs_n < NSLOT)) |
+    can_copy() |
+    lr_n > 0 |
+    can_drop_queued() |
+    can_issue_new() | can_issue_retried() |
+    (exists code: Code do can_answer(code) end) |
+    (exists t: Tag do can_defer_reply(t) | can_send_beats(t) end) |
+    can_write_marker() |
+    can_leave() |
+    (exists p: ProbeSlot do probe_can_send(p) end) |
+    (exists w: WriteSlot do write_can_send(w) end) |
+    (SLOT_FREED_BY_MARKER & snoop_n < SNOOP_DEPTH &
+     exists p: ProbeSlot do pslot[p].busy & pslot[p].freeing end) |
+    (exists w: WriteSlot do wfree[w] end) |
+    can_complete() |
+    cluster_can_take() |
     wb_owed > 0;
 end;
 
