@@ -105,6 +105,7 @@ type
     own       : boolean;
     rstamp    : array [ReadSlot] of boolean;
     wstamp    : array [WriteSlot] of boolean;
+    ahead     : array [ReadSlot] of boolean;
   end;
 
   CoreMsg : record
@@ -329,6 +330,7 @@ begin
     if i < snoop_n then
       if !snoop_q[i].marker then
         assert !snoop_q[i].rstamp[r] "read slot freed while a stamp names it";
+        snoop_q[i].ahead[r] := false;
       end;
     end;
   end;
@@ -764,6 +766,7 @@ begin
     end;
     if rs[r].life = L_HELD & rs[r].allocated & !rs[r].started & rs[r].cap != CAP_INV &
        (rs[r].ordered | w.rstamp[r]) then
+      assert w.ahead[r] "snoop hits a read ordered after it";
       if rs[r].cmd = RFO & !rs[r].forward then
         rs[r].forward := true;
         pslot[p].rslot := r;
@@ -824,7 +827,8 @@ begin
   w := snoop_q[0];
   pop_snoop();
   for r: ReadSlot do
-    if w.rstamp[r] then
+    -- With slots freed at delivery the marker finds some of them free
+    if w.rstamp[r] & (READ_FREED_BY_MARKER | rs[r].life = L_HELD) then
       assert rs[r].life = L_HELD & !rs[r].ordered "marker for a read slot without an ordered read";
       rs[r].ordered := true;
       try_free_read(r);
@@ -1398,7 +1402,11 @@ ruleset c: Inbound do
     w.marker := false;
     w.seq := in_next;
     w.own := c != IN_READ_LINE;
-    for r: ReadSlot do w.rstamp[r] := rstamp[r]; end;
+    for r: ReadSlot do
+      w.rstamp[r] := rstamp[r];
+      -- Reads answered before the capture and not delivered
+      w.ahead[r] := rs[r].life = L_HELD & rs[r].allocated & !isundefined(rs[r].source);
+    end;
     for v: WriteSlot do w.wstamp[v] := wstamp[v]; end;
     snoop_q[snoop_n] := w;
     snoop_n := snoop_n + 1;
