@@ -579,9 +579,15 @@ only after the copy, so the old result reaches the result queue before a new
 read in the slot can cross in the request FIFO. It then leaves within 16
 fabric clocks, because every earlier result in the queue has already been
 pushed. A new copy's line-ready word needs the new read's presentation, its
-fill and two crossings, which take longer. An assertion in fab_data_out
-checks that a line-ready word of a forward never finds its read-buffer slot
-still holding an unmatched copy.
+fill and two crossings, which take longer. The other order must hold as
+well: the old copy's line-ready word must arrive before the result of a new
+forward of the slot leaves. That word crosses in about four fabric clocks,
+while the new result needs a new read to be accepted, presented and answered
+and a new snoop to hit it. Both orders rest on these latencies, not on the
+structure, and the protocol models assume them (section 14.1). Two
+assertions in fab_data_out check them: a line-ready word of a forward never
+finds its read-buffer slot still holding an unmatched copy, and a forward
+result never finds its read-buffer slot still owing a job.
 
 The write slot of a cancelled writeback is released after its data job has
 been sent and the writeback has been dropped, and that of a forwarded fill
@@ -1250,6 +1256,42 @@ The bench is self-checking and written from this specification and the
 interface specification. The reference model in ``model/`` gives the
 expected outcome of every snoop and the throughput and latency figures. The
 runs and what each covers are listed in ``tb/README.rst``.
+
+14.1 Protocol Models
+--------------------
+
+Two Murphi models in ``model/murphi`` check the protocol of the separated
+slots, entries and tags exhaustively with one line: one of the messages
+between cluster, unit and fabric, and one of the snoop, probe, result and
+fill pipeline clock by clock. They check ownership, fresh data, order, the
+slot rules of sections 4.2 and 5.1 and, for the message model, deadlock.
+``make model`` runs both. The figures below come from ``make model
+THREADS=3``.
+
+==========  ======  ===========  ==========  ========
+Model       Result  States       Rules       Time (s)
+==========  ======  ===========  ==========  ========
+messages    pass    5,923,797    25,282,494  96
+pipeline    pass    2,154,336    6,596,030   17
+==========  ======  ===========  ==========  ========
+
+The models found the points below on this design. The sizes, the
+decisions taken in writing the models and what they leave out are given
+in ``model/README.rst``, and every counterexample is a directed case in
+``tests/cases/murphi_cases.rst``.
+
+- The forward table of section 5.5 can hold two jobs for one read-buffer
+  slot when the old copy's line-ready word is still crossing as a new
+  forward's result leaves (case M12). Latencies exclude it, and the models
+  assume them, so the second order and its assertion were added to
+  section 5.5.
+- A read-buffer slot of an ordered read must stay held until its marker
+  has been taken (case M10), a write slot must return only through a
+  marker (case M11), and a marker in the marker register must act after
+  the compare of the snoop that it waits behind (case P7). The design
+  keeps all three.
+- With the head register and the result queue flag, the pipeline model
+  meets both snoop bounds at the seventh edge, with no edge to spare.
 
 15. Implementation
 ==================
