@@ -88,3 +88,45 @@ S6    serious     Inbound requests have no flow control, so   Inbound requests n
                   a stalled probe channel overflows the       reset, one returned per result
                   snoop FIFO
 ====  ==========  ==========================================  ==========================================  =========================================
+
+1.3 Third Review
+----------------
+
+The change of section 15.5 that separates read-buffer slots, write slots,
+in-order entries and fabric tags, and gives twelve probe slots, was reviewed
+before its RTL was written, against the requirements, the specification and
+a note of the change. The findings are listed below with what was done.
+
+====  ==========  ==========================================  ==========================================  =========================================
+ID    Severity    Failing case                                Fix                                         Covered by
+====  ==========  ==========================================  ==========================================  =========================================
+T1    serious     A writeback that the cluster presents       A writeback belongs to the unit only once   every bench run (the cluster model
+                  while core_req_ready is low is not          it has been transferred; until then the     answers probes from writebacks not yet
+                  compared, the cluster answers the probe     cluster answers probes from its own copy    transferred)
+                  miss, and the snooper reads stale memory    (interface 5.1)
+T2    serious     core_req_ready is registered, so two        core_req_ready keeps request-FIFO room for  the FIFO-full assertion of async_fifo in
+                  captures are undecided when it is formed,   both undecided captures                     every run; it fires in the workload run
+                  and a ninth word enters the 8-deep                                                      with the old rule
+                  request FIFO
+T3    serious     A forwarded or cancelled line has no time   The credit that admits inbound request P    make snoop-data-test; no top-level run
+                  bound, so inbound request P + 32 can owe a  is held back while the line of request      reaches the hold
+                  second line under the same fab_dout_tag     P - 32 is owed
+T4    serious     Forward copies close core_wd for two of     No copy starts while a modified probe       spec 5.4 and 10.1 (argument); not
+                  every eight core clocks, so a run of        line is owed, which keeps core_wd open for  simulated at the highest inbound rate
+                  modified probes at the highest inbound      the cluster's obligation
+                  rate breaks the cluster's 6-clock
+                  obligation
+T5    moderate    Copies re-read the read buffer through the  see spec 10.2                               see spec 10.2
+                  port that fill delivery loads to about 89%
+                  at the goal
+T6    moderate    A slot freed by its toggle is picked one    The RTL takes a toggle-freed slot at the    make bench-seeds (largest probe latency
+                  clock ahead of the compare, so the release  compare edge without the pick clock, so     over sixteen seeds)
+                  chain is one clock longer and needs 13      the chain of spec 10.1 holds with twelve
+                  slots                                       slots (spec 5.3)
+====  ==========  ==========================================  ==========================================  =========================================
+
+The protocol models were rerun on the change (section 14.1 of the
+specification). They found one counterexample, a reuse of a read slot's
+forward entry in fab_data_out before the old copy had been matched, which
+the RTL now handles by holding the later of the two until the old pair has
+matched (specification 5.5).
