@@ -61,6 +61,7 @@ module core_port
   input  logic                     read_ok,
   input  logic                     write_ok,
   input  logic [3:0]               reqq_used,
+  input  logic                     keep_hold,
 
   // Probe register
   input  logic                     probe_load,
@@ -147,7 +148,7 @@ module core_port
     if (rst) begin
       core_req_ready <= 1'b0;
     end else begin
-      core_req_ready <= !flush && read_ok && write_ok && reqq_room;
+      core_req_ready <= !flush && !keep_hold && read_ok && write_ok && reqq_room;
     end
   end
 

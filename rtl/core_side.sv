@@ -188,6 +188,15 @@ module core_side
   logic [SLOT_W-1:0]                 wb_line_slot;
   logic                              wb_line_drop;
 
+  logic                              keep_ok;
+  logic [SLOT_W-1:0]                 keep_next;
+  logic                              keep_take;
+  logic [LINE_W-1:0]                 keep_line;
+  logic                              keep_hold;
+  logic                              keep_ready_want;
+  logic [SLOT_W-1:0]                 keep_ready_slot;
+  logic                              keep_ready_grant;
+
   // --------------------------------------------------------------------------
   // Pin registers
   // --------------------------------------------------------------------------
@@ -242,6 +251,7 @@ module core_side
     .read_ok         (read_ok),
     .write_ok        (write_ok),
     .reqq_used       (reqq_used),
+    .keep_hold       (keep_hold),
 
     .probe_load      (take),
     .probe_load_own  (snoop_own),
@@ -346,6 +356,15 @@ module core_side
     .wb_line_slot     (wb_line_slot),
     .wb_line_drop     (wb_line_drop),
 
+    .keep_ok          (keep_ok),
+    .keep_next        (keep_next),
+    .keep_take        (keep_take),
+    .keep_line        (keep_line),
+    .keep_hold        (keep_hold),
+    .keep_ready_want  (keep_ready_want),
+    .keep_ready_slot  (keep_ready_slot),
+    .keep_ready_grant (keep_ready_grant),
+
     .busy             (table_busy)
   );
 
@@ -427,6 +446,7 @@ module core_side
     .take            (take),
     .take_own        (snoop_own),
     .take_seq        (snoop_seq),
+    .take_line       (snoop_addr[ADDR_W-1:6]),
     .outcome_valid   (outcome_valid),
     .out_read_hit    (out_read_hit),
     .out_forward     (out_forward),
@@ -470,6 +490,14 @@ module core_side
     .lineq_push      (lineq_push),
     .lineq_data      (lineq_data),
     .lineq_full      (lineq_full),
+
+    .keep_ok          (keep_ok),
+    .keep_next        (keep_next),
+    .keep_take        (keep_take),
+    .keep_line        (keep_line),
+    .keep_ready_want  (keep_ready_want),
+    .keep_ready_slot  (keep_ready_slot),
+    .keep_ready_grant (keep_ready_grant),
 
     .fillq_valid     (fillq_valid),
     .fillq_data      (fillq_data),

@@ -14,6 +14,7 @@ module probe_ctrl
   input  logic                     take,
   input  logic                     take_own,
   input  logic [SEQ_W-1:0]         take_seq,
+  input  logic [LINE_W-1:0]        take_line,
   input  logic                     outcome_valid,
   input  logic                     out_read_hit,
   input  logic                     out_forward,
@@ -61,6 +62,15 @@ module probe_ctrl
   output logic                     lineq_push,
   output line_word_t               lineq_data,
   input  logic                     lineq_full,
+
+  // Lines kept over a fabric reset
+  input  logic                     keep_ok,
+  input  logic [SLOT_W-1:0]        keep_next,
+  output logic                     keep_take,
+  output logic [LINE_W-1:0]        keep_line,
+  input  logic                     keep_ready_want,
+  input  logic [SLOT_W-1:0]        keep_ready_slot,
+  output logic                     keep_ready_grant,
 
   // Fill delivery from the read buffer
   input  logic                     fillq_valid,
@@ -193,6 +203,7 @@ module probe_ctrl
   // --------------------------------------------------------------------------
 
   logic [SEQ_W-1:0]   rec_seq       [PROBE_N];
+  logic [LINE_W-1:0]  rec_line      [PROBE_N];
   logic [PROBE_N-1:0] rec_own;
   logic [PROBE_N-1:0] rec_read_hit;
   logic [PROBE_N-1:0] rec_forward;
@@ -213,8 +224,9 @@ module probe_ctrl
   always_ff @(posedge clk) begin
     for (int s = 0; s < PROBE_N; s++) begin
       if (take && take_probe == PROBE_W'(s)) begin
-        rec_seq[s] <= take_seq;
-        rec_own[s] <= take_own;
+        rec_seq[s]  <= take_seq;
+        rec_own[s]  <= take_own;
+        rec_line[s] <= take_line;
       end
 
       // The probe register names the slot in the clock after the compare
@@ -560,7 +572,47 @@ module probe_ctrl
 
   logic [SLOT_W-1:0] wd_slot;
 
-  assign wd_slot = wd_kind ? SLOT_W'(WB_SLOTS) + SLOT_W'(mod_head) : wb_head;
+  // A probe line whose first beat arrives while the fabric side is down would
+  // be lost in its probe slot, so it goes into the write slot reserved for
+  // kept lines and is written back after the drain. With no write slot free
+  // it still goes to its probe slot and is lost.
+  logic [PROBE_N-1:0] keep_route;
+  logic [SLOT_W-1:0]  keep_slot [PROBE_N];
+
+  assign keep_take = flush && keep_ok && wd_valid && wd_kind && !wd_beat;
+  assign keep_line = rec_line[mod_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_route <= '0;
+    end else begin
+      for (int s = 0; s < PROBE_N; s++) begin
+        if (take && take_probe == PROBE_W'(s)) begin
+          keep_route[s] <= 1'b0;
+        end else if (keep_take && mod_head == PROBE_W'(s)) begin
+          keep_route[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_take) begin
+      keep_slot[mod_head] <= keep_next;
+    end
+  end
+
+  always_comb begin
+    if (!wd_kind) begin
+      wd_slot = wb_head;
+    end else if (keep_take) begin
+      wd_slot = keep_next;
+    end else if (keep_route[mod_head]) begin
+      wd_slot = keep_slot[mod_head];
+    end else begin
+      wd_slot = SLOT_W'(WB_SLOTS) + SLOT_W'(mod_head);
+    end
+  end
 
   always_comb begin
     wb_wen = wd_valid || copy_write;
@@ -573,10 +625,21 @@ module probe_ctrl
     end
   end
 
-  assign lineq_push = !flush && ((wd_line_end && !wb_line_drop) || copy_line_end);
+  // Line-ready words of kept lines go out after the flush, in clocks free of
+  // other words
+  logic line_push;
+
+  assign line_push        = (wd_line_end && !wb_line_drop) || copy_line_end;
+  assign keep_ready_grant = !flush && keep_ready_want && !line_push && !lineq_full;
+  assign lineq_push       = (!flush && line_push) || keep_ready_grant;
 
   always_comb begin
-    if (copy_line_end) begin
+    if (keep_ready_grant) begin
+      lineq_data.slot      = keep_ready_slot;
+      lineq_data.poison    = 1'b0;
+      lineq_data.forward   = 1'b0;
+      lineq_data.read_slot = '0;
+    end else if (copy_line_end) begin
       lineq_data.slot      = row_write_slot;
       lineq_data.poison    = row_error;
       lineq_data.forward   = 1'b1;

@@ -84,6 +84,16 @@ module slot_table
   input  logic [SLOT_W-1:0]                    wb_line_slot,
   output logic                                 wb_line_drop,
 
+  // Lines kept over a fabric reset
+  output logic                                 keep_ok,
+  output logic [SLOT_W-1:0]                    keep_next,
+  input  logic                                 keep_take,
+  input  logic [LINE_W-1:0]                    keep_line,
+  output logic                                 keep_hold,
+  output logic                                 keep_ready_want,
+  output logic [SLOT_W-1:0]                    keep_ready_slot,
+  input  logic                                 keep_ready_grant,
+
   output logic                                 busy
 );
 
@@ -135,12 +145,27 @@ module slot_table
     end
   end
 
-  // Requests are pushed only while the fabric side is up
-  assign reqq_push      = req_valid && !flush;
-  assign reqq_data.cmd  = req_cmd;
-  assign reqq_data.addr = req_addr;
-  assign reqq_data.attr = req_attr;
-  assign reqq_data.slot = capture_write ? req_write_slot : req_read_slot;
+  // Requests are pushed only while the fabric side is up. A kept line is
+  // pushed only while core_req_ready is low, so it never meets a capture.
+  logic              keep_push;
+  logic [SLOT_W-1:0] keep_push_slot;
+  logic [LINE_W-1:0] keep_push_line;
+
+  assign reqq_push = (req_valid && !flush) || keep_push;
+
+  always_comb begin
+    if (keep_push) begin
+      reqq_data.cmd  = CORE_WRITEBACK;
+      reqq_data.addr = {keep_push_line, 6'd0};
+      reqq_data.attr = '0;
+      reqq_data.slot = keep_push_slot;
+    end else begin
+      reqq_data.cmd  = req_cmd;
+      reqq_data.addr = req_addr;
+      reqq_data.attr = req_attr;
+      reqq_data.slot = capture_write ? req_write_slot : req_read_slot;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Read slot records
@@ -278,14 +303,22 @@ module slot_table
   logic [WB_SLOTS-1:0]   line_in_onehot;
   logic [WB_SLOTS-1:0]   copy_take_onehot;
   logic [WB_SLOTS-1:0]   write_release;
+  logic [WB_SLOTS-1:0]   kept;
+  logic [WB_SLOTS-1:0]   kept_ready;
+  logic [WB_SLOTS-1:0]   keep_onehot;
+  logic [WB_SLOTS-1:0]   keep_push_onehot;
+  logic [WB_SLOTS-1:0]   keep_ready_onehot;
 
   always_comb begin
     for (int s = 0; s < WB_SLOTS; s++) begin
-      line_in_onehot[s]   = wb_line_done && (wb_line_slot == SLOT_W'(s));
-      copy_take_onehot[s] = copy_start && (copy_write_slot == SLOT_W'(s));
-      write_release[s]    = (marker_take && marker_released[s]) ||
-                            (flush && held[s] && !owed[s]) ||
-                            (dropped[s] && line_in_onehot[s]);
+      line_in_onehot[s]    = wb_line_done && (wb_line_slot == SLOT_W'(s));
+      copy_take_onehot[s]  = copy_start && (copy_write_slot == SLOT_W'(s));
+      keep_onehot[s]       = keep_take && (keep_next == SLOT_W'(s));
+      keep_push_onehot[s]  = keep_push && (keep_push_slot == SLOT_W'(s));
+      keep_ready_onehot[s] = keep_ready_grant && (keep_ready_slot == SLOT_W'(s));
+      write_release[s]     = (marker_take && marker_released[s]) ||
+                             (flush && held[s] && !owed[s] && !kept[s] && !kept_ready[s]) ||
+                             (dropped[s] && line_in_onehot[s]);
     end
   end
 
@@ -303,7 +336,13 @@ module slot_table
       dropped   <= '0;
     end else begin
       for (int s = 0; s < WB_SLOTS; s++) begin
-        if (write_write_onehot[s]) begin
+        if (keep_onehot[s]) begin
+          held[s]      <= 1'b1;
+          owed[s]      <= 1'b0;
+          cancelled[s] <= 1'b0;
+          copied[s]    <= 1'b0;
+          dropped[s]   <= 1'b0;
+        end else if (write_write_onehot[s]) begin
           held[s]      <= 1'b1;
           owed[s]      <= 1'b1;
           cancelled[s] <= req_cancel;
@@ -327,6 +366,8 @@ module slot_table
           end
           if (hit_wb[s]) begin
             cancelled[s] <= 1'b1;
+          end else if (flush && (kept[s] || kept_ready[s])) begin
+            cancelled[s] <= 1'b0;
           end
         end
       end
@@ -337,6 +378,8 @@ module slot_table
     for (int s = 0; s < WB_SLOTS; s++) begin
       if (write_write_onehot[s]) begin
         write_line_q[s] <= req_addr[ADDR_W-1:6];
+      end else if (keep_onehot[s]) begin
+        write_line_q[s] <= keep_line;
       end
     end
   end
@@ -452,13 +495,16 @@ module slot_table
   logic                  copy_refill;
   logic                  copy_any;
   logic                  write_take;
+  logic                  keep_refill;
 
   assign {write_pick_valid, write_pick} = lowest_set(32'(write_free));
 
+  // During the flush a kept line takes the pick ahead of the reservation
   assign copy_refill  = copy_any && !copy_slot_valid && !flush;
-  assign write_refill = (!write_next_valid || ready) && !copy_refill;
+  assign keep_refill  = flush && !keep_ok;
+  assign write_refill = (!write_next_valid || ready) && !copy_refill && !keep_refill;
   assign write_ok     = (write_next_valid && !ready) || (write_pick_valid && !copy_refill);
-  assign write_take   = write_pick_valid && (copy_refill || write_refill);
+  assign write_take   = write_pick_valid && (copy_refill || keep_refill || write_refill);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -484,7 +530,20 @@ module slot_table
     end
   end
 
-  // A copy's reservation that the flush drops goes back to the list
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_ok   <= 1'b0;
+      keep_next <= '0;
+    end else if (!flush || keep_take) begin
+      keep_ok <= 1'b0;
+    end else if (keep_refill) begin
+      keep_ok   <= write_pick_valid;
+      keep_next <= write_pick;
+    end
+  end
+
+  // A copy's reservation that the flush drops goes back to the list, and so
+  // does an unused reservation for kept lines when the flush ends
   always_ff @(posedge clk) begin
     if (rst) begin
       write_free <= '1;
@@ -492,10 +551,54 @@ module slot_table
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (write_release[s] ||
             (return_write && req_write_slot == SLOT_W'(s)) ||
-            (flush && copy_slot_valid && copy_write_slot == SLOT_W'(s))) begin
+            (flush && copy_slot_valid && copy_write_slot == SLOT_W'(s)) ||
+            (!flush && keep_ok && keep_next == SLOT_W'(s))) begin
           write_free[s] <= 1'b1;
         end else if (write_take && write_pick == SLOT_W'(s)) begin
           write_free[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Kept lines
+  // --------------------------------------------------------------------------
+
+  // A kept line waits in its write slot until the drain ends. Its request
+  // word then goes into the request FIFO, lowest slot first, and its
+  // line-ready word follows in a later clock, as for a writeback accepted
+  // from the core. core_req_ready stays low until every request word is in
+  // the FIFO. A fabric reset before the line-ready word has gone out also
+  // lost the request word, so the slot is kept again.
+  logic [SLOT_W:0] keep_push_pick;
+  logic [SLOT_W:0] keep_ready_pick;
+
+  assign keep_push_pick  = lowest_set(32'(kept));
+  assign keep_ready_pick = lowest_set(32'(kept_ready));
+
+  assign keep_push       = !flush && keep_push_pick[SLOT_W] && !reqq_full && !req_valid;
+  assign keep_push_slot  = keep_push_pick[SLOT_W-1:0];
+  assign keep_push_line  = write_line_q[keep_push_slot];
+  assign keep_ready_want = !flush && keep_ready_pick[SLOT_W];
+  assign keep_ready_slot = keep_ready_pick[SLOT_W-1:0];
+  assign keep_hold       = |kept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept       <= '0;
+      kept_ready <= '0;
+    end else begin
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        if (keep_onehot[s] || (flush && kept_ready[s])) begin
+          kept[s] <= 1'b1;
+        end else if (keep_push_onehot[s]) begin
+          kept[s] <= 1'b0;
+        end
+        if (keep_onehot[s] || flush || keep_ready_onehot[s]) begin
+          kept_ready[s] <= 1'b0;
+        end else if (keep_push_onehot[s]) begin
+          kept_ready[s] <= 1'b1;
         end
       end
     end
@@ -535,7 +638,7 @@ module slot_table
   assign {copy_error, copy_read_slot} = copy_list[copy_rd[4:0]];
   assign copy_ready = copy_any && copy_slot_valid && announced[copy_read_slot] && !flush;
 
-  assign busy = (|read_used) || (|(held & ~dropped));
+  assign busy = (|read_used) || (|(held & ~dropped & ~kept & ~kept_ready));
 
   // --------------------------------------------------------------------------
   // Assertions
