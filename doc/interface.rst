@@ -630,8 +630,13 @@ keeps working:
   from the core side is sent as lost data (section 6).
 - During a fabric reset, the core side completes every outstanding core read
   on core_rd with core_rd_error. Writebacks not yet done are dropped. Probes
-  already sent are answered by the cluster as usual; their responses and
-  data are taken and dropped. No probe is sent until all of them have ended.
+  already sent are answered by the cluster as usual, and their responses
+  and data are taken. No probe is sent until all of them have ended. A
+  modified line whose beat 0 is transferred on core_wd at least f + 2c
+  after fab_rst_n falls (c and f the core and fabric clock periods) is
+  kept. After the reset it is issued as WRITE_LINE of its line with
+  fab_req_attr 0, ahead of every request accepted after the reset, and is
+  handled like any writeback from then on.
 - core_req_ready stays low while either domain is in reset and until the
   fabric side has drained every transaction of the previous core session.
   core_wd_ready and core_prs_ready stay high except while the core domain is

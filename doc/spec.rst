@@ -227,9 +227,10 @@ loads the reservation register at the same edge at which the old
 reservation moves into the pin register. A write slot that is freed while a
 forward copy waits goes to the copy first (section 5.4), so the reservation
 can be held up by forwards. core_req_ready is low while either domain is in
-reset or the fabric side holds the core side (section 8). core_wd_ready is
-low only while the core domain is in reset and for the two clocks of a
-forward copy (section 5.4).
+reset or the fabric side holds the core side, and after a fabric reset until
+the request word of every kept line is in the request FIFO (section 8.3).
+core_wd_ready is low only while the core domain is in reset and for the two
+clocks of a forward copy (section 5.4).
 
 4.2 Slots, Entries and Tags
 ---------------------------
@@ -253,9 +254,10 @@ Read slot (32)        core side, at    core side, after delivery on core_rd and
                                        taken; a read never ordered frees it at
                                        delivery
 Write slot (20)       core side, at    core side, when a marker releases it
-                      acceptance, or   after DONE or ERROR, after a cancelled
-                      at a forward     writeback's snoop data and its drop, or
-                      copy             after a forwarded line's snoop data
+                      acceptance, at   after DONE or ERROR, after a cancelled
+                      a forward copy,  writeback's snoop data and its drop, or
+                      or for a kept    after a forwarded line's snoop data
+                      line (8.3)
 Probe slot (12)       core side, at    core side, when its result is pushed, or
                       the compare      by its toggle once a modified line has
                                        been read for fab_dout
@@ -294,7 +296,9 @@ Each write slot (0 to 19) has a record of its line (40 bits) and four
 flags: held from acceptance until the slot is free again, owed until the
 line's data is in the slot, cancelled once a snoop has hit it, and forward
 while it holds a forwarded fill instead of a writeback. A forward slot is
-never compared. The fabric side never reads these records and the core side
+never compared. Two more flags follow a line kept over a fabric reset until
+its request word and then its line-ready word have been pushed
+(section 8.3). The fabric side never reads these records and the core side
 never sees an entry or a tag.
 
 The request FIFO word carries cmd (2), addr (46), attr (8) and the slot of its
@@ -470,7 +474,8 @@ compared with the following:
 - every read-buffer slot record that is allocated, not started and not
   capped invalid, and whose ordered field or stamp bit is set;
 - every write slot record that holds a writeback, is not cancelled and
-  whose stamp bit is clear;
+  whose stamp bit is clear, including a line kept over a fabric reset from
+  its first beat on (section 8.3);
 - the request pin register, where it holds a writeback whose record is
   written at the end of that clock.
 
@@ -510,14 +515,16 @@ slot 20 + n. A free slot is picked one clock ahead of the compare. While no
 slot is picked, a slot whose toggle is seen is taken by the compare in the
 same clock, so the release by toggle costs no pick clock (section 10.1). The
 probe slot number (0 to 11) goes out on core_prb_id. A slot is taken when a
-snoop is compared and records the sequence number, the command and the
-compare outcome, with the hit write slot or read-buffer slot. The probe
+snoop is compared and records the sequence number, the command, the line
+and the compare outcome, with the hit write slot or read-buffer slot. The probe
 response is matched to the slot, combined with the record, and the result
 word is pushed into the result FIFO. The slot is freed in that clock unless
 the response is modified, in which case its write-buffer slot carries the
 line and the fabric side returns the slot by its toggle at the edge at which
 the second row of the line is read from the write buffer. A forwarded fill
-never holds a probe slot.
+never holds a probe slot. While the fabric side is down, a modified line
+goes to a write slot instead, and the probe slot is freed once the line is
+in (section 8.3).
 
 A result word holds the fields below.
 
@@ -775,13 +782,47 @@ no transaction of the old session is left.
 During a fabric reset the core side completes with core_rd_error every read
 whose slot is allocated and not yet delivered, including reads whose request
 was still in the request FIFO. It drops writebacks and the forward copy list,
-takes and drops the responses and data of open probes, and frees every slot
-directly, whether or not its marker has come. A dropped writeback whose data
-is still owed keeps its write slot until the data has arrived, and its line
-is not announced. The drain does not wait for that data, because the cluster
-may hold it back until it has been probed. The fabric side leaves its reset
-with every entry and tag free and every stamp bit clear, and the request FIFO
-is cleared with the other crossing ends.
+takes the responses and data of open probes, and frees every slot directly,
+whether or not its marker has come. A dropped writeback whose data is still
+owed keeps its write slot until the data has arrived, and its line is not
+announced. The drain does not wait for that data, because the cluster may
+hold it back until it has been probed. It does wait for the line of every
+probe answered modified. The fabric side leaves its reset with every entry
+and tag free and every stamp bit clear, and the request FIFO is cleared with
+the other crossing ends.
+
+A modified line that the cluster returns for a probe sent before the reset
+can be the only current copy, because the cluster gave the line up with its
+response and the fabric side has lost the result that would have sent it.
+Such a line is kept and written back. While the core side flushes, it holds
+one free write slot in reserve, and a probe line whose beat 0 arrives takes
+that slot in place of the probe slot's own write-buffer slot. The slot's
+record is written with the probe's line, as held and kept, at beat 0, and
+the probe slot is freed once the line is in. The next free write slot is
+then reserved for the next kept line.
+
+When the drain ends, the request word of each kept line (a writeback of its
+line with attributes 0 and its write slot) is pushed into the request FIFO,
+one per clock, lowest slot first. Its line-ready word follows in a later
+clock, as for a writeback accepted from the core. core_req_ready stays low
+until every kept request word is in the FIFO, so the fabric side presents
+the kept writebacks ahead of every new request. A kept line is in the
+compare from beat 0 on, so a snoop after the reset that meets it cancels it
+and receives its data as for any other writeback. Once both words are
+pushed it is an ordinary writeback. A fabric reset that comes before its
+line-ready word has been pushed also loses its request word, so the line is
+kept again, and a later reset drops it like any other writeback.
+
+Three cases still lose a line. A probe line whose beat 0 was written before
+the core side saw the fabric side go down, one fabric clock and two core
+clocks after fab_rst_n falls, stays in its probe slot, and if
+the fabric side had not read it out, the line is lost. Only a writeback
+from the probe's own write-buffer slot could keep it, which the fabric side
+cannot issue because the stamp, the marker and the cancel bits cover write
+slots 0 to 19 only. A forwarded fill, copied or still on the copy list, is
+dropped. A probe line that finds no write slot free, which needs every
+write slot held by a dropped writeback still waiting for its data, goes to
+its probe slot and is lost as well.
 
 9. Memories
 ===========
@@ -1052,11 +1093,36 @@ synchroniser (3 fab and d), 2 to take the word and pick the job, 2 behind a
 job already started, 2 for its rows, 4.6 for the marker and one for the pick.
 Its result has normally left by then, since the copy comes after delivery.
 The copies are spaced eight core clocks apart (section 5.4), which allows
-0.14 of them per fabric clock, above the 0.1 of the workload.
+0.14 of them per fabric clock.
+
+The read port of the read buffer sets a lower limit on copies. It reads one
+row per core clock, 0.9 rows/ns, and fill delivery needs 0.8 rows/ns at the
+goal, which is 89% of the port and leaves 0.125 rows per fabric clock. A
+copy takes its two rows and the arm clock ahead of them, in which no fill
+may start, so copies fit only below 0.042 per fabric clock. The workload
+run at commit 5d9275c, with counters on the port added to a copy of the
+bench that is not kept, gave the figures below for its window of 3,000
+fabric clocks (3,376 core clocks).
+
+=====================================  ============  ======================
+Port use                               Core clocks   Per fabric clock
+=====================================  ============  ======================
+Fill rows (1,434 lines)                2,868         0.956 rows
+Forward copies (36), rows and arm      at most 108   0.012 copies
+Idle                                   at least 400
+=====================================  ============  ======================
+
+The copies used 29% of the spare capacity that the port has at the goal,
+and their rate is 0.29 of the limit. The 36 copies were 12% of the 308 snoop
+lines of the window, of which 246 came from modified probe responses and 26
+from cancelled writebacks. The row of the table above with every snoop line
+forwarded (0.1 per fabric clock) is therefore a bound on the write slots
+only, and a workload that forwarded more than 0.042 lines per fabric clock
+would slow fill delivery.
 
 A forwarded read also holds its read-buffer slot until its copy, about 3
-clocks more while a write slot is free, which adds 0.3 to the 24.0 read slots
-in use at 0.1 forwards per clock.
+clocks more while a write slot is free, which adds at most 0.3 to the 24.0
+read slots in use (at 0.1 forwards per clock).
 
 The budget at each depth is given below. The tags and the buffer slots do not
 depend on REQ_QUEUE_DEPTH.
