@@ -634,7 +634,7 @@ keeps working:
   and data are taken. No probe is sent until all of them have ended. A
   modified line whose beat 0 is transferred on core_wd at least f + 2c
   after fab_rst_n falls (c and f the core and fabric clock periods) is
-  kept. After the reset it is issued as WRITE_LINE of its line with
+  kept. After the reset it is presented as WRITE_LINE of its line with
   fab_req_attr 0, ahead of every request accepted after the reset, and is
   handled like any writeback from then on.
 - core_req_ready stays low while either domain is in reset and until the

@@ -818,7 +818,7 @@ the core side saw the fabric side go down, one fabric clock and two core
 clocks after fab_rst_n falls, stays in its probe slot, and if
 the fabric side had not read it out, the line is lost. Only a writeback
 from the probe's own write-buffer slot could keep it, which the fabric side
-cannot issue because the stamp, the marker and the cancel bits cover write
+cannot present because the stamp, the marker and the cancel bits cover write
 slots 0 to 19 only. A forwarded fill, copied or still on the copy list, is
 dropped. A probe line that finds no write slot free, which needs every
 write slot held by a dropped writeback still waiting for its data, goes to
@@ -1115,10 +1115,13 @@ Idle                                   at least 400
 The copies used 29% of the spare capacity that the port has at the goal,
 and their rate is 0.29 of the limit. The 36 copies were 12% of the 308 snoop
 lines of the window, of which 246 came from modified probe responses and 26
-from cancelled writebacks. The row of the table above with every snoop line
-forwarded (0.1 per fabric clock) is therefore a bound on the write slots
-only, and a workload that forwarded more than 0.042 lines per fabric clock
-would slow fill delivery.
+from cancelled writebacks. Over seeds 1 to 16 of the same run the window
+held 33 to 54 copies, at most 0.018 per fabric clock or 0.43 of the limit.
+The row of the table above with every snoop line forwarded (0.1 per fabric
+clock) is therefore a bound on the write slots only. The collide run copies
+160 fills in its window, 0.053 per fabric clock, which its fill rate of one
+line per 3.1 fabric clocks leaves room for. A workload that forwarded that
+many lines at the goal's fill rate would slow fill delivery.
 
 A forwarded read also holds its read-buffer slot until its copy, about 3
 clocks more while a write slot is free, which adds at most 0.3 to the 24.0

@@ -56,3 +56,5 @@ the ECO's 136 buffers.
   slots behind the outlier of seed 5.
 - ``rtl_slots_core.rst``: the core side of the separated slots and twelve
   probe slots, its lint and the bench on the merged RTL.
+- ``rtl_kept_lines.rst``: probe lines kept over a fabric reset in write
+  slots, and the read-buffer port's use by forward copies.
