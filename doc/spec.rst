@@ -815,14 +815,14 @@ kept again, and a later reset drops it like any other writeback.
 
 Three cases still lose a line. A probe line whose beat 0 was written before
 the core side saw the fabric side go down, one fabric clock and two core
-clocks after fab_rst_n falls, stays in its probe slot, and if
-the fabric side had not read it out, the line is lost. Only a writeback
-from the probe's own write-buffer slot could keep it, which the fabric side
-cannot present because the stamp, the marker and the cancel bits cover write
-slots 0 to 19 only. A forwarded fill, copied or still on the copy list, is
-dropped. A probe line that finds no write slot free, which needs every
-write slot held by a dropped writeback still waiting for its data, goes to
-its probe slot and is lost as well.
+clocks after fab_rst_n falls, stays in its probe slot and is lost if the
+fabric side had not read it out. Only a writeback from the probe slot's own
+write-buffer slot could keep it, and the fabric side cannot present one,
+because its stamp, marker and cancel bits cover write slots 0 to 19 only. A
+forwarded fill, copied or still on the copy list, is dropped. A probe line
+that finds no write slot free, which needs every write slot to be held by a
+dropped writeback still waiting for its data, goes to its probe slot and is
+lost as well.
 
 9. Memories
 ===========

@@ -22,8 +22,9 @@ When the drain ends, ``slot_table`` pushes a writeback request word (line,
 attributes 0, write slot) for each kept slot and ``probe_ctrl`` pushes its
 line-ready word in a later clock. core_req_ready stays low until every
 kept request word is in the request FIFO. Each probe slot now records its
-line (12 x 40 flops). Specification 8.3 gives the rule and the three cases
-that still lose a line.
+line (480 flops), and the routes, kept flags and reservation add 118 more,
+counted from the RTL and not synthesised. Specification 8.3 gives the rule
+and the three cases that still lose a line.
 
 3. Bench
 ========
@@ -55,7 +56,10 @@ ten pass, writeback fails on R4 and fab_reset on the two causes above.
 The workload figures are unchanged by the fix (2.092, 2.135, 1.186 and
 2.000 fabric clocks per line in, line out, request out and request in, and
 largest latencies of 6 core and 5 fabric clocks). All sixteen workload
-seeds passed.
+seeds passed. A build of the bench copy at REQ_QUEUE_DEPTH 24 gave 2.096,
+2.146, 1.190 and 2.000 in the workload run, and in fab_reset two kept lines
+and only the two failures above. The line figures stay above the goal of
+2.0 at both depths, as before the fix.
 
 4. Read Port
 ============
@@ -79,7 +83,7 @@ read buffer.
 ==========
 
 Lint was run at REQ_QUEUE_DEPTH 32 and 24 and gave only the seven warnings
-of the top and the package. Synthesis, the slow-clock core_reset runs, the
-depth-24 bench and the sign-off were not run. No directed test makes the
+of the top and the package. Synthesis, the slow-clock core_reset runs and the
+sign-off were not run. No directed test makes the
 fabric reset fall while a probe line waits in its probe slot unread, which
 the specification lists as a loss.
