@@ -87,3 +87,9 @@ of the top and the package. Synthesis, the slow-clock core_reset runs and the
 sign-off were not run. No directed test makes the
 fabric reset fall while a probe line waits in its probe slot unread, which
 the specification lists as a loss.
+
+A copy of the RTL with kept slots left out of the compare until their
+request word is pushed passed fab_reset at seeds 7, 1 and 2 with the same
+15 errors as the fix, so no run snoops a kept line in the clocks between the
+end of the drain and its push. That mutant survives until a test aims a
+snoop at a kept line there.
