@@ -410,6 +410,7 @@ module fab_side
     .clk             (clk),
     .rst             (rst),
     .fence           (fence),
+    .peer_hold       (peer_hold),
     .alloc_valid     (alloc_valid),
     .alloc_seq       (alloc_seq),
     .alloc_addr      (alloc_addr),

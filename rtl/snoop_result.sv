@@ -9,6 +9,7 @@ module snoop_result
   input  logic                clk,
   input  logic                rst,
   input  logic                fence,
+  input  logic                peer_hold,
 
   // Place for every inbound request
   input  logic                alloc_valid,
@@ -215,8 +216,21 @@ module snoop_result
   logic [SEQ_W-1:0] returned;
   logic [31:0]      seq_owed;
   logic             give;
+  logic             session_open;
 
-  assign give = (owed != 5'd0) & ~seq_owed[returned];
+  assign give = session_open & (owed != 5'd0) & ~seq_owed[returned];
+
+  // After a fabric reset no credit is given until the core side's hold has
+  // fallen. The cluster keeps its lines over a fabric reset, so a snoop
+  // answered as a miss during the core side's drain would be wrong. A core
+  // reset leaves the register set, because the cluster loses its lines then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      session_open <= 1'b0;
+    end else if (!peer_hold) begin
+      session_open <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
