@@ -368,8 +368,9 @@ sequence number. Snoop data of different requests may go out in any order.
 4.5 Inbound Credits
 -------------------
 
-The fabric holds no credits after a fabric reset. When its reset ends, the
-unit returns 16 credits, one pulse of fab_snp_credit per clock. The fabric
+The fabric holds no credits after a fabric reset. When its reset has ended
+and the core side has finished the drain of section 7.1, the unit returns 16
+credits, one pulse of fab_snp_credit per clock. The fabric
 spends one credit for each inbound request and gets it back with a later
 pulse, after the request's result has left. The unit holds back the credit
 that would admit inbound request P while the snoop data of request P - 32,
@@ -632,6 +633,9 @@ keeps working:
   on core_rd with core_rd_error. Writebacks not yet done are dropped. Probes
   already sent are answered by the cluster as usual; their responses and
   data are taken and dropped. No probe is sent until all of them have ended.
+  The unit returns no inbound credit until this drain has ended, so every
+  inbound request after a fabric reset is probed, and the lines that the
+  cluster kept over the reset are seen.
 - core_req_ready stays low while either domain is in reset and until the
   fabric side has drained every transaction of the previous core session.
   core_wd_ready and core_prs_ready stay high except while the core domain is

@@ -783,6 +783,15 @@ may hold it back until it has been probed. The fabric side leaves its reset
 with every entry and tag free and every stamp bit clear, and the request FIFO
 is cleared with the other crossing ends.
 
+After a fabric reset the fabric side returns no inbound credit until the
+core side's hold, as seen in the fabric domain, has fallen once. The cluster
+keeps its lines over a fabric reset, and the fabric side answers every snoop
+as a miss while it is fenced, so an inbound request taken during the core
+side's drain would leave a modified line in the cluster unseen. The register
+that opens the credits is cleared only by the fabric side's reset. A core
+reset therefore does not stop the credits, and snoops during it are answered
+as misses as before.
+
 9. Memories
 ===========
 
