@@ -129,7 +129,8 @@ probe_ctrl        core         twelve probe slots, probe issue, probe
                                fills, fill delivery and forward copies
 fab_arbiter       fab          distributed rotating-priority arbitration with
                                the priority agent override
-fab_request       fab          request FIFO pop, requests in order, retry,
+fab_request       fab          request FIFO pop, requests in order with
+                               reads past waiting writebacks, retry,
                                writeback gate, same-line hold
 req_queue         fab          REQ_QUEUE_DEPTH in-order queue entries and 32
                                fabric tags, their free lists and the entry
@@ -174,11 +175,11 @@ as a push or pop interface in its own clock.
 A read is accepted on core_req with a read-buffer slot that the core side
 reserved for it. The slot's record takes the line, the requester and the
 snoop state, and the request crosses whole in the request FIFO. The fabric
-side presents it in order when the unit owns the request bus, and takes a
-free in-order queue entry and a free fabric tag at that edge. The DATA
-response frees the entry. The two decoded beats are written into the read
-buffer at the slot that the tag names, and the tag is free again once both
-beats have been captured. The slot number then crosses in the fill FIFO. The
+side presents it in the order of section 4.3 when the unit owns the request
+bus, and takes a free in-order queue entry and a free fabric tag at that
+edge. The DATA response frees the entry. The two decoded beats are written
+into the read buffer at the slot that the tag names, and the tag is free
+again once both beats have been captured. The slot number then crosses in the fill FIFO. The
 core side reads the two rows, presents them on core_rd with the state of the
 line on beat 1, and puts the slot back on its free list.
 
@@ -308,9 +309,18 @@ so a presentation never waits on a pick, and both are freed in any order.
 4.3 Issue
 ---------
 
-fab_request pops the request FIFO in order into four candidate places. A new
+fab_request pops the request FIFO in order into six candidate places. A new
 request is presented only when an entry and a tag are free, and takes both at
-the edge at which it is presented. A request answered RETRY is fetched again
+the edge at which it is presented. The oldest place that may go is presented.
+A read may pass older writebacks that wait for their data, in the writeback
+gate or for a cancel, but only when every older place still waiting is a
+writeback and none of them is to its line. Reads therefore keep their order
+among themselves, writebacks keep theirs, and no read overtakes a writeback
+of its own line. In the clock after a place lands, it records which places
+are older and which of those hold its line, and a place leaves these records
+when it is presented or dropped. The age is kept in these records alone, so
+the lowest free place takes the next request. Six places let reads pass
+while the writebacks of the workload wait for their data (section 10.3). A request answered RETRY is fetched again
 from its entry eight fabric clocks later into a fifth place and is presented
 ahead of new requests with its own entry and tag. A writeback is issued only
 when its slot's line-ready has arrived, and only when no captured inbound
@@ -332,7 +342,7 @@ never waits for a writeback of another line.
 A cancel arrives in a result and names the write-buffer slot of the cancelled
 writeback. The fabric side keeps one cancel bit per write-buffer slot. A
 writeback whose bit is set, when it lands or while it waits in a place, is
-dropped and never presented. Its data goes out as snoop data, a retried one
+dropped from the oldest place and never presented. Its data goes out as snoop data, a retried one
 frees its entry and tag, and the bit clears at the drop. The bit is set in
 the clock in which the result is taken, and the gate opens for the writeback
 one clock later at the earliest, so a cancelled writeback is never
@@ -342,8 +352,9 @@ The arbiter owns the bus as described in the interface specification,
 section 4.1. The owner may present one request in every clock, which the
 mix of reads and writebacks needs (section 10.2). The request line stays up
 while a candidate waits on its own checks and no other agent requests, and
-for at most eight clocks while a writeback waits for its data, so the bus is
-not given up and won again for every short wait.
+for at most eight clocks while the oldest place is a writeback waiting for
+its data and no read can pass it, so the bus is not given up and won again
+for every short wait.
 
 4.4 Responses and Tag State
 ---------------------------

@@ -76,10 +76,10 @@ module fab_request
   output logic [TAG_W-1:0]         drop_tag
 );
 
-  // Candidate places: 0 to 3 hold new requests in a circular order, 4 holds
-  // a retried request with its own entry and tag
-  localparam int PLACES = 5;
-  localparam int RETRY  = 4;
+  // Candidate places: 0 to 5 hold new requests, 6 holds a retried request
+  // with its own entry and tag
+  localparam int PLACES = 7;
+  localparam int RETRY  = 6;
 
   // --------------------------------------------------------------------------
   // Retry queue
@@ -139,12 +139,22 @@ module fab_request
   // registered retry_due is stale in the clock after a retry fetch, which
   // the landing then blocks.
   logic              retry_valid;
-  logic [2:0]        new_head;
-  logic [2:0]        new_tail;
+  logic [RETRY-1:0]  live;
+  logic [RETRY-1:0]  free_place;
   logic              new_room;
   logic              fetch_new;
 
-  assign new_room    = (new_tail - new_head) != 3'd4;
+  // Lowest free place
+  always_comb begin
+    free_place = '0;
+    for (int c = RETRY - 1; c >= 0; c--) begin
+      if (!live[c]) begin
+        free_place = RETRY'(1) << c;
+      end
+    end
+  end
+
+  assign new_room    = ~(&live);
   assign fetch_retry = ~fence & retry_due & ~retry_valid & ~retry_landing;
   assign fetch_new   = ~fence & ~retry_landing & reqq_valid & new_room;
   assign reqq_pop    = fetch_new;
@@ -175,7 +185,6 @@ module fab_request
   logic [LINE_W-1:0] landed_line;
   logic [LINE_W-1:0] place_line [PLACES];
   logic              retry_next;
-  logic [2:0]        head_next;
   logic [PLACES-1:0] pick;
   logic [2:0]        chosen;
   request_word_t     selected;
@@ -184,6 +193,7 @@ module fab_request
   logic [PLACES-1:0] writeback;
   logic              advance;
   logic              advance_new;
+  logic [RETRY-1:0]  gone;
 
   always_comb begin
     landing = '0;
@@ -191,30 +201,24 @@ module fab_request
       landing[RETRY] = 1'b1;
     end
     if (fetch_new) begin
-      landing[{1'b0, new_tail[1:0]}] = 1'b1;
+      landing[RETRY-1:0] = free_place;
     end
   end
 
+  // A place is live from its landing to its issue or drop, and its age is
+  // kept by the places themselves (below), so any free place can be refilled.
+  assign gone       = advance_new ? pick[RETRY-1:0] : '0;
   assign retry_next = retry_landing | (retry_valid & ~advance);
-  assign head_next  = new_head + {2'd0, advance_new};
 
-  // The choice is also kept one-hot, which keeps the issue checks off the
-  // heavily loaded select of the request fields.
   always_ff @(posedge clk) begin
     if (rst || fence) begin
       retry_valid <= 1'b0;
-      new_head    <= '0;
-      new_tail    <= '0;
       fresh       <= '0;
-      pick        <= PLACES'(1);
+      live        <= '0;
     end else begin
       retry_valid <= retry_next;
-      new_head    <= head_next;
-      if (fetch_new) begin
-        new_tail <= new_tail + 3'd1;
-      end
-      fresh <= landing;
-      pick  <= retry_next ? PLACES'(1) << RETRY : PLACES'(1) << head_next[1:0];
+      fresh       <= landing;
+      live        <= (live & ~gone) | landing[RETRY-1:0];
     end
   end
 
@@ -234,10 +238,17 @@ module fab_request
     end
   end
 
-  // Retried request first
-  assign chosen             = retry_valid ? 3'(RETRY) : {1'b0, new_head[1:0]};
+  always_comb begin
+    chosen = '0;
+    for (int c = 0; c < PLACES; c++) begin
+      if (pick[c]) begin
+        chosen = 3'(c);
+      end
+    end
+  end
+
   assign selected           = place[chosen];
-  assign selected_valid     = retry_valid | (new_head != new_tail);
+  assign selected_valid     = retry_valid | (|live);
   assign selected_writeback = selected.cmd == CORE_WRITEBACK;
 
   for (genvar c = 0; c < PLACES; c++) begin : g_kind
@@ -338,17 +349,74 @@ module fab_request
   // New requests wait from the clock in which a RETRY is decoded until the
   // retried request is issued again. A new request needs a free entry and
   // tag, a retried one has its own.
-  logic cancelled;
-  logic gate_open;
-  logic retry_waits;
-  logic ready;
-  logic drop;
+  logic              cancelled;
+  logic              retry_waits;
+  logic              ready;
+  logic              drop;
+  logic [PLACES-1:0] place_ok;
+  logic [RETRY-1:0]  first;
+  logic [RETRY-1:0]  passing;
+  logic [RETRY-1:0]  candidate;
+  logic [RETRY-1:0]  oldest;
+  logic              first_drop;
+  logic [RETRY-1:0]  older      [RETRY];
+  logic [RETRY-1:0]  older_line [RETRY];
+
+  for (genvar c = 0; c < PLACES; c++) begin : g_ok
+    assign place_ok[c] = ~hold[c] & (~writeback[c] | (slot_ok[c] & ~blocked[c] & ~cancel_seen[c] & ~inbound_match[c]));
+  end
+
+  // Each new place records the places that were live when it landed, and
+  // those of its own line, as its elders. A read may pass elders that are
+  // all writebacks of other lines, so reads keep their order, writebacks
+  // keep theirs, and no read overtakes a writeback of its line.
+  for (genvar c = 0; c < RETRY; c++) begin : g_age
+    logic [RETRY-1:0] same_line;
+
+    for (genvar o = 0; o < RETRY; o++) begin : g_line
+      assign same_line[o] = place_line[o] == landed_line;
+    end
+
+    always_ff @(posedge clk) begin
+      if (fresh[c]) begin
+        older[c]      <= live & ~gone & ~(RETRY'(1) << c);
+        older_line[c] <= live & ~gone & ~(RETRY'(1) << c) & same_line;
+      end else begin
+        older[c]      <= older[c] & ~gone;
+        older_line[c] <= older_line[c] & ~gone;
+      end
+    end
+
+    assign first[c]     = live[c] & ~fresh[c] & ~(|(older[c] & live));
+    assign passing[c]   = ~writeback[c] & ~(|(older[c] & live & ~writeback[RETRY-1:0])) & ~(|(older_line[c] & live));
+    assign candidate[c] = live[c] & place_ok[c] & (first[c] | passing[c]);
+  end
+
+  // Oldest candidate
+  for (genvar c = 0; c < RETRY; c++) begin : g_oldest
+    logic [RETRY-1:0] elder_candidate;
+
+    assign elder_candidate = candidate & older[c];
+    assign oldest[c]       = candidate[c] & ~(|elder_candidate);
+  end
+
+  // A cancelled writeback is dropped from the oldest place before any read
+  // passes it, so the pin register holds the dropped request.
+  assign first_drop = |(first & writeback[RETRY-1:0] & ~fresh[RETRY-1:0] & cancel_seen[RETRY-1:0]);
+
+  always_comb begin
+    if (retry_valid) begin
+      pick = PLACES'(1) << RETRY;
+    end else if (first_drop || !(|candidate)) begin
+      pick = {1'b0, first};
+    end else begin
+      pick = {1'b0, oldest};
+    end
+  end
 
   assign retry_waits = (retry_head != retry_tail) | retry_landing | retry_push;
   assign cancelled   = |(pick & writeback & ~fresh & cancel_seen);
-  assign gate_open   = |(pick & slot_ok & ~blocked & ~cancel_seen & ~inbound_match);
-  assign ready       = selected_valid & (retry_valid | (~retry_waits & pick_valid)) & ~(|(pick & hold))
-                     & (~selected_writeback | gate_open);
+  assign ready       = retry_valid ? place_ok[RETRY] : (~retry_waits & pick_valid & ~first_drop & (|candidate));
   assign drop        = ~fence & selected_valid & cancelled;
   assign issue       = ~fence & ready & grant;
   assign take        = issue & ~retry_valid;
@@ -356,7 +424,7 @@ module fab_request
   assign advance_new = advance & ~retry_valid;
 
   assign want = ~fence & (ready
-                       | (selected_valid & (|(pick & fresh)))
+                       | (selected_valid & (|fresh))
                        | (~selected_valid & reqq_valid)
                        | (~retry_valid & (retry_due | retry_landing)));
 
@@ -368,7 +436,7 @@ module fab_request
   logic       data_wait;
   logic [3:0] data_waited;
 
-  assign data_wait = |(pick & writeback & ~slot_ok);
+  assign data_wait = |(pick & writeback & ~slot_ok) & ~(|candidate);
   assign held      = ~fence & selected_valid & ~(data_wait & data_waited[3]);
 
   always_ff @(posedge clk) begin
@@ -453,6 +521,10 @@ module fab_request
         else $error("fab_request: cancel names slot %0d, not a write slot", cancel_slot);
       assert (!issue || !selected_writeback || !cancel_live[selected.slot])
         else $error("fab_request: cancelled writeback of slot %0d presented", selected.slot);
+      assert (!issue || retry_valid || !(|(pick[RETRY-1:0] & ~first)) || !selected_writeback)
+        else $error("fab_request: writeback of slot %0d presented ahead of an older request", selected.slot);
+      assert (!issue || retry_valid || !(|(older_line[chosen] & live)))
+        else $error("fab_request: request presented ahead of an older writeback of its line");
     end
   end
 
