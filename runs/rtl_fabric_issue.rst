@@ -122,6 +122,13 @@ requester read it) are gone. The run still misses the kept modified line of
 a probe open at the reset and expects 24 writebacks waiting for their data
 where fourteen can wait (eight in the request FIFO and six places).
 
+A copy of the RTL in which a read could also pass an older writeback of its
+own line stopped the collide run at 333 ns on the assertion of fab_request
+that no request leaves ahead of an older writeback of its line. The
+workload run of that copy passed, since its reads never follow a writeback
+of their line. The assertion that no writeback leaves ahead of an older
+place was not tried on a faulty copy.
+
 Verilator lint of design.json's files with tb/models and tb/cells, top
 kamacite_biu, gives the same seven warnings of the top and the package at
 REQ_QUEUE_DEPTH 24 and 32.
