@@ -343,10 +343,10 @@ a deferred read until the second beat after its DEFER_REPLY. A request
 answered RETRY is presented again with the same tag. Requests are issued in
 the order in which the core side accepted them, with two exceptions. A
 request answered RETRY is issued again at least eight fabric clocks later,
-ahead of new requests. A read may be issued ahead of earlier writebacks that
-are not yet issued, when none of them is to its line and no earlier read is
-still waiting, so reads keep their order among themselves and writebacks
-keep theirs. While a retried request waits, no new request is issued. A
+ahead of new requests. A read may be presented ahead of earlier writebacks
+that are not yet presented, when none of them is to its line and no earlier
+read is still waiting, so reads keep their order among themselves and
+writebacks keep theirs. While a retried request waits, no new request is issued. A
 writeback is issued only when its data is in the write buffer. Its two data
 beats follow the request on fab_dout in issue order of writebacks, and are
 sent again after a RETRY. No request to a line is presented while a

@@ -1157,7 +1157,7 @@ The goal for lines out can be reached only while writebacks and snoop lines
 together reach one line per two clocks. With reads at one per two clocks and
 s lines of snoop data per clock, the run needs at least 1 - 2s writebacks per
 read, which is 0.77 at the 0.115 of the default seed. The lower bound of 0.7
-in the mix check does not ensure it (``runs/rtl_fabric_issue.rst``).
+in the mix check does not ensure it (``runs/rtl_fabric_order.rst``).
 
 A read queued behind a writeback of its own line is legitimate, but it waits
 for that writeback's DONE and stops the requests behind it, so it does not

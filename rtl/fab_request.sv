@@ -205,7 +205,7 @@ module fab_request
     end
   end
 
-  // A place is live from its landing to its issue or drop, and its age is
+  // A place is live from its landing to its presentation or drop. Its age is
   // kept by the places themselves (below), so any free place can be refilled.
   assign gone       = advance_new ? pick[RETRY-1:0] : '0;
   assign retry_next = retry_landing | (retry_valid & ~advance);

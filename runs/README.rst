@@ -56,5 +56,5 @@ the ECO's 136 buffers.
   slots behind the outlier of seed 5.
 - ``rtl_slots_core.rst``: the core side of the separated slots and twelve
   probe slots, its lint and the bench on the merged RTL.
-- ``rtl_fabric_issue.rst``: reads passing waiting writebacks on the fabric
+- ``rtl_fabric_order.rst``: reads passing waiting writebacks on the fabric
   side, the credits after a fabric reset, and the workload figures.

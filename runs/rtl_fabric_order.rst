@@ -1,6 +1,6 @@
-==================================
-Separated Slots: Fabric-Side Issue
-==================================
+==========================================
+Separated Slots: Fabric-Side Request Order
+==========================================
 
 1. Change
 =========
