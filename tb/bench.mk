@@ -12,6 +12,7 @@ BENCH_RUNS    := workload order writeback core_reset fab_reset responses arbiter
 BENCH_SEEDS   := $(shell seq 1 16)
 BENCH_SEEDED  := workload collide
 BENCH_SLOW    := core_reset:core core_reset:fab fab_reset:core fab_reset:fab
+BENCH_SLOW_SEEDS := 1 2 3 4
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
                  -Irtl -Itb --top-module kamacite_tb -j $(THREADS)
@@ -54,17 +55,21 @@ bench-seeds: $(BENCH_DIR)/obj/bench
 	done; \
 	exit $$failed
 
-# Each reset alone with its own clock, and with the other domain's, at one eighth of its rate
+# Each reset alone with its own clock, and with the other domain's, at one
+# eighth of its rate. Whether a reset meets a crossing word in flight depends
+# on the phase of the traffic, so each runs with four seeds.
 bench-resets: $(BENCH_DIR)/obj/bench
 	@mkdir -p $(BENCH_DIR)/resets
 	@failed=0; \
 	for pair in $(BENCH_SLOW); do \
 	  run=$${pair%%:*}; \
 	  clock=$${pair##*:}; \
-	  log=$(BENCH_DIR)/resets/$$run.slow_$$clock.log; \
-	  $(BENCH_DIR)/obj/bench +test=$$run +slow=$$clock +period_ns=1.111 > $$log 2>&1; \
-	  if $(call bench_passed,$$log); then echo "PASS  $$run, $${clock}_clk slow"; \
-	  else echo "FAIL  $$run, $${clock}_clk slow  ($$log)"; failed=1; fi; \
+	  for seed in $(BENCH_SLOW_SEEDS); do \
+	    log=$(BENCH_DIR)/resets/$$run.slow_$$clock.$$seed.log; \
+	    $(BENCH_DIR)/obj/bench +test=$$run +slow=$$clock +seed=$$seed +period_ns=1.111 > $$log 2>&1; \
+	    if $(call bench_passed,$$log); then echo "PASS  $$run, $${clock}_clk slow, seed $$seed"; \
+	    else echo "FAIL  $$run, $${clock}_clk slow, seed $$seed  ($$log)"; failed=1; fi; \
+	  done; \
 	done; \
 	exit $$failed
 

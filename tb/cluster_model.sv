@@ -65,6 +65,8 @@ module cluster_model
   longint        release_step;
   longint        fab_reset_step;
   real           fab_reset_time;
+  real           reset_time;
+  real           up_time;
   bit            fab_reset_seen;
 
   logic [511:0]  copy [LINES_MAX];
@@ -140,6 +142,8 @@ module cluster_model
     release_step = 0;
     fab_reset_step = 0;
     fab_reset_time = 0;
+    reset_time = 0;
+    up_time = 0;
     fab_reset_seen = 0;
     presented = null;
     probe_held = null;
@@ -885,6 +889,7 @@ module cluster_model
     in_reset = 1;
     core_in_reset = 1;
     reset_step = step;
+    reset_time = edge_time;
     forget_all();
     for (int i = 0; i < 128; i++) begin
       if (by_id[i] != null) begin
@@ -928,7 +933,9 @@ module cluster_model
     int     length;
     int     fills;
     int     earlier;
-    up = step - release_step > 40;
+    // The ports of the core domain are up no later than the edge after it
+    // leaves its reset, which interface 7.3 bounds from both clocks
+    up = edge_time > up_time && step - release_step > 40;
     if (!fab_rst_n) begin
       if (!fab_reset_seen) begin
         fab_reset_seen = 1;
@@ -1011,6 +1018,8 @@ module cluster_model
       in_reset = 0;
       core_in_reset = 0;
       release_step = step;
+      up_time = ((reset_time + 6 * core_period + 5 * fab_period > edge_time + 3 * core_period) ?
+                 reset_time + 6 * core_period + 5 * fab_period : edge_time + 3 * core_period) + 5 * fab_period + 5 * core_period;
       wd_low_run = 0;
     end
     if (fab_rst_n && fab_reset_seen && old_probes == 0) fab_reset_seen = 0;

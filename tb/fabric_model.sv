@@ -428,10 +428,31 @@ module fabric_model
     return null;
   endfunction
 
-  // A modified line that the unit keeps as a writeback of its own
+  // A line that the unit kept over a fabric reset, issued as its own
+  // writeback ahead of every request accepted after the reset
   function automatic req_rec take_kept(logic [45:0] addr);
-    foreach (kept_lines[i]) begin
-      if (kept_lines[i].issues == 0 && kept_lines[i].addr[45:6] == addr[45:6]) return kept_lines[i];
+    inbound_rec s;
+    req_rec     r;
+    foreach (reset_probes[i]) begin
+      s = reset_probes[i];
+      if (s.kept_rec == null && s.line >= 0 && kept_allowed(s)) begin
+        if (line_addr(s.line) >> 6 == addr >> 6) begin
+          r = new;
+          r.kind = CMD_WRITEBACK;
+          r.line = s.line;
+          r.addr = line_addr(s.line);
+          if (s.probe_result == 2) r.data = s.probe_data;
+          else r.data = s.source_rec.data;
+          r.data_known = 1;
+          r.wd_sent = 1;
+          r.kept = 1;
+          r.lax = s.line < lines;
+          s.kept_rec = r;
+          kept_lines.push_back(r);
+          if (issued_after_release) error_kind("kept order", $sformatf("fabric: kept %s issued after a request accepted after the fabric reset", show_line(s.line)));
+          return r;
+        end
+      end
     end
     return null;
   endfunction
@@ -498,6 +519,8 @@ module fabric_model
         end
       end
     end
+    if (r.kept && fab_req_attr !== 8'd0) error($sformatf("fabric: kept %s carries attributes 0x%02h, not 0", show_line(r.line), fab_req_attr));
+    if (!r.kept && fab_release_time > 0 && r.accept_time > fab_release_time) issued_after_release = 1;
     if (!r.kept && fab_req_attr !== r.attr) error($sformatf("fabric: tag %0d carries attributes 0x%02h, the core gave 0x%02h", tag, fab_req_attr, r.attr));
     if (kind == CMD_WRITEBACK && fab_req_addr[5:0] != 0) error($sformatf("fabric: writeback address 0x%0h is not line-aligned", fab_req_addr));
     // Model-check cases M1 and M2

@@ -319,6 +319,9 @@ module kamacite_tb;
   // Each clock at its own rate divided by its divider. The bounds apply only
   // at the nominal rates, to requests captured after the last change.
   task automatic set_rates(int core_divider, int fab_divider);
+    real settle;
+    // The clocks take a change at their next half period
+    settle = 2.0 * ((core_period > fab_period) ? core_period : fab_period);
     core_period = base_core_period * core_divider;
     core_high = $floor(core_period * 500.0) / 1000.0;
     core_low = core_period - core_high;
@@ -326,7 +329,7 @@ module kamacite_tb;
     fab_high = fab_period / 2.0;
     fab_low = fab_period - fab_high;
     bounds_apply = (core_divider == 1 && fab_divider == 1);
-    nominal_since = $realtime;
+    nominal_since = $realtime + settle;
   endtask
 
   task automatic set_periods(real core_ns);

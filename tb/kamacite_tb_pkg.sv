@@ -321,6 +321,9 @@ package kamacite_tb_pkg;
     bit           line_done    = 0;
     bit           line_late    = 0;
     real          dout_time    = 0.0;
+    int           beats_at_reset = 0;
+    bit           result_at_reset = 0;
+    req_rec       kept_rec     = null;
     int           probe_result = 0;
     int           probe_id     = 0;
     logic [511:0] probe_data   = '0;
@@ -359,6 +362,13 @@ package kamacite_tb_pkg;
   req_rec        writebacks [$];
   req_rec        accepted [$];
   req_rec        kept_lines [$];
+
+  // Probes open at a fabric reset, whose lines the unit keeps and writes back
+  // after it (interface 7.3), the end of that reset, and whether a request
+  // accepted after it has been issued
+  inbound_rec    reset_probes [$];
+  real           fab_release_time = 0;
+  bit            issued_after_release = 0;
   inbound_rec    probe_wait [$];
   int            failed_fills [$];
 
@@ -406,6 +416,22 @@ package kamacite_tb_pkg;
     offset = (addr & ~46'h3f) - LINE_BASE;
     if (addr < LINE_BASE || (offset >> 6) >= LINES_MAX) return -1;
     return int'(offset >> 6);
+  endfunction
+
+  // A modified line returned for a probe open at a fabric reset is kept,
+  // unless its snoop data had left before the reset. One whose result had
+  // left may have been read out in the last clocks before it, and a
+  // forwarded fill copied before the reset may be kept as well.
+  function automatic bit kept_owed(inbound_rec s);
+    return s.probe_result == 2 && s.beats_at_reset < 2 && !s.result_at_reset;
+  endfunction
+
+  function automatic bit kept_allowed(inbound_rec s);
+    if (s.beats_at_reset >= 2) return 0;
+    if (s.probe_result == 2) return 1;
+    if (s.source != SRC_FILL) return 0;
+    if (s.source_rec == null) return 0;
+    return s.source_rec.done && !s.source_rec.double_bit;
   endfunction
 
   // Answer time A of the cluster model, interface 5.5

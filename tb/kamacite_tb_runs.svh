@@ -460,6 +460,9 @@ task automatic resync_all();
   end
   writebacks.delete();
   kept_lines.delete();
+  reset_probes.delete();
+  fab_release_time = 0;
+  issued_after_release = 0;
   line_read.delete();
   lax_window = 0;
 endtask
@@ -475,15 +478,75 @@ endtask
 // With +slow=core or +slow=fab one clock runs at one eighth of its rate from
 // mid-traffic before the reset until the first access after it is done. A
 // reset whose peer clock is slow is held for the shortest time allowed, so
-// that it ends before the peer can have seen it.
+// that it ends before the peer can have seen it. Whether a crossing word is
+// caught in the reset depends on the phase of the traffic, so these runs
+// reset four times, each at another point of the slow clock.
+function automatic int resets_per_run();
+  return (slow_clock == "") ? 1 : 4;
+endfunction
+
 task automatic run_core_reset();
-  req_rec     r;
-  inbound_rec s;
   power_up();
+  for (int k = 0; k < resets_per_run(); k++) core_reset_once(k);
+  if (slow_clock != "") reset_pair(1);
+endtask
+
+// The other domain's reset starts at the edge at which this one ends, the
+// case in which spec 8.2 of commit 13c5044 loses crossing data
+task automatic reset_pair(bit core_first);
+  req_rec r;
   start_traffic();
   fab_clocks(700);
   slow_down();
   slow_clocks(40);
+  lax_window = 1;
+  u_fabric.mark_lax();
+  cluster_random = 0;
+  fabric_random = 0;
+  foreach (line_read[l]) begin
+    if (line_read[l].data_known) line_read[l].lax = 1;
+    else line_read[l].failed = 1;
+  end
+  foreach (accepted[i]) accepted[i].may_drop = 1;
+  foreach (writebacks[i]) writebacks[i].dropped = 1;
+  u_cluster.fail_new_reads = 1;
+  if (core_first) begin
+    core_rst_n = 0;
+    core_clocks(RESET_CLOCKS);
+    core_rst_n = 1;
+    fab_rst_n = 0;
+    fab_clocks(RESET_CLOCKS);
+  end else begin
+    fab_rst_n = 0;
+    fab_clocks(RESET_CLOCKS);
+    fab_rst_n = 1;
+    core_rst_n = 0;
+    core_clocks(RESET_CLOCKS);
+  end
+  u_cluster.fail_new_reads = 0;
+  r = u_cluster.push_request(CMD_RD_SHARED, lines + 2, 0);
+  u_cluster.first_ready_step = -1;
+  core_rst_n = 1;
+  fab_rst_n = 1;
+  wait_credits(3000);
+  wait_done(r, 3000, "reset pair");
+  check_first_access(r, "reset pair");
+  fabric_random = 0;
+  drain(3000, "reset pair");
+  speed_up();
+  resync_all();
+  start_traffic();
+  fab_clocks(900);
+  drain(3000, "reset pair");
+endtask
+
+task automatic core_reset_once(int k);
+  req_rec     r;
+  inbound_rec s;
+  start_traffic();
+  fab_clocks(700);
+  slow_down();
+  slow_clocks(40 + 3 * k);
 
   lax_window = 1;
   u_fabric.mark_lax();
@@ -516,17 +579,28 @@ task automatic run_core_reset();
   drain(3000, "core reset");
 endtask
 
+function automatic bit kept_done();
+  foreach (reset_probes[i]) begin
+    if (kept_owed(reset_probes[i]) && (reset_probes[i].kept_rec == null || !reset_probes[i].kept_rec.done)) return 0;
+  end
+  return 1;
+endfunction
+
 // Writeback slots of the write buffer, spec 3.1
 localparam int WRITEBACK_SLOTS = 24;
 
 task automatic run_fab_reset();
+  power_up();
+  for (int k = 0; k < resets_per_run(); k++) fab_reset_once(k);
+  if (slow_clock != "") reset_pair(0);
+endtask
+
+task automatic fab_reset_once(int k);
   req_rec     r;
   req_rec     w;
-  req_rec     kept;
   req_rec     held [$];
   inbound_rec s;
   inbound_rec first;
-  power_up();
   own_line(lines + 5, 0, "owed writeback");
   own_line(lines + 6, 1, "kept line");
   own_line(lines + 7, 2, "first inbound");
@@ -545,19 +619,9 @@ task automatic run_fab_reset();
   inbound(IN_READ_OWN, line_addr(lines + 6), s);
   wait_probed(s, 200, "kept line");
   slow_down();
-  slow_clocks(30);
-  kept = null;
+  slow_clocks(30 + 3 * k);
   if (s != null) begin
     if (s.probe_result != 2) error($sformatf("kept line: scenario not reached, the probe of line %0d found state %0d", lines + 6, s.probe_result));
-    kept = new;
-    kept.kind = CMD_WRITEBACK;
-    kept.line = lines + 6;
-    kept.addr = line_addr(lines + 6);
-    kept.data = s.probe_data;
-    kept.data_known = 1;
-    kept.wd_sent = 1;
-    kept.kept = 1;
-    kept_lines.push_back(kept);
   end
   lax_window = 1;
   cluster_random = 0;
@@ -569,6 +633,11 @@ task automatic run_fab_reset();
   foreach (accepted[i]) if (accepted[i].kind == CMD_WRITEBACK) accepted[i].may_drop = 1;
   foreach (writebacks[i]) writebacks[i].dropped = 1;
   u_cluster.fail_new_reads = 1;
+  foreach (u_cluster.open_slots[i]) begin
+    u_cluster.open_slots[i].beats_at_reset = u_cluster.open_slots[i].data_beats;
+    u_cluster.open_slots[i].result_at_reset = u_cluster.open_slots[i].result_seen;
+    reset_probes.push_back(u_cluster.open_slots[i]);
+  end
   fab_rst_n = 0;
   fab_clocks(2);
   if (u_cluster.answers.size() == 0) error("fabric reset: scenario not reached, no probe was open at the reset");
@@ -591,6 +660,7 @@ task automatic run_fab_reset();
   // First inbound request after the reset, sent with the first credit to a
   // line that a core holds modified, so it must be probed and hit
   fab_rst_n = 1;
+  fab_release_time = $realtime;
   inbound(IN_READ_LINE, line_addr(lines + 7), first);
   if (first != null) begin
     first.lax = 0;
@@ -614,12 +684,16 @@ task automatic run_fab_reset();
   drain(3000, "fabric reset");
   if (!w.wd_sent) error("owed writeback: the cluster could not send the data owed from before the reset");
   if (w.issues > 0) error("owed writeback: the writeback was issued although the fabric reset dropped it");
-  if (kept != null) begin
-    for (int waited = 0; waited < 400 && !kept.done; waited++) @(posedge fab_clk);
+  if (s != null) begin
     if (!s.probe_data_known) error("kept line: the cluster could not send the modified line of its probe response");
-    else if (!kept.done) error($sformatf("kept line: the modified line %0d returned for probe seq %0d, sent before the fabric reset, was not written back after it",
-                                         kept.line, s.seq));
   end
+  for (int waited = 0; waited < 400 && !kept_done(); waited++) @(posedge fab_clk);
+  foreach (reset_probes[i]) begin
+    if (kept_owed(reset_probes[i]) && (reset_probes[i].kept_rec == null || !reset_probes[i].kept_rec.done))
+      error_kind("kept line", $sformatf("kept line: the modified line %0d returned for probe seq %0d, sent before the fabric reset, was not written back after it",
+                                        reset_probes[i].line, reset_probes[i].seq));
+  end
+  note($sformatf("fabric reset: %0d probes open, %0d lines kept and written back", reset_probes.size(), kept_lines.size()));
   speed_up();
   resync_all();
 
