@@ -86,6 +86,8 @@ bench-depth24: $(BENCH_DIR)/depth24/bench
 	$(BENCH_DIR)/depth24/bench +test=workload +depth=24 +period_ns=1.111 > $$log 2>&1; \
 	grep '^FIGURE' $$log | sed 's/^FIGURE /FIGURE depth24 /'; \
 	over="$$(awk '$$1 == "FIGURE" && $$2 ~ /^fab_clocks_per_/ && $$3 > 2.0 {print $$2}' $$log)"; \
-	if ! $(call bench_passed,$$log); then echo "FAIL  workload at depth 24  ($$log)"; exit 1; fi; \
-	if [ -n "$$over" ]; then echo "FAIL  depth 24 above 2.0 fabric clocks:" $$over; exit 1; fi; \
-	echo "PASS  workload at depth 24"
+	failed=0; \
+	if ! { $(call bench_passed,$$log); }; then echo "FAIL  workload at depth 24  ($$log)"; failed=1; fi; \
+	if [ -n "$$over" ]; then echo "FAIL  depth 24 above 2.0 fabric clocks:" $$over; failed=1; fi; \
+	if [ $$failed = 0 ]; then echo "PASS  workload at depth 24"; fi; \
+	exit $$failed
