@@ -37,7 +37,7 @@ R4    serious     A writeback held in the request pin         The compare covers
                   full escapes the compare, and the snooper   register again against the probe just
                   reads stale data                            sent
 R5    serious     A reset of one domain clears a Gray         A reset of either domain clears both ends   bench runs core_reset and fab_reset,
-                  pointer in one edge and the other side      of every crossing through the handshake     pointer assertion
+                  pointer in one edge and the other side      of every crossing through the handshake     make bench-resets, pointer assertion
                   reads phantom entries                       of spec section 8
 R6    serious     A configuration packet sent through the     Configuration packets are decoded at the    bench run core_reset
                   core domain is never answered during a      fabric pin and answered in the fabric

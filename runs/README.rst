@@ -52,3 +52,6 @@ the ECO's 136 buffers.
 - ``cts_slvt.rst``: the SLVT clock path, tried on route-3's placement.
 - ``route_slvt.rst``: route-4 and route-5, the fixes of route-3's misses
   and the SLVT clock path.
+- ``bench_checks.rst``: the bench's snoop bounds on every probe, the
+  sustained workload and the resets with a slow clock, on the RTL of commit
+  13c5044, and the faults that each new check caught.

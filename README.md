@@ -84,7 +84,10 @@ Open outside the sign-off's checks:
   near their nominal periods; with a 10 ns peer clock a reset that starts as
   the other domain leaves its own can lose crossing data.
 - After a fabric reset, modified lines that the cluster returns for probes
-  sent before the reset are dropped, not kept as writebacks.
+  sent before the reset are dropped, not kept as writebacks, and the first
+  inbound request is answered as a miss without a probe. The bench's
+  fab_reset run fails on both, and the workload run on its mix at the
+  present throughput (`runs/bench_checks.rst`).
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
@@ -98,8 +101,10 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | Command | Action |
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
-| `make bench` | The eleven runs of the top-level bench in Verilator |
-| `make bench-depth24` | The workload run at REQ_QUEUE_DEPTH 24 |
+| `make bench` | The twelve runs of the top-level bench in Verilator |
+| `make bench-depth24` | The workload run at REQ_QUEUE_DEPTH 24, failing above 2.0 fabric clocks |
+| `make bench-seeds` | The workload and collide runs over sixteen seeds |
+| `make bench-resets` | Each reset with either clock at one eighth of its rate, four seeds |
 | `make occ-test` | The OCC unit bench |
 | `make model` | Both Murphi models with Rumur (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan, placement in `build/flow` |
