@@ -56,3 +56,6 @@ the ECO's 136 buffers.
   slots behind the outlier of seed 5.
 - ``rtl_slots_core.rst``: the core side of the separated slots and twelve
   probe slots, its lint and the bench on the merged RTL.
+- ``bench_checks.rst``: the bench's snoop bounds on every probe, the
+  sustained workload and the resets with a slow clock, on the RTL of commit
+  13c5044, and the faults that each new check caught.
