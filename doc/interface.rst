@@ -341,9 +341,12 @@ that no transaction of the unit holds on the fabric. A read holds its tag
 until its second beat or its ERROR, a writeback until its DONE or ERROR, and
 a deferred read until the second beat after its DEFER_REPLY. A request
 answered RETRY is presented again with the same tag. Requests are issued in
-the order in which the core side accepted them, except that a request
-answered RETRY is issued again at least eight fabric clocks later, ahead of
-new requests. While a retried request waits, no new request is issued. A
+the order in which the core side accepted them, with two exceptions. A
+request answered RETRY is issued again at least eight fabric clocks later,
+ahead of new requests. A read may be issued ahead of earlier writebacks that
+are not yet issued, when none of them is to its line and no earlier read is
+still waiting, so reads keep their order among themselves and writebacks
+keep theirs. While a retried request waits, no new request is issued. A
 writeback is issued only when its data is in the write buffer. Its two data
 beats follow the request on fab_dout in issue order of writebacks, and are
 sent again after a RETRY. No request to a line is presented while a
@@ -368,8 +371,9 @@ sequence number. Snoop data of different requests may go out in any order.
 4.5 Inbound Credits
 -------------------
 
-The fabric holds no credits after a fabric reset. When its reset ends, the
-unit returns 16 credits, one pulse of fab_snp_credit per clock. The fabric
+The fabric holds no credits after a fabric reset. When its reset has ended
+and the core side has finished the drain of section 7.1, the unit returns 16
+credits, one pulse of fab_snp_credit per clock. The fabric
 spends one credit for each inbound request and gets it back with a later
 pulse, after the request's result has left. The unit holds back the credit
 that would admit inbound request P while the snoop data of request P - 32,
@@ -632,6 +636,9 @@ keeps working:
   on core_rd with core_rd_error. Writebacks not yet done are dropped. Probes
   already sent are answered by the cluster as usual; their responses and
   data are taken and dropped. No probe is sent until all of them have ended.
+  The unit returns no inbound credit until this drain has ended, so every
+  inbound request after a fabric reset is probed, and the lines that the
+  cluster kept over the reset are seen.
 - core_req_ready stays low while either domain is in reset and until the
   fabric side has drained every transaction of the previous core session.
   core_wd_ready and core_prs_ready stay high except while the core domain is
