@@ -59,3 +59,5 @@ the ECO's 136 buffers.
 - ``bench_checks.rst``: the bench's snoop bounds on every probe, the
   sustained workload and the resets with a slow clock, on the RTL of commit
   13c5044, and the faults that each new check caught.
+- ``rtl_kept_lines.rst``: probe lines kept over a fabric reset in write
+  slots, and the read-buffer port's use by forward copies.
