@@ -25,12 +25,12 @@ module cluster_model
   output logic          core_prb_ready,
   input  logic          core_prb_cmd,
   input  logic [45:0]   core_prb_addr,
-  input  logic [2:0]    core_prb_id,
+  input  logic [3:0]    core_prb_id,
 
   output logic          core_prs_valid,
   input  logic          core_prs_ready,
   output logic [1:0]    core_prs_result,
-  output logic [2:0]    core_prs_id,
+  output logic [3:0]    core_prs_id,
 
   input  logic          core_rd_valid,
   input  logic          core_rd_beat,
@@ -88,9 +88,7 @@ module cluster_model
   int            wd_beat_next [2];
   longint        prb_last_step;
   longint        wd_low_run;
-  longint        wd_low_start;
-  longint        low_starts [$];
-  int            low_lengths [$];
+  longint        copy_last_step;
   longint        forward_steps [$];
   int            stat_presented;
   int            stat_stalled;
@@ -128,6 +126,7 @@ module cluster_model
 
   // Directed hooks
   bit            hold_probe_answers;
+  bit            hold_probe_lines;
   bit            fail_new_reads;
   int            wb_on_probe_line;
   int            wb_on_probe_core;
@@ -156,7 +155,8 @@ module cluster_model
     wd_beat_next[1] = 0;
     prb_last_step = -10;
     wd_low_run = 0;
-    wd_low_start = 0;
+    copy_last_step = -100;
+    forward_steps.delete();
     stat_presented = 0;
     stat_stalled = 0;
     stat_idle = 0;
@@ -177,6 +177,7 @@ module cluster_model
     probes_answered = 0;
     read_errors_seen = 0;
     hold_probe_answers = 0;
+    hold_probe_lines = 0;
     fail_new_reads = 0;
     wb_on_probe_line = -1;
     wb_on_probe_core = 0;
@@ -483,6 +484,9 @@ module cluster_model
     s.probe_step = step;
     s.probe_time = edge_time;
     s.probe_id = int'(core_prb_id);
+    if (s.probe_id >= PROBE_SLOTS) error($sformatf("cluster: probe of 0x%0h names slot %0d, beyond the %0d probe slots", core_prb_addr, s.probe_id, PROBE_SLOTS));
+    foreach (owed[i]) if (owed[i].probe_id == s.probe_id && owed[i].response_time == 0)
+      error($sformatf("cluster: probe of 0x%0h names slot %0d, still held by the probe of seq %0d", core_prb_addr, s.probe_id, owed[i].seq));
     l = s.line;
     own = core_prb_cmd;
 
@@ -673,7 +677,7 @@ module cluster_model
     if (answers[0].earliest > step) return;
     core_prs_valid = 1;
     core_prs_result = 2'(answers[0].s.probe_result);
-    core_prs_id = 3'(answers[0].s.probe_id);
+    core_prs_id = 4'(answers[0].s.probe_id);
     if (core_prs_ready) begin
       a = answers.pop_front();
       a.s.response_time = edge_time + core_period;
@@ -723,7 +727,7 @@ module cluster_model
     if (wb_lines.size() > 0) begin
       if (!wb_lines[0].wd_hold && wb_lines[0].plan_step <= step) wb_ok = 1;
     end
-    probe_ok = probe_lines.size() > 0;
+    probe_ok = probe_lines.size() > 0 && !hold_probe_lines;
     if (!wb_ok && !probe_ok) return;
     // Probe data goes first once its line is near the end of its answer time
     if (wb_ok && probe_ok) kind = (chance(60) || step - probe_lines[0].transfer_step >= 3) ? 1 : 0;
@@ -927,12 +931,27 @@ module cluster_model
     end
   endfunction
 
+  // Rules of interface 7.1 for the start of a forward copy
+  function automatic void copy_start();
+    if (step - copy_last_step < 8)
+      error_kind("wd_ready", $sformatf("cluster: core_wd_ready drops at %0.3f ns, %0d clocks after the previous copy started",
+                                       edge_time, step - copy_last_step));
+    copy_last_step = step;
+    if (forward_steps.size() == 0 || forward_steps[0] + 2 > step)
+      error_kind("wd_ready", $sformatf("cluster: core_wd_ready drops at %0.3f ns with no forwarded fill delivered and not yet copied",
+                                       edge_time));
+    else
+      void'(forward_steps.pop_front());
+    foreach (owed[i]) begin
+      if (owed[i].probe_result == 2 && owed[i].response_time > 0 && !owed[i].line_done &&
+          owed[i].response_time < edge_time - 1.5 * core_period)
+        error_kind("wd_ready", $sformatf("cluster: core_wd_ready drops at %0.3f ns for a copy while the modified line of seq %0d is owed",
+                                         edge_time, owed[i].seq));
+    end
+  endfunction
+
   function automatic void ready_checks();
     bit     up;
-    longint start;
-    int     length;
-    int     fills;
-    int     earlier;
     // The ports of the core domain are up no later than the edge after it
     // leaves its reset, which interface 7.3 bounds from both clocks
     up = edge_time > up_time && step - release_step > 40;
@@ -956,30 +975,19 @@ module cluster_model
     end
     if (!up) return;
     if (!core_prs_ready) error("cluster: core_prs_ready low while the core domain is out of reset");
-    // Each forwarded fill may take core_wd_ready down for two clocks while it
-    // is copied, within eight clocks after its beat 1
+    // Each forwarded fill takes core_wd_ready down for exactly two clocks
+    // once its copy starts, which may be any time after its beat 1. A copy
+    // that starts within a clock of a modified response's transfer is
+    // allowed, because the unit may not yet have registered the response.
     if (!core_wd_ready) begin
-      if (wd_low_run == 0) wd_low_start = step;
+      if (wd_low_run == 0) copy_start();
       wd_low_run++;
     end else if (wd_low_run > 0) begin
-      low_starts.push_back(wd_low_start);
-      low_lengths.push_back(wd_low_run);
+      if (wd_low_run != 2)
+        error_kind("wd_ready", $sformatf("cluster: core_wd_ready low for %0d clocks from %0.3f ns, a copy takes two",
+                                         wd_low_run, edge_time - wd_low_run * core_period));
       wd_low_run = 0;
     end
-    while (low_starts.size() > 0 && low_starts[0] + low_lengths[0] + 4 < step) begin
-      start = low_starts.pop_front();
-      length = low_lengths.pop_front();
-      fills = 0;
-      earlier = 0;
-      foreach (forward_steps[i]) begin
-        if (forward_steps[i] >= start - 9 && forward_steps[i] <= start + length - 2) fills++;
-        if (forward_steps[i] > start + length - 2 && forward_steps[i] <= start + length + 2) earlier++;
-      end
-      if (length > 2 * fills)
-        error_kind("wd_ready", $sformatf("cluster: core_wd_ready low for %0d clocks from %0.3f ns, %0d forwarded fills began from nine clocks before to two clocks before its end (%0d just after)",
-                                         length, edge_time - (step - start) * core_period, fills, earlier));
-    end
-    while (forward_steps.size() > 0 && forward_steps[0] + 64 < step) void'(forward_steps.pop_front());
     if (wd_low_run > 64) begin
       error("cluster: core_wd_ready stays low while the core domain is out of reset");
       wd_low_run = 0;
@@ -1021,6 +1029,8 @@ module cluster_model
       up_time = ((reset_time + 6 * core_period + 5 * fab_period > edge_time + 3 * core_period) ?
                  reset_time + 6 * core_period + 5 * fab_period : edge_time + 3 * core_period) + 5 * fab_period + 5 * core_period;
       wd_low_run = 0;
+      copy_last_step = -100;
+      forward_steps.delete();
     end
     if (fab_rst_n && fab_reset_seen && old_probes == 0) fab_reset_seen = 0;
     ready_checks();

@@ -100,12 +100,12 @@ module kamacite_tb;
   logic          core_prb_ready;
   logic          core_prb_cmd;
   logic [45:0]   core_prb_addr;
-  logic [2:0]    core_prb_id;
+  logic [3:0]    core_prb_id;
 
   logic          core_prs_valid;
   logic          core_prs_ready;
   logic [1:0]    core_prs_result;
-  logic [2:0]    core_prs_id;
+  logic [3:0]    core_prs_id;
 
   logic          core_rd_valid;
   logic          core_rd_beat;

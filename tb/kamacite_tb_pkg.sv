@@ -14,6 +14,8 @@ package kamacite_tb_pkg;
 
   localparam int LINES_MAX      = 8448;
   localparam int CREDITS        = 16;
+  localparam int PROBE_SLOTS    = 12;
+  localparam int READ_SLOTS     = 32;
 
   // Lines below RANDOM_LINES start from random values and the others from a
   // value formed from their number, so that the random choices of a run do
@@ -293,6 +295,7 @@ package kamacite_tb_pkg;
     longint       plan_step    = 0;
     int           forced_code  = -1;
     bit           hold_beats   = 0;
+    bit           hold_response = 0;
     bit           lazy         = 0;
     bit           same_edge    = 0;
     int           dout_beats   = 0;
