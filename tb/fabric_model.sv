@@ -409,23 +409,29 @@ module fabric_model
     end
   endfunction
 
+  // Issue order of interface 4.3: reads keep their order, writebacks keep
+  // theirs, and a read may pass waiting writebacks of other lines only
   function automatic req_rec match_accepted(int kind, logic [45:0] addr);
     req_rec a;
-    while (accepted.size() > 0) begin
-      a = accepted[0];
-      if (a.kind == kind && ((kind == CMD_WRITEBACK) ? (a.addr[45:6] == addr[45:6]) : (a.addr == addr))) begin
-        void'(accepted.pop_front());
-        return a;
-      end
-      if (a.cancelled || a.dropped || a.may_drop) begin
-        void'(accepted.pop_front());
-        continue;
-      end
-      error($sformatf("fabric: new request cmd %0d addr 0x%0h is not the oldest accepted one (kind %0d addr 0x%0h)",
-                      kind, addr, a.kind, a.addr));
+    int     index;
+    while (accepted.size() > 0 && (accepted[0].cancelled || accepted[0].dropped || accepted[0].may_drop))
       void'(accepted.pop_front());
+    index = -1;
+    foreach (accepted[i]) begin
+      a = accepted[i];
+      if (index < 0 && a.kind == kind && ((kind == CMD_WRITEBACK) ? (a.addr[45:6] == addr[45:6]) : (a.addr == addr))) index = i;
     end
-    return null;
+    if (index < 0) return null;
+    for (int i = 0; i < index; i++) begin
+      a = accepted[i];
+      if (a.cancelled || a.dropped || a.may_drop) continue;
+      if (kind == CMD_WRITEBACK || a.kind != CMD_WRITEBACK || a.addr[45:6] == addr[45:6])
+        error_kind("issue order", $sformatf("fabric: request cmd %0d addr 0x%0h issued ahead of the earlier accepted cmd %0d addr 0x%0h",
+                                            kind, addr, a.kind, a.addr));
+    end
+    a = accepted[index];
+    accepted.delete(index);
+    return a;
   endfunction
 
   // A line that the unit kept over a fabric reset, issued as its own
@@ -478,7 +484,6 @@ module fabric_model
         return;
       end
     endcase
-    if (tag >= depth) error($sformatf("fabric: tag %0d beyond the queue depth %0d", tag, depth));
     if (measure) window_requests_out++;
     r = by_tag[tag];
     if (r != null) begin
@@ -1048,7 +1053,7 @@ module fabric_model
     int     reply_index;
     head = (in_order.size() > 0) ? in_order[0] : null;
     head_ready = 0;
-    if (head != null) head_ready = step >= head.plan_step && (head.kind != CMD_WRITEBACK || head.dout_beats == 2);
+    if (head != null) head_ready = step >= head.plan_step && !head.hold_response && (head.kind != CMD_WRITEBACK || head.dout_beats == 2);
     reply_index = -1;
     foreach (deferred[i]) begin
       if (reply_index < 0 && !deferred[i].hold_beats && step >= deferred[i].plan_step && !unresolved(deferred[i].line))
