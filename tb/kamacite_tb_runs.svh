@@ -360,10 +360,11 @@ endtask
 task automatic run_writeback();
   req_rec     w;
   req_rec     r;
-  req_rec     extra;
   req_rec     held [$];
   inbound_rec s;
-  int         outstanding;
+  int         earlier;
+  int         at_edge;
+  int         withdrawn;
   power_up();
 
   // Queued writeback not yet issued: its data waits
@@ -401,34 +402,44 @@ task automatic run_writeback();
   expect_state(s, 5, "issued writeback");
   if (s != null) if ((s.res_hit || s.res_hitm)) error("issued writeback: the snoop after the writeback did not miss");
 
-  // R4: writeback held in the request pin register or skid with the queue full
+  // R4 and T1: writeback presented while every read slot is held
   own_line(12, 2, "R4");
   drain(1000, "R4");
-  hold_reads(depth - 1, 20, held);
-  r = u_cluster.push_request(CMD_RD_SHARED, 51, 0);
-  r.forced_code = RSP_DEFER;
-  r.hold_beats = 1;
+  hold_reads(READ_SLOTS, 20, held);
   w = u_cluster.push_request(CMD_WRITEBACK, 12, 2);
-  extra = u_cluster.push_request(CMD_RD_SHARED, 52, 1);
-  extra.forced_code = RSP_DEFER;
-  extra.hold_beats = 1;
-  wait_accepted(w, 400, "R4");
-  if (r.accept_step > 0 && w.accept_step > 0) begin
-    outstanding = 0;
-    foreach (held[i]) if (!held[i].done) outstanding++;
-    if (!r.done) outstanding++;
-    if (outstanding >= depth) note($sformatf("R4: writeback accepted with %0d reads holding all %0d tags", outstanding, depth));
-    else error($sformatf("R4: scenario not reached, only %0d of %0d tags were held when the writeback was accepted", outstanding, depth));
-  end
-  core_clocks(4);
+  core_clocks(40);
+  if (core_req_ready) error("R4: scenario not reached, core_req_ready is high with every read slot held");
+  if (w.accept_step != 0) error("R4: a writeback was transferred while core_req_ready was low");
   inbound(IN_READ_OWN, line_addr(12), s);
   wait_result(s, 300, "R4");
-  expect_state(s, 4, "R4");
-  held.push_back(r);
-  held.push_back(extra);
+  expect_state(s, 0, "R4");
+  if (s != null) if (s.probe_result != 2) error($sformatf("R4: the cluster answered %0d from its presented writeback, not modified", s.probe_result));
   release_reads(held);
-  drain(3000, "writeback");
-  if (w.issues > 0) error("R4: the cancelled writeback was issued");
+  drain(3000, "R4");
+  if (w.accept_step != 0 || w.issues > 0) error("R4: the writeback withdrawn by the probe was taken by the unit");
+
+  // R4: writeback transferred on either side of the probe's transfer edge.
+  // The delay from the inbound request to its probe is not known here, so
+  // the writeback's presentation is swept and the edge is counted.
+  earlier = 0;
+  at_edge = 0;
+  withdrawn = 0;
+  for (int delay = 0; delay < 12; delay++) begin
+    own_line(300 + delay, delay % 4, "R4 sweep");
+    drain(1000, "R4 sweep");
+    inbound(IN_READ_OWN, line_addr(300 + delay), s);
+    core_clocks(delay);
+    w = u_cluster.push_request(CMD_WRITEBACK, 300 + delay, delay % 4);
+    wait_result(s, 300, "R4 sweep");
+    drain(1000, "R4 sweep");
+    if (s == null) continue;
+    if (w.accept_step == 0) withdrawn++;
+    else if (w.accept_step < s.transfer_step) earlier++;
+    else if (w.accept_step == s.transfer_step) at_edge++;
+    else error($sformatf("R4 sweep: writeback transferred %0d clocks after the probe's transfer edge", w.accept_step - s.transfer_step));
+  end
+  note($sformatf("R4 sweep: writeback transferred before the probe's transfer edge %0d times, at it %0d, withdrawn %0d", earlier, at_edge, withdrawn));
+  if (at_edge == 0 || earlier == 0 || withdrawn == 0) error("R4 sweep: scenario not reached, the sweep missed a side of the transfer edge");
 
   // Writeback and a read of its line right behind, for every value of the low six line bits
   u_fabric.order_checks = 1;
@@ -586,8 +597,8 @@ function automatic bit kept_done();
   return 1;
 endfunction
 
-// Writeback slots of the write buffer, spec 3.1
-localparam int WRITEBACK_SLOTS = 24;
+// Write slots for writebacks and forwarded fills, spec 4.2
+localparam int WRITE_SLOTS = 20;
 
 task automatic run_fab_reset();
   power_up();
@@ -596,6 +607,7 @@ task automatic run_fab_reset();
 endtask
 
 task automatic fab_reset_once(int k);
+  longint     lines_step;
   req_rec     r;
   req_rec     w;
   req_rec     held [$];
@@ -644,6 +656,7 @@ task automatic fab_reset_once(int k);
   else note($sformatf("fabric reset: %0d probes open at the reset", u_cluster.answers.size()));
   fab_clocks(8);
   u_cluster.hold_probe_answers = 0;
+  u_cluster.hold_probe_lines = k == 0;
   u_cluster.presented = null;
   r = u_cluster.push_request(CMD_RD_SHARED, lines + 3, 1);
   fab_clocks(RESET_CLOCKS - 10);
@@ -659,9 +672,27 @@ task automatic fab_reset_once(int k);
 
   // First inbound request after the reset, sent with the first credit to a
   // line that a core holds modified, so it must be probed and hit
+  // In the first reset the modified probe lines are held past its end, and
+  // no credit may come before they are in (interface 4.5)
   fab_rst_n = 1;
   fab_release_time = $realtime;
+  lines_step = -1;
+  if (k == 0) begin
+    fork
+      begin
+        fab_clocks(60);
+        if (u_cluster.probe_lines.size() == 0) error("fabric reset: scenario not reached, no modified probe line was held over the reset");
+        lines_step = u_fabric.step;
+        u_cluster.hold_probe_lines = 0;
+      end
+    join_none
+  end
   inbound(IN_READ_LINE, line_addr(lines + 7), first);
+  if (k == 0) begin
+    if (lines_step < 0 || u_fabric.first_credit_step <= lines_step)
+      error($sformatf("fabric reset: inbound credit at fabric step %0d while the cluster still held a modified probe line (released at %0d)",
+                      u_fabric.first_credit_step, lines_step));
+  end
   if (first != null) begin
     first.lax = 0;
     first.unprobed_ok = 0;
@@ -697,22 +728,21 @@ task automatic fab_reset_once(int k);
   speed_up();
   resync_all();
 
-  // Every writeback slot is free after the reset: as many writebacks as slots,
-  // each with its data held, are accepted, and one more waits for a slot
-  for (int i = 0; i <= WRITEBACK_SLOTS; i++) own_line(100 + i, i % 4, "writeback slots");
-  for (int i = 0; i <= WRITEBACK_SLOTS; i++) begin
+  // Every write slot is free after the reset: as many writebacks as write
+  // slots are issued and held without DONE, and one more waits for a slot
+  for (int i = 0; i <= WRITE_SLOTS; i++) own_line(100 + i, i % 4, "write slots");
+  for (int i = 0; i <= WRITE_SLOTS; i++) begin
     w = u_cluster.push_request(CMD_WRITEBACK, 100 + i, i % 4);
-    w.wd_hold = 1;
+    w.hold_response = 1;
     held.push_back(w);
   end
-  for (int i = 0; i < WRITEBACK_SLOTS; i++) wait_accepted(held[i], 200, "writeback slots");
+  for (int i = 0; i < WRITE_SLOTS; i++) wait_accepted(held[i], 200, "write slots");
   core_clocks(100);
-  if (held[WRITEBACK_SLOTS].accept_step != 0)
-    error($sformatf("writeback slots: writeback %0d accepted while %0d writebacks held every slot", WRITEBACK_SLOTS + 1, WRITEBACK_SLOTS));
-  foreach (held[i]) if (held[i].issues > 0) error($sformatf("writeback slots: writeback of line %0d issued before its data", held[i].line));
-  foreach (held[i]) held[i].wd_hold = 0;
-  foreach (held[i]) wait_done(held[i], 600, "writeback slots");
-  drain(2000, "writeback slots");
+  if (held[WRITE_SLOTS].accept_step != 0)
+    error($sformatf("write slots: writeback %0d accepted while %0d writebacks held every write slot", WRITE_SLOTS + 1, WRITE_SLOTS));
+  foreach (held[i]) held[i].hold_response = 0;
+  foreach (held[i]) wait_done(held[i], 600, "write slots");
+  drain(2000, "write slots");
   start_traffic();
   fab_clocks(900);
   drain(3000, "fabric reset");
@@ -1284,38 +1314,38 @@ task automatic run_model_cases();
   fills.delete();
 
   // M6: every probe slot carries a forwarded fill, then one more snoop
-  for (int i = 0; i < 8; i++) begin
-    r = u_cluster.push_request(CMD_RD_OWN, 110 + i, i % 4);
+  for (int i = 0; i < PROBE_SLOTS; i++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, 240 + i, i % 4);
     r.hold_beats = 1;
     fills.push_back(r);
   end
   foreach (fills[i]) wait_ordered(fills[i], 600, "M6");
-  for (int i = 0; i < 8; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(110 + i), '0, 8'(i));
+  for (int i = 0; i < PROBE_SLOTS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(240 + i), '0, 8'(i));
   fab_clocks(60);
   foreach (fills[i]) fills[i].hold_beats = 0;
   foreach (fills[i]) wait_done(fills[i], 400, "M6");
-  inbound(IN_READ_LINE, line_addr(118), s);
+  inbound(IN_READ_LINE, line_addr(240 + PROBE_SLOTS), s);
   wait_result(s, 400, "M6");
   drain(2000, "M6");
   fills.delete();
 
-  // Eight probes open at once, each slot having carried a line in M6
+  // Every probe slot open at once, each having carried a line in M6
   u_cluster.hold_probe_answers = 1;
-  for (int i = 0; i < 8; i++) begin
+  for (int i = 0; i < PROBE_SLOTS; i++) begin
     inbound(IN_READ_LINE, line_addr(220 + i), s);
-    wait_probed(s, 40, $sformatf("eight open probes, probe %0d", i + 1));
+    wait_probed(s, 40, $sformatf("open probes, probe %0d", i + 1));
     open_probes.push_back(s);
   end
   foreach (open_probes[i]) begin
     for (int j = 0; j < i; j++) begin
       if (open_probes[i] != null && open_probes[j] != null && open_probes[i].probed && open_probes[j].probed &&
           open_probes[i].probe_id == open_probes[j].probe_id)
-        error($sformatf("eight open probes: probes %0d and %0d both use slot %0d", j + 1, i + 1, open_probes[i].probe_id));
+        error($sformatf("open probes: probes %0d and %0d both use slot %0d", j + 1, i + 1, open_probes[i].probe_id));
     end
   end
   u_cluster.hold_probe_answers = 0;
-  foreach (open_probes[i]) wait_result(open_probes[i], 300, "eight open probes");
-  drain(1000, "eight open probes");
+  foreach (open_probes[i]) wait_result(open_probes[i], 300, "open probes");
+  drain(1000, "open probes");
 
   // M7: writeback of the line sent while its probe waits for core_prb_ready
   modified_by_shared_read(9, 3, "M7");
