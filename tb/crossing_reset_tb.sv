@@ -63,6 +63,7 @@ module crossing_reset_tb;
   logic             push;
   logic [WIDTH-1:0] push_data;
   logic             full;
+  logic [$clog2(DEPTH):0] used;
   logic             pop;
   logic             valid;
   logic [WIDTH-1:0] pop_data;
@@ -119,6 +120,7 @@ module crossing_reset_tb;
     .wr_push  (push),
     .wr_data  (push_data),
     .wr_full  (full),
+    .wr_used  (used),
     .rd_clk   (fab_clk),
     .rd_clear (fab_clear),
     .rd_pop   (pop),
@@ -234,6 +236,39 @@ module crossing_reset_tb;
         words_written++;
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill level, core domain
+  // --------------------------------------------------------------------------
+
+  // The writer's level uses the synchronised read pointer, so it may lag pops
+  // but never shows fewer words than are in the FIFO. Counts restart with
+  // every clear, and the check waits until both ends have left it.
+  int unsigned level_pushed;
+  int unsigned level_popped;
+  int          level_clean;
+
+  always @(posedge core_clk) begin
+    if (core_clear || fab_clear) begin
+      level_pushed = 0;
+      level_popped = 0;
+      level_clean  = 0;
+    end else begin
+      if (push && !full) level_pushed++;
+      level_clean++;
+    end
+    #(DRIVE_DELAY);
+    if (level_clean > 8) begin
+      if (used > DEPTH) error($sformatf("fill level %0d above the depth %0d", used, DEPTH));
+      if (full != (used == DEPTH)) error($sformatf("fill level %0d with wr_full %0d", used, full));
+      if (int'(used) < int'(level_pushed - level_popped))
+        error($sformatf("fill level %0d below the %0d words in the FIFO", used, level_pushed - level_popped));
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (!(core_clear || fab_clear) && pop && valid) level_popped++;
   end
 
   // --------------------------------------------------------------------------
