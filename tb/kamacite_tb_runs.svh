@@ -362,6 +362,7 @@ task automatic run_writeback();
   req_rec     r;
   req_rec     held [$];
   inbound_rec s;
+  inbound_rec p0;
   int         earlier;
   int         at_edge;
   int         withdrawn;
@@ -454,6 +455,41 @@ task automatic run_writeback();
   end
   u_fabric.order_checks = 0;
   drain(1000, "read behind writeback");
+
+  // Read behind a writeback of its line whose data is held: the read must
+  // not pass it, while a read of another line may
+  own_line(140, 0, "read behind held writeback");
+  w = u_cluster.push_request(CMD_WRITEBACK, 140, 0);
+  w.wd_hold = 1;
+  r = u_cluster.push_request(CMD_RD_SHARED, 140, 1);
+  wait_accepted(r, 400, "read behind held writeback");
+  fab_clocks(60);
+  if (r.issues > 0) error("read behind held writeback: the read was issued ahead of the writeback of its line");
+  w.wd_hold = 0;
+  wait_done(w, 400, "read behind held writeback");
+  wait_done(r, 400, "read behind held writeback");
+  drain(1000, "read behind held writeback");
+
+  // A forward copy waits while a modified probe line is owed
+  own_line(141, 0, "copy behind owed line");
+  r = u_cluster.push_request(CMD_RD_OWN, 142, 1);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "copy behind owed line");
+  inbound(IN_READ_LINE, line_addr(142), s);
+  wait_probed(s, 200, "copy behind owed line");
+  u_cluster.hold_probe_lines = 1;
+  inbound(IN_READ_OWN, line_addr(141), p0);
+  wait_probed(p0, 200, "copy behind owed line");
+  core_clocks(10);
+  r.hold_beats = 0;
+  wait_done(r, 400, "copy behind owed line");
+  core_clocks(40);
+  if (p0 != null) if (p0.probe_result != 2) error("copy behind owed line: scenario not reached, the probe did not find its line modified");
+  if (u_cluster.forward_steps.size() == 0) error("copy behind owed line: scenario not reached, no forwarded fill waited for its copy");
+  u_cluster.hold_probe_lines = 0;
+  wait_result(s, 300, "copy behind owed line");
+  wait_result(p0, 300, "copy behind owed line");
+  drain(1000, "copy behind owed line");
 endtask
 
 // ----------------------------------------------------------------------------
