@@ -1283,6 +1283,22 @@ task automatic run_model_cases();
   drain(2000, "M5");
   fills.delete();
 
+  // M5 again with the snoop FIFO full: reads released one at a time each
+  // write a marker behind eight held snoops, so the later snoops find the
+  // FIFO full and wait in their result places (spec 5.1)
+  prb_ready_force = 0;
+  for (int i = 0; i < 8; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(5 + (i % 4)) | 46'(i), '0, 8'(i));
+  fab_clocks(40);
+  for (int i = 0; i < 26; i++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, 230 + i, i % 4);
+    wait_done(r, 400, "M5 with the FIFO full");
+    fab_clocks(6);
+  end
+  for (int i = 8; i < CREDITS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(5 + (i % 4)) | 46'(i), '0, 8'(i));
+  fab_clocks(100);
+  prb_ready_force = -1;
+  drain(2000, "M5 with the FIFO full");
+
   // M6: every probe slot carries a forwarded fill, then one more snoop
   for (int i = 0; i < 8; i++) begin
     r = u_cluster.push_request(CMD_RD_OWN, 110 + i, i % 4);
