@@ -517,17 +517,17 @@ module cluster_model
                      open_slots.size(), answer, fill, line, sent);
   endfunction
 
-  // The cluster broke an obligation of interface 5.5 for this probe: it held
-  // it back, answered it off the answer time, or sent its line late
+  // The cluster held this probe back, answered it off the answer time, or
+  // sent its line late
   function automatic bit broke_obligation(inbound_rec p);
     if (p.transfer_step > p.probe_step) return 1;
     if (p.answer_off || p.line_late) return 1;
     return 0;
   endfunction
 
-  // Case 3 of interface 5.6: the slot is held from the first presentation
-  // until the result, or until four core clocks after the snoop data of a
-  // line from the probe response or a forwarded fill
+  // A probe holds its slot from its first presentation until its result, or
+  // until four core clocks after the snoop data of a line from the probe
+  // response or a forwarded fill
   function automatic bit slot_held_since(inbound_rec p, real since);
     // A reset after the capture ends the hold with its window
     if (reset_start > p.cap_time) return reset_open || reset_end >= since;
@@ -539,7 +539,7 @@ module cluster_model
     return p.result_time >= since;
   endfunction
 
-  // Probe bound, for every probe but the cases of interface 5.6
+  // Probe bound, for every probe but those left out
   function automatic void time_probe(inbound_rec s);
     real lat;
     int  clocks;
@@ -569,8 +569,8 @@ module cluster_model
                                           s.seq, s.cmd, show_line(s.line), clocks, lat, PROBE_BOUND, s.cap_time, edge_time, slots_text()));
   endfunction
 
-  // Obligations of interface 5.5 at this edge: the answer time, and beat 1
-  // of a modified line within LINE_LIMIT edges with core_wd_ready high
+  // The cluster's obligations at this edge: the answer time, and beat 1 of a
+  // modified line within LINE_LIMIT edges with core_wd_ready high
   function automatic void check_owed();
     inbound_rec s;
     for (int i = 0; i < owed.size(); i++) begin
@@ -934,7 +934,7 @@ module cluster_model
     int     fills;
     int     earlier;
     // The ports of the core domain are up no later than the edge after it
-    // leaves its reset, which interface 7.3 bounds from both clocks
+    // leaves its reset, which is bounded from both clocks
     up = edge_time > up_time && step - release_step > 40;
     if (!fab_rst_n) begin
       if (!fab_reset_seen) begin

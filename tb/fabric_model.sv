@@ -724,7 +724,7 @@ module fabric_model
     if (s.snooped && s.probed && s.response_time > 0) time_result(s);
   endfunction
 
-  // Result bound, with the cases of interface 5.6 left out
+  // Result bound, for every result but those left out
   function automatic void time_result(inbound_rec s);
     real   lat;
     int    clocks;

@@ -281,7 +281,7 @@ module kamacite_tb;
     .core_wd_data      (core_wd_data)
   );
 
-  // Start of the reset window of the snoop bounds (interface 5.6)
+  // Start of the reset window, in which the snoop bounds are not timed
   always @(negedge core_rst_n or negedge fab_rst_n) begin
     reset_start = $realtime;
     reset_open = 1;

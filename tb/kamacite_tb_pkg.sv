@@ -25,10 +25,10 @@ package kamacite_tb_pkg;
   localparam int RESULT_BOUND   = 7;
 
   // Core clocks from a probe's transfer edge to beat 1 of its modified line,
-  // not counting edges with core_wd_ready low (interface 5.5)
+  // not counting edges with core_wd_ready low
   localparam int LINE_LIMIT     = 6;
 
-  // Shortest reset of interface 7.1, and the slow clocks of the reset runs
+  // Shortest reset, and the divider of the slow clocks of the reset runs
   localparam int RESET_CLOCKS   = 16;
   localparam int SLOW_DIVIDER   = 8;
 
@@ -364,7 +364,7 @@ package kamacite_tb_pkg;
   req_rec        kept_lines [$];
 
   // Probes open at a fabric reset, whose lines the unit keeps and writes back
-  // after it (interface 7.3), the end of that reset, and whether a request
+  // after it, the end of that reset, and whether a request
   // accepted after it has been issued
   inbound_rec    reset_probes [$];
   real           fab_release_time = 0;
@@ -434,13 +434,13 @@ package kamacite_tb_pkg;
     return s.source_rec.done && !s.source_rec.double_bit;
   endfunction
 
-  // Answer time A of the cluster model, interface 5.5
+  // Answer time A of the cluster model
   function automatic int answer_clocks();
     return prs_delay_min + 1;
   endfunction
 
-  // Case 1 of interface 5.6: captured from a reset's assertion to the first
-  // core clock after it with core_req_ready high
+  // Captured from a reset's assertion to the first core clock after it with
+  // core_req_ready high
   function automatic bit in_reset_window(real cap_time);
     return cap_time >= reset_start && (reset_open || cap_time < reset_end);
   endfunction

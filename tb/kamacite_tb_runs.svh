@@ -9,7 +9,7 @@
 
 task automatic configure(string name);
   case (name)
-    // The sustained workload of spec 10.3
+    // The sustained workload
     "workload": begin
       arb_id = 2;
       stream = 1;
@@ -141,7 +141,7 @@ function automatic real per(int clocks, int count);
   return (count > 0) ? real'(clocks) / real'(count) : real'(clocks);
 endfunction
 
-// The sustained workload holds its mix over the window (spec 10.3)
+// The sustained workload holds its mix over the window
 task automatic check_mix();
   real writebacks_per_read;
   real lines_per_request;
@@ -207,7 +207,7 @@ function automatic int clocks_up(real span, real period);
   return int'($ceil(span / period - 0.001));
 endfunction
 
-// The bounds themselves are checked on every probe; a directed case must be timed
+// The bounds are checked on every probe, so a directed case only has to be timed
 task automatic check_bounds(inbound_rec s, string what);
   int probe_clocks;
   int result_clocks;
@@ -492,7 +492,7 @@ task automatic run_core_reset();
 endtask
 
 // The other domain's reset starts at the edge at which this one ends, the
-// case in which spec 8.2 of commit 13c5044 loses crossing data
+// case in which the handshake of commit 13c5044 loses crossing data
 task automatic reset_pair(bit core_first);
   req_rec r;
   start_traffic();
@@ -1285,7 +1285,7 @@ task automatic run_model_cases();
 
   // M5 again with the snoop FIFO full: reads released one at a time each
   // write a marker behind eight held snoops, so the later snoops find the
-  // FIFO full and wait in their result places (spec 5.1)
+  // FIFO full and wait in their result places
   prb_ready_force = 0;
   for (int i = 0; i < 8; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(5 + (i % 4)) | 46'(i), '0, 8'(i));
   fab_clocks(40);
