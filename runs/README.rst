@@ -61,3 +61,5 @@ the ECO's 136 buffers.
   13c5044, and the faults that each new check caught.
 - ``rtl_kept_lines.rst``: probe lines kept over a fabric reset in write
   slots, and the read-buffer port's use by forward copies.
+- ``rtl_fabric_order.rst``: reads passing waiting writebacks on the fabric
+  side, the credits after a fabric reset, and the workload figures.
