@@ -85,13 +85,13 @@ module kamacite_biu_depth24
   input  logic                 core_prb_ready,
   output logic                 core_prb_cmd,
   output logic [ADDR_W-1:0]    core_prb_addr,
-  output logic [2:0]           core_prb_id,
+  output logic [3:0]           core_prb_id,
 
   // Core probe response
   input  logic                 core_prs_valid,
   output logic                 core_prs_ready,
   input  logic [1:0]           core_prs_result,
-  input  logic [2:0]           core_prs_id,
+  input  logic [3:0]           core_prs_id,
 
   // Core read data
   output logic                 core_rd_valid,
