@@ -1367,16 +1367,16 @@ task automatic run_model_cases();
 
   // M6: every probe slot carries a forwarded fill, then one more snoop
   for (int i = 0; i < PROBE_SLOTS; i++) begin
-    r = u_cluster.push_request(CMD_RD_OWN, 240 + i, i % 4);
+    r = u_cluster.push_request(CMD_RD_OWN, 260 + i, i % 4);
     r.hold_beats = 1;
     fills.push_back(r);
   end
   foreach (fills[i]) wait_ordered(fills[i], 600, "M6");
-  for (int i = 0; i < PROBE_SLOTS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(240 + i), '0, 8'(i));
+  for (int i = 0; i < PROBE_SLOTS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(260 + i), '0, 8'(i));
   fab_clocks(60);
   foreach (fills[i]) fills[i].hold_beats = 0;
   foreach (fills[i]) wait_done(fills[i], 400, "M6");
-  inbound(IN_READ_LINE, line_addr(240 + PROBE_SLOTS), s);
+  inbound(IN_READ_LINE, line_addr(260 + PROBE_SLOTS), s);
   wait_result(s, 400, "M6");
   drain(2000, "M6");
   fills.delete();
@@ -1384,7 +1384,7 @@ task automatic run_model_cases();
   // Every probe slot open at once, each having carried a line in M6
   u_cluster.hold_probe_answers = 1;
   for (int i = 0; i < PROBE_SLOTS; i++) begin
-    inbound(IN_READ_LINE, line_addr(220 + i), s);
+    inbound(IN_READ_LINE, line_addr(280 + i), s);
     wait_probed(s, 40, $sformatf("open probes, probe %0d", i + 1));
     open_probes.push_back(s);
   end
