@@ -409,29 +409,56 @@ module fabric_model
     end
   endfunction
 
+  // Issue order of interface 4.3: reads keep their order, writebacks keep
+  // theirs, and a read may pass waiting writebacks of other lines only
   function automatic req_rec match_accepted(int kind, logic [45:0] addr);
     req_rec a;
-    while (accepted.size() > 0) begin
-      a = accepted[0];
-      if (a.kind == kind && ((kind == CMD_WRITEBACK) ? (a.addr[45:6] == addr[45:6]) : (a.addr == addr))) begin
-        void'(accepted.pop_front());
-        return a;
-      end
-      if (a.cancelled || a.dropped || a.may_drop) begin
-        void'(accepted.pop_front());
-        continue;
-      end
-      error($sformatf("fabric: new request cmd %0d addr 0x%0h is not the oldest accepted one (kind %0d addr 0x%0h)",
-                      kind, addr, a.kind, a.addr));
+    int     index;
+    while (accepted.size() > 0 && (accepted[0].cancelled || accepted[0].dropped || accepted[0].may_drop))
       void'(accepted.pop_front());
+    index = -1;
+    foreach (accepted[i]) begin
+      a = accepted[i];
+      if (index < 0 && a.kind == kind && ((kind == CMD_WRITEBACK) ? (a.addr[45:6] == addr[45:6]) : (a.addr == addr))) index = i;
     end
-    return null;
+    if (index < 0) return null;
+    for (int i = 0; i < index; i++) begin
+      a = accepted[i];
+      if (a.cancelled || a.dropped || a.may_drop) continue;
+      if (kind == CMD_WRITEBACK || a.kind != CMD_WRITEBACK || a.addr[45:6] == addr[45:6])
+        error_kind("issue order", $sformatf("fabric: request cmd %0d addr 0x%0h issued ahead of the earlier accepted cmd %0d addr 0x%0h",
+                                            kind, addr, a.kind, a.addr));
+    end
+    a = accepted[index];
+    accepted.delete(index);
+    return a;
   endfunction
 
-  // A modified line that the unit keeps as a writeback of its own
+  // A line that the unit kept over a fabric reset, issued as its own
+  // writeback ahead of every request accepted after the reset
   function automatic req_rec take_kept(logic [45:0] addr);
-    foreach (kept_lines[i]) begin
-      if (kept_lines[i].issues == 0 && kept_lines[i].addr[45:6] == addr[45:6]) return kept_lines[i];
+    inbound_rec s;
+    req_rec     r;
+    foreach (reset_probes[i]) begin
+      s = reset_probes[i];
+      if (s.kept_rec == null && s.line >= 0 && kept_allowed(s)) begin
+        if (line_addr(s.line) >> 6 == addr >> 6) begin
+          r = new;
+          r.kind = CMD_WRITEBACK;
+          r.line = s.line;
+          r.addr = line_addr(s.line);
+          if (s.probe_result == 2) r.data = s.probe_data;
+          else r.data = s.source_rec.data;
+          r.data_known = 1;
+          r.wd_sent = 1;
+          r.kept = 1;
+          r.lax = s.line < lines;
+          s.kept_rec = r;
+          kept_lines.push_back(r);
+          if (issued_after_release) error_kind("kept order", $sformatf("fabric: kept %s issued after a request accepted after the fabric reset", show_line(s.line)));
+          return r;
+        end
+      end
     end
     return null;
   endfunction
@@ -457,7 +484,6 @@ module fabric_model
         return;
       end
     endcase
-    if (tag >= depth) error($sformatf("fabric: tag %0d beyond the queue depth %0d", tag, depth));
     if (measure) window_requests_out++;
     r = by_tag[tag];
     if (r != null) begin
@@ -498,6 +524,8 @@ module fabric_model
         end
       end
     end
+    if (r.kept && fab_req_attr !== 8'd0) error($sformatf("fabric: kept %s carries attributes 0x%02h, not 0", show_line(r.line), fab_req_attr));
+    if (!r.kept && fab_release_time > 0 && r.accept_time > fab_release_time) issued_after_release = 1;
     if (!r.kept && fab_req_attr !== r.attr) error($sformatf("fabric: tag %0d carries attributes 0x%02h, the core gave 0x%02h", tag, fab_req_attr, r.attr));
     if (kind == CMD_WRITEBACK && fab_req_addr[5:0] != 0) error($sformatf("fabric: writeback address 0x%0h is not line-aligned", fab_req_addr));
     // Model-check cases M1 and M2
@@ -701,7 +729,7 @@ module fabric_model
     if (s.snooped && s.probed && s.response_time > 0) time_result(s);
   endfunction
 
-  // Result bound, with the cases of interface 5.6 left out
+  // Result bound, for every result but those left out
   function automatic void time_result(inbound_rec s);
     real   lat;
     int    clocks;
@@ -1025,7 +1053,7 @@ module fabric_model
     int     reply_index;
     head = (in_order.size() > 0) ? in_order[0] : null;
     head_ready = 0;
-    if (head != null) head_ready = step >= head.plan_step && (head.kind != CMD_WRITEBACK || head.dout_beats == 2);
+    if (head != null) head_ready = step >= head.plan_step && !head.hold_response && (head.kind != CMD_WRITEBACK || head.dout_beats == 2);
     reply_index = -1;
     foreach (deferred[i]) begin
       if (reply_index < 0 && !deferred[i].hold_beats && step >= deferred[i].plan_step && !unresolved(deferred[i].line))

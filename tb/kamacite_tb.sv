@@ -100,12 +100,12 @@ module kamacite_tb;
   logic          core_prb_ready;
   logic          core_prb_cmd;
   logic [45:0]   core_prb_addr;
-  logic [2:0]    core_prb_id;
+  logic [3:0]    core_prb_id;
 
   logic          core_prs_valid;
   logic          core_prs_ready;
   logic [1:0]    core_prs_result;
-  logic [2:0]    core_prs_id;
+  logic [3:0]    core_prs_id;
 
   logic          core_rd_valid;
   logic          core_rd_beat;
@@ -281,7 +281,7 @@ module kamacite_tb;
     .core_wd_data      (core_wd_data)
   );
 
-  // Start of the reset window of the snoop bounds (interface 5.6)
+  // Start of the reset window, in which the snoop bounds are not timed
   always @(negedge core_rst_n or negedge fab_rst_n) begin
     reset_start = $realtime;
     reset_open = 1;
@@ -319,6 +319,9 @@ module kamacite_tb;
   // Each clock at its own rate divided by its divider. The bounds apply only
   // at the nominal rates, to requests captured after the last change.
   task automatic set_rates(int core_divider, int fab_divider);
+    real settle;
+    // The clocks take a change at their next half period
+    settle = 2.0 * ((core_period > fab_period) ? core_period : fab_period);
     core_period = base_core_period * core_divider;
     core_high = $floor(core_period * 500.0) / 1000.0;
     core_low = core_period - core_high;
@@ -326,7 +329,7 @@ module kamacite_tb;
     fab_high = fab_period / 2.0;
     fab_low = fab_period - fab_high;
     bounds_apply = (core_divider == 1 && fab_divider == 1);
-    nominal_since = $realtime;
+    nominal_since = $realtime + settle;
   endtask
 
   task automatic set_periods(real core_ns);

@@ -14,6 +14,8 @@ package kamacite_tb_pkg;
 
   localparam int LINES_MAX      = 8448;
   localparam int CREDITS        = 16;
+  localparam int PROBE_SLOTS    = 12;
+  localparam int READ_SLOTS     = 32;
 
   // Lines below RANDOM_LINES start from random values and the others from a
   // value formed from their number, so that the random choices of a run do
@@ -25,10 +27,10 @@ package kamacite_tb_pkg;
   localparam int RESULT_BOUND   = 7;
 
   // Core clocks from a probe's transfer edge to beat 1 of its modified line,
-  // not counting edges with core_wd_ready low (interface 5.5)
+  // not counting edges with core_wd_ready low
   localparam int LINE_LIMIT     = 6;
 
-  // Shortest reset of interface 7.1, and the slow clocks of the reset runs
+  // Shortest reset, and the divider of the slow clocks of the reset runs
   localparam int RESET_CLOCKS   = 16;
   localparam int SLOW_DIVIDER   = 8;
 
@@ -293,6 +295,7 @@ package kamacite_tb_pkg;
     longint       plan_step    = 0;
     int           forced_code  = -1;
     bit           hold_beats   = 0;
+    bit           hold_response = 0;
     bit           lazy         = 0;
     bit           same_edge    = 0;
     int           dout_beats   = 0;
@@ -321,6 +324,9 @@ package kamacite_tb_pkg;
     bit           line_done    = 0;
     bit           line_late    = 0;
     real          dout_time    = 0.0;
+    int           beats_at_reset = 0;
+    bit           result_at_reset = 0;
+    req_rec       kept_rec     = null;
     int           probe_result = 0;
     int           probe_id     = 0;
     logic [511:0] probe_data   = '0;
@@ -359,6 +365,13 @@ package kamacite_tb_pkg;
   req_rec        writebacks [$];
   req_rec        accepted [$];
   req_rec        kept_lines [$];
+
+  // Probes open at a fabric reset, whose lines the unit keeps and writes back
+  // after it, the end of that reset, and whether a request
+  // accepted after it has been issued
+  inbound_rec    reset_probes [$];
+  real           fab_release_time = 0;
+  bit            issued_after_release = 0;
   inbound_rec    probe_wait [$];
   int            failed_fills [$];
 
@@ -408,13 +421,29 @@ package kamacite_tb_pkg;
     return int'(offset >> 6);
   endfunction
 
-  // Answer time A of the cluster model, interface 5.5
+  // A modified line returned for a probe open at a fabric reset is kept,
+  // unless its snoop data had left before the reset. One whose result had
+  // left may have been read out in the last clocks before it, and a
+  // forwarded fill copied before the reset may be kept as well.
+  function automatic bit kept_owed(inbound_rec s);
+    return s.probe_result == 2 && s.beats_at_reset < 2 && !s.result_at_reset;
+  endfunction
+
+  function automatic bit kept_allowed(inbound_rec s);
+    if (s.beats_at_reset >= 2) return 0;
+    if (s.probe_result == 2) return 1;
+    if (s.source != SRC_FILL) return 0;
+    if (s.source_rec == null) return 0;
+    return s.source_rec.done && !s.source_rec.double_bit;
+  endfunction
+
+  // Answer time A of the cluster model
   function automatic int answer_clocks();
     return prs_delay_min + 1;
   endfunction
 
-  // Case 1 of interface 5.6: captured from a reset's assertion to the first
-  // core clock after it with core_req_ready high
+  // Captured from a reset's assertion to the first core clock after it with
+  // core_req_ready high
   function automatic bit in_reset_window(real cap_time);
     return cap_time >= reset_start && (reset_open || cap_time < reset_end);
   endfunction

@@ -9,7 +9,7 @@
 
 task automatic configure(string name);
   case (name)
-    // The sustained workload of spec 10.3
+    // The sustained workload
     "workload": begin
       arb_id = 2;
       stream = 1;
@@ -141,7 +141,7 @@ function automatic real per(int clocks, int count);
   return (count > 0) ? real'(clocks) / real'(count) : real'(clocks);
 endfunction
 
-// The sustained workload holds its mix over the window (spec 10.3)
+// The sustained workload holds its mix over the window
 task automatic check_mix();
   real writebacks_per_read;
   real lines_per_request;
@@ -207,7 +207,7 @@ function automatic int clocks_up(real span, real period);
   return int'($ceil(span / period - 0.001));
 endfunction
 
-// The bounds themselves are checked on every probe; a directed case must be timed
+// The bounds are checked on every probe, so a directed case only has to be timed
 task automatic check_bounds(inbound_rec s, string what);
   int probe_clocks;
   int result_clocks;
@@ -360,10 +360,12 @@ endtask
 task automatic run_writeback();
   req_rec     w;
   req_rec     r;
-  req_rec     extra;
   req_rec     held [$];
   inbound_rec s;
-  int         outstanding;
+  inbound_rec p0;
+  int         earlier;
+  int         at_edge;
+  int         withdrawn;
   power_up();
 
   // Queued writeback not yet issued: its data waits
@@ -401,34 +403,44 @@ task automatic run_writeback();
   expect_state(s, 5, "issued writeback");
   if (s != null) if ((s.res_hit || s.res_hitm)) error("issued writeback: the snoop after the writeback did not miss");
 
-  // R4: writeback held in the request pin register or skid with the queue full
+  // R4 and T1: writeback presented while every read slot is held
   own_line(12, 2, "R4");
   drain(1000, "R4");
-  hold_reads(depth - 1, 20, held);
-  r = u_cluster.push_request(CMD_RD_SHARED, 51, 0);
-  r.forced_code = RSP_DEFER;
-  r.hold_beats = 1;
+  hold_reads(READ_SLOTS, 20, held);
   w = u_cluster.push_request(CMD_WRITEBACK, 12, 2);
-  extra = u_cluster.push_request(CMD_RD_SHARED, 52, 1);
-  extra.forced_code = RSP_DEFER;
-  extra.hold_beats = 1;
-  wait_accepted(w, 400, "R4");
-  if (r.accept_step > 0 && w.accept_step > 0) begin
-    outstanding = 0;
-    foreach (held[i]) if (!held[i].done) outstanding++;
-    if (!r.done) outstanding++;
-    if (outstanding >= depth) note($sformatf("R4: writeback accepted with %0d reads holding all %0d tags", outstanding, depth));
-    else error($sformatf("R4: scenario not reached, only %0d of %0d tags were held when the writeback was accepted", outstanding, depth));
-  end
-  core_clocks(4);
+  core_clocks(40);
+  if (core_req_ready) error("R4: scenario not reached, core_req_ready is high with every read slot held");
+  if (w.accept_step != 0) error("R4: a writeback was transferred while core_req_ready was low");
   inbound(IN_READ_OWN, line_addr(12), s);
   wait_result(s, 300, "R4");
-  expect_state(s, 4, "R4");
-  held.push_back(r);
-  held.push_back(extra);
+  expect_state(s, 0, "R4");
+  if (s != null) if (s.probe_result != 2) error($sformatf("R4: the cluster answered %0d from its presented writeback, not modified", s.probe_result));
   release_reads(held);
-  drain(3000, "writeback");
-  if (w.issues > 0) error("R4: the cancelled writeback was issued");
+  drain(3000, "R4");
+  if (w.accept_step != 0 || w.issues > 0) error("R4: the writeback withdrawn by the probe was taken by the unit");
+
+  // R4: writeback transferred on either side of the probe's transfer edge.
+  // The delay from the inbound request to its probe is not known here, so
+  // the writeback's presentation is swept and the edge is counted.
+  earlier = 0;
+  at_edge = 0;
+  withdrawn = 0;
+  for (int delay = 0; delay < 12; delay++) begin
+    own_line(300 + delay, delay % 4, "R4 sweep");
+    drain(1000, "R4 sweep");
+    inbound(IN_READ_OWN, line_addr(300 + delay), s);
+    core_clocks(delay);
+    w = u_cluster.push_request(CMD_WRITEBACK, 300 + delay, delay % 4);
+    wait_result(s, 300, "R4 sweep");
+    drain(1000, "R4 sweep");
+    if (s == null) continue;
+    if (w.accept_step == 0) withdrawn++;
+    else if (w.accept_step < s.transfer_step) earlier++;
+    else if (w.accept_step == s.transfer_step) at_edge++;
+    else error($sformatf("R4 sweep: writeback transferred %0d clocks after the probe's transfer edge", w.accept_step - s.transfer_step));
+  end
+  note($sformatf("R4 sweep: writeback transferred before the probe's transfer edge %0d times, at it %0d, withdrawn %0d", earlier, at_edge, withdrawn));
+  if (at_edge == 0 || earlier == 0 || withdrawn == 0) error("R4 sweep: scenario not reached, the sweep missed a side of the transfer edge");
 
   // Writeback and a read of its line right behind, for every value of the low six line bits
   u_fabric.order_checks = 1;
@@ -443,6 +455,41 @@ task automatic run_writeback();
   end
   u_fabric.order_checks = 0;
   drain(1000, "read behind writeback");
+
+  // Read behind a writeback of its line whose data is held: the read must
+  // not pass it, while a read of another line may
+  own_line(140, 0, "read behind held writeback");
+  w = u_cluster.push_request(CMD_WRITEBACK, 140, 0);
+  w.wd_hold = 1;
+  r = u_cluster.push_request(CMD_RD_SHARED, 140, 1);
+  wait_accepted(r, 400, "read behind held writeback");
+  fab_clocks(60);
+  if (r.issues > 0) error("read behind held writeback: the read was issued ahead of the writeback of its line");
+  w.wd_hold = 0;
+  wait_done(w, 400, "read behind held writeback");
+  wait_done(r, 400, "read behind held writeback");
+  drain(1000, "read behind held writeback");
+
+  // A forward copy waits while a modified probe line is owed
+  own_line(141, 0, "copy behind owed line");
+  r = u_cluster.push_request(CMD_RD_OWN, 142, 1);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "copy behind owed line");
+  inbound(IN_READ_LINE, line_addr(142), s);
+  wait_probed(s, 200, "copy behind owed line");
+  u_cluster.hold_probe_lines = 1;
+  inbound(IN_READ_OWN, line_addr(141), p0);
+  wait_probed(p0, 200, "copy behind owed line");
+  core_clocks(10);
+  r.hold_beats = 0;
+  wait_done(r, 400, "copy behind owed line");
+  core_clocks(40);
+  if (p0 != null) if (p0.probe_result != 2) error("copy behind owed line: scenario not reached, the probe did not find its line modified");
+  if (u_cluster.forward_steps.size() == 0) error("copy behind owed line: scenario not reached, no forwarded fill waited for its copy");
+  u_cluster.hold_probe_lines = 0;
+  wait_result(s, 300, "copy behind owed line");
+  wait_result(p0, 300, "copy behind owed line");
+  drain(1000, "copy behind owed line");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -460,6 +507,9 @@ task automatic resync_all();
   end
   writebacks.delete();
   kept_lines.delete();
+  reset_probes.delete();
+  fab_release_time = 0;
+  issued_after_release = 0;
   line_read.delete();
   lax_window = 0;
 endtask
@@ -475,15 +525,75 @@ endtask
 // With +slow=core or +slow=fab one clock runs at one eighth of its rate from
 // mid-traffic before the reset until the first access after it is done. A
 // reset whose peer clock is slow is held for the shortest time allowed, so
-// that it ends before the peer can have seen it.
+// that it ends before the peer can have seen it. Whether a crossing word is
+// caught in the reset depends on the phase of the traffic, so these runs
+// reset four times, each at another point of the slow clock.
+function automatic int resets_per_run();
+  return (slow_clock == "") ? 1 : 4;
+endfunction
+
 task automatic run_core_reset();
-  req_rec     r;
-  inbound_rec s;
   power_up();
+  for (int k = 0; k < resets_per_run(); k++) core_reset_once(k);
+  if (slow_clock != "") reset_pair(1);
+endtask
+
+// The other domain's reset starts at the edge at which this one ends, the
+// case in which the handshake of commit 13c5044 loses crossing data
+task automatic reset_pair(bit core_first);
+  req_rec r;
   start_traffic();
   fab_clocks(700);
   slow_down();
   slow_clocks(40);
+  lax_window = 1;
+  u_fabric.mark_lax();
+  cluster_random = 0;
+  fabric_random = 0;
+  foreach (line_read[l]) begin
+    if (line_read[l].data_known) line_read[l].lax = 1;
+    else line_read[l].failed = 1;
+  end
+  foreach (accepted[i]) accepted[i].may_drop = 1;
+  foreach (writebacks[i]) writebacks[i].dropped = 1;
+  u_cluster.fail_new_reads = 1;
+  if (core_first) begin
+    core_rst_n = 0;
+    core_clocks(RESET_CLOCKS);
+    core_rst_n = 1;
+    fab_rst_n = 0;
+    fab_clocks(RESET_CLOCKS);
+  end else begin
+    fab_rst_n = 0;
+    fab_clocks(RESET_CLOCKS);
+    fab_rst_n = 1;
+    core_rst_n = 0;
+    core_clocks(RESET_CLOCKS);
+  end
+  u_cluster.fail_new_reads = 0;
+  r = u_cluster.push_request(CMD_RD_SHARED, lines + 2, 0);
+  u_cluster.first_ready_step = -1;
+  core_rst_n = 1;
+  fab_rst_n = 1;
+  wait_credits(3000);
+  wait_done(r, 3000, "reset pair");
+  check_first_access(r, "reset pair");
+  fabric_random = 0;
+  drain(3000, "reset pair");
+  speed_up();
+  resync_all();
+  start_traffic();
+  fab_clocks(900);
+  drain(3000, "reset pair");
+endtask
+
+task automatic core_reset_once(int k);
+  req_rec     r;
+  inbound_rec s;
+  start_traffic();
+  fab_clocks(700);
+  slow_down();
+  slow_clocks(40 + 3 * k);
 
   lax_window = 1;
   u_fabric.mark_lax();
@@ -516,17 +626,29 @@ task automatic run_core_reset();
   drain(3000, "core reset");
 endtask
 
-// Writeback slots of the write buffer, spec 3.1
-localparam int WRITEBACK_SLOTS = 24;
+function automatic bit kept_done();
+  foreach (reset_probes[i]) begin
+    if (kept_owed(reset_probes[i]) && (reset_probes[i].kept_rec == null || !reset_probes[i].kept_rec.done)) return 0;
+  end
+  return 1;
+endfunction
+
+// Write slots for writebacks and forwarded fills, spec 4.2
+localparam int WRITE_SLOTS = 20;
 
 task automatic run_fab_reset();
+  power_up();
+  for (int k = 0; k < resets_per_run(); k++) fab_reset_once(k);
+  if (slow_clock != "") reset_pair(0);
+endtask
+
+task automatic fab_reset_once(int k);
+  longint     lines_step;
   req_rec     r;
   req_rec     w;
-  req_rec     kept;
   req_rec     held [$];
   inbound_rec s;
   inbound_rec first;
-  power_up();
   own_line(lines + 5, 0, "owed writeback");
   own_line(lines + 6, 1, "kept line");
   own_line(lines + 7, 2, "first inbound");
@@ -545,19 +667,9 @@ task automatic run_fab_reset();
   inbound(IN_READ_OWN, line_addr(lines + 6), s);
   wait_probed(s, 200, "kept line");
   slow_down();
-  slow_clocks(30);
-  kept = null;
+  slow_clocks(30 + 3 * k);
   if (s != null) begin
     if (s.probe_result != 2) error($sformatf("kept line: scenario not reached, the probe of line %0d found state %0d", lines + 6, s.probe_result));
-    kept = new;
-    kept.kind = CMD_WRITEBACK;
-    kept.line = lines + 6;
-    kept.addr = line_addr(lines + 6);
-    kept.data = s.probe_data;
-    kept.data_known = 1;
-    kept.wd_sent = 1;
-    kept.kept = 1;
-    kept_lines.push_back(kept);
   end
   lax_window = 1;
   cluster_random = 0;
@@ -569,12 +681,18 @@ task automatic run_fab_reset();
   foreach (accepted[i]) if (accepted[i].kind == CMD_WRITEBACK) accepted[i].may_drop = 1;
   foreach (writebacks[i]) writebacks[i].dropped = 1;
   u_cluster.fail_new_reads = 1;
+  foreach (u_cluster.open_slots[i]) begin
+    u_cluster.open_slots[i].beats_at_reset = u_cluster.open_slots[i].data_beats;
+    u_cluster.open_slots[i].result_at_reset = u_cluster.open_slots[i].result_seen;
+    reset_probes.push_back(u_cluster.open_slots[i]);
+  end
   fab_rst_n = 0;
   fab_clocks(2);
   if (u_cluster.answers.size() == 0) error("fabric reset: scenario not reached, no probe was open at the reset");
   else note($sformatf("fabric reset: %0d probes open at the reset", u_cluster.answers.size()));
   fab_clocks(8);
   u_cluster.hold_probe_answers = 0;
+  u_cluster.hold_probe_lines = k == 0;
   u_cluster.presented = null;
   r = u_cluster.push_request(CMD_RD_SHARED, lines + 3, 1);
   fab_clocks(RESET_CLOCKS - 10);
@@ -590,8 +708,27 @@ task automatic run_fab_reset();
 
   // First inbound request after the reset, sent with the first credit to a
   // line that a core holds modified, so it must be probed and hit
+  // In the first reset the modified probe lines are held past its end, and
+  // no credit may come before they are in (interface 4.5)
   fab_rst_n = 1;
+  fab_release_time = $realtime;
+  lines_step = -1;
+  if (k == 0) begin
+    fork
+      begin
+        fab_clocks(60);
+        if (u_cluster.probe_lines.size() == 0) error("fabric reset: scenario not reached, no modified probe line was held over the reset");
+        lines_step = u_fabric.step;
+        u_cluster.hold_probe_lines = 0;
+      end
+    join_none
+  end
   inbound(IN_READ_LINE, line_addr(lines + 7), first);
+  if (k == 0) begin
+    if (lines_step < 0 || u_fabric.first_credit_step <= lines_step)
+      error($sformatf("fabric reset: inbound credit at fabric step %0d while the cluster still held a modified probe line (released at %0d)",
+                      u_fabric.first_credit_step, lines_step));
+  end
   if (first != null) begin
     first.lax = 0;
     first.unprobed_ok = 0;
@@ -614,31 +751,34 @@ task automatic run_fab_reset();
   drain(3000, "fabric reset");
   if (!w.wd_sent) error("owed writeback: the cluster could not send the data owed from before the reset");
   if (w.issues > 0) error("owed writeback: the writeback was issued although the fabric reset dropped it");
-  if (kept != null) begin
-    for (int waited = 0; waited < 400 && !kept.done; waited++) @(posedge fab_clk);
+  if (s != null) begin
     if (!s.probe_data_known) error("kept line: the cluster could not send the modified line of its probe response");
-    else if (!kept.done) error($sformatf("kept line: the modified line %0d returned for probe seq %0d, sent before the fabric reset, was not written back after it",
-                                         kept.line, s.seq));
   end
+  for (int waited = 0; waited < 400 && !kept_done(); waited++) @(posedge fab_clk);
+  foreach (reset_probes[i]) begin
+    if (kept_owed(reset_probes[i]) && (reset_probes[i].kept_rec == null || !reset_probes[i].kept_rec.done))
+      error_kind("kept line", $sformatf("kept line: the modified line %0d returned for probe seq %0d, sent before the fabric reset, was not written back after it",
+                                        reset_probes[i].line, reset_probes[i].seq));
+  end
+  note($sformatf("fabric reset: %0d probes open, %0d lines kept and written back", reset_probes.size(), kept_lines.size()));
   speed_up();
   resync_all();
 
-  // Every writeback slot is free after the reset: as many writebacks as slots,
-  // each with its data held, are accepted, and one more waits for a slot
-  for (int i = 0; i <= WRITEBACK_SLOTS; i++) own_line(100 + i, i % 4, "writeback slots");
-  for (int i = 0; i <= WRITEBACK_SLOTS; i++) begin
+  // Every write slot is free after the reset: as many writebacks as write
+  // slots are issued and held without DONE, and one more waits for a slot
+  for (int i = 0; i <= WRITE_SLOTS; i++) own_line(100 + i, i % 4, "write slots");
+  for (int i = 0; i <= WRITE_SLOTS; i++) begin
     w = u_cluster.push_request(CMD_WRITEBACK, 100 + i, i % 4);
-    w.wd_hold = 1;
+    w.hold_response = 1;
     held.push_back(w);
   end
-  for (int i = 0; i < WRITEBACK_SLOTS; i++) wait_accepted(held[i], 200, "writeback slots");
+  for (int i = 0; i < WRITE_SLOTS; i++) wait_accepted(held[i], 200, "write slots");
   core_clocks(100);
-  if (held[WRITEBACK_SLOTS].accept_step != 0)
-    error($sformatf("writeback slots: writeback %0d accepted while %0d writebacks held every slot", WRITEBACK_SLOTS + 1, WRITEBACK_SLOTS));
-  foreach (held[i]) if (held[i].issues > 0) error($sformatf("writeback slots: writeback of line %0d issued before its data", held[i].line));
-  foreach (held[i]) held[i].wd_hold = 0;
-  foreach (held[i]) wait_done(held[i], 600, "writeback slots");
-  drain(2000, "writeback slots");
+  if (held[WRITE_SLOTS].accept_step != 0)
+    error($sformatf("write slots: writeback %0d accepted while %0d writebacks held every write slot", WRITE_SLOTS + 1, WRITE_SLOTS));
+  foreach (held[i]) held[i].hold_response = 0;
+  foreach (held[i]) wait_done(held[i], 600, "write slots");
+  drain(2000, "write slots");
   start_traffic();
   fab_clocks(900);
   drain(3000, "fabric reset");
@@ -1209,39 +1349,55 @@ task automatic run_model_cases();
   drain(2000, "M5");
   fills.delete();
 
+  // M5 again with the snoop FIFO full: reads released one at a time each
+  // write a marker behind eight held snoops, so the later snoops find the
+  // FIFO full and wait in their result places
+  prb_ready_force = 0;
+  for (int i = 0; i < 8; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(5 + (i % 4)) | 46'(i), '0, 8'(i));
+  fab_clocks(40);
+  for (int i = 0; i < 26; i++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, 230 + i, i % 4);
+    wait_done(r, 400, "M5 with the FIFO full");
+    fab_clocks(6);
+  end
+  for (int i = 8; i < CREDITS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(5 + (i % 4)) | 46'(i), '0, 8'(i));
+  fab_clocks(100);
+  prb_ready_force = -1;
+  drain(2000, "M5 with the FIFO full");
+
   // M6: every probe slot carries a forwarded fill, then one more snoop
-  for (int i = 0; i < 8; i++) begin
-    r = u_cluster.push_request(CMD_RD_OWN, 110 + i, i % 4);
+  for (int i = 0; i < PROBE_SLOTS; i++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, 260 + i, i % 4);
     r.hold_beats = 1;
     fills.push_back(r);
   end
   foreach (fills[i]) wait_ordered(fills[i], 600, "M6");
-  for (int i = 0; i < 8; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(110 + i), '0, 8'(i));
+  for (int i = 0; i < PROBE_SLOTS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(260 + i), '0, 8'(i));
   fab_clocks(60);
   foreach (fills[i]) fills[i].hold_beats = 0;
   foreach (fills[i]) wait_done(fills[i], 400, "M6");
-  inbound(IN_READ_LINE, line_addr(118), s);
+  inbound(IN_READ_LINE, line_addr(260 + PROBE_SLOTS), s);
   wait_result(s, 400, "M6");
   drain(2000, "M6");
   fills.delete();
 
-  // Eight probes open at once, each slot having carried a line in M6
+  // Every probe slot open at once, each having carried a line in M6
   u_cluster.hold_probe_answers = 1;
-  for (int i = 0; i < 8; i++) begin
-    inbound(IN_READ_LINE, line_addr(220 + i), s);
-    wait_probed(s, 40, $sformatf("eight open probes, probe %0d", i + 1));
+  for (int i = 0; i < PROBE_SLOTS; i++) begin
+    inbound(IN_READ_LINE, line_addr(280 + i), s);
+    wait_probed(s, 40, $sformatf("open probes, probe %0d", i + 1));
     open_probes.push_back(s);
   end
   foreach (open_probes[i]) begin
     for (int j = 0; j < i; j++) begin
       if (open_probes[i] != null && open_probes[j] != null && open_probes[i].probed && open_probes[j].probed &&
           open_probes[i].probe_id == open_probes[j].probe_id)
-        error($sformatf("eight open probes: probes %0d and %0d both use slot %0d", j + 1, i + 1, open_probes[i].probe_id));
+        error($sformatf("open probes: probes %0d and %0d both use slot %0d", j + 1, i + 1, open_probes[i].probe_id));
     end
   end
   u_cluster.hold_probe_answers = 0;
-  foreach (open_probes[i]) wait_result(open_probes[i], 300, "eight open probes");
-  drain(1000, "eight open probes");
+  foreach (open_probes[i]) wait_result(open_probes[i], 300, "open probes");
+  drain(1000, "open probes");
 
   // M7: writeback of the line sent while its probe waits for core_prb_ready
   modified_by_shared_read(9, 3, "M7");
