@@ -202,22 +202,30 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 
 .PHONY: handoff
 
+# Constraints of each mode first, since each mode's timing models are made
+# from its written SDC. ASAP7 has one extraction rule set, so the SPEF of
+# every corner is the same extraction.
 handoff: gds
-	@$(foreach corner,$(FINAL_CORNERS),$(STAGE) handoff_$(corner) $(FLOW_OUT) \
+	@$(foreach mode,$(MODES),$(STAGE) handoff_sdc_$(mode) $(FLOW_OUT) \
 	  -i $(FLOW_OUT)/stamps/final.sha flow/handoff.tcl flow/corners.tcl flow/settings.tcl \
-	     flow/common.tcl $(SDC_FILES) $(SDC_DIR)/common.sdc $(SDC_DIR)/at_speed.sdc \
-	  -o $(HANDOFF_DIR)/kamacite_biu_$(corner).lib \
-	  -v $(FLOW_VALUES) CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  -- $(OPENROAD) flow/handoff.tcl &&) true
-	@$(foreach mode,$(MODES),$(STAGE) handoff_$(mode) $(FLOW_OUT) \
-	  -i $(FLOW_OUT)/stamps/final.sha flow/handoff.tcl flow/corners.tcl flow/settings.tcl \
-	     flow/common.tcl $(SDC_FILES) $(SDC_DIR)/common.sdc $(SDC_DIR)/at_speed.sdc \
+	     flow/common.tcl $(SDC_DIR)/$(mode).sdc $(SDC_DIR)/common.sdc $(SDC_DIR)/at_speed.sdc \
 	  -o $(HANDOFF_DIR)/kamacite_biu_$(mode).sdc \
-	  -v $(FLOW_VALUES) CORNER=slow MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  -v $(FLOW_VALUES) MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  -- $(OPENROAD) flow/handoff.tcl &&) true
+	@$(foreach mode,$(MODES),$(foreach corner,$(FINAL_CORNERS),$(STAGE) handoff_lib_$(mode)_$(corner) $(FLOW_OUT) \
+	  -i $(FLOW_OUT)/stamps/final.sha flow/handoff.tcl flow/corners.tcl flow/settings.tcl \
+	     flow/common.tcl $(HANDOFF_DIR)/kamacite_biu_$(mode).sdc \
+	  -o $(HANDOFF_DIR)/kamacite_biu_$(mode)_$(corner).lib \
+	  -v $(FLOW_VALUES) MODE=$(mode) CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  -- $(OPENROAD) flow/handoff.tcl &&)) true
+	@$(STAGE) handoff_lef $(FLOW_OUT) \
+	  -i $(FLOW_OUT)/stamps/final.sha flow/abstract.tcl flow/settings.tcl flow/common.tcl \
+	  -o $(HANDOFF_DIR)/kamacite_biu.lef \
+	  -v $(FLOW_VALUES) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  -- $(OPENROAD) flow/abstract.tcl
 	cp $(FLOW_OUT)/8_final.gds $(HANDOFF_DIR)/kamacite_biu.gds
 	cp $(FLOW_OUT)/8_final.v $(HANDOFF_DIR)/kamacite_biu.v
-	cp $(FLOW_OUT)/8_final.spef $(HANDOFF_DIR)/kamacite_biu.spef
+	$(foreach corner,$(FINAL_CORNERS),cp $(FLOW_OUT)/8_final.spef $(HANDOFF_DIR)/kamacite_biu_$(corner).spef &&) true
 	ls -l $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
