@@ -207,17 +207,17 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # every corner is the same extraction.
 handoff: gds
 	@$(foreach mode,$(MODES),$(STAGE) handoff_sdc_$(mode) $(FLOW_OUT) \
-	  -i $(FLOW_OUT)/stamps/final.sha flow/handoff.tcl flow/corners.tcl flow/settings.tcl \
+	  -i $(FLOW_OUT)/stamps/final.sha flow/handoff_sdc.tcl flow/corners.tcl flow/settings.tcl \
 	     flow/common.tcl $(SDC_DIR)/$(mode).sdc $(SDC_DIR)/common.sdc $(SDC_DIR)/at_speed.sdc \
 	  -o $(HANDOFF_DIR)/kamacite_biu_$(mode).sdc \
 	  -v $(FLOW_VALUES) MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  -- $(OPENROAD) flow/handoff.tcl &&) true
+	  -- $(OPENROAD) flow/handoff_sdc.tcl &&) true
 	@$(foreach mode,$(MODES),$(foreach corner,$(FINAL_CORNERS),$(STAGE) handoff_lib_$(mode)_$(corner) $(FLOW_OUT) \
-	  -i $(FLOW_OUT)/stamps/final.sha flow/handoff.tcl flow/corners.tcl flow/settings.tcl \
+	  -i $(FLOW_OUT)/stamps/final.sha flow/handoff_model.tcl flow/corners.tcl flow/settings.tcl \
 	     flow/common.tcl $(HANDOFF_DIR)/kamacite_biu_$(mode).sdc \
 	  -o $(HANDOFF_DIR)/kamacite_biu_$(mode)_$(corner).lib \
 	  -v $(FLOW_VALUES) MODE=$(mode) CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  -- $(OPENROAD) flow/handoff.tcl &&)) true
+	  -- $(OPENROAD) flow/handoff_model.tcl &&)) true
 	@$(STAGE) handoff_lef $(FLOW_OUT) \
 	  -i $(FLOW_OUT)/stamps/final.sha flow/abstract.tcl flow/settings.tcl flow/common.tcl \
 	  -o $(HANDOFF_DIR)/kamacite_biu.lef \
