@@ -12,15 +12,21 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from handoff_common import CORNERS, MODES, CheckError, marked, print_results, problems, run_all, run_sta
 
+# Register-to-register paths see the same constraints in both, up to the
+# four decimals that write_sdc keeps
+INTERNAL_TOLERANCE = 0.05
+
 # A command or a path that reaches outside the file
 OUTSIDE = re.compile(r"^\s*source\b|/opt/|/work/|/var/|/home/|\$::env|\[info script\]|\bfile\s+(join|dirname)\b", re.M)
 
 
+# A port's name has no hierarchy divider; a path from or to a port counts
+# from the reference register of its budget
 def read_endpoints(path):
     endpoints = {}
     for line in Path(path).read_text().splitlines():
-        check, pin, clock, slack = line.split("\t")
-        endpoints[(check, pin)] = (clock, float(slack))
+        check, pin, clock, slack, start = line.split("\t")
+        endpoints[(check, pin)] = (clock, float(slack), "/" not in pin or "/" not in start)
     return endpoints
 
 
@@ -58,13 +64,16 @@ def compare(mode, corner, project, handed, tolerance):
         results.append((f"endpoints/{check}/{tag}", bool(mine) and not missing and not extra and not clocks,
                         f"{len(mine)} endpoints, {len(missing)} lost, {len(extra)} added, {len(clocks)} of another clock"
                         + (f", first {(missing + extra + clocks)[0]}" if missing or extra or clocks else "")))
-        worst_pin, worst = "-", 0.0
+        worst = {True: (0.0, "-"), False: (0.0, "-")}
         for pin in set(mine) & set(theirs):
             difference = theirs[pin][1] - mine[pin][1]
-            if abs(difference) > abs(worst):
-                worst_pin, worst = pin, difference
-        results.append((f"slack/{check}/{tag}", abs(worst) <= tolerance,
-                        f"worst difference {worst:+.2f} ps at {worst_pin}, tolerance {tolerance} ps"))
+            budget = mine[pin][2] or theirs[pin][2]
+            if abs(difference) > abs(worst[budget][0]):
+                worst[budget] = (difference, pin)
+        for budget, name, limit in ((True, "port", tolerance), (False, "internal", INTERNAL_TOLERANCE)):
+            difference, pin = worst[budget]
+            results.append((f"slack/{check}/{name}/{tag}", abs(difference) <= limit,
+                            f"worst difference {difference:+.2f} ps at {pin}, tolerance {limit} ps"))
     return results
 
 
@@ -77,7 +86,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--modes", default=" ".join(MODES))
     parser.add_argument("--corners", default=" ".join(CORNERS))
-    parser.add_argument("--tolerance", type=float, default=2.0, help="slack, ps")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="slack of paths from or to a port, ps")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()

@@ -5,7 +5,8 @@
 
 source checks/handoff_views.tcl
 
-read_flat $::env(CORNER) $::env(NETLIST) $::env(SPEF)
+read_flat $::env(CORNER) $::env(NETLIST)
+read_spef $::env(SPEF)
 
 # The project's SDC measures the tree; the stand-alone one names its
 # reference registers itself
@@ -15,6 +16,10 @@ if {$::env(PROJECT)} {
 marked SDC {
   read_sdc $::env(SDC)
 }
+
+# The project's SDC measures the tree on the parasitics, but OpenSTA times
+# the output loads that it sets only once the SPEF is read again
+read_spef $::env(SPEF)
 marked SETUP {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
@@ -29,8 +34,8 @@ foreach {delay check} {max setup min hold} {
                   -unique_paths_to_endpoint -slack_max 1e30 -slack_min -1e30] {
     set clock [get_property $path endpoint_clock]
     set clock_name [expr {$clock eq "" ? "-" : [get_name $clock]}]
-    puts $output [format "%s\t%s\t%s\t%.4f" $check [get_full_name [get_property $path endpoint]] \
-      $clock_name [get_property $path slack]]
+    puts $output [join [list $check [get_full_name [get_property $path endpoint]] $clock_name \
+      [format %.4f [get_property $path slack]] [get_full_name [get_property $path startpoint]]] \t]
   }
 }
 close $output

@@ -22,11 +22,10 @@ proc read_corner_libs {corner} {
   read_liberty $macro_lib
 }
 
-proc read_flat {corner netlist spef} {
+proc read_flat {corner netlist} {
   read_corner_libs $corner
   read_verilog $netlist
   link_design kamacite_biu
-  read_spef $spef
 }
 
 # Every message of a step is printed between two markers, so that the
