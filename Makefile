@@ -25,6 +25,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
+include checks/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
