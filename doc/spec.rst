@@ -1034,8 +1034,8 @@ Total                           66.0        41.8        61.1        35.9
 At depth 32 the run allocates 0.340 reads and 0.217 writebacks per fabric
 clock, which hold 22.6 and 8.2 tags on average, and 1.2 tags are free. It
 gives 2.924 fabric clocks per line in, 3.421 per line out, 2.013 per request
-out and 2.000 per request in. At depth 24 (``make bench-depth24``) the
-figures are 3.468, 4.060, 2.443 and 2.000. Of the 2,938 clocks at depth 32 in
+out and 2.000 per request in. At depth 24 (the bench's depth-24 wrapper of
+that commit) the figures are 3.468, 4.060, 2.443 and 2.000. Of the 2,938 clocks at depth 32 in
 which a request could be presented, 811 (28%) waited behind a writeback of
 the same group of lines, 371 (13%) waited in the writeback gate and 180 (6%)
 dropped cancelled writebacks. The present hold counts writebacks in 64 groups
@@ -1165,12 +1165,25 @@ The budget counts averages only. The channels stay busy only while the
 spare tags and entries cover the swing in the number of writebacks in
 flight, which is why the workload of section 10.3 alternates reads and
 writebacks. At depth 24 the two spare entries are the thinnest margin of the
-design, and the goals count as met there only when the workload run of
-``make bench-depth24`` shows them. The twenty write slots have 1.5 to 2.6
+design, and the goals count as met there only when the workload run at
+that depth shows them. The twenty write slots have 1.5 to 2.6
 spare, the next thinnest margin. core_req_ready needs a free write slot for
 every request, reads included (section 4.1), so a shortage of write slots
 stops reads as well, and the goals count as met at every depth only when the
 workload run shows them with twenty write slots.
+
+The workload run of the bench (default seed) on the RTL of commit e6dca60
+with the bench of commit 6102c7d gave the figures below, in fabric clocks.
+Line in stays within 0.012 of the goal over sixteen seeds, and line out is
+held above it by the workload's own mix (section 10.3). The depth changes
+none of them by more than 0.016.
+
+=====  ========  =========  ===========  ==========
+Depth  Line in   Line out   Request out  Request in
+=====  ========  =========  ===========  ==========
+24     2.001     2.028      1.140        2.000
+32     2.001     2.044      1.126        2.000
+=====  ========  =========  ===========  ==========
 
 10.3 Workloads
 --------------

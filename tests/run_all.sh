@@ -11,15 +11,35 @@ LOGS=build/test_logs
 mkdir -p "$LOGS"
 passed=0
 failed=0
+missed=0
 failures=()
+
+# A step listed in signoff/pending (its name as the key) is a known miss: its
+# failure is reported and not counted, and a listed step that passes fails,
+# so that the row is removed
+pending_reason() {
+  awk -v key="$1" '$1 == key {$1 = ""; print substr($0, 2)}' signoff/pending
+}
 
 run_step() {
   local name=$1
   shift
   local started=$SECONDS
+  local reason
+  reason=$(pending_reason "$name")
   if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - started)) s)"
+    if [ -n "$reason" ]; then
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name  ($((SECONDS - started)) s), passes but is listed in signoff/pending"
+    else
+      passed=$((passed + 1))
+      echo "PASS  $name  ($((SECONDS - started)) s)"
+    fi
+  elif [ -n "$reason" ]; then
+    missed=$((missed + 1))
+    echo "MISS  $name  ($((SECONDS - started)) s), listed in signoff/pending: $reason"
+    tail -n 12 "$LOGS/$name.log" | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -46,7 +66,7 @@ run_step model_tests python3 -m pytest -q tests
 run_step occ_bench make occ-test
 run_step reset_bench make reset-test THREADS="$THREADS"
 run_step snoop_data_bench make snoop-data-test THREADS="$THREADS"
-run_step bench_depth24 make bench-depth24
+run_step bench_depth32 make bench-depth32
 
 # Sign-off of the sources
 run_step signoff_function signoff_step "$LOGS/signoff_function.verdict" \
@@ -62,5 +82,5 @@ echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]

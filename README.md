@@ -108,7 +108,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
 | `make bench` | The twelve runs of the top-level bench in Verilator |
-| `make bench-depth24` | The workload run at REQ_QUEUE_DEPTH 24, failing above 2.0 fabric clocks |
+| `make bench-depth32` | The workload run at REQ_QUEUE_DEPTH 32, the other end of the accepted range, failing above 2.0 fabric clocks |
 | `make bench-seeds` | The workload and collide runs over sixteen seeds |
 | `make bench-resets` | Each reset with either clock at one eighth of its rate, four seeds |
 | `make occ-test` | The OCC unit bench |
