@@ -8,7 +8,7 @@ CHECK_OUT     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 600
 CHECK_NETLIST := $(CHECK_OUT)/netlist.v
 
-.PHONY: netlist scan-sim four-state netlist-check-faults
+.PHONY: netlist scan-sim four-state netlist-check-faults occ-positions occ-test-netlist
 
 # The netlist is written again on every run, so it always follows CHECK_ODB
 netlist:
@@ -32,3 +32,31 @@ four-state: netlist
 netlist-check-faults: netlist
 	@set -o pipefail; python3 -u checks/netlist_faults.py --netlist $(CHECK_NETLIST) --out $(CHECK_OUT)/faults \
 	  --timeout $(CHECK_TIMEOUT) | tee $(CHECK_OUT)/faults.txt
+
+# ----------------------------------------------------------------------------
+# OCCs of the final netlist
+# ----------------------------------------------------------------------------
+
+OCC_OUT   := $(CHECK_OUT)/occ
+OCC_SPEF  ?= $(basename $(CHECK_ODB)).spef
+
+occ-positions: netlist
+	@set -o pipefail; python3 -u checks/occ_positions.py --netlist $(CHECK_NETLIST) --out $(OCC_OUT) \
+	  | tee $(CHECK_OUT)/occ_positions.txt
+
+# Delays of the whole database at SS and FF, then both OCCs cut out of the
+# netlist and simulated with them, and the fault cases
+occ-test-netlist: netlist
+	@test -f $(OCC_SPEF) || { echo "occ-test-netlist: no parasitics $(OCC_SPEF)"; exit 1; }
+	@mkdir -p $(OCC_OUT)
+	@for corner in slow fast; do \
+	  rm -f $(OCC_OUT)/$$corner.sdf; \
+	  FLOW_OUT=$(dir $(CHECK_ODB)) THREADS=$(THREADS) CORNER=$$corner CHECK_ODB=$(CHECK_ODB) \
+	    CHECK_SPEF=$(OCC_SPEF) CHECK_SDF=$(OCC_OUT)/$$corner.sdf \
+	    timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) checks/occ_sdf.tcl \
+	    > $(OCC_OUT)/sdf_$$corner.log 2>&1 || { tail -n 20 $(OCC_OUT)/sdf_$$corner.log; exit 1; }; \
+	  test -s $(OCC_OUT)/$$corner.sdf || { echo "occ-test-netlist: $(OCC_OUT)/$$corner.sdf not written"; exit 1; }; \
+	done
+	@set -o pipefail; python3 -u checks/occ_netlist.py --netlist $(CHECK_NETLIST) \
+	  --sdf slow=$(OCC_OUT)/slow.sdf fast=$(OCC_OUT)/fast.sdf --out $(OCC_OUT)/netlist --faults \
+	  --timeout $(CHECK_TIMEOUT) | tee $(CHECK_OUT)/occ_netlist.txt

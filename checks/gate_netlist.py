@@ -728,10 +728,10 @@ def write_bus_wrapper(netlist, path, name):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def run_icarus(sources, top, out_dir, defines=(), plusargs=(), timeout=600):
+def run_icarus(sources, top, out_dir, defines=(), plusargs=(), timeout=600, flags=()):
     out_dir = Path(out_dir)
     image = out_dir / f"{top}.vvp"
-    command = ["iverilog", "-g2012", "-s", top, "-o", str(image), f"-I{Path(__file__).resolve().parent}"]
+    command = ["iverilog", "-g2012", *flags, "-s", top, "-o", str(image), f"-I{Path(__file__).resolve().parent}"]
     command += [f"-D{define}" for define in defines]
     command += [str(source) for source in sources]
     try:
