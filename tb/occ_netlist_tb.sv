@@ -234,7 +234,9 @@ module occ_netlist_tb;
     #(SCAN_PERIOD - SCAN_HIGH);
   endtask
 
-  task automatic load_and_capture();
+  // The step delays the load after scan_en rises, which moves the tester's
+  // grid against the PLL clocks
+  task automatic load_and_capture(input real step);
     logic [UNITS-1:0] first;
     logic [UNITS-1:0] second;
     logic [UNITS-1:0] loaded;
@@ -247,6 +249,7 @@ module occ_netlist_tb;
     // Load: scan_en rises in a cycle without a pulse, then two shifts
     clear_counts();
     scan_en = 1'b1;
+    #step;
     cycle(1'b0, first);
     cycle(1'b1, second);
     if (early_scan_en) begin
@@ -368,8 +371,7 @@ module occ_netlist_tb;
         for (int fab_count = 0; fab_count < 4; fab_count++) begin
           count[0] = core_count;
           count[1] = fab_count;
-          #(FAB_PLL / ALIGNMENTS);
-          load_and_capture();
+          load_and_capture(FAB_PLL / ALIGNMENTS);
         end
       end
     end

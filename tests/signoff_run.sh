@@ -46,6 +46,8 @@ rm -f "$RESULTS"
   run_check floorplan_final make flow-check-final FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
   run_check scan_shift      make scan-sim CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
   run_check four_state      make four-state CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
+  run_check occ_positions   make occ-positions CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
+  run_check occ_netlist     make occ-test-netlist CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
 ) &
 own_checks=$!
 
@@ -56,4 +58,4 @@ wait $own_checks
 echo
 cat "$RESULTS"
 echo "sign-off: $verdict"
-[[ $(grep -c '^PASS' "$RESULTS") -eq 4 && $verdict == "SIGNOFF PASS"* ]]
+[[ $(grep -c '^PASS' "$RESULTS") -eq 6 && $verdict == "SIGNOFF PASS"* ]]

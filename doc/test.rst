@@ -1,0 +1,331 @@
+===================================
+Kamacite-BIU Scan and At-Speed Test
+===================================
+
+1. Design for Test
+==================
+
+Every flop of the unit outside the OCCs and the reset synchronisers is a
+scan flop on one of sixteen chains, and each chain lies inside one clock
+domain. Shift runs both domains on scan_clk at 100 MHz. At-speed capture
+runs each domain on its own PLL clock, gated by its on-chip clock controller
+(OCC) to the one or two pulses that the load put into the OCC's control
+bits. Each OCC (``u_occ_core`` on core_clk, ``u_occ_fab`` on fab_clk) is
+described in the specification, section 2.3.
+
+The pins used in test are listed below.
+
+==============  ===  =====  ================================================
+Pin             Dir  Width  Use in test
+==============  ===  =====  ================================================
+test_mode       in   1      High for the whole test
+scan_en         in   1      High to shift, low to capture
+scan_clk        in   1      Shift clock, 10 ns, and the OCCs' slow clock
+scan_in         in   16     Chain inputs, one per chain
+scan_out        out  16     Chain outputs, one per chain
+core_clk        in   1      Cluster PLL, 1.111 ns, running for the whole test
+fab_clk         in   1      Fabric PLL, 1.25 ns, running for the whole test
+core_rst_n      in   1      High (inactive) for the whole test
+fab_rst_n       in   1      High (inactive) for the whole test
+==============  ===  =====  ================================================
+
+The functional inputs are don't-care in shift and are held at any fixed
+value during capture.
+
+2. Scan Chains
+==============
+
+The chains of route-5 (RTL of commit 158fcfa, flow of commit a115f01) are
+listed below, as ``make scan-sim`` traced and shifted them on its final
+netlist. Every chain repeats its scan_in on its scan_out without inversion,
+exactly its length of cycles later.
+
+=======  ======  ======  =======  ======  ======
+Chain    Domain  Length  Chain    Domain  Length
+=======  ======  ======  =======  ======  ======
+0        core    1021    8        fab     940
+1        core    1021    9        fab     940
+2        core    1022    10       fab     939
+3        core    1021    11       fab     940
+4        core    1022    12       fab     940
+5        fab     939     13       fab     940
+6        fab     940     14       fab     940
+7        fab     940     15       fab     940
+=======  ======  ======  =======  ======  ======
+
+A load shifts all chains together for as many cycles as the longest chain
+has stages (1022 in route-5). The first bits of a shorter chain leave it
+before the load ends.
+
+3. OCC Control Bits
+===================
+
+3.1 Position
+------------
+
+Each OCC holds a pulse count of two bits, ctl[1:0], in two plain flops that
+shift from scan_in while scan_en is high and hold while it is low. They are
+the first two stages of chain 0 (core) and chain 15 (fabric). Position 1 is
+the stage next to scan_in, so its bit is shifted in last.
+
+The positions in the final netlist of route-5 are listed below. They were
+traced by ``make occ-positions`` (``checks/occ_positions.py``) from scan_in
+through the port buffer and the gates in front of each stage, with
+test_mode and scan_en high.
+
+==========  =====  ======  ========  =============  ===============================
+OCC         Chain  Length  Position  From scan_out  Instance
+==========  =====  ======  ========  =============  ===============================
+u_occ_core  0      1021    1         1021           ``u_occ_core.ctl[0]$_DFFE_PP_``
+u_occ_core  0      1021    2         1020           ``occ_core_ctl_so$_DFFE_PP_``
+u_occ_fab   15     940     1         940            ``u_occ_fab.ctl[0]$_DFFE_PP_``
+u_occ_fab   15     940     2         939            ``occ_fab_ctl_so$_DFFE_PP_``
+==========  =====  ======  ========  =============  ===============================
+
+Position 1 holds ctl[0] and position 2 holds ctl[1], the register that
+synthesis named after the OCC's ctl_so output. Both stages store their
+scan_in value without inversion.
+
+3.2 Pulse-Count Encoding
+------------------------
+
+The count is ctl[1:0] in binary, so ctl[1] is shifted in the last cycle but
+one of the load and ctl[0] in the last cycle. The values for each count are
+listed below. They are the same for both OCCs.
+
+=====  ==============================  ====================  ==============
+Count  scan_in, last cycle but one     scan_in, last cycle   Capture pulses
+       (ctl[1])                        (ctl[0])
+=====  ==============================  ====================  ==============
+0      0                               0                     none
+1      0                               1                     1
+2      1                               0                     2
+3      1                               1                     3
+=====  ==============================  ====================  ==============
+
+Counts 0, 1 and 2 are the ones the test program uses. Count 3 gives three
+pulses, since the counter is two bits wide, and is outside the
+requirement. ``checks/occ_positions.py`` derives the table from the
+netlist: it steps the pulse counter's gates cycle by cycle after the fall of
+scan_en for each of the four loads and counts the cycles in which the clock
+gate is enabled.
+
+4. Capture Sequence
+===================
+
+4.1 Tester Cycle
+----------------
+
+The tester cycle is 10 ns. In a shift cycle scan_clk is high from 0 to
+5 ns. scan_in changes at 5 ns, as scan_clk falls, and scan_out is strobed
+after 5 ns and before the next rise of scan_clk. These are the times that
+the shift constraints check (input and output delays of 5 ns against
+scan_clk, counted from its mean arrival at the registers, which lies about
+0.25 ns after the pin). scan_en changes only at the start of a cycle in
+which scan_clk stays low, so the OCC's shift mux never switches while
+scan_clk is high.
+
+4.2 Sequence
+------------
+
+The sequence of one at-speed test is given below. N is the number of
+cycles of the load (1022 in route-5). Times are counted from the rise of
+scan_clk in cycle N+2, the launch edge, which registers the fall of scan_en
+in both OCCs.
+
+======  ==========  ============  =========  ============  ============  =========  ==========================
+Step    Cycle       Time (ns)     test_mode  scan_en       scan_clk      scan_in    Events
+======  ==========  ============  =========  ============  ============  =========  ==========================
+Load    1 to N      up to -20     1          1             pulse         data       The chains shift. Cycles
+                                                                                    N-1 and N carry ctl[1] and
+                                                                                    ctl[0] on chains 0 and 15.
+Stop    N+1         -10           1          falls at -10  low           any        10 ns of set-up to the
+                                                                                    launch edge
+Launch  N+2         0             1          0             pulse 0 to 5  any        Each OCC registers the fall
+                                                                                    of scan_en. The pulse does
+                                                                                    not reach the domains.
+Pulses  N+2         3.5 to 5.2    1          0             low           any        Each domain gets its count
+                                                                                    of full-rate pulses on
+                                                                                    consecutive PLL cycles
+Wait    N+3         10            1          0             low           any        Nothing
+Resume  N+4         20            1          rises at 20   low           any        The shift mux returns to
+                                                                                    scan_clk
+Unload  N+5 on      30 on         1          1             pulse         next load  The capture is shifted out
+                                                                                    while the next load is
+                                                                                    shifted in
+======  ==========  ============  =========  ============  ============  =========  ==========================
+
+Both PLL clocks run at their at-speed frequency throughout, including the
+shift, since the OCC's synchroniser and pulse counter run on them. Their
+phase to scan_clk is free. A counter powers up unknown and is cleared only
+while scan_en is high and its PLL runs, so the first load clears it.
+
+4.3 Timing of the Pulses
+------------------------
+
+The waits of the sequence are derived from the timing below, measured at
+the OCC output and at the end of its tree in the netlist simulation of
+section 5.2 over both corners and eight phases of the fabric PLL.
+
+========================================  ===============  ===============
+Item                                      core_clk         fab_clk
+========================================  ===============  ===============
+scan_en set-up to the launch edge         10 ns (5 ns      10 ns (5 ns
+                                          minimum)         minimum)
+First pulse after the launch edge         3.11 to 4.32     3.13 to 4.19
+                                          PLL cycles       PLL cycles
+First pulse after the launch edge (ns)    3.46 to 4.80     3.91 to 5.24
+Launch edge to scan_en rising             18 PLL cycles    16 PLL cycles
+                                          (20 ns)          (20 ns)
+Last pulse to scan_en rising              11.2 PLL cycles  9.4 PLL cycles
+                                          or more          or more
+========================================  ===============  ===============
+
+The 5 ns minimum set-up is the input delay that the shift constraints time
+scan_en to. The first pulse comes on the fourth PLL edge, counting as the
+first the edge at which the synchroniser's first stage can see scan_en low.
+Two edges pass the synchroniser, the third loads the count and the fourth
+is the first pulse. The spread of about one PLL cycle is the phase of the PLL to the
+launch edge. Pulses then end by 6.8 PLL cycles after the launch edge, so
+scan_en could rise after 9 PLL cycles of the slower domain while keeping
+the two quiet cycles that the specification requires. The sequence waits
+16 fabric cycles, two tester cycles, as section 12.3 of the specification
+states.
+
+5. Verification
+===============
+
+5.1 RTL
+-------
+
+``make occ-test`` runs ``tb/occ_tb.sv`` on ``rtl/occ.sv`` with the kit's
+cell models, in Icarus Verilog without delays. It loads every pair of
+counts 0, 1 and 2 through ctl_si and captures each at three alignments of
+scan_en to the PLL clocks. On the RTL of this revision it reported 27
+capture runs, 1,121 checks and no errors.
+
+5.2 Final Netlist
+-----------------
+
+``make occ-test-netlist`` simulates both OCCs as built in the final netlist,
+with the delays of the routed database at SS and at FF. It runs in the
+steps below.
+
+1. ``checks/occ_sdf.tcl`` reads the final database with the Liberty of one
+   corner and the extracted SPEF, and OpenSTA writes the delays of the
+   whole block as SDF. The ports are driven by BUFx4f_ASAP7_75t_R and
+   outputs load 10 fF, as in the constraints, with no derate.
+2. ``checks/occ_netlist.py`` cuts both OCCs out of the final netlist: every
+   cell of the two OCCs and the whole fan-in of their pins back to the
+   ports, which takes in the clock port buffers, the test-mode and
+   scan-enable buffers and the clock tree branch that reaches each control
+   bit. The 116 cells keep their kinds, drives and threshold voltages.
+3. The same script keeps the SDF entries of those cells and nets. It takes
+   the late delays at SS and the early delays at FF.
+4. The kit's Verilog cell models are read in place, with their path delays
+   kept and their timing checks left out, and ``tb/occ_netlist_tb.sv`` runs
+   in Icarus Verilog with the SDF annotated.
+
+The bench drives the tester cycle and sequence of section 4, shifting only
+the two control bits of each OCC. It loads each of the 16 pairs of counts
+0 to 3, at eight phases of the fabric PLL, 128 captures in all, and watches
+four nets: each OCC's output (core_gclk and fab_gclk) and the clock pin of
+its control bit at position 1, at the end of its tree. Its checks are listed
+below.
+
+===================  ======================================================
+Check                Condition
+===================  ======================================================
+Pulse count          Exactly the loaded count of pulses at each net while
+                     scan_en is low, none from the launch pulse, and two
+                     per load of two shift cycles
+Full width           Each capture pulse is high for half a PLL period,
+                     within 30 ps
+No glitch            No high or low phase at any net, in shift, capture or
+                     functional mode or at the changes of scan_en between
+                     them, is more than 30 ps shorter than half a period
+                     of the clock in use
+Quiet end            The last capture pulse ends at least two PLL cycles
+                     before scan_en rises
+Control bits         After the load the farther bit holds the loaded
+                     value, and it does not change while scan_en is low
+Functional mode      With test_mode low each net follows its PLL clock
+                     whatever scan_en and scan_clk do
+Annotation           The functional insertion from each PLL pin to each
+                     net is at least 50 ps
+===================  ======================================================
+
+The 30 ps allow for rise and fall delays that differ along the clock path,
+which shifted the duty cycle at the end of the core tree by 24.5 ps at SS.
+A missing or partial pulse, or a pulse cut by a mux, falls far outside it.
+
+The results on the database of route-5 are listed below, for the nets at
+the end of each tree.
+
+==============================  ===========  ===========  ===========  ===========
+Item                            SS core      SS fab       FF core      FF fab
+==============================  ===========  ===========  ===========  ===========
+Captures, errors                128, 0       128, 0       128, 0       128, 0
+Capture pulse high (ns)         0.580        0.643 to     0.575        0.638
+                                             0.645
+Capture low phase, least (ns)   0.532        0.605        0.537        0.612
+First pulse (PLL cycles)        3.34 to      3.29 to      3.21 to      3.21 to
+                                4.32         4.19         4.20         4.11
+Last pulse to scan_en rising    11.20        9.42         11.30        9.50
+(PLL cycles)
+Functional insertion (ns)       0.279        0.255        0.180        0.154
+==============================  ===========  ===========  ===========  ===========
+
+At the OCC outputs the capture pulses were 0.571 ns (core) and 0.638 to
+0.640 ns (fabric) wide at SS, with functional insertions of 0.119 ns and
+0.093 ns. The insertions at the end of the trees lie inside the spread that
+the sign-off reports of route-5 give for the same mode and corner (core
+268.2 to 296.6 ps and fabric 248.2 to 289.1 ps in func mode at SS), so the
+annotation carries the routed delays.
+
+The target also shows that its checks fail on faulty input. Each fault
+below was found on the same database.
+
+=============  ===================================================  ======================================
+Fault          Change                                               Found as
+=============  ===================================================  ======================================
+control_order  The core OCC's two control bits swap their inputs    Position check: one control bit on
+                                                                    the chain
+free_running   The core bypass mux takes the raw PLL clock in       27 capture pulses where 0 were loaded
+               place of the gated one
+early_scan_en  The tester lowers scan_en while scan_clk is high     A high phase of 2.837 ns at fab_gclk
+swapped_code   The core count is shifted in with its two bits in    2 capture pulses where 1 was loaded
+               the wrong order
+=============  ===================================================  ======================================
+
+6. Not Checked
+==============
+
+The items below were not checked by the simulations of section 5.
+
+- Metastability. The cell models have no timing checks, so a scan_en edge
+  inside the set-up window of a synchroniser's first stage resolves at once
+  in simulation. In silicon the first pulse may then move by one PLL cycle,
+  which the spread of section 4.3 and the 20 ns wait cover.
+- Narrow glitches. Icarus applies path delays as inertial delays, so a pulse
+  narrower than the delay of the cell it enters is removed before the
+  watched nets. A runt inside an OCC shorter than the delay of the shift mux
+  (27 to 33 ps at SS) would not be seen.
+- Conditional delays. Icarus reads no conditional SDF entries, so each arc
+  takes its unconditional delay, which OpenSTA writes as the worst over the
+  conditions.
+- Corner parasitics. The flow extracts one SPEF with the kit's rules, so SS
+  and FF differ in their cell delays only. Crosstalk, supply drop and
+  on-chip variation are not in the SDF.
+- Other sinks. Only the tree branch to each OCC's first control bit is
+  simulated. The other sinks of each tree get the same pulses with their
+  own insertion, within the skew that the sign-off reports (40.9 ps at SS).
+- The whole load. The bench shifts the two control bits only. The chains
+  are shifted end to end by ``make scan-sim`` without delays, and the shift
+  timing is checked by the sign-off in shift mode.
+- The test_mode changes, a PLL that stops or drifts from its period, and
+  clock jitter.
+
+Synthesis merged the two OCCs' registers of scan_en on scan_clk into one
+(``u_occ_core.scan_en_slow`` feeds both synchronisers), since they have the
+same input and clock. The simulation covers the unit as built in this way.

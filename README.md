@@ -41,6 +41,7 @@ come from its bench check.
 | Utilisation of the L | 53% at the start of placement | 53.1% | route-5, `make flow-check-final` |
 | Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 939 to 1,022 flops (8.1% apart), all shift in the final netlist | route-5, `make scan-sim` |
 | Control outputs after reset | none unknown | 11 of 11 known | route-5, `make four-state` |
+| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | 128 of 128 captures of counts 0 to 3 at SS and at FF, pulses within 25 ps of a PLL half period (`doc/test.rst`, section 5.2) | route-5's database, `make occ-test-netlist` after the run |
 | Coverage | 90% of lines and branches | 100% and 100% | route-5 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | route-5 sign-off |
 | Lines in | at most 2.0 fabric clocks per line | 2.924 | bench workload |
@@ -101,6 +102,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | `make bench` | The eleven runs of the top-level bench in Verilator |
 | `make bench-depth24` | The workload run at REQ_QUEUE_DEPTH 24 |
 | `make occ-test` | The OCC unit bench |
+| `make occ-positions`, `make occ-test-netlist` | OCC control bits on the chains, and both OCCs of the final netlist simulated with routed delays at SS and FF (`CHECK_ODB`) |
 | `make model` | Both Murphi models with Rumur (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan, placement in `build/flow` |
 | `make flow-check` | Floorplan and scan targets of the placed design |
@@ -121,7 +123,7 @@ selects another build folder for the flow.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface specification, design review |
+| `doc/` | Specification, interface specification, design review, test datasheet |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Top-level testbench, OCC unit bench, macro model |
 | `model/` | Reference model and Murphi protocol models |
