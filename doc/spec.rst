@@ -659,6 +659,10 @@ The tester runs each at-speed capture as follows:
 5. Wait at least 16 PLL cycles of the slower domain.
 6. Hold scan_clk low, raise scan_en and shift out.
 
+The timed sequence, the place of each OCC's control bits on its chain and
+the encoding of the pulse count are given in the test datasheet
+(``doc/test.rst``).
+
 13. Size
 ========
 

@@ -123,7 +123,7 @@ selects another build folder for the flow.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface specification, design review, test datasheet |
+| `doc/` | Specification, interface specification, design review, test and integration datasheets |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Top-level testbench, OCC unit bench, macro model |
 | `model/` | Reference model and Murphi protocol models |
