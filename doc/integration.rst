@@ -138,8 +138,8 @@ between two M8 crossings, belongs to the top's share.
 The static IR drop may reach 3% of the supply on each rail, and the drops of
 the two levels add. The block takes 1.5% and leaves 1.5% to the top, from
 the bumps to the M7 straps. Route-5's 1.21% keeps 0.29% of the block's
-share in reserve for the estimated power of its register files. The figures are listed below, at TT (0.70 V) on
-the bench workload.
+share in reserve for the estimated power of its register files. The figures
+are listed below, at TT (0.70 V) on the bench workload.
 
 ======  ===========  ===================  =========================  ===========
 Rail    Block share  Block, route-5       Worst point                Top share
@@ -320,12 +320,12 @@ Liberty             func, shift,      SS, TT, FF         Timing model of the blo
                     capture                              and corner, with the clock insertion
 ==================  ================  =================  ======================================
 
-Route-5 was not built with ``make handoff``, so none of these views has been
-checked here. The flow extracts one SPEF with the kit's rules, so the SPEF of
-every corner holds the same parasitics. The register file has a typical Liberty view
-only, which every corner reads. The top's own flat timing with the gate
-netlist and the SPEF is the reference, since a Liberty model leaves out the
-paths inside the block.
+Route-5 was not built with ``make handoff``, so none of these views has
+been checked here. The flow extracts one SPEF with the kit's rules, so the
+SPEF of every corner holds the same parasitics. The register file has a
+typical Liberty view only, which every corner reads. The top's own flat
+timing with the gate netlist and the SPEF is the reference, since a Liberty
+model leaves out the paths inside the block.
 
 10. Estimates
 =============

@@ -120,10 +120,10 @@ The tester cycle is 10 ns. In a shift cycle scan_clk is high from 0 to
 5 ns. scan_in changes at 5 ns, as scan_clk falls, and scan_out is strobed
 after 5 ns and before the next rise of scan_clk. These are the times that
 the shift constraints check (input and output delays of 5 ns against
-scan_clk, counted from its mean arrival at the registers, which lies about
-0.25 ns after the pin). scan_en changes only at the start of a cycle in
-which scan_clk stays low, so the OCC's shift mux never switches while
-scan_clk is high.
+scan_clk, counted from its mean arrival at the registers, which lies 0.21
+to 0.26 ns after the pin at SS). scan_en changes only at the start of a
+cycle in which scan_clk stays low, so the OCC's shift mux never switches
+while scan_clk is high.
 
 4.2 Sequence
 ------------
@@ -136,7 +136,7 @@ in both OCCs.
 ======  ==========  ============  =========  ============  ============  =========  ==========================
 Step    Cycle       Time (ns)     test_mode  scan_en       scan_clk      scan_in    Events
 ======  ==========  ============  =========  ============  ============  =========  ==========================
-Load    1 to N      up to -20     1          1             pulse         data       The chains shift. Cycles
+Load    1 to N      before -10    1          1             pulse         data       The chains shift. Cycles
                                                                                     N-1 and N carry ctl[1] and
                                                                                     ctl[0] on chains 0 and 15.
 Stop    N+1         -10           1          falls at -10  low           any        10 ns of set-up to the
@@ -185,8 +185,9 @@ The 5 ns minimum set-up is the input delay that the shift constraints time
 scan_en to. The first pulse comes on the fourth PLL edge, counting as the
 first the edge at which the synchroniser's first stage can see scan_en low.
 Two edges pass the synchroniser, the third loads the count and the fourth
-is the first pulse. The spread of about one PLL cycle is the phase of the PLL to the
-launch edge. Pulses then end by 6.8 PLL cycles after the launch edge, so
+is the first pulse. The spread of about one PLL cycle is the phase of the
+PLL to the launch edge. Pulses then end by 6.8 PLL cycles after the launch
+edge, so
 scan_en could rise after 9 PLL cycles of the slower domain while keeping
 the two quiet cycles that the specification requires. The sequence waits
 16 fabric cycles, two tester cycles, as section 12.3 of the specification
