@@ -251,3 +251,19 @@ flow-congestion:
 	       --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	       --png $(FLOW_OUT)/reports/congestion.png --summary $(FLOW_OUT)/reports/congestion.txt
 	@cat $(FLOW_OUT)/reports/congestion.txt
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+
+# A synthesis with the hierarchy kept, at DEPTH (default: the RTL's own
+# REQ_QUEUE_DEPTH); counts lie above the flat netlist's, since nothing is
+# optimised across unit boundaries
+UNIT_OUT ?= $(BUILD)/units$(if $(DEPTH),_$(DEPTH))
+
+.PHONY: unit-cells
+unit-cells:
+	mkdir -p $(UNIT_OUT)
+	env UNIT_OUT=$(UNIT_OUT) ABC_DELAY_PS=$(ABC_DELAY_PS) $(if $(DEPTH),DEPTH=$(DEPTH)) \
+	  yosys -q -c flow/unit_cells.tcl > $(UNIT_OUT)/unit_cells.log 2>&1 || { tail -n 20 $(UNIT_OUT)/unit_cells.log; exit 1; }
+	set -o pipefail; python3 checks/unit_cells.py $(UNIT_OUT)/units.json | tee $(UNIT_OUT)/unit_cells.txt
