@@ -48,6 +48,8 @@ rm -f "$RESULTS"
   run_check four_state      make four-state CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
   run_check handoff_views   make handoff FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
   run_check handoff_check   make handoff-check FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
+  run_check occ_positions   make occ-positions CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
+  run_check occ_netlist     make occ-test-netlist CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
 ) &
 own_checks=$!
 
@@ -58,4 +60,4 @@ wait $own_checks
 echo
 cat "$RESULTS"
 echo "sign-off: $verdict"
-[[ $(grep -c '^PASS' "$RESULTS") -eq 6 && $verdict == "SIGNOFF PASS"* ]]
+[[ $(grep -c '^PASS' "$RESULTS") -eq 8 && $verdict == "SIGNOFF PASS"* ]]
