@@ -750,33 +750,75 @@ asynchronous reset.
 8.2 Crossing Reset Handshake
 ----------------------------
 
-A crossing pointer is never cleared while the other domain may read it.
-crossing_reset keeps, for each domain, the registers below.
+A crossing pointer is never cleared while the other domain may read it, and
+a domain leaves reset only after the other domain has cleared its ends for
+it. crossing_reset runs a four-phase handshake for its own domain's reset
+and answers the other domain's handshake. Every step waits for a signal from
+the other domain, so the handshake holds at any ratio of the two clocks and
+for a reset of any length. Each domain keeps the registers below.
 
 ===============  =============================================================
 Register         Behaviour
 ===============  =============================================================
-active           set by the synchronised reset; cleared when that reset has
-                 ended and clear has been set during it
-clear            (active and the peer's hold seen) or the peer's active seen;
-                 clears this domain's crossing ends
-hold             clear, or this side draining; sent to the peer
+request          set by the synchronised reset; cleared when the ends are
+                 clear, the reset has ended and the peer's acknowledge is
+                 still seen; sent to the peer
+own_clear        set when the peer's acknowledge is seen while request is
+                 high; cleared when the acknowledge is seen low after
+                 request has fallen
+peer_clear       the peer's request as seen in this domain
+acknowledge      peer_clear one clock later, when the ends have reached
+                 zero; sent to the peer
+clear            own_clear or peer_clear; clears this domain's crossing ends
+active           request or own_clear; the reset of the domain's logic
+hold             active, peer_clear or this side draining; sent to the peer
 ===============  =============================================================
 
-When one domain resets, the other sees its active through a synchroniser,
-stops using the crossings and clears its own ends. It raises hold, which
-acknowledges. The resetting domain then clears its ends and leaves reset
-when its reset pin has risen. The peer releases its clear when it sees
-active fall, and keeps hold high until it has drained. The core side
-accepts requests only while fab_hold, as seen in the core domain, is low.
+A reset of one domain runs as follows.
 
-The handshake is safe while the round trip of the two synchronisers is
-shorter than the shortest reset, 16 clocks, which holds at the nominal
-clocks (about 10 core clocks). A clear that a domain keeps for its own reset
-can count as the acknowledgement of a peer reset that starts just as it
-ends. With a peer clock as slow as 10 ns, a reset started then can lose
-crossing data, which a simulation of the handshake alone has shown. A
-separate acknowledge signal would remove the case.
+1. The synchronised reset raises request, active and hold. The domain's
+   logic is held in reset and its ports are not ready.
+2. The other domain sees request. Its clear stops its logic from using the
+   crossings and clears its ends, and acknowledge follows one clock later.
+3. The resetting domain sees acknowledge and clears its own ends.
+4. Once its reset pin has risen, it lowers request.
+5. The other domain sees request low and releases its clear, and
+   acknowledge falls one clock later. Its logic stays flushed while it sees
+   hold, which the resetting domain keeps high until step 6.
+6. The resetting domain sees acknowledge low, releases its clear and leaves
+   reset. Its logic stays flushed while it sees the other domain's hold,
+   which covers the drain of section 8.3.
+
+Both ends therefore restart from zero, and neither side uses them until the
+other has cleared. A domain returns to rest only once the acknowledge has
+fallen, so a reset that starts from rest never takes a stale acknowledge for
+its answer. hold
+rises with request, so the other domain has seen it long before request
+falls in step 4, and its flush runs on without a gap from its clear into
+hold. A reset that returns during step 5 or 6 sends the domain back to step
+3, or to step 2 once the acknowledge has fallen, since its ends have stayed
+clear and its hold high. A domain answers the other's request also while it
+is in its own reset, so two resets that overlap both complete.
+
+The steps add two synchroniser round trips to a reset. With c the period of
+the resetting domain's clock and p that of the other, and the reset pin
+falling at t0 and rising at t1, the domain leaves reset no later than
+max(t0 + 6c + 5p, t1 + 3c) + 5p + 4c. Each synchroniser pass is counted as
+three clocks of its receiving domain.
+
+The synchronisers of the handshake are not cleared. At power-up their state
+and that of the registers above is undefined until both clocks have run, and
+an undefined acknowledge could be taken for an answer. At power-up both
+resets must therefore be held until each clock has run eight cycles after
+both have started. A reset of one domain alone has no such condition.
+
+The probe-slot toggles (section 5.3) are not pointers and are cleared only
+for a core reset, by peer_clear on the fabric side and by own_clear on the
+core side. A fabric reset leaves them as they are, so every release that the
+fabric side made before its reset reaches the core side (section 8.3). While
+the fabric side is fenced for a core reset and its drain, the toggles stay
+still, so that no release of the old core session frees a slot of the new
+one.
 
 8.3 Drain
 ---------
@@ -1336,91 +1378,59 @@ the encoding of the pulse count are given in the test datasheet
 13. Size
 ========
 
-The flow's synthesis (Yosys, SS Liberty, flops kept by name) gave the
-counts below. The two runs used the same scripts on the RTL of about the
-same time and differ only in REQ_QUEUE_DEPTH.
+REQ_QUEUE_DEPTH is 24. The workload figures of section 10.2 at depth 24 and
+at depth 32 differ by at most 0.016 fabric clocks, so the depth nearest the
+planned size is taken. The flow's synthesis (Yosys, SS Liberty, flops kept
+by name) of the RTL of commit e6dca60 at depth 24 gave the counts below,
+and its placement the chains and the outline.
 
-======================  ============  ============
-Figure                  Depth 24      Depth 32
-======================  ============  ============
-Cells                   70,367        76,365
-Flops                   14,529        15,586
-Core-domain flops       4,487         5,159
-Fabric-domain flops     10,031        10,416
-Core to fabric ratio    0.447         0.495
-======================  ============  ============
+======================  ==============
+Figure                  Depth 24
+======================  ==============
+Cells                   95,226
+Flops                   19,652
+Core-domain flops       6,424
+Fabric-domain flops     13,217
+Core to fabric ratio    0.486
+Chains                  5 core, 11 fabric, 1,198 to 1,276 flops (6.5% apart)
+Side of the L           206.28 um at 53% starting utilisation
+Bounding box            42,551 um2
+======================  ==============
 
-Both counts lie well above the 50,000 of the first estimate, because every
-pin, skid, FIFO and ECC stage of the 256-bit paths is a register and ASAP7
-has no flop with an enable, so each held register also takes a multiplexer.
-Both lie inside the ceiling of 100,000. Sixteen chains within 10% need the
-core to fabric ratio between 0.413 and 0.500 for five core and eleven
-fabric chains, which both depths meet (the depth-32 run stitched chains of
-943 to 1,023 flops, 8.5% apart).
+The planned size is therefore 95,226 cells, not the 50,000 of the first
+estimate. The count lies inside the ceiling of 100,000. Every pin, skid,
+FIFO and ECC stage of the 256-bit paths is a register, ASAP7 has no flop
+with an enable, so each held register also takes a multiplexer, and the
+separation of section 4.2 keeps a line address for each of the 52 buffer
+slots, a request word for each in-order entry and a 52-bit stamp in each
+snoop FIFO word. The RTL of commit 13c5044, before the separation, gave
+70,367 cells at depth 24 and 75,055 at depth 32. The core to fabric ratio
+lies 0.014 below the limit of 0.500 that five core and eleven fabric chains
+allow, so a change that adds core-domain flops must be checked against it.
 
-The separation of section 4.2 and the twelve probe slots of section 10.1
-move storage between the domains and add line comparators, so these counts
-no longer hold for the RTL that follows them. The estimate below counts
-flops from the field widths of sections 4.2, 5, 6.2 and 7. It is not a
-synthesis result.
+``make unit-cells`` synthesises the same RTL with the hierarchy kept and
+gives the cells of each unit below. Nothing is optimised across unit
+boundaries there, so its total, 98,610, lies 3.6% above the flat count.
 
-=============================================  ============  ============  ======
-Storage (flops)                                Depth 24      Depth 32      Domain
-=============================================  ============  ============  ======
-Core entries, skid, tag and release FIFOs      -2,476        -3,148        core
-Line-group counters of the writeback hold      -320          -320          fab
-Read-buffer and write-buffer slot records      +2,704        +2,704        core
-Request FIFO                                   +488          +488          core
-In-order queue entries                         +1,584        +2,112        fab
-Slot of each tag                               +160          +160          fab
-Snoop FIFO word of 105 bits, stamp and masks   -396          -396          fab
-Twelve probe slots: records, order, toggles    +174          +174          both
-Forward copy list and copy spacing             +175          +175          core
-Forward flag of the result word and queue      +32           +32           both
-Line-ready word with the read-buffer slot      +192          +192          core
-Forward jobs and job order in fab_data_out     +568          +568          fab
-Net                                            +2,885        +2,741
-Core-domain flops after the change             5,756         5,756
-Fabric-domain flops after the change           11,647        12,560
-Core to fabric ratio after the change          0.494         0.458
-=============================================  ============  ============  ======
-
-The slot records count 57 bits for each of 32 read-buffer slots and 44 for
-each of 20 write slots. The forward jobs count, for each read-buffer slot,
-the owed flag, the sequence number, the arrived flag and the write slot
-(12 bits). With a multiplexer for each held register, 26 or 18 more
-comparators in the snoop compare and 29 or 37 in the exact same-line hold,
-the cells grow by about 8,000 at either depth, to about 79,000 at depth 24
-and 84,000 at depth 32. Both stay inside the ceiling. Both ratios still
-allow five core and eleven fabric chains, but the ratio at depth 24 is only
-0.006 below the limit of 0.500, so the split must be checked again on the
-first synthesis.
-
-The core-side RTL of the change was elaborated in Yosys (read_slang, proc
-and flatten of ``core_side``, no optimisation), which counts its flops and
-memory bits. It holds 4,561 state bits, against 4,378 at depth 32 and 3,682
-at depth 24 for the core side of commit 13c5044 counted the same way. With
-the FIFO storage that the core clock writes (request FIFO in, tag and
-release FIFOs out, wider line-ready words, narrower result words) this puts
-the core domain at about 5,630 flops at either depth, within the estimate
-above.
-
-The fabric side was counted in the same way, with its memories mapped to
-flops and constant flops removed (opt -fast), which leaves out the FIFO
-storage in the top. It holds 9,229 flops at depth 24 and 9,813 at depth 32,
-against 6,748 at either depth for the fabric side of commit 13c5044, so it
-grows by 2,481 and 3,065 flops. That is about 500 more than the fabric rows
-above give without the snoop FIFO: the same-line hold keeps one bit per
-entry in each of the five places, staged snoops keep 52-bit stamps, and the
-credit hold and the readiness order add about 60. The fabric domain then
-holds about 12,150 flops at depth 24 and 13,100 at depth 32, and the core to
-fabric ratio is about 0.47 and 0.44, inside the range that the chain split
-needs.
-
-REQ_QUEUE_DEPTH stays at 32 until the workload run of ``make bench-depth24``
-meets the throughput goals. It then becomes 24, the depth nearest the
-planned size, and the planned size is corrected to the count that synthesis
-gives.
+==========================  ==========  =========
+Unit                        Cells       Flops
+==========================  ==========  =========
+slot_table                  14,111      3,050
+snoop FIFO                  14,157      3,408
+fab_request                 10,663      1,275
+snoop_result                9,685       1,953
+req_queue (in-order)        8,823       1,676
+fab_data_out                8,017       1,739
+probe_ctrl                  6,082       1,232
+fab_response                5,097       997
+snoop_compare               4,469       218
+fab_data_in                 3,669       966
+cfg_decoder                 3,147       742
+other crossing FIFOs        6,994       1,520
+core_port                   2,045       666
+other units and glue        1,651       211
+Total                       98,610      19,653
+==========================  ==========  =========
 
 14. Verification
 ================
@@ -1605,4 +1615,39 @@ Probe slots       Twelve probe slots at write-buffer slots 20 to 31 and
                   that nothing bounds. In the workload run of seed 5 seven
                   such slots at once delayed a probe to 9.2 core clocks
                   (``runs/bench_probe_slots.rst``).
+Reset handshake   The crossing reset completes on an acknowledge from the
+                  other domain (section 8.2), and the probe-slot toggles are
+                  no longer cleared by a fabric reset. The old handshake took
+                  a clear still held for one reset as the acknowledge of the
+                  next, so with the core clock at 8.888 ns or the fabric
+                  clock at 10 ns the unit bench ``make reset-test`` read
+                  words twice and saw domains leave reset too early
+                  (``runs/reset_handshake.rst``).
+Kept lines        A modified probe line whose first beat arrives during a
+                  fabric-reset flush is kept in a write slot, compared like
+                  a writeback and written back after the drain, and no
+                  inbound credit is returned until the core side has
+                  drained (section 8.3). Before, such a line was dropped
+                  although it could be the only current copy (review S5),
+                  and the first inbound request after a fabric reset was
+                  answered as a miss (``runs/rtl_kept_lines.rst``,
+                  ``runs/rtl_fabric_order.rst``).
+Request order     A read may pass older writebacks of other lines that wait
+                  for their data, the writeback gate or a cancel (section
+                  4.3). With the separation alone the sustained workload gave
+                  2.092 and 2.135 fabric clocks per line in and out, because
+                  requests waited behind writebacks whose data was late
+                  (``runs/rtl_fabric_order.rst``).
+One register      drop_tag, line_tag and the compare's registered ownership
+per next state    and probe slot became wires from the registers that held
+                  the same next state (fab_req_tag, rb_waddr and the probe
+                  pin register). Synthesis had merged each pair, and the
+                  rtl check found 14 RTL registers with no netlist partner
+                  (commit 13c5044).
+REQ_QUEUE_DEPTH   24, since the workload figures at 24 and 32 differ by at
+                  most 0.016 fabric clocks and 24 is nearest the planned
+                  size (section 13).
 ================  ==========================================================
+
+The RTL is not frozen again yet. The next full run from an empty build
+folder sets the new freeze commit.

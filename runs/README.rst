@@ -56,3 +56,5 @@ the ECO's 136 buffers.
   slots, and the read-buffer port's use by forward copies.
 - ``rtl_fabric_order.rst``: reads passing waiting writebacks on the fabric
   side, the credits after a fabric reset, and the workload figures.
+- ``reset_handshake.rst``: the crossing reset completed on an acknowledge,
+  its unit bench at clock ratios 1:8 and 8:1 before and after.

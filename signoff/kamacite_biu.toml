@@ -99,7 +99,7 @@ reason = "probe slot release toggles, one for each of the twelve probe slots, ea
 scheme = "synchroniser"
 from = ["*"]
 to = ["u_*_crossing_reset.u_peer_*_sync.first_stage*"]
-reason = "crossing_reset levels, each held for many clocks of the peer, into sync_2ff"
+reason = "crossing_reset request, acknowledge and hold levels into sync_2ff; each step of the handshake waits for the level it needs, so none is read as a pulse"
 
 [[crossing]]
 scheme = "qualified"
