@@ -12,20 +12,23 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It has been routed on M2 to M7 and
-streamed to GDS, and the run route-5 (RTL of commit 158fcfa, flow of commit
-a115f01) has been judged by one `make signoff` from a clean checkout in all
-three modes at SS, TT and FF. It gave SIGNOFF FAIL: 25 checks passed,
-the goals check stayed open on three throughput figures, and the rtl check
-failed on register pairing. Both are listed in `signoff/pending`, the rtl
-row since the run.
+The design is **not signed off**. Its last routed and signed-off layout,
+route-5 (RTL of commit 158fcfa, flow of commit a115f01), was judged by one
+`make signoff` from a clean checkout in all three modes at SS, TT and FF and
+gave SIGNOFF FAIL on the throughput goals and the rtl check. The RTL has
+since been changed to meet the throughput (slots, entries and tags
+separated, twelve probe slots, REQ_QUEUE_DEPTH 24; `doc/spec.rst`, section
+15.5). The changed RTL passes the bench and has been synthesised and placed,
+but it has not yet been routed or signed off, so the layout figures below
+are route-5's and belong to the earlier RTL.
 
 ## Targets and Results
 
 Each measured figure names the run that made it. route-5 figures come from
-the sign-off command and the own checks of one `make signoff` run
-(`runs/route_slvt.rst`, recorded in `runs/signoff.csv`); the bench figures
-come from its bench check.
+the sign-off command and the own checks of one `make signoff` run on the RTL
+of commit 158fcfa (`runs/route_slvt.rst`, recorded in `runs/signoff.csv`).
+The figures marked as the present RTL come from its bench (default seed,
+REQ_QUEUE_DEPTH 24) and its synthesis and placement.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -36,7 +39,8 @@ come from its bench check.
 | Slew and capacitance | Liberty's limits | met: no pin over its slew or capacitance limit in any mode or corner, every input meets logic through a buffer | route-5 sign-off |
 | Routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing, drc (258 rules) and lvs pass | route-5 sign-off |
 | Static IR drop | at most 3% per rail, 2 mW per macro | 1.21% on VDD, 1.21% on VSS, fed over the M7 pins | route-5 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 75,055 synthesised; 87,261 logic cells after trees and repair | synthesis, route-5 |
+| Cells | about 50,000 (ceiling 100,000) | 95,226 synthesised at depth 24 (`doc/spec.rst`, section 13); route-5: 75,055 synthesised, 87,261 after trees and repair | present RTL, synthesis; route-5 |
+| Outline goal | bounding box at most 34,710 um2 | 42,551 um2 (206.28 um square at 53%); route-5: 34,707.7 um2 | present RTL, placement; route-5 |
 | SLVT share | at most 25% of cells | 1,079 of 87,261 cells (1.2%), the clock path | route-5, `make flow-check-final` |
 | Utilisation of the L | 53% at the start of placement | 53.1% | route-5, `make flow-check-final` |
 | Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 939 to 1,022 flops (8.1% apart), all shift in the final netlist | route-5, `make scan-sim` |
@@ -44,57 +48,57 @@ come from its bench check.
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | 128 of 128 captures of counts 0 to 3 at SS and at FF, pulses within 25 ps of a PLL half period (`doc/test.rst`, section 5.2) | route-5's database, `make occ-test-netlist` after the run |
 | Coverage | 90% of lines and branches | 100% and 100% | route-5 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | route-5 sign-off |
-| Lines in | at most 2.0 fabric clocks per line | 2.924 | bench workload |
-| Lines out | at most 2.0 fabric clocks per line | 3.421 | bench workload |
-| Requests out | at most 2.0 fabric clocks per request | 2.013 | bench workload |
-| Requests in | at most 2.0 fabric clocks per request | 2.000 | bench workload |
-| Fabric pin to probe | at most 7 core clocks | 6 | bench workload |
-| Probe response to result | at most 7 fabric clocks | 6 | bench workload |
+| Lines in | at most 2.0 fabric clocks per line | 2.001 (1.999 to 2.012 over sixteen seeds); 2.001 at depth 32 | present RTL, bench workload and `make bench-seeds` |
+| Lines out | at most 2.0 fabric clocks per line | 2.028; 2.044 at depth 32 | present RTL, bench workload and `make bench-seeds` |
+| Requests out | at most 2.0 fabric clocks per request | 1.140; 1.126 at depth 32 | present RTL, bench workload and `make bench-seeds` |
+| Requests in | at most 2.0 fabric clocks per request | 2.000 | present RTL, bench workload and `make bench-seeds` |
+| Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | present RTL, bench workload and `make bench-seeds` |
+| Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | present RTL, bench workload and `make bench-seeds` |
 
 ## Status
 
-Closed in this state: the specification, the interface and the review table
-(`doc/`); the protocol models (`make model`); the RTL, frozen at commit
-158fcfa (`doc/spec.rst`, section 15.5); the self-checking bench with eleven
-runs at 100% line and branch coverage; the OCC unit bench; the constraints
-of the three modes; the flow from RTL to GDS with its ECO stage and own
-checks; and a full sign-off run of route-5. The design is a single flat
-level, so flat timing across a hierarchy does not arise. In route-5's
-clean checkout the sign-off's lock check had no lock to compare against
-and reported N/A.
+Closed in this state: the specification, the interface and the review
+table with its third set, from the review of the slot and tag change
+(`doc/`); the protocol models for the changed design (`make model`); the
+RTL with the changes listed in `doc/spec.rst`, section 15.5; the
+self-checking bench with twelve runs, the snoop bounds checked on every
+probe and result, the sustained and the colliding workloads, and the resets
+of each domain with either clock at one eighth of its rate
+(`make bench-resets`); the unit benches of the OCC, the crossing reset and
+the snoop data jobs; the constraints of the three modes; the flow from RTL
+to GDS with its ECO stage, own checks and hand-off views (`make handoff`,
+`make handoff-check`); the test and integration datasheets (`doc/test.rst`,
+`doc/integration.rst`). The design is a single flat level, so flat timing
+across a hierarchy does not arise.
 
-Open in the sign-off, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure:
 
-- Sustained throughput misses its goals for lines in, lines out and requests
-  out. Tags are the limit: requests wait behind a writeback to the same line
-  until its response, and a read tag lives 66 fabric clocks
-  (`doc/spec.rst`, section 10.2). Closing them needs an RTL change past the
-  freeze.
-- The rtl check proves 15,130 of 15,527 registers' next states against the
-  RTL. Fourteen RTL registers have no partner in the netlist, because
-  synthesis merged them with registers of equal next state (drop_tag with
-  fab_req_tag), and 397 registers are left unproved. The equivalence of the
-  synthesised and final netlists and the gate-level runs of the bench on
-  both pass.
+- Throughput: 2.001 fabric clocks per line in and 2.028 per line out at
+  depth 24, against 2.0. Line out is held above the goal by the workload's
+  own mix of writebacks per read (`doc/spec.rst`, section 10.3), and line in
+  by a few idle clocks of the fabric's read channel
+  (`runs/rtl_fabric_order.rst`). `make bench-depth32` gives the same causes
+  at depth 32 and is reported by `make test` as a listed miss.
+- Outline: the changed RTL synthesises to 95,226 cells, so the L at 53%
+  has a bounding box of 42,551 um2 against the goal of 34,710
+  (`doc/spec.rst`, section 13).
+- rtl check: route-5 left 397 registers unproved. With the merged registers
+  removed from the RTL (commit 13c5044), a check of the scan netlist alone
+  left 105 that differ and 12 undecided, all in the cone of the tag FIFO and
+  the request fetch, which the changed RTL replaces. It has not been run on
+  the present RTL.
+- The changed RTL has not been routed or signed off. Its placement at depth
+  24 misses setup by 35 ps before the clock trees and repair.
 
 Open outside the sign-off's checks:
 
-- The probe bound does not hold in every case. The RTL's eight probe slots
-  are too few when every inbound request at the highest rate carries a
-  modified line, and a forwarded fill holds its slot for a time that the
-  interface does not bound. In seed 5 of the workload, seven such slots
-  delayed a probe to 9.2 core clocks (`runs/bench_probe_slots.rst`). The
-  specification (section 10.1) now has twelve probe slots and copies a
-  forwarded fill into a write slot of its own, which the RTL does not yet
-  implement.
-- The reset handshake assumes resets of at least 16 clocks and peer clocks
-  near their nominal periods; with a 10 ns peer clock a reset that starts as
-  the other domain leaves its own can lose crossing data.
-- After a fabric reset, modified lines that the cluster returns for probes
-  sent before the reset are dropped, not kept as writebacks, and the first
-  inbound request is answered as a miss without a probe. The bench's
-  fab_reset run fails on both, and the workload run on its mix at the
-  present throughput (`runs/bench_checks.rst`).
+- `make bench-resets`: six of eight core_reset runs with a slow clock fail
+  (the unit presents requests that the cluster never gave it, and
+  core_req_ready stays low); the cause is not yet found.
+- At a fabric reset a modified line that reached its probe slot before the
+  core side saw the reset, a forwarded fill and a writeback not yet done are
+  still dropped (`runs/rtl_kept_lines.rst`). During a core reset an owned
+  fill is dropped without a poisoned line.
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
