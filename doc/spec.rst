@@ -729,7 +729,8 @@ eco          7_3_eco.odb           Slew, load and hold repair on the
                                    extracted routes, touched nets rerouted
 final        8_final.odb           Fillers, netlist, DEF, extracted SPEF
 gds          8_final.gds           KLayout stream with the cell layouts
-handoff      build/handoff         Abstract, timing models, SDC, netlist
+handoff      build/handoff         Abstract, timing models, SDC, netlist,
+                                   SPEF, GDS
 ===========  ====================  =========================================
 
 15.2 Clock Trees
@@ -793,6 +794,10 @@ scan-sim                 Shift of a pattern through every chain of the
                          final netlist
 four-state               Control outputs known after reset with all state
                          unknown, in Icarus
+handoff-check            Abstract against the floorplan and the layout,
+                         each mode's stand-alone SDC against the project's
+                         constraints, each timing model against the flat
+                         block (``checks/handoff.rst``)
 =======================  ===================================================
 
 15.5 RTL Freeze

@@ -39,6 +39,7 @@ come from its bench check.
 | Cells | about 50,000 (ceiling 100,000) | 75,055 synthesised; 87,261 logic cells after trees and repair | synthesis, route-5 |
 | SLVT share | at most 25% of cells | 1,079 of 87,261 cells (1.2%), the clock path | route-5, `make flow-check-final` |
 | Utilisation of the L | 53% at the start of placement | 53.1% | route-5, `make flow-check-final` |
+| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-5's database; abstract, SDC and Liberty checks pass, models equal to flat timing at their characterisation point; models optimistic by up to 45.5 ps on output hold and 14.7 ps on clock-to-output under load (`checks/handoff.rst`) | route-5 database, `make handoff-check` |
 | Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 939 to 1,022 flops (8.1% apart), all shift in the final netlist | route-5, `make scan-sim` |
 | Control outputs after reset | none unknown | 11 of 11 known | route-5, `make four-state` |
 | Coverage | 90% of lines and branches | 100% and 100% | route-5 sign-off |
@@ -108,7 +109,8 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | `make route` | Global routing, repair in func and shift, detailed routing |
 | `make eco` | Slew, fanout and hold repair on the extracted routes, touched nets rerouted |
 | `make gds` | Fillers, final database, netlist, SPEF and GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per mode and corner in `build/handoff` |
+| `make handoff-check`, `make handoff-check-faults` | The views held to the layout and to flat timing, and the same checks on faulty copies (`checks/handoff.rst`) |
 | `make signoff` | Build to GDS, the own checks and the full sign-off (hours) |
 | `make scan-sim`, `make four-state` | Own gate-level checks of a database (`CHECK_ODB`) |
 | `make flow-route-image`, `make flow-congestion` | Routed layout and global-route congestion pictures |
@@ -127,7 +129,7 @@ selects another build folder for the flow.
 | `model/` | Reference model and Murphi protocol models |
 | `constraints/` | SDC of the modes func, shift and capture |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, floorplan and insertion checks, pictures |
-| `checks/` | Gate-level scan shift and four-state checks |
+| `checks/` | Gate-level scan shift and four-state checks, checks of the hand-off views |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Run table and records |
 | `tests/` | Model tests, generated and directed cases, CI and sign-off steps |
