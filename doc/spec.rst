@@ -1378,9 +1378,12 @@ the encoding of the pulse count are given in the test datasheet
 13. Size
 ========
 
-REQ_QUEUE_DEPTH is 24. The workload figures of section 10.2 at depth 24 and
-at depth 32 differ by at most 0.016 fabric clocks, so the depth nearest the
-planned size is taken. The flow's synthesis (Yosys, SS Liberty, flops kept
+The workload figures of section 10.2 at depth 24 and at depth 32 differ by
+at most 0.016 fabric clocks, so depth 24, the depth nearest the planned
+size, is to be taken. REQ_QUEUE_DEPTH stays at 32 until two directed cases
+of the bench (tag reuse in run order, case P3 in run model_cases), which
+still take fabric tags to lie below the queue depth, follow the separation
+of tags and entries. The flow's synthesis (Yosys, SS Liberty, flops kept
 by name) of the RTL of commit e6dca60 at depth 24 gave the counts below,
 and its placement the chains and the outline.
 
@@ -1649,9 +1652,6 @@ per next state    and probe slot became wires from the registers that held
                   pin register). Synthesis had merged each pair, and the
                   rtl check found 14 RTL registers with no netlist partner
                   (commit 13c5044).
-REQ_QUEUE_DEPTH   24, since the workload figures at 24 and 32 differ by at
-                  most 0.016 fabric clocks and 24 is nearest the planned
-                  size (section 13).
 ================  ==========================================================
 
 The RTL is not frozen again yet. The next full run from an empty build

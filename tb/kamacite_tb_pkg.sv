@@ -211,7 +211,7 @@ package kamacite_tb_pkg;
   string test_name = "workload";
   real   core_period = 1.111;
   real   fab_period  = 1.25;
-  int    depth       = 24;
+  int    depth       = 32;
   string slow_clock  = "";
   int    lines       = 48;
   int    arb_id      = 2;

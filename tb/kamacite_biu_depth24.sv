@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// kamacite_biu_depth32.sv
-// The unit at REQ_QUEUE_DEPTH 32 for the depth-32 bench
+// kamacite_biu_depth24.sv
+// The unit at REQ_QUEUE_DEPTH 24 for the depth-24 bench
 // ----------------------------------------------------------------------------
 
-module kamacite_biu_depth32
+module kamacite_biu_depth24
   import kamacite_pkg::*;
 (
   // Clocks, resets and test
@@ -111,7 +111,7 @@ module kamacite_biu_depth32
 );
 
   kamacite_biu #(
-    .REQ_QUEUE_DEPTH (32)
+    .REQ_QUEUE_DEPTH (24)
   ) u_biu (
     .*
   );

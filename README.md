@@ -17,8 +17,7 @@ route-5 (RTL of commit 158fcfa, flow of commit a115f01), was judged by one
 `make signoff` from a clean checkout in all three modes at SS, TT and FF and
 gave SIGNOFF FAIL on the throughput goals and the rtl check. The RTL has
 since been changed to meet the throughput (slots, entries and tags
-separated, twelve probe slots, REQ_QUEUE_DEPTH 24; `doc/spec.rst`, section
-15.5). The changed RTL passes the bench and has been synthesised and placed,
+separated, twelve probe slots; `doc/spec.rst`, section 15.5). The changed RTL passes the bench and has been synthesised and placed,
 but it has not yet been routed or signed off, so the layout figures below
 are route-5's and belong to the earlier RTL.
 
@@ -28,7 +27,7 @@ Each measured figure names the run that made it. route-5 figures come from
 the sign-off command and the own checks of one `make signoff` run on the RTL
 of commit 158fcfa (`runs/route_slvt.rst`, recorded in `runs/signoff.csv`).
 The figures marked as the present RTL come from its bench (default seed,
-REQ_QUEUE_DEPTH 24) and its synthesis and placement.
+REQ_QUEUE_DEPTH 32) and its synthesis and placement at depth 24.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -49,9 +48,9 @@ REQ_QUEUE_DEPTH 24) and its synthesis and placement.
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | 128 of 128 captures of counts 0 to 3 at SS and at FF, pulses within 25 ps of a PLL half period (`doc/test.rst`, section 5.2) | route-5's database, `make occ-test-netlist` after the run |
 | Coverage | 90% of lines and branches | 100% and 100% | route-5 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | route-5 sign-off |
-| Lines in | at most 2.0 fabric clocks per line | 2.001 (1.999 to 2.012 over sixteen seeds); 2.001 at depth 32 | present RTL, bench workload and `make bench-seeds` |
-| Lines out | at most 2.0 fabric clocks per line | 2.028; 2.044 at depth 32 | present RTL, bench workload and `make bench-seeds` |
-| Requests out | at most 2.0 fabric clocks per request | 1.140; 1.126 at depth 32 | present RTL, bench workload and `make bench-seeds` |
+| Lines in | at most 2.0 fabric clocks per line | 2.001 (1.999 to 2.012 over sixteen seeds); 2.001 at depth 24 | present RTL, bench workload and `make bench-seeds` |
+| Lines out | at most 2.0 fabric clocks per line | 2.044; 2.028 at depth 24 | present RTL, bench workload and `make bench-seeds` |
+| Requests out | at most 2.0 fabric clocks per request | 1.126; 1.140 at depth 24 | present RTL, bench workload and `make bench-seeds` |
 | Requests in | at most 2.0 fabric clocks per request | 2.000 | present RTL, bench workload and `make bench-seeds` |
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | present RTL, bench workload and `make bench-seeds` |
 | Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | present RTL, bench workload and `make bench-seeds` |
@@ -74,12 +73,16 @@ across a hierarchy does not arise.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Throughput: 2.001 fabric clocks per line in and 2.028 per line out at
-  depth 24, against 2.0. Line out is held above the goal by the workload's
+- Throughput: 2.001 fabric clocks per line in and 2.044 per line out at
+  depth 32, against 2.0. Line out is held above the goal by the workload's
   own mix of writebacks per read (`doc/spec.rst`, section 10.3), and line in
   by a few idle clocks of the fabric's read channel
-  (`runs/rtl_fabric_order.rst`). `make bench-depth32` gives the same causes
-  at depth 32 and is reported by `make test` as a listed miss.
+  (`runs/rtl_fabric_order.rst`). `make bench-depth24` gives 2.001 and 2.028
+  at depth 24 and is reported by `make test` as a listed miss.
+- REQ_QUEUE_DEPTH stays at 32. At 24 the throughput figures are the same,
+  but two directed bench cases (tag reuse in run order and case P3 in run
+  model_cases) still assume that fabric tags lie below the queue depth,
+  which the separation of tags and entries no longer gives, and fail.
 - Outline: the changed RTL synthesises to 95,226 cells, so the L at 53%
   has a bounding box of 42,551 um2 against the goal of 34,710
   (`doc/spec.rst`, section 13).
@@ -114,7 +117,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
 | `make bench` | The twelve runs of the top-level bench in Verilator |
-| `make bench-depth32` | The workload run at REQ_QUEUE_DEPTH 32, the other end of the accepted range, failing above 2.0 fabric clocks |
+| `make bench-depth24` | The workload run at REQ_QUEUE_DEPTH 24, the other end of the accepted range, failing above 2.0 fabric clocks |
 | `make bench-seeds` | The workload and collide runs over sixteen seeds |
 | `make bench-resets` | Each reset with either clock at one eighth of its rate, four seeds |
 | `make occ-test` | The OCC unit bench |
