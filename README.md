@@ -55,6 +55,19 @@ REQ_QUEUE_DEPTH 32) and its synthesis and placement at depth 24.
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | present RTL, bench workload and `make bench-seeds` |
 | Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | present RTL, bench workload and `make bench-seeds` |
 
+## Exit Criteria
+
+Each exit criterion of the requirements is listed below with the run that
+shows it. The layout runs are of the RTL of commit 158fcfa, before the
+changes of `doc/spec.rst`, section 15.5.
+
+| Exit criterion | Shown by | State |
+|---|---|---|
+| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-5 sign-off (`runs/route_slvt.rst`) | met on route-5; not yet run on the present RTL |
+| Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-5's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
+| Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` (present RTL) | bounds met on every probe and result; throughput 2.001 and 2.044 per line in and out against 2.0 |
+| Insertion delay and skew per domain and mode from the routed database | route-5, `make flow-final-reports` | met on route-5; not yet run on the present RTL |
+
 ## Status
 
 Closed in this state: the specification, the interface and the review
