@@ -411,16 +411,28 @@ module fabric_model
 
   // Issue order of interface 4.3: reads keep their order, writebacks keep
   // theirs, and a read may pass waiting writebacks of other lines only
+  // A request accepted before a reset stays matchable, because the fabric
+  // side presents what it fetched until it sees the reset. A live request
+  // of the same kind and address is matched first.
   function automatic req_rec match_accepted(int kind, logic [45:0] addr);
     req_rec a;
     int     index;
-    while (accepted.size() > 0 && (accepted[0].cancelled || accepted[0].dropped || accepted[0].may_drop))
+    int     reset_index;
+    while (accepted.size() > 0 && accepted[0].cancelled)
       void'(accepted.pop_front());
     index = -1;
+    reset_index = -1;
     foreach (accepted[i]) begin
       a = accepted[i];
-      if (index < 0 && a.kind == kind && ((kind == CMD_WRITEBACK) ? (a.addr[45:6] == addr[45:6]) : (a.addr == addr))) index = i;
+      if (a.kind == kind && ((kind == CMD_WRITEBACK) ? (a.addr[45:6] == addr[45:6]) : (a.addr == addr))) begin
+        if (a.dropped || a.may_drop) begin
+          if (reset_index < 0) reset_index = i;
+        end else if (index < 0) begin
+          index = i;
+        end
+      end
     end
+    if (index < 0) index = reset_index;
     if (index < 0) return null;
     for (int i = 0; i < index; i++) begin
       a = accepted[i];
