@@ -58,3 +58,5 @@ the ECO's 136 buffers.
   side, the credits after a fabric reset, and the workload figures.
 - ``reset_handshake.rst``: the crossing reset completed on an acknowledge,
   its unit bench at clock ratios 1:8 and 8:1 before and after.
+- ``core_reset_slow.rst``: core_reset with a slow clock, the fabric model's
+  match of requests fetched before the fabric side saw the reset.

@@ -92,9 +92,12 @@ Open, each listed in `signoff/pending` with its figure:
 
 Open outside the sign-off's checks:
 
-- `make bench-resets`: six of eight core_reset runs with a slow clock fail
-  (the unit presents requests that the cluster never gave it, and
-  core_req_ready stays low); the cause is not yet found.
+- `make bench-resets`: core_reset with core_clk slow fails at seed 1,
+  because the fabric model keeps waiting for a retried read that the core
+  reset dropped (`runs/core_reset_slow.rst`). The other fifteen runs pass.
+- `make bench`: the order and model_cases runs fail, because their tag
+  reuse cases expect the freed tag 23 and the unit gives tag 24; the cause
+  is not traced.
 - At a fabric reset a modified line that reached its probe slot before the
   core side saw the reset, a forwarded fill and a writeback not yet done are
   still dropped (`runs/rtl_kept_lines.rst`). During a core reset an owned
