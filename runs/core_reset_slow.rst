@@ -96,7 +96,10 @@ fab_reset, both clocks slow    8 of 8 pass            8 of 8 pass
 ``make bench`` fails the order and model_cases runs on the tree of commit
 554e7f1 as well as with the fix, on the same lines. Both directed cases
 free tag 23 and expect the next read to take it, but the unit gives tag 24,
-so the scenario is not reached. The cause has not been traced.
+so the scenario is not reached. That tree set REQ_QUEUE_DEPTH to 24, and
+both cases hold depth - 1 reads on the assumption that fabric tags lie
+below the depth, which the separation of tags and entries no longer gives.
+With REQ_QUEUE_DEPTH back at 32 (commit 3a20abe) both runs pass.
 
 ::
 
