@@ -1,15 +1,20 @@
-==========Kamacite-BIU Runs
-==========
+=================
+Kamacite-BIU Runs
+=================
+
 1. Run Table
-=====
+============
+
 Every implementation run that decided something is listed below, in order.
 The placement and tree runs are at the slow corner (SS, 0.63 V, 100 C) in
 func mode with placement parasitics, 5% OCV and the locked uncertainty;
 the routed runs give the sign-off's figures on extracted parasitics. Area
 is the standard-cell area without the macros.
 
-========  ==================  =========  =================  =================  ========  ========  =====  ====Run       Tree                Stage      WNS core/fab (ps)  TNS core/fab (ns)  Hold      Overflow  DRC    Area (um2)
-========  ==================  =========  =================  =================  ========  ========  =====  ====place-1   9b4718e to c173675  placement  -607.2 / -336.2    -341.0 / -86.7     -8.6 ps   not run   n/a    9,798
+========  ==================  =========  =================  =================  ========  ========  =====  ===========
+Run       Tree                Stage      WNS core/fab (ps)  TNS core/fab (ns)  Hold      Overflow  DRC    Area (um2)
+========  ==================  =========  =================  =================  ========  ========  =====  ===========
+place-1   9b4718e to c173675  placement  -607.2 / -336.2    -341.0 / -86.7     -8.6 ps   not run   n/a    9,798
 place-2   6f82e8a to 6174acb  placement  +92.7 / +61.2      0 / 0              -8.6 ps   not run   n/a    not kept
 place-3   66cfba8             placement  +108.2 / +26.5     0 / 0              -8.7 ps   not run   n/a    10,300
 cts-1     66cfba8             tree       +100.1 / +22.5     0 / 0              +4.7 ps   not run   n/a    10,300
@@ -18,7 +23,8 @@ route-1   ca63018, 2d3e6a0    routed     met (sign-off)     0 / 0              -
 route-3   158fcfa, a2b4c30    routed     met (sign-off)     0 / 0              -10.0 ps  0         0      14,627
 route-4   158fcfa, a00c4dd    ECO        -8.8 (global)      -0.031 (global)    +10.0 ps  0         0      14,732
 route-5   158fcfa, a115f01    routed     met (sign-off)     0 / 0              +0.2 ps   0         0      14,665
-========  ==================  =========  =================  =================  ========  ========  =====  ====
+========  ==================  =========  =================  =================  ========  ========  =====  ===========
+
 Hold is the worst hold slack. At placement it is taken with ideal clocks
 and is the 8 ps hold uncertainty on paths without delay; after the tree it
 is the worst over the modes at SS and FF, with propagated clocks. From
@@ -32,7 +38,8 @@ from its sign-off, but its area is that of its global-route stage, before
 the ECO's 136 buffers.
 
 2. Records
-===
+==========
+
 - ``place_snoop_path.rst``: place-1 and place-2, the snoop FIFO read path and
   the crossing pointers.
 - ``place_66cfba8.rst``: place-3, the placement behind the README.
