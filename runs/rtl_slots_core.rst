@@ -62,26 +62,26 @@ core-side modules alone give none of their own.
 c8742f3 merged) gave the verdicts below. Every failure comes from a check
 written for the RTL of commit 13c5044.
 
-===========  =======  =====================================================
-Run          Verdict  Cause
-===========  =======  =====================================================
-workload,    pass
+=============  =======  =====================================================
+Run            Verdict  Cause
+=============  =======  =====================================================
+workload,      pass
 order,
 arbiter,
 config
-collide,     fail     core_wd_ready low for a forward copy more than nine
-responses,            clocks after the forwarded fill, which interface 7.1
-credits,              now allows
+collide,       fail     core_wd_ready low for a forward copy more than nine
+responses,              clocks after the forwarded fill, which interface 7.1
+credits,                now allows
 scan,
 model_cases,
 core_reset
-writeback    fail     R4 holds 32 reads and then expects a writeback to be
-                      accepted, but every request needs a read-slot
-                      reservation
-fab_reset    fail     the bench's probe id is three bits wide, so the
-                      response for probe slot 8 names slot 0 and trips the
-                      assertion of probe_ctrl
-===========  =======  =====================================================
+writeback      fail     R4 holds 32 reads and then expects a writeback to be
+                        accepted, but every request needs a read-slot
+                        reservation
+fab_reset      fail     the bench's probe id is three bits wide, so the
+                        response for probe slot 8 names slot 0 and trips the
+                        assertion of probe_ctrl
+=============  =======  =====================================================
 
 A copy of the bench kept outside the repository was changed in three places:
 four-bit probe ids, any of 32 fabric tags at depth 24, and a core_wd_ready
