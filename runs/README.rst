@@ -23,6 +23,7 @@ route-1   ca63018, 2d3e6a0    routed     met (sign-off)     0 / 0              -
 route-3   158fcfa, a2b4c30    routed     met (sign-off)     0 / 0              -10.0 ps  0         0      14,627
 route-4   158fcfa, a00c4dd    ECO        -8.8 (global)      -0.031 (global)    +10.0 ps  0         0      14,732
 route-5   158fcfa, a115f01    routed     met (sign-off)     0 / 0              +0.2 ps   0         0      14,665
+route-6   13c5044, a115f01    routed     met (sign-off)     0 / 0              met       0         0      not read
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -67,3 +68,6 @@ the ECO's 136 buffers.
   its unit bench at clock ratios 1:8 and 8:1 before and after.
 - ``core_reset_slow.rst``: core_reset with a slow clock, the fabric model's
   match of requests fetched before the fabric side saw the reset.
+- ``route_6.rst``: route-6, the first uninterrupted run from an empty
+  build folder with the lock beside the checkout, on the RTL of commit
+  13c5044.
