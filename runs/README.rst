@@ -71,3 +71,6 @@ the ECO's 136 buffers.
 - ``route_6.rst``: route-6, the first uninterrupted run from an empty
   build folder with the lock beside the checkout, on the RTL of commit
   13c5044.
+- ``rtl_check.rst``: the rtl check's 105 differing registers traced to a
+  merged flop of the request pick, and a synthesis that keeps registers
+  apart, tried on placement databases.
