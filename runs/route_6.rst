@@ -78,9 +78,22 @@ are placed legally on rows, but outside the L that the floorplan check takes
 as the core. Their origin (a repair in the ECO stage is likely, since
 route-5 passed this check) has not been traced.
 
-4. Not Checked
-==============
+4. Verdict
+==========
 
-The verdict line, the timing group's clocks, sdc, constrained and exceptions
-checks, goals and record had not finished when this record was written, and
-the hand-off views were not part of this commit's sign-off run.
+The run ended on the line below. The timing group passed (clocks 21 of 21,
+sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3), and goals failed on
+four of seven items: the three throughput figures of this RTL, which stand
+in ``signoff/pending``, and the outline, which did not.
+
+::
+
+   FAIL  goals        3 of 7 items passed, 0 s
+         fail die_area_um2: 35111 (at most 34710)
+   SIGNOFF FAIL kamacite_biu (not signed off): 26 passed; failed: goals; open: rtl;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The L of this netlist at 53% has a side of 187.38 um, 1.2% over the goal,
+where route-5's gave 186.30 um. The record check wrote 19 figures to the
+clone's runs/signoff.csv; they belong to the RTL before the change and were
+not copied here. The hand-off views were not part of this commit's run.
