@@ -50,6 +50,11 @@ yosys proc
 memory_collect
 memory_map
 
+# Registers with equal next states, such as the request pick's retry bit and
+# retry_valid, are kept apart. Merged, one of them has no flop of its own and
+# the sign-off's rtl check cannot pair it with the RTL.
+setattr -set keep 1 t:$*dff*
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
@@ -60,6 +65,7 @@ synth -top [dict get $design top] -flatten -noabc -run :fine
 chformal -remove
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top [dict get $design top] -flatten -noabc -run fine:
+setattr -unset keep t:*DFF*
 opt_clean -purge
 
 # Flops take the names of the registers they hold
