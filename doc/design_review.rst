@@ -30,7 +30,7 @@ R2    serious     A re-snoop on the probe channel, or         The probe channel 
                   both snoop bounds (7.13 core clocks and     left gets the probe's outcome applied       Murphi pipeline model
                   8.6 fabric clocks)                          before delivery
 R3    serious     At depth 24 a binary-to-Gray pointer        Entries come from a free list and every     pointer assertion in async_fifo in every
-                  wraps from 23 to 32 and changes three bits  crossing FIFO is a power of two deep        run, make bench-depth24
+                  wraps from 23 to 32 and changes three bits  crossing FIFO is a power of two deep        run at depth 24, make bench-depth32
                   at once
 R4    serious     A writeback held in the request pin         The compare covers the pin register and     bench run writeback
                   register or skid buffer with the queue      skid entries, and one clock later the pin

@@ -6,7 +6,7 @@
 module kamacite_biu
   import kamacite_pkg::*;
 #(
-  parameter int REQ_QUEUE_DEPTH = 32
+  parameter int REQ_QUEUE_DEPTH = 24
 ) (
   // Clocks, resets and test
   input  logic                 core_clk,

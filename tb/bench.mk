@@ -17,7 +17,7 @@ BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
                  -Irtl -Itb --top-module kamacite_tb -j $(THREADS)
 
-.PHONY: bench bench-depth24 bench-seeds bench-resets
+.PHONY: bench bench-depth32 bench-seeds bench-resets
 
 # A run passes when it prints no BENCH FAIL and its last line but figures and
 # the simulator's report is BENCH PASS
@@ -73,22 +73,22 @@ bench-resets: $(BENCH_DIR)/obj/bench
 	done; \
 	exit $$failed
 
-# The same bench around a wrapper that sets REQ_QUEUE_DEPTH to 24, the other
+# The same bench around a wrapper that sets REQ_QUEUE_DEPTH to 32, the other
 # end of the accepted range
-$(BENCH_DIR)/depth24/bench: $(BENCH_SOURCES) tb/kamacite_biu_depth24.sv
-	mkdir -p $(BENCH_DIR)/depth24
-	verilator $(BENCH_FLAGS) -DKAMACITE_DUT=kamacite_biu_depth24 --Mdir $(BENCH_DIR)/depth24 -o bench \
-	  $(BENCH_RTL) $(BENCH_MACROS) tb/kamacite_biu_depth24.sv $(BENCH_TOP) \
-	  > $(BENCH_DIR)/depth24/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/depth24/build.log; exit 1)
+$(BENCH_DIR)/depth32/bench: $(BENCH_SOURCES) tb/kamacite_biu_depth32.sv
+	mkdir -p $(BENCH_DIR)/depth32
+	verilator $(BENCH_FLAGS) -DKAMACITE_DUT=kamacite_biu_depth32 --Mdir $(BENCH_DIR)/depth32 -o bench \
+	  $(BENCH_RTL) $(BENCH_MACROS) tb/kamacite_biu_depth32.sv $(BENCH_TOP) \
+	  > $(BENCH_DIR)/depth32/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/depth32/build.log; exit 1)
 
-# The throughput must hold at depth 24 too, so each figure above 2.0 fails
-bench-depth24: $(BENCH_DIR)/depth24/bench
-	@log=$(BENCH_DIR)/depth24/run.workload.log; \
-	$(BENCH_DIR)/depth24/bench +test=workload +depth=24 +period_ns=1.111 > $$log 2>&1; \
-	grep '^FIGURE' $$log | sed 's/^FIGURE /FIGURE depth24 /'; \
+# The throughput must hold at depth 32 too, so each figure above 2.0 fails
+bench-depth32: $(BENCH_DIR)/depth32/bench
+	@log=$(BENCH_DIR)/depth32/run.workload.log; \
+	$(BENCH_DIR)/depth32/bench +test=workload +depth=32 +period_ns=1.111 > $$log 2>&1; \
+	grep '^FIGURE' $$log | sed 's/^FIGURE /FIGURE depth32 /'; \
 	over="$$(awk '$$1 == "FIGURE" && $$2 ~ /^fab_clocks_per_/ && $$3 > 2.0 {print $$2}' $$log)"; \
 	failed=0; \
-	if ! { $(call bench_passed,$$log); }; then echo "FAIL  workload at depth 24  ($$log)"; failed=1; fi; \
-	if [ -n "$$over" ]; then echo "FAIL  depth 24 above 2.0 fabric clocks:" $$over; failed=1; fi; \
-	if [ $$failed = 0 ]; then echo "PASS  workload at depth 24"; fi; \
+	if ! { $(call bench_passed,$$log); }; then echo "FAIL  workload at depth 32  ($$log)"; failed=1; fi; \
+	if [ -n "$$over" ]; then echo "FAIL  depth 32 above 2.0 fabric clocks:" $$over; failed=1; fi; \
+	if [ $$failed = 0 ]; then echo "PASS  workload at depth 32"; fi; \
 	exit $$failed

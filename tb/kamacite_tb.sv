@@ -9,7 +9,7 @@
 `include "fabric_model.sv"
 `include "cluster_model.sv"
 
-// The depth-24 build names a wrapper here; the sign-off build keeps the unit itself
+// The depth-32 build names a wrapper here; the sign-off build keeps the unit itself
 `ifndef KAMACITE_DUT
 `define KAMACITE_DUT kamacite_biu
 `endif
@@ -599,7 +599,7 @@ module kamacite_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 7;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
-    if (!$value$plusargs("depth=%d", depth)) depth = 32;
+    if (!$value$plusargs("depth=%d", depth)) depth = 24;
     if (!$value$plusargs("trace_line=%d", trace_line)) trace_line = -1;
     if (!$value$plusargs("slow=%s", slow_clock)) slow_clock = "";
     if (slow_clock != "" && slow_clock != "core" && slow_clock != "fab") error($sformatf("+slow=%s names no clock", slow_clock));

@@ -16,6 +16,7 @@ package kamacite_tb_pkg;
   localparam int CREDITS        = 16;
   localparam int PROBE_SLOTS    = 12;
   localparam int READ_SLOTS     = 32;
+  localparam int FABRIC_TAGS    = 32;
 
   // Lines below RANDOM_LINES start from random values and the others from a
   // value formed from their number, so that the random choices of a run do
@@ -211,7 +212,7 @@ package kamacite_tb_pkg;
   string test_name = "workload";
   real   core_period = 1.111;
   real   fab_period  = 1.25;
-  int    depth       = 32;
+  int    depth       = 24;
   string slow_clock  = "";
   int    lines       = 48;
   int    arb_id      = 2;

@@ -308,7 +308,7 @@ task automatic run_order();
   drain(2000, "order");
   excl_pct = 0;
   lazy_pct = 100;
-  hold_reads(depth - 1, 20, held);
+  hold_reads(FABRIC_TAGS - 1, 20, held);
   r = u_cluster.push_request(CMD_RD_SHARED, 7, 0);
   r.hold_beats = 1;
   wait_ordered(r, 600, "tag reuse");
@@ -1445,7 +1445,7 @@ task automatic run_model_cases();
   if (!reached) error("P2: scenario not reached, no writeback was captured at the probe's load edge");
 
   // P3: tag released close to the capture of a snoop to its line, then reused on the line
-  hold_reads(depth - 1, 140, held);
+  hold_reads(FABRIC_TAGS - 1, 140, held);
   for (int offset = 0; offset < 6; offset++) begin
     r = u_cluster.push_request(CMD_RD_SHARED, 60 + offset, 0);
     wait_done(r, 600, "P3");

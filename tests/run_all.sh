@@ -66,7 +66,7 @@ run_step model_tests python3 -m pytest -q tests
 run_step occ_bench make occ-test
 run_step reset_bench make reset-test THREADS="$THREADS"
 run_step snoop_data_bench make snoop-data-test THREADS="$THREADS"
-run_step bench_depth24 make bench-depth24
+run_step bench_depth32 make bench-depth32
 
 # Sign-off of the sources
 run_step signoff_function signoff_step "$LOGS/signoff_function.verdict" \

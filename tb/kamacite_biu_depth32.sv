@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// kamacite_biu_depth24.sv
-// The unit at REQ_QUEUE_DEPTH 24 for the depth-24 bench
+// kamacite_biu_depth32.sv
+// The unit at REQ_QUEUE_DEPTH 32 for the depth-32 bench
 // ----------------------------------------------------------------------------
 
-module kamacite_biu_depth24
+module kamacite_biu_depth32
   import kamacite_pkg::*;
 (
   // Clocks, resets and test
@@ -111,7 +111,7 @@ module kamacite_biu_depth24
 );
 
   kamacite_biu #(
-    .REQ_QUEUE_DEPTH (24)
+    .REQ_QUEUE_DEPTH (32)
   ) u_biu (
     .*
   );

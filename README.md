@@ -86,24 +86,25 @@ across a hierarchy does not arise.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Throughput: 2.001 fabric clocks per line in and 2.044 per line out at
-  depth 32, against 2.0. Line out is held above the goal by the workload's
+- Throughput: 2.001 fabric clocks per line in and 2.028 per line out at
+  depth 24, against 2.0. Line out is held above the goal by the workload's
   own mix of writebacks per read (`doc/spec.rst`, section 10.3), and line in
   by a few idle clocks of the fabric's read channel
-  (`runs/rtl_fabric_order.rst`). `make bench-depth24` gives 2.001 and 2.028
-  at depth 24 and is reported by `make test` as a listed miss.
-- REQ_QUEUE_DEPTH stays at 32. At 24 the throughput figures are the same,
-  but two directed bench cases (tag reuse in run order and case P3 in run
-  model_cases) still assume that fabric tags lie below the queue depth,
-  which the separation of tags and entries no longer gives, and fail.
+  (`runs/rtl_fabric_order.rst`). `make bench-depth32` gives 2.001 and 2.044
+  at depth 32 and is reported by `make test` as a listed miss.
+- REQ_QUEUE_DEPTH is 24, the depth in the accepted range nearest the planned
+  size, where the figures lie within 0.016 of those at 32. The two directed bench cases
+  that had assumed fabric tags below the queue depth (tag reuse in run order
+  and case P3) now hold 31 deferred reads, one less than the fabric tags, and
+  reach their scenario at either depth.
 - Outline: the changed RTL synthesises to 95,226 cells, so the L at 53%
   has a bounding box of 42,551 um2 against the goal of 34,710
   (`doc/spec.rst`, section 13).
-- rtl check: route-5 left 397 registers unproved. With the merged registers
-  removed from the RTL (commit 13c5044), a check of the scan netlist alone
-  left 105 that differ and 12 undecided, all in the cone of the tag FIFO and
-  the request fetch, which the changed RTL replaces. It has not been run on
-  the present RTL.
+- rtl check: route-5 left 397 registers unproved. Synthesis merged
+  registers of equal next state, so synthesis now keeps every register apart
+  through generic synthesis (`flow/synth.tcl`). On 13c5044's placement the
+  check then proved all 15,539 registers (`runs/rtl_check.rst`). It has not
+  been run on the present RTL.
 - Mutants: the bench catches 20 of 30 mutants of the changed RTL, against
   26 (control 16 of 20 passes). The ten survivors, listed in
   `signoff/pending`, need better tests.
@@ -136,7 +137,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
 | `make bench` | The twelve runs of the top-level bench in Verilator |
-| `make bench-depth24` | The workload run at REQ_QUEUE_DEPTH 24, the other end of the accepted range, failing above 2.0 fabric clocks |
+| `make bench-depth32` | The workload run at REQ_QUEUE_DEPTH 32, the other end of the accepted range, failing above 2.0 fabric clocks |
 | `make bench-seeds` | The workload and collide runs over sixteen seeds |
 | `make bench-resets` | Each reset with either clock at one eighth of its rate, four seeds |
 | `make occ-test` | The OCC unit bench |
