@@ -28,7 +28,7 @@ Core clock                         900 MHz (1.111 ns)
 Fabric clock                       800 MHz (1.250 ns)
 Scan clock                         100 MHz (10.0 ns)
 Outstanding transactions           32 (fabric tags)
-In-order queue                     REQ_QUEUE_DEPTH entries, 32 (24 to 32,
+In-order queue                     REQ_QUEUE_DEPTH entries, 24 (24 to 32,
                                    even)
 Data path                          256 bits, SEC-DED (72,64) on four lanes
 Sustained throughput               one request and one line per two fabric
@@ -1379,13 +1379,10 @@ the encoding of the pulse count are given in the test datasheet
 ========
 
 The workload figures of section 10.2 at depth 24 and at depth 32 differ by
-at most 0.016 fabric clocks, so depth 24, the depth nearest the planned
-size, is to be taken. REQ_QUEUE_DEPTH stays at 32 until two directed cases
-of the bench (tag reuse in run order, case P3 in run model_cases), which
-still take fabric tags to lie below the queue depth, follow the separation
-of tags and entries. The flow's synthesis (Yosys, SS Liberty, flops kept
-by name) of the RTL of commit e6dca60 at depth 24 gave the counts below,
-and its placement the chains and the outline.
+at most 0.016 fabric clocks, so REQ_QUEUE_DEPTH is 24, the depth nearest the
+planned size. The flow's synthesis (Yosys, SS Liberty, flops kept by name)
+of the RTL of commit e6dca60 at depth 24 gave the counts below, and its
+placement the chains and the outline.
 
 ======================  ==============
 Figure                  Depth 24
@@ -1652,6 +1649,10 @@ per next state    and probe slot became wires from the registers that held
                   pin register). Synthesis had merged each pair, and the
                   rtl check found 14 RTL registers with no netlist partner
                   (commit 13c5044).
+Queue depth       REQ_QUEUE_DEPTH is 24, the depth in the accepted range
+                  nearest the planned size (section 13). The workload
+                  figures at 24 lie within 0.016 fabric clocks of those at
+                  32, so the smaller depth costs no throughput.
 ================  ==========================================================
 
 The RTL is not frozen again yet. The next full run from an empty build
