@@ -45,11 +45,14 @@ def polygon_area(points):
 
 
 def inside(points, x, y):
-    # Even-odd test; points on an edge count as inside
+    # Even-odd test; points on an edge count as inside. The edge test allows
+    # for rounding, since a vertex such as side - margin can differ from the
+    # database's coordinate in its last bit.
     count = 0
     for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
         if min(x0, x1) - TOLERANCE <= x <= max(x0, x1) + TOLERANCE and min(y0, y1) - TOLERANCE <= y <= max(y0, y1) + TOLERANCE:
-            if (x1 - x0) * (y - y0) == (y1 - y0) * (x - x0):
+            length = abs(x1 - x0) + abs(y1 - y0)
+            if abs((x1 - x0) * (y - y0) - (y1 - y0) * (x - x0)) <= TOLERANCE * max(length, 1.0):
                 return True
         if (y0 > y) != (y1 > y):
             if x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
