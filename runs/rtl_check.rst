@@ -116,13 +116,22 @@ The Yosys comparison covered the eight next states named in 2.1 and the
 ECC registers of 2.2, not all 105. The rtl row of ``signoff/pending`` still
 stands and fails the check until it is removed.
 
-5. Not Yet in the Flow
-======================
+5. Present RTL
+==============
 
-The change was tried in a build of its own and is not yet part of
-``flow/synth.tcl`` in this commit, because it had not passed the
-continuous-integration run before this landing. It is two lines: after
-``memory_map``, ``setattr -set keep 1 t:$*dff*``, and after the second
-``synth ... -run fine:``, ``setattr -unset keep t:*DFF*``. The next full run
-takes it, and the rtl row of ``signoff/pending`` is removed once that run
-proves every register.
+Commit 7296c23 put the two lines into ``flow/synth.tcl``, and commit
+0bd9685 set REQ_QUEUE_DEPTH to 24 and removed the rtl row of
+``signoff/pending``. route-7's synthesis and placement of that commit
+(94,950 cells, 19,653 flops) were copied to a folder of their own, and the
+rtl check ran alone on them with the placement database as
+``8_final.odb``. It passed in 282 s:
+
+::
+
+   pass outputs: 765 of 765 outputs proved equal to the RTL
+   pass registers: 19648 of 19648 registers' next states proved equal to the RTL
+   pass clocks: 19639 of 19639 registers' clocks and edges proved equal to the RTL
+   pass resets: 19639 of 19639 registers' resets and sets proved equal to the RTL
+   pass macros: 1152 of 1152 macro inputs proved equal to the RTL
+
+The check of route-7's final database is part of its full sign-off.
