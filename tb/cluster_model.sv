@@ -894,6 +894,8 @@ module cluster_model
     core_in_reset = 1;
     reset_step = step;
     reset_time = edge_time;
+    core_resets++;
+    core_reset_time = edge_time;
     forget_all();
     for (int i = 0; i < 128; i++) begin
       if (by_id[i] != null) begin

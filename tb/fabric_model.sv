@@ -80,6 +80,8 @@ module fabric_model
   real           edge_time;
   bit            in_reset;
   longint        reset_step;
+  int            core_resets_seen;
+  real           fence_time;
 
   logic [511:0]  mem [LINES_MAX];
   int            owner [LINES_MAX];
@@ -91,6 +93,7 @@ module fabric_model
   req_rec        deferred [$];
   req_rec        wb_data_wait [$];
   req_rec        retry_wait [$];
+  req_rec        dropped_retry [32];
   beat_rec       beats [$];
   inbound_rec    inbound [$];
   inbound_rec    hitm_wait [32];
@@ -170,7 +173,9 @@ module fabric_model
     for (int t = 0; t < 32; t++) begin
       by_tag[t] = null;
       hitm_wait[t] = null;
+      dropped_retry[t] = null;
     end
+    fence_time = -1;
     in_order.delete();
     deferred.delete();
     wb_data_wait.delete();
@@ -218,6 +223,7 @@ module fabric_model
     edge_time = 0;
     in_reset = 1;
     reset_step = 0;
+    core_resets_seen = 0;
     reserved_code_once = 0;
     wrong_tag_once = 0;
     injected_single = 0;
@@ -521,12 +527,16 @@ module fabric_model
       r = (kind == CMD_WRITEBACK) ? take_kept(fab_req_addr) : null;
       if (r == null) r = match_accepted(kind, fab_req_addr);
       if (r == null) begin
-        error($sformatf("fabric: request cmd %0d addr 0x%0h tag %0d was never accepted from the cluster", kind, fab_req_addr, tag));
+        if (dropped_retry[tag] != null && dropped_retry[tag].kind == kind && dropped_retry[tag].addr[45:6] == fab_req_addr[45:6])
+          error($sformatf("fabric: retried tag %0d presented again after the core reset reached the fabric side", tag));
+        else
+          error($sformatf("fabric: request cmd %0d addr 0x%0h tag %0d was never accepted from the cluster", kind, fab_req_addr, tag));
         return;
       end
       if (r.cancelled) error_kind("cancelled writeback issued", $sformatf("fabric: writeback of %s issued after a snoop cancelled it", show_line(r.line)));
       r.tag = tag;
       by_tag[tag] = r;
+      dropped_retry[tag] = null;
       if (measure) begin
         stat_issue_delay += edge_time - r.accept_time;
         stat_issued++;
@@ -959,6 +969,42 @@ module fabric_model
     tag_free_step[r.tag] = step;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Core reset at the fabric side
+  // --------------------------------------------------------------------------
+
+  // The fabric side is fenced at most one core clock and a synchroniser of
+  // three fabric clocks after the cluster sees core_rst_n low. From then on
+  // it presents nothing of the old session, and a retried request is dropped
+  // with its tag instead of being presented again. One more fabric clock
+  // covers a request already in the output register.
+  localparam int FENCE_CLOCKS = 4;
+
+  function automatic void drop_retry(req_rec r);
+    trace(r.line, $sformatf("retried tag %0d dropped by the core reset", r.tag));
+    foreach (retry_wait[i]) if (retry_wait[i] == r) begin
+      retry_wait.delete(i);
+      break;
+    end
+    finish_tag(r);
+    dropped_retry[r.tag] = r;
+  endfunction
+
+  function automatic void core_fence();
+    if (core_resets != core_resets_seen) begin
+      core_resets_seen = core_resets;
+      fence_time = core_reset_time + core_period + FENCE_CLOCKS * fab_period;
+    end
+    if (fence_time < 0 || edge_time < fence_time) return;
+    fence_time = -1;
+    for (int t = 0; t < 32; t++) begin
+      if (by_tag[t] != null) begin
+        by_tag[t].fenced = 1;
+        if (by_tag[t].last_code == RSP_RETRY) drop_retry(by_tag[t]);
+      end
+    end
+  endfunction
+
   function automatic void answer_read(req_rec r);
     effect_rec e;
     int code;
@@ -1002,9 +1048,10 @@ module fabric_model
       end
       RSP_RETRY: begin
         r.retry_step = step;
-        retry_wait.push_back(r);
         count(6);
         drive_response(RSP_RETRY, r.tag, 0);
+        if (r.fenced) drop_retry(r);
+        else retry_wait.push_back(r);
       end
       default: begin
         r.failed = 1;
@@ -1041,9 +1088,10 @@ module fabric_model
       end
       RSP_RETRY: begin
         r.retry_step = step;
-        retry_wait.push_back(r);
         count(6);
         drive_response(RSP_RETRY, r.tag, 0);
+        if (r.fenced) drop_retry(r);
+        else retry_wait.push_back(r);
       end
       default: begin
         // The line is lost; memory takes a fresh value as if rewritten
@@ -1468,6 +1516,7 @@ module fabric_model
       other_rest[3] = 12;
       pri_rest = 12;
     end
+    core_fence();
 
     if (measure) begin
       window_fab_clocks++;

@@ -301,6 +301,7 @@ package kamacite_tb_pkg;
     bit           same_edge    = 0;
     int           dout_beats   = 0;
     bit           kept         = 0;
+    bit           fenced       = 0;
   endclass
 
   class inbound_rec;
@@ -384,6 +385,8 @@ package kamacite_tb_pkg;
   // Reset windows and directed hooks
   int            results_seen     = 0;
   bit            core_in_reset    = 0;
+  int            core_resets      = 0;
+  real           core_reset_time  = 0;
   bit            lax_window       = 0;
   bit            core_down_window = 0;
   int            prb_ready_force  = -1;
