@@ -67,7 +67,8 @@ the ECO's 136 buffers.
 - ``reset_handshake.rst``: the crossing reset completed on an acknowledge,
   its unit bench at clock ratios 1:8 and 8:1 before and after.
 - ``core_reset_slow.rst``: core_reset with a slow clock, the fabric model's
-  match of requests fetched before the fabric side saw the reset.
+  match of requests fetched before the fabric side saw the reset, and the
+  retried request that the reset drops.
 - ``route_6.rst``: route-6, the first uninterrupted run from an empty
   build folder with the lock beside the checkout, on the RTL of commit
   13c5044.

@@ -113,12 +113,10 @@ Open, each listed in `signoff/pending` with its figure:
 
 Open outside the sign-off's checks:
 
-- `make bench-resets`: core_reset with core_clk slow fails at seed 1,
-  because the fabric model keeps waiting for a retried read that the core
-  reset dropped (`runs/core_reset_slow.rst`). The other fifteen runs pass.
-- `make bench`: the order and model_cases runs fail, because their tag
-  reuse cases expect the freed tag 23 and the unit gives tag 24; the cause
-  is not traced.
+- Only one run of `make bench-resets` (core_reset, core_clk slow, seed 1)
+  has a retried request dropped by a core reset, and no run of `make bench`
+  has one (`runs/core_reset_slow.rst`, section 6). All 12 runs of
+  `make bench` and all 16 of `make bench-resets` pass.
 - At a fabric reset a modified line that reached its probe slot before the
   core side saw the reset, a forwarded fill and a writeback not yet done are
   still dropped (`runs/rtl_kept_lines.rst`). During a core reset an owned
