@@ -646,6 +646,9 @@ keeps working:
   reset are seen.
 - core_req_ready stays low while either domain is in reset and until the
   fabric side has drained every transaction of the previous core session.
+  It falls at the second core clock edge after core_rst_n falls, because the
+  core side takes its reset from a register behind the synchroniser, so a
+  request taken at the first edge is dropped with the reset.
   core_wd_ready and core_prs_ready stay high except while the core domain is
   in reset, so that data and responses owed from before a fabric reset are
   always taken. core_wd_ready also drops for two clocks while a forwarded
