@@ -36,17 +36,20 @@ if ! make gds FLOW_OUT="$FLOW_OUT" THREADS="$THREADS" 2>&1 | tee "$LOGS/build.lo
 fi
 
 # ----------------------------------------------------------------------------
-# Own checks and sign-off
+# Hand-off views, own checks and sign-off
 # ----------------------------------------------------------------------------
 
-# The own checks run beside the sign-off, on a few threads of their own
+# The sign-off compares the committed views with the ones built here, so
+# they are built before it starts
 rm -f "$RESULTS"
+run_check handoff_views make handoff FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
+
+# The own checks run beside the sign-off, on a few threads of their own
 (
   run_check insertion_skew  make flow-final-reports FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
   run_check floorplan_final make flow-check-final FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
   run_check scan_shift      make scan-sim CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
   run_check four_state      make four-state CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
-  run_check handoff_views   make handoff FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
   run_check handoff_check   make handoff-check FLOW_OUT="$FLOW_OUT" THREADS="$THREADS"
   run_check occ_positions   make occ-positions CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
   run_check occ_netlist     make occ-test-netlist CHECK_ODB="$FLOW_OUT/8_final.odb" THREADS="$THREADS"
