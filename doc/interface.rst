@@ -372,8 +372,9 @@ sequence number. Snoop data of different requests may go out in any order.
 -------------------
 
 The fabric holds no credits after a fabric reset. When its reset has ended
-and the core side has finished the drain of section 7.1, the unit returns 16
-credits, one pulse of fab_snp_credit per clock. The fabric
+and the core side has finished the drain of section 7.1, and after the
+writebacks of section 7.1 that hold them back, the unit returns 16 credits,
+one pulse of fab_snp_credit per clock. The fabric
 spends one credit for each inbound request and gets it back with a later
 pulse, after the request's result has left. The unit holds back the credit
 that would admit inbound request P while the snoop data of request P - 32,
@@ -635,15 +636,18 @@ keeps working:
 - During a fabric reset, the core side completes every outstanding core read
   on core_rd with core_rd_error. Writebacks not yet done are dropped. Probes
   already sent are answered by the cluster as usual, and their responses
-  and data are taken. No probe is sent until all of them have ended. A
-  modified line whose beat 0 is transferred on core_wd at least f + 2c
-  after fab_rst_n falls (c and f the core and fabric clock periods) is
-  kept. After the reset it is presented as WRITE_LINE of its line with
-  fab_req_attr 0, ahead of every request accepted after the reset, and is
-  handled like any writeback from then on. The unit returns no inbound
-  credit until this drain has ended, so every inbound request after a
-  fabric reset is probed, and the lines that the cluster kept over the
-  reset are seen.
+  and data are taken. No probe is sent until all of them have ended. The
+  modified line of every probe sent before the reset is kept, unless beat 1
+  of its snoop data was presented on fab_dout no later than the first
+  fab_clk edge after fab_rst_n fell. After the reset it is presented as
+  WRITE_LINE of its line with fab_req_attr 0, ahead of every request
+  accepted after the reset, and is handled like any writeback from then
+  on. The unit returns no inbound credit until this drain has ended. A kept
+  line that was already in the unit when the core side saw the reset, or
+  that found no write slot free, holds the credits back further, until its
+  writeback has been answered DONE or ERROR. Every inbound request after a
+  fabric reset is therefore probed, and the lines that the cluster kept
+  over the reset are seen.
 - core_req_ready stays low while either domain is in reset and until the
   fabric side has drained every transaction of the previous core session.
   core_wd_ready and core_prs_ready stay high except while the core domain is

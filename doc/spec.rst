@@ -261,7 +261,9 @@ Write slot (20)       core side, at    core side, when a marker releases it
                       line (8.3)
 Probe slot (12)       core side, at    core side, when its result is pushed, or
                       the compare      by its toggle once a modified line has
-                                       been read for fab_dout
+                                       been read for fab_dout, or for a line
+                                       pinned over a fabric reset with the
+                                       write slot that names it (8.3)
 Entry (depth)         fabric side, at  fabric side, at the DATA, DEFER, DONE or
                       presentation     ERROR response to that presentation, or
                                        when a retried writeback is dropped; it
@@ -535,7 +537,8 @@ line and the fabric side returns the slot by its toggle at the edge at which
 the second row of the line is read from the write buffer. A forwarded fill
 never holds a probe slot. While the fabric side is down, a modified line
 goes to a write slot instead, and the probe slot is freed once the line is
-in (section 8.3).
+in, or the line stays pinned in its probe slot under a write slot's name
+(section 8.3).
 
 A result word holds the fields below.
 
@@ -712,8 +715,10 @@ fill            fab, core   32     slot (5), exclusive (1), error (1),
                                    ordered (1)
 snoop           fab, core   32     kind (1) and the fields of 5.1, 105 bits
 result          core, fab   16     fields of 5.3, 14 bits
-line-ready      core, fab   32     write-buffer slot (5), poison (1),
-                                   forward (1), read-buffer slot (5)
+line-ready      core, fab   32     write slot (5), poison (1), forward
+                                   (1), and the read-buffer slot of a
+                                   forward or else the write-buffer slot
+                                   that holds the line (5)
 ==============  ==========  =====  ============================================
 
 The request FIFO is only eight deep. A pop reaches the core side's view of
@@ -734,6 +739,8 @@ fab_hold          fab, core   the fabric side is in reset, clearing or
 probe_free (12)   fab, core   one toggle per probe slot, flipped when the
                               slot's modified line has been read; cleared
                               only with the crossing ends
+credit_hold       core, fab   the core side is flushing or holds a line
+                              pinned in a probe slot (section 8.3)
 ================  ==========  ==============================================
 
 8. Resets
@@ -815,7 +822,12 @@ both have started. A reset of one domain alone has no such condition.
 The probe-slot toggles (section 5.3) are not pointers and are cleared only
 for a core reset, by peer_clear on the fabric side and by own_clear on the
 core side. A fabric reset leaves them as they are, so every release that the
-fabric side made before its reset reaches the core side (section 8.3). While
+fabric side made before its reset reaches the core side (section 8.3). They
+do not flip from the clock in which the synchronised fabric reset rises,
+because a second row read at that edge never reaches the pins. A line
+therefore counts as read only when its second beat was loaded into the
+fab_dout pin register no later than the first fab_clk edge after fab_rst_n
+fell. While
 the fabric side is fenced for a core reset and its drain, the toggles stay
 still, so that no release of the old core session frees a slot of the new
 one.
@@ -847,12 +859,36 @@ the other crossing ends.
 A modified line that the cluster returns for a probe sent before the reset
 can be the only current copy, because the cluster gave the line up with its
 response and the fabric side has lost the result that would have sent it.
-Such a line is kept and written back. While the core side flushes, it holds
-one free write slot in reserve, and a probe line whose beat 0 arrives takes
-that slot in place of the probe slot's own write-buffer slot. The slot's
-record is written with the probe's line, as held and kept, at beat 0, and
-the probe slot is freed once the line is in. The next free write slot is
-then reserved for the next kept line.
+Every such line that the fabric side has not read for fab_dout is kept and
+written back. While the core side flushes, it holds one free write slot in
+reserve, and a probe line whose beat 0 arrives takes that slot in place of
+the probe slot's own write-buffer slot. The slot's record is written with
+the probe's line, as held and kept, at beat 0, and the probe slot is freed
+once the line is in. The next free write slot is then reserved for the next
+kept line.
+
+A line that is already in its probe slot's rows, because its beat 0 came
+before the core side saw the fabric side go down or found no write slot
+reserved, stays in those rows and is pinned. The core side waits three
+clocks after its flush starts, by which time every probe-slot toggle flipped
+before the reset has reached it (section 8.2). Each probe slot that still
+holds a complete modified line then takes the reserved write slot in turn,
+after any beat 0 that arrives in the same clock. The write slot's record
+takes the probe's line as held and kept, and the probe slot stays held. The
+line-ready word of the write slot names the probe slot's write-buffer slot,
+from which the fabric side reads the line for the writeback, for a retry and
+for any snoop data. The fabric side keeps that name for each write slot. The
+probe slot is freed with the write slot, by the marker after DONE or ERROR,
+or by a later fabric reset. Only the write slot's name is needed, because
+the stamp, marker and cancel bits of the fabric side cover write slots 0 to
+19 only.
+
+A pinned line holds a probe slot for the whole of its writeback. The core
+side therefore raises credit_hold from its flush until the last pinned slot
+is free, and the fabric side returns no inbound credit meanwhile. No probe
+then waits for a pinned slot, which keeps the slot count of section 10.1,
+and no inbound request can hold a pinned writeback in the writeback gate
+while the request itself waits for a probe slot that pinned lines hold.
 
 When the drain ends, the request word of each kept line (a writeback of its
 line with attributes 0 and its write slot) is pushed into the request FIFO,
@@ -866,19 +902,15 @@ pushed it is an ordinary writeback. A fabric reset that comes before its
 line-ready word has been pushed also loses its request word, so the line is
 kept again, and a later reset drops it like any other writeback.
 
-Three cases still lose a line. A probe line whose beat 0 was written before
-the core side saw the fabric side go down, one fabric clock and two core
-clocks after fab_rst_n falls, stays in its probe slot and is lost if the
-fabric side had not read it out. Only a writeback from the probe slot's own
-write-buffer slot could keep it, and the fabric side cannot present one,
-because its stamp, marker and cancel bits cover write slots 0 to 19 only. A
-forwarded fill, copied or still on the copy list, is dropped. A probe line
-that finds no write slot free, which needs every write slot to be held by a
-dropped writeback still waiting for its data, goes to its probe slot and is
-lost as well.
+Two cases still lose a line. A forwarded fill, copied or still on the copy
+list, is dropped. A probe line that finds no write slot left once the flush
+has settled, which needs every write slot to be held by a kept line, by the
+core request's reservation or by a dropped writeback still waiting for its
+data, is dropped from its probe slot.
 
 After a fabric reset the fabric side returns no inbound credit until the
-core side's hold, as seen in the fabric domain, has fallen once. The cluster
+core side's hold and credit_hold, as seen in the fabric domain, are both
+low. The cluster
 keeps its lines over a fabric reset, and the fabric side answers every snoop
 as a miss while it is fenced, so an inbound request taken during the core
 side's drain would leave a modified line in the cluster unseen. The register
@@ -1653,6 +1685,15 @@ Queue depth       REQ_QUEUE_DEPTH is 24, the depth in the accepted range
                   nearest the planned size (section 13). The workload
                   figures at 24 lie within 0.016 fabric clocks of those at
                   32, so the smaller depth costs no throughput.
+Pinned lines      A modified probe line that is already in its probe slot's
+                  rows at a fabric reset, and that the fabric side has not
+                  read, is kept under a write slot whose line-ready word
+                  names those rows. Inbound credits wait until such lines
+                  are written back, and the probe-slot toggles stop with the
+                  synchronised fabric reset (sections 7, 8.2 and 8.3).
+                  Before, the line stayed in its probe slot and was lost
+                  although it could be the only current copy (review S5,
+                  ``runs/rtl_reset_lines.rst``).
 ================  ==========================================================
 
 The RTL is not frozen again yet. The next full run from an empty build

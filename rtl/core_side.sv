@@ -12,6 +12,7 @@ module core_side
   input  logic                 own_clear,
   input  logic                 peer_hold,
   output logic                 drain,
+  output logic                 credit_hold,
 
   // Core request
   input  logic                 core_req_valid,
@@ -94,6 +95,29 @@ module core_side
     end else begin
       drain <= flush && (port_busy || table_busy || probe_busy);
     end
+  end
+
+  // A toggle flipped before the fabric side went down can reach this side a
+  // clock after the hold that reports the reset, so the flush decides which
+  // lines the fabric side never read only three clocks after it starts.
+  logic [1:0] flush_age;
+  logic       settled;
+  logic       pinned_any;
+
+  assign settled = flush && (flush_age == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst || !flush) begin
+      flush_age <= '0;
+    end else if (flush_age != 2'd3) begin
+      flush_age <= flush_age + 2'd1;
+    end
+  end
+
+  // No inbound credit is returned while a line is pinned in a probe slot,
+  // since its slot is held until the line has been written back
+  always_ff @(posedge clk) begin
+    credit_hold <= rst || flush || pinned_any;
   end
 
   // --------------------------------------------------------------------------
@@ -189,6 +213,7 @@ module core_side
   logic                              wb_line_drop;
 
   logic                              keep_ok;
+  logic                              keep_none;
   logic [SLOT_W-1:0]                 keep_next;
   logic                              keep_take;
   logic [LINE_W-1:0]                 keep_line;
@@ -196,6 +221,7 @@ module core_side
   logic                              keep_ready_want;
   logic [SLOT_W-1:0]                 keep_ready_slot;
   logic                              keep_ready_grant;
+  logic [WB_SLOTS-1:0]               write_release;
 
   // --------------------------------------------------------------------------
   // Pin registers
@@ -357,6 +383,7 @@ module core_side
     .wb_line_drop     (wb_line_drop),
 
     .keep_ok          (keep_ok),
+    .keep_none        (keep_none),
     .keep_next        (keep_next),
     .keep_take        (keep_take),
     .keep_line        (keep_line),
@@ -364,6 +391,7 @@ module core_side
     .keep_ready_want  (keep_ready_want),
     .keep_ready_slot  (keep_ready_slot),
     .keep_ready_grant (keep_ready_grant),
+    .write_release    (write_release),
 
     .busy             (table_busy)
   );
@@ -442,6 +470,7 @@ module core_side
     .clk             (clk),
     .rst             (rst),
     .flush           (flush),
+    .settled         (settled),
 
     .take            (take),
     .take_own        (snoop_own),
@@ -492,12 +521,15 @@ module core_side
     .lineq_full      (lineq_full),
 
     .keep_ok          (keep_ok),
+    .keep_none        (keep_none),
     .keep_next        (keep_next),
     .keep_take        (keep_take),
     .keep_line        (keep_line),
     .keep_ready_want  (keep_ready_want),
     .keep_ready_slot  (keep_ready_slot),
     .keep_ready_grant (keep_ready_grant),
+    .write_release    (write_release),
+    .pinned_any       (pinned_any),
 
     .fillq_valid     (fillq_valid),
     .fillq_data      (fillq_data),

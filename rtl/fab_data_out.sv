@@ -194,6 +194,34 @@ module fab_data_out
   end
 
   // --------------------------------------------------------------------------
+  // Rows of each write slot
+  // --------------------------------------------------------------------------
+
+  // A write slot's line is normally in its own rows. A line that the core
+  // side kept over a fabric reset in a probe slot's rows is written back under
+  // a write slot, whose line-ready word names those rows.
+  logic [SLOT_W-1:0] data_row [WB_SLOTS];
+
+  function automatic logic [SLOT_W-1:0] row_of(input logic [SLOT_W-1:0] slot);
+    logic [SLOT_W-1:0] row;
+    row = slot;
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      if (slot == SLOT_W'(s)) begin
+        row = data_row[s];
+      end
+    end
+    return row;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      if (lineq_pop && lineq_data.slot == SLOT_W'(s)) begin
+        data_row[s] <= lineq_data.forward ? lineq_data.slot : lineq_data.read_slot;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Writeback job queue
   // --------------------------------------------------------------------------
 
@@ -324,6 +352,7 @@ module fab_data_out
   logic               start;
   logic               second_q;
   logic [SLOT_W-1:0]  start_slot;
+  logic [SLOT_W-1:0]  start_row;
   logic [TAG_W-1:0]   start_tag;
   logic               start_lost;
   logic [SEQ_W-1:0]   picked_seq;
@@ -359,6 +388,7 @@ module fab_data_out
   assign owed_taken         = (start & snoop_go) ? snoop_pick : '0;
   assign forward_lost_taken = (start & lost_go) ? lost_pick : '0;
   assign start_slot         = snoop_go ? encode(snoop_pick) : lost_go ? '0 : job_store[job_head[4:0]][TAG_W +: SLOT_W];
+  assign start_row          = lost_go ? '0 : row_of(start_slot);
   assign start_tag          = snoop_go ? picked_seq : lost_go ? lost_seq : job_store[job_head[4:0]][TAG_W-1:0];
   assign start_lost         = snoop_go ? |(snoop_pick & (lost | poison)) : lost_go | poison[start_slot];
   assign snoop_start        = start & (snoop_go | lost_go);
@@ -403,7 +433,7 @@ module fab_data_out
       stage1_slot  <= start_slot;
       stage1_lost  <= start_lost;
     end
-    wb_raddr     <= start ? {start_slot, 1'b0} : {stage1_slot, 1'b1};
+    wb_raddr     <= start ? {start_row, 1'b0} : {wb_raddr[ROW_W-1:1], 1'b1};
     stage2_snoop <= stage1_snoop;
     stage2_tag   <= stage1_tag;
     stage2_slot  <= stage1_slot;

@@ -10,9 +10,11 @@ module fab_side
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_sync,
   input  logic                xclear,
   input  logic                peer_clear,
   input  logic                peer_hold,
+  input  logic                credit_hold,
   output logic                drain,
 
   // Fabric arbitration
@@ -210,11 +212,13 @@ module fab_side
   // wait for a probe slot. The toggles are cleared only for a core reset and
   // stay still while fenced, because a release of the old core session would
   // free a slot of the new one. A fabric reset leaves them as they are, so
-  // the core side sees every release made before it.
+  // the core side sees every release made before it. They also stay still
+  // from the clock in which the synchronised reset rises, since a line whose
+  // second row is read then never reaches the pins and must be kept.
   always_ff @(posedge clk) begin
     if (peer_clear) begin
       probe_free_toggle <= '0;
-    end else if (!fence) begin
+    end else if (!fence && !rst && !rst_sync) begin
       probe_free_toggle <= probe_free_toggle ^ slot_release[31:WB_SLOTS];
     end
   end
@@ -411,6 +415,7 @@ module fab_side
     .rst             (rst),
     .fence           (fence),
     .peer_hold       (peer_hold),
+    .credit_hold     (credit_hold),
     .alloc_valid     (alloc_valid),
     .alloc_seq       (alloc_seq),
     .alloc_addr      (alloc_addr),

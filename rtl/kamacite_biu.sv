@@ -346,6 +346,17 @@ module kamacite_biu
     .q     (probe_free_sync)
   );
 
+  // Credits wait for the lines that the core side pinned over a fabric reset
+  logic core_credit_hold;
+  logic fab_credit_hold;
+
+  sync_2ff u_credit_hold_sync (
+    .clk   (fab_gclk),
+    .clear (1'b0),
+    .d     (core_credit_hold),
+    .q     (fab_credit_hold)
+  );
+
   // --------------------------------------------------------------------------
   // Line buffers
   // --------------------------------------------------------------------------
@@ -399,6 +410,7 @@ module kamacite_biu
     .own_clear       (core_own_clear),
     .peer_hold       (core_peer_hold),
     .drain           (core_drain),
+    .credit_hold     (core_credit_hold),
 
     .core_req_valid  (core_req_valid),
     .core_req_ready  (core_req_ready),
@@ -462,9 +474,11 @@ module kamacite_biu
   fab_side #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) u_fab_side (
     .clk               (fab_gclk),
     .rst               (fab_active),
+    .rst_sync          (fab_rst_sync),
     .xclear            (fab_clear),
     .peer_clear        (fab_peer_clear),
     .peer_hold         (fab_peer_hold),
+    .credit_hold       (fab_credit_hold),
     .drain             (fab_drain),
 
     .fab_arb_id        (fab_arb_id),

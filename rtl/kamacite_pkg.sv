@@ -93,7 +93,8 @@ package kamacite_pkg;
     logic              forward;
   } result_word_t;
 
-  // Line-ready FIFO word; read_slot names the read-buffer slot of a forward
+  // Line-ready FIFO word; read_slot names the read-buffer slot of a forward,
+  // else the write-buffer slot that holds the line
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
     logic              poison;

@@ -9,6 +9,7 @@ module probe_ctrl
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     flush,
+  input  logic                     settled,
 
   // Compare and its outcome one clock later
   input  logic                     take,
@@ -65,12 +66,15 @@ module probe_ctrl
 
   // Lines kept over a fabric reset
   input  logic                     keep_ok,
+  input  logic                     keep_none,
   input  logic [SLOT_W-1:0]        keep_next,
   output logic                     keep_take,
   output logic [LINE_W-1:0]        keep_line,
   input  logic                     keep_ready_want,
   input  logic [SLOT_W-1:0]        keep_ready_slot,
   output logic                     keep_ready_grant,
+  input  logic [WB_SLOTS-1:0]      write_release,
+  output logic                     pinned_any,
 
   // Fill delivery from the read buffer
   input  logic                     fillq_valid,
@@ -278,13 +282,28 @@ module probe_ctrl
 
   // A slot whose write-buffer slot carries a modified line is freed by its
   // toggle. While the fabric side is down a slot ends once its probe is
-  // answered and any modified line has been taken.
+  // answered and any modified line has been taken, except that a line left
+  // in the slot's own rows is pinned and the slot then ends with the write
+  // slot that names the line. Such a line is dropped only when no write slot
+  // is left to name it.
+  logic [PROBE_N-1:0] in_place;
+  logic [PROBE_N-1:0] pin_wanted;
+  logic [PROBE_N-1:0] pin_end;
+  logic [PROBE_N-1:0] pinned;
+  logic [PROBE_N-1:0] keep_route;
+  logic [SLOT_W-1:0]  keep_slot [PROBE_N];
+
   always_comb begin
     for (int s = 0; s < PROBE_N; s++) begin
+      in_place[s]   = rec_answered[s] && rec_result[s] == PRS_MODIFIED && !keep_route[s] && !rec_data_owed[s];
+      pin_wanted[s] = slot_busy[s] && !pinned[s] && in_place[s] && !probe_free[s];
+      pin_end[s]    = pinned[s] && write_release[keep_slot[s]];
       slot_release[s] = (result_push && result_slot == PROBE_W'(s) && !result_modified) ||
                         probe_free[s] ||
-                        (flush && slot_busy[s] && !(probe_held && probe_id == PROBE_W'(s)) &&
-                         (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s]);
+                        pin_end[s] ||
+                        (flush && slot_busy[s] && !pinned[s] && !(probe_held && probe_id == PROBE_W'(s)) &&
+                         (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s] &&
+                         !(in_place[s] && !(settled && keep_none)));
     end
   end
 
@@ -574,38 +593,54 @@ module probe_ctrl
 
   // A probe line whose first beat arrives while the fabric side is down would
   // be lost in its probe slot, so it goes into the write slot reserved for
-  // kept lines and is written back after the drain. With no write slot free
-  // it still goes to its probe slot and is lost.
-  logic [PROBE_N-1:0] keep_route;
-  logic [SLOT_W-1:0]  keep_slot [PROBE_N];
+  // kept lines and is written back after the drain. A line already in its
+  // probe slot's rows, or one that found no write slot reserved, is pinned
+  // there once the toggles sent before the reset have been seen: a reserved
+  // write slot takes its record and names the probe slot's rows as its data.
+  logic               keep_beat;
+  logic               pin_take;
+  logic [PROBE_W-1:0] pin_slot;
 
-  assign keep_take = flush && keep_ok && wd_valid && wd_kind && !wd_beat;
-  assign keep_line = rec_line[mod_head];
+  assign keep_beat = flush && keep_ok && wd_valid && wd_kind && !wd_beat;
+  assign pin_take  = settled && keep_ok && !keep_beat && !copy_arm && (|pin_wanted);
+  assign pin_slot  = lowest_probe(pin_wanted);
+  assign keep_take = keep_beat || pin_take;
+  assign keep_line = keep_beat ? rec_line[mod_head] : rec_line[pin_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       keep_route <= '0;
+      pinned     <= '0;
     end else begin
       for (int s = 0; s < PROBE_N; s++) begin
         if (take && take_probe == PROBE_W'(s)) begin
           keep_route[s] <= 1'b0;
-        end else if (keep_take && mod_head == PROBE_W'(s)) begin
+        end else if (keep_beat && mod_head == PROBE_W'(s)) begin
           keep_route[s] <= 1'b1;
+        end
+        if (slot_release[s]) begin
+          pinned[s] <= 1'b0;
+        end else if (pin_take && pin_slot == PROBE_W'(s)) begin
+          pinned[s] <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (keep_take) begin
+    if (keep_beat) begin
       keep_slot[mod_head] <= keep_next;
+    end else if (pin_take) begin
+      keep_slot[pin_slot] <= keep_next;
     end
   end
+
+  assign pinned_any = |pinned;
 
   always_comb begin
     if (!wd_kind) begin
       wd_slot = wb_head;
-    end else if (keep_take) begin
+    end else if (keep_beat) begin
       wd_slot = keep_next;
     end else if (keep_route[mod_head]) begin
       wd_slot = keep_slot[mod_head];
@@ -626,8 +661,16 @@ module probe_ctrl
   end
 
   // Line-ready words of kept lines go out after the flush, in clocks free of
-  // other words
-  logic line_push;
+  // other words. Outside a forward, read_slot names the write-buffer slot
+  // that holds the line, which for a pinned line is its probe slot's.
+  logic               line_push;
+  logic [PROBE_N-1:0] pin_match;
+
+  always_comb begin
+    for (int s = 0; s < PROBE_N; s++) begin
+      pin_match[s] = pinned[s] && keep_slot[s] == keep_ready_slot;
+    end
+  end
 
   assign line_push        = (wd_line_end && !wb_line_drop) || copy_line_end;
   assign keep_ready_grant = !flush && keep_ready_want && !line_push && !lineq_full;
@@ -638,7 +681,7 @@ module probe_ctrl
       lineq_data.slot      = keep_ready_slot;
       lineq_data.poison    = 1'b0;
       lineq_data.forward   = 1'b0;
-      lineq_data.read_slot = '0;
+      lineq_data.read_slot = (|pin_match) ? SLOT_W'(WB_SLOTS) + SLOT_W'(lowest_probe(pin_match)) : keep_ready_slot;
     end else if (copy_line_end) begin
       lineq_data.slot      = row_write_slot;
       lineq_data.poison    = row_error;
@@ -648,11 +691,11 @@ module probe_ctrl
       lineq_data.slot      = wd_slot;
       lineq_data.poison    = 1'b0;
       lineq_data.forward   = 1'b0;
-      lineq_data.read_slot = '0;
+      lineq_data.read_slot = wd_slot;
     end
   end
 
-  assign busy = (|slot_busy) || row_valid || copy_issue || probe_held;
+  assign busy = (|(slot_busy & ~pinned)) || row_valid || copy_issue || probe_held;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -692,8 +735,8 @@ module probe_ctrl
         else $error("probe_ctrl: line-ready FIFO full");
       for (int s = 0; s < PROBE_N; s++) begin
         if (probe_free[s]) begin
-          assert (slot_busy[s] && !rec_data_owed[s])
-            else $error("probe_ctrl: toggle releases probe slot %0d not in use", s);
+          assert (slot_busy[s] && !rec_data_owed[s] && !pinned[s])
+            else $error("probe_ctrl: toggle releases probe slot %0d not in use or pinned", s);
         end
       end
     end

@@ -86,6 +86,7 @@ module slot_table
 
   // Lines kept over a fabric reset
   output logic                                 keep_ok,
+  output logic                                 keep_none,
   output logic [SLOT_W-1:0]                    keep_next,
   input  logic                                 keep_take,
   input  logic [LINE_W-1:0]                    keep_line,
@@ -93,6 +94,7 @@ module slot_table
   output logic                                 keep_ready_want,
   output logic [SLOT_W-1:0]                    keep_ready_slot,
   input  logic                                 keep_ready_grant,
+  output logic [WB_SLOTS-1:0]                  write_release,
 
   output logic                                 busy
 );
@@ -302,7 +304,6 @@ module slot_table
   logic [WB_SLOTS-1:0]   dropped;
   logic [WB_SLOTS-1:0]   line_in_onehot;
   logic [WB_SLOTS-1:0]   copy_take_onehot;
-  logic [WB_SLOTS-1:0]   write_release;
   logic [WB_SLOTS-1:0]   kept;
   logic [WB_SLOTS-1:0]   kept_ready;
   logic [WB_SLOTS-1:0]   keep_onehot;
@@ -502,6 +503,7 @@ module slot_table
   // During the flush a kept line takes the pick ahead of the reservation
   assign copy_refill  = copy_any && !copy_slot_valid && !flush;
   assign keep_refill  = flush && !keep_ok;
+  assign keep_none    = !keep_ok && !write_pick_valid;
   assign write_refill = (!write_next_valid || ready) && !copy_refill && !keep_refill;
   assign write_ok     = (write_next_valid && !ready) || (write_pick_valid && !copy_refill);
   assign write_take   = write_pick_valid && (copy_refill || keep_refill || write_refill);

@@ -10,6 +10,7 @@ module snoop_result
   input  logic                rst,
   input  logic                fence,
   input  logic                peer_hold,
+  input  logic                credit_hold,
 
   // Place for every inbound request
   input  logic                alloc_valid,
@@ -221,13 +222,14 @@ module snoop_result
   assign give = session_open & (owed != 5'd0) & ~seq_owed[returned];
 
   // After a fabric reset no credit is given until the core side's hold has
-  // fallen. The cluster keeps its lines over a fabric reset, so a snoop
-  // answered as a miss during the core side's drain would be wrong. A core
-  // reset leaves the register set, because the cluster loses its lines then.
+  // fallen and no line is pinned in a probe slot. The cluster keeps its lines
+  // over a fabric reset, so a snoop answered as a miss during the core side's
+  // drain would be wrong. A core reset leaves the register set, because the
+  // cluster loses its lines then.
   always_ff @(posedge clk) begin
     if (rst) begin
       session_open <= 1'b0;
-    end else if (!peer_hold) begin
+    end else if (!peer_hold && !credit_hold) begin
       session_open <= 1'b1;
     end
   end
