@@ -257,8 +257,8 @@ Read slot (32)        core side, at    core side, after delivery on core_rd and
 Write slot (20)       core side, at    core side, when a marker releases it
                       acceptance, at   after DONE or ERROR, after a cancelled
                       a forward copy,  writeback's snoop data and its drop, or
-                      or for a kept    after a forwarded line's snoop data
-                      line (8.3)
+                      or for a kept    after a forwarded line's snoop data,
+                      line (8.3)       and at a fabric reset unless kept (8.3)
 Probe slot (12)       core side, at    core side, when its result is pushed, or
                       the compare      by its toggle once a modified line has
                                        been read for fab_dout, or for a line
@@ -295,10 +295,10 @@ forward            2      pending forward, set by a compare and cleared
                           and its result pushed, set by the probe slot
 =================  =====  ====================================================
 
-Each write slot (0 to 19) has a record of its line (40 bits) and four
-flags: held from acceptance until the slot is free again, owed until the
-line's data is in the slot, cancelled once a snoop has hit it, and forward
-while it holds a forwarded fill instead of a writeback. A forward slot is
+Each write slot (0 to 19) has a record of its line (40 bits) and three
+flags: held from acceptance until the slot is free again, cancelled once a
+snoop has hit it, and forward while it holds a forwarded fill instead of a
+writeback. A forward slot is
 never compared. Two more flags follow a line kept over a fabric reset until
 its request word and then its line-ready word have been pushed
 (section 8.3). The fabric side never reads these records and the core side
@@ -673,7 +673,7 @@ whether the read was ordered (DATA or DEFER_REPLY, not ERROR).
 core_wd beats are written straight into the write buffer. Writeback beats
 go to the write slots in acceptance order, and probe-response beats to
 the probe slots in the order of modified probe responses. After beat 1 the
-slot's owed flag clears and the slot is pushed into the line-ready FIFO.
+slot is pushed into the line-ready FIFO.
 
 fab_data_out starts at most one job every second fabric clock. A job reads
 both rows of its slot, encodes fresh check bits and presents two beats on
@@ -848,10 +848,13 @@ During a fabric reset the core side completes with core_rd_error every read
 whose slot is allocated and not yet delivered, including reads whose request
 was still in the request FIFO. It drops writebacks and the forward copy list,
 takes the responses and data of open probes, and frees every slot directly,
-whether or not its marker has come. A dropped writeback whose data is still
-owed keeps its write slot until the data has arrived, and its line is not
-announced. The drain does not wait for that data, because the cluster may
-hold it back until it has been probed. It does wait for the line of every
+whether or not its marker has come. A writeback whose data is still owed
+frees its write slot at once as well. Writeback data arrives in acceptance
+order, so the core side counts the lines still owed while it flushes and
+drops that many writeback lines from core_wd as they arrive, without
+writing them into the write buffer or announcing them. The drain does not
+wait for that data, because the cluster may hold it back until it has been
+probed. It does wait for the line of every
 probe answered modified. The fabric side leaves its reset with every entry
 and tag free and every stamp bit clear, and the request FIFO is cleared with
 the other crossing ends.
@@ -904,9 +907,11 @@ kept again, and a later reset drops it like any other writeback.
 
 Two cases still lose a line. A forwarded fill, copied or still on the copy
 list, is dropped. A probe line that finds no write slot left once the flush
-has settled, which needs every write slot to be held by a kept line, by the
-core request's reservation or by a dropped writeback still waiting for its
-data, is dropped from its probe slot.
+has settled is dropped from its probe slot. Every write slot but the core
+request's reservation is then held by a kept line, which needs nineteen kept
+lines at once: more than the twelve probe slots can supply in one reset,
+and reached only by a second fabric reset while the kept lines of the first
+still wait for their line-ready words.
 
 After a fabric reset the fabric side returns no inbound credit until the
 core side's hold and credit_hold, as seen in the fabric domain, are both
@@ -1693,6 +1698,13 @@ Pinned lines      A modified probe line that is already in its probe slot's
                   synchronised fabric reset (sections 7, 8.2 and 8.3).
                   Before, the line stayed in its probe slot and was lost
                   although it could be the only current copy (review S5,
+                  ``runs/rtl_reset_lines.rst``).
+Owed writebacks   A writeback whose data is owed at a fabric reset frees its
+                  write slot at once, and its data is dropped by a count of
+                  such lines as it arrives (section 8.3). Before, it held its
+                  write slot until the data came, which the cluster may put
+                  off until it has been probed, so a modified probe line
+                  could find every write slot taken and be lost (review S5,
                   ``runs/rtl_reset_lines.rst``).
 ================  ==========================================================
 

@@ -56,7 +56,7 @@ module probe_ctrl
   output logic                     wd_block,
   output logic                     wb_line_done,
   output logic [SLOT_W-1:0]        wb_line_slot,
-  input  logic                     wb_line_drop,
+  output logic                     wb_line_drop,
   output logic                     wb_wen,
   output logic [ROW_W-1:0]         wb_waddr,
   output logic [DATA_W-1:0]        wb_wdata,
@@ -430,6 +430,26 @@ module probe_ctrl
   assign wb_line_done  = wb_pop;
   assign wb_line_slot  = wb_head;
 
+  // Writeback lines still owed when the fabric side goes down are dropped.
+  // Their data comes in acceptance order ahead of any later writeback, so a
+  // count of them is enough, and it lets their write slots be freed at once
+  // for kept lines. Their beats are not written.
+  logic [5:0] stale_lines;
+  logic       wb_stale;
+
+  assign wb_stale     = flush || (stale_lines != 6'd0);
+  assign wb_line_drop = wb_pop && wb_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_lines <= '0;
+    end else if (flush) begin
+      stale_lines <= wb_order_count + 6'(req_wb) - 6'(wb_pop);
+    end else if (wb_pop && stale_lines != 6'd0) begin
+      stale_lines <= stale_lines - 6'd1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Fill pipeline
   // --------------------------------------------------------------------------
@@ -650,7 +670,7 @@ module probe_ctrl
   end
 
   always_comb begin
-    wb_wen = wd_valid || copy_write;
+    wb_wen = (wd_valid && !(!wd_kind && wb_stale)) || copy_write;
     if (copy_write) begin
       wb_waddr = {row_write_slot, row_beat};
       wb_wdata = rb_rdata;

@@ -82,7 +82,7 @@ module slot_table
   // Writeback data in
   input  logic                                 wb_line_done,
   input  logic [SLOT_W-1:0]                    wb_line_slot,
-  output logic                                 wb_line_drop,
+  input  logic                                 wb_line_drop,
 
   // Lines kept over a fabric reset
   output logic                                 keep_ok,
@@ -298,10 +298,8 @@ module slot_table
 
   logic [LINE_W-1:0]     write_line_q [WB_SLOTS];
   logic [WB_SLOTS-1:0]   held;
-  logic [WB_SLOTS-1:0]   owed;
   logic [WB_SLOTS-1:0]   cancelled;
   logic [WB_SLOTS-1:0]   copied;
-  logic [WB_SLOTS-1:0]   dropped;
   logic [WB_SLOTS-1:0]   line_in_onehot;
   logic [WB_SLOTS-1:0]   copy_take_onehot;
   logic [WB_SLOTS-1:0]   kept;
@@ -312,58 +310,38 @@ module slot_table
 
   always_comb begin
     for (int s = 0; s < WB_SLOTS; s++) begin
-      line_in_onehot[s]    = wb_line_done && (wb_line_slot == SLOT_W'(s));
+      line_in_onehot[s]    = wb_line_done && !wb_line_drop && (wb_line_slot == SLOT_W'(s));
       copy_take_onehot[s]  = copy_start && (copy_write_slot == SLOT_W'(s));
       keep_onehot[s]       = keep_take && (keep_next == SLOT_W'(s));
       keep_push_onehot[s]  = keep_push && (keep_push_slot == SLOT_W'(s));
       keep_ready_onehot[s] = keep_ready_grant && (keep_ready_slot == SLOT_W'(s));
       write_release[s]     = (marker_take && marker_released[s]) ||
-                             (flush && held[s] && !owed[s] && !kept[s] && !kept_ready[s]) ||
-                             (dropped[s] && line_in_onehot[s]);
+                             (flush && held[s] && !kept[s] && !kept_ready[s]);
     end
   end
-
-  // A writeback that the fabric side dropped in its reset keeps its slot
-  // until its data has arrived, but not the drain, because the cluster may
-  // hold that data back until a later probe. Its line is not announced.
-  assign wb_line_drop = wb_line_done && dropped[wb_line_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held      <= '0;
-      owed      <= '0;
       cancelled <= '0;
       copied    <= '0;
-      dropped   <= '0;
     end else begin
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (keep_onehot[s]) begin
           held[s]      <= 1'b1;
-          owed[s]      <= 1'b0;
           cancelled[s] <= 1'b0;
           copied[s]    <= 1'b0;
-          dropped[s]   <= 1'b0;
         end else if (write_write_onehot[s]) begin
           held[s]      <= 1'b1;
-          owed[s]      <= 1'b1;
           cancelled[s] <= req_cancel;
           copied[s]    <= 1'b0;
-          dropped[s]   <= 1'b0;
         end else if (copy_take_onehot[s]) begin
           held[s]      <= 1'b1;
-          owed[s]      <= 1'b0;
           cancelled[s] <= 1'b0;
           copied[s]    <= 1'b1;
-          dropped[s]   <= 1'b0;
         end else begin
           if (write_release[s]) begin
             held[s]    <= 1'b0;
-            dropped[s] <= 1'b0;
-          end else if (flush && held[s] && owed[s] && !line_in_onehot[s]) begin
-            dropped[s] <= 1'b1;
-          end
-          if (line_in_onehot[s]) begin
-            owed[s] <= 1'b0;
           end
           if (hit_wb[s]) begin
             cancelled[s] <= 1'b1;
@@ -402,7 +380,7 @@ module slot_table
     end
     for (int s = 0; s < WB_SLOTS; s++) begin
       write_line[s]    = write_line_q[s];
-      write_compare[s] = held[s] && !copied[s] && !cancelled[s] && !dropped[s];
+      write_compare[s] = held[s] && !copied[s] && !cancelled[s];
     end
   end
 
@@ -640,7 +618,7 @@ module slot_table
   assign {copy_error, copy_read_slot} = copy_list[copy_rd[4:0]];
   assign copy_ready = copy_any && copy_slot_valid && announced[copy_read_slot] && !flush;
 
-  assign busy = (|read_used) || (|(held & ~dropped & ~kept & ~kept_ready));
+  assign busy = (|read_used) || (|(held & ~kept & ~kept_ready));
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -672,11 +650,11 @@ module slot_table
       end
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (marker_take && marker_released[s]) begin
-          assert (held[s] && !owed[s])
+          assert (held[s])
             else $error("slot_table: marker releases write slot %0d not in use", s);
         end
         if (line_in_onehot[s]) begin
-          assert (held[s] && owed[s])
+          assert (held[s] && !copied[s] && !kept[s])
             else $error("slot_table: line for write slot %0d, which owes none", s);
         end
       end
