@@ -642,7 +642,10 @@ keeps working:
   fab_clk edge after fab_rst_n fell. After the reset it is presented as
   WRITE_LINE of its line with fab_req_attr 0, ahead of every request
   accepted after the reset, and is handled like any writeback from then
-  on. The unit returns no inbound credit until this drain has ended. A kept
+  on. A forwarded fill (section 5.2) whose snoop data had not been sent by
+  the same edge is kept and presented in the same way, unless the fill had
+  a double-bit error. The unit returns no inbound credit until this drain
+  has ended. A kept
   line that was already in the unit when the core side saw the reset, or
   that found no write slot free, holds the credits back further, until its
   writeback has been answered DONE or ERROR. Every inbound request after a

@@ -739,6 +739,9 @@ fab_hold          fab, core   the fabric side is in reset, clearing or
 probe_free (12)   fab, core   one toggle per probe slot, flipped when the
                               slot's modified line has been read; cleared
                               only with the crossing ends
+write_free (20)   fab, core   one toggle per write slot, flipped when the
+                              fabric side releases the slot; cleared only
+                              with the crossing ends (section 8.3)
 credit_hold       core, fab   the core side is flushing or holds a line
                               pinned in a probe slot (section 8.3)
 ================  ==========  ==============================================
@@ -819,15 +822,15 @@ an undefined acknowledge could be taken for an answer. At power-up both
 resets must therefore be held until each clock has run eight cycles after
 both have started. A reset of one domain alone has no such condition.
 
-The probe-slot toggles (section 5.3) are not pointers and are cleared only
-for a core reset, by peer_clear on the fabric side and by own_clear on the
-core side. A fabric reset leaves them as they are, so every release that the
-fabric side made before its reset reaches the core side (section 8.3). They
-do not flip from the clock in which the synchronised fabric reset rises,
-because a second row read at that edge never reaches the pins. A line
-therefore counts as read only when its second beat was loaded into the
-fab_dout pin register no later than the first fab_clk edge after fab_rst_n
-fell. While
+The probe-slot and write-slot toggles (sections 5.3 and 8.3) are not
+pointers and are cleared only for a core reset, by peer_clear on the fabric
+side and by own_clear on the core side. A fabric reset leaves them as they
+are, so every release that the fabric side made before its reset reaches the
+core side (section 8.3). They do not flip from the clock in which the
+synchronised fabric reset rises, because a second row read at that edge
+never reaches the pins. A line therefore counts as read only when its second
+beat was loaded into the fab_dout pin register no later than the first
+fab_clk edge after fab_rst_n fell. While
 the fabric side is fenced for a core reset and its drain, the toggles stay
 still, so that no release of the old core session frees a slot of the new
 one.
@@ -835,29 +838,28 @@ one.
 8.3 Drain
 ---------
 
-During a core reset the fabric side completes every presented transaction and
-drops its fill data. It drops every request not yet presented, with the entry
-and tag of a retried one, answers snoops as misses and sends any snoop data it
-owes as lost data, a forward whose copy has not arrived included. Entries and
-tags are freed as their transactions end, and those of a dropped retried
-request with all others when the drain ends. The stamp bits and the marker
-masks are cleared, and no marker is written. The fabric side lowers hold when
-no transaction of the old session is left.
+During a core reset the fabric side completes every presented transaction
+and drops its fill data. It drops every request not yet presented, with the
+entry and tag of a retried one, answers snoops as misses and sends any snoop
+data it owes as lost data, a forward whose copy has not arrived included.
+Entries and tags are freed as their transactions end, and those of a dropped
+retried request with all others when the drain ends. The stamp bits and the
+marker masks are cleared, and no marker is written. The fabric side lowers
+hold when no transaction of the old session is left.
 
 During a fabric reset the core side completes with core_rd_error every read
 whose slot is allocated and not yet delivered, including reads whose request
-was still in the request FIFO. It drops writebacks and the forward copy list,
-takes the responses and data of open probes, and frees every slot directly,
-whether or not its marker has come. A writeback whose data is still owed
-frees its write slot at once as well. Writeback data arrives in acceptance
-order, so the core side counts the lines still owed while it flushes and
-drops that many writeback lines from core_wd as they arrive, without
-writing them into the write buffer or announcing them. The drain does not
-wait for that data, because the cluster may hold it back until it has been
-probed. It does wait for the line of every
-probe answered modified. The fabric side leaves its reset with every entry
-and tag free and every stamp bit clear, and the request FIFO is cleared with
-the other crossing ends.
+was still in the request FIFO. It drops writebacks, takes the responses and
+data of open probes, and frees every slot directly, whether or not its
+marker has come. A writeback whose data is still owed frees its write slot
+at once as well. Writeback data arrives in acceptance order, so the core
+side counts the lines still owed while it flushes and drops that many
+writeback lines from core_wd as they arrive, without writing them into the
+write buffer or announcing them. The drain does not wait for that data,
+because the cluster may hold it back until it has been probed. It does wait
+for the line of every probe answered modified. The fabric side leaves its
+reset with every entry and tag free and every stamp bit clear, and the
+request FIFO is cleared with the other crossing ends.
 
 A modified line that the cluster returns for a probe sent before the reset
 can be the only current copy, because the cluster gave the line up with its
@@ -886,6 +888,24 @@ or by a later fabric reset. Only the write slot's name is needed, because
 the stamp, marker and cancel bits of the fabric side cover write slots 0 to
 19 only.
 
+A forwarded fill can be the only current copy as well. A line delivered to a
+read for ownership may be the only one (interface specification, section
+5.1), and the fill went to the cluster shared or invalid because of a
+forward whose result and data the fabric side has lost. Every forward that
+the fabric side has not sent is therefore kept too. The copy list is not
+dropped: while the core side flushes, each head is copied into the reserved
+write slot as soon as no probe line is owed, without waiting for its result,
+and the slot's record takes the read's line as held and kept. A copy already
+in a write slot is kept when the fabric side has not released that slot. The
+fabric side flips one toggle per write slot (write_free) at every release,
+like the probe-slot toggles, and the core side records the toggle's value
+when a copy takes the slot. Once the flush has settled, a copy whose toggle
+has not moved becomes a kept line with its data in its own rows, and any
+other copy is released. A forward of a fill with a double-bit error is not
+kept, since its data is lost already, and its copy is marked cancelled for
+that purpose. The read-buffer slot of a forward stays held until its copy is
+done or dropped, so the drain waits for the copies.
+
 A pinned line holds a probe slot for the whole of its writeback. The core
 side therefore raises credit_hold from its flush until the last pinned slot
 is free, and the fabric side returns no inbound credit meanwhile. No probe
@@ -900,28 +920,28 @@ clock, as for a writeback accepted from the core. core_req_ready stays low
 until every kept request word is in the FIFO, so the fabric side presents
 the kept writebacks ahead of every new request. A kept line is in the
 compare from beat 0 on, so a snoop after the reset that meets it cancels it
-and receives its data as for any other writeback. Once both words are
-pushed it is an ordinary writeback. A fabric reset that comes before its
-line-ready word has been pushed also loses its request word, so the line is
-kept again, and a later reset drops it like any other writeback.
+and receives its data as for any other writeback. Once both words are pushed
+it is an ordinary writeback. A fabric reset that comes before its line-ready
+word has been pushed also loses its request word, so the line is kept again,
+and a later reset drops it like any other writeback.
 
-Two cases still lose a line. A forwarded fill, copied or still on the copy
-list, is dropped. A probe line that finds no write slot left once the flush
-has settled is dropped from its probe slot. Every write slot but the core
-request's reservation is then held by a kept line, which needs nineteen kept
-lines at once: more than the twelve probe slots can supply in one reset,
-and reached only by a second fabric reset while the kept lines of the first
-still wait for their line-ready words.
+One case still loses a line. A probe line or a forwarded fill on the copy
+list that finds no write slot left once the flush has settled is dropped.
+Every write slot but the core request's reservation is then held by a kept
+line, which needs nineteen kept lines at once. One reset supplies at most
+twelve probe lines, so the nineteen come only from forwarded fills kept with
+them, or from a second fabric reset while the kept lines of the first still
+wait for their line-ready words.
 
 After a fabric reset the fabric side returns no inbound credit until the
 core side's hold and credit_hold, as seen in the fabric domain, are both
-low. The cluster
-keeps its lines over a fabric reset, and the fabric side answers every snoop
-as a miss while it is fenced, so an inbound request taken during the core
-side's drain would leave a modified line in the cluster unseen. The register
-that opens the credits is cleared only by the fabric side's reset. A core
-reset therefore does not stop the credits, and snoops during it are answered
-as misses as before.
+low. The cluster keeps its lines over a fabric reset, and the fabric side
+answers every snoop as a miss while it is fenced, so an inbound request
+taken during the core side's drain would leave a modified line in the
+cluster unseen. The register that opens the credits is cleared only by the
+fabric side's reset. A core reset therefore does not stop the credits, and
+snoops during it are answered as misses as before.
+
 
 9. Memories
 ===========
@@ -1705,6 +1725,14 @@ Owed writebacks   A writeback whose data is owed at a fabric reset frees its
                   write slot until the data came, which the cluster may put
                   off until it has been probed, so a modified probe line
                   could find every write slot taken and be lost (review S5,
+                  ``runs/rtl_reset_lines.rst``).
+Kept forwards     A forwarded fill whose snoop data the fabric side has not
+                  sent at a fabric reset is kept and written back: the copy
+                  list is copied out during the flush, and a copy already
+                  in a write slot is kept when the new write-slot toggle of
+                  that slot has not moved (sections 7, 8.2 and 8.3). Before,
+                  the forward was dropped, although a fill for ownership can
+                  be the only current copy (review S5,
                   ``runs/rtl_reset_lines.rst``).
 ================  ==========================================================
 

@@ -66,6 +66,7 @@ module core_side
   output line_word_t           lineq_data,
   input  logic                 lineq_full,
   input  logic [PROBE_N-1:0]   probe_free_sync,
+  input  logic [WB_SLOTS-1:0]  write_free_sync,
 
   // Line buffers
   output logic                 rb_ren,
@@ -317,6 +318,7 @@ module core_side
     .clk              (clk),
     .rst              (rst),
     .flush            (flush),
+    .settled          (settled),
 
     .ready            (core_req_ready),
     .read_next        (read_next),
@@ -392,6 +394,7 @@ module core_side
     .keep_ready_slot  (keep_ready_slot),
     .keep_ready_grant (keep_ready_grant),
     .write_release    (write_release),
+    .write_free_sync  (write_free_sync),
 
     .busy             (table_busy)
   );

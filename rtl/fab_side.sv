@@ -88,6 +88,7 @@ module fab_side
   input  line_word_t          lineq_data,
   output logic                lineq_pop,
   output logic [PROBE_N-1:0]  probe_free_toggle,
+  output logic [WB_SLOTS-1:0] write_free_toggle,
 
   // Read buffer write port, write buffer read port
   output logic                rb_wen,
@@ -220,6 +221,16 @@ module fab_side
       probe_free_toggle <= '0;
     end else if (!fence && !rst && !rst_sync) begin
       probe_free_toggle <= probe_free_toggle ^ slot_release[31:WB_SLOTS];
+    end
+  end
+
+  // Write slots are returned by markers. Their toggles, kept alike, only
+  // tell the core side after a fabric reset which forward copies were sent.
+  always_ff @(posedge clk) begin
+    if (peer_clear) begin
+      write_free_toggle <= '0;
+    end else if (!fence && !rst && !rst_sync) begin
+      write_free_toggle <= write_free_toggle ^ slot_release[WB_SLOTS-1:0];
     end
   end
 

@@ -346,6 +346,16 @@ module kamacite_biu
     .q     (probe_free_sync)
   );
 
+  logic [WB_SLOTS-1:0] write_free_toggle;
+  logic [WB_SLOTS-1:0] write_free_sync;
+
+  sync_2ff #(.WIDTH(WB_SLOTS)) u_write_free_sync (
+    .clk   (core_gclk),
+    .clear (core_own_clear),
+    .d     (write_free_toggle),
+    .q     (write_free_sync)
+  );
+
   // Credits wait for the lines that the core side pinned over a fabric reset
   logic core_credit_hold;
   logic fab_credit_hold;
@@ -458,6 +468,7 @@ module kamacite_biu
     .lineq_data      (lineq_wdata),
     .lineq_full      (lineq_full),
     .probe_free_sync (probe_free_sync),
+    .write_free_sync (write_free_sync),
 
     .rb_ren          (rb_ren),
     .rb_raddr        (rb_raddr),
@@ -536,6 +547,7 @@ module kamacite_biu
     .lineq_data        (lineq_rdata),
     .lineq_pop         (lineq_pop),
     .probe_free_toggle (probe_free_toggle),
+    .write_free_toggle (write_free_toggle),
 
     .rb_wen            (rb_wen),
     .rb_waddr          (rb_waddr),

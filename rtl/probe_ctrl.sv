@@ -477,9 +477,9 @@ module probe_ctrl
   logic              issue_error;
 
   assign issue_second = row_valid && !row_beat;
-  assign issue_copy   = copy_issue && !flush;
+  assign issue_copy   = copy_issue;
   assign issue_fill   = !issue_second && !copy_arm && !copy_issue && !flush && fillq_valid;
-  assign issue_error  = flush && !row_valid && error_valid;
+  assign issue_error  = flush && !row_valid && error_valid && !copy_arm && !copy_issue;
 
   assign fillq_pop = issue_fill;
   assign rb_ren    = issue_second || issue_copy || issue_fill || issue_error;
@@ -571,7 +571,7 @@ module probe_ctrl
   logic              line_owed;
 
   assign line_owed  = (mod_order_count != 5'd0) || mod_push;
-  assign copy_arm   = copy_ready && (copy_gap == 3'd0) && !line_owed && !flush;
+  assign copy_arm   = copy_ready && (copy_gap == 3'd0) && !line_owed;
   assign copy_start = copy_arm;
   assign wd_block   = copy_arm || copy_issue;
 

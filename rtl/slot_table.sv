@@ -9,6 +9,7 @@ module slot_table
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 flush,
+  input  logic                                 settled,
 
   // Reservations ahead of the request pin register
   input  logic                                 ready,
@@ -95,6 +96,7 @@ module slot_table
   output logic [SLOT_W-1:0]                    keep_ready_slot,
   input  logic                                 keep_ready_grant,
   output logic [WB_SLOTS-1:0]                  write_release,
+  input  logic [WB_SLOTS-1:0]                  write_free_sync,
 
   output logic                                 busy
 );
@@ -192,7 +194,9 @@ module slot_table
   logic [READ_SLOTS-1:0] done_onehot;
   logic [READ_SLOTS-1:0] announce_onehot;
   logic [READ_SLOTS-1:0] copied_onehot;
+  logic [READ_SLOTS-1:0] skip_onehot;
   logic                  dl_forward;
+  logic                  copy_skip;
 
   always_comb begin
     for (int i = 0; i < READ_SLOTS; i++) begin
@@ -200,6 +204,7 @@ module slot_table
       done_onehot[i]     = dl_done && (dl_slot == SLOT_W'(i));
       announce_onehot[i] = announce_valid && (announce_slot == SLOT_W'(i));
       copied_onehot[i]   = copy_done && (copy_done_slot == SLOT_W'(i));
+      skip_onehot[i]     = copy_skip && (copy_read_slot == SLOT_W'(i));
     end
   end
 
@@ -211,11 +216,12 @@ module slot_table
 
   // A delivered read keeps its slot until its line has been copied and, if
   // it was ordered, until the marker that announces it. While the fabric
-  // side is down no marker comes and every delivered slot is freed.
+  // side is down no marker comes and every delivered slot is freed once its
+  // copy is done.
   always_comb begin
     for (int i = 0; i < READ_SLOTS; i++) begin
-      read_release[i] = read_used[i] && !allocated[i] &&
-                        (flush || (!forward[i] && (ordered[i] || unordered[i])));
+      read_release[i] = read_used[i] && !allocated[i] && !forward[i] &&
+                        (flush || ordered[i] || unordered[i]);
     end
   end
 
@@ -254,7 +260,7 @@ module slot_table
           end
           if (forward_set[i]) begin
             forward[i] <= 1'b1;
-          end else if (copied_onehot[i] || flush) begin
+          end else if (copied_onehot[i] || skip_onehot[i]) begin
             forward[i] <= 1'b0;
           end
           if (announce_onehot[i]) begin
@@ -304,6 +310,11 @@ module slot_table
   logic [WB_SLOTS-1:0]   copy_take_onehot;
   logic [WB_SLOTS-1:0]   kept;
   logic [WB_SLOTS-1:0]   kept_ready;
+  logic [WB_SLOTS-1:0]   copy_mark;
+  logic [WB_SLOTS-1:0]   copy_unsent;
+  logic [WB_SLOTS-1:0]   copy_keep;
+  logic [WB_SLOTS-1:0]   copy_wait;
+  logic                  keep_use;
   logic [WB_SLOTS-1:0]   keep_onehot;
   logic [WB_SLOTS-1:0]   keep_push_onehot;
   logic [WB_SLOTS-1:0]   keep_ready_onehot;
@@ -311,12 +322,28 @@ module slot_table
   always_comb begin
     for (int s = 0; s < WB_SLOTS; s++) begin
       line_in_onehot[s]    = wb_line_done && !wb_line_drop && (wb_line_slot == SLOT_W'(s));
-      copy_take_onehot[s]  = copy_start && (copy_write_slot == SLOT_W'(s));
-      keep_onehot[s]       = keep_take && (keep_next == SLOT_W'(s));
+      copy_take_onehot[s]  = copy_start && !flush && (copy_slot == SLOT_W'(s));
+      keep_onehot[s]       = keep_use && (keep_next == SLOT_W'(s));
       keep_push_onehot[s]  = keep_push && (keep_push_slot == SLOT_W'(s));
       keep_ready_onehot[s] = keep_ready_grant && (keep_ready_slot == SLOT_W'(s));
+      copy_unsent[s]       = copied[s] && !cancelled[s] && (write_free_sync[s] == copy_mark[s]);
+      copy_keep[s]         = settled && held[s] && copy_unsent[s];
+      copy_wait[s]         = copied[s] && !cancelled[s] && !settled;
       write_release[s]     = (marker_take && marker_released[s]) ||
-                             (flush && held[s] && !kept[s] && !kept_ready[s]);
+                             (flush && held[s] && !kept[s] && !kept_ready[s] && !copy_wait[s] && !copy_keep[s]);
+    end
+  end
+
+  // A forward copy already in a write slot is kept over a fabric reset when
+  // the fabric side has not released that slot, which its write-slot toggle
+  // tells once the flush has settled. The toggle's value is recorded when the
+  // copy takes the slot. A copy of a fill with a double-bit error is marked
+  // cancelled, so it is never kept.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      if (copy_take_onehot[s]) begin
+        copy_mark[s] <= write_free_sync[s];
+      end
     end
   end
 
@@ -337,11 +364,14 @@ module slot_table
           copied[s]    <= 1'b0;
         end else if (copy_take_onehot[s]) begin
           held[s]      <= 1'b1;
-          cancelled[s] <= 1'b0;
+          cancelled[s] <= copy_error;
           copied[s]    <= 1'b1;
         end else begin
           if (write_release[s]) begin
             held[s]    <= 1'b0;
+          end
+          if (copy_keep[s]) begin
+            copied[s]  <= 1'b0;
           end
           if (hit_wb[s]) begin
             cancelled[s] <= 1'b1;
@@ -357,8 +387,10 @@ module slot_table
     for (int s = 0; s < WB_SLOTS; s++) begin
       if (write_write_onehot[s]) begin
         write_line_q[s] <= req_addr[ADDR_W-1:6];
-      end else if (keep_onehot[s]) begin
+      end else if (keep_onehot[s] && keep_take) begin
         write_line_q[s] <= keep_line;
+      end else if (keep_onehot[s] || copy_take_onehot[s]) begin
+        write_line_q[s] <= read_line_q[copy_read_slot];
       end
     end
   end
@@ -471,6 +503,7 @@ module slot_table
   logic                  write_pick_valid;
   logic                  write_refill;
   logic                  copy_slot_valid;
+  logic [SLOT_W-1:0]     copy_slot;
   logic                  copy_refill;
   logic                  copy_any;
   logic                  write_take;
@@ -501,12 +534,12 @@ module slot_table
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_slot_valid <= 1'b0;
-      copy_write_slot <= '0;
+      copy_slot       <= '0;
     end else if (copy_start || flush) begin
       copy_slot_valid <= 1'b0;
     end else if (copy_refill) begin
       copy_slot_valid <= write_pick_valid;
-      copy_write_slot <= write_pick;
+      copy_slot       <= write_pick;
     end
   end
 
@@ -514,7 +547,7 @@ module slot_table
     if (rst) begin
       keep_ok   <= 1'b0;
       keep_next <= '0;
-    end else if (!flush || keep_take) begin
+    end else if (!flush || keep_use) begin
       keep_ok <= 1'b0;
     end else if (keep_refill) begin
       keep_ok   <= write_pick_valid;
@@ -531,7 +564,7 @@ module slot_table
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (write_release[s] ||
             (return_write && req_write_slot == SLOT_W'(s)) ||
-            (flush && copy_slot_valid && copy_write_slot == SLOT_W'(s)) ||
+            (flush && copy_slot_valid && copy_slot == SLOT_W'(s)) ||
             (!flush && keep_ok && keep_next == SLOT_W'(s))) begin
           write_free[s] <= 1'b1;
         end else if (write_take && write_pick == SLOT_W'(s)) begin
@@ -570,7 +603,7 @@ module slot_table
       kept_ready <= '0;
     end else begin
       for (int s = 0; s < WB_SLOTS; s++) begin
-        if (keep_onehot[s] || (flush && kept_ready[s])) begin
+        if (keep_onehot[s] || (flush && kept_ready[s]) || copy_keep[s]) begin
           kept[s] <= 1'b1;
         end else if (keep_push_onehot[s]) begin
           kept[s] <= 1'b0;
@@ -590,22 +623,27 @@ module slot_table
 
   // Forwarded reads join in delivery order once the forward is final. The
   // head is copied once the result that names it has been pushed and a
-  // write slot is reserved for it.
+  // write slot is reserved for it. While the fabric side is down the list
+  // is kept: each head is copied into the slot reserved for kept lines and
+  // kept, without its result, and a head whose fill had a double-bit error,
+  // or that finds no write slot left, is dropped.
   logic [SLOT_W:0] copy_list [READ_SLOTS];
   logic [5:0]      copy_wr;
   logic [5:0]      copy_rd;
   logic            copy_join;
 
-  assign copy_join = dl_done && dl_forward && !flush;
+  assign copy_join = dl_done && dl_forward;
   assign copy_any  = copy_wr != copy_rd;
+  assign copy_skip = flush && copy_any && !copy_start && (copy_error || (settled && keep_none));
+  assign keep_use  = keep_take || (flush && copy_start);
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       copy_wr <= '0;
       copy_rd <= '0;
     end else begin
       copy_wr <= copy_wr + 6'(copy_join);
-      copy_rd <= copy_rd + 6'(copy_start);
+      copy_rd <= copy_rd + 6'(copy_start) + 6'(copy_skip);
     end
   end
 
@@ -616,7 +654,8 @@ module slot_table
   end
 
   assign {copy_error, copy_read_slot} = copy_list[copy_rd[4:0]];
-  assign copy_ready = copy_any && copy_slot_valid && announced[copy_read_slot] && !flush;
+  assign copy_ready      = copy_any && (flush ? (keep_ok && !copy_error) : (copy_slot_valid && announced[copy_read_slot]));
+  assign copy_write_slot = flush ? keep_next : copy_slot;
 
   assign busy = (|read_used) || (|(held & ~kept & ~kept_ready));
 
