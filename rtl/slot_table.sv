@@ -314,6 +314,7 @@ module slot_table
   logic [WB_SLOTS-1:0]   copy_unsent;
   logic [WB_SLOTS-1:0]   copy_keep;
   logic [WB_SLOTS-1:0]   copy_wait;
+  logic [SLOT_W-1:0]     copy_slot;
   logic                  keep_use;
   logic [WB_SLOTS-1:0]   keep_onehot;
   logic [WB_SLOTS-1:0]   keep_push_onehot;
@@ -503,7 +504,6 @@ module slot_table
   logic                  write_pick_valid;
   logic                  write_refill;
   logic                  copy_slot_valid;
-  logic [SLOT_W-1:0]     copy_slot;
   logic                  copy_refill;
   logic                  copy_any;
   logic                  write_take;
