@@ -78,13 +78,15 @@ S3    serious     An asynchronous reset of the far end of a   Reset assertion is
 S4    serious     A waiting snoop's stamp names a tag that    A released tag returns to the free list     bench run order (tag reuse case)
                   is freed and reused for a new request to    through a marker in the snoop FIFO, after
                   the snooped line                            every snoop stamped before its release
-S5    moderate    After a fabric reset, responses and data    Open probes are tracked. Their responses    bench run fab_reset (kept-line check)
-                  of open probes are taken as answers to new  and data are taken, and no new probe
-                  snoops or block the drain, and a modified   starts until all have ended. A modified
-                  line returned for such a probe, which can   line whose first beat arrives during the
-                  be the only current copy, is dropped        flush goes into a write slot, is compared
-                                                              there and is written back after the drain,
-                                                              ahead of any new request (spec 8.3)
+S5    moderate    After a fabric reset, responses and data    Open probes are tracked. Their responses    bench run fab_reset (kept-line check);
+                  of open probes are taken as answers to new  and data are taken, and no new probe        pinned lines, kept forwards and a write
+                  snoops or block the drain, and a modified   starts until all have ended. A modified     slot shortage have no directed case
+                  line returned for such a probe, which can   line that the fabric side has not read,     (``runs/rtl_reset_lines.rst``)
+                  be the only current copy, is dropped        and a forwarded fill that it has not sent,
+                                                              is kept in a write slot or pinned in its
+                                                              probe slot under a write slot's name,
+                                                              compared there and written back after the
+                                                              drain, ahead of any new request (spec 8.3)
 S6    serious     Inbound requests have no flow control, so   Inbound requests need credits, 16 after     bench run credits
                   a stalled probe channel overflows the       reset, one returned per result
                   snoop FIFO

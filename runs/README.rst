@@ -74,3 +74,6 @@ the ECO's 136 buffers.
 - ``rtl_check.rst``: the rtl check's 105 differing registers traced to a
   merged flop of the request pick, and a synthesis that keeps registers
   apart, tried on placement databases.
+- ``rtl_reset_lines.rst``: probe lines pinned in their probe slots, owed
+  writebacks freed and forwarded fills kept over a fabric reset, with the
+  flop counts and the bench on each commit.

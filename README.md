@@ -113,16 +113,23 @@ Open, each listed in `signoff/pending` with its figure:
 
 Open outside the sign-off's checks:
 
-- `make bench-resets`: core_reset with core_clk slow fails at seed 1,
-  because the fabric model keeps waiting for a retried read that the core
-  reset dropped (`runs/core_reset_slow.rst`). The other fifteen runs pass.
+- `make bench-resets`: fab_reset with core_clk slow fails at seed 2,
+  because the read that the run presents ten fabric clocks into the reset
+  is accepted before the core side has seen the reset, which the bench
+  allows, and the run's first-access check assumes otherwise
+  (`runs/rtl_reset_lines.rst`). core_reset with core_clk slow at seed 1,
+  which failed before on a retried read that the core reset dropped
+  (`runs/core_reset_slow.rst`), passes with the shifted timing. The other
+  fourteen runs pass.
 - `make bench`: the order and model_cases runs fail, because their tag
   reuse cases expect the freed tag 23 and the unit gives tag 24; the cause
   is not traced.
-- At a fabric reset a modified line that reached its probe slot before the
-  core side saw the reset, a forwarded fill and a writeback not yet done are
-  still dropped (`runs/rtl_kept_lines.rst`). During a core reset an owned
-  fill is dropped without a poisoned line.
+- At a fabric reset a writeback not yet done and a fill not yet delivered
+  are still dropped, as interface 7.1 defines, and a kept line that finds
+  none of the nineteen write slots left is dropped
+  (`runs/rtl_reset_lines.rst`). No directed bench case yet aims at a line
+  pinned in its probe slot, a kept forward or a write slot shortage. During
+  a core reset an owned fill is dropped without a poisoned line.
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
