@@ -257,11 +257,13 @@ Read slot (32)        core side, at    core side, after delivery on core_rd and
 Write slot (20)       core side, at    core side, when a marker releases it
                       acceptance, at   after DONE or ERROR, after a cancelled
                       a forward copy,  writeback's snoop data and its drop, or
-                      or for a kept    after a forwarded line's snoop data
-                      line (8.3)
+                      or for a kept    after a forwarded line's snoop data,
+                      line (8.3)       and at a fabric reset unless kept (8.3)
 Probe slot (12)       core side, at    core side, when its result is pushed, or
                       the compare      by its toggle once a modified line has
-                                       been read for fab_dout
+                                       been read for fab_dout, or for a line
+                                       pinned over a fabric reset with the
+                                       write slot that names it (8.3)
 Entry (depth)         fabric side, at  fabric side, at the DATA, DEFER, DONE or
                       presentation     ERROR response to that presentation, or
                                        when a retried writeback is dropped; it
@@ -293,10 +295,10 @@ forward            2      pending forward, set by a compare and cleared
                           and its result pushed, set by the probe slot
 =================  =====  ====================================================
 
-Each write slot (0 to 19) has a record of its line (40 bits) and four
-flags: held from acceptance until the slot is free again, owed until the
-line's data is in the slot, cancelled once a snoop has hit it, and forward
-while it holds a forwarded fill instead of a writeback. A forward slot is
+Each write slot (0 to 19) has a record of its line (40 bits) and three
+flags: held from acceptance until the slot is free again, cancelled once a
+snoop has hit it, and forward while it holds a forwarded fill instead of a
+writeback. A forward slot is
 never compared. Two more flags follow a line kept over a fabric reset until
 its request word and then its line-ready word have been pushed
 (section 8.3). The fabric side never reads these records and the core side
@@ -535,7 +537,8 @@ line and the fabric side returns the slot by its toggle at the edge at which
 the second row of the line is read from the write buffer. A forwarded fill
 never holds a probe slot. While the fabric side is down, a modified line
 goes to a write slot instead, and the probe slot is freed once the line is
-in (section 8.3).
+in, or the line stays pinned in its probe slot under a write slot's name
+(section 8.3).
 
 A result word holds the fields below.
 
@@ -670,7 +673,7 @@ whether the read was ordered (DATA or DEFER_REPLY, not ERROR).
 core_wd beats are written straight into the write buffer. Writeback beats
 go to the write slots in acceptance order, and probe-response beats to
 the probe slots in the order of modified probe responses. After beat 1 the
-slot's owed flag clears and the slot is pushed into the line-ready FIFO.
+slot is pushed into the line-ready FIFO.
 
 fab_data_out starts at most one job every second fabric clock. A job reads
 both rows of its slot, encodes fresh check bits and presents two beats on
@@ -712,8 +715,10 @@ fill            fab, core   32     slot (5), exclusive (1), error (1),
                                    ordered (1)
 snoop           fab, core   32     kind (1) and the fields of 5.1, 105 bits
 result          core, fab   16     fields of 5.3, 14 bits
-line-ready      core, fab   32     write-buffer slot (5), poison (1),
-                                   forward (1), read-buffer slot (5)
+line-ready      core, fab   32     write slot (5), poison (1), forward
+                                   (1), and the read-buffer slot of a
+                                   forward or else the write-buffer slot
+                                   that holds the line (5)
 ==============  ==========  =====  ============================================
 
 The request FIFO is only eight deep. A pop reaches the core side's view of
@@ -734,6 +739,11 @@ fab_hold          fab, core   the fabric side is in reset, clearing or
 probe_free (12)   fab, core   one toggle per probe slot, flipped when the
                               slot's modified line has been read; cleared
                               only with the crossing ends
+write_free (20)   fab, core   one toggle per write slot, flipped when the
+                              fabric side releases the slot; cleared only
+                              with the crossing ends (section 8.3)
+credit_hold       core, fab   the core side is flushing or holds a line
+                              pinned in a probe slot (section 8.3)
 ================  ==========  ==============================================
 
 8. Resets
@@ -812,10 +822,15 @@ an undefined acknowledge could be taken for an answer. At power-up both
 resets must therefore be held until each clock has run eight cycles after
 both have started. A reset of one domain alone has no such condition.
 
-The probe-slot toggles (section 5.3) are not pointers and are cleared only
-for a core reset, by peer_clear on the fabric side and by own_clear on the
-core side. A fabric reset leaves them as they are, so every release that the
-fabric side made before its reset reaches the core side (section 8.3). While
+The probe-slot and write-slot toggles (sections 5.3 and 8.3) are not
+pointers and are cleared only for a core reset, by peer_clear on the fabric
+side and by own_clear on the core side. A fabric reset leaves them as they
+are, so every release that the fabric side made before its reset reaches the
+core side (section 8.3). They do not flip from the clock in which the
+synchronised fabric reset rises, because a second row read at that edge
+never reaches the pins. A line therefore counts as read only when its second
+beat was loaded into the fab_dout pin register no later than the first
+fab_clk edge after fab_rst_n fell. While
 the fabric side is fenced for a core reset and its drain, the toggles stay
 still, so that no release of the old core session frees a slot of the new
 one.
@@ -823,36 +838,80 @@ one.
 8.3 Drain
 ---------
 
-During a core reset the fabric side completes every presented transaction and
-drops its fill data. It drops every request not yet presented, with the entry
-and tag of a retried one, answers snoops as misses and sends any snoop data it
-owes as lost data, a forward whose copy has not arrived included. Entries and
-tags are freed as their transactions end, and those of a dropped retried
-request with all others when the drain ends. The stamp bits and the marker
-masks are cleared, and no marker is written. The fabric side lowers hold when
-no transaction of the old session is left.
+During a core reset the fabric side completes every presented transaction
+and drops its fill data. It drops every request not yet presented, with the
+entry and tag of a retried one, answers snoops as misses and sends any snoop
+data it owes as lost data, a forward whose copy has not arrived included.
+Entries and tags are freed as their transactions end, and those of a dropped
+retried request with all others when the drain ends. The stamp bits and the
+marker masks are cleared, and no marker is written. The fabric side lowers
+hold when no transaction of the old session is left.
 
 During a fabric reset the core side completes with core_rd_error every read
 whose slot is allocated and not yet delivered, including reads whose request
-was still in the request FIFO. It drops writebacks and the forward copy list,
-takes the responses and data of open probes, and frees every slot directly,
-whether or not its marker has come. A dropped writeback whose data is still
-owed keeps its write slot until the data has arrived, and its line is not
-announced. The drain does not wait for that data, because the cluster may
-hold it back until it has been probed. It does wait for the line of every
-probe answered modified. The fabric side leaves its reset with every entry
-and tag free and every stamp bit clear, and the request FIFO is cleared with
-the other crossing ends.
+was still in the request FIFO. It drops writebacks, takes the responses and
+data of open probes, and frees every slot directly, whether or not its
+marker has come. A writeback whose data is still owed frees its write slot
+at once as well. Writeback data arrives in acceptance order, so the core
+side counts the lines still owed while it flushes and drops that many
+writeback lines from core_wd as they arrive, without writing them into the
+write buffer or announcing them. The drain does not wait for that data,
+because the cluster may hold it back until it has been probed. It does wait
+for the line of every probe answered modified. The fabric side leaves its
+reset with every entry and tag free and every stamp bit clear, and the
+request FIFO is cleared with the other crossing ends.
 
 A modified line that the cluster returns for a probe sent before the reset
 can be the only current copy, because the cluster gave the line up with its
 response and the fabric side has lost the result that would have sent it.
-Such a line is kept and written back. While the core side flushes, it holds
-one free write slot in reserve, and a probe line whose beat 0 arrives takes
-that slot in place of the probe slot's own write-buffer slot. The slot's
-record is written with the probe's line, as held and kept, at beat 0, and
-the probe slot is freed once the line is in. The next free write slot is
-then reserved for the next kept line.
+Every such line that the fabric side has not read for fab_dout is kept and
+written back. While the core side flushes, it holds one free write slot in
+reserve, and a probe line whose beat 0 arrives takes that slot in place of
+the probe slot's own write-buffer slot. The slot's record is written with
+the probe's line, as held and kept, at beat 0, and the probe slot is freed
+once the line is in. The next free write slot is then reserved for the next
+kept line.
+
+A line that is already in its probe slot's rows, because its beat 0 came
+before the core side saw the fabric side go down or found no write slot
+reserved, stays in those rows and is pinned. The core side waits three
+clocks after its flush starts, by which time every probe-slot toggle flipped
+before the reset has reached it (section 8.2). Each probe slot that still
+holds a complete modified line then takes the reserved write slot in turn,
+after any beat 0 that arrives in the same clock. The write slot's record
+takes the probe's line as held and kept, and the probe slot stays held. The
+line-ready word of the write slot names the probe slot's write-buffer slot,
+from which the fabric side reads the line for the writeback, for a retry and
+for any snoop data. The fabric side keeps that name for each write slot. The
+probe slot is freed with the write slot, by the marker after DONE or ERROR,
+or by a later fabric reset. Only the write slot's name is needed, because
+the stamp, marker and cancel bits of the fabric side cover write slots 0 to
+19 only.
+
+A forwarded fill can be the only current copy as well. A line delivered to a
+read for ownership may be the only one (interface specification, section
+5.1), and the fill went to the cluster shared or invalid because of a
+forward whose result and data the fabric side has lost. Every forward that
+the fabric side has not sent is therefore kept too. The copy list is not
+dropped: while the core side flushes, each head is copied into the reserved
+write slot as soon as no probe line is owed, without waiting for its result,
+and the slot's record takes the read's line as held and kept. A copy already
+in a write slot is kept when the fabric side has not released that slot. The
+fabric side flips one toggle per write slot (write_free) at every release,
+like the probe-slot toggles, and the core side records the toggle's value
+when a copy takes the slot. Once the flush has settled, a copy whose toggle
+has not moved becomes a kept line with its data in its own rows, and any
+other copy is released. A forward of a fill with a double-bit error is not
+kept, since its data is lost already, and its copy is marked cancelled for
+that purpose. The read-buffer slot of a forward stays held until its copy is
+done or dropped, so the drain waits for the copies.
+
+A pinned line holds a probe slot for the whole of its writeback. The core
+side therefore raises credit_hold from its flush until the last pinned slot
+is free, and the fabric side returns no inbound credit meanwhile. No probe
+then waits for a pinned slot, which keeps the slot count of section 10.1,
+and no inbound request can hold a pinned writeback in the writeback gate
+while the request itself waits for a probe slot that pinned lines hold.
 
 When the drain ends, the request word of each kept line (a writeback of its
 line with attributes 0 and its write slot) is pushed into the request FIFO,
@@ -861,30 +920,28 @@ clock, as for a writeback accepted from the core. core_req_ready stays low
 until every kept request word is in the FIFO, so the fabric side presents
 the kept writebacks ahead of every new request. A kept line is in the
 compare from beat 0 on, so a snoop after the reset that meets it cancels it
-and receives its data as for any other writeback. Once both words are
-pushed it is an ordinary writeback. A fabric reset that comes before its
-line-ready word has been pushed also loses its request word, so the line is
-kept again, and a later reset drops it like any other writeback.
+and receives its data as for any other writeback. Once both words are pushed
+it is an ordinary writeback. A fabric reset that comes before its line-ready
+word has been pushed also loses its request word, so the line is kept again,
+and a later reset drops it like any other writeback.
 
-Three cases still lose a line. A probe line whose beat 0 was written before
-the core side saw the fabric side go down, one fabric clock and two core
-clocks after fab_rst_n falls, stays in its probe slot and is lost if the
-fabric side had not read it out. Only a writeback from the probe slot's own
-write-buffer slot could keep it, and the fabric side cannot present one,
-because its stamp, marker and cancel bits cover write slots 0 to 19 only. A
-forwarded fill, copied or still on the copy list, is dropped. A probe line
-that finds no write slot free, which needs every write slot to be held by a
-dropped writeback still waiting for its data, goes to its probe slot and is
-lost as well.
+One case still loses a line. A probe line or a forwarded fill on the copy
+list that finds no write slot left once the flush has settled is dropped.
+Every write slot but the core request's reservation is then held by a kept
+line, which needs nineteen kept lines at once. One reset supplies at most
+twelve probe lines, so the nineteen come only from forwarded fills kept with
+them, or from a second fabric reset while the kept lines of the first still
+wait for their line-ready words.
 
 After a fabric reset the fabric side returns no inbound credit until the
-core side's hold, as seen in the fabric domain, has fallen once. The cluster
-keeps its lines over a fabric reset, and the fabric side answers every snoop
-as a miss while it is fenced, so an inbound request taken during the core
-side's drain would leave a modified line in the cluster unseen. The register
-that opens the credits is cleared only by the fabric side's reset. A core
-reset therefore does not stop the credits, and snoops during it are answered
-as misses as before.
+core side's hold and credit_hold, as seen in the fabric domain, are both
+low. The cluster keeps its lines over a fabric reset, and the fabric side
+answers every snoop as a miss while it is fenced, so an inbound request
+taken during the core side's drain would leave a modified line in the
+cluster unseen. The register that opens the credits is cleared only by the
+fabric side's reset. A core reset therefore does not stop the credits, and
+snoops during it are answered as misses as before.
+
 
 9. Memories
 ===========
@@ -1653,6 +1710,30 @@ Queue depth       REQ_QUEUE_DEPTH is 24, the depth in the accepted range
                   nearest the planned size (section 13). The workload
                   figures at 24 lie within 0.016 fabric clocks of those at
                   32, so the smaller depth costs no throughput.
+Pinned lines      A modified probe line that is already in its probe slot's
+                  rows at a fabric reset, and that the fabric side has not
+                  read, is kept under a write slot whose line-ready word
+                  names those rows. Inbound credits wait until such lines
+                  are written back, and the probe-slot toggles stop with the
+                  synchronised fabric reset (sections 7, 8.2 and 8.3).
+                  Before, the line stayed in its probe slot and was lost
+                  although it could be the only current copy (review S5,
+                  ``runs/rtl_reset_lines.rst``).
+Owed writebacks   A writeback whose data is owed at a fabric reset frees its
+                  write slot at once, and its data is dropped by a count of
+                  such lines as it arrives (section 8.3). Before, it held its
+                  write slot until the data came, which the cluster may put
+                  off until it has been probed, so a modified probe line
+                  could find every write slot taken and be lost (review S5,
+                  ``runs/rtl_reset_lines.rst``).
+Kept forwards     A forwarded fill whose snoop data the fabric side has not
+                  sent at a fabric reset is kept and written back: the copy
+                  list is copied out during the flush, and a copy already
+                  in a write slot is kept when the new write-slot toggle of
+                  that slot has not moved (sections 7, 8.2 and 8.3). Before,
+                  the forward was dropped, although a fill for ownership can
+                  be the only current copy (review S5,
+                  ``runs/rtl_reset_lines.rst``).
 ================  ==========================================================
 
 The RTL is not frozen again yet. The next full run from an empty build

@@ -9,6 +9,7 @@ module probe_ctrl
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     flush,
+  input  logic                     settled,
 
   // Compare and its outcome one clock later
   input  logic                     take,
@@ -55,7 +56,7 @@ module probe_ctrl
   output logic                     wd_block,
   output logic                     wb_line_done,
   output logic [SLOT_W-1:0]        wb_line_slot,
-  input  logic                     wb_line_drop,
+  output logic                     wb_line_drop,
   output logic                     wb_wen,
   output logic [ROW_W-1:0]         wb_waddr,
   output logic [DATA_W-1:0]        wb_wdata,
@@ -65,12 +66,15 @@ module probe_ctrl
 
   // Lines kept over a fabric reset
   input  logic                     keep_ok,
+  input  logic                     keep_none,
   input  logic [SLOT_W-1:0]        keep_next,
   output logic                     keep_take,
   output logic [LINE_W-1:0]        keep_line,
   input  logic                     keep_ready_want,
   input  logic [SLOT_W-1:0]        keep_ready_slot,
   output logic                     keep_ready_grant,
+  input  logic [WB_SLOTS-1:0]      write_release,
+  output logic                     pinned_any,
 
   // Fill delivery from the read buffer
   input  logic                     fillq_valid,
@@ -278,13 +282,28 @@ module probe_ctrl
 
   // A slot whose write-buffer slot carries a modified line is freed by its
   // toggle. While the fabric side is down a slot ends once its probe is
-  // answered and any modified line has been taken.
+  // answered and any modified line has been taken, except that a line left
+  // in the slot's own rows is pinned and the slot then ends with the write
+  // slot that names the line. Such a line is dropped only when no write slot
+  // is left to name it.
+  logic [PROBE_N-1:0] in_place;
+  logic [PROBE_N-1:0] pin_wanted;
+  logic [PROBE_N-1:0] pin_end;
+  logic [PROBE_N-1:0] pinned;
+  logic [PROBE_N-1:0] keep_route;
+  logic [SLOT_W-1:0]  keep_slot [PROBE_N];
+
   always_comb begin
     for (int s = 0; s < PROBE_N; s++) begin
+      in_place[s]   = rec_answered[s] && rec_result[s] == PRS_MODIFIED && !keep_route[s] && !rec_data_owed[s];
+      pin_wanted[s] = slot_busy[s] && !pinned[s] && in_place[s] && !probe_free[s];
+      pin_end[s]    = pinned[s] && write_release[keep_slot[s]];
       slot_release[s] = (result_push && result_slot == PROBE_W'(s) && !result_modified) ||
                         probe_free[s] ||
-                        (flush && slot_busy[s] && !(probe_held && probe_id == PROBE_W'(s)) &&
-                         (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s]);
+                        pin_end[s] ||
+                        (flush && slot_busy[s] && !pinned[s] && !(probe_held && probe_id == PROBE_W'(s)) &&
+                         (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s] &&
+                         !(in_place[s] && !(settled && keep_none)));
     end
   end
 
@@ -411,6 +430,26 @@ module probe_ctrl
   assign wb_line_done  = wb_pop;
   assign wb_line_slot  = wb_head;
 
+  // Writeback lines still owed when the fabric side goes down are dropped.
+  // Their data comes in acceptance order ahead of any later writeback, so a
+  // count of them is enough, and it lets their write slots be freed at once
+  // for kept lines. Their beats are not written.
+  logic [5:0] stale_lines;
+  logic       wb_stale;
+
+  assign wb_stale     = flush || (stale_lines != 6'd0);
+  assign wb_line_drop = wb_pop && wb_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_lines <= '0;
+    end else if (flush) begin
+      stale_lines <= wb_order_count + 6'(req_wb) - 6'(wb_pop);
+    end else if (wb_pop && stale_lines != 6'd0) begin
+      stale_lines <= stale_lines - 6'd1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Fill pipeline
   // --------------------------------------------------------------------------
@@ -438,9 +477,9 @@ module probe_ctrl
   logic              issue_error;
 
   assign issue_second = row_valid && !row_beat;
-  assign issue_copy   = copy_issue && !flush;
+  assign issue_copy   = copy_issue;
   assign issue_fill   = !issue_second && !copy_arm && !copy_issue && !flush && fillq_valid;
-  assign issue_error  = flush && !row_valid && error_valid;
+  assign issue_error  = flush && !row_valid && error_valid && !copy_arm && !copy_issue;
 
   assign fillq_pop = issue_fill;
   assign rb_ren    = issue_second || issue_copy || issue_fill || issue_error;
@@ -532,7 +571,7 @@ module probe_ctrl
   logic              line_owed;
 
   assign line_owed  = (mod_order_count != 5'd0) || mod_push;
-  assign copy_arm   = copy_ready && (copy_gap == 3'd0) && !line_owed && !flush;
+  assign copy_arm   = copy_ready && (copy_gap == 3'd0) && !line_owed;
   assign copy_start = copy_arm;
   assign wd_block   = copy_arm || copy_issue;
 
@@ -574,38 +613,54 @@ module probe_ctrl
 
   // A probe line whose first beat arrives while the fabric side is down would
   // be lost in its probe slot, so it goes into the write slot reserved for
-  // kept lines and is written back after the drain. With no write slot free
-  // it still goes to its probe slot and is lost.
-  logic [PROBE_N-1:0] keep_route;
-  logic [SLOT_W-1:0]  keep_slot [PROBE_N];
+  // kept lines and is written back after the drain. A line already in its
+  // probe slot's rows, or one that found no write slot reserved, is pinned
+  // there once the toggles sent before the reset have been seen: a reserved
+  // write slot takes its record and names the probe slot's rows as its data.
+  logic               keep_beat;
+  logic               pin_take;
+  logic [PROBE_W-1:0] pin_slot;
 
-  assign keep_take = flush && keep_ok && wd_valid && wd_kind && !wd_beat;
-  assign keep_line = rec_line[mod_head];
+  assign keep_beat = flush && keep_ok && wd_valid && wd_kind && !wd_beat;
+  assign pin_take  = settled && keep_ok && !keep_beat && !copy_arm && (|pin_wanted);
+  assign pin_slot  = lowest_probe(pin_wanted);
+  assign keep_take = keep_beat || pin_take;
+  assign keep_line = keep_beat ? rec_line[mod_head] : rec_line[pin_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       keep_route <= '0;
+      pinned     <= '0;
     end else begin
       for (int s = 0; s < PROBE_N; s++) begin
         if (take && take_probe == PROBE_W'(s)) begin
           keep_route[s] <= 1'b0;
-        end else if (keep_take && mod_head == PROBE_W'(s)) begin
+        end else if (keep_beat && mod_head == PROBE_W'(s)) begin
           keep_route[s] <= 1'b1;
+        end
+        if (slot_release[s]) begin
+          pinned[s] <= 1'b0;
+        end else if (pin_take && pin_slot == PROBE_W'(s)) begin
+          pinned[s] <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (keep_take) begin
+    if (keep_beat) begin
       keep_slot[mod_head] <= keep_next;
+    end else if (pin_take) begin
+      keep_slot[pin_slot] <= keep_next;
     end
   end
+
+  assign pinned_any = |pinned;
 
   always_comb begin
     if (!wd_kind) begin
       wd_slot = wb_head;
-    end else if (keep_take) begin
+    end else if (keep_beat) begin
       wd_slot = keep_next;
     end else if (keep_route[mod_head]) begin
       wd_slot = keep_slot[mod_head];
@@ -615,7 +670,7 @@ module probe_ctrl
   end
 
   always_comb begin
-    wb_wen = wd_valid || copy_write;
+    wb_wen = (wd_valid && !(!wd_kind && wb_stale)) || copy_write;
     if (copy_write) begin
       wb_waddr = {row_write_slot, row_beat};
       wb_wdata = rb_rdata;
@@ -626,8 +681,16 @@ module probe_ctrl
   end
 
   // Line-ready words of kept lines go out after the flush, in clocks free of
-  // other words
-  logic line_push;
+  // other words. Outside a forward, read_slot names the write-buffer slot
+  // that holds the line, which for a pinned line is its probe slot's.
+  logic               line_push;
+  logic [PROBE_N-1:0] pin_match;
+
+  always_comb begin
+    for (int s = 0; s < PROBE_N; s++) begin
+      pin_match[s] = pinned[s] && keep_slot[s] == keep_ready_slot;
+    end
+  end
 
   assign line_push        = (wd_line_end && !wb_line_drop) || copy_line_end;
   assign keep_ready_grant = !flush && keep_ready_want && !line_push && !lineq_full;
@@ -638,7 +701,7 @@ module probe_ctrl
       lineq_data.slot      = keep_ready_slot;
       lineq_data.poison    = 1'b0;
       lineq_data.forward   = 1'b0;
-      lineq_data.read_slot = '0;
+      lineq_data.read_slot = (|pin_match) ? SLOT_W'(WB_SLOTS) + SLOT_W'(lowest_probe(pin_match)) : keep_ready_slot;
     end else if (copy_line_end) begin
       lineq_data.slot      = row_write_slot;
       lineq_data.poison    = row_error;
@@ -648,11 +711,11 @@ module probe_ctrl
       lineq_data.slot      = wd_slot;
       lineq_data.poison    = 1'b0;
       lineq_data.forward   = 1'b0;
-      lineq_data.read_slot = '0;
+      lineq_data.read_slot = wd_slot;
     end
   end
 
-  assign busy = (|slot_busy) || row_valid || copy_issue || probe_held;
+  assign busy = (|(slot_busy & ~pinned)) || row_valid || copy_issue || probe_held;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -692,8 +755,8 @@ module probe_ctrl
         else $error("probe_ctrl: line-ready FIFO full");
       for (int s = 0; s < PROBE_N; s++) begin
         if (probe_free[s]) begin
-          assert (slot_busy[s] && !rec_data_owed[s])
-            else $error("probe_ctrl: toggle releases probe slot %0d not in use", s);
+          assert (slot_busy[s] && !rec_data_owed[s] && !pinned[s])
+            else $error("probe_ctrl: toggle releases probe slot %0d not in use or pinned", s);
         end
       end
     end

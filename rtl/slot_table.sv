@@ -9,6 +9,7 @@ module slot_table
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 flush,
+  input  logic                                 settled,
 
   // Reservations ahead of the request pin register
   input  logic                                 ready,
@@ -82,10 +83,11 @@ module slot_table
   // Writeback data in
   input  logic                                 wb_line_done,
   input  logic [SLOT_W-1:0]                    wb_line_slot,
-  output logic                                 wb_line_drop,
+  input  logic                                 wb_line_drop,
 
   // Lines kept over a fabric reset
   output logic                                 keep_ok,
+  output logic                                 keep_none,
   output logic [SLOT_W-1:0]                    keep_next,
   input  logic                                 keep_take,
   input  logic [LINE_W-1:0]                    keep_line,
@@ -93,6 +95,8 @@ module slot_table
   output logic                                 keep_ready_want,
   output logic [SLOT_W-1:0]                    keep_ready_slot,
   input  logic                                 keep_ready_grant,
+  output logic [WB_SLOTS-1:0]                  write_release,
+  input  logic [WB_SLOTS-1:0]                  write_free_sync,
 
   output logic                                 busy
 );
@@ -190,7 +194,9 @@ module slot_table
   logic [READ_SLOTS-1:0] done_onehot;
   logic [READ_SLOTS-1:0] announce_onehot;
   logic [READ_SLOTS-1:0] copied_onehot;
+  logic [READ_SLOTS-1:0] skip_onehot;
   logic                  dl_forward;
+  logic                  copy_skip;
 
   always_comb begin
     for (int i = 0; i < READ_SLOTS; i++) begin
@@ -198,6 +204,7 @@ module slot_table
       done_onehot[i]     = dl_done && (dl_slot == SLOT_W'(i));
       announce_onehot[i] = announce_valid && (announce_slot == SLOT_W'(i));
       copied_onehot[i]   = copy_done && (copy_done_slot == SLOT_W'(i));
+      skip_onehot[i]     = copy_skip && (copy_read_slot == SLOT_W'(i));
     end
   end
 
@@ -209,11 +216,12 @@ module slot_table
 
   // A delivered read keeps its slot until its line has been copied and, if
   // it was ordered, until the marker that announces it. While the fabric
-  // side is down no marker comes and every delivered slot is freed.
+  // side is down no marker comes and every delivered slot is freed once its
+  // copy is done.
   always_comb begin
     for (int i = 0; i < READ_SLOTS; i++) begin
-      read_release[i] = read_used[i] && !allocated[i] &&
-                        (flush || (!forward[i] && (ordered[i] || unordered[i])));
+      read_release[i] = read_used[i] && !allocated[i] && !forward[i] &&
+                        (flush || ordered[i] || unordered[i]);
     end
   end
 
@@ -252,7 +260,7 @@ module slot_table
           end
           if (forward_set[i]) begin
             forward[i] <= 1'b1;
-          end else if (copied_onehot[i] || flush) begin
+          end else if (copied_onehot[i] || skip_onehot[i]) begin
             forward[i] <= 1'b0;
           end
           if (announce_onehot[i]) begin
@@ -296,73 +304,75 @@ module slot_table
 
   logic [LINE_W-1:0]     write_line_q [WB_SLOTS];
   logic [WB_SLOTS-1:0]   held;
-  logic [WB_SLOTS-1:0]   owed;
   logic [WB_SLOTS-1:0]   cancelled;
   logic [WB_SLOTS-1:0]   copied;
-  logic [WB_SLOTS-1:0]   dropped;
   logic [WB_SLOTS-1:0]   line_in_onehot;
   logic [WB_SLOTS-1:0]   copy_take_onehot;
-  logic [WB_SLOTS-1:0]   write_release;
   logic [WB_SLOTS-1:0]   kept;
   logic [WB_SLOTS-1:0]   kept_ready;
+  logic [WB_SLOTS-1:0]   copy_mark;
+  logic [WB_SLOTS-1:0]   copy_unsent;
+  logic [WB_SLOTS-1:0]   copy_keep;
+  logic [WB_SLOTS-1:0]   copy_wait;
+  logic [SLOT_W-1:0]     copy_slot;
+  logic                  keep_use;
   logic [WB_SLOTS-1:0]   keep_onehot;
   logic [WB_SLOTS-1:0]   keep_push_onehot;
   logic [WB_SLOTS-1:0]   keep_ready_onehot;
 
   always_comb begin
     for (int s = 0; s < WB_SLOTS; s++) begin
-      line_in_onehot[s]    = wb_line_done && (wb_line_slot == SLOT_W'(s));
-      copy_take_onehot[s]  = copy_start && (copy_write_slot == SLOT_W'(s));
-      keep_onehot[s]       = keep_take && (keep_next == SLOT_W'(s));
+      line_in_onehot[s]    = wb_line_done && !wb_line_drop && (wb_line_slot == SLOT_W'(s));
+      copy_take_onehot[s]  = copy_start && !flush && (copy_slot == SLOT_W'(s));
+      keep_onehot[s]       = keep_use && (keep_next == SLOT_W'(s));
       keep_push_onehot[s]  = keep_push && (keep_push_slot == SLOT_W'(s));
       keep_ready_onehot[s] = keep_ready_grant && (keep_ready_slot == SLOT_W'(s));
+      copy_unsent[s]       = copied[s] && !cancelled[s] && (write_free_sync[s] == copy_mark[s]);
+      copy_keep[s]         = settled && held[s] && copy_unsent[s];
+      copy_wait[s]         = copied[s] && !cancelled[s] && !settled;
       write_release[s]     = (marker_take && marker_released[s]) ||
-                             (flush && held[s] && !owed[s] && !kept[s] && !kept_ready[s]) ||
-                             (dropped[s] && line_in_onehot[s]);
+                             (flush && held[s] && !kept[s] && !kept_ready[s] && !copy_wait[s] && !copy_keep[s]);
     end
   end
 
-  // A writeback that the fabric side dropped in its reset keeps its slot
-  // until its data has arrived, but not the drain, because the cluster may
-  // hold that data back until a later probe. Its line is not announced.
-  assign wb_line_drop = wb_line_done && dropped[wb_line_slot];
+  // A forward copy already in a write slot is kept over a fabric reset when
+  // the fabric side has not released that slot, which its write-slot toggle
+  // tells once the flush has settled. The toggle's value is recorded when the
+  // copy takes the slot. A copy of a fill with a double-bit error is marked
+  // cancelled, so it is never kept.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      if (copy_take_onehot[s]) begin
+        copy_mark[s] <= write_free_sync[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held      <= '0;
-      owed      <= '0;
       cancelled <= '0;
       copied    <= '0;
-      dropped   <= '0;
     end else begin
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (keep_onehot[s]) begin
           held[s]      <= 1'b1;
-          owed[s]      <= 1'b0;
           cancelled[s] <= 1'b0;
           copied[s]    <= 1'b0;
-          dropped[s]   <= 1'b0;
         end else if (write_write_onehot[s]) begin
           held[s]      <= 1'b1;
-          owed[s]      <= 1'b1;
           cancelled[s] <= req_cancel;
           copied[s]    <= 1'b0;
-          dropped[s]   <= 1'b0;
         end else if (copy_take_onehot[s]) begin
           held[s]      <= 1'b1;
-          owed[s]      <= 1'b0;
-          cancelled[s] <= 1'b0;
+          cancelled[s] <= copy_error;
           copied[s]    <= 1'b1;
-          dropped[s]   <= 1'b0;
         end else begin
           if (write_release[s]) begin
             held[s]    <= 1'b0;
-            dropped[s] <= 1'b0;
-          end else if (flush && held[s] && owed[s] && !line_in_onehot[s]) begin
-            dropped[s] <= 1'b1;
           end
-          if (line_in_onehot[s]) begin
-            owed[s] <= 1'b0;
+          if (copy_keep[s]) begin
+            copied[s]  <= 1'b0;
           end
           if (hit_wb[s]) begin
             cancelled[s] <= 1'b1;
@@ -378,8 +388,10 @@ module slot_table
     for (int s = 0; s < WB_SLOTS; s++) begin
       if (write_write_onehot[s]) begin
         write_line_q[s] <= req_addr[ADDR_W-1:6];
-      end else if (keep_onehot[s]) begin
+      end else if (keep_onehot[s] && keep_take) begin
         write_line_q[s] <= keep_line;
+      end else if (keep_onehot[s] || copy_take_onehot[s]) begin
+        write_line_q[s] <= read_line_q[copy_read_slot];
       end
     end
   end
@@ -401,7 +413,7 @@ module slot_table
     end
     for (int s = 0; s < WB_SLOTS; s++) begin
       write_line[s]    = write_line_q[s];
-      write_compare[s] = held[s] && !copied[s] && !cancelled[s] && !dropped[s];
+      write_compare[s] = held[s] && !copied[s] && !cancelled[s];
     end
   end
 
@@ -502,6 +514,7 @@ module slot_table
   // During the flush a kept line takes the pick ahead of the reservation
   assign copy_refill  = copy_any && !copy_slot_valid && !flush;
   assign keep_refill  = flush && !keep_ok;
+  assign keep_none    = !keep_ok && !write_pick_valid;
   assign write_refill = (!write_next_valid || ready) && !copy_refill && !keep_refill;
   assign write_ok     = (write_next_valid && !ready) || (write_pick_valid && !copy_refill);
   assign write_take   = write_pick_valid && (copy_refill || keep_refill || write_refill);
@@ -521,12 +534,12 @@ module slot_table
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_slot_valid <= 1'b0;
-      copy_write_slot <= '0;
+      copy_slot       <= '0;
     end else if (copy_start || flush) begin
       copy_slot_valid <= 1'b0;
     end else if (copy_refill) begin
       copy_slot_valid <= write_pick_valid;
-      copy_write_slot <= write_pick;
+      copy_slot       <= write_pick;
     end
   end
 
@@ -534,7 +547,7 @@ module slot_table
     if (rst) begin
       keep_ok   <= 1'b0;
       keep_next <= '0;
-    end else if (!flush || keep_take) begin
+    end else if (!flush || keep_use) begin
       keep_ok <= 1'b0;
     end else if (keep_refill) begin
       keep_ok   <= write_pick_valid;
@@ -551,7 +564,7 @@ module slot_table
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (write_release[s] ||
             (return_write && req_write_slot == SLOT_W'(s)) ||
-            (flush && copy_slot_valid && copy_write_slot == SLOT_W'(s)) ||
+            (flush && copy_slot_valid && copy_slot == SLOT_W'(s)) ||
             (!flush && keep_ok && keep_next == SLOT_W'(s))) begin
           write_free[s] <= 1'b1;
         end else if (write_take && write_pick == SLOT_W'(s)) begin
@@ -590,7 +603,7 @@ module slot_table
       kept_ready <= '0;
     end else begin
       for (int s = 0; s < WB_SLOTS; s++) begin
-        if (keep_onehot[s] || (flush && kept_ready[s])) begin
+        if (keep_onehot[s] || (flush && kept_ready[s]) || copy_keep[s]) begin
           kept[s] <= 1'b1;
         end else if (keep_push_onehot[s]) begin
           kept[s] <= 1'b0;
@@ -610,22 +623,27 @@ module slot_table
 
   // Forwarded reads join in delivery order once the forward is final. The
   // head is copied once the result that names it has been pushed and a
-  // write slot is reserved for it.
+  // write slot is reserved for it. While the fabric side is down the list
+  // is kept: each head is copied into the slot reserved for kept lines and
+  // kept, without its result, and a head whose fill had a double-bit error,
+  // or that finds no write slot left, is dropped.
   logic [SLOT_W:0] copy_list [READ_SLOTS];
   logic [5:0]      copy_wr;
   logic [5:0]      copy_rd;
   logic            copy_join;
 
-  assign copy_join = dl_done && dl_forward && !flush;
+  assign copy_join = dl_done && dl_forward;
   assign copy_any  = copy_wr != copy_rd;
+  assign copy_skip = flush && copy_any && !copy_start && (copy_error || (settled && keep_none));
+  assign keep_use  = keep_take || (flush && copy_start);
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       copy_wr <= '0;
       copy_rd <= '0;
     end else begin
       copy_wr <= copy_wr + 6'(copy_join);
-      copy_rd <= copy_rd + 6'(copy_start);
+      copy_rd <= copy_rd + 6'(copy_start) + 6'(copy_skip);
     end
   end
 
@@ -636,9 +654,10 @@ module slot_table
   end
 
   assign {copy_error, copy_read_slot} = copy_list[copy_rd[4:0]];
-  assign copy_ready = copy_any && copy_slot_valid && announced[copy_read_slot] && !flush;
+  assign copy_ready      = copy_any && (flush ? (keep_ok && !copy_error) : (copy_slot_valid && announced[copy_read_slot]));
+  assign copy_write_slot = flush ? keep_next : copy_slot;
 
-  assign busy = (|read_used) || (|(held & ~dropped & ~kept & ~kept_ready));
+  assign busy = (|read_used) || (|(held & ~kept & ~kept_ready));
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -670,11 +689,11 @@ module slot_table
       end
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (marker_take && marker_released[s]) begin
-          assert (held[s] && !owed[s])
+          assert (held[s])
             else $error("slot_table: marker releases write slot %0d not in use", s);
         end
         if (line_in_onehot[s]) begin
-          assert (held[s] && owed[s])
+          assert (held[s] && !copied[s] && !kept[s])
             else $error("slot_table: line for write slot %0d, which owes none", s);
         end
       end

@@ -115,12 +115,18 @@ Open outside the sign-off's checks:
 
 - Only one run of `make bench-resets` (core_reset, core_clk slow, seed 1)
   has a retried request dropped by a core reset, and no run of `make bench`
-  has one (`runs/core_reset_slow.rst`, section 6). All 12 runs of
-  `make bench` and all 16 of `make bench-resets` pass.
-- At a fabric reset a modified line that reached its probe slot before the
-  core side saw the reset, a forwarded fill and a writeback not yet done are
-  still dropped (`runs/rtl_kept_lines.rst`). During a core reset an owned
-  fill is dropped without a poisoned line.
+  has one (`runs/core_reset_slow.rst`, section 6).
+- `make bench-resets`: with the kept lines of `runs/rtl_reset_lines.rst`,
+  fab_reset with core_clk slow fails at seed 2, because the read that the
+  run presents ten fabric clocks into the reset is accepted before the core
+  side has seen the reset, which the bench allows, and the run's
+  first-access check assumes otherwise. The other fifteen runs pass.
+- At a fabric reset a writeback not yet done and a fill not yet delivered
+  are still dropped, as interface 7.1 defines, and a kept line that finds
+  none of the nineteen write slots left is dropped
+  (`runs/rtl_reset_lines.rst`). No directed bench case yet aims at a line
+  pinned in its probe slot, a kept forward or a write slot shortage. During
+  a core reset an owned fill is dropped without a poisoned line.
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
