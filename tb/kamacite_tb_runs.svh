@@ -788,8 +788,36 @@ endtask
 // Fabric responses and data errors
 // ----------------------------------------------------------------------------
 
+// One read per read slot, all held before their response. With every
+// response held the unit presents as many requests as it has queue entries,
+// since tags are not the limit below 32 entries.
+task automatic held_batch(int first_line, int code, string what);
+  req_rec reads [$];
+  req_rec r;
+  int     presented;
+  int     expected;
+  for (int i = 0; i < READ_SLOTS; i++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, first_line + i, i % 4);
+    r.forced_code = code;
+    r.hold_response = 1;
+    reads.push_back(r);
+  end
+  foreach (reads[i]) wait_accepted(reads[i], 400, what);
+  fab_clocks(80);
+  presented = 0;
+  foreach (reads[i]) if (reads[i].issues > 0) presented++;
+  expected = (depth < FABRIC_TAGS) ? depth : FABRIC_TAGS;
+  if (presented != expected)
+    error($sformatf("%s: %0d reads presented with every response held, the queue holds %0d", what, presented, expected));
+  foreach (reads[i]) reads[i].hold_response = 0;
+  foreach (reads[i]) wait_done(reads[i], 600, what);
+  if (code == RSP_ERROR) foreach (reads[i]) if (!reads[i].failed) error($sformatf("%s: the read of line %0d was not answered ERROR", what, reads[i].line));
+  drain(2000, what);
+endtask
+
 task automatic run_responses();
   req_rec     r;
+  req_rec     held [$];
   inbound_rec s;
   int         base;
   power_up();
@@ -844,6 +872,17 @@ task automatic run_responses();
   r.forced_code = RSP_DEFER;
   wait_done(r, 400, "deferred read");
   drain(2000, "responses");
+
+  // ERROR in every read slot. Each slot first completes a good fill, then
+  // 32 reads held before their ERROR take every slot at once, and each must
+  // end with core_rd_error. A last batch finds every slot and every queue
+  // entry free again.
+  hold_reads(READ_SLOTS, base + 16, held);
+  release_reads(held);
+  foreach (held[i]) wait_done(held[i], 600, "error in every slot");
+  drain(2000, "error in every slot");
+  held_batch(base + 48, RSP_ERROR, "error in every slot");
+  held_batch(base + 80, -1, "slots after errors");
 
   // Counters
   for (int reg_index = 3; reg_index <= 7; reg_index++) cfg_packet(IN_UC_READ, reg_index, 0, '0);
