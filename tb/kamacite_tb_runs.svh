@@ -532,10 +532,105 @@ function automatic int resets_per_run();
   return (slow_clock == "") ? 1 : 4;
 endfunction
 
+// Write slots for writebacks and forwarded fills, spec 4.2
+localparam int WRITE_SLOTS = 20;
+
 task automatic run_core_reset();
   power_up();
   for (int k = 0; k < resets_per_run(); k++) core_reset_once(k);
   if (slow_clock != "") reset_pair(1);
+  core_reset_lost_lines();
+  core_reset_long_drain();
+endtask
+
+// Every write slot holds a writeback whose data the cluster still owes when a
+// snoop cancels it. The core reset then loses all twenty lines at once, and
+// each must still go out, as lost data (interface 7.1). The case runs twice,
+// so that the second reset meets the job order that the first one left.
+task automatic core_reset_lost_lines();
+  for (int round = 0; round < 2; round++) lost_lines_once(200 + round * WRITE_SLOTS);
+endtask
+
+task automatic lost_lines_once(int first_line);
+  req_rec     w;
+  req_rec     owed [$];
+  inbound_rec s;
+  inbound_rec snoops [$];
+  int         sent;
+  drain(3000, "lost lines");
+  for (int i = 0; i < WRITE_SLOTS; i++) own_line(first_line + i, i % 4, "lost lines");
+
+  // Writebacks without their data wait in the request places, so they are
+  // cancelled in two rounds to free the places for the second
+  for (int half = 0; half < 2; half++) begin
+    owed.delete();
+    for (int i = half * WRITE_SLOTS / 2; i < (half + 1) * WRITE_SLOTS / 2; i++) begin
+      w = u_cluster.push_request(CMD_WRITEBACK, first_line + i, i % 4);
+      w.wd_hold = 1;
+      owed.push_back(w);
+    end
+    foreach (owed[i]) wait_accepted(owed[i], 200, "lost lines");
+    for (int i = half * WRITE_SLOTS / 2; i < (half + 1) * WRITE_SLOTS / 2; i++) begin
+      inbound(IN_READ_OWN, line_addr(first_line + i), s);
+      snoops.push_back(s);
+    end
+    foreach (snoops[i]) wait_result(snoops[i], 300, "lost lines");
+  end
+  foreach (snoops[i]) expect_state(snoops[i], 4, "lost lines");
+  lax_window = 1;
+  u_fabric.mark_lax();
+  core_rst_n = 0;
+  core_clocks(RESET_CLOCKS + 4);
+  core_rst_n = 1;
+  fab_clocks(200);
+  sent = 0;
+  foreach (snoops[i]) begin
+    if (snoops[i] == null) continue;
+    if (snoops[i].data_beats == 2 && snoops[i].poisoned) sent++;
+    else error($sformatf("lost lines: seq %0d, whose cancelled writeback's data was lost in the core reset, got %0d beats%s", snoops[i].seq,
+                         snoops[i].data_beats, snoops[i].poisoned ? "" : " without the lost-data pattern"));
+  end
+  note($sformatf("lost lines: %0d owed lines sent as lost data after the core reset", sent));
+  drain(3000, "lost lines");
+  resync_all();
+endtask
+
+// A read of the old session stays deferred on the fabric long after the core
+// reset ends. The fabric side completes it first, and core_req_ready must stay
+// low until then (interface 7.1).
+localparam int DRAIN_HOLD = 300;
+
+task automatic core_reset_long_drain();
+  req_rec r;
+  req_rec first;
+  int     waited;
+  drain(3000, "long drain");
+  r = u_cluster.push_request(CMD_RD_SHARED, lines + 1, 2);
+  r.forced_code = RSP_DEFER;
+  r.hold_beats = 1;
+  waited = 0;
+  while (!r.deferred && waited < 400) begin
+    @(posedge fab_clk);
+    waited++;
+  end
+  if (!r.deferred) error("long drain: scenario not reached, the read was not deferred");
+  lax_window = 1;
+  u_fabric.mark_lax();
+  core_rst_n = 0;
+  core_clocks(RESET_CLOCKS + 4);
+  first = u_cluster.push_request(CMD_RD_SHARED, lines + 2, 0);
+  u_cluster.first_ready_step = -1;
+  core_rst_n = 1;
+  for (waited = 0; waited < DRAIN_HOLD && !core_req_ready; waited++) @(posedge fab_clk);
+  if (core_req_ready)
+    error($sformatf("long drain: core_req_ready high %0d fabric clocks after the core reset, while a read of the old session is still deferred",
+                    waited));
+  r.hold_beats = 0;
+  wait_done(first, 1500, "long drain");
+  check_first_access(first, "long drain");
+  note($sformatf("long drain: core_req_ready low for the %0d fabric clocks in which the old read was held", waited));
+  drain(3000, "long drain");
+  resync_all();
 endtask
 
 // The other domain's reset starts at the edge at which this one ends, the
@@ -632,9 +727,6 @@ function automatic bit kept_done();
   end
   return 1;
 endfunction
-
-// Write slots for writebacks and forwarded fills, spec 4.2
-localparam int WRITE_SLOTS = 20;
 
 task automatic run_fab_reset();
   power_up();
