@@ -1512,7 +1512,52 @@ task automatic run_model_cases();
   drain(2000, "M6");
   fills.delete();
 
-  // Every probe slot open at once, each having carried a line in M6
+  // A pending forward in every read slot. The fills of half the slots are
+  // delivered and copied first, and the others only then, so each forward
+  // must still be pending in its slot record after the copies of others.
+  for (int i = 0; i < READ_SLOTS; i++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, 400 + i, i % 4);
+    r.hold_beats = 1;
+    fills.push_back(r);
+  end
+  foreach (fills[i]) wait_ordered(fills[i], 600, "forwards in two groups");
+  for (int i = 0; i < READ_SLOTS; i++) u_fabric.push_inbound(IN_READ_LINE, line_addr(400 + i), '0, 8'(i));
+  for (int waited = 0; waited < 1000 && u_fabric.directed.size() > 0; waited++) @(posedge fab_clk);
+  fab_clocks(60);
+  foreach (fills[i]) if (i % 16 < 8) fills[i].hold_beats = 0;
+  foreach (fills[i]) if (i % 16 < 8) wait_done(fills[i], 400, "forwards in two groups");
+  for (int waited = 0; waited < 1000 && u_cluster.forward_steps.size() > 0; waited++) @(posedge core_clk);
+  if (u_cluster.forward_steps.size() > 0) error("forwards in two groups: the first group's lines were not copied");
+  fab_clocks(40);
+  foreach (fills[i]) fills[i].hold_beats = 0;
+  foreach (fills[i]) wait_done(fills[i], 400, "forwards in two groups");
+  foreach (fills[i]) if (!fills[i].forwarded) error($sformatf("forwards in two groups: scenario not reached, the fill of line %0d was not forwarded", fills[i].line));
+  drain(2000, "forwards in two groups");
+  fills.delete();
+
+  // Every probe slot carries a modified line. Twelve probes to lines that the
+  // cores hold modified are answered together, and each slot must come back
+  // by its own release toggle for the step below.
+  for (int i = 0; i < PROBE_SLOTS; i++) own_line(300 + i, i % 4, "modified line in every slot");
+  u_cluster.hold_probe_answers = 1;
+  for (int i = 0; i < PROBE_SLOTS; i++) begin
+    inbound(IN_READ_OWN, line_addr(300 + i), s);
+    wait_probed(s, 40, $sformatf("modified line in every slot, probe %0d", i + 1));
+    open_probes.push_back(s);
+  end
+  u_cluster.hold_probe_answers = 0;
+  foreach (open_probes[i]) wait_result(open_probes[i], 300, "modified line in every slot");
+  fab_clocks(60);
+  foreach (open_probes[i]) begin
+    if (open_probes[i] == null) continue;
+    if (open_probes[i].probe_result != 2 || open_probes[i].data_beats != 2)
+      error($sformatf("modified line in every slot: scenario not reached, probe slot %0d answered %0d with %0d beats sent",
+                      open_probes[i].probe_id, open_probes[i].probe_result, open_probes[i].data_beats));
+  end
+  drain(1000, "modified line in every slot");
+  open_probes.delete();
+
+  // Every probe slot open at once again
   u_cluster.hold_probe_answers = 1;
   for (int i = 0; i < PROBE_SLOTS; i++) begin
     inbound(IN_READ_LINE, line_addr(280 + i), s);
