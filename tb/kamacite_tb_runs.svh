@@ -1192,6 +1192,16 @@ task automatic run_config();
   u_fabric.push_inbound(IN_UC_READ, CFG_WINDOW | (46'd5 << 3), '0, 8'h43);
   cfg_wait(400);
 
+  // Each upper lane of each counter takes its own value, then every counter
+  // is cleared, lane 0 first
+  for (int reg_index = 3; reg_index <= 7; reg_index++) begin
+    for (int lane = 1; lane < 4; lane++) cfg_packet(IN_UC_WRITE, reg_index, lane, 16'(16'h0101 * (4 * reg_index + lane)));
+    cfg_packet(IN_UC_READ, reg_index, 0, '0);
+    for (int lane = 0; lane < 4; lane++) cfg_packet(IN_UC_WRITE, reg_index, lane, '0);
+    cfg_packet(IN_UC_READ, reg_index, 0, '0);
+  end
+  cfg_wait(400);
+
   // Corrected beats met by writes of ECC_SINGLE lane 1 every two clocks. Lane 0
   // stays far from a carry, so it must end on the number of corrected beats.
   for (int i = 0; i < 18; i++) begin
