@@ -1291,16 +1291,50 @@ task automatic scan_shift(int cycles, int core_count, int fab_count);
 endtask
 
 // Every output but scan_out, which the stitched chains drive
+logic [511:0] core_output_bits;
+logic [511:0] fab_output_bits;
+
+assign core_output_bits = 512'({core_req_ready, core_prb_valid, core_prb_cmd, core_prb_addr, core_prb_id, core_prs_ready, core_rd_valid,
+                                core_rd_beat, core_rd_core, core_rd_id, core_rd_state, core_rd_error, core_rd_data, core_wd_ready});
+assign fab_output_bits  = 512'({fab_arb_req_out, fab_req_valid, fab_req_cmd, fab_req_addr, fab_req_tag, fab_req_agent, fab_req_attr,
+                                fab_snp_credit, fab_snr_valid, fab_snr_hit, fab_snr_hitm, fab_rsp_out_valid, fab_rsp_out_id,
+                                fab_rsp_out_code, fab_rsp_out_data, fab_dout_valid, fab_dout_snoop, fab_dout_tag, fab_dout_beat,
+                                fab_dout_data, fab_dout_check});
+
 function automatic logic [511:0] core_outputs();
-  return 512'({core_req_ready, core_prb_valid, core_prb_cmd, core_prb_addr, core_prb_id, core_prs_ready, core_rd_valid, core_rd_beat,
-               core_rd_core, core_rd_id, core_rd_state, core_rd_error, core_rd_data, core_wd_ready});
+  return core_output_bits;
 endfunction
 
 function automatic logic [511:0] fab_outputs();
-  return 512'({fab_arb_req_out, fab_req_valid, fab_req_cmd, fab_req_addr, fab_req_tag, fab_req_agent, fab_req_attr, fab_snp_credit,
-               fab_snr_valid, fab_snr_hit, fab_snr_hitm, fab_rsp_out_valid, fab_rsp_out_id, fab_rsp_out_code, fab_rsp_out_data,
-               fab_dout_valid, fab_dout_snoop, fab_dout_tag, fab_dout_beat, fab_dout_data, fab_dout_check});
+  return fab_output_bits;
 endfunction
+
+// A capture pulse is a whole PLL cycle from the gate, so in a capture every
+// output of a domain changes only at a rising edge of that domain's clock
+real core_rise_time;
+real fab_rise_time;
+bit  capture_watch;
+int  capture_core_changes;
+int  capture_fab_changes;
+
+always @(posedge core_clk) core_rise_time = $realtime;
+always @(posedge fab_clk) fab_rise_time = $realtime;
+
+always @(core_output_bits) begin
+  if (capture_watch) begin
+    capture_core_changes++;
+    if ($realtime - core_rise_time > 0.001)
+      error($sformatf("scan: core-domain outputs changed in a capture %0.3f ns after a rising edge of core_clk", $realtime - core_rise_time));
+  end
+end
+
+always @(fab_output_bits) begin
+  if (capture_watch) begin
+    capture_fab_changes++;
+    if ($realtime - fab_rise_time > 0.001)
+      error($sformatf("scan: fabric-domain outputs changed in a capture %0.3f ns after a rising edge of fab_clk", $realtime - fab_rise_time));
+  end
+end
 
 task automatic run_scan();
   logic [511:0] core_before;
@@ -1399,6 +1433,54 @@ task automatic run_scan();
   start_traffic();
   fab_clocks(300);
   drain(3000, "scan");
+
+  // Capture with pulse count 1 from the running unit, the resets set as
+  // above. On the RTL the pulse drops the core domain's ready outputs; on a
+  // netlist the outputs start from chain data, so only the edges are judged.
+  u_fabric.quiet = 1;
+  u_cluster.quiet = 1;
+  fab_clocks(4);
+  test_mode = 1;
+  #(10.0);
+  scan_en = 1;
+  #(10.0);
+  scan_shift(23, 0, 0);
+  scan_in = '0;
+  scan_in[0] = 1'b1;
+  scan_in[15] = 1'b1;
+  core_rst_n = 0;
+  fab_rst_n = 0;
+  #(5.0);
+  scan_clk = 1;
+  #(5.0);
+  scan_clk = 0;
+  scan_in = '0;
+  capture_core_changes = 0;
+  capture_fab_changes = 0;
+  #(5.0);
+  scan_en = 0;
+  capture_watch = 1;
+  #(10.0);
+  scan_clk = 1;
+  #(5.0);
+  scan_clk = 0;
+  #(60.0);
+  capture_watch = 0;
+  note($sformatf("capture with pulse count 1: core-domain outputs changed at %0d edges, fabric-domain outputs at %0d, core_req_ready %0d after it",
+                 capture_core_changes, capture_fab_changes, core_req_ready));
+  scan_en = 1;
+  #(10.0);
+  scan_shift(24, 0, 0);
+  #(5.0);
+  scan_en = 0;
+  #(10.0);
+  test_mode = 0;
+  resync_all();
+  u_fabric.quiet = 0;
+  u_cluster.quiet = 0;
+  #(20.0);
+  fab_clocks(4);
+  power_up();
 endtask
 
 // ----------------------------------------------------------------------------
