@@ -357,12 +357,20 @@ endtask
 // Writebacks met by snoops
 // ----------------------------------------------------------------------------
 
+// Probe lines that keep fab_dout busy while two cancelled writebacks wait
+localparam int ORDER_PROBES = 6;
+
 task automatic run_writeback();
   req_rec     w;
+  req_rec     w2;
   req_rec     r;
   req_rec     held [$];
   inbound_rec s;
   inbound_rec p0;
+  inbound_rec a;
+  inbound_rec b;
+  inbound_rec line_probes [$];
+  real        last_probe_line;
   int         earlier;
   int         at_edge;
   int         withdrawn;
@@ -490,6 +498,50 @@ task automatic run_writeback();
   wait_result(s, 300, "copy behind owed line");
   wait_result(p0, 300, "copy behind owed line");
   drain(1000, "copy behind owed line");
+
+  // Two cancelled writebacks whose lines wait behind probe lines leave in the
+  // order in which they became ready (spec 6.2). Their data is in before
+  // their results, so that is the order of the results.
+  for (int i = 0; i < ORDER_PROBES; i++) own_line(160 + i, i % 4, "cancelled lines in order");
+  own_line(150, 0, "cancelled lines in order");
+  own_line(151, 1, "cancelled lines in order");
+  drain(1000, "cancelled lines in order");
+  u_fabric.pri_force = 1;
+  fab_clocks(3);
+  w = u_cluster.push_request(CMD_WRITEBACK, 150, 0);
+  w2 = u_cluster.push_request(CMD_WRITEBACK, 151, 1);
+  wait_accepted(w2, 200, "cancelled lines in order");
+  core_clocks(12);
+  u_cluster.hold_probe_answers = 1;
+  for (int i = 0; i < ORDER_PROBES; i++) begin
+    inbound(IN_READ_OWN, line_addr(160 + i), p0);
+    line_probes.push_back(p0);
+  end
+  inbound(IN_READ_OWN, line_addr(150), a);
+  inbound(IN_READ_OWN, line_addr(151), b);
+  wait_probed(b, 200, "cancelled lines in order");
+  u_cluster.hold_probe_answers = 0;
+  wait_result(a, 300, "cancelled lines in order");
+  wait_result(b, 300, "cancelled lines in order");
+  fab_clocks(60);
+  u_fabric.pri_force = 0;
+  expect_state(a, 4, "cancelled lines in order");
+  expect_state(b, 4, "cancelled lines in order");
+  last_probe_line = 0.0;
+  foreach (line_probes[i]) if (line_probes[i] != null) if (line_probes[i].dout_time > last_probe_line) last_probe_line = line_probes[i].dout_time;
+  if (a != null && b != null) begin
+    if (a.data_beats != 2 || b.data_beats != 2) error("cancelled lines in order: a cancelled writeback's line was not sent");
+    else if (b.dout_time < a.dout_time)
+      error($sformatf("cancelled lines in order: the line of seq %0d left at %0.3f ns, ahead of that of seq %0d at %0.3f ns, whose result left first",
+                      b.seq, b.dout_time, a.seq, a.dout_time));
+    else if (a.dout_time < last_probe_line || b.result_time > a.dout_time - 3 * fab_period)
+      error($sformatf("cancelled lines in order: scenario not reached, the two lines did not wait together behind the probe lines (results %0.3f and %0.3f ns, lines %0.3f and %0.3f ns, last probe line %0.3f ns)",
+                      a.result_time, b.result_time, a.dout_time, b.dout_time, last_probe_line));
+    else note($sformatf("cancelled lines in order: results %0.3f and %0.3f ns, lines %0.3f and %0.3f ns, last probe line %0.3f ns",
+                        a.result_time, b.result_time, a.dout_time, b.dout_time, last_probe_line));
+  end
+  if (w.issues > 0 || w2.issues > 0) error("cancelled lines in order: a cancelled writeback was issued");
+  drain(1000, "cancelled lines in order");
 endtask
 
 // ----------------------------------------------------------------------------
