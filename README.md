@@ -47,7 +47,7 @@ REQ_QUEUE_DEPTH 32) and its synthesis and placement at depth 24.
 | Control outputs after reset | none unknown | 11 of 11 known | route-5, `make four-state` |
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | 128 of 128 captures of counts 0 to 3 at SS and at FF, pulses within 25 ps of a PLL half period (`doc/test.rst`, section 5.2) | route-5's database, `make occ-test-netlist` after the run |
 | Coverage | 90% of lines and branches | met on the present RTL (sign-off coverage check, 4 of 4 items); route-5: 100% and 100% | present RTL, `make test`; route-5 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 and 16 of 20 on the present RTL (listed miss); route-5: 26 of 30, 18 of 20 | present RTL, `make test`; route-5 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 on the present RTL (`tb/README.rst`, section 3.2); route-5: 26 of 30, 18 of 20 | present RTL, sign-off mutation check on bench commit 1465ccf; route-5 sign-off |
 | Lines in | at most 2.0 fabric clocks per line | 2.001 (1.999 to 2.012 over sixteen seeds); 2.001 at depth 24 | present RTL, bench workload and `make bench-seeds` |
 | Lines out | at most 2.0 fabric clocks per line | 2.044; 2.028 at depth 24 | present RTL, bench workload and `make bench-seeds` |
 | Requests out | at most 2.0 fabric clocks per request | 1.126; 1.140 at depth 24 | present RTL, bench workload and `make bench-seeds` |
@@ -105,9 +105,10 @@ Open, each listed in `signoff/pending` with its figure:
   through generic synthesis (`flow/synth.tcl`). On 13c5044's placement the
   check then proved all 15,539 registers (`runs/rtl_check.rst`). It has not
   been run on the present RTL.
-- Mutants: the bench catches 20 of 30 mutants of the changed RTL, against
-  26 (control 16 of 20 passes). The ten survivors, listed in
-  `signoff/pending`, need better tests.
+- Mutants: with the cases added for the survivors, the bench catches 26 of
+  30 mutants of the changed RTL and 18 of 20 in control logic. The six
+  survivors and the reasons no legal run reaches them are in
+  `tb/README.rst`, section 3.2.
 - The changed RTL has not been routed or signed off. Its placement at depth
   24 misses setup by 35 ps before the clock trees and repair.
 
