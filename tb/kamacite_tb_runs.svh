@@ -540,7 +540,7 @@ task automatic run_writeback();
     else note($sformatf("cancelled lines in order: results %0.3f and %0.3f ns, lines %0.3f and %0.3f ns, last probe line %0.3f ns",
                         a.result_time, b.result_time, a.dout_time, b.dout_time, last_probe_line));
   end
-  if (w.issues > 0 || w2.issues > 0) error("cancelled lines in order: a cancelled writeback was issued");
+  if (w.issues > 0 || w2.issues > 0) error("cancelled lines in order: a cancelled writeback was presented");
   drain(1000, "cancelled lines in order");
 endtask
 
