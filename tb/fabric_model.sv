@@ -611,6 +611,7 @@ module fabric_model
     req_rec r;
     inbound_rec s;
     bit poisoned;
+    if (measure) window_beats_out++;
     if (dout_open) begin
       if (!(fab_dout_beat == 1 && fab_dout_tag == last_dout_tag && fab_dout_snoop == last_dout_snoop && last_dout_beat0_step == step - 1))
         error("fabric: the two beats of a line on fab_dout are not on consecutive clocks");
@@ -1207,6 +1208,7 @@ module fabric_model
       injected_single++;
       count(3);
     end
+    if (measure) window_beats_in++;
     fab_din_valid = 1;
     fab_din_tag = 5'(b.r.tag);
     fab_din_beat = b.beat[0];

@@ -405,6 +405,8 @@ package kamacite_tb_pkg;
   int            untimed_count [string];
   int            window_lines_in     = 0;
   int            window_lines_out    = 0;
+  int            window_beats_in     = 0;
+  int            window_beats_out    = 0;
   int            window_requests_out = 0;
   int            window_requests_in  = 0;
   int            window_fab_clocks   = 0;

@@ -141,6 +141,12 @@ function automatic real per(int clocks, int count);
   return (count > 0) ? real'(clocks) / real'(count) : real'(clocks);
 endfunction
 
+// A line is two beats. Lines whose beats straddle an edge of the window, which
+// interleaved reads make likely, are counted as the beats inside it.
+function automatic real per_line(int clocks, int beats);
+  return (beats > 0) ? 2.0 * real'(clocks) / real'(beats) : real'(clocks);
+endfunction
+
 // The sustained workload holds its mix over the window
 task automatic check_mix();
   real writebacks_per_read;
@@ -173,8 +179,8 @@ task automatic run_workload(string prefix);
   measure = 0;
   drain(4000, "workload");
   if (probes_timed == 0 || results_timed == 0) error($sformatf("%s: no snoop latency was measured", test_name));
-  $display("FIGURE %sfab_clocks_per_line_in %0.3f", prefix, per(window_fab_clocks, window_lines_in));
-  $display("FIGURE %sfab_clocks_per_line_out %0.3f", prefix, per(window_fab_clocks, window_lines_out));
+  $display("FIGURE %sfab_clocks_per_line_in %0.3f", prefix, per_line(window_fab_clocks, window_beats_in));
+  $display("FIGURE %sfab_clocks_per_line_out %0.3f", prefix, per_line(window_fab_clocks, window_beats_out));
   $display("FIGURE %sfab_clocks_per_request_out %0.3f", prefix, per(window_fab_clocks, window_requests_out));
   $display("FIGURE %sfab_clocks_per_request_in %0.3f", prefix, per(window_fab_clocks, window_requests_in));
   if (prefix == "") begin
@@ -197,6 +203,7 @@ task automatic run_workload(string prefix);
                  u_fabric.stat_issue_delay / (u_fabric.stat_issued + 0.001), real'(u_fabric.stat_tag_idle) / (u_fabric.stat_tag_reuses + 0.001)));
   note($sformatf("window of %0d fabric clocks: %0d lines in, %0d lines out, %0d requests out, %0d requests in",
                  window_fab_clocks, window_lines_in, window_lines_out, window_requests_out, window_requests_in));
+  note($sformatf("beats in the window: %0d on fab_din, %0d on fab_dout", window_beats_in, window_beats_out));
 endtask
 
 // ----------------------------------------------------------------------------
