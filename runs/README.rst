@@ -78,3 +78,6 @@ the ECO's 136 buffers.
 - ``rtl_reset_lines.rst``: probe lines pinned in their probe slots, owed
   writebacks freed and forwarded fills kept over a fabric reset, with the
   flop counts and the bench on each commit.
+- ``rtl_throughput.rst``: the throughput at depth 24 taken apart by
+  resource and idle clock, the variants tried and the eight-place change
+  that was not taken.
