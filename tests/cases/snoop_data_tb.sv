@@ -264,7 +264,8 @@ module snoop_data_tb;
     lineq_data.slot      = SLOT_W'(slot);
     lineq_data.poison    = 1'b0;
     lineq_data.forward   = forward;
-    lineq_data.read_slot = SLOT_W'(read_slot);
+    // A writeback's word names the rows of its line, its own slot's here
+    lineq_data.read_slot = SLOT_W'(forward ? read_slot : slot);
     do @(posedge clk); while (!lineq_pop);
     #0.1;
     lineq_valid = 1'b0;
