@@ -12,14 +12,16 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. Its last routed and signed-off layout,
-route-5 (RTL of commit 158fcfa, flow of commit a115f01), was judged by one
-`make signoff` from a clean checkout in all three modes at SS, TT and FF and
-gave SIGNOFF FAIL on the throughput goals and the rtl check. The RTL has
-since been changed to meet the throughput (slots, entries and tags
-separated, twelve probe slots; `doc/spec.rst`, section 15.5). The changed RTL passes the bench and has been synthesised and placed,
-but it has not yet been routed or signed off, so the layout figures below
-are route-5's and belong to the earlier RTL.
+The design is **not signed off**. Its last signed-off layout, route-5 (RTL
+of commit 158fcfa, flow of commit a115f01), gave SIGNOFF FAIL on the
+throughput goals and the rtl check. The RTL has since been changed for the
+throughput (slots, entries and tags separated, twelve probe slots,
+REQ_QUEUE_DEPTH 24) and for lines kept over a fabric reset (`doc/spec.rst`,
+section 15.5). route-7 is the first layout of the separated RTL (commit
+0bd9685, before the kept-line change): one uninterrupted `make signoff`
+from an empty build folder, whose final database misses setup on core_clk
+by 19.1 ps at SS (`runs/route_7.rst`). The picture above is route-7's
+routed layout.
 
 ## Targets and Results
 
@@ -47,11 +49,11 @@ REQ_QUEUE_DEPTH 32) and its synthesis and placement at depth 24.
 | Control outputs after reset | none unknown | 11 of 11 known | route-5, `make four-state` |
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | 128 of 128 captures of counts 0 to 3 at SS and at FF, pulses within 25 ps of a PLL half period (`doc/test.rst`, section 5.2) | route-5's database, `make occ-test-netlist` after the run |
 | Coverage | 90% of lines and branches | met on the present RTL (sign-off coverage check, 4 of 4 items); route-5: 100% and 100% | present RTL, `make test`; route-5 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 on the present RTL (`tb/README.rst`, section 3.2); route-5: 26 of 30, 18 of 20 | present RTL, sign-off mutation check on bench commit 1465ccf; route-5 sign-off |
-| Lines in | at most 2.0 fabric clocks per line | 2.001 (1.999 to 2.012 over sixteen seeds); 2.001 at depth 24 | present RTL, bench workload and `make bench-seeds` |
-| Lines out | at most 2.0 fabric clocks per line | 2.044; 2.028 at depth 24 | present RTL, bench workload and `make bench-seeds` |
-| Requests out | at most 2.0 fabric clocks per request | 1.126; 1.140 at depth 24 | present RTL, bench workload and `make bench-seeds` |
-| Requests in | at most 2.0 fabric clocks per request | 2.000 | present RTL, bench workload and `make bench-seeds` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 on the present RTL (`tb/README.rst`, section 3.2); route-5: 26 of 30, 18 of 20 | present RTL, sign-off mutation check (`make test`); route-5 sign-off |
+| Lines in | at most 2.0 fabric clocks per line | 2.008 at depth 24 (2.000 to 2.010 over sixteen seeds, 2.000 in eight); 2.006 at depth 32 | present RTL, bench workload (beats counted), seeds 1 to 16, `make bench-depth32` |
+| Lines out | at most 2.0 fabric clocks per line | 2.056 at depth 24 (2.028 to 2.071 over sixteen seeds); 2.050 at depth 32 | present RTL, bench workload, seeds 1 to 16, `make bench-depth32` |
+| Requests out | at most 2.0 fabric clocks per request | 1.149 at depth 24; 1.145 at depth 32 | present RTL, bench workload and `make bench-depth32` |
+| Requests in | at most 2.0 fabric clocks per request | 2.000 at both depths | present RTL, bench workload and `make bench-depth32` |
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | present RTL, bench workload and `make bench-seeds` |
 | Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | present RTL, bench workload and `make bench-seeds` |
 
