@@ -88,34 +88,42 @@ across a hierarchy does not arise.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Throughput: 2.001 fabric clocks per line in and 2.028 per line out at
-  depth 24, against 2.0. Line out is held above the goal by the workload's
-  own mix of writebacks per read (`doc/spec.rst`, section 10.3), and line in
-  by a few idle clocks of the fabric's read channel
-  (`runs/rtl_fabric_order.rst`). `make bench-depth32` gives 2.001 and 2.044
-  at depth 32 and is reported by `make test` as a listed miss.
-- REQ_QUEUE_DEPTH is 24, the depth in the accepted range nearest the planned
-  size, where the figures lie within 0.016 of those at 32. The two directed bench cases
-  that had assumed fabric tags below the queue depth (tag reuse in run order
-  and case P3) now hold 31 deferred reads, one less than the fabric tags, and
-  reach their scenario at either depth.
-- Outline: the changed RTL synthesises to 95,226 cells, so the L at 53%
-  has a bounding box of 42,551 um2 against the goal of 34,710
-  (`doc/spec.rst`, section 13).
-- rtl check: route-5 left 397 registers unproved. Synthesis merged
-  registers of equal next state, so synthesis now keeps every register apart
-  through generic synthesis (`flow/synth.tcl`). On 13c5044's placement the
-  check then proved all 15,539 registers (`runs/rtl_check.rst`). It has not
-  been run on the present RTL.
-- Mutants: with the cases added for the survivors, the bench catches 26 of
-  30 mutants of the changed RTL and 18 of 20 in control logic. The six
-  survivors and the reasons no legal run reaches them are in
-  `tb/README.rst`, section 3.2.
-- The changed RTL has not been routed or signed off. Its placement at depth
-  24 misses setup by 35 ps before the clock trees and repair.
+- Throughput: 2.008 fabric clocks per line in and 2.056 per line out at
+  depth 24, default seed, against 2.0, with beats counted two to a line.
+  Line in reaches 2.000 in a run only when fab_din never idles, and it idles
+  where a read's DATA waits behind a writeback that has no DONE yet, since
+  the fabric answers in order. Line out cannot reach 2.0 in the workload's
+  mix, which offers fewer lines out than lines in. Eleven variants (more
+  places, a ready per kind of request, a deeper request FIFO, caps on queued
+  writebacks) were tried and none removed the idle clocks
+  (`runs/rtl_throughput.rst`). `make bench-depth32` gives 2.006 and 2.050 at
+  depth 32 and is reported by `make test` as a listed miss.
+- Outline: route-7 synthesised 94,950 cells, so the L at 53% has a bounding
+  box of 42,551 um2 against the goal of 34,710 (`doc/spec.rst`, section 13).
+
+Closed since route-6, each with its record:
+
+- REQ_QUEUE_DEPTH is 24, the depth in the accepted range nearest the
+  planned size, where the figures lie within 0.016 of those at 32. The two
+  directed bench cases that had assumed fabric tags below the queue depth
+  now hold 31 deferred reads and reach their scenario at either depth.
+- rtl check: synthesis keeps every register apart through generic
+  synthesis (`flow/synth.tcl`), and the check proved all 19,648 registers
+  of route-7's placement (`runs/rtl_check.rst`).
+- Mutants: 26 of 30 and 16 of 20 on the present RTL; the survivors and the
+  reasons no run reaches them are in `tb/README.rst`, section 3.2.
+- Kept lines: a probe line left in its probe slot, a forwarded fill and a
+  line short of a write slot are kept over a fabric reset and written back
+  (`runs/rtl_reset_lines.rst`).
 
 Open outside the sign-off's checks:
 
+- route-7's final database misses setup by 19.1 ps on core_clk at SS in
+  func and capture, on the kept-line request push of slot_table (kept flags,
+  lowest slot, the slot's line into the request FIFO, 22 levels). It met
+  with 3.3 ps after detailed routing, and the ECO stage, which repairs slew,
+  load and hold but not setup, and routes every net again, took the rest
+  (`runs/route_7.rst`).
 - Only one run of `make bench-resets` (core_reset, core_clk slow, seed 1)
   has a retried request dropped by a core reset, and no run of `make bench`
   has one (`runs/core_reset_slow.rst`, section 6).
@@ -154,7 +162,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | `make flow-check` | Floorplan and scan targets of the placed design |
 | `make cts` | Clock trees, hold repair, insertion and skew reports |
 | `make route` | Global routing, repair in func and shift, detailed routing |
-| `make eco` | Slew, fanout and hold repair on the extracted routes, touched nets rerouted |
+| `make eco` | Slew, fanout and hold repair on the extracted routes, every net routed again |
 | `make gds` | Fillers, final database, netlist, SPEF and GDS |
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per mode and corner in `build/handoff` |
 | `make handoff-check`, `make handoff-check-faults` | The views held to the layout and to flat timing, and the same checks on faulty copies (`checks/handoff.rst`) |
