@@ -138,6 +138,12 @@ Open outside the sign-off's checks:
   (`runs/rtl_reset_lines.rst`). No directed bench case yet aims at a line
   pinned in its probe slot, a kept forward or a write slot shortage. During
   a core reset an owned fill is dropped without a poisoned line.
+- Such a case, with four probe lines and the fall swept over 13 fabric
+  clocks, was run on a copy of the bench that is not yet part of it. It
+  failed in 5 of 13 falls: at the first clock of the flush the kept-line
+  reservation and the core port's reservation hold the same write slot, so
+  one write slot goes to two kept lines, and a line is lost or written back
+  with another line's data. The RTL fault is open.
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
