@@ -24,6 +24,7 @@ route-3   158fcfa, a2b4c30    routed     met (sign-off)     0 / 0              -
 route-4   158fcfa, a00c4dd    ECO        -8.8 (global)      -0.031 (global)    +10.0 ps  0         0      14,732
 route-5   158fcfa, a115f01    routed     met (sign-off)     0 / 0              +0.2 ps   0         0      14,665
 route-6   13c5044, a115f01    routed     met (sign-off)     0 / 0              met       0         0      not read
+route-7   0bd9685, 0bd9685    routed     -19.1 / met        -0.172 / 0         met       0         0      not read
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -81,3 +82,6 @@ the ECO's 136 buffers.
 - ``rtl_throughput.rst``: the throughput at depth 24 taken apart by
   resource and idle clock, the variants tried and the eight-place change
   that was not taken.
+- ``route_7.rst``: route-7, the first layout of the separated RTL at depth
+  24, its setup miss on the kept-line push after the ECO, and its own
+  checks.

@@ -60,15 +60,15 @@ REQ_QUEUE_DEPTH 32) and its synthesis and placement at depth 24.
 ## Exit Criteria
 
 Each exit criterion of the requirements is listed below with the run that
-shows it. The layout runs are of the RTL of commit 158fcfa, before the
-changes of `doc/spec.rst`, section 15.5.
+shows it. route-5 is of the RTL of commit 158fcfa and route-7 of commit
+0bd9685, before the lines kept over a fabric reset.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-5 sign-off (`runs/route_slvt.rst`) | met on route-5; not yet run on the present RTL |
+| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-5 sign-off (`runs/route_slvt.rst`); route-7 sign-off (`runs/route_7.rst`) | met on route-5; route-7 (RTL 0bd9685) meets hold everywhere and misses setup by 19.1 ps on core_clk at SS in func and capture |
 | Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-5's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
-| Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` (present RTL) | bounds met on every probe and result; throughput 2.001 and 2.044 per line in and out against 2.0 |
-| Insertion delay and skew per domain and mode from the routed database | route-5, `make flow-final-reports` | met on route-5; not yet run on the present RTL |
+| Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` (present RTL) | bounds met on every probe and result; throughput 2.008 and 2.056 per line in and out against 2.0 |
+| Insertion delay and skew per domain and mode from the routed database | route-5 and route-7, `make flow-final-reports` | met on both; route-7 at most 338.2 ps and 49.0 ps skew at SS (capture, fab) |
 
 ## Status
 
