@@ -86,7 +86,25 @@ shift    SS      271.7 / 235.5, 36.1   315.8 / 266.7, 49.0
 3. Sign-off
 ===========
 
-SIGNOFF_VERDICT
+The lock check passed (2 of 2). By the time of this record these checks
+had finished: lock, size, design, structure, grid, equiv, placement,
+macros, coverage, bench (17 of 17), rtl (6 of 6 on the final database),
+lvs, gatesim (24 of 24), crossings, power, electrical, parasitics,
+corners, drc and ir passed, and antenna was N/A. The mutation check was
+open on its pending row (19 of 30 with that commit's bench). slack failed
+on the setup of section 2:
+
+::
+
+   FAIL  slack        61 of 63 items passed, 2480 s
+     fail setup/func/SS: -0.019062 ns (at least 0), u_core_side.u_slot_table.kept[2]$_SDFFE_PP0P_/QN
+          to u_request_fifo.storage[1][31]$_DFFE_PP_/D; 21 of 39836 endpoints miss, by 0.1724 ns in all
+     fail setup/capture/SS: the same path
+
+The timing group (clocks, sdc, constrained, exceptions), routing, goals
+and record were still running, so route-7 has no verdict line here. With
+slack failed and no pending row for it, the verdict cannot be better than
+SIGNOFF FAIL.
 
 4. Own Checks
 =============
@@ -106,10 +124,10 @@ scan_shift       fail in the run; pass after c1f9c2c, 16 chains of
                  1,198 to 1,276 flops shifted through 1,404 cycles
 four_state       fail in the run; pass after c1f9c2c, 11 of 11
                  control outputs known after reset
-handoff_views    HANDOFF_VIEWS
-handoff_check    HANDOFF_CHECK
-occ_positions    OCC_POSITIONS
-occ_netlist      OCC_NETLIST
+handoff_views    pass, the views built from the final database
+handoff_check    still running at this record
+occ_positions    not yet run at this record
+occ_netlist      not yet run at this record
 ===============  ===================================================
 
 5. Not Checked
