@@ -27,6 +27,7 @@ route-6   13c5044, a115f01    routed     met (sign-off)     0 / 0              m
 route-7   0bd9685, 0bd9685    routed     -19.1 / met        -0.172 / 0         met       0         0      not read
 route-8   d0e7cf1             placement  -166.4 / -141.9    not read           -8.6 ps   not run   n/a    not read
 route-9   67e7de0, 1ea3250    routed     +5.4 / +34.1       0 / 0              +3.0 ps   0         0      not read
+route-10  67e7de0, 7e464ab    routed     +5.4 / +34.1       0 / 0              +3.0 ps   0         0      not read
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -41,7 +42,8 @@ after repair, since its ECO stopped in detailed routing. route-5's come
 from its sign-off, but its area is that of its global-route stage, before
 the ECO's 136 buffers. route-8 was stopped during clock tree synthesis.
 route-9's figures are those of ``make flow-final-reports`` on its final
-database (SS for setup, every mode at SS, TT and FF for hold).
+database (SS for setup, every mode at SS, TT and FF for hold). route-10, the
+release run at the commit tagged v1.0, gave the same reports.
 
 2. Records
 ==========
@@ -95,3 +97,5 @@ database (SS for setup, every mode at SS, TT and FF for hold).
   setup repair and touched-net routing, and its sign-off.
 - ``area_trials.rst``: area mapping and clock gates tried against the
   outline goal, at the floorplan.
+- ``route_10.rst``: route-10, the release run at commit 7e464ab, its
+  rebuilt check inside a full sign-off, and how it compares with route-9.
