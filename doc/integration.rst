@@ -24,7 +24,10 @@ fabric clocks per line in and 2.056 per line out against 2.0 and a die
 area of 44,125 um2 against 34,710 um2, each listed in ``signoff/pending``.
 Its slack check passed in every mode and corner, with worst setup slack
 +5.4 ps (func and capture at SS) and worst hold slack +1.4 ps (capture at
-FF). The main figures are listed below.
+FF). route-10, the same ``make signoff`` at commit 7e464ab (tag v1.0),
+gave identical flow reports, own-check results and views, and its
+sign-off the same figures with 28 checks passed, the rebuilt check among
+them (``runs/route_10.rst``). The main figures are listed below.
 
 ==============================  ============================================
 Item                            Value
@@ -384,9 +387,9 @@ gate netlist and the SPEF are build products of ``make handoff`` and are not
 committed. The sign-off configuration lists the committed views under
 ``[[rebuilt]]``, so the sign-off's rebuilt check compares each with the
 view built from the layout being signed off. Route-9's own sign-off ran
-before that entry and reported the check as not applicable. Run alone on
-route-9's build with the present configuration, the rebuilt check passed
-13 of 13 items.
+before that entry and reported the check as not applicable. In route-10,
+a full ``make signoff`` at commit 7e464ab, the check passed 13 of 13
+items, and ``make handoff`` wrote every committed view byte-identical.
 
 Route-9's own check handoff_check (``make handoff-check``, section 3 of
 ``checks/handoff.rst``) passed on these views at every mode and corner.
@@ -413,7 +416,12 @@ The flow extracts one SPEF with the kit's rules, so the SPEF of every
 corner holds the same parasitics. The register file has a typical Liberty
 view only, which every corner reads. The top's own flat timing with the
 gate netlist and the SPEF is the reference, since a Liberty model leaves out
-the paths inside the block.
+the paths inside the block. Hold inside the block has little margin: the
+worst hold slack is +1.4 ps at FF in capture after the 8 ps uncertainty
+(route-9 and route-10 sign-off). The block was not timed flat under a top
+here, so a hold miss that the top's clock slew at the pins or its own
+uncertainty brings inside the block is seen only in the top's flat
+timing.
 
 The models leave out, and are optimistic by, the items below
 (``checks/handoff.rst``, section 2), measured by route-9's Liberty check as

@@ -81,7 +81,9 @@ in route-9's own check occ_positions (``make occ-positions`` on its final
 database, passed in 19 s, ``build/checks/occ_positions.txt``). The script
 traced them from scan_in through the port buffer and the gates in front of
 each stage, with test_mode and scan_en high, and derived the encoding of
-section 3.2 from the netlist.
+section 3.2 from the netlist. route-10, the release run at commit 7e464ab,
+printed the same positions, and its own check occ_netlist passed with the
+same results as route-9's.
 
 ::
 

@@ -12,44 +12,47 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. route-9, the closing run, is one
+The design is **not signed off**. route-10, the release run, is one
 uninterrupted `make signoff` from an empty build folder in a clean clone at
-commit 1ea3250, whose RTL is that of commit 67e7de0 (`runs/route_9.rst`).
-It meets setup and hold in func, shift and capture at SS, TT and FF, and
-passes DRC, LVS, equivalence, the rtl check, the bench on RTL and netlist,
-the crossings, power and every own check. The sign-off gave SIGNOFF OPEN,
-with 27 checks passed and the goals check open on 3 of its 7 items. The
-throughput goals on lines in and out and the outline goal are missed, each
-listed in `signoff/pending` with its figure and cause. The picture above is
-route-9's routed layout.
+commit 7e464ab (tag v1.0), whose RTL is that of commit 67e7de0
+(`runs/route_10.rst`). It meets setup and hold in func, shift and capture
+at SS, TT and FF, and passes DRC, LVS, equivalence, the rtl check, the
+bench on RTL and netlist, the crossings, power, the rebuilt check of the
+committed hand-off views and every own check. The sign-off gave SIGNOFF
+OPEN, with 28 checks passed and the goals check open on 3 of its 7 items.
+The throughput goals on lines in and out and the outline goal are missed,
+each listed in `signoff/pending` with its figure and cause. route-10
+repeats route-9, the closing run of the same RTL and flow
+(`runs/route_9.rst`), with identical reports and views. The picture above
+is the routed layout of both.
 
 ## Targets and Results
 
-Each measured figure names the run that made it. route-9 figures come from
-the sign-off command and the own checks of that run, recorded in
-`runs/signoff.csv`. The bench figures come from the workload run at
-REQ_QUEUE_DEPTH 24, default seed, of commit 12b14a4, which route-9's
-sign-off measured again on its own bench.
+Each measured figure names the run that made it. route-10 figures come
+from the sign-off command and the own checks of that run, recorded in
+`runs/signoff.csv`, and equal route-9's. The bench figures come from the
+workload run at REQ_QUEUE_DEPTH 24, default seed, of commit 12b14a4, which
+route-10's sign-off measured again on the bench of commit 7e464ab.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF; worst +5.4 ps (func and capture at SS, core_clk), shift +47.9 ps | route-9 sign-off |
-| Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +15.1 ps at SS (shift) and +1.4 ps at FF (capture) | route-9 sign-off |
-| Insertion delay | at most 350 ps in every mode | SS: func 303.8 core, 315.8 fab; capture 317.8, 330.6; shift 260.1, 299.3; at most 256.7 at TT and 218.3 at FF | route-9, `make flow-final-reports` |
-| Skew | at most 80 ps per domain | 31.4 ps core, 46.4 ps fab at SS, macro pins included | route-9, `make flow-final-reports` |
-| Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19 | route-9 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing (6 of 6), drc and lvs pass | route-9 sign-off |
-| Static IR drop | at most 3% per rail, 2 mW per macro | 1.08% on VDD, 1.06% on VSS at the workload's 106.1 mW (TT), of which 54.3 mW in the register files, an estimate | route-9 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 100,033 synthesised (100,025 without the eight macros, as the sign-off counts them), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 114,887 in the final database, as `make flow-check-final` counts them | route-9 synthesis and `make flow-check-final` |
-| Outline goal | bounding box at most 34,710 um2 | 44,125 um2 (L of side 210.06 um at 52.9%) | route-9 floorplan |
-| SLVT share | at most 25% of cells | 1,372 of 114,887 cells (1.2%), the clock path | route-9, `make flow-check-final` |
-| Utilisation of the L | 53% at the start of placement | 52.9% | route-9, `make flow-check-final` |
-| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-9's final database by `make handoff`; LEF, SDC and Liberty committed in `handoff/` and equal to the built views (sign-off rebuilt check, 13 of 13); `make handoff-check` passes (Liberty 171 of 171) | route-9 |
-| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,217 to 1,283 flops (5.1% apart), all shift in the final netlist | route-9, `make scan-sim` |
-| Control outputs after reset | none unknown | 11 of 11 known | route-9, `make four-state` |
-| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-9's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-9, `make occ-test-netlist` |
-| Coverage | 90% of lines and branches | sign-off coverage check, 4 of 4 items | route-9 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 at commit 12b14a4 (`tb/README.rst`, section 3.2); route-9's sign-off, with the bench of commit 1ea3250, caught 26 of 30 and 17 of 20 | `make test` on a clean clone; route-9 sign-off |
+| Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF; worst +5.4 ps (func and capture at SS, core_clk), shift +47.9 ps | route-10 sign-off |
+| Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +15.1 ps at SS (shift) and +1.4 ps at FF (capture) | route-10 sign-off |
+| Insertion delay | at most 350 ps in every mode | SS: func 303.8 core, 315.8 fab; capture 317.8, 330.6; shift 260.1, 299.3; at most 256.7 at TT and 218.3 at FF | route-10, `make flow-final-reports` |
+| Skew | at most 80 ps per domain | 31.4 ps core, 46.4 ps fab at SS, macro pins included | route-10, `make flow-final-reports` |
+| Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19 | route-10 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing (6 of 6), drc and lvs pass | route-10 sign-off |
+| Static IR drop | at most 3% per rail, 2 mW per macro | 1.08% on VDD, 1.06% on VSS at the workload's 106.1 mW (TT), of which 54.3 mW in the register files, an estimate | route-10 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 100,033 synthesised (100,025 without the eight macros, as the sign-off counts them), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 114,887 in the final database, as `make flow-check-final` counts them | route-10 synthesis and `make flow-check-final` |
+| Outline goal | bounding box at most 34,710 um2 | 44,125 um2 (L of side 210.06 um at 52.9%) | route-10 floorplan |
+| SLVT share | at most 25% of cells | 1,372 of 114,887 cells (1.2%), the clock path | route-10, `make flow-check-final` |
+| Utilisation of the L | 53% at the start of placement | 52.9% | route-10, `make flow-check-final` |
+| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-10's final database by `make handoff`; LEF, SDC and Liberty committed in `handoff/` from route-9 and equal to route-10's (sign-off rebuilt check, 13 of 13); `make handoff-check` passes (Liberty 171 of 171), `make handoff-check-faults` 8 of 8 | route-10 sign-off and own checks |
+| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,217 to 1,283 flops (5.1% apart), all shift in the final netlist | route-10, `make scan-sim` |
+| Control outputs after reset | none unknown | 11 of 11 known | route-10, `make four-state` |
+| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-10's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-10, `make occ-test-netlist` |
+| Coverage | 90% of lines and branches | sign-off coverage check, 4 of 4 items | route-10 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 at commit 12b14a4 (`tb/README.rst`, section 3.2); route-10's sign-off, with the bench of commit 7e464ab, caught the same | `make test` on a clean clone; route-10 sign-off |
 | Lines in | at most 2.0 fabric clocks per line | 2.008 at depth 24 (2.000 to 2.010 over sixteen seeds, 2.000 in eight); 2.006 at depth 32 | bench workload (beats counted), seeds 1 to 16, `make bench-depth32` |
 | Lines out | at most 2.0 fabric clocks per line | 2.056 at depth 24 (2.028 to 2.071 over sixteen seeds); 2.050 at depth 32 | bench workload, seeds 1 to 16, `make bench-depth32` |
 | Requests out | at most 2.0 fabric clocks per request | 1.149 at depth 24; 1.145 at depth 32 | bench workload and `make bench-depth32` |
@@ -64,10 +67,10 @@ shows it.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-9 sign-off (`runs/route_9.rst`) | met: setup +5.4 ps, hold +1.4 ps at worst |
-| Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-9's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
+| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-10 sign-off (`runs/route_10.rst`) | met: setup +5.4 ps, hold +1.4 ps at worst |
+| Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-10's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
 | Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` | bounds met on every probe and result; throughput 2.008 and 2.056 per line in and out against 2.0 |
-| Insertion delay and skew per domain and mode from the routed database | route-9, `make flow-final-reports` | met: at most 330.6 ps and 46.4 ps skew at SS (capture, fab) |
+| Insertion delay and skew per domain and mode from the routed database | route-10, `make flow-final-reports` | met: at most 330.6 ps and 46.4 ps skew at SS (capture, fab) |
 
 ## Status
 
@@ -110,9 +113,11 @@ Closed since route-7, each with its record:
   registered (commit d7ddcb4), the heads of route-8's long paths are
   registered (commit 67e7de0, `runs/route_8.rst`), and the ECO stage
   repairs setup on the extracted routes and routes only the touched nets
-  again (commits d0e7cf1 and 1ea3250). route-9 meets with +5.4 ps.
-- Mutants: 26 of 30 and 20 of 20 at commit 12b14a4; the survivors and the
-  reasons no run reaches them are in `tb/README.rst`, section 3.2.
+  again (commits d0e7cf1 and 1ea3250). route-9 and route-10 meet with
+  +5.4 ps.
+- Mutants: 26 of 30 and 20 of 20 at commit 12b14a4 and in route-10's
+  sign-off; the survivors and the reasons no run reaches them are in
+  `tb/README.rst`, section 3.2.
 - Kept lines: a probe line left in its probe slot, a forwarded fill and a
   line short of a write slot are kept over a fabric reset and written back
   (`runs/rtl_reset_lines.rst`). Directed fab_reset cases aim at each kind
@@ -121,14 +126,15 @@ Closed since route-7, each with its record:
 - `make bench-resets`: 16 of 16 pass at commit 448b99c, with the slow-clock
   first-access check of commit 5238a69.
 - Hand-off: the views of route-9 are committed in `handoff/` and named
-  under `[[rebuilt]]`, so that the sign-off shows them to be the views of
-  the layout it judges.
+  under `[[rebuilt]]`. route-10's sign-off, a full run at commit 7e464ab,
+  passed its rebuilt check on them (13 of 13), and `make handoff` wrote
+  every one of them byte-identical.
 
 Open outside the sign-off's checks:
 
 - The cell count, 100,033 after synthesis (100,025 without the macros), is
-  above twice the planned 50,000. The sign-off's size check allows 1.5 times the limits'
-  100,000 and passes.
+  above twice the planned 50,000. The sign-off's size check allows 1.5
+  times the limits' 100,000 and passes.
 - Only one run of `make bench-resets` (core_reset, core_clk slow, seed 1)
   has a retried request dropped by a core reset, and no run of `make bench`
   has one (`runs/core_reset_slow.rst`, section 6).
@@ -137,16 +143,21 @@ Open outside the sign-off's checks:
   none of the nineteen write slots left is dropped
   (`runs/rtl_reset_lines.rst`). During a core reset an owned fill is
   dropped without a poisoned line.
-- route-9's sign-off ran the bench of commit 1ea3250, before the two
-  fabric-reset cases of commit 3890a95. Those cases ran in `make test` at
-  commit 12b14a4 and not in a full run.
+- Two runs at THREADS=10 from the same commit do not give identical
+  databases: route-10's tree stage mirrored one instance fewer than
+  route-9's in detailed placement, though every report and view compared
+  was equal (`runs/route_10.rst`, section 5).
+- Hold slack inside the block is +1.4 ps at FF (capture) after the 8 ps
+  uncertainty. The block was not timed flat under a top, so the top must
+  time it flat with the netlist and SPEF (`doc/integration.rst`,
+  section 9).
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
 ## Release 1.0
 
-Release 1.0 (tag v1.0) goes out from route-9, the best routed database,
-and is not signed off: the sign-off gives SIGNOFF OPEN on the throughput
+Release 1.0 (tag v1.0, commit 7e464ab) goes out from route-10, the full
+run at that commit, whose layout repeats route-9's, and is not signed off: the sign-off gives SIGNOFF OPEN on the throughput
 and outline goals listed in `signoff/pending`, each after the attempts
 recorded in `runs/rtl_throughput.rst` and `runs/area_trials.rst`. It
 contains the RTL frozen at commit 67e7de0, the constraints of the three
@@ -155,11 +166,12 @@ datasheets in `doc/`, and the hand-off views that integration takes
 (`handoff/`: LEF abstract, SDC of each mode, Liberty model of each mode at
 SS, TT and FF). The GDS, gate netlist and SPEF are rebuilt by the flow.
 
-To rebuild the release, run `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout from an empty build folder. route-9 took 2 hours 21
-minutes to GDS with THREADS=10, then 1 hour 32 minutes of sign-off. `make handoff` writes every view into
-`build/handoff`, and the sign-off's rebuilt check compares the committed
-views with them.
+To rebuild the release, run `make signoff THREADS=10
+SIGNOFF_FLAGS=--record` in a clean checkout of v1.0 from an empty build
+folder. route-10 took 1 hour 33 minutes to GDS, 4 minutes of views and
+1 hour 17 minutes of sign-off (route-9, on a busier machine, 2 hours
+21 minutes to GDS). `make handoff` writes every view into `build/handoff`,
+and the sign-off's rebuilt check compares the committed views with them.
 
 ## Use
 
