@@ -172,6 +172,8 @@ folder. route-10 took 1 hour 33 minutes to GDS, 4 minutes of views and
 1 hour 17 minutes of sign-off (route-9, on a busier machine, 2 hours
 21 minutes to GDS). `make handoff` writes every view into `build/handoff`,
 and the sign-off's rebuilt check compares the committed views with them.
+The commits after v1.0 that record route-10 change only the README, the
+datasheets and `runs/`, so they build the same views.
 
 ## Use
 
