@@ -157,19 +157,20 @@ Open outside the sign-off's checks:
 ## Release 1.0
 
 Release 1.0 (tag v1.0, commit 7e464ab) goes out from route-10, the full
-run at that commit, whose layout repeats route-9's, and is not signed off: the sign-off gives SIGNOFF OPEN on the throughput
-and outline goals listed in `signoff/pending`, each after the attempts
-recorded in `runs/rtl_throughput.rst` and `runs/area_trials.rst`. It
-contains the RTL frozen at commit 67e7de0, the constraints of the three
-modes, the flow and its own checks, the benches and models, the
-datasheets in `doc/`, and the hand-off views that integration takes
-(`handoff/`: LEF abstract, SDC of each mode, Liberty model of each mode at
-SS, TT and FF). The GDS, gate netlist and SPEF are rebuilt by the flow.
+run at that commit, whose layout repeats route-9's, and is not signed off:
+the sign-off gives SIGNOFF OPEN on the throughput and outline goals listed
+in `signoff/pending`, each after the attempts recorded in
+`runs/rtl_throughput.rst` and `runs/area_trials.rst`. It contains the RTL
+frozen at commit 67e7de0, the constraints of the three modes, the flow and
+its own checks, the benches and models, the datasheets in `doc/`, and the
+hand-off views that integration takes (`handoff/`: LEF abstract, SDC of
+each mode, Liberty model of each mode at SS, TT and FF). The GDS, gate
+netlist and SPEF are rebuilt by the flow.
 
 To rebuild the release, run `make signoff THREADS=10
 SIGNOFF_FLAGS=--record` in a clean checkout of v1.0 from an empty build
 folder. route-10 took 1 hour 33 minutes to GDS, 4 minutes of views and
-1 hour 17 minutes of sign-off (route-9, on a busier machine, 2 hours
+1 hour 17 minutes of sign-off (route-9, with other runs beside it, 2 hours
 21 minutes to GDS). `make handoff` writes every view into `build/handoff`,
 and the sign-off's rebuilt check compares the committed views with them.
 The commits after v1.0 that record route-10 change only the README, the
