@@ -24,7 +24,7 @@ fabric clocks per line in and 2.056 per line out against 2.0 and a die
 area of 44,125 um2 against 34,710 um2, each listed in ``signoff/pending``.
 Its slack check passed in every mode and corner, with worst setup slack
 +5.4 ps (func and capture at SS) and worst hold slack +1.4 ps (capture at
-FF). route-10, the same ``make signoff`` at commit 7e464ab (tag v1.0),
+FF). route-10, the same ``make signoff`` at commit 7e464ab (release 1.0),
 gave identical flow reports, own-check results and views, and its
 sign-off the same figures with 28 checks passed, the rebuilt check among
 them (``runs/route_10.rst``). The main figures are listed below.

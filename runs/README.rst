@@ -43,7 +43,7 @@ from its sign-off, but its area is that of its global-route stage, before
 the ECO's 136 buffers. route-8 was stopped during clock tree synthesis.
 route-9's figures are those of ``make flow-final-reports`` on its final
 database (SS for setup, every mode at SS, TT and FF for hold). route-10, the
-release run at the commit tagged v1.0, gave the same reports.
+release run at commit 7e464ab (release 1.0), gave the same reports.
 
 2. Records
 ==========

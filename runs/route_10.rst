@@ -6,7 +6,7 @@ Route-10: Release Run at Commit 7e464ab
 ======
 
 route-10 is one ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` in a
-clean clone at commit 7e464ab, the commit tagged v1.0, started from an
+clean clone at commit 7e464ab (release 1.0), started from an
 empty build folder with the lock beside the checkout. Its RTL, constraints
 and flow are those of route-9 (RTL of commit 67e7de0, flow of commit
 1ea3250). The commits between 1ea3250 and 7e464ab add the committed views

@@ -14,7 +14,7 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 The design is **not signed off**. route-10, the release run, is one
 uninterrupted `make signoff` from an empty build folder in a clean clone at
-commit 7e464ab (tag v1.0), whose RTL is that of commit 67e7de0
+commit 7e464ab (release 1.0), whose RTL is that of commit 67e7de0
 (`runs/route_10.rst`). It meets setup and hold in func, shift and capture
 at SS, TT and FF, and passes DRC, LVS, equivalence, the rtl check, the
 bench on RTL and netlist, the crossings, power, the rebuilt check of the
@@ -154,9 +154,16 @@ Open outside the sign-off's checks:
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
-## Release 1.0
+## Releases
 
-Release 1.0 (tag v1.0, commit 7e464ab) goes out from route-10, the full
+Each release is named by its commit, which is all that a rebuild needs.
+The releases so far are listed below.
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 7e464ab | route-10 (`runs/route_10.rst`) | SIGNOFF OPEN: throughput goals on lines in and out, outline goal |
+
+Release 1.0 (commit 7e464ab) goes out from route-10, the full
 run at that commit, whose layout repeats route-9's, and is not signed off:
 the sign-off gives SIGNOFF OPEN on the throughput and outline goals listed
 in `signoff/pending`, each after the attempts recorded in
@@ -167,13 +174,13 @@ hand-off views that integration takes (`handoff/`: LEF abstract, SDC of
 each mode, Liberty model of each mode at SS, TT and FF). The GDS, gate
 netlist and SPEF are rebuilt by the flow.
 
-To rebuild the release, run `make signoff THREADS=10
-SIGNOFF_FLAGS=--record` in a clean checkout of v1.0 from an empty build
-folder. route-10 took 1 hour 33 minutes to GDS, 4 minutes of views and
+To rebuild release 1.0, check out commit 7e464ab
+(`git checkout 7e464ab`) in a clean clone and run `make signoff THREADS=10
+SIGNOFF_FLAGS=--record` from an empty build folder. route-10 took 1 hour 33 minutes to GDS, 4 minutes of views and
 1 hour 17 minutes of sign-off (route-9, with other runs beside it, 2 hours
 21 minutes to GDS). `make handoff` writes every view into `build/handoff`,
 and the sign-off's rebuilt check compares the committed views with them.
-The commits after v1.0 that record route-10 change only the README, the
+The commits after 7e464ab that record route-10 change only the README, the
 datasheets and `runs/`, so they build the same views.
 
 ## Use
