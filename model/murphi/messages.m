@@ -18,6 +18,7 @@ const
   REQ_DEPTH   : 2;
   CORE_DEPTH  : 2;
   NSEQ        : 3;
+  WB_PLACES   : 1;
 
   -- Settlements of open points; the opposite value is the literal reading
   RETRY_BLOCKS_NEW     : true;
@@ -29,6 +30,7 @@ const
   HOLD_BEHIND_WB       : true;
   READ_FREED_BY_MARKER : true;
   WRITE_FREED_BY_MARKER: true;
+  TABLE_HOLDS_READ     : true;
 
   -- Timing that the untimed model cannot see: a forward's result leaves
   -- before a new read in the same read slot is answered
@@ -43,7 +45,8 @@ type
   Cmd       : enum {RS, RFO, WB};
   Cache     : enum {C_I, C_S, C_E, C_M};
   Life      : enum {L_FREE, L_RESERVED, L_HELD};
-  Fabric    : enum {F_QUEUED, F_PRESENTED, F_RETRY, F_DONE, F_DROPPED};
+  Fabric    : enum {F_QUEUED, F_TABLE, F_PLACE, F_PRESENTED, F_WRITTEN, F_RETRY,
+                    F_DONE, F_DROPPED};
   Cap       : enum {CAP_NONE, CAP_SHARED, CAP_INV};
   Inbound   : enum {IN_READ_LINE, IN_READ_OWN, IN_INVALIDATE};
   Source    : enum {SRC_MEM, SRC_OUT};
@@ -156,12 +159,21 @@ type
     rslot     : ReadSlot;
   end;
 
+  -- Candidate place of a read, with the writeback of its line that it waits for
+  ReadPlace : record
+    valid     : boolean;
+    rslot     : ReadSlot;
+    held      : boolean;
+    hold_w    : WriteSlot;
+  end;
+
 var
   -- Cluster
   cl_state    : Cache;
   cl_fresh    : boolean;
   read_open   : boolean;
   wb_owed     : 0..NWRITE;
+  wb_offered  : boolean;
 
   -- Unit, core side: slot records, request FIFO, copy list
   rs          : array [ReadSlot] of ReadRecord;
@@ -192,6 +204,13 @@ var
   pdata_n     : 0..NPROBE;
   pwait_q     : array [0..NPROBE-1] of ProbeSlot;
   pwait_n     : 0..NPROBE;
+
+  -- Unit, fabric side: writeback table and candidate places
+  wbt_q       : array [0..NWRITE-1] of WriteSlot;
+  wbt_n       : 0..NWRITE;
+  wbp_q       : array [0..WB_PLACES-1] of WriteSlot;
+  wbp_n       : 0..WB_PLACES;
+  rdp         : ReadPlace;
 
   -- Unit, fabric side: tags and entries, in-order queue, stamps, masks
   tag         : array [Tag] of TagRecord;
@@ -528,76 +547,104 @@ end;
 -- Cluster
 -- ----------------------------------------------------------------------------
 
+-- A read transfers while core_req_ready is high. The request keeps the
+-- slot of its kind and the other reservation goes back.
 ruleset c: Cmd do
-  rule "cluster presents a request"
-    read_reserved() & write_reserved() & req_n < REQ_DEPTH &
-    ((c = RS & cl_state = C_I & !read_open) |
-     (c = RFO & (cl_state = C_I | cl_state = C_S) & !read_open) |
-     (c = WB & cl_state = C_M))
+  rule "cluster presents a read"
+    c != WB & read_reserved() & req_n < REQ_DEPTH & !read_open &
+    ((c = RS & cl_state = C_I) | (c = RFO & (cl_state = C_I | cl_state = C_S)))
   ==>
   var q: Request;
   begin
     undefine q;
     q.cmd := c;
-    -- The request keeps the slot of its kind, the other goes back
     for r: ReadSlot do
       if rs[r].life = L_RESERVED then
-        if c = WB then
-          free_read(r);
-        else
-          q.rslot := r;
-          rs[r].life := L_HELD;
-          rs[r].cmd := c;
-          rs[r].allocated := true;
-          rs[r].ordered := false;
-          rs[r].started := false;
-          rs[r].cap := CAP_NONE;
-          rs[r].forward := false;
-          rs[r].announced := false;
-          rs[r].copied := false;
-          rs[r].filled := false;
-          for s: Seq do rs[r].blocked[s] := false; end;
-        end;
+        q.rslot := r;
+        rs[r].life := L_HELD;
+        rs[r].cmd := c;
+        rs[r].allocated := true;
+        rs[r].ordered := false;
+        rs[r].started := false;
+        rs[r].cap := CAP_NONE;
+        rs[r].forward := false;
+        rs[r].announced := false;
+        rs[r].copied := false;
+        rs[r].filled := false;
+        for s: Seq do rs[r].blocked[s] := false; end;
       end;
     end;
     for w: WriteSlot do
-      if ws[w].life = L_RESERVED then
-        if c != WB then
-          free_write(w);
-        else
-          q.wslot := w;
-          ws[w].life := L_HELD;
-          ws[w].forward := false;
-          ws[w].has_data := false;
-          ws[w].cancelled := false;
-          ws[w].fresh := cl_fresh;
-          ws[w].fabric := F_QUEUED;
-          ws[w].cancel_bit := false;
-          ws[w].job := false;
-          ws[w].sent := false;
-          if LATE_COMPARE_HOLDS then
-            late_compare(w);
-          end;
-          wbdata_q[wbdata_n] := w;
-          wbdata_n := wbdata_n + 1;
-        end;
-      end;
+      if ws[w].life = L_RESERVED then free_write(w); end;
     end;
-    if c = WB then
-      wb_owed := wb_owed + 1;
-      cl_state := C_I;
-      undefine cl_fresh;
-    else
-      read_open := true;
-    end;
+    read_open := true;
     req_q[req_n] := q;
     req_n := req_n + 1;
     reserve_slots();
   end;
 end;
 
+-- A writeback on core_req stays the cluster's until core_req_wb_ready
+-- takes it, and may be withdrawn meanwhile
+rule "cluster presents a writeback"
+  cl_state = C_M & !wb_offered
+==>
+begin
+  wb_offered := true;
+end;
+
+rule "cluster withdraws a writeback"
+  wb_offered
+==>
+begin
+  wb_offered := false;
+end;
+
+function can_take_writeback(): boolean;
+begin
+  return wb_offered & write_reserved() & req_n < REQ_DEPTH;
+end;
+
+rule "writeback transferred"
+  can_take_writeback()
+==>
+var q: Request;
+begin
+  undefine q;
+  q.cmd := WB;
+  for r: ReadSlot do
+    if rs[r].life = L_RESERVED then free_read(r); end;
+  end;
+  for w: WriteSlot do
+    if ws[w].life = L_RESERVED then
+      q.wslot := w;
+      ws[w].life := L_HELD;
+      ws[w].forward := false;
+      ws[w].has_data := false;
+      ws[w].cancelled := false;
+      ws[w].fresh := cl_fresh;
+      ws[w].fabric := F_QUEUED;
+      ws[w].cancel_bit := false;
+      ws[w].job := false;
+      ws[w].sent := false;
+      if LATE_COMPARE_HOLDS then
+        late_compare(w);
+      end;
+      wbdata_q[wbdata_n] := w;
+      wbdata_n := wbdata_n + 1;
+    end;
+  end;
+  wb_offered := false;
+  wb_owed := wb_owed + 1;
+  cl_state := C_I;
+  undefine cl_fresh;
+  req_q[req_n] := q;
+  req_n := req_n + 1;
+  reserve_slots();
+end;
+
 rule "cluster writes"
-  cl_state = C_E | cl_state = C_M
+  (cl_state = C_E | cl_state = C_M) & !wb_offered
 ==>
 begin
   stale_all();
@@ -656,6 +703,10 @@ begin
       cl_fresh := m.fresh;
     end;
   else
+    -- A writeback not yet transferred answers the probe and is withdrawn,
+    -- because the probe never leaves the line modified
+    assert !wb_offered | cl_state = C_M "writeback offered without a modified line";
+    wb_offered := false;
     undefine r;
     r.probe := true;
     r.pslot := m.pslot;
@@ -794,7 +845,8 @@ begin
       assert ws[v].life = L_HELD & !ws[v].forward "stamp names a slot without a writeback";
     end;
     if ws[v].life = L_HELD & !ws[v].forward & !ws[v].cancelled & !w.wstamp[v] then
-      assert ws[v].fabric = F_QUEUED | ws[v].fabric = F_RETRY "snoop hits a presented writeback";
+      assert ws[v].fabric = F_QUEUED | ws[v].fabric = F_TABLE | ws[v].fabric = F_PLACE |
+             ws[v].fabric = F_RETRY "snoop hits a presented writeback";
       ws[v].cancelled := true;
       hitm := true;
       assert job = J_NONE "two data sources for one snoop";
@@ -1024,27 +1076,103 @@ end;
 
 function wb_unanswered(): boolean;
 begin
-  return exists w: WriteSlot do ws[w].life = L_HELD & !ws[w].forward & ws[w].fabric = F_PRESENTED end;
+  return exists w: WriteSlot do
+    ws[w].life = L_HELD & !ws[w].forward &
+    (ws[w].fabric = F_PRESENTED | ws[w].fabric = F_WRITTEN)
+  end;
 end;
 
-function head_wb(): boolean;
+-- A read waits for a writeback of its line that was popped before it,
+-- until that writeback is presented or dropped
+procedure release_hold(w: WriteSlot);
 begin
-  return req_n > 0 & req_q[0].cmd = WB;
+  if rdp.valid & rdp.held then
+    if rdp.hold_w = w then
+      rdp.held := false;
+      undefine rdp.hold_w;
+    end;
+  end;
 end;
 
-function can_drop_queued(): boolean;
+function can_pop(): boolean;
 begin
-  return head_wb() & ws[req_q[0].wslot].cancel_bit;
+  return req_n > 0 & (req_q[0].cmd = WB | !rdp.valid);
 end;
 
-rule "cancelled writeback dropped at landing"
-  can_drop_queued()
+-- Writebacks go to the table and never hold up the pop
+rule "request FIFO pops"
+  can_pop()
+==>
+var q: Request;
+begin
+  q := req_q[0];
+  pop_req();
+  if q.cmd = WB then
+    ws[q.wslot].fabric := F_TABLE;
+    wbt_q[wbt_n] := q.wslot;
+    wbt_n := wbt_n + 1;
+  else
+    rdp.valid := true;
+    rdp.rslot := q.rslot;
+    rdp.held := false;
+    for i: 0..WB_PLACES-1 do
+      if i < wbp_n then
+        rdp.held := true;
+        rdp.hold_w := wbp_q[i];
+      end;
+    end;
+    for i: 0..NWRITE-1 do
+      if i < wbt_n then
+        rdp.held := true;
+        rdp.hold_w := wbt_q[i];
+      end;
+    end;
+  end;
+end;
+
+function can_move(): boolean;
+begin
+  return wbt_n > 0 & wbp_n < WB_PLACES;
+end;
+
+-- The oldest writeback of the table takes a candidate place
+rule "writeback moves into a place"
+  can_move()
+==>
+begin
+  ws[wbt_q[0]].fabric := F_PLACE;
+  wbp_q[wbp_n] := wbt_q[0];
+  wbp_n := wbp_n + 1;
+  for i: 0..NWRITE-2 do
+    if i + 1 < wbt_n then wbt_q[i] := wbt_q[i+1]; end;
+  end;
+  undefine wbt_q[wbt_n-1];
+  wbt_n := wbt_n - 1;
+end;
+
+procedure pop_place();
+begin
+  for i: 0..WB_PLACES-1 do
+    if i + 1 < wbp_n then wbp_q[i] := wbp_q[i+1]; end;
+  end;
+  undefine wbp_q[wbp_n-1];
+  wbp_n := wbp_n - 1;
+end;
+
+function can_drop_placed(): boolean;
+begin
+  return wbp_n > 0 & ws[wbp_q[0]].cancel_bit;
+end;
+
+rule "cancelled writeback dropped from its place"
+  can_drop_placed()
 ==>
 var w: WriteSlot;
 begin
-  w := req_q[0].wslot;
-  pop_req();
+  w := wbp_q[0];
+  pop_place();
   ws[w].fabric := F_DROPPED;
+  release_hold(w);
   try_release_write(w);
 end;
 
@@ -1053,11 +1181,25 @@ begin
   return ws[w].has_data & !ws[w].cancel_bit & !result_pending();
 end;
 
+function may_issue_new(): boolean;
+begin
+  return entries_used() < NENTRY & (exists t: Tag do !tag[t].busy end) &
+         (retry_n = 0 | !RETRY_BLOCKS_NEW) & (!HOLD_BEHIND_WB | !wb_unanswered());
+end;
+
+function can_issue_wb(): boolean;
+begin
+  return wbp_n > 0 & may_issue_new() & gate_open(wbp_q[0]);
+end;
+
+function can_issue_read(): boolean;
+begin
+  return rdp.valid & (!rdp.held | !TABLE_HOLDS_READ) & may_issue_new();
+end;
+
 function can_issue_new(): boolean;
 begin
-  return req_n > 0 & entries_used() < NENTRY & (exists t: Tag do !tag[t].busy end) &
-         (retry_n = 0 | !RETRY_BLOCKS_NEW) & (!HOLD_BEHIND_WB | !wb_unanswered()) &
-         (req_q[0].cmd != WB | gate_open(req_q[0].wslot));
+  return can_issue_wb() | can_issue_read();
 end;
 
 function can_issue_retried(): boolean;
@@ -1072,35 +1214,62 @@ begin
   if tag[t].cmd = WB then
     ws[tag[t].wslot].fabric := F_PRESENTED;
     wstamp[tag[t].wslot] := true;
+    release_hold(tag[t].wslot);
   end;
   resp_q[resp_n] := t;
   resp_n := resp_n + 1;
 end;
 
-rule "present a new request"
-  can_issue_new()
-==>
-var q: Request;
-    done: boolean;
+function free_tag(): Tag;
+var f: Tag;
 begin
-  q := req_q[0];
-  pop_req();
-  done := false;
+  undefine f;
   for t: Tag do
-    if !done & !tag[t].busy then
-      done := true;
-      tag[t].busy := true;
-      tag[t].entry := true;
-      tag[t].cmd := q.cmd;
-      tag[t].deferred := false;
-      tag[t].taken := false;
-      if q.cmd = WB then
-        tag[t].wslot := q.wslot;
-      else
-        tag[t].rslot := q.rslot;
-      end;
-      present(t);
-    end;
+    if isundefined(f) & !tag[t].busy then f := t; end;
+  end;
+  return f;
+end;
+
+rule "present a writeback"
+  can_issue_wb()
+==>
+var t: Tag;
+begin
+  t := free_tag();
+  tag[t].busy := true;
+  tag[t].entry := true;
+  tag[t].cmd := WB;
+  tag[t].deferred := false;
+  tag[t].taken := false;
+  tag[t].wslot := wbp_q[0];
+  pop_place();
+  present(t);
+end;
+
+rule "present a read"
+  can_issue_read()
+==>
+var t: Tag;
+begin
+  t := free_tag();
+  tag[t].busy := true;
+  tag[t].entry := true;
+  tag[t].cmd := rs[rdp.rslot].cmd;
+  tag[t].deferred := false;
+  tag[t].taken := false;
+  tag[t].rslot := rdp.rslot;
+  undefine rdp;
+  rdp.valid := false;
+  present(t);
+end;
+
+-- The beats of a presented writeback leave on fab_dout before its answer
+ruleset w: WriteSlot do
+  rule "writeback line leaves"
+    ws[w].life = L_HELD & !ws[w].forward & ws[w].fabric = F_PRESENTED
+  ==>
+  begin
+    ws[w].fabric := F_WRITTEN;
   end;
 end;
 
@@ -1140,7 +1309,9 @@ end;
 function can_answer(code: Code): boolean;
 begin
   if resp_n = 0 then return false; end;
-  if tag[resp_q[0]].cmd = WB then return code = R_DATA | code = R_RETRY; end;
+  if tag[resp_q[0]].cmd = WB then
+    return (code = R_DATA | code = R_RETRY) & ws[tag[resp_q[0]].wslot].fabric = F_WRITTEN;
+  end;
   -- A new read in a read slot is ordered only after the slot's old
   -- forward has been matched, which real latencies give
   if FORWARD_JOB_FIRST & code = R_DATA then
@@ -1491,6 +1662,7 @@ begin
   undefine cl_fresh;
   read_open := false;
   wb_owed := 0;
+  wb_offered := false;
   for r: ReadSlot do
     undefine rs[r];
     rs[r].life := L_FREE;
@@ -1509,6 +1681,12 @@ begin
   end;
   undefine req_q;
   req_n := 0;
+  undefine wbt_q;
+  wbt_n := 0;
+  undefine wbp_q;
+  wbp_n := 0;
+  undefine rdp;
+  rdp.valid := false;
   undefine wbdata_q;
   wbdata_n := 0;
   undefine copy_q;
@@ -1562,7 +1740,8 @@ invariant "memory is fresh when nobody owns the line"
 -- cluster's obligations can be taken
 function drained(): boolean;
 begin
-  return req_n = 0 & !inbound_pending() & snoop_n = 0 & core_n = 0 &
+  return req_n = 0 & wbt_n = 0 & wbp_n = 0 & !rdp.valid & !wb_offered &
+         !inbound_pending() & snoop_n = 0 & core_n = 0 &
          prs_n = 0 & pdata_n = 0 & wb_owed = 0 & copy_n = 0 & lr_n = 0 &
          (forall p: ProbeSlot do !pslot[p].busy end) &
          (forall r: ReadSlot do rs[r].life != L_HELD end) &
@@ -1580,8 +1759,12 @@ begin
     (pdata_n > 0 & pwait_n > 0) |
     can_copy() |
     lr_n > 0 |
-    can_drop_queued() |
+    can_take_writeback() |
+    can_pop() | can_move() | can_drop_placed() |
     can_issue_new() | can_issue_retried() |
+    (exists w: WriteSlot do
+       ws[w].life = L_HELD & !ws[w].forward & ws[w].fabric = F_PRESENTED
+     end) |
     (exists code: Code do can_answer(code) end) |
     (exists t: Tag do can_defer_reply(t) | can_send_beats(t) end) |
     can_write_marker() |
