@@ -48,8 +48,8 @@ type
   Inbound   : enum {I_NONE, I_READ_LINE, I_READ_OWN};
   Cache     : enum {C_I, C_S, C_E, C_M};
   Life      : enum {L_FREE, L_RESERVED, L_HELD};
-  Phase     : enum {P_QUEUED, P_ISSUED, P_ORDERED, P_FILLQ, P_DELIVERED,
-                    P_DONE, P_DROPPED, P_RELEASED};
+  Phase     : enum {P_QUEUED, P_ISSUED, P_WRITTEN, P_ORDERED, P_FILLQ,
+                    P_DELIVERED, P_DONE, P_DROPPED, P_RELEASED};
   Cap       : enum {CAP_NONE, CAP_SHARED, CAP_INV};
   Source    : enum {SRC_MEM, SRC_OUT};
   DataJob   : enum {J_NONE, J_PROBE, J_FORWARD, J_CANCEL};
@@ -193,6 +193,7 @@ var
   cl_fresh    : boolean;
   read_open   : boolean;
   wb_owed     : 0..2;
+  wb_offered  : boolean;
   prb_ready   : boolean;
   cl_probes   : array [SlotPos] of Response;
   cl_probe_n  : 0..NPROBE;
@@ -202,6 +203,7 @@ var
 
   -- Unit, core side
   req_ready   : boolean;
+  wb_ready    : boolean;
   req_pin     : Request;
   rs          : array [ReadSlot] of ReadRecord;
   ws          : array [WriteSlot] of WriteRecord;
@@ -621,7 +623,8 @@ begin
          (exists r: ReadSlot do rs[r].life = L_HELD & rs[r].allocated end) |
          (exists w: WriteSlot do
             ws[w].life = L_HELD & !ws[w].forward &
-            (ws[w].phase = P_QUEUED | ws[w].phase = P_ISSUED | ws[w].phase = P_DROPPED)
+            (ws[w].phase = P_QUEUED | ws[w].phase = P_ISSUED | ws[w].phase = P_WRITTEN |
+             ws[w].phase = P_DROPPED)
           end);
 end;
 
@@ -644,14 +647,15 @@ end;
 -- Core edge
 -- ----------------------------------------------------------------------------
 
-ruleset a: Req do
+-- crowded stands for write slots and FIFO places taken by other lines,
+-- which can hold core_req_wb_ready low at any edge
+ruleset a: Req; crowded: boolean do
   rule "core edge"
     core_run < 2 &
     (a = Q_NONE |
-     (req_ready & !read_open &
-      (!ONE_REQUEST | !request_open()) &
-      ((a = Q_RS & cl_state = C_I) |
-       (a = Q_RFO & (cl_state = C_I | cl_state = C_S)) |
+     (!read_open & (!ONE_REQUEST | !request_open()) &
+      ((a = Q_RS & req_ready & cl_state = C_I) |
+       (a = Q_RFO & req_ready & (cl_state = C_I | cl_state = C_S)) |
        (a = Q_WB & cl_state = C_M))))
   ==>
   var p: ProbeSlot;
@@ -673,6 +677,7 @@ ruleset a: Req do
       old_prs: Response;
       beat1_state: Cache;
       compared: boolean;
+      taken: boolean;
       r: ReadSlot;
   begin
     old_pin := req_pin;
@@ -688,9 +693,21 @@ ruleset a: Req do
       beat1_state := fill_state(beat0.rslot);
     end;
 
+    -- A writeback whose ready is low stays the cluster's. It answers a probe
+    -- from it and withdraws it, or presents another request next clock.
+    taken := a != Q_WB | wb_ready;
+    wb_offered := a = Q_WB & !wb_ready;
+
     -- The cluster samples its own writeback, beat 1 of a fill, then the probe
     undefine new_pin;
-    if WB_WITH_PROBE_FIRST | a != Q_WB | !prb_valid then
+    new_pin.valid := false;
+    if !taken then
+      if beat1.valid then cluster_fill(beat1); end;
+      if prb_valid then
+        cluster_probe(prb_slot, prb_own);
+        wb_offered := false;
+      end;
+    elsif WB_WITH_PROBE_FIRST | a != Q_WB | !prb_valid then
       cluster_request(a, new_pin);
       if beat1.valid then cluster_fill(beat1); end;
       if prb_valid then cluster_probe(prb_slot, prb_own); end;
@@ -847,7 +864,8 @@ ruleset a: Req do
       accept(old_pin);
     end;
     req_pin := new_pin;
-    req_ready := read_reserved() & write_reserved() & !pending.valid & !req_pin.valid;
+    req_ready := read_reserved() & !pending.valid & !req_pin.valid;
+    wb_ready := write_reserved() & !pending.valid & !req_pin.valid & !crowded;
 
     -- Fill delivery: row read, beat 0, beat 1
     undefine beat1;
@@ -1016,7 +1034,8 @@ end;
 function wb_unanswered(): boolean;
 begin
   return exists w: WriteSlot do
-    ws[w].life = L_HELD & !ws[w].forward & ws[w].phase = P_ISSUED
+    ws[w].life = L_HELD & !ws[w].forward &
+    (ws[w].phase = P_ISSUED | ws[w].phase = P_WRITTEN)
   end;
 end;
 
@@ -1044,9 +1063,9 @@ begin
           !read_unanswered() & !wb_unanswered() & out_state != C_M);
 end;
 
--- Steps of the unit's own request: 1 presentation, 2 response, 3 beats,
--- 4 drop of a cancelled writeback
-function step_allowed(i: Inbound; e: 1..4): boolean;
+-- Steps of the unit's own request: 1 presentation, 2 response, 3 beats of
+-- a read, 4 drop of a cancelled writeback, 5 beats of a writeback
+function step_allowed(i: Inbound; e: 1..5): boolean;
 begin
   switch e
     case 1:
@@ -1056,7 +1075,9 @@ begin
       return pending_wb() & !ws[pending.wslot].cancel_bit & ws[pending.wslot].wb_data &
              !result_pending();
     case 2:
-      return wb_unanswered() |
+      return (exists w: WriteSlot do
+                ws[w].life = L_HELD & !ws[w].forward & ws[w].phase = P_WRITTEN
+              end) |
              (exists r: ReadSlot do
                 rs[r].life = L_HELD & rs[r].allocated & rs[r].phase = P_ISSUED &
                 (!FORWARD_JOB_FIRST | !forward_open(r))
@@ -1068,11 +1089,15 @@ begin
       end;
     case 4:
       return pending_wb() & ws[pending.wslot].cancel_bit;
+    case 5:
+      return exists w: WriteSlot do
+        ws[w].life = L_HELD & !ws[w].forward & ws[w].phase = P_ISSUED
+      end;
   end;
   return false;
 end;
 
-procedure fabric_step(e: 1..4);
+procedure fabric_step(e: 1..5);
 var w: WriteSlot;
     done: boolean;
 begin
@@ -1089,7 +1114,7 @@ begin
     case 2:
       done := false;
       for v: WriteSlot do
-        if !done & ws[v].life = L_HELD & !ws[v].forward & ws[v].phase = P_ISSUED then
+        if !done & ws[v].life = L_HELD & !ws[v].forward & ws[v].phase = P_WRITTEN then
           done := true;
           mem_fresh := ws[v].fresh;
           ws[v].phase := P_DONE;
@@ -1121,6 +1146,12 @@ begin
       undefine pending;
       pending.valid := false;
       try_release_write(w);
+    case 5:
+      for v: WriteSlot do
+        if ws[v].life = L_HELD & !ws[v].forward & ws[v].phase = P_ISSUED then
+          ws[v].phase := P_WRITTEN;
+        end;
+      end;
   end;
 end;
 
@@ -1289,7 +1320,7 @@ ruleset i: Inbound do
     fabric_edge(i);
   end;
 
-  ruleset e: 1..4 do
+  ruleset e: 1..5 do
     rule "fabric edge with a step of the unit's request"
       core_run = 2 & inbound_allowed(i) & step_allowed(i, e)
     ==>
@@ -1400,7 +1431,7 @@ begin
 end;
 
 rule "cluster writes"
-  cl_state = C_E | cl_state = C_M
+  (cl_state = C_E | cl_state = C_M) & !wb_offered
 ==>
 begin
   stale_all();
@@ -1533,6 +1564,7 @@ begin
   undefine cl_fresh;
   read_open := false;
   wb_owed := 0;
+  wb_offered := false;
   prb_ready := true;
   undefine cl_probes;
   cl_probe_n := 0;
@@ -1606,6 +1638,7 @@ begin
   in_done := 0;
   reserve_slots();
   req_ready := true;
+  wb_ready := true;
 end;
 
 invariant "one owner"
