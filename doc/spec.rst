@@ -1511,14 +1511,18 @@ slots, entries and tags exhaustively with one line: one of the messages
 between cluster, unit and fabric, and one of the snoop, probe, result and
 fill pipeline clock by clock. They check ownership, fresh data, order, the
 slot rules of sections 4.2 and 5.1 and, for the message model, deadlock.
-``make model`` runs both. The figures below come from ``make model
-THREADS=3``.
+Both models have a ready per kind of request, with a writeback that the
+cluster may withdraw while core_req_wb_ready is low, and answer a
+writeback only after its beats. The message model also pops writebacks
+into a writeback table and holds a read behind a writeback of its line
+that waits there. ``make model`` runs both. The figures below come from
+``make model THREADS=6`` at commit 8c560ad.
 
 ==========  ======  ===========  ==========  ========
 Model       Result  States       Rules       Time (s)
 ==========  ======  ===========  ==========  ========
-messages    pass    5,923,797    25,282,494  96
-pipeline    pass    2,154,336    6,596,030   17
+messages    pass    10,887,159   46,178,541  63
+pipeline    pass    3,674,038    14,247,109  13
 ==========  ======  ===========  ==========  ========
 
 The models found the points below on this design. The sizes, the
@@ -1538,6 +1542,17 @@ in ``model/README.rst``, and every counterexample is a directed case in
   keeps all three.
 - With the head register and the result queue flag, the pipeline model
   meets both snoop bounds at the seventh edge, with no edge to spare.
+- A read that lands while a writeback of its line waits in the writeback
+  table must record that writeback's write slot and wait until it is
+  presented or dropped. Without the record the read passes the writeback
+  and is answered with stale memory data (case M13).
+- The request pin register holds a writeback only when core_req_wb_ready
+  was high at its edge, and the compare skips one that was not
+  transferred. The cluster answers the probe from that writeback and
+  withdraws it.
+- The models cover neither a read passing a writeback of another line
+  nor the count of writeback data jobs in fab_request, because both need
+  a second line or time.
 
 15. Implementation
 ==================
