@@ -98,10 +98,19 @@ module cluster_model
   int            stat_writebacks;
 
   // Sustained workload: lines marked in held_lines, the modified lines that
-  // fills displace, and when each line's last writeback was accepted
+  // fills displace, the next read, and when each line's last writeback was
+  // accepted
   bit            held_mark [LINES_MAX];
   req_rec        displaced [$];
+  req_rec        next_read;
   real           writeback_time [LINES_MAX];
+
+  // Offer of the sustained workload over the window
+  int            stat_core_clocks;
+  int            stat_read_ready;
+  int            stat_wb_made;
+  int            stat_wb_withdrawn;
+  int            stat_probe_lines;
   int            old_probes;
   int            ready_low_left;
 
@@ -164,6 +173,12 @@ module cluster_model
     stat_reads = 0;
     stat_reads_behind = 0;
     stat_writebacks = 0;
+    stat_core_clocks = 0;
+    stat_read_ready = 0;
+    stat_wb_made = 0;
+    stat_wb_withdrawn = 0;
+    stat_probe_lines = 0;
+    next_read = null;
     for (int l = 0; l < LINES_MAX; l++) begin
       held_mark[l] = 0;
       writeback_time[l] = -1.0e9;
@@ -217,6 +232,7 @@ module cluster_model
     foreach (held_lines[i]) held_mark[held_lines[i]] = 0;
     held_lines.delete();
     displaced.delete();
+    next_read = null;
   endfunction
 
   function automatic void modify(int line, int core);
@@ -308,36 +324,46 @@ module cluster_model
     return new_request(chance(own_pct) ? CMD_RD_OWN : CMD_RD_SHARED, line, core);
   endfunction
 
-  // A read of the sustained workload displaces the oldest line once the
-  // cluster holds cache_lines of them. A modified victim is written back next.
+  // Store of the sustained workload, as left by a phase of writes
+  function automatic void hold_modified(int line, int core);
+    modify(line, core);
+    if (!held_mark[line]) begin
+      held_mark[line] = 1;
+      held_lines.push_back(line);
+    end
+  endfunction
+
+  // A read of the sustained workload displaces the oldest modified line that
+  // the cluster holds, whatever the count, so a line that a snoop took is not
+  // refilled. Lines that a snoop left shared drop out of the list unwritten.
   function automatic void displace();
     int victim;
-    for (int i = 0; i < held_lines.size(); i++) begin
-      if (!cluster_holds(held_lines[i])) begin
-        held_mark[held_lines[i]] = 0;
-        held_lines.delete(i);
-        i--;
+    while (held_lines.size() > 0) begin
+      victim = held_lines.pop_front();
+      held_mark[victim] = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (cluster_state[victim*4+c] == 3 && !writeback_presented(victim)) begin
+          displaced.push_back(line_request(CMD_WRITEBACK, victim, c));
+          if (measure) stat_wb_made++;
+          return;
+        end
       end
-    end
-    if (held_lines.size() < cache_lines) return;
-    victim = held_lines.pop_front();
-    held_mark[victim] = 0;
-    for (int c = 0; c < 4; c++) begin
-      if (cluster_state[victim*4+c] == 3 && !writeback_presented(victim)) displaced.push_back(line_request(CMD_WRITEBACK, victim, c));
-      else cluster_state[victim*4+c] = 0;
     end
   endfunction
 
   // A read of the sustained workload goes to a line that the cluster does not
   // hold and whose last writeback is at least 256 fabric clocks old
+  function automatic bit stream_allowed(int line);
+    if (!read_allowed(line) || cluster_holds(line)) return 0;
+    if (edge_time - writeback_time[line] <= 256.0 * fab_period) return 0;
+    return writeback_time[line] < 0 || !writeback_open(line);
+  endfunction
+
   function automatic req_rec stream_request();
     int line;
     for (int tries = 0; tries < 8; tries++) begin
       line = rnd_range(0, lines - 1);
-      if (read_allowed(line) && !cluster_holds(line) && edge_time - writeback_time[line] > 256.0 * fab_period) begin
-        if (writeback_time[line] < 0 || !writeback_open(line))
-          return new_request(chance(own_pct) ? CMD_RD_OWN : CMD_RD_SHARED, line, rnd_range(0, 3));
-      end
+      if (stream_allowed(line)) return new_request(chance(own_pct) ? CMD_RD_OWN : CMD_RD_SHARED, line, rnd_range(0, 3));
     end
     return null;
   endfunction
@@ -613,6 +639,7 @@ module cluster_model
       end
       s.probe_result = result;
       s.probe_data = copy[l];
+      if (result == 2 && measure && stream) stat_probe_lines++;
       trace(l, $sformatf("probe seq %0d cmd %0d taken, result %0d states %0d%0d%0d%0d data %0h", s.seq, own, result, cluster_state[l*4],
                          cluster_state[l*4+1], cluster_state[l*4+2], cluster_state[l*4+3], copy[l][31:0]));
       for (int c = 0; c < 4; c++) begin
@@ -806,6 +833,7 @@ module cluster_model
         if (cluster_state[presented.line*4+presented.core] != 3) begin
           presented = null;
           empty = 1;
+          if (measure && stream) stat_wb_withdrawn++;
         end
       end
     end
@@ -838,15 +866,41 @@ module cluster_model
           displaced.push_front(candidate);
           break;
         end
-      end
+      end else if (measure) stat_wb_withdrawn++;
     end
-    if (empty && cluster_random) begin
+
+    // Sustained reads wait in a slot of their own, apart from the displaced
+    // writebacks. A read that is no longer allowed when its turn comes is
+    // replaced in the next clock.
+    if (stream && cluster_random) begin
+      if (next_read == null && chance(req_pct)) next_read = stream_request();
+      if (empty && next_read != null) begin
+        if (!stream_allowed(next_read.line)) next_read = null;
+        else begin
+          id = free_id(next_read.core);
+          if (id >= 0) begin
+            next_read.id = id;
+            presented = next_read;
+            next_read = null;
+            empty = 0;
+          end
+        end
+      end
+    end else if (empty && cluster_random) begin
       if (chance(req_pct)) begin
-        candidate = stream ? stream_request() : random_request();
+        candidate = random_request();
         if (candidate != null) begin
           presented = candidate;
           empty = 0;
         end
+      end
+    end
+
+    if (measure && stream) begin
+      stat_core_clocks++;
+      if (next_read != null) stat_read_ready++;
+      else if (presented != null) begin
+        if (presented.kind != CMD_WRITEBACK) stat_read_ready++;
       end
     end
     if (measure) begin
@@ -914,6 +968,7 @@ module cluster_model
     foreach (writebacks[i]) writebacks[i].may_drop = 1;
     line_read.delete();
     presented = null;
+    next_read = null;
     wb_lines.delete();
     probe_lines.delete();
     answers.delete();

@@ -14,7 +14,7 @@ task automatic configure(string name);
       arb_id = 2;
       stream = 1;
       lines = 8192;
-      cache_lines = 128;
+      cache_lines = 1024;
       req_pct = 100;
       own_pct = 85;
       excl_pct = 100;
@@ -105,6 +105,7 @@ task automatic configure(string name);
 
   // The mix, footprint and collision rates can be set for any run
   void'($value$plusargs("lines=%d", lines));
+  void'($value$plusargs("req_pct=%d", req_pct));
   void'($value$plusargs("wb_pct=%d", wb_pct));
   void'($value$plusargs("own_pct=%d", own_pct));
   void'($value$plusargs("modify_pct=%d", modify_pct));
@@ -113,6 +114,10 @@ task automatic configure(string name);
   void'($value$plusargs("reread=%d", reread_pct));
   void'($value$plusargs("cache_lines=%d", cache_lines));
   if (lines < 8 || lines + 8 > LINES_MAX) error($sformatf("lines %0d: the runs need 8 to %0d lines", lines, LINES_MAX - 8));
+  if (stream && (cache_lines < 0 || cache_lines > lines / 2)) begin
+    error($sformatf("cache_lines %0d: the workload holds 0 to %0d lines", cache_lines, lines / 2));
+    cache_lines = (cache_lines < 0) ? 0 : lines / 2;
+  end
 endtask
 
 task automatic run_test(string name);
@@ -147,36 +152,80 @@ function automatic real per_line(int clocks, int beats);
   return (beats > 0) ? 2.0 * real'(clocks) / real'(beats) : real'(clocks);
 endfunction
 
+// The cluster enters the traffic with a store of modified lines, each owned
+// by the unit on the fabric's side with memory stale
+task automatic fill_store(int count);
+  int line;
+  while (held_lines.size() < count) begin
+    line = rnd_range(0, lines - 1);
+    if (!cluster_holds(line)) begin
+      u_cluster.hold_modified(line, rnd_range(0, 3));
+      u_fabric.owner[line] = OWNER_UNIT;
+      u_fabric.others_have[line] = 0;
+    end
+  end
+endtask
+
+// Offer of each direction in lines per fabric clock. The cluster can present
+// one request per core clock, so every core clock with a read ready counts as
+// a line offered in. Lines out are the writebacks made and the modified
+// probe lines supplied, less the writebacks withdrawn because a probe took
+// their line.
+function automatic real offer_in();
+  return real'(u_cluster.stat_read_ready) / (window_fab_clocks + 0.001);
+endfunction
+
+function automatic real offer_out();
+  return real'(u_cluster.stat_wb_made - u_cluster.stat_wb_withdrawn + u_cluster.stat_probe_lines) / (window_fab_clocks + 0.001);
+endfunction
+
+// Bounds of the sustained mix
+localparam real WB_PER_READ_MIN = 0.95;
+localparam real SNOOP_LINES_MIN = 0.20;
+localparam real SNOOP_LINES_MAX = 0.32;
+
 // The sustained workload holds its mix over the window
 task automatic check_mix();
   real writebacks_per_read;
   real lines_per_request;
   real snooped_share;
-  writebacks_per_read = real'(u_cluster.stat_writebacks) / (u_cluster.stat_reads + 0.001);
+  writebacks_per_read = real'(u_cluster.stat_wb_made) / (u_cluster.stat_reads + 0.001);
   lines_per_request = real'(window_snoop_lines) / (window_requests_in + 0.001);
   snooped_share = real'(window_snooped) / (window_requests_in + 0.001);
-  if (writebacks_per_read < 0.7 || writebacks_per_read > 0.9)
-    error($sformatf("workload mix: %0.3f writebacks per read, the workload needs 0.7 to 0.9", writebacks_per_read));
-  if (lines_per_request < 0.15 || lines_per_request > 0.25)
-    error($sformatf("workload mix: %0.3f lines of snoop data per inbound request, the workload needs 0.15 to 0.25", lines_per_request));
+  if (offer_in() < 0.5) error($sformatf("workload mix: %0.3f lines offered in per fabric clock, the workload needs 0.5", offer_in()));
+  if (offer_out() < 0.5) error($sformatf("workload mix: %0.3f lines offered out per fabric clock, the workload needs 0.5", offer_out()));
+  if (writebacks_per_read < WB_PER_READ_MIN || writebacks_per_read > 1.0)
+    error($sformatf("workload mix: %0.3f writebacks made per read, the workload needs %0.2f to 1.0", writebacks_per_read, WB_PER_READ_MIN));
+  if (lines_per_request < SNOOP_LINES_MIN || lines_per_request > SNOOP_LINES_MAX)
+    error($sformatf("workload mix: %0.3f lines of snoop data per inbound request, the workload needs %0.2f to %0.2f", lines_per_request,
+                    SNOOP_LINES_MIN, SNOOP_LINES_MAX));
   if (snooped_share < 0.95) error($sformatf("workload mix: %0.3f of inbound requests snooped, the workload needs 0.95", snooped_share));
   if (u_cluster.stat_reads_behind > 0)
     error($sformatf("workload mix: %0d reads waited behind a writeback of their own line", u_cluster.stat_reads_behind));
-  note($sformatf("workload mix: %0.3f writebacks per read, %0.3f lines of snoop data per inbound request, %0.3f of inbound requests snooped",
+  note($sformatf("workload mix: %0.3f writebacks made per read, %0.3f lines of snoop data per inbound request, %0.3f of inbound requests snooped",
                  writebacks_per_read, lines_per_request, snooped_share));
 endtask
 
 // The collide run prints its figures under names of its own, since reads
 // queued behind a writeback of their line are not the sustained workload
 task automatic run_workload(string prefix);
+  int queued_start;
+  int queued_end;
+  int store_start;
+  int store_end;
   power_up();
   cfg_packet(IN_UC_READ, 0, 0, '0);
   cfg_wait(100);
+  if (stream) fill_store(cache_lines);
   start_traffic();
   fab_clocks(600);
+  queued_start = writebacks_queued();
+  store_start = store_left();
   measure = 1;
   fab_clocks(3000);
   measure = 0;
+  queued_end = writebacks_queued();
+  store_end = store_left();
   drain(4000, "workload");
   if (probes_timed == 0 || results_timed == 0) error($sformatf("%s: no snoop latency was measured", test_name));
   $display("FIGURE %sfab_clocks_per_line_in %0.3f", prefix, per_line(window_fab_clocks, window_beats_in));
@@ -192,7 +241,14 @@ task automatic run_workload(string prefix);
                  u_cluster.stat_writebacks, u_cluster.stat_reads_behind));
   note($sformatf("%0d inbound requests, %0d snooped, %0d lines of snoop data: %0d from probe responses, %0d forwarded fills, %0d cancelled writebacks",
                  window_requests_in, window_snooped, window_snoop_lines, window_lines_probe, window_lines_fill, window_lines_wb));
-  if (stream) check_mix();
+  if (stream) begin
+    note($sformatf("offer: %0.3f lines in per fabric clock (a read ready in %0d of %0d core clocks), %0.3f lines out (%0d writebacks made, %0d withdrawn, %0d modified probe lines)",
+                   offer_in(), u_cluster.stat_read_ready, u_cluster.stat_core_clocks, offer_out(), u_cluster.stat_wb_made,
+                   u_cluster.stat_wb_withdrawn, u_cluster.stat_probe_lines));
+    note($sformatf("at the start and end of the window: %0d and %0d writebacks not yet accepted, %0d and %0d modified lines held",
+                   queued_start, queued_end, store_start, store_end));
+    check_mix();
+  end
   note($sformatf("core requests: %0d accepted, %0d stalled on core_req_ready, %0d clocks with nothing to send; inbound slots without credit %0d, with every tried line busy %0d",
                  u_cluster.stat_presented, u_cluster.stat_stalled, u_cluster.stat_idle, u_fabric.stat_no_credit, u_fabric.stat_no_line));
   note($sformatf("average read latency %0.1f fabric clocks to the first beat, writeback data %0.1f clocks after the request",
@@ -203,8 +259,29 @@ task automatic run_workload(string prefix);
                  u_fabric.stat_issue_delay / (u_fabric.stat_issued + 0.001), real'(u_fabric.stat_tag_idle) / (u_fabric.stat_tag_reuses + 0.001)));
   note($sformatf("window of %0d fabric clocks: %0d lines in, %0d lines out, %0d requests out, %0d requests in",
                  window_fab_clocks, window_lines_in, window_lines_out, window_requests_out, window_requests_in));
-  note($sformatf("beats in the window: %0d on fab_din, %0d on fab_dout", window_beats_in, window_beats_out));
+  note($sformatf("beats in the window: %0d on fab_din, %0d on fab_dout; idle clocks %0d on fab_din, %0d on fab_dout", window_beats_in,
+                 window_beats_out, window_fab_clocks - window_beats_in, window_fab_clocks - window_beats_out));
 endtask
+
+// Modified lines in the cluster's list, the store that fills displace
+function automatic int store_left();
+  int count;
+  count = 0;
+  foreach (held_lines[i]) begin
+    for (int c = 0; c < 4; c++) if (cluster_state[held_lines[i]*4+c] == 3) count++;
+  end
+  return count;
+endfunction
+
+// Displaced writebacks that the cluster holds, on core_req or waiting
+function automatic int writebacks_queued();
+  int count;
+  count = u_cluster.displaced.size();
+  if (u_cluster.presented != null) begin
+    if (u_cluster.presented.kind == CMD_WRITEBACK) count++;
+  end
+  return count;
+endfunction
 
 // ----------------------------------------------------------------------------
 // Order: review cases R1-A, R1-B, R2, late fill and tag reuse
