@@ -24,6 +24,38 @@ BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
 bench_passed = ! grep -q "BENCH FAIL" $(1) && \
   [ "$$(grep -v -e '^FIGURE ' -e '^- ' -e '^$$' $(1) | tail -n 1)" = "BENCH PASS" ]
 
+# Goal figures of a workload log above 2.0 fabric clocks, and those missing
+BENCH_GOALS := fab_clocks_per_line_in fab_clocks_per_line_out fab_clocks_per_request_out fab_clocks_per_request_in
+bench_over = awk -v goals="$(BENCH_GOALS)" \
+  'BEGIN {n = split(goals, names, " ")} \
+   $$1 == "FIGURE" && $$3 ~ /^[0-9.]+$$/ {value[$$2] = $$3} \
+   END {for (i = 1; i <= n; i++) { \
+     if (!(names[i] in value)) printf "%s missing ", names[i]; \
+     else if (value[names[i]] + 0 > 2.0) printf "%s %s ", names[i], value[names[i]] }}' $(1)
+
+# One seeded run into its log, for xargs: binary, run, seed, log directory, plusargs
+bench_seed_run = $(1) +test=$(2) +seed=$(3) +period_ns=1.111 $(5) > $(4)/$(2).$(3).log 2>&1; true
+
+# Verdict of the seeded logs of one directory: a failed run, and for the
+# workload a goal figure above 2.0
+define bench_seed_verdict
+failed=0; \
+for run in $(2); do \
+  for seed in $(BENCH_SEEDS); do \
+    log=$(1)/$$run.$$seed.log; \
+    largest="$$(grep ' probes timed, ' $$log | sed 's/.*largest \([0-9.]*\) core.*largest \([0-9.]*\) fabric.*/\1 \2/')"; \
+    over=""; \
+    if [ $$run = workload ]; then over="$$($(call bench_over,$$log))"; fi; \
+    if ! { $(call bench_passed,$$log); }; then \
+      echo "FAIL  $$run seed $$seed  $$largest  $$(grep -c '^BENCH ERROR' $$log) errors  $$over ($$log)"; failed=1; \
+    elif [ -n "$$over" ]; then \
+      echo "FAIL  $$run seed $$seed  $$largest  above 2.0: $$over($$log)"; failed=1; \
+    else echo "PASS  $$run seed $$seed  $$largest"; fi; \
+  done; \
+done; \
+exit $$failed
+endef
+
 $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TOP) \
@@ -39,21 +71,15 @@ bench: $(BENCH_DIR)/obj/bench
 	done; \
 	exit $$failed
 
-# The workload and collide runs over sixteen seeds; a run fails on a snoop
-# bound exceeded, and the workload also on its mix
+# The workload and collide runs over sixteen seeds, THREADS at a time. A run
+# fails on a snoop bound exceeded, the workload also on its mix and on a goal
+# figure above 2.0.
 bench-seeds: $(BENCH_DIR)/obj/bench
 	@mkdir -p $(BENCH_DIR)/seeds
-	@failed=0; \
-	for run in $(BENCH_SEEDED); do \
-	  for seed in $(BENCH_SEEDS); do \
-	    log=$(BENCH_DIR)/seeds/$$run.$$seed.log; \
-	    $(BENCH_DIR)/obj/bench +test=$$run +seed=$$seed +period_ns=1.111 > $$log 2>&1; \
-	    largest="$$(grep ' probes timed, ' $$log | sed 's/.*largest \([0-9.]*\) core.*largest \([0-9.]*\) fabric.*/\1 \2/')"; \
-	    if $(call bench_passed,$$log); then echo "PASS  $$run seed $$seed  $$largest"; \
-	    else echo "FAIL  $$run seed $$seed  $$largest  $$(grep -c '^BENCH ERROR' $$log) errors  ($$log)"; failed=1; fi; \
-	  done; \
-	done; \
-	exit $$failed
+	@rm -f $(BENCH_DIR)/seeds/*.log
+	@for run in $(BENCH_SEEDED); do for seed in $(BENCH_SEEDS); do echo $$run $$seed; done; done | \
+	  xargs -P $(THREADS) -L 1 sh -c '$(call bench_seed_run,$(BENCH_DIR)/obj/bench,$$0,$$1,$(BENCH_DIR)/seeds,)'
+	@$(call bench_seed_verdict,$(BENCH_DIR)/seeds,$(BENCH_SEEDED))
 
 # Each reset alone with its own clock, and with the other domain's, at one
 # eighth of its rate. Whether a reset meets a crossing word in flight depends
@@ -81,14 +107,13 @@ $(BENCH_DIR)/depth32/bench: $(BENCH_SOURCES) tb/kamacite_biu_depth32.sv
 	  $(BENCH_RTL) $(BENCH_MACROS) tb/kamacite_biu_depth32.sv $(BENCH_TOP) \
 	  > $(BENCH_DIR)/depth32/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/depth32/build.log; exit 1)
 
-# The throughput must hold at depth 32 too, so each figure above 2.0 fails
+# The throughput must hold at depth 32 too: the workload over the same sixteen
+# seeds, failing the same way as in bench-seeds. Seed 7, the default, prints
+# its figures first.
 bench-depth32: $(BENCH_DIR)/depth32/bench
-	@log=$(BENCH_DIR)/depth32/run.workload.log; \
-	$(BENCH_DIR)/depth32/bench +test=workload +depth=32 +period_ns=1.111 > $$log 2>&1; \
-	grep '^FIGURE' $$log | sed 's/^FIGURE /FIGURE depth32 /'; \
-	over="$$(awk '$$1 == "FIGURE" && $$2 ~ /^fab_clocks_per_/ && $$3 > 2.0 {print $$2}' $$log)"; \
-	failed=0; \
-	if ! { $(call bench_passed,$$log); }; then echo "FAIL  workload at depth 32  ($$log)"; failed=1; fi; \
-	if [ -n "$$over" ]; then echo "FAIL  depth 32 above 2.0 fabric clocks:" $$over; failed=1; fi; \
-	if [ $$failed = 0 ]; then echo "PASS  workload at depth 32"; fi; \
-	exit $$failed
+	@mkdir -p $(BENCH_DIR)/depth32/seeds
+	@rm -f $(BENCH_DIR)/depth32/seeds/*.log
+	@for seed in $(BENCH_SEEDS); do echo workload $$seed; done | \
+	  xargs -P $(THREADS) -L 1 sh -c '$(call bench_seed_run,$(BENCH_DIR)/depth32/bench,$$0,$$1,$(BENCH_DIR)/depth32/seeds,+depth=32)'
+	@grep '^FIGURE' $(BENCH_DIR)/depth32/seeds/workload.7.log | sed 's/^FIGURE /FIGURE depth32 /'
+	@$(call bench_seed_verdict,$(BENCH_DIR)/depth32/seeds,workload)
