@@ -1292,31 +1292,37 @@ Depth  Line in   Line out   Request out  Request in
 --------------
 
 The throughput goals are claimed over the sustained workload of the bench
-run ``workload``, which stands for a cluster streaming through a working set
-larger than its caches. Each fill displaces an older line, a displaced
-modified line is written back, and because the displaced line is the least
-recently used one, a core reads it again only long after its writeback.
-Snoops of other agents meet the cluster's lines at the rate at which the
-agents share data. The run's settings are listed below.
+run ``workload``. It stands for a cluster that streams through a working set
+larger than its caches right after a phase of writes, so that its caches are
+full of modified lines. Each fill displaces the least recently used modified
+line, which is written back, and snoops of other agents take further modified
+lines from the cluster on top of those writebacks. Lines out are then offered
+faster than lines in, and both directions are offered faster than one line
+per two fabric clocks. The run's settings are listed below.
 
 ===========================  ===================================================
 Property                     Setting
 ===========================  ===================================================
 Window                       3,000 fabric clocks after 600
-Reads                        offered without pause, 85% for ownership and
-                             15% shared
+Store                        1,024 modified lines held by the cluster when the
+                             traffic starts, owned by the unit on the fabric
+                             with memory stale
+Reads                        a read ready in every core clock, 85% for
+                             ownership and 15% shared, waiting in a slot of
+                             their own apart from the displaced writebacks
 Line states                  a shared read is granted exclusive when no other
                              agent holds the line, and the cores modify every
                              line they hold exclusive
-Writebacks                   the modified line that a read's fill displaces,
-                             presented right after that read unless a snoop
-                             has taken the line, about 0.8 per read
+Writebacks                   every fill displaces the oldest modified line of
+                             the cluster, which is written back ahead of the
+                             next read unless a snoop has taken it, one
+                             writeback per read
 Inbound requests             one per two fabric clocks while a credit is held,
                              at least 95% of them snooped (READ_LINE 45%,
                              READ_OWN 40%, INVALIDATE 15%)
 Snoops on held lines         30% of snooped requests aim at a line that the
                              cluster holds or that the unit has in flight,
-                             about one inbound request in five then supplies a
+                             about one inbound request in four then supplies a
                              line (modified probe response, forwarded fill or
                              cancelled writeback)
 Footprint                    8,192 lines
@@ -1330,19 +1336,76 @@ Probe ready                  low in 2% of the core clocks in which no probe is
                              the interface specification, section 5.5
 ===========================  ===================================================
 
-The run checks its own mix over the window and fails with ``BENCH ERROR``
-unless the writebacks per read lie between 0.7 and 0.9, the lines sent as
-snoop data per inbound request between 0.15 and 0.25, the snooped share of
-inbound requests is at least 95%, and no read waits behind a writeback of its
-own line. It prints the six FIGURE lines of the goals, and it reports how
-many snoop lines came from modified probe responses, forwarded fills and
-cancelled writebacks, which the write-slot budget of section 10.2 needs.
+A fill adds one modified line to the cluster and displaces another, so fills
+leave the store at its size. Only snoops take lines from it, at about 0.14
+lines per fabric clock, and a place that a snoop has freed is not refilled.
+The 1,024 lines (64 KB) therefore last about 7,400 fabric clocks, twice the
+3,600 clocks of traffic before the window closes, and the store still holds
+more than half of its lines at the end of the window. The rates
+of the mix do not decay within the window, and a cluster is in this state
+after any phase that has written more than 64 KB, such as a buffer copy, for
+as long as it then streams through new data.
 
-The goal for lines out can be reached only while writebacks and snoop lines
-together reach one line per two clocks. With reads at one per two clocks and
-s lines of snoop data per clock, the run needs at least 1 - 2s writebacks per
-read, which is 0.77 at the 0.115 of the default seed. The lower bound of 0.7
-in the mix check does not ensure it (``runs/rtl_fabric_order.rst``).
+The offer of each direction is counted on the cluster's side over the
+window. core_req carries one request per core clock, so each core clock in
+which a read stands ready, presented or waiting behind a writeback, counts as
+one line offered in. Lines offered out are the writebacks made by
+displacement and the modified lines that the cluster supplies to probes,
+whether or not the unit has accepted them yet. A writeback that is withdrawn
+because a probe took its line is counted once, as a probe line. The offers
+at the full read rate of one read per two fabric clocks are listed below.
+
+=========  =====================================  ==============  ==============
+Direction  Offer                                  Lines per       Margin over
+                                                  fabric clock    0.5
+=========  =====================================  ==============  ==============
+In         a read ready in all 3,375 core clocks  1.125           0.625
+           of the window
+Out        0.5 writebacks and 0.10 to 0.12        0.60 to 0.62    0.10 to 0.12
+           modified probe lines
+=========  =====================================  ==============  ==============
+
+The writebacks follow the reads that the unit accepts, so the offer out is
+the accepted read rate plus the probe lines. It stays at 0.5 or more only
+while the unit accepts about 0.4 reads per fabric clock or more (2.5 fabric
+clocks per line in). With a single core_req_ready a read waits behind the
+writeback presented ahead of it, and once the write slots fill, reads are
+held together with the writebacks. The cluster's queue of displaced
+writebacks not yet accepted stays short in that case. A unit that accepts
+reads while a writeback waits lets that queue grow by the excess of about
+0.1 lines per fabric clock, which is intended.
+
+At the goal fab_dout carries writebacks at 0.5 lines per clock less the
+snoop lines, about 0.38, and fab_req then carries 0.88 requests per clock.
+The snoop lines that hold write slots, cancelled writebacks and forwarded
+fills, stay at about 0.02 per fabric clock, within the budget of section
+10.2. Modified probe responses use their probe slots.
+
+The run checks its own mix over the window and fails with ``BENCH ERROR``
+under any of the conditions below.
+
+==============================================  ===============================
+Measure over the window                         Required
+==============================================  ===============================
+Lines offered in per fabric clock               at least 0.5
+Lines offered out per fabric clock              at least 0.5
+Writebacks made per read accepted               0.95 to 1.0
+Lines of snoop data per inbound request         0.20 to 0.32
+Share of inbound requests snooped               at least 95%
+Reads accepted while a writeback of their       none
+own line is open
+==============================================  ===============================
+
+Every fill displaces one modified line while the store lasts, so fewer than
+0.95 writebacks per read means that the store ran out or that the victims
+were clean. The snoop lines are the excess on fab_dout. Their lower bound
+keeps at least 0.1 lines per fabric clock on top of the writebacks, and the
+upper bound keeps the mix near the 0.23 to 0.27 that seeds 1 to 16 give, so
+that a change in the snoop model is seen. The run prints the six FIGURE lines
+of the goals, the offer per direction, the writebacks queued and the modified
+lines held at both ends of the window, the idle clocks of fab_din and
+fab_dout, and how many snoop lines came from modified probe responses,
+forwarded fills and cancelled writebacks.
 
 A read queued behind a writeback of its own line is legitimate, but it waits
 for that writeback's DONE and stops the requests behind it, so it does not
