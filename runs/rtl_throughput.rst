@@ -155,3 +155,103 @@ depend on (more write-buffer lines, a ready per kind of request) and
 keeping writebacks from holding the reads' responses on the fabric, which is
 an architecture change. With every line dirty the mix check can read 0.257
 lines of snoop data per inbound request, above its bound of 0.25.
+
+6. Workload with a Store of Modified Lines
+==========================================
+
+The workload of section 1 offered fewer lines out than in, about 0.47 lines
+per fabric clock from the writebacks accepted and the modified probe lines
+over seeds 1 to 16, so its line-out figure measured the offer and not the
+unit. The bench of commit 5fa5237 gives the cluster a store of 1,024
+modified lines before the traffic starts. Every fill displaces the oldest
+modified line, and snoops take further modified lines on top (spec 10.3).
+The run counts the offer of each direction on the cluster's side and its
+mix check fails below 0.5 lines per fabric clock in either direction. The
+bench fabric is unchanged. ``make bench-seeds`` and ``make bench-depth32``
+now fail every workload seed of 1 to 16 with a goal figure above 2.0.
+
+The figures below come from ``build/bench/obj/bench +test=workload
++period_ns=1.111 +seed=N`` with seeds 1 to 16, and at depth 32 from the
+depth-32 build with ``+depth=32``, with the RTL at commit 5fa5237. The old
+mix was run with the bench of commit f180261. The worst seed is given for
+each figure on its own, so a row may mix seeds.
+
+=================================  ==================  ==================
+Figure                             Old mix             Store of modified
+                                   (f180261)           lines (5fa5237)
+=================================  ==================  ==================
+depth 24, seed 7: line in, line    2.008, 2.056,       2.648, 2.000,
+out, request out, request in       1.149, 2.000        1.348, 2.000
+depth 24, worst of seeds 1 to 16:  2.010 (3), 2.071    2.648 (7), 2.000
+line in, line out                  (3)                 (every seed)
+depth 24, idle clocks of fab_din   0 to 15, 42 to 103  624 to 734, 0
+and fab_dout, seeds 1 to 16
+depth 24, offer in and out,        not counted, about  1.125, 0.492 to
+seeds 1 to 16                      0.46 to 0.48 out    0.498
+depth 32, seed 7: line in, line    2.006, 2.050,       2.664, 2.000,
+out, request out, request in       1.145, 2.000        1.345, 2.000
+depth 32, worst of seeds 1 to 16:  2.010 (4 and 12),   2.685 (4), 2.000
+line in, line out                  2.076 (14)          (every seed)
+depth 32, idle clocks of fab_din   0 to 15, 53 to 110  660 to 765, 0
+and fab_dout, seeds 1 to 16
+depth 32, offer in and out,        not counted, about  1.125, 0.492 to
+seeds 1 to 16                      0.46 to 0.47 out    0.497
+=================================  ==================  ==================
+
+The old mix's offer out is the writebacks accepted and the modified probe
+lines of its report, divided by the 3,000 clocks of the window. Its idle
+clocks are the window less the beats on each channel.
+
+The report of the default seed at depth 24 reads as follows.
+
+.. code-block:: text
+
+   offer: 1.125 lines in per fabric clock (a read ready in 3375 of 3375 core clocks), 0.495 lines out (1132 writebacks made, 0 withdrawn, 354 modified probe lines)
+   at the start and end of the window: 0 and 0 writebacks not yet accepted, 920 and 527 modified lines held
+   BENCH ERROR at 4659.288 ns: workload mix: 0.495 lines offered out per fabric clock, the workload needs 0.5
+   workload mix: 1.000 writebacks made per read, 0.270 lines of snoop data per inbound request, 0.964 of inbound requests snooped
+   core requests: 2264 accepted, 1111 stalled on core_req_ready, 0 clocks with nothing to send
+   beats in the window: 2266 on fab_din, 3000 on fab_dout; idle clocks 734 on fab_din, 0 on fab_dout
+
+fab_dout is never idle in the window, and line in falls to 2.5 to 2.7
+fabric clocks. core_req_ready was low in 1,111 of the 3,375 core clocks
+while a request waited. Every read is followed by the writeback of its
+displaced line, and with a single core_req_ready the read behind a
+writeback that the unit cannot take waits with it. This is the fault of
+section 2, now with every line dirty and the snoop lines on top. The unit
+accepts 0.37 to 0.40 reads per fabric clock, and since the cluster makes a
+writeback only for an accepted read, its offer out is that rate plus the
+probe lines, 0.492 to 0.498. The mix check therefore fails every seed at
+both depths, and the workload run ends in ``BENCH FAIL``. The cluster's queue
+of writebacks not yet accepted holds 0 or 1 at both ends of the window and
+does not grow. It can grow only once reads are accepted while a writeback
+waits. The store holds 912 to 937 lines at the start of the window and 523
+to 599 at its end, over both depths.
+
+Each new check was seen to fail once on the inputs below, with the bench of
+commit 5fa5237 at depth 24 and seed 7 unless stated.
+
+===========================================  ===========================================
+Input                                        Result
+===========================================  ===========================================
+``+req_pct=20``                              0.262 lines offered in, 0.330 out,
+                                             two BENCH ERROR lines
+``+cache_lines=0`` (no store)                0.924 writebacks made per read,
+                                             0.467 offered out, 0.191 snoop lines
+                                             per inbound request
+``+collide=0``                               0.111 snoop lines per inbound request
+``+collide=60``                              0.439 snoop lines per inbound request,
+                                             0.492 offered out
+``make bench-seeds`` with the binary of      every run passes, every workload seed
+commit f180261 copied into a separate        fails above 2.0 (seed 1 line out
+build directory                              2.063)
+a log with fab_clocks_per_line_out           both figures reported as missing
+``nan`` and no request-out figure
+===========================================  ===========================================
+
+``make bench`` passes every run but the workload at commit 5fa5237. The
+sign-off was not run on this bench. Its bench check runs the workload of the
+design file, which now ends in ``BENCH FAIL`` on this RTL. No RTL with a
+second ready for writebacks was available, so the growth of the writeback
+queue and the offer out at the full read rate (0.60 to 0.62 by spec 10.3)
+have not been seen in a run.
