@@ -170,6 +170,13 @@ mix check fails below 0.5 lines per fabric clock in either direction. The
 bench fabric is unchanged. ``make bench-seeds`` and ``make bench-depth32``
 now fail every workload seed of 1 to 16 with a goal figure above 2.0.
 
+The former bounds of the mix check, 0.7 to 0.9 writebacks per read and 0.15
+to 0.25 snoop lines per inbound request, fitted a cluster of 128 lines with
+some clean victims. With every victim modified the cluster makes 1.000
+writebacks per read in every seed, and the modified lines of the store
+raise the snoop lines to 0.23 to 0.27 per inbound request, so the bounds are
+now 0.95 to 1.0 and 0.20 to 0.32 (spec 10.3).
+
 The figures below come from ``build/bench/obj/bench +test=workload
 +period_ns=1.111 +seed=N`` with seeds 1 to 16, and at depth 32 from the
 depth-32 build with ``+depth=32``, with the RTL at commit 5fa5237. The old
