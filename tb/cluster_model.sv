@@ -89,6 +89,7 @@ module cluster_model
   longint        prb_last_step;
   longint        wd_low_run;
   longint        copy_last_step;
+  longint        copy_steps [$];
   longint        forward_steps [$];
   int            stat_presented;
   int            stat_stalled;
@@ -754,6 +755,7 @@ module cluster_model
       s = probe_lines.pop_front();
       s.probe_data_known = 1;
       s.line_done = 1;
+      s.line_step = step;
     end else begin
       r = wb_lines.pop_front();
       r.wd_sent = 1;
@@ -945,6 +947,7 @@ module cluster_model
       error_kind("wd_ready", $sformatf("cluster: core_wd_ready drops at %0.3f ns, %0d clocks after the previous copy started",
                                        edge_time, step - copy_last_step));
     copy_last_step = step;
+    copy_steps.push_back(step);
     if (forward_steps.size() == 0 || forward_steps[0] + 2 > step)
       error_kind("wd_ready", $sformatf("cluster: core_wd_ready drops at %0.3f ns with no forwarded fill delivered and not yet copied",
                                        edge_time));

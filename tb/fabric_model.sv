@@ -1418,6 +1418,11 @@ module fabric_model
 
   // Directed inbound request from a test
   function automatic void push_inbound(int cmd, logic [45:0] addr, logic [15:0] data = '0, logic [7:0] id = '0);
+    void'(directed_inbound(cmd, addr, data, id));
+  endfunction
+
+  // The same, returning the record that the request will fill in when sent
+  function automatic inbound_rec directed_inbound(int cmd, logic [45:0] addr, logic [15:0] data = '0, logic [7:0] id = '0);
     inbound_rec s;
     s = new;
     s.cmd = cmd;
@@ -1426,6 +1431,7 @@ module fabric_model
     s.id = id;
     s.line = (cmd <= IN_WRITE_LINE) ? line_of(addr) : -1;
     directed.push_back(s);
+    return s;
   endfunction
 
   // --------------------------------------------------------------------------

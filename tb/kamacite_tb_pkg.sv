@@ -328,6 +328,7 @@ package kamacite_tb_pkg;
     bit           line_late    = 0;
     real          dout_time    = 0.0;
     real          line_beat0_time = 0.0;
+    longint       line_step    = 0;
     int           beats_at_reset = 0;
     bit           beat1_at_limit = 0;
     bit           pinned       = 0;

@@ -619,6 +619,7 @@ task automatic run_core_reset();
   if (slow_clock != "") reset_pair(1);
   core_reset_lost_lines();
   core_reset_long_drain();
+  core_reset_retry();
 endtask
 
 // Every write slot holds a writeback whose data the cluster still owes when a
@@ -708,6 +709,47 @@ task automatic core_reset_long_drain();
   check_first_access(first, "long drain");
   note($sformatf("long drain: core_req_ready low for the %0d fabric clocks in which the old read was held", waited));
   drain(3000, "long drain");
+  resync_all();
+endtask
+
+// A read answered RETRY waits to be presented again while the priority agent
+// keeps the bus, and a core reset reaches the fabric side meanwhile. The read
+// must be dropped with its tag and entry, never presented again, and every
+// read slot, entry and tag must be usable after the reset (spec 8.3).
+task automatic core_reset_retry();
+  req_rec r;
+  req_rec first;
+  int     waited;
+  real    retry_time;
+  drain(3000, "retry at a core reset");
+  r = u_cluster.push_request(CMD_RD_SHARED, lines + 6, 1);
+  r.forced_code = RSP_RETRY;
+  for (waited = 0; waited < 600 && r.last_code != RSP_RETRY; waited++) @(posedge fab_clk);
+  u_fabric.pri_force = 1;
+  retry_time = $realtime;
+  if (r.last_code != RSP_RETRY) error("retry at a core reset: scenario not reached, the read was not answered RETRY");
+  lax_window = 1;
+  u_fabric.mark_lax();
+  core_rst_n = 0;
+  core_clocks(RESET_CLOCKS + 4);
+  first = u_cluster.push_request(CMD_RD_SHARED, lines + 7, 0);
+  u_cluster.first_ready_step = -1;
+  core_rst_n = 1;
+  if (!r.fenced || u_fabric.dropped_retry[r.tag] != r || r.issues != 1)
+    error($sformatf("retry at a core reset: scenario not reached, the retried read of tag %0d was %s when the reset reached the fabric side",
+                    r.tag, r.issues != 1 ? string'("presented again") : string'("not waiting")));
+  else note($sformatf("retry at a core reset: tag %0d, answered RETRY at %0.3f ns, still waiting at the fence after core_rst_n was seen low at %0.3f ns",
+                      r.tag, retry_time, core_reset_time));
+
+  // The bus is given back once the reset has ended
+  core_clocks(20);
+  u_fabric.pri_force = 0;
+  wait_done(first, 1500, "retry at a core reset");
+  check_first_access(first, "retry at a core reset");
+  fab_clocks(100);
+  if (r.issues != 1) error($sformatf("retry at a core reset: the dropped read of tag %0d was presented %0d times", r.tag, r.issues));
+  held_batch(lines + 40, -1, "retry at a core reset");
+  if (r.issues == 1) note($sformatf("retry at a core reset: tag %0d presented once, every read slot, entry and tag in use again after the reset", r.tag));
   resync_all();
 endtask
 
@@ -1713,6 +1755,211 @@ task automatic run_credits();
   prb_long_low = 80;
   fab_clocks(1200);
   drain(4000, "credits");
+
+  // Directed cases with a cluster that keeps its obligations
+  prb_ready_force = -1;
+  prb_long_low = 0;
+  prb_low_pct = 0;
+  prb_keep = 1;
+  prs_delay_min = 1;
+  prs_delay_max = 1;
+  credit_hold_case();
+  copy_stream_case();
+endtask
+
+// Lines held modified by the cores, read for ownership together
+task automatic own_lines(int first_line, int count, string what);
+  req_rec reads [$];
+  for (int i = 0; i < count; i++) reads.push_back(u_cluster.push_request(CMD_RD_OWN, first_line + i, i % 4));
+  foreach (reads[i]) wait_done(reads[i], 1000, what);
+  for (int i = 0; i < count; i++) begin
+    if (cluster_state[(first_line + i) * 4 + i % 4] != 3)
+      error($sformatf("%s: core %0d did not get line %0d for ownership", what, i % 4, first_line + i));
+  end
+endtask
+
+// A cancelled writeback whose data the cluster holds back owes its line, and
+// 31 misses follow it. The credit of the next request, to a line modified in
+// a core, must then stay back until the line has gone (interface 4.5). The
+// hold is counted only once every result is out, so that no credit is owed
+// for any other reason.
+localparam int HOLD_BASE  = 700;
+localparam int HOLD_WAIT  = 100;
+
+task automatic credit_hold_case();
+  req_rec     w;
+  inbound_rec first;
+  inbound_rec last;
+  inbound_rec misses [$];
+  int         held;
+  int         waited;
+  drain(2000, "credit hold");
+  own_line(HOLD_BASE, 0, "credit hold");
+  own_line(HOLD_BASE + 1, 1, "credit hold");
+  w = u_cluster.push_request(CMD_WRITEBACK, HOLD_BASE, 0);
+  w.wd_hold = 1;
+  wait_accepted(w, 200, "credit hold");
+  inbound(IN_READ_OWN, line_addr(HOLD_BASE), first);
+  wait_result(first, 300, "credit hold");
+  expect_state(first, 4, "credit hold");
+  if (first == null) return;
+  if (!first.res_hitm || first.data_beats != 0) begin
+    error($sformatf("credit hold: scenario not reached, seq %0d owes no line (hitm %0d, %0d beats sent)", first.seq, first.res_hitm,
+                    first.data_beats));
+    return;
+  end
+
+  // Requests P - 31 to P - 1, then P
+  for (int i = 0; i < FABRIC_TAGS - 1; i++) misses.push_back(u_fabric.directed_inbound(IN_READ_LINE, line_addr(HOLD_BASE + 2 + i)));
+  last = u_fabric.directed_inbound(IN_READ_OWN, line_addr(HOLD_BASE + 1));
+  foreach (misses[i]) wait_result(misses[i], 400, "credit hold");
+
+  held = 0;
+  for (waited = 0; waited < HOLD_WAIT; waited++) begin
+    @(posedge fab_clk);
+    #(0.2);
+    if (u_fabric.credits == 0 && u_fabric.seq_count == first.seq && u_fabric.inbound.size() == 0 &&
+        u_fabric.credit_returns < CREDITS + u_fabric.results_since_reset && first.data_beats == 0 && last.cap_time == 0)
+      held++;
+  end
+  note($sformatf("credit hold: the credit of the next request of seq %0d held for %0d of %0d fabric clocks with every result out and the earlier line owed",
+                 first.seq, held, HOLD_WAIT));
+  if (held != HOLD_WAIT)
+    error($sformatf("credit hold: scenario not reached, the credit was held for %0d of %0d fabric clocks (credits %0d, %0d returned, %0d results, request %s)",
+                    held, HOLD_WAIT, u_fabric.credits, u_fabric.credit_returns, u_fabric.results_since_reset,
+                    last.cap_time > 0 ? $sformatf("seq %0d sent", last.seq) : string'("not sent")));
+
+  w.wd_hold = 0;
+  wait_result(last, 400, "credit hold");
+  for (waited = 0; waited < 200 && last.data_beats < 2; waited++) @(posedge fab_clk);
+  if (first.data_beats != 2) error($sformatf("credit hold: the owed line of seq %0d was not sent", first.seq));
+  else if (last.probe_result != 2 || !last.res_hitm || last.data_beats != 2)
+    error($sformatf("credit hold: scenario not reached, request seq %0d did not carry a line (probe %0d, hitm %0d, %0d beats)", last.seq,
+                    last.probe_result, last.res_hitm, last.data_beats));
+  else if (last.result_time < first.dout_time)
+    error($sformatf("credit hold: two lines owed under fab_dout_tag %0d, the result of the second at %0.3f ns, beat 1 of the first at %0.3f ns",
+                    last.seq, last.result_time, first.dout_time));
+  else
+    note($sformatf("credit hold: beat 1 of the owed line at %0.3f ns, the next request of seq %0d captured at %0.3f ns, its own line followed",
+                   first.dout_time, last.seq, last.cap_time));
+  drain(2000, "credit hold");
+endtask
+
+// Forwarded fills released into a stream of modified probe responses at one
+// inbound request per two fabric clocks (spec 5.4 and 10.1). Rounds stay
+// below 32 inbound requests, so that no credit is held for a forward's line.
+localparam int COPY_BASE     = 800;
+localparam int COPY_ROUNDS   = 3;
+localparam int COPY_FORWARDS = 4;
+localparam int COPY_PROBES   = 26;
+localparam int COPY_RELEASE  = 4;
+
+task automatic copy_stream_case();
+  req_rec     r;
+  req_rec     fills [$];
+  inbound_rec forwards [$];
+  inbound_rec probes [$];
+  inbound_rec s;
+  int         base;
+  int         first_copy;
+  int         copies;
+  int         copies_met;
+  int         probes_met;
+  int         modified;
+  int         off_rate;
+  int         probe_clocks;
+  int         result_clocks;
+  int         worst_probe;
+  int         worst_result;
+  int         worst_line;
+  int         worst_counted;
+  longint     c;
+  bit         met;
+  copies = 0;
+  copies_met = 0;
+  probes_met = 0;
+  modified = 0;
+  off_rate = 0;
+  worst_probe = 0;
+  worst_result = 0;
+  worst_line = 0;
+  worst_counted = 0;
+  for (int round = 0; round < COPY_ROUNDS; round++) begin
+    base = COPY_BASE + round * (COPY_PROBES + COPY_FORWARDS);
+    fills.delete();
+    forwards.delete();
+    probes.delete();
+    own_lines(base, COPY_PROBES, "copy stream");
+
+    // Reads for ownership ordered ahead of a snoop, fills held
+    for (int i = 0; i < COPY_FORWARDS; i++) begin
+      r = u_cluster.push_request(CMD_RD_OWN, base + COPY_PROBES + i, i % 4);
+      r.hold_beats = 1;
+      fills.push_back(r);
+    end
+    foreach (fills[i]) wait_ordered(fills[i], 600, "copy stream");
+    for (int i = 0; i < COPY_FORWARDS; i++) forwards.push_back(u_fabric.directed_inbound(IN_READ_LINE, line_addr(base + COPY_PROBES + i)));
+    foreach (forwards[i]) wait_result(forwards[i], 400, "copy stream");
+    foreach (forwards[i]) if (forwards[i].source != SRC_FILL)
+      error($sformatf("copy stream: scenario not reached, seq %0d met unit state %0d and no forward", forwards[i].seq, forwards[i].read_state));
+
+    // Stream first, then the fills, so that the copies fall due among it
+    first_copy = u_cluster.copy_steps.size();
+    for (int i = 0; i < COPY_PROBES; i++) probes.push_back(u_fabric.directed_inbound(IN_READ_OWN, line_addr(base + i)));
+    fab_clocks(COPY_RELEASE);
+    foreach (fills[i]) fills[i].hold_beats = 0;
+    foreach (probes[i]) wait_result(probes[i], 600, "copy stream");
+    foreach (fills[i]) wait_done(fills[i], 600, "copy stream");
+    drain(2000, "copy stream");
+
+    // Each probe of the stream against the copies of the round
+    for (int i = 0; i < COPY_PROBES; i++) begin
+      s = probes[i];
+      if (i > 0 && s.cap_step - probes[i - 1].cap_step != 2) off_rate++;
+      if (s.probe_result != 2 || s.data_beats != 2) begin
+        error($sformatf("copy stream: scenario not reached, seq %0d answered %0d with %0d beats sent", s.seq, s.probe_result, s.data_beats));
+        continue;
+      end
+      modified++;
+      if (s.untimed != "") error($sformatf("copy stream: seq %0d was not timed (%s)", s.seq, s.untimed));
+      if (s.transfer_step != s.probe_step || s.answer_off || s.line_late)
+        error($sformatf("copy stream: the cluster broke an obligation on seq %0d (taken %0d clocks late, answer %s, beat 1 after %0d counted clocks)",
+                        s.seq, s.transfer_step - s.probe_step, s.answer_off ? string'("off time") : string'("on time"), s.line_clocks));
+      probe_clocks = clocks_up(s.probe_time - s.cap_time, core_period);
+      result_clocks = clocks_up(s.result_time - s.response_time, fab_period);
+      if (probe_clocks > PROBE_BOUND) error($sformatf("copy stream: seq %0d probed %0d core clocks after its capture", s.seq, probe_clocks));
+      if (result_clocks > RESULT_BOUND) error($sformatf("copy stream: result of seq %0d %0d fabric clocks after its response", s.seq, result_clocks));
+      if (probe_clocks > worst_probe) worst_probe = probe_clocks;
+      if (result_clocks > worst_result) worst_result = result_clocks;
+      if (s.line_step - s.transfer_step > worst_line) worst_line = s.line_step - s.transfer_step;
+      if (s.line_clocks > worst_counted) worst_counted = s.line_clocks;
+
+      // Edges c and c + 1 are closed by a copy that starts at step c
+      met = 0;
+      for (int k = first_copy; k < u_cluster.copy_steps.size(); k++) begin
+        c = u_cluster.copy_steps[k];
+        if (c + 1 > s.transfer_step && c < s.line_step) met = 1;
+      end
+      if (met) probes_met++;
+    end
+    if (off_rate > 0) error($sformatf("copy stream: scenario not reached, %0d requests of round %0d not two fabric clocks after the previous one",
+                                      off_rate, round + 1));
+    for (int k = first_copy; k < u_cluster.copy_steps.size(); k++) begin
+      c = u_cluster.copy_steps[k];
+      copies++;
+      met = 0;
+      foreach (probes[i]) if (probes[i].probe_result == 2 && c + 1 > probes[i].transfer_step && c < probes[i].line_step) met = 1;
+      if (met) copies_met++;
+    end
+    off_rate = 0;
+  end
+  note($sformatf("copy stream: %0d modified probes, %0d copies; %0d copies closed core_wd inside the line window of a modified probe, %0d probes met a copy",
+                 modified, copies, copies_met, probes_met));
+  note($sformatf("copy stream: beat 1 at most %0d core clocks after the transfer (%0d counted), probes at most %0d core clocks, results at most %0d fabric clocks",
+                 worst_line, worst_counted, worst_probe, worst_result));
+  if (copies != COPY_ROUNDS * COPY_FORWARDS)
+    error($sformatf("copy stream: %0d copies for %0d forwarded fills", copies, COPY_ROUNDS * COPY_FORWARDS));
+  if (copies_met == 0 || probes_met == 0) error("copy stream: scenario not reached, no copy fell inside the line window of a modified probe");
 endtask
 
 // ----------------------------------------------------------------------------
