@@ -111,12 +111,12 @@ T2    serious     core_req_ready is registered, so two        core_req_ready kee
                   captures are undecided when it is formed,   both undecided captures                     every run; it fires in the workload run
                   and a ninth word enters the 8-deep                                                      with the old rule
                   request FIFO
-T3    serious     A forwarded or cancelled line has no time   The credit that admits inbound request P    make snoop-data-test; no top-level run
-                  bound, so inbound request P + 32 can owe a  is held back while the line of request      reaches the hold
-                  second line under the same fab_dout_tag     P - 32 is owed
-T4    serious     Forward copies close core_wd for two of     No copy starts while a modified probe       spec 5.4 and 10.1 (argument); not
-                  every eight core clocks, so a run of        line is owed, which keeps core_wd open for  simulated at the highest inbound rate
-                  modified probes at the highest inbound      the cluster's obligation
+T3    serious     A forwarded or cancelled line has no time   The credit that admits inbound request P    make snoop-data-test, and bench run
+                  bound, so inbound request P + 32 can owe a  is held back while the line of request      credits (credit hold case, through a
+                  second line under the same fab_dout_tag     P - 32 is owed                              cancelled writeback with late data)
+T4    serious     Forward copies close core_wd for two of     No copy starts while a modified probe       spec 5.4 and 10.1 (argument), and bench
+                  every eight core clocks, so a run of        line is owed, which keeps core_wd open for  run credits (copies among probe lines,
+                  modified probes at the highest inbound      the cluster's obligation                    at the highest inbound rate)
                   rate breaks the cluster's 6-clock
                   obligation
 T5    moderate    Copies re-read the read buffer through the  see spec 10.2                               see spec 10.2
