@@ -619,7 +619,8 @@ task automatic run_core_reset();
   if (slow_clock != "") reset_pair(1);
   core_reset_lost_lines();
   core_reset_long_drain();
-  core_reset_retry();
+  core_reset_retry(0);
+  core_reset_retry(RETRY_DUE);
 endtask
 
 // Every write slot holds a writeback whose data the cluster still owes when a
@@ -715,12 +716,17 @@ endtask
 // A read answered RETRY waits to be presented again while the priority agent
 // keeps the bus, and a core reset reaches the fabric side meanwhile. The read
 // must be dropped with its tag and entry, never presented again, and every
-// read slot, entry and tag must be usable after the reset (spec 8.3).
-task automatic core_reset_retry();
+// read slot, entry and tag must be usable after the reset (spec 8.3). The
+// reset falls at once, before the retry is due, or RETRY_DUE fabric clocks
+// later, when the retry has been fetched and waits for the bus.
+localparam int RETRY_DUE = 16;
+
+task automatic core_reset_retry(int delay);
   req_rec r;
   req_rec first;
   int     waited;
   real    retry_time;
+  bit     asking;
   drain(3000, "retry at a core reset");
   r = u_cluster.push_request(CMD_RD_SHARED, lines + 6, 1);
   r.forced_code = RSP_RETRY;
@@ -728,6 +734,8 @@ task automatic core_reset_retry();
   u_fabric.pri_force = 1;
   retry_time = $realtime;
   if (r.last_code != RSP_RETRY) error("retry at a core reset: scenario not reached, the read was not answered RETRY");
+  fab_clocks(delay);
+  asking = fab_arb_req_out;
   lax_window = 1;
   u_fabric.mark_lax();
   core_rst_n = 0;
@@ -738,8 +746,9 @@ task automatic core_reset_retry();
   if (!r.fenced || u_fabric.dropped_retry[r.tag] != r || r.issues != 1)
     error($sformatf("retry at a core reset: scenario not reached, the retried read of tag %0d was %s when the reset reached the fabric side",
                     r.tag, r.issues != 1 ? string'("presented again") : string'("not waiting")));
-  else note($sformatf("retry at a core reset: tag %0d, answered RETRY at %0.3f ns, still waiting at the fence after core_rst_n was seen low at %0.3f ns",
-                      r.tag, retry_time, core_reset_time));
+  else note($sformatf("retry at a core reset: tag %0d, answered RETRY at %0.3f ns, still waiting at the fence after core_rst_n was seen low at %0.3f ns%s",
+                      r.tag, retry_time, core_reset_time, asking ? string'(", bus requested for it") : string'("")));
+  if (delay > 0 && !asking) error("retry at a core reset: scenario not reached, the unit was not asking for the bus for its retry at the fall");
 
   // The bus is given back once the reset has ended
   core_clocks(20);
