@@ -133,3 +133,90 @@ specification). They found one counterexample, a reuse of a read slot's
 forward entry in fab_data_out before the old copy had been matched, which
 the RTL now handles by holding the later of the two until the old pair has
 matched (specification 5.5).
+
+1.4 Fourth Review
+-----------------
+
+The change of section 15.5 that gives writebacks a ready of their own, a
+table on the fabric side and the data-out check ("Writeback path") was
+reviewed before its RTL was written, against the requirements, the
+specification, the interface specification and a note of the change. The
+review stopped at four serious faults. The findings are listed below with
+what was done.
+
+====  ==========  ==========================================  ==========================================  =========================================
+ID    Severity    Failing case                                Fix                                         Covered by
+====  ==========  ==========================================  ==========================================  =========================================
+W1    serious     With the write slots full, the cluster      Cluster obligation (interface 5.1): no      every workload run (the cluster model
+                  presents writeback W of line X, which is    read of a line while a writeback of it is   fails a read presented while its line's
+                  not taken, and then a read of X in W's      presented and not transferred, so the       writeback waits untransferred)
+                  place. The read is issued first and gets    order of the two is the order of their
+                  memory's stale copy; W then overwrites      transfers
+                  memory and the update is lost
+W2    serious     A table row keeps the places of reads       A place leaves every row's set when its     assertions in every run (one place
+                  popped before it. If a place stays in the   read is presented or dropped, as it leaves  first, no read ahead of a waiting
+                  set after its read leaves, a later read of  the places' age records; a moved writeback  writeback of its line); collide run;
+                  the writeback's line that reuses the place  is recorded as older by every other live    message model (table hold, case M13)
+                  is ordered ahead of the writeback while     place in the same clock, so the places
+                  held for it, and all requests stop          keep one order
+W3    serious     Cleared only at a fabric reset, the table   The table and its order list are cleared    core_reset runs of make bench and make
+                  keeps rows over a core reset. A writeback   with the places whenever the fabric side    bench-resets
+                  accepted after the reset reuses write slot  drops unpresented requests (a reset of
+                  0 while the stale row 0 is listed, and the  either domain)
+                  stale row is presented with the new data
+W4    serious     The kept-line rule of section 8.3 gives up  The rule is keyed to core_req_wb_ready,     fab_reset run (kept-line cases); the two
+                  the write reservation when the reserve is   on which the write reservation moves        combinations of the readies in the first
+                  taken while core_req_ready is high. The                                                 flush clock are not directed
+                  write reservation now moves with
+                  core_req_wb_ready, so one slot can go to
+                  two kept lines, or a slot leaks
+W5    moderate    The data-out check counts writeback jobs    A forward or cancelled-writeback job waits  workload runs of make bench-seeds and
+                  only. Forward and cancelled-writeback jobs  for the writeback jobs queued when it       make bench-depth32; a run at a higher
+                  that become ready later go first, and       became ready (section 6.2). Probe-line      rate of snoop lines was not made
+                  above about 0.32 snoop lines per fabric     jobs still go first, so the limit stands
+                  clock a writeback's DONE again holds the    for probe lines alone (section 10.2)
+                  next read's DATA
+W6    moderate    Interface 7.1 presents kept lines ahead of  Interface 7.1 and section 8.3 reworded:     fab_reset run (the kept-order check of
+                  every request accepted after a fabric       ahead of every request of the kept line's   the bench fabric, per line)
+                  reset, but reads of other lines now pass    own line accepted after the reset
+                  them
+====  ==========  ==========================================  ==========================================  =========================================
+
+The workload run on the reviewed change left fab_dout idle in 20 to 55 of
+3,000 clocks, nearly all while the oldest writeback in a place waited in the
+writeback gate for an inbound request to its line and held the writebacks
+behind it. The change was therefore refined so that a writeback, like a
+read, may pass older waiting writebacks of other lines (section 4.3), and
+the refinement was reviewed in the same way before it was taken. Its
+findings are listed below.
+
+====  ==========  ==========================================  ==========================================  =========================================
+ID    Severity    Failing case                                Fix                                         Covered by
+====  ==========  ==========================================  ==========================================  =========================================
+W7    moderate    A writeback of another line accepted after  Interface 7.1 and section 8.3 name only     fab_reset run (the kept-order check of
+                  a fabric reset passes a kept line that the  requests of the kept line's own line, as    the bench fabric, per line)
+                  gate holds, against interface 7.1 and       in W6
+                  section 8.3 as they stood
+W8    moderate    A new writeback passes a retried writeback  Section 4.3 states that a retried request   the RTL presents no new request while a
+                  that the gate holds, against interface 4.3  is never passed, since no new request is    retried one waits; the M2 check of the
+                  and 5.4                                     presented while it waits                    bench fabric in the responses run
+W9    low         A cancelled writeback that is not the       None taken; the stall lasts until the       not covered; stays open
+                  oldest place keeps a writeback place until  older writeback's gate opens, about 10
+                  it becomes the oldest and is dropped, so    clocks, and is rare in the workload
+                  writebacks behind it wait
+W10   low         Read literally, "every other live place     Section 4.3 worded as the RTL works: every  assertion that at most one place is first,
+                  records it as older" makes a read and a     live place that the moved writeback did     in every run
+                  moved writeback each older than the other,  not record as older records it as older
+                  and neither can go
+W11   low         The change's row of section 15.5 stood      Moved into the table                        documents parsed with docutils
+                  after the table's closing rule
+====  ==========  ==========================================  ==========================================  =========================================
+
+The review found the request-FIFO room of two readies (three places while
+either is high, two while both are low), the table size, the compare's
+cover of writebacks in the table and the hand-over from the table hold to
+the same-line hold sound. The message model was extended with the ready per
+kind, the table and its read hold, and passes (section 14.1). With the read
+hold taken out it finds case M13, a read of a line presented while the
+writeback of that line waits for its data, which the directed case of the
+writeback run covers.
