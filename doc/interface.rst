@@ -163,18 +163,28 @@ fab_dout_check    out  32     Check bits
 
 The cluster sends its requests on this channel.
 
-================  ===  =====  ==============================================
-Port              Dir  Width  Description
-================  ===  =====  ==============================================
-core_req_valid    in   1      Request present
-core_req_ready    out  1      The unit accepts a request at this edge
-core_req_cmd      in   2      0 read shared, 1 read for ownership,
-                              2 writeback, 3 reserved
-core_req_addr     in   46     Physical address
-core_req_attr     in   8      Attributes, passed to fab_req_attr
-core_req_core     in   2      Requesting core
-core_req_id       in   5      Requester's identifier, returned on core_rd_id
-================  ===  =====  ==============================================
+==================  ===  =====  ==============================================
+Port                Dir  Width  Description
+==================  ===  =====  ==============================================
+core_req_valid      in   1      Request present
+core_req_ready      out  1      The unit accepts a read (cmd 0 or 1) at this
+                                edge
+core_req_wb_ready   out  1      The unit accepts a writeback (cmd 2) at this
+                                edge
+core_req_cmd        in   2      0 read shared, 1 read for ownership,
+                                2 writeback, 3 reserved
+core_req_addr       in   46     Physical address
+core_req_attr       in   8      Attributes, passed to fab_req_attr
+core_req_core       in   2      Requesting core
+core_req_id         in   5      Requester's identifier, returned on core_rd_id
+==================  ===  =====  ==============================================
+
+A request is transferred at an edge at which core_req_valid and the ready of
+its command are both high. A writeback waits on core_req_wb_ready alone, so
+the write buffer never stops reads. A request that is not transferred at an
+edge may be withdrawn, or replaced by another request of either kind, before
+the next edge. A writeback presented and not transferred stays the
+cluster's (section 5.1).
 
 2.10 Core Probe and Probe Response
 ----------------------------------
@@ -343,11 +353,12 @@ a deferred read until the second beat after its DEFER_REPLY. A request
 answered RETRY is presented again with the same tag. Requests are issued in
 the order in which the core side accepted them, with two exceptions. A
 request answered RETRY is issued again at least eight fabric clocks later,
-ahead of new requests. A read may be presented ahead of earlier writebacks
-that are not yet presented, when none of them is to its line and no earlier
-read is still waiting, so reads keep their order among themselves and
-writebacks keep theirs. While a retried request waits, no new request is issued. A
-writeback is issued only when its data is in the write buffer. Its two data
+ahead of new requests. A read or a writeback may be presented ahead of
+earlier writebacks that are not yet presented, when none of them is to its
+line and no earlier read is still waiting, so reads keep their order among
+themselves and no request passes a writeback of its own line. While a retried request waits, no new request is issued. A
+writeback is issued only when its data is in the write buffer and fewer
+than three writebacks already issued wait to send their data. Its two data
 beats follow the request on fab_dout in issue order of writebacks, and are
 sent again after a RETRY. No request to a line is presented while a
 writeback to that line has been presented and not yet answered, so a RETRY
@@ -405,8 +416,8 @@ A probe is transferred at the edge after the one at which the unit loads it
 into the probe pin register. The cluster applies a probe after every fill
 whose beat 1 was presented on core_rd at or before the transfer edge, and
 after every writeback that was transferred on core_req at or before that
-edge. A writeback that the cluster presents while core_req_ready is low is
-still the cluster's. The cluster answers a probe to its line from it, and
+edge. A writeback that the cluster presents while core_req_wb_ready is low
+is still the cluster's. The cluster answers a probe to its line from it, and
 withdraws the writeback when the probe leaves the line no longer modified.
 The unit never asserts core_prb_valid in two consecutive clocks, and
 presents a probe only when the core_prb_ready that it captured was high.
@@ -419,6 +430,10 @@ The cluster's other obligations are as follows:
   data on core_wd.
 - It presents at most one read to a line until the fill of that read has
   been delivered.
+- It presents no read of a line while it holds a writeback of that line
+  that it has presented and that has not been transferred. The order of a
+  writeback and a read of its line is therefore the order of their
+  transfers.
 - A line delivered exclusive to a read for ownership may be the only current
   copy, so the cluster holds it as modified.
 
@@ -640,9 +655,10 @@ keeps working:
   modified line of every probe sent before the reset is kept, unless beat 1
   of its snoop data was presented on fab_dout no later than the first
   fab_clk edge after fab_rst_n fell. After the reset it is presented as
-  WRITE_LINE of its line with fab_req_attr 0, ahead of every request
-  accepted after the reset, and is handled like any writeback from then
-  on. A forwarded fill (section 5.2) whose snoop data had not been sent by
+  WRITE_LINE of its line with fab_req_attr 0, ahead of every request of
+  its line accepted after the reset, and is handled like any writeback
+  from then on. Requests of other lines may pass it as they pass any
+  waiting writeback (section 4.3). A forwarded fill (section 5.2) whose snoop data had not been sent by
   the same edge is kept and presented in the same way, unless the fill had
   a double-bit error. The unit returns no inbound credit until this drain
   has ended. A kept
@@ -651,8 +667,9 @@ keeps working:
   writeback has been answered DONE or ERROR. Every inbound request after a
   fabric reset is therefore probed, and the lines that the cluster kept
   over the reset are seen.
-- core_req_ready stays low while either domain is in reset and until the
-  fabric side has drained every transaction of the previous core session.
+- core_req_ready and core_req_wb_ready stay low while either domain is in
+  reset and until the fabric side has drained every transaction of the
+  previous core session.
   It falls at the second core clock edge after core_rst_n falls, because the
   core side takes its reset from a register behind the synchroniser, so a
   request taken at the first edge is dropped with the reset.
@@ -666,7 +683,7 @@ keeps working:
   for a free write-buffer slot, so the interface gives no upper bound.
 
 The first request after a reset ends may be presented in the first clock in
-which core_req_ready is high.
+which its ready is high.
 
 7.2 Crossings Through a Reset
 -----------------------------

@@ -116,7 +116,7 @@ Unit              Domain       Function
 ================  ===========  ================================================
 core_port         core         core request, probe, probe-response, read and
                                write data pin registers, slot reservations,
-                               request ready
+                               the two request readies
 slot_table        core         read-buffer and write-buffer slot records and
                                free lists, forward copy list, request FIFO
                                push
@@ -129,9 +129,10 @@ probe_ctrl        core         twelve probe slots, probe issue, probe
                                fills, fill delivery and forward copies
 fab_arbiter       fab          distributed rotating-priority arbitration with
                                the priority agent override
-fab_request       fab          request FIFO pop, requests in order with
-                               reads past waiting writebacks, retry,
-                               writeback gate, same-line hold
+fab_request       fab          request FIFO pop, writeback table, requests
+                               in order with reads past waiting writebacks,
+                               retry, writeback gate, same-line hold,
+                               data-out check
 req_queue         fab          REQ_QUEUE_DEPTH in-order queue entries and 32
                                fabric tags, their free lists and the entry
                                storage
@@ -183,11 +184,13 @@ again once both beats have been captured. The slot number then crosses in the fi
 core side reads the two rows, presents them on core_rd with the state of the
 line on beat 1, and puts the slot back on its free list.
 
-A writeback takes a write-buffer slot when it is accepted, and the slot's
-record takes the line. Its data arrives on core_wd into the slot, and the
-slot number crosses in the line-ready FIFO. The fabric side presents the
-writeback once its data is ready, taking an entry and a tag, and sends the
-two beats with fresh check bits. DONE frees the entry and the tag, and the
+A writeback is accepted on its own ready with a write-buffer slot, and the
+slot's record takes the line. Its data arrives on core_wd into the slot, and
+the slot number crosses in the line-ready FIFO. The request waits on the
+fabric side in the writeback table, apart from the reads. The fabric side
+presents the writeback once its data is ready and its beats can leave at
+once, taking an entry and a tag, and sends the two beats with fresh check
+bits. DONE frees the entry and the tag, and the
 slot returns to the core side through a marker in the snoop FIFO.
 
 An inbound request is captured at the fabric pin, stamped with the slots
@@ -207,31 +210,37 @@ takes when it is copied after delivery.
 4.1 Core Request Port
 ---------------------
 
-core_req is captured by the pin register every clock. A transfer is valid
-where core_req_valid was high and the registered core_req_ready was high at
-that edge. Because the kind of the next request is not known in advance, the
-core side reserves one free read-buffer slot and one free write-buffer slot
-ahead of every edge at which a request may be captured. The captured request
-keeps the slot of its kind and the other reservation returns a clock later.
-At the edge after the capture the slot's record is written and the request
-is pushed into the request FIFO, so a writeback's data always has a place
-when it arrives.
+core_req is captured by the pin register every clock. Each kind of request
+has its own ready: core_req_wb_ready for a writeback and core_req_ready for
+every other command. A transfer is valid where core_req_valid was high and
+the registered ready of the presented command was high at that edge, so a
+writeback that cannot be taken never stops a read. Because the kind of the
+next request is not known in advance, the core side reserves one free
+read-buffer slot while core_req_ready is high and one free write-buffer slot
+while core_req_wb_ready is high, and each reservation moves into the pin
+register at every edge at which its ready is high. The captured request
+keeps the slot of its kind, and a reservation that moved without a capture
+of its kind returns a clock later. At the edge after the capture the slot's
+record is written and the request is pushed into the request FIFO, so a
+writeback's data always has a place when it arrives.
 
-core_req_ready is driven from a register, so when it is loaded two captures
-are still undecided: the one that the present core_req_ready admits at the
-next edge and the one that the new value admits after it. The new value is
-high only when both reservations are held and the request FIFO, as the core
-side sees it, has room for the request in the pin register and for both
-undecided captures, which is three places while core_req_ready is high and
-two while it is low. The reservations need no such margin, because a pick
-loads the reservation register at the same edge at which the old
-reservation moves into the pin register. A write slot that is freed while a
-forward copy waits goes to the copy first (section 5.4), so the reservation
-can be held up by forwards. core_req_ready is low while either domain is in
-reset or the fabric side holds the core side, and after a fabric reset until
-the request word of every kept line is in the request FIFO (section 8.3).
-core_wd_ready is low only while the core domain is in reset and for the two
-clocks of a forward copy (section 5.4).
+Both readies are driven from registers, so when they are loaded two
+captures are still undecided: the one that the present readies admit at the
+next edge and the one that the new values admit after it. One edge captures
+one request at most. core_req_ready is high only when a read reservation is
+held, and core_req_wb_ready only when a write reservation is held. Both also
+need the request FIFO, as the core side sees it, to have room for the
+request in the pin register and for both undecided captures, which is three
+places while either ready is high and two while both are low. The
+reservations need no such margin, because a pick loads the reservation
+register at the same edge at which the old reservation moves into the pin
+register. A write slot that is freed while a forward copy waits goes to the
+copy first (section 5.4), so the write reservation can be held up by
+forwards. Both readies are low while either domain is in reset or the fabric
+side holds the core side, and after a fabric reset until the request word of
+every kept line is in the request FIFO (section 8.3). core_wd_ready is low
+only while the core domain is in reset and for the two clocks of a forward
+copy (section 5.4).
 
 4.2 Slots, Entries and Tags
 ---------------------------
@@ -315,20 +324,44 @@ so a presentation never waits on a pick, and both are freed in any order.
 4.3 Issue
 ---------
 
-fab_request pops the request FIFO in order into six candidate places. A new
-request is presented only when an entry and a tag are free, and takes both at
-the edge at which it is presented. The oldest place that may go is presented.
-A read may pass older writebacks that wait for their data, in the writeback
-gate or for a cancel, but only when every older place still waiting is a
-writeback and none of them is to its line. Reads therefore keep their order
-among themselves, writebacks keep theirs, and no read overtakes a writeback
-of its own line. In the clock after a place lands, it records which places
-are older and which of those hold its line, and a place leaves these records
-when it is presented or dropped. The age is kept in these records alone, so
-the lowest free place takes the next request. Six places let reads pass
-while the writebacks of the workload wait for their data (section 10.3). A request answered RETRY is fetched again
-from its entry eight fabric clocks later into a fifth place and is presented
-ahead of new requests with its own entry and tag. A writeback is issued only
+fab_request pops the request FIFO in order. A read lands in one of six
+candidate places. A writeback goes into the writeback table, which has a row
+for every write slot, so a writeback never holds up the pop. A row keeps the
+line, the attributes and the places that held reads popped before it, and a
+place leaves that set when its read is presented or dropped. The rows leave
+the table in acceptance order: the oldest moves into a free place when fewer
+than two places hold writebacks. One place lands per clock, and a read that
+can land goes first unless no place holds a writeback. A row stays open from
+its pop until its writeback is presented or dropped. The table, like the
+places, is cleared whenever the fabric side drops its unpresented requests
+(a reset of either domain, section 8.3).
+
+A new request is presented only when an entry and a tag are free, and takes
+both at the edge at which it is presented. The oldest place that may go is
+presented. A request of either kind may pass older writebacks that wait for
+their data, in the writeback gate, for a cancel or for the data-out check
+below, but only when every older place still waiting is a writeback and none
+of them is to its line. A writeback that the gate holds for an inbound
+request to its line therefore does not hold the writebacks behind it. In the clock after a place lands, it records which places are older
+and which of those hold its line, and a place leaves these records when it
+is presented or dropped. A writeback that moves in from the table records as
+older the reads popped before it and the writebacks already in places, and
+every live place that it did not record as older records it as older in
+the same clock, so the places keep one order. A read also records the open rows of its line, which are
+writebacks accepted before it and not yet presented, and is held until each
+of them has been presented or dropped. Reads therefore keep their order
+among themselves, and no request overtakes a writeback of its own line. The age is kept in these records alone, so the lowest free
+place takes the next request. A request answered RETRY is fetched again from
+its entry eight fabric clocks later into a place of its own and is presented
+ahead of new requests with its own entry and tag. A retried request is never
+passed, since no new request is presented while it waits.
+
+A writeback, new or retried, is presented only while fewer than three
+writeback data jobs are queued in fab_data_out, counting one on the request
+pins and one presented in the same clock (the data-out check). Its beats
+then start within about six fabric clocks, so its DONE is not the answer
+that holds back the DATA of a read presented after it. The check is
+registered, which can only hold a writeback back. A writeback is issued only
 when its slot's line-ready has arrived, and only when no captured inbound
 request to its line is waiting for a result (the writeback gate). The gate
 compares the writeback's line with every inbound request in the result queue
@@ -507,7 +540,7 @@ takes that compare's cap and forward. The request pin register is compared
 with a waiting probe's line in every clock up to and including the clock
 after the probe's transfer edge, which covers every writeback that was
 transferred on core_req before the cluster applied the probe. A writeback
-that the cluster presents while core_req_ready is low is still the
+that the cluster presents while core_req_wb_ready is low is still the
 cluster's, which answers the probe from it (interface specification,
 section 5.1).
 
@@ -684,12 +717,17 @@ jobs it starts the first of the following:
 1. a probe-line job (write-buffer slots 20 to 31), the one whose result left
    first;
 2. a forward or cancelled-writeback job, in the order in which they became
-   ready;
+   ready, once every writeback job that was queued when it became ready has
+   started;
 3. a writeback job, in issue order.
 
 Probe-line jobs go first because only their lines arrive within a bound, and
 they go in the order of their results because the slot count of
-section 10.1 counts on it. A pick of the lowest-numbered slot, as in the RTL
+section 10.1 counts on it. A forward or cancelled-writeback job waits for the
+writeback jobs already queued, because those writebacks have been presented
+and the fabric answers every later read only after their DONE. The data-out
+check of section 4.3 keeps at most three such jobs queued, so the wait is at
+most six clocks. A pick of the lowest-numbered slot, as in the RTL
 of commit 13c5044, lets later jobs pass an earlier one without limit while
 every inbound request carries a modified line, and puts the lines of
 cancelled writebacks, whose data has no bound, ahead of every probe line.
@@ -871,7 +909,7 @@ the probe slot's own write-buffer slot. The slot's record is written with
 the probe's line, as held and kept, at beat 0, and the probe slot is freed
 once the line is in. The next free write slot is then reserved for the next
 kept line. The reservation for the core request gives up its slot when the
-reserve is taken in a clock in which core_req_ready is high, because that
+reserve is taken in a clock in which core_req_wb_ready is high, because that
 slot has then moved into the request pin register, which returns it.
 
 A line that is already in its probe slot's rows, because its beat 0 came
@@ -920,9 +958,11 @@ line with attributes 0 and its write slot) is pushed into the request FIFO,
 one per clock, lowest slot first, from the second clock after the flush.
 The slot to push is picked a clock ahead and is not picked during the flush,
 which may still add kept lines. Its line-ready word follows in a later
-clock, as for a writeback accepted from the core. core_req_ready stays low
-until every kept request word is in the FIFO, so the fabric side presents
-the kept writebacks ahead of every new request. A kept line is in the
+clock, as for a writeback accepted from the core. Both readies stay low
+until every kept request word is in the FIFO, so the kept writebacks come
+before every new request in the FIFO, and the fabric side presents each of
+them ahead of every new request of its line. New requests of other lines
+may pass a kept writeback that waits, as section 4.3 allows. A kept line is in the
 compare from beat 0 on, so a snoop after the reset that meets it cancels it
 and receives its data as for any other writeback. Once both words are pushed
 it is an ordinary writeback. A fabric reset that comes before its line-ready
@@ -1266,27 +1306,37 @@ REQ_QUEUE_DEPTH  Entries used  Entries      Tags used       Goals by this budget
 
 The budget counts averages only. The channels stay busy only while the
 spare tags and entries cover the swing in the number of writebacks in
-flight, which is why the workload of section 10.3 alternates reads and
-writebacks. At depth 24 the two spare entries are the thinnest margin of the
+flight. At depth 24 the two spare entries are the thinnest margin of the
 design, and the goals count as met there only when the workload run at
-that depth shows them. The twenty write slots have 1.5 to 2.6
-spare, the next thinnest margin. core_req_ready needs a free write slot for
-every request, reads included (section 4.1), so a shortage of write slots
-stops reads as well, and the goals count as met at every depth only when the
-workload run shows them with twenty write slots.
+that depth shows them.
 
-The workload run of the bench (default seed) on the RTL of commit e6dca60
-with the bench of commit 6102c7d gave the figures below, in fabric clocks.
-Line in stays within 0.012 of the goal over sixteen seeds, and line out is
-held above it by the workload's own mix (section 10.3). The depth changes
-none of them by more than 0.016.
+The workload of section 10.3 offers more lines out than fab_dout carries,
+so the write slots are full by design: a writeback is accepted whenever one
+is freed, and the excess waits in the cluster. Reads do not need a write
+slot (section 4.1), and writebacks wait in the writeback table, not in the
+candidate places (section 4.3), so the write slots no longer limit reads.
+A writeback then holds its slot for about 3.5 clocks until its data, 4
+until its line-ready word is taken, its wait in the table, about 21 from
+presentation to DONE (the fabric answers it after the read presented before
+it) and about 10 for the marker and the pick. At 0.38 writebacks per clock
+the slots outside the table hold about 15 writebacks, and the table keeps
+the rest. In the workload run of the default seed on the RTL of the
+writeback change (section 15.5), measured with counters on a copy of the
+bench that is not kept, 19.6 of the 20 write slots were held on average,
+the table held 7.4 writebacks and the places 1.2, and core_req_wb_ready was
+low in 2,312 of 3,375 core clocks and core_req_ready in 1,226.
 
-=====  ========  =========  ===========  ==========
-Depth  Line in   Line out   Request out  Request in
-=====  ========  =========  ===========  ==========
-24     2.001     2.028      1.140        2.000
-32     2.001     2.044      1.126        2.000
-=====  ========  =========  ===========  ==========
+The workload runs of the bench on that RTL gave the figures below, in
+fabric clocks, over seeds 1 to 16. The depth changes none of them. fab_din
+is busy in every clock of every window. fab_dout idles in 20 to 55 clocks
+of the 3,000, so line out stays above the goal.
+
+=====  ============  ===============  =========================
+Depth  Line in       Line out         Line out, default seed (7)
+=====  ============  ===============  =========================
+24     2.000         2.014 to 2.038   2.024
+32     2.000         2.015 to 2.039   2.024
+=====  ============  ===============  =========================
 
 10.3 Workloads
 --------------
@@ -1368,12 +1418,12 @@ Out        0.5 writebacks and 0.10 to 0.12        0.60 to 0.62    0.10 to 0.12
 The writebacks follow the reads that the unit accepts, so the offer out is
 the accepted read rate plus the probe lines. It stays at 0.5 or more only
 while the unit accepts about 0.4 reads per fabric clock or more (2.5 fabric
-clocks per line in). With a single core_req_ready a read waits behind the
-writeback presented ahead of it, and once the write slots fill, reads are
-held together with the writebacks. The cluster's queue of displaced
-writebacks not yet accepted stays short in that case. A unit that accepts
-reads while a writeback waits lets that queue grow by the excess of about
-0.1 lines per fabric clock, which is intended.
+clocks per line in). The cluster presents the writeback at the head of its
+queue while core_req_wb_ready is high, and otherwise a read in its place,
+as the interface specification, section 2.9, allows. Reads are then taken
+while the write slots are full, and the queue of displaced writebacks not
+yet accepted grows by the excess of about 0.1 lines per fabric clock, which
+is intended.
 
 At the goal fab_dout carries writebacks at 0.5 lines per clock less the
 snoop lines, about 0.38, and fab_req then carries 0.88 requests per clock.
@@ -1390,7 +1440,7 @@ Measure over the window                         Required
 Lines offered in per fabric clock               at least 0.5
 Lines offered out per fabric clock              at least 0.5
 Writebacks made per read accepted               0.95 to 1.0
-Lines of snoop data per inbound request         0.20 to 0.32
+Lines of snoop data per inbound request         0.20 to 0.40
 Share of inbound requests snooped               at least 95%
 Reads accepted while a writeback of their       none
 own line is open
@@ -1399,9 +1449,14 @@ own line is open
 Every fill displaces one modified line while the store lasts, so fewer than
 0.95 writebacks per read means that the store ran out or that the victims
 were clean. The snoop lines are the excess on fab_dout. Their lower bound
-keeps at least 0.1 lines per fabric clock on top of the writebacks, and the
-upper bound keeps the mix near the 0.23 to 0.27 that seeds 1 to 16 give, so
-that a change in the snoop model is seen. The run prints the six FIGURE lines
+keeps at least 0.1 lines per fabric clock on top of the writebacks. The
+share rises with the lines that the unit holds in flight, because snoops
+cancel writebacks that wait in the writeback table: seeds 1 to 16 give 0.23
+to 0.27 on the RTL of commit 67e7de0 and 0.28 to 0.34 with the writeback
+change of section 15.5. The upper bound of 0.40 keeps the snoop lines below
+0.2 per fabric clock, under the rate of about 0.32 at which the job order of
+section 6.2 would again let a writeback's DONE hold a read's DATA (design
+review W5), and shows a change in the snoop model. The run prints the six FIGURE lines
 of the goals, the offer per direction, the writebacks queued and the modified
 lines held at both ends of the window, the idle clocks of fab_din and
 fab_dout, and how many snoop lines came from modified probe responses,
@@ -1840,8 +1895,27 @@ Register heads    The forward copy list's head is held in a register, the
                   read through the registered flags equals the old order,
                   and a sequence number is read only through a pick made
                   two clocks after its set.
+Writeback path    A writeback is accepted on a ready of its own,
+                  core_req_wb_ready, and reads on core_req_ready without a
+                  write slot. On the fabric side writebacks wait in a
+                  table of one row per write slot, move into at most two
+                  candidate places in acceptance order, and are presented
+                  only while fewer than three writeback data jobs are
+                  queued. A writeback may pass an older one of another
+                  line that the writeback gate holds, as reads may.
+                  Forward and cancelled-writeback jobs wait for the
+                  writeback jobs queued ahead of them (sections 4.1, 4.3
+                  and 6.2, interface specification 2.9 and 5.1). With the
+                  workload of section 10.3, which offers more lines out
+                  than fab_dout carries, the RTL of commit 67e7de0 gave
+                  2.648 fabric clocks per line in (default seed), because
+                  reads waited at the single core_req_ready behind
+                  writebacks, and with the former mix fab_din idled where a
+                  read's DATA waited behind a writeback without DONE
+                  (``runs/rtl_throughput.rst``). The change gives 2.000 per
+                  line in over seeds 1 to 16 at depths 24 and 32. It was
+                  reviewed before its RTL (design review, section 1.4).
 ================  ==========================================================
 
-The RTL is frozen again at commit 67e7de0. route-9, one full run of it
-from an empty build folder, meets setup and hold in every mode and corner
+The RTL was frozen at commit 67e7de0 for route-9 and route-10
 (``runs/route_9.rst``).
