@@ -21,6 +21,7 @@ OUTPUTS = [
     ("fab_rsp_out_valid", "control"),
     ("fab_dout_valid",    "control"),
     ("core_req_ready",    "control"),
+    ("core_req_wb_ready", "control"),
     ("core_prb_valid",    "control"),
     ("core_prs_ready",    "control"),
     ("core_rd_valid",     "control"),

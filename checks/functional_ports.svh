@@ -67,6 +67,7 @@ wire                 fab_dout_beat;
 wire  [DATA_W-1:0]   fab_dout_data;
 wire  [CHECK_W-1:0]  fab_dout_check;
 wire                 core_req_ready;
+wire                 core_req_wb_ready;
 wire                 core_prb_valid;
 wire                 core_prb_cmd;
 wire  [ADDR_W-1:0]   core_prb_addr;

@@ -13,6 +13,7 @@ module core_port
   // Core request
   input  logic                     core_req_valid,
   output logic                     core_req_ready,
+  output logic                     core_req_wb_ready,
   input  logic [1:0]               core_req_cmd,
   input  logic [ADDR_W-1:0]        core_req_addr,
   input  logic [7:0]               core_req_attr,
@@ -51,7 +52,8 @@ module core_port
   output logic [7:0]               req_attr,
   output logic [1:0]               req_core,
   output logic [4:0]               req_id,
-  output logic                     req_live,
+  output logic                     req_read_live,
+  output logic                     req_write_live,
   output logic [SLOT_W-1:0]        req_read_slot,
   output logic [SLOT_W-1:0]        req_write_slot,
   output logic                     req_wb,
@@ -99,13 +101,21 @@ module core_port
   // Request pin register
   // --------------------------------------------------------------------------
 
+  // A writeback is taken on its own ready, every other command on
+  // core_req_ready
+  logic req_taken;
+
+  assign req_taken = (core_req_cmd == CORE_WRITEBACK) ? core_req_wb_ready : core_req_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_valid <= 1'b0;
-      req_live  <= 1'b0;
+      req_valid      <= 1'b0;
+      req_read_live  <= 1'b0;
+      req_write_live <= 1'b0;
     end else begin
-      req_valid <= core_req_valid && core_req_ready;
-      req_live  <= core_req_ready;
+      req_valid      <= core_req_valid && req_taken;
+      req_read_live  <= core_req_ready;
+      req_write_live <= core_req_wb_ready;
     end
   end
 
@@ -117,11 +127,13 @@ module core_port
     req_id   <= core_req_id;
   end
 
-  // Both reservations move into the pin register at every edge at which a
-  // request may be captured, before its command is known
+  // Each reservation moves into the pin register at every edge at which a
+  // request of its kind may be captured, before the command is known
   always_ff @(posedge clk) begin
     if (core_req_ready) begin
-      req_read_slot  <= read_next;
+      req_read_slot <= read_next;
+    end
+    if (core_req_wb_ready) begin
       req_write_slot <= write_next;
     end
   end
@@ -134,21 +146,26 @@ module core_port
   // Request ready
   // --------------------------------------------------------------------------
 
-  // Ready is a register, so when it is loaded two captures are still open:
-  // the one that the present ready admits at the next edge and the one that
-  // the new ready admits after it. The request FIFO, as this side sees it,
-  // must hold both and the request in the pin register.
+  // The readies are registers, so when they are loaded two captures are
+  // still open: the one that the present readies admit at the next edge and
+  // the one that the new readies admit after it. One edge captures one
+  // request at most. The request FIFO, as this side sees it, must hold both
+  // and the request in the pin register.
   logic [4:0] reqq_need;
   logic       reqq_room;
+  logic       req_open;
 
-  assign reqq_need = {1'b0, reqq_used} + 5'(req_valid) + 5'(core_req_ready);
+  assign reqq_need = {1'b0, reqq_used} + 5'(req_valid) + 5'(core_req_ready || core_req_wb_ready);
   assign reqq_room = reqq_need < 5'd8;
+  assign req_open  = !flush && !keep_hold && reqq_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      core_req_ready <= 1'b0;
+      core_req_ready    <= 1'b0;
+      core_req_wb_ready <= 1'b0;
     end else begin
-      core_req_ready <= !flush && !keep_hold && read_ok && write_ok && reqq_room;
+      core_req_ready    <= req_open && read_ok;
+      core_req_wb_ready <= req_open && write_ok;
     end
   end
 
@@ -250,8 +267,8 @@ module core_port
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!req_valid || req_live)
-        else $error("core_port: request captured without its reservations");
+      assert (!req_valid || (req_cmd == CORE_WRITEBACK ? req_write_live : req_read_live))
+        else $error("core_port: request captured without its reservation");
     end
   end
 

@@ -17,6 +17,7 @@ module core_side
   // Core request
   input  logic                 core_req_valid,
   output logic                 core_req_ready,
+  output logic                 core_req_wb_ready,
   input  logic [1:0]           core_req_cmd,
   input  logic [ADDR_W-1:0]    core_req_addr,
   input  logic [7:0]           core_req_attr,
@@ -131,7 +132,8 @@ module core_side
   logic [7:0]                        req_attr;
   logic [1:0]                        req_core;
   logic [4:0]                        req_id;
-  logic                              req_live;
+  logic                              req_read_live;
+  logic                              req_write_live;
   logic [SLOT_W-1:0]                 req_read_slot;
   logic [SLOT_W-1:0]                 req_write_slot;
   logic                              req_wb;
@@ -235,6 +237,7 @@ module core_side
 
     .core_req_valid  (core_req_valid),
     .core_req_ready  (core_req_ready),
+    .core_req_wb_ready (core_req_wb_ready),
     .core_req_cmd    (core_req_cmd),
     .core_req_addr   (core_req_addr),
     .core_req_attr   (core_req_attr),
@@ -268,7 +271,8 @@ module core_side
     .req_attr        (req_attr),
     .req_core        (req_core),
     .req_id          (req_id),
-    .req_live        (req_live),
+    .req_read_live   (req_read_live),
+    .req_write_live  (req_write_live),
     .req_read_slot   (req_read_slot),
     .req_write_slot  (req_write_slot),
     .req_wb          (req_wb),
@@ -320,7 +324,8 @@ module core_side
     .flush            (flush),
     .settled          (settled),
 
-    .ready            (core_req_ready),
+    .read_ready       (core_req_ready),
+    .write_ready      (core_req_wb_ready),
     .read_next        (read_next),
     .write_next       (write_next),
     .read_ok          (read_ok),
@@ -332,7 +337,8 @@ module core_side
     .req_attr         (req_attr),
     .req_core         (req_core),
     .req_id           (req_id),
-    .req_live         (req_live),
+    .req_read_live    (req_read_live),
+    .req_write_live   (req_write_live),
     .req_read_slot    (req_read_slot),
     .req_write_slot   (req_write_slot),
     .req_cancel       (req_cancel),

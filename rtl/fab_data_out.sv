@@ -38,6 +38,7 @@ module fab_data_out
   // Slot state
   output logic [31:0]         line_ready,
   output logic [31:0]         writeback_pending,
+  output logic [5:0]          writeback_queued,
   output logic [31:0]         slot_release,
   output logic                busy,
 
@@ -255,7 +256,8 @@ module fab_data_out
   logic                    job_any;
   logic                    job_pop;
 
-  assign job_any     = job_head != job_tail;
+  assign job_any          = job_head != job_tail;
+  assign writeback_queued = job_tail - job_head;
   assign pending_set = writeback_job ? (32'd1 << writeback_slot) : '0;
 
   always_ff @(posedge clk) begin
@@ -305,6 +307,8 @@ module fab_data_out
   logic [WB_SLOTS-1:0]    write_insert;
   logic [WB_SLOTS-1:0]    write_first;
   logic [WRITE_PAIRS-1:0] write_ahead;
+  logic [2:0]             write_behind [WB_SLOTS];
+  logic [WB_SLOTS-1:0]    write_due;
 
   assign probe_ready  = owed[SLOTS-1:WB_SLOTS] & (line_ready[SLOTS-1:WB_SLOTS] | lost[SLOTS-1:WB_SLOTS]);
   assign probe_insert = owed_set[SLOTS-1:WB_SLOTS];
@@ -358,6 +362,29 @@ module fab_data_out
     end
   end
 
+  // A forward or cancelled-writeback job waits for the writeback jobs queued
+  // when it became ready. Those writebacks were presented already, and the
+  // fabric holds every later read's DATA until their DONE.
+  logic [2:0] queued_now;
+
+  assign queued_now = (writeback_queued > 6'd7) ? 3'd7 : writeback_queued[2:0];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      if (rst || flush) begin
+        write_behind[s] <= '0;
+      end else if (write_insert[s]) begin
+        write_behind[s] <= queued_now - 3'(job_pop && queued_now != 3'd0);
+      end else if (job_pop && write_behind[s] != 3'd0) begin
+        write_behind[s] <= write_behind[s] - 3'd1;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < WB_SLOTS; s++) begin : g_due
+    assign write_due[s] = write_behind[s] == 3'd0;
+  end
+
   // The first ready job is the one that no other ready job is ahead of
   always_comb begin
     for (int n = 0; n < PROBE_N; n++) begin
@@ -409,7 +436,7 @@ module fab_data_out
       snoop_pick <= '0;
       lost_pick  <= '0;
     end else begin
-      snoop_pick <= (|probe_first) ? {probe_first, WB_SLOTS'(0)} : 32'(write_first);
+      snoop_pick <= (|probe_first) ? {probe_first, WB_SLOTS'(0)} : 32'(write_first & write_due);
       lost_pick  <= lowest(fence ? forward_owed : '0);
     end
   end
@@ -543,6 +570,8 @@ module fab_data_out
         else $error("fab_data_out: second snoop data job on a write-buffer slot");
       assert ($countones(snoop_pick) <= 1)
         else $error("fab_data_out: two snoop data jobs picked");
+      assert (writeback_queued <= 6'd7)
+        else $error("fab_data_out: %0d writeback jobs queued", writeback_queued);
     end
   end
 

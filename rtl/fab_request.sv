@@ -46,9 +46,10 @@ module fab_request
   input  logic [15:0]              queue_wait,
   input  logic [16*LINE_W-1:0]     queue_line,
 
-  // Write buffer slots
+  // Write buffer slots and writeback data jobs
   input  logic [31:0]              line_ready,
   input  logic [31:0]              writeback_pending,
+  input  logic [5:0]               writeback_queued,
 
   // Arbitration
   input  logic                     grant,
@@ -154,10 +155,22 @@ module fab_request
     end
   end
 
-  assign new_room    = ~(&live);
-  assign fetch_retry = ~fence & retry_due & ~retry_valid & ~retry_landing;
-  assign fetch_new   = ~fence & ~retry_landing & reqq_valid & new_room;
-  assign reqq_pop    = fetch_new;
+  // A writeback is popped into the writeback table, which has a row for
+  // every write slot, so the pop never waits for it. One place lands per
+  // clock, and a read that can land goes ahead of a writeback moving from
+  // the table unless no place holds a writeback.
+  logic              head_writeback;
+  logic              fetch_writeback;
+  logic              read_lands;
+  logic              move;
+
+  assign new_room        = ~(&live);
+  assign head_writeback  = reqq_data.cmd == CORE_WRITEBACK;
+  assign fetch_retry     = ~fence & retry_due & ~retry_valid & ~retry_landing;
+  assign fetch_writeback = ~fence & reqq_valid & head_writeback;
+  assign read_lands      = reqq_valid & ~head_writeback & new_room;
+  assign fetch_new       = ~fence & ~retry_landing & ~move & read_lands;
+  assign reqq_pop        = fetch_new | fetch_writeback;
 
   always_ff @(posedge clk) begin
     if (rst || fence) begin
@@ -170,6 +183,75 @@ module fab_request
   always_ff @(posedge clk) begin
     if (fetch_retry) begin
       read_entry <= retry_store[retry_head[4:0]][TAG_W+3:4];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Writeback table
+  // --------------------------------------------------------------------------
+
+  // Rows are indexed by write slot and leave in acceptance order through the
+  // slot list. A row stays open from its pop until its writeback is presented
+  // or dropped, and each row keeps the places that held reads popped before
+  // it, which are the reads it must follow.
+  logic [WB_SLOTS-1:0] table_open;
+  logic [LINE_W-1:0]   table_line   [WB_SLOTS];
+  logic [7:0]          table_attr   [WB_SLOTS];
+  logic [RETRY-1:0]    table_before [WB_SLOTS];
+  logic [SLOT_W-1:0]   order_store  [32];
+  logic [5:0]          order_head;
+  logic [5:0]          order_tail;
+  logic [SLOT_W-1:0]   move_slot;
+  request_word_t       move_word;
+  logic [RETRY-1:0]    place_writeback;
+  logic                two_writebacks;
+  logic [WB_SLOTS-1:0] table_closed;
+  logic [RETRY-1:0]    gone;
+  logic [PLACES-1:0]   writeback;
+  logic                issued_retry;
+
+  assign move_slot       = order_store[order_head[4:0]];
+  assign place_writeback = live & writeback[RETRY-1:0];
+  assign two_writebacks  = |(place_writeback & (place_writeback - RETRY'(1)));
+  assign move            = ~fence & ~retry_landing & (order_head != order_tail) & new_room & ~two_writebacks
+                         & (~read_lands | ~(|place_writeback));
+
+  assign move_word.cmd  = CORE_WRITEBACK;
+  assign move_word.addr = {table_line[move_slot], 6'd0};
+  assign move_word.attr = table_attr[move_slot];
+  assign move_word.slot = move_slot;
+
+  assign table_closed = (fab_req_valid & issued_writeback & ~issued_retry) | drop_valid
+                      ? WB_SLOTS'(32'd1 << issued_slot) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || fence) begin
+      order_head <= '0;
+      order_tail <= '0;
+      table_open <= '0;
+    end else begin
+      if (fetch_writeback) begin
+        order_tail <= order_tail + 6'd1;
+      end
+      if (move) begin
+        order_head <= order_head + 6'd1;
+      end
+      table_open <= (table_open & ~table_closed) | (fetch_writeback ? WB_SLOTS'(32'd1 << reqq_data.slot) : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_writeback) begin
+      order_store[order_tail[4:0]] <= reqq_data.slot;
+    end
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      if (fetch_writeback && reqq_data.slot == SLOT_W'(s)) begin
+        table_line[s]   <= reqq_data.addr[ADDR_W-1:6];
+        table_attr[s]   <= reqq_data.attr;
+        table_before[s] <= live & ~gone;
+      end else begin
+        table_before[s] <= table_before[s] & ~gone;
+      end
     end
   end
 
@@ -190,17 +272,17 @@ module fab_request
   request_word_t     selected;
   logic              selected_valid;
   logic              selected_writeback;
-  logic [PLACES-1:0] writeback;
   logic              advance;
   logic              advance_new;
-  logic [RETRY-1:0]  gone;
+  logic [RETRY-1:0]  moved;
+  logic [RETRY-1:0]  landed_before;
 
   always_comb begin
     landing = '0;
     if (retry_landing) begin
       landing[RETRY] = 1'b1;
     end
-    if (fetch_new) begin
+    if (fetch_new || move) begin
       landing[RETRY-1:0] = free_place;
     end
   end
@@ -225,7 +307,8 @@ module fab_request
   always_ff @(posedge clk) begin
     for (int c = 0; c < RETRY; c++) begin
       if (landing[c]) begin
-        place[c] <= reqq_data;
+        place[c] <= move ? move_word : reqq_data;
+        moved[c] <= move;
       end
     end
     if (retry_landing) begin
@@ -233,8 +316,13 @@ module fab_request
       retry_place_entry <= read_entry;
       retry_place_tag   <= read_tag;
     end
-    if (retry_landing || fetch_new) begin
-      landed_line <= retry_landing ? read_word.addr[ADDR_W-1:6] : reqq_data.addr[ADDR_W-1:6];
+    if (retry_landing || fetch_new || move) begin
+      landed_line <= retry_landing ? read_word.addr[ADDR_W-1:6] : move ? table_line[move_slot] : reqq_data.addr[ADDR_W-1:6];
+    end
+    if (move) begin
+      landed_before <= table_before[move_slot] & ~gone;
+    end else begin
+      landed_before <= landed_before & ~gone;
     end
   end
 
@@ -285,15 +373,31 @@ module fab_request
     end
   end
 
+  // A read also records the open table rows of its line, which are
+  // writebacks popped before it and not yet presented, and is held until each
+  // is presented or dropped. From the presentation the pin compare above
+  // takes over. A moved writeback records none, since its own row is open.
+  logic [WB_SLOTS-1:0] table_match;
+  logic [WB_SLOTS-1:0] table_hold [PLACES];
+
+  always_comb begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      table_match[s] = table_open[s] && table_line[s] == landed_line;
+    end
+  end
+
   for (genvar c = 0; c < PLACES; c++) begin : g_hold
-    logic [N-1:0] known;
+    logic [N-1:0]        known;
+    logic [WB_SLOTS-1:0] known_rows;
 
     assign pin_same_line[c] = pin_writeback & (fab_req_addr[ADDR_W-1:6] == place_line[c]);
     assign known            = fresh[c] ? landed_match : recorded[c];
-    assign hold[c]          = fresh[c] | (|recorded[c]) | pin_same_line[c];
+    assign known_rows       = fresh[c] ? (writeback[c] ? '0 : table_match) : table_hold[c];
+    assign hold[c]          = fresh[c] | (|recorded[c]) | pin_same_line[c] | (|(table_hold[c] & table_open));
 
     always_ff @(posedge clk) begin
-      recorded[c] <= (known & ~answered_bit) | (pin_same_line[c] ? pin_entry_bit : '0);
+      recorded[c]   <= (known & ~answered_bit) | (pin_same_line[c] ? pin_entry_bit : '0);
+      table_hold[c] <= known_rows & ~table_closed;
     end
   end
 
@@ -362,33 +466,62 @@ module fab_request
   logic [RETRY-1:0]  older      [RETRY];
   logic [RETRY-1:0]  older_line [RETRY];
 
+  // A writeback is presented only while fewer than three writeback data jobs
+  // are queued ahead of it, counting one on the pins and one presented in
+  // this clock. Its DONE then comes before the DATA of a read presented
+  // after it, which the fabric's in-order answers would otherwise hold back.
+  localparam int JOBS_AHEAD = 3;
+
+  logic [6:0] jobs_ahead;
+  logic       data_room;
+
+  assign jobs_ahead = 7'(writeback_queued) + 7'(fab_req_valid & issued_writeback) + 7'(issue & selected_writeback);
+
+  always_ff @(posedge clk) begin
+    if (rst || fence) begin
+      data_room <= 1'b1;
+    end else begin
+      data_room <= jobs_ahead < 7'(JOBS_AHEAD);
+    end
+  end
+
   for (genvar c = 0; c < PLACES; c++) begin : g_ok
-    assign place_ok[c] = ~hold[c] & (~writeback[c] | (slot_ok[c] & ~blocked[c] & ~cancel_seen[c] & ~inbound_match[c]));
+    assign place_ok[c] = ~hold[c] & (~writeback[c] | (slot_ok[c] & ~blocked[c] & ~cancel_seen[c] & ~inbound_match[c] & data_room));
   end
 
   // Each new place records the places that were live when it landed, and
-  // those of its own line, as its elders. A read may pass elders that are
-  // all writebacks of other lines, so reads keep their order, writebacks
-  // keep theirs, and no read overtakes a writeback of its line.
+  // those of its own line, as its elders. A request may pass elders that are
+  // all writebacks of other lines, so reads keep their order and no request
+  // overtakes a writeback of its line. A writeback that the gate holds for
+  // an inbound request would otherwise hold every writeback behind it.
+  // A moved writeback follows the reads popped before it and the
+  // writebacks already in places. Every other live read records it as an
+  // elder in the same clock, so the places stay in one order and exactly one
+  // of them is first.
+  logic [RETRY-1:0] same_line;
+  logic [RETRY-1:0] elders;
+  logic [RETRY-1:0] joined;
+
+  for (genvar o = 0; o < RETRY; o++) begin : g_line
+    assign same_line[o] = place_line[o] == landed_line;
+  end
+
+  assign elders = ((|(fresh[RETRY-1:0] & moved)) ? (landed_before | place_writeback) : live) & live & ~gone & ~fresh[RETRY-1:0];
+  assign joined = (|(fresh[RETRY-1:0] & moved)) ? (live & ~gone & ~fresh[RETRY-1:0] & ~elders) : '0;
+
   for (genvar c = 0; c < RETRY; c++) begin : g_age
-    logic [RETRY-1:0] same_line;
-
-    for (genvar o = 0; o < RETRY; o++) begin : g_line
-      assign same_line[o] = place_line[o] == landed_line;
-    end
-
     always_ff @(posedge clk) begin
       if (fresh[c]) begin
-        older[c]      <= live & ~gone & ~(RETRY'(1) << c);
-        older_line[c] <= live & ~gone & ~(RETRY'(1) << c) & same_line;
+        older[c]      <= elders;
+        older_line[c] <= elders & same_line;
       end else begin
-        older[c]      <= older[c] & ~gone;
-        older_line[c] <= older_line[c] & ~gone;
+        older[c]      <= (older[c] & ~gone) | (joined[c] ? fresh[RETRY-1:0] : '0);
+        older_line[c] <= (older_line[c] & ~gone) | (joined[c] && same_line[c] ? fresh[RETRY-1:0] : '0);
       end
     end
 
     assign first[c]     = live[c] & ~fresh[c] & ~(|(older[c] & live));
-    assign passing[c]   = ~writeback[c] & ~(|(older[c] & live & ~writeback[RETRY-1:0])) & ~(|(older_line[c] & live));
+    assign passing[c]   = ~(|(older[c] & live & ~writeback[RETRY-1:0])) & ~(|(older_line[c] & live));
     assign candidate[c] = live[c] & place_ok[c] & (first[c] | passing[c]);
   end
 
@@ -453,8 +586,6 @@ module fab_request
 
   // The pin register loads the chosen request in every clock, and valid says
   // whether it was presented. After a drop it holds the dropped request.
-  logic issued_retry;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       fab_req_valid <= 1'b0;
@@ -521,10 +652,16 @@ module fab_request
         else $error("fab_request: cancel names slot %0d, not a write slot", cancel_slot);
       assert (!issue || !selected_writeback || !cancel_live[selected.slot])
         else $error("fab_request: cancelled writeback of slot %0d presented", selected.slot);
-      assert (!issue || retry_valid || !(|(pick[RETRY-1:0] & ~first)) || !selected_writeback)
-        else $error("fab_request: writeback of slot %0d presented ahead of an older request", selected.slot);
+      assert (!issue || retry_valid || !(|(older[chosen] & live & ~writeback[RETRY-1:0])) || !selected_writeback)
+        else $error("fab_request: writeback of slot %0d presented ahead of an older read", selected.slot);
       assert (!issue || retry_valid || !(|(older_line[chosen] & live)))
         else $error("fab_request: request presented ahead of an older writeback of its line");
+      assert (!issue || retry_valid || !(|(table_hold[chosen] & table_open)))
+        else $error("fab_request: read presented ahead of a waiting writeback of its line");
+      assert ($countones(first) <= 1)
+        else $error("fab_request: two places are first");
+      assert (!fetch_writeback || !table_open[reqq_data.slot])
+        else $error("fab_request: writeback of slot %0d popped while its row is open", reqq_data.slot);
     end
   end
 

@@ -187,6 +187,7 @@ module fab_side
 
   logic [31:0]              line_ready;
   logic [31:0]              writeback_pending;
+  logic [5:0]                 writeback_queued;
   logic [31:0]              slot_release;
   logic                     data_busy;
 
@@ -314,6 +315,7 @@ module fab_side
     .queue_line        (queue_line),
     .line_ready        (line_ready),
     .writeback_pending (writeback_pending),
+    .writeback_queued  (writeback_queued),
     .grant             (grant),
     .agent             (agent),
     .want              (want),
@@ -534,6 +536,7 @@ module fab_side
     .cancel_bits       (cancel_bits),
     .line_ready        (line_ready),
     .writeback_pending (writeback_pending),
+    .writeback_queued  (writeback_queued),
     .slot_release      (slot_release),
     .busy              (data_busy),
     .wb_ren            (wb_ren),

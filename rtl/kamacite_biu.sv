@@ -76,6 +76,7 @@ module kamacite_biu
   // Core request
   input  logic                 core_req_valid,
   output logic                 core_req_ready,
+  output logic                 core_req_wb_ready,
   input  logic [1:0]           core_req_cmd,
   input  logic [ADDR_W-1:0]    core_req_addr,
   input  logic [7:0]           core_req_attr,
@@ -424,6 +425,7 @@ module kamacite_biu
 
     .core_req_valid  (core_req_valid),
     .core_req_ready  (core_req_ready),
+    .core_req_wb_ready (core_req_wb_ready),
     .core_req_cmd    (core_req_cmd),
     .core_req_addr   (core_req_addr),
     .core_req_attr   (core_req_attr),

@@ -12,7 +12,8 @@ module slot_table
   input  logic                                 settled,
 
   // Reservations ahead of the request pin register
-  input  logic                                 ready,
+  input  logic                                 read_ready,
+  input  logic                                 write_ready,
   output logic [SLOT_W-1:0]                    read_next,
   output logic [SLOT_W-1:0]                    write_next,
   output logic                                 read_ok,
@@ -25,7 +26,8 @@ module slot_table
   input  logic [7:0]                           req_attr,
   input  logic [1:0]                           req_core,
   input  logic [4:0]                           req_id,
-  input  logic                                 req_live,
+  input  logic                                 req_read_live,
+  input  logic                                 req_write_live,
   input  logic [SLOT_W-1:0]                    req_read_slot,
   input  logic [SLOT_W-1:0]                    req_write_slot,
   input  logic                                 req_cancel,
@@ -134,11 +136,12 @@ module slot_table
   logic [READ_SLOTS-1:0] read_write_onehot;
   logic [WB_SLOTS-1:0]   write_write_onehot;
 
-  // The reservation of the other kind returns a clock after the capture
+  // A reservation that moved without a capture of its kind returns a clock
+  // after the edge
   assign capture_write = req_valid && (req_cmd == CORE_WRITEBACK);
   assign capture_read  = req_valid && (req_cmd != CORE_WRITEBACK);
-  assign return_read   = req_live && !capture_read;
-  assign return_write  = req_live && !capture_write;
+  assign return_read   = req_read_live && !capture_read;
+  assign return_write  = req_write_live && !capture_write;
 
   always_comb begin
     for (int i = 0; i < READ_SLOTS; i++) begin
@@ -150,7 +153,7 @@ module slot_table
   end
 
   // Requests are pushed only while the fabric side is up. A kept line is
-  // pushed only while core_req_ready is low, so it never meets a capture.
+  // pushed only while both readies are low, so it never meets a capture.
   logic              keep_push;
   logic [SLOT_W-1:0] keep_push_slot;
   logic [LINE_W-1:0] keep_push_line;
@@ -465,8 +468,8 @@ module slot_table
 
   assign {read_pick_valid, read_pick} = lowest_set(read_free);
 
-  assign read_refill = !read_next_valid || ready;
-  assign read_ok     = (read_next_valid && !ready) || read_pick_valid;
+  assign read_refill = !read_next_valid || read_ready;
+  assign read_ok     = (read_next_valid && !read_ready) || read_pick_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -512,21 +515,21 @@ module slot_table
   assign {write_pick_valid, write_pick} = lowest_set(32'(write_free));
 
   // During the flush a kept line takes the pick ahead of the reservation.
-  // When either takes it while ready is high, the request reservation has
+  // When either takes it while write_ready is high, the request reservation has
   // just moved into the pin register, which returns it a clock later, so it
   // is dropped here to avoid two owners of one slot.
   assign copy_refill  = copy_any && !copy_slot_valid && !flush;
   assign keep_refill  = flush && !keep_ok;
   assign keep_none    = !keep_ok && !write_pick_valid;
-  assign write_refill = (!write_next_valid || ready) && !copy_refill && !keep_refill;
-  assign write_ok     = (write_next_valid && !ready) || (write_pick_valid && !copy_refill);
+  assign write_refill = (!write_next_valid || write_ready) && !copy_refill && !keep_refill;
+  assign write_ok     = (write_next_valid && !write_ready) || (write_pick_valid && !copy_refill);
   assign write_take   = write_pick_valid && (copy_refill || keep_refill || write_refill);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_next_valid <= 1'b0;
       write_next       <= '0;
-    end else if (ready && (copy_refill || keep_refill)) begin
+    end else if (write_ready && (copy_refill || keep_refill)) begin
       write_next_valid <= 1'b0;
     end else if (write_refill) begin
       write_next_valid <= write_pick_valid;
@@ -714,8 +717,10 @@ module slot_table
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!ready || (read_next_valid && write_next_valid))
-        else $error("slot_table: ready without both reservations");
+      assert (!read_ready || read_next_valid)
+        else $error("slot_table: core_req_ready without a read reservation");
+      assert (!write_ready || write_next_valid)
+        else $error("slot_table: core_req_wb_ready without a write reservation");
       assert (!(reqq_push && reqq_full))
         else $error("slot_table: request FIFO full");
       assert (!(capture_read && (read_used[req_read_slot] || read_free[req_read_slot])))

@@ -74,6 +74,7 @@ module kamacite_biu_depth32
   // Core request
   input  logic                 core_req_valid,
   output logic                 core_req_ready,
+  output logic                 core_req_wb_ready,
   input  logic [1:0]           core_req_cmd,
   input  logic [ADDR_W-1:0]    core_req_addr,
   input  logic [7:0]           core_req_attr,

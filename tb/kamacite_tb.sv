@@ -90,6 +90,7 @@ module kamacite_tb;
 
   logic          core_req_valid;
   logic          core_req_ready;
+  logic          core_req_wb_ready;
   logic [1:0]    core_req_cmd;
   logic [45:0]   core_req_addr;
   logic [7:0]    core_req_attr;
@@ -177,6 +178,7 @@ module kamacite_tb;
     .fab_dout_check    (fab_dout_check),
     .core_req_valid    (core_req_valid),
     .core_req_ready    (core_req_ready),
+    .core_req_wb_ready (core_req_wb_ready),
     .core_req_cmd      (core_req_cmd),
     .core_req_addr     (core_req_addr),
     .core_req_attr     (core_req_attr),
@@ -253,6 +255,7 @@ module kamacite_tb;
     .fab_rst_n         (fab_rst_n),
     .core_req_valid    (core_req_valid),
     .core_req_ready    (core_req_ready),
+    .core_req_wb_ready (core_req_wb_ready),
     .core_req_cmd      (core_req_cmd),
     .core_req_addr     (core_req_addr),
     .core_req_attr     (core_req_attr),
