@@ -15,6 +15,7 @@ module cluster_model
 
   output logic          core_req_valid,
   input  logic          core_req_ready,
+  input  logic          core_req_wb_ready,
   output logic [1:0]    core_req_cmd,
   output logic [45:0]   core_req_addr,
   output logic [7:0]    core_req_attr,
@@ -839,6 +840,13 @@ module cluster_model
         end
       end
     end
+    // In the sustained workload a writeback that the unit cannot take now goes
+    // back to its queue, and a read is presented in its place
+    if (!empty && stream && presented.kind == CMD_WRITEBACK && !core_req_wb_ready && core_req_ready) begin
+      displaced.push_front(presented);
+      presented = null;
+      empty = 1;
+    end
     // A directed writeback of a line that a probe has taken meanwhile is dropped
     if (empty && directed.size() > 0) begin
       if (directed[0].kind == CMD_WRITEBACK && cluster_state[directed[0].line*4+directed[0].core] != 3) void'(directed.pop_front());
@@ -856,7 +864,7 @@ module cluster_model
       end
     end
     // The writeback of a displaced line follows its read unless a probe took the line
-    while (empty && displaced.size() > 0) begin
+    while (empty && displaced.size() > 0 && (!stream || core_req_wb_ready || !core_req_ready)) begin
       candidate = displaced.pop_front();
       if (cluster_state[candidate.line*4+candidate.core] == 3) begin
         id = free_id(candidate.core);
@@ -907,12 +915,16 @@ module cluster_model
     end
     if (measure) begin
       if (presented == null) stat_idle++;
-      else if (!core_req_ready) stat_stalled++;
+      else if (!(presented.kind == CMD_WRITEBACK ? core_req_wb_ready : core_req_ready)) stat_stalled++;
       else stat_presented++;
     end
     if (presented == null) return;
     if (presented.kind != CMD_WRITEBACK) begin
       by_id[presented.core*32+presented.id] = presented;
+      foreach (displaced[i]) begin
+        if (displaced[i].line == presented.line && cluster_state[displaced[i].line*4+displaced[i].core] == 3)
+          error($sformatf("cluster: read of %s presented while its writeback waits untransferred", show_line(presented.line)));
+      end
     end
     core_req_valid = 1;
     core_req_cmd = 2'(presented.kind);
@@ -920,7 +932,7 @@ module cluster_model
     core_req_attr = presented.attr;
     core_req_core = 2'(presented.core);
     core_req_id = 5'(presented.id);
-    if (core_req_ready) begin
+    if (presented.kind == CMD_WRITEBACK ? core_req_wb_ready : core_req_ready) begin
       if (first_ready_step < 0) first_ready_step = step;
       accept(presented);
       presented = null;
@@ -988,7 +1000,7 @@ module cluster_model
 
   function automatic void reset_checks();
     if (step - reset_step > 4) begin
-      if (core_req_ready) error("cluster: core_req_ready high during the core reset");
+      if (core_req_ready || core_req_wb_ready) error("cluster: a request ready high during the core reset");
       if (core_wd_ready) error("cluster: core_wd_ready high during the core reset");
       if (core_prs_ready) error("cluster: core_prs_ready high during the core reset");
       if (core_rd_valid) error("cluster: core_rd_valid during the core reset");
@@ -1036,7 +1048,7 @@ module cluster_model
       end
       // The reset reaches the core side through the fabric side's reset
       // synchroniser and a two-flop synchroniser of the core clock
-      if (edge_time - fab_reset_time > 3 * fab_period + 9 * core_period && core_req_ready)
+      if (edge_time - fab_reset_time > 3 * fab_period + 9 * core_period && (core_req_ready || core_req_wb_ready))
         error_kind("ready in fabric reset", "cluster: core_req_ready high during the fabric reset");
     end
     if (!up) return;

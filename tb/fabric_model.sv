@@ -423,8 +423,8 @@ module fabric_model
     end
   endfunction
 
-  // Issue order of interface 4.3: reads keep their order, writebacks keep
-  // theirs, and a read may pass waiting writebacks of other lines only
+  // Issue order of interface 4.3: reads keep their order, and a request may
+  // pass only waiting writebacks of other lines
   // A request accepted before a reset stays matchable, because the fabric
   // side presents what it fetched until it sees the reset. A live request
   // of the same kind and address is matched first.
@@ -451,7 +451,7 @@ module fabric_model
     for (int i = 0; i < index; i++) begin
       a = accepted[i];
       if (a.cancelled || a.dropped || a.may_drop) continue;
-      if (kind == CMD_WRITEBACK || a.kind != CMD_WRITEBACK || a.addr[45:6] == addr[45:6])
+      if (a.kind != CMD_WRITEBACK || a.addr[45:6] == addr[45:6])
         error_kind("issue order", $sformatf("fabric: request cmd %0d addr 0x%0h issued ahead of the earlier accepted cmd %0d addr 0x%0h",
                                             kind, addr, a.kind, a.addr));
     end
@@ -489,7 +489,7 @@ module fabric_model
           r.hold_response = hold_kept;
           s.kept_rec = r;
           kept_lines.push_back(r);
-          if (issued_after_release) error_kind("kept order", $sformatf("fabric: kept %s issued after a request accepted after the fabric reset", show_line(s.line)));
+          if (issued_after_release.exists(s.line)) error_kind("kept order", $sformatf("fabric: kept %s issued after a request of its line accepted after the fabric reset", show_line(s.line)));
           return r;
         end
       end
@@ -563,7 +563,7 @@ module fabric_model
       end
     end
     if (r.kept && fab_req_attr !== 8'd0) error($sformatf("fabric: kept %s carries attributes 0x%02h, not 0", show_line(r.line), fab_req_attr));
-    if (!r.kept && fab_release_time > 0 && r.accept_time > fab_release_time) issued_after_release = 1;
+    if (!r.kept && fab_release_time > 0 && r.accept_time > fab_release_time) issued_after_release[r.line] = 1;
     if (!r.kept && fab_req_attr !== r.attr) error($sformatf("fabric: tag %0d carries attributes 0x%02h, the core gave 0x%02h", tag, fab_req_attr, r.attr));
     if (kind == CMD_WRITEBACK && fab_req_addr[5:0] != 0) error($sformatf("fabric: writeback address 0x%0h is not line-aligned", fab_req_addr));
     // Model-check cases M1 and M2

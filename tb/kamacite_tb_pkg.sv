@@ -16,6 +16,8 @@ package kamacite_tb_pkg;
   localparam int CREDITS        = 16;
   localparam int PROBE_SLOTS    = 12;
   localparam int READ_SLOTS     = 32;
+  localparam int WRITE_SLOTS    = 20;
+  localparam int R4_BASE        = 300;
   localparam int FABRIC_TAGS    = 32;
 
   // Lines below RANDOM_LINES start from random values and the others from a
@@ -377,7 +379,7 @@ package kamacite_tb_pkg;
   // accepted after it has been issued
   inbound_rec    reset_probes [$];
   real           fab_release_time = 0;
-  bit            issued_after_release = 0;
+  bit            issued_after_release [int];
   inbound_rec    probe_wait [$];
   int            failed_fills [$];
 

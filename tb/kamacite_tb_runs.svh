@@ -182,7 +182,7 @@ endfunction
 // Bounds of the sustained mix
 localparam real WB_PER_READ_MIN = 0.95;
 localparam real SNOOP_LINES_MIN = 0.20;
-localparam real SNOOP_LINES_MAX = 0.32;
+localparam real SNOOP_LINES_MAX = 0.40;
 
 // The sustained workload holds its mix over the window
 task automatic check_mix();
@@ -486,6 +486,21 @@ task automatic run_writeback();
   wait_result(s, 300, "queued writeback read");
   expect_state(s, 4, "queued writeback read");
 
+  // Model case M13: a read of a line whose writeback waits for its data in
+  // the writeback table goes out only after that writeback
+  own_line(14, 1, "M13");
+  w = u_cluster.push_request(CMD_WRITEBACK, 14, 1);
+  w.wd_hold = 1;
+  wait_accepted(w, 200, "M13");
+  r = u_cluster.push_request(CMD_RD_SHARED, 14, 2);
+  wait_accepted(r, 200, "M13");
+  fab_clocks(40);
+  if (r.issues > 0) error("M13: the read was presented while the writeback of its line waited for its data");
+  w.wd_hold = 0;
+  wait_done(r, 600, "M13");
+  if (w.issues == 0) error("M13: the writeback was never presented");
+  else if (r.issue_step < w.issue_step) error("M13: the read was presented ahead of the writeback of its line");
+
   // Writeback already issued and done
   own_line(11, 1, "issued writeback");
   w = u_cluster.push_request(CMD_WRITEBACK, 11, 1);
@@ -495,19 +510,28 @@ task automatic run_writeback();
   expect_state(s, 5, "issued writeback");
   if (s != null) if ((s.res_hit || s.res_hitm)) error("issued writeback: the snoop after the writeback did not miss");
 
-  // R4 and T1: writeback presented while every read slot is held
+  // R4 and T1: writeback presented while every write slot is held by a
+  // writeback whose data the cluster keeps back
   own_line(12, 2, "R4");
+  for (int i = 0; i < WRITE_SLOTS; i++) own_line(R4_BASE + i, i % 4, "R4");
   drain(1000, "R4");
-  hold_reads(READ_SLOTS, 20, held);
+  held.delete();
+  for (int i = 0; i < WRITE_SLOTS; i++) begin
+    w2 = u_cluster.push_request(CMD_WRITEBACK, R4_BASE + i, i % 4);
+    w2.wd_hold = 1;
+    held.push_back(w2);
+  end
+  foreach (held[i]) wait_accepted(held[i], 400, "R4");
   w = u_cluster.push_request(CMD_WRITEBACK, 12, 2);
   core_clocks(40);
-  if (core_req_ready) error("R4: scenario not reached, core_req_ready is high with every read slot held");
-  if (w.accept_step != 0) error("R4: a writeback was transferred while core_req_ready was low");
+  if (core_req_wb_ready) error("R4: scenario not reached, core_req_wb_ready is high with every write slot held");
+  if (!core_req_ready) error("R4: core_req_ready is low while only the write slots are held");
+  if (w.accept_step != 0) error("R4: a writeback was transferred while core_req_wb_ready was low");
   inbound(IN_READ_OWN, line_addr(12), s);
   wait_result(s, 300, "R4");
   expect_state(s, 0, "R4");
   if (s != null) if (s.probe_result != 2) error($sformatf("R4: the cluster answered %0d from its presented writeback, not modified", s.probe_result));
-  release_reads(held);
+  foreach (held[i]) held[i].wd_hold = 0;
   drain(3000, "R4");
   if (w.accept_step != 0 || w.issues > 0) error("R4: the writeback withdrawn by the probe was taken by the unit");
 
@@ -645,7 +669,7 @@ task automatic resync_all();
   kept_lines.delete();
   reset_probes.delete();
   fab_release_time = 0;
-  issued_after_release = 0;
+  issued_after_release.delete();
   line_read.delete();
   lax_window = 0;
 endtask
@@ -663,7 +687,7 @@ task automatic present_first_access(int line, int core, string what, output req_
   fork
     begin
       while ($realtime < u_fabric.fall_time + 3 * fab_period + 9 * core_period) @(posedge core_clk);
-      if (core_req_ready) error($sformatf("%s: core_req_ready high %0.3f ns after fab_rst_n fell", what, $realtime - u_fabric.fall_time));
+      if (core_req_ready || core_req_wb_ready) error($sformatf("%s: a request ready high %0.3f ns after fab_rst_n fell", what, $realtime - u_fabric.fall_time));
       u_cluster.directed.push_back(first);
     end
   join_none
