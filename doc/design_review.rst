@@ -188,7 +188,10 @@ writeback gate for an inbound request to its line and held the writebacks
 behind it. The change was therefore refined so that a writeback, like a
 read, may pass older waiting writebacks of other lines (section 4.3), and
 the refinement was reviewed in the same way before it was taken. Its
-findings are listed below.
+findings are listed below. After that review the number of places that may
+hold writebacks was raised from two to three, because with two a writeback
+held by the gate often held the only other one. That count was not
+reviewed again.
 
 ====  ==========  ==========================================  ==========================================  =========================================
 ID    Severity    Failing case                                Fix                                         Covered by

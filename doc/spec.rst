@@ -330,7 +330,7 @@ for every write slot, so a writeback never holds up the pop. A row keeps the
 line, the attributes and the places that held reads popped before it, and a
 place leaves that set when its read is presented or dropped. The rows leave
 the table in acceptance order: the oldest moves into a free place when fewer
-than two places hold writebacks. One place lands per clock, and a read that
+than three places hold writebacks, which leaves three places to reads. One place lands per clock, and a read that
 can land goes first unless no place holds a writeback. A row stays open from
 its pop until its writeback is presented or dropped. The table, like the
 places, is cleared whenever the fabric side drops its unpresented requests
@@ -1321,22 +1321,24 @@ presentation to DONE (the fabric answers it after the read presented before
 it) and about 10 for the marker and the pick. At 0.38 writebacks per clock
 the slots outside the table hold about 15 writebacks, and the table keeps
 the rest. In the workload run of the default seed on the RTL of the
-writeback change (section 15.5), measured with counters on a copy of the
-bench that is not kept, 19.6 of the 20 write slots were held on average,
+writeback change with two writeback places (section 15.5), measured with
+counters on a copy of the bench that is not kept, 19.6 of the 20 write slots were held on average,
 the table held 7.4 writebacks and the places 1.2, and core_req_wb_ready was
 low in 2,312 of 3,375 core clocks and core_req_ready in 1,226.
 
-The workload runs of the bench on that RTL gave the figures below, in
-fabric clocks, over seeds 1 to 16. The depth changes none of them. fab_din
-is busy in every clock of every window. fab_dout idles in 20 to 55 clocks
-of the 3,000, so line out stays above the goal.
+The workload runs of the bench gave the figures below, in fabric clocks,
+over seeds 1 to 16 at depth 24. fab_din is busy in every clock of every
+window. With two writeback places a writeback held by the gate often held
+the only other one, and fab_dout idled in 7 to 39 clocks of the 3,000. With
+three places it idles in 0 to 8, and line out stays just above the goal.
+The figures at depth 32 are those of ``make bench-depth32``.
 
-=====  ============  ===============  =========================
-Depth  Line in       Line out         Line out, default seed (7)
-=====  ============  ===============  =========================
-24     2.000         2.014 to 2.038   2.024
-32     2.000         2.015 to 2.039   2.024
-=====  ============  ===============  =========================
+==================  ========  ===============  ==========================
+Writeback places    Line in   Line out         Line out, default seed (7)
+==================  ========  ===============  ==========================
+two                 2.000     2.005 to 2.026   2.019
+three               2.000     2.000 to 2.005   2.002
+==================  ========  ===============  ==========================
 
 10.3 Workloads
 --------------
@@ -1898,7 +1900,7 @@ Register heads    The forward copy list's head is held in a register, the
 Writeback path    A writeback is accepted on a ready of its own,
                   core_req_wb_ready, and reads on core_req_ready without a
                   write slot. On the fabric side writebacks wait in a
-                  table of one row per write slot, move into at most two
+                  table of one row per write slot, move into at most three
                   candidate places in acceptance order, and are presented
                   only while fewer than three writeback data jobs are
                   queued. A writeback may pass an older one of another

@@ -193,7 +193,11 @@ module fab_request
   // Rows are indexed by write slot and leave in acceptance order through the
   // slot list. A row stays open from its pop until its writeback is presented
   // or dropped, and each row keeps the places that held reads popped before
-  // it, which are the reads it must follow.
+  // it, which are the reads it must follow. Up to three places hold
+  // writebacks, so that one held by the gate for an inbound request leaves
+  // others to present, and reads keep three places.
+  localparam int WRITEBACK_PLACES = 3;
+
   logic [WB_SLOTS-1:0] table_open;
   logic [LINE_W-1:0]   table_line   [WB_SLOTS];
   logic [7:0]          table_attr   [WB_SLOTS];
@@ -204,7 +208,7 @@ module fab_request
   logic [SLOT_W-1:0]   move_slot;
   request_word_t       move_word;
   logic [RETRY-1:0]    place_writeback;
-  logic                two_writebacks;
+  logic                places_full;
   logic [WB_SLOTS-1:0] table_closed;
   logic [RETRY-1:0]    gone;
   logic [PLACES-1:0]   writeback;
@@ -212,8 +216,8 @@ module fab_request
 
   assign move_slot       = order_store[order_head[4:0]];
   assign place_writeback = live & writeback[RETRY-1:0];
-  assign two_writebacks  = |(place_writeback & (place_writeback - RETRY'(1)));
-  assign move            = ~fence & ~retry_landing & (order_head != order_tail) & new_room & ~two_writebacks
+  assign places_full     = $countones(place_writeback) >= WRITEBACK_PLACES;
+  assign move            = ~fence & ~retry_landing & (order_head != order_tail) & new_room & ~places_full
                          & (~read_lands | ~(|place_writeback));
 
   assign move_word.cmd  = CORE_WRITEBACK;
