@@ -262,3 +262,65 @@ design file, which now ends in ``BENCH FAIL`` on this RTL. No RTL with a
 second ready for writebacks was available, so the growth of the writeback
 queue and the offer out at the full read rate (0.60 to 0.62 by spec 10.3)
 have not been seen in a run.
+
+7. Writeback Path
+=================
+
+With the store of section 6 the single core_req_ready held reads behind
+writebacks that the write slots could not take, and line in fell to 2.648.
+The change of spec 15.5 ("Writeback path") gives writebacks a ready of
+their own (core_req_wb_ready), keeps them in a table of one row per write
+slot on the fabric side, so that they never hold the pop of the request
+FIFO, and presents one only while fewer than three writeback data jobs are
+queued, so that its DONE no longer holds the DATA of the reads presented
+after it. It was reviewed before its RTL (design review, section 1.4) and
+built in three steps, each run over seeds 1 to 16 at depth 24 with
+``build/bench/obj/bench +test=workload +period_ns=1.111 +seed=N``.
+
+==========================================  ===========  ===============  ==============
+RTL                                         Line in      Line out         fab_dout idle
+                                                                          clocks
+==========================================  ===========  ===============  ==============
+commit 67e7de0, store of section 6          2.648 (7)    2.000            0
+two writeback places, writebacks in         2.000        2.014 to 2.038   21 to 56
+acceptance order
+two places, writebacks pass gated ones      2.000        2.005 to 2.026   7 to 39
+three places (RTL of commit 7f8d01c)        2.000        2.000 to 2.005   0 to 8
+==========================================  ===========  ===============  ==============
+
+fab_din was busy in every clock of every window from the first step on. At
+depth 32 line in was 2.000 in every run, and line out 2.015 to 2.039 in the
+first step and 2.005 to 2.024 in the second. Counters on a copy of the bench
+that is not kept (hierarchical references into fab_request, three seeds for
+each of the first two steps and every seed for the third) gave the causes
+below.
+
+- Before the first step, the FIFO pop was the limit: a writeback moving
+  from the table took the landing from a read in 882 of 3,000 clocks, the
+  request FIFO filled and core_req_ready was low in 1,257 of 3,375 core
+  clocks (line in 2.483). Reads now land first unless no place holds a
+  writeback.
+- In the first step, nearly every clock in which no writeback data job was
+  queued came while the oldest writeback place waited in the writeback gate
+  for an inbound request to its line (25 of 26 clocks for seed 7, 64 of 65
+  for seed 3). Writebacks kept their order, so the gate held all of them.
+  In the second step a writeback may pass a gated writeback of another line
+  (design review W7 to W11), and the remaining clocks came where both
+  writeback places were gated.
+- With three places such clocks were 0 to 5 per seed. The idle clocks of
+  fab_dout that remain with none of these causes, up to 8 per seed, were
+  not traced.
+
+With three places the write slots are held by writebacks nearly all the
+time, as spec 10.2 expects at an offer of about 0.61 lines out per fabric
+clock: with two places, for the default seed, 19.6 of the 20 write slots
+were in use on average, the table held 7.4 writebacks and the places 1.2,
+core_req_wb_ready was low in 2,312 of 3,375 core clocks and core_req_ready
+in 1,226. The snoop lines per inbound request rose to 0.28 to 0.34, since
+snoops now also cancel writebacks that wait in the table, and the mix
+check's upper bound moved from 0.32 to 0.40 (spec 10.3).
+
+Synthesis of commit a8eaff1 (two places) gave 107,550 cells against 100,025
+at commit 67e7de0, and the floorplan's side grew from 210.06 um to
+217.08 um. The line-out goal stays open. Its best figure is 2.000 on seed
+14, the default seed gives 2.002 and the worst 2.005.

@@ -26,6 +26,13 @@ repeats route-9, the closing run of the same RTL and flow
 (`runs/route_9.rst`), with identical reports and views. The picture above
 is the routed layout of both.
 
+Since release 1.0 the RTL has changed: writebacks have a ready of their
+own and wait on the fabric side apart from the reads (`doc/spec.rst`,
+section 15.5, "Writeback path", commits a8eaff1 and 7f8d01c), and the
+workload offers more lines out than fab_dout carries. The bench figures
+below are of that RTL. The layout figures are route-10's, of the RTL of
+release 1.0, until a full run of the changed RTL has been recorded.
+
 ## Targets and Results
 
 Each measured figure names the run that made it. route-10 figures come
@@ -43,8 +50,8 @@ route-10's sign-off measured again on the bench of commit 7e464ab.
 | Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19 | route-10 sign-off |
 | Routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing (6 of 6), drc and lvs pass | route-10 sign-off |
 | Static IR drop | at most 3% per rail, 2 mW per macro | 1.08% on VDD, 1.06% on VSS at the workload's 106.1 mW (TT), of which 54.3 mW in the register files, an estimate | route-10 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 100,033 synthesised (100,025 without the eight macros, as the sign-off counts them), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 114,887 in the final database, as `make flow-check-final` counts them | route-10 synthesis and `make flow-check-final` |
-| Outline goal | bounding box at most 34,710 um2 | 44,125 um2 (L of side 210.06 um at 52.9%) | route-10 floorplan |
+| Cells | about 50,000 (ceiling 100,000) | 107,426 synthesised after the writeback change (route-11 synthesis, commit 7f8d01c); release 1.0: 100,033 synthesised (100,025 without the eight macros, as the sign-off counts them), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 114,887 in the final database, as `make flow-check-final` counts them | route-10 synthesis and `make flow-check-final` |
+| Outline goal | bounding box at most 34,710 um2 | 47,124 um2 after the writeback change (L of side 217.08 um at 52.8%, route-11 floorplan, commit 7f8d01c); release 1.0: 44,125 um2 (side 210.06 um) | route-11 and route-10 floorplans |
 | SLVT share | at most 25% of cells | 1,372 of 114,887 cells (1.2%), the clock path | route-10, `make flow-check-final` |
 | Utilisation of the L | 53% at the start of placement | 52.9% | route-10, `make flow-check-final` |
 | Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-10's final database by `make handoff`; LEF, SDC and Liberty committed in `handoff/` from route-9 and equal to route-10's (sign-off rebuilt check, 13 of 13); `make handoff-check` passes (Liberty 171 of 171), `make handoff-check-faults` 8 of 8 | route-10 sign-off and own checks |
@@ -53,10 +60,10 @@ route-10's sign-off measured again on the bench of commit 7e464ab.
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-10's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-10, `make occ-test-netlist` |
 | Coverage | 90% of lines and branches | sign-off coverage check, 4 of 4 items | route-10 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 at commit 12b14a4 (`tb/README.rst`, section 3.2); route-10's sign-off, with the bench of commit 7e464ab, caught the same | `make test` on a clean clone; route-10 sign-off |
-| Lines in | at most 2.0 fabric clocks per line | 2.008 at depth 24 (2.000 to 2.010 over sixteen seeds, 2.000 in eight); 2.006 at depth 32 | bench workload (beats counted), seeds 1 to 16, `make bench-depth32` |
-| Lines out | at most 2.0 fabric clocks per line | 2.056 at depth 24 (2.028 to 2.071 over sixteen seeds); 2.050 at depth 32 | bench workload, seeds 1 to 16, `make bench-depth32` |
-| Requests out | at most 2.0 fabric clocks per request | 1.149 at depth 24; 1.145 at depth 32 | bench workload and `make bench-depth32` |
-| Requests in | at most 2.0 fabric clocks per request | 2.000 at both depths | bench workload and `make bench-depth32` |
+| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depth 24 on the default seed (7) and on every seed of 1 to 16 | bench workload at commit 7f8d01c, seeds 1 to 16 (`runs/rtl_throughput.rst`, section 7) |
+| Lines out | at most 2.0 fabric clocks per line | 2.002 at depth 24 on the default seed, 2.000 to 2.005 over seeds 1 to 16 (worst seed 16, best seed 14); depth 32 in `make bench-depth32` | bench workload at commit 7f8d01c, seeds 1 to 16 |
+| Requests out | at most 2.0 fabric clocks per request | 1.179 on the default seed, 1.159 to 1.198 over seeds 1 to 16 at depth 24 | bench workload at commit 7f8d01c |
+| Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed | bench workload at commit 7f8d01c |
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | bench workload and `make bench-seeds` |
 | Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | bench workload and `make bench-seeds` |
 
@@ -69,7 +76,7 @@ shows it.
 |---|---|---|
 | Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-10 sign-off (`runs/route_10.rst`) | met: setup +5.4 ps, hold +1.4 ps at worst |
 | Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-10's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
-| Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` | bounds met on every probe and result; throughput 2.008 and 2.056 per line in and out against 2.0 |
+| Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` | bounds met on every probe and result; throughput 2.000 per line in and 2.002 per line out against 2.0 (default seed, commit 7f8d01c) |
 | Insertion delay and skew per domain and mode from the routed database | route-10, `make flow-final-reports` | met: at most 330.6 ps and 46.4 ps skew at SS (capture, fab) |
 
 ## Status
@@ -90,18 +97,18 @@ flat level, so flat timing across a hierarchy does not arise.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Throughput: 2.008 fabric clocks per line in and 2.056 per line out at
-  depth 24, default seed, against 2.0, with beats counted two to a line.
-  Line in reaches 2.000 in a run only when fab_din never idles, and it idles
-  where a read's DATA waits behind a writeback that has no DONE yet, since
-  the fabric answers in order. Line out cannot reach 2.0 in the workload's
-  mix, which offers fewer lines out than lines in. Eleven variants (more
-  places, a ready per kind of request, a deeper request FIFO, caps on queued
-  writebacks) were tried and none removed the idle clocks
-  (`runs/rtl_throughput.rst`). `make bench-depth32` gives 2.006 and 2.050 at
-  depth 32 and is reported by `make test` as a listed miss.
-- Outline: route-9 synthesised 100,033 cells, so the L at 53% has a
-  bounding box of 44,125 um2 against the goal of 34,710 (`doc/spec.rst`,
+- Lines out: 2.002 fabric clocks per line at depth 24 on the default seed,
+  2.000 to 2.005 over seeds 1 to 16, against 2.0. The workload offers about
+  0.61 lines out per fabric clock and fab_din is busy in every clock, but
+  fab_dout idles in 0 to 8 of the 3,000 clocks of a window. Part of these
+  come where every place that may hold a writeback holds one that the
+  writeback gate keeps for an inbound request to its line; the rest were
+  not traced (`runs/rtl_throughput.rst`, section 7). `make bench-depth32`
+  fails on the same figure at depth 32 and is reported by `make test` as a
+  listed miss. Lines in is met (2.000 on every seed at both depths).
+- Outline: route-11's synthesis of the changed RTL gave 107,426 cells, so
+  the L at 53% has a bounding box of 47,124 um2 against the goal of 34,710;
+  route-9 synthesised 100,033 cells for 44,125 um2 (`doc/spec.rst`,
   section 13). Depth 24 in place of 32 took back 4%. At the floorplan,
   area mapping in ABC gave 42,107 um2, clock gates on shared enables
   38,002 and both together 37,164 (`runs/area_trials.rst`); none was
@@ -135,9 +142,6 @@ Open outside the sign-off's checks:
 - The cell count, 100,033 after synthesis (100,025 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
-- Only one run of `make bench-resets` (core_reset, core_clk slow, seed 1)
-  has a retried request dropped by a core reset, and no run of `make bench`
-  has one (`runs/core_reset_slow.rst`, section 6).
 - At a fabric reset a writeback not yet done and a fill not yet delivered
   are still dropped, as interface 7.1 defines, and a kept line that finds
   none of the nineteen write slots left is dropped
