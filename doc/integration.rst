@@ -295,8 +295,8 @@ In test     Both resets stay high (inactive) for the whole test
 During a core reset the fabric side completes every outstanding fabric
 transaction, answers snoops as misses and serves configuration packets.
 During a fabric reset the core side completes every outstanding read with
-an error. core_req_ready stays low while either domain is in reset and until
-the drain is done. The handshake is safe only while the synchronisers'
+an error. core_req_ready and core_req_wb_ready stay low while either domain
+is in reset and until the drain is done. The handshake is safe only while the synchronisers'
 round trip is shorter than the shortest reset. With a peer clock as slow as
 10 ns, a reset that starts just as the other domain leaves its own can lose
 crossing data (README, section Status).

@@ -1920,4 +1920,5 @@ Writeback path    A writeback is accepted on a ready of its own,
 ================  ==========================================================
 
 The RTL was frozen at commit 67e7de0 for route-9 and route-10
-(``runs/route_9.rst``).
+(``runs/route_9.rst``). It is frozen again at commit 7f8d01c, with the
+writeback path above.
