@@ -1331,7 +1331,9 @@ over seeds 1 to 16 at depth 24. fab_din is busy in every clock of every
 window. With two writeback places a writeback held by the gate often held
 the only other one, and fab_dout idled in 7 to 39 clocks of the 3,000. With
 three places it idles in 0 to 8, and line out stays just above the goal.
-The figures at depth 32 are those of ``make bench-depth32``.
+At depth 32, with three places, ``make bench-depth32`` at commit e4638d3
+gave 2.000 per line in on every seed and 2.000 to 2.004 per line out (2.001
+on seed 7).
 
 ==================  ========  ===============  ==========================
 Writeback places    Line in   Line out         Line out, default seed (7)

@@ -320,6 +320,13 @@ in 1,226. The snoop lines per inbound request rose to 0.28 to 0.34, since
 snoops now also cancel writebacks that wait in the table, and the mix
 check's upper bound moved from 0.32 to 0.40 (spec 10.3).
 
+At commit e4638d3 (RTL of 7f8d01c) ``make bench`` passed its twelve runs,
+``make bench-resets`` its sixteen, and ``make bench-seeds`` and ``make
+bench-depth32`` failed every workload seed but seed 14 at depth 24 and seed
+12 at depth 32 on line out alone (2.001 to 2.005 and 2.001 to 2.004), with
+line in 2.000, both snoop bounds met (largest 5.13 core and 4.89 fabric
+clocks) and every collide seed passing.
+
 Synthesis of commit a8eaff1 (two places) gave 107,550 cells against 100,025
 at commit 67e7de0, and the floorplan's side grew from 210.06 um to
 217.08 um. The line-out goal stays open. Its best figure is 2.000 on seed

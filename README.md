@@ -61,7 +61,7 @@ route-10's sign-off measured again on the bench of commit 7e464ab.
 | Coverage | 90% of lines and branches | sign-off coverage check, 4 of 4 items | route-10 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 at commit 12b14a4 (`tb/README.rst`, section 3.2); route-10's sign-off, with the bench of commit 7e464ab, caught the same | `make test` on a clean clone; route-10 sign-off |
 | Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depth 24 on the default seed (7) and on every seed of 1 to 16 | bench workload at commit 7f8d01c, seeds 1 to 16 (`runs/rtl_throughput.rst`, section 7) |
-| Lines out | at most 2.0 fabric clocks per line | 2.002 at depth 24 on the default seed, 2.000 to 2.005 over seeds 1 to 16 (worst seed 16, best seed 14); depth 32 in `make bench-depth32` | bench workload at commit 7f8d01c, seeds 1 to 16 |
+| Lines out | at most 2.0 fabric clocks per line | 2.002 at depth 24 on the default seed, 2.000 to 2.005 over seeds 1 to 16 (worst seed 16, best seed 14); 2.001 at depth 32 on the default seed, 2.000 to 2.004 over seeds 1 to 16 | bench workload at commit 7f8d01c, seeds 1 to 16; `make bench-seeds` and `make bench-depth32` at commit e4638d3 |
 | Requests out | at most 2.0 fabric clocks per request | 1.179 on the default seed, 1.159 to 1.198 over seeds 1 to 16 at depth 24 | bench workload at commit 7f8d01c |
 | Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed | bench workload at commit 7f8d01c |
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | bench workload and `make bench-seeds` |
