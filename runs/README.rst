@@ -28,6 +28,7 @@ route-7   0bd9685, 0bd9685    routed     -19.1 / met        -0.172 / 0         m
 route-8   d0e7cf1             placement  -166.4 / -141.9    not read           -8.6 ps   not run   n/a    not read
 route-9   67e7de0, 1ea3250    routed     +5.4 / +34.1       0 / 0              +3.0 ps   0         0      not read
 route-10  67e7de0, 7e464ab    routed     +5.4 / +34.1       0 / 0              +3.0 ps   0         0      not read
+route-11  7f8d01c             routed     +4.6 / +17.0       0 / 0              +3.5 ps   not read  0      47,124
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks

@@ -1,0 +1,62 @@
+==================================================
+route-11: First Routed Run of the Writeback Change
+==================================================
+
+1. Run
+======
+
+route-11 is ``make gds THREADS=10`` and then ``make -j 6 handoff
+THREADS=10`` in a clean clone at commit 7f8d01c, the RTL frozen with the
+writeback path (spec 15.5), from an empty build folder. It started at 18:03
+and reached GDS in 1 hour 41 minutes, with a continuous-integration run of
+``.ci/run`` beside it. ``make flow-final-reports`` was run on the final
+database afterwards. The sign-off and the own checks of ``make signoff``
+were not run on it.
+
+The stage times, in seconds, are listed below.
+
+======================  ======
+Stage                   Time
+======================  ======
+synth                   148
+floorplan, pdn, scan    120
+place                   325
+cts with its reports    724
+route_global            761
+route_shift_hold        164
+route                   1,985
+eco_extract, eco        1,621
+final, gds              111
+======================  ======
+
+2. Results
+==========
+
+Synthesis gave 107,426 cells (``synth_cells.txt``), against 100,033 for the
+RTL of commit 67e7de0, and the floorplan an L of side 217.08 um (47,124
+um2 bounding box) at 52.8% starting utilisation. Global route left worst
+slack +10.64 ps (setup) and +9.91 ps (hold). The router ended with 0
+violations, and the ECO stage repaired 664 instances, routed 991 nets
+again and ended with 0 violations and no pin without access point
+(``eco.txt``). The final reports of ``make flow-final-reports`` gave the
+worst slacks below, in ps, after the uncertainties.
+
+=======  ==============================  ================================
+Mode     SS setup / hold (core, fab)     FF setup / hold (core, fab)
+=======  ==============================  ================================
+func     +4.6 / +28.5, +17.0 / +28.4     +207.5 / +3.5, +169.5 / +4.7
+capture  +4.6 / +28.5, +17.0 / +28.4     +207.5 / +3.5, +169.5 / +4.7
+shift    +88.6 / +36.6, +67.2 / +37.9    +194.3 / +15.1, +183.9 / +15.6
+=======  ==============================  ================================
+
+3. Open
+=======
+
+``make flow-final-reports`` stopped on its insertion and skew check with
+"2 domains over the insertion or skew limit in capture at slow", after
+writing every timing report. The domains and figures were not read in
+this session, so the clock trees of route-11 are not known to meet the
+350 ps insertion limit, and route-11 is not a candidate release. The
+hand-off views that ``make handoff`` wrote from its final database are
+committed in ``handoff/`` so that the next full run of the same commit
+can be checked against them.

@@ -31,7 +31,11 @@ own and wait on the fabric side apart from the reads (`doc/spec.rst`,
 section 15.5, "Writeback path", commits a8eaff1 and 7f8d01c), and the
 workload offers more lines out than fab_dout carries. The bench figures
 below are of that RTL. The layout figures are route-10's, of the RTL of
-release 1.0, until a full run of the changed RTL has been recorded.
+release 1.0. route-11, the first run of the changed RTL to GDS, met setup
+(+4.6 ps) and hold (+3.5 ps at FF) in its own final reports, but its
+insertion and skew check stopped on two domains in capture at SS and its
+sign-off was not run (`runs/route_11.rst`). The hand-off views in
+`handoff/` are route-11's.
 
 ## Targets and Results
 
