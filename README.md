@@ -58,7 +58,7 @@ route-10's sign-off measured again on the bench of commit 7e464ab.
 | Outline goal | bounding box at most 34,710 um2 | 47,124 um2 after the writeback change (L of side 217.08 um at 52.8%, route-11 floorplan, commit 7f8d01c); release 1.0: 44,125 um2 (side 210.06 um) | route-11 and route-10 floorplans |
 | SLVT share | at most 25% of cells | 1,372 of 114,887 cells (1.2%), the clock path | route-10, `make flow-check-final` |
 | Utilisation of the L | 53% at the start of placement | 52.9% | route-10, `make flow-check-final` |
-| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-10's final database by `make handoff`; LEF, SDC and Liberty committed in `handoff/` from route-9 and equal to route-10's (sign-off rebuilt check, 13 of 13); `make handoff-check` passes (Liberty 171 of 171), `make handoff-check-faults` 8 of 8 | route-10 sign-off and own checks |
+| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-10's final database by `make handoff`; LEF, SDC and Liberty of route-9 equal to route-10's (sign-off rebuilt check, 13 of 13); `handoff/` now holds route-11's views of the changed RTL, which no sign-off has checked; `make handoff-check` passes (Liberty 171 of 171), `make handoff-check-faults` 8 of 8 | route-10 sign-off and own checks |
 | Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,217 to 1,283 flops (5.1% apart), all shift in the final netlist | route-10, `make scan-sim` |
 | Control outputs after reset | none unknown | 11 of 11 known | route-10, `make four-state` |
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-10's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-10, `make occ-test-netlist` |
