@@ -56,6 +56,9 @@ foreach domain {core fab} {
   lappend tree_roots [[[$mux findITerm Y] getNet] getName]
 }
 
+# Clusters of up to 30 sinks within 40 um took 14 ps off the fabric tree's
+# latest sink, against the builder's own choice of 20 sinks within 50 um, in
+# trials on route-11's placement (runs/cts_insertion.rst).
 set clock_buffer BUFx12f_ASAP7_75t_$clock_vt_tag
 unset_dont_use $clock_buffer
 estimate_parasitics -placement
@@ -64,8 +67,26 @@ clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list [list $clock_buffer] \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 40 \
   -apply_ndr none
 set_dont_use $clock_buffer
+
+# ----------------------------------------------------------------------------
+# OCC clock path at the tree root
+# ----------------------------------------------------------------------------
+
+# The tree builder moves each shift mux to its tree's root. The pulse gate
+# and the bypass mux follow it, so that the clock port buffer drives the
+# long wire from the south edge, not an AO22 across the domain.
+foreach domain {core fab} {
+  lassign [[$block findInst u_occ_${domain}.u_shift_mux.u_and_or] getLocation] root_x root_y
+  foreach name {u_pulse_gate.u_icg u_bypass_mux.u_and_or} {
+    [$block findInst u_occ_${domain}.$name] setLocation $root_x $root_y
+  }
+  puts [format "OCC %s clock path at (%.1f %.1f) um" $domain \
+    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+}
 
 # ----------------------------------------------------------------------------
 # Register-file clock pins on the register tree
