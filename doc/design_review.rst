@@ -190,8 +190,8 @@ read, may pass older waiting writebacks of other lines (section 4.3), and
 the refinement was reviewed in the same way before it was taken. Its
 findings are listed below. After that review the number of places that may
 hold writebacks was raised from two to three, because with two a writeback
-held by the gate often held the only other one. That count was not
-reviewed again.
+held by the gate often held the only other one. That count was
+reviewed after its RTL (section 1.5).
 
 ====  ==========  ==========================================  ==========================================  =========================================
 ID    Severity    Failing case                                Fix                                         Covered by
@@ -223,3 +223,55 @@ kind, the table and its read hold, and passes (section 14.1). With the read
 hold taken out it finds case M13, a read of a line presented while the
 writeback of that line waits for its data, which the directed case of the
 writeback run covers.
+
+1.5 Fifth Review
+----------------
+
+The raise from two to three writeback places (commit 7f8d01c) was reviewed
+after its RTL was written, by a reviewer who had only the requirements, the
+specification, the interface specification and the change, and who read
+the RTL of fab_request and the units around it. No simulation was run. The
+review found no serious fault. It worked cases clock by clock for the count
+of writebacks in places, reads left without a place, the age order with
+three writebacks, the same-line hold, the data-out check with three
+writebacks issued back to back, retried requests, cancelled writebacks,
+kept lines after a fabric reset, the request FIFO room, resets of either
+domain and the use of slots, tags and entries, and found them sound. It did
+not examine the timing and area of the move path, the throughput figures,
+the bench fabric's rule for the unit's next request, the clock between the
+writeback gate and a cancel inside snoop_result, or the core-side units
+beyond the request readies and the kept-line push. W12 and W13 were in the
+design before the change.
+
+====  ==========  ==========================================  ==========================================  =========================================
+ID    Severity    Failing case                                Fix                                         Covered by
+====  ==========  ==========================================  ==========================================  =========================================
+W12   moderate    Three writebacks are issued in three        Sections 4.3 and 6.2 reworded: the wait     not covered by a directed run
+                  consecutive clocks, which only three        is six clocks plus two for each probe-line
+                  places allow, while a modified probe line   job that starts in between, and a run of
+                  is owed every two clocks. Probe-line jobs   modified probes holds the queued
+                  go first, so the third writeback's beat 0   writebacks for as long as it lasts
+                  comes 12 clocks after its request, and a
+                  cancelled writeback's job waits 10,
+                  against "about six" and "at most six" in
+                  sections 4.3 and 6.2
+W13   moderate    A read of line A is answered RETRY, and     Interface 5.1: the cluster presents no      the cluster model reads only lines that
+                  the cluster writes back line A before the   writeback of a line while its read of that  no core owns and one read per line at a
+                  retry lands. The retried read records the   line waits for its fill. The RTL is         time, so it never writes back a line with
+                  writeback's table row, which was accepted   unchanged                                   a read outstanding; no run breaks the
+                  after it. The retry is always picked and                                                obligation
+                  never issued, the row is never picked,
+                  and fab_req stops for good
+W14   low         During a run of reads a writeback held by   Section 10.2 states when the third place    idle clocks of fab_dout in the throughput
+                  the gate still holds the writebacks         is taken. The RTL comment on the places     record, section 7
+                  behind it in the table, since a landing     claims more than the logic does and stays
+                  read takes every freed place ahead of a     until the RTL is next opened
+                  move, so the third place helps only in
+                  clocks in which no read lands
+W15   low         The figures of section 10.2 for two         Each row names its RTL commit and the       documents parsed with docutils
+                  places changed from 20 to 55 to 7 to 39     command. The figures for two places in
+                  idle clocks with no commit or command for   acceptance order came from a step that
+                  either                                      was not committed, and are given as 20 to
+                                                              55 in section 1.4 and 21 to 56 in the
+                                                              throughput record, section 7
+====  ==========  ==========================================  ==========================================  =========================================

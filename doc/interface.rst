@@ -434,6 +434,9 @@ The cluster's other obligations are as follows:
   that it has presented and that has not been transferred. The order of a
   writeback and a read of its line is therefore the order of their
   transfers.
+- It presents no writeback of a line while a read of that line that it has
+  transferred waits for its fill. A cluster that reads a line holds no
+  modified copy of it, so a conforming cluster keeps this without effort.
 - A line delivered exclusive to a read for ownership may be the only current
   copy, so the cluster holds it as modified.
 

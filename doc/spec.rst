@@ -359,8 +359,10 @@ passed, since no new request is presented while it waits.
 A writeback, new or retried, is presented only while fewer than three
 writeback data jobs are queued in fab_data_out, counting one on the request
 pins and one presented in the same clock (the data-out check). Its beats
-then start within about six fabric clocks, so its DONE is not the answer
-that holds back the DATA of a read presented after it. The check is
+then start within about six fabric clocks while no probe line is owed,
+so its DONE is not the answer that holds back the DATA of a read presented
+after it. Each probe-line job that starts ahead of them delays them by two
+more clocks (section 6.2). The check is
 registered, which can only hold a writeback back. A writeback is issued only
 when its slot's line-ready has arrived, and only when no captured inbound
 request to its line is waiting for a result (the writeback gate). The gate
@@ -727,7 +729,11 @@ section 10.1 counts on it. A forward or cancelled-writeback job waits for the
 writeback jobs already queued, because those writebacks have been presented
 and the fabric answers every later read only after their DONE. The data-out
 check of section 4.3 keeps at most three such jobs queued, so the wait is at
-most six clocks. A pick of the lowest-numbered slot, as in the RTL
+most six clocks, plus two for each probe-line job that starts in between.
+Probe lines come at most one per inbound request, so a run of modified
+probes at the highest inbound rate of one request per two fabric clocks can
+hold the queued writebacks, and the jobs waiting for them, for as long as
+it lasts. A pick of the lowest-numbered slot, as in the RTL
 of commit 13c5044, lets later jobs pass an earlier one without limit while
 every inbound request carries a modified line, and puts the lines of
 cancelled writebacks, whose data has no bound, ahead of every probe line.
@@ -1326,11 +1332,16 @@ counters on a copy of the bench that is not kept, 19.6 of the 20 write slots wer
 the table held 7.4 writebacks and the places 1.2, and core_req_wb_ready was
 low in 2,312 of 3,375 core clocks and core_req_ready in 1,226.
 
-The workload runs of the bench gave the figures below, in fabric clocks,
-over seeds 1 to 16 at depth 24. fab_din is busy in every clock of every
-window. With two writeback places a writeback held by the gate often held
-the only other one, and fab_dout idled in 7 to 39 clocks of the 3,000. With
-three places it idles in 0 to 8, and line out stays just above the goal.
+The workload runs of the bench (``bench +test=workload +period_ns=1.111
++seed=N``) gave the figures below, in fabric clocks, over seeds 1 to 16 at
+depth 24. fab_din is busy in every clock of every window. With two writeback
+places (RTL of commit a8eaff1) a writeback held by the gate often held the
+only other one, and fab_dout idled in 7 to 39 clocks of the 3,000. With
+three places (RTL of commit 7f8d01c) it idles in 0 to 8, and line out stays
+just above the goal. The third place is taken only in clocks in which no
+read lands, since a read takes a freed place ahead of a move from the
+table. During a run of reads, a writeback held by the gate therefore still
+holds the writebacks behind it in the table.
 At depth 32, with three places, ``make bench-depth32`` at commit e4638d3
 gave 2.000 per line in on every seed and 2.000 to 2.004 per line out (2.001
 on seed 7).
@@ -1338,8 +1349,8 @@ on seed 7).
 ==================  ========  ===============  ==========================
 Writeback places    Line in   Line out         Line out, default seed (7)
 ==================  ========  ===============  ==========================
-two                 2.000     2.005 to 2.026   2.019
-three               2.000     2.000 to 2.005   2.002
+two (a8eaff1)       2.000     2.005 to 2.026   2.019
+three (7f8d01c)     2.000     2.000 to 2.005   2.002
 ==================  ========  ===============  ==========================
 
 10.3 Workloads
