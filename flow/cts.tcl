@@ -76,13 +76,16 @@ set_dont_use $clock_buffer
 # OCC clock path at the tree root
 # ----------------------------------------------------------------------------
 
-# The tree builder moves each shift mux to its tree's root. The pulse gate
-# and the bypass mux follow it, so that the clock port buffer drives the
-# long wire from the south edge, not an AO22 across the domain.
+# The tree builder moves each shift mux to its tree's root. The rest of the
+# OCC's clock path follows it, so that the clock port buffer drives the
+# long wire from the south edge, not an AO22 across the domain. Their select
+# and enable nets are buffered again below.
 foreach domain {core fab} {
   lassign [[$block findInst u_occ_${domain}.u_shift_mux.u_and_or] getLocation] root_x root_y
-  foreach name {u_pulse_gate.u_icg u_bypass_mux.u_and_or} {
-    [$block findInst u_occ_${domain}.$name] setLocation $root_x $root_y
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_occ_$domain\\.u_(pulse_gate|bypass_mux|shift_mux)\\." [$inst getName]]} {
+      $inst setLocation $root_x $root_y
+    }
   }
   puts [format "OCC %s clock path at (%.1f %.1f) um" $domain \
     [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
@@ -174,10 +177,15 @@ report_clock_skew
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired at both corners with a margin for routing and for the
-# block's timing inside the top. The scan enable keeps its case value here,
-# since freed it would time its 5 ns shift budget against the PLL clocks.
+# The OCC select and enable nets, stretched by the move above, are buffered
+# with the case values lifted, as at placement. Hold is repaired at both
+# corners with a margin for routing and for the block's timing inside the
+# top. The scan enable keeps its case value there, since freed it would time
+# its 5 ns shift budget against the PLL clocks.
 set hold_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
