@@ -49,14 +49,15 @@ capture  +4.6 / +28.5, +17.0 / +28.4     +207.5 / +3.5, +169.5 / +4.7
 shift    +88.6 / +36.6, +67.2 / +37.9    +194.3 / +15.1, +183.9 / +15.6
 =======  ==============================  ================================
 
-3. Open
-=======
+3. Insertion Delay
+==================
 
 ``make flow-final-reports`` stopped on its insertion and skew check with
 "2 domains over the insertion or skew limit in capture at slow", after
-writing every timing report. The domains and figures were not read in
-this session, so the clock trees of route-11 are not known to meet the
-350 ps insertion limit, and route-11 is not a candidate release. The
-hand-off views that ``make handoff`` wrote from its final database are
-committed in ``handoff/`` so that the next full run of the same commit
-can be checked against them.
+writing every timing report. The latest sinks in capture at SS were 360.7
+ps (core) and 353.3 ps (fab) against the 350 ps limit, with skew of 55.1
+and 50.7 ps. Func mode met the limit at 348.4 and 337.6 ps. The cause and
+the CTS fix are recorded in ``cts_insertion.rst``. route-11 is therefore
+not a candidate release. Its hand-off views were committed in ``handoff/``
+at commit 94fe528 and are replaced by those of the first run with the
+fixed CTS stage.
