@@ -308,8 +308,7 @@ below.
   (design review W7 to W11), and the remaining clocks came where both
   writeback places were gated.
 - With three places such clocks were 0 to 5 per seed. The idle clocks of
-  fab_dout that remain with none of these causes, up to 8 per seed, were
-  not traced.
+  fab_dout themselves were traced one by one (section 7.1).
 
 With three places the write slots are held by writebacks nearly all the
 time, as spec 10.2 expects at an offer of about 0.61 lines out per fabric
@@ -331,3 +330,76 @@ Synthesis of commit a8eaff1 (two places) gave 107,550 cells against 100,025
 at commit 67e7de0, and the floorplan's side grew from 210.06 um to
 217.08 um. The line-out goal stays open. Its best figure is 2.000 on seed
 14, the default seed gives 2.002 and the worst 2.005.
+
+7.1 Idle Clocks of fab_dout
+---------------------------
+
+A writeback chosen in fabric clock t is on fab_req in t+1, its data job can
+start in t+2 and its first beat is on fab_dout in t+5. A snoop data job that
+becomes ready in clock t is picked into a register in t+1 and starts there.
+An idle clock k of fab_dout therefore means that in clock k-3 no writeback
+job was queued and no snoop job was picked, and that no writeback was
+chosen in clock k-5.
+
+Every idle clock in the window of seeds 7 and 16 at depth 24 was traced back
+to those clocks, on the RTL of commit 7f8d01c with the bench of commit
+4a49983. A copy of the bench printed the state of fab_request,
+fab_data_out, req_queue and the bench fabric in every fabric clock, through
+hierarchical references into the unit, when run with ``+idle_trace``. It was
+built in a build folder of its own and run as ``bench +test=workload
++period_ns=1.111 +seed=N +idle_trace``, and its figures and idle clocks equal
+those of the bench (2.002 and 3 idle clocks for seed 7, 2.005 and 8 for seed
+16). The copy was not kept, since the bench does not look inside the unit.
+It was also run on seeds 1 to 16, which gives the last column of the table.
+
+The table below gives the idle clocks by the state of the writeback places
+in clock k-5. A place is held in the clock after it lands, in which it makes
+its compares (spec 4.3), so a writeback in its first clock cannot be chosen.
+Clocks are counted from the start of the window.
+
+=============================================  ===============  ===============  ===========
+State in clock k-5                             Seed 7           Seed 16          Seeds 1 to
+                                                                                 16
+=============================================  ===============  ===============  ===========
+The only writeback in a place in its first     2 (237, 1901)    1 (1675)         22
+clock, after the one before it was presented
+The same, after a cancelled writeback was      1 (1606)         2 (1824, 2845)   6
+dropped from its place
+Every writeback in a place held by the         0                3 (1330, 2842,   7
+writeback gate                                                  2940)
+One writeback held by the gate, the other in   0                1 (2941)         7
+its first clock
+A writeback free to go, but no fabric tag      0                1 (2839)         5
+No writeback in a place, the next moving in    0                0                1
+Total                                          3                8                48
+=============================================  ===============  ===============  ===========
+
+No other cause was seen in clocks k-6 and k-5 of the 48. The data-out check
+was never low, no forward or cancelled-writeback job waited for queued
+writeback jobs, the bus was granted, no retry waited and no cancelled
+writeback held a place behind an older one (design review W9). The table
+held 4 to 9 accepted writebacks and the cluster's queue at least 81 more.
+Each writeback held by the gate in these clocks (12 writebacks) was
+cancelled by the inbound request that it waited for, and its line went out
+as a cancelled-writeback job. Where no tag was free, every one of the 32 had been in use a clock
+before, 8 to 10 of them by writebacks presented and not yet answered, and 2
+to 6 entries were free. In 13 of the 48 idle clocks (all 3 of seed 7 and 2
+of seed 16) a snoop data job became ready in clock k-3 and started a clock
+later through the registered pick.
+
+The cause is the refill of the writeback places. A read that can land goes
+ahead of a move from the table unless no place holds a writeback, so while
+reads keep landing a row moves in only once no writeback is left in a place.
+The next writeback is then chosen three clocks after the last one at best,
+and a writeback held by the gate keeps its place without going. In every idle clock a landing read
+had kept a waiting row out of a free place in 1 to 5 of the clocks k-10 to
+k-5, and fab_dout idled where that gap met a moment with the data-out
+check's three jobs sent and no snoop line ready.
+
+A fix would be to move the oldest row in ahead of a landing read while
+fewer than two places hold writebacks, so that a second writeback has passed
+its first clock when the first is chosen, gated or dropped. It was neither
+built nor run. It takes landings from reads, which cost line in when moves
+went first (the first item of the list above), so line in must be measured again, and it
+leaves the 5 clocks without a tag. No idle clock of the 48 remains
+unexplained.

@@ -104,12 +104,15 @@ Open, each listed in `signoff/pending` with its figure:
 - Lines out: 2.002 fabric clocks per line at depth 24 on the default seed,
   2.000 to 2.005 over seeds 1 to 16, against 2.0. The workload offers about
   0.61 lines out per fabric clock and fab_din is busy in every clock, but
-  fab_dout idles in 0 to 8 of the 3,000 clocks of a window. Part of these
-  come where every place that may hold a writeback holds one that the
-  writeback gate keeps for an inbound request to its line; the rest were
-  not traced (`runs/rtl_throughput.rst`, section 7). `make bench-depth32`
-  fails on the same figure at depth 32 and is reported by `make test` as a
-  listed miss. Lines in is met (2.000 on every seed at both depths).
+  fab_dout idles in 0 to 8 of the 3,000 clocks of a window. Every one of
+  the 48 idle clocks of seeds 1 to 16 at depth 24 comes where the writeback
+  places were refilled too late. A read that can land goes ahead of a move
+  from the writeback table while a place holds a writeback, so when the
+  data jobs ran out the next writeback was in its first clock in a place,
+  held by the writeback gate or short of a tag (`runs/rtl_throughput.rst`,
+  section 7.1). `make bench-depth32` fails on the same figure at depth 32
+  and is reported by `make test` as a listed miss. Lines in is met (2.000
+  on every seed at both depths).
 - Outline: route-11's synthesis of the changed RTL gave 107,426 cells, so
   the L at 53% has a bounding box of 47,124 um2 against the goal of 34,710;
   route-9 synthesised 100,033 cells for 44,125 um2 (`doc/spec.rst`,
