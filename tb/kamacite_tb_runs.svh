@@ -977,7 +977,6 @@ task automatic fab_reset_once(int k);
   longint     lines_step;
   req_rec     r;
   req_rec     w;
-  req_rec     held [$];
   inbound_rec s;
   inbound_rec first;
   own_line(lines + 5, 0, "owed writeback");
@@ -1086,24 +1085,30 @@ task automatic fab_reset_once(int k);
   speed_up();
   resync_all();
 
-  // Every write slot is free after the reset: as many writebacks as write
-  // slots are issued and held without DONE, and one more waits for a slot
-  for (int i = 0; i <= WRITE_SLOTS; i++) own_line(100 + i, i % 4, "write slots");
-  for (int i = 0; i <= WRITE_SLOTS; i++) begin
-    w = u_cluster.push_request(CMD_WRITEBACK, 100 + i, i % 4);
-    w.hold_response = 1;
-    held.push_back(w);
-  end
-  for (int i = 0; i < WRITE_SLOTS; i++) wait_accepted(held[i], 200, "write slots");
-  core_clocks(100);
-  if (held[WRITE_SLOTS].accept_step != 0)
-    error($sformatf("write slots: writeback %0d accepted while %0d writebacks held every write slot", WRITE_SLOTS + 1, WRITE_SLOTS));
-  foreach (held[i]) held[i].hold_response = 0;
-  foreach (held[i]) wait_done(held[i], 600, "write slots");
-  drain(2000, "write slots");
+  all_write_slots(100, "write slots");
   start_traffic();
   fab_clocks(900);
   drain(3000, "fabric reset");
+endtask
+
+// Every write slot is free: as many writebacks as write slots are issued and
+// held without DONE, and one more waits for a slot
+task automatic all_write_slots(int first_line, string what);
+  req_rec w;
+  req_rec held [$];
+  for (int i = 0; i <= WRITE_SLOTS; i++) own_line(first_line + i, i % 4, what);
+  for (int i = 0; i <= WRITE_SLOTS; i++) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, first_line + i, i % 4);
+    w.hold_response = 1;
+    held.push_back(w);
+  end
+  for (int i = 0; i < WRITE_SLOTS; i++) wait_accepted(held[i], 200, what);
+  core_clocks(100);
+  if (held[WRITE_SLOTS].accept_step != 0)
+    error($sformatf("%s: writeback %0d accepted while %0d writebacks held every write slot", what, WRITE_SLOTS + 1, WRITE_SLOTS));
+  foreach (held[i]) held[i].hold_response = 0;
+  foreach (held[i]) wait_done(held[i], 600, what);
+  drain(2000, what);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1383,12 +1388,137 @@ task automatic kept_shortage_case(string what);
   count_kept(probes);
 endtask
 
+// Case 4: the readies in the first flush clock, the one in which the reserve
+// for kept lines is first picked. The write reservation moves into the pin
+// register at every edge at which core_req_wb_ready is high, so the kept-line
+// rule must give it up exactly then (spec 8.3). Four probes answered modified
+// hold their lines until the reset, so kept lines take write slots during the
+// flush. Each form sets the readies before the fall:
+//   0  core_req_wb_ready high, core_req_ready low (every read slot held)
+//   1  both high
+//   2  core_req_wb_ready low (every write slot owes its data), core_req_ready
+//      high
+// In forms 0 and 1 the cluster presents a writeback in each of the first
+// clocks after the fall.
+localparam int FLUSH_PROBES  = 4;
+localparam int FLUSH_WBS     = 5;
+localparam int FLUSH_WATCH   = 12;
+localparam int FLUSH_LINES   = KEPT_BASE + 150;
+
+int flush_forms [3];
+int flush_clock_min;
+int flush_clock_max;
+
+// Neither ready changes otherwise around the fall, so the last core clock
+// after it with a ready high is the first flush clock
+task automatic watch_first_flush(int form, string what);
+  bit ready [$];
+  bit wb_ready [$];
+  bit wb_shown [$];
+  int last;
+  int reached;
+  @(posedge core_clk);
+  for (int i = 0; i < FLUSH_WATCH; i++) begin
+    #(0.2);
+    ready.push_back(core_req_ready);
+    wb_ready.push_back(core_req_wb_ready);
+    wb_shown.push_back(core_req_valid && core_req_cmd == 2'(CMD_WRITEBACK));
+    // Writebacks not yet presented are withdrawn before kept_rise clears the
+    // presented one, so none is left for the first access to queue behind
+    if (i == FLUSH_WBS + 2) u_cluster.directed.delete();
+    @(posedge core_clk);
+  end
+
+  last = -1;
+  for (int i = 0; i < FLUSH_WATCH; i++) if (ready[i] || wb_ready[i]) last = i;
+  if (last < 0) begin
+    error($sformatf("%s: scenario not reached, no request ready was high after the fall", what));
+    return;
+  end
+  reached = -1;
+  if (wb_ready[last] && wb_shown[last]) reached = ready[last] ? 1 : 0;
+  else if (!wb_ready[last] && ready[last]) reached = 2;
+  note($sformatf("%s: first flush clock %0d core clocks after the fall, core_req_ready %0d, core_req_wb_ready %0d, writeback presented %0d",
+                 what, last, ready[last], wb_ready[last], wb_shown[last]));
+  if (reached != form) begin
+    error($sformatf("%s: scenario not reached, the readies of the first flush clock do not form case %0d", what, form));
+    return;
+  end
+  flush_forms[form]++;
+  if (last < flush_clock_min) flush_clock_min = last;
+  if (last > flush_clock_max) flush_clock_max = last;
+endtask
+
+task automatic first_flush_case(int form, string what);
+  req_rec     reads [$];
+  req_rec     owed [$];
+  req_rec     shown [$];
+  req_rec     r;
+  req_rec     first;
+  inbound_rec probes [$];
+  inbound_rec s;
+  int         wb_count;
+
+  // Lines of the probes, then of the writebacks
+  wb_count = (form == 2) ? WRITE_SLOTS : FLUSH_WBS;
+  for (int i = 0; i < FLUSH_PROBES; i++) own_line(FLUSH_LINES + i, i % 4, what);
+  for (int i = 0; i < wb_count; i++) own_line(FLUSH_LINES + 10 + i, i % 4, what);
+
+  if (form == 0) begin
+    for (int i = 0; i < READ_SLOTS; i++) begin
+      r = u_cluster.push_request(CMD_RD_SHARED, FLUSH_LINES + 40 + i, i % 4);
+      r.hold_response = 1;
+      reads.push_back(r);
+    end
+    foreach (reads[i]) wait_accepted(reads[i], 400, what);
+  end
+  if (form == 2) begin
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      r = u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4);
+      r.wd_hold = 1;
+      owed.push_back(r);
+    end
+    foreach (owed[i]) wait_accepted(owed[i], 200, what);
+  end
+
+  u_cluster.hold_probe_lines = 1;
+  for (int i = 0; i < FLUSH_PROBES; i++) begin
+    inbound(IN_READ_OWN, line_addr(FLUSH_LINES + i), s);
+    if (s != null) probes.push_back(s);
+  end
+  foreach (probes[i]) wait_result(probes[i], 300, what);
+  foreach (probes[i]) if (probes[i].probe_result != 2)
+    error($sformatf("%s: scenario not reached, the probe of line %0d found state %0d", what, probes[i].line, probes[i].probe_result));
+  core_clocks(8);
+  @(posedge fab_clk);
+  kept_fall();
+  if (form != 2) begin
+    for (int i = 0; i < wb_count; i++) shown.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4));
+  end
+  fork
+    watch_first_flush(form, what);
+    kept_rise(what, first);
+  join
+
+  // Writebacks taken after the fall belong to the old session
+  foreach (shown[i]) if (shown[i].accept_step != 0) shown[i].dropped = 1;
+  foreach (owed[i]) owed[i].wd_hold = 0;
+  foreach (reads[i]) reads[i].hold_response = 0;
+  kept_end(what, first);
+  count_kept(probes);
+  foreach (owed[i]) begin
+    if (!owed[i].wd_sent) error($sformatf("%s: the cluster could not send the data of line %0d owed from before the reset", what, owed[i].line));
+    if (owed[i].issues > 0) error($sformatf("%s: the writeback of line %0d was issued although the fabric reset dropped it", what, owed[i].line));
+  end
+  all_write_slots(FLUSH_LINES + 80, what);
+endtask
+
 // Each case starts from both resets, so that a slot lost in one case does
 // not fail the next. Probes are taken at once and the traffic stays off.
 // An empty name runs every case.
 task automatic kept_cases(string only);
   if (only != "" && only != "lines_1" && only != "lines_4" && only != "beat_0" && only != "upper_slots" && only != "forward" &&
-      only != "copy_slots" && only != "shortage")
+      only != "copy_slots" && only != "shortage" && only != "first_flush")
     error($sformatf("+kept_case=%s names no case of kept lines", only));
   prb_low_pct = 0;
 
@@ -1468,6 +1598,25 @@ task automatic kept_cases(string only);
     kept_shortage_case("write slot shortage");
     note($sformatf("write slot shortage: %0d lines kept from their probe slots, %0d as they arrived, %0d sent", kept_pinned, kept_arrived, kept_sent));
     if (kept_pinned == 0 || kept_arrived == 0) error("write slot shortage: scenario not reached, no line in the unit or none arriving at the fall");
+  end
+
+  // Case 4, three falls of each form
+  if (only == "" || only == "first_flush") begin
+    power_up();
+    kept_pinned = 0;
+    kept_arrived = 0;
+    kept_sent = 0;
+    foreach (flush_forms[i]) flush_forms[i] = 0;
+    flush_clock_min = FLUSH_WATCH;
+    flush_clock_max = -1;
+    for (int round = 0; round < 3; round++) begin
+      for (int form = 0; form < 3; form++) first_flush_case(form, $sformatf("first flush clock, case %0d, round %0d", form, round + 1));
+    end
+    note($sformatf("first flush clock: of 9 falls, %0d with core_req_wb_ready high and a writeback presented while core_req_ready was low, %0d while it was high, %0d with core_req_wb_ready low and core_req_ready high; the clock came %0d to %0d core clocks after the fall; %0d lines kept as they arrived",
+                   flush_forms[0], flush_forms[1], flush_forms[2], flush_clock_min, flush_clock_max, kept_arrived));
+    if (flush_forms[0] == 0 || flush_forms[1] == 0 || flush_forms[2] == 0)
+      error("first flush clock: scenario not reached, a combination of the readies is missing");
+    if (kept_arrived == 0) error("first flush clock: scenario not reached, no line was kept during the flush");
   end
 endtask
 
