@@ -119,6 +119,8 @@ module fabric_model
   int            stat_tag_reuses;
   longint        tag_free_step [32];
   int            stat_no_line;
+  int            stat_reads_held;
+  int            stat_held_clocks;
   int            credit_returns;
   longint        first_credit_step;
   int            results_since_reset;
@@ -256,6 +258,8 @@ module fabric_model
     stat_tag_reuses = 0;
     for (int t = 0; t < 32; t++) tag_free_step[t] = -1;
     stat_no_line = 0;
+    stat_reads_held = 0;
+    stat_held_clocks = 0;
     generation = 0;
     pri_force = -1;
     last_dout_beat0_step = -10;
@@ -1135,6 +1139,23 @@ module fabric_model
     endcase
   endfunction
 
+  // Reads whose answer is due while the head of the response order is a
+  // writeback that still waits for its data on fab_dout, so that its DONE
+  // holds them back (spec 4.3)
+  function automatic void count_held(req_rec head);
+    bit held;
+    if (head.kind != CMD_WRITEBACK || head.dout_beats == 2 || head.hold_response) return;
+    held = 0;
+    for (int i = 1; i < in_order.size(); i++) begin
+      if (in_order[i].kind != CMD_WRITEBACK && step >= in_order[i].plan_step && !in_order[i].hold_response) begin
+        held = 1;
+        if (!in_order[i].response_held) stat_reads_held++;
+        in_order[i].response_held = 1;
+      end
+    end
+    if (held) stat_held_clocks++;
+  endfunction
+
   function automatic void responses();
     req_rec r;
     req_rec head;
@@ -1143,6 +1164,7 @@ module fabric_model
     head = (in_order.size() > 0) ? in_order[0] : null;
     head_ready = 0;
     if (head != null) head_ready = step >= head.plan_step && !head.hold_response && (head.kind != CMD_WRITEBACK || head.dout_beats == 2);
+    if (measure && head != null) count_held(head);
     reply_index = -1;
     foreach (deferred[i]) begin
       if (reply_index < 0 && !deferred[i].hold_beats && step >= deferred[i].plan_step && !unresolved(deferred[i].line))
@@ -1263,12 +1285,13 @@ module fabric_model
       foreach (writebacks[i]) if (!writebacks[i].done && !writebacks[i].cancelled) in_flight.push_back(writebacks[i].line);
       // The sustained workload's footprint is too large to search, so its
       // cluster keeps a list of the lines that it holds. A snoop aims at the
-      // cluster's lines or at the unit's with equal chance, since the few
-      // lines in flight would otherwise draw few snoops among the cluster's.
+      // unit's lines with the chance inflight_pct (equal chance by default),
+      // since the few lines in flight would otherwise draw few snoops among
+      // the cluster's.
       if (stream) begin
         foreach (line_read[l]) in_flight.push_back(l);
         foreach (held_lines[i]) if (cluster_holds(held_lines[i])) candidates.push_back(held_lines[i]);
-        if (in_flight.size() > 0 && (candidates.size() == 0 || chance(50))) candidates = in_flight;
+        if (in_flight.size() > 0 && (candidates.size() == 0 || chance(inflight_pct))) candidates = in_flight;
       end else begin
         for (int l = 0; l < lines; l++) begin
           if (cluster_holds(l) || line_read.exists(l)) candidates.push_back(l);

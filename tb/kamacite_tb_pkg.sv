@@ -238,6 +238,7 @@ package kamacite_tb_pkg;
   // Fabric
   int    snoop_pct      = 100;
   int    collide_pct    = 60;
+  int    inflight_pct   = 50;
   int    cfg_pct        = 0;
   int    outside_pct    = 2;
   int    reserved_pct   = 1;
@@ -299,6 +300,7 @@ package kamacite_tb_pkg;
     int           forced_code  = -1;
     bit           hold_beats   = 0;
     bit           hold_response = 0;
+    bit           response_held = 0;
     bit           lazy         = 0;
     bit           same_edge    = 0;
     int           dout_beats   = 0;

@@ -9,8 +9,8 @@
 
 task automatic configure(string name);
   case (name)
-    // The sustained workload
-    "workload": begin
+    // The sustained workload, and the same with more snoops on held lines
+    "workload", "snoop_lines": begin
       arb_id = 2;
       stream = 1;
       lines = 8192;
@@ -28,6 +28,11 @@ task automatic configure(string name);
       outside_pct = 1;
       reserved_pct = 0;
       interleave_pct = 20;
+      if (name == "snoop_lines") begin
+        cache_lines = 4096;
+        collide_pct = 70;
+        inflight_pct = 100;
+      end
     end
     // The workload of commit 13c5044, whose reads may follow their line's writeback
     "collide": begin
@@ -111,6 +116,7 @@ task automatic configure(string name);
   void'($value$plusargs("modify_pct=%d", modify_pct));
   void'($value$plusargs("snoop_pct=%d", snoop_pct));
   void'($value$plusargs("collide=%d", collide_pct));
+  void'($value$plusargs("inflight=%d", inflight_pct));
   void'($value$plusargs("reread=%d", reread_pct));
   void'($value$plusargs("cache_lines=%d", cache_lines));
   if (lines < 8 || lines + 8 > LINES_MAX) error($sformatf("lines %0d: the runs need 8 to %0d lines", lines, LINES_MAX - 8));
@@ -123,6 +129,7 @@ endtask
 task automatic run_test(string name);
   case (name)
     "workload":    run_workload("");
+    "snoop_lines": run_workload("snoop_lines_");
     "collide":     run_workload("collide_");
     "order":       run_order();
     "writeback":   run_writeback();
@@ -152,6 +159,10 @@ function automatic real per_line(int clocks, int beats);
   return (beats > 0) ? 2.0 * real'(clocks) / real'(beats) : real'(clocks);
 endfunction
 
+function automatic real per_clock(int count);
+  return real'(count) / (window_fab_clocks + 0.001);
+endfunction
+
 // The cluster enters the traffic with a store of modified lines, each owned
 // by the unit on the fabric's side with memory stale
 task automatic fill_store(int count);
@@ -179,26 +190,38 @@ function automatic real offer_out();
   return real'(u_cluster.stat_wb_made - u_cluster.stat_wb_withdrawn + u_cluster.stat_probe_lines) / (window_fab_clocks + 0.001);
 endfunction
 
-// Bounds of the sustained mix
-localparam real WB_PER_READ_MIN = 0.95;
-localparam real SNOOP_LINES_MIN = 0.20;
-localparam real SNOOP_LINES_MAX = 0.40;
+// Bounds of the sustained mix. The snoop_lines run needs at least half a
+// line per inbound request, and fewer modified probe lines per fabric clock
+// than the rate at which probe-line jobs, which go first on fab_dout, can
+// hold a writeback's data until a later read's DATA is due (spec 6.2).
+localparam real WB_PER_READ_MIN   = 0.95;
+localparam real SNOOP_LINES_MIN   = 0.20;
+localparam real SNOOP_LINES_MAX   = 0.40;
+localparam real RAISED_LINES_MIN  = 0.50;
+localparam real PROBE_LINES_LIMIT = 0.32;
 
 // The sustained workload holds its mix over the window
 task automatic check_mix();
   real writebacks_per_read;
   real lines_per_request;
   real snooped_share;
+  real lines_min;
+  real lines_max;
   writebacks_per_read = real'(u_cluster.stat_wb_made) / (u_cluster.stat_reads + 0.001);
   lines_per_request = real'(window_snoop_lines) / (window_requests_in + 0.001);
   snooped_share = real'(window_snooped) / (window_requests_in + 0.001);
+  lines_min = (test_name == "snoop_lines") ? RAISED_LINES_MIN : SNOOP_LINES_MIN;
+  lines_max = (test_name == "snoop_lines") ? 1.0 : SNOOP_LINES_MAX;
   if (offer_in() < 0.5) error($sformatf("workload mix: %0.3f lines offered in per fabric clock, the workload needs 0.5", offer_in()));
   if (offer_out() < 0.5) error($sformatf("workload mix: %0.3f lines offered out per fabric clock, the workload needs 0.5", offer_out()));
   if (writebacks_per_read < WB_PER_READ_MIN || writebacks_per_read > 1.0)
     error($sformatf("workload mix: %0.3f writebacks made per read, the workload needs %0.2f to 1.0", writebacks_per_read, WB_PER_READ_MIN));
-  if (lines_per_request < SNOOP_LINES_MIN || lines_per_request > SNOOP_LINES_MAX)
-    error($sformatf("workload mix: %0.3f lines of snoop data per inbound request, the workload needs %0.2f to %0.2f", lines_per_request,
-                    SNOOP_LINES_MIN, SNOOP_LINES_MAX));
+  if (lines_per_request < lines_min || lines_per_request > lines_max)
+    error($sformatf("workload mix: %0.3f lines of snoop data per inbound request, the run needs %0.2f to %0.2f", lines_per_request,
+                    lines_min, lines_max));
+  if (test_name == "snoop_lines" && real'(window_lines_probe) / (window_fab_clocks + 0.001) >= PROBE_LINES_LIMIT)
+    error($sformatf("workload mix: %0.3f modified probe lines per fabric clock, the run needs fewer than %0.2f",
+                    real'(window_lines_probe) / (window_fab_clocks + 0.001), PROBE_LINES_LIMIT));
   if (snooped_share < 0.95) error($sformatf("workload mix: %0.3f of inbound requests snooped, the workload needs 0.95", snooped_share));
   if (u_cluster.stat_reads_behind > 0)
     error($sformatf("workload mix: %0d reads waited behind a writeback of their own line", u_cluster.stat_reads_behind));
@@ -241,6 +264,14 @@ task automatic run_workload(string prefix);
                  u_cluster.stat_writebacks, u_cluster.stat_reads_behind));
   note($sformatf("%0d inbound requests, %0d snooped, %0d lines of snoop data: %0d from probe responses, %0d forwarded fills, %0d cancelled writebacks",
                  window_requests_in, window_snooped, window_snoop_lines, window_lines_probe, window_lines_fill, window_lines_wb));
+  note($sformatf("snoop lines per fabric clock: %0.3f, of which %0.3f from probe responses, %0.3f forwarded fills, %0.3f cancelled writebacks; %0.3f per inbound request",
+                 per_clock(window_snoop_lines), per_clock(window_lines_probe), per_clock(window_lines_fill), per_clock(window_lines_wb),
+                 real'(window_snoop_lines) / (window_requests_in + 0.001)));
+  note($sformatf("%0d reads found their answer due while a writeback ahead of them waited for its data, in %0d fabric clocks",
+                 u_fabric.stat_reads_held, u_fabric.stat_held_clocks));
+  if (test_name == "snoop_lines" && u_fabric.stat_reads_held > 0)
+    error($sformatf("%s: %0d reads waited for the DONE of a writeback whose data had not left, over %0d fabric clocks", test_name,
+                    u_fabric.stat_reads_held, u_fabric.stat_held_clocks));
   if (stream) begin
     note($sformatf("offer: %0.3f lines in per fabric clock (a read ready in %0d of %0d core clocks), %0.3f lines out (%0d writebacks made, %0d withdrawn, %0d modified probe lines)",
                    offer_in(), u_cluster.stat_read_ready, u_cluster.stat_core_clocks, offer_out(), u_cluster.stat_wb_made,
