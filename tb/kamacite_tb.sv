@@ -625,6 +625,7 @@ module kamacite_tb;
     limit_ns = 60000.0;
     #(1.0);
     if (slow_clock != "") limit_ns = 300000.0;
+    else if (test_name == "fab_reset") limit_ns = 100000.0;
     while ($realtime < limit_ns && !stop_now) #(50.0);
     if (!stop_now) error($sformatf("watchdog: run %s did not finish in %0.0f ns", test_name, limit_ns));
     finish_run();

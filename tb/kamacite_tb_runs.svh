@@ -1216,7 +1216,7 @@ endtask
 // Held answers and lines are given ten fabric clocks into the reset. The
 // kept writebacks are answered only 40 fabric clocks after the last one is
 // presented, so that a credit returned before their DONE is seen.
-task automatic kept_rise(string what, output req_rec first);
+task automatic kept_rise(string what, output req_rec first, input int hold_clocks = 40);
   fab_clocks(10);
   u_cluster.hold_probe_answers = 0;
   u_cluster.hold_probe_lines = 0;
@@ -1236,7 +1236,7 @@ task automatic kept_rise(string what, output req_rec first);
   present_first_access(KEPT_BASE - 1, 1, what, first);
 
   for (int waited = 0; waited < 800 && !kept_issued(); waited++) @(posedge fab_clk);
-  fab_clocks(40);
+  fab_clocks(hold_clocks);
   u_fabric.hold_kept = 0;
   foreach (kept_lines[i]) kept_lines[i].hold_response = 0;
 endtask
@@ -1430,13 +1430,17 @@ endtask
 //   2  core_req_wb_ready low (every write slot owes its data), core_req_ready
 //      high
 // In forms 0 and 1 the cluster presents a writeback in each of the first
-// clocks after the fall.
+// clocks after the fall. A slot that the rule lets go to two owners shows
+// only while both would hold it, so the DONE of the kept writebacks is held
+// while new writebacks fill the write slots.
 localparam int FLUSH_PROBES  = 4;
 localparam int FLUSH_WBS     = 5;
 localparam int FLUSH_WATCH   = 12;
+localparam int FLUSH_HOLD    = 100;
 localparam int FLUSH_LINES   = KEPT_BASE + 150;
 
 int flush_forms [3];
+int flush_filled;
 int flush_clock_min;
 int flush_clock_max;
 
@@ -1480,6 +1484,38 @@ task automatic watch_first_flush(int form, string what);
   if (last > flush_clock_max) flush_clock_max = last;
 endtask
 
+// After the reset, while every kept line still waits for its DONE, new
+// writebacks must take exactly the write slots that the kept lines leave
+task automatic fill_at_rise(string what);
+  req_rec fill [$];
+  int     taken;
+  int     kept_held;
+  @(posedge fab_rst_n);
+  while (u_cluster.first_ready_step < 0) @(posedge core_clk);
+  for (int i = 0; i <= WRITE_SLOTS; i++) begin
+    fill.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 110 + i, i % 4));
+    fill[i].hold_response = 1;
+  end
+  for (int waited = 0; waited < 400 && !kept_issued(); waited++) @(posedge fab_clk);
+  core_clocks(60);
+
+  taken = 0;
+  kept_held = 0;
+  foreach (fill[i]) if (fill[i].accept_step != 0) taken++;
+  foreach (kept_lines[i]) if (!kept_lines[i].done) kept_held++;
+  if (kept_held == 0 || kept_held != kept_lines.size() || !kept_issued())
+    error($sformatf("%s: scenario not reached, %0d of %0d kept lines issued and waiting for DONE when the write slots were counted", what,
+                    kept_held, kept_lines.size()));
+  else if (taken != WRITE_SLOTS - kept_held)
+    error($sformatf("%s: %0d writebacks taken after the reset while %0d kept lines held their write slots, which leaves %0d", what, taken,
+                    kept_held, WRITE_SLOTS - kept_held));
+  else begin
+    flush_filled++;
+    note($sformatf("%s: %0d writebacks taken after the reset beside %0d kept lines", what, taken, kept_held));
+  end
+  foreach (fill[i]) fill[i].hold_response = 0;
+endtask
+
 task automatic first_flush_case(int form, string what);
   req_rec     reads [$];
   req_rec     owed [$];
@@ -1490,10 +1526,11 @@ task automatic first_flush_case(int form, string what);
   inbound_rec s;
   int         wb_count;
 
-  // Lines of the probes, then of the writebacks
+  // Lines of the probes, of the writebacks before the reset and of those after it
   wb_count = (form == 2) ? WRITE_SLOTS : FLUSH_WBS;
-  for (int i = 0; i < FLUSH_PROBES; i++) own_line(FLUSH_LINES + i, i % 4, what);
-  for (int i = 0; i < wb_count; i++) own_line(FLUSH_LINES + 10 + i, i % 4, what);
+  own_lines(FLUSH_LINES, FLUSH_PROBES, what);
+  own_lines(FLUSH_LINES + 10, wb_count, what);
+  own_lines(FLUSH_LINES + 110, WRITE_SLOTS + 1, what);
 
   if (form == 0) begin
     for (int i = 0; i < READ_SLOTS; i++) begin
@@ -1528,7 +1565,8 @@ task automatic first_flush_case(int form, string what);
   end
   fork
     watch_first_flush(form, what);
-    kept_rise(what, first);
+    kept_rise(what, first, FLUSH_HOLD);
+    fill_at_rise(what);
   join
 
   // Writebacks taken after the fall belong to the old session
@@ -1638,13 +1676,14 @@ task automatic kept_cases(string only);
     kept_arrived = 0;
     kept_sent = 0;
     foreach (flush_forms[i]) flush_forms[i] = 0;
+    flush_filled = 0;
     flush_clock_min = FLUSH_WATCH;
     flush_clock_max = -1;
     for (int round = 0; round < 3; round++) begin
       for (int form = 0; form < 3; form++) first_flush_case(form, $sformatf("first flush clock, case %0d, round %0d", form, round + 1));
     end
-    note($sformatf("first flush clock: of 9 falls, %0d with core_req_wb_ready high and a writeback presented while core_req_ready was low, %0d while it was high, %0d with core_req_wb_ready low and core_req_ready high; the clock came %0d to %0d core clocks after the fall; %0d lines kept as they arrived",
-                   flush_forms[0], flush_forms[1], flush_forms[2], flush_clock_min, flush_clock_max, kept_arrived));
+    note($sformatf("first flush clock: of 9 falls, %0d with core_req_wb_ready high and a writeback presented while core_req_ready was low, %0d while it was high, %0d with core_req_wb_ready low and core_req_ready high; the clock came %0d to %0d core clocks after the fall; %0d lines kept as they arrived; %0d falls with the write slots filled beside the kept lines",
+                   flush_forms[0], flush_forms[1], flush_forms[2], flush_clock_min, flush_clock_max, kept_arrived, flush_filled));
     if (flush_forms[0] == 0 || flush_forms[1] == 0 || flush_forms[2] == 0)
       error("first flush clock: scenario not reached, a combination of the readies is missing");
     if (kept_arrived == 0) error("first flush clock: scenario not reached, no line was kept during the flush");
