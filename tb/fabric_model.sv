@@ -1141,7 +1141,7 @@ module fabric_model
 
   // Reads whose answer is due while the head of the response order is a
   // writeback that still waits for its data on fab_dout, so that its DONE
-  // holds them back (spec 4.3)
+  // holds them back
   function automatic void count_held(req_rec head);
     bit held;
     if (head.kind != CMD_WRITEBACK || head.dout_beats == 2 || head.hold_response) return;

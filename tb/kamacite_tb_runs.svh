@@ -193,7 +193,7 @@ endfunction
 // Bounds of the sustained mix. The snoop_lines run needs at least half a
 // line per inbound request, and fewer modified probe lines per fabric clock
 // than the rate at which probe-line jobs, which go first on fab_dout, can
-// hold a writeback's data until a later read's DATA is due (spec 6.2).
+// hold a writeback's data until a later read's DATA is due.
 localparam real WB_PER_READ_MIN   = 0.95;
 localparam real SNOOP_LINES_MIN   = 0.20;
 localparam real SNOOP_LINES_MAX   = 0.40;
@@ -1422,7 +1422,7 @@ endtask
 // Case 4: the readies in the first flush clock, the one in which the reserve
 // for kept lines is first picked. The write reservation moves into the pin
 // register at every edge at which core_req_wb_ready is high, so the kept-line
-// rule must give it up exactly then (spec 8.3). Four probes answered modified
+// rule must give it up exactly then. Four probes answered modified
 // hold their lines until the reset, so kept lines take write slots during the
 // flush. Each form sets the readies before the fall:
 //   0  core_req_wb_ready high, core_req_ready low (every read slot held)
