@@ -164,18 +164,21 @@ W3    serious     Cleared only at a fabric reset, the table   The table and its 
                   accepted after the reset reuses write slot  drops unpresented requests (a reset of
                   0 while the stale row 0 is listed, and the  either domain)
                   stale row is presented with the new data
-W4    serious     The kept-line rule of section 8.3 gives up  The rule is keyed to core_req_wb_ready,     fab_reset run (kept-line cases); the two
-                  the write reservation when the reserve is   on which the write reservation moves        combinations of the readies in the first
-                  taken while core_req_ready is high. The                                                 flush clock are not directed
-                  write reservation now moves with
-                  core_req_wb_ready, so one slot can go to
-                  two kept lines, or a slot leaks
+W4    serious     The kept-line rule of section 8.3 gives up  The rule is keyed to core_req_wb_ready,     fab_reset run, case of the first flush
+                  the write reservation when the reserve is   on which the write reservation moves        clock (Top-Level Testbench, section 4.1):
+                  taken while core_req_ready is high. The                                                 both combinations of the readies with
+                  write reservation now moves with                                                        kept lines, the write slots counted
+                  core_req_wb_ready, so one slot can go to                                                beside the kept lines and after the
+                  two kept lines, or a slot leaks                                                         drain; it fails with the rule keyed to
+                                                                                                          core_req_ready
 W5    moderate    The data-out check counts writeback jobs    A forward or cancelled-writeback job waits  workload runs of make bench-seeds and
-                  only. Forward and cancelled-writeback jobs  for the writeback jobs queued when it       make bench-depth32; a run at a higher
-                  that become ready later go first, and       became ready (section 6.2). Probe-line      rate of snoop lines was not made
-                  above about 0.32 snoop lines per fabric     jobs still go first, so the limit stands
-                  clock a writeback's DONE again holds the    for probe lines alone (section 10.2)
-                  next read's DATA
+                  only. Forward and cancelled-writeback jobs  for the writeback jobs queued when it       make bench-depth32; snoop_lines run of
+                  that become ready later go first, and       became ready (section 6.2). Probe-line      make bench at 0.59 snoop lines per
+                  above about 0.32 snoop lines per fabric     jobs still go first, so the limit stands    inbound request, 0.28 per fabric clock
+                  clock a writeback's DONE again holds the    for probe lines alone (section 10.2)        with 0.10 probe lines: order, data and
+                  next read's DATA                                                                        both snoop bounds hold, but 57 reads are
+                                                                                                          held by a writeback's DONE (seed 7), a
+                                                                                                          miss (Top-Level Testbench, section 3.3)
 W6    moderate    Interface 7.1 presents kept lines ahead of  Interface 7.1 and section 8.3 reworded:     fab_reset run (the kept-order check of
                   every request accepted after a fabric       ahead of every request of the kept line's   the bench fabric, per line)
                   reset, but reads of other lines now pass    own line accepted after the reset

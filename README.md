@@ -161,6 +161,14 @@ Open outside the sign-off's checks:
   section 9).
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
+- At 0.28 snoop lines per fabric clock, twice the workload's, some
+  writebacks' data leave fab_dout more than 20 clocks after presentation
+  (30 writebacks at seed 7), and their DONE holds the DATA of reads
+  presented after them: 57 reads at seed 7 and 45 to 103 over seeds 1 to 16
+  in the snoop_lines run of `make bench`, against spec 4.3 and review W5.
+  Forward and cancelled-writeback jobs that became ready before such a
+  writeback still go ahead of it, as do probe lines (Top-Level Testbench,
+  section 3.3).
 
 ## Releases
 
@@ -201,7 +209,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | Command | Action |
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
-| `make bench` | The twelve runs of the top-level bench in Verilator |
+| `make bench` | The thirteen runs of the top-level bench in Verilator; snoop_lines fails as a listed miss (Top-Level Testbench, section 3.3) |
 | `make bench-depth32` | The workload run at REQ_QUEUE_DEPTH 32, the other end of the accepted range, failing above 2.0 fabric clocks |
 | `make bench-seeds` | The workload and collide runs over sixteen seeds |
 | `make bench-resets` | Each reset with either clock at one eighth of its rate, four seeds |
