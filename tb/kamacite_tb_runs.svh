@@ -9,8 +9,8 @@
 
 task automatic configure(string name);
   case (name)
-    // The sustained workload
-    "workload": begin
+    // The sustained workload, and the same with more snoops on held lines
+    "workload", "snoop_lines": begin
       arb_id = 2;
       stream = 1;
       lines = 8192;
@@ -28,6 +28,11 @@ task automatic configure(string name);
       outside_pct = 1;
       reserved_pct = 0;
       interleave_pct = 20;
+      if (name == "snoop_lines") begin
+        cache_lines = 4096;
+        collide_pct = 70;
+        inflight_pct = 100;
+      end
     end
     // The workload of commit 13c5044, whose reads may follow their line's writeback
     "collide": begin
@@ -111,6 +116,7 @@ task automatic configure(string name);
   void'($value$plusargs("modify_pct=%d", modify_pct));
   void'($value$plusargs("snoop_pct=%d", snoop_pct));
   void'($value$plusargs("collide=%d", collide_pct));
+  void'($value$plusargs("inflight=%d", inflight_pct));
   void'($value$plusargs("reread=%d", reread_pct));
   void'($value$plusargs("cache_lines=%d", cache_lines));
   if (lines < 8 || lines + 8 > LINES_MAX) error($sformatf("lines %0d: the runs need 8 to %0d lines", lines, LINES_MAX - 8));
@@ -123,6 +129,7 @@ endtask
 task automatic run_test(string name);
   case (name)
     "workload":    run_workload("");
+    "snoop_lines": run_workload("snoop_lines_");
     "collide":     run_workload("collide_");
     "order":       run_order();
     "writeback":   run_writeback();
@@ -152,6 +159,10 @@ function automatic real per_line(int clocks, int beats);
   return (beats > 0) ? 2.0 * real'(clocks) / real'(beats) : real'(clocks);
 endfunction
 
+function automatic real per_clock(int count);
+  return real'(count) / (window_fab_clocks + 0.001);
+endfunction
+
 // The cluster enters the traffic with a store of modified lines, each owned
 // by the unit on the fabric's side with memory stale
 task automatic fill_store(int count);
@@ -179,26 +190,38 @@ function automatic real offer_out();
   return real'(u_cluster.stat_wb_made - u_cluster.stat_wb_withdrawn + u_cluster.stat_probe_lines) / (window_fab_clocks + 0.001);
 endfunction
 
-// Bounds of the sustained mix
-localparam real WB_PER_READ_MIN = 0.95;
-localparam real SNOOP_LINES_MIN = 0.20;
-localparam real SNOOP_LINES_MAX = 0.40;
+// Bounds of the sustained mix. The snoop_lines run needs at least half a
+// line per inbound request, and fewer modified probe lines per fabric clock
+// than the rate at which probe-line jobs, which go first on fab_dout, can
+// hold a writeback's data until a later read's DATA is due.
+localparam real WB_PER_READ_MIN   = 0.95;
+localparam real SNOOP_LINES_MIN   = 0.20;
+localparam real SNOOP_LINES_MAX   = 0.40;
+localparam real RAISED_LINES_MIN  = 0.50;
+localparam real PROBE_LINES_LIMIT = 0.32;
 
 // The sustained workload holds its mix over the window
 task automatic check_mix();
   real writebacks_per_read;
   real lines_per_request;
   real snooped_share;
+  real lines_min;
+  real lines_max;
   writebacks_per_read = real'(u_cluster.stat_wb_made) / (u_cluster.stat_reads + 0.001);
   lines_per_request = real'(window_snoop_lines) / (window_requests_in + 0.001);
   snooped_share = real'(window_snooped) / (window_requests_in + 0.001);
+  lines_min = (test_name == "snoop_lines") ? RAISED_LINES_MIN : SNOOP_LINES_MIN;
+  lines_max = (test_name == "snoop_lines") ? 1.0 : SNOOP_LINES_MAX;
   if (offer_in() < 0.5) error($sformatf("workload mix: %0.3f lines offered in per fabric clock, the workload needs 0.5", offer_in()));
   if (offer_out() < 0.5) error($sformatf("workload mix: %0.3f lines offered out per fabric clock, the workload needs 0.5", offer_out()));
   if (writebacks_per_read < WB_PER_READ_MIN || writebacks_per_read > 1.0)
     error($sformatf("workload mix: %0.3f writebacks made per read, the workload needs %0.2f to 1.0", writebacks_per_read, WB_PER_READ_MIN));
-  if (lines_per_request < SNOOP_LINES_MIN || lines_per_request > SNOOP_LINES_MAX)
-    error($sformatf("workload mix: %0.3f lines of snoop data per inbound request, the workload needs %0.2f to %0.2f", lines_per_request,
-                    SNOOP_LINES_MIN, SNOOP_LINES_MAX));
+  if (lines_per_request < lines_min || lines_per_request > lines_max)
+    error($sformatf("workload mix: %0.3f lines of snoop data per inbound request, the run needs %0.2f to %0.2f", lines_per_request,
+                    lines_min, lines_max));
+  if (test_name == "snoop_lines" && real'(window_lines_probe) / (window_fab_clocks + 0.001) >= PROBE_LINES_LIMIT)
+    error($sformatf("workload mix: %0.3f modified probe lines per fabric clock, the run needs fewer than %0.2f",
+                    real'(window_lines_probe) / (window_fab_clocks + 0.001), PROBE_LINES_LIMIT));
   if (snooped_share < 0.95) error($sformatf("workload mix: %0.3f of inbound requests snooped, the workload needs 0.95", snooped_share));
   if (u_cluster.stat_reads_behind > 0)
     error($sformatf("workload mix: %0d reads waited behind a writeback of their own line", u_cluster.stat_reads_behind));
@@ -241,6 +264,14 @@ task automatic run_workload(string prefix);
                  u_cluster.stat_writebacks, u_cluster.stat_reads_behind));
   note($sformatf("%0d inbound requests, %0d snooped, %0d lines of snoop data: %0d from probe responses, %0d forwarded fills, %0d cancelled writebacks",
                  window_requests_in, window_snooped, window_snoop_lines, window_lines_probe, window_lines_fill, window_lines_wb));
+  note($sformatf("snoop lines per fabric clock: %0.3f, of which %0.3f from probe responses, %0.3f forwarded fills, %0.3f cancelled writebacks; %0.3f per inbound request",
+                 per_clock(window_snoop_lines), per_clock(window_lines_probe), per_clock(window_lines_fill), per_clock(window_lines_wb),
+                 real'(window_snoop_lines) / (window_requests_in + 0.001)));
+  note($sformatf("%0d reads found their answer due while a writeback ahead of them waited for its data, in %0d fabric clocks",
+                 u_fabric.stat_reads_held, u_fabric.stat_held_clocks));
+  if (test_name == "snoop_lines" && u_fabric.stat_reads_held > 0)
+    error($sformatf("%s: %0d reads waited for the DONE of a writeback whose data had not left, over %0d fabric clocks", test_name,
+                    u_fabric.stat_reads_held, u_fabric.stat_held_clocks));
   if (stream) begin
     note($sformatf("offer: %0.3f lines in per fabric clock (a read ready in %0d of %0d core clocks), %0.3f lines out (%0d writebacks made, %0d withdrawn, %0d modified probe lines)",
                    offer_in(), u_cluster.stat_read_ready, u_cluster.stat_core_clocks, offer_out(), u_cluster.stat_wb_made,
@@ -977,7 +1008,6 @@ task automatic fab_reset_once(int k);
   longint     lines_step;
   req_rec     r;
   req_rec     w;
-  req_rec     held [$];
   inbound_rec s;
   inbound_rec first;
   own_line(lines + 5, 0, "owed writeback");
@@ -1086,24 +1116,30 @@ task automatic fab_reset_once(int k);
   speed_up();
   resync_all();
 
-  // Every write slot is free after the reset: as many writebacks as write
-  // slots are issued and held without DONE, and one more waits for a slot
-  for (int i = 0; i <= WRITE_SLOTS; i++) own_line(100 + i, i % 4, "write slots");
-  for (int i = 0; i <= WRITE_SLOTS; i++) begin
-    w = u_cluster.push_request(CMD_WRITEBACK, 100 + i, i % 4);
-    w.hold_response = 1;
-    held.push_back(w);
-  end
-  for (int i = 0; i < WRITE_SLOTS; i++) wait_accepted(held[i], 200, "write slots");
-  core_clocks(100);
-  if (held[WRITE_SLOTS].accept_step != 0)
-    error($sformatf("write slots: writeback %0d accepted while %0d writebacks held every write slot", WRITE_SLOTS + 1, WRITE_SLOTS));
-  foreach (held[i]) held[i].hold_response = 0;
-  foreach (held[i]) wait_done(held[i], 600, "write slots");
-  drain(2000, "write slots");
+  all_write_slots(100, "write slots");
   start_traffic();
   fab_clocks(900);
   drain(3000, "fabric reset");
+endtask
+
+// Every write slot is free: as many writebacks as write slots are issued and
+// held without DONE, and one more waits for a slot
+task automatic all_write_slots(int first_line, string what);
+  req_rec w;
+  req_rec held [$];
+  for (int i = 0; i <= WRITE_SLOTS; i++) own_line(first_line + i, i % 4, what);
+  for (int i = 0; i <= WRITE_SLOTS; i++) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, first_line + i, i % 4);
+    w.hold_response = 1;
+    held.push_back(w);
+  end
+  for (int i = 0; i < WRITE_SLOTS; i++) wait_accepted(held[i], 200, what);
+  core_clocks(100);
+  if (held[WRITE_SLOTS].accept_step != 0)
+    error($sformatf("%s: writeback %0d accepted while %0d writebacks held every write slot", what, WRITE_SLOTS + 1, WRITE_SLOTS));
+  foreach (held[i]) held[i].hold_response = 0;
+  foreach (held[i]) wait_done(held[i], 600, what);
+  drain(2000, what);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1180,7 +1216,7 @@ endtask
 // Held answers and lines are given ten fabric clocks into the reset. The
 // kept writebacks are answered only 40 fabric clocks after the last one is
 // presented, so that a credit returned before their DONE is seen.
-task automatic kept_rise(string what, output req_rec first);
+task automatic kept_rise(string what, output req_rec first, input int hold_clocks = 40);
   fab_clocks(10);
   u_cluster.hold_probe_answers = 0;
   u_cluster.hold_probe_lines = 0;
@@ -1200,7 +1236,7 @@ task automatic kept_rise(string what, output req_rec first);
   present_first_access(KEPT_BASE - 1, 1, what, first);
 
   for (int waited = 0; waited < 800 && !kept_issued(); waited++) @(posedge fab_clk);
-  fab_clocks(40);
+  fab_clocks(hold_clocks);
   u_fabric.hold_kept = 0;
   foreach (kept_lines[i]) kept_lines[i].hold_response = 0;
 endtask
@@ -1383,12 +1419,175 @@ task automatic kept_shortage_case(string what);
   count_kept(probes);
 endtask
 
+// Case 4: the readies in the first flush clock, the one in which the reserve
+// for kept lines is first picked. The write reservation moves into the pin
+// register at every edge at which core_req_wb_ready is high, so the kept-line
+// rule must give it up exactly then. Four probes answered modified
+// hold their lines until the reset, so kept lines take write slots during the
+// flush. Each form sets the readies before the fall:
+//   0  core_req_wb_ready high, core_req_ready low (every read slot held)
+//   1  both high
+//   2  core_req_wb_ready low (every write slot owes its data), core_req_ready
+//      high
+// In forms 0 and 1 the cluster presents a writeback in each of the first
+// clocks after the fall. A slot that the rule lets go to two owners shows
+// only while both would hold it, so the DONE of the kept writebacks is held
+// while new writebacks fill the write slots.
+localparam int FLUSH_PROBES  = 4;
+localparam int FLUSH_WBS     = 5;
+localparam int FLUSH_WATCH   = 12;
+localparam int FLUSH_HOLD    = 100;
+localparam int FLUSH_LINES   = KEPT_BASE + 150;
+
+int flush_forms [3];
+int flush_filled;
+int flush_clock_min;
+int flush_clock_max;
+
+// Neither ready changes otherwise around the fall, so the last core clock
+// after it with a ready high is the first flush clock
+task automatic watch_first_flush(int form, string what);
+  bit ready [$];
+  bit wb_ready [$];
+  bit wb_shown [$];
+  int last;
+  int reached;
+  @(posedge core_clk);
+  for (int i = 0; i < FLUSH_WATCH; i++) begin
+    #(0.2);
+    ready.push_back(core_req_ready);
+    wb_ready.push_back(core_req_wb_ready);
+    wb_shown.push_back(core_req_valid && core_req_cmd == 2'(CMD_WRITEBACK));
+    // Writebacks not yet presented are withdrawn before kept_rise clears the
+    // presented one, so none is left for the first access to queue behind
+    if (i == FLUSH_WBS + 2) u_cluster.directed.delete();
+    @(posedge core_clk);
+  end
+
+  last = -1;
+  for (int i = 0; i < FLUSH_WATCH; i++) if (ready[i] || wb_ready[i]) last = i;
+  if (last < 0) begin
+    error($sformatf("%s: scenario not reached, no request ready was high after the fall", what));
+    return;
+  end
+  reached = -1;
+  if (wb_ready[last] && wb_shown[last]) reached = ready[last] ? 1 : 0;
+  else if (!wb_ready[last] && ready[last]) reached = 2;
+  note($sformatf("%s: first flush clock %0d core clocks after the fall, core_req_ready %0d, core_req_wb_ready %0d, writeback presented %0d",
+                 what, last, ready[last], wb_ready[last], wb_shown[last]));
+  if (reached != form) begin
+    error($sformatf("%s: scenario not reached, the readies of the first flush clock do not form case %0d", what, form));
+    return;
+  end
+  flush_forms[form]++;
+  if (last < flush_clock_min) flush_clock_min = last;
+  if (last > flush_clock_max) flush_clock_max = last;
+endtask
+
+// After the reset, while every kept line still waits for its DONE, new
+// writebacks must take exactly the write slots that the kept lines leave
+task automatic fill_at_rise(string what);
+  req_rec fill [$];
+  int     taken;
+  int     kept_held;
+  @(posedge fab_rst_n);
+  while (u_cluster.first_ready_step < 0) @(posedge core_clk);
+  for (int i = 0; i <= WRITE_SLOTS; i++) begin
+    fill.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 110 + i, i % 4));
+    fill[i].hold_response = 1;
+  end
+  for (int waited = 0; waited < 400 && !kept_issued(); waited++) @(posedge fab_clk);
+  core_clocks(60);
+
+  taken = 0;
+  kept_held = 0;
+  foreach (fill[i]) if (fill[i].accept_step != 0) taken++;
+  foreach (kept_lines[i]) if (!kept_lines[i].done) kept_held++;
+  if (kept_held == 0 || kept_held != kept_lines.size() || !kept_issued())
+    error($sformatf("%s: scenario not reached, %0d of %0d kept lines issued and waiting for DONE when the write slots were counted", what,
+                    kept_held, kept_lines.size()));
+  else if (taken != WRITE_SLOTS - kept_held)
+    error($sformatf("%s: %0d writebacks taken after the reset while %0d kept lines held their write slots, which leaves %0d", what, taken,
+                    kept_held, WRITE_SLOTS - kept_held));
+  else begin
+    flush_filled++;
+    note($sformatf("%s: %0d writebacks taken after the reset beside %0d kept lines", what, taken, kept_held));
+  end
+  foreach (fill[i]) fill[i].hold_response = 0;
+endtask
+
+task automatic first_flush_case(int form, string what);
+  req_rec     reads [$];
+  req_rec     owed [$];
+  req_rec     shown [$];
+  req_rec     r;
+  req_rec     first;
+  inbound_rec probes [$];
+  inbound_rec s;
+  int         wb_count;
+
+  // Lines of the probes, of the writebacks before the reset and of those after it
+  wb_count = (form == 2) ? WRITE_SLOTS : FLUSH_WBS;
+  own_lines(FLUSH_LINES, FLUSH_PROBES, what);
+  own_lines(FLUSH_LINES + 10, wb_count, what);
+  own_lines(FLUSH_LINES + 110, WRITE_SLOTS + 1, what);
+
+  if (form == 0) begin
+    for (int i = 0; i < READ_SLOTS; i++) begin
+      r = u_cluster.push_request(CMD_RD_SHARED, FLUSH_LINES + 40 + i, i % 4);
+      r.hold_response = 1;
+      reads.push_back(r);
+    end
+    foreach (reads[i]) wait_accepted(reads[i], 400, what);
+  end
+  if (form == 2) begin
+    for (int i = 0; i < WRITE_SLOTS; i++) begin
+      r = u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4);
+      r.wd_hold = 1;
+      owed.push_back(r);
+    end
+    foreach (owed[i]) wait_accepted(owed[i], 200, what);
+  end
+
+  u_cluster.hold_probe_lines = 1;
+  for (int i = 0; i < FLUSH_PROBES; i++) begin
+    inbound(IN_READ_OWN, line_addr(FLUSH_LINES + i), s);
+    if (s != null) probes.push_back(s);
+  end
+  foreach (probes[i]) wait_result(probes[i], 300, what);
+  foreach (probes[i]) if (probes[i].probe_result != 2)
+    error($sformatf("%s: scenario not reached, the probe of line %0d found state %0d", what, probes[i].line, probes[i].probe_result));
+  core_clocks(8);
+  @(posedge fab_clk);
+  kept_fall();
+  if (form != 2) begin
+    for (int i = 0; i < wb_count; i++) shown.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4));
+  end
+  fork
+    watch_first_flush(form, what);
+    kept_rise(what, first, FLUSH_HOLD);
+    fill_at_rise(what);
+  join
+
+  // Writebacks taken after the fall belong to the old session
+  foreach (shown[i]) if (shown[i].accept_step != 0) shown[i].dropped = 1;
+  foreach (owed[i]) owed[i].wd_hold = 0;
+  foreach (reads[i]) reads[i].hold_response = 0;
+  kept_end(what, first);
+  count_kept(probes);
+  foreach (owed[i]) begin
+    if (!owed[i].wd_sent) error($sformatf("%s: the cluster could not send the data of line %0d owed from before the reset", what, owed[i].line));
+    if (owed[i].issues > 0) error($sformatf("%s: the writeback of line %0d was issued although the fabric reset dropped it", what, owed[i].line));
+  end
+  all_write_slots(FLUSH_LINES + 80, what);
+endtask
+
 // Each case starts from both resets, so that a slot lost in one case does
 // not fail the next. Probes are taken at once and the traffic stays off.
 // An empty name runs every case.
 task automatic kept_cases(string only);
   if (only != "" && only != "lines_1" && only != "lines_4" && only != "beat_0" && only != "upper_slots" && only != "forward" &&
-      only != "copy_slots" && only != "shortage")
+      only != "copy_slots" && only != "shortage" && only != "first_flush")
     error($sformatf("+kept_case=%s names no case of kept lines", only));
   prb_low_pct = 0;
 
@@ -1468,6 +1667,26 @@ task automatic kept_cases(string only);
     kept_shortage_case("write slot shortage");
     note($sformatf("write slot shortage: %0d lines kept from their probe slots, %0d as they arrived, %0d sent", kept_pinned, kept_arrived, kept_sent));
     if (kept_pinned == 0 || kept_arrived == 0) error("write slot shortage: scenario not reached, no line in the unit or none arriving at the fall");
+  end
+
+  // Case 4, three falls of each form
+  if (only == "" || only == "first_flush") begin
+    power_up();
+    kept_pinned = 0;
+    kept_arrived = 0;
+    kept_sent = 0;
+    foreach (flush_forms[i]) flush_forms[i] = 0;
+    flush_filled = 0;
+    flush_clock_min = FLUSH_WATCH;
+    flush_clock_max = -1;
+    for (int round = 0; round < 3; round++) begin
+      for (int form = 0; form < 3; form++) first_flush_case(form, $sformatf("first flush clock, case %0d, round %0d", form, round + 1));
+    end
+    note($sformatf("first flush clock: of 9 falls, %0d with core_req_wb_ready high and a writeback presented while core_req_ready was low, %0d while it was high, %0d with core_req_wb_ready low and core_req_ready high; the clock came %0d to %0d core clocks after the fall; %0d lines kept as they arrived; %0d falls with the write slots filled beside the kept lines",
+                   flush_forms[0], flush_forms[1], flush_forms[2], flush_clock_min, flush_clock_max, kept_arrived, flush_filled));
+    if (flush_forms[0] == 0 || flush_forms[1] == 0 || flush_forms[2] == 0)
+      error("first flush clock: scenario not reached, a combination of the readies is missing");
+    if (kept_arrived == 0) error("first flush clock: scenario not reached, no line was kept during the flush");
   end
 endtask
 
