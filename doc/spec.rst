@@ -1469,9 +1469,15 @@ share rises with the lines that the unit holds in flight, because snoops
 cancel writebacks that wait in the writeback table: seeds 1 to 16 give 0.23
 to 0.27 on the RTL of commit 67e7de0 and 0.28 to 0.34 with the writeback
 change of section 15.5. The upper bound of 0.40 keeps the snoop lines below
-0.2 per fabric clock, under the rate of about 0.32 at which the job order of
-section 6.2 would again let a writeback's DONE hold a read's DATA (design
-review W5), and shows a change in the snoop model. The run prints the six FIGURE lines
+0.2 per fabric clock and shows a change in the snoop model. The run
+snoop_lines raises the rate to 0.28 snoop lines per fabric clock (0.59 per
+inbound request, 0.10 of them probe lines), and there the job order of
+section 6.2 lets a writeback's DONE hold the DATA of 45 to 103 reads per
+window over seeds 1 to 16, since forward and cancelled-writeback jobs that
+became ready before a writeback was presented still go ahead of it (design
+review W5). That run is a listed miss. The rate at which such holds begin
+was not measured, and holds were seen from about 0.25 snoop lines per
+fabric clock while its settings were chosen. The run prints the six FIGURE lines
 of the goals, the offer per direction, the writebacks queued and the modified
 lines held at both ends of the window, the idle clocks of fab_din and
 fab_dout, and how many snoop lines came from modified probe responses,

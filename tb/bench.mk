@@ -71,6 +71,15 @@ bench: $(BENCH_DIR)/obj/bench
 	done; \
 	exit $$failed
 
+# One run of make bench by name, as make bench-one RUN=snoop_lines
+.PHONY: bench-one
+bench-one: $(BENCH_DIR)/obj/bench
+	@[ -n "$(RUN)" ] || { echo "bench-one: no RUN given"; exit 1; }
+	@log=$(BENCH_DIR)/run.$(RUN).log; \
+	$(BENCH_DIR)/obj/bench +test=$(RUN) +period_ns=1.111 > $$log 2>&1; \
+	if $(call bench_passed,$$log); then echo "PASS  $(RUN)"; \
+	else echo "FAIL  $(RUN)  ($$log)"; grep -m 5 "BENCH ERROR\|BENCH FAIL\|Error" $$log; exit 1; fi
+
 # The workload and collide runs over sixteen seeds, THREADS at a time. A run
 # fails on a snoop bound exceeded, the workload also on its mix and on a goal
 # figure above 2.0.

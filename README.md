@@ -213,6 +213,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
 | `make bench` | The thirteen runs of the top-level bench in Verilator; snoop_lines fails as a listed miss (Top-Level Testbench, section 3.3) |
+| `make bench-one RUN=name` | One run of `make bench` by its name; `make test` runs snoop_lines this way as a listed miss |
 | `make bench-depth32` | The workload run at REQ_QUEUE_DEPTH 32, the other end of the accepted range, failing above 2.0 fabric clocks |
 | `make bench-seeds` | The workload and collide runs over sixteen seeds |
 | `make bench-resets` | Each reset with either clock at one eighth of its rate, four seeds |
