@@ -206,10 +206,10 @@ W7    moderate    A writeback of another line accepted after  Interface 7.1 and 
 W8    moderate    A new writeback passes a retried writeback  Section 4.3 states that a retried request   the RTL presents no new request while a
                   that the gate holds, against interface 4.3  is never passed, since no new request is    retried one waits; the M2 check of the
                   and 5.4                                     presented while it waits                    bench fabric in the responses run
-W9    low         A cancelled writeback that is not the       None taken; the stall lasts until the       not covered; stays open
-                  oldest place keeps a writeback place until  older writeback's gate opens, about 10
-                  it becomes the oldest and is dropped, so    clocks, and is rare in the workload
-                  writebacks behind it wait
+W9    low         A cancelled writeback that is not the       None taken; the stall lasts until the       not covered; stays open. The trace of
+                  oldest place keeps a writeback place until  older writeback's gate opens, about 10      fab_dout's idle clocks (throughput
+                  it becomes the oldest and is dropped, so    clocks, and is rare in the workload         record, section 7.1) found it behind
+                  writebacks behind it wait                                                               none of them
 W10   low         Read literally, "every other live place     Section 4.3 worded as the RTL works: every  assertion that at most one place is first,
                   records it as older" makes a read and a     live place that the moved writeback did     in every run
                   moved writeback each older than the other,  not record as older records it as older

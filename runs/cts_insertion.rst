@@ -68,9 +68,24 @@ load the long wire from the port.
 
 The CTS stage moves the pulse gate and the bypass mux to the shift mux once
 the tree is built, and builds the trees with clusters of up to 30 sinks
-within 40 um. Across the trials the fabric tree's latest sinks stand
+within 40 um (commit 919d946). Moved alone, the two cells left the select
+inverters behind and stretched the test_mode net and the pulse enables,
+which broke the 320 ps slew limit at five OCC pins in a check of the trial
+database. Every cell of the OCC's clock path now moves, and repair_design
+buffers those nets again with the case values lifted, as at placement
+(commit a8e60ba). Across the trials the fabric tree's latest sinks stand
 within 3 ps of each other (data-out and fill-FIFO flops, one register-file
 clock pin), so the fabric domain is limited by the depth of its tree, six or
 seven buffers, and not by a few late sinks. The estimate leaves about 10 ps
-in capture at SS for routing. The figures of the routed database are
-recorded with the next run that uses this flow.
+in capture at SS for routing. route-12, the first run with this stage, gave the figures below from its
+routed database (``route_12.rst``), in ps at SS.
+
+=========  ==============  ==============
+Mode       core            fab
+=========  ==============  ==============
+func       307.7           321.4
+capture    320.9           335.3
+shift      283.4           306.8
+=========  ==============  ==============
+
+Skew was 60.6 ps (core) and 51.6 ps (fab), against 80.
