@@ -117,8 +117,8 @@ The low phase of the core clock at a tree leaf came out 0.522 ns at SS,
 against the bench's floor of half the PLL period less 30 ps (0.526 ns).
 The failures come one core PLL period apart (1.112 ns), so they are of the
 functional clock, whose high phase is widened by the rise and fall delays
-of the clock path differing by 33 ps, where the bench allows 30 (Test
-Datasheet, section 5.2). route-9 left 0.535 ns at the same net. The likely source is the new CTS stage, which hangs the
+of the clock path differing by 33 ps, where the bench allows 30 (Scan and
+At-Speed Test, section 5.2). route-9 left 0.535 ns at the same net. The likely source is the new CTS stage, which hangs the
 pulse gate at the end of the long wire from the clock pin and gives the
 leaf buffers up to 30 sinks, but this was not traced. One candidate is the slew at the bypass mux,
 which the port buffer now reaches over about 108 um of wire. Nothing was changed
