@@ -92,6 +92,45 @@ foreach domain {core fab} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock repeaters to the OCCs
+# ----------------------------------------------------------------------------
+
+# The port buffer on the south edge drives the OCC's clock path over about
+# 110 um. At the far end the edge took 116 ps, and the bypass mux's fall
+# delay then exceeded its rise delay by 21 ps at SS, which cost the leaf's
+# low phase 33 ps in route-12. A repeater halfway up gives the mux a sharp
+# edge, and in a trial on route-12's placement it took the difference at a
+# leaf from 38 to 26 ps and 5 ps off the insertion (runs/cts_insertion.rst).
+# Placed beside the mux instead, it left 28 ps and added 8 ps. The OCC's own
+# flops stay on the port buffer beside them.
+foreach domain {core fab} {
+  set port_buffer [$block findInst ${domain}_clk_port_buffer]
+  stop_if {$port_buffer eq "NULL"} "no input buffer on ${domain}_clk"
+  set port_net [[$port_buffer findITerm Y] getNet]
+
+  set name     ${domain}_clk_repeater
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+  set net      [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect $port_net
+  [$repeater findITerm Y] connect $net
+  foreach {cell pin} [list u_occ_${domain}.u_pulse_gate.u_icg CLK u_occ_${domain}.u_bypass_mux.u_and_or B1] {
+    set inst [$block findInst $cell]
+    stop_if {$inst eq "NULL"} "no $cell"
+    set iterm [$inst findITerm $pin]
+    stop_if {[$iterm getNet] ne $port_net} "$cell/$pin is not on [$port_net getName]"
+    $iterm connect $net
+  }
+
+  lassign [$port_buffer getLocation] port_x port_y
+  lassign [[$block findInst u_occ_${domain}.u_bypass_mux.u_and_or] getLocation] root_x root_y
+  $repeater setLocation [expr {($port_x + $root_x) / 2}] [expr {($port_y + $root_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  puts [format "%s at (%.1f %.1f) um" $name \
+    [expr {double($port_x + $root_x) / 2 / $dbu}] [expr {double($port_y + $root_y) / 2 / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Register-file clock pins on the register tree
 # ----------------------------------------------------------------------------
 

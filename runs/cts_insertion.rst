@@ -89,3 +89,43 @@ shift      283.4           306.8
 =========  ==============  ==============
 
 Skew was 60.6 ps (core) and 51.6 ps (fab), against 80.
+
+5. Duty of the Functional Clock
+===============================
+
+The OCC netlist simulation of route-12 failed at SS (doc/test.rst, "Scan and
+At-Speed Test", 5.2). The core clock's low phase at a tree leaf was 0.522 ns,
+against 0.5555 ns nominal and a 30 ps allowance. The failing edges are the
+functional clock's, one PLL period apart::
+
+   7760.525 ns  core_leaf  ERROR  low phase 0.522 ns, glitch
+   OCC NETLIST FAIL: 1 failures in 5 runs, 33 s
+
+A leaf's low phase is short by the amount that the path from the port
+delays a falling edge more than a rising one. Pin slews and arrivals of
+route-12's routed database at SS (OpenSTA on the final parasitics, the port
+driven by BUFx4f) show where it comes from. The port buffer on the south
+edge drives about 110 um of wire to the OCC at the tree root, the edge at
+the bypass mux takes 116 ps, and the mux (AO22x2, pin B1) then needs 43.4 ps
+to fall and 22.5 ps to rise. The shift mux adds 6.5 ps and the tree another
+few.
+
+The CTS stage now puts a BUFx12f repeater halfway along that wire, driving
+only the pulse gate and the bypass mux. The OCC's own flops stay on the port
+buffer beside them. The trial ran the CTS stage on route-12's placement and
+measured the fall arrival minus the rise arrival at the core OCC's first
+control flop, with placement parasitics at SS. On the same basis route-12
+gives 38.3 ps, about 5 ps more than its routed simulation.
+
+============================  ===========  ===========  ===========  ===========
+Repeater                      core f-r     core rise    fab f-r      fab rise
+============================  ===========  ===========  ===========  ===========
+none (route-12)               38.3         272.8        36.2         296.1
+halfway                       26.2         267.7        26.2         295.7
+at the bypass mux             27.9         280.4        27.8         308.4
+============================  ===========  ===========  ===========  ===========
+
+Differences and arrivals are in ps. Halfway, the repeater's input edge takes
+44 ps and the mux's 28 ps, so both stages stay near their nominal delays.
+The wire saved pays for the buffer, and the core tree's sink arrives 5 ps
+earlier. The routed figures come from the next full run.
