@@ -93,8 +93,8 @@ Skew was 60.6 ps (core) and 51.6 ps (fab), against 80.
 5. Duty of the Functional Clock
 ===============================
 
-The OCC netlist simulation of route-12 failed at SS (doc/test.rst, "Scan and
-At-Speed Test", 5.2). The core clock's low phase at a tree leaf was 0.522 ns,
+The OCC netlist simulation of route-12 failed at SS (Scan and At-Speed Test,
+section 5.2). The core clock's low phase at a tree leaf was 0.522 ns,
 against 0.5555 ns nominal and a 30 ps allowance. The failing edges are the
 functional clock's, one PLL period apart::
 
