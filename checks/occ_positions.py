@@ -81,6 +81,29 @@ def flops_behind(netlist, net, found, seen):
         flops_behind(netlist, netlist.pin_net(instance, pin), found, seen)
 
 
+# Net at the head of a chain of buffers, so that a clock and its repeated
+# copy count as one
+def buffered_source(netlist, net):
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return net
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        instance, pin = driver[1], driver[2]
+        if not instance.cell.combinational or len(instance.cell.inputs) != 1:
+            return net
+        name = instance.cell.inputs[0]
+        function = instance.cell.functions[pin]
+        if any(gate_netlist.evaluate(function, {name: value}) != value for value in (0, 1)):
+            return net
+        net = netlist.pin_net(instance, name)
+    raise CheckError(f"net {net} is driven by a loop of buffers")
+
+
 # ----------------------------------------------------------------------------
 # Pulse counter
 # ----------------------------------------------------------------------------
@@ -92,7 +115,7 @@ class Counter:
         if gate is None:
             raise CheckError(f"no pulse gate u_occ_{occ}.u_pulse_gate.u_icg")
         self.enable_nets = [netlist.pin_net(gate, "ENA"), netlist.pin_net(gate, "SE")]
-        self.pll_clock = netlist.pin_net(gate, "CLK")
+        self.pll_clock = buffered_source(netlist, netlist.pin_net(gate, "CLK"))
 
         # Every flop that the gate's enable depends on, through their D pins
         self.flops = set()
@@ -107,7 +130,8 @@ class Counter:
         # Flops on the raw PLL clock step; the control bits and scan_en's
         # register on scan_clk hold during a capture
         self.stepped = sorted(name for name in self.flops
-                              if netlist.pin_net(netlist.instances[name], "CLK") == self.pll_clock)
+                              if buffered_source(netlist, netlist.pin_net(netlist.instances[name], "CLK"))
+                              == self.pll_clock)
         held = sorted(self.flops - set(self.stepped) - set(control_bits))
         if len(held) != 1:
             raise CheckError(f"OCC {occ}: expected one scan_en register on scan_clk, found {held}")

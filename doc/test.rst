@@ -136,7 +136,11 @@ pulses, since the counter is two bits wide, and is outside the
 requirement. ``checks/occ_positions.py`` derives the table from the
 netlist: it steps the pulse counter's gates cycle by cycle after the fall of
 scan_en for each of the four loads and counts the cycles in which the clock
-gate is enabled.
+gate is enabled. A flop steps with the PLL clock when its clock pin and the
+gate's reach the same net through buffers alone, since the layout repeats
+the clock on its way from the port to the gate. With an inverter in place of
+that repeater the script fails, as it did on route-13's netlist before it
+followed buffers.
 
 4. Capture Sequence
 ===================
