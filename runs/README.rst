@@ -87,8 +87,8 @@ release run at commit 7e464ab (release 1.0), gave the same reports.
   writebacks freed and forwarded fills kept over a fabric reset, with the
   flop counts and the bench on each commit.
 - ``rtl_throughput.rst``: the throughput at depth 24 taken apart by
-  resource and idle clock, the variants tried and the eight-place change
-  that was not taken.
+  resource and idle clock, the variants tried, and the eight-place change
+  and the refills of the writeback places that were not taken.
 - ``route_7.rst``: route-7, the first layout of the separated RTL at depth
   24, its setup miss on the kept-line push after the ECO, and its own
   checks.

@@ -403,3 +403,175 @@ built nor run. It takes landings from reads, which cost line in when moves
 went first (the first item of the list above), so line in must be measured again, and it
 leaves the 5 clocks without a tag. No idle clock of the 48 remains
 unexplained.
+
+8. Refill of the Writeback Places, Not Taken
+============================================
+
+The refill of section 7.1 was built as commit 751c269: a row moves from
+the table into a free place ahead of a read that can land while fewer than
+two places hold writebacks, where before it did so only while no place held
+one. The bench was that of commit cd0f368, unchanged. The figures of the
+RTL before the change come from a build of commit cd0f368 in a build folder
+of its own. Each run is one of the targets below, with THREADS set to 1 to 3.
+
+.. code-block:: text
+
+   make bench-seeds
+   make bench-depth32
+   make bench
+   make bench-resets
+
+The table gives line in and line out in fabric clocks for every workload
+seed. The last two columns are those of commit 9f40127, the best variant of
+section 8.2.
+
+====  ============  ============  ============  ============  ============  ============
+Seed  cd0f368,      cd0f368,      751c269,      751c269,      9f40127,      9f40127,
+      depth 24      depth 32      depth 24      depth 32      depth 24      depth 32
+====  ============  ============  ============  ============  ============  ============
+1     2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+2     2.000, 2.004  2.000, 2.004  2.000, 2.000  2.000, 2.000  2.000, 2.001  2.000, 2.001
+3     2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+4     2.000, 2.002  2.000, 2.002  2.003, 2.000  2.003, 2.000  2.000, 2.001  2.000, 2.000
+5     2.000, 2.001  2.000, 2.001  2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+6     2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+7     2.000, 2.002  2.000, 2.001  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+8     2.000, 2.002  2.000, 2.002  2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+9     2.000, 2.004  2.000, 2.001  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+10    2.000, 2.003  2.000, 2.003  2.072, 2.007  2.072, 2.007  2.000, 2.000  2.000, 2.001
+11    2.000, 2.003  2.000, 2.003  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+12    2.000, 2.001  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+13    2.000, 2.001  2.000, 2.003  2.000, 2.000  2.000, 2.000  2.000, 2.001  2.000, 2.001
+14    2.000, 2.000  2.000, 2.002  2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+15    2.000, 2.001  2.000, 2.001  2.000, 2.001  2.000, 2.001  2.000, 2.001  2.000, 2.000
+16    2.000, 2.005  2.000, 2.004  2.000, 2.000  2.000, 2.000  2.000, 2.000  2.000, 2.000
+====  ============  ============  ============  ============  ============  ============
+
+At commit 751c269 fab_dout idled in 15 clocks over the sixteen windows at
+either depth, against 48 at depth 24 and 43 at depth 32 before, and line
+out met the goal on 11 seeds. fab_din, never idle before, idled in 108
+clocks, 104 of them on seed 10 (line in 2.072) and 4 on seed 4 (2.003).
+Both goals were met on 10 seeds, and seeds 4, 5, 8, 10, 14 and 15 missed
+one or both.
+
+8.1 Cause of the Line-In Loss
+-----------------------------
+
+The request FIFO pops one word per fabric clock, and one place lands per
+clock. With a writeback behind every read, reads at one per two clocks need
+every pop. A move costs no pop only in a clock in which the head of the FIFO
+is a writeback, since that is popped into the table beside it. A writeback
+popped into the empty table can move in the next clock at the earliest, in
+which the next read is at the head, so a move that goes first there delays
+that read by a clock.
+
+The idle trace of section 7.1 was built again on commit 751c269 in a build
+folder of its own, and its figures equal those of the bench. On seed 10 the
+unit ran in a cycle of three clocks from the first clocks of traffic to
+clock 273 of the window: a move ahead of a read, the read landing, and the
+moved writeback presented while the next one was popped. No place was left
+holding a writeback, reads and writebacks were each presented once every
+three clocks, and the places held 1.5 requests on average, so line in was
+3.0 fabric clocks per line in that stretch, which holds all 104 idle clocks
+of fab_din of the seed. Over the window 252 moves went ahead of a read. The
+cycle needs only that no writeback stays in a place, so the RTL before the
+change can run in it too, but fab_din was never idle in its windows.
+
+8.2 Variants
+------------
+
+Each variant was built in a copy of the tree with the same bench and run
+with the targets above. The table gives the idle clocks summed over seeds
+1 to 16 at depth 24, the seeds that meet both line goals and the reads
+held in the snoop_lines run of ``make bench``. Only commits 751c269 and
+9f40127 and the variant that lands a popped writeback at once were built at
+depth 32.
+
+==========================================  ========  =========  ==========  ============
+Variant (move ahead of a landing read)      fab_din   fab_dout   Seeds met   snoop_lines,
+                                            idle      idle                   reads held
+==========================================  ========  =========  ==========  ============
+while no place holds a writeback            0         48         1           57
+(cd0f368)
+while fewer than two places hold            108       15         10          90
+writebacks (751c269)
+while fewer than two places hold            442       79         8           70
+writebacks that the gate does not hold
+as 751c269, and a popped writeback lands    3         17         10          82
+in a free place at once when the table
+is empty
+while no place holds a writeback, or one    0         4          12          75
+does and the table holds two rows or more
+(9f40127)
+while the table holds two rows or more      6,903     0          0           81
+==========================================  ========  =========  ==========  ============
+
+Leaving the writebacks that the gate holds out of the count moved more rows
+in ahead of reads and lost more line in (2.144 on seed 16). Landing a popped writeback
+at once removes the cycle of section 8.1, but moves ahead of reads while a
+single row waits still cost pops. That variant also gave 2.003 fabric clocks
+per request in on seed 7 at depth 24, with four inbound slots left without
+a credit, and 2.000 to 2.003 per line out at depth 32.
+
+Moving a row in whenever the table held two rows, up to the third place,
+left fab_dout busy in every clock but took so many pops from reads that
+line in fell to 2.269 to 2.412, and seed 4 also failed the mix check with
+0.950 of inbound requests snooped.
+
+Commit 9f40127 keeps the rule of commit cd0f368 and fills the second place
+ahead of a read only while the table holds a backlog. The write slots are
+then full and fewer writebacks than reads are popped, so the FIFO has pops
+to spare. In the four windows traced below the table held two rows or more
+in 2,957 to 2,990 of the 3,000 clocks, 1,047 to 1,083 writebacks and 1,483
+to 1,498 reads were popped, no word was popped in 409 to 435 clocks, and
+151 to 196 moves went ahead of a read. Line in was 2.000 on every seed at both depths and fab_din was
+never idle. fab_dout idled in one clock on each of seeds 2, 4, 13 and 15
+at depth 24 and on seeds 2, 10 and 13 at depth 32, which gives 2.001 there.
+
+The idle trace was built on commit 9f40127 as well and run on the four
+seeds at depth 24. By the state of the writeback places five clocks before
+each idle clock (section 7.1), the four clocks fall as listed below. None
+came from a place that the refill had left empty. The three clocks at depth
+32 were not traced.
+
+======  ==============  ===================================================
+Seed    Idle clock k    State in clock k-5
+        of the window
+======  ==============  ===================================================
+2       1939            three writebacks in places, two held by the gate
+                        and the third in its first clock
+4       2593            two writebacks in places, both cancelled by inbound
+                        requests (one of them after the gate had held it)
+                        and dropped
+13      1919            three writebacks in places and no fabric tag free
+15      2609            three writebacks in places, two held by the gate
+                        and the third in its first clock
+======  ==============  ===================================================
+
+8.3 Other Runs
+--------------
+
+``make bench`` passed 12 of its 13 runs on commit cd0f368 and on each
+variant. snoop_lines failed as the listed miss, and every variant held
+more reads behind a writeback's DONE at seed 7 than the 57 of commit
+cd0f368, as the table of section 8.2 gives. ``make bench-resets`` passed 16
+of 16 on commits cd0f368, 751c269 and 9f40127 and on the variant that lands
+a popped writeback at once. It was not run on the other two variants. The
+collide seeds passed on every variant, and the largest snoop latencies were
+5.13 core clocks and 4.89 fabric clocks throughout.
+
+The change alters only the clock in which a row moves into a place. It does
+not touch writeback ownership, the answer order or the release of slots,
+and the message model already lets a move and a landing read happen in
+either order, so ``make model`` was not run.
+
+8.4 Result
+----------
+
+No variant meets 2.0 in both directions on every seed, so the RTL stays at
+that of commit 7f8d01c (commit 56a5803 takes the changes back), and the
+line-out goal stays open. The best variant, commit 9f40127, misses by one
+idle clock of fab_dout on four seeds at depth 24 and three at depth 32. Its
+remaining idle clocks come from the writeback gate, cancels and tags, which
+no refill order reaches. It was not synthesised, and it holds more reads
+behind a writeback's DONE in snoop_lines than the RTL of main.

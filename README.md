@@ -120,7 +120,11 @@ Open, each listed in `signoff/pending` with its figure:
   held by the writeback gate or short of a tag (`runs/rtl_throughput.rst`,
   section 7.1). `make bench-depth32` fails on the same figure at depth 32
   and is reported by `make test` as a listed miss. Lines in is met (2.000
-  on every seed at both depths).
+  on every seed at both depths). Five orders of moves ahead of landing
+  reads were tried and not taken (Sustained Throughput at Depth 24,
+  section 8). The best, commit 9f40127, kept line in at 2.000 and left
+  fab_dout idle in 4 clocks over seeds 1 to 16, but still gave 2.001 on
+  four seeds, so the RTL is unchanged.
 - Outline: route-11's synthesis of the changed RTL gave 107,426 cells, so
   the L at 53% has a bounding box of 47,124 um2 against the goal of 34,710;
   route-9 synthesised 100,033 cells for 44,125 um2 (`doc/spec.rst`,
