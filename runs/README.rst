@@ -29,6 +29,8 @@ route-8   d0e7cf1             placement  -166.4 / -141.9    not read           -
 route-9   67e7de0, 1ea3250    routed     +5.4 / +34.1       0 / 0              +3.0 ps   0         0      not read
 route-10  67e7de0, 7e464ab    routed     +5.4 / +34.1       0 / 0              +3.0 ps   0         0      not read
 route-11  7f8d01c             routed     +4.6 / +17.0       0 / 0              +3.5 ps   not read  0      47,124
+route-12  7f8d01c, a8e60ba    routed     +5.5 / +25.2       0 / 0              +1.7 ps   0         0      17,752
+route-13  7f8d01c, 9cc5441    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -45,6 +47,8 @@ the ECO's 136 buffers. route-8 was stopped during clock tree synthesis.
 route-9's figures are those of ``make flow-final-reports`` on its final
 database (SS for setup, every mode at SS, TT and FF for hold). route-10, the
 release run at commit 7e464ab (release 1.0), gave the same reports.
+route-11's area column gives its outline. route-12's and route-13's come
+from their sign-off (cell area, macros left out).
 
 2. Records
 ==========
@@ -100,3 +104,12 @@ release run at commit 7e464ab (release 1.0), gave the same reports.
   outline goal, at the floorplan.
 - ``route_10.rst``: route-10, the release run at commit 7e464ab, its
   rebuilt check inside a full sign-off, and how it compares with route-9.
+- ``route_11.rst``: route-11, the first layout of the writeback change, and
+  its insertion miss in capture at SS.
+- ``cts_insertion.rst``: the CTS stage's OCC placement and sink clusters
+  against route-11's insertion miss, and the OCC clock repeaters against
+  route-12's duty-cycle miss.
+- ``route_12.rst``: route-12, the new CTS stage in a full sign-off, and its
+  OCC netlist miss.
+- ``route_13.rst``: route-13, the OCC clock repeaters in a full sign-off,
+  and the views now in ``handoff/``.

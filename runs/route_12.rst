@@ -17,7 +17,7 @@ only documents and ``signoff/pending``. The flow's inputs are those of
 commit a8e60ba, with the RTL of commit 7f8d01c. Its placement database is
 byte-identical to route-11's.
 
-The stage times, in seconds, are listed below. Two bench helpers and a
+The stage times, in seconds, are listed below. Bench runs of RTL trials and a
 continuous-integration run shared the machine with it.
 
 ======================  ======

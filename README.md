@@ -35,15 +35,20 @@ release 1.0, unless the row names route-12. route-11, the first run of the
 changed RTL to GDS, missed the 350 ps insertion limit in capture at SS
 (`runs/route_11.rst`). The CTS stage now moves the OCC's clock path to the
 tree root and builds larger sink clusters (`runs/cts_insertion.rst`).
-route-12, a full `make signoff` of that flow without `--record`
-(`runs/route_12.rst`, picture `runs/route_12.png`), met the insertion limit
-(capture at SS 320.9 ps core, 335.3 ps fab), setup and hold in every mode
+route-12, a full `make signoff` of that flow (`runs/route_12.rst`), met the
+insertion limit, but its core clock reached a tree leaf with a low phase
+33 ps short of half the PLL period, against the OCC netlist bench's 30 ps
+allowance. The CTS stage now also puts a repeater halfway up each OCC's
+clock wire (`runs/cts_insertion.rst`, section 5). route-13, a full `make
+signoff` of that flow at commit 9cc5441 without `--record`
+(`runs/route_13.rst`, picture `runs/route_13.png`), met the insertion limit
+(capture at SS 315.2 ps core, 335.4 ps fab), setup and hold in every mode
 and corner, and passed 27 sign-off checks, every one of the layout and
 function among them. Its sign-off failed only the rebuilt check, against
-route-11's views, and the record check, against release 1.0's figures.
-Of the own checks, the OCC netlist simulation failed at SS on a 33 ps
-duty-cycle distortion of the core clock against the bench's 30 ps
-allowance. The hand-off views in `handoff/` are route-12's.
+route-12's views, and the record check, against release 1.0's figures. The
+OCC netlist simulation passes on route-13's netlist at SS and FF. The
+hand-off views in `handoff/` are route-13's, and the release run of this
+RTL and flow is still to be made.
 
 ## Targets and Results
 
@@ -57,8 +62,8 @@ route-10's sign-off measured again on the bench of commit 7e464ab.
 |---|---|---|---|
 | Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF; worst +5.4 ps (func and capture at SS, core_clk), shift +47.9 ps | route-10 sign-off |
 | Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +15.1 ps at SS (shift) and +1.4 ps at FF (capture) | route-10 sign-off |
-| Insertion delay | at most 350 ps in every mode | route-12 at SS: func 307.7 core, 321.4 fab; capture 320.9, 335.3; shift 283.4, 306.8. Release 1.0 at SS: func 303.8 core, 315.8 fab; capture 317.8, 330.6; shift 260.1, 299.3; at most 256.7 at TT and 218.3 at FF | route-12 and route-10, `make flow-final-reports` |
-| Skew | at most 80 ps per domain | route-12: 60.6 ps core, 51.6 ps fab at SS; release 1.0: 31.4 ps core, 46.4 ps fab at SS, macro pins included | route-12 and route-10, `make flow-final-reports` |
+| Insertion delay | at most 350 ps in every mode | route-13 at SS: func 300.7 core, 320.1 fab; capture 315.2, 335.4; shift 297.5, 320.6. Release 1.0 at SS: func 303.8 core, 315.8 fab; capture 317.8, 330.6; shift 260.1, 299.3; at most 256.7 at TT and 218.3 at FF | route-13 and route-10, `make flow-final-reports` |
+| Skew | at most 80 ps per domain | route-13: 61.6 ps core, 50.7 ps fab at SS; release 1.0: 31.4 ps core, 46.4 ps fab at SS, macro pins included | route-13 and route-10, `make flow-final-reports` |
 | Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19 | route-10 sign-off |
 | Routing, DRC, LVS | clean | router 0 violations after the ECO; sign-off routing (6 of 6), drc and lvs pass | route-10 sign-off |
 | Static IR drop | at most 3% per rail, 2 mW per macro | 1.08% on VDD, 1.06% on VSS at the workload's 106.1 mW (TT), of which 54.3 mW in the register files, an estimate | route-10 sign-off |
@@ -66,10 +71,10 @@ route-10's sign-off measured again on the bench of commit 7e464ab.
 | Outline goal | bounding box at most 34,710 um2 | 47,124 um2 after the writeback change (L of side 217.08 um at 52.8%, route-11 floorplan, commit 7f8d01c); release 1.0: 44,125 um2 (side 210.06 um) | route-11 and route-10 floorplans |
 | SLVT share | at most 25% of cells | 1,372 of 114,887 cells (1.2%), the clock path | route-10, `make flow-check-final` |
 | Utilisation of the L | 53% at the start of placement | 52.9% | route-10, `make flow-check-final` |
-| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-10's final database by `make handoff`; LEF, SDC and Liberty of route-9 equal to route-10's (sign-off rebuilt check, 13 of 13); `handoff/` now holds route-12's views of the changed RTL, which no sign-off has checked against a rebuild; `make handoff-check` passes (Liberty 171 of 171), `make handoff-check-faults` 8 of 8 | route-10 sign-off and own checks |
+| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-10's final database by `make handoff`; LEF, SDC and Liberty of route-9 equal to route-10's (sign-off rebuilt check, 13 of 13); `handoff/` now holds route-13's views of the changed RTL, which no sign-off has checked against a rebuild; `make handoff-check` passes (Liberty 171 of 171), `make handoff-check-faults` 8 of 8 | route-10 sign-off and own checks |
 | Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,217 to 1,283 flops (5.1% apart), all shift in the final netlist | route-10, `make scan-sim` |
 | Control outputs after reset | none unknown | 11 of 11 known | route-10, `make four-state` |
-| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-10's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-10, `make occ-test-netlist` |
+| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-10's and route-13's netlists with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-10 and route-13, `make occ-test-netlist` (route-13's with the checks of commit 70dcd66) |
 | Coverage | 90% of lines and branches | sign-off coverage check, 4 of 4 items | route-10 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 at commit 12b14a4 (`tb/README.rst`, section 3.2); route-10's sign-off, with the bench of commit 7e464ab, caught the same | `make test` on a clean clone; route-10 sign-off |
 | Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depth 24 on the default seed (7) and on every seed of 1 to 16 | bench workload at commit 7f8d01c, seeds 1 to 16 (`runs/rtl_throughput.rst`, section 7) |
@@ -158,10 +163,12 @@ Closed since route-7, each with its record:
 
 Open outside the sign-off's checks:
 
-- OCC netlist simulation: on route-12's netlist the core clock's low phase
-  at a tree leaf is 0.522 ns at SS, 33 ps short of half the PLL period
-  against the bench's 30 ps allowance (`runs/route_12.rst`, section 4).
-  Not traced yet. `make signoff` reports it as a failed own check.
+- OCC netlist simulation: route-13's own checks ran the check scripts of
+  commit 9cc5441, whose OCC checks did not follow the new clock repeater and
+  failed on it. The checks of commit 70dcd66 follow buffers and pass on
+  route-13's database at SS and FF with all four planted faults found
+  (`runs/route_13.rst`, section 4). No full run has yet made them part of
+  `make signoff`.
 
 - The cell count, 100,033 after synthesis (100,025 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
