@@ -31,7 +31,7 @@ own and wait on the fabric side apart from the reads (`doc/spec.rst`,
 section 15.5, "Writeback path", commits a8eaff1 and 7f8d01c), and the
 workload offers more lines out than fab_dout carries. The bench figures
 below are of that RTL. The layout figures are route-10's, of the RTL of
-release 1.0, unless the row names route-12. route-11, the first run of the
+release 1.0, unless the row names route-13. route-11, the first run of the
 changed RTL to GDS, missed the 350 ps insertion limit in capture at SS
 (`runs/route_11.rst`). The CTS stage now moves the OCC's clock path to the
 tree root and builds larger sink clusters (`runs/cts_insertion.rst`).
@@ -46,7 +46,8 @@ signoff` of that flow at commit 9cc5441 without `--record`
 and corner, and passed 27 sign-off checks, every one of the layout and
 function among them. Its sign-off failed only the rebuilt check, against
 route-12's views, and the record check, against release 1.0's figures. The
-OCC netlist simulation passes on route-13's netlist at SS and FF. The
+OCC netlist simulation passes on route-13's netlist at SS and FF, with the
+check scripts of commit 70dcd66, which follow the new repeater. The
 hand-off views in `handoff/` are route-13's, and the release run of this
 RTL and flow is still to be made.
 
