@@ -1740,14 +1740,22 @@ pins are taken off before the trees are built and hung on them after, each
 behind a twin of the nearest leaf buffer of its domain, so that the
 register files are clocked with the flops they exchange data with.
 
-Every cell of the clock path is SLVT: the clock port buffers, the OCC muxes
-and pulse gates, and the tree buffers. The RTL instantiates the OCC cells
+Once the trees are built, each OCC's pulse gate, bypass mux and shift mux
+stand at its tree's root, and a BUFx12f repeater halfway along the wire
+from the clock port buffer drives the pulse gate and the bypass mux. The
+OCC's flops on the raw clock stay on the port buffer, beside the pin.
+Without the repeater the edge at the bypass mux took 116 ps at SS, and the
+mux's fall delay then exceeded its rise delay by 21 ps, which narrowed the
+functional clock's low phase at a leaf by 33 ps in route-12.
+
+Every cell of the clock path is SLVT: the clock port buffers and repeaters,
+the OCC muxes and pulse gates, and the tree buffers. The RTL instantiates the OCC cells
 in LVT, and the scan stage swaps them for their SLVT twins. SLVT cells are
 kept out of every repair, so the share of SLVT stays at a few hundred
 cells.
 
 The insertion delay from a clock pin splits into the port and its input
-buffer, the two OCC muxes and the tree. The clock pins lie on the south
+buffer, the repeater, the two OCC muxes and the tree. The clock pins lie on the south
 edge, about 100 um below the centroid of each domain's flops and up to
 190 um from the far end of the domain, so the port net and five tree levels
 of about 35 ps each take most of it. The figures of each run are in
