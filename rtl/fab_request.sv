@@ -193,10 +193,10 @@ module fab_request
   // Rows are indexed by write slot and leave in acceptance order through the
   // slot list. A row stays open from its pop until its writeback is presented
   // or dropped, and each row keeps the places that held reads popped before
-  // it, which are the reads it must follow. Up to three places hold
+  // it, which are the reads it must follow. Up to four places hold
   // writebacks, so that one held by the gate for an inbound request leaves
-  // others to present, and reads keep three places.
-  localparam int WRITEBACK_PLACES = 3;
+  // others to present, and reads keep two places.
+  localparam int WRITEBACK_PLACES = 4;
 
   logic [WB_SLOTS-1:0] table_open;
   logic [LINE_W-1:0]   table_line   [WB_SLOTS];
