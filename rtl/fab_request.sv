@@ -157,13 +157,8 @@ module fab_request
 
   // A writeback is popped into the writeback table, which has a row for
   // every write slot, so the pop never waits for it. One place lands per
-  // clock. A writeback moving from the table goes ahead of a read that can
-  // land while no place holds a writeback, and while one place does and the
-  // table holds two rows or more. The second place lets a writeback pass its
-  // first clock before the one ahead of it is presented, gated or dropped.
-  // It is filled ahead of a read only from a backlog, because a writeback
-  // popped into an empty table can move only in the clock in which the next
-  // read would land, and the pop is needed there.
+  // clock, and a read that can land goes ahead of a writeback moving from
+  // the table unless no place holds a writeback.
   logic              head_writeback;
   logic              fetch_writeback;
   logic              read_lands;
@@ -198,10 +193,10 @@ module fab_request
   // Rows are indexed by write slot and leave in acceptance order through the
   // slot list. A row stays open from its pop until its writeback is presented
   // or dropped, and each row keeps the places that held reads popped before
-  // it, which are the reads it must follow. Up to four places hold
+  // it, which are the reads it must follow. Up to three places hold
   // writebacks, so that one held by the gate for an inbound request leaves
-  // others to present, and reads keep two places.
-  localparam int WRITEBACK_PLACES = 4;
+  // others to present, and reads keep three places.
+  localparam int WRITEBACK_PLACES = 3;
 
   logic [WB_SLOTS-1:0] table_open;
   logic [LINE_W-1:0]   table_line   [WB_SLOTS];
@@ -223,7 +218,7 @@ module fab_request
   assign place_writeback = live & writeback[RETRY-1:0];
   assign places_full     = $countones(place_writeback) >= WRITEBACK_PLACES;
   assign move            = ~fence & ~retry_landing & (order_head != order_tail) & new_room & ~places_full
-                         & (~read_lands | ~(|place_writeback) | (($countones(place_writeback) < 2) & (6'(order_tail - order_head) >= 6'd2)));
+                         & (~read_lands | ~(|place_writeback));
 
   assign move_word.cmd  = CORE_WRITEBACK;
   assign move_word.addr = {table_line[move_slot], 6'd0};
