@@ -548,13 +548,140 @@ Seed    Idle clock k    State in clock k-5
                         and the third in its first clock
 ======  ==============  ===================================================
 
-8.3 Other Runs
+8.3 Four Writeback Places
+-------------------------
+
+The idle clocks that commit 9f40127 leaves come from writebacks that stand
+in places but cannot go (section 8.2). A fourth writeback place was tried so
+that another writeback can be chosen while the others are gated, dropped or
+in their first clock. WRITEBACK_PLACES was set to 4 in the RTL of main
+(variant P4, commit 00df31f) and in that of commit 9f40127 (variant P4R,
+commit 132254b). Reads then keep two of the six places for new requests.
+Nothing else in the RTL was changed.
+
+The parameter is used only in the compare that stops a move while the
+places are full, a count over the six places for new requests. The place of
+the retried request, the 3-bit index of the chosen place, the age records
+and the same-line hold are sized by the seven places and not by the limit,
+and no assertion of fab_request names a count of places. The limit of three
+writeback data jobs in the data-out check counts jobs and not places. Only
+the comment above the parameter named three places, and it was changed with
+it. The specification (sections 4.3 and 10.2) still describes three places,
+which is the RTL of main.
+
+Each variant was built in a copy of the tree in a build folder of its own,
+with the bench of commit 401cba1 (unchanged since commit cd0f368), and run
+with the targets below and THREADS set to 1.
+
+.. code-block:: text
+
+   make bench-seeds
+   make bench-depth32
+   make bench
+   make bench-resets
+
+The table gives line in and line out in fabric clocks for every workload
+seed.
+
+====  ============  ============  ============  ============
+Seed  P4,           P4,           P4R,          P4R,
+      depth 24      depth 32      depth 24      depth 32
+====  ============  ============  ============  ============
+1     2.000, 2.002  2.000, 2.002  2.000, 2.000  2.000, 2.000
+2     2.000, 2.002  2.000, 2.002  2.000, 2.000  2.000, 2.000
+3     2.000, 2.005  2.000, 2.005  2.000, 2.000  2.000, 2.000
+4     2.000, 2.002  2.000, 2.003  2.000, 2.000  2.000, 2.000
+5     2.000, 2.002  2.000, 2.003  2.000, 2.000  2.000, 2.000
+6     2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+7     2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+8     2.000, 2.003  2.000, 2.003  2.000, 2.001  2.000, 2.001
+9     2.000, 2.003  2.000, 2.003  2.000, 2.000  2.000, 2.000
+10    2.000, 2.003  2.000, 2.002  2.000, 2.001  2.000, 2.000
+11    2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+12    2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.001
+13    2.000, 2.000  2.000, 2.002  2.000, 2.000  2.000, 2.000
+14    2.000, 2.002  2.000, 2.002  2.000, 2.000  2.000, 2.000
+15    2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+16    2.000, 2.001  2.000, 2.001  2.000, 2.000  2.000, 2.000
+====  ============  ============  ============  ============
+
+Line in and request in were 2.000 on every seed of both variants at both
+depths, and fab_din was never idle. Every collide seed passed, and the
+largest snoop latencies stayed at 5.13 core clocks and 4.89 fabric clocks.
+The next table sums the idle clocks of fab_dout that the bench prints over
+seeds 1 to 16, and compares the variants with the RTL of main (commit
+cd0f368) and with commit 9f40127, both from section 8.2.
+
+==========================================  =========  =========  ===========  ============
+RTL                                         fab_dout   fab_dout   Seeds at     snoop_lines,
+                                            idle,      idle,      2.0 line     reads held
+                                            depth 24   depth 32   out, 24/32
+==========================================  =========  =========  ===========  ============
+three places, refill of main (cd0f368)      48         43         1 / 1        57
+three places, refill of 9f40127             4          3          12 / 13      75
+four places, refill of main (P4, 00df31f)   43         46         1 / 0        73
+four places, refill of 9f40127 (P4R,        3          4          14 / 14      94
+132254b)
+==========================================  =========  =========  ===========  ============
+
+With the refill of main a row moves ahead of a landing read only while no
+place holds a writeback, so the third and fourth places fill only in clocks
+in which no read lands. The fourth place made no difference there, and P4
+idled about as often as the RTL of main. Its idle clocks were not traced.
+
+P4R idled in two clocks on seed 8 and one on seed 10 at depth 24, and in two
+on each of seeds 8 and 12 at depth 32, all at 2.001. These are not the seeds
+that commit 9f40127 missed (2, 4, 13 and 15 at depth 24), so the fourth
+place moves the idle clocks rather than removing them.
+The idle trace of section 7.1 (the bench copy of commit 9f40127 with
+``+idle_trace``, not kept) was built again on P4R in a build folder of its
+own and run on seeds 8 and 10 at depth 24. Its figures and idle clocks equal
+those of the bench. In every one of the three idle clocks the state in clock
+k-5 was the one below. The clocks at depth 32 were not traced.
+
+======  ==============  ===================================================
+Seed    Idle clock k    State in clock k-5
+        of the window
+======  ==============  ===================================================
+8       2335            two writebacks in places, one held by the gate and
+                        the other in its first clock, 4 rows in the table
+8       2338            the same, 4 rows in the table, and the gated
+                        writeback cancelled and dropped two clocks later
+10      1345            the same, 6 rows in the table, and the gated
+                        writeback cancelled and dropped three clocks later
+======  ==============  ===================================================
+
+Reads held the other three live places, and the rule of commit 9f40127
+moves a row ahead of a landing read only up to the second writeback place,
+so the third and fourth stayed free while rows waited. Over the window the
+places held four writebacks in 747 clocks of seed 8 and 753 of seed 10, and
+three in 1,284 and 1,380, but only in stretches in which no read could
+land. The fourth place therefore removes none of the causes of section 8.2.
+
+``make bench`` passed 12 of its 13 runs on both variants. snoop_lines failed
+as the listed miss, with 73 reads held behind a writeback's DONE on P4 and
+94 on P4R, the most of any variant tried:
+
+.. code-block:: text
+
+   BENCH ERROR at 5990.538 ns: snoop_lines: 73 reads waited for the DONE of a writeback whose data had not left, over 99 fabric clocks
+   BENCH ERROR at 5950.538 ns: snoop_lines: 94 reads waited for the DONE of a writeback whose data had not left, over 130 fabric clocks
+
+``make bench-resets`` passed 16 of 16 on both. Neither variant was
+synthesised, and ``make model`` was not run, since the message model lets
+one writeback place stand for the limit on writeback places
+(Kamacite-BIU Reference and Protocol Models, section 4.6), so a change of
+the limit changes no state of the model. Neither variant meets 2.0 per
+line out on every seed at either depth, so the RTL stays that of commit
+cd0f368, and commit a417926 puts its fab_request back.
+
+8.4 Other Runs
 --------------
 
 ``make bench`` passed 12 of its 13 runs on commit cd0f368 and on each
-variant. snoop_lines failed as the listed miss, and every variant held
-more reads behind a writeback's DONE at seed 7 than the 57 of commit
-cd0f368, as the table of section 8.2 gives. ``make bench-resets`` passed 16
+variant of section 8.2. snoop_lines failed as the listed miss, and every
+variant held more reads behind a writeback's DONE at seed 7 than the 57 of
+commit cd0f368, as the table of section 8.2 gives. ``make bench-resets`` passed 16
 of 16 on commits cd0f368, 751c269 and 9f40127 and on the variant that lands
 a popped writeback at once. It was not run on the other two variants. The
 collide seeds passed on every variant, and the largest snoop latencies were
@@ -565,7 +692,7 @@ not touch writeback ownership, the answer order or the release of slots,
 and the message model already lets a move and a landing read happen in
 either order, so ``make model`` was not run.
 
-8.4 Result
+8.5 Result
 ----------
 
 No variant meets 2.0 in both directions on every seed, so the RTL stays at
@@ -574,4 +701,6 @@ line-out goal stays open. The best variant, commit 9f40127, misses by one
 idle clock of fab_dout on four seeds at depth 24 and three at depth 32. Its
 remaining idle clocks come from the writeback gate, cancels and tags, which
 no refill order reaches. It was not synthesised, and it holds more reads
-behind a writeback's DONE in snoop_lines than the RTL of main.
+behind a writeback's DONE in snoop_lines than the RTL of main. A fourth
+writeback place (section 8.3) leaves 3 and 4 idle clocks with that refill,
+still 2.001 on two seeds at each depth.
