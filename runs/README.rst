@@ -31,6 +31,7 @@ route-10  67e7de0, 7e464ab    routed     +5.4 / +34.1       0 / 0              +
 route-11  7f8d01c             routed     +4.6 / +17.0       0 / 0              +3.5 ps   not read  0      47,124
 route-12  7f8d01c, a8e60ba    routed     +5.5 / +25.2       0 / 0              +1.7 ps   0         0      17,752
 route-13  7f8d01c, 9cc5441    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
+route-14  7f8d01c, 1c4431b    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -48,7 +49,9 @@ route-9's figures are those of ``make flow-final-reports`` on its final
 database (SS for setup, every mode at SS, TT and FF for hold). route-10, the
 release run at commit 7e464ab (release 1.0), gave the same reports.
 route-11's area column gives its outline. route-12's and route-13's come
-from their sign-off (cell area, macros left out).
+from their sign-off (cell area, macros left out). route-14, the release
+run at commit 1c4431b (release 1.1), repeats route-13 and gives its
+figures from its sign-off in the same way.
 
 2. Records
 ==========
@@ -113,3 +116,5 @@ from their sign-off (cell area, macros left out).
   OCC netlist miss.
 - ``route_13.rst``: route-13, the OCC clock repeaters in a full sign-off,
   and the views now in ``handoff/``.
+- ``route_14.rst``: route-14, the release run of release 1.1 at commit
+  1c4431b, with its stage times and sign-off.
