@@ -652,14 +652,17 @@ the line address, a ready flag and the result. The head leaves on fab_snr
 when ready, and its credit is returned. A hitm result queues a snoop data job
 with its slot, its two flags and its sequence number.
 
-A line is owed from the departure of its result until its job starts, and
-nothing bounds that time for a forwarded fill or a cancelled writeback. The
-credit that would let the fabric send inbound request P is therefore held
-back while the line of request P - 32, which has the same sequence number,
-is still owed, so two owed lines never share a fab_dout_tag. snoop_result
-keeps one owed flag per sequence number and counts the credits it has
-returned modulo 32. A job is owed at least 16 credits before its number
-comes round, so the flags may lag the job by a clock.
+A line is owed from the departure of its result until beat 1 of its snoop
+data is loaded into the fab_dout pin register, and nothing bounds that time
+for a forwarded fill or a cancelled writeback. The credit that would let the
+fabric send inbound request P is therefore held back while the line of
+request P - 32, which has the same sequence number, is still owed, as
+interface section 4.5 requires. snoop_result keeps one owed flag per
+sequence number, cleared at the edge that loads beat 1, and counts the
+credits it has returned modulo 32, so the credit pulse for request P comes
+at the earliest one fabric clock after beat 1 of request P - 32 is
+presented. A job is owed at least 16 credits before its number comes round,
+so the flags may lag the job by a clock.
 
 A forward job names a read-buffer slot, and fab_data_out finds its write slot
 from the line-ready word of the copy, which names both. The job and the word
