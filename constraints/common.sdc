@@ -43,9 +43,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Each reset pin drives only the asynchronous set of its reset_sync, which
-# re-times the release. The assertion is bounded to d (300 ps), and hold is
-# not checked.
+# Each reset pin drives only the asynchronous set of the two release flops
+# of its reset_sync. Their output reaches one register, the first of the two
+# that re-time the assertion, and no other flop. The bound of d (300 ps)
+# covers the path from the pin through the set to that register, and hold is
+# not checked on it.
 set_max_delay 300 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

@@ -161,7 +161,7 @@ reason = "OCC pulse-count bits, loaded only after the synchronised fall of scan_
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
-reason = "asynchronous resets, each into its two-flop reset_sync"
+reason = "asynchronous resets, each into the two release flops of its reset_sync, whose output is re-timed by two more flops before any other register takes it"
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions
