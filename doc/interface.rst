@@ -53,7 +53,8 @@ number is given by ``fab_arb_id``.
 Port              Dir  Width  Description
 ================  ===  =====  ==============================================
 fab_arb_id        in   2      Agent number of this unit, static after reset
-fab_arb_req_in    in   4      Request lines of symmetric agents 0 to 3
+fab_arb_req_in    in   4      Request lines of symmetric agents 0 to 3,
+                              bit fab_arb_id is ignored
 fab_arb_pri_in    in   1      Request line of the priority agent
 fab_arb_req_out   out  1      Request line of this unit
 ================  ===  =====  ==============================================
@@ -216,7 +217,8 @@ failed (an ERROR response, a double-bit error, or a fabric reset) completes
 with core_rd_error high on both beats and state invalid. The write-data
 channel carries writeback lines and the modified lines of probe responses.
 The two beats of a line need not be on consecutive clocks, but lines do not
-interleave within their kind.
+interleave within their kind. A writeback's beat 0 may come in the clock of
+its request, not earlier.
 
 ================  ===  =====  ==============================================
 Port              Dir  Width  Description
@@ -322,8 +324,10 @@ most one inbound request per two clocks.
 The order of transactions on the fabric is the order of their request
 phases, as the mesh stop sees them. The unit's own requests and the inbound
 requests shown on fab_snp form one sequence. An inbound request captured at
-edge t is ordered after every request of the unit presented at edge t or
-earlier, and before every request presented at edge t+1 or later.
+edge t is ordered after every request of the unit presented before edge t,
+and before every request presented after edge t. A read presented at the
+edge at which an inbound request to its line is captured is ordered after
+that request; a writeback presented then is ordered before it.
 
 The fabric keeps these rules, and the testbench checks them:
 
@@ -336,6 +340,8 @@ The fabric keeps these rules, and the testbench checks them:
   shown.
 - The two beats of a read come after its DATA or DEFER_REPLY response, beat
   0 first. Beats of different reads may interleave.
+- A writeback is answered only after both of its beats have been captured.
+- A READ_OWN answered DATA or DEFER_REPLY is granted exclusive.
 - A read for ownership answered DATA or DEFER_REPLY may carry the only
   current copy of the line (memory may be stale). A shared read never does.
 - The two beats of a read of the unit that is ordered after an inbound
@@ -358,9 +364,10 @@ earlier writebacks that are not yet presented, when none of them is to its
 line and no earlier read is still waiting, so reads keep their order among
 themselves and no request passes a writeback of its own line. While a retried request waits, no new request is issued. A
 writeback is issued only when its data is in the write buffer and fewer
-than three writebacks already issued wait to send their data. Its two data
-beats follow the request on fab_dout in issue order of writebacks, and are
-sent again after a RETRY. No request to a line is presented while a
+than three writebacks already issued wait to send their data. A writeback
+no longer waits from the edge at which beat 0 of its data is presented. Its
+two data beats follow the request on fab_dout in issue order of writebacks,
+and are sent again after a RETRY. No request to a line is presented while a
 writeback to that line has been presented and not yet answered, so a RETRY
 cannot reorder a writeback behind a later read.
 
@@ -400,10 +407,10 @@ protocol error of the fabric.
 ----------
 
 Each inbound READ_LINE, READ_OWN or INVALIDATE is compared inside the unit
-(section 5.2) and probed on core_prb in inbound order, while the core side is
-out of reset. The probe names the line and whether the requester reads or
-takes ownership. The cluster answers each probe, in probe order, with its
-state before the probe:
+(section 5.2) and probed on core_prb in inbound order. Section 7.1 gives the
+requests that a core reset leaves unprobed. The probe names the line and
+whether the requester reads or takes ownership. The cluster answers each
+probe, in probe order, with its state before the probe:
 
 - miss: the cluster has no copy.
 - clean hit: the cluster had a clean copy. It keeps it shared if the
@@ -419,10 +426,9 @@ after every writeback that was transferred on core_req at or before that
 edge. A writeback that the cluster presents while core_req_wb_ready is low
 is still the cluster's. The cluster answers a probe to its line from it, and
 withdraws the writeback when the probe leaves the line no longer modified.
-The unit never asserts core_prb_valid in two consecutive clocks, and
-presents a probe only when the core_prb_ready that it captured was high.
-Once the cluster raises core_prb_ready, it keeps it high until a probe has
-been transferred.
+The unit never asserts core_prb_valid in two consecutive clocks. A probe is
+presented whatever core_prb_ready, and one that is not transferred is
+presented again every second clock until it is.
 
 The cluster's other obligations are as follows:
 
@@ -631,7 +637,8 @@ two excluded) holds data bit i, taken in increasing order of p. Check bit j
 (0 to 6) is the even parity of the data bits whose position has bit j set.
 
 A single-bit error in a fill is corrected and counted. A double-bit error is
-counted, and the line is delivered with core_rd_error. Lines sent on fab_dout
+counted, and the line is delivered with core_rd_error. An odd syndrome that
+names no position is handled as a double-bit error. Lines sent on fab_dout
 get fresh check bits, except that a line whose data was lost (a double-bit
 error in a forwarded fill, or a snoop line lost in a core reset) is sent
 with check bits 0 and 1 of every lane inverted, which the receiver decodes
@@ -650,7 +657,11 @@ keeps working:
 - During a core reset, the fabric side completes every outstanding fabric
   transaction and drops its fill data, answers inbound snoops as misses, and
   serves configuration packets. Snoop data that it owes and cannot take
-  from the core side is sent as lost data (section 6).
+  from the core side is sent as lost data (section 6). The cluster is reset
+  with core_rst_n and holds no line after it. After a core reset, every
+  snooped request captured at or after the edge at which the first request
+  of the new core session is presented is probed; earlier ones may be
+  answered miss without a probe.
 - During a fabric reset, the core side completes every outstanding core read
   on core_rd with core_rd_error. Writebacks not yet done are dropped. Probes
   already sent are answered by the cluster as usual, and their responses
@@ -670,12 +681,15 @@ keeps working:
   writeback has been answered DONE or ERROR. Every inbound request after a
   fabric reset is therefore probed, and the lines that the cluster kept
   over the reset are seen.
-- core_req_ready and core_req_wb_ready stay low while either domain is in
-  reset and until the fabric side has drained every transaction of the
-  previous core session.
-  It falls at the second core clock edge after core_rst_n falls, because the
-  core side takes its reset from a register behind the synchroniser, so a
-  request taken at the first edge is dropped with the reset.
+- core_req_ready and core_req_wb_ready fall at the second core clock edge
+  after core_rst_n falls, because the core side takes its reset from a
+  register behind the synchroniser, so a request taken at the first edge is
+  dropped with the reset. After fab_rst_n falls they may stay high until
+  the core side learns of the reset through the handshake, and fall no
+  later than the sixth core clock edge after fab_rst_n fell. A request
+  taken at or before that edge is handled as one taken before the reset.
+  Once low, both stay low while either domain is in reset and until the
+  fabric side has drained every transaction of the previous core session.
   core_wd_ready and core_prs_ready stay high except while the core domain is
   in reset, so that data and responses owed from before a fabric reset are
   always taken. core_wd_ready also drops for two clocks while a forwarded
@@ -711,13 +725,18 @@ Register    Name        Type  Contents
 ==========  ==========  ====  ===============================================
 0           ID          RO    Bits 7:0 queue depth, bits 9:8 agent number,
                               bits 63:48 0x4B42
-1           CONTROL     RW    Bits 3:0 BURST (default 4, 0 read as 1)
-2           SCRATCH     RW    Free for software
-3           ECC_SINGLE  RW    Corrected single-bit errors on fab_din
-4           ECC_DOUBLE  RW    Double-bit errors on fab_din
+1           CONTROL     RW    Bits 3:0 BURST (default 4, 0 read as 1),
+                              bits 63:4 read 0 and ignore writes
+2           SCRATCH     RW    Free for software, 0 after a fabric reset
+3           ECC_SINGLE  RW    Corrected single-bit errors on fab_din, one
+                              count per 64-bit lane
+4           ECC_DOUBLE  RW    Double-bit errors on fab_din, one count per
+                              64-bit lane
 5           PROTOCOL    RW    Protocol errors: reserved codes, tag mismatch
 6           RETRIES     RW    RETRY responses received
-7           INBOUND     RW    Inbound requests received
+7           INBOUND     RW    Every inbound request, configuration packets
+                              included; a packet's answer does not count
+                              the packet itself
 ==========  ==========  ====  ===============================================
 
 Counters saturate at all ones. A write sets the written lane, and the events

@@ -236,11 +236,13 @@ reservations need no such margin, because a pick loads the reservation
 register at the same edge at which the old reservation moves into the pin
 register. A write slot that is freed while a forward copy waits goes to the
 copy first (section 5.4), so the write reservation can be held up by
-forwards. Both readies are low while either domain is in reset or the fabric
-side holds the core side, and after a fabric reset until the request word of
-every kept line is in the request FIFO (section 8.3). core_wd_ready is low
-only while the core domain is in reset and for the two clocks of a forward
-copy (section 5.4).
+forwards. Both readies are low while the core domain is in reset or the
+fabric side holds the core side, and after a fabric reset until the request
+word of every kept line is in the request FIFO (section 8.3). The hold of a
+fabric reset reaches the core side through a synchroniser, so after the fall
+of fab_rst_n the readies fall only once it has crossed (interface
+specification, section 7.1). core_wd_ready is low only while the core domain
+is in reset and for the two clocks of a forward copy (section 5.4).
 
 4.2 Slots, Entries and Tags
 ---------------------------
@@ -358,12 +360,14 @@ passed, since no new request is presented while it waits.
 
 A writeback, new or retried, is presented only while fewer than three
 writeback data jobs are queued in fab_data_out, counting one on the request
-pins and one presented in the same clock (the data-out check). Its beats
-then start within about six fabric clocks while no probe line is owed,
-so its DONE is not the answer that holds back the DATA of a read presented
-after it. Each probe-line job that starts ahead of them delays them by two
-more clocks (section 6.2). The check is
-registered, which can only hold a writeback back. A writeback is issued only
+pins and one presented in the same clock (the data-out check). Its beat 0
+is then presented on fab_dout no later than the sixth fabric clock edge
+after the one that presents the writeback, and two clocks later for each
+probe-line, forward or cancelled-writeback job that section 6.2 starts ahead
+of it. Probe lines can keep coming, one per inbound request, so no bound is
+given. While no such job starts ahead, its DONE is not the answer that holds
+back the DATA of a read presented after it. The check is registered, which
+can only hold a writeback back. A writeback is issued only
 when its slot's line-ready has arrived, and only when no captured inbound
 request to its line is waiting for a result (the writeback gate). The gate
 compares the writeback's line with every inbound request in the result queue
