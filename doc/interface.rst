@@ -653,8 +653,11 @@ as a double-bit error.
 -----------------------
 
 Each reset may be asserted alone, at any time, with both clocks running. The
-reset is held for at least 16 cycles of its own clock. The other domain
-keeps working:
+reset is held for at least 16 cycles of its own clock. A domain takes its
+reset at one edge of its own clock, the third after the reset input falls
+(the fourth when the fall comes within a setup time of the first edge).
+Every output of that domain keeps its function up to and including that
+edge and is idle from the next. The other domain keeps working:
 
 - During a core reset, the fabric side completes every outstanding fabric
   transaction and drops its fill data, answers inbound snoops as misses, and
@@ -669,8 +672,9 @@ keeps working:
   already sent are answered by the cluster as usual, and their responses
   and data are taken. No probe is sent until all of them have ended. The
   modified line of every probe sent before the reset is kept, unless beat 1
-  of its snoop data was presented on fab_dout no later than the first
-  fab_clk edge after fab_rst_n fell. After the reset it is presented as
+  of its snoop data was presented on fab_dout at or before the edge at
+  which the fabric side takes its reset. The fabric captures the beats
+  presented up to that edge. After the reset it is presented as
   WRITE_LINE of its line with fab_req_attr 0, ahead of every request of
   its line accepted after the reset, and is handled like any writeback
   from then on. Requests of other lines may pass it as they pass any
@@ -683,12 +687,11 @@ keeps working:
   writeback has been answered DONE or ERROR. Every inbound request after a
   fabric reset is therefore probed, and the lines that the cluster kept
   over the reset are seen.
-- core_req_ready and core_req_wb_ready fall at the second core clock edge
-  after core_rst_n falls, because the core side takes its reset from a
-  register behind the synchroniser, so a request taken at the first edge is
-  dropped with the reset. After fab_rst_n falls they may stay high until
-  the core side learns of the reset through the handshake, and fall no
-  later than the sixth core clock edge after fab_rst_n fell. A request
+- core_req_ready and core_req_wb_ready are low from the edge after the one
+  at which the core side takes its reset, so a request taken at or before
+  that edge is dropped with the reset. After fab_rst_n falls they may stay
+  high until the core side learns of the reset through the handshake, and
+  fall no later than the eighth core clock edge after fab_rst_n fell. A request
   taken at or before that edge is handled as one taken before the reset.
   Once low, both stay low while either domain is in reset and until the
   fabric side has drained every transaction of the previous core session.

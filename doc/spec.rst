@@ -156,7 +156,7 @@ line_buffer       two          four macros, 32 line slots; instance
                                core_clk, 20 write slots and 12 probe slots)
 async_fifo        two          Gray-pointer FIFO of any power-of-two depth
 crossing_reset    two          reset handshake of section 8
-reset_sync        per domain   two-flop reset synchroniser
+reset_sync        per domain   reset synchroniser, re-timed assertion
 sync_2ff          per domain   two-flop synchroniser wrapper
 occ               per domain   on-chip clock controller
 clock_gate        per domain   ICG wrapper
@@ -804,9 +804,16 @@ credit_hold       core, fab   the core side is flushing or holds a line
 -----------------
 
 Each reset port feeds a reset_sync of two DFFASRHQNx1 flops with an
-asynchronous clear and a synchronous release. Everything else uses the
-synchronised reset synchronously, because ASAP7 has no scan flop with an
-asynchronous reset.
+asynchronous clear and a synchronous release, followed by two plain flops
+that re-time the assertion. The output of reset_sync therefore changes only
+at an edge of its clock, the second after the reset port falls or the third
+when the fall comes within a setup time of the first edge. It is the only
+register that takes the reset from the port, and every other flop of the
+domain, the request, active and hold registers of crossing_reset and the
+slot-release toggles of fab_side included, takes it from that output. They
+therefore agree on the edge at which the reset takes effect. Everything
+uses the synchronised reset synchronously, because ASAP7 has no scan flop
+with an asynchronous reset.
 
 8.2 Crossing Reset Handshake
 ----------------------------
@@ -864,7 +871,7 @@ is in its own reset, so two resets that overlap both complete.
 The steps add two synchroniser round trips to a reset. With c the period of
 the resetting domain's clock and p that of the other, and the reset pin
 falling at t0 and rising at t1, the domain leaves reset no later than
-max(t0 + 6c + 5p, t1 + 3c) + 5p + 4c. Each synchroniser pass is counted as
+max(t0 + 8c + 5p, t1 + 5c) + 5p + 4c. Each synchroniser pass is counted as
 three clocks of its receiving domain.
 
 The synchronisers of the handshake are not cleared. At power-up their state
