@@ -13,8 +13,11 @@ BENCH_SEEDS   := $(shell seq 1 16)
 BENCH_SEEDED  := workload collide
 BENCH_SLOW    := core_reset:core core_reset:fab fab_reset:core fab_reset:fab
 BENCH_SLOW_SEEDS := 1 2 3 4
+# The runs compile into one C++ function of about 29 MB, which takes 25
+# minutes at -Os and under two at -O0, and a run then takes seconds either way
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
                  -Irtl -Itb --top-module kamacite_tb -j $(THREADS)
 
 .PHONY: bench bench-depth32 bench-seeds bench-resets
