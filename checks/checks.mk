@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk
-# Gate-level scan and four-state checks of a database
+# Own checks of the RTL and of a database's netlist
 # ----------------------------------------------------------------------------
 
 CHECK_ODB     ?= $(BUILD)/flow/8_final.odb
@@ -8,7 +8,7 @@ CHECK_OUT     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 600
 CHECK_NETLIST := $(CHECK_OUT)/netlist.v
 
-.PHONY: netlist scan-sim four-state netlist-check-faults occ-positions occ-test-netlist
+.PHONY: netlist scan-sim four-state netlist-check-faults occ-positions occ-test-netlist reset-check
 
 # The netlist is written again on every run, so it always follows CHECK_ODB
 netlist:
@@ -60,3 +60,12 @@ occ-test-netlist: netlist
 	@set -o pipefail; python3 -u checks/occ_netlist.py --netlist $(CHECK_NETLIST) \
 	  --sdf slow=$(OCC_OUT)/slow.sdf fast=$(OCC_OUT)/fast.sdf --out $(OCC_OUT)/netlist --faults \
 	  --timeout $(CHECK_TIMEOUT) | tee $(CHECK_OUT)/occ_netlist.txt
+
+# ----------------------------------------------------------------------------
+# Reset fan-out of the RTL
+# ----------------------------------------------------------------------------
+
+reset-check:
+	@mkdir -p $(CHECK_OUT)
+	@set -o pipefail; python3 -u checks/reset_fanout.py --design design.json --out $(CHECK_OUT)/reset_fanout \
+	  --timeout $(CHECK_TIMEOUT) | tee $(CHECK_OUT)/reset_fanout.txt

@@ -61,13 +61,14 @@ signoff_step() {
   esac
 }
 
-# Models and unit benches
+# Models, unit benches and RTL checks
 run_step model_tests python3 -m pytest -q tests
 run_step occ_bench make occ-test
 run_step reset_bench make reset-test THREADS="$THREADS"
 run_step snoop_data_bench make snoop-data-test THREADS="$THREADS"
 run_step bench_depth32 make bench-depth32
 run_step bench_snoop_lines make bench-one RUN=snoop_lines
+run_step reset_check make reset-check
 
 # Sign-off of the sources
 run_step signoff_function signoff_step "$LOGS/signoff_function.verdict" \
