@@ -887,8 +887,8 @@ are, so every release that the fabric side made before its reset reaches the
 core side (section 8.3). They do not flip from the clock in which the
 synchronised fabric reset rises, because a second row read at that edge
 never reaches the pins. A line therefore counts as read only when its second
-beat was loaded into the fab_dout pin register no later than the first
-fab_clk edge after fab_rst_n fell. While
+beat was loaded into the fab_dout pin register no later than the edge at
+which the fabric side takes its reset (section 8.1). While
 the fabric side is fenced for a core reset and its drain, the toggles stay
 still, so that no release of the old core session frees a slot of the new
 one.
