@@ -185,7 +185,10 @@ its command are both high. A writeback waits on core_req_wb_ready alone, so
 the write buffer never stops reads. A request that is not transferred at an
 edge may be withdrawn, or replaced by another request of either kind, before
 the next edge. A writeback presented and not transferred stays the
-cluster's (section 5.1).
+cluster's (section 5.1). core_req_wb_ready is low whenever a transfer at the
+next edge could leave more than 18 accepted writebacks whose data has not
+yet been transferred on core_wd, so the cluster holds back the data of 18
+writebacks at most.
 
 2.10 Core Probe and Probe Response
 ----------------------------------
@@ -667,23 +670,35 @@ edge and is idle from the next. The other domain keeps working:
   snooped request captured at or after the edge at which the first request
   of the new core session is presented is probed; earlier ones may be
   answered miss without a probe.
-- During a fabric reset, the core side completes every outstanding core read
-  on core_rd with core_rd_error. Writebacks not yet done are dropped. Probes
-  already sent are answered by the cluster as usual, and their responses
-  and data are taken. No probe is sent until all of them have ended. The
-  modified line of every probe sent before the reset is kept, unless beat 1
-  of its snoop data was presented on fab_dout at or before the edge at
-  which the fabric side takes its reset. The fabric captures the beats
-  presented up to that edge. After the reset it is presented as
-  WRITE_LINE of its line with fab_req_attr 0, ahead of every request of
-  its line accepted after the reset, and is handled like any writeback
-  from then on. Requests of other lines may pass it as they pass any
-  waiting writeback (section 4.3). A forwarded fill (section 5.2) whose snoop data had not been sent by
-  the same edge is kept and presented in the same way, unless the fill had
-  a double-bit error. The unit returns no inbound credit until this drain
-  has ended. A kept
-  line that was already in the unit when the core side saw the reset, or
-  that found no write slot free, holds the credits back further, until its
+- During a fabric reset, the core side delivers on core_rd every fill that
+  the fabric side had completed, and completes every other outstanding core
+  read with core_rd_error. Probes already sent are answered by the cluster
+  as usual, and their responses and data are taken. No probe is sent until
+  all of them have ended. Every line that may be the only current copy is
+  kept and written back after the reset:
+
+  - a writeback transferred on core_req and not answered DONE before
+    fab_rst_n fell, whether its data has been transferred or is still owed
+    on core_wd;
+  - the modified line of a probe sent before the reset, and the line of a
+    writeback cancelled by an inbound request, unless beat 1 of its snoop
+    data was presented on fab_dout at or before the edge at which the
+    fabric side takes its reset;
+  - a forwarded fill (section 5.2) whose snoop data had not been sent by
+    that edge, unless the fill had a double-bit error.
+
+  The fabric captures the beats presented up to that edge. After the reset
+  each kept line is presented once as WRITE_LINE of its line with
+  fab_req_attr 0, ahead of every request of its line accepted after the
+  reset, and is handled like any writeback from then on. A kept writeback
+  whose data is still owed is presented once its data has come, as any
+  writeback (section 4.3). Requests of other lines may pass a kept line as
+  they pass any waiting writeback. A kept line whose WRITE_LINE has not
+  been answered DONE when another fabric reset comes is kept again. Kept
+  lines that find no write slot free wait until kept lines written back
+  before them free one. The unit returns no inbound credit, and both
+  readies stay low, until every kept line has a write slot. A kept line
+  left in a probe slot's rows holds the credits back further, until its
   writeback has been answered DONE or ERROR. Every inbound request after a
   fabric reset is therefore probed, and the lines that the cluster kept
   over the reset are seen.
@@ -706,6 +721,21 @@ edge and is idle from the next. The other domain keeps working:
 
 The first request after a reset ends may be presented in the first clock in
 which its ready is high.
+
+fab_rst_n resets the request phases of every agent of the fabric, so every
+agent's arbitration restarts with it and every rotating number is 3 again
+when it is released. At the fall of fab_rst_n the fabric abandons every
+transaction of the unit in flight. It presents no response, data beat or
+DEFER_REPLY for any of them after the fall, and it takes no request, snoop
+result or data beat of the unit from then on, except the beats of snoop
+data presented up to the edge at which the fabric side takes its reset. A
+writeback that it had not answered DONE before the fall is presented again
+after the reset with the same data, so it may have written that data or
+not. For a read that it answered DATA or DEFER_REPLY, it keeps the current
+copy of the line, in memory where the line came from another agent's snoop
+data, unless both beats of the read were presented at least eight fab_clk
+edges before the fall. The unit delivers the fill of every read whose beats
+came that early.
 
 7.2 Crossings Through a Reset
 -----------------------------

@@ -905,26 +905,38 @@ retried request with all others when the drain ends. The stamp bits and the
 marker masks are cleared, and no marker is written. The fabric side lowers
 hold when no transaction of the old session is left.
 
-During a fabric reset the core side completes with core_rd_error every read
-whose slot is allocated and not yet delivered, including reads whose request
-was still in the request FIFO. It drops writebacks, takes the responses and
-data of open probes, and frees every slot directly, whether or not its
-marker has come. A writeback whose data is still owed frees its write slot
-at once as well. Writeback data arrives in acceptance order, so the core
-side counts the lines still owed while it flushes and drops that many
-writeback lines from core_wd as they arrive, without writing them into the
-write buffer or announcing them. The drain does not wait for that data,
-because the cluster may hold it back until it has been probed. It does wait
-for the line of every probe answered modified. The fabric side leaves its
-reset with every entry and tag free and every stamp bit clear, and the
-request FIFO is cleared with the other crossing ends.
+During a fabric reset the core side first takes every fill word already in
+the fill FIFO. The fabric side pushes no fill word after the edge at which
+its reset takes effect, the edge at which it also raises its request, so
+two core clocks after the request has been seen the FIFO shows every word.
+Until it is empty, the core side holds back its acknowledge and the clear of
+the FIFO's read end, and delivers those fills as usual. It then completes
+with core_rd_error every read whose slot is allocated and not yet
+delivered, including reads whose request was still in the request FIFO. It
+takes the responses and data of open probes, and frees every read slot
+directly, whether or not its marker has come. The drain waits for the line
+of every probe answered modified. It does not wait for writeback data,
+because the cluster may hold it back until it has been probed. The fabric
+side leaves its reset with every entry and tag free and every stamp bit
+clear, and the request FIFO is cleared with the other crossing ends.
+
+Every line that may be the only current copy is kept and written back after
+the drain. Three core clocks after the flush starts, every write-slot
+toggle flipped before the reset has arrived (section 8.2). The value of a
+write slot's toggle is recorded whenever the slot is taken, so a slot whose
+toggle has not moved since holds a line that the fabric side never
+released. Every such held write slot is then kept: a writeback with its
+data in or still owed, a cancelled writeback whose snoop data was not read,
+and a forward copy. A copy of a fill with a double-bit error is marked
+cancelled and is not kept, since its data is lost already. Every other held
+write slot is freed. Writeback data still owed arrives later in acceptance
+order and is written into its kept slot as usual.
 
 A modified line that the cluster returns for a probe sent before the reset
-can be the only current copy, because the cluster gave the line up with its
+is the only current copy, because the cluster gave the line up with its
 response and the fabric side has lost the result that would have sent it.
-Every such line that the fabric side has not read for fab_dout is kept and
-written back. While the core side flushes, it holds one free write slot in
-reserve, and a probe line whose beat 0 arrives takes that slot in place of
+While lines are kept, the core side holds one free write slot in reserve. A
+probe line whose beat 0 arrives during the flush takes that slot in place of
 the probe slot's own write-buffer slot. The slot's record is written with
 the probe's line, as held and kept, at beat 0, and the probe slot is freed
 once the line is in. The next free write slot is then reserved for the next
@@ -934,68 +946,60 @@ slot has then moved into the request pin register, which returns it.
 
 A line that is already in its probe slot's rows, because its beat 0 came
 before the core side saw the fabric side go down or found no write slot
-reserved, stays in those rows and is pinned. The core side waits three
-clocks after its flush starts, by which time every probe-slot toggle flipped
-before the reset has reached it (section 8.2). Each probe slot that still
-holds a complete modified line then takes the reserved write slot in turn,
-after any beat 0 that arrives in the same clock. The write slot's record
-takes the probe's line as held and kept, and the probe slot stays held. The
-line-ready word of the write slot names the probe slot's write-buffer slot,
-from which the fabric side reads the line for the writeback, for a retry and
-for any snoop data. The fabric side keeps that name for each write slot. The
-probe slot is freed with the write slot, by the marker after DONE or ERROR,
-or by a later fabric reset. Only the write slot's name is needed, because
-the stamp, marker and cancel bits of the fabric side cover write slots 0 to
-19 only.
+reserved, stays in those rows and is pinned. Each probe slot that still
+holds a complete modified line once the flush has settled takes the
+reserved write slot in turn, after any beat 0 that arrives in the same
+clock. The write slot's record takes the probe's line as held and kept, and
+the probe slot stays held. The line-ready word of the write slot names the
+probe slot's write-buffer slot, from which the fabric side reads the line
+for the writeback, for a retry and for any snoop data. The probe slot is
+freed with the write slot, by the marker after DONE or ERROR, or by a later
+fabric reset. Only the write slot's name is needed, because the stamp,
+marker and cancel bits of the fabric side cover write slots 0 to 19 only.
 
-A forwarded fill can be the only current copy as well. A line delivered to a
-read for ownership may be the only one (interface specification, section
-5.1), and the fill went to the cluster shared or invalid because of a
-forward whose result and data the fabric side has lost. Every forward that
-the fabric side has not sent is therefore kept too. The copy list is not
-dropped: while the core side flushes, each head is copied into the reserved
-write slot as soon as no probe line is owed, without waiting for its result,
-and the slot's record takes the read's line as held and kept. A copy already
-in a write slot is kept when the fabric side has not released that slot. The
-fabric side flips one toggle per write slot (write_free) at every release,
-like the probe-slot toggles, and the core side records the toggle's value
-when a copy takes the slot. Once the flush has settled, a copy whose toggle
-has not moved becomes a kept line with its data in its own rows, and any
-other copy is released. A forward of a fill with a double-bit error is not
-kept, since its data is lost already, and its copy is marked cancelled for
-that purpose. The read-buffer slot of a forward stays held until its copy is
-done or dropped, so the drain waits for the copies.
+A forwarded fill is the only current copy where its fill for ownership was
+(interface specification, section 5.1), and the fill went to the cluster
+shared or invalid because of a forward whose result and data the fabric
+side has lost. Every entry on the copy list when the fabric side goes down
+is therefore kept. Each head is copied into the reserved write slot as soon
+as no probe line is owed, without waiting for its result, and the slot's
+record takes the read's line as held and kept. A head whose fill had a
+double-bit error is dropped. The read-buffer slot of a forward stays held
+until its copy is done or dropped.
 
-A pinned line holds a probe slot for the whole of its writeback. The core
-side therefore raises credit_hold from its flush until the last pinned slot
-is free, and the fabric side returns no inbound credit meanwhile. No probe
-then waits for a pinned slot, which keeps the slot count of section 10.1,
-and no inbound request can hold a pinned writeback in the writeback gate
-while the request itself waits for a probe slot that pinned lines hold.
+No kept line is dropped for want of a write slot. Lines that find none,
+pinned lines and entries of the copy list, wait after the flush until kept
+lines written back before them free a slot, and the reserve then goes to
+them in turn. The drain does not wait for them. At most 18 accepted
+writebacks owe their data (interface specification, section 2.9), so at
+least two write slots are always free, reserved for the core request, or
+held by a line that is written back without the cluster. Kept lines
+therefore get write slots in turn while no probe is sent, whatever the
+cluster holds back. The core side raises credit_hold from its flush until
+no kept line waits for a write slot and the last pinned slot is free, and
+keeps both readies low until no kept line waits and every kept request
+word has been pushed. The fabric side returns no inbound credit meanwhile.
+No probe then waits for a pinned slot, which keeps the slot count of
+section 10.1, and no inbound request can meet a kept line that no compare
+covers.
 
 When the drain ends, the request word of each kept line (a writeback of its
 line with attributes 0 and its write slot) is pushed into the request FIFO,
-one per clock, lowest slot first, from the second clock after the flush.
-The slot to push is picked a clock ahead and is not picked during the flush,
+one per clock, lowest slot first, from the second clock after the flush, and
+the request words of lines kept later follow as they get their slots. The
+slot to push is picked a clock ahead and is not picked during the flush,
 which may still add kept lines. Its line-ready word follows in a later
-clock, as for a writeback accepted from the core. Both readies stay low
-until every kept request word is in the FIFO, so the kept writebacks come
-before every new request in the FIFO, and the fabric side presents each of
-them ahead of every new request of its line. New requests of other lines
-may pass a kept writeback that waits, as section 4.3 allows. A kept line is in the
-compare from beat 0 on, so a snoop after the reset that meets it cancels it
-and receives its data as for any other writeback. Once both words are pushed
-it is an ordinary writeback. A fabric reset that comes before its line-ready
-word has been pushed also loses its request word, so the line is kept again,
-and a later reset drops it like any other writeback.
-
-One case still loses a line. A probe line or a forwarded fill on the copy
-list that finds no write slot left once the flush has settled is dropped.
-Every write slot but the core request's reservation is then held by a kept
-line, which needs nineteen kept lines at once. One reset supplies at most
-twelve probe lines, so the nineteen come only from forwarded fills kept with
-them, or from a second fabric reset while the kept lines of the first still
-wait for their line-ready words.
+clock once the line is in, as for a writeback accepted from the core. A
+line that comes in for a kept slot after the flush is announced this way
+only. Both readies stay low until every kept request word is in the FIFO,
+so the kept writebacks come before every new request in the FIFO, and the
+fabric side presents each of them ahead of every new request of its line.
+New requests of other lines may pass a kept writeback that waits, as
+section 4.3 allows. A kept line is in the compare from the moment it has a
+write slot, so a snoop after the reset that meets it cancels it and
+receives its data as for any other writeback. Once both words are pushed it
+is an ordinary writeback, and a later fabric reset keeps it again if the
+fabric side has not released its slot by then.
 
 After a fabric reset the fabric side returns no inbound credit until the
 core side's hold and credit_hold, as seen in the fabric domain, are both

@@ -64,6 +64,7 @@ module core_port
   input  logic                     write_ok,
   input  logic [3:0]               reqq_used,
   input  logic                     keep_hold,
+  input  logic [5:0]               wb_owed,
 
   // Probe register
   input  logic                     probe_load,
@@ -159,13 +160,24 @@ module core_port
   assign reqq_room = reqq_need < 5'd8;
   assign req_open  = !flush && !keep_hold && reqq_room;
 
+  // At most WB_SLOTS - 2 accepted writebacks owe their line, counting the
+  // same two open captures. The cluster may hold a writeback's line until
+  // it is probed, so after a fabric reset two write slots are then always
+  // free or hold a line that goes out without the cluster, and the lines
+  // kept over the reset get write slots in turn while no probe is sent.
+  logic [6:0] wb_need;
+  logic       wb_room;
+
+  assign wb_need = {1'b0, wb_owed} + 7'(req_wb) + 7'(core_req_wb_ready) + 7'd1;
+  assign wb_room = wb_need <= 7'(WB_SLOTS - 2);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       core_req_ready    <= 1'b0;
       core_req_wb_ready <= 1'b0;
     end else begin
       core_req_ready    <= req_open && read_ok;
-      core_req_wb_ready <= req_open && write_ok;
+      core_req_wb_ready <= req_open && write_ok && wb_room;
     end
   end
 

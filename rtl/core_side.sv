@@ -9,6 +9,8 @@ module core_side
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 xclear,
+  input  logic                 peer_clear,
+  output logic                 fill_wait,
   input  logic                 own_clear,
   input  logic                 peer_hold,
   output logic                 drain,
@@ -99,6 +101,32 @@ module core_side
     end
   end
 
+  // Fills already in the fill FIFO when the fabric side goes down are
+  // delivered before the FIFO is cleared, since the line of a read for
+  // ownership may be the only current copy. The last word was pushed no
+  // later than the edge at which the fabric side raised its request, so one
+  // core clock after the request has been seen, and one more for a
+  // synchroniser that resolves late, the FIFO shows every word. The
+  // acknowledge and the clear of the FIFO's read end wait until it is empty,
+  // and reads are completed with an error only after that.
+  logic [1:0] fill_age;
+  logic       fill_drained;
+
+  always_ff @(posedge clk) begin
+    if (rst || !flush) begin
+      fill_age     <= '0;
+      fill_drained <= 1'b0;
+    end else if (peer_clear) begin
+      if (fill_age != 2'd2) begin
+        fill_age <= fill_age + 2'd1;
+      end else if (!fillq_valid) begin
+        fill_drained <= 1'b1;
+      end
+    end
+  end
+
+  assign fill_wait = peer_clear && !rst && !fill_drained;
+
   // A toggle flipped before the fabric side went down can reach this side a
   // clock after the hold that reports the reset, so the flush decides which
   // lines the fabric side never read only three clocks after it starts.
@@ -116,10 +144,26 @@ module core_side
     end
   end
 
+  // After the flush, lines kept over a fabric reset may still wait for a
+  // write slot to name them, in their probe slot's rows or on the copy
+  // list. They are seen by no compare, so the readies and the inbound
+  // credits stay closed until every one has a write slot.
+  logic keep_wait;
+  logic pin_waiting;
+  logic copy_kept_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_wait <= 1'b0;
+    end else begin
+      keep_wait <= (settled || keep_wait) && (pin_waiting || copy_kept_pending);
+    end
+  end
+
   // No inbound credit is returned while a line is pinned in a probe slot,
   // since its slot is held until the line has been written back
   always_ff @(posedge clk) begin
-    credit_hold <= rst || flush || pinned_any;
+    credit_hold <= rst || flush || pinned_any || keep_wait;
   end
 
   // --------------------------------------------------------------------------
@@ -200,6 +244,7 @@ module core_side
   logic                              copy_start;
   logic                              copy_done;
   logic [SLOT_W-1:0]                 copy_done_slot;
+  logic [SLOT_W-1:0]                 copy_done_wslot;
 
   logic                              rd_load;
   logic                              rd_beat;
@@ -213,10 +258,10 @@ module core_side
   logic [DATA_W-1:0]                 wd_data;
   logic                              wb_line_done;
   logic [SLOT_W-1:0]                 wb_line_slot;
-  logic                              wb_line_drop;
+  logic [5:0]                        wb_owed;
+  logic [WB_SLOTS-1:0]               write_kept;
 
   logic                              keep_ok;
-  logic                              keep_none;
   logic [SLOT_W-1:0]                 keep_next;
   logic                              keep_take;
   logic [LINE_W-1:0]                 keep_line;
@@ -282,7 +327,8 @@ module core_side
     .read_ok         (read_ok),
     .write_ok        (write_ok),
     .reqq_used       (reqq_used),
-    .keep_hold       (keep_hold),
+    .keep_hold       (keep_hold || keep_wait),
+    .wb_owed         (wb_owed),
 
     .probe_load      (take),
     .probe_load_own  (snoop_own),
@@ -323,6 +369,7 @@ module core_side
     .rst              (rst),
     .flush            (flush),
     .settled          (settled),
+    .keep_wait        (keep_wait),
 
     .read_ready       (core_req_ready),
     .write_ready      (core_req_wb_ready),
@@ -385,13 +432,12 @@ module core_side
     .copy_start       (copy_start),
     .copy_done        (copy_done),
     .copy_done_slot   (copy_done_slot),
+    .copy_done_wslot  (copy_done_wslot),
 
     .wb_line_done     (wb_line_done),
     .wb_line_slot     (wb_line_slot),
-    .wb_line_drop     (wb_line_drop),
 
     .keep_ok          (keep_ok),
-    .keep_none        (keep_none),
     .keep_next        (keep_next),
     .keep_take        (keep_take),
     .keep_line        (keep_line),
@@ -400,6 +446,8 @@ module core_side
     .keep_ready_slot  (keep_ready_slot),
     .keep_ready_grant (keep_ready_grant),
     .write_release    (write_release),
+    .write_kept       (write_kept),
+    .copy_kept_pending (copy_kept_pending),
     .write_free_sync  (write_free_sync),
 
     .busy             (table_busy)
@@ -480,6 +528,8 @@ module core_side
     .rst             (rst),
     .flush           (flush),
     .settled         (settled),
+    .keep_wait       (keep_wait),
+    .fill_drained    (fill_drained),
 
     .take            (take),
     .take_own        (snoop_own),
@@ -521,7 +571,7 @@ module core_side
     .wd_block        (wd_block),
     .wb_line_done    (wb_line_done),
     .wb_line_slot    (wb_line_slot),
-    .wb_line_drop    (wb_line_drop),
+    .wb_owed         (wb_owed),
     .wb_wen          (wb_wen),
     .wb_waddr        (wb_waddr),
     .wb_wdata        (wb_wdata),
@@ -530,7 +580,6 @@ module core_side
     .lineq_full      (lineq_full),
 
     .keep_ok          (keep_ok),
-    .keep_none        (keep_none),
     .keep_next        (keep_next),
     .keep_take        (keep_take),
     .keep_line        (keep_line),
@@ -538,7 +587,9 @@ module core_side
     .keep_ready_slot  (keep_ready_slot),
     .keep_ready_grant (keep_ready_grant),
     .write_release    (write_release),
+    .write_kept       (write_kept),
     .pinned_any       (pinned_any),
+    .pin_waiting      (pin_waiting),
 
     .fillq_valid     (fillq_valid),
     .fillq_data      (fillq_data),
@@ -563,6 +614,7 @@ module core_side
     .copy_start      (copy_start),
     .copy_done       (copy_done),
     .copy_done_slot  (copy_done_slot),
+    .copy_done_wslot (copy_done_wslot),
 
     .rd_load         (rd_load),
     .rd_beat         (rd_beat),

@@ -10,6 +10,7 @@ module crossing_reset (
   input  logic peer_request_in,
   input  logic peer_acknowledge_in,
   input  logic peer_hold_in,
+  input  logic peer_wait,
   output logic active,
   output logic request,
   output logic acknowledge,
@@ -64,14 +65,16 @@ module crossing_reset (
   assign own_clear_next = request ? (own_clear || peer_acknowledge) : (own_clear && peer_acknowledge);
 
   // hold rises with the request, so the peer has seen it before the request
-  // falls and its flush runs on without a gap into this side's drain
+  // falls and its flush runs on without a gap into this side's drain. The
+  // acknowledge of the peer's request waits while peer_wait is high, which
+  // the core side uses to take the fills already in the fill FIFO.
   always_ff @(posedge clk) begin
     request     <= request_next;
     own_clear   <= own_clear_next;
     peer_clear  <= peer_request;
     clear       <= own_clear_next || peer_request;
     active      <= request_next || own_clear_next;
-    acknowledge <= peer_clear;
+    acknowledge <= peer_clear && !peer_wait;
     hold        <= request_next || own_clear_next || peer_request || drain;
   end
 

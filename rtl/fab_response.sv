@@ -340,7 +340,9 @@ module fab_response
     fill_word_q.ordered <= ~(|(fill_pick & fill_failed));
   end
 
-  assign fillq_push = fill_valid_q & ~fence;
+  // No fill word is pushed after the edge at which the reset takes effect,
+  // so the core side sees the last one by the time it sees the reset
+  assign fillq_push = fill_valid_q & ~fence & ~rst;
   assign fillq_data = fill_word_q;
 
   // --------------------------------------------------------------------------

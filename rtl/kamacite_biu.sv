@@ -169,6 +169,7 @@ module kamacite_biu
   logic fab_hold;
   logic fab_peer_hold;
   logic fab_drain;
+  logic core_fill_wait;
 
   reset_sync u_core_reset_sync (
     .clk      (core_gclk),
@@ -189,6 +190,7 @@ module kamacite_biu
     .peer_request_in     (fab_request),
     .peer_acknowledge_in (fab_acknowledge),
     .peer_hold_in        (fab_hold),
+    .peer_wait           (core_fill_wait),
     .active              (core_active),
     .request             (core_request),
     .acknowledge         (core_acknowledge),
@@ -206,6 +208,7 @@ module kamacite_biu
     .peer_request_in     (core_request),
     .peer_acknowledge_in (core_acknowledge),
     .peer_hold_in        (core_hold),
+    .peer_wait           (1'b0),
     .active              (fab_active),
     .request             (fab_request),
     .acknowledge         (fab_acknowledge),
@@ -286,7 +289,7 @@ module kamacite_biu
     .wr_full  (fillq_full),
     .wr_used  (fillq_used),
     .rd_clk   (core_gclk),
-    .rd_clear (core_clear),
+    .rd_clear (core_clear && !core_fill_wait),
     .rd_pop   (fillq_pop),
     .rd_valid (fillq_valid),
     .rd_data  (fillq_rdata)
@@ -418,6 +421,8 @@ module kamacite_biu
     .clk             (core_gclk),
     .rst             (core_active),
     .xclear          (core_clear),
+    .peer_clear      (core_peer_clear),
+    .fill_wait       (core_fill_wait),
     .own_clear       (core_own_clear),
     .peer_hold       (core_peer_hold),
     .drain           (core_drain),

@@ -10,6 +10,8 @@ module probe_ctrl
   input  logic                     rst,
   input  logic                     flush,
   input  logic                     settled,
+  input  logic                     keep_wait,
+  input  logic                     fill_drained,
 
   // Compare and its outcome one clock later
   input  logic                     take,
@@ -56,7 +58,7 @@ module probe_ctrl
   output logic                     wd_block,
   output logic                     wb_line_done,
   output logic [SLOT_W-1:0]        wb_line_slot,
-  output logic                     wb_line_drop,
+  output logic [5:0]               wb_owed,
   output logic                     wb_wen,
   output logic [ROW_W-1:0]         wb_waddr,
   output logic [DATA_W-1:0]        wb_wdata,
@@ -66,7 +68,6 @@ module probe_ctrl
 
   // Lines kept over a fabric reset
   input  logic                     keep_ok,
-  input  logic                     keep_none,
   input  logic [SLOT_W-1:0]        keep_next,
   output logic                     keep_take,
   output logic [LINE_W-1:0]        keep_line,
@@ -74,7 +75,9 @@ module probe_ctrl
   input  logic [SLOT_W-1:0]        keep_ready_slot,
   output logic                     keep_ready_grant,
   input  logic [WB_SLOTS-1:0]      write_release,
+  input  logic [WB_SLOTS-1:0]      write_kept,
   output logic                     pinned_any,
+  output logic                     pin_waiting,
 
   // Fill delivery from the read buffer
   input  logic                     fillq_valid,
@@ -101,6 +104,7 @@ module probe_ctrl
   output logic                     copy_start,
   output logic                     copy_done,
   output logic [SLOT_W-1:0]        copy_done_slot,
+  output logic [SLOT_W-1:0]        copy_done_wslot,
 
   // Read data register loads
   output logic                     rd_load,
@@ -284,8 +288,8 @@ module probe_ctrl
   // toggle. While the fabric side is down a slot ends once its probe is
   // answered and any modified line has been taken, except that a line left
   // in the slot's own rows is pinned and the slot then ends with the write
-  // slot that names the line. Such a line is dropped only when no write slot
-  // is left to name it.
+  // slot that names the line. Such a line waits in its rows, after the flush
+  // if need be, until a write slot is free to name it.
   logic [PROBE_N-1:0] in_place;
   logic [PROBE_N-1:0] pin_wanted;
   logic [PROBE_N-1:0] pin_end;
@@ -302,8 +306,7 @@ module probe_ctrl
                         probe_free[s] ||
                         pin_end[s] ||
                         (flush && slot_busy[s] && !pinned[s] && !(probe_held && probe_id == PROBE_W'(s)) &&
-                         (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s] &&
-                         !(in_place[s] && !(settled && keep_none)));
+                         (!rec_taken[s] || rec_answered[s]) && !rec_data_owed[s] && !in_place[s]);
     end
   end
 
@@ -430,25 +433,8 @@ module probe_ctrl
   assign wb_line_done  = wb_pop;
   assign wb_line_slot  = wb_head;
 
-  // Writeback lines still owed when the fabric side goes down are dropped.
-  // Their data comes in acceptance order ahead of any later writeback, so a
-  // count of them is enough, and it lets their write slots be freed at once
-  // for kept lines. Their beats are not written.
-  logic [5:0] stale_lines;
-  logic       wb_stale;
-
-  assign wb_stale     = flush || (stale_lines != 6'd0);
-  assign wb_line_drop = wb_pop && wb_stale;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stale_lines <= '0;
-    end else if (flush) begin
-      stale_lines <= wb_order_count + 6'(req_wb) - 6'(wb_pop);
-    end else if (wb_pop && stale_lines != 6'd0) begin
-      stale_lines <= stale_lines - 6'd1;
-    end
-  end
+  // Writebacks accepted whose line is not yet in, for core_req_wb_ready
+  assign wb_owed = wb_order_count;
 
   // --------------------------------------------------------------------------
   // Fill pipeline
@@ -478,8 +464,8 @@ module probe_ctrl
 
   assign issue_second = row_valid && !row_beat;
   assign issue_copy   = copy_issue;
-  assign issue_fill   = !issue_second && !copy_arm && !copy_issue && !flush && fillq_valid;
-  assign issue_error  = flush && !row_valid && error_valid && !copy_arm && !copy_issue;
+  assign issue_fill   = !issue_second && !copy_arm && !copy_issue && fillq_valid;
+  assign issue_error  = flush && fill_drained && !row_valid && error_valid && !copy_arm && !copy_issue;
 
   assign fillq_pop = issue_fill;
   assign rb_ren    = issue_second || issue_copy || issue_fill || issue_error;
@@ -600,10 +586,11 @@ module probe_ctrl
   logic copy_write;
   logic copy_line_end;
 
-  assign copy_write     = row_valid && row_copy;
-  assign copy_line_end  = copy_write && row_beat;
-  assign copy_done      = copy_line_end;
-  assign copy_done_slot = row_slot;
+  assign copy_write      = row_valid && row_copy;
+  assign copy_line_end   = copy_write && row_beat;
+  assign copy_done       = copy_line_end;
+  assign copy_done_slot  = row_slot;
+  assign copy_done_wslot = row_write_slot;
 
   // --------------------------------------------------------------------------
   // Write buffer port and line-ready pushes
@@ -622,7 +609,7 @@ module probe_ctrl
   logic [PROBE_W-1:0] pin_slot;
 
   assign keep_beat = flush && keep_ok && wd_valid && wd_kind && !wd_beat;
-  assign pin_take  = settled && keep_ok && !keep_beat && !copy_arm && (|pin_wanted);
+  assign pin_take  = (settled || keep_wait) && keep_ok && !keep_beat && !copy_arm && (|pin_wanted);
   assign pin_slot  = lowest_probe(pin_wanted);
   assign keep_take = keep_beat || pin_take;
   assign keep_line = keep_beat ? rec_line[mod_head] : rec_line[pin_slot];
@@ -655,7 +642,8 @@ module probe_ctrl
     end
   end
 
-  assign pinned_any = |pinned;
+  assign pinned_any  = |pinned;
+  assign pin_waiting = |pin_wanted;
 
   always_comb begin
     if (!wd_kind) begin
@@ -670,7 +658,7 @@ module probe_ctrl
   end
 
   always_comb begin
-    wb_wen = (wd_valid && !(!wd_kind && wb_stale)) || copy_write;
+    wb_wen = wd_valid || copy_write;
     if (copy_write) begin
       wb_waddr = {row_write_slot, row_beat};
       wb_wdata = rb_rdata;
@@ -681,8 +669,9 @@ module probe_ctrl
   end
 
   // Line-ready words of kept lines go out after the flush, in clocks free of
-  // other words. Outside a forward, read_slot names the write-buffer slot
-  // that holds the line, which for a pinned line is its probe slot's.
+  // other words, also for a kept writeback or copy whose line comes in
+  // after the flush. Outside a forward, read_slot names the write-buffer
+  // slot that holds the line, which for a pinned line is its probe slot's.
   logic               line_push;
   logic [PROBE_N-1:0] pin_match;
 
@@ -692,7 +681,8 @@ module probe_ctrl
     end
   end
 
-  assign line_push        = (wd_line_end && !wb_line_drop) || copy_line_end;
+  assign line_push        = (wd_line_end && !(!wd_kind && write_kept[wb_head])) ||
+                            (copy_line_end && !write_kept[row_write_slot]);
   assign keep_ready_grant = !flush && keep_ready_want && !line_push && !lineq_full;
   assign lineq_push       = (!flush && line_push) || keep_ready_grant;
 
@@ -715,7 +705,8 @@ module probe_ctrl
     end
   end
 
-  assign busy = (|(slot_busy & ~pinned)) || row_valid || copy_issue || probe_held;
+  // A line waiting in its rows for a write slot does not hold the drain
+  assign busy = (|(slot_busy & ~pinned & ~in_place)) || row_valid || copy_issue || probe_held;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -10,6 +10,7 @@ module slot_table
   input  logic                                 rst,
   input  logic                                 flush,
   input  logic                                 settled,
+  input  logic                                 keep_wait,
 
   // Reservations ahead of the request pin register
   input  logic                                 read_ready,
@@ -81,15 +82,14 @@ module slot_table
   input  logic                                 copy_start,
   input  logic                                 copy_done,
   input  logic [SLOT_W-1:0]                    copy_done_slot,
+  input  logic [SLOT_W-1:0]                    copy_done_wslot,
 
   // Writeback data in
   input  logic                                 wb_line_done,
   input  logic [SLOT_W-1:0]                    wb_line_slot,
-  input  logic                                 wb_line_drop,
 
   // Lines kept over a fabric reset
   output logic                                 keep_ok,
-  output logic                                 keep_none,
   output logic [SLOT_W-1:0]                    keep_next,
   input  logic                                 keep_take,
   input  logic [LINE_W-1:0]                    keep_line,
@@ -98,6 +98,8 @@ module slot_table
   output logic [SLOT_W-1:0]                    keep_ready_slot,
   input  logic                                 keep_ready_grant,
   output logic [WB_SLOTS-1:0]                  write_release,
+  output logic [WB_SLOTS-1:0]                  write_kept,
+  output logic                                 copy_kept_pending,
   input  logic [WB_SLOTS-1:0]                  write_free_sync,
 
   output logic                                 busy
@@ -309,44 +311,70 @@ module slot_table
   logic [WB_SLOTS-1:0]   held;
   logic [WB_SLOTS-1:0]   cancelled;
   logic [WB_SLOTS-1:0]   copied;
+  logic [WB_SLOTS-1:0]   line_owed;
   logic [WB_SLOTS-1:0]   line_in_onehot;
+  logic [WB_SLOTS-1:0]   copy_in_onehot;
   logic [WB_SLOTS-1:0]   copy_take_onehot;
   logic [WB_SLOTS-1:0]   kept;
   logic [WB_SLOTS-1:0]   kept_ready;
-  logic [WB_SLOTS-1:0]   copy_mark;
-  logic [WB_SLOTS-1:0]   copy_unsent;
-  logic [WB_SLOTS-1:0]   copy_keep;
-  logic [WB_SLOTS-1:0]   copy_wait;
+  logic [WB_SLOTS-1:0]   take_mark;
+  logic [WB_SLOTS-1:0]   unsent;
+  logic [WB_SLOTS-1:0]   keep_held;
+  logic [WB_SLOTS-1:0]   open_held;
   logic [SLOT_W-1:0]     copy_slot;
+  logic                  keep_mode;
+  logic                  copy_keep_mode;
   logic                  keep_use;
   logic [WB_SLOTS-1:0]   keep_onehot;
   logic [WB_SLOTS-1:0]   keep_push_onehot;
   logic [WB_SLOTS-1:0]   keep_ready_onehot;
 
+  assign keep_mode = flush || keep_wait;
+
   always_comb begin
     for (int s = 0; s < WB_SLOTS; s++) begin
-      line_in_onehot[s]    = wb_line_done && !wb_line_drop && (wb_line_slot == SLOT_W'(s));
-      copy_take_onehot[s]  = copy_start && !flush && (copy_slot == SLOT_W'(s));
+      line_in_onehot[s]    = wb_line_done && (wb_line_slot == SLOT_W'(s));
+      copy_in_onehot[s]    = copy_done && (copy_done_wslot == SLOT_W'(s));
+      copy_take_onehot[s]  = copy_start && !copy_keep_mode && (copy_slot == SLOT_W'(s));
       keep_onehot[s]       = keep_use && (keep_next == SLOT_W'(s));
       keep_push_onehot[s]  = keep_push && (keep_push_slot == SLOT_W'(s));
       keep_ready_onehot[s] = keep_ready_grant && (keep_ready_slot == SLOT_W'(s));
-      copy_unsent[s]       = copied[s] && !cancelled[s] && (write_free_sync[s] == copy_mark[s]);
-      copy_keep[s]         = settled && held[s] && copy_unsent[s];
-      copy_wait[s]         = copied[s] && !cancelled[s] && !settled;
+      unsent[s]            = (write_free_sync[s] == take_mark[s]) && !(copied[s] && cancelled[s]);
+      open_held[s]         = held[s] && !kept[s] && !kept_ready[s];
+      keep_held[s]         = settled && open_held[s] && unsent[s];
       write_release[s]     = (marker_take && marker_released[s]) ||
-                             (flush && held[s] && !kept[s] && !kept_ready[s] && !copy_wait[s] && !copy_keep[s]);
+                             (settled && open_held[s] && !unsent[s]);
     end
   end
 
-  // A forward copy already in a write slot is kept over a fabric reset when
-  // the fabric side has not released that slot, which its write-slot toggle
-  // tells once the flush has settled. The toggle's value is recorded when the
-  // copy takes the slot. A copy of a fill with a double-bit error is marked
-  // cancelled, so it is never kept.
+  assign write_kept = kept | kept_ready;
+
+  // Every write slot that the fabric side has not released when a fabric
+  // reset comes is kept: a writeback, with its data in or still owed, a
+  // cancelled writeback whose snoop data was not read, and a forward copy.
+  // The fabric side flips the slot's write-free toggle at each release, and
+  // its value is recorded when the slot is taken, so once the flush has
+  // settled an unmoved toggle shows a line never sent. A copy of a fill with
+  // a double-bit error is marked cancelled and is never kept.
   always_ff @(posedge clk) begin
     for (int s = 0; s < WB_SLOTS; s++) begin
-      if (copy_take_onehot[s]) begin
-        copy_mark[s] <= write_free_sync[s];
+      if (write_write_onehot[s] || copy_take_onehot[s] || keep_onehot[s]) begin
+        take_mark[s] <= write_free_sync[s];
+      end
+    end
+  end
+
+  // A slot owes its line from its capture or copy until the line is in
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_owed <= '0;
+    end else begin
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        if (write_write_onehot[s] || copy_take_onehot[s] || (keep_onehot[s] && !keep_take)) begin
+          line_owed[s] <= 1'b1;
+        end else if (keep_onehot[s] || line_in_onehot[s] || copy_in_onehot[s]) begin
+          line_owed[s] <= 1'b0;
+        end
       end
     end
   end
@@ -374,7 +402,7 @@ module slot_table
           if (write_release[s]) begin
             held[s]    <= 1'b0;
           end
-          if (copy_keep[s]) begin
+          if (keep_held[s]) begin
             copied[s]  <= 1'b0;
           end
           if (hit_wb[s]) begin
@@ -514,13 +542,12 @@ module slot_table
 
   assign {write_pick_valid, write_pick} = lowest_set(32'(write_free));
 
-  // During the flush a kept line takes the pick ahead of the reservation.
+  // While lines are kept a kept line takes the pick ahead of the reservation.
   // When either takes it while write_ready is high, the request reservation has
   // just moved into the pin register, which returns it a clock later, so it
   // is dropped here to avoid two owners of one slot.
-  assign copy_refill  = copy_any && !copy_slot_valid && !flush;
-  assign keep_refill  = flush && !keep_ok;
-  assign keep_none    = !keep_ok && !write_pick_valid;
+  assign copy_refill  = copy_any && !copy_slot_valid && !copy_keep_mode;
+  assign keep_refill  = keep_mode && !keep_ok;
   assign write_refill = (!write_next_valid || write_ready) && !copy_refill && !keep_refill;
   assign write_ok     = (write_next_valid && !write_ready) || (write_pick_valid && !copy_refill);
   assign write_take   = write_pick_valid && (copy_refill || keep_refill || write_refill);
@@ -541,7 +568,7 @@ module slot_table
     if (rst) begin
       copy_slot_valid <= 1'b0;
       copy_slot       <= '0;
-    end else if (copy_start || flush) begin
+    end else if (copy_start || copy_keep_mode) begin
       copy_slot_valid <= 1'b0;
     end else if (copy_refill) begin
       copy_slot_valid <= write_pick_valid;
@@ -553,7 +580,7 @@ module slot_table
     if (rst) begin
       keep_ok   <= 1'b0;
       keep_next <= '0;
-    end else if (!flush || keep_use) begin
+    end else if (!keep_mode || keep_use) begin
       keep_ok <= 1'b0;
     end else if (keep_refill) begin
       keep_ok   <= write_pick_valid;
@@ -562,7 +589,7 @@ module slot_table
   end
 
   // A copy's reservation that the flush drops goes back to the list, and so
-  // does an unused reservation for kept lines when the flush ends
+  // does an unused reservation for kept lines once none waits
   always_ff @(posedge clk) begin
     if (rst) begin
       write_free <= '1;
@@ -570,8 +597,8 @@ module slot_table
       for (int s = 0; s < WB_SLOTS; s++) begin
         if (write_release[s] ||
             (return_write && req_write_slot == SLOT_W'(s)) ||
-            (flush && copy_slot_valid && copy_slot == SLOT_W'(s)) ||
-            (!flush && keep_ok && keep_next == SLOT_W'(s))) begin
+            (copy_keep_mode && copy_slot_valid && copy_slot == SLOT_W'(s)) ||
+            (!keep_mode && keep_ok && keep_next == SLOT_W'(s))) begin
           write_free[s] <= 1'b1;
         end else if (write_take && write_pick == SLOT_W'(s)) begin
           write_free[s] <= 1'b0;
@@ -586,21 +613,24 @@ module slot_table
 
   // A kept line waits in its write slot until the drain ends. Its request
   // word then goes into the request FIFO, lowest slot first, and its
-  // line-ready word follows in a later clock, as for a writeback accepted
-  // from the core. core_req_ready stays low until every request word is in
-  // the FIFO. A fabric reset before the line-ready word has gone out also
-  // lost the request word, so the slot is kept again.
+  // line-ready word follows in a later clock once its line is in, as for a
+  // writeback accepted from the core. Both readies stay low until every
+  // request word is in the FIFO and no kept line waits for a write slot. A
+  // fabric reset before the line-ready word has gone out also lost the
+  // request word, so the slot is kept again.
   logic [WB_SLOTS-1:0] keep_push_left;
   logic [SLOT_W:0]     keep_push_pick;
   logic                keep_push_valid;
   logic [SLOT_W:0]     keep_ready_pick;
+  logic [WB_SLOTS-1:0] keep_ready_left;
 
   // The next slot to push is picked a clock ahead, without the slot pushed
   // in this clock, for timing. The pick is cleared during the flush, which
   // may still add kept lines, so the first push waits a clock after it.
   assign keep_push_left  = kept & ~keep_push_onehot;
   assign keep_push_pick  = lowest_set(32'(keep_push_left));
-  assign keep_ready_pick = lowest_set(32'(kept_ready));
+  assign keep_ready_left = kept_ready & ~line_owed;
+  assign keep_ready_pick = lowest_set(32'(keep_ready_left));
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -626,7 +656,7 @@ module slot_table
       kept_ready <= '0;
     end else begin
       for (int s = 0; s < WB_SLOTS; s++) begin
-        if (keep_onehot[s] || (flush && kept_ready[s]) || copy_keep[s]) begin
+        if (keep_onehot[s] || (flush && kept_ready[s]) || keep_held[s]) begin
           kept[s] <= 1'b1;
         end else if (keep_push_onehot[s]) begin
           kept[s] <= 1'b0;
@@ -646,10 +676,10 @@ module slot_table
 
   // Forwarded reads join in delivery order once the forward is final. The
   // head is copied once the result that names it has been pushed and a
-  // write slot is reserved for it. While the fabric side is down the list
-  // is kept: each head is copied into the slot reserved for kept lines and
-  // kept, without its result, and a head whose fill had a double-bit error,
-  // or that finds no write slot left, is dropped.
+  // write slot is reserved for it. Every entry on the list when the fabric
+  // side goes down is kept: each is copied into the slot reserved for kept
+  // lines, during the flush or after it as kept write slots are released,
+  // without its result. A head whose fill had a double-bit error is dropped.
   logic [SLOT_W:0] copy_list [READ_SLOTS];
   logic [5:0]      copy_wr;
   logic [5:0]      copy_rd;
@@ -659,11 +689,15 @@ module slot_table
   logic [SLOT_W:0] copy_at_rd;
   logic [SLOT_W:0] copy_after_rd;
   logic [SLOT_W:0] copy_head;
+  logic [5:0]      copy_kept_left;
 
-  assign copy_join = dl_done && dl_forward;
-  assign copy_any  = copy_wr != copy_rd;
-  assign copy_skip = flush && copy_any && !copy_start && (copy_error || (settled && keep_none));
-  assign keep_use  = keep_take || (flush && copy_start);
+  assign copy_join      = dl_done && dl_forward;
+  assign copy_any       = copy_wr != copy_rd;
+  assign copy_keep_mode = flush || (copy_kept_left != 6'd0);
+  assign copy_skip      = copy_keep_mode && copy_any && !copy_start && copy_error;
+  assign keep_use       = keep_take || (copy_keep_mode && copy_start);
+
+  assign copy_kept_pending = copy_kept_left != 6'd0;
 
   // A copy starts or is skipped in one clock, never both
   assign copy_advance = copy_start || copy_skip;
@@ -681,6 +715,17 @@ module slot_table
   always_ff @(posedge clk) begin
     if (copy_join) begin
       copy_list[copy_wr[4:0]] <= {dl_error, dl_slot};
+    end
+  end
+
+  // Entries on the list during the flush, counted down as they leave it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_kept_left <= '0;
+    end else if (flush) begin
+      copy_kept_left <= (copy_wr + 6'(copy_join)) - (copy_rd + 6'(copy_advance));
+    end else if (copy_advance && copy_kept_left != 6'd0) begin
+      copy_kept_left <= copy_kept_left - 6'd1;
     end
   end
 
@@ -706,10 +751,12 @@ module slot_table
   end
 
   assign {copy_error, copy_read_slot} = copy_head;
-  assign copy_ready      = copy_any && (flush ? (keep_ok && !copy_error) : (copy_slot_valid && announced[copy_read_slot]));
-  assign copy_write_slot = flush ? keep_next : copy_slot;
+  assign copy_ready      = copy_any && (copy_keep_mode ? (keep_ok && !copy_error) : (copy_slot_valid && announced[copy_read_slot]));
+  assign copy_write_slot = copy_keep_mode ? keep_next : copy_slot;
 
-  assign busy = (|read_used) || (|(held & ~kept & ~kept_ready));
+  // The drain does not wait for forward copies, which may wait for kept
+  // lines to be written back first
+  assign busy = (|(read_used & (allocated | ~forward))) || (|open_held);
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -747,7 +794,7 @@ module slot_table
             else $error("slot_table: marker releases write slot %0d not in use", s);
         end
         if (line_in_onehot[s]) begin
-          assert (held[s] && !copied[s] && !kept[s])
+          assert (held[s] && !copied[s])
             else $error("slot_table: line for write slot %0d, which owes none", s);
         end
       end
