@@ -677,8 +677,8 @@ edge and is idle from the next. The other domain keeps working:
   all of them have ended. Every line that may be the only current copy is
   kept and written back after the reset:
 
-  - a writeback transferred on core_req and not answered DONE before
-    fab_rst_n fell, whether its data has been transferred or is still owed
+  - a writeback transferred on core_req and not answered DONE or ERROR
+    before fab_rst_n fell, whether its data has been transferred or is still owed
     on core_wd;
   - the modified line of a probe sent before the reset, and the line of a
     writeback cancelled by an inbound request, unless beat 1 of its snoop
@@ -729,7 +729,8 @@ transaction of the unit in flight. It presents no response, data beat or
 DEFER_REPLY for any of them after the fall, and it takes no request, snoop
 result or data beat of the unit from then on, except the beats of snoop
 data presented up to the edge at which the fabric side takes its reset. A
-writeback that it had not answered DONE before the fall is presented again
+writeback that it had not answered DONE or ERROR before the fall is
+presented again
 after the reset with the same data, so it may have written that data or
 not. For a read that it answered DATA or DEFER_REPLY, it keeps the current
 copy of the line, in memory where the line came from another agent's snoop

@@ -791,10 +791,13 @@ probe_free (12)   fab, core   one toggle per probe slot, flipped when the
                               slot's modified line has been read; cleared
                               only with the crossing ends
 write_free (20)   fab, core   one toggle per write slot, flipped when the
-                              fabric side releases the slot; cleared only
-                              with the crossing ends (section 8.3)
-credit_hold       core, fab   the core side is flushing or holds a line
-                              pinned in a probe slot (section 8.3)
+                              slot's line has left (DONE or ERROR taken, or
+                              the second row of its snoop data read);
+                              cleared only with the crossing ends (section
+                              8.3)
+credit_hold       core, fab   the core side is flushing, holds a line
+                              pinned in a probe slot or has a kept line
+                              waiting for a write slot (section 8.3)
 ================  ==========  ==============================================
 
 8. Resets
@@ -871,8 +874,10 @@ is in its own reset, so two resets that overlap both complete.
 The steps add two synchroniser round trips to a reset. With c the period of
 the resetting domain's clock and p that of the other, and the reset pin
 falling at t0 and rising at t1, the domain leaves reset no later than
-max(t0 + 8c + 5p, t1 + 5c) + 5p + 4c. Each synchroniser pass is counted as
-three clocks of its receiving domain.
+max(t0 + 8c + 5p, t1 + 5c) + 5p + 4c, and after a fabric reset the core
+side adds the time it takes to deliver the fills left in the fill FIFO, two
+core clocks a fill (section 8.3). Each synchroniser pass is counted as three
+clocks of its receiving domain.
 
 The synchronisers of the handshake are not cleared. At power-up their state
 and that of the registers above is undefined until both clocks have run, and
@@ -883,7 +888,7 @@ both have started. A reset of one domain alone has no such condition.
 The probe-slot and write-slot toggles (sections 5.3 and 8.3) are not
 pointers and are cleared only for a core reset, by peer_clear on the fabric
 side and by own_clear on the core side. A fabric reset leaves them as they
-are, so every release that the fabric side made before its reset reaches the
+are, so every flip that the fabric side made before its reset reaches the
 core side (section 8.3). They do not flip from the clock in which the
 synchronised fabric reset rises, because a second row read at that edge
 never reaches the pins. A line therefore counts as read only when its second
@@ -971,11 +976,14 @@ No kept line is dropped for want of a write slot. Lines that find none,
 pinned lines and entries of the copy list, wait after the flush until kept
 lines written back before them free a slot, and the reserve then goes to
 them in turn. The drain does not wait for them. At most 18 accepted
-writebacks owe their data (interface specification, section 2.9), so at
-least two write slots are always free, reserved for the core request, or
-held by a line that is written back without the cluster. Kept lines
-therefore get write slots in turn while no probe is sent, whatever the
-cluster holds back. The core side raises credit_hold from its flush until
+writebacks owe their data (interface specification, section 2.9), so
+besides the slot reserved for the core request at least one write slot is
+always free or held by a line that is written back without the cluster.
+Kept lines therefore get write slots in turn while no probe is sent,
+whatever the cluster holds back. A kept writeback whose line is still owed
+is pushed only once its line is in or no kept line waits for a slot,
+because its request would wait in a place on the fabric side, and three
+such places stop every writeback behind them. The core side raises credit_hold from its flush until
 no kept line waits for a write slot and the last pinned slot is free, and
 keeps both readies low until no kept line waits and every kept request
 word has been pushed. The fabric side returns no inbound credit meanwhile.
@@ -1913,18 +1921,23 @@ Pinned lines      A modified probe line that is already in its probe slot's
                   Before, the line stayed in its probe slot and was lost
                   although it could be the only current copy (review S5,
                   ``runs/rtl_reset_lines.rst``).
-Owed writebacks   A writeback whose data is owed at a fabric reset frees its
-                  write slot at once, and its data is dropped by a count of
-                  such lines as it arrives (section 8.3). Before, it held its
-                  write slot until the data came, which the cluster may put
-                  off until it has been probed, so a modified probe line
-                  could find every write slot taken and be lost (review S5,
-                  ``runs/rtl_reset_lines.rst``).
+Kept writebacks   Every write slot whose line has not left at a fabric
+                  reset is kept, a writeback whose data is still owed
+                  included, and the data is written into the slot when it
+                  comes. At most 18 writebacks owe their data, kept lines
+                  that find no write slot wait after the flush with the
+                  readies and credits closed, and fills already in the fill
+                  FIFO are delivered (section 8.3, interface 2.9 and 7.1).
+                  Writebacks not yet done had been dropped, a kept line that
+                  found no write slot was lost, and complete fills were
+                  completed with an error, although each could be the only
+                  current copy (``runs/rtl_fabric_reset.rst``).
 Kept forwards     A forwarded fill whose snoop data the fabric side has not
                   sent at a fabric reset is kept and written back: the copy
-                  list is copied out during the flush, and a copy already
-                  in a write slot is kept when the new write-slot toggle of
-                  that slot has not moved (sections 7, 8.2 and 8.3). Before,
+                  list is copied out during the flush or after it, and a
+                  copy already in a write slot is kept when the write-slot
+                  toggle of that slot has not moved (sections 7, 8.2 and
+                  8.3). Before,
                   the forward was dropped, although a fill for ownership can
                   be the only current copy (review S5,
                   ``runs/rtl_reset_lines.rst``).

@@ -40,6 +40,7 @@ module fab_data_out
   output logic [31:0]         writeback_pending,
   output logic [5:0]          writeback_queued,
   output logic [31:0]         slot_release,
+  output logic [WB_SLOTS-1:0] line_left,
   output logic                busy,
 
   // Write buffer read port
@@ -164,6 +165,11 @@ module fab_data_out
   // A slot goes back once all its jobs are out and a cancelled writeback in
   // it has been dropped
   assign slot_release = (release_wanted | wanted_set) & ~owed & ~writeback_pending & ~32'(cancel_bits);
+
+  // A write slot's line has left once its DONE or ERROR is taken or the
+  // second row of its snoop data is read, which can come before the release
+  // while a cancelled writeback waits to be dropped
+  assign line_left = wanted_set[WB_SLOTS-1:0];
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin

@@ -189,6 +189,7 @@ module fab_side
   logic [31:0]              writeback_pending;
   logic [5:0]                 writeback_queued;
   logic [31:0]              slot_release;
+  logic [WB_SLOTS-1:0]      line_left;
   logic                     data_busy;
 
   logic                     packet_valid;
@@ -225,13 +226,14 @@ module fab_side
     end
   end
 
-  // Write slots are returned by markers. Their toggles, kept alike, only
-  // tell the core side after a fabric reset which forward copies were sent.
+  // Write slots are returned by markers. Their toggles, kept alike, flip
+  // once the slot's line has left and only tell the core side after a
+  // fabric reset which lines were never sent.
   always_ff @(posedge clk) begin
     if (peer_clear) begin
       write_free_toggle <= '0;
     end else if (!fence && !rst && !rst_sync) begin
-      write_free_toggle <= write_free_toggle ^ slot_release[WB_SLOTS-1:0];
+      write_free_toggle <= write_free_toggle ^ line_left;
     end
   end
 
@@ -538,6 +540,7 @@ module fab_side
     .writeback_pending (writeback_pending),
     .writeback_queued  (writeback_queued),
     .slot_release      (slot_release),
+    .line_left         (line_left),
     .busy              (data_busy),
     .wb_ren            (wb_ren),
     .wb_raddr          (wb_raddr),

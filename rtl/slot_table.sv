@@ -256,9 +256,13 @@ module slot_table
           if (start_onehot[i]) begin
             started[i] <= 1'b1;
           end
+          // No marker comes for a read of the old fabric session, so a
+          // slot in use during a flush is released without one
           if (done_onehot[i]) begin
             allocated[i] <= 1'b0;
-            unordered[i] <= !dl_ordered;
+            unordered[i] <= !dl_ordered || flush;
+          end else if (flush) begin
+            unordered[i] <= 1'b1;
           end
           if (marker_take && marker_ordered[i]) begin
             ordered[i] <= 1'b1;
@@ -626,8 +630,12 @@ module slot_table
 
   // The next slot to push is picked a clock ahead, without the slot pushed
   // in this clock, for timing. The pick is cleared during the flush, which
-  // may still add kept lines, so the first push waits a clock after it.
-  assign keep_push_left  = kept & ~keep_push_onehot;
+  // may still add kept lines, so the first push waits a clock after it. A
+  // kept writeback whose line is still owed is pushed only once its line is
+  // in or no kept line waits for a write slot. Its request would take a
+  // place on the fabric side and wait there for the cluster, which may wait
+  // for a probe, and three such places stop every writeback behind them.
+  assign keep_push_left  = kept & ~keep_push_onehot & ~(line_owed & {WB_SLOTS{keep_wait}});
   assign keep_push_pick  = lowest_set(32'(keep_push_left));
   assign keep_ready_left = kept_ready & ~line_owed;
   assign keep_ready_pick = lowest_set(32'(keep_ready_left));
