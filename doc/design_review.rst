@@ -278,3 +278,57 @@ W15   low         The figures of section 10.2 for two         Each row names its
                                                               55 in section 1.4 and 21 to 56 in the
                                                               throughput record, section 7
 ====  ==========  ==========================================  ==========================================  =========================================
+
+1.6 Sixth Review
+----------------
+
+The change that keeps every line that may be the only current copy over a
+fabric reset (kept writebacks, kept lines waiting for write slots after the
+flush, the limit of 18 writebacks that owe their data and the fill FIFO
+drained before its clear) was reviewed after its first RTL was written, by
+a reviewer who had only the requirements, the specification, the interface
+specification and the change, and who read the RTL of the core side, the
+crossing reset and the units of the fabric side that release write slots.
+No simulation was run. The review worked cases for a writeback presented
+just before the reset, one accepted after the fall, 18 held writebacks with
+12 late probe lines and 10 waiting copies, a second fabric reset and a core
+reset during the wait, a DONE taken just before the reset, a cancelled
+writeback, the fill drain at clock ratios of 1:8 and 8:1, and operation
+without a reset. It did not examine the timing of fab_data_in, the drain of
+the fabric side after a core reset, the arithmetic of section 10.1 or the
+testbench.
+
+====  ==========  ==========================================  ==========================================  =========================================
+ID    Severity    Failing case                                Fix                                         Covered by
+====  ==========  ==========================================  ==========================================  =========================================
+K1    serious     Three kept writebacks whose data the        A kept writeback whose line is owed is      reset_lines run, case 1b
+                  cluster holds are pushed ahead of a         pushed only once its line is in or no
+                  pinned probe line. Their rows fill the      kept line waits for a write slot
+                  three writeback places on the fabric side   (section 8.3)
+                  and wait for data, so the pinned line is
+                  never presented, credit_hold stays high,
+                  no probe is sent and the cluster never
+                  sends the data
+K2    serious     A cancelled writeback whose snoop data      The write-slot toggle flips when the        fab_reset run
+                  has gone out waits behind an older read     line has left (DONE or ERROR taken, or
+                  for its drop, so its slot is not released   the second row of its snoop data read),
+                  and its toggle has not moved. A fabric      not at the release (section 7)
+                  reset keeps it and writes it back again,
+                  over what the snooper may have written
+K3    moderate    A forwarded read whose marker was lost in   A read slot in use during a flush owes no   reset_lines run, case 1b
+                  the flush is copied after it. The slot      marker and is released once its copy is
+                  waits for a marker that never comes and     done
+                  is never freed
+K4    low         The bound on leaving reset in section 8.2   Section 8.2 adds the fill drain, two core   documents parsed with docutils
+                  leaves out the fill drain, which at a core  clocks a fill
+                  clock eight times slower takes about 336
+                  core clocks
+K5    low         Section 15.5 still said that owed           Rows rewritten to the kept writebacks       documents parsed with docutils
+                  writeback data is dropped by a count and
+                  that the copy list is copied during the
+                  flush only
+K6    low         Interface 7.1 kept every writeback not      Interface 7.1 says DONE or ERROR            fab_reset run
+                  answered DONE, but one answered ERROR
+                  flips its toggle and is not kept, as
+                  interface 5.4 requires
+====  ==========  ==========================================  ==========================================  =========================================
