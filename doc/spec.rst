@@ -983,13 +983,15 @@ Kept lines therefore get write slots in turn while no probe is sent,
 whatever the cluster holds back. A kept writeback whose line is still owed
 is pushed only once its line is in or no kept line waits for a slot,
 because its request would wait in a place on the fabric side, and three
-such places stop every writeback behind them. The core side raises credit_hold from its flush until
-no kept line waits for a write slot and the last pinned slot is free, and
-keeps both readies low until no kept line waits and every kept request
-word has been pushed. The fabric side returns no inbound credit meanwhile.
-No probe then waits for a pinned slot, which keeps the slot count of
-section 10.1, and no inbound request can meet a kept line that no compare
-covers.
+such places stop every writeback behind them.
+
+The core side keeps both readies low until no kept line waits for a write
+slot and every kept request word has been pushed. It raises credit_hold
+from its flush until then and until the last pinned slot is free, and the
+fabric side returns no inbound credit meanwhile. No probe then waits for a
+pinned slot, which keeps the slot count of section 10.1, no inbound request
+can meet a kept line that no compare covers, and no snoop cancels a kept
+writeback whose request word the fabric side has not yet received.
 
 When the drain ends, the request word of each kept line (a writeback of its
 line with attributes 0 and its write slot) is pushed into the request FIFO,

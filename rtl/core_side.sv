@@ -149,6 +149,7 @@ module core_side
   // list. They are seen by no compare, so the readies and the inbound
   // credits stay closed until every one has a write slot.
   logic keep_wait;
+  logic keep_hold;
   logic pin_waiting;
   logic copy_kept_pending;
 
@@ -161,9 +162,11 @@ module core_side
   end
 
   // No inbound credit is returned while a line is pinned in a probe slot,
-  // since its slot is held until the line has been written back
+  // since its slot is held until the line has been written back, nor until
+  // every kept request word is in the request FIFO, so that no snoop cancels
+  // a kept writeback that the fabric side has not yet seen
   always_ff @(posedge clk) begin
-    credit_hold <= rst || flush || pinned_any || keep_wait;
+    credit_hold <= rst || flush || pinned_any || keep_wait || keep_hold;
   end
 
   // --------------------------------------------------------------------------
@@ -265,7 +268,6 @@ module core_side
   logic [SLOT_W-1:0]                 keep_next;
   logic                              keep_take;
   logic [LINE_W-1:0]                 keep_line;
-  logic                              keep_hold;
   logic                              keep_ready_want;
   logic [SLOT_W-1:0]                 keep_ready_slot;
   logic                              keep_ready_grant;
