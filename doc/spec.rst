@@ -1958,6 +1958,18 @@ Writeback path    A writeback is accepted on a ready of its own,
                   (``runs/rtl_throughput.rst``). The change gives 2.000 per
                   line in over seeds 1 to 16 at depths 24 and 32. It was
                   reviewed before its RTL (design review, section 1.4).
+Credit at beat 1  The owed flag of a sequence number clears when beat 1 of
+                  its snoop data is loaded into the fab_dout pin register,
+                  not when its job starts (section 5.5). The credit that
+                  admits inbound request P came two clocks before beat 1 of
+                  request P - 32, against interface 4.5
+                  (``runs/rtl_fabric_reset.rst``).
+Reset re-timing   reset_sync re-times the asynchronous assertion through two
+                  plain flops, so every flop of a domain takes the reset at
+                  one edge (section 8.1). The flops behind the synchroniser
+                  sampled its asynchronously set output on separate paths,
+                  so near an edge a probe line could be lost or sent twice
+                  (``runs/rtl_fabric_reset.rst``).
 ================  ==========================================================
 
 The RTL was frozen at commit 67e7de0 for route-9 and route-10

@@ -1,0 +1,96 @@
+==========================================
+Fabric Reset and Inbound Credits: RTL 1.2
+==========================================
+
+1. Faults
+=========
+
+Three faults of the RTL of commit 7f8d01c against the interface
+specification were worked through as cases. Each is listed below with its
+rule and what the RTL did.
+
+=====================  ==========================================  ==========================================
+Fault                  Rule                                        RTL of commit 7f8d01c
+=====================  ==========================================  ==========================================
+Early inbound credit   Interface 4.5: the credit that admits       snoop_result cleared the owed flag of a
+                       inbound request P is held while the snoop   sequence number when fab_data_out started
+                       data of request P - 32 has not been sent    its job, two clocks before beat 1 reached
+                                                                   the pins. With the fill of a forwarded
+                                                                   read held 400 fabric clocks, the credit
+                                                                   that admits request 32 came at edge 503,
+                                                                   beat 0 of request 0 at 504 and beat 1 at
+                                                                   505.
+Split reset            Interface 7.1: a probe line is kept unless  reset_sync's output, set asynchronously,
+assertion              beat 1 of its snoop data was presented, so  went straight into the D inputs of the
+                       it reaches the fabric exactly once          request, active and hold flops of
+                                                                   crossing_reset and the enables of the 32
+                                                                   slot-release toggles of fab_side. Near an
+                                                                   edge some could take the reset and others
+                                                                   not, so a line could be lost (toggle
+                                                                   flipped, beat 1 never presented) or sent
+                                                                   twice (toggle still, beat 1 presented).
+Lines lost at a        Requirement 1 and interface 7.1: a line     Writebacks not yet done were dropped, a
+fabric reset           that may be the only current copy is kept   kept line that found no write slot was
+                                                                   dropped, and complete fills were
+                                                                   completed with core_rd_error. Not yet
+                                                                   mended in the RTL of this record.
+=====================  ==========================================  ==========================================
+
+2. Fixes
+========
+
+The commits below carry the first two fixes with the specification.
+
+=========  ==================================================================
+Commit     Change
+=========  ==================================================================
+7aa9eb9    The owed flag of a sequence number clears at the edge that loads
+           beat 1 of its snoop data into the fab_dout pin register
+           (fab_data_out's snoop_sent), so the credit for request P comes at
+           least one fabric clock after beat 1 of request P - 32 (spec 5.5,
+           interface 4.5).
+ea7e65a    reset_sync re-times the asynchronous assertion through two plain
+           flops. Its output changes only at a clock edge, the second after
+           the reset pin falls, and it is the only register that takes the
+           reset from the pin, so every flop of the domain takes a reset at
+           the same edge, the third after the fall (spec 8.1, interface
+           7.1). The reset bound in common.sdc and the reset crossing entry
+           name what they cover.
+=========  ==================================================================
+
+No simulation can show the race of the split assertion, because every flop
+sees the same value in a zero-delay run. ``make reset-check`` stands in for
+it (the checks README, section 8). On the RTL of commit 239abd2 it failed
+with 3 receivers of the asynchronous flops on core_rst_n and 35 on
+fab_rst_n; on commit ea7e65a it passes with one receiver in each domain.
+
+3. Bench
+========
+
+The bench was built at -O0 from commit 105e96d on, because the runs compile
+into one C++ function of about 29 MB. The build took 25 minutes 39 s at -Os
+and 1 minute 55 s at -O0, and the workload run 2.7 s. The workload figures
+at commit 105e96d, over seeds 1 to 16 (``make bench-seeds`` and ``make
+bench-depth32``), are given below against those of commit 7f8d01c.
+
+===========================  =====================  =====================
+Figure                       Commit 7f8d01c         Commit 105e96d
+===========================  =====================  =====================
+Line in, depth 24            2.000 on every seed    2.000 on every seed
+Line out, depth 24           2.000 to 2.005         2.001 to 2.005
+Line out, default seed       2.002                  2.001
+Line in, depth 32            2.000 on every seed    2.000 on every seed
+Line out, depth 32           2.000 to 2.004         2.000 to 2.007
+Request in, depth 32         2.000 on every seed    2.000, and 2.001 on seed 13
+Snoop bounds                 6 and 5                6 and 5
+===========================  =====================  =====================
+
+The credit now waits two clocks longer behind an owed line, which costs one
+inbound request in the window of seed 13 at depth 32. Line out keeps the
+cause of ``rtl_throughput.rst``, section 7.1. Both stay listed in
+``signoff/pending``.
+
+The run fab_reset of make bench failed on commit ea7e65a, because its
+directed cases aimed at the reset edge of the old RTL: 16 errors that a kept
+line was not written back before an inbound credit (lines with one beat out
+at the reset, now sent) and 7 scenarios not reached.
