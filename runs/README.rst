@@ -118,3 +118,6 @@ figures from its sign-off in the same way.
   and the views now in ``handoff/``.
 - ``route_14.rst``: route-14, the release run of release 1.1 at commit
   1c4431b, with its stage times and sign-off.
+- ``rtl_fabric_reset.rst``: the early inbound credit, the split reset
+  assertion and the lines lost at a fabric reset, their fixes, the reset
+  check and the workload figures after them.
