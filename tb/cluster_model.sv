@@ -63,12 +63,21 @@ module cluster_model
   real           edge_time;
   bit            in_reset;
   longint        reset_step;
+  int            reset_edges;
+  real           core_fall_time;
   longint        release_step;
   longint        fab_reset_step;
-  real           fab_reset_time;
   real           reset_time;
   real           up_time;
   bit            fab_reset_seen;
+
+  // Core clock edges since fab_rst_n last fell, and since the fabric side
+  // took that reset
+  real           fab_fall_time;
+  bit            fab_low;
+  real           fab_fall_counted;
+  int            fab_fall_edges;
+  int            fab_taken_edges;
 
   logic [511:0]  copy [LINES_MAX];
   req_rec        by_id [128];
@@ -150,9 +159,17 @@ module cluster_model
     edge_time = 0;
     in_reset = 1;
     reset_step = 0;
+    // As in the fabric model, the reset held from time zero may be taken one
+    // edge later
+    reset_edges = -1;
+    core_fall_time = 0;
+    fab_fall_time = 0;
+    fab_low = 1;
+    fab_fall_counted = -1;
+    fab_fall_edges = 0;
+    fab_taken_edges = 0;
     release_step = 0;
     fab_reset_step = 0;
-    fab_reset_time = 0;
     reset_time = 0;
     up_time = 0;
     fab_reset_seen = 0;
@@ -967,6 +984,8 @@ module cluster_model
     in_reset = 1;
     core_in_reset = 1;
     reset_step = step;
+    reset_edges = 0;
+    if (core_fall_time < edge_time - core_period) core_fall_time = $realtime;
     reset_time = edge_time;
     core_resets++;
     core_reset_time = edge_time;
@@ -998,8 +1017,10 @@ module cluster_model
     foreach (probe_wait[i]) probe_wait[i].unprobed_ok = 1;
   endfunction
 
+  // The core side takes its reset at the third core clock edge after the
+  // fall, and its outputs are idle from the next (interface 7.1)
   function automatic void reset_checks();
-    if (step - reset_step > 4) begin
+    if (reset_edges > RESET_EDGE) begin
       if (core_req_ready || core_req_wb_ready) error("cluster: a request ready high during the core reset");
       if (core_wd_ready) error("cluster: core_wd_ready high during the core reset");
       if (core_prs_ready) error("cluster: core_prs_ready high during the core reset");
@@ -1028,6 +1049,28 @@ module cluster_model
     end
   endfunction
 
+  // After fab_rst_n falls both request readies are low from the eighth core
+  // clock edge (interface 7.1). With a clock below its rate the fabric side
+  // may take its reset later than that, so the readies are then also given
+  // the synchroniser's two core clocks and the ready register's one after
+  // the edge at which it did. At the nominal clocks that edge comes first.
+  function automatic bit ready_low_due();
+    return fab_fall_edges >= READY_EDGES && fab_taken_edges >= 3;
+  endfunction
+
+  // A fall in the time step of this sampling may not have been recorded yet
+  function automatic void count_fab_fall();
+    if (!fab_rst_n && !fab_low && fab_fall_time < edge_time - core_period) fab_fall_time = $realtime;
+    fab_low = !fab_rst_n;
+    if (fab_fall_time != fab_fall_counted) begin
+      fab_fall_counted = fab_fall_time;
+      fab_fall_edges = 0;
+      fab_taken_edges = 0;
+    end
+    if (edge_time > fab_fall_time) fab_fall_edges++;
+    if (fab_reset_taken > fab_fall_time && edge_time > fab_reset_taken) fab_taken_edges++;
+  endfunction
+
   function automatic void ready_checks();
     bit     up;
     // The ports of the core domain are up no later than the edge after it
@@ -1037,7 +1080,6 @@ module cluster_model
       if (!fab_reset_seen) begin
         fab_reset_seen = 1;
         fab_reset_step = step;
-        fab_reset_time = edge_time;
         old_probes = (probe_held != null) + to_apply.size() + answers.size() + probe_lines.size();
         foreach (open_slots[i]) open_slots[i].lax = 1;
       end
@@ -1046,10 +1088,9 @@ module cluster_model
         if (probe_wait.size() > 0) note($sformatf("%0d inbound requests of the fabric reset were not probed", probe_wait.size()));
         probe_wait.delete();
       end
-      // The reset reaches the core side through the fabric side's reset
-      // synchroniser and a two-flop synchroniser of the core clock
-      if (edge_time - fab_reset_time > 3 * fab_period + 9 * core_period && (core_req_ready || core_req_wb_ready))
-        error_kind("ready in fabric reset", "cluster: core_req_ready high during the fabric reset");
+      if (ready_low_due() && (core_req_ready || core_req_wb_ready))
+        error_kind("ready in fabric reset", $sformatf("cluster: a request ready high at the core clock edge %0d after fab_rst_n fell at %0.3f ns",
+                                                      fab_fall_edges, fab_fall_time));
     end
     if (!up) return;
     if (!core_prs_ready) error("cluster: core_prs_ready low while the core domain is out of reset");
@@ -1089,10 +1130,13 @@ module cluster_model
       core_prs_valid = 0;
       core_wd_valid = 0;
       reset_step = step;
+      reset_edges = 0;
       return;
     end
+    count_fab_fall();
     if (!core_rst_n) begin
       if (!in_reset) core_reset_begin();
+      if (edge_time > core_fall_time) reset_edges++;
       reset_checks();
       core_req_valid = 0;
       core_prb_ready = 0;
@@ -1104,8 +1148,8 @@ module cluster_model
       in_reset = 0;
       core_in_reset = 0;
       release_step = step;
-      up_time = ((reset_time + 6 * core_period + 5 * fab_period > edge_time + 3 * core_period) ?
-                 reset_time + 6 * core_period + 5 * fab_period : edge_time + 3 * core_period) + 5 * fab_period + 5 * core_period;
+      up_time = ((reset_time + 8 * core_period + 5 * fab_period > edge_time + 5 * core_period) ?
+                 reset_time + 8 * core_period + 5 * fab_period : edge_time + 5 * core_period) + 5 * fab_period + 5 * core_period;
       wd_low_run = 0;
       copy_last_step = -100;
       forward_steps.delete();
@@ -1126,6 +1170,9 @@ module cluster_model
     write_channel();
     random_modify();
   endtask
+
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+  always @(negedge fab_rst_n) fab_fall_time = $realtime;
 
   initial begin
     forever begin

@@ -300,8 +300,8 @@ module crossing_reset_tb;
   // the fall and the rise of its reset pin
   function automatic realtime exit_limit(realtime fall, realtime rise, real c, real p);
     realtime asked;
-    asked = fall + 6.0 * c + 5.0 * p;
-    if (rise + 3.0 * c > asked) asked = rise + 3.0 * c;
+    asked = fall + 8.0 * c + 5.0 * p;
+    if (rise + 5.0 * c > asked) asked = rise + 5.0 * c;
     return asked + 5.0 * p + 4.0 * c;
   endfunction
 

@@ -78,9 +78,9 @@ module fabric_model
 
   longint        step;
   real           edge_time;
-  real           last_edge_time;
   bit            in_reset;
   longint        reset_step;
+  int            reset_edges;
   real           fall_time;
   bit            dout_closed;
   int            core_resets_seen;
@@ -227,9 +227,11 @@ module fabric_model
   initial begin
     step = 0;
     edge_time = 0;
-    last_edge_time = 0;
     in_reset = 1;
     reset_step = 0;
+    // A reset held from time zero may give the synchroniser no fall to act
+    // on before the first edge, which then takes it one edge later
+    reset_edges = -1;
     fall_time = 0;
     dout_closed = 1;
     hold_kept = 0;
@@ -477,7 +479,7 @@ module fabric_model
           if (!kept_allowed(s)) begin
             reason = "";
             if (s.source_rec != null) if (s.source_rec.double_bit) reason = ", and its fill a double-bit error";
-            error_kind("kept line", $sformatf("fabric: %s written back after the fabric reset, but seq %0d had %0d beats of its snoop data out by the first edge after the fall%s",
+            error_kind("kept line", $sformatf("fabric: %s written back after the fabric reset, but seq %0d had %0d beats of its snoop data out by the edge at which the unit took its reset%s",
                                               show_line(s.line), s.seq, s.beats_at_reset, reason));
           end
           r = new;
@@ -1006,11 +1008,14 @@ module fabric_model
   // Core reset at the fabric side
   // --------------------------------------------------------------------------
 
-  // The fabric side is fenced at most one core clock and a synchroniser of
-  // three fabric clocks after the cluster sees core_rst_n low. From then on
-  // it presents nothing of the old session, and a retried request is dropped
-  // with its tag instead of being presented again. One more fabric clock
-  // covers a request already in the output register.
+  // The core side takes its reset at the third core clock edge after
+  // core_rst_n falls, at most two core clocks after the cluster sees it low,
+  // and the fabric side is fenced a synchroniser of three fabric clocks
+  // later. One more core clock allows for a fall at the cluster's edge. From
+  // then on the fabric side presents nothing of the old session, and a
+  // retried request is dropped with its tag instead of being presented
+  // again. One more fabric clock covers a request already in the output
+  // register.
   localparam int FENCE_CLOCKS = 4;
 
   function automatic void drop_retry(req_rec r);
@@ -1026,7 +1031,7 @@ module fabric_model
   function automatic void core_fence();
     if (core_resets != core_resets_seen) begin
       core_resets_seen = core_resets;
-      fence_time = core_reset_time + core_period + FENCE_CLOCKS * fab_period;
+      fence_time = core_reset_time + RESET_EDGE * core_period + FENCE_CLOCKS * fab_period;
     end
     if (fence_time < 0 || edge_time < fence_time) return;
     fence_time = -1;
@@ -1530,26 +1535,42 @@ module fabric_model
   // Fabric clock step
   // --------------------------------------------------------------------------
 
-  // Beats loaded into fab_dout up to the first fab_clk edge after fab_rst_n
-  // fell have left the unit (spec 8.2); the state of the open probes is
+  // Beats loaded into fab_dout up to the edge at which the unit takes its
+  // reset have left it (interface 7.1); the state of the open probes is
   // taken at that edge
   function automatic void close_dout();
     inbound_rec s;
-    bit         on_edge;
-    on_edge = last_edge_time == fall_time;
     foreach (reset_probes[i]) begin
       s = reset_probes[i];
       s.beats_at_reset = s.data_beats;
-      s.beat1_at_limit = on_edge && s.data_beats == 2 && s.dout_time == edge_time;
       s.pinned = s.probe_result == 2 && s.line_beat0_time > 0 && s.line_beat0_time < fall_time;
     end
+    fab_reset_taken = edge_time;
     dout_closed = 1;
     clear_traffic();
     reset_registers();
   endfunction
 
+  // A writeback presented after the fall and up to the edge at which the unit
+  // takes its reset is abandoned, but its beats still follow and are checked
+  function automatic void late_writeback();
+    req_rec r;
+    int     tag;
+    if (fab_req_cmd != 3'd3) return;
+    tag = int'(fab_req_tag);
+    r = by_tag[tag];
+    if (r == null) r = match_accepted(CMD_WRITEBACK, fab_req_addr);
+    if (r == null) begin
+      error($sformatf("fabric: writeback of 0x%0h tag %0d, presented as fab_rst_n fell, was never accepted from the cluster", fab_req_addr, tag));
+      return;
+    end
+    r.tag = tag;
+    r.dout_beats = 0;
+    wb_data_wait.push_back(r);
+  endfunction
+
   function automatic void reset_checks();
-    if (step - reset_step > 4) begin
+    if (reset_edges > RESET_EDGE) begin
       if (fab_req_valid) error("fabric: fab_req_valid during the fabric reset");
       if (fab_snr_valid) error("fabric: fab_snr_valid during the fabric reset");
       if (fab_dout_valid) error("fabric: fab_dout_valid during the fabric reset");
@@ -1564,6 +1585,7 @@ module fabric_model
     if (quiet) begin
       in_reset = 1;
       reset_step = step;
+      reset_edges = 0;
       other_req_lines = '0;
       fab_arb_pri_in = 0;
       return;
@@ -1572,15 +1594,23 @@ module fabric_model
       if (!in_reset) begin
         in_reset = 1;
         reset_step = step;
+        reset_edges = 0;
         dout_closed = 0;
+        // A fall in the time step of this sampling may not be recorded yet
+        if (fall_time < edge_time - fab_period) fall_time = $realtime;
         foreach (probe_wait[i]) begin
           probe_wait[i].lax = 1;
           probe_wait[i].unprobed_ok = 1;
         end
       end
+      if (edge_time > fall_time) reset_edges++;
+      // The fabric has abandoned the unit's transactions, but results and
+      // data up to the edge at which the unit takes its reset still count
       if (!dout_closed) begin
+        if (fab_snr_valid) snoop_result();
+        if (fab_req_valid) late_writeback();
         if (fab_dout_valid) data_out();
-        if (edge_time > fall_time) close_dout();
+        if (reset_edges >= RESET_EDGE) close_dout();
       end
       reset_checks();
       other_req_lines = '0;
@@ -1622,7 +1652,6 @@ module fabric_model
     forever begin
       @(posedge fab_clk);
       step++;
-      last_edge_time = edge_time;
       edge_time = $realtime;
       #(DRIVE_DELAY);
       fab_step();

@@ -37,6 +37,12 @@ package kamacite_tb_pkg;
   localparam int RESET_CLOCKS   = 16;
   localparam int SLOW_DIVIDER   = 8;
 
+  // A domain takes its reset at the third edge of its own clock after its
+  // reset pin falls and its outputs are idle from the next. After fab_rst_n
+  // falls the request readies are low from the eighth core clock edge.
+  localparam int RESET_EDGE     = 3;
+  localparam int READY_EDGES    = 8;
+
   localparam int CMD_RD_SHARED  = 0;
   localparam int CMD_RD_OWN     = 1;
   localparam int CMD_WRITEBACK  = 2;
@@ -334,7 +340,6 @@ package kamacite_tb_pkg;
     real          line_beat0_time = 0.0;
     longint       line_step    = 0;
     int           beats_at_reset = 0;
-    bit           beat1_at_limit = 0;
     bit           pinned       = 0;
     req_rec       kept_rec     = null;
     int           probe_result = 0;
@@ -399,6 +404,9 @@ package kamacite_tb_pkg;
   bit            core_down_window = 0;
   int            prb_ready_force  = -1;
 
+  // Edge at which the fabric side took its latest reset
+  real           fab_reset_taken  = -1;
+
   // Figures
   real           max_probe_latency   = 0;
   real           max_result_latency  = 0;
@@ -436,11 +444,10 @@ package kamacite_tb_pkg;
   endfunction
 
   // A modified probe line or a forwarded fill open at a fabric reset is kept
-  // unless beat 1 of its snoop data was on fab_dout by the first fab_clk edge
-  // after fab_rst_n fell (interface 7.1). A forward must be kept when its fill
-  // was delivered without error, and may be kept when the reset ended its
-  // read, unless the fill had a double-bit error. After a fall at a fabric
-  // edge, a beat 1 at the next edge may count either way.
+  // unless beat 1 of its snoop data was on fab_dout by the edge at which the
+  // fabric side took its reset (interface 7.1). A forward must be kept when
+  // its fill was delivered without error, and may be kept when the reset
+  // ended its read, unless the fill had a double-bit error.
   function automatic bit kept_owed(inbound_rec s);
     if (s.beats_at_reset >= 2) return 0;
     if (s.probe_result == 2) return 1;
@@ -449,7 +456,7 @@ package kamacite_tb_pkg;
   endfunction
 
   function automatic bit kept_allowed(inbound_rec s);
-    if (s.beats_at_reset >= 2 && !s.beat1_at_limit) return 0;
+    if (s.beats_at_reset >= 2) return 0;
     if (s.probe_result == 2) return 1;
     if (s.source != SRC_FILL || s.source_rec == null) return 0;
     return !s.source_rec.double_bit;

@@ -705,19 +705,22 @@ task automatic resync_all();
   lax_window = 0;
 endtask
 
-// A request taken before a fabric reset has reached the core side belongs to
-// the old session and ends with core_rd_error (interface 7.1 and 7.2), and
-// core_req_ready may stay high for three fabric and nine core clocks after
-// the fall (the cluster model's ready check). With core_clk slow that is
-// longer than the shortest fabric reset, so the first access is presented
-// once that time has passed, while the run goes on.
+// A request taken before the request readies fall after a fabric reset
+// belongs to the old session and ends with core_rd_error (interface 7.1 and
+// 7.2). The readies may stay high up to the eighth core clock edge after the
+// fall (the cluster model's ready check). With core_clk slow that is longer
+// than the shortest fabric reset, so the first access is presented once that
+// edge has passed, while the run goes on.
 task automatic present_first_access(int line, int core, string what, output req_rec r);
   req_rec first;
   first = u_cluster.line_request(CMD_RD_SHARED, line, core);
   r = first;
   fork
     begin
-      while ($realtime < u_fabric.fall_time + 3 * fab_period + 9 * core_period) @(posedge core_clk);
+      while (!u_cluster.ready_low_due()) begin
+        @(posedge core_clk);
+        #(0.2);
+      end
       if (core_req_ready || core_req_wb_ready) error($sformatf("%s: a request ready high %0.3f ns after fab_rst_n fell", what, $realtime - u_fabric.fall_time));
       u_cluster.directed.push_back(first);
     end
@@ -1429,12 +1432,15 @@ endtask
 //   1  both high
 //   2  core_req_wb_ready low (every write slot owes its data), core_req_ready
 //      high
-// In forms 0 and 1 the cluster presents a writeback in each of the first
-// clocks after the fall. A slot that the rule lets go to two owners shows
-// only while both would hold it, so the DONE of the kept writebacks is held
-// while new writebacks fill the write slots.
+// In forms 0 and 1 the cluster presents a writeback in each core clock from
+// the second to the seventh after the fall, which covers the first flush
+// clock up to the fall of the readies at the eighth edge. A slot that the
+// rule lets go to two owners shows only while both would hold it, so the
+// DONE of the kept writebacks is held while new writebacks fill the write
+// slots.
 localparam int FLUSH_PROBES  = 4;
-localparam int FLUSH_WBS     = 5;
+localparam int FLUSH_FIRST   = 1;
+localparam int FLUSH_WBS     = 6;
 localparam int FLUSH_WATCH   = 12;
 localparam int FLUSH_HOLD    = 100;
 localparam int FLUSH_LINES   = KEPT_BASE + 150;
@@ -1445,8 +1451,9 @@ int flush_clock_min;
 int flush_clock_max;
 
 // Neither ready changes otherwise around the fall, so the last core clock
-// after it with a ready high is the first flush clock
-task automatic watch_first_flush(int form, string what);
+// after it with a ready high is the first flush clock. Clock i of the watch
+// starts at the core clock edge i + 1 after the fall.
+task automatic watch_first_flush(int form, string what, ref req_rec shown [$]);
   bit ready [$];
   bit wb_ready [$];
   bit wb_shown [$];
@@ -1458,9 +1465,10 @@ task automatic watch_first_flush(int form, string what);
     ready.push_back(core_req_ready);
     wb_ready.push_back(core_req_wb_ready);
     wb_shown.push_back(core_req_valid && core_req_cmd == 2'(CMD_WRITEBACK));
+    if (i == FLUSH_FIRST - 1) foreach (shown[k]) u_cluster.directed.push_back(shown[k]);
     // Writebacks not yet presented are withdrawn before kept_rise clears the
     // presented one, so none is left for the first access to queue behind
-    if (i == FLUSH_WBS + 2) u_cluster.directed.delete();
+    if (i == FLUSH_FIRST + FLUSH_WBS + 1) u_cluster.directed.delete();
     @(posedge core_clk);
   end
 
@@ -1490,7 +1498,10 @@ task automatic fill_at_rise(string what);
   req_rec fill [$];
   int     taken;
   int     kept_held;
-  @(posedge fab_rst_n);
+  // Polled on the clock: an event control on fab_rst_n started in the time
+  // step of its fall keeps Verilator's other processes, the unit's reset
+  // synchroniser among them, from seeing that fall
+  do @(posedge fab_clk); while (!fab_rst_n);
   while (u_cluster.first_ready_step < 0) @(posedge core_clk);
   for (int i = 0; i <= WRITE_SLOTS; i++) begin
     fill.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 110 + i, i % 4));
@@ -1561,10 +1572,10 @@ task automatic first_flush_case(int form, string what);
   @(posedge fab_clk);
   kept_fall();
   if (form != 2) begin
-    for (int i = 0; i < wb_count; i++) shown.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4));
+    for (int i = 0; i < wb_count; i++) shown.push_back(u_cluster.line_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4));
   end
   fork
-    watch_first_flush(form, what);
+    watch_first_flush(form, what, shown);
     kept_rise(what, first, FLUSH_HOLD);
     fill_at_rise(what);
   join
