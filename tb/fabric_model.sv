@@ -123,6 +123,9 @@ module fabric_model
   int            stat_held_clocks;
   int            credit_returns;
   longint        first_credit_step;
+  real           credit_times [$];
+  int            inbound_count;
+  inbound_rec    by_seq [32];
   int            results_since_reset;
   int            seq_count;
   longint        last_inbound_step;
@@ -193,6 +196,9 @@ module fabric_model
     credits = 0;
     credit_returns = 0;
     first_credit_step = -1;
+    credit_times.delete();
+    inbound_count = 0;
+    for (int t = 0; t < 32; t++) by_seq[t] = null;
     results_since_reset = 0;
     seq_count = 0;
     last_inbound_step = -10;
@@ -796,11 +802,27 @@ module fabric_model
                                            s.seq, s.cmd, show_line(s.line), clocks, lat, RESULT_BOUND, s.response_time, edge_time, inbound.size()));
   endfunction
 
+  // Pulse P after a fabric reset admits inbound request P. It must come after
+  // the edge that presented beat 1 of any snoop data that request P - 32,
+  // which has the same sequence number, owes (interface 4.5).
+  function automatic void credit_order(int pulse);
+    inbound_rec s;
+    if (pulse < 32 || inbound_count <= pulse - 32) return;
+    s = by_seq[pulse % 32];
+    if (s == null) return;
+    if (!s.result_seen || !s.res_hitm) return;
+    if (s.data_beats < 2)
+      error_kind("credit order", $sformatf("fabric: credit %0d, which admits inbound request %0d, returned while request %0d (seq %0d, %s) owes beat %0d of its snoop data",
+                                           pulse, pulse, pulse - 32, s.seq, show_line(s.line), s.data_beats));
+  endfunction
+
   // A kept line that was in the unit before the fabric reset holds the
   // credits until its writeback is answered (interface 7.1). Those whose beat
   // 0 was transferred on core_wd before the fall are certain to qualify.
   function automatic void credit_pulse();
     inbound_rec s;
+    credit_order(credit_returns);
+    credit_times.push_back(edge_time);
     credits++;
     credit_returns++;
     if (credit_returns == 1) begin
@@ -1357,6 +1379,8 @@ module fabric_model
     effect_rec e;
     s.seq = seq_count;
     seq_count = (seq_count + 1) % 32;
+    by_seq[s.seq] = s;
+    inbound_count++;
     s.cap_step = step;
     s.cap_time = edge_time + fab_period;
     s.snooped = (s.cmd <= IN_INVALIDATE);

@@ -50,7 +50,7 @@ task automatic configure(string name);
       cfg_pct = 1;
       interleave_pct = 20;
     end
-    "order", "writeback", "config", "model_cases": begin
+    "order", "writeback", "config", "model_cases", "credit_order": begin
       arb_id = (name == "config") ? 1 : 0;
       lines = 64;
       cluster_random = 0;
@@ -128,20 +128,21 @@ endtask
 
 task automatic run_test(string name);
   case (name)
-    "workload":    run_workload("");
-    "snoop_lines": run_workload("snoop_lines_");
-    "collide":     run_workload("collide_");
-    "order":       run_order();
-    "writeback":   run_writeback();
-    "core_reset":  run_core_reset();
-    "fab_reset":   run_fab_reset();
-    "responses":   run_responses();
-    "arbiter":     run_arbiter();
-    "config":      run_config();
-    "credits":     run_credits();
-    "scan":        run_scan();
-    "model_cases": run_model_cases();
-    default:       ;
+    "workload":     run_workload("");
+    "snoop_lines":  run_workload("snoop_lines_");
+    "collide":      run_workload("collide_");
+    "order":        run_order();
+    "writeback":    run_writeback();
+    "core_reset":   run_core_reset();
+    "fab_reset":    run_fab_reset();
+    "responses":    run_responses();
+    "arbiter":      run_arbiter();
+    "config":       run_config();
+    "credits":      run_credits();
+    "credit_order": run_credit_order();
+    "scan":         run_scan();
+    "model_cases":  run_model_cases();
+    default:        ;
   endcase
 endtask
 
@@ -2300,6 +2301,68 @@ task automatic copy_stream_case();
   if (copies != COPY_ROUNDS * COPY_FORWARDS)
     error($sformatf("copy stream: %0d copies for %0d forwarded fills", copies, COPY_ROUNDS * COPY_FORWARDS));
   if (copies_met == 0 || probes_met == 0) error("copy stream: scenario not reached, no copy fell inside the line window of a modified probe");
+endtask
+
+// ----------------------------------------------------------------------------
+// Inbound credit against the snoop data of its sequence number
+// ----------------------------------------------------------------------------
+
+localparam int CREDIT_LINE      = 70;
+localparam int CREDIT_REQUESTS  = 40;
+localparam int CREDIT_FILL_HOLD = 400;
+
+// Inbound request 0 meets a read for ownership ordered ahead, so it is
+// answered hit and hitm at once and owes the forwarded line until the fill
+// comes, which the fabric holds back for 400 fabric clocks. Requests 1 to 40
+// are reserved commands, answered miss at once. The credit that admits
+// request 32, which takes sequence number 0 again, must come after the edge
+// that presents beat 1 of request 0's line (interface 4.5).
+task automatic run_credit_order();
+  req_rec     r;
+  inbound_rec first;
+  inbound_rec later [$];
+  int         sent;
+  int         waited;
+  real        credit_time;
+  power_up();
+
+  // Request 0 owes the forwarded line
+  r = u_cluster.push_request(CMD_RD_OWN, CREDIT_LINE, 0);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "credit order");
+  inbound(IN_READ_LINE, line_addr(CREDIT_LINE), first);
+  if (first == null) return;
+  if (first.seq != 0 || u_fabric.inbound_count != 1)
+    error($sformatf("credit order: scenario not reached, the snoop of the held fill is inbound request %0d", u_fabric.inbound_count - 1));
+
+  // Reserved commands behind it
+  for (int i = 1; i <= CREDIT_REQUESTS; i++) later.push_back(u_fabric.directed_inbound(6 + i % 2, line_addr(CREDIT_LINE + i), '0, 8'(i)));
+
+  // The fill is released once the credits have run out
+  while (u_fabric.step - r.order_step < CREDIT_FILL_HOLD) @(posedge fab_clk);
+  #(0.2);
+  sent = u_fabric.inbound_count;
+  r.hold_beats = 0;
+  wait_done(r, 400, "credit order");
+  for (waited = 0; waited < 600 && u_fabric.directed.size() > 0; waited++) @(posedge fab_clk);
+  foreach (later[i]) wait_result(later[i], 600, "credit order");
+  for (waited = 0; waited < 200 && first.data_beats < 2; waited++) @(posedge fab_clk);
+
+  // Scenario and the credit of request 32
+  expect_state(first, 2, "credit order");
+  if (sent != FABRIC_TAGS)
+    error($sformatf("credit order: scenario not reached, %0d inbound requests were sent while the fill was held, not %0d", sent, FABRIC_TAGS));
+  else if (first.data_beats < 2 || u_fabric.credit_times.size() <= FABRIC_TAGS || later[FABRIC_TAGS - 1].cap_step == 0)
+    error("credit order: scenario not reached, the forwarded line, the credit of request 32 or request 32 itself is missing");
+  else begin
+    credit_time = u_fabric.credit_times[FABRIC_TAGS];
+    if (credit_time <= first.dout_time)
+      error($sformatf("credit order: the credit that admits request 32 came at %0.3f ns, beat 1 of request 0's line at %0.3f ns", credit_time,
+                      first.dout_time));
+    else note($sformatf("credit order: beat 1 of request 0's line at %0.3f ns, %0d fabric clocks after its result; the credit that admits request 32 at %0.3f ns, request 32 captured at %0.3f ns",
+                        first.dout_time, clocks_up(first.dout_time - first.result_time, fab_period), credit_time, later[FABRIC_TAGS - 1].cap_time));
+  end
+  drain(2000, "credit order");
 endtask
 
 // ----------------------------------------------------------------------------

@@ -36,8 +36,8 @@ module snoop_data_tb;
   logic                job_forward;
   logic [SEQ_W-1:0]    job_seq;
   logic [31:0]         forward_owed;
-  logic                snoop_start;
-  logic [SEQ_W-1:0]    snoop_start_seq;
+  logic                snoop_sent;
+  logic [SEQ_W-1:0]    snoop_sent_seq;
   logic                hitm_busy;
   logic                fab_snr_valid;
   logic                fab_snr_hit;
@@ -88,8 +88,8 @@ module snoop_data_tb;
     .job_forward     (job_forward),
     .job_seq         (job_seq),
     .forward_owed    (forward_owed),
-    .snoop_start     (snoop_start),
-    .snoop_start_seq (snoop_start_seq),
+    .snoop_sent     (snoop_sent),
+    .snoop_sent_seq (snoop_sent_seq),
     .hitm_busy       (hitm_busy),
     .fab_snr_valid   (fab_snr_valid),
     .fab_snr_hit     (fab_snr_hit),
@@ -113,8 +113,8 @@ module snoop_data_tb;
     .snoop_forward     (job_forward),
     .snoop_seq         (job_seq),
     .forward_owed      (forward_owed),
-    .snoop_start       (snoop_start),
-    .snoop_start_seq   (snoop_start_seq),
+    .snoop_sent       (snoop_sent),
+    .snoop_sent_seq   (snoop_sent_seq),
     .slot_done         (1'b0),
     .slot_done_slot    ('0),
     .cancel_bits       ('0),
