@@ -50,7 +50,7 @@ task automatic configure(string name);
       cfg_pct = 1;
       interleave_pct = 20;
     end
-    "order", "writeback", "config", "model_cases": begin
+    "order", "writeback", "config", "model_cases", "credit_order": begin
       arb_id = (name == "config") ? 1 : 0;
       lines = 64;
       cluster_random = 0;
@@ -128,20 +128,21 @@ endtask
 
 task automatic run_test(string name);
   case (name)
-    "workload":    run_workload("");
-    "snoop_lines": run_workload("snoop_lines_");
-    "collide":     run_workload("collide_");
-    "order":       run_order();
-    "writeback":   run_writeback();
-    "core_reset":  run_core_reset();
-    "fab_reset":   run_fab_reset();
-    "responses":   run_responses();
-    "arbiter":     run_arbiter();
-    "config":      run_config();
-    "credits":     run_credits();
-    "scan":        run_scan();
-    "model_cases": run_model_cases();
-    default:       ;
+    "workload":     run_workload("");
+    "snoop_lines":  run_workload("snoop_lines_");
+    "collide":      run_workload("collide_");
+    "order":        run_order();
+    "writeback":    run_writeback();
+    "core_reset":   run_core_reset();
+    "fab_reset":    run_fab_reset();
+    "responses":    run_responses();
+    "arbiter":      run_arbiter();
+    "config":       run_config();
+    "credits":      run_credits();
+    "credit_order": run_credit_order();
+    "scan":         run_scan();
+    "model_cases":  run_model_cases();
+    default:        ;
   endcase
 endtask
 
@@ -705,19 +706,22 @@ task automatic resync_all();
   lax_window = 0;
 endtask
 
-// A request taken before a fabric reset has reached the core side belongs to
-// the old session and ends with core_rd_error (interface 7.1 and 7.2), and
-// core_req_ready may stay high for three fabric and nine core clocks after
-// the fall (the cluster model's ready check). With core_clk slow that is
-// longer than the shortest fabric reset, so the first access is presented
-// once that time has passed, while the run goes on.
+// A request taken before the request readies fall after a fabric reset
+// belongs to the old session and ends with core_rd_error (interface 7.1 and
+// 7.2). The readies may stay high up to the eighth core clock edge after the
+// fall (the cluster model's ready check). With core_clk slow that is longer
+// than the shortest fabric reset, so the first access is presented once that
+// edge has passed, while the run goes on.
 task automatic present_first_access(int line, int core, string what, output req_rec r);
   req_rec first;
   first = u_cluster.line_request(CMD_RD_SHARED, line, core);
   r = first;
   fork
     begin
-      while ($realtime < u_fabric.fall_time + 3 * fab_period + 9 * core_period) @(posedge core_clk);
+      while (!u_cluster.ready_low_due()) begin
+        @(posedge core_clk);
+        #(0.2);
+      end
       if (core_req_ready || core_req_wb_ready) error($sformatf("%s: a request ready high %0.3f ns after fab_rst_n fell", what, $realtime - u_fabric.fall_time));
       u_cluster.directed.push_back(first);
     end
@@ -1429,12 +1433,15 @@ endtask
 //   1  both high
 //   2  core_req_wb_ready low (every write slot owes its data), core_req_ready
 //      high
-// In forms 0 and 1 the cluster presents a writeback in each of the first
-// clocks after the fall. A slot that the rule lets go to two owners shows
-// only while both would hold it, so the DONE of the kept writebacks is held
-// while new writebacks fill the write slots.
+// In forms 0 and 1 the cluster presents a writeback in each core clock from
+// the second to the seventh after the fall, which covers the first flush
+// clock up to the fall of the readies at the eighth edge. A slot that the
+// rule lets go to two owners shows only while both would hold it, so the
+// DONE of the kept writebacks is held while new writebacks fill the write
+// slots.
 localparam int FLUSH_PROBES  = 4;
-localparam int FLUSH_WBS     = 5;
+localparam int FLUSH_FIRST   = 1;
+localparam int FLUSH_WBS     = 6;
 localparam int FLUSH_WATCH   = 12;
 localparam int FLUSH_HOLD    = 100;
 localparam int FLUSH_LINES   = KEPT_BASE + 150;
@@ -1445,8 +1452,9 @@ int flush_clock_min;
 int flush_clock_max;
 
 // Neither ready changes otherwise around the fall, so the last core clock
-// after it with a ready high is the first flush clock
-task automatic watch_first_flush(int form, string what);
+// after it with a ready high is the first flush clock. Clock i of the watch
+// starts at the core clock edge i + 1 after the fall.
+task automatic watch_first_flush(int form, string what, ref req_rec shown [$]);
   bit ready [$];
   bit wb_ready [$];
   bit wb_shown [$];
@@ -1458,9 +1466,10 @@ task automatic watch_first_flush(int form, string what);
     ready.push_back(core_req_ready);
     wb_ready.push_back(core_req_wb_ready);
     wb_shown.push_back(core_req_valid && core_req_cmd == 2'(CMD_WRITEBACK));
+    if (i == FLUSH_FIRST - 1) foreach (shown[k]) u_cluster.directed.push_back(shown[k]);
     // Writebacks not yet presented are withdrawn before kept_rise clears the
     // presented one, so none is left for the first access to queue behind
-    if (i == FLUSH_WBS + 2) u_cluster.directed.delete();
+    if (i == FLUSH_FIRST + FLUSH_WBS + 1) u_cluster.directed.delete();
     @(posedge core_clk);
   end
 
@@ -1490,7 +1499,10 @@ task automatic fill_at_rise(string what);
   req_rec fill [$];
   int     taken;
   int     kept_held;
-  @(posedge fab_rst_n);
+  // Polled on the clock: an event control on fab_rst_n started in the time
+  // step of its fall keeps Verilator's other processes, the unit's reset
+  // synchroniser among them, from seeing that fall
+  do @(posedge fab_clk); while (!fab_rst_n);
   while (u_cluster.first_ready_step < 0) @(posedge core_clk);
   for (int i = 0; i <= WRITE_SLOTS; i++) begin
     fill.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 110 + i, i % 4));
@@ -1561,10 +1573,10 @@ task automatic first_flush_case(int form, string what);
   @(posedge fab_clk);
   kept_fall();
   if (form != 2) begin
-    for (int i = 0; i < wb_count; i++) shown.push_back(u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4));
+    for (int i = 0; i < wb_count; i++) shown.push_back(u_cluster.line_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4));
   end
   fork
-    watch_first_flush(form, what);
+    watch_first_flush(form, what, shown);
     kept_rise(what, first, FLUSH_HOLD);
     fill_at_rise(what);
   join
@@ -2289,6 +2301,68 @@ task automatic copy_stream_case();
   if (copies != COPY_ROUNDS * COPY_FORWARDS)
     error($sformatf("copy stream: %0d copies for %0d forwarded fills", copies, COPY_ROUNDS * COPY_FORWARDS));
   if (copies_met == 0 || probes_met == 0) error("copy stream: scenario not reached, no copy fell inside the line window of a modified probe");
+endtask
+
+// ----------------------------------------------------------------------------
+// Inbound credit against the snoop data of its sequence number
+// ----------------------------------------------------------------------------
+
+localparam int CREDIT_LINE      = 70;
+localparam int CREDIT_REQUESTS  = 40;
+localparam int CREDIT_FILL_HOLD = 400;
+
+// Inbound request 0 meets a read for ownership ordered ahead, so it is
+// answered hit and hitm at once and owes the forwarded line until the fill
+// comes, which the fabric holds back for 400 fabric clocks. Requests 1 to 40
+// are reserved commands, answered miss at once. The credit that admits
+// request 32, which takes sequence number 0 again, must come after the edge
+// that presents beat 1 of request 0's line (interface 4.5).
+task automatic run_credit_order();
+  req_rec     r;
+  inbound_rec first;
+  inbound_rec later [$];
+  int         sent;
+  int         waited;
+  real        credit_time;
+  power_up();
+
+  // Request 0 owes the forwarded line
+  r = u_cluster.push_request(CMD_RD_OWN, CREDIT_LINE, 0);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, "credit order");
+  inbound(IN_READ_LINE, line_addr(CREDIT_LINE), first);
+  if (first == null) return;
+  if (first.seq != 0 || u_fabric.inbound_count != 1)
+    error($sformatf("credit order: scenario not reached, the snoop of the held fill is inbound request %0d", u_fabric.inbound_count - 1));
+
+  // Reserved commands behind it
+  for (int i = 1; i <= CREDIT_REQUESTS; i++) later.push_back(u_fabric.directed_inbound(6 + i % 2, line_addr(CREDIT_LINE + i), '0, 8'(i)));
+
+  // The fill is released once the credits have run out
+  while (u_fabric.step - r.order_step < CREDIT_FILL_HOLD) @(posedge fab_clk);
+  #(0.2);
+  sent = u_fabric.inbound_count;
+  r.hold_beats = 0;
+  wait_done(r, 400, "credit order");
+  for (waited = 0; waited < 600 && u_fabric.directed.size() > 0; waited++) @(posedge fab_clk);
+  foreach (later[i]) wait_result(later[i], 600, "credit order");
+  for (waited = 0; waited < 200 && first.data_beats < 2; waited++) @(posedge fab_clk);
+
+  // Scenario and the credit of request 32
+  expect_state(first, 2, "credit order");
+  if (sent != FABRIC_TAGS)
+    error($sformatf("credit order: scenario not reached, %0d inbound requests were sent while the fill was held, not %0d", sent, FABRIC_TAGS));
+  else if (first.data_beats < 2 || u_fabric.credit_times.size() <= FABRIC_TAGS || later[FABRIC_TAGS - 1].cap_step == 0)
+    error("credit order: scenario not reached, the forwarded line, the credit of request 32 or request 32 itself is missing");
+  else begin
+    credit_time = u_fabric.credit_times[FABRIC_TAGS];
+    if (credit_time <= first.dout_time)
+      error($sformatf("credit order: the credit that admits request 32 came at %0.3f ns, beat 1 of request 0's line at %0.3f ns", credit_time,
+                      first.dout_time));
+    else note($sformatf("credit order: beat 1 of request 0's line at %0.3f ns, %0d fabric clocks after its result; the credit that admits request 32 at %0.3f ns, request 32 captured at %0.3f ns",
+                        first.dout_time, clocks_up(first.dout_time - first.result_time, fab_period), credit_time, later[FABRIC_TAGS - 1].cap_time));
+  end
+  drain(2000, "credit order");
 endtask
 
 // ----------------------------------------------------------------------------
