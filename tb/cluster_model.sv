@@ -460,6 +460,12 @@ module cluster_model
     end else if (r.lax) begin
       expect_error = 0;
     end
+    // A fill for ownership that the unit captured before a fabric reset ends
+    // with core_rd_error, or is delivered exclusive and held as modified
+    if (r.reset_fill) begin
+      expect_error = fill_error0 || error1;
+      expect_state = expect_error ? 0 : 2;
+    end
     if (fill_error0 !== expect_error || error1 !== expect_error)
       error($sformatf("cluster: read of %s (core %0d id %0d tag %0d) core_rd_error %0d/%0d, expected %0d", show_line(l), r.core, r.id,
                       r.tag, fill_error0, error1, expect_error));
@@ -477,7 +483,7 @@ module cluster_model
     trace(l, $sformatf("fill core %0d tag %0d state %0d error %0d data %0h", r.core, r.tag, state, fill_error0 | error1, fill_beat0[31:0]));
     if (r.forwarded) forward_steps.push_back(r.beat0_step);
     if (r.forwarded) trace(l, $sformatf("forwarded fill tag %0d, beat 0 at %0.3f ns", r.tag, edge_time - core_period));
-    if (expect_error && r.ordered) failed_fills.push_back(l);
+    if (expect_error && r.ordered && !r.reset_fill) failed_fills.push_back(l);
     r.rd_error = fill_error0 || error1;
     r.done = 1;
     by_id[r.core*32+r.id] = null;

@@ -134,6 +134,11 @@ module fabric_model
   bit            last_dout_snoop;
   bit            dout_open;
 
+  // Lines watched over a fabric reset: how often each reached the fabric as
+  // a writeback answered DONE or as snoop data, and the data it carried
+  int            arrivals [int];
+  logic [511:0]  arrival_data [int];
+
   // Configuration registers as the bench expects them
   logic [63:0]   reg_value [8];
   logic [63:0]   inbound_with;
@@ -506,6 +511,23 @@ module fabric_model
         end
       end
     end
+    foreach (reset_owed[i]) begin
+      if (reset_owed[i].again_rec == null && line_addr(reset_owed[i].line) >> 6 == addr >> 6) begin
+        r = new;
+        r.kind = CMD_WRITEBACK;
+        r.line = reset_owed[i].line;
+        r.addr = line_addr(r.line);
+        r.data = reset_owed[i].data;
+        r.data_known = 1;
+        r.wd_sent = 1;
+        r.kept = 1;
+        r.again = 1;
+        r.hold_response = hold_kept;
+        reset_owed[i].again_rec = r;
+        kept_lines.push_back(r);
+        return r;
+      end
+    end
     return null;
   endfunction
 
@@ -574,7 +596,7 @@ module fabric_model
         end
       end
     end
-    if (r.kept && fab_req_attr !== 8'd0) error($sformatf("fabric: kept %s carries attributes 0x%02h, not 0", show_line(r.line), fab_req_attr));
+    if (r.kept && !r.again && fab_req_attr !== 8'd0) error($sformatf("fabric: kept %s carries attributes 0x%02h, not 0", show_line(r.line), fab_req_attr));
     if (!r.kept && fab_release_time > 0 && r.accept_time > fab_release_time) issued_after_release[r.line] = 1;
     if (!r.kept && fab_req_attr !== r.attr) error($sformatf("fabric: tag %0d carries attributes 0x%02h, the core gave 0x%02h", tag, fab_req_attr, r.attr));
     if (kind == CMD_WRITEBACK && fab_req_addr[5:0] != 0) error($sformatf("fabric: writeback address 0x%0h is not line-aligned", fab_req_addr));
@@ -931,6 +953,12 @@ module fabric_model
   // Effects of inbound requests and late reads, in fabric order per line
   // --------------------------------------------------------------------------
 
+  function automatic void note_arrival(int line, logic [511:0] value);
+    if (!arrivals.exists(line)) return;
+    arrivals[line]++;
+    arrival_data[line] = value;
+  endfunction
+
   function automatic bit resolve_inbound(inbound_rec s);
     int           l;
     logic [511:0] value;
@@ -945,6 +973,7 @@ module fabric_model
       end else begin
         if (!s.lax && s.snoop_data !== truth[l]) error_kind("snoop data value", $sformatf("fabric: snoop data of seq %0d is not the current value of %s", s.seq, show_line(l)));
         value = s.snoop_data;
+        note_arrival(l, value);
       end
     end else if (!s.lax && value !== truth[l]) begin
       error_kind("lost data", $sformatf("fabric: seq %0d to %s answered without modified data, but the cluster side held a newer value (lost data)",
@@ -971,6 +1000,7 @@ module fabric_model
     end
     truth[l] = (owner[l] == OWNER_OTHER) ? other_value[l] : mem[l];
     s.resolved = 1;
+    s.resolved_value = value;
     trace(l, $sformatf("seq %0d resolved, owner %0d, truth %0h", s.seq, owner[l], truth[l][31:0]));
     return 1;
   endfunction
@@ -1143,6 +1173,7 @@ module fabric_model
         owner[l] = OWNER_NONE;
         truth[l] = mem[l];
         r.done = 1;
+        note_arrival(l, r.data);
         finish_tag(r);
         drive_response(RSP_DONE, r.tag, 0);
       end
@@ -1296,6 +1327,7 @@ module fabric_model
       stat_reads++;
     end
     if (b.beat == 1) begin
+      b.r.fill_sent = 1;
       finish_tag(b.r);
       if (measure) window_lines_in++;
     end
@@ -1584,6 +1616,7 @@ module fabric_model
     tag = int'(fab_req_tag);
     r = by_tag[tag];
     if (r == null) r = match_accepted(CMD_WRITEBACK, fab_req_addr);
+    foreach (reset_owed[i]) if (r == null && reset_owed[i].kind == CMD_WRITEBACK && reset_owed[i].addr[45:6] == fab_req_addr[45:6]) r = reset_owed[i];
     if (r == null) begin
       error($sformatf("fabric: writeback of 0x%0h tag %0d, presented as fab_rst_n fell, was never accepted from the cluster", fab_req_addr, tag));
       return;

@@ -313,6 +313,10 @@ package kamacite_tb_pkg;
     bit           kept         = 0;
     bit           fenced       = 0;
     bit           rd_error     = 0;
+    bit           fill_sent    = 0;
+    bit           reset_fill   = 0;
+    bit           again        = 0;
+    req_rec       again_rec    = null;
   endclass
 
   class inbound_rec;
@@ -368,6 +372,7 @@ package kamacite_tb_pkg;
     bit           poisoned     = 0;
     bit           lax          = 0;
     bit           resolved     = 0;
+    logic [511:0] resolved_value = '0;
   endclass
 
   // --------------------------------------------------------------------------
@@ -389,6 +394,10 @@ package kamacite_tb_pkg;
   bit            issued_after_release [int];
   inbound_rec    probe_wait [$];
   int            failed_fills [$];
+
+  // Writebacks not answered DONE and fills for ownership in the unit at a
+  // fabric reset, which the unit may present again as writebacks after it
+  req_rec        reset_owed [$];
 
   // Cluster view of each line, kept by the cluster model, with the lines
   // that it holds in the order of their fills in the sustained workload
@@ -462,8 +471,10 @@ package kamacite_tb_pkg;
     return !s.source_rec.double_bit;
   endfunction
 
+  // A kept line presented again after a second reset is answered by its repeat
   function automatic bit kept_answered(inbound_rec s);
     if (s.kept_rec == null) return 0;
+    if (s.kept_rec.again_rec != null) return s.kept_rec.again_rec.done;
     return s.kept_rec.done;
   endfunction
 

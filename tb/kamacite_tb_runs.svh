@@ -50,8 +50,8 @@ task automatic configure(string name);
       cfg_pct = 1;
       interleave_pct = 20;
     end
-    "order", "writeback", "config", "model_cases", "credit_order": begin
-      arb_id = (name == "config") ? 1 : 0;
+    "order", "writeback", "config", "model_cases", "credit_order", "reset_lines": begin
+      arb_id = (name == "config") ? 1 : (name == "reset_lines") ? 3 : 0;
       lines = 64;
       cluster_random = 0;
       fabric_random = 0;
@@ -142,6 +142,7 @@ task automatic run_test(string name);
     "credit_order": run_credit_order();
     "scan":         run_scan();
     "model_cases":  run_model_cases();
+    "reset_lines":  run_reset_lines();
     default:        ;
   endcase
 endtask
@@ -700,6 +701,9 @@ task automatic resync_all();
   writebacks.delete();
   kept_lines.delete();
   reset_probes.delete();
+  reset_owed.delete();
+  u_fabric.arrivals.delete();
+  u_fabric.arrival_data.delete();
   fab_release_time = 0;
   issued_after_release.delete();
   line_read.delete();
@@ -1200,9 +1204,10 @@ function automatic bit kept_issued();
 endfunction
 
 // The fall comes half a fabric clock after the edge at which this is called,
-// so that the first edge after it is the next one
-task automatic kept_fall();
-  #(fab_period / 2.0);
+// so that the first edge after it is the next one, or the given time after
+// the call
+task automatic kept_fall(real delay = -1.0);
+  #((delay < 0.0) ? fab_period / 2.0 : delay);
   lax_window = 1;
   cluster_random = 0;
   fabric_random = 0;
@@ -1219,8 +1224,10 @@ endtask
 
 // Held answers and lines are given ten fabric clocks into the reset. The
 // kept writebacks are answered only 40 fabric clocks after the last one is
-// presented, so that a credit returned before their DONE is seen.
-task automatic kept_rise(string what, output req_rec first, input int hold_clocks = 40);
+// presented, so that a credit returned before their DONE is seen, or not
+// before the next fall when answer is 0.
+task automatic kept_rise(string what, output req_rec first, input int hold_clocks = 40, input bit answer = 1,
+                         input int first_line = KEPT_BASE - 1);
   fab_clocks(10);
   u_cluster.hold_probe_answers = 0;
   u_cluster.hold_probe_lines = 0;
@@ -1237,10 +1244,11 @@ task automatic kept_rise(string what, output req_rec first, input int hold_clock
   u_fabric.hold_kept = 1;
   fab_rst_n = 1;
   fab_release_time = $realtime;
-  present_first_access(KEPT_BASE - 1, 1, what, first);
+  present_first_access(first_line, 1, what, first);
 
   for (int waited = 0; waited < 800 && !kept_issued(); waited++) @(posedge fab_clk);
   fab_clocks(hold_clocks);
+  if (!answer) return;
   u_fabric.hold_kept = 0;
   foreach (kept_lines[i]) kept_lines[i].hold_response = 0;
 endtask
@@ -1700,6 +1708,377 @@ task automatic kept_cases(string only);
       error("first flush clock: scenario not reached, a combination of the readies is missing");
     if (kept_arrived == 0) error("first flush clock: scenario not reached, no line was kept during the flush");
   end
+endtask
+
+// ----------------------------------------------------------------------------
+// Lines that may be the only current copy at a fabric reset
+// ----------------------------------------------------------------------------
+
+// Lines of the run, clear of the other runs' lines
+localparam int LOST_BASE = 600;
+int lost_next = LOST_BASE;
+
+// Lines watched over a fall, what each is and the data the fabric must get
+int           watch_lines [$];
+string        watch_kinds [$];
+logic [511:0] watch_data [$];
+
+function automatic void watch(int line, string kind, logic [511:0] data);
+  watch_lines.push_back(line);
+  watch_kinds.push_back(kind);
+  watch_data.push_back(data);
+endfunction
+
+// A writeback transferred on core_req and not answered DONE at the fall. It
+// leaves the list of accepted requests, so that a second presentation is
+// not taken for the first.
+function automatic void watch_writeback(req_rec w, string kind);
+  watch(w.line, kind, w.data);
+  reset_owed.push_back(w);
+  w.dropped = 1;
+  foreach (accepted[i]) if (accepted[i] == w) begin
+    accepted.delete(i);
+    break;
+  end
+endfunction
+
+// Probe lines and forwards that the unit must keep, once the fabric side has
+// taken its reset
+function automatic void watch_kept();
+  foreach (reset_probes[i]) begin
+    if (kept_owed(reset_probes[i])) begin
+      if (reset_probes[i].probe_result == 2) watch(reset_probes[i].line, "modified probe line", reset_probes[i].probe_data);
+      else watch(reset_probes[i].line, "forwarded fill", reset_probes[i].source_rec.data);
+    end
+  end
+endfunction
+
+function automatic void watch_start();
+  foreach (watch_lines[i]) u_fabric.arrivals[watch_lines[i]] = 0;
+endfunction
+
+// A line filled for ownership is held modified, and the core then writes it
+// so that memory is stale
+task automatic own_written(int line, int core, string what);
+  own_line(line, core, what);
+  u_cluster.modify(line, core);
+endtask
+
+// A line that another agent holds modified, so that memory is stale
+function automatic void line_elsewhere(int line);
+  u_fabric.owner[line] = OWNER_OTHER;
+  u_fabric.other_value[line] = fresh_line();
+  u_fabric.others_have[line] = 1;
+  truth[line] = u_fabric.other_value[line];
+endfunction
+
+// After the drain another agent takes every watched line with READ_OWN,
+// which the cluster answers from its own state. Each line must then have
+// reached the fabric exactly once since the reset with its data, and the
+// requester must get that data.
+task automatic lost_lines_end(string what, req_rec first);
+  inbound_rec snoops [$];
+  inbound_rec s;
+  string      lost;
+  string      twice;
+  string      wrong;
+  string      stale;
+  int         lost_count;
+  int         twice_count;
+  int         wrong_count;
+  int         stale_count;
+  int         line;
+  wait_credits(1500);
+  wait_done(first, 1500, what);
+  check_first_access(first, what);
+  drain(3000, what);
+  check_kept(what);
+  lax_window = 0;
+  foreach (watch_lines[i]) begin
+    inbound(IN_READ_OWN, line_addr(watch_lines[i]), s);
+    snoops.push_back(s);
+  end
+  foreach (snoops[i]) wait_result(snoops[i], 300, what);
+  drain(3000, what);
+
+  lost = "";
+  twice = "";
+  wrong = "";
+  stale = "";
+  lost_count = 0;
+  twice_count = 0;
+  wrong_count = 0;
+  stale_count = 0;
+  foreach (watch_lines[i]) begin
+    line = watch_lines[i];
+    if (u_fabric.arrivals[line] == 0) begin
+      lost_count++;
+      lost = {lost, (lost == "") ? string'("") : string'(", "), $sformatf("%s %0d", watch_kinds[i], line)};
+    end else if (u_fabric.arrivals[line] > 1) begin
+      twice_count++;
+      twice = {twice, (twice == "") ? string'("") : string'(", "), $sformatf("%s %0d (%0d times)", watch_kinds[i], line, u_fabric.arrivals[line])};
+    end else if (u_fabric.arrival_data[line] !== watch_data[i]) begin
+      wrong_count++;
+      wrong = {wrong, (wrong == "") ? string'("") : string'(", "), $sformatf("%s %0d", watch_kinds[i], line)};
+    end
+    if (snoops[i] == null) continue;
+    if (!snoops[i].resolved || snoops[i].resolved_value !== watch_data[i]) begin
+      stale_count++;
+      stale = {stale, (stale == "") ? string'("") : string'(", "), $sformatf("%0d", line)};
+    end
+  end
+  note($sformatf("%s: %0d of %0d lines reached the fabric exactly once after the reset with their data", what,
+                 watch_lines.size() - lost_count - twice_count - wrong_count, watch_lines.size()));
+  if (lost_count > 0 || stale_count > 0)
+    error($sformatf("%s: %0d of %0d lines that may be the only current copy never reached the fabric after the reset: %s; the READ_OWN at the end got another value than the cluster's for %0d lines: %s",
+                    what, lost_count, watch_lines.size(), lost, stale_count, stale));
+  if (twice_count > 0) error($sformatf("%s: lines reached the fabric more than once after the reset: %s", what, twice));
+  if (wrong_count > 0) error($sformatf("%s: lines reached the fabric with other data than the cluster's: %s", what, wrong));
+  watch_lines.delete();
+  watch_kinds.delete();
+  watch_data.delete();
+  resync_all();
+endtask
+
+// Case 1a: a line read for ownership, modified and given up with its
+// writeback, then met by the fall
+//   0  the writeback presented as WRITE_LINE, the fall just after that edge
+//   1  the writeback accepted with its data, kept off the bus by the
+//      priority agent
+//   2  the writeback accepted after the fall while core_req_wb_ready is high
+task automatic lost_writeback_case(int form, string what);
+  req_rec w;
+  req_rec first;
+  int     line;
+  int     waited;
+  line = lost_next++;
+  power_up();
+  own_written(line, 0, what);
+  if (form == 0) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, line, 0);
+    for (waited = 0; waited < 400 && w.issues == 0; waited++) begin
+      @(posedge fab_clk);
+      #(0.2);
+    end
+    if (w.issues == 0 || w.dout_beats > 0) error($sformatf("%s: scenario not reached, the writeback was not presented, or its data left", what));
+    kept_fall(0.0);
+  end
+  if (form == 1) begin
+    u_fabric.pri_force = 1;
+    fab_clocks(3);
+    w = u_cluster.push_request(CMD_WRITEBACK, line, 0);
+    wait_accepted(w, 200, what);
+    for (waited = 0; waited < 200 && !w.wd_sent; waited++) @(posedge core_clk);
+    core_clocks(20);
+    if (w.issues > 0 || !w.wd_sent) error($sformatf("%s: scenario not reached, the writeback was presented, or its data is not in", what));
+    kept_fall();
+    u_fabric.pri_force = -1;
+  end
+  if (form == 2) begin
+    kept_fall();
+    w = u_cluster.push_request(CMD_WRITEBACK, line, 0);
+  end
+
+  // The readies are down by the eighth core clock edge, and the fabric side
+  // has taken its reset
+  fab_clocks(8);
+  if (w.accept_step == 0) error($sformatf("%s: scenario not reached, the writeback was not accepted", what));
+  else if (form == 2) note($sformatf("%s: writeback accepted %0.3f ns after fab_rst_n fell", what, w.accept_time - u_fabric.fall_time));
+  watch_writeback(w, "writeback of line");
+  watch_kept();
+  watch_start();
+  kept_rise(what, first);
+  lost_lines_end(what, first);
+endtask
+
+// Variant of case 1a: a read for ownership of a line that another agent had
+// modified, whose fill the fabric has sent, met by the fall delay fabric
+// clocks after beat 1. Each fall is counted by whether the cluster had
+// beat 0 on core_rd before it.
+int lost_fills_undelivered;
+
+task automatic lost_fill_case(int delay, string what);
+  req_rec r;
+  req_rec first;
+  int     line;
+  int     waited;
+  line = lost_next++;
+  power_up();
+  line_elsewhere(line);
+  r = u_cluster.push_request(CMD_RD_OWN, line, 1);
+  for (waited = 0; waited < 400 && !r.fill_sent; waited++) @(posedge fab_clk);
+  fab_clocks(delay);
+  kept_fall();
+  if (!r.fill_sent) error($sformatf("%s: scenario not reached, the fill was not sent", what));
+  if (!r.started) lost_fills_undelivered++;
+  note($sformatf("%s: fill %s on core_rd at the fall", what, r.started ? "started" : "not started"));
+  r.lax = 0;
+  r.reset_fill = 1;
+  watch(line, "fill for ownership of line", r.data);
+  reset_owed.push_back(r);
+  fab_clocks(8);
+  watch_kept();
+  watch_start();
+  kept_rise(what, first);
+  wait_done(r, 1500, what);
+  lost_lines_end(what, first);
+endtask
+
+// Case 1b: more lines to keep than write slots. Twenty writebacks whose data
+// the cluster holds back take every write slot and a 21st waits. Ten fills
+// for ownership, each snooped by a READ_LINE after its DATA, wait for a write
+// slot for their copies. Twelve READ_OWN probes are answered modified after
+// a delay, and the fall comes once two of their lines have left.
+localparam int LOST_WRITEBACKS = WRITE_SLOTS + 1;
+localparam int LOST_FORWARDS   = 10;
+localparam int LOST_PROBES     = PROBE_SLOTS;
+
+task automatic lost_shortage_case(string what);
+  req_rec     owed [$];
+  req_rec     reads [$];
+  req_rec     w;
+  req_rec     r;
+  req_rec     first;
+  inbound_rec probes [$];
+  inbound_rec forwards [$];
+  inbound_rec s;
+  int         wb_base;
+  int         probe_base;
+  int         fill_base;
+  int         waited;
+  int         sent;
+  int         kept_probes;
+  int         kept_forwards;
+  wb_base = lost_next;
+  probe_base = wb_base + LOST_WRITEBACKS;
+  fill_base = probe_base + LOST_PROBES;
+  lost_next = fill_base + LOST_FORWARDS;
+  power_up();
+  for (int i = 0; i < LOST_WRITEBACKS; i++) own_written(wb_base + i, i % 4, what);
+  for (int i = 0; i < LOST_PROBES; i++) own_written(probe_base + i, i % 4, what);
+  for (int i = 0; i < LOST_FORWARDS; i++) line_elsewhere(fill_base + i);
+
+  // Every write slot owes its data
+  for (int i = 0; i < WRITE_SLOTS; i++) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, wb_base + i, i % 4);
+    w.wd_hold = 1;
+    wait_accepted(w, 200, what);
+    owed.push_back(w);
+  end
+
+  // Forwards waiting for a write slot
+  for (int i = 0; i < LOST_FORWARDS; i++) begin
+    r = u_cluster.push_request(CMD_RD_OWN, fill_base + i, i % 4);
+    r.hold_beats = 1;
+    wait_ordered(r, 600, what);
+    inbound(IN_READ_LINE, line_addr(fill_base + i), s);
+    wait_probed(s, 200, what);
+    reads.push_back(r);
+    forwards.push_back(s);
+  end
+  foreach (reads[i]) reads[i].hold_beats = 0;
+  foreach (reads[i]) wait_done(reads[i], 600, what);
+  foreach (forwards[i]) if (forwards[i] != null) if (forwards[i].source != SRC_FILL)
+    error($sformatf("%s: scenario not reached, the READ_LINE of line %0d met unit state %0d and no forward", what, forwards[i].line,
+                    forwards[i].read_state));
+
+  // The 21st writeback waits
+  w = u_cluster.push_request(CMD_WRITEBACK, wb_base + WRITE_SLOTS, 0);
+  w.wd_hold = 1;
+  core_clocks(40);
+  if (w.accept_step != 0) error($sformatf("%s: scenario not reached, writeback %0d was accepted with every write slot held", what, WRITE_SLOTS + 1));
+  if (u_cluster.forward_steps.size() != LOST_FORWARDS)
+    error($sformatf("%s: scenario not reached, %0d of %0d forwarded fills wait for their copy", what, u_cluster.forward_steps.size(),
+                    LOST_FORWARDS));
+
+  // Probes answered modified late
+  u_cluster.hold_probe_answers = 1;
+  for (int i = 0; i < LOST_PROBES; i++) begin
+    inbound(IN_READ_OWN, line_addr(probe_base + i), s);
+    if (s != null) probes.push_back(s);
+  end
+  foreach (probes[i]) wait_probed(probes[i], 200, what);
+  u_cluster.probe_beat_budget = 4;
+  u_cluster.hold_probe_answers = 0;
+  sent = 0;
+  for (waited = 0; waited < 400 && sent < 2; waited++) begin
+    @(posedge fab_clk);
+    sent = 0;
+    foreach (probes[i]) if (probes[i].data_beats == 2) sent++;
+  end
+  if (sent != 2) error($sformatf("%s: scenario not reached, %0d probe lines left before the fall", what, sent));
+
+  // The fall
+  kept_fall();
+  fab_clocks(8);
+  foreach (owed[i]) watch_writeback(owed[i], "writeback with owed data of line");
+  watch_kept();
+  kept_probes = 0;
+  kept_forwards = 0;
+  foreach (watch_kinds[i]) begin
+    if (watch_kinds[i] == "modified probe line") kept_probes++;
+    if (watch_kinds[i] == "forwarded fill") kept_forwards++;
+  end
+  note($sformatf("%s: at the fall %0d writebacks owe their data, %0d probe lines and %0d forwards are owed", what, owed.size(),
+                 kept_probes, kept_forwards));
+  if (kept_probes != LOST_PROBES - 2 || kept_forwards != LOST_FORWARDS)
+    error($sformatf("%s: scenario not reached, %0d probe lines and %0d forwards owed at the fall", what, kept_probes, kept_forwards));
+  watch_start();
+  kept_rise(what, first);
+  foreach (owed[i]) owed[i].wd_hold = 0;
+  lost_lines_end(what, first);
+endtask
+
+// A modified probe line kept over a fabric reset, whose writeback is
+// presented after it and met by a second fall before its DONE
+task automatic lost_second_reset_case(string what);
+  req_rec     first;
+  req_rec     kept;
+  inbound_rec s;
+  int         line;
+  int         waited;
+  line = lost_next++;
+  power_up();
+  own_written(line, 0, what);
+  u_cluster.hold_probe_lines = 1;
+  inbound(IN_READ_OWN, line_addr(line), s);
+  wait_result(s, 300, what);
+  if (s == null) return;
+  u_cluster.hold_probe_lines = 0;
+  for (waited = 0; waited < 200 && !s.line_done; waited++) @(posedge fab_clk);
+  @(posedge core_clk);
+  @(posedge fab_clk);
+  kept_fall();
+  fab_clocks(8);
+  watch_kept();
+  if (watch_lines.size() != 1) error($sformatf("%s: scenario not reached, the probe line was not kept at the first fall", what));
+  watch_start();
+
+  // First reset: the kept writeback is presented and its DONE held, which
+  // holds the first access behind it until the second fall ends it
+  kept_rise(what, first, 4, 0, KEPT_BASE - 2);
+  kept = s.kept_rec;
+  if (kept == null) error($sformatf("%s: scenario not reached, the kept line was not presented after the first reset", what));
+  else if (kept.done) error($sformatf("%s: scenario not reached, the kept line was answered before the second fall", what));
+  else reset_owed.push_back(kept);
+
+  // Second reset. The line is no longer one of the kept lines of interface
+  // 7.1, only a writeback not yet answered.
+  reset_probes.delete();
+  kept_fall();
+  fab_clocks(8);
+  kept_rise(what, first);
+  lost_lines_end(what, first);
+endtask
+
+task automatic run_reset_lines();
+  prb_low_pct = 0;
+  for (int form = 0; form < 3; form++) lost_writeback_case(form, $sformatf("reset lines, case 1a, form %0d", form));
+  lost_fills_undelivered = 0;
+  for (int delay = 0; delay < 4; delay++) lost_fill_case(delay, $sformatf("reset lines, fill, fall %0d fabric clocks after beat 1", delay));
+  if (lost_fills_undelivered == 0) error("reset lines, fill: scenario not reached, every fill had started on core_rd at the fall");
+  lost_shortage_case("reset lines, case 1b");
+  lost_second_reset_case("reset lines, second reset");
 endtask
 
 // ----------------------------------------------------------------------------

@@ -68,6 +68,7 @@ run_step reset_bench make reset-test THREADS="$THREADS"
 run_step snoop_data_bench make snoop-data-test THREADS="$THREADS"
 run_step bench_depth32 make bench-depth32
 run_step bench_snoop_lines make bench-one RUN=snoop_lines
+run_step bench_reset_lines make bench-one RUN=reset_lines
 
 # Sign-off of the sources
 run_step signoff_function signoff_step "$LOGS/signoff_function.verdict" \
