@@ -690,8 +690,10 @@ edge and is idle from the next. The other domain keeps working:
 - core_req_ready and core_req_wb_ready are low from the edge after the one
   at which the core side takes its reset, so a request taken at or before
   that edge is dropped with the reset. After fab_rst_n falls they may stay
-  high until the core side learns of the reset through the handshake, and
-  fall no later than the eighth core clock edge after fab_rst_n fell. A request
+  high until the core side learns of the reset through the handshake. They
+  fall no later than the fourth core clock edge after the edge at which the
+  fabric side takes its reset, which at the nominal clock rates is no later
+  than the eighth core clock edge after fab_rst_n fell. A request
   taken at or before that edge is handled as one taken before the reset.
   Once low, both stay low while either domain is in reset and until the
   fabric side has drained every transaction of the previous core session.
