@@ -301,10 +301,10 @@ testbench.
 ====  ==========  ==========================================  ==========================================  =========================================
 ID    Severity    Failing case                                Fix                                         Covered by
 ====  ==========  ==========================================  ==========================================  =========================================
-K1    serious     Three kept writebacks whose data the        A kept writeback whose line is owed is      reset_lines run, case 1b
-                  cluster holds are pushed ahead of a         pushed only once its line is in or no
-                  pinned probe line. Their rows fill the      kept line waits for a write slot
-                  three writeback places on the fabric side   (section 8.3)
+K1    serious     Three kept writebacks whose data the        A kept writeback whose line is owed is      reset_lines run, case 1b; kept_credits
+                  cluster holds are pushed ahead of a         pushed only once its line is in, or once    run
+                  pinned probe line. Their rows fill the      every other kept line has been pushed and
+                  three writeback places on the fabric side   none waits for a write slot (section 8.3)
                   and wait for data, so the pinned line is
                   never presented, credit_hold stays high,
                   no probe is sent and the cluster never

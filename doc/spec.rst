@@ -981,9 +981,10 @@ besides the slot reserved for the core request at least one write slot is
 always free or held by a line that is written back without the cluster.
 Kept lines therefore get write slots in turn while no probe is sent,
 whatever the cluster holds back. A kept writeback whose line is still owed
-is pushed only once its line is in or no kept line waits for a slot,
-because its request would wait in a place on the fabric side, and three
-such places stop every writeback behind them.
+is pushed only once its line is in, or once every other kept line has been
+pushed and none waits for a slot, because its request would wait in a
+place on the fabric side, and three such places stop every writeback
+behind them.
 
 The core side keeps both readies low until no kept line waits for a write
 slot and every kept request word has been pushed. It raises credit_hold

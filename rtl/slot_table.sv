@@ -632,10 +632,16 @@ module slot_table
   // in this clock, for timing. The pick is cleared during the flush, which
   // may still add kept lines, so the first push waits a clock after it. A
   // kept writeback whose line is still owed is pushed only once its line is
-  // in or no kept line waits for a write slot. Its request would take a
-  // place on the fabric side and wait there for the cluster, which may wait
-  // for a probe, and three such places stop every writeback behind them.
-  assign keep_push_left  = kept & ~keep_push_onehot & ~(line_owed & {WB_SLOTS{keep_wait}});
+  // in, or once every other kept line has been pushed and none waits for a
+  // write slot. Its request would take a place on the fabric side and wait
+  // there for the cluster, which may wait for a probe, and three such places
+  // stop every writeback behind them.
+  logic [WB_SLOTS-1:0] keep_push_in;
+  logic                keep_push_owed;
+
+  assign keep_push_in    = kept & ~line_owed & ~keep_push_onehot;
+  assign keep_push_owed  = !keep_wait && !(|keep_push_in);
+  assign keep_push_left  = keep_push_owed ? (kept & ~keep_push_onehot) : keep_push_in;
   assign keep_push_pick  = lowest_set(32'(keep_push_left));
   assign keep_ready_left = kept_ready & ~line_owed;
   assign keep_ready_pick = lowest_set(32'(keep_ready_left));

@@ -32,8 +32,15 @@ assertion              beat 1 of its snoop data was presented, so  went straight
 Lines lost at a        Requirement 1 and interface 7.1: a line     Writebacks not yet done were dropped, a
 fabric reset           that may be the only current copy is kept   kept line that found no write slot was
                                                                    dropped, and complete fills were
-                                                                   completed with core_rd_error. Not yet
-                                                                   mended in the RTL of this record.
+                                                                   completed with core_rd_error. The
+                                                                   reset_lines run lost 21 of 40 lines in
+                                                                   case 1b (the 20 writebacks whose data
+                                                                   was owed and one forward), the
+                                                                   writeback of each form of case 1a, the
+                                                                   fill of a read for ownership when the
+                                                                   fall came 0.5 to 2.5 fabric clocks after
+                                                                   its beat 1, and a probe line at a second
+                                                                   reset.
 =====================  ==========================================  ==========================================
 
 2. Fixes
