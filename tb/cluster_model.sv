@@ -824,6 +824,12 @@ module cluster_model
     accepted.push_back(r);
     requests_accepted++;
     if (r.kind == CMD_WRITEBACK) begin
+      // At most WB_OWED_MAX accepted writebacks owe their data after a
+      // transfer, counting none of the beats that the transfer edge itself
+      // may take, since the unit cannot count those (interface 2.9)
+      if (wb_lines.size() >= WB_OWED_MAX)
+        error_kind("owed writebacks", $sformatf("cluster: writeback of %s transferred while %0d accepted writebacks owe their data, which leaves more than %0d (interface 2.9)",
+                                                show_line(r.line), wb_lines.size(), WB_OWED_MAX));
       writeback_time[r.line] = edge_time;
       if (measure) stat_writebacks++;
       if (cluster_state[r.line*4+r.core] != 3) error($sformatf("cluster: writeback of %s from core %0d, which does not hold it modified (bench model)",
@@ -835,6 +841,8 @@ module cluster_model
       writebacks.push_back(r);
       wb_lines.push_back(r);
       writebacks_accepted++;
+      // Taken after fab_rst_n fell, before the readies fell, so kept
+      if (keep_window) keep_writeback(r);
     end else begin
       if (measure) begin
         stat_reads++;

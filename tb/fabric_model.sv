@@ -82,6 +82,7 @@ module fabric_model
   longint        reset_step;
   int            reset_edges;
   real           fall_time;
+  longint        fall_step;
   bit            dout_closed;
   int            core_resets_seen;
   real           fence_time;
@@ -169,6 +170,13 @@ module fabric_model
   bit            retry_blocks;
   int            pri_force;
 
+  // Response and beat driven in the latest clock, which a fall of
+  // fab_rst_n before the edge that would capture them withdraws
+  longint        driven_step;
+  req_rec        driven_rec;
+  int            driven_code;
+  beat_rec       driven_beat;
+
   // Directed hooks
   bit            hold_kept;
   int            reserved_code_once;
@@ -244,6 +252,11 @@ module fabric_model
     // on before the first edge, which then takes it one edge later
     reset_edges = -1;
     fall_time = 0;
+    fall_step = 0;
+    driven_step = -1;
+    driven_rec = null;
+    driven_code = -1;
+    driven_beat = null;
     dout_closed = 1;
     hold_kept = 0;
     core_resets_seen = 0;
@@ -482,6 +495,7 @@ module fabric_model
   function automatic req_rec take_kept(logic [45:0] addr);
     inbound_rec s;
     req_rec     r;
+    req_rec     o;
     string      reason;
     foreach (reset_probes[i]) begin
       s = reset_probes[i];
@@ -512,19 +526,30 @@ module fabric_model
       end
     end
     foreach (reset_owed[i]) begin
-      if (reset_owed[i].again_rec == null && line_addr(reset_owed[i].line) >> 6 == addr >> 6) begin
+      o = reset_owed[i];
+      if (o.again_rec == null && line_addr(o.line) >> 6 == addr >> 6) begin
+        if (o.keep_void)
+          error_kind("cancelled writeback issued", $sformatf("fabric: writeback of %s issued after the fabric reset, but beat 1 of the snoop data of seq %0d, which cancelled it, was presented by the edge at which the unit took its reset",
+                                                             show_line(o.line), o.cancel_seq));
+        if (!o.wd_sent && !o.keep_may)
+          error($sformatf("fabric: kept writeback of %s presented before the cluster gave its data", show_line(o.line)));
         r = new;
         r.kind = CMD_WRITEBACK;
-        r.line = reset_owed[i].line;
+        r.line = o.line;
         r.addr = line_addr(r.line);
-        r.data = reset_owed[i].data;
+        r.attr = o.attr;
+        r.data = o.data;
         r.data_known = 1;
         r.wd_sent = 1;
         r.kept = 1;
         r.again = 1;
+        r.keep_may = o.keep_may;
+        r.lax = o.lax || o.keep_may || o.line < lines;
+        r.accept_time = o.accept_time;
         r.hold_response = hold_kept;
-        reset_owed[i].again_rec = r;
+        o.again_rec = r;
         kept_lines.push_back(r);
+        if (issued_after_release.exists(o.line)) error_kind("kept order", $sformatf("fabric: kept writeback of %s issued after a request of its line accepted after the fabric reset", show_line(o.line)));
         return r;
       end
     end
@@ -596,7 +621,8 @@ module fabric_model
         end
       end
     end
-    if (r.kept && !r.again && fab_req_attr !== 8'd0) error($sformatf("fabric: kept %s carries attributes 0x%02h, not 0", show_line(r.line), fab_req_attr));
+    if (r.kept && fab_req_attr !== 8'd0 && !(r.keep_may && fab_req_attr === r.attr))
+      error($sformatf("fabric: kept %s carries attributes 0x%02h, not 0", show_line(r.line), fab_req_attr));
     if (!r.kept && fab_release_time > 0 && r.accept_time > fab_release_time) issued_after_release[r.line] = 1;
     if (!r.kept && fab_req_attr !== r.attr) error($sformatf("fabric: tag %0d carries attributes 0x%02h, the core gave 0x%02h", tag, fab_req_attr, r.attr));
     if (kind == CMD_WRITEBACK && fab_req_addr[5:0] != 0) error($sformatf("fabric: writeback address 0x%0h is not line-aligned", fab_req_addr));
@@ -1044,11 +1070,14 @@ module fabric_model
   // Responses
   // --------------------------------------------------------------------------
 
-  function automatic void drive_response(int code, int tag, bit excl);
+  function automatic void drive_response(int code, int tag, bit excl, req_rec r = null);
     fab_rsp_in_valid = 1;
     fab_rsp_in_code = 3'(code);
     fab_rsp_in_tag = 5'(tag);
     fab_rsp_in_excl = excl;
+    driven_step = step;
+    driven_rec = r;
+    driven_code = code;
   endfunction
 
   function automatic void finish_tag(req_rec r);
@@ -1127,26 +1156,26 @@ module fabric_model
         end else begin
           serve_read(r);
         end
-        drive_response(RSP_DATA, r.tag, r.excl);
+        drive_response(RSP_DATA, r.tag, r.excl, r);
         queue_beats(r);
       end
       RSP_DEFER: begin
         r.deferred = 1;
         r.plan_step = step + rnd_range(3, 24);
         deferred.push_back(r);
-        drive_response(RSP_DEFER, r.tag, 0);
+        drive_response(RSP_DEFER, r.tag, 0, r);
       end
       RSP_RETRY: begin
         r.retry_step = step;
         count(6);
-        drive_response(RSP_RETRY, r.tag, 0);
+        drive_response(RSP_RETRY, r.tag, 0, r);
         if (r.fenced) drop_retry(r);
         else retry_wait.push_back(r);
       end
       default: begin
         r.failed = 1;
         finish_tag(r);
-        drive_response(RSP_ERROR, r.tag, 0);
+        drive_response(RSP_ERROR, r.tag, 0, r);
       end
     endcase
   endfunction
@@ -1168,19 +1197,21 @@ module fabric_model
     case (code)
       RSP_DONE: begin
         if (!r.lax && r.data !== truth[l]) error_kind("writeback value", $sformatf("fabric: writeback of %s does not carry its current value", show_line(l)));
-        if (!r.lax && owner[l] != OWNER_UNIT) error_kind("writeback owner", $sformatf("fabric: writeback of %s, which the unit does not own", show_line(l)));
+        // A kept line whose fill the fabric kept at the reset may find memory current already
+        if (!r.lax && owner[l] != OWNER_UNIT && !(r.kept && mem[l] === r.data))
+          error_kind("writeback owner", $sformatf("fabric: writeback of %s, which the unit does not own", show_line(l)));
         mem[l] = r.data;
         owner[l] = OWNER_NONE;
         truth[l] = mem[l];
         r.done = 1;
         note_arrival(l, r.data);
         finish_tag(r);
-        drive_response(RSP_DONE, r.tag, 0);
+        drive_response(RSP_DONE, r.tag, 0, r);
       end
       RSP_RETRY: begin
         r.retry_step = step;
         count(6);
-        drive_response(RSP_RETRY, r.tag, 0);
+        drive_response(RSP_RETRY, r.tag, 0, r);
         if (r.fenced) drop_retry(r);
         else retry_wait.push_back(r);
       end
@@ -1192,7 +1223,7 @@ module fabric_model
         r.done = 1;
         r.failed = 1;
         finish_tag(r);
-        drive_response(RSP_ERROR, r.tag, 0);
+        drive_response(RSP_ERROR, r.tag, 0, r);
       end
     endcase
   endfunction
@@ -1244,7 +1275,7 @@ module fabric_model
       r.order_step = step;
       r.last_code = RSP_REPLY;
       serve_read(r);
-      drive_response(RSP_REPLY, r.tag, r.excl);
+      drive_response(RSP_REPLY, r.tag, r.excl, r);
       queue_beats(r);
       return;
     end
@@ -1326,8 +1357,11 @@ module fabric_model
       stat_read_latency += step + 1 - b.r.issue_step;
       stat_reads++;
     end
+    driven_step = step;
+    driven_beat = b;
     if (b.beat == 1) begin
       b.r.fill_sent = 1;
+      b.r.beat1_step = step;
       finish_tag(b.r);
       if (measure) window_lines_in++;
     end
@@ -1596,10 +1630,22 @@ module fabric_model
   // taken at that edge
   function automatic void close_dout();
     inbound_rec s;
+    req_rec     w;
     foreach (reset_probes[i]) begin
       s = reset_probes[i];
       s.beats_at_reset = s.data_beats;
       s.pinned = s.probe_result == 2 && s.line_beat0_time > 0 && s.line_beat0_time < fall_time;
+    end
+    // A kept writeback whose snoop data has left is no longer kept. From here
+    // on the kept writebacks are out of the bench's compare, since they come
+    // back as new presentations.
+    foreach (reset_owed[i]) begin
+      w = reset_owed[i];
+      if (w.again_rec != null) continue;
+      if (w.cancelled && w.cancel_rec != null) begin
+        if (w.cancel_rec.data_beats >= 2) w.keep_void = 1;
+      end
+      w.dropped = 1;
     end
     fab_reset_taken = edge_time;
     dout_closed = 1;
@@ -1676,6 +1722,7 @@ module fabric_model
     end
     if (in_reset) begin
       in_reset = 0;
+      keep_window = 0;
       clear_traffic();
       other_rest[0] = 12;
       other_rest[1] = 12;
@@ -1715,7 +1762,92 @@ module fabric_model
     end
   end
 
-  always @(negedge fab_rst_n) fall_time = $realtime;
+  // A response or beat driven before the fall would be captured after it,
+  // and the fabric presents none after the fall (interface 7.1)
+  function automatic void withdraw_drives();
+    req_rec r;
+    int     l;
+    fab_rsp_in_valid = 0;
+    fab_rsp_in_code = '0;
+    fab_rsp_in_tag = '0;
+    fab_rsp_in_excl = 0;
+    fab_din_valid = 0;
+    fab_din_tag = '0;
+    fab_din_beat = 0;
+    fab_din_data = '0;
+    fab_din_check = '0;
+    if (driven_beat != null) begin
+      if (driven_beat.beat == 1) begin
+        driven_beat.r.beat1_step = -1;
+        driven_beat.r.fill_sent = 0;
+      end
+      driven_beat = null;
+    end
+    r = driven_rec;
+    driven_rec = null;
+    if (r == null) return;
+    l = r.line;
+    trace(l, $sformatf("response %0d tag %0d withdrawn by the fall of fab_rst_n", driven_code, r.tag));
+    if (r.kind == CMD_WRITEBACK) begin
+      if (driven_code == RSP_DONE || driven_code == RSP_ERROR) begin
+        if (driven_code == RSP_DONE && arrivals.exists(l)) arrivals[l]--;
+        r.done = 0;
+        r.failed = 0;
+        mem[l] = r.data;
+        truth[l] = r.data;
+        owner[l] = OWNER_UNIT;
+      end
+      r.last_code = -1;
+    end else begin
+      if (driven_code == RSP_DATA || driven_code == RSP_REPLY) r.ordered = 0;
+      if (driven_code == RSP_DEFER) r.deferred = 0;
+      if (driven_code != RSP_ERROR) r.last_code = -1;
+    end
+  endfunction
+
+  // The fabric keeps the current copy of a line whose read will not be
+  // delivered, in memory where it came from another agent (interface 7.1)
+  function automatic void keep_fill_line(req_rec r);
+    int l;
+    l = r.line;
+    if (!r.data_known || owner[l] != OWNER_UNIT) return;
+    mem[l] = r.data;
+    truth[l] = r.data;
+    owner[l] = OWNER_NONE;
+    others_have[l] = 1;
+    trace(l, $sformatf("fabric keeps the line of read tag %0d at the reset", r.tag));
+  endfunction
+
+  // A read whose beat 1 was presented at least EARLY_EDGES edges before the
+  // fall is delivered as usual. Any other read that has its beats may be
+  // delivered or end with core_rd_error, and one without them ends with
+  // core_rd_error.
+  function automatic void settle_read(req_rec r);
+    if (r.done || r.kind == CMD_WRITEBACK) return;
+    r.fall_edges = (r.beat1_step >= 0) ? int'(fall_step - r.beat1_step) : -1;
+    if (r.fall_edges >= EARLY_EDGES) return;
+    keep_fill_line(r);
+    if (r.ordered && r.fall_edges > 0) r.lax = 1;
+    else r.failed = 1;
+  endfunction
+
+  // The fall: a fall within the drive delay of an edge comes before the
+  // model's drive, and one in the time step of an edge that the model has
+  // not yet stepped comes after that edge
+  function automatic void fabric_fall();
+    real since;
+    fall_time = $realtime;
+    if (quiet) return;
+    since = $realtime - edge_time;
+    fall_step = (since > fab_period - 0.01) ? step + 1 : step;
+    if (since >= DRIVE_DELAY && since <= fab_period - 0.01 && driven_step == step) withdraw_drives();
+    keep_window = 1;
+    foreach (writebacks[i]) keep_writeback(writebacks[i]);
+    foreach (kept_lines[i]) keep_writeback(kept_lines[i]);
+    foreach (line_read[l]) settle_read(line_read[l]);
+  endfunction
+
+  always @(negedge fab_rst_n) fabric_fall();
 
   // Open snoops of a reset window are no longer judged on their results
   function automatic void mark_lax();

@@ -380,11 +380,18 @@ module kamacite_tb;
     fabric_random = 1;
   endtask
 
+  // A writeback kept over a fabric reset that the unit must still present or
+  // see answered
+  function automatic bit kept_open(req_rec o);
+    return o.keep && !o.keep_may && !o.keep_void && !kept_settled(o);
+  endfunction
+
   // Every transaction finished and every credit back
   function automatic bit all_idle();
     bit open;
     open = 0;
     foreach (accepted[i]) if (!accepted[i].cancelled && !accepted[i].dropped && !accepted[i].may_drop) open = 1;
+    foreach (reset_owed[i]) if (kept_open(reset_owed[i])) open = 1;
     return u_fabric.idle() && u_cluster.idle() && !open && u_fabric.credits == CREDITS && !fab_arb_req_out;
   endfunction
 
@@ -402,10 +409,19 @@ module kamacite_tb;
       error($sformatf("%s: the unit did not drain in %0d fabric clocks (fabric: %s; cluster: %s; credits %0d)", what, limit_fab_clocks,
                       u_fabric.pending_text(), u_cluster.pending_text(), u_fabric.credits));
     end
+    // Each kept writeback must have been presented again after the fabric
+    // reset and answered, and is judged once
+    foreach (reset_owed[i]) begin
+      w = reset_owed[i];
+      if (w.keep_judged || !w.keep || w.keep_may || w.keep_void) continue;
+      w.keep_judged = 1;
+      if (w.again_rec == null) error_kind("kept writeback", $sformatf("%s: the writeback of line %0d, kept over the fabric reset, was not presented again after it", what, w.line));
+      else if (!kept_settled(w)) error_kind("kept writeback", $sformatf("%s: the writeback of line %0d, kept over the fabric reset, was not answered after it", what, w.line));
+    end
     // Each writeback is judged once, at the first drain after it ended
     for (int i = 0; i < writebacks.size(); i++) begin
       w = writebacks[i];
-      if (!w.done && !w.cancelled && !w.dropped && !w.may_drop)
+      if (!w.done && !w.cancelled && !w.dropped && !w.may_drop && !w.keep)
         error($sformatf("%s: writeback of line %0d never completed", what, w.line));
       if (w.cancelled && w.issues > w.cancel_issues) error_kind("cancelled writeback issued", $sformatf("%s: cancelled writeback of line %0d was issued", what, w.line));
       writebacks.delete(i);

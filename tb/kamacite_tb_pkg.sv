@@ -43,6 +43,12 @@ package kamacite_tb_pkg;
   localparam int RESET_EDGE     = 3;
   localparam int READY_EDGES    = 8;
 
+  // Accepted writebacks that may owe their data at once (interface 2.9), and
+  // the fabric clock edges before a fabric reset by which beat 1 of a read
+  // must have been presented for its fill to be delivered (interface 7.1)
+  localparam int WB_OWED_MAX    = 18;
+  localparam int EARLY_EDGES    = 8;
+
   localparam int CMD_RD_SHARED  = 0;
   localparam int CMD_RD_OWN     = 1;
   localparam int CMD_WRITEBACK  = 2;
@@ -267,6 +273,8 @@ package kamacite_tb_pkg;
   // Records
   // --------------------------------------------------------------------------
 
+  typedef class inbound_rec;
+
   class req_rec;
     int           kind         = 0;
     int           line         = 0;
@@ -317,6 +325,13 @@ package kamacite_tb_pkg;
     bit           reset_fill   = 0;
     bit           again        = 0;
     req_rec       again_rec    = null;
+    longint       beat1_step   = -1;
+    int           fall_edges   = -1;
+    inbound_rec   cancel_rec   = null;
+    bit           keep         = 0;
+    bit           keep_may     = 0;
+    bit           keep_void    = 0;
+    bit           keep_judged  = 0;
   endclass
 
   class inbound_rec;
@@ -395,9 +410,13 @@ package kamacite_tb_pkg;
   inbound_rec    probe_wait [$];
   int            failed_fills [$];
 
-  // Writebacks not answered DONE and fills for ownership in the unit at a
-  // fabric reset, which the unit may present again as writebacks after it
+  // Writebacks not answered DONE or ERROR at a fabric reset, which the unit
+  // keeps and presents again after it. The list is taken at the fall and
+  // grows by the writebacks accepted until fab_rst_n rises. With keep_loose,
+  // as when a core reset meets the fabric reset, each may also be dropped.
   req_rec        reset_owed [$];
+  bit            keep_window      = 0;
+  bit            keep_loose       = 0;
 
   // Cluster view of each line, kept by the cluster model, with the lines
   // that it holds in the order of their fills in the sustained workload
@@ -476,6 +495,35 @@ package kamacite_tb_pkg;
     if (s.kept_rec == null) return 0;
     if (s.kept_rec.again_rec != null) return s.kept_rec.again_rec.done;
     return s.kept_rec.done;
+  endfunction
+
+  // A kept writeback is settled once its last presentation after the resets
+  // has been answered
+  function automatic bit kept_settled(req_rec o);
+    req_rec r;
+    if (o.again_rec == null) return 0;
+    r = o.again_rec;
+    while (r.again_rec != null) r = r.again_rec;
+    return r.done;
+  endfunction
+
+  // A writeback that the unit holds when fab_rst_n falls, or takes before
+  // its readies fall after it, is kept, unless a snoop that cancelled it has
+  // had beat 1 of its data presented by then (interface 7.1). It leaves the
+  // list of accepted requests, so that only its presentation as a kept line
+  // matches it.
+  function automatic void keep_writeback(req_rec w);
+    if (w.kind != CMD_WRITEBACK || w.keep || w.done || w.again_rec != null) return;
+    if (w.cancelled && w.cancel_rec != null) begin
+      if (w.cancel_rec.data_beats >= 2) return;
+    end
+    w.keep = 1;
+    w.keep_may = keep_loose || w.may_drop;
+    reset_owed.push_back(w);
+    foreach (accepted[i]) if (accepted[i] == w) begin
+      accepted.delete(i);
+      break;
+    end
   endfunction
 
   // Answer time A of the cluster model
@@ -603,6 +651,7 @@ package kamacite_tb_pkg;
           w.cancelled = 1;
           w.cancel_seq = s.seq;
           w.cancel_issues = w.issues;
+          w.cancel_rec = s;
           s.detail = $sformatf("; writeback captured %0d core clocks after the probe was loaded, probe taken %0d clocks after",
                                w.accept_step + 1 - s.probe_step, s.transfer_step + 1 - s.probe_step);
           s.source = SRC_WRITEBACK;

@@ -543,8 +543,12 @@ task automatic run_writeback();
   expect_state(s, 5, "issued writeback");
   if (s != null) if ((s.res_hit || s.res_hitm)) error("issued writeback: the snoop after the writeback did not miss");
 
-  // R4 and T1: writeback presented while every write slot is held by a
-  // writeback whose data the cluster keeps back
+  // R4 and T1: writeback presented while every write slot is held, 18 by
+  // writebacks whose data the cluster keeps back and two by writebacks
+  // waiting for their DONE. First 18 writebacks owe their data with write
+  // slots free, and a 19th must wait (interface 2.9). The cluster sends
+  // writeback data in acceptance order, so the data of the first two then
+  // comes, their DONE is held, and the 19th and 20th are taken owing theirs.
   own_line(12, 2, "R4");
   for (int i = 0; i < WRITE_SLOTS; i++) own_line(R4_BASE + i, i % 4, "R4");
   drain(1000, "R4");
@@ -552,9 +556,22 @@ task automatic run_writeback();
   for (int i = 0; i < WRITE_SLOTS; i++) begin
     w2 = u_cluster.push_request(CMD_WRITEBACK, R4_BASE + i, i % 4);
     w2.wd_hold = 1;
+    w2.hold_response = i < WRITE_SLOTS - WB_OWED_MAX;
     held.push_back(w2);
   end
-  foreach (held[i]) wait_accepted(held[i], 400, "R4");
+  for (int i = 0; i < WB_OWED_MAX; i++) wait_accepted(held[i], 400, "R4");
+  core_clocks(40);
+  if (held[WB_OWED_MAX].accept_step != 0)
+    error($sformatf("R4: writeback %0d was transferred while %0d writebacks owed their data", WB_OWED_MAX + 1, WB_OWED_MAX));
+  else if (core_req_wb_ready) error($sformatf("R4: core_req_wb_ready is high while %0d writebacks owe their data", WB_OWED_MAX));
+  else note($sformatf("R4: writeback %0d waits while %0d writebacks owe their data and %0d write slots are free", WB_OWED_MAX + 1,
+                      WB_OWED_MAX, WRITE_SLOTS - WB_OWED_MAX));
+  for (int i = 0; i < WRITE_SLOTS - WB_OWED_MAX; i++) held[i].wd_hold = 0;
+  for (int i = WB_OWED_MAX; i < WRITE_SLOTS; i++) wait_accepted(held[i], 400, "R4");
+  for (int i = 0; i < WRITE_SLOTS - WB_OWED_MAX; i++) begin
+    for (int waited = 0; waited < 200 && held[i].issues == 0; waited++) @(posedge fab_clk);
+    if (held[i].issues == 0 || held[i].done) error($sformatf("R4: scenario not reached, the writeback of line %0d is not waiting for its DONE", held[i].line));
+  end
   w = u_cluster.push_request(CMD_WRITEBACK, 12, 2);
   core_clocks(40);
   if (core_req_wb_ready) error("R4: scenario not reached, core_req_wb_ready is high with every write slot held");
@@ -565,6 +582,7 @@ task automatic run_writeback();
   expect_state(s, 0, "R4");
   if (s != null) if (s.probe_result != 2) error($sformatf("R4: the cluster answered %0d from its presented writeback, not modified", s.probe_result));
   foreach (held[i]) held[i].wd_hold = 0;
+  foreach (held[i]) held[i].hold_response = 0;
   drain(3000, "R4");
   if (w.accept_step != 0 || w.issues > 0) error("R4: the writeback withdrawn by the probe was taken by the unit");
 
@@ -708,6 +726,8 @@ task automatic resync_all();
   issued_after_release.delete();
   line_read.delete();
   lax_window = 0;
+  keep_window = 0;
+  keep_loose = 0;
 endtask
 
 // A request taken before the request readies fall after a fabric reset
@@ -763,10 +783,14 @@ task automatic run_core_reset();
   core_reset_retry(RETRY_DUE);
 endtask
 
-// Every write slot holds a writeback whose data the cluster still owes when a
-// snoop cancels it. The core reset then loses all twenty lines at once, and
-// each must still go out, as lost data (interface 7.1). The case runs twice,
-// so that the second reset meets the job order that the first one left.
+// Every write slot is held when a core reset comes: two by writebacks
+// presented with their DONE held, and 18, the most that interface 2.9
+// allows, by writebacks whose data the cluster still owes when a snoop
+// cancels them. The core reset then loses those 18 lines at once, and each
+// must still go out, as lost data (interface 7.1). The case runs twice, so
+// that the second reset meets the job order that the first one left.
+localparam int LOST_HELD = WRITE_SLOTS - WB_OWED_MAX;
+
 task automatic core_reset_lost_lines();
   for (int round = 0; round < 2; round++) lost_lines_once(200 + round * WRITE_SLOTS);
 endtask
@@ -774,34 +798,51 @@ endtask
 task automatic lost_lines_once(int first_line);
   req_rec     w;
   req_rec     owed [$];
+  req_rec     held [$];
   inbound_rec s;
   inbound_rec snoops [$];
   int         sent;
+  int         first;
+  int         last;
   drain(3000, "lost lines");
   for (int i = 0; i < WRITE_SLOTS; i++) own_line(first_line + i, i % 4, "lost lines");
+
+  // The two writebacks with their data take their write slots first, since
+  // the rule of 18 then closes core_req_wb_ready
+  for (int i = 0; i < LOST_HELD; i++) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, first_line + i, i % 4);
+    w.hold_response = 1;
+    held.push_back(w);
+  end
+  foreach (held[i]) wait_accepted(held[i], 200, "lost lines");
 
   // Writebacks without their data wait in the request places, so they are
   // cancelled in two rounds to free the places for the second
   for (int half = 0; half < 2; half++) begin
     owed.delete();
-    for (int i = half * WRITE_SLOTS / 2; i < (half + 1) * WRITE_SLOTS / 2; i++) begin
+    first = LOST_HELD + half * WB_OWED_MAX / 2;
+    last = LOST_HELD + (half + 1) * WB_OWED_MAX / 2;
+    for (int i = first; i < last; i++) begin
       w = u_cluster.push_request(CMD_WRITEBACK, first_line + i, i % 4);
       w.wd_hold = 1;
       owed.push_back(w);
     end
     foreach (owed[i]) wait_accepted(owed[i], 200, "lost lines");
-    for (int i = half * WRITE_SLOTS / 2; i < (half + 1) * WRITE_SLOTS / 2; i++) begin
+    for (int i = first; i < last; i++) begin
       inbound(IN_READ_OWN, line_addr(first_line + i), s);
       snoops.push_back(s);
     end
     foreach (snoops[i]) wait_result(snoops[i], 300, "lost lines");
   end
   foreach (snoops[i]) expect_state(snoops[i], 4, "lost lines");
+  foreach (held[i]) if (held[i].issues == 0 || held[i].done)
+    error($sformatf("lost lines: scenario not reached, the writeback of line %0d is not waiting for its DONE", held[i].line));
   lax_window = 1;
   u_fabric.mark_lax();
   core_rst_n = 0;
   core_clocks(RESET_CLOCKS + 4);
   core_rst_n = 1;
+  foreach (held[i]) held[i].hold_response = 0;
   fab_clocks(200);
   sent = 0;
   foreach (snoops[i]) begin
@@ -921,6 +962,8 @@ task automatic reset_pair(bit core_first);
   foreach (accepted[i]) accepted[i].may_drop = 1;
   foreach (writebacks[i]) writebacks[i].dropped = 1;
   u_cluster.fail_new_reads = 1;
+  // The core reset next to the fabric reset may drop the writebacks kept over it
+  keep_loose = 1;
   if (core_first) begin
     core_rst_n = 0;
     core_clocks(RESET_CLOCKS);
@@ -1043,12 +1086,6 @@ task automatic fab_reset_once(int k);
   lax_window = 1;
   cluster_random = 0;
   fabric_random = 0;
-  foreach (line_read[l]) begin
-    if (line_read[l].data_known) line_read[l].lax = 1;
-    else line_read[l].failed = 1;
-  end
-  foreach (accepted[i]) if (accepted[i].kind == CMD_WRITEBACK) accepted[i].may_drop = 1;
-  foreach (writebacks[i]) writebacks[i].dropped = 1;
   u_cluster.fail_new_reads = 1;
   foreach (u_cluster.open_slots[i]) reset_probes.push_back(u_cluster.open_slots[i]);
   fab_rst_n = 0;
@@ -1062,12 +1099,6 @@ task automatic fab_reset_once(int k);
   fab_clocks(RESET_CLOCKS - 10);
   foreach (accepted[i]) accepted[i].may_drop = 1;
   u_cluster.first_ready_step = -1;
-  foreach (line_read[l]) begin
-    if (line_read[l] != r) begin
-      if (line_read[l].data_known) line_read[l].lax = 1;
-      else line_read[l].failed = 1;
-    end
-  end
   u_cluster.fail_new_reads = 0;
 
   // First inbound request after the reset, sent with the first credit to a
@@ -1115,7 +1146,7 @@ task automatic fab_reset_once(int k);
   end
   drain(3000, "fabric reset");
   if (!w.wd_sent) error("owed writeback: the cluster could not send the data owed from before the reset");
-  if (w.issues > 0) error("owed writeback: the writeback was issued although the fabric reset dropped it");
+  if (!w.keep || w.again_rec == null) error("owed writeback: the writeback whose data was owed at the fabric reset was not written back after it");
   if (s != null) begin
     if (!s.probe_data_known) error("kept line: the cluster could not send the modified line of its probe response");
   end
@@ -1200,7 +1231,19 @@ endfunction
 
 function automatic bit kept_issued();
   foreach (reset_probes[i]) if (kept_owed(reset_probes[i]) && reset_probes[i].kept_rec == null) return 0;
+  foreach (reset_owed[i]) if (kept_open(reset_owed[i]) && reset_owed[i].wd_sent && reset_owed[i].again_rec == null) return 0;
   return 1;
+endfunction
+
+// Kept lines that hold a write slot after the reset: those presented and not
+// yet answered, and those not yet presented
+function automatic int kept_waiting();
+  int count;
+  count = 0;
+  foreach (kept_lines[i]) if (!kept_lines[i].done) count++;
+  foreach (reset_owed[i]) if (kept_open(reset_owed[i]) && reset_owed[i].again_rec == null) count++;
+  foreach (reset_probes[i]) if (kept_owed(reset_probes[i]) && reset_probes[i].kept_rec == null) count++;
+  return count;
 endfunction
 
 // The fall comes half a fabric clock after the edge at which this is called,
@@ -1211,12 +1254,6 @@ task automatic kept_fall(real delay = -1.0);
   lax_window = 1;
   cluster_random = 0;
   fabric_random = 0;
-  foreach (line_read[l]) begin
-    if (line_read[l].data_known) line_read[l].lax = 1;
-    else line_read[l].failed = 1;
-  end
-  foreach (accepted[i]) if (accepted[i].kind == CMD_WRITEBACK) accepted[i].may_drop = 1;
-  foreach (writebacks[i]) writebacks[i].dropped = 1;
   u_cluster.fail_new_reads = 1;
   foreach (u_cluster.open_slots[i]) reset_probes.push_back(u_cluster.open_slots[i]);
   fab_rst_n = 0;
@@ -1225,9 +1262,11 @@ endtask
 // Held answers and lines are given ten fabric clocks into the reset. The
 // kept writebacks are answered only 40 fabric clocks after the last one is
 // presented, so that a credit returned before their DONE is seen, or not
-// before the next fall when answer is 0.
+// before the next fall when answer is 0. With hold 0 they are answered at
+// once, for cases with more kept lines than write slots, whose lines get
+// write slots only as those before them are answered.
 task automatic kept_rise(string what, output req_rec first, input int hold_clocks = 40, input bit answer = 1,
-                         input int first_line = KEPT_BASE - 1);
+                         input int first_line = KEPT_BASE - 1, input bit hold = 1);
   fab_clocks(10);
   u_cluster.hold_probe_answers = 0;
   u_cluster.hold_probe_lines = 0;
@@ -1236,12 +1275,8 @@ task automatic kept_rise(string what, output req_rec first, input int hold_clock
   fab_clocks(RESET_CLOCKS - 10);
   foreach (accepted[i]) accepted[i].may_drop = 1;
   u_cluster.first_ready_step = -1;
-  foreach (line_read[l]) begin
-    if (line_read[l].data_known) line_read[l].lax = 1;
-    else line_read[l].failed = 1;
-  end
   u_cluster.fail_new_reads = 0;
-  u_fabric.hold_kept = 1;
+  u_fabric.hold_kept = hold;
   fab_rst_n = 1;
   fab_release_time = $realtime;
   present_first_access(first_line, 1, what, first);
@@ -1364,7 +1399,8 @@ task automatic kept_forward_case(int offset, bit hold_answer, bit double_bit, st
   kept_end(what, first);
   foreach (held[i]) begin
     if (!held[i].wd_sent) error($sformatf("%s: the cluster could not send the data of line %0d owed from before the reset", what, held[i].line));
-    if (held[i].issues > 0) error($sformatf("%s: the writeback of line %0d was issued although the fabric reset dropped it", what, held[i].line));
+    if (!held[i].keep || held[i].again_rec == null)
+      error($sformatf("%s: the writeback of line %0d, whose data was owed at the fabric reset, was not written back after it", what, held[i].line));
   end
 
   if (double_bit) begin
@@ -1376,11 +1412,16 @@ task automatic kept_forward_case(int offset, bit hold_answer, bit double_bit, st
 endtask
 
 // Case 3: as many writebacks as the unit accepts owe their data at the fall,
-// and twelve probes are answered modified, two of whose lines are in before
-// it. Owed writebacks and lines then outnumber the write slots. The owed
-// writebacks give up their slots, every line is kept, and their late data
-// is dropped by count ahead of the data of new writebacks accepted after the
-// reset. The writeback that the unit does not accept is withdrawn.
+// at most 18 (interface 2.9), and twelve probes are answered modified, two
+// of whose lines are in before it. The kept lines then outnumber the write
+// slots, so the probe lines get write slots only as the kept lines before
+// them are written back, and the kept writebacks wait for their data. After
+// the reset the data of four kept writebacks comes, four new writebacks are
+// accepted and then the rest of the late data comes. Writeback data arrives
+// in acceptance order, so each writeback must carry its own line. The
+// writeback that the unit does not accept is withdrawn.
+localparam int SHORTAGE_EARLY = 4;
+
 task automatic kept_shortage_case(string what);
   req_rec     owed [$];
   req_rec     fresh [$];
@@ -1416,18 +1457,20 @@ task automatic kept_shortage_case(string what);
     error($sformatf("%s: scenario not reached, %0d owed writebacks and %0d probe lines do not exceed the %0d write slots", what, open,
                     probes.size(), WRITE_SLOTS));
   kept_fall();
-  kept_rise(what, first);
+  kept_rise(what, first, 40, 1, KEPT_BASE - 1, 0);
 
   for (int i = 0; i < 4; i++) own_line(KEPT_BASE + 90 + i, i % 4, what);
+  for (int i = 0; i < SHORTAGE_EARLY && i < owed.size(); i++) owed[i].wd_hold = 0;
   for (int i = 0; i < 4; i++) fresh.push_back(u_cluster.push_request(CMD_WRITEBACK, KEPT_BASE + 90 + i, i % 4));
   foreach (fresh[i]) wait_accepted(fresh[i], 200, what);
   foreach (owed[i]) owed[i].wd_hold = 0;
   foreach (fresh[i]) wait_done(fresh[i], 1500, what);
+  kept_end(what, first);
   foreach (owed[i]) begin
     if (!owed[i].wd_sent) error($sformatf("%s: the cluster could not send the data of line %0d owed from before the reset", what, owed[i].line));
-    if (owed[i].issues > 0) error($sformatf("%s: the writeback of line %0d was issued although the fabric reset dropped it", what, owed[i].line));
+    if (!owed[i].keep || owed[i].again_rec == null)
+      error($sformatf("%s: the writeback of line %0d, whose data was owed at the fabric reset, was not written back after it", what, owed[i].line));
   end
-  kept_end(what, first);
   count_kept(probes);
 endtask
 
@@ -1439,14 +1482,16 @@ endtask
 // flush. Each form sets the readies before the fall:
 //   0  core_req_wb_ready high, core_req_ready low (every read slot held)
 //   1  both high
-//   2  core_req_wb_ready low (every write slot owes its data), core_req_ready
-//      high
+//   2  core_req_wb_ready low (18 writebacks owe their data, the most that
+//      interface 2.9 allows), core_req_ready high
 // In forms 0 and 1 the cluster presents a writeback in each core clock from
 // the second to the seventh after the fall, which covers the first flush
-// clock up to the fall of the readies at the eighth edge. A slot that the
-// rule lets go to two owners shows only while both would hold it, so the
-// DONE of the kept writebacks is held while new writebacks fill the write
-// slots.
+// clock up to the fall of the readies at the eighth edge. Those accepted are
+// kept. A slot that the rule lets go to two owners shows only while both
+// would hold it, so the DONE of the kept writebacks is held while new
+// writebacks fill the write slots. In form 2 the 18 kept writebacks wait for
+// their data, and besides a slot for the core request's reservation one
+// write slot is left, so a single probe is answered modified.
 localparam int FLUSH_PROBES  = 4;
 localparam int FLUSH_FIRST   = 1;
 localparam int FLUSH_WBS     = 6;
@@ -1506,7 +1551,10 @@ endtask
 task automatic fill_at_rise(string what);
   req_rec fill [$];
   int     taken;
+  int     issued;
   int     kept_held;
+  int     owed;
+  int     left;
   // Polled on the clock: an event control on fab_rst_n started in the time
   // step of its fall keeps Verilator's other processes, the unit's reset
   // synchroniser among them, from seeing that fall
@@ -1520,18 +1568,27 @@ task automatic fill_at_rise(string what);
   core_clocks(60);
 
   taken = 0;
-  kept_held = 0;
+  issued = 0;
   foreach (fill[i]) if (fill[i].accept_step != 0) taken++;
-  foreach (kept_lines[i]) if (!kept_lines[i].done) kept_held++;
-  if (kept_held == 0 || kept_held != kept_lines.size() || !kept_issued())
-    error($sformatf("%s: scenario not reached, %0d of %0d kept lines issued and waiting for DONE when the write slots were counted", what,
-                    kept_held, kept_lines.size()));
-  else if (taken != WRITE_SLOTS - kept_held)
-    error($sformatf("%s: %0d writebacks taken after the reset while %0d kept lines held their write slots, which leaves %0d", what, taken,
-                    kept_held, WRITE_SLOTS - kept_held));
+  foreach (kept_lines[i]) if (!kept_lines[i].done) issued++;
+  kept_held = kept_waiting();
+  owed = 0;
+  foreach (reset_owed[i]) if (kept_open(reset_owed[i]) && !reset_owed[i].wd_sent) owed++;
+  // The kept writebacks still owing their data count against interface 2.9
+  left = WRITE_SLOTS - kept_held;
+  if (left > WB_OWED_MAX - owed) left = WB_OWED_MAX - owed;
+  if (left < 0) left = 0;
+  // A kept line may wait behind kept writebacks that owe their data, as any
+  // writeback may (interface 4.3), so it need not have been presented
+  if (kept_held == 0 || issued != kept_lines.size())
+    error($sformatf("%s: scenario not reached, %0d kept lines held write slots and %0d of the %0d presented waited for DONE when the write slots were counted",
+                    what, kept_held, issued, kept_lines.size()));
+  else if (taken != left)
+    error($sformatf("%s: %0d writebacks taken after the reset while %0d kept lines held their write slots, %0d of them owing their data, which leaves %0d",
+                    what, taken, kept_held, owed, left));
   else begin
     flush_filled++;
-    note($sformatf("%s: %0d writebacks taken after the reset beside %0d kept lines", what, taken, kept_held));
+    note($sformatf("%s: %0d writebacks taken after the reset beside %0d kept lines, %0d of them owing their data", what, taken, kept_held, owed));
   end
   foreach (fill[i]) fill[i].hold_response = 0;
 endtask
@@ -1545,10 +1602,12 @@ task automatic first_flush_case(int form, string what);
   inbound_rec probes [$];
   inbound_rec s;
   int         wb_count;
+  int         probe_count;
 
   // Lines of the probes, of the writebacks before the reset and of those after it
-  wb_count = (form == 2) ? WRITE_SLOTS : FLUSH_WBS;
-  own_lines(FLUSH_LINES, FLUSH_PROBES, what);
+  wb_count = (form == 2) ? WB_OWED_MAX : FLUSH_WBS;
+  probe_count = (form == 2) ? 1 : FLUSH_PROBES;
+  own_lines(FLUSH_LINES, probe_count, what);
   own_lines(FLUSH_LINES + 10, wb_count, what);
   own_lines(FLUSH_LINES + 110, WRITE_SLOTS + 1, what);
 
@@ -1561,7 +1620,7 @@ task automatic first_flush_case(int form, string what);
     foreach (reads[i]) wait_accepted(reads[i], 400, what);
   end
   if (form == 2) begin
-    for (int i = 0; i < WRITE_SLOTS; i++) begin
+    for (int i = 0; i < WB_OWED_MAX; i++) begin
       r = u_cluster.push_request(CMD_WRITEBACK, FLUSH_LINES + 10 + i, i % 4);
       r.wd_hold = 1;
       owed.push_back(r);
@@ -1570,7 +1629,7 @@ task automatic first_flush_case(int form, string what);
   end
 
   u_cluster.hold_probe_lines = 1;
-  for (int i = 0; i < FLUSH_PROBES; i++) begin
+  for (int i = 0; i < probe_count; i++) begin
     inbound(IN_READ_OWN, line_addr(FLUSH_LINES + i), s);
     if (s != null) probes.push_back(s);
   end
@@ -1589,15 +1648,17 @@ task automatic first_flush_case(int form, string what);
     fill_at_rise(what);
   join
 
-  // Writebacks taken after the fall belong to the old session
-  foreach (shown[i]) if (shown[i].accept_step != 0) shown[i].dropped = 1;
+  // Writebacks taken after the fall, before the readies fell, are kept
+  foreach (shown[i]) if (shown[i].accept_step != 0 && !shown[i].keep)
+    error($sformatf("%s: the writeback of line %0d, taken after the fall, was not kept (bench model)", what, shown[i].line));
   foreach (owed[i]) owed[i].wd_hold = 0;
   foreach (reads[i]) reads[i].hold_response = 0;
   kept_end(what, first);
   count_kept(probes);
   foreach (owed[i]) begin
     if (!owed[i].wd_sent) error($sformatf("%s: the cluster could not send the data of line %0d owed from before the reset", what, owed[i].line));
-    if (owed[i].issues > 0) error($sformatf("%s: the writeback of line %0d was issued although the fabric reset dropped it", what, owed[i].line));
+    if (!owed[i].keep || owed[i].again_rec == null)
+      error($sformatf("%s: the writeback of line %0d, whose data was owed at the fabric reset, was not written back after it", what, owed[i].line));
   end
   all_write_slots(FLUSH_LINES + 80, what);
 endtask
@@ -1718,28 +1779,26 @@ endtask
 localparam int LOST_BASE = 600;
 int lost_next = LOST_BASE;
 
-// Lines watched over a fall, what each is and the data the fabric must get
+// Lines watched over a fall, what each is, the data the fabric must get and
+// whether the line must reach it after the reset, which a fill that the
+// fabric kept itself need not
 int           watch_lines [$];
 string        watch_kinds [$];
 logic [511:0] watch_data [$];
+bit           watch_once [$];
 
 function automatic void watch(int line, string kind, logic [511:0] data);
   watch_lines.push_back(line);
   watch_kinds.push_back(kind);
   watch_data.push_back(data);
+  watch_once.push_back(1);
 endfunction
 
-// A writeback transferred on core_req and not answered DONE at the fall. It
-// leaves the list of accepted requests, so that a second presentation is
-// not taken for the first.
+// A writeback transferred on core_req and not answered DONE at the fall,
+// which the fabric model has taken as kept
 function automatic void watch_writeback(req_rec w, string kind);
   watch(w.line, kind, w.data);
-  reset_owed.push_back(w);
-  w.dropped = 1;
-  foreach (accepted[i]) if (accepted[i] == w) begin
-    accepted.delete(i);
-    break;
-  end
+  if (!w.keep) error($sformatf("the writeback of line %0d, open at the fabric reset, was not taken as kept (bench model)", w.line));
 endfunction
 
 // Probe lines and forwards that the unit must keep, once the fabric side has
@@ -1811,13 +1870,13 @@ task automatic lost_lines_end(string what, req_rec first);
   stale_count = 0;
   foreach (watch_lines[i]) begin
     line = watch_lines[i];
-    if (u_fabric.arrivals[line] == 0) begin
+    if (u_fabric.arrivals[line] == 0 && watch_once[i]) begin
       lost_count++;
       lost = {lost, (lost == "") ? string'("") : string'(", "), $sformatf("%s %0d", watch_kinds[i], line)};
-    end else if (u_fabric.arrivals[line] > 1) begin
+    end else if (u_fabric.arrivals[line] > (watch_once[i] ? 1 : 0)) begin
       twice_count++;
       twice = {twice, (twice == "") ? string'("") : string'(", "), $sformatf("%s %0d (%0d times)", watch_kinds[i], line, u_fabric.arrivals[line])};
-    end else if (u_fabric.arrival_data[line] !== watch_data[i]) begin
+    end else if (u_fabric.arrivals[line] > 0 && u_fabric.arrival_data[line] !== watch_data[i]) begin
       wrong_count++;
       wrong = {wrong, (wrong == "") ? string'("") : string'(", "), $sformatf("%s %0d", watch_kinds[i], line)};
     end
@@ -1827,16 +1886,17 @@ task automatic lost_lines_end(string what, req_rec first);
       stale = {stale, (stale == "") ? string'("") : string'(", "), $sformatf("%0d", line)};
     end
   end
-  note($sformatf("%s: %0d of %0d lines reached the fabric exactly once after the reset with their data", what,
+  note($sformatf("%s: %0d of %0d lines reached the fabric as required after the reset with their data", what,
                  watch_lines.size() - lost_count - twice_count - wrong_count, watch_lines.size()));
   if (lost_count > 0 || stale_count > 0)
     error($sformatf("%s: %0d of %0d lines that may be the only current copy never reached the fabric after the reset: %s; the READ_OWN at the end got another value than the cluster's for %0d lines: %s",
                     what, lost_count, watch_lines.size(), lost, stale_count, stale));
-  if (twice_count > 0) error($sformatf("%s: lines reached the fabric more than once after the reset: %s", what, twice));
+  if (twice_count > 0) error($sformatf("%s: lines reached the fabric more often than once, or at all where the fabric kept the line, after the reset: %s", what, twice));
   if (wrong_count > 0) error($sformatf("%s: lines reached the fabric with other data than the cluster's: %s", what, wrong));
   watch_lines.delete();
   watch_kinds.delete();
   watch_data.delete();
+  watch_once.delete();
   resync_all();
 endtask
 
@@ -1892,43 +1952,67 @@ task automatic lost_writeback_case(int form, string what);
 endtask
 
 // Variant of case 1a: a read for ownership of a line that another agent had
-// modified, whose fill the fabric has sent, met by the fall delay fabric
-// clocks after beat 1. Each fall is counted by whether the cluster had
+// modified, whose fill the fabric has sent, met by the fall half a fabric
+// clock after the edge that is the given number of edges after the one that
+// presented beat 1, counted as edges before the fall. A fill whose beat 1
+// was presented EARLY_EDGES edges or more before the fall must be
+// delivered. Any other is delivered exclusive, and then held as modified,
+// or ends with core_rd_error, and the fabric then keeps the line itself
+// (interface 7.1). Each fall is also counted by whether the cluster had
 // beat 0 on core_rd before it.
 int lost_fills_undelivered;
+string fill_delivered;
+string fill_failed;
 
-task automatic lost_fill_case(int delay, string what);
+task automatic lost_fill_case(int edges, string what);
   req_rec r;
   req_rec first;
   int     line;
   int     waited;
+  bit     delivered;
   line = lost_next++;
   power_up();
   line_elsewhere(line);
   r = u_cluster.push_request(CMD_RD_OWN, line, 1);
   for (waited = 0; waited < 400 && !r.fill_sent; waited++) @(posedge fab_clk);
-  fab_clocks(delay);
+  fab_clocks(edges - 1);
   kept_fall();
-  if (!r.fill_sent) error($sformatf("%s: scenario not reached, the fill was not sent", what));
   if (!r.started) lost_fills_undelivered++;
-  note($sformatf("%s: fill %s on core_rd at the fall", what, r.started ? "started" : "not started"));
-  r.lax = 0;
-  r.reset_fill = 1;
+  note($sformatf("%s: fill %s on core_rd at the fall", what, r.done ? string'("delivered") : r.started ? string'("started") : string'("not started")));
+  // The fabric model takes the fall after this step
+  #(0.1);
+  if (r.done) r.fall_edges = int'(u_fabric.fall_step - r.beat1_step);
+  if (!r.fill_sent) error($sformatf("%s: scenario not reached, the fill was not sent", what));
+  else if (r.fall_edges != edges)
+    error($sformatf("%s: scenario not reached, beat 1 was presented %0d fabric clock edges before the fall", what, r.fall_edges));
+  if (r.fall_edges < EARLY_EDGES) begin
+    r.lax = 0;
+    r.reset_fill = 1;
+  end
   watch(line, "fill for ownership of line", r.data);
-  reset_owed.push_back(r);
   fab_clocks(8);
   watch_kept();
   watch_start();
   kept_rise(what, first);
   wait_done(r, 1500, what);
+  delivered = r.done && !r.rd_error;
+  if (!r.done) error($sformatf("%s: the read of line %0d neither was delivered nor ended with core_rd_error", what, line));
+  else if (delivered) fill_delivered = {fill_delivered, (fill_delivered == "") ? string'("") : string'(", "), $sformatf("%0d", edges)};
+  else fill_failed = {fill_failed, (fill_failed == "") ? string'("") : string'(", "), $sformatf("%0d", edges)};
+  // A fill not delivered stays with the fabric, and the line never leaves
+  // the unit
+  watch_once[watch_once.size() - 1] = delivered;
   lost_lines_end(what, first);
 endtask
 
-// Case 1b: more lines to keep than write slots. Twenty writebacks whose data
-// the cluster holds back take every write slot and a 21st waits. Ten fills
-// for ownership, each snooped by a READ_LINE after its DATA, wait for a write
-// slot for their copies. Twelve READ_OWN probes are answered modified after
-// a delay, and the fall comes once two of their lines have left.
+// Case 1b: more lines to keep than write slots. Ten fills for ownership, each
+// snooped by a READ_LINE after its DATA, will wait for a write slot for
+// their copies. Twenty writebacks take every write slot, two presented with
+// their DONE held and 18 whose data the cluster holds back, the most that
+// interface 2.9 allows, and a 21st waits. Twelve READ_OWN probes are
+// answered modified after a delay, and the fall comes once two of their
+// lines have left. After the reset the kept lines get write slots only as
+// those before them are answered, so their DONE is not held.
 localparam int LOST_WRITEBACKS = WRITE_SLOTS + 1;
 localparam int LOST_FORWARDS   = 10;
 localparam int LOST_PROBES     = PROBE_SLOTS;
@@ -1958,15 +2042,8 @@ task automatic lost_shortage_case(string what);
   for (int i = 0; i < LOST_PROBES; i++) own_written(probe_base + i, i % 4, what);
   for (int i = 0; i < LOST_FORWARDS; i++) line_elsewhere(fill_base + i);
 
-  // Every write slot owes its data
-  for (int i = 0; i < WRITE_SLOTS; i++) begin
-    w = u_cluster.push_request(CMD_WRITEBACK, wb_base + i, i % 4);
-    w.wd_hold = 1;
-    wait_accepted(w, 200, what);
-    owed.push_back(w);
-  end
-
-  // Forwards waiting for a write slot
+  // Forwards whose fills are held, ordered before any DONE is held, since
+  // the fabric answers in order
   for (int i = 0; i < LOST_FORWARDS; i++) begin
     r = u_cluster.push_request(CMD_RD_OWN, fill_base + i, i % 4);
     r.hold_beats = 1;
@@ -1976,13 +2053,26 @@ task automatic lost_shortage_case(string what);
     reads.push_back(r);
     forwards.push_back(s);
   end
+
+  // Every write slot held
+  for (int i = 0; i < WRITE_SLOTS; i++) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, wb_base + i, i % 4);
+    if (i < WRITE_SLOTS - WB_OWED_MAX) w.hold_response = 1;
+    else w.wd_hold = 1;
+    wait_accepted(w, 200, what);
+    owed.push_back(w);
+  end
+  for (int i = 0; i < WRITE_SLOTS - WB_OWED_MAX; i++) begin
+    for (waited = 0; waited < 200 && owed[i].issues == 0; waited++) @(posedge fab_clk);
+    if (owed[i].issues == 0) error($sformatf("%s: scenario not reached, the writeback of line %0d was not presented", what, owed[i].line));
+  end
   foreach (reads[i]) reads[i].hold_beats = 0;
   foreach (reads[i]) wait_done(reads[i], 600, what);
   foreach (forwards[i]) if (forwards[i] != null) if (forwards[i].source != SRC_FILL)
     error($sformatf("%s: scenario not reached, the READ_LINE of line %0d met unit state %0d and no forward", what, forwards[i].line,
                     forwards[i].read_state));
 
-  // The 21st writeback waits
+  // The 21st writeback waits, by the write slots and by interface 2.9
   w = u_cluster.push_request(CMD_WRITEBACK, wb_base + WRITE_SLOTS, 0);
   w.wd_hold = 1;
   core_clocks(40);
@@ -2011,7 +2101,7 @@ task automatic lost_shortage_case(string what);
   // The fall
   kept_fall();
   fab_clocks(8);
-  foreach (owed[i]) watch_writeback(owed[i], "writeback with owed data of line");
+  foreach (owed[i]) watch_writeback(owed[i], owed[i].wd_sent ? string'("writeback waiting for DONE of line") : string'("writeback with owed data of line"));
   watch_kept();
   kept_probes = 0;
   kept_forwards = 0;
@@ -2019,12 +2109,15 @@ task automatic lost_shortage_case(string what);
     if (watch_kinds[i] == "modified probe line") kept_probes++;
     if (watch_kinds[i] == "forwarded fill") kept_forwards++;
   end
-  note($sformatf("%s: at the fall %0d writebacks owe their data, %0d probe lines and %0d forwards are owed", what, owed.size(),
-                 kept_probes, kept_forwards));
-  if (kept_probes != LOST_PROBES - 2 || kept_forwards != LOST_FORWARDS)
-    error($sformatf("%s: scenario not reached, %0d probe lines and %0d forwards owed at the fall", what, kept_probes, kept_forwards));
+  sent = 0;
+  foreach (owed[i]) if (!owed[i].wd_sent) sent++;
+  note($sformatf("%s: at the fall %0d writebacks hold write slots, %0d of them owing their data, %0d probe lines and %0d forwards are owed",
+                 what, owed.size(), sent, kept_probes, kept_forwards));
+  if (kept_probes != LOST_PROBES - 2 || kept_forwards != LOST_FORWARDS || sent != WB_OWED_MAX)
+    error($sformatf("%s: scenario not reached, %0d probe lines, %0d forwards and %0d writebacks owing their data at the fall", what,
+                    kept_probes, kept_forwards, sent));
   watch_start();
-  kept_rise(what, first);
+  kept_rise(what, first, 40, 1, KEPT_BASE - 1, 0);
   foreach (owed[i]) owed[i].wd_hold = 0;
   lost_lines_end(what, first);
 endtask
@@ -2060,22 +2153,30 @@ task automatic lost_second_reset_case(string what);
   kept = s.kept_rec;
   if (kept == null) error($sformatf("%s: scenario not reached, the kept line was not presented after the first reset", what));
   else if (kept.done) error($sformatf("%s: scenario not reached, the kept line was answered before the second fall", what));
-  else reset_owed.push_back(kept);
 
-  // Second reset. The line is no longer one of the kept lines of interface
-  // 7.1, only a writeback not yet answered.
+  // Second reset. The line is now a kept writeback not yet answered, which
+  // interface 7.1 keeps again.
   reset_probes.delete();
   kept_fall();
   fab_clocks(8);
+  if (kept != null) if (!kept.keep) error($sformatf("%s: the kept line presented after the first reset was not taken as kept at the second (bench model)", what));
   kept_rise(what, first);
   lost_lines_end(what, first);
 endtask
+
+// Falls of the fill sweep, from one edge to two past EARLY_EDGES
+localparam int FILL_EDGES = EARLY_EDGES + 2;
 
 task automatic run_reset_lines();
   prb_low_pct = 0;
   for (int form = 0; form < 3; form++) lost_writeback_case(form, $sformatf("reset lines, case 1a, form %0d", form));
   lost_fills_undelivered = 0;
-  for (int delay = 0; delay < 4; delay++) lost_fill_case(delay, $sformatf("reset lines, fill, fall %0d fabric clocks after beat 1", delay));
+  fill_delivered = "";
+  fill_failed = "";
+  for (int edges = 1; edges <= FILL_EDGES; edges++)
+    lost_fill_case(edges, $sformatf("reset lines, fill, beat 1 presented %0d fabric clock edges before the fall", edges));
+  note($sformatf("reset lines, fill: delivered with beat 1 presented %s fabric clock edges before the fall; ended with core_rd_error with %s",
+                 (fill_delivered == "") ? string'("no") : fill_delivered, (fill_failed == "") ? string'("none") : fill_failed));
   if (lost_fills_undelivered == 0) error("reset lines, fill: scenario not reached, every fill had started on core_rd at the fall");
   lost_shortage_case("reset lines, case 1b");
   lost_second_reset_case("reset lines, second reset");
