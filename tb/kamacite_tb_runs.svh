@@ -50,8 +50,8 @@ task automatic configure(string name);
       cfg_pct = 1;
       interleave_pct = 20;
     end
-    "order", "writeback", "config", "model_cases", "credit_order", "reset_lines": begin
-      arb_id = (name == "config") ? 1 : (name == "reset_lines") ? 3 : 0;
+    "order", "writeback", "config", "model_cases", "credit_order", "reset_lines", "kept_credits": begin
+      arb_id = (name == "config") ? 1 : (name == "reset_lines" || name == "kept_credits") ? 3 : 0;
       lines = 64;
       cluster_random = 0;
       fabric_random = 0;
@@ -143,6 +143,7 @@ task automatic run_test(string name);
     "scan":         run_scan();
     "model_cases":  run_model_cases();
     "reset_lines":  run_reset_lines();
+    "kept_credits": run_kept_credits();
     default:        ;
   endcase
 endtask
@@ -2180,6 +2181,82 @@ task automatic run_reset_lines();
   if (lost_fills_undelivered == 0) error("reset lines, fill: scenario not reached, every fill had started on core_rd at the fall");
   lost_shortage_case("reset lines, case 1b");
   lost_second_reset_case("reset lines, second reset");
+endtask
+
+// ----------------------------------------------------------------------------
+// Credits after a fabric reset that keeps writebacks owing their data
+// ----------------------------------------------------------------------------
+
+// A modified probe line left in its probe slot's rows at a fabric reset holds
+// the credits until its writeback has been answered (interface 7.1). Kept
+// writebacks whose data the cluster holds back come ahead of it in
+// acceptance order. The cluster sends that data only once an inbound request
+// after the reset has been captured, as may a cluster that holds the data
+// until its line is probed, so the credits must come without that data.
+localparam int CREDIT_WAIT     = 2000;
+localparam int CREDIT_OWED_MAX = 4;
+
+string credits_came;
+string credits_held;
+
+task automatic kept_credits_case(int owed_count, string what);
+  req_rec     owed [$];
+  req_rec     w;
+  req_rec     first;
+  inbound_rec s;
+  int         line;
+  int         waited;
+  line = KEPT_BASE + 110;
+  for (int i = 0; i < owed_count; i++) own_line(KEPT_BASE + 100 + i, i % 4, what);
+  own_line(line, 0, what);
+  for (int i = 0; i < owed_count; i++) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, KEPT_BASE + 100 + i, i % 4);
+    w.wd_hold = 1;
+    wait_accepted(w, 200, what);
+    owed.push_back(w);
+  end
+
+  // The probe line is given, and the fall comes at the next fabric edge
+  u_cluster.hold_probe_lines = 1;
+  inbound(IN_READ_OWN, line_addr(line), s);
+  wait_result(s, 300, what);
+  if (s == null) return;
+  u_cluster.hold_probe_lines = 0;
+  for (waited = 0; waited < 200 && !s.line_done; waited++) @(posedge fab_clk);
+  @(posedge core_clk);
+  @(posedge fab_clk);
+  kept_fall();
+  fork
+    kept_rise(what, first, 40, 1, KEPT_BASE - 1, 0);
+    begin
+      fab_clocks(RESET_CLOCKS + 2);
+      if (!s.pinned || s.beats_at_reset >= 2)
+        error($sformatf("%s: scenario not reached, the modified probe line of line %0d was not in the unit and unsent at the fall", what, line));
+      u_fabric.push_inbound(IN_READ_LINE, line_addr(KEPT_BASE + 120));
+      for (waited = 0; waited < CREDIT_WAIT && u_fabric.directed.size() > 0; waited++) @(posedge fab_clk);
+      if (u_fabric.directed.size() > 0) begin
+        error($sformatf("%s: no inbound credit in %0d fabric clocks after fab_rst_n rose, while %0d kept writebacks owe their data and the kept modified probe line of line %0d %s",
+                        what, CREDIT_WAIT, owed_count, line, s.kept_rec == null ? string'("is not presented") : string'("is not answered")));
+        credits_held = {credits_held, (credits_held == "") ? string'("") : string'(", "), $sformatf("%0d", owed_count)};
+      end else begin
+        credits_came = {credits_came, (credits_came == "") ? string'("") : string'(", "), $sformatf("%0d", owed_count)};
+      end
+      foreach (owed[i]) owed[i].wd_hold = 0;
+    end
+  join
+  kept_end(what, first);
+endtask
+
+task automatic run_kept_credits();
+  prb_low_pct = 0;
+  credits_came = "";
+  credits_held = "";
+  for (int count = 0; count <= CREDIT_OWED_MAX; count++) begin
+    power_up();
+    kept_credits_case(count, $sformatf("kept credits, %0d writebacks owing their data", count));
+  end
+  note($sformatf("kept credits: credits came with %s kept writebacks owing their data, none with %s", (credits_came == "") ? string'("no") : credits_came,
+                 (credits_held == "") ? string'("no") : credits_held));
 endtask
 
 // ----------------------------------------------------------------------------

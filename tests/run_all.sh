@@ -69,6 +69,7 @@ run_step snoop_data_bench make snoop-data-test THREADS="$THREADS"
 run_step bench_depth32 make bench-depth32
 run_step bench_snoop_lines make bench-one RUN=snoop_lines
 run_step bench_reset_lines make bench-one RUN=reset_lines
+run_step bench_kept_credits make bench-one RUN=kept_credits
 run_step reset_check make reset-check
 
 # Sign-off of the sources
