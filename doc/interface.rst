@@ -185,9 +185,10 @@ its command are both high. A writeback waits on core_req_wb_ready alone, so
 the write buffer never stops reads. A request that is not transferred at an
 edge may be withdrawn, or replaced by another request of either kind, before
 the next edge. A writeback presented and not transferred stays the
-cluster's (section 5.1). core_req_wb_ready is low whenever a transfer at the
-next edge could leave more than 18 accepted writebacks whose data has not
-yet been transferred on core_wd, so the cluster holds back the data of 18
+cluster's (section 5.1). A writeback owes its data from its transfer until
+the edge that transfers its beat 1 on core_wd. core_req_wb_ready is low
+whenever a transfer at the next edge could leave more than 18 accepted
+writebacks owing their data, so the cluster holds back the data of 18
 writebacks at most.
 
 2.10 Core Probe and Probe Response
@@ -687,7 +688,7 @@ edge and is idle from the next. The other domain keeps working:
   - a forwarded fill (section 5.2) whose snoop data had not been sent by
     that edge, unless the fill had a double-bit error.
 
-  The fabric captures the beats presented up to that edge. After the reset
+  The fabric captures the beats of snoop data presented up to that edge. After the reset
   each kept line is presented once as WRITE_LINE of its line with
   fab_req_attr 0, ahead of every request of its line accepted after the
   reset, and is handled like any writeback from then on. A kept writeback
@@ -736,9 +737,12 @@ presented again
 after the reset with the same data, so it may have written that data or
 not. For a read that it answered DATA or DEFER_REPLY, it keeps the current
 copy of the line, in memory where the line came from another agent's snoop
-data, unless both beats of the read were presented at least eight fab_clk
-edges before the fall. The unit delivers the fill of every read whose beats
-came that early.
+data, unless beat 1 of the read was presented at the eighth fab_clk edge
+before the fall or earlier, counting the last edge before the fall as the
+first. The unit delivers the fill of every read whose beats came that
+early, and may deliver one whose beat 1 came later. That fill carries the
+same data as the copy the fabric keeps, and the cluster holds it as
+modified (section 5.1) and writes it back in time.
 
 7.2 Crossings Through a Reset
 -----------------------------
