@@ -46,7 +46,7 @@ fabric reset           that may be the only current copy is kept   kept line tha
 2. Fixes
 ========
 
-The commits below carry the first two fixes with the specification.
+The commits below carry the fixes with the specification.
 
 =========  ==================================================================
 Commit     Change
@@ -63,6 +63,24 @@ ea7e65a    reset_sync re-times the asynchronous assertion through two plain
            the same edge, the third after the fall (spec 8.1, interface
            7.1). The reset bound in common.sdc and the reset crossing entry
            name what they cover.
+d9d8621    Every held write slot whose write-free toggle has not moved since
+           it was taken is kept at a fabric reset, a writeback whose data is
+           still owed included. Kept lines that find no write slot wait after
+           the flush with the readies and credits closed. At most 18
+           writebacks owe their data. Fills already in the fill FIFO are
+           delivered before its read end is cleared (spec 8.3, interface
+           2.9 and 7.1).
+d708e43    Fixes of the design review, sixth set: owed kept writebacks are
+           not pushed while kept lines wait, the write-free toggle flips when
+           the line has left (K2), and read slots in use during a flush owe
+           no marker (K3).
+00b1f78    Credits also wait until every kept request word is in the request
+           FIFO, so no snoop cancels a kept writeback that the fabric side
+           has not yet received.
+791dee9    An owed kept writeback is pushed only after every kept line whose
+           line is in. The kept_credits run showed a pinned probe line that
+           took its write slot during the flush queued behind three owed
+           writebacks, which held the credits for good.
 =========  ==================================================================
 
 No simulation can show the race of the split assertion, because every flop

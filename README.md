@@ -27,10 +27,18 @@ in is met. route-14 repeats route-13 (`runs/route_13.rst`), the run that
 made the committed views, with equal reports and views, and the picture
 above is the routed layout of both.
 
-Since release 1.0 the RTL has changed: writebacks have a ready of their
-own and wait on the fabric side apart from the reads (`doc/spec.rst`,
-section 15.5, "Writeback path", commits a8eaff1 and 7f8d01c), and the
-workload offers more lines out than fab_dout carries. The CTS stage moves
+Since release 1.1 the RTL has changed again, for release 1.2, and is
+frozen at commit 791dee9 (`doc/spec.rst`, section 15.5, and
+`runs/rtl_fabric_reset.rst`). The inbound credit waits for beat 1 of the
+snoop data with its sequence number, every flop of a domain takes a reset
+at one edge, and every line that may be the only current copy at a fabric
+reset is kept and written back, a writeback not yet done included. This
+RTL has not yet been laid out, so the layout and sign-off figures below are
+route-14's, of release 1.1, and the bench figures are those of the current
+RTL. Release 1.1 added a ready of their own for writebacks, which wait on
+the fabric side apart from the reads (`doc/spec.rst`, section 15.5,
+"Writeback path", commits a8eaff1 and 7f8d01c), and the workload offers
+more lines out than fab_dout carries. The CTS stage moves
 each OCC's clock path to the tree root and puts a repeater halfway up its
 clock wire (`runs/cts_insertion.rst`), which route-11 and route-12 showed to
 be needed for the insertion limit and for the OCC clock's duty cycle.
@@ -39,9 +47,9 @@ be needed for the insertion limit and for the OCC clock's duty cycle.
 
 Each measured figure names the run that made it. route-14 figures come
 from the sign-off command and the own checks of that run, recorded in
-`runs/signoff.csv`, and equal route-13's. The bench figures come from the
-workload run at REQ_QUEUE_DEPTH 24, default seed, of commit 7f8d01c, which
-route-14's sign-off measured again on the bench of commit 1c4431b.
+`runs/signoff.csv`, and equal route-13's, for the RTL of release 1.1. The
+throughput figures come from the workload run of the RTL of commit 791dee9
+over seeds 1 to 16 at REQ_QUEUE_DEPTH 24 and 32.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -62,10 +70,10 @@ route-14's sign-off measured again on the bench of commit 1c4431b.
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-14's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-14, `make occ-test-netlist` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | route-14 sign-off |
 | Mutants caught | at least 85%, and 70% in control | 27 of 30 and 20 of 20; survivors 4, 12 and 25 (`tb/README.rst`, section 3.2) | route-14 sign-off |
-| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depth 24 on the default seed (7) and on every seed of 1 to 16 | bench workload at commit 7f8d01c, seeds 1 to 16 (`runs/rtl_throughput.rst`, section 7) |
-| Lines out | at most 2.0 fabric clocks per line | 2.002 at depth 24 on the default seed, 2.000 to 2.005 over seeds 1 to 16 (worst seed 16, best seed 14); 2.001 at depth 32 on the default seed, 2.000 to 2.004 over seeds 1 to 16 | bench workload at commit 7f8d01c, seeds 1 to 16; `make bench-seeds` and `make bench-depth32` at commit e4638d3 |
-| Requests out | at most 2.0 fabric clocks per request | 1.179 on the default seed, 1.159 to 1.198 over seeds 1 to 16 at depth 24 | bench workload at commit 7f8d01c |
-| Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed | bench workload at commit 7f8d01c |
+| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depths 24 and 32 on the default seed (7) and on every seed of 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 791dee9 (`runs/rtl_fabric_reset.rst`, section 3) |
+| Lines out | at most 2.0 fabric clocks per line | 2.001 at depth 24 on the default seed, 2.001 to 2.005 over seeds 1 to 16; 2.001 at depth 32 on the default seed, 2.000 to 2.007 over seeds 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 791dee9 |
+| Requests out | at most 2.0 fabric clocks per request | 1.178 on the default seed, 1.161 to 1.195 over seeds 1 to 16 at depth 24 | `make bench-seeds` at RTL 791dee9 |
+| Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed at depth 24; 2.000 at depth 32 but 2.001 on seed 13 | `make bench-seeds` and `make bench-depth32` at RTL 791dee9 |
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | bench workload and `make bench-seeds` |
 | Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | bench workload and `make bench-seeds` |
 
@@ -84,12 +92,15 @@ shows it.
 ## Status
 
 Closed in this state: the specification, the interface and the review
-table with its fifth set (`doc/`); the protocol models for the changed
-design (`make model`); the RTL, frozen again at commit 7f8d01c with the
-changes listed in `doc/spec.rst`, section 15.5; the self-checking bench
-with thirteen runs, the snoop bounds checked on every probe and result, the
-sustained and the colliding workloads, and the resets of each domain with
-either clock at one eighth of its rate (`make bench-resets`); the unit
+table with its sixth set (`doc/`); the protocol models for the changed
+design (`make model`); the RTL of release 1.2, frozen at commit 791dee9
+with the changes listed in `doc/spec.rst`, section 15.5; the reset check
+that stands in for the race no simulation shows (`make reset-check`); the self-checking bench
+with sixteen runs, the snoop bounds and the inbound credit order checked
+on every probe, result and credit, the sustained and the colliding
+workloads, the resets of each domain with either clock at one eighth of its
+rate (`make bench-resets`), and the lines kept over a fabric reset
+(reset_lines and kept_credits); the unit
 benches of the OCC, the crossing reset and the snoop data jobs; the
 constraints of the three modes; the flow from RTL to GDS with its ECO
 stage, own checks and hand-off views (`make handoff`, `make handoff-check`);
@@ -99,8 +110,8 @@ across a hierarchy does not arise.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Lines out: 2.002 fabric clocks per line at depth 24 on the default seed,
-  2.000 to 2.005 over seeds 1 to 16, against 2.0. The workload offers about
+- Lines out: 2.001 fabric clocks per line at depth 24 on the default seed,
+  2.001 to 2.005 over seeds 1 to 16, against 2.0 (RTL 791dee9). The workload offers about
   0.61 lines out per fabric clock and fab_din is busy in every clock, but
   fab_dout idles in 0 to 8 of the 3,000 clocks of a window. Every one of
   the 48 idle clocks of seeds 1 to 16 at depth 24 comes where the writeback
@@ -109,7 +120,9 @@ Open, each listed in `signoff/pending` with its figure:
   data jobs ran out the next writeback was in its first clock in a place,
   held by the writeback gate or short of a tag (`runs/rtl_throughput.rst`,
   section 7.1). `make bench-depth32` fails on the same figure at depth 32
-  and is reported by `make test` as a listed miss. Lines in is met (2.000
+  (2.000 to 2.007), and on requests in at 2.001 on seed 13, where the
+  credit waits for beat 1 of an owed line, and is reported by `make test`
+  as a listed miss. Lines in is met (2.000
   on every seed at both depths). Five orders of moves ahead of landing
   reads and a fourth writeback place were tried and not taken (Sustained
   Throughput at Depth 24, section 8). The best, commit 9f40127, kept line
@@ -125,8 +138,9 @@ Open, each listed in `signoff/pending` with its figure:
 - snoop_lines: at 0.28 snoop lines per fabric clock, twice the workload's,
   some writebacks' data leave fab_dout more than 20 clocks after
   presentation (30 writebacks at seed 7), and their DONE holds the DATA of
-  reads presented after them: 57 reads at seed 7 and 45 to 103 over seeds 1
-  to 16 in the snoop_lines run of `make bench`, against spec 4.3 and review
+  reads presented after them: 69 reads at seed 7 and 42 to 108 over seeds 1
+  to 16 in the snoop_lines run of `make bench` (RTL 791dee9), against spec
+  4.3 and review
   W5. Forward and cancelled-writeback jobs that became ready before such a
   writeback still go ahead of it, as do probe lines (Top-Level Testbench,
   section 3.3). `make test` reports it as a listed miss.
@@ -151,11 +165,15 @@ Open outside the sign-off's checks:
 - The cell count, 107,426 after synthesis (107,418 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
-- At a fabric reset a writeback not yet done and a fill not yet delivered
-  are still dropped, as interface 7.1 defines, and a kept line that finds
-  none of the nineteen write slots left is dropped
-  (`runs/rtl_reset_lines.rst`). During a core reset an owned fill is
-  dropped without a poisoned line.
+- The RTL of release 1.2 (commit 791dee9) has not been laid out or signed
+  off, and the hand-off views and the integration and test datasheets
+  (`doc/integration.rst`, `doc/test.rst`) are not yet taken from its
+  layout. The datasheets still give route-9's outline, clock pins, tree
+  figures and scan chains, not those of the committed views of route-13.
+- During a core reset an owned fill is dropped without a poisoned line.
+- The function sign-off on commit 9b2aa4e-ish left mutant 23 (the clock of
+  the core OCC's pulse gate inverted) a survivor besides 4, 12 and 25, 26 of
+  30 against the bar of 26; it was caught in route-14's run.
 - Review finding W9 (a cancelled writeback that is not in the oldest place
   keeps its place) is open (`doc/design_review.rst`, section 1.4).
 - Hold slack inside the block is +1.0 ps at FF after the 8 ps uncertainty.
@@ -213,7 +231,8 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | Command | Action |
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
-| `make bench` | The thirteen runs of the top-level bench in Verilator; snoop_lines fails as a listed miss (Top-Level Testbench, section 3.3) |
+| `make bench` | The sixteen runs of the top-level bench in Verilator; snoop_lines fails as a listed miss (Top-Level Testbench, section 3.3) |
+| `make reset-check` | Each reset port's asynchronous flops reach one re-timing flop and no other (checks README, section 8) |
 | `make bench-one RUN=name` | One run of `make bench` by its name; `make test` runs snoop_lines this way as a listed miss |
 | `make bench-depth32` | The workload run at REQ_QUEUE_DEPTH 32, the other end of the accepted range, failing above 2.0 fabric clocks |
 | `make bench-seeds` | The workload and collide runs over sixteen seeds |
