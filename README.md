@@ -171,9 +171,6 @@ Open outside the sign-off's checks:
   layout. The datasheets still give route-9's outline, clock pins, tree
   figures and scan chains, not those of the committed views of route-13.
 - During a core reset an owned fill is dropped without a poisoned line.
-- The function sign-off on commit 9b2aa4e-ish left mutant 23 (the clock of
-  the core OCC's pulse gate inverted) a survivor besides 4, 12 and 25, 26 of
-  30 against the bar of 26; it was caught in route-14's run.
 - Review finding W9 (a cancelled writeback that is not in the oldest place
   keeps its place) is open (`doc/design_review.rst`, section 1.4).
 - Hold slack inside the block is +1.0 ps at FF after the 8 ps uncertainty.
