@@ -119,3 +119,45 @@ The run fab_reset of make bench failed on commit ea7e65a, because its
 directed cases aimed at the reset edge of the old RTL: 16 errors that a kept
 line was not written back before an inbound credit (lines with one beat out
 at the reset, now sent) and 7 scenarios not reached.
+The bench was then brought to the new reset edge (commit c4efca3), and
+fab_reset passed again on commit ea7e65a with every other run but
+snoop_lines.
+
+4. Kept Lines
+=============
+
+The reset_lines run (commit 1c856fa) works the cases of section 1 through
+the bench: a writeback presented just before the fall, one accepted and not
+presented, one accepted after the fall while core_req_wb_ready was still
+high, the fill of a read for ownership with the fall 1 to 10 fabric clock
+edges after its beat 1, 18 writebacks owing their data with 12 late probe
+lines and 10 waiting forwards (case 1b), and a second reset. The
+kept_credits run (commit 1a9983c) holds the data of 0 to 4 kept writebacks
+until an inbound request after the reset has been captured, behind a probe
+line kept in its probe slot's rows. The results on each RTL are given
+below.
+
+==========================  =====================  =====================  =====================
+Run                         RTL ea7e65a            RTL e34d4e8            RTL 791dee9
+==========================  =====================  =====================  =====================
+reset_lines, case 1b        21 of 40 lines lost    40 of 40 written back  40 of 40 written back
+reset_lines, case 1a        each form lost         passes                 passes
+reset_lines, fills          lost at 0.5 to 2.5     delivered from the     delivered from the
+                            clocks after beat 1    third edge before the  third edge before the
+                                                   fall                   fall
+reset_lines, second reset   probe line lost        passes                 passes
+kept_credits                not run                no credit with 3 or 4  credits with 0 to 4
+                                                   owing writebacks       owing writebacks
+==========================  =====================  =====================  =====================
+
+On RTL 791dee9 every run of ``make bench`` passes except snoop_lines (69
+reads held at seed 7, 42 to 108 over seeds 1 to 16, listed), and so do
+``make bench-resets`` (16 of 16), ``make reset-test``, ``make
+snoop-data-test`` and ``make reset-check``. The workload figures over
+seeds 1 to 16 equal those of commit 105e96d in section 3 at both depths.
+The new checks of the bench were seen to fail on copies of the RTL that
+admit a 19th owed writeback, release a held write slot whose line is still
+owed, or drop the fill FIFO at a fabric reset.
+
+Not run: a layout of this RTL, its sign-off, and the function sign-off's
+mutants and coverage on it, which ``make test`` runs.
