@@ -681,7 +681,17 @@ module probe_ctrl
     end
   end
 
-  assign line_push        = (wd_line_end && !(!wd_kind && write_kept[wb_head])) ||
+  // Whether the head writeback's slot is kept is taken a clock early, off
+  // the path from the write-order list into the line-ready FIFO. The head
+  // and its kept flag hold from the line's beat 0 to its beat 1 outside a
+  // flush, during which no word is pushed.
+  logic wb_head_kept;
+
+  always_ff @(posedge clk) begin
+    wb_head_kept <= write_kept[wb_head];
+  end
+
+  assign line_push        = (wd_line_end && !(!wd_kind && wb_head_kept)) ||
                             (copy_line_end && !write_kept[row_write_slot]);
   assign keep_ready_grant = !flush && keep_ready_want && !line_push && !lineq_full;
   assign lineq_push       = (!flush && line_push) || keep_ready_grant;
