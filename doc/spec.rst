@@ -1996,4 +1996,4 @@ The RTL was frozen at commit 67e7de0 for route-9 and route-10
 (``runs/route_9.rst``), and again at commit 7f8d01c, with the writeback
 path above, for route-11 to route-14. The RTL of release 1.2 adds the
 credit at beat 1, the reset re-timing and the kept writebacks, and is
-frozen at commit 791dee9. It has not yet been laid out.
+frozen at commit 7639e76. It has not yet been laid out.

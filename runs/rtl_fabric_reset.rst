@@ -81,6 +81,11 @@ d708e43    Fixes of the design review, sixth set: owed kept writebacks are
            line is in. The kept_credits run showed a pinned probe line that
            took its write slot during the flush queued behind three owed
            writebacks, which held the credits for good.
+7639e76    Whether the head writeback's slot is kept is registered a clock
+           ahead of its beat 1. In the placement of commit b983fbd (RTL
+           791dee9) the write-order list read through the kept flag into the
+           line-ready push missed setup by 147.9 ps at SS in func, with 429
+           endpoints of the line FIFO's storage failing on core_clk.
 =========  ==================================================================
 
 No simulation can show the race of the split assertion, because every flop
@@ -150,7 +155,8 @@ kept_credits                not run                no credit with 3 or 4  credit
                                                    owing writebacks       owing writebacks
 ==========================  =====================  =====================  =====================
 
-On RTL 791dee9 every run of ``make bench`` passes except snoop_lines (69
+On RTL 791dee9 and on RTL 7639e76, which changes only the timing of that
+flag, every run of ``make bench`` passes except snoop_lines (69
 reads held at seed 7, 42 to 108 over seeds 1 to 16, listed), and so do
 ``make bench-resets`` (16 of 16), ``make reset-test``, ``make
 snoop-data-test`` and ``make reset-check``. The workload figures over

@@ -28,7 +28,7 @@ made the committed views, with equal reports and views, and the picture
 above is the routed layout of both.
 
 Since release 1.1 the RTL has changed again, for release 1.2, and is
-frozen at commit 791dee9 (`doc/spec.rst`, section 15.5, and
+frozen at commit 7639e76 (`doc/spec.rst`, section 15.5, and
 `runs/rtl_fabric_reset.rst`). The inbound credit waits for beat 1 of the
 snoop data with its sequence number, every flop of a domain takes a reset
 at one edge, and every line that may be the only current copy at a fabric
@@ -48,7 +48,7 @@ be needed for the insertion limit and for the OCC clock's duty cycle.
 Each measured figure names the run that made it. route-14 figures come
 from the sign-off command and the own checks of that run, recorded in
 `runs/signoff.csv`, and equal route-13's, for the RTL of release 1.1. The
-throughput figures come from the workload run of the RTL of commit 791dee9
+throughput figures come from the workload run of the RTL of commit 7639e76
 over seeds 1 to 16 at REQ_QUEUE_DEPTH 24 and 32.
 
 | Target | Requirement | Measured | Run |
@@ -70,10 +70,10 @@ over seeds 1 to 16 at REQ_QUEUE_DEPTH 24 and 32.
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-14's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-14, `make occ-test-netlist` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | route-14 sign-off |
 | Mutants caught | at least 85%, and 70% in control | 27 of 30 and 20 of 20; survivors 4, 12 and 25 (`tb/README.rst`, section 3.2) | route-14 sign-off |
-| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depths 24 and 32 on the default seed (7) and on every seed of 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 791dee9 (`runs/rtl_fabric_reset.rst`, section 3) |
-| Lines out | at most 2.0 fabric clocks per line | 2.001 at depth 24 on the default seed, 2.001 to 2.005 over seeds 1 to 16; 2.001 at depth 32 on the default seed, 2.000 to 2.007 over seeds 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 791dee9 |
-| Requests out | at most 2.0 fabric clocks per request | 1.178 on the default seed, 1.161 to 1.195 over seeds 1 to 16 at depth 24 | `make bench-seeds` at RTL 791dee9 |
-| Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed at depth 24; 2.000 at depth 32 but 2.001 on seed 13 | `make bench-seeds` and `make bench-depth32` at RTL 791dee9 |
+| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depths 24 and 32 on the default seed (7) and on every seed of 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 7639e76 (`runs/rtl_fabric_reset.rst`, section 3) |
+| Lines out | at most 2.0 fabric clocks per line | 2.001 at depth 24 on the default seed, 2.001 to 2.005 over seeds 1 to 16; 2.001 at depth 32 on the default seed, 2.000 to 2.007 over seeds 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 7639e76 |
+| Requests out | at most 2.0 fabric clocks per request | 1.178 on the default seed, 1.161 to 1.195 over seeds 1 to 16 at depth 24 | `make bench-seeds` at RTL 7639e76 |
+| Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed at depth 24; 2.000 at depth 32 but 2.001 on seed 13 | `make bench-seeds` and `make bench-depth32` at RTL 7639e76 |
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | bench workload and `make bench-seeds` |
 | Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | bench workload and `make bench-seeds` |
 
@@ -93,7 +93,7 @@ shows it.
 
 Closed in this state: the specification, the interface and the review
 table with its sixth set (`doc/`); the protocol models for the changed
-design (`make model`); the RTL of release 1.2, frozen at commit 791dee9
+design (`make model`); the RTL of release 1.2, frozen at commit 7639e76
 with the changes listed in `doc/spec.rst`, section 15.5; the reset check
 that stands in for the race no simulation shows (`make reset-check`); the self-checking bench
 with sixteen runs, the snoop bounds and the inbound credit order checked
@@ -111,7 +111,7 @@ across a hierarchy does not arise.
 Open, each listed in `signoff/pending` with its figure:
 
 - Lines out: 2.001 fabric clocks per line at depth 24 on the default seed,
-  2.001 to 2.005 over seeds 1 to 16, against 2.0 (RTL 791dee9). The workload offers about
+  2.001 to 2.005 over seeds 1 to 16, against 2.0 (RTL 7639e76). The workload offers about
   0.61 lines out per fabric clock and fab_din is busy in every clock, but
   fab_dout idles in 0 to 8 of the 3,000 clocks of a window. Every one of
   the 48 idle clocks of seeds 1 to 16 at depth 24 comes where the writeback
@@ -139,7 +139,7 @@ Open, each listed in `signoff/pending` with its figure:
   some writebacks' data leave fab_dout more than 20 clocks after
   presentation (30 writebacks at seed 7), and their DONE holds the DATA of
   reads presented after them: 69 reads at seed 7 and 42 to 108 over seeds 1
-  to 16 in the snoop_lines run of `make bench` (RTL 791dee9), against spec
+  to 16 in the snoop_lines run of `make bench` (RTL 7639e76), against spec
   4.3 and review
   W5. Forward and cancelled-writeback jobs that became ready before such a
   writeback still go ahead of it, as do probe lines (Top-Level Testbench,
@@ -165,7 +165,7 @@ Open outside the sign-off's checks:
 - The cell count, 107,426 after synthesis (107,418 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
-- The RTL of release 1.2 (commit 791dee9) has not been laid out or signed
+- The RTL of release 1.2 (commit 7639e76) has not been laid out or signed
   off, and the hand-off views and the integration and test datasheets
   (`doc/integration.rst`, `doc/test.rst`) are not yet taken from its
   layout. The datasheets still give route-9's outline, clock pins, tree
