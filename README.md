@@ -211,8 +211,8 @@ from an empty build folder. route-14 took 1 hour 32 minutes to GDS,
 in all. `make handoff` writes every view into `build/handoff`, and the
 sign-off's rebuilt check compares the committed views with them. `make
 signoff` ends with exit status 1 unless the verdict is SIGNOFF PASS. The
-commits after 1c4431b change only documents and records (the READMEs, the
-model and bench descriptions and `runs/`), so they build the same views.
+commits after 1c4431b change the RTL for release 1.2 (commit 7639e76),
+which has not been laid out, so they do not build release 1.1's views.
 
 Release 1.0 (commit 7e464ab) goes out from route-10 and is rebuilt the same
 way from commit 7e464ab. route-10 took 1 hour 33 minutes to GDS, 4 minutes
