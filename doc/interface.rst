@@ -698,7 +698,8 @@ edge and is idle from the next. The other domain keeps working:
   been answered DONE when another fabric reset comes is kept again. Kept
   lines that find no write slot free wait until kept lines written back
   before them free one. The unit returns no inbound credit, and both
-  readies stay low, until every kept line has a write slot. A kept line
+  readies stay low, until every kept line has a write slot and its
+  WRITE_LINE is queued. A kept line
   left in a probe slot's rows holds the credits back further, until its
   writeback has been answered DONE or ERROR. Every inbound request after a
   fabric reset is therefore probed, and the lines that the cluster kept
