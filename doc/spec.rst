@@ -1995,5 +1995,7 @@ Reset re-timing   reset_sync re-times the asynchronous assertion through two
 The RTL was frozen at commit 67e7de0 for route-9 and route-10
 (``runs/route_9.rst``), and again at commit 7f8d01c, with the writeback
 path above, for route-11 to route-14. The RTL of release 1.2 adds the
-credit at beat 1, the reset re-timing and the kept writebacks, and is
-frozen at commit 7639e76. It has not yet been laid out.
+credit at beat 1, the reset re-timing and the kept writebacks, at commit
+7639e76. Its first layout, route-15, stopped at global routing on a setup
+miss of 31.4 ps in the pick of the kept lines' line-ready words
+(``runs/route_15.rst``), so it is not yet frozen.

@@ -32,6 +32,7 @@ route-11  7f8d01c             routed     +4.6 / +17.0       0 / 0              +
 route-12  7f8d01c, a8e60ba    routed     +5.5 / +25.2       0 / 0              +1.7 ps   0         0      17,752
 route-13  7f8d01c, 9cc5441    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
 route-14  7f8d01c, 1c4431b    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
+route-15  7639e76, e69b392    global     -31.4 (global)     not read           not read  0         n/a    not read
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -118,6 +119,8 @@ figures from its sign-off in the same way.
   and the views now in ``handoff/``.
 - ``route_14.rst``: route-14, the release run of release 1.1 at commit
   1c4431b, with its stage times and sign-off.
+- ``route_15.rst``: route-15, the release 1.2 RTL up to global routing,
+  stopped on a setup miss of the kept-line line-ready pick.
 - ``rtl_fabric_reset.rst``: the early inbound credit, the split reset
   assertion and the lines lost at a fabric reset, their fixes, the reset
   check and the workload figures after them.

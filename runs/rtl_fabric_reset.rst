@@ -165,5 +165,5 @@ The new checks of the bench were seen to fail on copies of the RTL that
 admit a 19th owed writeback, release a held write slot whose line is still
 owed, or drop the fill FIFO at a fabric reset.
 
-Not run: a layout of this RTL, its sign-off, and the function sign-off's
-mutants and coverage on it, which ``make test`` runs.
+route-15 took this RTL up to global routing and stopped on a setup miss
+(``route_15.rst``). Its sign-off has not run.

@@ -27,15 +27,16 @@ in is met. route-14 repeats route-13 (`runs/route_13.rst`), the run that
 made the committed views, with equal reports and views, and the picture
 above is the routed layout of both.
 
-Since release 1.1 the RTL has changed again, for release 1.2, and is
-frozen at commit 7639e76 (`doc/spec.rst`, section 15.5, and
+Since release 1.1 the RTL has changed again, for release 1.2, up to
+commit 7639e76 (`doc/spec.rst`, section 15.5, and
 `runs/rtl_fabric_reset.rst`). The inbound credit waits for beat 1 of the
 snoop data with its sequence number, every flop of a domain takes a reset
 at one edge, and every line that may be the only current copy at a fabric
-reset is kept and written back, a writeback not yet done included. This
-RTL has not yet been laid out, so the layout and sign-off figures below are
-route-14's, of release 1.1, and the bench figures are those of the current
-RTL. Release 1.1 added a ready of their own for writebacks, which wait on
+reset is kept and written back, a writeback not yet done included. Its first
+layout, route-15, was stopped at global routing on a setup miss of 31.4 ps
+in the pick of the kept lines' line-ready words (`runs/route_15.rst`), so
+the layout and sign-off figures below are route-14's, of release 1.1, and
+the bench figures are those of the current RTL. Release 1.1 added a ready of their own for writebacks, which wait on
 the fabric side apart from the reads (`doc/spec.rst`, section 15.5,
 "Writeback path", commits a8eaff1 and 7f8d01c), and the workload offers
 more lines out than fab_dout carries. The CTS stage moves
@@ -93,8 +94,8 @@ shows it.
 
 Closed in this state: the specification, the interface and the review
 table with its sixth set (`doc/`); the protocol models for the changed
-design (`make model`); the RTL of release 1.2, frozen at commit 7639e76
-with the changes listed in `doc/spec.rst`, section 15.5; the reset check
+design (`make model`); the function of the RTL of release 1.2, at commit
+7639e76, with the changes listed in `doc/spec.rst`, section 15.5; the reset check
 that stands in for the race no simulation shows (`make reset-check`); the self-checking bench
 with sixteen runs, the snoop bounds and the inbound credit order checked
 on every probe, result and credit, the sustained and the colliding
@@ -165,8 +166,11 @@ Open outside the sign-off's checks:
 - The cell count, 107,426 after synthesis (107,418 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
-- The RTL of release 1.2 (commit 7639e76) has not been laid out or signed
-  off, and the hand-off views and the integration and test datasheets
+- The RTL of release 1.2 (commit 7639e76) misses setup after global
+  routing by 31.4 ps on 85 endpoints of the line FIFO, from the kept_ready
+  flags through the pick of the next kept line-ready word (route-15). The
+  pick needs a register before the RTL can be frozen and laid out. It has
+  not been signed off, and the hand-off views and the integration and test datasheets
   (`doc/integration.rst`, `doc/test.rst`) are not yet taken from its
   layout. The datasheets still give route-9's outline, clock pins, tree
   figures and scan chains, not those of the committed views of route-13.
