@@ -6,6 +6,11 @@
 include = "signoff/kamacite_biu.limits.toml"
 design  = "design.json"
 
+# The bench's runs compile into one C++ function of about 35 MB, which
+# Verilator's -Os build takes close to an hour to compile beside the
+# coverage and mutant builds, so every time-out is five times the default
+patience = 5
+
 # The flow's output folder, another with -D flow_out=...
 [vars]
 flow_out = "build/flow"
