@@ -175,6 +175,13 @@ Open outside the sign-off's checks:
   layout. The datasheets still give route-9's outline, clock pins, tree
   figures and scan chains, not those of the committed views of route-13.
 - During a core reset an owned fill is dropped without a poisoned line.
+- `make test` takes about two and a half hours, far over the 20-minute aim.
+  The bench's runs compile into one C++ function of about 35 MB, which the
+  sign-off's -Os builds of the bench and the mutants take about an hour each
+  to compile, so the sign-off's time-outs are raised (patience 5).
+- Mutant 23 (the clock of the core OCC's pulse gate inverted) survived the
+  function sign-off of commit a4617e9, which still met the bar at 26 of 30
+  (Top-Level Testbench, section 3.2).
 - Review finding W9 (a cancelled writeback that is not in the oldest place
   keeps its place) is open (`doc/design_review.rst`, section 1.4).
 - Hold slack inside the block is +1.0 ps at FF after the 8 ps uncertainty.
