@@ -627,10 +627,13 @@ module slot_table
   logic                keep_push_valid;
   logic [SLOT_W:0]     keep_ready_pick;
   logic [WB_SLOTS-1:0] keep_ready_left;
+  logic                keep_ready_valid;
 
-  // The next slot to push is picked a clock ahead, without the slot pushed
-  // in this clock, for timing. The pick is cleared during the flush, which
-  // may still add kept lines, so the first push waits a clock after it. A
+  // The next slot to push and the next line-ready word are each picked a
+  // clock ahead, without the slot taken in this clock, for timing. A held
+  // slot never owes its line again, so a pick stays good until it is taken
+  // or a flush clears it. The first push after a flush waits a clock, since
+  // the flush may still add kept lines. A
   // kept writeback whose line is still owed is pushed only once its line is
   // in, or once every other kept line has been pushed and none waits for a
   // write slot. Its request would take a place on the fabric side and wait
@@ -643,25 +646,27 @@ module slot_table
   assign keep_push_owed  = !keep_wait && !(|keep_push_in);
   assign keep_push_left  = keep_push_owed ? (kept & ~keep_push_onehot) : keep_push_in;
   assign keep_push_pick  = lowest_set(32'(keep_push_left));
-  assign keep_ready_left = kept_ready & ~line_owed;
+  assign keep_ready_left = kept_ready & ~line_owed & ~keep_ready_onehot;
   assign keep_ready_pick = lowest_set(32'(keep_ready_left));
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      keep_push_valid <= 1'b0;
+      keep_push_valid  <= 1'b0;
+      keep_ready_valid <= 1'b0;
     end else begin
-      keep_push_valid <= keep_push_pick[SLOT_W];
+      keep_push_valid  <= keep_push_pick[SLOT_W];
+      keep_ready_valid <= keep_ready_pick[SLOT_W];
     end
   end
 
   always_ff @(posedge clk) begin
-    keep_push_slot <= keep_push_pick[SLOT_W-1:0];
+    keep_push_slot  <= keep_push_pick[SLOT_W-1:0];
+    keep_ready_slot <= keep_ready_pick[SLOT_W-1:0];
   end
 
   assign keep_push       = !flush && keep_push_valid && !reqq_full && !req_valid;
   assign keep_push_line  = write_line_q[keep_push_slot];
-  assign keep_ready_want = !flush && keep_ready_pick[SLOT_W];
-  assign keep_ready_slot = keep_ready_pick[SLOT_W-1:0];
+  assign keep_ready_want = !flush && keep_ready_valid;
   assign keep_hold       = |kept;
 
   always_ff @(posedge clk) begin
