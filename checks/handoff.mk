@@ -40,3 +40,23 @@ handoff-check-faults:
 	@set -o pipefail; python3 -u checks/handoff_faults.py $(HANDOFF_VIEWS) --def $(FLOW_OUT)/8_final.def \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --constraints $(SDC_DIR) \
 	  --out $(HANDOFF_CHECK_OUT)/faults --jobs $(HANDOFF_JOBS) | tee $(HANDOFF_CHECK_OUT)/faults.txt
+
+# ----------------------------------------------------------------------------
+# Datasheet figures
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT    ?= $(BUILD)/signoff/full
+SIGNOFF_LOGS   ?= $(BUILD)/signoff_logs
+DATASHEET_OUT  ?= $(BUILD)/datasheet_figures.txt
+DATASHEET_ONLY ?=
+
+.PHONY: datasheet-figures
+
+# Reads what the last make signoff left and starts no stage. DATASHEET_ONLY
+# names the folders to read (handoff, flow, checks, handoff_check, signoff,
+# logs) where the others do not exist yet.
+datasheet-figures:
+	@mkdir -p $(dir $(DATASHEET_OUT))
+	@set -o pipefail; python3 -u checks/datasheet_figures.py --handoff $(HANDOFF_DIR) --flow $(FLOW_OUT) \
+	  --checks $(CHECK_OUT) --handoff-check $(HANDOFF_CHECK_OUT) --signoff $(SIGNOFF_OUT) --logs $(SIGNOFF_LOGS) \
+	  $(if $(DATASHEET_ONLY),--only $(DATASHEET_ONLY)) | tee $(DATASHEET_OUT)
