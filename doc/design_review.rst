@@ -231,9 +231,9 @@ writeback run covers.
 ----------------
 
 The raise from two to three writeback places (commit 7f8d01c) was reviewed
-after its RTL was written, by a reviewer who had only the requirements, the
-specification, the interface specification and the change, and who read
-the RTL of fab_request and the units around it. No simulation was run. The
+after its RTL was written. The review took only the requirements, the
+specification, the interface specification and the change as input, and
+read the RTL of fab_request and the units around it. No simulation was run. The
 review found no serious fault. It worked cases clock by clock for the count
 of writebacks in places, reads left without a place, the age order with
 three writebacks, the same-line hold, the data-out check with three
@@ -285,10 +285,11 @@ W15   low         The figures of section 10.2 for two         Each row names its
 The change that keeps every line that may be the only current copy over a
 fabric reset (kept writebacks, kept lines waiting for write slots after the
 flush, the limit of 18 writebacks that owe their data and the fill FIFO
-drained before its clear) was reviewed after its first RTL was written, by
-a reviewer who had only the requirements, the specification, the interface
-specification and the change, and who read the RTL of the core side, the
-crossing reset and the units of the fabric side that release write slots.
+drained before its clear) was reviewed after its first RTL was written. The
+review took only the requirements, the specification, the interface
+specification and the change as input, and read the RTL of the core side,
+the crossing reset and the units of the fabric side that release write
+slots.
 No simulation was run. The review worked cases for a writeback presented
 just before the reset, one accepted after the fall, 18 held writebacks with
 12 late probe lines and 10 waiting copies, a second fabric reset and a core
