@@ -75,7 +75,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Setup, then hold, on the extracted parasitics, which new nets lack.
 # route-7 met setup by 3.3 ps after detailed routing and missed it by
 # 19.1 ps after an ECO that repaired hold only, so setup is repaired here
-# with a margin for the nets that are routed again.
+# with a margin for the nets that are routed again. Buffer removal is left
+# out, since merging the two nets' incremental global routes stopped
+# route-16's ECO with GRT-0703.
 foreach corner $corners {
   read_spef -corner $corner $out_dir/7_route.spef
 }
@@ -84,7 +86,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 utl::redirectFileEnd
 set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 set hold_margin 3
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
