@@ -2944,8 +2944,9 @@ endtask
 logic [511:0] core_output_bits;
 logic [511:0] fab_output_bits;
 
-assign core_output_bits = 512'({core_req_ready, core_prb_valid, core_prb_cmd, core_prb_addr, core_prb_id, core_prs_ready, core_rd_valid,
-                                core_rd_beat, core_rd_core, core_rd_id, core_rd_state, core_rd_error, core_rd_data, core_wd_ready});
+assign core_output_bits = 512'({core_req_ready, core_req_wb_ready, core_prb_valid, core_prb_cmd, core_prb_addr, core_prb_id,
+                                core_prs_ready, core_rd_valid, core_rd_beat, core_rd_core, core_rd_id, core_rd_state, core_rd_error,
+                                core_rd_data, core_wd_ready});
 assign fab_output_bits  = 512'({fab_arb_req_out, fab_req_valid, fab_req_cmd, fab_req_addr, fab_req_tag, fab_req_agent, fab_req_attr,
                                 fab_snp_credit, fab_snr_valid, fab_snr_hit, fab_snr_hitm, fab_rsp_out_valid, fab_rsp_out_id,
                                 fab_rsp_out_code, fab_rsp_out_data, fab_dout_valid, fab_dout_snoop, fab_dout_tag, fab_dout_beat,
@@ -2957,6 +2958,15 @@ endfunction
 
 function automatic logic [511:0] fab_outputs();
   return fab_output_bits;
+endfunction
+
+// Outputs that a domain's reset leaves low (interface 7.1)
+function automatic bit core_idle();
+  return {core_req_ready, core_req_wb_ready, core_wd_ready, core_prs_ready, core_rd_valid, core_prb_valid} === '0;
+endfunction
+
+function automatic bit fab_idle();
+  return {fab_arb_req_out, fab_req_valid, fab_snp_credit, fab_snr_valid, fab_rsp_out_valid, fab_dout_valid} === '0;
 endfunction
 
 // A capture pulse is a whole PLL cycle from the gate, so in a capture every
@@ -3035,8 +3045,8 @@ task automatic run_scan();
   drain(3000, "scan");
 
   // Capture with pulse count 0 from the running unit. The resets are asserted
-  // before the last shift edge, which sets each side's registered reset, so a
-  // single capture pulse would already reset the core outputs.
+  // before the last three shift edges, so each domain takes its reset at the
+  // last one and a single capture pulse would already make its outputs idle.
   u_fabric.quiet = 1;
   u_cluster.quiet = 1;
   fab_clocks(4);
@@ -3044,14 +3054,11 @@ task automatic run_scan();
   #(10.0);
   scan_en = 1;
   #(10.0);
-  scan_shift(23, 0, 0);
-  scan_in = '0;
+  scan_shift(21, 0, 0);
   core_rst_n = 0;
   fab_rst_n = 0;
-  #(5.0);
-  scan_clk = 1;
-  #(5.0);
-  scan_clk = 0;
+  scan_shift(3, 0, 0);
+  scan_in = '0;
   core_before = core_outputs();
   fab_before = fab_outputs();
   note($sformatf("capture with pulse count 0: core_req_ready %0d, core_prs_ready %0d, core_wd_ready %0d before it", core_req_ready,
@@ -3084,9 +3091,11 @@ task automatic run_scan();
   fab_clocks(300);
   drain(3000, "scan");
 
-  // Capture with pulse count 1 from the running unit, the resets set as
-  // above. On the RTL the pulse drops the core domain's ready outputs; on a
-  // netlist the outputs start from chain data, so only the edges are judged.
+  // Capture with pulse count 2 from the running unit. The resets are asserted
+  // before the last two shift edges, which set each reset synchroniser's
+  // output. The synchronisers stay off the chains, so whatever the chains
+  // hold, each domain takes its reset at the first pulse and its outputs are
+  // idle from the second.
   u_fabric.quiet = 1;
   u_cluster.quiet = 1;
   fab_clocks(4);
@@ -3094,17 +3103,13 @@ task automatic run_scan();
   #(10.0);
   scan_en = 1;
   #(10.0);
-  scan_shift(23, 0, 0);
-  scan_in = '0;
-  scan_in[0] = 1'b1;
-  scan_in[15] = 1'b1;
+  scan_shift(22, 0, 0);
   core_rst_n = 0;
   fab_rst_n = 0;
-  #(5.0);
-  scan_clk = 1;
-  #(5.0);
-  scan_clk = 0;
+  scan_shift(2, 2, 2);
   scan_in = '0;
+  note($sformatf("capture with pulse count 2: core_req_ready %0d, core_prs_ready %0d, core_wd_ready %0d before it", core_req_ready,
+                 core_prs_ready, core_wd_ready));
   capture_core_changes = 0;
   capture_fab_changes = 0;
   #(5.0);
@@ -3116,8 +3121,10 @@ task automatic run_scan();
   scan_clk = 0;
   #(60.0);
   capture_watch = 0;
-  note($sformatf("capture with pulse count 1: core-domain outputs changed at %0d edges, fabric-domain outputs at %0d, core_req_ready %0d after it",
+  note($sformatf("capture with pulse count 2: core-domain outputs changed at %0d edges, fabric-domain outputs at %0d, core_req_ready %0d after it",
                  capture_core_changes, capture_fab_changes, core_req_ready));
+  if (!core_idle()) error("scan: core-domain outputs not idle after a capture with pulse count 2 and the core reset set");
+  if (!fab_idle()) error("scan: fabric-domain outputs not idle after a capture with pulse count 2 and the fabric reset set");
   scan_en = 1;
   #(10.0);
   scan_shift(24, 0, 0);
