@@ -14,12 +14,16 @@ BENCH_SEEDS   := $(shell seq 1 16)
 BENCH_SEEDED  := workload collide
 BENCH_SLOW    := core_reset:core core_reset:fab fab_reset:core fab_reset:fab
 BENCH_SLOW_SEEDS := 1 2 3 4
-# The runs compile into one C++ function of about 29 MB, which takes 25
-# minutes at -Os and under two at -O0, and a run then takes seconds either way
+# The runs compile into one C++ function of 34.8 MB, which builds in about
+# three minutes at -O0, and a run then takes seconds
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
                  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
                  -Irtl -Itb --top-module kamacite_tb -j $(THREADS)
+# The runs that the sign-off does not take (snoop_lines, reset_lines,
+# kept_credits, credit_order) are compiled into this build only. Without
+# them the function is 30.7 MB.
+BENCH_EXTRA   := -DBENCH_EXTRA_RUNS
 
 .PHONY: bench bench-depth32 bench-seeds bench-resets
 
@@ -62,7 +66,7 @@ endef
 
 $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TOP) \
+	verilator $(BENCH_FLAGS) $(BENCH_EXTRA) --Mdir $(BENCH_DIR)/obj -o bench $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TOP) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
 
 # Each run must end on BENCH PASS; every run is tried before the verdict
@@ -113,7 +117,8 @@ bench-resets: $(BENCH_DIR)/obj/bench
 	exit $$failed
 
 # The same bench around a wrapper that sets REQ_QUEUE_DEPTH to 32, the other
-# end of the accepted range
+# end of the accepted range. It runs the workload only, so BENCH_EXTRA is
+# left out.
 $(BENCH_DIR)/depth32/bench: $(BENCH_SOURCES) tb/kamacite_biu_depth32.sv
 	mkdir -p $(BENCH_DIR)/depth32
 	verilator $(BENCH_FLAGS) -DKAMACITE_DUT=kamacite_biu_depth32 --Mdir $(BENCH_DIR)/depth32 -o bench \

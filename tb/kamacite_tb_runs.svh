@@ -126,10 +126,11 @@ task automatic configure(string name);
   end
 endtask
 
+// The runs that only make bench takes are compiled in with BENCH_EXTRA_RUNS,
+// which the sign-off's build leaves undefined
 task automatic run_test(string name);
   case (name)
     "workload":     run_workload("");
-    "snoop_lines":  run_workload("snoop_lines_");
     "collide":      run_workload("collide_");
     "order":        run_order();
     "writeback":    run_writeback();
@@ -139,11 +140,17 @@ task automatic run_test(string name);
     "arbiter":      run_arbiter();
     "config":       run_config();
     "credits":      run_credits();
-    "credit_order": run_credit_order();
     "scan":         run_scan();
     "model_cases":  run_model_cases();
+`ifdef BENCH_EXTRA_RUNS
+    "snoop_lines":  run_workload("snoop_lines_");
+    "credit_order": run_credit_order();
     "reset_lines":  run_reset_lines();
     "kept_credits": run_kept_credits();
+`else
+    "snoop_lines", "credit_order", "reset_lines", "kept_credits":
+      error($sformatf("run %s is not compiled into this bench; make bench builds it with BENCH_EXTRA_RUNS defined", name));
+`endif
     default:        ;
   endcase
 endtask
@@ -1772,6 +1779,8 @@ task automatic kept_cases(string only);
   end
 endtask
 
+`ifdef BENCH_EXTRA_RUNS
+
 // ----------------------------------------------------------------------------
 // Lines that may be the only current copy at a fabric reset
 // ----------------------------------------------------------------------------
@@ -2258,6 +2267,8 @@ task automatic run_kept_credits();
   note($sformatf("kept credits: credits came with %s kept writebacks owing their data, none with %s", (credits_came == "") ? string'("no") : credits_came,
                  (credits_held == "") ? string'("no") : credits_held));
 endtask
+
+`endif
 
 // ----------------------------------------------------------------------------
 // Fabric responses and data errors
@@ -2860,6 +2871,8 @@ task automatic copy_stream_case();
   if (copies_met == 0 || probes_met == 0) error("copy stream: scenario not reached, no copy fell inside the line window of a modified probe");
 endtask
 
+`ifdef BENCH_EXTRA_RUNS
+
 // ----------------------------------------------------------------------------
 // Inbound credit against the snoop data of its sequence number
 // ----------------------------------------------------------------------------
@@ -2921,6 +2934,8 @@ task automatic run_credit_order();
   end
   drain(2000, "credit order");
 endtask
+
+`endif
 
 // ----------------------------------------------------------------------------
 // Scan: OCC control sequence, then functional traffic
