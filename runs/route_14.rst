@@ -68,8 +68,8 @@ capture  +7.8 / +18.7, +17.4 / +25.1     +209.5 / +2.4, +165.8 / +1.0
 shift    +86.4 / +36.5, +65.8 / +36.3    +193.3 / +15.1, +182.9 / +15.1
 =======  ==============================  ================================
 
-The routed layout is ``routed.png``, drawn by ``make flow-route-image``
-from route-14's final DEF. It is byte-identical to ``route_13.png``.
+The routed layout drawn by ``make flow-route-image`` from route-14's final
+DEF is byte-identical to route-13's, ``route_13.png``.
 
 3. Sign-off
 ===========
