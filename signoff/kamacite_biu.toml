@@ -103,7 +103,16 @@ reason = "scan data, sampled by the tester only in shift, which these modes leav
 # Crossings between core_clk and fab_clk
 # ----------------------------------------------------------------------------
 
-# Each pointer synchroniser is cleared synchronously by its own domain's clear
+# Each pointer synchroniser is cleared synchronously by its own domain's clear.
+# The fill FIFO's read side waits after a fabric reset until the fills in it
+# are delivered, so its clear also takes the drained flag.
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_fill_fifo.u_wr_gray_sync.first_stage*"]
+gated_by = ["core_clear*", "core_active*", "core_peer_clear*", "u_core_side.fill_drained*"]
+reason = "Gray-coded write pointer of the fill FIFO, one bit changes per clock, into sync_2ff cleared by the core side's clear once the fill FIFO is drained"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["*"]
