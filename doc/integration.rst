@@ -13,32 +13,33 @@ through its own on-chip clock controller (OCC), and a test clock, scan_clk.
 Every signal port is registered at the pin.
 
 Every figure below names the run that made it. The layout figures come
-from route-9, one ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` in a
-clean clone at commit 1ea3250 (RTL of commit 67e7de0), started from an
-empty build folder: its flow reports, its final database and its hand-off
-views in ``handoff/``. The bench figures of sections 7 and 8 come from the
-bench of commit 12b14a4, whose RTL is that of route-9. Route-9 is not
-signed off: its sign-off ended ``SIGNOFF OPEN kamacite_biu (not signed
-off)``, with 27 checks passed and the goals open (4 of 7 items) on 2.008
-fabric clocks per line in and 2.056 per line out against 2.0 and a die
-area of 44,125 um2 against 34,710 um2, each listed in ``signoff/pending``.
-Its slack check passed in every mode and corner, with worst setup slack
-+5.4 ps (func and capture at SS) and worst hold slack +1.4 ps (capture at
-FF). route-10, the same ``make signoff`` at commit 7e464ab (release 1.0),
-gave identical flow reports, own-check results and views, and its
-sign-off the same figures with 28 checks passed, the rebuilt check among
-them (``runs/route_10.rst``). The main figures are listed below.
+from route-16, one ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` in a
+clean clone with the RTL of commit 03836ac and the flow of commit 29d8287.
+Its stages before the ECO were built at commit 03836ac, whose flow differs
+from that of commit 29d8287 in the ECO script only, and the run was taken
+up again at the ECO stage on commit 29d8287. The figures are read
+from its flow reports, its final database, its own checks and its hand-off
+views, which are committed in ``handoff/`` at commit ef80f38. The bench
+figures of sections 7 and 8 come from the bench of commit 12b14a4, whose
+RTL is that of route-9. Route-9 is not signed off: its sign-off ended
+``SIGNOFF OPEN kamacite_biu (not signed off)``, with 27 checks passed and
+the goals open (4 of 7 items) on 2.008 fabric clocks per line in and 2.056
+per line out against 2.0 and a die area of 44,125 um2 against 34,710 um2,
+each listed in ``signoff/pending``. Its slack check passed in every mode
+and corner, with worst setup slack +5.4 ps (func and capture at SS) and
+worst hold slack +1.4 ps (capture at FF). The main figures are listed
+below.
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-Outline                         L, bounding box 210.06 x 210.06 um, notch
-                                105.03 x 105.03 um at the north-east
-                                (route-9)
-Area of the L                   33,094 um2 (bounding box 44,125 um2)
-                                (route-9)
-Signal pins                     1,521, on M4 and M5 (route-9)
-Supply pins                     20 VDD and 20 VSS straps on M7 (route-9)
+Outline                         L, bounding box 217.08 x 217.08 um, notch
+                                108.54 x 108.54 um at the north-east
+                                (route-16)
+Area of the L                   35,343 um2 (bounding box 47,124 um2)
+                                (route-16)
+Signal pins                     1,522, on M4 and M5 (route-16)
+Supply pins                     20 VDD and 20 VSS straps on M7 (route-16)
 Layers used                     M1 to M7. M8 and M9 are free for the top.
 Clocks                          core_clk 1.111 ns, fab_clk 1.250 ns,
                                 scan_clk 10.0 ns
@@ -55,38 +56,38 @@ Static IR drop                  1.08% on VDD and 1.06% on VSS (route-9
 -----------
 
 The die is drawn as the L polygon itself, so the notch is outside the
-block and needs no blockage at the top. Its vertices in route-9's final
+block and needs no blockage at the top. Its vertices in route-16's final
 database are listed below, counter-clockwise from the origin, in um.
 
 =======  ========  ========
 Vertex   x         y
 =======  ========  ========
 1        0.00      0.00
-2        210.06    0.00
-3        210.06    105.03
-4        105.03    105.03
-5        105.03    210.06
-6        0.00      210.06
+2        217.08    0.00
+3        217.08    108.54
+4        108.54    108.54
+5        108.54    217.08
+6        0.00      217.08
 =======  ========  ========
 
 The core area is inset by 1.08 um on every edge (core box 1.08 to
-208.98 um in x and y, route-9). The abstract must block M1 to M7 over the L
+216.00 um in x and y, route-16). The abstract must block M1 to M7 over the L
 only, leaving the notch free, and must hold nothing on M8 or M9.
 
-The abstract of route-9 (``handoff/kamacite_biu.lef``, written by
-``flow/abstract.tcl`` from its final database) now does so. It is of class
-BLOCK with a size of 210.06 x 210.06 um, the bounding box of the L. Its
+The abstract of route-16 (``handoff/kamacite_biu.lef``, written by
+``flow/abstract.tcl`` from its final database) does so. It is of class
+BLOCK with a size of 217.08 x 217.08 um, the bounding box of the L. Its
 obstruction on each of M1 to M7 is the L as two rectangles, (0, 0) to
-(210.06, 105.03) and (0, 105.03) to (105.03, 210.06), which leaves the
+(217.08, 108.54) and (0, 108.54) to (108.54, 217.08), which leaves the
 notch free, and it has no obstruction on any other layer and no shape on
-M8 or M9. It holds the 1,521 signal pins of section 2.2 on M4 and M5 and
+M8 or M9. It holds the 1,522 signal pins of section 2.2 on M4 and M5 and
 the VDD and VSS straps of section 3.1 on M7 as supply pins. The kit's
 technology LEF defines no overlap layer, so the L is given by the
-obstruction alone. The LEF check of route-9's own check handoff_check
+obstruction alone. The LEF check of route-16's own check handoff_check
 (``handoff-check-lef``) passed 17 of 17 items on it: read with no message,
-class BLOCK of the die's bounding box, all 1,521 signal pins as in the
+class BLOCK of the die's bounding box, all 1,522 signal pins as in the
 layout and on their edges, 20 M7 shapes each for VDD and VSS on the 20
-straps of each net, 33,093.9 of 33,093.9 um2 of the L covered on each of
+straps of each net, 35,342.8 of 35,342.8 um2 of the L covered on each of
 M1 to M7 with 0.0 um2 outside it, no other layer and nothing on M8 or M9
 (section 9).
 
@@ -94,41 +95,39 @@ M1 to M7 with 0.0 um2 outside it, no other layer and nothing on M8 or M9
 ---------------
 
 Pins are placed by interface, as section 11.2 of the specification plans.
-Each is 0.024 um wide and 0.24 um deep. The edges of route-9's final
+Each is 0.024 um wide and 0.24 um deep. The edges of route-16's final
 database are listed below, with the span that the pins of each edge occupy.
 
 ===============  =====  ==============================  =====  ==================
 Edge             Layer  Ports                           Pins   Span (um)
 ===============  =====  ==============================  =====  ==================
-West (x = 0)     M4     core_req, core_prb, core_prs,   654    y 2.2 to 207.8
+West (x = 0)     M4     core_req, core_prb, core_prs,   655    y 2.2 to 214.9
                         core_rd, core_wd
-Notch west       M4     fab_din, fab_dout               591    y 107.2 to 207.9
-(x = 105.03)
-Notch south      M5     fab_arb, fab_req, fab_snp,      237    x 107.3 to 207.8
-(y = 105.03)            fab_snr, fab_rsp_in,
+Notch west       M4     fab_din, fab_dout               591    y 110.7 to 214.9
+(x = 108.54)
+Notch south      M5     fab_arb, fab_req, fab_snp,      237    x 110.8 to 214.8
+(y = 108.54)            fab_snr, fab_rsp_in,
                         fab_rsp_out
-South (y = 0)    M5     clocks, resets, test_mode,      39     x 3.5 to 143.7
+South (y = 0)    M5     clocks, resets, test_mode,      39     x 3.6 to 148.6
                         scan_en, scan_in, scan_out
 ===============  =====  ==============================  =====  ==================
 
-The west edge has 654 pins against route-5's 652; in route-9 core_prb_id
-and core_prs_id are four bits wide, for the twelve probe slots. The 256-bit data
-ports are sliced by ECC lane. On the west edge lane 0 sits lowest (y 7.2 to
-47.3) and lane 3 highest (y 128.2 to 168.2). On the notch's west edge lane 0
-spans y 109.7 to 134.2 and lane 3 y 183.5 to 207.9. The clock and reset pins
-of the south edge are listed below (pin centres, route-9), since the top's
-trees and reset nets land on them.
+The 256-bit data ports are sliced by ECC lane. On the west edge lane 0
+sits lowest (y 7.5 to 48.7) and lane 3 highest (y 132.3 to 173.5). On the
+notch's west edge lane 0 spans y 113.3 to 138.6 and lane 3 y 189.7 to
+214.9. The clock and reset pins of the south edge are listed below (pin
+centres, route-16), since the top's trees and reset nets land on them.
 
 ==========  ========
 Pin         x (um)
 ==========  ========
-core_rst_n  3.52
-core_clk    36.59
-scan_clk    55.84
-test_mode   60.44
-scan_en     65.10
-fab_clk     115.79
-fab_rst_n   143.72
+core_rst_n  3.56
+core_clk    39.90
+scan_clk    57.66
+test_mode   62.46
+scan_en     67.21
+fab_clk     114.83
+fab_rst_n   148.57
 ==========  ========
 
 3. Power
@@ -140,15 +139,15 @@ fab_rst_n   143.72
 The block's grid runs from M1 and M2 rails through M5 and M6 straps to M7
 straps, which are its supply pins. The M7 straps are vertical, 0.544 um
 wide, and come in VSS and VDD pairs 0.160 um apart, one pair every
-10.80 um. The pairs of route-9's abstract are listed below.
+10.80 um. The pairs of route-16's abstract are listed below.
 
 ========  =======  =====================  ==================  ===============
 Arm       Pairs    VSS left edge, x (um)  VDD left edge       Length, y (um)
 ========  =======  =====================  ==================  ===============
 West      10       1.808 + 10.8 k,        0.704 um east of    1.071 to
-                   k = 0 to 9             its VSS             208.989
+                   k = 0 to 9             its VSS             216.009
 South     10       1.808 + 10.8 k,        0.704 um east of    1.071 to
-                   k = 10 to 19           its VSS             104.958
+                   k = 10 to 19           its VSS             108.468
 ========  =======  =====================  ==================  ===============
 
 3.2 Connection to the Top Grid
@@ -215,7 +214,7 @@ sequence is given in the test datasheet, section 4.
 The top balances each clock pin against the registers that exchange data
 with the block. The insertion delay from each clock pin to the flops and
 register-file clock pins of each domain is listed below, from the extracted
-final database of route-9 (``make flow-final-reports``, the own check
+final database of route-16 (``make flow-final-reports``, the own check
 insertion_skew, which passed). Each figure is a late arrival with the 5%
 derate of the constraints, in ps, and the skew is the spread of the late
 arrivals in the domain. The shift rows count from scan_clk.
@@ -224,22 +223,22 @@ arrivals in the domain. The shift rows count from scan_clk.
 Mode     Corner  core,     core,     core    fab,      fab,      fab
                  earliest  latest    skew    earliest  latest    skew
 =======  ======  ========  ========  ======  ========  ========  ======
-func     SS      272.5     303.8     31.4    269.4     315.8     46.4
-func     TT      209.9     236.5     26.6    205.9     245.6     39.7
-func     FF      175.9     202.9     27.1    172.2     209.1     36.9
-capture  SS      286.5     317.8     31.4    284.2     330.6     46.4
-capture  TT      220.4     247.0     26.6    217.0     256.7     39.7
-capture  FF      185.0     212.0     27.1    181.4     218.3     36.9
-shift    SS      228.7     260.1     31.4    252.9     299.3     46.4
-shift    TT      177.9     204.5     26.6    198.1     237.8     39.7
-shift    FF      150.6     177.6     27.1    169.3     206.2     36.9
+func     SS      248.1     321.6     73.4    273.4     318.8     45.4
+func     TT      189.5     264.8     75.2    211.1     254.4     43.3
+func     FF      159.2     238.4     79.2    178.3     221.3     43.0
+capture  SS      262.8     336.2     73.4    289.0     334.4     45.4
+capture  TT      200.6     275.8     75.2    222.7     266.1     43.3
+capture  FF      168.4     247.6     79.2    187.9     230.9     43.0
+shift    SS      218.6     292.1     73.4    254.3     299.8     45.4
+shift    TT      168.0     243.3     75.2    199.4     242.7     43.3
+shift    FF      141.8     221.0     79.2    170.2     213.3     43.0
 =======  ======  ========  ========  ======  ========  ========  ======
 
 Every domain, mode and corner is within the limits of 350 ps insertion and
-80 ps skew; the largest are 330.6 ps (capture, fab, SS) and 46.4 ps (fab,
-SS). Capture takes 14.0 ps (core) and 14.8 ps (fab) more than func at SS,
-since the gated clock passes the OCC's clock gate where the functional
-clock bypasses it. The port budgets of section 5 count from the mean of
+80 ps skew. The largest are 336.2 ps (capture, core, SS) and 79.2 ps (core,
+FF, in every mode). Capture takes 14.6 ps (core) and 15.6 ps (fab) more than
+func at SS, since the gated clock passes the OCC's clock gate where the
+functional clock bypasses it. The port budgets of section 5 count from the mean of
 these arrivals at the port registers.
 
 5. Port Budgets
@@ -382,31 +381,32 @@ Liberty             func, shift,      SS, TT, FF         Timing model of the blo
 ==================  ================  =================  ======================================
 
 The LEF abstract, the SDC of each mode and the Liberty model of each mode
-and corner of route-9 are committed in ``handoff/`` (``handoff/README.rst``),
-as ``make handoff`` wrote them from route-9's final database. The GDS, the
-gate netlist and the SPEF are build products of ``make handoff`` and are not
-committed. The sign-off configuration lists the committed views under
+and corner of route-16 are committed in ``handoff/`` at commit ef80f38
+(``handoff/README.rst``), byte-identical to the views that ``make handoff``
+wrote from route-16's final database. The GDS, the gate netlist and the
+SPEF are build products of ``make handoff`` and are not committed. The sign-off configuration lists the committed views under
 ``[[rebuilt]]``, so the sign-off's rebuilt check compares each with the
 view built from the layout being signed off. Route-9's own sign-off ran
 before that entry and reported the check as not applicable. In route-10,
 a full ``make signoff`` at commit 7e464ab, the check passed 13 of 13
 items, and ``make handoff`` wrote every committed view byte-identical.
 
-Route-9's own check handoff_check (``make handoff-check``, section 3 of
-``checks/handoff.rst``) passed on these views at every mode and corner.
+Route-16's own check handoff_check (``make handoff-check``, described in
+Kamacite-BIU Hand-Off Views, section 3) passed on these views at every mode
+and corner.
 
 ==================  ======  ==================================================
-Check               Items   Result (route-9)
+Check               Items   Result (route-16)
 ==================  ======  ==================================================
-handoff-check-lef   17      All pass: the abstract of section 2.1, 1,521
+handoff-check-lef   17      All pass: the abstract of section 2.1, 1,522
                             signal pins as in the layout and on their edges,
                             20 M7 straps each for VDD and VSS, the L
                             obstructed on M1 to M7 only, nothing on M8 or M9
 handoff-check-sdc   84      All pass: the same setup and hold endpoints as
-                            the project's SDC (41,119 and 41,076 in func and
-                            capture, 60,922 and 60,916 in shift),
+                            the project's SDC (44,162 and 44,119 in func and
+                            capture, 65,485 and 65,479 in shift),
                             register-to-register slack identical, port paths
-                            at most 0.98 ps apart
+                            at most 1.66 ps apart
 handoff-check-lib   171     All pass: input setup and hold, clock-to-output
                             and clock insertion of each model equal to the
                             flat block within 0.01 ps at its
@@ -425,19 +425,20 @@ uncertainty brings inside the block is seen only in the top's flat
 timing.
 
 The models leave out, and are optimistic by, the items below
-(``checks/handoff.rst``, section 2), measured by route-9's Liberty check as
-the model's slack less the flat block's.
+(Kamacite-BIU Hand-Off Views, section 2), measured by route-16's Liberty
+check as the model's slack less the flat block's.
 
-- On-chip variation inside the block: input setup up to +22.74 ps
-  (``fab_arb_id[0]``, capture, SS), input hold up to +22.31 ps
-  (``fab_snp_addr[45]``, capture, SS), and +184.43 ps on the setup of
+- On-chip variation inside the block: input setup up to +23.75 ps
+  (``fab_din_tag[2]``, capture, SS), input hold up to +24.65 ps
+  (``fab_din_tag[2]``, capture, SS), and +206.93 ps on the setup of
   scan_en in shift at SS.
 - The port wire's resistance under load: clock-to-output at 10 fF up to
-  +30.87 ps (``scan_out[15]``, shift, FF), and at most +8.63 ps in func and
-  capture (``core_prb_cmd``, FF).
+  +19.17 ps (``scan_out[15]``, shift, FF), and at most +11.26 ps in func and
+  capture (``core_rd_id[0]``, FF).
 - One clock-to-output value, the latest, also used as the earliest: hold
-  against an output up to +48.81 ps (``core_prb_id[0]``, capture, SS;
-  +45.87 ps at 10 fF, +43.58 ps at 10 fF with the derates).
+  against an output up to +50.34 ps (``core_prb_id[0]``, capture, SS), and
+  at 10 fF up to +50.24 ps without and +47.73 ps with the derates
+  (``core_req_wb_ready``, capture, SS).
 - Input transitions (scalar arcs made with ideal edges), the port bounds and
   exceptions of the SDC, the other modes' case values, crossings, internal
   paths, power, and slew and capacitance limits at the pins. The earliest
