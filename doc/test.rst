@@ -35,33 +35,33 @@ value during capture.
 2. Scan Chains
 ==============
 
-The chains of route-9 (commit 1ea3250, RTL of commit 67e7de0) are listed
-below: 16 chains, 5 core and 11 fabric, of 1,217 to 1,283 flops
+The chains of route-16 (RTL of commit 03836ac, flow of commit 29d8287)
+are listed below: 16 chains, 5 core and 11 fabric, of 1,289 to 1,353 flops
 (``scan_chains_summary.txt`` of its flow reports). Each length counts the
 OCC control bits at the head of chains 0 and 15. The own check scan_shift
-(``make scan-sim`` on route-9's final netlist) traced and shifted every
+(``make scan-sim`` on route-16's final netlist) traced and shifted every
 chain and passed: each repeats its scan_in on its scan_out without
-inversion, exactly its length of cycles later, in 1,411 shift cycles, with
-19,805 stages on the chains, no scan flop off them and a spread of 5.1%
+inversion, exactly its length of cycles later, in 1,481 shift cycles, with
+21,325 stages on the chains, no scan flop off them and a spread of 4.7%
 (limit 10%). The own check floorplan_final also passed on the chains: each
-in one domain, starting at its scan_in or its OCC's control bits, 19,801
+in one domain, starting at its scan_in or its OCC's control bits, 21,321
 scan flops each on exactly one chain.
 
 =======  ======  ======  =======  ======  ======
 Chain    Domain  Length  Chain    Domain  Length
 =======  ======  ======  =======  ======  ======
-0        core    1282    8        fab     1217
-1        core    1283    9        fab     1218
-2        core    1282    10       fab     1217
-3        core    1283    11       fab     1218
-4        core    1283    12       fab     1217
-5        fab     1217    13       fab     1218
-6        fab     1217    14       fab     1217
-7        fab     1218    15       fab     1218
+0        core    1289    8        fab     1353
+1        core    1289    9        fab     1352
+2        core    1290    10       fab     1353
+3        core    1289    11       fab     1352
+4        core    1290    12       fab     1353
+5        fab     1352    13       fab     1352
+6        fab     1353    14       fab     1353
+7        fab     1352    15       fab     1353
 =======  ======  ======  =======  ======  ======
 
 A load shifts all chains together for as many cycles as the longest chain
-has stages (1283 in route-9). The first bits of a shorter chain leave it
+has stages (1353 in route-16). The first bits of a shorter chain leave it
 before the load ends.
 
 3. OCC Control Bits
@@ -75,25 +75,23 @@ shift from scan_in while scan_en is high and hold while it is low. They are
 the first two stages of chain 0 (core) and chain 15 (fabric). Position 1 is
 the stage next to scan_in, so its bit is shifted in last.
 
-The positions in the final netlist of route-9 (commit 1ea3250, RTL of
-commit 67e7de0) are given below as ``checks/occ_positions.py`` printed them
-in route-9's own check occ_positions (``make occ-positions`` on its final
-database, passed in 19 s, ``build/checks/occ_positions.txt``). The script
-traced them from scan_in through the port buffer and the gates in front of
-each stage, with test_mode and scan_en high, and derived the encoding of
-section 3.2 from the netlist. route-10, the release run at commit 7e464ab,
-printed the same positions, and its own check occ_netlist passed with the
-same results as route-9's.
+The positions in the final netlist of route-16 (RTL of commit 03836ac,
+flow of commit 29d8287) are given below as ``checks/occ_positions.py``
+printed them in route-16's own check occ_positions (``make occ-positions``
+on its final database, passed in 11 s, ``build/checks/occ_positions.txt``).
+The script traced them from scan_in through the port buffer and the gates
+in front of each stage, with test_mode and scan_en high, and derived the
+encoding of section 3.2 from the netlist.
 
 ::
 
    netlist build/checks/netlist.v
 
    occ          chain length position from scan_out  cell                   instance
-   u_occ_core       0   1282        1          1282  DFFHQNx1_ASAP7_75t_L   u_occ_core.ctl[0]$_DFFE_PP_
-   u_occ_core       0   1282        2          1281  DFFHQNx1_ASAP7_75t_L   occ_core_ctl_so$_DFFE_PP_
-   u_occ_fab       15   1218        1          1218  DFFHQNx1_ASAP7_75t_L   u_occ_fab.ctl[0]$_DFFE_PP_
-   u_occ_fab       15   1218        2          1217  DFFHQNx1_ASAP7_75t_L   occ_fab_ctl_so$_DFFE_PP_
+   u_occ_core       0   1289        1          1289  DFFHQNx1_ASAP7_75t_L   u_occ_core.ctl[0]$_DFFE_PP_
+   u_occ_core       0   1289        2          1288  DFFHQNx1_ASAP7_75t_L   occ_core_ctl_so$_DFFE_PP_
+   u_occ_fab       15   1353        1          1353  DFFHQNx1_ASAP7_75t_L   u_occ_fab.ctl[0]$_DFFE_PP_
+   u_occ_fab       15   1353        2          1352  DFFHQNx1_ASAP7_75t_L   occ_fab_ctl_so$_DFFE_PP_
 
    occ          count  scan_in, last but one  scan_in, last  stored, nearest  stored, farther  pulses  first
    u_occ_core       0                      0              0                0                0       0      -
@@ -118,7 +116,7 @@ scan_in value without inversion.
 
 The count is ctl[1:0] in binary, so ctl[1] is shifted in the last cycle but
 one of the load and ctl[0] in the last cycle. The values for each count are
-listed below, as route-9's occ_positions output of section 3.1 gives them.
+listed below, as route-16's occ_positions output of section 3.1 gives them.
 They are the same for both OCCs.
 
 =====  ==============================  ====================  ==============
@@ -139,8 +137,7 @@ scan_en for each of the four loads and counts the cycles in which the clock
 gate is enabled. A flop steps with the PLL clock when its clock pin and the
 gate's reach the same net through buffers alone, since the layout repeats
 the clock on its way from the port to the gate. With an inverter in place of
-that repeater the script fails, as it did on route-13's netlist before it
-followed buffers.
+that repeater the script fails.
 
 4. Capture Sequence
 ===================
@@ -153,7 +150,7 @@ The tester cycle is 10 ns. In a shift cycle scan_clk is high from 0 to
 after 5 ns and before the next rise of scan_clk. These are the times that
 the shift constraints check (input and output delays of 5 ns against
 scan_clk, counted from its mean arrival at the registers, which lies
-within 0.23 to 0.30 ns after the pin at SS in route-9, the spread of its
+within 0.22 to 0.30 ns after the pin at SS in route-16, the spread of its
 shift insertion at SS). scan_en changes only at the start of a
 cycle in which scan_clk stays low, so the OCC's shift mux never switches
 while scan_clk is high.
@@ -162,7 +159,7 @@ while scan_clk is high.
 ------------
 
 The sequence of one at-speed test is given below. N is the number of
-cycles of the load (1283 in route-9). Times are counted from the rise of
+cycles of the load (1353 in route-16). Times are counted from the rise of
 scan_clk in cycle N+2, the launch edge, which registers the fall of scan_en
 in both OCCs.
 
@@ -198,7 +195,7 @@ while scan_en is high and its PLL runs, so the first load clears it.
 
 The waits of the sequence are derived from the timing below, measured at
 the OCC output and at the end of its tree in the netlist simulation of
-section 5.2 on route-9's final database, over both corners and eight phases
+section 5.2 on route-16's final database, over both corners and eight phases
 of the fabric PLL.
 
 ========================================  ===============  ===============
@@ -206,9 +203,9 @@ Item                                      core_clk         fab_clk
 ========================================  ===============  ===============
 scan_en set-up to the launch edge         10 ns (5 ns      10 ns (5 ns
                                           minimum)         minimum)
-First pulse after the launch edge         3.11 to 4.30     3.13 to 4.20
+First pulse after the launch edge         3.11 to 4.29     3.13 to 4.21
                                           PLL cycles       PLL cycles
-First pulse after the launch edge (ns)    3.46 to 4.78     3.91 to 5.25
+First pulse after the launch edge (ns)    3.46 to 4.77     3.91 to 5.26
 Launch edge to scan_en rising             18 PLL cycles    16 PLL cycles
                                           (20 ns)          (20 ns)
 Last pulse to scan_en rising              11.2 PLL cycles  9.4 PLL cycles
@@ -236,8 +233,8 @@ states.
 ``make occ-test`` runs ``tb/occ_tb.sv`` on ``rtl/occ.sv`` with the kit's
 cell models, in Icarus Verilog without delays. It loads every pair of
 counts 0, 1 and 2 through ctl_si and captures each at three alignments of
-scan_en to the PLL clocks. On the RTL of this revision it reported 27
-capture runs, 1,121 checks and no errors.
+scan_en to the PLL clocks. On the RTL of route-16 (commit 03836ac), run at
+commit d31921d, it reported 27 capture runs, 1,121 checks and no errors.
 
 5.2 Final Netlist
 -----------------
@@ -254,8 +251,8 @@ steps below.
    cell of the two OCCs and the whole fan-in of their pins back to the
    ports, which takes in the clock port buffers, the test-mode and
    scan-enable buffers and the clock tree branch that reaches each control
-   bit. In route-9 the cut holds 122 cells of 18 kinds (120 of them
-   annotated from the SDF, with 187 interconnects), which keep their
+   bit. In route-16 the cut holds 128 cells of 18 kinds (126 of them
+   annotated from the SDF, with 193 interconnects), which keep their
    kinds, drives and threshold voltages.
 3. The same script keeps the SDF entries of those cells and nets. It takes
    the late delays at SS and the early delays at FF.
@@ -293,46 +290,46 @@ Annotation           The functional insertion from each PLL pin to each
 ===================  ======================================================
 
 The 30 ps allow for rise and fall delays that differ along the clock path,
-which in route-9 widened the capture pulse at the end of the trees at SS by
-21.5 ps (core, 0.577 ns against 0.5555 ns) and 22.0 ps (fabric, 0.647 ns
+which in route-16 widened the capture pulse at the end of the trees at SS
+by 24.5 ps (core, 0.580 ns against 0.5555 ns) and 21.0 ps (fabric, 0.646 ns
 against 0.625 ns).
 A missing or partial pulse, or a pulse cut by a mux, falls far outside it.
 
-Route-9's own check occ_netlist (``make occ-test-netlist`` on its final
-database, ``build/checks/occ_netlist.txt``) passed in 184 s: 128 capture
+Route-16's own check occ_netlist (``make occ-test-netlist`` on its final
+database, ``build/checks/occ_netlist.txt``) passed in 107 s: 128 capture
 runs and 6,825 checks with none failed at SS, 128 capture runs and 6,823
 checks with none failed at FF, and all four faults below found. Its results
 for the nets at the end of each tree are listed below.
 
 ==============================  ===========  ===========  ===========  ===========
-Item (route-9)                  SS core      SS fab       FF core      FF fab
+Item (route-16)                 SS core      SS fab       FF core      FF fab
 ==============================  ===========  ===========  ===========  ===========
 Captures, failed checks         128, 0       128, 0       128, 0       128, 0
-Capture pulse high (ns)         0.577        0.647        0.572        0.636
-Capture low phase, least (ns)   0.535        0.603        0.540        0.614
-First pulse (PLL cycles)        3.33 to      3.30 to      3.19 to      3.22 to
-                                4.30         4.20         4.18         4.12
-Last pulse to scan_en rising    11.22        9.40         11.32        9.50
+Capture pulse high (ns)         0.580        0.646        0.567        0.637
+Capture low phase, least (ns)   0.532        0.604        0.545        0.613
+First pulse (PLL cycles)        3.32 to      3.31 to      3.19 to      3.23 to
+                                4.29         4.21         4.18         4.12
+Last pulse to scan_en rising    11.23        9.40         11.32        9.49
 (PLL cycles)
-Functional insertion (ns)       0.262        0.266        0.162        0.166
+Functional insertion (ns)       0.250        0.275        0.162        0.173
 ==============================  ===========  ===========  ===========  ===========
 
-At the OCC outputs the capture pulses were 0.572 ns (core) and 0.639 ns
-(fabric) wide at SS and 0.568 ns and 0.632 ns at FF, with functional
-insertions of 0.116 ns and 0.091 ns at SS and 0.071 ns and 0.053 ns at FF.
-The insertions at the end of the trees at SS (0.262 and 0.266 ns) lie
-below the earliest sinks of route-9's final reports in func mode at SS
-(core 272.5 to 303.8 ps, fabric 269.4 to 315.8 ps), which carry the 5%
-derate of the constraints while the SDF carries none. With the derate taken
-out of those reports (divided by 1.05: about 259.5 to 289.3 ps and 256.6 to
-300.8 ps) both lie inside the spread, so the annotation carries the routed
-delays.
+At the OCC outputs the capture pulses were 0.573 ns (core) and 0.639 ns
+(fabric) wide at SS and 0.563 ns and 0.632 ns at FF, with functional
+insertions of 0.101 ns and 0.096 ns at SS and 0.064 ns and 0.059 ns at FF.
+The insertions at the end of the trees at SS (0.250 and 0.275 ns) lie
+inside the spread of the sinks in route-16's final reports in func mode at
+SS (core 248.1 to 321.6 ps, fabric 273.4 to 318.8 ps), which carry the 5%
+derate of the constraints while the SDF carries none. They also lie inside
+the spread with the derate taken out of those reports (divided by 1.05:
+about 236.3 to 306.3 ps and 260.4 to 303.6 ps), so the annotation carries
+the routed delays.
 
 The target also shows that its checks fail on faulty input. Each fault
-below was found on route-9's database.
+below was found on route-16's database.
 
 =============  ===================================================  ======================================
-Fault          Change                                               Found as (route-9)
+Fault          Change                                               Found as (route-16)
 =============  ===================================================  ======================================
 control_order  The core OCC's two control bits swap their inputs    Position check: the two control bits
                                                                     not adjacent on one chain
@@ -340,7 +337,7 @@ control_order  The core OCC's two control bits swap their inputs    Position che
                                                                     position 1)
 free_running   The core bypass mux takes the raw PLL clock in       27 capture pulses where 0 were loaded
                place of the gated one
-early_scan_en  The tester lowers scan_en while scan_clk is high     A high phase of 3.057 ns at fab_gclk
+early_scan_en  The tester lowers scan_en while scan_clk is high     A high phase of 2.835 ns at fab_gclk
 swapped_code   The core count is shifted in with its two bits in    2 capture pulses where 1 was loaded
                the wrong order
 =============  ===================================================  ======================================
@@ -357,7 +354,7 @@ The items below were not checked by the simulations of section 5.
 - Narrow glitches. Icarus applies path delays as inertial delays, so a pulse
   narrower than the delay of the cell it enters is removed before the
   watched nets. A runt inside an OCC shorter than the delay of the shift mux
-  (25 to 37 ps at SS from either clock input, rise and fall, in route-9's
+  (22 to 37 ps at SS from either clock input, rise and fall, in route-16's
   SDF) would not be seen.
 - Conditional delays. Icarus reads no conditional SDF entries, so each arc
   takes its unconditional delay, which OpenSTA writes as the worst over the
@@ -367,14 +364,15 @@ The items below were not checked by the simulations of section 5.
   on-chip variation are not in the SDF.
 - Other sinks. Only the tree branch to each OCC's first control bit is
   simulated. The other sinks of each tree get the same pulses with their
-  own insertion, within the skew of route-9's final reports at SS (31.4 ps
-  core, 46.4 ps fabric).
+  own insertion, within the skew of route-16's final reports at SS (73.4 ps
+  core, 45.4 ps fabric).
 - The whole load. The bench shifts the two control bits only. The chains
   are shifted end to end by ``make scan-sim`` without delays, and the shift
   timing is checked by the sign-off in shift mode.
 - The test_mode changes, a PLL that stops or drifts from its period, and
   clock jitter.
 
-Synthesis merged the two OCCs' registers of scan_en on scan_clk into one
-(``u_occ_core.scan_en_slow`` feeds both synchronisers), since they have the
-same input and clock. The simulation covers the unit as built in this way.
+In route-16's final netlist each OCC keeps its own register of scan_en on
+scan_clk (``u_occ_core.scan_en_slow`` and ``u_occ_fab.scan_en_slow``), and
+each feeds the synchroniser of its own OCC. The simulation covers the unit
+as built in this way.
