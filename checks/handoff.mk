@@ -37,6 +37,7 @@ handoff-check-lib:
 
 # Each check on a faulty copy of the views, which it must fail
 handoff-check-faults:
+	@mkdir -p $(HANDOFF_CHECK_OUT)
 	@set -o pipefail; python3 -u checks/handoff_faults.py $(HANDOFF_VIEWS) --def $(FLOW_OUT)/8_final.def \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --constraints $(SDC_DIR) \
 	  --out $(HANDOFF_CHECK_OUT)/faults --jobs $(HANDOFF_JOBS) | tee $(HANDOFF_CHECK_OUT)/faults.txt
