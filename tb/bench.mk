@@ -8,21 +8,21 @@ BENCH_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open(
 BENCH_MACROS  := tb/models/fakeregfile_64x64.sv $(wildcard tb/cells/*.sv)
 BENCH_TOP     := tb/kamacite_tb.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TOP) $(wildcard tb/*.sv tb/*.svh)
-BENCH_RUNS    := workload snoop_lines order writeback core_reset fab_reset reset_lines kept_credits responses arbiter \
-                 config credits credit_order scan model_cases collide
+BENCH_RUNS    := workload snoop_lines order writeback core_reset fab_reset reset_lines kept_credits cancel_reset \
+                 forward_slots responses arbiter config credits credit_order scan model_cases collide
 BENCH_SEEDS   := $(shell seq 1 16)
 BENCH_SEEDED  := workload collide
 BENCH_SLOW    := core_reset:core core_reset:fab fab_reset:core fab_reset:fab
 BENCH_SLOW_SEEDS := 1 2 3 4
-# The runs compile into one C++ function of 34.8 MB, which builds in about
+# The runs compile into one C++ function of 36.0 MB, which builds in about
 # three minutes at -O0, and a run then takes seconds
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
                  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
                  -Irtl -Itb --top-module kamacite_tb -j $(THREADS)
 # The runs that the sign-off does not take (snoop_lines, reset_lines,
-# kept_credits, credit_order) are compiled into this build only. Without
-# them the function is 30.7 MB.
+# kept_credits, cancel_reset, forward_slots, credit_order) are compiled into
+# this build only. Without them the function is 30.7 MB.
 BENCH_EXTRA   := -DBENCH_EXTRA_RUNS
 
 .PHONY: bench bench-depth32 bench-seeds bench-resets

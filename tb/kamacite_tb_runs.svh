@@ -50,8 +50,9 @@ task automatic configure(string name);
       cfg_pct = 1;
       interleave_pct = 20;
     end
-    "order", "writeback", "config", "model_cases", "credit_order", "reset_lines", "kept_credits": begin
-      arb_id = (name == "config") ? 1 : (name == "reset_lines" || name == "kept_credits") ? 3 : 0;
+    "order", "writeback", "config", "model_cases", "credit_order", "reset_lines", "kept_credits", "cancel_reset",
+    "forward_slots": begin
+      arb_id = (name == "config") ? 1 : (name == "order" || name == "writeback" || name == "model_cases" || name == "credit_order") ? 0 : 3;
       lines = 64;
       cluster_random = 0;
       fabric_random = 0;
@@ -130,28 +131,30 @@ endtask
 // which the sign-off's build leaves undefined
 task automatic run_test(string name);
   case (name)
-    "workload":     run_workload("");
-    "collide":      run_workload("collide_");
-    "order":        run_order();
-    "writeback":    run_writeback();
-    "core_reset":   run_core_reset();
-    "fab_reset":    run_fab_reset();
-    "responses":    run_responses();
-    "arbiter":      run_arbiter();
-    "config":       run_config();
-    "credits":      run_credits();
-    "scan":         run_scan();
-    "model_cases":  run_model_cases();
+    "workload":      run_workload("");
+    "collide":       run_workload("collide_");
+    "order":         run_order();
+    "writeback":     run_writeback();
+    "core_reset":    run_core_reset();
+    "fab_reset":     run_fab_reset();
+    "responses":     run_responses();
+    "arbiter":       run_arbiter();
+    "config":        run_config();
+    "credits":       run_credits();
+    "scan":          run_scan();
+    "model_cases":   run_model_cases();
 `ifdef BENCH_EXTRA_RUNS
-    "snoop_lines":  run_workload("snoop_lines_");
-    "credit_order": run_credit_order();
-    "reset_lines":  run_reset_lines();
-    "kept_credits": run_kept_credits();
+    "snoop_lines":   run_workload("snoop_lines_");
+    "credit_order":  run_credit_order();
+    "reset_lines":   run_reset_lines();
+    "kept_credits":  run_kept_credits();
+    "cancel_reset":  run_cancel_reset();
+    "forward_slots": run_forward_slots();
 `else
-    "snoop_lines", "credit_order", "reset_lines", "kept_credits":
+    "snoop_lines", "credit_order", "reset_lines", "kept_credits", "cancel_reset", "forward_slots":
       error($sformatf("run %s is not compiled into this bench; make bench builds it with BENCH_EXTRA_RUNS defined", name));
 `endif
-    default:        ;
+    default:         ;
   endcase
 endtask
 
@@ -2266,6 +2269,228 @@ task automatic run_kept_credits();
   end
   note($sformatf("kept credits: credits came with %s kept writebacks owing their data, none with %s", (credits_came == "") ? string'("no") : credits_came,
                  (credits_held == "") ? string'("no") : credits_held));
+endtask
+
+// ----------------------------------------------------------------------------
+// Cancelled writeback whose line left before a fabric reset
+// ----------------------------------------------------------------------------
+
+// An inbound READ_LINE cancels the writeback of a line and takes its data
+// while an older read waits unpresented, and fab_rst_n falls offset fabric
+// clocks after beat 1 of that snoop data was presented on fab_dout. The
+// priority agent holds its request line from before the read is accepted
+// until the fall, so the unit presents no request (interface 4.1). A
+// cancelled writeback is dropped only from the oldest candidate place (spec
+// 4.3), which the read keeps, so its write slot is still held at the fall.
+// The snoop data was the line's one transfer to the fabric, so no WRITE_LINE
+// of the line may follow the reset, and the READ_OWN at the end must find
+// that data in memory.
+task automatic cancel_reset_case(int offset, string what);
+  req_rec     r;
+  req_rec     w;
+  req_rec     first;
+  inbound_rec s;
+  int         line;
+  int         waited;
+  line = lost_next;
+  lost_next += 2;
+  power_up();
+  own_written(line, 0, what);
+
+  // Read and writeback kept off the bus
+  u_fabric.pri_force = 1;
+  fab_clocks(3);
+  r = u_cluster.push_request(CMD_RD_SHARED, line + 1, 1);
+  wait_accepted(r, 200, what);
+  w = u_cluster.push_request(CMD_WRITEBACK, line, 0);
+  wait_accepted(w, 200, what);
+  for (waited = 0; waited < 200 && !w.wd_sent; waited++) @(posedge core_clk);
+  core_clocks(20);
+
+  // The snoop cancels the writeback and its data leaves
+  inbound(IN_READ_LINE, line_addr(line), s);
+  if (s == null) return;
+  wait_result(s, 300, what);
+  for (waited = 0; waited < 200 && s.data_beats < 2; waited++) @(posedge fab_clk);
+  fab_clocks(offset);
+  if (!w.cancelled || s.source != SRC_WRITEBACK || s.data_beats < 2)
+    error($sformatf("%s: scenario not reached, the READ_LINE did not cancel the writeback of line %0d and take its data", what, line));
+  if (r.issues > 0 || w.issues > 0)
+    error($sformatf("%s: scenario not reached, the older read or the writeback was presented before the fall", what));
+  kept_fall();
+  u_fabric.pri_force = -1;
+
+  fab_clocks(8);
+  if (w.keep) error($sformatf("%s: the cancelled writeback of line %0d was taken as kept (bench model)", what, line));
+  watch(line, "cancelled writeback of line", w.data);
+  watch_once[watch_once.size() - 1] = 0;
+  watch_start();
+  kept_rise(what, first);
+  lost_lines_end(what, first);
+  if (!core_req_ready || !core_req_wb_ready || u_fabric.credits != CREDITS)
+    error($sformatf("%s: after the drain core_req_ready is %0d, core_req_wb_ready %0d and the fabric holds %0d of %0d credits", what,
+                    core_req_ready, core_req_wb_ready, u_fabric.credits, CREDITS));
+endtask
+
+task automatic run_cancel_reset();
+  prb_low_pct = 0;
+  for (int offset = 0; offset <= 8; offset += 4)
+    cancel_reset_case(offset, $sformatf("cancel reset, fall %0d fabric clocks after beat 1", offset));
+endtask
+
+// ----------------------------------------------------------------------------
+// Read slots after a forward copied behind the flush
+// ----------------------------------------------------------------------------
+
+// A forwarded read whose marker is lost in the flush, copied after it. The
+// marker that announces a read as ordered is written into the snoop FIFO
+// after the read's DATA and is taken behind every snoop ahead of it (spec
+// 5.1 and 5.2). The case orders the FIFO so that a snoop waiting for a probe
+// slot stands between the forwarding snoop and that marker.
+//
+// With core_prb_ready low and the probe answers held, the first probe stays
+// in the probe pin register and the second snoop in the head register. The
+// other nine snoops and one marker per read DATA, the reads being taken one
+// at a time, then fill the 32 words of the FIFO after 23 reads, and the
+// slots of the last seven stay in the marker mask. The read for ownership is
+// answered DATA, and its READ_LINE and one more READ_LINE find the FIFO
+// full and wait in their result places, so the marker with its slot follows
+// both (spec 5.1). Once core_prb_ready rises, the eleven earlier probes and
+// the forwarding one take the twelve probe slots with their answers held,
+// the last snoop waits for a slot, and the marker behind it is not taken
+// before the flush. Twenty writebacks with their DONE held take every write
+// slot, so the copy waits for the DONE of a kept writeback after the reset.
+localparam int MARKER_SNOOPS = PROBE_SLOTS - 1;
+localparam int MARKER_READS  = READ_SLOTS - 2;
+
+task automatic forward_slots_case(string what);
+  req_rec     owed [$];
+  req_rec     reads [$];
+  req_rec     r;
+  req_rec     w;
+  req_rec     first;
+  inbound_rec snoops [$];
+  inbound_rec s;
+  inbound_rec behind;
+  int         wb_base;
+  int         snoop_base;
+  int         read_base;
+  int         fill_line;
+  int         waited;
+  int         count;
+  bit         answered;
+  wb_base = lost_next;
+  snoop_base = wb_base + WRITE_SLOTS;
+  read_base = snoop_base + MARKER_SNOOPS + 1;
+  fill_line = read_base + MARKER_READS;
+  lost_next = fill_line + 1;
+  power_up();
+  for (int i = 0; i < WRITE_SLOTS; i++) own_written(wb_base + i, i % 4, what);
+  line_elsewhere(fill_line);
+
+  // Probe path stopped at the first probe
+  u_cluster.hold_probe_answers = 1;
+  prb_ready_force = 0;
+  for (int i = 0; i < MARKER_SNOOPS; i++) begin
+    inbound(IN_READ_LINE, line_addr(snoop_base + i), s);
+    if (s != null) snoops.push_back(s);
+  end
+  core_clocks(20);
+  count = 0;
+  foreach (snoops[i]) if (snoops[i].probed) count++;
+  if (snoops.size() != MARKER_SNOOPS || count != 1)
+    error($sformatf("%s: scenario not reached, %0d of %0d snoops sent and %0d probed with core_prb_ready low", what, snoops.size(),
+                    MARKER_SNOOPS, count));
+
+  // Reads one at a time, each DATA with a marker of its own
+  for (int i = 0; i < MARKER_READS; i++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, read_base + i, i % 4);
+    wait_done(r, 600, what);
+    reads.push_back(r);
+  end
+
+  // The read for ownership and the two snoops that wait for the FIFO
+  r = u_cluster.push_request(CMD_RD_OWN, fill_line, 1);
+  r.hold_beats = 1;
+  wait_ordered(r, 600, what);
+  inbound(IN_READ_LINE, line_addr(fill_line), s);
+  inbound(IN_READ_LINE, line_addr(snoop_base + MARKER_SNOOPS), behind);
+  if (s == null || behind == null) return;
+
+  // Every write slot held by a writeback waiting for DONE
+  for (int i = 0; i < WRITE_SLOTS; i++) begin
+    w = u_cluster.push_request(CMD_WRITEBACK, wb_base + i, i % 4);
+    w.hold_response = 1;
+    wait_accepted(w, 200, what);
+    owed.push_back(w);
+  end
+  foreach (owed[i]) begin
+    for (waited = 0; waited < 200 && owed[i].issues == 0; waited++) @(posedge fab_clk);
+    if (owed[i].issues == 0) error($sformatf("%s: scenario not reached, the writeback of line %0d was not presented", what, owed[i].line));
+  end
+
+  // The probes go on until every probe slot is held
+  prb_ready_force = -1;
+  wait_probed(s, 400, what);
+  core_clocks(40);
+  count = 0;
+  foreach (snoops[i]) if (snoops[i].probed) count++;
+  if (count != MARKER_SNOOPS || s.source != SRC_FILL || behind.probed)
+    error($sformatf("%s: scenario not reached, %0d of %0d earlier snoops probed, the READ_LINE of line %0d met unit state %0d, the last snoop %s",
+                    what, count, MARKER_SNOOPS, fill_line, s.read_state, behind.probed ? string'("probed") : string'("waiting")));
+
+  // The fill is delivered and its copy waits for a write slot
+  r.hold_beats = 0;
+  wait_done(r, 400, what);
+  core_clocks(20);
+  if (u_cluster.forward_steps.size() != 1)
+    error($sformatf("%s: scenario not reached, %0d forwarded fills wait for their copy at the fall", what, u_cluster.forward_steps.size()));
+
+  kept_fall();
+  fab_clocks(8);
+  foreach (owed[i]) watch_writeback(owed[i], "writeback waiting for DONE of line");
+  watch_kept();
+  if (watch_lines.size() != WRITE_SLOTS + 1)
+    error($sformatf("%s: scenario not reached, %0d lines kept at the fall, not the %0d writebacks and the forward", what, watch_lines.size(),
+                    WRITE_SLOTS));
+  watch_start();
+
+  // The copy must come only once a kept writeback has been answered
+  fork
+    kept_rise(what, first, 40, 1, KEPT_BASE - 1, 0);
+    begin
+      for (waited = 0; waited < 3000 && u_cluster.forward_steps.size() > 0; waited++) @(posedge core_clk);
+      answered = 0;
+      foreach (kept_lines[i]) if (kept_lines[i].done) answered = 1;
+      if (u_cluster.forward_steps.size() > 0) error($sformatf("%s: the forwarded fill of line %0d was not copied after the reset", what, fill_line));
+      else if (!answered) error($sformatf("%s: scenario not reached, the forward was copied before a kept writeback was answered", what));
+    end
+  join
+  if (behind.probed) error($sformatf("%s: scenario not reached, the snoop ahead of the marker was probed", what));
+  lost_lines_end(what, first);
+
+  // Every read slot taken at once
+  reads.delete();
+  for (int i = 0; i < READ_SLOTS; i++) begin
+    r = u_cluster.push_request(CMD_RD_SHARED, read_base + i, i % 4);
+    r.hold_response = 1;
+    reads.push_back(r);
+  end
+  for (waited = 0; waited < 400 && reads[READ_SLOTS - 1].accept_step == 0; waited++) @(posedge core_clk);
+  count = 0;
+  foreach (reads[i]) if (reads[i].accept_step != 0) count++;
+  note($sformatf("%s: %0d of %0d reads accepted after the reset with every response held", what, count, READ_SLOTS));
+  if (count != READ_SLOTS)
+    error($sformatf("%s: %0d of %0d reads accepted after the reset with every response held, so a read slot was not freed", what, count,
+                    READ_SLOTS));
+  foreach (reads[i]) reads[i].hold_response = 0;
+  foreach (reads[i]) wait_done(reads[i], 1500, what);
+  drain(2000, what);
+endtask
+
+task automatic run_forward_slots();
+  prb_low_pct = 0;
+  forward_slots_case("forward slots");
 endtask
 
 `endif
