@@ -310,13 +310,13 @@ K1    serious     Three kept writebacks whose data the        A kept writeback w
                   never presented, credit_hold stays high,
                   no probe is sent and the cluster never
                   sends the data
-K2    serious     A cancelled writeback whose snoop data      The write-slot toggle flips when the        the fabric model's check on a writeback
-                  has gone out waits behind an older read     line has left (DONE or ERROR taken, or      presented after a snoop cancelled it, in
-                  for its drop, so its slot is not released   the second row of its snoop data read),     every run; the case itself is not a
-                  and its toggle has not moved. A fabric      not at the release (section 7)              directed run
+K2    serious     A cancelled writeback whose snoop data      The write-slot toggle flips when the        cancel_reset run; the fabric model's
+                  has gone out waits behind an older read     line has left (DONE or ERROR taken, or      check on a writeback presented after a
+                  for its drop, so its slot is not released   the second row of its snoop data read),     snoop cancelled it, in every run
+                  and its toggle has not moved. A fabric      not at the release (section 7)
                   reset keeps it and writes it back again,
                   over what the snooper may have written
-K3    moderate    A forwarded read whose marker was lost in   A read slot in use during a flush owes no   not covered by a directed run
+K3    moderate    A forwarded read whose marker was lost in   A read slot in use during a flush owes no   forward_slots run
                   the flush is copied after it. The slot      marker and is released once its copy is
                   waits for a marker that never comes and     done
                   is never freed
