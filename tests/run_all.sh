@@ -70,6 +70,8 @@ run_step bench_depth32 make bench-depth32
 run_step bench_snoop_lines make bench-one RUN=snoop_lines
 run_step bench_reset_lines make bench-one RUN=reset_lines
 run_step bench_kept_credits make bench-one RUN=kept_credits
+run_step bench_cancel_reset make bench-one RUN=cancel_reset
+run_step bench_forward_slots make bench-one RUN=forward_slots
 run_step reset_check make reset-check
 
 # Sign-off of the sources
