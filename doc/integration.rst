@@ -21,13 +21,17 @@ up again at the ECO stage on commit 29d8287. The figures are read
 from its flow reports, its final database, its own checks and its hand-off
 views, which are committed in ``handoff/`` at commit ef80f38. The bench
 figures of sections 7 and 8 come from the bench of commit d31921d, whose
-RTL is that of route-16. Route-9 is not signed off: its sign-off ended
-``SIGNOFF OPEN kamacite_biu (not signed off)``, with 27 checks passed and
-the goals open (4 of 7 items) on 2.008 fabric clocks per line in and 2.056
-per line out against 2.0 and a die area of 44,125 um2 against 34,710 um2,
-each listed in ``signoff/pending``. Its slack check passed in every mode
-and corner, with worst setup slack +5.4 ps (func and capture at SS) and
-worst hold slack +1.4 ps (capture at FF). The main figures are listed
+RTL is that of route-16. Route-16 is not signed off. Its sign-off ended
+``SIGNOFF FAIL kamacite_biu (not signed off)``, with 25 checks passed, the
+goals open (5 of 7 items) on 2.001 fabric clocks per line out against 2.0
+and a die area of 47,124 um2 against 34,710 um2, each listed in
+``signoff/pending``, and two checks failed. Its rebuilt check compared the
+views of the previous release, which were still committed, and its
+crossings check lacked an entry for the fill FIFO's synchroniser. Both
+passed in runs of their own on route-16's build once its views and that
+entry were committed (``runs/route_16.rst``, section 5). Its slack check
+passed in every mode and corner, with worst setup slack +9.3 ps (fab, SS)
+and worst hold slack +3.1 ps (FF). The main figures are listed
 below.
 
 ==============================  ============================================
@@ -43,9 +47,9 @@ Supply pins                     20 VDD and 20 VSS straps on M7 (route-16)
 Layers used                     M1 to M7. M8 and M9 are free for the top.
 Clocks                          core_clk 1.111 ns, fab_clk 1.250 ns,
                                 scan_clk 10.0 ns
-Power, workload at TT           106.1 mW (route-9 sign-off, estimate,
+Power, workload at TT           103.3 mW (route-16 sign-off, estimate,
                                 section 10)
-Static IR drop                  1.08% on VDD and 1.06% on VSS (route-9
+Static IR drop                  1.17% on VDD and 1.19% on VSS (route-16
                                 sign-off, estimate)
 ==============================  ============================================
 
@@ -166,19 +170,19 @@ between two M8 crossings, belongs to the top's share.
 
 The static IR drop may reach 3% of the supply on each rail, and the drops of
 the two levels add. The block takes 1.5% and leaves 1.5% to the top, from
-the bumps to the M7 straps. Route-9's 1.08% on VDD and 1.06% on VSS keep
-0.42% and 0.44% of the block's share in reserve for the estimated power of
+the bumps to the M7 straps. Route-16's 1.17% on VDD and 1.19% on VSS keep
+0.33% and 0.31% of the block's share in reserve for the estimated power of
 its register files. The figures are listed below, from the ir check of
-route-9's sign-off (passed, 2 of 2 items), at TT (0.70 V) on the bench
+route-16's sign-off (passed, 2 of 2 items), at TT (0.70 V) on the bench
 workload, static, with each supply held ideal over its 20 M7 pin shapes.
 
 ======  ===========  ===================  =========================  ===========
-Rail    Block share  Block, route-9       Worst point                Top share
+Rail    Block share  Block, route-16      Worst point                Top share
 ======  ===========  ===================  =========================  ===========
-VDD     1.5%         1.08% (7.56 mV)      u_read_buffer.u_lane0      1.5%
-                                          macro, (56.9, 59.3) um
-VSS     1.5%         1.06% (7.43 mV)      u_read_buffer.u_lane2      1.5%
-                                          macro, (56.9, 119.8) um
+VDD     1.5%         1.17% (8.21 mV)      u_read_buffer.u_lane2      1.5%
+                                          macro, (59.0, 124.1) um
+VSS     1.5%         1.19% (8.32 mV)      u_read_buffer.u_lane1      1.5%
+                                          macro, (59.0, 93.8) um
 ======  ===========  ===================  =========================  ===========
 
 The sign-off of the block checks its drop against 3%, not against its share,
@@ -325,7 +329,7 @@ interface specification states them in section 5, in its subsection on the
 cluster's obligations, which also gives the rule for which probes are timed.
 The cluster takes each probe and answers it within the times given there.
 The bench checks the probe bound on every probe and the result bound on
-every result. The bench check of route-9's own sign-off (workload, default
+every result. The bench check of route-16's sign-off (workload, default
 seed) gave 6 core clocks and 5 fabric clocks, which its goals check passed
 against 7.
 
@@ -340,9 +344,9 @@ request. The throughput is not met for lines out. The bench of commit
 d31921d (RTL of route-16), in its workload at REQ_QUEUE_DEPTH 24 with the
 default seed, measured the figures below, in fabric clocks. Over the sixteen
 seeds of ``make bench-seeds`` it measured 2.000 per line in and 2.001 to
-2.005 per line out. The bench check of route-9's own sign-off (bench of
-commit 1ea3250, same RTL) gave the same four figures, and its goals check
-failed the first two against 2.0.
+2.005 per line out. The bench check of route-16's sign-off (bench of
+commit 29d8287, same RTL) gave the same four figures, and its goals check
+failed line out against 2.0.
 
 =============  ========  =====  =======
 Figure         Measured  Limit  State
@@ -387,10 +391,8 @@ and corner of route-16 are committed in ``handoff/`` at commit ef80f38
 wrote from route-16's final database. The GDS, the gate netlist and the
 SPEF are build products of ``make handoff`` and are not committed. The sign-off configuration lists the committed views under
 ``[[rebuilt]]``, so the sign-off's rebuilt check compares each with the
-view built from the layout being signed off. Route-9's own sign-off ran
-before that entry and reported the check as not applicable. In route-10,
-a full ``make signoff`` at commit 7e464ab, the check passed 13 of 13
-items, and ``make handoff`` wrote every committed view byte-identical.
+view built from the layout being signed off. Run alone on route-16's
+build at commit 97e9622, the check passed 13 of 13 items.
 
 Route-16's own check handoff_check (``make handoff-check``, described in
 Kamacite-BIU Hand-Off Views, section 3) passed on these views at every mode
@@ -419,8 +421,8 @@ corner holds the same parasitics. The register file has a typical Liberty
 view only, which every corner reads. The top's own flat timing with the
 gate netlist and the SPEF is the reference, since a Liberty model leaves out
 the paths inside the block. Hold inside the block has little margin: the
-worst hold slack is +1.4 ps at FF in capture after the 8 ps uncertainty
-(route-9 and route-10 sign-off). The block was not timed flat under a top
+worst hold slack is +3.1 ps at FF after the 8 ps uncertainty (route-16
+sign-off). The block was not timed flat under a top
 here, so a hold miss that the top's clock slew at the pins or its own
 uncertainty brings inside the block is seen only in the top's flat
 timing.
@@ -454,8 +456,8 @@ figures below rest on it and are estimates.
 
 - The slack of every path to or from a register file, at every corner. The
   constraints widen the register files' delays by 10% each way.
-- The power of the workload, 106.1 mW at TT in route-9's sign-off (power
-  check passed, 4 of 4 items, func mode, 100% of 430,968 pins annotated
+- The power of the workload, 103.3 mW at TT in route-16's sign-off (power
+  check passed, 4 of 4 items, func mode, 100% of 465,788 pins annotated
   from a run without cell delays), of which 54.3 mW is in the eight
   register files.
 - The static IR drop of section 3.3, which takes that power.

@@ -1998,4 +1998,5 @@ path above, for route-11 to route-14. The RTL of release 1.2 adds the
 credit at beat 1, the reset re-timing and the kept writebacks, at commit
 7639e76. Its first layout, route-15, stopped at global routing on a setup
 miss of 31.4 ps in the pick of the kept lines' line-ready words
-(``runs/route_15.rst``), so it is not yet frozen.
+(``runs/route_15.rst``). That pick is registered a clock ahead at commit
+03836ac, and the RTL is frozen there for route-16 (``runs/route_16.rst``).

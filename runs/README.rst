@@ -33,6 +33,7 @@ route-12  7f8d01c, a8e60ba    routed     +5.5 / +25.2       0 / 0              +
 route-13  7f8d01c, 9cc5441    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
 route-14  7f8d01c, 1c4431b    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
 route-15  7639e76, e69b392    global     -31.4 (global)     not read           not read  0         n/a    not read
+route-16  03836ac, 29d8287    routed     +11.3 / +9.3       0 / 0              +3.1 ps   0         0      17,856
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -116,11 +117,13 @@ figures from its sign-off in the same way.
 - ``route_12.rst``: route-12, the new CTS stage in a full sign-off, and its
   OCC netlist miss.
 - ``route_13.rst``: route-13, the OCC clock repeaters in a full sign-off,
-  and the views now in ``handoff/``.
+  and the views of release 1.1.
 - ``route_14.rst``: route-14, the release run of release 1.1 at commit
   1c4431b, with its stage times and sign-off.
 - ``route_15.rst``: route-15, the release 1.2 RTL up to global routing,
   stopped on a setup miss of the kept-line line-ready pick.
+- ``route_16.rst``: route-16, the layout of release 1.2 at RTL 03836ac,
+  its ECO restart, sign-off and the views now in ``handoff/``.
 - ``rtl_fabric_reset.rst``: the early inbound credit, the split reset
   assertion and the lines lost at a fabric reset, their fixes, the reset
   check and the workload figures after them.

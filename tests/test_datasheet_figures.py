@@ -257,7 +257,7 @@ def test_committed_abstract():
     assert status == 0, output
     assert "L, bounding box 217.08 x 217.08 um, notch 108.54 x 108.54 um at the north-east" in output
     assert re.search(r"^core_clk +39\.888 to 39\.912 +39\.90$", output, re.M), output
-    assert re.search(r"^fab_clk +114\.240 to 114\.264 +114\.25$", output, re.M), output
+    assert re.search(r"^fab_clk +114\.816 to 114\.840 +114\.83$", output, re.M), output
     assert "20 VDD and 20 VSS straps on M7" in output
 
     # Pins of the edges add up to the abstract's signal pins
@@ -302,7 +302,7 @@ def test_abstract_without_a_clock_pin(tmp_path):
     shutil.copy(os.path.join(HANDOFF, "kamacite_biu.lef"), tmp_path)
     edit(tmp_path / "kamacite_biu.lef",
          "  PIN fab_clk\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M5 ;\n"
-         "        RECT  114.24 0 114.264 0.24 ;\n    END\n  END fab_clk\n", "")
+         "        RECT  114.816 0 114.84 0.24 ;\n    END\n  END fab_clk\n", "")
     status, output = run(folders, "--only", "handoff")
     assert status == 1, output
     assert "error: the abstract has no pin fab_clk" in output

@@ -12,69 +12,68 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. route-14, the release run of release
-1.1, is one uninterrupted `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
-from an empty build folder in a clean clone at commit 1c4431b, whose RTL is
-that of commit 7f8d01c (`runs/route_14.rst`). It meets setup and hold in
-func, shift and capture at SS, TT and FF, and passes DRC, LVS,
-equivalence, the rtl check, the bench on RTL and netlist, the crossings,
-power, IR drop, the rebuilt check of the committed hand-off views and all
-eight own checks. The sign-off gave SIGNOFF OPEN, with 28 checks passed and
-the goals check open on 2 of its 7 items. The line-out throughput goal
-(2.002 against 2.0) and the outline goal (47,124 against 34,710 um2) are
-missed, each listed in `signoff/pending` with its figure and cause. Lines
-in is met. route-14 repeats route-13 (`runs/route_13.rst`), the run that
-made the committed views, with equal reports and views, and the picture
-above is the routed layout of both.
+The design is **not signed off**. route-16 (`runs/route_16.rst`) is the
+layout of release 1.2: `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
+from an empty build folder in a clean clone, with the RTL frozen at commit
+03836ac and the flow of commit 29d8287, on which its ECO stage was run
+again after stopping on a router error. It meets setup and hold in func,
+shift and capture at SS, TT and FF, and all eight own checks pass.
+Its sign-off, at commit 29d8287, gave SIGNOFF FAIL with 25 checks passed,
+the goals open on the line-out throughput (2.001 against 2.0) and the
+outline (47,124 against 34,710 um2), each listed in `signoff/pending`, and
+two checks failed. The rebuilt check compared release 1.1's views, which
+were still committed, and the crossings check lacked an entry for the fill
+FIFO's synchroniser. route-16's views are committed since, with that entry,
+and both checks passed in runs of their own on route-16's build
+(`runs/route_16.rst`, section 5). A full run at one commit with both has
+not been made yet, so release 1.2 has no release run. The sign-off command
+`signoff` is the project's sign-off. The lock check was not applicable in
+route-16, which ran in a clone without the locked limits beside it.
 
-Since release 1.1 the RTL has changed again, for release 1.2, up to
-commit 7639e76 (`doc/spec.rst`, section 15.5, and
-`runs/rtl_fabric_reset.rst`). The inbound credit waits for beat 1 of the
-snoop data with its sequence number, every flop of a domain takes a reset
-at one edge, and every line that may be the only current copy at a fabric
-reset is kept and written back, a writeback not yet done included. Its first
-layout, route-15, was stopped at global routing on a setup miss of 31.4 ps
-in the pick of the kept lines' line-ready words (`runs/route_15.rst`), so
-the layout and sign-off figures below are route-14's, of release 1.1, and
-the bench figures are those of the current RTL. Release 1.1 added a ready of their own for writebacks, which wait on
-the fabric side apart from the reads (`doc/spec.rst`, section 15.5,
-"Writeback path", commits a8eaff1 and 7f8d01c), and the workload offers
-more lines out than fab_dout carries. The CTS stage moves
-each OCC's clock path to the tree root and puts a repeater halfway up its
-clock wire (`runs/cts_insertion.rst`), which route-11 and route-12 showed to
-be needed for the insertion limit and for the OCC clock's duty cycle.
+Release 1.2 changes the RTL of release 1.1 in three ways (`doc/spec.rst`,
+section 15.5, and `runs/rtl_fabric_reset.rst`). The inbound credit waits
+for beat 1 of the snoop data with its sequence number, every flop of a
+domain takes a reset at one edge, and every line that may be the only
+current copy at a fabric reset is kept and written back, a writeback not
+yet done included. Release 1.1 added a ready of their own for writebacks,
+which wait on the fabric side apart from the reads (`doc/spec.rst`, section
+15.5, "Writeback path"), and the workload offers more lines out than
+fab_dout carries. The CTS stage moves each OCC's clock path to the tree
+root and puts a repeater halfway up its clock wire
+(`runs/cts_insertion.rst`), which route-11 and route-12 showed to be needed
+for the insertion limit and for the OCC clock's duty cycle.
 
 ## Targets and Results
 
-Each measured figure names the run that made it. route-14 figures come
+Each measured figure names the run that made it. route-16 figures come
 from the sign-off command and the own checks of that run, recorded in
-`runs/signoff.csv`, and equal route-13's, for the RTL of release 1.1. The
-throughput figures come from the workload run of the RTL of commit 7639e76
-over seeds 1 to 16 at REQ_QUEUE_DEPTH 24 and 32.
+`runs/signoff.csv`, for the RTL of release 1.2. The throughput figures come
+from the workload run of the RTL of commit 03836ac over seeds 1 to 16 at
+REQ_QUEUE_DEPTH 24 and 32.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF; worst +7.8 ps (func and capture at SS, core_clk), shift +65.8 ps | route-14 sign-off |
-| Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +18.1 ps at SS (shift) and +1.0 ps at FF (every mode) | route-14 sign-off |
-| Insertion delay | at most 350 ps in every mode | at SS: func 300.7 core, 320.1 fab; capture 315.2, 335.4; shift 297.5, 320.6; at most 230.3 at FF | route-14, `make flow-final-reports` |
-| Skew | at most 80 ps per domain | 61.6 ps core, 50.7 ps fab at SS, macro pins included | route-14, `make flow-final-reports` |
-| Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19 | route-14 sign-off |
-| Routing, DRC, LVS | clean | router and ECO 0 violations; sign-off routing (6 of 6), drc and lvs pass | route-14 sign-off |
-| Static IR drop | at most 3% per rail, 2 mW per macro | 1.17% on VDD, 1.19% on VSS at the workload's 103.0 mW (TT), of which 54.3 mW in the register files, an estimate | route-14 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 107,426 synthesised (107,418 without the eight macros, as the sign-off counts them), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 121,920 in the final database, as `make flow-check-final` counts them | route-14 synthesis and `make flow-check-final` |
-| Outline goal | bounding box at most 34,710 um2 | 47,124 um2 (L of side 217.08 um at 52.8%) | route-14 floorplan and sign-off goals check |
-| SLVT share | at most 25% of cells | 878 of 121,920 cells (0.7%) | route-14, `make flow-check-final` |
-| Utilisation of the L | 53% at the start of placement | 52.8% | route-14, `make flow-check-final` |
-| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-13's final database by `make handoff` and committed in `handoff/`; route-14 built all 13 equal (sign-off rebuilt check); `make handoff-check` passes (Liberty 171 of 171) | route-14 sign-off and own checks |
-| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,283 to 1,353 flops (5.2% apart), all shift in the final netlist | route-14, `make scan-sim` |
-| Control outputs after reset | none unknown | 12 of 12 known | route-14, `make four-state` |
-| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-14's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-14, `make occ-test-netlist` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | route-14 sign-off |
-| Mutants caught | at least 85%, and 70% in control | 27 of 30 and 20 of 20; survivors 4, 12 and 25 (`tb/README.rst`, section 3.2) | route-14 sign-off |
-| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depths 24 and 32 on the default seed (7) and on every seed of 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 7639e76 (`runs/rtl_fabric_reset.rst`, section 3) |
-| Lines out | at most 2.0 fabric clocks per line | 2.001 at depth 24 on the default seed, 2.001 to 2.005 over seeds 1 to 16; 2.001 at depth 32 on the default seed, 2.000 to 2.007 over seeds 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 7639e76 |
-| Requests out | at most 2.0 fabric clocks per request | 1.178 on the default seed, 1.161 to 1.195 over seeds 1 to 16 at depth 24 | `make bench-seeds` at RTL 7639e76 |
-| Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed at depth 24; 2.000 at depth 32 but 2.001 on seed 13 | `make bench-seeds` and `make bench-depth32` at RTL 7639e76 |
+| Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF; worst +9.3 ps (func and capture at SS), shift +60.8 ps | route-16 sign-off |
+| Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +14.0 ps at SS (shift) and +3.1 ps at FF (every mode) | route-16 sign-off |
+| Insertion delay | at most 350 ps in every mode | at SS: func 321.6 core, 318.8 fab; capture 336.2, 334.4; shift 292.1, 299.8; at most 247.6 at FF | route-16, `make flow-final-reports` |
+| Skew | at most 80 ps per domain | 73.4 ps core, 45.4 ps fab at SS; 79.2 ps core, 43.0 ps fab at FF; macro pins included | route-16, `make flow-final-reports` |
+| Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19 | route-16 sign-off |
+| Routing, DRC, LVS | clean | router and ECO 0 violations; sign-off routing (6 of 6), drc and lvs pass | route-16 sign-off |
+| Static IR drop | at most 3% per rail, 2 mW per macro | 1.17% on VDD, 1.19% on VSS at the workload's 103.3 mW (TT), of which 54.3 mW in the register files, an estimate | route-16 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 108,385 synthesised (108,377 without the eight macros), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 123,308 in the final database, as `make flow-check-final` counts them | route-16 synthesis and `make flow-check-final` |
+| Outline goal | bounding box at most 34,710 um2 | 47,124 um2 (L of side 217.08 um at 53.0%) | route-16 floorplan and sign-off goals check |
+| SLVT share | at most 25% of cells | 884 of 123,308 cells (0.7%) | route-16, `make flow-check-final` |
+| Utilisation of the L | 53% at the start of placement | 53.0% | route-16, `make flow-check-final` |
+| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-16's final database by `make handoff` and committed in `handoff/`; the rebuilt check alone on route-16's build passes 13 of 13; `make handoff-check` passes (Liberty 171 of 171), and `make handoff-check-faults` 8 of 8 | route-16 own checks, `signoff run --only rebuilt` |
+| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,289 to 1,353 flops (4.7% apart), all shift in the final netlist | route-16, `make scan-sim` |
+| Control outputs after reset | none unknown | 12 of 12 known | route-16, `make four-state` |
+| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-16's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-16, `make occ-test-netlist` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | route-16 sign-off |
+| Mutants caught | at least 85%, and 70% in control | 26 of 30 and 18 of 20; survivors 4, 12, 23 and 26, and 108 and 109 in control (`runs/route_16.rst`, section 5) | route-16 sign-off |
+| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depths 24 and 32 on the default seed (7) and on every seed of 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 03836ac (`runs/rtl_fabric_reset.rst`, section 3) |
+| Lines out | at most 2.0 fabric clocks per line | 2.001 at depth 24 on the default seed, 2.001 to 2.005 over seeds 1 to 16; 2.001 at depth 32 on the default seed, 2.000 to 2.007 over seeds 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 03836ac |
+| Requests out | at most 2.0 fabric clocks per request | 1.178 on the default seed, 1.161 to 1.195 over seeds 1 to 16 at depth 24 | `make bench-seeds` at RTL 03836ac |
+| Requests in | at most 2.0 fabric clocks per request | 2.000 on every seed at depth 24; 2.000 at depth 32 but 2.001 on seed 13 | `make bench-seeds` and `make bench-depth32` at RTL 03836ac |
 | Fabric pin to probe | at most 7 core clocks | 6 (5.13 core clocks, largest over sixteen seeds); checked on every probe | bench workload and `make bench-seeds` |
 | Probe response to result | at most 7 fabric clocks | 5 (4.89 fabric clocks over sixteen seeds); checked on every result | bench workload and `make bench-seeds` |
 
@@ -85,23 +84,24 @@ shows it.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-14 sign-off (`runs/route_14.rst`) | met: setup +7.8 ps, hold +1.0 ps at worst |
-| Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-14's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
-| Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` | bounds met on every probe and result; throughput 2.000 per line in and 2.002 per line out against 2.0 (default seed, commit 7f8d01c) |
-| Insertion delay and skew per domain and mode from the routed database | route-14, `make flow-final-reports` | met: at most 335.4 ps (capture, fab) and 61.6 ps skew (core) at SS |
+| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-16 sign-off (`runs/route_16.rst`) | met: setup +9.3 ps, hold +3.1 ps at worst |
+| Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-16's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
+| Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` | bounds met on every probe and result; throughput 2.000 per line in and 2.001 per line out against 2.0 (default seed, commit 03836ac) |
+| Insertion delay and skew per domain and mode from the routed database | route-16, `make flow-final-reports` | met: at most 336.2 ps (capture, core) at SS, and 79.2 ps skew (core, FF) |
 
 ## Status
 
 Closed in this state: the specification, the interface and the review
 table with its sixth set (`doc/`); the protocol models for the changed
-design (`make model`); the function of the RTL of release 1.2, at commit
-7639e76, with the changes listed in `doc/spec.rst`, section 15.5; the reset check
+design (`make model`); the function of the RTL of release 1.2, frozen at
+commit 03836ac, with the changes listed in `doc/spec.rst`, section 15.5; the reset check
 that stands in for the race no simulation shows (`make reset-check`); the self-checking bench
-with sixteen runs, the snoop bounds and the inbound credit order checked
+with eighteen runs, the snoop bounds and the inbound credit order checked
 on every probe, result and credit, the sustained and the colliding
 workloads, the resets of each domain with either clock at one eighth of its
 rate (`make bench-resets`), and the lines kept over a fabric reset
-(reset_lines and kept_credits); the unit
+(reset_lines and kept_credits) with the directed cases of review findings
+K2 and K3 (cancel_reset and forward_slots); the unit
 benches of the OCC, the crossing reset and the snoop data jobs; the
 constraints of the three modes; the flow from RTL to GDS with its ECO
 stage, own checks and hand-off views (`make handoff`, `make handoff-check`);
@@ -112,7 +112,7 @@ across a hierarchy does not arise.
 Open, each listed in `signoff/pending` with its figure:
 
 - Lines out: 2.001 fabric clocks per line at depth 24 on the default seed,
-  2.001 to 2.005 over seeds 1 to 16, against 2.0 (RTL 7639e76). The workload offers about
+  2.001 to 2.005 over seeds 1 to 16, against 2.0 (RTL 03836ac). The workload offers about
   0.61 lines out per fabric clock and fab_din is busy in every clock, but
   fab_dout idles in 0 to 8 of the 3,000 clocks of a window. Every one of
   the 48 idle clocks of seeds 1 to 16 at depth 24 comes where the writeback
@@ -129,9 +129,9 @@ Open, each listed in `signoff/pending` with its figure:
   Throughput at Depth 24, section 8). The best, commit 9f40127, kept line
   in at 2.000 and left fab_dout idle in 4 clocks over seeds 1 to 16, but
   still gave 2.001 on four seeds, so the RTL is unchanged.
-- Outline: synthesis of the changed RTL gives 107,426 cells, so the L at
-  53% has a bounding box of 47,124 um2 against the goal of 34,710
-  (route-14); route-9 synthesised 100,033 cells for 44,125 um2
+- Outline: synthesis of the RTL of release 1.2 gives 108,385 cells, so the
+  L at 53% has a bounding box of 47,124 um2 against the goal of 34,710
+  (route-16); route-9 synthesised 100,033 cells for 44,125 um2
   (`doc/spec.rst`, section 13). Depth 24 in place of 32 took back 4%. At
   the floorplan of the RTL of commit 67e7de0, area mapping in ABC gave
   42,107 um2, clock gates on shared enables 38,002 and both together 37,164
@@ -140,7 +140,7 @@ Open, each listed in `signoff/pending` with its figure:
   some writebacks' data leave fab_dout more than 20 clocks after
   presentation (30 writebacks at seed 7), and their DONE holds the DATA of
   reads presented after them: 69 reads at seed 7 and 42 to 108 over seeds 1
-  to 16 in the snoop_lines run of `make bench` (RTL 7639e76), against spec
+  to 16 in the snoop_lines run of `make bench` (69 at seed 7 on RTL 03836ac), against spec
   4.3 and review
   W5. Forward and cancelled-writeback jobs that became ready before such a
   writeback still go ahead of it, as do probe lines (Top-Level Testbench,
@@ -155,7 +155,7 @@ Closed since release 1.0, each with its record:
   low phase 33 ps short of half the PLL period. A repeater halfway up each
   OCC clock wire fixes the slew behind it (`runs/cts_insertion.rst`,
   section 5), and route-13 and route-14 pass the OCC netlist simulation.
-- Hand-off: route-13's views are committed in `handoff/`, and route-14's
+- Hand-off: release 1.1's views came from route-13, and route-14's
   sign-off, a full run at commit 1c4431b, passed its rebuilt check on them
   (13 of 13).
 - Lines in: 2.000 on every seed of 1 to 16 at depths 24 and 32, against
@@ -163,33 +163,43 @@ Closed since release 1.0, each with its record:
 
 Open outside the sign-off's checks:
 
-- The cell count, 107,426 after synthesis (107,418 without the macros), is
+- The cell count, 108,385 after synthesis (108,377 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
-- The RTL of release 1.2 (commit 7639e76) misses setup after global
-  routing by 31.4 ps on 85 endpoints of the line FIFO, from the kept_ready
-  flags through the pick of the next kept line-ready word (route-15). The
-  pick needs a register before the RTL can be frozen and laid out. It has
-  not been signed off, and the hand-off views and the integration and test datasheets
-  (`doc/integration.rst`, `doc/test.rst`) are not yet taken from its
-  layout. The datasheets still give route-9's outline, clock pins, tree
-  figures and scan chains, not those of the committed views of route-13.
+- Release 1.2 has no release run. A full `make signoff` at the commit
+  that holds route-16's views and the fill FIFO's crossing entry is
+  expected to repeat route-16 and pass rebuilt and crossings, but has not
+  been run. The bench of commit 29d8287, not the later one with the new
+  scan run and the K2 and K3 runs, is the one route-16's sign-off used.
 - During a core reset an owned fill is dropped without a poisoned line.
 - `make test` takes about two and a half hours, far over the 20-minute aim.
-  The bench's runs compile into one C++ function of about 35 MB, which the
-  sign-off's -Os builds of the bench and the mutants take about an hour each
-  to compile, so the sign-off's time-outs are raised (patience 5).
-- Mutant 23 (the clock of the core OCC's pulse gate inverted) survived the
-  function sign-off of commit a4617e9, which still met the bar at 26 of 30
-  (Top-Level Testbench, section 3.2).
+  The sign-off's twelve bench runs compile into one C++ function of about
+  31 MB (35 MB with the four runs that only `make bench` takes, which the
+  sign-off's build leaves out), and the sign-off's builds of the bench and
+  the mutants take up to an hour each, so the sign-off's time-outs are
+  raised (patience 5).
+- Mutants: route-16's sign-off, on the bench of commit 29d8287, met both
+  bars at 26 of 30 and 18 of 20. Survivor 23 (the clock of the core OCC's
+  pulse gate inverted) fails the scan run of the later bench when made by
+  hand, which the sign-off's mutation check has not yet run. Survivors 26
+  (the line FIFO's full compare), 108 (a forward copy's line address in the
+  write slot) and 109 (the reset value of fab_data_out's write_behind)
+  are new and have no failing test yet (`runs/route_16.rst`, section 5).
 - Review finding W9 (a cancelled writeback that is not in the oldest place
   keeps its place) is open (`doc/design_review.rst`, section 1.4).
-- Hold slack inside the block is +1.0 ps at FF after the 8 ps uncertainty.
+- Hold slack inside the block is +3.1 ps at FF after the 8 ps uncertainty.
   The block was not timed flat under a top, so the top must time it flat
   with the netlist and SPEF (`doc/integration.rst`, section 9).
 - The shift mode's sinks came 14 ps later in route-13 than in route-12,
   though its clock does not pass the new repeaters. This was not traced
   (`runs/route_13.rst`, section 2).
+- The core domain's skew rose from 42.0 ps after the tree to 79.2 ps at FF
+  in route-16's final database, 0.8 ps inside the limit. This was not
+  traced (`runs/route_16.rst`, section 2).
+- A bench run started from random register values
+  (`+verilator+rand+reset+2`) stops at time 0 on an RTL assertion in
+  async_fifo, before any reset has acted. The sign-off's gate-level runs
+  start from random values without the RTL's assertions.
 - Timing paths through the register files rest on their typical-only view
   and are estimates, as are the macros' power and IR figures.
 
@@ -202,6 +212,14 @@ The releases so far are listed below.
 |---|---|---|---|
 | 1.0 | 7e464ab | route-10 (`runs/route_10.rst`) | SIGNOFF OPEN: throughput goals on lines in and out, outline goal |
 | 1.1 | 1c4431b | route-14 (`runs/route_14.rst`) | SIGNOFF OPEN: throughput goal on lines out, outline goal |
+| 1.2 | not yet released | route-16 (`runs/route_16.rst`), commit 29d8287 | SIGNOFF FAIL: rebuilt and crossings (each passing alone at commit 97e9622), throughput goal on lines out, outline goal |
+
+Release 1.2 is laid out by route-16, whose views are committed in
+`handoff/` and whose figures the datasheets give. It becomes a release
+once a full `make signoff THREADS=10 SIGNOFF_FLAGS=--record` at one commit
+in a clean clone repeats route-16 with the rebuilt and crossings checks
+passing. route-16 took 2 hours 15 minutes to GDS over its two starts, 4
+minutes of views and 2 hours 45 minutes of sign-off beside other runs.
 
 Release 1.1 (commit 1c4431b) goes out from route-14, the full run at that
 commit, whose layout repeats route-13's, and is not signed off. The
@@ -222,8 +240,8 @@ from an empty build folder. route-14 took 1 hour 32 minutes to GDS,
 in all. `make handoff` writes every view into `build/handoff`, and the
 sign-off's rebuilt check compares the committed views with them. `make
 signoff` ends with exit status 1 unless the verdict is SIGNOFF PASS. The
-commits after 1c4431b change the RTL for release 1.2 (commit 7639e76),
-which has not been laid out, so they do not build release 1.1's views.
+commits after 1c4431b change the RTL for release 1.2 (commit 03836ac), so
+they do not build release 1.1's views.
 
 Release 1.0 (commit 7e464ab) goes out from route-10 and is rebuilt the same
 way from commit 7e464ab. route-10 took 1 hour 33 minutes to GDS, 4 minutes
@@ -239,7 +257,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | Command | Action |
 |---|---|
 | `make test` | Every check that continuous integration runs (the test command) |
-| `make bench` | The sixteen runs of the top-level bench in Verilator; snoop_lines fails as a listed miss (Top-Level Testbench, section 3.3) |
+| `make bench` | The eighteen runs of the top-level bench in Verilator; snoop_lines fails as a listed miss (Top-Level Testbench, section 3.3) |
 | `make reset-check` | Each reset port's asynchronous flops reach one re-timing flop and no other (checks README, section 8) |
 | `make bench-one RUN=name` | One run of `make bench` by its name; `make test` runs snoop_lines this way as a listed miss |
 | `make bench-depth32` | The workload run at REQ_QUEUE_DEPTH 32, the other end of the accepted range, failing above 2.0 fabric clocks |
@@ -257,6 +275,7 @@ with pytest, and, for `make model` only, the Debian package `rumur`.
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty per mode and corner in `build/handoff` |
 | `make handoff-check`, `make handoff-check-faults` | The views held to the layout and to flat timing, and the same checks on faulty copies (`checks/handoff.rst`) |
 | `make signoff` | Build to GDS, the own checks and the full sign-off (hours) |
+| `make datasheet-figures` | The layout figures of a finished build in the order of the datasheets (`checks/handoff.rst`, section 6) |
 | `make scan-sim`, `make four-state` | Own gate-level checks of a database (`CHECK_ODB`) |
 | `make flow-route-image`, `make flow-congestion` | Routed layout and global-route congestion pictures |
 
