@@ -17,7 +17,7 @@ HANDOFF   = os.path.join(ROOT, "handoff")
 sys.path.insert(0, os.path.join(ROOT, "checks"))
 import datasheet_figures as figures  # noqa: E402
 
-# Insertion of route-9 as the integration datasheet gives it: earliest,
+# Insertion of route-9, an earlier layout, as fixture values: earliest,
 # latest and skew of core and fab, in ps
 INSERTION = {
     ("func", "slow"):       (272.5, 303.8, 31.4, 269.4, 315.8, 46.4),
@@ -31,7 +31,7 @@ INSERTION = {
     ("shift", "fast"):      (150.6, 177.6, 27.1, 169.3, 206.2, 36.9),
 }
 
-# Chain lengths and OCC positions of route-9 as the test datasheet gives them
+# Chain lengths and OCC positions of route-9, an earlier layout, as fixture values
 CHAINS = [("core", 1282), ("core", 1283), ("core", 1282), ("core", 1283), ("core", 1283)] + \
     [("fab", length) for length in (1217, 1217, 1218, 1217, 1218, 1217, 1218, 1217, 1218, 1217, 1218)]
 
@@ -60,7 +60,7 @@ OCC POSITIONS PASS: 2 OCCs, 2 control bits each
 
 # Per corner and net: high from, high to, low least, first pulse from and to,
 # last pulse before scan_en rises, functional insertion. The ends of the
-# trees are route-9's as the test datasheet gives them. The outputs' low
+# trees are route-9's, an earlier layout. The outputs' low
 # phases, first and last pulses are test values of no run.
 OCC_NODES = {
     "slow": {"core_out": (0.572, 0.572, 0.540, 3.11, 4.28, 11.30, 0.116),
