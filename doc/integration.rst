@@ -297,8 +297,9 @@ In test     Both resets stay high (inactive) for the whole test
 
 During a core reset the fabric side completes every outstanding fabric
 transaction, answers snoops as misses and serves configuration packets.
-During a fabric reset the core side completes every outstanding read with
-an error. The edges at which core_req_ready and core_req_wb_ready fall after
+During a fabric reset the core side delivers every fill that the fabric side
+had completed and completes every other outstanding read with an error
+(interface specification, section 7.1). The edges at which core_req_ready and core_req_wb_ready fall after
 either reset starts are given in the interface specification, section 7.1,
 and both then stay low until the drain is done. The handshake is safe only while the synchronisers'
 round trip is shorter than the shortest reset. With a peer clock as slow as
