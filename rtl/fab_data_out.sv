@@ -27,8 +27,8 @@ module fab_data_out
   input  logic                snoop_forward,
   input  logic [SEQ_W-1:0]    snoop_seq,
   output logic [31:0]         forward_owed,
-  output logic                snoop_sent,
-  output logic [SEQ_W-1:0]    snoop_sent_seq,
+  output logic                snoop_start,
+  output logic [SEQ_W-1:0]    snoop_start_seq,
 
   // Writeback answered DONE or ERROR, cancelled writebacks not yet dropped
   input  logic                slot_done,
@@ -467,6 +467,8 @@ module fab_data_out
   assign start_row          = lost_go ? '0 : row_of(start_slot);
   assign start_tag          = snoop_go ? picked_seq : lost_go ? lost_seq : job_store[job_head[4:0]][TAG_W-1:0];
   assign start_lost         = snoop_go ? |(snoop_pick & (lost | poison)) : lost_go | poison[start_slot];
+  assign snoop_start        = start & (snoop_go | lost_go);
+  assign snoop_start_seq    = start_tag;
 
   // --------------------------------------------------------------------------
   // Row reads
@@ -559,10 +561,6 @@ module fab_data_out
   assign snoop_read_done = wb_ren & wb_raddr[0] & stage1_owned;
   assign pending_clear   = (finish & ~stage2_snoop) ? finish_bit : '0;
   assign wanted_set      = (snoop_read_done ? (32'd1 << stage1_slot) : '0) | (slot_done ? (32'd1 << slot_done_slot) : '0);
-
-  // Snoop data counts as sent once beat 1 is in the pin register
-  assign snoop_sent     = finish & stage2_snoop;
-  assign snoop_sent_seq = stage2_tag;
 
   assign busy = |owed | (|forward_owed) | job_any | wb_ren | stage2_valid;
 

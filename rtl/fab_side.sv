@@ -181,8 +181,8 @@ module fab_side
   logic                     job_forward;
   logic [SEQ_W-1:0]         job_seq;
   logic [31:0]              forward_owed;
-  logic                     snoop_sent;
-  logic [SEQ_W-1:0]         snoop_sent_seq;
+  logic                     snoop_start;
+  logic [SEQ_W-1:0]         snoop_start_seq;
   logic                     hitm_busy;
 
   logic [31:0]              line_ready;
@@ -454,8 +454,8 @@ module fab_side
     .job_forward     (job_forward),
     .job_seq         (job_seq),
     .forward_owed    (forward_owed),
-    .snoop_sent      (snoop_sent),
-    .snoop_sent_seq  (snoop_sent_seq),
+    .snoop_start     (snoop_start),
+    .snoop_start_seq (snoop_start_seq),
     .hitm_busy       (hitm_busy),
     .fab_snr_valid   (fab_snr_valid),
     .fab_snr_hit     (fab_snr_hit),
@@ -531,8 +531,8 @@ module fab_side
     .snoop_forward     (job_forward),
     .snoop_seq         (job_seq),
     .forward_owed      (forward_owed),
-    .snoop_sent        (snoop_sent),
-    .snoop_sent_seq    (snoop_sent_seq),
+    .snoop_start       (snoop_start),
+    .snoop_start_seq   (snoop_start_seq),
     .slot_done         (slot_done),
     .slot_done_slot    (slot_done_slot),
     .cancel_bits       (cancel_bits),

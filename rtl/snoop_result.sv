@@ -46,8 +46,8 @@ module snoop_result
   output logic                job_forward,
   output logic [SEQ_W-1:0]    job_seq,
   input  logic [31:0]         forward_owed,
-  input  logic                snoop_sent,
-  input  logic [SEQ_W-1:0]    snoop_sent_seq,
+  input  logic                snoop_start,
+  input  logic [SEQ_W-1:0]    snoop_start_seq,
   output logic                hitm_busy,
 
   // Snoop result pins and credits
@@ -250,7 +250,7 @@ module snoop_result
     if (rst) begin
       seq_owed <= '0;
     end else begin
-      seq_owed <= (seq_owed & ~(snoop_sent ? 32'd1 << snoop_sent_seq : '0)) | (job_valid ? 32'd1 << job_seq : '0);
+      seq_owed <= (seq_owed & ~(snoop_start ? 32'd1 << snoop_start_seq : '0)) | (job_valid ? 32'd1 << job_seq : '0);
     end
   end
 
@@ -262,8 +262,8 @@ module snoop_result
     if (!rst) begin
       assert (!job_valid || !seq_owed[job_seq])
         else $error("snoop_result: snoop data of sequence number %0d owed twice", job_seq);
-      assert (!snoop_sent || seq_owed[snoop_sent_seq])
-        else $error("snoop_result: snoop data of sequence number %0d sent but not owed", snoop_sent_seq);
+      assert (!snoop_start || seq_owed[snoop_start_seq])
+        else $error("snoop_result: snoop data of sequence number %0d started but not owed", snoop_start_seq);
     end
   end
 
