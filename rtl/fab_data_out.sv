@@ -29,6 +29,8 @@ module fab_data_out
   output logic [31:0]         forward_owed,
   output logic                snoop_start,
   output logic [SEQ_W-1:0]    snoop_start_seq,
+  input  logic                credit_wait,
+  input  logic [SEQ_W-1:0]    credit_wait_seq,
 
   // Writeback answered DONE or ERROR, cancelled writebacks not yet dropped
   input  logic                slot_done,
@@ -437,12 +439,25 @@ module fab_data_out
   assign snoop_go = |snoop_pick;
   assign lost_go  = ~snoop_go & (|lost_pick);
 
+  // A forward or cancelled-writeback job that the next inbound credit waits
+  // for goes ahead of the other write-slot jobs and of the writebacks queued
+  // before it, since every clock it waits can stop the inbound requests.
+  // Probe-line jobs still go first, as the probe slot count needs.
+  logic [WB_SLOTS-1:0] credit_job;
+
+  always_comb begin
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      credit_job[s] = credit_wait && write_ready[s] && (owed_seq[s] == credit_wait_seq);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       snoop_pick <= '0;
       lost_pick  <= '0;
     end else begin
-      snoop_pick <= (|probe_first) ? {probe_first, WB_SLOTS'(0)} : 32'(write_first & write_due);
+      snoop_pick <= (|probe_first) ? {probe_first, WB_SLOTS'(0)} :
+                    (|credit_job)  ? 32'(credit_job) : 32'(write_first & write_due);
       lost_pick  <= lowest(fence ? forward_owed : '0);
     end
   end

@@ -183,6 +183,8 @@ module fab_side
   logic [31:0]              forward_owed;
   logic                     snoop_start;
   logic [SEQ_W-1:0]         snoop_start_seq;
+  logic                     credit_wait;
+  logic [SEQ_W-1:0]         credit_wait_seq;
   logic                     hitm_busy;
 
   logic [31:0]              line_ready;
@@ -456,6 +458,8 @@ module fab_side
     .forward_owed    (forward_owed),
     .snoop_start     (snoop_start),
     .snoop_start_seq (snoop_start_seq),
+    .credit_wait     (credit_wait),
+    .credit_wait_seq (credit_wait_seq),
     .hitm_busy       (hitm_busy),
     .fab_snr_valid   (fab_snr_valid),
     .fab_snr_hit     (fab_snr_hit),
@@ -533,6 +537,8 @@ module fab_side
     .forward_owed      (forward_owed),
     .snoop_start       (snoop_start),
     .snoop_start_seq   (snoop_start_seq),
+    .credit_wait       (credit_wait),
+    .credit_wait_seq   (credit_wait_seq),
     .slot_done         (slot_done),
     .slot_done_slot    (slot_done_slot),
     .cancel_bits       (cancel_bits),

@@ -48,6 +48,8 @@ module snoop_result
   input  logic [31:0]         forward_owed,
   input  logic                snoop_start,
   input  logic [SEQ_W-1:0]    snoop_start_seq,
+  output logic                credit_wait,
+  output logic [SEQ_W-1:0]    credit_wait_seq,
   output logic                hitm_busy,
 
   // Snoop result pins and credits
@@ -220,6 +222,11 @@ module snoop_result
   logic             session_open;
 
   assign give = session_open & (owed != 5'd0) & ~seq_owed[returned];
+
+  // The next credit waits for the job of this sequence number, which
+  // fab_data_out then starts ahead of every other job
+  assign credit_wait     = seq_owed[returned];
+  assign credit_wait_seq = returned;
 
   // After a fabric reset no credit is given until the core side's hold has
   // fallen and no line is pinned in a probe slot. The cluster keeps its lines
