@@ -399,12 +399,13 @@ writebacks of section 7.1 that hold them back, the unit returns 16 credits,
 one pulse of fab_snp_credit per clock. The fabric
 spends one credit for each inbound request and gets it back with a later
 pulse, after the request's result has left. The unit holds back the credit
-that would admit inbound request P until beat 1 of the snoop data of
-request P - 32, which has the same sequence number, has been presented on
-fab_dout, so no two owed lines carry the same fab_dout_tag. That credit
-pulse comes at the earliest at the fab_clk edge after the one that presents
-beat 1. An inbound request without a credit is a
-protocol error of the fabric.
+that would admit inbound request P while the snoop data of request P - 32,
+which has the same sequence number, is owed and not yet started. That
+credit pulse comes at most two fab_clk edges before the edge that presents
+beat 1 of the snoop data of request P - 32, and the snoop data of request P
+never comes before that beat, so no two owed lines carry the same
+fab_dout_tag. An inbound request without a credit is a protocol error of
+the fabric.
 
 5. Coherence
 ============

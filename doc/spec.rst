@@ -656,17 +656,34 @@ the line address, a ready flag and the result. The head leaves on fab_snr
 when ready, and its credit is returned. A hitm result queues a snoop data job
 with its slot, its two flags and its sequence number.
 
-A line is owed from the departure of its result until beat 1 of its snoop
-data is loaded into the fab_dout pin register, and nothing bounds that time
-for a forwarded fill or a cancelled writeback. The credit that would let the
-fabric send inbound request P is therefore held back while the line of
-request P - 32, which has the same sequence number, is still owed, as
-interface section 4.5 requires. snoop_result keeps one owed flag per
-sequence number, cleared at the edge that loads beat 1, and counts the
-credits it has returned modulo 32, so the credit pulse for request P comes
-at the earliest one fabric clock after beat 1 of request P - 32 is
-presented. A job is owed at least 16 credits before its number comes round,
-so the flags may lag the job by a clock.
+A line is owed from the departure of its result until fab_data_out starts
+its snoop data job, and nothing bounds that time for a forwarded fill or a
+cancelled writeback. The credit that would let the fabric send inbound
+request P is therefore held back while the line of request P - 32, which
+has the same sequence number, is still owed (interface section 4.5).
+snoop_result keeps one owed flag per sequence number, cleared at the edge
+at which the job starts, and counts the credits it has returned modulo 32.
+The credit pulse for request P comes at the earliest one fabric clock after
+the job start, and beat 1 of the job is presented three clocks after it,
+because the job reads its two rows with no stall. The credit pulse
+therefore comes at most two clocks before beat 1 of request P - 32. Request
+P is captured two clocks after its credit at the earliest, its line is owed
+only once its result has left, and a job that has started is presented
+before any job that starts later, so two owed lines never share a
+fab_dout_tag. A job is owed at least 16 credits before its number comes
+round, so the flags may lag the job by a clock.
+
+At the highest inbound rate the credit for request P is due about 42 fabric
+clocks after the result of request P - 32 has left. A forwarded fill can
+arrive later than that, and its job then also waited for the probe-line jobs
+and for the writebacks queued before it. In the workload run of seed 238 at
+depth 24 one credit was held for 28 clocks, 15 of them after the line was
+ready, and the run gave 2.003 fabric clocks per request in. snoop_result therefore tells fab_data_out
+the sequence number that the next credit waits for, and the write-slot job
+with that number starts next once no probe-line job is ready (section 6.2).
+Over seeds 1 to 256 of the workload at depths 24 and 32 this gives 2.000
+fabric clocks per request in, where the clear at the job start alone left
+two seeds at depth 24 and four at depth 32 between 2.001 and 2.003.
 
 A forward job names a read-buffer slot, and fab_data_out finds its write slot
 from the line-ready word of the copy, which names both. The job and the word
@@ -725,16 +742,21 @@ jobs it starts the first of the following:
 
 1. a probe-line job (write-buffer slots 20 to 31), the one whose result left
    first;
-2. a forward or cancelled-writeback job, in the order in which they became
+2. the forward or cancelled-writeback job whose sequence number the next
+   inbound credit waits for (section 5.5);
+3. a forward or cancelled-writeback job, in the order in which they became
    ready, once every writeback job that was queued when it became ready has
    started;
-3. a writeback job, in issue order.
+4. a writeback job, in issue order.
 
 Probe-line jobs go first because only their lines arrive within a bound, and
 they go in the order of their results because the slot count of
 section 10.1 counts on it. A forward or cancelled-writeback job waits for the
 writeback jobs already queued, because those writebacks have been presented
-and the fabric answers every later read only after their DONE. The data-out
+and the fabric answers every later read only after their DONE. The one job
+that holds the inbound credits does not wait, because every clock of the hold
+can stop the inbound requests. It delays those writebacks by two clocks, and
+the probe-line jobs not at all. The data-out
 check of section 4.3 keeps at most three such jobs queued, so the wait is at
 most six clocks, plus two for each probe-line job that starts in between.
 Probe lines come at most one per inbound request, so a run of modified
@@ -1978,12 +2000,13 @@ Writeback path    A writeback is accepted on a ready of its own,
                   (``runs/rtl_throughput.rst``). The change gives 2.000 per
                   line in over seeds 1 to 16 at depths 24 and 32. It was
                   reviewed before its RTL (design review, section 1.4).
-Credit at beat 1  The owed flag of a sequence number clears when beat 1 of
-                  its snoop data is loaded into the fab_dout pin register,
-                  not when its job starts (section 5.5). The credit that
-                  admits inbound request P came two clocks before beat 1 of
-                  request P - 32, against interface 4.5
-                  (``runs/rtl_fabric_reset.rst``).
+Credit job        The job whose sequence number the next inbound credit
+                  waits for starts ahead of the other write-slot jobs, and
+                  the owed flag clears at the job start (sections 5.5 and
+                  6.2). With the flag cleared when beat 1 was loaded the
+                  workload gave 2.001 to 2.005 fabric clocks per request in
+                  on 5 of seeds 1 to 256 at depth 24 and 8 at depth 32
+                  (``runs/rtl_credit_job.rst``).
 Reset re-timing   reset_sync re-times the asynchronous assertion through two
                   plain flops, so every flop of a domain takes the reset at
                   one edge (section 8.1). The flops behind the synchroniser
@@ -1995,8 +2018,6 @@ Reset re-timing   reset_sync re-times the asynchronous assertion through two
 The RTL was frozen at commit 67e7de0 for route-9 and route-10
 (``runs/route_9.rst``), and again at commit 7f8d01c, with the writeback
 path above, for route-11 to route-14. The RTL of release 1.2 adds the
-credit at beat 1, the reset re-timing and the kept writebacks, at commit
-7639e76. Its first layout, route-15, stopped at global routing on a setup
-miss of 31.4 ps in the pick of the kept lines' line-ready words
-(``runs/route_15.rst``). That pick is registered a clock ahead at commit
-03836ac, and the RTL is frozen there for route-16 (``runs/route_16.rst``).
+reset re-timing, the kept writebacks and the credit job. Its layouts route-15
+and route-16 (``runs/route_15.rst``, ``runs/route_16.rst``) were made before
+the credit job, and the RTL is frozen at commit 1bb9097 for route-17.
