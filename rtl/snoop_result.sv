@@ -46,8 +46,10 @@ module snoop_result
   output logic                job_forward,
   output logic [SEQ_W-1:0]    job_seq,
   input  logic [31:0]         forward_owed,
-  input  logic                snoop_sent,
-  input  logic [SEQ_W-1:0]    snoop_sent_seq,
+  input  logic                snoop_start,
+  input  logic [SEQ_W-1:0]    snoop_start_seq,
+  output logic                credit_wait,
+  output logic [SEQ_W-1:0]    credit_wait_seq,
   output logic                hitm_busy,
 
   // Snoop result pins and credits
@@ -221,6 +223,11 @@ module snoop_result
 
   assign give = session_open & (owed != 5'd0) & ~seq_owed[returned];
 
+  // The next credit waits for the job of this sequence number, which
+  // fab_data_out then starts ahead of every other job
+  assign credit_wait     = seq_owed[returned];
+  assign credit_wait_seq = returned;
+
   // After a fabric reset no credit is given until the core side's hold has
   // fallen and no line is pinned in a probe slot. The cluster keeps its lines
   // over a fabric reset, so a snoop answered as a miss during the core side's
@@ -250,7 +257,7 @@ module snoop_result
     if (rst) begin
       seq_owed <= '0;
     end else begin
-      seq_owed <= (seq_owed & ~(snoop_sent ? 32'd1 << snoop_sent_seq : '0)) | (job_valid ? 32'd1 << job_seq : '0);
+      seq_owed <= (seq_owed & ~(snoop_start ? 32'd1 << snoop_start_seq : '0)) | (job_valid ? 32'd1 << job_seq : '0);
     end
   end
 
@@ -262,8 +269,8 @@ module snoop_result
     if (!rst) begin
       assert (!job_valid || !seq_owed[job_seq])
         else $error("snoop_result: snoop data of sequence number %0d owed twice", job_seq);
-      assert (!snoop_sent || seq_owed[snoop_sent_seq])
-        else $error("snoop_result: snoop data of sequence number %0d sent but not owed", snoop_sent_seq);
+      assert (!snoop_start || seq_owed[snoop_start_seq])
+        else $error("snoop_result: snoop data of sequence number %0d started but not owed", snoop_start_seq);
     end
   end
 
