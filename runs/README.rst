@@ -127,3 +127,6 @@ figures from its sign-off in the same way.
 - ``rtl_fabric_reset.rst``: the early inbound credit, the split reset
   assertion and the lines lost at a fabric reset, their fixes, the reset
   check and the workload figures after them.
+- ``rtl_credit_job.rst``: inbound credits held behind owed forwarded lines,
+  the clear at the job start and the credit job, with the workload over
+  seeds 1 to 256 at both depths.
