@@ -72,6 +72,12 @@ module fabric_model
     int         line = 0;
   endclass
 
+  class credit_rec;
+    int         pulse = 0;
+    longint     step  = 0;
+    inbound_rec owner = null;
+  endclass
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -125,6 +131,9 @@ module fabric_model
   int            credit_returns;
   longint        first_credit_step;
   real           credit_times [$];
+  longint        credit_steps [$];
+  credit_rec     credit_waits [$];
+  int            credit_leads [3];
   int            inbound_count;
   inbound_rec    by_seq [32];
   int            results_since_reset;
@@ -210,6 +219,8 @@ module fabric_model
     credit_returns = 0;
     first_credit_step = -1;
     credit_times.delete();
+    credit_steps.delete();
+    credit_waits.delete();
     inbound_count = 0;
     for (int t = 0; t < 32; t++) by_seq[t] = null;
     results_since_reset = 0;
@@ -286,6 +297,7 @@ module fabric_model
     stat_no_line = 0;
     stat_reads_held = 0;
     stat_held_clocks = 0;
+    for (int i = 0; i < 3; i++) credit_leads[i] = 0;
     generation = 0;
     pri_force = -1;
     last_dout_beat0_step = -10;
@@ -730,6 +742,11 @@ module fabric_model
         return;
       end
       if (int'(fab_dout_beat) != s.data_beats) error($sformatf("fabric: snoop data beat %0d of seq %0d out of order", fab_dout_beat, s.seq));
+      if (s.earlier != null && fab_dout_beat == 0) begin
+        if (s.earlier.res_hitm && s.earlier.data_beats < 2)
+          error_kind("credit order", $sformatf("fabric: snoop data of inbound request %0d (seq %0d) on fab_dout at edge %0d, before beat 1 of the snoop data of request %0d",
+                                               s.index, s.seq, step, s.earlier.index));
+      end
       mode = 0;
       if (s.lax) mode = 2;
       else if (s.source == SRC_FILL && s.source_rec != null) begin
@@ -757,6 +774,8 @@ module fabric_model
       s.data_beats++;
       if (s.data_beats == 2) begin
         s.dout_time = edge_time;
+        s.dout_step = step;
+        s.earlier = null;
         hitm_wait[fab_dout_tag] = null;
         if (measure) window_lines_out++;
       end
@@ -815,8 +834,12 @@ module fabric_model
       if (s.source == SRC_WRITEBACK) window_lines_wb++;
     end
     if (fab_snr_hitm) begin
-      if (hitm_wait[s.seq] != null) error($sformatf("fabric: sequence %0d reused while its snoop data is owed", s.seq));
+      if (hitm_wait[s.seq] != null)
+        error_kind("credit order", $sformatf("fabric: hitm result of inbound request %0d (seq %0d) at edge %0d while request %0d owes beat %0d of its snoop data, so two owed lines share the tag",
+                                             s.index, s.seq, step, hitm_wait[s.seq].index, hitm_wait[s.seq].data_beats));
       hitm_wait[s.seq] = s;
+    end else begin
+      s.earlier = null;
     end
     if (s.source == SRC_WRITEBACK && s.source_rec != null) begin
       foreach (retry_wait[i]) if (retry_wait[i] == s.source_rec) begin
@@ -850,18 +873,50 @@ module fabric_model
                                            s.seq, s.cmd, show_line(s.line), clocks, lat, RESULT_BOUND, s.response_time, edge_time, inbound.size()));
   endfunction
 
-  // Pulse P after a fabric reset admits inbound request P. It must come after
-  // the edge that presented beat 1 of any snoop data that request P - 32,
-  // which has the same sequence number, owes (interface 4.5).
+  // Credit order
   function automatic void credit_order(int pulse);
+    credit_rec w;
+    if (pulse < FABRIC_TAGS || inbound_count <= pulse - FABRIC_TAGS) return;
+    w = new;
+    w.pulse = pulse;
+    w.step = step;
+    w.owner = by_seq[pulse % FABRIC_TAGS];
+    if (w.owner == null || w.owner.index != pulse - FABRIC_TAGS) begin
+      error($sformatf("fabric: credit pulse %0d at edge %0d finds no record of inbound request %0d", pulse, step, pulse - FABRIC_TAGS));
+      return;
+    end
+    credit_waits.push_back(w);
+  endfunction
+
+  // Pulse P may come while request P - 32 still owes its line, but then beat 1
+  // of that line must be presented by the second edge after the pulse
+  // (interface 4.5). Checked after the edge's beats and results, since beat 1
+  // may be presented at the pulse's own edge.
+  function automatic void credit_deadlines();
+    credit_rec  open [$];
     inbound_rec s;
-    if (pulse < 32 || inbound_count <= pulse - 32) return;
-    s = by_seq[pulse % 32];
-    if (s == null) return;
-    if (!s.result_seen || !s.res_hitm) return;
-    if (s.data_beats < 2)
-      error_kind("credit order", $sformatf("fabric: credit %0d, which admits inbound request %0d, returned while request %0d (seq %0d, %s) owes beat %0d of its snoop data",
-                                           pulse, pulse, pulse - 32, s.seq, show_line(s.line), s.data_beats));
+    foreach (credit_waits[i]) begin
+      s = credit_waits[i].owner;
+      if (s.result_seen && !s.res_hitm) continue;
+      if (s.data_beats == 2) begin
+        if (s.dout_step > credit_waits[i].step + 2)
+          credit_late(credit_waits[i], $sformatf("was presented at edge %0d", s.dout_step));
+        else if (s.dout_step >= credit_waits[i].step)
+          credit_leads[s.dout_step - credit_waits[i].step]++;
+        continue;
+      end
+      if (s.result_seen && step >= credit_waits[i].step + 2) begin
+        credit_late(credit_waits[i], $sformatf("was not presented by edge %0d", step));
+        continue;
+      end
+      open.push_back(credit_waits[i]);
+    end
+    credit_waits = open;
+  endfunction
+
+  function automatic void credit_late(credit_rec w, string beat);
+    error_kind("credit order", $sformatf("fabric: credit pulse %0d at edge %0d, which admits inbound request %0d, came while request %0d (seq %0d, %s) owed its snoop data, and beat 1 %s, more than two edges after the pulse",
+                                         w.pulse, w.step, w.pulse, w.owner.index, w.owner.seq, show_line(w.owner.line), beat));
   endfunction
 
   // A kept line that was in the unit before the fabric reset holds the
@@ -871,6 +926,7 @@ module fabric_model
     inbound_rec s;
     credit_order(credit_returns);
     credit_times.push_back(edge_time);
+    credit_steps.push_back(step);
     credits++;
     credit_returns++;
     if (credit_returns == 1) begin
@@ -1445,6 +1501,8 @@ module fabric_model
     effect_rec e;
     s.seq = seq_count;
     seq_count = (seq_count + 1) % 32;
+    s.index = inbound_count;
+    s.earlier = by_seq[s.seq];
     by_seq[s.seq] = s;
     inbound_count++;
     s.cap_step = step;
@@ -1713,6 +1771,7 @@ module fabric_model
         if (fab_snr_valid) snoop_result();
         if (fab_req_valid) late_writeback();
         if (fab_dout_valid) data_out();
+        credit_deadlines();
         if (reset_edges >= RESET_EDGE) close_dout();
       end
       reset_checks();
@@ -1742,6 +1801,7 @@ module fabric_model
     if (fab_req_valid) unit_request();
     if (fab_dout_valid) data_out();
     if (fab_rsp_out_valid) config_response();
+    credit_deadlines();
     resolve_effects();
     release_failed();
 

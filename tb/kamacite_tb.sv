@@ -599,6 +599,8 @@ module kamacite_tb;
              u_fabric.injected_single, u_fabric.injected_double);
     $display("bench %s: %0d probes timed, largest %0.2f core clocks; %0d results timed, largest %0.2f fabric clocks", test_name, probes_timed,
              max_probe_latency, results_timed, max_result_latency);
+    $display("bench %s: %0d, %0d and %0d credits came 0, 1 and 2 fabric clocks before beat 1 of the line owed under their sequence number", test_name,
+             u_fabric.credit_leads[0], u_fabric.credit_leads[1], u_fabric.credit_leads[2]);
     foreach (untimed_count[reason]) $display("bench %s: %0d not timed, %s", test_name, untimed_count[reason], reason);
     foreach (kind_count[kind]) $display("bench: %0d errors of kind %s", kind_count[kind], kind);
     if (errors == 0) $display("BENCH PASS");

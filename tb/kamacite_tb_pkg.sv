@@ -336,6 +336,8 @@ package kamacite_tb_pkg;
 
   class inbound_rec;
     int           seq          = 0;
+    int           index        = 0;
+    inbound_rec   earlier      = null;
     int           cmd          = 0;
     logic [45:0]  addr         = '0;
     int           line         = -1;
@@ -356,6 +358,7 @@ package kamacite_tb_pkg;
     bit           line_done    = 0;
     bit           line_late    = 0;
     real          dout_time    = 0.0;
+    longint       dout_step    = 0;
     real          line_beat0_time = 0.0;
     longint       line_step    = 0;
     int           beats_at_reset = 0;
