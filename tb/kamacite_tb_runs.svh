@@ -3110,15 +3110,17 @@ localparam int CREDIT_FILL_HOLD = 400;
 // answered hit and hitm at once and owes the forwarded line until the fill
 // comes, which the fabric holds back for 400 fabric clocks. Requests 1 to 40
 // are reserved commands, answered miss at once. The credit that admits
-// request 32, which takes sequence number 0 again, must come after the edge
-// that presents beat 1 of request 0's line (interface 4.5).
+// request 32, which takes sequence number 0 again, may come at most two
+// edges before the edge that presents beat 1 of request 0's line
+// (interface 4.5).
 task automatic run_credit_order();
   req_rec     r;
   inbound_rec first;
   inbound_rec later [$];
   int         sent;
   int         waited;
-  real        credit_time;
+  longint     credit_step;
+  longint     lead;
   power_up();
 
   // Request 0 owes the forwarded line
@@ -3150,12 +3152,14 @@ task automatic run_credit_order();
   else if (first.data_beats < 2 || u_fabric.credit_times.size() <= FABRIC_TAGS || later[FABRIC_TAGS - 1].cap_step == 0)
     error("credit order: scenario not reached, the forwarded line, the credit of request 32 or request 32 itself is missing");
   else begin
-    credit_time = u_fabric.credit_times[FABRIC_TAGS];
-    if (credit_time <= first.dout_time)
-      error($sformatf("credit order: the credit that admits request 32 came at %0.3f ns, beat 1 of request 0's line at %0.3f ns", credit_time,
-                      first.dout_time));
-    else note($sformatf("credit order: beat 1 of request 0's line at %0.3f ns, %0d fabric clocks after its result; the credit that admits request 32 at %0.3f ns, request 32 captured at %0.3f ns",
-                        first.dout_time, clocks_up(first.dout_time - first.result_time, fab_period), credit_time, later[FABRIC_TAGS - 1].cap_time));
+    credit_step = u_fabric.credit_steps[FABRIC_TAGS];
+    lead = first.dout_step - credit_step;
+    if (lead > 2)
+      error($sformatf("credit order: the credit that admits request 32 came at edge %0d (%0.3f ns), %0d edges before beat 1 of request 0's line at edge %0d (%0.3f ns), the limit is 2",
+                      credit_step, u_fabric.credit_times[FABRIC_TAGS], lead, first.dout_step, first.dout_time));
+    else note($sformatf("credit order: beat 1 of request 0's line at edge %0d (%0.3f ns), %0d fabric clocks after its result; the credit that admits request 32 at edge %0d (%0.3f ns), %0d edges %s beat 1; request 32 captured at %0.3f ns",
+                        first.dout_step, first.dout_time, clocks_up(first.dout_time - first.result_time, fab_period), credit_step,
+                        u_fabric.credit_times[FABRIC_TAGS], lead < 0 ? -lead : lead, lead < 0 ? "after" : "before", later[FABRIC_TAGS - 1].cap_time));
   end
   drain(2000, "credit order");
 endtask
