@@ -25,7 +25,7 @@ BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
 # this build only. Without them the function is 30.7 MB.
 BENCH_EXTRA   := -DBENCH_EXTRA_RUNS
 
-.PHONY: bench bench-depth32 bench-seeds bench-resets
+.PHONY: bench bench-depth32 bench-seeds bench-resets bench-credit-seeds
 
 # A run passes when it prints no BENCH FAIL and its last line but figures and
 # the simulator's report is BENCH PASS
@@ -135,3 +135,53 @@ bench-depth32: $(BENCH_DIR)/depth32/bench
 	  xargs -P $(THREADS) -L 1 sh -c '$(call bench_seed_run,$(BENCH_DIR)/depth32/bench,$$0,$$1,$(BENCH_DIR)/depth32/seeds,+depth=32)'
 	@grep '^FIGURE' $(BENCH_DIR)/depth32/seeds/workload.7.log | sed 's/^FIGURE /FIGURE depth32 /'
 	@$(call bench_seed_verdict,$(BENCH_DIR)/depth32/seeds,workload)
+
+# ----------------------------------------------------------------------------
+# Request-in rate over many seeds
+# ----------------------------------------------------------------------------
+
+CREDIT_SEEDS := $(shell seq 1 256)
+CREDIT_DIR   := $(BENCH_DIR)/credit
+
+# The fab_clocks_per_request_in figure of a workload log, empty when missing
+bench_request_in = awk '$$1 == "FIGURE" && $$2 == "fab_clocks_per_request_in" && $$3 ~ /^[0-9.]+$$/ {value = $$3} END {print value}' $(1)
+
+define bench_credit_verdict
+failed=0; largest=0; largest_run="none"; \
+for depth in 24 32; do \
+  passed=0; \
+  for seed in $(CREDIT_SEEDS); do \
+    log=$(CREDIT_DIR)/$$depth/workload.$$seed.log; \
+    figure="$$($(call bench_request_in,$$log))"; \
+    credit="$$(sed -n 's/^bench: \([0-9]*\) errors of kind credit order$$/\1/p' $$log)"; \
+    if ! { $(call bench_passed,$$log); }; then \
+      echo "FAIL  depth $$depth seed $$seed  $$(grep -c '^BENCH ERROR' $$log) errors printed, $${credit:-0} of kind credit order, request in $${figure:-missing}  ($$log)"; \
+      failed=1; \
+    elif [ -z "$$figure" ]; then \
+      echo "FAIL  depth $$depth seed $$seed  fab_clocks_per_request_in missing  ($$log)"; failed=1; \
+    elif awk -v value=$$figure 'BEGIN {exit !(value > 2.0)}'; then \
+      echo "FAIL  depth $$depth seed $$seed  fab_clocks_per_request_in $$figure above 2.0  ($$log)"; failed=1; \
+    else \
+      passed=$$((passed + 1)); \
+    fi; \
+    if [ -n "$$figure" ] && awk -v value=$$figure -v top=$$largest 'BEGIN {exit !(value > top)}'; then \
+      largest=$$figure; largest_run="depth $$depth seed $$seed"; \
+    fi; \
+  done; \
+  echo "depth $$depth: $$passed of $(words $(CREDIT_SEEDS)) runs passed"; \
+done; \
+echo "largest fab_clocks_per_request_in $$largest ($$largest_run)"; \
+exit $$failed
+endef
+
+# The workload over seeds 1 to 256 at depth 24 and at depth 32, THREADS runs
+# at a time. A run fails when it does not pass or when its request-in figure
+# is above 2.0 or missing. The 512 runs take about 2.4 s each.
+bench-credit-seeds: $(BENCH_DIR)/obj/bench $(BENCH_DIR)/depth32/bench
+	@mkdir -p $(CREDIT_DIR)/24 $(CREDIT_DIR)/32
+	@rm -f $(CREDIT_DIR)/24/*.log $(CREDIT_DIR)/32/*.log
+	@for seed in $(CREDIT_SEEDS); do \
+	  echo $(BENCH_DIR)/obj/bench workload $$seed $(CREDIT_DIR)/24; \
+	  echo $(BENCH_DIR)/depth32/bench workload $$seed $(CREDIT_DIR)/32 +depth=32; \
+	done | xargs -P $(THREADS) -L 1 sh -c '$(call bench_seed_run,$$0,$$1,$$2,$$3,$$4)'
+	@$(bench_credit_verdict)

@@ -67,6 +67,7 @@ run_step occ_bench make occ-test
 run_step reset_bench make reset-test THREADS="$THREADS"
 run_step snoop_data_bench make snoop-data-test THREADS="$THREADS"
 run_step bench_depth32 make bench-depth32
+run_step bench_credit_seeds make bench-credit-seeds THREADS="$THREADS"
 run_step bench_snoop_lines make bench-one RUN=snoop_lines
 run_step bench_reset_lines make bench-one RUN=reset_lines
 run_step bench_kept_credits make bench-one RUN=kept_credits
