@@ -153,9 +153,9 @@ for depth in 24 32; do \
   for seed in $(CREDIT_SEEDS); do \
     log=$(CREDIT_DIR)/$$depth/workload.$$seed.log; \
     figure="$$($(call bench_request_in,$$log))"; \
-    credit="$$(sed -n 's/^bench: \([0-9]*\) errors of kind credit order$$/\1/p' $$log)"; \
+    credit="$$(awk '/^bench: [0-9]+ errors of kind credit order/ {sum += $$2} END {print sum + 0}' $$log)"; \
     if ! { $(call bench_passed,$$log); }; then \
-      echo "FAIL  depth $$depth seed $$seed  $$(grep -c '^BENCH ERROR' $$log) errors printed, $${credit:-0} of kind credit order, request in $${figure:-missing}  ($$log)"; \
+      echo "FAIL  depth $$depth seed $$seed  $$(grep -c '^BENCH ERROR' $$log) errors printed, $$credit of the credit order kinds, request in $${figure:-missing}  ($$log)"; \
       failed=1; \
     elif [ -z "$$figure" ]; then \
       echo "FAIL  depth $$depth seed $$seed  fab_clocks_per_request_in missing  ($$log)"; failed=1; \

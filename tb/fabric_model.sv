@@ -744,8 +744,8 @@ module fabric_model
       if (int'(fab_dout_beat) != s.data_beats) error($sformatf("fabric: snoop data beat %0d of seq %0d out of order", fab_dout_beat, s.seq));
       if (s.earlier != null && fab_dout_beat == 0) begin
         if (s.earlier.res_hitm && s.earlier.data_beats < 2)
-          error_kind("credit order", $sformatf("fabric: snoop data of inbound request %0d (seq %0d) on fab_dout at edge %0d, before beat 1 of the snoop data of request %0d",
-                                               s.index, s.seq, step, s.earlier.index));
+          error_kind("credit order, early line", $sformatf("fabric: snoop data of inbound request %0d (seq %0d) on fab_dout at edge %0d, before beat 1 of the snoop data of request %0d",
+                                                           s.index, s.seq, step, s.earlier.index));
       end
       mode = 0;
       if (s.lax) mode = 2;
@@ -835,8 +835,8 @@ module fabric_model
     end
     if (fab_snr_hitm) begin
       if (hitm_wait[s.seq] != null)
-        error_kind("credit order", $sformatf("fabric: hitm result of inbound request %0d (seq %0d) at edge %0d while request %0d owes beat %0d of its snoop data, so two owed lines share the tag",
-                                             s.index, s.seq, step, hitm_wait[s.seq].index, hitm_wait[s.seq].data_beats));
+        error_kind("credit order, shared tag", $sformatf("fabric: hitm result of inbound request %0d (seq %0d) at edge %0d while request %0d owes beat %0d of its snoop data, so two owed lines share the tag",
+                                                         s.index, s.seq, step, hitm_wait[s.seq].index, hitm_wait[s.seq].data_beats));
       hitm_wait[s.seq] = s;
     end else begin
       s.earlier = null;
