@@ -107,6 +107,7 @@ module fabric_model
   beat_rec       beats [$];
   inbound_rec    inbound [$];
   inbound_rec    hitm_wait [32];
+  inbound_rec    hitm_next [32];
   inbound_rec    cfg_wait [$];
   effect_rec     effects [$];
   inbound_rec    directed [$];
@@ -204,6 +205,7 @@ module fabric_model
     for (int t = 0; t < 32; t++) begin
       by_tag[t] = null;
       hitm_wait[t] = null;
+      hitm_next[t] = null;
       dropped_retry[t] = null;
     end
     fence_time = -1;
@@ -693,11 +695,36 @@ module fabric_model
                     fresh));
   endfunction
 
+  // Line owed as snoop data, where the bench knows its value
+  function automatic bit owed_line(inbound_rec s, output logic [511:0] value);
+    value = 'x;
+    if (s.lax || (s.source_rec == null && s.source != SRC_PROBE)) return 0;
+    case (s.source)
+      SRC_PROBE: begin
+        value = s.probe_data;
+        return s.probe_data_known;
+      end
+      SRC_FILL: begin
+        value = s.source_rec.data;
+        return s.source_rec.data_known;
+      end
+      SRC_WRITEBACK: begin
+        value = s.source_rec.data;
+        return 1;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic void data_out();
     int mode;
     logic [511:0] expect_line;
     req_rec r;
     inbound_rec s;
+    inbound_rec later;
+    logic [511:0] later_value;
+    bit later_known;
+    bit older_known;
     bit poisoned;
     if (measure) window_beats_out++;
     if (dout_open) begin
@@ -741,12 +768,23 @@ module fabric_model
         error($sformatf("fabric: snoop data for sequence %0d without a hitm result", fab_dout_tag));
         return;
       end
-      if (int'(fab_dout_beat) != s.data_beats) error($sformatf("fabric: snoop data beat %0d of seq %0d out of order", fab_dout_beat, s.seq));
-      if (s.earlier != null && fab_dout_beat == 0) begin
-        if (s.earlier.res_hitm && s.earlier.data_beats < 2)
-          error_kind("credit order, early line", $sformatf("fabric: snoop data of inbound request %0d (seq %0d) on fab_dout at edge %0d, before beat 1 of the snoop data of request %0d",
-                                                           s.index, s.seq, step, s.earlier.index));
+
+      // Two lines owed under one tag are told apart by their data. A beat 0
+      // that carries only the later line's is taken as that line's.
+      later = hitm_next[fab_dout_tag];
+      if (later != null && fab_dout_beat == 0) begin
+        later_known = owed_line(later, later_value);
+        older_known = owed_line(s, expect_line);
+        if (later_known && fab_dout_data === later_value[255:0] && !(older_known && fab_dout_data === expect_line[255:0])) begin
+          error_kind("credit order, early line", $sformatf("fabric: snoop data of inbound request %0d (seq %0d, %s) on fab_dout at edge %0d, before beat 1 of the snoop data of request %0d (%s)",
+                                                           later.index, later.seq, show_line(later.line), step, s.index, show_line(s.line)));
+          hitm_next[fab_dout_tag] = s;
+          hitm_wait[fab_dout_tag] = later;
+          s = later;
+        end
       end
+
+      if (int'(fab_dout_beat) != s.data_beats) error($sformatf("fabric: snoop data beat %0d of seq %0d out of order", fab_dout_beat, s.seq));
       mode = 0;
       if (s.lax) mode = 2;
       else if (s.source == SRC_FILL && s.source_rec != null) begin
@@ -775,8 +813,8 @@ module fabric_model
       if (s.data_beats == 2) begin
         s.dout_time = edge_time;
         s.dout_step = step;
-        s.earlier = null;
-        hitm_wait[fab_dout_tag] = null;
+        hitm_wait[fab_dout_tag] = hitm_next[fab_dout_tag];
+        hitm_next[fab_dout_tag] = null;
         if (measure) window_lines_out++;
       end
     end
@@ -834,12 +872,17 @@ module fabric_model
       if (s.source == SRC_WRITEBACK) window_lines_wb++;
     end
     if (fab_snr_hitm) begin
-      if (hitm_wait[s.seq] != null)
-        error_kind("credit order, shared tag", $sformatf("fabric: hitm result of inbound request %0d (seq %0d) at edge %0d while request %0d owes beat %0d of its snoop data, so two owed lines share the tag",
-                                                         s.index, s.seq, step, hitm_wait[s.seq].index, hitm_wait[s.seq].data_beats));
-      hitm_wait[s.seq] = s;
-    end else begin
-      s.earlier = null;
+      if (hitm_wait[s.seq] == null) begin
+        hitm_wait[s.seq] = s;
+      end else begin
+        // Beat 1 of the older line at this same edge is taken after the
+        // result, and leaves one line owed
+        if (!(hitm_wait[s.seq].data_beats == 1 && fab_dout_valid && fab_dout_snoop && fab_dout_beat && fab_dout_tag == 5'(s.seq)))
+          error_kind("credit order, shared tag", $sformatf("fabric: hitm result of inbound request %0d (seq %0d) at edge %0d while request %0d owes beat %0d of its snoop data, so two owed lines share the tag",
+                                                           s.index, s.seq, step, hitm_wait[s.seq].index, hitm_wait[s.seq].data_beats));
+        if (hitm_next[s.seq] != null) error($sformatf("fabric: a third line owed under sequence %0d", s.seq));
+        hitm_next[s.seq] = s;
+      end
     end
     if (s.source == SRC_WRITEBACK && s.source_rec != null) begin
       foreach (retry_wait[i]) if (retry_wait[i] == s.source_rec) begin
@@ -1502,7 +1545,6 @@ module fabric_model
     s.seq = seq_count;
     seq_count = (seq_count + 1) % 32;
     s.index = inbound_count;
-    s.earlier = by_seq[s.seq];
     by_seq[s.seq] = s;
     inbound_count++;
     s.cap_step = step;
@@ -1919,7 +1961,10 @@ module fabric_model
       probe_wait[i].lax = 1;
       probe_wait[i].unprobed_ok = 1;
     end
-    for (int t = 0; t < 32; t++) if (hitm_wait[t] != null) hitm_wait[t].lax = 1;
+    for (int t = 0; t < 32; t++) begin
+      if (hitm_wait[t] != null) hitm_wait[t].lax = 1;
+      if (hitm_next[t] != null) hitm_next[t].lax = 1;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1929,7 +1974,7 @@ module fabric_model
   function automatic bit idle();
     bit owed;
     owed = 0;
-    for (int t = 0; t < 32; t++) if (hitm_wait[t] != null) owed = 1;
+    for (int t = 0; t < 32; t++) if (hitm_wait[t] != null || hitm_next[t] != null) owed = 1;
     return in_order.size() == 0 && deferred.size() == 0 && beats.size() == 0 && wb_data_wait.size() == 0 &&
            inbound.size() == 0 && effects.size() == 0 && cfg_wait.size() == 0 && retry_wait.size() == 0 &&
            directed.size() == 0 && !owed;

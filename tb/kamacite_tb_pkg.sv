@@ -337,7 +337,6 @@ package kamacite_tb_pkg;
   class inbound_rec;
     int           seq          = 0;
     int           index        = 0;
-    inbound_rec   earlier      = null;
     int           cmd          = 0;
     logic [45:0]  addr         = '0;
     int           line         = -1;
