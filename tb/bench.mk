@@ -176,7 +176,8 @@ endef
 
 # The workload over seeds 1 to 256 at depth 24 and at depth 32, THREADS runs
 # at a time. A run fails when it does not pass or when its request-in figure
-# is above 2.0 or missing. The 512 runs take about 2.4 s each.
+# is above 2.0 or missing. The 512 runs take about 3.5 minutes at THREADS=8,
+# after the two builds of about 7 minutes.
 bench-credit-seeds: $(BENCH_DIR)/obj/bench $(BENCH_DIR)/depth32/bench
 	@mkdir -p $(CREDIT_DIR)/24 $(CREDIT_DIR)/32
 	@rm -f $(CREDIT_DIR)/24/*.log $(CREDIT_DIR)/32/*.log
