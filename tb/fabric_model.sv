@@ -72,6 +72,12 @@ module fabric_model
     int         line = 0;
   endclass
 
+  class credit_rec;
+    int         pulse = 0;
+    longint     step  = 0;
+    inbound_rec owner = null;
+  endclass
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -101,6 +107,7 @@ module fabric_model
   beat_rec       beats [$];
   inbound_rec    inbound [$];
   inbound_rec    hitm_wait [32];
+  inbound_rec    hitm_next [32];
   inbound_rec    cfg_wait [$];
   effect_rec     effects [$];
   inbound_rec    directed [$];
@@ -125,6 +132,9 @@ module fabric_model
   int            credit_returns;
   longint        first_credit_step;
   real           credit_times [$];
+  longint        credit_steps [$];
+  credit_rec     credit_waits [$];
+  int            credit_leads [3];
   int            inbound_count;
   inbound_rec    by_seq [32];
   int            results_since_reset;
@@ -195,6 +205,7 @@ module fabric_model
     for (int t = 0; t < 32; t++) begin
       by_tag[t] = null;
       hitm_wait[t] = null;
+      hitm_next[t] = null;
       dropped_retry[t] = null;
     end
     fence_time = -1;
@@ -210,6 +221,8 @@ module fabric_model
     credit_returns = 0;
     first_credit_step = -1;
     credit_times.delete();
+    credit_steps.delete();
+    credit_waits.delete();
     inbound_count = 0;
     for (int t = 0; t < 32; t++) by_seq[t] = null;
     results_since_reset = 0;
@@ -286,6 +299,7 @@ module fabric_model
     stat_no_line = 0;
     stat_reads_held = 0;
     stat_held_clocks = 0;
+    for (int i = 0; i < 3; i++) credit_leads[i] = 0;
     generation = 0;
     pri_force = -1;
     last_dout_beat0_step = -10;
@@ -681,11 +695,36 @@ module fabric_model
                     fresh));
   endfunction
 
+  // Line owed as snoop data, where the bench knows its value
+  function automatic bit owed_line(inbound_rec s, output logic [511:0] value);
+    value = 'x;
+    if (s.lax || (s.source_rec == null && s.source != SRC_PROBE)) return 0;
+    case (s.source)
+      SRC_PROBE: begin
+        value = s.probe_data;
+        return s.probe_data_known;
+      end
+      SRC_FILL: begin
+        value = s.source_rec.data;
+        return s.source_rec.data_known;
+      end
+      SRC_WRITEBACK: begin
+        value = s.source_rec.data;
+        return 1;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic void data_out();
     int mode;
     logic [511:0] expect_line;
     req_rec r;
     inbound_rec s;
+    inbound_rec later;
+    logic [511:0] later_value;
+    bit later_known;
+    bit older_known;
     bit poisoned;
     if (measure) window_beats_out++;
     if (dout_open) begin
@@ -729,6 +768,22 @@ module fabric_model
         error($sformatf("fabric: snoop data for sequence %0d without a hitm result", fab_dout_tag));
         return;
       end
+
+      // Two lines owed under one tag are told apart by their data. A beat 0
+      // that carries only the later line's is taken as that line's.
+      later = hitm_next[fab_dout_tag];
+      if (later != null && fab_dout_beat == 0) begin
+        later_known = owed_line(later, later_value);
+        older_known = owed_line(s, expect_line);
+        if (later_known && fab_dout_data === later_value[255:0] && !(older_known && fab_dout_data === expect_line[255:0])) begin
+          error_kind("credit order, early line", $sformatf("fabric: snoop data of inbound request %0d (seq %0d, %s) on fab_dout at edge %0d, before beat 1 of the snoop data of request %0d (%s)",
+                                                           later.index, later.seq, show_line(later.line), step, s.index, show_line(s.line)));
+          hitm_next[fab_dout_tag] = s;
+          hitm_wait[fab_dout_tag] = later;
+          s = later;
+        end
+      end
+
       if (int'(fab_dout_beat) != s.data_beats) error($sformatf("fabric: snoop data beat %0d of seq %0d out of order", fab_dout_beat, s.seq));
       mode = 0;
       if (s.lax) mode = 2;
@@ -757,7 +812,9 @@ module fabric_model
       s.data_beats++;
       if (s.data_beats == 2) begin
         s.dout_time = edge_time;
-        hitm_wait[fab_dout_tag] = null;
+        s.dout_step = step;
+        hitm_wait[fab_dout_tag] = hitm_next[fab_dout_tag];
+        hitm_next[fab_dout_tag] = null;
         if (measure) window_lines_out++;
       end
     end
@@ -815,8 +872,17 @@ module fabric_model
       if (s.source == SRC_WRITEBACK) window_lines_wb++;
     end
     if (fab_snr_hitm) begin
-      if (hitm_wait[s.seq] != null) error($sformatf("fabric: sequence %0d reused while its snoop data is owed", s.seq));
-      hitm_wait[s.seq] = s;
+      if (hitm_wait[s.seq] == null) begin
+        hitm_wait[s.seq] = s;
+      end else begin
+        // Beat 1 of the older line at this same edge is taken after the
+        // result, and leaves one line owed
+        if (!(hitm_wait[s.seq].data_beats == 1 && fab_dout_valid && fab_dout_snoop && fab_dout_beat && fab_dout_tag == 5'(s.seq)))
+          error_kind("credit order, shared tag", $sformatf("fabric: hitm result of inbound request %0d (seq %0d) at edge %0d while request %0d owes beat %0d of its snoop data, so two owed lines share the tag",
+                                                           s.index, s.seq, step, hitm_wait[s.seq].index, hitm_wait[s.seq].data_beats));
+        if (hitm_next[s.seq] != null) error($sformatf("fabric: a third line owed under sequence %0d", s.seq));
+        hitm_next[s.seq] = s;
+      end
     end
     if (s.source == SRC_WRITEBACK && s.source_rec != null) begin
       foreach (retry_wait[i]) if (retry_wait[i] == s.source_rec) begin
@@ -850,18 +916,50 @@ module fabric_model
                                            s.seq, s.cmd, show_line(s.line), clocks, lat, RESULT_BOUND, s.response_time, edge_time, inbound.size()));
   endfunction
 
-  // Pulse P after a fabric reset admits inbound request P. It must come after
-  // the edge that presented beat 1 of any snoop data that request P - 32,
-  // which has the same sequence number, owes (interface 4.5).
+  // Credit order
   function automatic void credit_order(int pulse);
+    credit_rec w;
+    if (pulse < FABRIC_TAGS || inbound_count <= pulse - FABRIC_TAGS) return;
+    w = new;
+    w.pulse = pulse;
+    w.step = step;
+    w.owner = by_seq[pulse % FABRIC_TAGS];
+    if (w.owner == null || w.owner.index != pulse - FABRIC_TAGS) begin
+      error($sformatf("fabric: credit pulse %0d at edge %0d finds no record of inbound request %0d", pulse, step, pulse - FABRIC_TAGS));
+      return;
+    end
+    credit_waits.push_back(w);
+  endfunction
+
+  // Pulse P may come while request P - 32 still owes its line, but then beat 1
+  // of that line must be presented by the second edge after the pulse
+  // (interface 4.5). Checked after the edge's beats and results, since beat 1
+  // may be presented at the pulse's own edge.
+  function automatic void credit_deadlines();
+    credit_rec  open [$];
     inbound_rec s;
-    if (pulse < 32 || inbound_count <= pulse - 32) return;
-    s = by_seq[pulse % 32];
-    if (s == null) return;
-    if (!s.result_seen || !s.res_hitm) return;
-    if (s.data_beats < 2)
-      error_kind("credit order", $sformatf("fabric: credit %0d, which admits inbound request %0d, returned while request %0d (seq %0d, %s) owes beat %0d of its snoop data",
-                                           pulse, pulse, pulse - 32, s.seq, show_line(s.line), s.data_beats));
+    foreach (credit_waits[i]) begin
+      s = credit_waits[i].owner;
+      if (s.result_seen && !s.res_hitm) continue;
+      if (s.data_beats == 2) begin
+        if (s.dout_step > credit_waits[i].step + 2)
+          credit_late(credit_waits[i], $sformatf("was presented at edge %0d", s.dout_step));
+        else if (s.dout_step >= credit_waits[i].step)
+          credit_leads[s.dout_step - credit_waits[i].step]++;
+        continue;
+      end
+      if (s.result_seen && step >= credit_waits[i].step + 2) begin
+        credit_late(credit_waits[i], $sformatf("was not presented by edge %0d", step));
+        continue;
+      end
+      open.push_back(credit_waits[i]);
+    end
+    credit_waits = open;
+  endfunction
+
+  function automatic void credit_late(credit_rec w, string beat);
+    error_kind("credit order", $sformatf("fabric: credit pulse %0d at edge %0d, which admits inbound request %0d, came while request %0d (seq %0d, %s) owed its snoop data, and beat 1 %s, more than two edges after the pulse",
+                                         w.pulse, w.step, w.pulse, w.owner.index, w.owner.seq, show_line(w.owner.line), beat));
   endfunction
 
   // A kept line that was in the unit before the fabric reset holds the
@@ -871,6 +969,7 @@ module fabric_model
     inbound_rec s;
     credit_order(credit_returns);
     credit_times.push_back(edge_time);
+    credit_steps.push_back(step);
     credits++;
     credit_returns++;
     if (credit_returns == 1) begin
@@ -1445,6 +1544,7 @@ module fabric_model
     effect_rec e;
     s.seq = seq_count;
     seq_count = (seq_count + 1) % 32;
+    s.index = inbound_count;
     by_seq[s.seq] = s;
     inbound_count++;
     s.cap_step = step;
@@ -1713,6 +1813,7 @@ module fabric_model
         if (fab_snr_valid) snoop_result();
         if (fab_req_valid) late_writeback();
         if (fab_dout_valid) data_out();
+        credit_deadlines();
         if (reset_edges >= RESET_EDGE) close_dout();
       end
       reset_checks();
@@ -1742,6 +1843,7 @@ module fabric_model
     if (fab_req_valid) unit_request();
     if (fab_dout_valid) data_out();
     if (fab_rsp_out_valid) config_response();
+    credit_deadlines();
     resolve_effects();
     release_failed();
 
@@ -1859,7 +1961,10 @@ module fabric_model
       probe_wait[i].lax = 1;
       probe_wait[i].unprobed_ok = 1;
     end
-    for (int t = 0; t < 32; t++) if (hitm_wait[t] != null) hitm_wait[t].lax = 1;
+    for (int t = 0; t < 32; t++) begin
+      if (hitm_wait[t] != null) hitm_wait[t].lax = 1;
+      if (hitm_next[t] != null) hitm_next[t].lax = 1;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1869,7 +1974,7 @@ module fabric_model
   function automatic bit idle();
     bit owed;
     owed = 0;
-    for (int t = 0; t < 32; t++) if (hitm_wait[t] != null) owed = 1;
+    for (int t = 0; t < 32; t++) if (hitm_wait[t] != null || hitm_next[t] != null) owed = 1;
     return in_order.size() == 0 && deferred.size() == 0 && beats.size() == 0 && wb_data_wait.size() == 0 &&
            inbound.size() == 0 && effects.size() == 0 && cfg_wait.size() == 0 && retry_wait.size() == 0 &&
            directed.size() == 0 && !owed;
