@@ -445,9 +445,12 @@ module fab_data_out
   // Probe-line jobs still go first, as the probe slot count needs.
   logic [WB_SLOTS-1:0] credit_job;
 
+  // A slot's sequence number is written a clock after its owed flag, so a
+  // slot in that clock is left out.
   always_comb begin
     for (int s = 0; s < WB_SLOTS; s++) begin
-      credit_job[s] = credit_wait && write_ready[s] && (owed_seq[s] == credit_wait_seq);
+      credit_job[s] = credit_wait && write_ready[s] && !line_owed_q[s] && !job_owed_q[s] &&
+                      (owed_seq[s] == credit_wait_seq);
     end
   end
 
