@@ -36,8 +36,10 @@ module snoop_data_tb;
   logic                job_forward;
   logic [SEQ_W-1:0]    job_seq;
   logic [31:0]         forward_owed;
-  logic                snoop_sent;
-  logic [SEQ_W-1:0]    snoop_sent_seq;
+  logic                snoop_start;
+  logic [SEQ_W-1:0]    snoop_start_seq;
+  logic                credit_wait;
+  logic [SEQ_W-1:0]    credit_wait_seq;
   logic                hitm_busy;
   logic                fab_snr_valid;
   logic                fab_snr_hit;
@@ -88,8 +90,10 @@ module snoop_data_tb;
     .job_forward     (job_forward),
     .job_seq         (job_seq),
     .forward_owed    (forward_owed),
-    .snoop_sent     (snoop_sent),
-    .snoop_sent_seq (snoop_sent_seq),
+    .snoop_start     (snoop_start),
+    .snoop_start_seq (snoop_start_seq),
+    .credit_wait     (credit_wait),
+    .credit_wait_seq (credit_wait_seq),
     .hitm_busy       (hitm_busy),
     .fab_snr_valid   (fab_snr_valid),
     .fab_snr_hit     (fab_snr_hit),
@@ -113,8 +117,10 @@ module snoop_data_tb;
     .snoop_forward     (job_forward),
     .snoop_seq         (job_seq),
     .forward_owed      (forward_owed),
-    .snoop_sent       (snoop_sent),
-    .snoop_sent_seq   (snoop_sent_seq),
+    .snoop_start       (snoop_start),
+    .snoop_start_seq   (snoop_start_seq),
+    .credit_wait       (credit_wait),
+    .credit_wait_seq   (credit_wait_seq),
     .slot_done         (1'b0),
     .slot_done_slot    ('0),
     .cancel_bits       ('0),
