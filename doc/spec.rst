@@ -2020,4 +2020,4 @@ The RTL was frozen at commit 67e7de0 for route-9 and route-10
 path above, for route-11 to route-14. The RTL of release 1.2 adds the
 reset re-timing, the kept writebacks and the credit job. Its layouts route-15
 and route-16 (``runs/route_15.rst``, ``runs/route_16.rst``) were made before
-the credit job, and the RTL is frozen at commit 1bb9097 for route-17.
+the credit job, and the RTL is frozen at commit 9d62f68 for route-17.

@@ -25,7 +25,7 @@ jobs, as the job order of spec 6.2 required.
 2. Fix
 ======
 
-Two commits carry the fix with the specification (interface 4.5, spec 5.5
+Three commits carry the fix with the specification (interface 4.5, spec 5.5
 and 6.2).
 
 =========  ==================================================================
@@ -40,6 +40,11 @@ Commit     Change
            write-slot jobs and the writebacks queued before it. Probe-line
            jobs keep their order, which the probe slot count of spec 10.1
            needs.
+9d62f68    The credit job leaves out a write slot in the clock after its owed
+           flag is set, because the slot's sequence number is written a clock
+           later. With the stale number, 10 of the 512 runs of 1bb9097
+           stopped on the RTL assertions "started but not owed" and "two
+           snoop data jobs picked".
 =========  ==================================================================
 
 3. Figures
@@ -47,9 +52,15 @@ Commit     Change
 
 The workload was run on seeds 1 to 256 at depth 24 (``build/bench/obj/bench
 +test=workload +seed=N +period_ns=1.111``) and at depth 32 (the depth-32
-build, with ``+depth=32``), with the testbench of commit 909df6c around each
-RTL. The table gives the seeds above 2.0 fabric clocks per request in and the
-largest figure of each goal.
+build, with ``+depth=32``). The first four rows used the testbench of commit
+909df6c, whose credit check follows the rule of commit 03836ac. Every run of
+8cc6514 and 1bb9097 therefore reported credits that came before beat 1, and
+the runs of 7f8d01c failed that check and the reset checks that its RTL
+predates. Those errors do not change the traffic. The rows of 9d62f68 come
+from ``make bench-credit-seeds`` with the testbench that checks the rule of
+interface 4.5 as it now stands, in which every run passed. The table gives
+the seeds above 2.0 fabric clocks per request in and the largest figure of
+each goal.
 
 ==============  =====  ======================  ==========  =========  ========
 RTL             Depth  Requests in above 2.0   Requests    Lines in   Lines
@@ -62,17 +73,16 @@ RTL             Depth  Requests in above 2.0   Requests    Lines in   Lines
                        195, 227, 238
 8cc6514         24     195, 238                2.003       2.003      2.009
 8cc6514         32     158, 177, 195, 238      2.003       2.000      2.009
-1bb9097         24     none                    2.000       2.001      2.011
-1bb9097         32     none                    2.000       2.000      2.009
+9d62f68         24     none                    2.000       2.001      2.011
+9d62f68         32     none                    2.000       2.000      2.009
 ==============  =====  ======================  ==========  =========  ========
 
-The testbench of commit 909df6c checks the credit rule of release 1.2's first
-RTL, so every run of 8cc6514 and 1bb9097 reported credits that came before
-beat 1, and the runs of 7f8d01c failed that check and the reset checks that
-its RTL predates. Those errors do not change the traffic, and no other error
-was reported. The mean of each goal over the 256 seeds moved by less than
-0.001, and the largest probe and result latencies stayed at 5.13 core and
-4.89 fabric clocks.
+The runs of 1bb9097 are left out of the table. Ten of them (seeds 37, 43,
+69, 124 and 139 at each depth) stopped on the RTL assertions, which the
+figures of the first sweep missed because a stopped run prints none. The
+mean of each goal over the 256 seeds moved by less than 0.001 from 03836ac
+to 9d62f68, and the largest probe and result latencies stayed at 6 core and
+5 fabric clocks (rounded up).
 
 4. Open
 =======
