@@ -92,3 +92,12 @@ was on seeds 51 and 101 with the RTL of commit 03836ac. Lines out stays above
 2.0 on about 230 of 256 seeds at each depth, the open goal of the README.
 The largest line-out figure rose from 2.009 to 2.011, on one seed at
 depth 24. These were not traced.
+
+The credit job goes ahead of the writebacks queued before it, whose DONE
+holds the DATA of later reads. In the snoop_lines run of ``make bench``,
+which carries twice the workload's snoop lines, the reads held that way rose
+from 69 at seed 7 and 42 to 108 over seeds 1 to 16 (RTL 03836ac) to 125 and
+78 to 146 (RTL 9d62f68). That run was already a listed miss (design review
+W5). A credit job started only while a credit is actually due, and not as
+soon as its sequence number comes round, was built in a scratch copy but
+not measured before the RTL froze.
