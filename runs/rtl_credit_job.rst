@@ -99,5 +99,7 @@ which carries twice the workload's snoop lines, the reads held that way rose
 from 69 at seed 7 and 42 to 108 over seeds 1 to 16 (RTL 03836ac) to 125 and
 78 to 146 (RTL 9d62f68). That run was already a listed miss (design review
 W5). A credit job started only while a credit is actually due, and not as
-soon as its sequence number comes round, was built in a scratch copy but
-not measured before the RTL froze.
+soon as its sequence number comes round, was tried in a scratch copy of
+snoop_result. It also gave 2.000 per request in on all 512 runs of ``make
+bench-credit-seeds``, and 103 held reads at seed 7 but 71 to 197 over seeds
+1 to 16 in snoop_lines, so it was not taken.
