@@ -34,6 +34,7 @@ route-13  7f8d01c, 9cc5441    routed     +7.8 / +17.4       0 / 0              +
 route-14  7f8d01c, 1c4431b    routed     +7.8 / +17.4       0 / 0              +1.0 ps   0         0      17,744
 route-15  7639e76, e69b392    global     -31.4 (global)     not read           not read  0         n/a    not read
 route-16  03836ac, 29d8287    routed     +11.3 / +9.3       0 / 0              +3.1 ps   0         0      17,856
+route-17  9d62f68, 29d8287    routed     +8.6 (ECO)         not read           not read  0         0      not read
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -127,6 +128,8 @@ figures from its sign-off in the same way.
 - ``rtl_fabric_reset.rst``: the early inbound credit, the split reset
   assertion and the lines lost at a fabric reset, their fixes, the reset
   check and the workload figures after them.
+- ``route_17.rst``: route-17, the layout of release 1.2 at RTL 9d62f68,
+  with the credit job, and the part of its sign-off that had finished.
 - ``rtl_credit_job.rst``: inbound credits held behind owed forwarded lines,
   the clear at the job start and the credit job, with the workload over
   seeds 1 to 256 at both depths.

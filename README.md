@@ -12,23 +12,18 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. route-16 (`runs/route_16.rst`) is the
-layout of release 1.2: `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
-from an empty build folder in a clean clone, with the RTL frozen at commit
-03836ac and the flow of commit 29d8287, on which its ECO stage was run
-again after stopping on a router error. It meets setup and hold in func,
-shift and capture at SS, TT and FF, and all eight own checks pass.
-Its sign-off, at commit 29d8287, gave SIGNOFF FAIL with 25 checks passed,
-the goals open on the line-out throughput (2.001 against 2.0) and the
-outline (47,124 against 34,710 um2), each listed in `signoff/pending`, and
-two checks failed. The rebuilt check compared release 1.1's views, which
-were still committed, and the crossings check lacked an entry for the fill
-FIFO's synchroniser. route-16's views are committed since, with that entry,
-and both checks passed in runs of their own on route-16's build
-(`runs/route_16.rst`, section 5). A full run at one commit with both has
-not been made yet, so release 1.2 has no release run. The sign-off command
-`signoff` is the project's sign-off. The lock check was not applicable in
-route-16, which ran in a clone without the locked limits beside it.
+The design is **not signed off**. route-17 (`runs/route_17.rst`) is the
+layout of the RTL of release 1.2 as frozen at commit 9d62f68, with the flow
+of commit 29d8287: `make gds THREADS=10` from an empty build folder in a
+clean clone, then `make signoff THREADS=10 SIGNOFF_FLAGS=--record` at
+commit f5ac5fb, which changes no stage's input. Its sign-off had not
+finished when this state was committed, and the checks that had finished
+are listed in `runs/route_17.rst`, section 3. The hand-off views in
+`handoff/`, the datasheets and the layout figures below that name route-16
+are still those of route-16, the layout of the RTL of commit 03836ac,
+before the credit job (`runs/route_16.rst`). Its sign-off gave SIGNOFF FAIL
+with 25 checks passed. The sign-off command `signoff` is the project's
+sign-off.
 
 Release 1.2 changes the RTL of release 1.1 in three ways (`doc/spec.rst`,
 section 15.5, `runs/rtl_fabric_reset.rst` and `runs/rtl_credit_job.rst`).
@@ -167,11 +162,12 @@ Open outside the sign-off's checks:
 - The cell count, 108,385 after synthesis (108,377 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
-- Release 1.2 has no release run. A full `make signoff` at the commit
-  that holds route-16's views and the fill FIFO's crossing entry is
-  expected to repeat route-16 and pass rebuilt and crossings, but has not
-  been run. The bench of commit 29d8287, not the later one with the new
-  scan run and the K2 and K3 runs, is the one route-16's sign-off used.
+- Release 1.2 has no release run. route-17 was built to GDS with `make
+  gds` at commit 9d62f68 and signed off with `make signoff` at commit
+  f5ac5fb, whose build found every stage unchanged, so it is not one run at
+  one commit. Its sign-off compared the views of route-16, which were still
+  committed, so its rebuilt check failed, and it had not finished when this
+  state was committed (`runs/route_17.rst`, section 3).
 - During a core reset an owned fill is dropped without a poisoned line.
 - `make test` takes about two and a half hours, far over the 20-minute aim.
   The sign-off's twelve bench runs compile into one C++ function of about
@@ -213,14 +209,14 @@ The releases so far are listed below.
 |---|---|---|---|
 | 1.0 | 7e464ab | route-10 (`runs/route_10.rst`) | SIGNOFF OPEN: throughput goals on lines in and out, outline goal |
 | 1.1 | 1c4431b | route-14 (`runs/route_14.rst`) | SIGNOFF OPEN: throughput goal on lines out, outline goal |
-| 1.2 | not yet released | route-16 (`runs/route_16.rst`), commit 29d8287 | SIGNOFF FAIL: rebuilt and crossings (each passing alone at commit 97e9622), throughput goal on lines out, outline goal |
+| 1.2 | not yet released | route-17 (`runs/route_17.rst`), RTL 9d62f68, sign-off at commit f5ac5fb | not finished; route-16 (RTL 03836ac): SIGNOFF FAIL on rebuilt and crossings, throughput goal on lines out, outline goal |
 
-Release 1.2 is laid out by route-16, whose views are committed in
-`handoff/` and whose figures the datasheets give. It becomes a release
-once a full `make signoff THREADS=10 SIGNOFF_FLAGS=--record` at one commit
-in a clean clone repeats route-16 with the rebuilt and crossings checks
-passing. route-16 took 2 hours 15 minutes to GDS over its two starts, 4
-minutes of views and 2 hours 45 minutes of sign-off beside other runs.
+Release 1.2 is laid out by route-17, whose views are not yet committed;
+`handoff/` holds route-16's. It becomes a release once a full `make signoff
+THREADS=10 SIGNOFF_FLAGS=--record` at one commit in a clean clone repeats
+route-17 with every check but the goals passing, and its views and
+datasheet figures are committed. route-17 took 1 hour 54 minutes to GDS
+and 5 minutes of views.
 
 Release 1.1 (commit 1c4431b) goes out from route-14, the full run at that
 commit, whose layout repeats route-13's, and is not signed off. The
