@@ -104,11 +104,30 @@ design            pass    14 of 14
 equiv             pass    6 of 6, 690 s
 insertion_skew    pass    own check, 932 s
 floorplan_final   pass    own check, 51 s
+scan_shift        pass    own check, 309 s
+four_state        pass    own check, 57 s
+occ_positions     pass    own check, 14 s
+occ_netlist       pass    own check, 169 s
+handoff_check     fail    own check, stopped by hand in the synthesis that
+                          the stamps of the flow-check below asked for
 ================  ======  ====================================================
 
 The views of route-17 are not committed, so ``handoff/``, the datasheets
 and the rebuilt check still refer to route-16. Release 1.2 needs one full
 ``make signoff`` at one commit that holds route-17's views and the
 datasheet figures taken from them.
+
+While the sign-off ran, ``make flow-check THREADS=2`` was started in the
+same build folder at 01:01 to stand in for the CI step. The stage stamps
+hold the thread count, so it ran synthesis, floorplan and power grid again
+and rewrote ``1_synth.v``, ``2_floorplan.odb`` and ``3_pdn.odb`` before it
+was stopped at 01:05. The own check handoff_check, which started then,
+saw the changed stamps and began synthesis again, and it was stopped too,
+so it failed and the hand-off check of route-17's views was not run. The
+placed, routed and final databases were not
+touched, and the equivalence check had passed before, but the sign-off
+checks that finished after 01:03 ran beside a synthesised netlist written
+with another thread count. A repeat of synthesis at one thread count was
+not compared.
 
 The layout picture is ``runs/route_17.png`` (``make flow-route-image``).

@@ -176,12 +176,14 @@ Open outside the sign-off's checks:
   the mutants take up to an hour each, so the sign-off's time-outs are
   raised (patience 5).
 - Mutants: route-16's sign-off, on the bench of commit 29d8287, met both
-  bars at 26 of 30 and 18 of 20. Survivor 23 (the clock of the core OCC's
-  pulse gate inverted) fails the scan run of the later bench when made by
-  hand, which the sign-off's mutation check has not yet run. Survivors 26
-  (the line FIFO's full compare), 108 (a forward copy's line address in the
-  write slot) and 109 (the reset value of fab_data_out's write_behind)
-  are new and have no failing test yet (`runs/route_16.rst`, section 5).
+  bars at 26 of 30 and 18 of 20. `signoff run --only
+  lock,design,bench,mutants,coverage` on RTL 9d62f68 with the bench of
+  commit f5ac5fb also met them at 26 of 30 and 18 of 20, and catches
+  survivor 23 (the scan run). Survivors 4, 12, 26 and 29 (all) and 108 and
+  109 (control) remain. 26 (the line FIFO's full compare), 29 (the set of
+  fab_data_out's write-job age matrix, new with the RTL of the credit job),
+  108 (a forward copy's line address in the write slot) and 109 (the reset
+  value of fab_data_out's write_behind) have no failing test yet.
 - Review finding W9 (a cancelled writeback that is not in the oldest place
   keeps its place) is open (`doc/design_review.rst`, section 1.4).
 - Hold slack inside the block is +3.1 ps at FF after the 8 ps uncertainty.
