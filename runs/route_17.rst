@@ -112,6 +112,10 @@ handoff_check     fail    own check, stopped by hand in the synthesis that
                           the stamps of the flow-check below asked for
 ================  ======  ====================================================
 
+``signoff run --early`` on route-17's placed database, the check that
+``make test`` runs after placement, passed lock, placement, exceptions,
+constrained and sdc.
+
 The views of route-17 are not committed, so ``handoff/``, the datasheets
 and the rebuilt check still refer to route-16. Release 1.2 needs one full
 ``make signoff`` at one commit that holds route-17's views and the
