@@ -1214,6 +1214,12 @@ localparam int KEPT_BASE = 200;
 // Next line for a writeback that holds a write slot with its data owed
 int kept_owed_line = KEPT_BASE + 100;
 
+// Next line of a forwarded fill. Each forward case takes the next of 20
+// lines, so that a write slot's line address left from an earlier case
+// differs from the one that its kept copy must carry.
+localparam int FORWARD_LINES = 20;
+int forward_line = KEPT_BASE + 20;
+
 // Outcomes reached, as they stood at the first fabric edge after the fall
 int kept_pinned;
 int kept_arrived;
@@ -1379,8 +1385,11 @@ task automatic kept_forward_case(int offset, bit hold_answer, bit double_bit, st
   inbound_rec s;
   bit         copied;
   int         waited;
+  int         line;
+  line = forward_line;
+  forward_line = (forward_line + 1 < KEPT_BASE + 20 + FORWARD_LINES) ? forward_line + 1 : KEPT_BASE + 20;
   for (int i = 0; i < owed; i++) own_line(kept_owed_line + i, i % 4, what);
-  r = u_cluster.push_request(CMD_RD_OWN, KEPT_BASE + 20, 1);
+  r = u_cluster.push_request(CMD_RD_OWN, line, 1);
   r.hold_beats = 1;
   wait_ordered(r, 600, what);
 
@@ -1393,7 +1402,7 @@ task automatic kept_forward_case(int offset, bit hold_answer, bit double_bit, st
   end
   kept_owed_line += owed;
   u_cluster.hold_probe_answers = hold_answer;
-  inbound(IN_READ_LINE, line_addr(KEPT_BASE + 20), s);
+  inbound(IN_READ_LINE, line_addr(line), s);
   if (s == null) return;
   wait_probed(s, 200, what);
   if (!hold_answer) wait_result(s, 300, what);
