@@ -488,6 +488,118 @@ endtask
 // Probe lines that keep fab_dout busy while two cancelled writebacks wait
 localparam int ORDER_PROBES = 6;
 
+// ----------------------------------------------------------------------------
+// Order of cancelled lines over the write slots
+// ----------------------------------------------------------------------------
+
+// Twenty writebacks taken back to back hold every write slot. Each block
+// names six of them by acceptance position, and every pair of positions is
+// in at least one block.
+localparam int ORDER_LINES  = 400;
+localparam int ORDER_BLOCKS = 17;
+localparam int ORDER_BLOCK  = 6;
+
+localparam int ORDER_TABLE [ORDER_BLOCKS][ORDER_BLOCK] = '{
+  '{ 0,  1,  2,  3, 11, 16},
+  '{ 0,  1,  5,  7, 10, 17},
+  '{ 0,  3, 11, 12, 15, 19},
+  '{ 0,  4,  6,  8, 12, 17},
+  '{ 0,  9, 10, 13, 18, 19},
+  '{ 0,  9, 11, 14, 17, 18},
+  '{ 1,  3,  5,  9, 17, 18},
+  '{ 1,  4, 14, 15, 16, 19},
+  '{ 1,  5,  7, 12, 13, 14},
+  '{ 1,  6,  7,  8, 11, 19},
+  '{ 2,  3,  6,  8, 10, 14},
+  '{ 2,  4,  7,  9, 12, 18},
+  '{ 2,  5, 13, 15, 17, 19},
+  '{ 3,  4,  5, 10, 11, 13},
+  '{ 3,  7, 10, 12, 15, 16},
+  '{ 5,  6,  8, 13, 16, 17},
+  '{ 6,  8,  9, 15, 16, 18}
+};
+
+// Smallest lead, in fabric clocks, of the first cancelled line's beat 1
+// over the last result of its block
+int order_lead_min;
+
+// One block: the six writebacks are cancelled by READ_OWN snoops behind six
+// probe lines, in acceptance order or in reverse, while the priority agent
+// keeps every writeback off the bus. Their data is in before the snoops, so
+// each line becomes ready when its result leaves and must leave in result
+// order (spec 6.2).
+task automatic order_block(int block, bit reverse);
+  string      what;
+  req_rec     held [$];
+  inbound_rec s;
+  inbound_rec probes [$];
+  inbound_rec cancels [$];
+  real        last_probe_line;
+  int         position;
+  int         waited;
+  int         lead;
+  what = $sformatf("order over write slots, block %0d%s", block, reverse ? string'(", reversed") : string'(""));
+
+  own_lines(ORDER_LINES, WRITE_SLOTS + ORDER_PROBES, what);
+  drain(1000, what);
+  u_fabric.pri_force = 1;
+  fab_clocks(3);
+  for (int i = 0; i < WRITE_SLOTS; i++) held.push_back(u_cluster.push_request(CMD_WRITEBACK, ORDER_LINES + i, i % 4));
+  foreach (held[i]) wait_accepted(held[i], 400, what);
+  for (waited = 0; waited < 200 && !held[WRITE_SLOTS - 1].wd_sent; waited++) @(posedge core_clk);
+  core_clocks(4);
+  foreach (held[i]) if (!held[i].wd_sent) error($sformatf("%s: scenario not reached, the data of writeback %0d was not sent", what, i));
+
+  u_cluster.hold_probe_answers = 1;
+  for (int i = 0; i < ORDER_PROBES; i++) begin
+    inbound(IN_READ_OWN, line_addr(ORDER_LINES + WRITE_SLOTS + i), s);
+    if (s != null) probes.push_back(s);
+  end
+  for (int i = 0; i < ORDER_BLOCK; i++) begin
+    position = ORDER_TABLE[block][reverse ? ORDER_BLOCK - 1 - i : i];
+    inbound(IN_READ_OWN, line_addr(ORDER_LINES + position), s);
+    if (s != null) cancels.push_back(s);
+  end
+  if (cancels.size() > 0) wait_probed(cancels[cancels.size() - 1], 200, what);
+  u_cluster.hold_probe_answers = 0;
+  foreach (cancels[i]) wait_result(cancels[i], 300, what);
+  fab_clocks(60);
+  u_fabric.pri_force = 0;
+
+  last_probe_line = 0.0;
+  foreach (probes[i]) if (probes[i].dout_time > last_probe_line) last_probe_line = probes[i].dout_time;
+  foreach (cancels[i]) begin
+    if (cancels[i].unit_state != 4)
+      error($sformatf("%s: scenario not reached, the snoop of seq %0d met unit state %0d and no queued writeback", what, cancels[i].seq,
+                      cancels[i].unit_state));
+    else if (cancels[i].data_beats != 2)
+      error($sformatf("%s: the line of seq %0d, a cancelled writeback, was not sent", what, cancels[i].seq));
+    else if (i > 0 && cancels[i].dout_step < cancels[i - 1].dout_step)
+      error($sformatf("%s: the line of seq %0d left at %0.3f ns, ahead of that of seq %0d at %0.3f ns, whose result left first", what,
+                      cancels[i].seq, cancels[i].dout_time, cancels[i - 1].seq, cancels[i - 1].dout_time));
+  end
+  if (cancels.size() == ORDER_BLOCK) begin
+    lead = int'(cancels[0].dout_step - cancels[ORDER_BLOCK - 1].result_step);
+    if (lead < order_lead_min) order_lead_min = lead;
+    if (cancels[0].dout_time < last_probe_line || lead < 3)
+      error($sformatf("%s: scenario not reached, the lines did not wait together behind the probe lines (last result %0.3f ns, first line %0.3f ns, last probe line %0.3f ns)",
+                      what, cancels[ORDER_BLOCK - 1].result_time, cancels[0].dout_time, last_probe_line));
+  end
+  drain(2000, what);
+endtask
+
+// Every block in acceptance order and in reverse, so that every pair of
+// write slots is met in both orders
+task automatic order_over_slots();
+  order_lead_min = 1000;
+  for (int block = 0; block < ORDER_BLOCKS; block++) begin
+    order_block(block, 0);
+    order_block(block, 1);
+  end
+  note($sformatf("order over write slots: %0d blocks of %0d cancelled writebacks in both orders, the first line at least %0d fabric clocks after the last result",
+                 ORDER_BLOCKS, ORDER_BLOCK, order_lead_min));
+endtask
+
 task automatic run_writeback();
   req_rec     w;
   req_rec     w2;
@@ -712,6 +824,8 @@ task automatic run_writeback();
   end
   if (w.issues > 0 || w2.issues > 0) error("cancelled lines in order: a cancelled writeback was presented");
   drain(1000, "cancelled lines in order");
+
+  order_over_slots();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -2916,6 +3030,7 @@ task automatic own_lines(int first_line, int count, string what);
   for (int i = 0; i < count; i++) reads.push_back(u_cluster.push_request(CMD_RD_OWN, first_line + i, i % 4));
   foreach (reads[i]) wait_done(reads[i], 1000, what);
   for (int i = 0; i < count; i++) begin
+    if (cluster_state[(first_line + i) * 4 + i % 4] == 2) u_cluster.modify(first_line + i, i % 4);
     if (cluster_state[(first_line + i) * 4 + i % 4] != 3)
       error($sformatf("%s: core %0d did not get line %0d for ownership", what, i % 4, first_line + i));
   end
