@@ -759,6 +759,7 @@ module fabric_model
         stat_wbs++;
       end
       if (r.dout_beats == 2) begin
+        r.dout_step = step;
         void'(wb_data_wait.pop_front());
         if (measure) window_lines_out++;
       end

@@ -318,6 +318,7 @@ package kamacite_tb_pkg;
     bit           lazy         = 0;
     bit           same_edge    = 0;
     int           dout_beats   = 0;
+    longint       dout_step    = -1;
     bit           kept         = 0;
     bit           fenced       = 0;
     bit           rd_error     = 0;

@@ -600,6 +600,86 @@ task automatic order_over_slots();
                  ORDER_BLOCKS, ORDER_BLOCK, order_lead_min));
 endtask
 
+// ----------------------------------------------------------------------------
+// Cancelled line against a later writeback
+// ----------------------------------------------------------------------------
+
+// A writeback presented before the edge at which a cancelled line's result
+// leaves is queued when that line becomes ready, so its data goes first. One
+// presented at that edge or later is not, so the line goes first (spec 4.3
+// and 6.2). Writebacks that wait for their DONE hold the lower write slots,
+// so that the cancelled writeback takes a higher one in each round. The
+// release of the priority agent is swept against the snoop.
+localparam int AGAINST_LINES  = 440;
+localparam int AGAINST_FIRST  = 8;
+localparam int AGAINST_DELAYS = 4;
+
+int against_counts [3];
+
+task automatic against_point(int held_count, int delay);
+  string      what;
+  req_rec     held [$];
+  req_rec     f;
+  req_rec     c;
+  req_rec     w;
+  inbound_rec s;
+  int         offset;
+  int         waited;
+  what = $sformatf("cancelled line against a writeback, %0d held, delay %0d", held_count, delay);
+
+  own_lines(AGAINST_LINES, held_count + 2, what);
+  for (int i = 0; i < held_count; i++) begin
+    f = u_cluster.push_request(CMD_WRITEBACK, AGAINST_LINES + 2 + i, (i + 2) % 4);
+    f.hold_response = 1;
+    held.push_back(f);
+  end
+  foreach (held[i]) begin
+    for (waited = 0; waited < 400 && held[i].dout_beats < 2; waited++) @(posedge fab_clk);
+    if (held[i].dout_beats < 2) error($sformatf("%s: scenario not reached, writeback %0d of those held did not send its data", what, i));
+  end
+
+  u_fabric.pri_force = 1;
+  fab_clocks(3);
+  w = u_cluster.push_request(CMD_WRITEBACK, AGAINST_LINES, 0);
+  c = u_cluster.push_request(CMD_WRITEBACK, AGAINST_LINES + 1, 1);
+  wait_accepted(c, 200, what);
+  for (waited = 0; waited < 100 && !c.wd_sent; waited++) @(posedge core_clk);
+  core_clocks(4);
+  inbound(IN_READ_OWN, line_addr(AGAINST_LINES + 1), s);
+  fab_clocks(delay);
+  u_fabric.pri_force = 0;
+  for (waited = 0; waited < 400 && (w.dout_beats < 2 || s == null || s.data_beats < 2); waited++) @(posedge fab_clk);
+
+  if (s != null) begin
+    offset = int'(w.issue_step - s.result_step);
+    against_counts[(offset < 0) ? 0 : (offset == 0) ? 1 : 2]++;
+    if (s.unit_state != 4)
+      error($sformatf("%s: scenario not reached, the snoop of seq %0d met unit state %0d and no queued writeback", what, s.seq, s.unit_state));
+    else if (s.data_beats != 2 || w.dout_beats != 2)
+      error($sformatf("%s: the line of seq %0d or the data of the writeback of line %0d was not sent", what, s.seq, w.line));
+    else if (offset < 0 && s.dout_step < w.dout_step)
+      error($sformatf("%s: the line of seq %0d left at edge %0d, ahead of the data of the writeback of line %0d, presented %0d fabric clocks before its result",
+                      what, s.seq, s.dout_step, w.line, -offset));
+    else if (offset >= 0 && s.dout_step > w.dout_step)
+      error($sformatf("%s: the writeback of line %0d, presented %0d fabric clocks after the result of seq %0d, sent its data at edge %0d, ahead of that line at edge %0d",
+                      what, w.line, offset, s.seq, w.dout_step, s.dout_step));
+  end
+  if (c.issues > 0) error($sformatf("%s: the cancelled writeback of line %0d was presented", what, c.line));
+  foreach (held[i]) held[i].hold_response = 0;
+  drain(2000, what);
+endtask
+
+task automatic cancelled_against_writeback();
+  foreach (against_counts[i]) against_counts[i] = 0;
+  for (int held_count = 0; held_count < WRITE_SLOTS - 1; held_count++) begin
+    for (int delay = AGAINST_FIRST; delay < AGAINST_FIRST + AGAINST_DELAYS; delay++) against_point(held_count, delay);
+  end
+  note($sformatf("cancelled line against a writeback: writeback presented before the result %0d times, at its edge %0d, after it %0d",
+                 against_counts[0], against_counts[1], against_counts[2]));
+  if (against_counts[1] == 0 || against_counts[2] == 0)
+    error("cancelled line against a writeback: scenario not reached, no writeback was presented at the edge of the result or after it");
+endtask
+
 task automatic run_writeback();
   req_rec     w;
   req_rec     w2;
@@ -826,6 +906,7 @@ task automatic run_writeback();
   drain(1000, "cancelled lines in order");
 
   order_over_slots();
+  cancelled_against_writeback();
 endtask
 
 // ----------------------------------------------------------------------------
