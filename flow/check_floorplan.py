@@ -17,6 +17,10 @@ INTERFACES = {
 }
 ROUTING_LAYERS = [f"M{n}" for n in range(1, 10)]
 
+# Four flops in each of the two reset synchronisers
+RESET_SYNC_FLOP = re.compile(r"^u_(core|fab)_reset_sync\.|^(core|fab)_rst_sync\$")
+RESET_SYNC_FLOPS = 8
+
 
 class CheckError(Exception):
     pass
@@ -252,6 +256,14 @@ def check(dump):
     doubled = len(chained) - len(set(chained))
     record("chain_coverage", not missing and not doubled and len(domains) == dump["start"]["scan_flops"],
            f"{len(domains)} scan flops, {len(missing)} off the chains, {doubled} twice")
+
+    # Reset synchronisers off the chains (spec 12.1). Synthesis names the
+    # last stage after the net it drives, outside the synchroniser's scope.
+    synchroniser_flops = [name for name, *rest in dump["cells"] if RESET_SYNC_FLOP.search(name)]
+    on_chain = [name for name in synchroniser_flops if name in domains or name in chained]
+    record("reset_sync_off_chain", len(synchroniser_flops) == RESET_SYNC_FLOPS and not on_chain,
+           f"{len(synchroniser_flops)} reset synchroniser flops (expected {RESET_SYNC_FLOPS}), "
+           f"{len(on_chain)} of them scan flops or chained, first {on_chain[:2]}")
     core_flops = sum(1 for d in domains.values() if d == "core")
     fab_flops = sum(1 for d in domains.values() if d == "fab")
     if fab_flops == 0 or core_chains in (0, 16):

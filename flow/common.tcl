@@ -48,8 +48,9 @@ proc stop_if {condition message} {
 
 # OCC flops (their control bits shift already), reset synchronisers and the
 # first stages of synchronisers stay off the chains. A flop is named after
-# the net it drives, so the OCCs' last control bits go by their ports' nets.
-set off_chain_pattern {^(u_occ_\w+\.|occ_\w+_ctl_so)|_reset_sync\.|first_stage}
+# the net it drives, so the OCCs' last control bits and the last stage of
+# each reset synchroniser go by their ports' nets.
+set off_chain_pattern {^(u_occ_\w+\.|occ_\w+_ctl_so|(core|fab)_rst_sync\$)|_reset_sync\.|first_stage}
 
 proc scan_twin {inst} {
   global off_chain_pattern

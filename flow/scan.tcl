@@ -61,6 +61,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {first_stage} $name]} {
       dict incr off_chain sync_first_stage
+    } elseif {[regexp {_reset_sync\.|^(core|fab)_rst_sync\$} $name]} {
+      dict incr off_chain reset_sync
     } elseif {[regexp $off_chain_pattern $name]} {
       dict incr off_chain occ
     } else {

@@ -37,3 +37,16 @@ def test_points_inside_the_l():
     assert cf.inside(CORE, 50.0, 150.0)
     assert cf.inside(CORE, 150.0, 50.0)
     assert cf.inside(CORE, HALF - MARGIN, HALF - MARGIN)
+
+
+def test_reset_sync_flops():
+    # The eight synchroniser flops of route-18's final database, two of
+    # them named after the nets they drive
+    names = ["core_rst_sync$_DFF_P_", "fab_rst_sync$_DFF_P_", "u_core_reset_sync.assert_stage$_DFF_P_",
+             "u_core_reset_sync.first_stage$_DFF_PN1_", "u_core_reset_sync.release_q$_DFF_PN1_",
+             "u_fab_reset_sync.assert_stage$_DFF_P_", "u_fab_reset_sync.first_stage$_DFF_PN1_",
+             "u_fab_reset_sync.release_q$_DFF_PN1_"]
+    assert all(cf.RESET_SYNC_FLOP.search(name) for name in names)
+    assert len(names) == cf.RESET_SYNC_FLOPS
+    for name in ("fab_rst_sync_hold$_DFF_P_", "u_core_side.core_rst_sync_q", "u_fill_fifo.u_rd_gray_sync.first_stage[0]$_SDFF_PP0_"):
+        assert not cf.RESET_SYNC_FLOP.search(name)
