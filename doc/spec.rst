@@ -1843,8 +1843,9 @@ flow-final-reports       Insertion and skew per domain, mode and corner on
                          the extracted final database, against 350 ps and
                          80 ps
 flow-check-final         Floorplan, pins, macros, chains (16, one domain
-                         each, lengths within 10%) and the SLVT share of at
-                         most 25% on the final database
+                         each, lengths within 10%, reset synchronisers off
+                         them) and the SLVT share of at most 25% on the
+                         final database
 scan-sim                 Shift of a pattern through every chain of the
                          final netlist
 four-state               Control outputs known after reset with all state
