@@ -13,43 +13,41 @@ through its own on-chip clock controller (OCC), and a test clock, scan_clk.
 Every signal port is registered at the pin.
 
 Every figure below names the run that made it. The layout figures come
-from route-16, one ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` in a
-clean clone with the RTL of commit 03836ac and the flow of commit 29d8287.
-Its stages before the ECO were built at commit 03836ac, whose flow differs
-from that of commit 29d8287 in the ECO script only, and the run was taken
-up again at the ECO stage on commit 29d8287. The figures are read
-from its flow reports, its final database, its own checks and its hand-off
-views, which are committed in ``handoff/`` at commit ef80f38. The bench
-figures of sections 7 and 8 come from the bench of commit d31921d, whose
-RTL is that of route-16. Route-16 is not signed off. Its sign-off ended
+from route-18, one ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` in a
+clean clone at commit cf35296, with the RTL of commit 9d62f68 and the flow
+of commit 29d8287. Its layout is byte-identical to that of route-17, from
+which the views in ``handoff/`` were written. The figures are read from its
+flow reports, its final database, its own checks, its sign-off and its
+hand-off views. The bench figures of sections 7 and 8 come from the bench
+of commit cf35296. Route-18 is not signed off. Its sign-off ended
 ``SIGNOFF FAIL kamacite_biu (not signed off)``, with 25 checks passed, the
-goals open (5 of 7 items) on 2.001 fabric clocks per line out against 2.0
-and a die area of 47,124 um2 against 34,710 um2, each listed in
-``signoff/pending``, and two checks failed. Its rebuilt check compared the
-views of the previous release, which were still committed, and its
-crossings check lacked an entry for the fill FIFO's synchroniser. Both
-passed in runs of their own on route-16's build once its views and that
-entry were committed (``runs/route_16.rst``, section 5). Its slack check
-passed in every mode and corner, with worst setup slack +9.3 ps (fab, SS)
-and worst hold slack +3.1 ps (FF). The main figures are listed
+goals open (5 of 7 items) on 2.002 fabric clocks per line out against 2.0
+and a die area of 47,358 um2 against 34,710 um2, each listed in
+``signoff/pending``, and three checks failed. Its slack check found setup
+slack of -2.7 ps at SS in func and capture on one endpoint (61 of 63
+items), with worst hold slack +1.6 ps (FF). Its clocks check found a clock
+slew of 66.6 ps against 60 ps at TT at one flop (18 of 21 items). Its
+gate-level check failed the scan run on the final netlist (23 of 24 items),
+since the last stage of each reset synchroniser is on a scan chain, which
+the specification, section 12.1, does not allow. The main figures are listed
 below.
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-Outline                         L, bounding box 217.08 x 217.08 um, notch
-                                108.54 x 108.54 um at the north-east
-                                (route-16)
-Area of the L                   35,343 um2 (bounding box 47,124 um2)
-                                (route-16)
-Signal pins                     1,522, on M4 and M5 (route-16)
-Supply pins                     20 VDD and 20 VSS straps on M7 (route-16)
+Outline                         L, bounding box 217.62 x 217.62 um, notch
+                                108.81 x 108.81 um at the north-east
+                                (route-18)
+Area of the L                   35,519 um2 (bounding box 47,358 um2)
+                                (route-18)
+Signal pins                     1,522, on M4 and M5 (route-18)
+Supply pins                     20 VDD and 20 VSS straps on M7 (route-18)
 Layers used                     M1 to M7. M8 and M9 are free for the top.
 Clocks                          core_clk 1.111 ns, fab_clk 1.250 ns,
                                 scan_clk 10.0 ns
-Power, workload at TT           103.3 mW (route-16 sign-off, estimate,
+Power, workload at TT           103.2 mW (route-18 sign-off, estimate,
                                 section 10)
-Static IR drop                  1.17% on VDD and 1.19% on VSS (route-16
+Static IR drop                  1.21% on VDD and 1.21% on VSS (route-18
                                 sign-off, estimate)
 ==============================  ============================================
 
@@ -60,38 +58,38 @@ Static IR drop                  1.17% on VDD and 1.19% on VSS (route-16
 -----------
 
 The die is drawn as the L polygon itself, so the notch is outside the
-block and needs no blockage at the top. Its vertices in route-16's final
+block and needs no blockage at the top. Its vertices in route-18's final
 database are listed below, counter-clockwise from the origin, in um.
 
 =======  ========  ========
 Vertex   x         y
 =======  ========  ========
 1        0.00      0.00
-2        217.08    0.00
-3        217.08    108.54
-4        108.54    108.54
-5        108.54    217.08
-6        0.00      217.08
+2        217.62    0.00
+3        217.62    108.81
+4        108.81    108.81
+5        108.81    217.62
+6        0.00      217.62
 =======  ========  ========
 
 The core area is inset by 1.08 um on every edge (core box 1.08 to
-216.00 um in x and y, route-16). The abstract must block M1 to M7 over the L
+216.54 um in x and y, route-18). The abstract must block M1 to M7 over the L
 only, leaving the notch free, and must hold nothing on M8 or M9.
 
-The abstract of route-16 (``handoff/kamacite_biu.lef``, written by
+The abstract of route-18 (``handoff/kamacite_biu.lef``, written by
 ``flow/abstract.tcl`` from its final database) does so. It is of class
-BLOCK with a size of 217.08 x 217.08 um, the bounding box of the L. Its
+BLOCK with a size of 217.62 x 217.62 um, the bounding box of the L. Its
 obstruction on each of M1 to M7 is the L as two rectangles, (0, 0) to
-(217.08, 108.54) and (0, 108.54) to (108.54, 217.08), which leaves the
+(217.62, 108.81) and (0, 108.81) to (108.81, 217.62), which leaves the
 notch free, and it has no obstruction on any other layer and no shape on
 M8 or M9. It holds the 1,522 signal pins of section 2.2 on M4 and M5 and
 the VDD and VSS straps of section 3.1 on M7 as supply pins. The kit's
 technology LEF defines no overlap layer, so the L is given by the
-obstruction alone. The LEF check of route-16's own check handoff_check
+obstruction alone. The LEF check of route-18's own check handoff_check
 (``handoff-check-lef``) passed 17 of 17 items on it: read with no message,
 class BLOCK of the die's bounding box, all 1,522 signal pins as in the
 layout and on their edges, 20 M7 shapes each for VDD and VSS on the 20
-straps of each net, 35,342.8 of 35,342.8 um2 of the L covered on each of
+straps of each net, 35,518.8 of 35,518.8 um2 of the L covered on each of
 M1 to M7 with 0.0 um2 outside it, no other layer and nothing on M8 or M9
 (section 9).
 
@@ -99,39 +97,39 @@ M1 to M7 with 0.0 um2 outside it, no other layer and nothing on M8 or M9
 ---------------
 
 Pins are placed by interface, as section 11.2 of the specification plans.
-Each is 0.024 um wide and 0.24 um deep. The edges of route-16's final
+Each is 0.024 um wide and 0.24 um deep. The edges of route-18's final
 database are listed below, with the span that the pins of each edge occupy.
 
 ===============  =====  ==============================  =====  ==================
 Edge             Layer  Ports                           Pins   Span (um)
 ===============  =====  ==============================  =====  ==================
-West (x = 0)     M4     core_req, core_prb, core_prs,   655    y 2.2 to 214.9
+West (x = 0)     M4     core_req, core_prb, core_prs,   655    y 2.2 to 215.4
                         core_rd, core_wd
-Notch west       M4     fab_din, fab_dout               591    y 110.7 to 214.9
-(x = 108.54)
-Notch south      M5     fab_arb, fab_req, fab_snp,      237    x 110.8 to 214.8
-(y = 108.54)            fab_snr, fab_rsp_in,
+Notch west       M4     fab_din, fab_dout               591    y 111.0 to 215.4
+(x = 108.81)
+Notch south      M5     fab_arb, fab_req, fab_snp,      237    x 111.1 to 215.3
+(y = 108.81)            fab_snr, fab_rsp_in,
                         fab_rsp_out
-South (y = 0)    M5     clocks, resets, test_mode,      39     x 3.6 to 148.6
+South (y = 0)    M5     clocks, resets, test_mode,      39     x 3.6 to 149.0
                         scan_en, scan_in, scan_out
 ===============  =====  ==============================  =====  ==================
 
 The 256-bit data ports are sliced by ECC lane. On the west edge lane 0
-sits lowest (y 7.5 to 48.7) and lane 3 highest (y 132.3 to 173.5). On the
-notch's west edge lane 0 spans y 113.3 to 138.6 and lane 3 y 189.7 to
-214.9. The clock and reset pins of the south edge are listed below (pin
-centres, route-16), since the top's trees and reset nets land on them.
+sits lowest (y 7.5 to 48.8) and lane 3 highest (y 132.6 to 174.0). On the
+notch's west edge lane 0 spans y 113.6 to 139.0 and lane 3 y 190.1 to
+215.4. The clock and reset pins of the south edge are listed below (pin
+centres, route-18), since the top's trees and reset nets land on them.
 
 ==========  ========
 Pin         x (um)
 ==========  ========
-core_rst_n  3.56
-core_clk    39.90
-scan_clk    57.66
-test_mode   62.46
-scan_en     67.21
-fab_clk     114.83
-fab_rst_n   148.57
+core_rst_n  3.61
+core_clk    40.24
+scan_clk    57.80
+test_mode   62.60
+scan_en     67.40
+fab_clk     115.60
+fab_rst_n   148.96
 ==========  ========
 
 3. Power
@@ -143,15 +141,15 @@ fab_rst_n   148.57
 The block's grid runs from M1 and M2 rails through M5 and M6 straps to M7
 straps, which are its supply pins. The M7 straps are vertical, 0.544 um
 wide, and come in VSS and VDD pairs 0.160 um apart, one pair every
-10.80 um. The pairs of route-16's abstract are listed below.
+10.80 um. The pairs of route-18's abstract are listed below.
 
 ========  =======  =====================  ==================  ===============
 Arm       Pairs    VSS left edge, x (um)  VDD left edge       Length, y (um)
 ========  =======  =====================  ==================  ===============
 West      10       1.808 + 10.8 k,        0.704 um east of    1.071 to
-                   k = 0 to 9             its VSS             216.009
+                   k = 0 to 9             its VSS             216.549
 South     10       1.808 + 10.8 k,        0.704 um east of    1.071 to
-                   k = 10 to 19           its VSS             108.468
+                   k = 10 to 19           its VSS             108.738
 ========  =======  =====================  ==================  ===============
 
 3.2 Connection to the Top Grid
@@ -170,19 +168,19 @@ between two M8 crossings, belongs to the top's share.
 
 The static IR drop may reach 3% of the supply on each rail, and the drops of
 the two levels add. The block takes 1.5% and leaves 1.5% to the top, from
-the bumps to the M7 straps. Route-16's 1.17% on VDD and 1.19% on VSS keep
-0.33% and 0.31% of the block's share in reserve for the estimated power of
+the bumps to the M7 straps. Route-18's 1.21% on VDD and 1.21% on VSS keep
+0.29% and 0.29% of the block's share in reserve for the estimated power of
 its register files. The figures are listed below, from the ir check of
-route-16's sign-off (passed, 2 of 2 items), at TT (0.70 V) on the bench
+route-18's sign-off (passed, 2 of 2 items), at TT (0.70 V) on the bench
 workload, static, with each supply held ideal over its 20 M7 pin shapes.
 
 ======  ===========  ===================  =========================  ===========
-Rail    Block share  Block, route-16      Worst point                Top share
+Rail    Block share  Block, route-18      Worst point                Top share
 ======  ===========  ===================  =========================  ===========
-VDD     1.5%         1.17% (8.21 mV)      u_read_buffer.u_lane2      1.5%
-                                          macro, (59.0, 124.1) um
-VSS     1.5%         1.19% (8.32 mV)      u_read_buffer.u_lane1      1.5%
-                                          macro, (59.0, 93.8) um
+VDD     1.5%         1.21% (8.50 mV)      u_read_buffer.u_lane2      1.5%
+                                          macro, (59.5, 124.1) um
+VSS     1.5%         1.21% (8.45 mV)      u_read_buffer.u_lane1      1.5%
+                                          macro, (59.5, 93.8) um
 ======  ===========  ===================  =========================  ===========
 
 The sign-off of the block checks its drop against 3%, not against its share,
@@ -218,7 +216,7 @@ sequence is given in the test datasheet, section 4.
 The top balances each clock pin against the registers that exchange data
 with the block. The insertion delay from each clock pin to the flops and
 register-file clock pins of each domain is listed below, from the extracted
-final database of route-16 (``make flow-final-reports``, the own check
+final database of route-18 (``make flow-final-reports``, the own check
 insertion_skew, which passed). Each figure is a late arrival with the 5%
 derate of the constraints, in ps, and the skew is the spread of the late
 arrivals in the domain. The shift rows count from scan_clk.
@@ -227,20 +225,20 @@ arrivals in the domain. The shift rows count from scan_clk.
 Mode     Corner  core,     core,     core    fab,      fab,      fab
                  earliest  latest    skew    earliest  latest    skew
 =======  ======  ========  ========  ======  ========  ========  ======
-func     SS      248.1     321.6     73.4    273.4     318.8     45.4
-func     TT      189.5     264.8     75.2    211.1     254.4     43.3
-func     FF      159.2     238.4     79.2    178.3     221.3     43.0
-capture  SS      262.8     336.2     73.4    289.0     334.4     45.4
-capture  TT      200.6     275.8     75.2    222.7     266.1     43.3
-capture  FF      168.4     247.6     79.2    187.9     230.9     43.0
-shift    SS      218.6     292.1     73.4    254.3     299.8     45.4
-shift    TT      168.0     243.3     75.2    199.4     242.7     43.3
-shift    FF      141.8     221.0     79.2    170.2     213.3     43.0
+func     SS      233.9     294.9     61.0    277.2     321.3     44.1
+func     TT      184.9     237.9     52.9    216.2     252.8     36.6
+func     FF      160.0     210.2     50.2    184.0     217.4     33.5
+capture  SS      248.2     309.2     61.0    293.0     337.1     44.1
+capture  TT      195.7     248.6     52.9    228.0     264.6     36.6
+capture  FF      169.1     219.3     50.2    193.7     227.2     33.5
+shift    SS      205.1     266.1     61.0    262.1     306.3     44.1
+shift    TT      164.0     217.0     52.9    207.9     244.5     36.6
+shift    FF      143.1     193.3     50.2    179.1     212.6     33.5
 =======  ======  ========  ========  ======  ========  ========  ======
 
 Every domain, mode and corner is within the limits of 350 ps insertion and
-80 ps skew. The largest are 336.2 ps (capture, core, SS) and 79.2 ps (core,
-FF, in every mode). Capture takes 14.6 ps (core) and 15.6 ps (fab) more than
+80 ps skew. The largest are 337.1 ps (capture, fab, SS) and 61.0 ps (core,
+SS, in every mode). Capture takes 14.3 ps (core) and 15.8 ps (fab) more than
 func at SS, since the gated clock passes the OCC's clock gate where the
 functional clock bypasses it. The port budgets of section 5 count from the mean of
 these arrivals at the port registers.
@@ -252,7 +250,7 @@ Each budget is the share of the period left outside the block, counted from
 the mean arrival of the clock at the block's registers. The inputs are
 assumed driven by a BUFx4f_ASAP7_75t_R and the outputs loaded with 10 fF.
 The budgets by interface and mode are listed below, from ``constraints/``
-at commit 29d8287, the constraints of route-16.
+at commit 29d8287, the constraints of route-18.
 
 =========  ==================  ==========  ==========  ======  ======  ==========
 Interface  Ports               Mode        Clock       Input   Output  Min, in
@@ -313,11 +311,11 @@ The fabric's snoop window rests on the two fixed latencies below, measured
 from the edge at which the input pin register captures the transfer to the
 edge at which the output pin register presents the answer. Their derivation
 is in the specification, section 10.1. The measured figures are from the
-bench of commit d31921d (RTL of route-16), in the workload and collide
+bench of commit cf35296 (RTL of route-18), in the workload and collide
 runs of ``make bench-seeds`` over sixteen seeds.
 
 =========================  =============  ================================
-Bound                      Limit          Bench of commit d31921d
+Bound                      Limit          Bench of commit cf35296
 =========================  =============  ================================
 Fabric pin to core probe   7 core clocks  6 (largest 5.13 core clocks
                                           over sixteen seeds)
@@ -330,7 +328,7 @@ interface specification states them in section 5, in its subsection on the
 cluster's obligations, which also gives the rule for which probes are timed.
 The cluster takes each probe and answers it within the times given there.
 The bench checks the probe bound on every probe and the result bound on
-every result. The bench check of route-16's sign-off (workload, default
+every result. The bench check of route-18's sign-off (workload, default
 seed) gave 6 core clocks and 5 fabric clocks, which its goals check passed
 against 7.
 
@@ -342,19 +340,19 @@ clocks in each direction, 25.6 GB/s. The fabric latency and the workload
 over which this holds are defined in the specification, section 10.2. The
 bench fabric answers a read with its first beat 24 fabric clocks after the
 request. The throughput is not met for lines out. The bench of commit
-d31921d (RTL of route-16), in its workload at REQ_QUEUE_DEPTH 24 with the
+cf35296 (RTL of route-18), in its workload at REQ_QUEUE_DEPTH 24 with the
 default seed, measured the figures below, in fabric clocks. Over the sixteen
-seeds of ``make bench-seeds`` it measured 2.000 per line in and 2.001 to
-2.005 per line out. The bench check of route-16's sign-off (bench of
-commit 29d8287, same RTL) gave the same four figures, and its goals check
-failed line out against 2.0.
+seeds of ``make bench-seeds`` it measured 2.000 per line in, 2.000 to 2.005
+per line out and 2.000 per request in. The bench check of route-18's
+sign-off (same bench and RTL) gave the same four figures, and its goals
+check failed line out against 2.0.
 
 =============  ========  =====  =======
 Figure         Measured  Limit  State
 =============  ========  =====  =======
 Per line in    2.000     2.0    met
-Per line out   2.001     2.0    not met
-Per request    1.178     2.0    met
+Per line out   2.002     2.0    not met
+Per request    1.173     2.0    met
 out
 Per request    2.000     2.0    met
 in
@@ -387,20 +385,22 @@ Liberty             func, shift,      SS, TT, FF         Timing model of the blo
 ==================  ================  =================  ======================================
 
 The LEF abstract, the SDC of each mode and the Liberty model of each mode
-and corner of route-16 are committed in ``handoff/`` at commit ef80f38
-(``handoff/README.rst``), byte-identical to the views that ``make handoff``
-wrote from route-16's final database. The GDS, the gate netlist and the
-SPEF are build products of ``make handoff`` and are not committed. The sign-off configuration lists the committed views under
+and corner are committed in ``handoff/`` at commit cf35296
+(``handoff/README.rst``). They were written from route-17's final
+database, and they are byte-identical to the views that ``make handoff``
+wrote from route-18's, whose final database is the same. The GDS, the gate
+netlist and the SPEF are build products of ``make handoff`` and are not
+committed. The sign-off configuration lists the committed views under
 ``[[rebuilt]]``, so the sign-off's rebuilt check compares each with the
-view built from the layout being signed off. Run alone on route-16's
-build at commit 97e9622, the check passed 13 of 13 items.
+view built from the layout being signed off. In route-18's sign-off the
+check passed 13 of 13 items.
 
-Route-16's own check handoff_check (``make handoff-check``, described in
+Route-18's own check handoff_check (``make handoff-check``, described in
 Kamacite-BIU Hand-Off Views, section 3) passed on these views at every mode
 and corner.
 
 ==================  ======  ==================================================
-Check               Items   Result (route-16)
+Check               Items   Result (route-18)
 ==================  ======  ==================================================
 handoff-check-lef   17      All pass: the abstract of section 2.1, 1,522
                             signal pins as in the layout and on their edges,
@@ -410,7 +410,7 @@ handoff-check-sdc   84      All pass: the same setup and hold endpoints as
                             the project's SDC (44,162 and 44,119 in func and
                             capture, 65,485 and 65,479 in shift),
                             register-to-register slack identical, port paths
-                            at most 1.66 ps apart
+                            at most 1.18 ps apart
 handoff-check-lib   171     All pass: input setup and hold, clock-to-output
                             and clock insertion of each model equal to the
                             flat block within 0.01 ps at its
@@ -422,27 +422,27 @@ corner holds the same parasitics. The register file has a typical Liberty
 view only, which every corner reads. The top's own flat timing with the
 gate netlist and the SPEF is the reference, since a Liberty model leaves out
 the paths inside the block. Hold inside the block has little margin: the
-worst hold slack is +3.1 ps at FF after the 8 ps uncertainty (route-16
+worst hold slack is +1.6 ps at FF after the 8 ps uncertainty (route-18
 sign-off). The block was not timed flat under a top
 here, so a hold miss that the top's clock slew at the pins or its own
 uncertainty brings inside the block is seen only in the top's flat
 timing.
 
 The models leave out, and are optimistic by, the items below
-(Kamacite-BIU Hand-Off Views, section 2), measured by route-16's Liberty
+(Kamacite-BIU Hand-Off Views, section 2), measured by route-18's Liberty
 check as the model's slack less the flat block's.
 
-- On-chip variation inside the block: input setup up to +23.75 ps
-  (``fab_din_tag[2]``, capture, SS), input hold up to +24.65 ps
-  (``fab_din_tag[2]``, capture, SS), and +206.93 ps on the setup of
+- On-chip variation inside the block: input setup up to +22.26 ps
+  (``fab_rsp_in_tag[2]``, capture, SS), input hold up to +22.98 ps
+  (``fab_rsp_in_tag[2]``, capture, SS), and +183.36 ps on the setup of
   scan_en in shift at SS.
 - The port wire's resistance under load: clock-to-output at 10 fF up to
-  +19.17 ps (``scan_out[15]``, shift, FF), and at most +11.26 ps in func and
-  capture (``core_rd_id[0]``, FF).
+  +32.04 ps (``scan_out[15]``, shift, FF), and at most +14.83 ps in func and
+  capture (``core_prb_cmd``, FF).
 - One clock-to-output value, the latest, also used as the earliest: hold
-  against an output up to +50.34 ps (``core_prb_id[0]``, capture, SS), and
-  at 10 fF up to +50.24 ps without and +47.73 ps with the derates
-  (``core_req_wb_ready``, capture, SS).
+  against an output up to +45.16 ps (``core_prb_id[0]``, capture, SS), and
+  at 10 fF up to +41.84 ps without and +39.75 ps with the derates
+  (``core_prb_id[0]``, capture, SS).
 - Input transitions (scalar arcs made with ideal edges), the port bounds and
   exceptions of the SDC, the other modes' case values, crossings, internal
   paths, power, and slew and capacitance limits at the pins. The earliest
@@ -457,9 +457,9 @@ figures below rest on it and are estimates.
 
 - The slack of every path to or from a register file, at every corner. The
   constraints widen the register files' delays by 10% each way.
-- The power of the workload, 103.3 mW at TT in route-16's sign-off (power
-  check passed, 4 of 4 items, func mode, 100% of 465,788 pins annotated
-  from a run without cell delays), of which 54.3 mW is in the eight
+- The power of the workload, 103.2 mW at TT in route-18's sign-off (power
+  check passed, 4 of 4 items, func mode, 100% of 467,518 pins annotated
+  from a run without cell delays), of which 54.4 mW is in the eight
   register files.
 - The static IR drop of section 3.3, which takes that power.
 

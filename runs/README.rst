@@ -1,3 +1,6 @@
+- ``route_18.rst``: route-18, the release run of release 1.2 at commit
+  cf35296, its sign-off's three failures, the reset synchroniser stage on
+  the chains and the ECO margin tried against the setup miss.
 =================
 Kamacite-BIU Runs
 =================
@@ -35,6 +38,7 @@ route-14  7f8d01c, 1c4431b    routed     +7.8 / +17.4       0 / 0              +
 route-15  7639e76, e69b392    global     -31.4 (global)     not read           not read  0         n/a    not read
 route-16  03836ac, 29d8287    routed     +11.3 / +9.3       0 / 0              +3.1 ps   0         0      17,856
 route-17  9d62f68, 29d8287    routed     +8.6 (ECO)         not read           not read  0         0      not read
+route-18  9d62f68, cf35296    routed     -2.7 / +11.8       -0.003 / 0         +1.6 ps   0         0      17,874
 ========  ==================  =========  =================  =================  ========  ========  =====  ===========
 
 Hold is the worst hold slack. At placement it is taken with ideal clocks
@@ -54,7 +58,10 @@ release run at commit 7e464ab (release 1.0), gave the same reports.
 route-11's area column gives its outline. route-12's and route-13's come
 from their sign-off (cell area, macros left out). route-14, the release
 run at commit 1c4431b (release 1.1), repeats route-13 and gives its
-figures from its sign-off in the same way.
+figures from its sign-off in the same way. route-17's setup figure is its
+ECO's own estimate. route-18, the release run at commit cf35296, repeats
+route-17's final database, and its figures come from its sign-off, which
+gives -2.7 ps on that database.
 
 2. Records
 ==========
@@ -133,3 +140,6 @@ figures from its sign-off in the same way.
 - ``rtl_credit_job.rst``: inbound credits held behind owed forwarded lines,
   the clear at the job start and the credit job, with the workload over
   seeds 1 to 256 at both depths.
+- ``route_18.rst``: route-18, the release run of release 1.2 at commit
+  cf35296, its sign-off's three failures, the reset synchroniser stage on
+  the chains and the ECO margin tried against the setup miss.

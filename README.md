@@ -12,18 +12,17 @@ ASAP7 at the slow corner (SS, 0.63 V, 100 C), as one flat level named
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. route-17 (`runs/route_17.rst`) is the
-layout of the RTL of release 1.2 as frozen at commit 9d62f68, with the flow
-of commit 29d8287: `make gds THREADS=10` from an empty build folder in a
-clean clone, then `make signoff THREADS=10 SIGNOFF_FLAGS=--record` at
-commit f5ac5fb, which changes no stage's input. Its sign-off had not
-finished when this state was committed, and the checks that had finished
-are listed in `runs/route_17.rst`, section 3. The hand-off views in
-`handoff/`, the datasheets and the layout figures below that name route-16
-are still those of route-16, the layout of the RTL of commit 03836ac,
-before the credit job (`runs/route_16.rst`). Its sign-off gave SIGNOFF FAIL
-with 25 checks passed. The sign-off command `signoff` is the project's
-sign-off.
+The design is **not signed off**. route-18 (`runs/route_18.rst`), the
+release run of release 1.2, ran `make signoff THREADS=10
+SIGNOFF_FLAGS=--record` at commit cf35296 in a clean clone from an empty
+build folder. It lays out the RTL frozen at commit 9d62f68 with the flow of
+commit 29d8287 and repeats route-17 byte for byte. Its sign-off gave
+SIGNOFF FAIL, with 25 checks passed, the slack, clocks and gatesim checks
+failed and the goals open on lines out and the outline. The hand-off views
+in `handoff/`, the datasheets and the layout figures below are route-18's.
+Commit a1fc8f1 changes the scan stage to mend the gatesim failure, so
+`make gds` at this state builds a new layout, which has not been run. The
+sign-off command `signoff` is the project's sign-off.
 
 Release 1.2 changes the RTL of release 1.1 in three ways (`doc/spec.rst`,
 section 15.5, `runs/rtl_fabric_reset.rst` and `runs/rtl_credit_job.rst`).
@@ -40,7 +39,7 @@ for the insertion limit and for the OCC clock's duty cycle.
 
 ## Targets and Results
 
-Each measured figure names the run that made it. route-16 figures come
+Each measured figure names the run that made it. route-18 figures come
 from the sign-off command and the own checks of that run, recorded in
 `runs/signoff.csv`, for the RTL of release 1.2. The throughput figures come
 from the workload run of the RTL of commit 9d62f68 over seeds 1 to 16 at
@@ -48,23 +47,23 @@ REQ_QUEUE_DEPTH 24 and 32, and over seeds 1 to 256 for requests in.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup, all modes | met at SS with 5% OCV | met in func, shift and capture at SS, TT and FF; worst +9.3 ps (func and capture at SS), shift +60.8 ps | route-16 sign-off |
-| Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +14.0 ps at SS (shift) and +3.1 ps at FF (every mode) | route-16 sign-off |
-| Insertion delay | at most 350 ps in every mode | at SS: func 321.6 core, 318.8 fab; capture 336.2, 334.4; shift 292.1, 299.8; at most 247.6 at FF | route-16, `make flow-final-reports` |
-| Skew | at most 80 ps per domain | 73.4 ps core, 45.4 ps fab at SS; 79.2 ps core, 43.0 ps fab at FF; macro pins included | route-16, `make flow-final-reports` |
-| Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19 | route-16 sign-off |
-| Routing, DRC, LVS | clean | router and ECO 0 violations; sign-off routing (6 of 6), drc and lvs pass | route-16 sign-off |
-| Static IR drop | at most 3% per rail, 2 mW per macro | 1.17% on VDD, 1.19% on VSS at the workload's 103.3 mW (TT), of which 54.3 mW in the register files, an estimate | route-16 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 108,385 synthesised (108,377 without the eight macros), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 123,308 in the final database, as `make flow-check-final` counts them | route-16 synthesis and `make flow-check-final` |
-| Outline goal | bounding box at most 34,710 um2 | 47,124 um2 (L of side 217.08 um at 53.0%) | route-16 floorplan and sign-off goals check |
-| SLVT share | at most 25% of cells | 884 of 123,308 cells (0.7%) | route-16, `make flow-check-final` |
-| Utilisation of the L | 53% at the start of placement | 53.0% | route-16, `make flow-check-final` |
-| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-16's final database by `make handoff` and committed in `handoff/`; the rebuilt check alone on route-16's build passes 13 of 13; `make handoff-check` passes (Liberty 171 of 171), and `make handoff-check-faults` 8 of 8 | route-16 own checks, `signoff run --only rebuilt` |
-| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,289 to 1,353 flops (4.7% apart), all shift in the final netlist | route-16, `make scan-sim` |
-| Control outputs after reset | none unknown | 12 of 12 known | route-16, `make four-state` |
-| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-16's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-16, `make occ-test-netlist` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | route-16 sign-off |
-| Mutants caught | at least 85%, and 70% in control | 26 of 30 and 18 of 20; survivors 4, 12, 23 and 26, and 108 and 109 in control (`runs/route_16.rst`, section 5) | route-16 sign-off |
+| Setup, all modes | met at SS with 5% OCV | not met: -2.7 ps at SS in func and capture on one endpoint (core_clear into probe_ctrl's rec_wb_hit[9]), met at TT and FF; shift +86.9 ps at SS | route-18 sign-off |
+| Hold, 8 ps | met at SS and FF | met in every mode at SS, TT and FF; worst +19.1 ps at SS (capture) and +1.6 ps at FF (capture) | route-18 sign-off |
+| Insertion delay | at most 350 ps in every mode | at SS: func 294.9 core, 321.3 fab; capture 309.2, 337.1; shift 266.1, 306.3; at most 227.2 at FF | route-18, `make flow-final-reports` |
+| Skew | at most 80 ps per domain | 61.0 ps core, 44.1 ps fab at SS; 50.2 ps core, 33.5 ps fab at FF; macro pins included | route-18, `make flow-final-reports` |
+| Slew and capacitance | Liberty's limits | met: sign-off electrical check 19 of 19; clock slew not met at one sink, 66.6 ps against 60 ps at TT (`u_write_free_sync.first_stage[17]`), clocks check 18 of 21 | route-18 sign-off |
+| Routing, DRC, LVS | clean | router and ECO 0 violations; sign-off routing (6 of 6), drc and lvs pass | route-18 sign-off |
+| Static IR drop | at most 3% per rail, 2 mW per macro | 1.21% on VDD, 1.21% on VSS at the workload's 103.2 mW (TT), of which 54.4 mW in the register files, an estimate | route-18 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 109,069 synthesised (109,061 without the eight macros), above the ceiling of twice the plan (sign-off size check, at most 1.5 times the 100,000 of the limits, passes); 123,434 in the final database, as `make flow-check-final` counts them | route-18 synthesis and `make flow-check-final` |
+| Outline goal | bounding box at most 34,710 um2 | 47,358 um2 (L of side 217.62 um at 53.0%) | route-18 floorplan and sign-off goals check |
+| SLVT share | at most 25% of cells | 877 of 123,434 cells (0.7%) | route-18, `make flow-check-final` |
+| Utilisation of the L | 53% at the start of placement | 53.0% | route-18, `make flow-check-final` |
+| Hand-off views | GDS, abstract, timing models and constraints for the three modes | written from route-17's final database by `make handoff` and committed in `handoff/`, byte-identical to route-18's; the rebuilt check passes 13 of 13 and `make handoff-check` passes (Liberty 171 of 171) | route-18 sign-off and own checks |
+| Scan chains | 16, each in one domain, lengths within 10% | 16: 5 core and 11 fabric, 1,289 to 1,353 flops (4.7% apart), all shift in the final netlist | route-18, `make scan-sim` |
+| Control outputs after reset | none unknown | 12 of 12 known | route-18, `make four-state` |
+| OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-18's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-18, `make occ-test-netlist` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | route-18 sign-off |
+| Mutants caught | at least 85%, and 70% in control | 26 of 30 and 18 of 20 on the bench of commit cf35296, survivors 4, 12, 26 and 29, and 108 and 109 in control; 27 of 30 and 20 of 20 on the bench of commit 8065a3d, survivors 4, 12 and 26 | route-18 sign-off; `signoff run --only lock,design,bench,mutants,coverage` at commit 8065a3d |
 | Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depths 24 and 32 on the default seed (7) and on every seed of 1 to 16; 2.001 on seed 101 of 1 to 256 at depth 24 | `make bench-seeds`, `make bench-depth32` and `make bench-credit-seeds` at RTL 9d62f68 (`runs/rtl_credit_job.rst`) |
 | Lines out | at most 2.0 fabric clocks per line | 2.002 at depth 24 on the default seed, 2.000 to 2.005 over seeds 1 to 16; 2.002 at depth 32 on the default seed, 2.000 to 2.006 over seeds 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 9d62f68 |
 | Requests out | at most 2.0 fabric clocks per request | 1.173 on the default seed, 1.165 to 1.202 over seeds 1 to 16 at depth 24 | `make bench-seeds` at RTL 9d62f68 |
@@ -79,10 +78,10 @@ shows it.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-16 sign-off (`runs/route_16.rst`) | met: setup +9.3 ps, hold +3.1 ps at worst |
-| Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-16's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
+| Setup at SS with OCV, hold at SS and FF, in func, shift and capture | route-18 sign-off (`runs/route_18.rst`) | not met: setup -2.7 ps at SS on one endpoint; hold +1.6 ps at worst |
+| Every OCC pulse count loaded and counted at full width, no glitch into or out of shift | `make occ-test` on the RTL; `make occ-test-netlist` on route-18's routed netlist at SS and FF (`doc/test.rst`, section 5) | passes on both |
 | Both snoop bounds and the sustained throughput measured by the bench | the workload and collide runs, `make bench-seeds` | bounds met on every probe and result; throughput 2.000 per line in and 2.002 per line out against 2.0 (default seed, commit 9d62f68) |
-| Insertion delay and skew per domain and mode from the routed database | route-16, `make flow-final-reports` | met: at most 336.2 ps (capture, core) at SS, and 79.2 ps skew (core, FF) |
+| Insertion delay and skew per domain and mode from the routed database | route-18, `make flow-final-reports` | met: at most 337.1 ps (capture, fab) at SS, and 61.0 ps skew (core, SS) |
 
 ## Status
 
@@ -105,6 +104,28 @@ the test and integration datasheets (`doc/test.rst`,
 `doc/integration.rst`). The design is a single flat level, so flat timing
 across a hierarchy does not arise.
 
+Failed in route-18's sign-off, each to be mended in the next layout
+(`runs/route_18.rst`, section 3):
+
+- Gate-level scan run: on the final netlist the scan run of the bench finds
+  fabric-domain outputs not idle after the capture with pulse count 2 and
+  both resets set (gatesim 23 of 24, every seed). The last stage of each
+  reset synchroniser, which synthesis names after the core_rst_sync or
+  fab_rst_sync net it drives, was on a scan chain against spec 12.1, so its
+  value in the capture was chain data. Commit a1fc8f1 keeps both off the
+  chains, and the floorplan check's new item reset_sync_off_chain fails on
+  route-18's final database (2 of 8 chained) and passes on the placement of
+  that commit. No netlist of that commit has been simulated.
+- Setup: -2.7 ps at SS in func and capture on one endpoint, from core_clear
+  into probe_ctrl's rec_wb_hit[9]. The ECO's repair ended at +8.6 ps on its
+  own estimate, and the flow's final reports give the same -2.7 ps. A setup
+  margin of 15 ps in place of 5 in the ECO, tried on a copy of route-18's
+  build, ended its repair at +15.2 ps and left that path unchanged at
+  -2.7 ps, so it was not taken. The cause of the difference was not traced.
+- Clock slew: 66.6 ps against 60 ps at TT at one sink,
+  `u_write_free_sync.first_stage[17]`, in every mode (clocks 18 of 21). Not
+  traced.
+
 Open, each listed in `signoff/pending` with its figure:
 
 - Lines out: 2.002 fabric clocks per line at depth 24 on the default seed,
@@ -123,9 +144,9 @@ Open, each listed in `signoff/pending` with its figure:
   Throughput at Depth 24, section 8). The best, commit 9f40127, kept line
   in at 2.000 and left fab_dout idle in 4 clocks over seeds 1 to 16, but
   still gave 2.001 on four seeds, so the RTL is unchanged.
-- Outline: synthesis of the RTL of release 1.2 gives 108,385 cells, so the
-  L at 53% has a bounding box of 47,124 um2 against the goal of 34,710
-  (route-16); route-9 synthesised 100,033 cells for 44,125 um2
+- Outline: synthesis of the RTL of release 1.2 gives 109,069 cells, so the
+  L at 53% has a bounding box of 47,358 um2 against the goal of 34,710
+  (route-18); route-9 synthesised 100,033 cells for 44,125 um2
   (`doc/spec.rst`, section 13). Depth 24 in place of 32 took back 4%. At
   the floorplan of the RTL of commit 67e7de0, area mapping in ABC gave
   42,107 um2, clock gates on shared enables 38,002 and both together 37,164
@@ -159,15 +180,9 @@ Closed since release 1.0, each with its record:
 
 Open outside the sign-off's checks:
 
-- The cell count, 108,385 after synthesis (108,377 without the macros), is
+- The cell count, 109,069 after synthesis (109,061 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
-- Release 1.2 has no release run. route-17 was built to GDS with `make
-  gds` at commit 9d62f68 and signed off with `make signoff` at commit
-  f5ac5fb, whose build found every stage unchanged, so it is not one run at
-  one commit. Its sign-off compared the views of route-16, which were still
-  committed, so its rebuilt check failed, and it had not finished when this
-  state was committed (`runs/route_17.rst`, section 3).
 - During a core reset an owned fill is dropped without a poisoned line.
 - `make test` takes about two and a half hours, far over the 20-minute aim.
   The sign-off's twelve bench runs compile into one C++ function of about
@@ -175,26 +190,21 @@ Open outside the sign-off's checks:
   sign-off's build leaves out), and the sign-off's builds of the bench and
   the mutants take up to an hour each, so the sign-off's time-outs are
   raised (patience 5).
-- Mutants: route-16's sign-off, on the bench of commit 29d8287, met both
-  bars at 26 of 30 and 18 of 20. `signoff run --only
-  lock,design,bench,mutants,coverage` on RTL 9d62f68 with the bench of
-  commit f5ac5fb also met them at 26 of 30 and 18 of 20, and catches
-  survivor 23 (the scan run). Survivors 4, 12, 26 and 29 (all) and 108 and
-  109 (control) remain. 26 (the line FIFO's full compare), 29 (the set of
-  fab_data_out's write-job age matrix, new with the RTL of the credit job),
-  108 (a forward copy's line address in the write slot) and 109 (the reset
-  value of fab_data_out's write_behind) have no failing test yet.
+- Mutants: route-18's sign-off, on the bench of commit cf35296, met both
+  bars at 26 of 30 and 18 of 20, with survivors 4, 12, 26 and 29 (all) and
+  108 and 109 (control). The bench of commit 8065a3d adds cases for 29,
+  108 and 109 (Top-Level Testbench, section 3.2), and `signoff run --only
+  lock,design,bench,mutants,coverage` at that commit gave 27 of 30 and 20
+  of 20 on the same draw. Survivors 4, 12 and 26 remain, each with a reason
+  found by reading and not checked by a proof or run.
 - Review finding W9 (a cancelled writeback that is not in the oldest place
   keeps its place) is open (`doc/design_review.rst`, section 1.4).
-- Hold slack inside the block is +3.1 ps at FF after the 8 ps uncertainty.
+- Hold slack inside the block is +1.6 ps at FF after the 8 ps uncertainty.
   The block was not timed flat under a top, so the top must time it flat
   with the netlist and SPEF (`doc/integration.rst`, section 9).
 - The shift mode's sinks came 14 ps later in route-13 than in route-12,
   though its clock does not pass the new repeaters. This was not traced
   (`runs/route_13.rst`, section 2).
-- The core domain's skew rose from 42.0 ps after the tree to 79.2 ps at FF
-  in route-16's final database, 0.8 ps inside the limit. This was not
-  traced (`runs/route_16.rst`, section 2).
 - A bench run started from random register values
   (`+verilator+rand+reset+2`) stops at time 0 on an RTL assertion in
   async_fifo, before any reset has acted. The sign-off's gate-level runs
@@ -211,14 +221,15 @@ The releases so far are listed below.
 |---|---|---|---|
 | 1.0 | 7e464ab | route-10 (`runs/route_10.rst`) | SIGNOFF OPEN: throughput goals on lines in and out, outline goal |
 | 1.1 | 1c4431b | route-14 (`runs/route_14.rst`) | SIGNOFF OPEN: throughput goal on lines out, outline goal |
-| 1.2 | not yet released | route-17 (`runs/route_17.rst`), RTL 9d62f68, sign-off at commit f5ac5fb | not finished; route-16 (RTL 03836ac): SIGNOFF FAIL on rebuilt and crossings, throughput goal on lines out, outline goal |
+| 1.2 | not yet released | route-18 (`runs/route_18.rst`), release run at commit cf35296 | SIGNOFF FAIL on slack, clocks and gatesim; goals open on lines out and the outline |
 
-Release 1.2 is laid out by route-17, whose views are not yet committed;
-`handoff/` holds route-16's. It becomes a release once a full `make signoff
-THREADS=10 SIGNOFF_FLAGS=--record` at one commit in a clean clone repeats
-route-17 with every check but the goals passing, and its views and
-datasheet figures are committed. route-17 took 1 hour 54 minutes to GDS
-and 5 minutes of views.
+Release 1.2 is not released. Its release run, route-18, ran `make signoff
+THREADS=10 SIGNOFF_FLAGS=--record` at commit cf35296 in a clean clone from
+an empty build folder and repeats route-17. It took 1 hour 47 minutes to
+GDS, 5 minutes of views and 2 hours 9 minutes of sign-off, 4 hours 3
+minutes in all, beside another sign-off run on the same machine. Its views
+and datasheet figures are committed. The three failed checks need a new
+layout at a commit after a1fc8f1 and a full sign-off at one commit.
 
 Release 1.1 (commit 1c4431b) goes out from route-14, the full run at that
 commit, whose layout repeats route-13's, and is not signed off. The
