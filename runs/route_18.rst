@@ -105,10 +105,21 @@ same path at -2.7 ps. The ECO's repair ended at +8.6 ps on its own timing,
 on route-17's extracted parasitics with the new nets estimated. route-17's
 record gave that estimate and did not read the final reports. The path
 runs from core_clear through the buffer tree of its fanout and four OR
-gates, and no cell on it was added or changed by the ECO. An OpenSTA
-session on the final database with the slow corner alone and one with
-both corners gave the same -2.7 ps. Why the ECO saw the path above its
-margin was not traced.
+gates. An OpenSTA session on the final database with the slow corner alone
+and one with both corners gave the same -2.7 ps. The same session on the
+routed database before the ECO (``7_route.odb`` with its SPEF) gave
++39.2 ps on that endpoint, with two buffers fewer on core_clear's fanout.
+Those two buffers (``wire26492`` and ``load_slew26491``) come from the
+ECO's slew repair, which works on placement wires, and they make the path
+42 ps slower. The ECO's setup repair then times their new nets on the same
+estimate, and it saw the path at least 18 ps better than the final
+extraction does (see the trial below). The fix has to time or route the new
+nets before the setup repair trusts them, and it was not written here.
+
+The clock slew miss is at a synchroniser flop that the tree builder hung on
+a net of its fourth level (``clknet_4_5_0_core_gclk``, 14 pins, driven by
+a BUFx12f cell) in place of a leaf, from the tree stage on. Why the builder
+put it there, and why route-16's tree did not, was not traced.
 
 The ECO was run again on a copy of route-18's build with a setup margin of
 15 ps in place of 5. Its repair ended at +15.2 ps on its own timing, with
@@ -137,8 +148,6 @@ check's item reset_sync_off_chain.
    commit a1fc8f1, placement at THREADS=8:
    PASS  reset_sync_off_chain  8 reset synchroniser flops (expected 8), 0 of
          them scan flops or chained, first []
-
-The clock slew miss was not traced.
 
 4. Open
 =======

@@ -117,14 +117,16 @@ Failed in route-18's sign-off, each to be mended in the next layout
   route-18's final database (2 of 8 chained) and passes on the placement of
   that commit. No netlist of that commit has been simulated.
 - Setup: -2.7 ps at SS in func and capture on one endpoint, from core_clear
-  into probe_ctrl's rec_wb_hit[9]. The ECO's repair ended at +8.6 ps on its
-  own estimate, and the flow's final reports give the same -2.7 ps. A setup
-  margin of 15 ps in place of 5 in the ECO, tried on a copy of route-18's
-  build, ended its repair at +15.2 ps and left that path unchanged at
-  -2.7 ps, so it was not taken. The cause of the difference was not traced.
+  into probe_ctrl's rec_wb_hit[9], +39.2 ps before the ECO. The ECO's slew
+  repair, on placement wires, put two buffers on core_clear's fanout, and
+  its setup repair timed their new nets on the same estimate, at least
+  18 ps better than the final extraction. A setup margin of 15 ps in place
+  of 5, tried on a copy of route-18's build, left that path unchanged and
+  was not taken. No fix is written yet.
 - Clock slew: 66.6 ps against 60 ps at TT at one sink,
-  `u_write_free_sync.first_stage[17]`, in every mode (clocks 18 of 21). Not
-  traced.
+  `u_write_free_sync.first_stage[17]`, in every mode (clocks 18 of 21). The
+  tree builder hung that flop on a net of its fourth level in place of a
+  leaf. Not traced further.
 
 Open, each listed in `signoff/pending` with its figure:
 
