@@ -249,15 +249,15 @@ def edit(path, old, new):
 
 
 # ----------------------------------------------------------------------------
-# Committed abstract of release 1.1
+# Committed abstract
 # ----------------------------------------------------------------------------
 
 def test_committed_abstract():
     status, output = run({"handoff": HANDOFF}, "--only", "handoff")
     assert status == 0, output
-    assert "L, bounding box 217.08 x 217.08 um, notch 108.54 x 108.54 um at the north-east" in output
-    assert re.search(r"^core_clk +39\.888 to 39\.912 +39\.90$", output, re.M), output
-    assert re.search(r"^fab_clk +114\.816 to 114\.840 +114\.83$", output, re.M), output
+    assert "L, bounding box 217.62 x 217.62 um, notch 108.81 x 108.81 um at the north-east" in output
+    assert re.search(r"^core_clk +40\.224 to 40\.248 +40\.24$", output, re.M), output
+    assert re.search(r"^fab_clk +115\.584 to 115\.608 +115\.60$", output, re.M), output
     assert "20 VDD and 20 VSS straps on M7" in output
 
     # Pins of the edges add up to the abstract's signal pins
@@ -283,7 +283,7 @@ def test_complete_build(tmp_path):
                      "core 21.5 ps (0.577 ns against 0.5555 ns), fab 22.0 ps (0.647 ns against 0.6250 ns)",
                      "core 272.5 to 303.8 ps, 259.5 to 289.3 ps; fab 269.4 to 315.8 ps, 256.6 to 300.8 ps",
                      "worst setup slack +5.4 ps (capture at SS and func at SS)",
-                     "Core box x 1.08 to 216.00 um, y 1.08 to 216.00 um",
+                     "Core box x 1.08 to 216.54 um, y 1.08 to 216.54 um",
                      "core leaf insertion at SS 262.0 ps lies inside the spread without the derate",
                      "control outputs after reset: 12 of 12 known"):
         assert expected in output, expected
@@ -302,7 +302,7 @@ def test_abstract_without_a_clock_pin(tmp_path):
     shutil.copy(os.path.join(HANDOFF, "kamacite_biu.lef"), tmp_path)
     edit(tmp_path / "kamacite_biu.lef",
          "  PIN fab_clk\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M5 ;\n"
-         "        RECT  114.816 0 114.84 0.24 ;\n    END\n  END fab_clk\n", "")
+         "        RECT  115.584 0 115.608 0.24 ;\n    END\n  END fab_clk\n", "")
     status, output = run(folders, "--only", "handoff")
     assert status == 1, output
     assert "error: the abstract has no pin fab_clk" in output
