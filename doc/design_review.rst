@@ -173,12 +173,13 @@ W4    serious     The kept-line rule of section 8.3 gives up  The rule is keyed 
                                                                                                           core_req_ready
 W5    moderate    The data-out check counts writeback jobs    A forward or cancelled-writeback job waits  workload runs of make bench-seeds and
                   only. Forward and cancelled-writeback jobs  for the writeback jobs queued when it       make bench-depth32; snoop_lines run of
-                  that become ready later go first, and       became ready (section 6.2). Probe-line      make bench at 0.59 snoop lines per
-                  above about 0.32 snoop lines per fabric     jobs still go first, so the limit stands    inbound request, 0.28 per fabric clock
-                  clock a writeback's DONE again holds the    for probe lines alone (section 10.2)        with 0.10 probe lines: order, data and
-                  next read's DATA                                                                        both snoop bounds hold, but 57 reads are
-                                                                                                          held by a writeback's DONE (seed 7), a
-                                                                                                          miss (Top-Level Testbench, section 3.3)
+                  that become ready later go first, and       became ready (section 6.2). Probe-line      make bench at 0.60 snoop lines per
+                  above about 0.32 snoop lines per fabric     jobs still go first, so the limit stands    inbound request, 0.30 per fabric clock
+                  clock a writeback's DONE again holds the    for probe lines alone (section 10.2)        with 0.11 probe lines: order, data and
+                  next read's DATA                                                                        both snoop bounds hold, but 125 reads are
+                                                                                                          held by a writeback's DONE (seed 7, RTL
+                                                                                                          9d62f68), a miss (Top-Level Testbench,
+                                                                                                          section 3.3)
 W6    moderate    Interface 7.1 presents kept lines ahead of  Interface 7.1 and section 8.3 reworded:     fab_reset run (the kept-order check of
                   every request accepted after a fabric       ahead of every request of the kept line's   the bench fabric, per line)
                   reset, but reads of other lines now pass    own line accepted after the reset

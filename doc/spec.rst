@@ -675,15 +675,9 @@ round, so the flags may lag the job by a clock.
 
 At the highest inbound rate the credit for request P is due about 42 fabric
 clocks after the result of request P - 32 has left. A forwarded fill can
-arrive later than that, and its job then also waited for the probe-line jobs
-and for the writebacks queued before it. In the workload run of seed 238 at
-depth 24 one credit was held for 28 clocks, 15 of them after the line was
-ready, and the run gave 2.003 fabric clocks per request in. snoop_result therefore tells fab_data_out
-the sequence number that the next credit waits for, and the write-slot job
-with that number starts next once no probe-line job is ready (section 6.2).
-Over seeds 1 to 256 of the workload at depths 24 and 32 this gives 2.000
-fabric clocks per request in, where the clear at the job start alone left
-two seeds at depth 24 and four at depth 32 between 2.001 and 2.003.
+arrive after that credit is due, so snoop_result tells fab_data_out the
+sequence number that the next credit waits for, and the write-slot job with
+that number starts next once no probe-line job is ready (section 6.2).
 
 A forward job names a read-buffer slot, and fab_data_out finds its write slot
 from the line-ready word of the copy, which names both. The job and the word
@@ -1492,10 +1486,10 @@ yet accepted grows by the excess of about 0.1 lines per fabric clock, which
 is intended.
 
 At the goal fab_dout carries writebacks at 0.5 lines per clock less the
-snoop lines, about 0.38, and fab_req then carries 0.88 requests per clock.
-The snoop lines that hold write slots, cancelled writebacks and forwarded
-fills, stay at about 0.02 per fabric clock, within the budget of section
-10.2. Modified probe responses use their probe slots.
+snoop lines, about 0.35, and fab_req then carries about 0.85 requests per
+clock. The snoop lines that hold write slots, cancelled writebacks and
+forwarded fills, stay at about 0.03 per fabric clock, within the budget of
+section 10.2. Modified probe responses use their probe slots.
 
 The run checks its own mix over the window and fails with ``BENCH ERROR``
 under any of the conditions below.
@@ -1517,22 +1511,24 @@ Every fill displaces one modified line while the store lasts, so fewer than
 were clean. The snoop lines are the excess on fab_dout. Their lower bound
 keeps at least 0.1 lines per fabric clock on top of the writebacks. The
 share rises with the lines that the unit holds in flight, because snoops
-cancel writebacks that wait in the writeback table: seeds 1 to 16 give 0.23
-to 0.27 on the RTL of commit 67e7de0 and 0.28 to 0.34 with the writeback
-change of section 15.5. The upper bound of 0.40 keeps the snoop lines below
-0.2 per fabric clock and shows a change in the snoop model. The run
-snoop_lines raises the rate to 0.28 snoop lines per fabric clock (0.59 per
-inbound request, 0.10 of them probe lines), and there the job order of
-section 6.2 lets a writeback's DONE hold the DATA of 45 to 103 reads per
-window over seeds 1 to 16, since forward and cancelled-writeback jobs that
-became ready before a writeback was presented still go ahead of it (design
-review W5). That run is a listed miss. The rate at which such holds begin
-was not measured, and holds were seen from about 0.25 snoop lines per
-fabric clock while its settings were chosen. The run prints the six FIGURE lines
-of the goals, the offer per direction, the writebacks queued and the modified
-lines held at both ends of the window, the idle clocks of fab_din and
-fab_dout, and how many snoop lines came from modified probe responses,
-forwarded fills and cancelled writebacks.
+cancel writebacks that wait in the writeback table. Seeds 1 to 16 give 0.28
+to 0.33 on the RTL of release 1.2. The upper bound of 0.40 keeps the snoop
+lines below 0.2 per fabric clock and shows a change in the snoop model.
+The run prints the six FIGURE lines of the goals, the offer per direction,
+the writebacks queued and the modified lines held at both ends of the
+window, the idle clocks of fab_din and fab_dout, and how many snoop lines
+came from modified probe responses, forwarded fills and cancelled
+writebacks.
+
+The run snoop_lines doubles the snoop lines to 0.30 per fabric clock (0.60
+per inbound request, 0.11 of them probe lines, at seed 7). On the RTL of
+release 1.2 a writeback's DONE there holds the DATA of 125 reads per window
+at seed 7 and of 78 to 146 over seeds 1 to 16, against section 4.3 and
+design review W5. The job order of section 6.2 lets forward and
+cancelled-writeback jobs that became ready before a writeback was presented
+go ahead of it, and the job that the next inbound credit waits for also goes
+ahead of the queued writebacks. That run is a listed miss. The snoop-line
+rate at which such holds begin was not measured.
 
 A read queued behind a writeback of its own line is legitimate, but it waits
 for that writeback's DONE and stops the requests behind it, so it does not
