@@ -335,13 +335,15 @@ The unit is to sustain one request and one 64-byte line per two fabric
 clocks in each direction, 25.6 GB/s. The fabric latency and the workload
 over which this holds are defined in the specification, section 10.2. The
 bench fabric answers a read with its first beat 24 fabric clocks after the
-request. The throughput is not met for lines out. The bench of commit
-cf35296 (RTL of route-18), in its workload at REQ_QUEUE_DEPTH 24 with the
-default seed, measured the figures below, in fabric clocks. Over the sixteen
-seeds of ``make bench-seeds`` it measured 2.000 per line in, 2.000 to 2.005
-per line out and 2.000 per request in. The bench check of route-19's
-sign-off (same bench and RTL) gave the same four figures, and its goals
-check failed line out against 2.0.
+request. The throughput is not met for lines out, and not for lines in on
+one seed of 256. The bench of commit cf35296 (RTL of route-18), in its
+workload at REQ_QUEUE_DEPTH 24 with the default seed, measured the figures
+below, in fabric clocks. Over the sixteen seeds of ``make bench-seeds`` it
+measured 2.000 per line in, 2.000 to 2.005 per line out and 2.000 per
+request in. The bench check of route-19's sign-off (same bench and RTL) gave
+the same four figures, and its goals check failed line out against 2.0.
+Over seeds 1 to 256 (``make bench-credit-seeds``) lines in is 2.000 on every
+seed but seed 101 at depth 24, which gives 2.001.
 
 =============  ========  =====  =======
 Figure         Measured  Limit  State

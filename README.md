@@ -59,7 +59,7 @@ REQ_QUEUE_DEPTH 24 and 32, and over seeds 1 to 256 for requests in.
 | OCC pulses | every count loaded and counted at full width, no glitch into or out of shift | passes at SS and at FF on route-19's netlist with routed delays, and fails on each of four planted faults (`doc/test.rst`, section 5.2) | route-19, `make occ-test-netlist` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | route-19 sign-off |
 | Mutants caught | at least 85%, and 70% in control | 27 of 30 and 20 of 20, survivors 4, 12 and 26 | route-19 sign-off (bench of commit 0d20a94) |
-| Lines in | at most 2.0 fabric clocks per line | met: 2.000 at depths 24 and 32 on the default seed (7) and on every seed of 1 to 16; 2.001 on seed 101 of 1 to 256 at depth 24 | `make bench-seeds`, `make bench-depth32` and `make bench-credit-seeds` at RTL 9d62f68 (`runs/rtl_credit_job.rst`) |
+| Lines in | at most 2.0 fabric clocks per line | not met on one seed of 256 (2.001 on seed 101 at depth 24); 2.000 on every other seed of 1 to 256 at depth 24 and on every seed at depth 32, the default seed (7) included | `make bench-seeds`, `make bench-depth32` and `make bench-credit-seeds` at RTL 9d62f68 (`runs/rtl_credit_job.rst`) |
 | Lines out | at most 2.0 fabric clocks per line | 2.002 at depth 24 on the default seed, 2.000 to 2.005 over seeds 1 to 16; 2.002 at depth 32 on the default seed, 2.000 to 2.006 over seeds 1 to 16 | `make bench-seeds` and `make bench-depth32` at RTL 9d62f68 |
 | Requests out | at most 2.0 fabric clocks per request | 1.173 on the default seed, 1.165 to 1.202 over seeds 1 to 16 at depth 24 | `make bench-seeds` at RTL 9d62f68 |
 | Requests in | at most 2.0 fabric clocks per request | met: 2.000 on every seed of 1 to 256 at depths 24 and 32 | `make bench-credit-seeds` at RTL 9d62f68 (`runs/rtl_credit_job.rst`) |
@@ -99,47 +99,22 @@ the test and integration datasheets (`doc/test.rst`,
 `doc/integration.rst`). The design is a single flat level, so flat timing
 across a hierarchy does not arise.
 
-Failed in route-18's sign-off and mended in route-19 (`runs/route_18.rst`,
-section 3, and `runs/route_19.rst`):
-
-- Gate-level scan run: the last stage of each reset synchroniser, which
-  synthesis names after the core_rst_sync or fab_rst_sync net it drives,
-  was on a scan chain against spec 12.1, so its value in the capture was
-  chain data. Commit a1fc8f1 keeps both off the chains, and the floorplan
-  check's item reset_sync_off_chain holds that (8 of 8 off in route-19).
-  route-19's gate-level check passed 24 of 24 items.
-- Setup: the ECO's setup repair timed the nets that its slew repair had
-  added on placement estimates, 18 ps better than their extraction, which
-  left -2.7 ps at SS. Commit 274232c adds a second ECO round that repairs
-  setup by cell choice alone on the extraction of the first round's routes.
-  On a copy of route-18's routed database it took that path to +8.3 ps in
-  the flow's final report. route-19's sign-off met setup at +6.6 ps at SS
-  (slack 63 of 63).
-- Clock slew: the tree builder had hung a lone core flop among the fabric
-  flops on a fourth-level net 58.6 um from its buffer (66.6 ps at TT against
-  60 ps). Commit 7dfa0f6 moves every flop more than 30 um from its clock
-  driver, or on a net that drives tree buffers, onto the nearest leaf net
-  of its domain. In route-19 the worst flop clock slew at TT is 45.4 ps,
-  and the clocks check passed 21 of 21 items.
-
 Open, each listed in `signoff/pending` with its figure:
 
 - Lines out: 2.002 fabric clocks per line at depth 24 on the default seed,
-  2.000 to 2.005 over seeds 1 to 16, against 2.0 (RTL 9d62f68). The workload offers about
-  0.61 lines out per fabric clock and fab_din is busy in every clock, but
-  fab_dout idles in 0 to 8 of the 3,000 clocks of a window. Every one of
-  the 48 idle clocks of seeds 1 to 16 at depth 24 comes where the writeback
+  2.000 to 2.005 over seeds 1 to 16, and 2.000 to 2.006 at depth 32, against
+  2.0 (RTL 9d62f68). `make test` reports `make bench-depth32` as a listed
+  miss on this figure. The workload offers about 0.61 lines out per fabric
+  clock and fab_din is busy in every clock, but fab_dout idles in 0 to 8 of
+  the 3,000 clocks of a window, 43 clocks over seeds 1 to 16 at depth 24.
+  On the RTL of commit 7f8d01c every idle clock came where the writeback
   places were refilled too late. A read that can land goes ahead of a move
   from the writeback table while a place holds a writeback, so when the
   data jobs ran out the next writeback was in its first clock in a place,
   held by the writeback gate or short of a tag (`runs/rtl_throughput.rst`,
-  section 7.1). `make bench-depth32` fails on the same figure at depth 32
-  (2.000 to 2.006), and is reported by `make test` as a listed miss. Lines
-  in is met on every seed of 1 to 16 at both depths. Five orders of moves ahead of landing
-  reads and a fourth writeback place were tried and not taken (Sustained
-  Throughput at Depth 24, section 8). The best, commit 9f40127, kept line
-  in at 2.000 and left fab_dout idle in 4 clocks over seeds 1 to 16, but
-  still gave 2.001 on four seeds, so the RTL is unchanged.
+  section 7.1). The idle clocks of the RTL of release 1.2 were not traced.
+  The other orders of moves and the fourth writeback place of section 8 of
+  that record do not meet the goal on every seed.
 - Outline: synthesis of the RTL of release 1.2 gives 109,069 cells, so the
   L at 53% has a bounding box of 47,358 um2 against the goal of 34,710
   (route-19); route-9 synthesised 100,033 cells for 44,125 um2
@@ -147,35 +122,23 @@ Open, each listed in `signoff/pending` with its figure:
   the floorplan of the RTL of commit 67e7de0, area mapping in ABC gave
   42,107 um2, clock gates on shared enables 38,002 and both together 37,164
   (`runs/area_trials.rst`); none was placed or taken into the flow.
-- snoop_lines: at 0.28 snoop lines per fabric clock, twice the workload's,
+- snoop_lines: at 0.30 snoop lines per fabric clock, twice the workload's,
   some writebacks' data leave fab_dout more than 20 clocks after
   presentation, and their DONE holds the DATA of reads presented after
   them: 125 reads at seed 7 and 78 to 146 over seeds 1 to 16 in the
   snoop_lines run of `make bench` on RTL 9d62f68, against spec 4.3 and
   review W5. Forward and cancelled-writeback jobs that became ready before
-  such a writeback still go ahead of it, as do probe lines (Top-Level
-  Testbench, section 3.3). The credit job, which goes ahead of the
-  writebacks queued before it, raised the count from 69 at seed 7 and 42 to
-  108 over seeds 1 to 16 on RTL 03836ac. `make test` reports it as a listed
-  miss.
-
-Closed since release 1.0, each with its record:
-
-- Insertion: route-11 missed the 350 ps limit in capture at SS (360.7 ps).
-  The OCC's clock path moves to the tree root and the sink clusters grow
-  (`runs/cts_insertion.rst`, `runs/route_11.rst`).
-- OCC clock duty cycle: route-12's core clock reached a tree leaf with a
-  low phase 33 ps short of half the PLL period. A repeater halfway up each
-  OCC clock wire fixes the slew behind it (`runs/cts_insertion.rst`,
-  section 5), and route-13 and route-14 pass the OCC netlist simulation.
-- Hand-off: release 1.1's views came from route-13, and route-14's
-  sign-off, a full run at commit 1c4431b, passed its rebuilt check on them
-  (13 of 13).
-- Lines in: 2.000 on every seed of 1 to 16 at depths 24 and 32, against
-  2.008 in release 1.0 (`runs/rtl_throughput.rst`, section 7).
+  such a writeback go ahead of it, as do probe lines and the job that the
+  next inbound credit waits for (Top-Level Testbench, section 3.3). `make
+  test` reports it as a listed miss.
 
 Open outside the sign-off's checks:
 
+- Lines in: 2.001 fabric clocks per line on seed 101 of 1 to 256 at depth
+  24, and 2.000 on every other seed at depth 24 and on every seed at depth
+  32 (RTL 9d62f68, `runs/rtl_credit_job.rst`, section 4). The seed was not
+  traced. `make bench-credit-seeds` judges requests in alone, and the
+  sign-off's goals check reads the default seed, where lines in is 2.000.
 - The cell count, 109,069 after synthesis (109,061 without the macros), is
   above twice the planned 50,000. The sign-off's size check allows 1.5
   times the limits' 100,000 and passes.
