@@ -234,8 +234,8 @@ states.
 ``make occ-test`` runs ``tb/occ_tb.sv`` on ``rtl/occ.sv`` with the kit's
 cell models, in Icarus Verilog without delays. It loads every pair of
 counts 0, 1 and 2 through ctl_si and captures each at three alignments of
-scan_en to the PLL clocks. On the RTL of route-18 (commit 9d62f68), run at
-commit cf35296, it reported 27 capture runs, 1,121 checks and no errors.
+scan_en to the PLL clocks. On the RTL of release 1.2 (commit 9d62f68), run
+at commit 678ad15, it reported 27 capture runs, 1,121 checks and no errors.
 
 5.2 Final Netlist
 -----------------
@@ -355,7 +355,7 @@ The items below were not checked by the simulations of section 5.
 - Narrow glitches. Icarus applies path delays as inertial delays, so a pulse
   narrower than the delay of the cell it enters is removed before the
   watched nets. A runt inside an OCC shorter than the delay of the shift mux
-  (23 to 40 ps at SS from either clock input, rise and fall, in route-18's
+  (22 to 40 ps at SS from either clock input, rise and fall, in route-19's
   SDF) would not be seen.
 - Conditional delays. Icarus reads no conditional SDF entries, so each arc
   takes its unconditional delay, which OpenSTA writes as the worst over the
@@ -373,7 +373,7 @@ The items below were not checked by the simulations of section 5.
 - The test_mode changes, a PLL that stops or drifts from its period, and
   clock jitter.
 
-In route-18's final netlist each OCC keeps its own register of scan_en on
+In route-19's final netlist each OCC keeps its own register of scan_en on
 scan_clk (``u_occ_core.scan_en_slow`` and ``u_occ_fab.scan_en_slow``), and
 each feeds the synchroniser of its own OCC. The simulation covers the unit
 as built in this way.
