@@ -446,6 +446,10 @@ check as the model's slack less the flat block's.
   insertion of each model is that of the OCC's own flops on the raw clock,
   not of the balanced tree.
 
+One figure of the same check is pessimistic: hold against ``scan_out[15]``
+in shift at FF is 20.79 ps worse in the model than in the flat block at
+10 fF (19.75 ps with the derates).
+
 10. Estimates
 =============
 
