@@ -1203,8 +1203,8 @@ gets DONE about 20 clocks after its own presentation. The demand for a
 resource is the sum over reads and writebacks of rate times holding time, and
 it must fit the resource's count.
 
-The present RTL (commit 13c5044) binds entry, tag and read-buffer slot into
-one number, returned through a marker after delivery. Its workload run (64
+The RTL of commit 13c5044 bound entry, tag and read-buffer slot into one
+number, returned through a marker after delivery. Its workload run (64
 lines, seed 7) was repeated with the tags traced in a copy of the bench that
 is not kept. The lifetimes below are averages in fabric clocks over the tags
 allocated in the window.
@@ -1232,8 +1232,8 @@ out and 2.000 per request in. At depth 24 (the bench's depth-24 wrapper of
 that commit) the figures are 3.468, 4.060, 2.443 and 2.000. Of the 2,938 clocks at depth 32 in
 which a request could be presented, 811 (28%) waited behind a writeback of
 the same group of lines, 371 (13%) waited in the writeback gate and 180 (6%)
-dropped cancelled writebacks. The present hold counts writebacks in 64 groups
-of lines, one line to a group over 64 lines. The same run over 256 lines
+dropped cancelled writebacks. That RTL's hold counted writebacks in 64
+groups of lines, one line to a group over 64 lines. The same run over 256 lines
 with 10% of snoops aimed at held lines waits behind a writeback of its group
 in 1,192 of 2,935 clocks (41%), more than over 64 lines, and gives 3.488
 fabric clocks per line in.
